@@ -1,0 +1,446 @@
+=================================
+Ramie-XSW interface specification
+=================================
+
+This document states what you see at the ports and registers of
+Ramie-XSW (``ramie_xsw``), and it is written so that a testbench can check
+the design from it alone. The port lists, the header layout with its HEC and
+the design behind the ports are in the Ramie-XSW specification.
+
+Adapter links
+=============
+
+Each of the eight adapters has one ingress link (``P_rx_*``, into the
+switch) and one egress link (``P_tx_*``, out of it), each with a credit
+return in the opposite direction. All times are rising edges of ``clk``.
+Every output is driven from a register.
+
+Beat handshake
+--------------
+
+A beat moves in a cycle in which ``valid`` and ``ready`` are both high. A
+sender must not make ``valid`` depend combinationally on ``ready``. A sender
+may pause (``valid`` low) anywhere inside a packet, and ``last`` marks the
+final beat of a packet. Both rules hold in both directions. In particular
+``P_tx_valid`` can fall inside a packet, because the switch forwards a packet
+while its ingress is still writing it.
+
+``P_rx_ready`` can fall at any beat. It falls only when the switch's write
+queue for that adapter is full, or while it pads a short packet (see
+Framing below).
+
+Packets
+-------
+
+A packet is a header beat and 0 to 16 payload beats. Bits 127:32 of the
+header beat are zero, and the switch sends them as zero. A packet with
+length ``L`` has ``n = 1 + ceil(L/16)`` beats. The header layout and the HEC
+are defined in the Ramie-XSW specification, section Packets.
+
+The switch sends each packet with its header rewritten: the HopID field
+holds the egress HopID from the table entry (upper 5 bits zero), the length
+is unchanged, the reserved bits are 0 and the HEC is recomputed. Payload
+beats are forwarded unchanged.
+
+Packets of one path (one ingress adapter and ingress HopID) leave the
+egress in the order they arrived. Packets of different paths have no
+defined order between them, even on one egress.
+
+Framing
+-------
+
+The switch frames a packet by its header's length, not by ``P_rx_last``.
+
+* When ``P_rx_last`` comes at beat ``k`` with ``k < n-1``, the switch pads the
+  packet with zero beats up to ``n`` beats and holds ``P_rx_ready`` low while
+  it pads.
+* When ``P_rx_last`` has not come by beat ``n-1``, the switch takes the
+  further beats and discards them up to and including the beat with
+  ``P_rx_last``.
+
+In both cases the packet leaves at its declared length, with ``P_tx_last``
+on beat ``n-1``, and the length/last mismatch counter counts one.
+
+Drops
+-----
+
+The switch checks each header for these faults in this order and acts on
+the first one found. A dropped packet is taken with ``P_rx_ready`` up to its
+``P_rx_last``, is never sent, and counts one in its drop counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Fault
+     - Counter ``k``
+     - Credit returned on ``P_rx_crd``
+   * - 1
+     - HEC does not match
+     - 0
+     - none
+   * - 2
+     - HopID 64 or above
+     - 1
+     - none
+   * - 3
+     - table entry of the HopID not valid
+     - 2
+     - one, to the HopID
+   * - 4
+     - length over 256
+     - 3
+     - one, to the HopID
+   * - 5
+     - fewer free blocks than ``ceil(n/4)``
+     - 4
+     - one, to the HopID
+
+A length/last mismatch (counter 5) is not a drop. A packet with a fault is
+dropped even if its ``last`` disagrees with its length, and the mismatch is
+then not counted.
+
+Credits
+=======
+
+A credit stands for one packet of up to 256 payload bytes, in either
+direction.
+
+Ingress credits
+---------------
+
+The switch returns an ingress credit as a one-cycle pulse on
+``P_rx_crd_valid`` with the ingress HopID on ``P_rx_crd_hopid``. One credit
+is returned for each packet when its last beat has been read out of the
+switch's queue memory, and one for each drop of kind 3, 4 or 5. No credit is
+returned for a bad HEC or an unsupported HopID. Credit returns for different
+HopIDs come in no defined order.
+
+The adapter sets its own initial ingress credits. Software must not give
+one adapter more than 25 credits in total over all its HopIDs, which is
+what its queue memory holds for 256-byte packets. With that rule a drop for
+lack of room (kind 5) does not happen.
+
+Egress credits
+--------------
+
+Each path has a credit counter at the top. The switch sends a packet on a
+path only when it holds a credit for it, and takes one credit per packet.
+The link partner returns a credit with a one-cycle pulse on
+``P_tx_crd_valid`` and the egress HopID on ``P_tx_crd_hopid``. The reverse
+map of that egress gives the path, whose counter gains one. A credit return
+for a HopID whose reverse map entry is not valid is discarded and counted
+(counter 6). A return whose mapped path does not have this adapter as its
+egress is discarded and counted in the top's discarded returns register.
+Counters saturate at 63.
+
+After reset every counter is 0, so no packet leaves until software loads
+the counter with the link partner's buffer count.
+
+Bad HEC and credit resynchronization
+------------------------------------
+
+A bad HEC loses one ingress credit of an unknown path. When the bad HEC
+counter of an adapter rises, software must resynchronize the credits of
+each path of that adapter by the procedure in the Ramie-XSW specification,
+section Path moves and credit resynchronization. The same procedure moves a
+path to another slot or egress.
+
+Configuration ring
+==================
+
+The ring master sends frames on ``ring_in_valid`` and ``ring_in_data`` and
+receives them back on ``ring_out_valid`` and ``ring_out_data``, on
+``ring_clk``. A frame is 4 words on consecutive cycles with
+``ring_in_valid`` high. Frames may follow each other with no idle cycle.
+
+.. list-table:: Frame words
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - w0
+     - header
+   * - w1
+     - register address
+   * - w2
+     - data bits 31:16
+   * - w3
+     - data bits 15:0
+
+.. list-table:: Header word w0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:12
+     - hop
+   * - 11
+     - write (1) or read (0)
+   * - 10
+     - retry
+   * - 9:8
+     - status
+   * - 7:0
+     - zero
+
+The nodes are, in ring order, ``u_pair3`` (hop 0), ``u_pair2`` (1),
+``u_pair1`` (2), ``u_pair0`` (3) and the top (4). Each node delays the ring
+by one cycle, so a frame comes back 5 ``ring_clk`` cycles after it was sent.
+A node takes a frame whose hop is 0 and passes every other frame on with
+its hop reduced by 1.
+
+The master sends every frame with status 3 (not taken). The node that takes
+it writes one of these codes.
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - OK. A read returns its data in w2 and w3.
+   * - 1
+     - BUSY. The access is started or still running, or the frame was
+       not started. Send it again.
+   * - 2
+     - ERROR. Unmapped address, refused write, or an access cut off by a core
+       reset.
+   * - 3
+     - Not taken by any node.
+
+Two-pass access
+---------------
+
+Every access takes at least two frames. A node that takes a frame while
+idle starts the access in the core clock domain and returns BUSY, and the
+node is then pending. While it is pending, every frame to it without the
+retry bit returns BUSY and starts nothing. The first frame with the retry
+bit collects the result: when the access has finished, the node returns OK
+(with read data) or ERROR and becomes idle again, and otherwise it returns
+BUSY. A frame with the retry bit to an idle node is a new access.
+
+The master must resend every frame that returned BUSY, in its original
+order, with the retry bit on the first resent frame. Because a pending node
+refuses every later frame until it sees the retry bit, frames to one node
+execute in the order they were sent, and the last value written stands.
+
+Registers
+=========
+
+Addresses are in w1 and data is 32 bits. Bits not listed read as 0 and are
+ignored on a write. An access to any address not listed returns ERROR, as
+does a write to a read-only register other than a counter clear.
+
+Partition registers
+-------------------
+
+Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
+(below ``PATH_SLOTS``) and ``k`` a counter number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+     - Access
+   * - 0x0000 + h
+     - lane HopID table entry
+     - [31] valid, [24:22] egress adapter, [21:16] egress HopID, [15:11]
+       slot, [10:8] priority, [7:0] weight
+     - RW, write rule below
+   * - 0x1000 + h
+     - proto HopID table entry
+     - as lane
+     - as lane
+   * - 0x2000 + h
+     - lane reverse map for egress HopID ``h``
+     - [31] valid, [10:8] ingress adapter, [4:0] slot
+     - RW
+   * - 0x3000 + h
+     - proto reverse map
+     - as lane
+     - RW
+   * - 0x4000 + k
+     - lane counters, ``k`` = 0 to 7
+     - [15:0]
+     - RO, a write of 0 clears ``k`` 0 to 6
+   * - 0x4100 + s
+     - lane slot status
+     - [16] owner valid, [13:8] owner HopID, [5] being read, [4:0] packets
+       queued
+     - RO
+   * - 0x5000 + k
+     - proto counters
+     - as lane
+     - as lane
+   * - 0x5100 + s
+     - proto slot status
+     - as lane
+     - RO
+   * - 0xF000
+     - node identity
+     - 0x5258_0001
+     - RO
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - ``k``
+     - Counts
+   * - 0
+     - bad HEC
+   * - 1
+     - unsupported HopID
+   * - 2
+     - unconfigured HopID
+   * - 3
+     - length over 256
+   * - 4
+     - no room
+   * - 5
+     - length/last mismatch
+   * - 6
+     - unmapped tx credit
+   * - 7
+     - free blocks (a level, 0 to 128, not cleared by a write)
+
+Counters 0 to 6 are 16 bits and saturate at 0xFFFF.
+
+A table write with valid 1 to entry ``h`` is refused with ERROR, and
+nothing changes, when any of these holds:
+
+* the slot is not below ``PATH_SLOTS``,
+* the slot belongs to another valid entry,
+* the slot holds packets, queued or being read,
+* entry ``h`` is valid and its current slot holds packets.
+
+Otherwise the entry, its valid bit and the slot's owner are written. A
+write with valid 0 always succeeds. The slot keeps its owner HopID, so
+packets still queued return their credits to it.
+
+Top registers
+-------------
+
+A path index is ``{ingress adapter[2:0], slot[4:0]}``, with the slot below
+``PATH_SLOTS``. ``e`` is an egress adapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+     - Access
+   * - 0x0000 + path
+     - credit counter
+     - [5:0]
+     - RW, a write loads the counter
+   * - 0x0100 + path
+     - path status
+     - [13:11] egress, [10] head known, [9:5] head beats, [4:0] count mirror
+     - RO
+   * - 0x0200 + e
+     - egress buffer status
+     - [25:16] beats reserved, [9:0] beats stored
+     - RO
+   * - 0x0300
+     - credit returns discarded (wrong egress)
+     - [15:0], saturating
+     - RO, a write of 0 clears
+   * - 0xF000
+     - node identity
+     - 0x5258_0000
+     - RO
+
+Software should load a credit counter only while its path is drained and
+its table entry is not valid.
+
+Requests that meet
+==================
+
+Where two requests meet on one address or resource in one cycle, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A ring write and a header lookup on one table entry
+     - The lookup has priority at the SRAM and sees the old entry. The write
+       takes effect after it.
+   * - A grant, a refund, a credit return and a ring write on one credit
+       counter
+     - The ring write loads the counter and the others in that cycle are
+       lost. Without a ring write the counter becomes old - grant + refund
+       + return, saturating at 63.
+   * - A ring read of a counter that changes in that cycle
+     - The read returns the value before that cycle's update.
+   * - A write and a read on one bank
+     - The read goes first. The write waits in the write queue, and
+       ``P_rx_ready`` falls only when that queue is full.
+   * - Two egresses granting one ingress
+     - The ingress accepts one grant by round robin over the egresses. The
+       other grants are refused, their credits refunded, and each refused
+       egress grants again in the next cycle.
+   * - Two ingresses eligible at one egress
+     - The egress grants the higher priority, and among equal priorities the
+       ingress at its weighted round robin pointer.
+   * - A reverse map write and a credit return on one HopID
+     - The return uses the old mapping.
+   * - An enqueue and a grant on one slot
+     - The grant takes the packet that was the head before that cycle. The
+       new packet joins behind it.
+   * - A credit return from a drop and one from a completed read
+     - Both are returned, one per cycle, in no defined order.
+   * - A ring access and a header lookup on one table, any entries
+     - The lookup goes first. The ring access waits for a cycle with no
+       lookup, and its frames return BUSY meanwhile.
+
+Resets at the ports
+===================
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Either may be applied
+alone or both together. The minimum lengths, derived in the Ramie-XSW
+specification, section Resets, are 64 ``clk`` cycles and 50 ns for
+``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - During and after a core reset
+     - During and after a ring reset
+   * - ``P_rx_ready``, ``P_rx_crd_valid``, ``P_tx_valid``
+     - low during reset. They resume by themselves when the core leaves
+       reset.
+     - not affected
+   * - ``P_rx_valid``, ``P_tx_crd_valid``
+     - ignored during reset
+     - not affected
+   * - ``ring_out_valid``
+     - frames keep passing. A frame to a node whose core is in reset returns
+       BUSY and starts nothing.
+     - low
+   * - ``ring_in_valid``
+     - taken as usual
+     - ignored
+
+After a core reset every queue, drop counter, table valid bit and reverse
+map valid bit is clear and every credit counter is 0. Packets and credit
+returns in flight are lost. An access that the reset cut off returns ERROR
+on its retry. On every core reset, before software enables any path again,
+each adapter must:
+
+* discard any partial packet in either direction,
+* empty its buffers and drop any credit return owed from before the reset,
+* reload its own ingress credits (at most 25 in total),
+* reload its egress buffer count, which software then loads into the
+  top's credit counter of each path.
+
+After a ring reset the core keeps forwarding packets. An access that the
+core had already taken completes there, and one that it had not taken is
+lost. The master must resend every frame whose final status it has not
+seen.

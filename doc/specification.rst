@@ -1,0 +1,1022 @@
+=========================
+Ramie-XSW specification
+=========================
+
+Ramie-XSW is the USB4 transport-layer switch of a dock router. It moves
+packets among eight adapters through per-path virtual output queues, one
+8x8 crossbar and one output buffer per egress adapter. It is built in ASAP7
+for a 850 MHz core clock (``clk``, 1.176 ns) and a 100 MHz configuration
+ring clock (``ring_clk``) that is asynchronous to it.
+
+The design has two levels. Four identical hardened partitions
+(``port_pair``, instances ``u_pair0`` to ``u_pair3``) each serve one USB4
+lane adapter (side ``lane``) and one protocol adapter (side ``proto``). The
+top (``ramie_xsw``) holds the allocator, the per-path credit counters, the
+crossbar and the egress buffers in a spine east of the partitions.
+
+What you see at the ports and registers, including every case where two
+requests meet on one resource, is specified in the Ramie-XSW interface
+specification. This document gives the design behind it.
+
+Adapters
+========
+
+Adapter index ``a`` is served by partition ``a/2``, on side ``lane`` when
+``a`` is even and ``proto`` when it is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Top prefix
+     - Adapter
+     - Kind
+     - Partition
+     - Side
+   * - 0
+     - ``up``
+     - USB4 upstream lane
+     - lane
+     - ``u_pair0``
+     - ``lane``
+   * - 1
+     - ``pcie``
+     - PCIe
+     - protocol
+     - ``u_pair0``
+     - ``proto``
+   * - 2
+     - ``dn1``
+     - USB4 downstream lane 1
+     - lane
+     - ``u_pair1``
+     - ``lane``
+   * - 3
+     - ``usb3``
+     - USB3
+     - protocol
+     - ``u_pair1``
+     - ``proto``
+   * - 4
+     - ``dn2``
+     - USB4 downstream lane 2
+     - lane
+     - ``u_pair2``
+     - ``lane``
+   * - 5
+     - ``dp1``
+     - DisplayPort 1
+     - protocol
+     - ``u_pair2``
+     - ``proto``
+   * - 6
+     - ``dn3``
+     - USB4 downstream lane 3
+     - lane
+     - ``u_pair3``
+     - ``lane``
+   * - 7
+     - ``dp2``
+     - DisplayPort 2
+     - protocol
+     - ``u_pair3``
+     - ``proto``
+
+A path is one ingress adapter and one of its ``PATH_SLOTS`` slots. Path
+number ``p`` is ``{ingress adapter[2:0], slot[SLOT_W-1:0]}``. The package
+``ramie_pkg`` holds every size. No instance overrides a parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``PATH_SLOTS``
+     - 16
+     - path slots per ingress adapter (8 to 24 allowed, set at first synthesis)
+   * - ``SLOT_W``, ``PATH_W``
+     - 4, 7
+     - ``$clog2(PATH_SLOTS)`` and ``3 + SLOT_W``
+   * - ``BEAT_W``
+     - 128
+     - beat width
+   * - ``HOPID_W``
+     - 6
+     - stored HopID width (HopIDs 0 to 63)
+   * - ``BLOCKS``, ``BLOCK_W``
+     - 128, 7
+     - 64-byte blocks of queue memory per adapter
+   * - ``BEATS_W``
+     - 5
+     - beat count of a packet (1 to 17)
+   * - ``PRIORITY_W``, ``WEIGHT_W``
+     - 3, 8
+     - path priority and weight
+   * - ``CREDIT_W``
+     - 6
+     - path credit counter
+   * - ``EGRESS_SKID``
+     - 8
+     - beats in the partition's egress skid buffer
+   * - ``EGRESS_BUFFER_BEATS``
+     - 512
+     - beats in each egress buffer at the top
+   * - ``RING_W``
+     - 16
+     - ring word width
+
+Packets
+=======
+
+A packet is one header beat followed by 0 to 16 payload beats of 128 bits.
+The header occupies bits 31:0 of its beat. Bits 127:32 of the header beat
+are zero on every link, and the switch forwards them as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:21
+     - HopID (11 bits). Values of 64 and above are not supported.
+   * - 20:12
+     - payload length in bytes (0 to 511 encoded, 0 to 256 valid)
+   * - 11:8
+     - reserved, sent as 0 and ignored on receipt
+   * - 7:0
+     - HEC
+
+The HEC is a CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value
+0x00 and no final XOR. It is computed over header bits 31:8, bit 31 first.
+Use these headers to check an implementation of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - HopID
+     - Length
+     - Header bits 31:0
+   * - 0
+     - 0
+     - 0x0000_0000
+   * - 5
+     - 64
+     - 0x00A4_004C
+   * - 12
+     - 256
+     - 0x0190_008A
+   * - 63
+     - 1
+     - 0x07E0_1025
+
+A packet of length ``L`` bytes has ``n = 1 + ceil(L/16)`` beats, so a
+packet of length 0 is one beat, 1 to 16 bytes is two beats and 256 bytes is
+17 beats. The header's length frames the packet, not ``last``.
+
+The switch rewrites every header that it forwards. The HopID field takes the
+egress HopID from the table (its upper 5 bits zero), the length is kept, the
+reserved bits are sent as 0 and a new HEC is computed.
+
+Ports
+=====
+
+Top level
+---------
+
+Each adapter link has these ports, with ``P`` the adapter's prefix. Their
+handshakes and credit rules are given in the interface specification,
+section Adapter links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``P_rx_valid``, ``P_rx_last``
+     - in
+     - 1
+     - ingress beat valid, final beat of a packet
+   * - ``P_rx_ready``
+     - out
+     - 1
+     - switch takes the ingress beat
+   * - ``P_rx_data``
+     - in
+     - 128
+     - ingress beat
+   * - ``P_rx_crd_valid``
+     - out
+     - 1
+     - one credit returned to the adapter
+   * - ``P_rx_crd_hopid``
+     - out
+     - 6
+     - ingress HopID of that credit
+   * - ``P_tx_valid``, ``P_tx_last``
+     - out
+     - 1
+     - egress beat valid, final beat of a packet
+   * - ``P_tx_ready``
+     - in
+     - 1
+     - adapter takes the egress beat
+   * - ``P_tx_data``
+     - out
+     - 128
+     - egress beat
+   * - ``P_tx_crd_valid``
+     - in
+     - 1
+     - one credit returned by the adapter
+   * - ``P_tx_crd_hopid``
+     - in
+     - 6
+     - egress HopID of that credit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, asynchronous, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring words from the ring master
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring words back to the ring master
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 40
+     - chain inputs, bits 8k+7:8k for ``u_pair`` k and 39:32 for the top
+   * - ``scan_out``
+     - out
+     - 40
+     - chain outputs, tied to 0 in the RTL until the chains are stitched
+
+Every output of the top is driven from a register.
+
+Partition
+---------
+
+Each side ``S`` (``lane`` or ``proto``) of ``port_pair`` has the twelve
+adapter link ports of the top with ``S`` in place of the prefix
+(``S_rx_valid`` and so on). They are wired straight to the top's pins
+through port buffers in the west channel.
+
+On the east edge each side has the spine interface below. Every one of
+these ports is driven from a register in the partition and is registered on
+entry in the top's ``pair_interface`` beside the partition, and the same
+holds in the other direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``S_enq_valid``, ``S_enq_slot[SLOT_W-1:0]``,
+       ``S_enq_egress[2:0]``, ``S_enq_priority[2:0]``,
+       ``S_enq_weight[7:0]``, ``S_enq_beats[4:0]``
+     - out
+     - Enqueue message. A packet was accepted into the slot's queue. It is
+       sent when the header is committed to the write queue.
+   * - ``S_head_valid``, ``S_head_slot[SLOT_W-1:0]``, ``S_head_beats[4:0]``
+     - out
+     - Head message. It is sent once for each grant, a fixed number of cycles
+       after the grant arrives. ``S_head_beats`` is the beat count of the
+       packet that becomes the slot's head after the granted one, or 0 when
+       the slot then holds no further packet.
+   * - ``S_grant_valid``, ``S_grant_slot[SLOT_W-1:0]``
+     - in
+     - Grant. Send the head packet of this slot.
+   * - ``S_xbi_valid``, ``S_xbi_data[127:0]``, ``S_xbi_last``
+     - out
+     - Ingress data bus to the crossbar. An invalid cycle inside a packet is a
+       gap, where the read waits for the writer.
+   * - ``S_xbi_end``, ``S_xbi_remain[4:0]``
+     - out
+     - End notice, asserted with one valid beat of each packet. It says that
+       the rest of the packet is in the banks and that ``S_xbi_remain`` more
+       beats follow in the next ``S_xbi_remain`` cycles with no gap, the last
+       of them with ``S_xbi_last``.
+   * - ``S_egr_valid``, ``S_egr_data[127:0]``, ``S_egr_last``
+     - in
+     - Egress data bus from the top's egress buffer.
+   * - ``S_egr_ready``
+     - out
+     - One-cycle pulse for each beat that leaves the egress skid buffer toward
+       the tx port register. The top counts it as one returned space credit.
+   * - ``S_ecrd_valid``, ``S_ecrd_path[PATH_W-1:0]``
+     - out
+     - Egress credit message. The link partner returned a credit for the
+       egress HopID that the reverse map gives as path ``S_ecrd_path``.
+
+The partition's other ports are ``clk``, ``ring_clk``, ``rst_n`` and
+``ring_rst_n`` (active low, synchronous to ``clk`` and ``ring_clk``, driven by
+the top's reset distribution), ``ring_in_valid``, ``ring_in_data[15:0]``,
+``ring_out_valid``, ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` (tied to 0 until stitching).
+
+Partition units
+===============
+
+Rx front
+--------
+
+One ``rx_front`` serves each side. The port register captures
+``rx_valid``, ``rx_last`` and ``rx_data`` when ``rx_valid`` and ``rx_ready``
+are both high. ``rx_ready`` is itself a register.
+
+On the first beat of a packet the rx front checks the HEC, checks that the
+HopID is below 64 and the length is at most 256, and reads the entry's valid
+bit. The 64 valid bits are registers that reset clears, because the SRAM
+holds no known value after power-up. In the same cycle it reads the HopID
+table (``fakeram7_64x28`` behind ``table_ram``) at HopID[5:0]. The read data
+is valid in the next cycle and is held in the lookup register.
+
+.. list-table:: HopID table entry (28-bit SRAM word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:25
+     - zero
+   * - 24:22
+     - egress adapter
+   * - 21:16
+     - egress HopID
+   * - 15:11
+     - slot (5-bit field, below ``PATH_SLOTS``)
+   * - 10:8
+     - priority
+   * - 7:0
+     - weight
+
+A header lookup has priority at the table SRAM. A ring access to the table
+waits for a cycle without a lookup, which can take a while when one-beat
+packets arrive back to back. A lookup and a ring write to the same entry in
+one cycle see the old entry.
+
+An accepted packet has its header rewritten and is passed to the queue
+manager with its slot, egress adapter, priority, weight and beat count.
+
+Drops
+~~~~~
+
+The rx front checks these causes in order and takes the first that
+applies. A dropped packet is discarded whole up to its ``last``. Its beats
+are taken with ``rx_ready`` and never written. Each cause has a 16-bit
+saturating counter that you can read on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Cause
+     - Credit returned
+   * - 1
+     - bad HEC
+     - none, because the HopID cannot be trusted
+   * - 2
+     - HopID 64 or above (unsupported)
+     - none
+   * - 3
+     - table entry not valid (unconfigured)
+     - one, to the HopID
+   * - 4
+     - length over 256
+     - one, to the HopID
+   * - 5
+     - no room: fewer free blocks than ``ceil(n/4)``
+     - one, to the HopID
+
+A bad HEC therefore loses one credit of some path for good. When the bad HEC
+counter rises, software must run the credit resynchronization of section
+Path moves and credit resynchronization on each path of that adapter that
+may be affected.
+
+Framing
+~~~~~~~
+
+The header's length gives the beat count ``n``. When ``last`` comes early,
+at beat ``k < n-1``, the switch pads the packet with zero beats up to ``n``
+and holds ``rx_ready`` low while it pads. When ``last`` has not come by beat
+``n-1``, the extra beats are taken and discarded up to ``last``. Both cases
+count in the length/last mismatch counter, and the packet is delivered at its
+declared length either way.
+
+Queue manager
+-------------
+
+One ``queue_manager`` per side keeps the virtual output queues of its
+adapter in two banks (``fakeram_256x128`` behind ``bank_ram``). The 512
+rows form 128 blocks of 4 beats. Beat ``b`` of a packet goes to bank
+``b[0] ^ s`` at row ``{block, b[1]}``, where block is the packet's
+``(b>>2)``-th block. The start bit ``s`` is chosen for each packet so that
+its header goes to the bank opposite the adapter's last write, and it is
+kept with the packet. Writes and reads then alternate between the banks
+across packet boundaries as well as inside them.
+
+The free list holds all 128 blocks after reset. A header reserves
+``ceil(n/4)`` blocks, which is the no-room check, and blocks are taken as the
+packet is written. Next-block links are registers (128 x 7 bits). Each
+packet, indexed by its first block, keeps its beat count, start bit and the
+first block of the next packet in its slot. Each slot keeps its head and tail
+packets, its count of queued packets not yet granted and a busy flag while
+it is being read. A slot owner register holds the owner HopID and an owner
+valid bit, which serve the credit returns and the table write rule.
+
+A 17-beat packet takes 5 blocks, so an adapter's 128 blocks hold 25 such
+packets. This is the upper bound for the credits that an adapter may be
+given in total.
+
+Writes pass through a write queue of 4 entries beyond the beats in flight
+from the rx port register. A read has priority at a bank. In a cycle
+without a read each bank takes one write, in order: the head of the queue,
+then the next entry if it is for the other bank. ``rx_ready`` falls only
+when the write queue is full or the rx front pads a packet.
+
+The read engine reads the granted slot's head packet one beat a cycle. A
+read that reaches its writer, so that the beat is not yet in the bank,
+waits, and that cycle leaves as a gap. The end notice goes with the first
+beat read after every remaining beat of the packet is in the banks. A block
+is freed after its last beat is read. When the last beat of the packet is
+read, one credit is returned to the slot owner's HopID.
+
+The head message leaves at a fixed delay after the grant input register.
+The enqueue message leaves from the same pipeline register that increments
+the slot count. Credit returns from drops and from completed reads share
+``rx_crd`` through a small FIFO, which must never overflow (asserted). A
+grant to an empty slot must not happen. It is asserted against and
+ignored.
+
+Egress stage
+------------
+
+One ``egress_stage`` per side registers ``S_egr_*`` on entry, holds up to 8
+beats in a skid buffer and drives ``tx_valid``, ``tx_data`` and ``tx_last``
+from the tx port register. ``S_egr_ready`` pulses for each beat that moves
+from the skid buffer toward the tx port register.
+
+The reverse map holds 64 registers, one per egress HopID, each with a valid
+bit, the ingress adapter (3 bits) and the slot (5 bits). A ``tx_crd_valid``
+with ``tx_crd_hopid`` ``h`` sends ``S_ecrd_valid`` with path
+``{adapter, slot}`` when ``map[h]`` is valid. Otherwise the credit is
+discarded and counted.
+
+Ring node
+---------
+
+The ``ring_node`` module serves both levels. It is described in section
+Configuration ring.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pair_interface`` (one per partition)
+     - boundary registers for every east port of the partition, in both
+       directions, placed beside it
+   * - ``path_state``
+     - per path: packet count mirror, egress, priority, weight, head beat
+       count and head-known flag, waiting flag and credit counter
+   * - ``allocator``
+     - head selection per ingress and egress, two request-grant-accept
+       iterations, connection timing
+   * - ``crossbar_slice`` (one per egress)
+     - AND-OR select of the eight crossbar input registers whose destination
+       is this egress, and an output register
+   * - ``egress_buffer`` (one per egress)
+     - 512-beat FIFO in two banks, space accounting, space credits toward the
+       partition
+   * - ``top_registers``, ``ring_node``
+     - top register block and ring node (hop 4)
+   * - ``reset_sync``
+     - reset synchronizers and distribution
+
+Path state
+----------
+
+Each path ``p`` keeps a 5-bit packet count mirror (+1 on an enqueue message,
+-1 on accept), its egress adapter, priority and weight from the latest
+enqueue message, the head packet's beat count with a head-known flag, a
+waiting-for-head-message flag and a 6-bit credit counter.
+
+On accept of ``p``, head-known is cleared and waiting is set. On the head
+message for ``p``, waiting is cleared, and if its beat count is not 0 then
+head-known is set with that count. An enqueue message when the count is 0
+and the path is not waiting sets head-known with its beat count. An enqueue
+while waiting only counts. When a head message of 0 and an enqueue for ``p``
+arrive in the same cycle, the enqueue sets head-known.
+
+The credit counter takes -1 on a grant, +1 on a refund of a refused grant
+and +1 on a credit return from the path's own egress, and saturates at 63. A
+return that arrives from another egress is discarded and counted. Credit
+counters reset to 0, and software loads each path's initial count.
+
+Allocator
+---------
+
+A path is eligible when its head is known, its credit counter is above 0,
+the egress buffer of its egress has room for 17 beats beyond what is
+granted, and its ingress and egress are free. For each ingress and egress
+pair the allocator chooses one head path, highest priority first and then
+round robin over the slots. This choice may be registered one cycle ahead,
+in which case the grant stage checks the chosen path's counters again as
+they stand.
+
+In the grant stage, each egress without a pending grant grants one ingress.
+It takes the highest priority, then weighted round robin over the ingress
+adapters. The pointer stays on an ingress for ``weight`` grants (a weight
+of 0 counts as 1) before it moves on. The grant decrements the path's
+credit counter in the same cycle. This loop from counter through
+eligibility, head selection and grant back to the counter closes in one
+cycle (about 950 ps estimated).
+
+In the accept stage, one cycle later, each ingress that received grants
+accepts one by round robin over the egresses. The others are refused and
+their credits refunded. A refused egress grants again in the following cycle
+(iteration 2), and no egress has two grant stages in one cycle. An ingress
+with a grant pending acceptance is not granted again. A credit count can
+therefore be low for one cycle but never high.
+
+Accept sends the grant (slot) to the ingress partition, pushes egress ``e``
+onto ingress ``i``'s destination queue, reserves 17 beats of egress ``e``'s
+buffer and decrements the path's count mirror.
+
+Connection timing
+~~~~~~~~~~~~~~~~~
+
+On accept of ingress ``i`` and egress ``e``, both are open until the end
+notice of that packet arrives at the top. From then on both count down the
+remaining beats. A new grant to ``i`` or ``e`` is allowed only when it is not
+open and its countdown is small enough that the new packet's first beat
+reaches the crossbar input register no earlier than the cycle after the
+current packet's last beat. No crossbar slice ever receives two beats in one
+cycle, and this is asserted.
+
+The first beat of a granted packet reaches the crossbar input register 6
+cycles after the grant stage, and the end notice of a packet that is wholly
+in the banks arrives with that beat. A stream of ``n``-beat packets through
+one ingress or one egress can therefore keep the link busy only when ``n``
+is at least 7. Shorter packets run at about ``n/7`` beats per cycle.
+
+Crossbar and egress buffer
+--------------------------
+
+Each ingress's destination is the head of its destination queue, which is
+popped on a beat with ``last``. Each crossbar slice selects the input
+registers whose destination is its egress and registers the result.
+
+Each egress buffer is a FIFO of 512 beats in two banks (``bank_ram``),
+with a running beat address striped over the banks, read priority, a small
+write queue, a bypass when empty and an output stage. It sends a beat to
+the partition only with a space credit. It holds 8 credits after reset and
+gains one on each ``S_egr_ready`` pulse. For the allocator it counts
+reserved beats: +17 on each accept, -1 for each beat sent to the partition,
+and the unused part of the 17 released when the packet's last beat
+arrives.
+
+Packet flow and latency
+=======================
+
+A packet enters the rx port register, is checked and looked up, and is
+written to its slot's queue. The enqueue message gives the top its beat
+count as soon as the header is committed, so the path can request while the
+payload is still being written. The allocator grants, the partition reads
+the packet out of its banks onto the crossbar, and the egress buffer passes
+it on to the egress partition's tx port. The first beat of an uncontended
+packet, from the farthest pair of partitions, crosses these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Level
+   * - 1
+     - rx port register
+     - partition
+   * - 2
+     - HopID table read
+     - partition
+   * - 3
+     - lookup register
+     - partition
+   * - 4
+     - enqueue message register at the east edge
+     - partition
+   * - 5
+     - boundary register beside the partition
+     - top
+   * - 6
+     - path state update
+     - top
+   * - 7
+     - head selection and grant
+     - top
+   * - 8
+     - accept and grant register
+     - top
+   * - 9
+     - boundary register beside the partition
+     - top
+   * - 10
+     - grant input register
+     - partition
+   * - 11
+     - bank read
+     - partition
+   * - 12
+     - crossbar output register (``S_xbi_*``)
+     - partition
+   * - 13
+     - crossbar input register
+     - top
+   * - 14
+     - crossbar slice output register
+     - top
+   * - 15
+     - egress buffer bypass register
+     - top
+   * - 16
+     - egress input register
+     - partition
+   * - 17
+     - tx port register
+     - partition
+
+The count runs from the rx handshake of the header to ``tx_valid`` of the
+same beat. The specification's limit is 26 cycles, which leaves 9 cycles for
+wire stages that placed timing may call for.
+
+Credits
+=======
+
+A credit is one packet of up to 256 payload bytes. Ingress credits are
+returned on ``rx_crd`` when a packet's last beat leaves the queue memory and
+for drops 3, 4 and 5. The adapter sets its own initial ingress credits, and
+software must not give it more than its queue memory holds (25 packets).
+
+Each path has a credit counter at the top, which reset clears to 0. Software
+loads it with the link partner's buffer count. The link partner returns
+credits on ``tx_crd`` by egress HopID, and the egress stage maps them to the
+path through the reverse map.
+
+Path moves and credit resynchronization
+---------------------------------------
+
+To move a path to a new slot or egress, or to resynchronize its credits
+after the bad HEC counter rises, you follow these steps:
+
+1. Write the table entry with valid 0.
+2. Poll the slot status until it shows no packets queued or being read.
+3. Wait until the link partner has returned its outstanding credits.
+4. Load the top's credit counter of the path with the partner's initial
+   count, while the partner reloads its own.
+5. Write the reverse map and the table entry, with valid 1.
+
+A table write with valid 1 to entry ``h`` is refused with ERROR, and nothing
+changes, when any of these holds:
+
+* the slot is not below ``PATH_SLOTS``,
+* the slot belongs to another valid entry,
+* the slot still holds packets, queued or being read,
+* entry ``h`` is valid now and its current slot still holds packets.
+
+Otherwise the entry, its valid bit and the slot owner are written. A write
+with valid 0 always succeeds, and the slot keeps its owner HopID so that
+packets still queued return their credits to it. These rules prevent old
+packets of a reused slot from going to the new egress.
+
+Configuration ring
+==================
+
+The ring carries 16-bit words from the ring master through one node in each
+partition and one at the top, and back to the master. It enters at the
+south edge and passes ``u_pair3`` (hop 0), ``u_pair2`` (hop 1), ``u_pair1``
+(hop 2), ``u_pair0`` (hop 3) and the top node (hop 4) before it leaves at
+``ring_out``. Because nodes are addressed by hop count, the identical
+partitions need no strap.
+
+Each node adds one ``ring_clk`` register stage (ring_in, register,
+ring_out), so a word needs 5 ``ring_clk`` cycles through the ring. The node
+decodes frames, writes the status field and hands accesses to the core
+clock through a request and acknowledge handshake. The request and
+acknowledge each cross through a two-flop synchronizer (``sync_cell``), and
+the address and data are held stable while the request is up.
+
+On the core side the node offers ``cfg_valid``, ``cfg_write``,
+``cfg_addr[15:0]``, ``cfg_wdata[31:0]`` (held until done), ``cfg_done`` (a
+pulse), ``cfg_error`` and ``cfg_rdata[31:0]``. Each level decodes these in its
+own register block (``pair_registers``, ``top_registers``).
+
+The frame format, status codes, two-pass access, retry rule and every
+register are given in the interface specification, sections Configuration
+ring and Registers. The register map in summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Addresses
+     - Registers
+   * - partition
+     - 0x0000 to 0x003F, 0x1000 to 0x103F
+     - lane and proto HopID table entries
+   * - partition
+     - 0x2000 to 0x203F, 0x3000 to 0x303F
+     - lane and proto reverse map entries
+   * - partition
+     - 0x4000 to 0x4007, 0x5000 to 0x5007
+     - lane and proto drop counters and free blocks
+   * - partition
+     - 0x4100 to 0x411F, 0x5100 to 0x511F
+     - lane and proto slot status
+   * - partition
+     - 0xF000
+     - node identity 0x5258_0001
+   * - top
+     - 0x0000 to 0x00FF
+     - path credit counters
+   * - top
+     - 0x0100 to 0x01FF
+     - path status
+   * - top
+     - 0x0200 to 0x0207
+     - egress buffer status
+   * - top
+     - 0x0300
+     - discarded credit returns
+   * - top
+     - 0xF000
+     - node identity 0x5258_0000
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+
+In ``shift`` mode ``scan_en`` is 1 by case analysis and the tester drives both
+clocks in phase, so they are timed together. In ``func`` mode the two clocks
+are asynchronous, and the only paths between them pass through the ring
+node's synchronizers and held registers. Setup is timed at SS, 0.63 V, 100 C
+and hold at SS and FF, with 35 ps of setup and 10 ps of hold uncertainty and
+5% OCV. The SRAM macros have a typical-only Liberty view and are timed with
+a 10% derate, so every figure that rests on them is an estimate.
+
+Full scan uses ASAP7 scan flops, swapped after the floorplan and stitched by
+location after global placement into 8 balanced chains per partition and 8
+at the top. A lockup latch is placed where a chain passes from one clock
+tree to another.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. The top
+synchronizes each once through two flops (``reset_sync``) and then sends it
+through two more register stages, one at the top and one inside the
+partition. The top's own logic gets the same count of stages, so every
+level leaves reset in the same cycle. Registers reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Reset forces every
+clock gate open, coarse and fine.
+
+Core reset alone
+----------------
+
+A core reset clears every queue, free list, counter, table valid bit,
+reverse map valid bit and slot owner, and sets every credit counter to 0.
+The SRAM contents are not cleared and are not needed, because every read
+is guarded by a valid bit or a written row. While the core side is in reset,
+ring frames to its node return BUSY and start nothing, and an access that
+the reset cut off returns ERROR on its retry. The ring keeps passing frames
+to other nodes.
+
+Because the switch forgets every packet and credit, each adapter must do
+these on every core reset, before software enables its paths again:
+
+* discard any partial packet in either direction,
+* empty its buffers and drop any credit return still owed from before the
+  reset,
+* reload its ingress credits to its own initial setting (at most 25 packets
+  in total),
+* reload its egress buffer count, which software then loads into the top's
+  credit counter of each path.
+
+Ring reset alone
+----------------
+
+A ring reset clears the ring side of every node: the ring register stages,
+the frame decoder and the ring side of the handshake. An access that the core
+side had already taken completes there. One that it had not taken is lost.
+The ring master must resend every frame whose final status it has not seen.
+``ring_out_valid`` is low during a ring reset. The core side keeps running
+and forwarding packets.
+
+Minimum reset lengths
+---------------------
+
+A core reset must reach every register and hold it for at least one edge
+with the clock gates open. From the ``rst_n`` pin that takes up to 3 cycles
+through the synchronizer (2 flops and 1 cycle of metastability), 2
+distribution stages, 1 cycle for a clock gate's latch to open and 1 clock
+edge, so 7 ``clk`` cycles. The ring side of each node must also see the core
+reset, drop any pending request and have the drop seen by the core side
+before the core leaves reset. That takes 3 ``ring_clk`` cycles through its
+synchronizer, 1 to drop the request and 3 ``clk`` cycles back, about 44 ns.
+The specification therefore requires ``rst_n`` low for at least 64 ``clk``
+cycles and at least 50 ns, which covers both with margin.
+
+A ring reset needs 3 ``ring_clk`` cycles through its synchronizer, 2
+distribution stages and 1 clock edge, and the ring is not gated. The
+acknowledge of a handshake that was in flight must also return to idle,
+which takes 2 more ``ring_clk`` cycles. The specification therefore requires
+``ring_rst_n`` low for at least 8 ``ring_clk`` cycles.
+
+Either reset may be applied alone or both together. While either side of a
+port is in reset the port accepts nothing and sends nothing.
+
+Clock gating
+============
+
+Each datapath has a coarse clock gate (``clock_gate``, around
+``ICGx*_ASAP7_75t_L``, with ``SE`` tied to ``scan_en``) at the root of its
+subtree: the rx front behind its port register, the queue reads, the egress
+stage, each crossbar slice and egress buffer, and the path state. The enable
+is activity in that unit or reset. Synthesis adds fine gates below them from
+register enables. The port registers, the handshake state and the ring stay
+on the ungated clock. The idle power target counts the whole clock tree, so
+the ungated trunk is kept short.
+
+Floorplan
+=========
+
+The outline is a rectangle about 1.5 times as tall as wide. The four
+partitions are stacked in orientation R0 down the west side, ``u_pair0`` at
+the north and ``u_pair3`` at the south, with channels of at most 12 um
+between them and along the west edge, where the top's port buffers sit. The
+spine lies along the east side. Each partition's stripe of the spine holds
+the four egress banks of its adapters and their crossbar slices. The
+allocator, path state and top ring node sit at mid-height between
+``u_pair1`` and ``u_pair2``, so that the end partitions are equally far from
+them. The eight ingress buses run north and south along the spine, over the
+banks on M5 and M7.
+
+Every macro stands upright in R0 or MY, because its pins are on M4 on one
+side edge and M4 runs east and west. Each adapter's two banks face each
+other across a pin channel of at most 12 um, which holds their write queue
+and read registers. Every SRAM input needs about 50 ps of hold at every
+corner (624 inputs in each partition and 2,208 at the top), so room is left
+for hold buffers beside each pin channel.
+
+Inside a partition the two facing pairs stand side by side in the middle,
+the lane adapter's to the west. The rx fronts, egress stages and HopID
+tables sit between the west pins and the banks. The spine interface and
+``clk`` are on the east edge. The write, read and egress buses cross the
+banks on M5 and M6, so M6 tracks are budgeted against the power straps.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - adapter links at the top, adapters 0 to 7 from north to south
+     - west
+   * - partition ``lane`` ports, ``proto`` ports
+     - west, north half and south half
+   * - partition spine interface, ``clk``
+     - east
+   * - top ``clk``, ``rst_n``
+     - east, mid-height
+   * - ring in (partition and top), ``ring_clk``, ``ring_rst_n``, scan
+     - south
+   * - partition ring out
+     - north
+
+First size estimate
+-------------------
+
+The estimate takes 52% utilization (cell and macro area over the core
+area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
+(1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top spine
+   * - cells
+     - 24,000 (3,360 um2)
+     - 19,000 (2,660 um2)
+   * - macros
+     - 4 banks and 2 tables (5,794 um2)
+     - 16 banks (22,472 um2)
+   * - area at 52%
+     - 17,600 um2
+     - 48,300 um2
+   * - shape
+     - 176 by 100 um
+     - 116 by 440 um
+
+A partition is 100 um tall so that an 84 um bank fits with standard cell
+rows above and below it, and its width follows from the area. Four
+partitions and three 12 um channels take 436 um, so the core is 440 um tall.
+The spine's area alone needs 110 um of width. Its stripes hold two facing
+pairs of banks side by side (2 x (16.72 + 12 + 16.72) = 91 um) and the
+crossbar slices and boundary registers beside them, so it is set at 116 um.
+With an 8 um west channel the die is about 300 by 440 um (1.47 times as tall
+as wide). The top's cell count was put at 17,000 in early planning, but its
+registers, crossbar multiplexers and path state alone come to about 19,000,
+which is the figure used here. These figures will be replaced by the cell
+counts of the first synthesis, which also sets ``PATH_SLOTS``.
+
+Power and routing
+=================
+
+There is one supply (VDD, VSS). A partition routes signals and supply on M1
+to M6, with M5 and M6 straps over its banks and its supply pins on M6. The
+top routes signals up to M7. Its grid joins the partitions' M6 pins through
+M7 straps to an M8 and M9 mesh, fed at bump points on M9 no more than 50 um
+apart on each rail. The static IR drop limit of 3% per rail is shared
+because the drops of the two levels add: 1% inside a partition and 2% at the
+top. The analysis takes 3.0 mW per ``fakeram_256x128`` and 0.6 mW per
+``fakeram7_64x28``, which is 13.2 mW of macro power in each partition and
+48 mW at the top.
+
+LVT is the base threshold. SLVT is used only where timing needs it, on at
+most 25% of the cells.
+
+Timing budgets
+==============
+
+Top port delays are counted from the mean clock arrival at the port
+registers, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay at the top
+   * - lane adapters (``up``, ``dn1``, ``dn2``, ``dn3``)
+     - 470 ps
+   * - protocol adapters (``pcie``, ``usb3``, ``dp1``, ``dp2``)
+     - 590 ps
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - 5.0 ns
+
+One partition constraint set serves all four instances and both adapter
+kinds. A west port's budget is the top's budget for its adapter kind plus
+the west channel, which is one port buffer and up to 12 um of wire,
+allowed 40 ps. The partition's ``lane`` ports therefore take 510 ps and its
+``proto`` ports 630 ps. Every east port is registered on both sides of the
+boundary and the top's register sits beside the partition, so no budget
+depends on the distance to the allocator. Each side of an east port path
+takes half the period (588 ps). The partition's ring ports take 5.0 ns, half
+the ring period.
+
+The budgets are checked by flat timing with extracted parasitics across both
+levels, in all four placements and both modes. They are revised once from
+that run and then frozen.
