@@ -64,41 +64,11 @@ on beat ``n-1``, and the length/last mismatch counter counts one.
 Drops
 -----
 
-The switch checks each header for these faults in this order and acts on
-the first one found. A dropped packet is taken with ``P_rx_ready`` up to its
-``P_rx_last``, is never sent, and counts one in its drop counter.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Order
-     - Fault
-     - Counter ``k``
-     - Credit returned on ``P_rx_crd``
-   * - 1
-     - HEC does not match
-     - 0
-     - none
-   * - 2
-     - HopID 64 or above
-     - 1
-     - none
-   * - 3
-     - table entry of the HopID not valid
-     - 2
-     - one, to the HopID
-   * - 4
-     - length over 256
-     - 3
-     - one, to the HopID
-   * - 5
-     - fewer free blocks than ``ceil(n/4)``
-     - 4
-     - one, to the HopID
-
-A length/last mismatch (counter 5) is not a drop. A packet with a fault is
-dropped even if its ``last`` disagrees with its length, and the mismatch is
-then not counted.
+A packet with a header fault (bad HEC, HopID 64 or above, table entry not
+valid, length over 256, no room) is taken with ``P_rx_ready`` up to its
+``P_rx_last``, is not sent, and counts one in its drop counter. The order of
+the checks, the counter of each fault and which faults return a credit are
+given in the Ramie-XSW specification, section Drops.
 
 Credits
 =======
@@ -308,17 +278,9 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
 
 Counters 0 to 6 are 16 bits and saturate at 0xFFFF.
 
-A table write with valid 1 to entry ``h`` is refused with ERROR, and
-nothing changes, when any of these holds:
-
-* the slot is not below ``PATH_SLOTS``,
-* the slot belongs to another valid entry,
-* the slot holds packets, queued or being read,
-* entry ``h`` is valid and its current slot holds packets.
-
-Otherwise the entry, its valid bit and the slot's owner are written. A
-write with valid 0 always succeeds. The slot keeps its owner HopID, so
-packets still queued return their credits to it.
+A table write with valid 1 is refused with ERROR, and changes nothing, in
+the cases listed in the Ramie-XSW specification, section Path moves and
+credit resynchronization. A write with valid 0 always succeeds.
 
 Top registers
 -------------
@@ -431,14 +393,9 @@ specification, section Resets, are 64 ``clk`` cycles and 50 ns for
 After a core reset every queue, drop counter, table valid bit and reverse
 map valid bit is clear and every credit counter is 0. Packets and credit
 returns in flight are lost. An access that the reset cut off returns ERROR
-on its retry. On every core reset, before software enables any path again,
-each adapter must:
-
-* discard any partial packet in either direction,
-* empty its buffers and drop any credit return owed from before the reset,
-* reload its own ingress credits (at most 25 in total),
-* reload its egress buffer count, which software then loads into the
-  top's credit counter of each path.
+on its retry. What each adapter must do on every core reset, and the initial
+credits in both directions, are given in the Ramie-XSW specification,
+section Core reset alone.
 
 After a ring reset the core keeps forwarding packets. An access that the
 core had already taken completes there, and one that it had not taken is

@@ -392,29 +392,36 @@ Drops
 
 The rx front checks these causes in order and takes the first that
 applies. A dropped packet is discarded whole up to its ``last``. Its beats
-are taken with ``rx_ready`` and never written. Each cause has a 16-bit
-saturating counter that you can read on the ring.
+are taken with ``rx_ready`` and are not written. Each cause has a 16-bit
+saturating counter that you can read on the ring (see the interface
+specification, section Partition registers).
 
 .. list-table::
    :header-rows: 1
 
    * - Order
      - Cause
+     - Counter
      - Credit returned
    * - 1
      - bad HEC
+     - 0
      - none, because the HopID cannot be trusted
    * - 2
      - HopID 64 or above (unsupported)
+     - 1
      - none
    * - 3
      - table entry not valid (unconfigured)
+     - 2
      - one, to the HopID
    * - 4
      - length over 256
+     - 3
      - one, to the HopID
    * - 5
      - no room: fewer free blocks than ``ceil(n/4)``
+     - 4
      - one, to the HopID
 
 A bad HEC therefore loses one credit of some path for good. When the bad HEC
@@ -425,12 +432,11 @@ may be affected.
 Framing
 ~~~~~~~
 
-The header's length gives the beat count ``n``. When ``last`` comes early,
-at beat ``k < n-1``, the switch pads the packet with zero beats up to ``n``
-and holds ``rx_ready`` low while it pads. When ``last`` has not come by beat
-``n-1``, the extra beats are taken and discarded up to ``last``. Both cases
-count in the length/last mismatch counter, and the packet is delivered at its
-declared length either way.
+The rx front frames each packet by its header's length. It pads a packet
+whose ``last`` comes early with zero beats, holding ``rx_ready`` low while it
+pads, and discards the beats that follow the declared length up to
+``last``. Both cases count in the length/last mismatch counter. The rules as
+seen at the port are given in the interface specification, section Framing.
 
 Queue manager
 -------------
@@ -681,31 +687,28 @@ The count runs from the rx handshake of the header to ``tx_valid`` of the
 same beat. The specification's limit is 26 cycles, which leaves 9 cycles for
 wire stages that placed timing may call for.
 
-Credits
-=======
-
-A credit is one packet of up to 256 payload bytes. Ingress credits are
-returned on ``rx_crd`` when a packet's last beat leaves the queue memory and
-for drops 3, 4 and 5. The adapter sets its own initial ingress credits, and
-software must not give it more than its queue memory holds (25 packets).
-
-Each path has a credit counter at the top, which reset clears to 0. Software
-loads it with the link partner's buffer count. The link partner returns
-credits on ``tx_crd`` by egress HopID, and the egress stage maps them to the
-path through the reverse map.
-
 Path moves and credit resynchronization
----------------------------------------
+=======================================
 
-To move a path to a new slot or egress, or to resynchronize its credits
-after the bad HEC counter rises, you follow these steps:
+Credits are counted per packet in both directions, as the interface
+specification states in section Credits. A bad HEC loses one ingress credit
+of an unknown path, because the packet is dropped without a return. A
+credit return that arrives while the reverse map entry is not valid loses
+one egress credit. In both cases the path's credits must be set again from
+a drained state, and the same procedure moves a path to a new slot or
+egress:
 
-1. Write the table entry with valid 0.
+1. Stop the path's traffic at the ingress adapter and write the table entry
+   with valid 0.
 2. Poll the slot status until it shows no packets queued or being read.
-3. Wait until the link partner has returned its outstanding credits.
-4. Load the top's credit counter of the path with the partner's initial
-   count, while the partner reloads its own.
-5. Write the reverse map and the table entry, with valid 1.
+   Every ingress credit that was not lost is then back at the ingress
+   adapter.
+3. Wait until the egress link partner has returned its outstanding credits.
+4. Load the top's credit counter of the path with the egress link
+   partner's initial count. The egress link partner reloads its own count
+   and the ingress adapter reloads its ingress credits for the HopID.
+5. Write the egress reverse map entry and then the table entry, with
+   valid 1.
 
 A table write with valid 1 to entry ``h`` is refused with ERROR, and nothing
 changes, when any of these holds:
