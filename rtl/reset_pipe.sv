@@ -1,0 +1,13 @@
+// Reset register stage
+
+module reset_pipe (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  always_ff @(posedge clk) begin
+    reset_out_n <= reset_in_n;
+  end
+
+endmodule
