@@ -1,0 +1,731 @@
+// Per-adapter packet queues
+
+module queue_manager
+  import ramie_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         commit_valid,
+  input  logic                         commit_first,
+  input  logic                         commit_last,
+  input  logic [BEAT_W-1:0]            commit_data,
+  input  logic [SLOT_W-1:0]            commit_slot,
+  input  logic [BEATS_W-1:0]           commit_beats,
+  input  logic                         reserve_valid,
+  input  logic [2:0]                   reserve_blocks,
+  output logic [7:0]                   blocks_available,
+  output logic [1:0]                   write_pop_count,
+  input  logic                         drop_credit_valid,
+  input  logic [HOPID_W-1:0]           drop_credit_hopid,
+
+  input  logic                         grant_valid,
+  input  logic [SLOT_W-1:0]            grant_slot,
+  output logic                         head_valid,
+  output logic [SLOT_W-1:0]            head_slot,
+  output logic [BEATS_W-1:0]           head_beats,
+  output logic                         xbi_valid,
+  output logic [BEAT_W-1:0]            xbi_data,
+  output logic                         xbi_last,
+  output logic                         xbi_end,
+  output logic [BEATS_W-1:0]           xbi_remain,
+
+  output logic                         rx_crd_valid,
+  output logic [HOPID_W-1:0]           rx_crd_hopid,
+
+  input  logic                         owner_set_valid,
+  input  logic [SLOT_W-1:0]            owner_set_slot,
+  input  logic [HOPID_W-1:0]           owner_set_hopid,
+  input  logic                         owner_clear_valid,
+  input  logic [SLOT_W-1:0]            owner_clear_slot,
+  output logic [PATH_SLOTS-1:0]        slot_owner_valid,
+  output logic [PATH_SLOTS*HOPID_W-1:0] slot_owner_hopid,
+  output logic [PATH_SLOTS*BEATS_W-1:0] slot_count,
+  output logic [PATH_SLOTS-1:0]        slot_busy
+);
+
+  localparam int WRITE_QUEUE_DEPTH = 8;
+  localparam int QUEUE_PTR_W = $clog2(WRITE_QUEUE_DEPTH);
+  localparam int CREDIT_FIFO_DEPTH = 32;
+  localparam int CREDIT_PTR_W = $clog2(CREDIT_FIFO_DEPTH);
+  localparam int ROW_W = BANK_ADDR_W;
+
+  // Free list and reservations
+  logic [BLOCKS-1:0]  free_map;
+  logic               spare_valid;
+  logic [BLOCK_W-1:0] spare_block;
+  logic [7:0]         unreserved;
+  logic               release_valid;
+  logic [BLOCK_W-1:0] release_block;
+  logic               take_block;
+  logic               free_any;
+  logic [BLOCK_W-1:0] free_first;
+
+  // Find the lowest free block in two levels of eight and sixteen
+  logic [15:0]        group_any;
+  logic [2:0]         group_first [16];
+  logic [3:0]         group_pick;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_map[8*g +: 8];
+      group_first[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (free_map[8*g + i]) begin
+          group_first[g] = 3'(i);
+        end
+      end
+    end
+    group_pick = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_pick = 4'(g);
+      end
+    end
+  end
+
+  assign free_any = |group_any;
+  assign free_first = {group_pick, group_first[group_pick]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      spare_valid <= 1'b0;
+    end else begin
+      if ((!spare_valid || take_block) && free_any) begin
+        free_map[free_first] <= 1'b0;
+        spare_block <= free_first;
+        spare_valid <= 1'b1;
+      end else if (take_block) begin
+        spare_valid <= 1'b0;
+      end
+      if (release_valid) begin
+        free_map[release_block] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unreserved <= 8'(BLOCKS);
+    end else begin
+      unreserved <= unreserved - (reserve_valid ? 8'(reserve_blocks) : 8'd0) + 8'(release_valid);
+    end
+  end
+
+  assign blocks_available = unreserved;
+
+  // Place committed beats in blocks and banks
+  logic [BEATS_W-1:0] next_index;
+  logic [BLOCK_W-1:0] current_block;
+  logic [BLOCK_W-1:0] packet_block;
+  logic               packet_start;
+  logic               last_bank;
+  logic [BEATS_W-1:0] place_index;
+  logic [BLOCK_W-1:0] place_block;
+  logic [BLOCK_W-1:0] place_packet;
+  logic               place_start;
+  logic               place_bank;
+  logic [ROW_W-1:0]   place_row;
+
+  assign place_index = commit_first ? '0 : next_index;
+  assign take_block = commit_valid && place_index[1:0] == 2'd0;
+  assign place_block = take_block ? spare_block : current_block;
+  assign place_packet = commit_first ? spare_block : packet_block;
+  assign place_start = commit_first ? !last_bank : packet_start;
+  assign place_bank = place_index[0] ^ place_start;
+  assign place_row = {place_block, place_index[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_index <= '0;
+      last_bank <= 1'b1;
+    end else if (commit_valid) begin
+      next_index <= place_index + BEATS_W'(1);
+      last_bank <= place_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      current_block <= place_block;
+      packet_block <= place_packet;
+      packet_start <= place_start;
+    end
+  end
+
+  // Link the blocks of a packet
+  logic [BLOCK_W-1:0] block_link [BLOCKS];
+
+  always_ff @(posedge clk) begin
+    if (take_block && !commit_first) begin
+      block_link[current_block] <= spare_block;
+    end
+  end
+
+  // Write queue
+  logic [BEAT_W-1:0]      queue_data [WRITE_QUEUE_DEPTH];
+  logic                   queue_bank [WRITE_QUEUE_DEPTH];
+  logic [ROW_W-1:0]       queue_row [WRITE_QUEUE_DEPTH];
+  logic [BLOCK_W-1:0]     queue_packet [WRITE_QUEUE_DEPTH];
+  logic [BEATS_W-1:0]     queue_index [WRITE_QUEUE_DEPTH];
+  logic                   queue_last [WRITE_QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_head;
+  logic [QUEUE_PTR_W-1:0] queue_tail;
+  logic [QUEUE_PTR_W:0]   queue_count;
+  logic [QUEUE_PTR_W-1:0] queue_second;
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      queue_data[queue_tail] <= commit_data;
+      queue_bank[queue_tail] <= place_bank;
+      queue_row[queue_tail] <= place_row;
+      queue_packet[queue_tail] <= place_packet;
+      queue_index[queue_tail] <= place_index;
+      queue_last[queue_tail] <= commit_last;
+    end
+  end
+
+  assign queue_second = queue_head + QUEUE_PTR_W'(1);
+
+  // Give reads the bank and fill the free bank from the write queue
+  logic                read_valid;
+  logic                read_bank;
+  logic [ROW_W-1:0]    read_row;
+  logic [1:0]          bank_read;
+  logic                write_first;
+  logic                write_second;
+  logic [1:0]          bank_write;
+  logic [1:0]          bank_ce;
+  logic [1:0]          bank_we;
+  logic [ROW_W-1:0]    bank_addr [2];
+  logic [BEAT_W-1:0]   bank_wdata [2];
+  logic [BEAT_W-1:0]   bank_rdata [2];
+
+  assign bank_read[0] = read_valid && !read_bank;
+  assign bank_read[1] = read_valid && read_bank;
+
+  assign write_first = queue_count != '0 && !bank_read[queue_bank[queue_head]];
+  assign write_second = write_first && queue_count > (QUEUE_PTR_W + 1)'(1)
+    && queue_bank[queue_second] != queue_bank[queue_head] && !bank_read[queue_bank[queue_second]];
+  assign write_pop_count = 2'(write_first) + 2'(write_second);
+
+  for (genvar k = 0; k < 2; k++) begin : g_bank
+    logic first_here;
+    logic second_here;
+
+    assign first_here = write_first && queue_bank[queue_head] == 1'(k);
+    assign second_here = write_second && queue_bank[queue_second] == 1'(k);
+    assign bank_write[k] = first_here || second_here;
+    assign bank_ce[k] = bank_read[k] || bank_write[k];
+    assign bank_we[k] = !bank_read[k] && bank_write[k];
+    assign bank_wdata[k] = first_here ? queue_data[queue_head] : queue_data[queue_second];
+
+    always_comb begin
+      if (bank_read[k]) begin
+        bank_addr[k] = read_row;
+      end else if (first_here) begin
+        bank_addr[k] = queue_row[queue_head];
+      end else begin
+        bank_addr[k] = queue_row[queue_second];
+      end
+    end
+
+    bank_ram u_bank (
+      .clk   (clk),
+      .ce    (bank_ce[k]),
+      .we    (bank_we[k]),
+      .addr  (bank_addr[k]),
+      .wdata (bank_wdata[k]),
+      .rdata (bank_rdata[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head <= queue_head + QUEUE_PTR_W'(write_pop_count);
+      if (commit_valid) begin
+        queue_tail <= queue_tail + QUEUE_PTR_W'(1);
+      end
+      queue_count <= queue_count + (QUEUE_PTR_W + 1)'(commit_valid) - (QUEUE_PTR_W + 1)'(write_pop_count);
+    end
+  end
+
+  // Track how far the banks hold each packet
+  logic [BLOCKS-1:0]  packet_complete;
+  logic               writer_valid;
+  logic [BLOCK_W-1:0] writer_packet;
+  logic [BEATS_W-1:0] writer_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer_valid <= 1'b0;
+      writer_packet <= '0;
+      writer_count <= '0;
+    end else if (write_second) begin
+      writer_valid <= 1'b1;
+      writer_packet <= queue_packet[queue_second];
+      writer_count <= queue_index[queue_second] + BEATS_W'(1);
+    end else if (write_first) begin
+      writer_valid <= 1'b1;
+      writer_packet <= queue_packet[queue_head];
+      writer_count <= queue_index[queue_head] + BEATS_W'(1);
+    end else if (commit_valid && commit_first && spare_block == writer_packet) begin
+      writer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_complete <= '0;
+    end else begin
+      if (commit_valid && commit_first) begin
+        packet_complete[spare_block] <= 1'b0;
+      end
+      if (write_first && queue_last[queue_head]) begin
+        packet_complete[queue_packet[queue_head]] <= 1'b1;
+      end
+      if (write_second && queue_last[queue_second]) begin
+        packet_complete[queue_packet[queue_second]] <= 1'b1;
+      end
+    end
+  end
+
+  // Slot and packet records
+  logic [BLOCK_W-1:0] head_block [PATH_SLOTS];
+  logic [BEATS_W-1:0] head_size [PATH_SLOTS];
+  logic               head_start [PATH_SLOTS];
+  logic [BLOCK_W-1:0] tail_block [PATH_SLOTS];
+  logic [BEATS_W-1:0] packets [PATH_SLOTS];
+  logic               busy [PATH_SLOTS];
+  logic [HOPID_W-1:0] owner_hopid [PATH_SLOTS];
+  logic               owner_valid [PATH_SLOTS];
+  logic [BLOCK_W-1:0] next_block [BLOCKS];
+  logic [BEATS_W-1:0] next_beats [BLOCKS];
+  logic               next_start [BLOCKS];
+
+  // Register the grant at the east edge
+  logic              grant_hold;
+  logic [SLOT_W-1:0] grant_hold_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_hold <= 1'b0;
+      grant_hold_slot <= '0;
+    end else begin
+      grant_hold <= grant_valid;
+      grant_hold_slot <= grant_slot;
+    end
+  end
+
+  // Look up the granted slot
+  logic               grant_nonempty;
+  logic [BLOCK_W-1:0] grant_block;
+  logic [BEATS_W-1:0] grant_beats;
+  logic               grant_start;
+
+  assign grant_nonempty = grant_hold && packets[grant_hold_slot] != '0;
+  assign grant_block = head_block[grant_hold_slot];
+  assign grant_beats = head_size[grant_hold_slot];
+  assign grant_start = head_start[grant_hold_slot];
+
+  // Dequeue stage
+  logic               dequeue_valid;
+  logic               dequeue_nonempty;
+  logic [SLOT_W-1:0]  dequeue_slot;
+  logic [BLOCK_W-1:0] dequeue_block;
+  logic [BEATS_W-1:0] dequeue_rest;
+  logic               dequeue_enqueue;
+  logic [BEATS_W-1:0] new_head_beats;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeue_valid <= 1'b0;
+      dequeue_nonempty <= 1'b0;
+      dequeue_slot <= '0;
+    end else begin
+      dequeue_valid <= grant_hold;
+      dequeue_nonempty <= grant_nonempty;
+      dequeue_slot <= grant_hold_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_hold) begin
+      dequeue_block <= grant_block;
+    end
+  end
+
+  assign dequeue_rest = packets[dequeue_slot] - BEATS_W'(1);
+  assign dequeue_enqueue = commit_valid && commit_first && commit_slot == dequeue_slot;
+
+  always_comb begin
+    if (!dequeue_nonempty) begin
+      new_head_beats = '0;
+    end else if (dequeue_rest != '0) begin
+      new_head_beats = next_beats[dequeue_block];
+    end else if (dequeue_enqueue) begin
+      new_head_beats = commit_beats;
+    end else begin
+      new_head_beats = '0;
+    end
+  end
+
+  // Register the head message at the east edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_slot <= '0;
+      head_beats <= '0;
+    end else begin
+      head_valid <= dequeue_valid;
+      head_slot <= dequeue_slot;
+      head_beats <= dequeue_valid ? new_head_beats : '0;
+    end
+  end
+
+  // Link a committed packet behind its slot's tail
+  logic enqueue;
+
+  assign enqueue = commit_valid && commit_first;
+
+  always_ff @(posedge clk) begin
+    if (enqueue && packets[commit_slot] != '0) begin
+      next_block[tail_block[commit_slot]] <= spare_block;
+      next_beats[tail_block[commit_slot]] <= commit_beats;
+      next_start[tail_block[commit_slot]] <= place_start;
+    end
+  end
+
+  // Read engine state
+  logic               read_gated_clk;
+  logic               read_active;
+  logic [BLOCK_W-1:0] read_packet;
+  logic [BEATS_W-1:0] read_beats;
+  logic               read_start;
+  logic [SLOT_W-1:0]  read_slot;
+  logic [BEATS_W-1:0] read_index;
+  logic [BLOCK_W-1:0] read_block;
+  logic [BEATS_W-1:0] read_avail;
+  logic               read_probe;
+  logic               read_end_sent;
+  logic               pending_valid;
+  logic [BLOCK_W-1:0] pending_packet;
+  logic [BEATS_W-1:0] pending_beats;
+  logic               pending_start;
+  logic [SLOT_W-1:0]  pending_slot;
+  logic               confirm_valid;
+  logic               confirm_probe;
+  logic [BEATS_W-1:0] confirm_index;
+  logic               confirm_bank;
+  logic [BLOCK_W-1:0] confirm_block;
+  logic               confirm_last;
+  logic               confirm_free;
+  logic [SLOT_W-1:0]  confirm_slot;
+
+  // Choose what the read engine does this cycle
+  logic               source_valid;
+  logic [BLOCK_W-1:0] source_packet;
+  logic [BEATS_W-1:0] source_beats;
+  logic               source_start;
+  logic [SLOT_W-1:0]  source_slot;
+  logic [BEATS_W-1:0] issue_index;
+  logic               engine_free;
+  logic               start_read;
+  logic               issue_read;
+  logic               park_grant;
+
+  assign source_valid = pending_valid || grant_nonempty;
+  assign source_packet = pending_valid ? pending_packet : grant_block;
+  assign source_beats = pending_valid ? pending_beats : grant_beats;
+  assign source_start = pending_valid ? pending_start : grant_start;
+  assign source_slot = pending_valid ? pending_slot : grant_hold_slot;
+
+  // Take the header back when the probe found it not yet written
+  assign issue_index = (read_probe && read_avail == '0) ? '0 : read_index;
+  assign engine_free = !read_active || issue_index == read_beats;
+  assign start_read = source_valid && engine_free;
+  assign issue_read = !start_read && read_active && issue_index != read_beats && issue_index < read_avail;
+  assign park_grant = grant_nonempty && (pending_valid || !engine_free);
+
+  // Issue the header of a new packet before its write progress is known
+  assign read_valid = start_read || issue_read;
+  assign read_bank = start_read ? source_start : (issue_index[0] ^ read_start);
+  assign read_row = start_read ? {source_packet, 1'b0} : {read_block, issue_index[1]};
+
+  // Count the beats of the packet that the banks already hold
+  logic [BLOCK_W-1:0] avail_packet;
+  logic [BEATS_W-1:0] avail_beats;
+  logic [BEATS_W-1:0] avail_next;
+
+  assign avail_packet = start_read ? source_packet : read_packet;
+  assign avail_beats = start_read ? source_beats : read_beats;
+
+  always_comb begin
+    if (packet_complete[avail_packet]) begin
+      avail_next = avail_beats;
+    end else if (writer_valid && writer_packet == avail_packet) begin
+      avail_next = writer_count;
+    end else begin
+      avail_next = '0;
+    end
+  end
+
+  // Gate the read engine while no grant is open
+  logic read_engine_active;
+
+  assign read_engine_active = grant_hold || pending_valid || read_active || confirm_valid || !rst_n;
+
+  clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (read_engine_active),
+    .test_enable (scan_en),
+    .clk_out     (read_gated_clk)
+  );
+
+  // Advance the read engine
+  logic confirm_ok;
+  logic end_now;
+
+  always_ff @(posedge read_gated_clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_probe <= 1'b0;
+      read_end_sent <= 1'b0;
+      read_index <= '0;
+      read_avail <= '0;
+    end else begin
+      read_avail <= avail_next;
+      if (start_read) begin
+        read_active <= 1'b1;
+        read_probe <= 1'b1;
+        read_end_sent <= 1'b0;
+        read_index <= BEATS_W'(1);
+      end else begin
+        read_probe <= 1'b0;
+        if (end_now) begin
+          read_end_sent <= 1'b1;
+        end
+        if (issue_read) begin
+          read_index <= issue_index + BEATS_W'(1);
+        end else begin
+          read_index <= issue_index;
+        end
+        if (engine_free) begin
+          read_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge read_gated_clk) begin
+    if (start_read) begin
+      read_packet <= source_packet;
+      read_beats <= source_beats;
+      read_start <= source_start;
+      read_slot <= source_slot;
+      read_block <= source_packet;
+    end else if (issue_read && issue_index[1:0] == 2'd3) begin
+      read_block <= block_link[read_block];
+    end
+  end
+
+  // Hold a grant that arrives before the previous packet is issued
+  always_ff @(posedge read_gated_clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (park_grant) begin
+      pending_valid <= 1'b1;
+    end else if (start_read) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_gated_clk) begin
+    if (park_grant) begin
+      pending_packet <= grant_block;
+      pending_beats <= grant_beats;
+      pending_start <= grant_start;
+      pending_slot <= grant_hold_slot;
+    end
+  end
+
+  // Confirm each read one cycle after it was issued
+  always_ff @(posedge read_gated_clk) begin
+    if (!rst_n) begin
+      confirm_valid <= 1'b0;
+      confirm_probe <= 1'b0;
+    end else begin
+      confirm_valid <= read_valid;
+      confirm_probe <= start_read;
+    end
+  end
+
+  always_ff @(posedge read_gated_clk) begin
+    if (read_valid) begin
+      confirm_index <= start_read ? '0 : issue_index;
+      confirm_bank <= read_bank;
+      confirm_block <= start_read ? source_packet : read_block;
+      confirm_slot <= start_read ? source_slot : read_slot;
+      if (start_read) begin
+        confirm_last <= source_beats == BEATS_W'(1);
+        confirm_free <= source_beats == BEATS_W'(1);
+      end else begin
+        confirm_last <= issue_index == read_beats - BEATS_W'(1);
+        confirm_free <= issue_index == read_beats - BEATS_W'(1) || issue_index[1:0] == 2'd3;
+      end
+    end
+  end
+
+  // Drop a probe read whose header was not yet in the bank
+  assign confirm_ok = confirm_valid && (!confirm_probe || read_avail != '0);
+  assign end_now = confirm_ok && !read_end_sent && read_avail == read_beats;
+  assign release_valid = confirm_ok && confirm_free;
+  assign release_block = confirm_block;
+
+  // Register the crossbar beat at the east edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbi_valid <= 1'b0;
+      xbi_data <= '0;
+      xbi_last <= 1'b0;
+      xbi_end <= 1'b0;
+      xbi_remain <= '0;
+    end else begin
+      xbi_valid <= confirm_ok;
+      if (confirm_ok) begin
+        xbi_data <= bank_rdata[confirm_bank];
+        xbi_last <= confirm_last;
+        xbi_end <= end_now;
+        xbi_remain <= end_now ? read_beats - BEATS_W'(1) - confirm_index : '0;
+      end
+    end
+  end
+
+  // Update slot records
+  logic [PATH_SLOTS-1:0] enqueue_hit;
+  logic [PATH_SLOTS-1:0] dequeue_hit;
+  logic [PATH_SLOTS-1:0] start_hit;
+  logic [PATH_SLOTS-1:0] finish_hit;
+
+  for (genvar s = 0; s < PATH_SLOTS; s++) begin : g_slot
+    assign enqueue_hit[s] = enqueue && commit_slot == SLOT_W'(s);
+    assign dequeue_hit[s] = dequeue_valid && dequeue_nonempty && dequeue_slot == SLOT_W'(s);
+    assign start_hit[s] = grant_nonempty && grant_hold_slot == SLOT_W'(s);
+    assign finish_hit[s] = confirm_ok && confirm_last && confirm_slot == SLOT_W'(s);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        packets[s] <= '0;
+        busy[s] <= 1'b0;
+        owner_valid[s] <= 1'b0;
+        owner_hopid[s] <= '0;
+      end else begin
+        packets[s] <= packets[s] + BEATS_W'(enqueue_hit[s]) - BEATS_W'(dequeue_hit[s]);
+        if (start_hit[s]) begin
+          busy[s] <= 1'b1;
+        end else if (finish_hit[s]) begin
+          busy[s] <= 1'b0;
+        end
+        if (owner_set_valid && owner_set_slot == SLOT_W'(s)) begin
+          owner_valid[s] <= 1'b1;
+          owner_hopid[s] <= owner_set_hopid;
+        end else if (owner_clear_valid && owner_clear_slot == SLOT_W'(s)) begin
+          owner_valid[s] <= 1'b0;
+        end
+      end
+    end
+
+    // Move the head on a dequeue, or set it when a packet enters an empty slot
+    always_ff @(posedge clk) begin
+      if (dequeue_hit[s] && dequeue_rest != '0) begin
+        head_block[s] <= next_block[dequeue_block];
+        head_size[s] <= next_beats[dequeue_block];
+        head_start[s] <= next_start[dequeue_block];
+      end else if (enqueue_hit[s] && (packets[s] == '0 || dequeue_hit[s])) begin
+        head_block[s] <= spare_block;
+        head_size[s] <= commit_beats;
+        head_start[s] <= place_start;
+      end
+      if (enqueue_hit[s]) begin
+        tail_block[s] <= spare_block;
+      end
+    end
+
+    assign slot_owner_valid[s] = owner_valid[s];
+    assign slot_owner_hopid[s*HOPID_W +: HOPID_W] = owner_hopid[s];
+    assign slot_count[s*BEATS_W +: BEATS_W] = packets[s];
+    assign slot_busy[s] = busy[s];
+  end
+
+  // Credit FIFO toward rx_crd
+  logic [HOPID_W-1:0]      credit_fifo [CREDIT_FIFO_DEPTH];
+  logic [CREDIT_PTR_W-1:0] credit_head;
+  logic [CREDIT_PTR_W-1:0] credit_tail;
+  logic [CREDIT_PTR_W:0]   credit_count;
+  logic                    read_credit_valid;
+  logic [HOPID_W-1:0]      read_credit_hopid;
+  logic                    credit_pop;
+  logic [1:0]              credit_push_count;
+
+  assign read_credit_valid = confirm_ok && confirm_last;
+  assign read_credit_hopid = owner_hopid[confirm_slot];
+  assign credit_pop = credit_count != '0;
+  assign credit_push_count = 2'(drop_credit_valid) + 2'(read_credit_valid);
+
+  always_ff @(posedge clk) begin
+    if (drop_credit_valid) begin
+      credit_fifo[credit_tail] <= drop_credit_hopid;
+    end
+    if (read_credit_valid) begin
+      credit_fifo[credit_tail + CREDIT_PTR_W'(drop_credit_valid)] <= read_credit_hopid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_head <= '0;
+      credit_tail <= '0;
+      credit_count <= '0;
+      rx_crd_valid <= 1'b0;
+      rx_crd_hopid <= '0;
+    end else begin
+      credit_tail <= credit_tail + CREDIT_PTR_W'(credit_push_count);
+      credit_head <= credit_head + CREDIT_PTR_W'(credit_pop);
+      credit_count <= credit_count + (CREDIT_PTR_W + 1)'(credit_push_count) - (CREDIT_PTR_W + 1)'(credit_pop);
+      rx_crd_valid <= credit_pop;
+      if (credit_pop) begin
+        rx_crd_hopid <= credit_fifo[credit_head];
+      end
+    end
+  end
+
+  // Invariants
+  write_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(commit_valid && queue_count == (QUEUE_PTR_W + 1)'(WRITE_QUEUE_DEPTH) && write_pop_count == 2'd0));
+
+  credit_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    (credit_count + (CREDIT_PTR_W + 1)'(credit_push_count) - (CREDIT_PTR_W + 1)'(credit_pop))
+      <= (CREDIT_PTR_W + 1)'(CREDIT_FIFO_DEPTH));
+
+  grant_to_empty_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant_hold && packets[grant_hold_slot] == '0));
+
+  block_without_spare: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_block && !spare_valid));
+
+  grant_during_dequeue: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant_hold && dequeue_valid && grant_hold_slot == dequeue_slot));
+
+  grant_while_parked: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant_nonempty && pending_valid));
+
+  slot_count_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(enqueue && packets[commit_slot] == '1));
+
+endmodule
