@@ -172,10 +172,11 @@ module pair_registers
   logic [15:0]           counter_value;
 
   always_comb begin
-    if (counter_index == 3'd7) begin
-      counter_value = 16'(blocks_available[side*8 +: 8]);
-    end else begin
-      counter_value = counters[side][counter_index];
+    counter_value = 16'(blocks_available[side*8 +: 8]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counter_index == 3'(k)) begin
+        counter_value = counters[side][k];
+      end
     end
   end
 
