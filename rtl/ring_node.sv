@@ -37,8 +37,6 @@ module ring_node
   logic [CFG_ADDR_W-1:0] access_addr;
   logic [CFG_DATA_W-1:0] access_wdata;
   logic                  request;
-  logic                  result_seen;
-  logic                  result_error;
   logic [CFG_DATA_W-1:0] result_rdata;
   logic                  acknowledge_sync;
   logic                  core_up_sync;
@@ -85,7 +83,8 @@ module ring_node
   assign in_retry = ring_in_data[10];
   assign in_status = ring_in_data[9:8];
   assign take = header_word && in_hop == 4'd0 && in_status == STATUS_OPEN;
-  assign finished = access_pending && result_seen;
+  // Read the core's result registers directly, because they settle before the acknowledge passes its synchronizer
+  assign finished = access_pending && request && acknowledge_sync;
 
   always_comb begin
     start_access = 1'b0;
@@ -97,7 +96,7 @@ module ring_node
       start_access = take;
     end else if (in_retry && finished) begin
       collect = take;
-      reply_status = result_error ? STATUS_ERROR : STATUS_OK;
+      reply_status = core_error ? STATUS_ERROR : STATUS_OK;
     end
   end
 
@@ -141,8 +140,6 @@ module ring_node
       access_launch <= 1'b0;
       access_write <= 1'b0;
       request <= 1'b0;
-      result_seen <= 1'b0;
-      result_error <= 1'b0;
       result_rdata <= '0;
     end else begin
       if (ring_in_valid) begin
@@ -174,12 +171,8 @@ module ring_node
         request <= 1'b0;
       end
 
-      if (request && acknowledge_sync && !result_seen) begin
-        result_seen <= 1'b1;
-        result_error <= core_error;
+      if (collect) begin
         result_rdata <= core_rdata;
-      end else if (collect || start_access) begin
-        result_seen <= 1'b0;
       end
     end
   end
