@@ -59,7 +59,10 @@ The switch frames a packet by its header's length, not by ``P_rx_last``.
   ``P_rx_last``.
 
 In both cases the packet leaves at its declared length, with ``P_tx_last``
-on beat ``n-1``, and the length/last mismatch counter counts one.
+on beat ``n-1``, and the length/last mismatch counter counts one. A packet
+that is then dropped for no room is padded and counted in the same way. A
+packet with any other fault is taken up to ``P_rx_last`` without padding and
+is not counted as a mismatch.
 
 Drops
 -----
@@ -121,8 +124,10 @@ Configuration ring
 
 The ring master sends frames on ``ring_in_valid`` and ``ring_in_data`` and
 receives them back on ``ring_out_valid`` and ``ring_out_data``, on
-``ring_clk``. A frame is 4 words on consecutive cycles with
-``ring_in_valid`` high. Frames may follow each other with no idle cycle.
+``ring_clk``. A frame is 4 words, each sent with ``ring_in_valid`` high.
+The nodes count valid words modulo 4 from the end of a ring reset, so the
+master may leave idle cycles between words and between frames, but it must
+not lose or add a word.
 
 .. list-table:: Frame words
    :header-rows: 1
@@ -157,8 +162,14 @@ receives them back on ``ring_out_valid`` and ``ring_out_data``, on
 The nodes are, in ring order, ``u_pair3`` (hop 0), ``u_pair2`` (1),
 ``u_pair1`` (2), ``u_pair0`` (3) and the top (4). Each node delays the ring
 by one cycle, so a frame comes back 5 ``ring_clk`` cycles after it was sent.
-A node takes a frame whose hop is 0 and passes every other frame on with
-its hop reduced by 1.
+A node takes a frame whose header shows hop 0 and status 3, and the frame
+leaves it with hop 0 and the node's status. Every other header leaves a
+node with its hop reduced by 1 modulo 16, frames taken upstream included.
+A frame taken by hop ``k`` therefore comes back with hop ``k - 4`` modulo 16
+(12 for hop 0, 0 for the top), and a frame that no node takes comes back
+with status 3 and its hop reduced by 5. Words w1 to w3 pass unchanged,
+except that a frame collecting a finished read carries the read data in w2
+and w3.
 
 The master sends every frame with status 3 (not taken). The node that takes
 it writes one of these codes.
@@ -194,13 +205,19 @@ The master must resend every frame that returned BUSY, in its original
 order, with the retry bit on the first resent frame. Because a pending node
 refuses every later frame until it sees the retry bit, frames to one node
 execute in the order they were sent, and the last value written stands.
+The node does not compare the collecting frame's address or write bit with
+those of the frame that started the access, so the master must resend the
+same frame. When the master waits at least 8 ``ring_clk`` cycles after w3 of
+the first frame before the retry, an access normally completes in two
+frames.
 
 Registers
 =========
 
 Addresses are in w1 and data is 32 bits. Bits not listed read as 0 and are
-ignored on a write. An access to any address not listed returns ERROR, as
-does a write to a read-only register other than a counter clear.
+ignored on a write. An access to an address not listed returns ERROR, and
+so does a write to a read-only register other than a write of 0 to a
+counter that the table marks as cleared by it.
 
 Partition registers
 -------------------
@@ -218,7 +235,7 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
    * - 0x0000 + h
      - lane HopID table entry
      - [31] valid, [24:22] egress adapter, [21:16] egress HopID, [15:11]
-       slot, [10:8] priority, [7:0] weight
+       slot, [10:8] priority (7 highest), [7:0] weight
      - RW, write rule below
    * - 0x1000 + h
      - proto HopID table entry
@@ -235,7 +252,7 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
    * - 0x4000 + k
      - lane counters, ``k`` = 0 to 7
      - [15:0]
-     - RO, a write of 0 clears ``k`` 0 to 6
+     - RO, a write of 0 clears ``k`` 0 to 6, any other write is ERROR
    * - 0x4100 + s
      - lane slot status
      - [16] owner valid, [13:8] owner HopID, [5] being read, [4:0] packets
@@ -276,7 +293,11 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
    * - 7
      - free blocks (a level, 0 to 128, not cleared by a write)
 
-Counters 0 to 6 are 16 bits and saturate at 0xFFFF.
+Counters 0 to 6 are 16 bits and saturate at 0xFFFF. The unmapped tx credit
+counter counts in the cycle after ``P_tx_crd_valid`` is registered.
+
+A table entry reads as 0 until it is written after a core reset, although
+its SRAM word is kept. A reverse map entry reads as 0 after a core reset.
 
 A table write with valid 1 is refused with ERROR, and changes nothing, in
 the cases listed in the Ramie-XSW specification, section Path moves and
@@ -340,6 +361,8 @@ outcome is as follows.
        + return, saturating at 63.
    * - A ring read of a counter that changes in that cycle
      - The read returns the value before that cycle's update.
+   * - A ring write of 0 and an increment on one drop counter
+     - The counter is cleared and the increment is lost.
    * - A write and a read on one bank
      - The read goes first. The write waits in the write queue, and
        ``P_rx_ready`` falls only when that queue is full.
@@ -388,7 +411,8 @@ specification, section Resets, are 64 ``clk`` cycles and 50 ns for
      - low
    * - ``ring_in_valid``
      - taken as usual
-     - ignored
+     - ignored during reset and for up to 5 ``ring_clk`` cycles after
+       ``ring_rst_n`` rises
 
 After a core reset every queue, drop counter, table valid bit and reverse
 map valid bit is clear and every credit counter is 0. Packets and credit
@@ -400,4 +424,6 @@ section Core reset alone.
 After a ring reset the core keeps forwarding packets. An access that the
 core had already taken completes there, and one that it had not taken is
 lost. The master must resend every frame whose final status it has not
-seen.
+seen. It must wait 6 ``ring_clk`` cycles after ``ring_rst_n`` rises before it
+sends the first word, because a word that a node ignores would shift the
+word count of every later frame.

@@ -352,14 +352,16 @@ Rx front
 
 One ``rx_front`` serves each side. The port register captures
 ``rx_valid``, ``rx_last`` and ``rx_data`` when ``rx_valid`` and ``rx_ready``
-are both high. ``rx_ready`` is itself a register.
+are both high. ``rx_ready`` is a register and does not depend on
+``rx_valid``.
 
-On the first beat of a packet the rx front checks the HEC, checks that the
-HopID is below 64 and the length is at most 256, and reads the entry's valid
-bit. The 64 valid bits are registers that reset clears, because the SRAM
-holds no known value after power-up. In the same cycle it reads the HopID
-table (``fakeram7_64x28`` behind ``table_ram``) at HopID[5:0]. The read data
-is valid in the next cycle and is held in the lookup register.
+In the cycle after the header enters the port register, the rx front checks
+the HEC, the HopID (below 64), the entry's valid bit and the length (at most
+256). In the same cycle it reads the HopID table (``fakeram7_64x28`` behind
+``table_ram``) at HopID[5:0]. The read data is valid in the next cycle and is
+held in the lookup register, and the no-room check is made in that cycle.
+The 64 valid bits per side are registers that reset clears, because the SRAM
+holds no known value after power-up.
 
 .. list-table:: HopID table entry (28-bit SRAM word)
    :header-rows: 1
@@ -375,17 +377,23 @@ is valid in the next cycle and is held in the lookup register.
    * - 15:11
      - slot (5-bit field, below ``PATH_SLOTS``)
    * - 10:8
-     - priority
+     - priority (7 is the highest)
    * - 7:0
      - weight
 
 A header lookup has priority at the table SRAM. A ring access to the table
 waits for a cycle without a lookup, which can take a while when one-beat
-packets arrive back to back. A lookup and a ring write to the same entry in
-one cycle see the old entry.
+packets arrive back to back.
 
-An accepted packet has its header rewritten and is passed to the queue
-manager with its slot, egress adapter, priority, weight and beat count.
+An accepted packet has its header rewritten, reserves ``ceil(n/4)`` blocks
+and is passed to the queue manager with its slot, egress adapter, priority,
+weight and beat count.
+
+``rx_ready`` is high in a cycle only when no padding is due and fewer than 8
+beats have been taken or padded without yet being written to a bank. Those
+beats sit in the port register, the table read stage, the lookup register
+and the write queue. An uncontended stream keeps about 4 of them in flight,
+so about 4 entries absorb bank conflicts before ``rx_ready`` falls.
 
 Drops
 ~~~~~
@@ -393,8 +401,7 @@ Drops
 The rx front checks these causes in order and takes the first that
 applies. A dropped packet is discarded whole up to its ``last``. Its beats
 are taken with ``rx_ready`` and are not written. Each cause has a 16-bit
-saturating counter that you can read on the ring (see the interface
-specification, section Partition registers).
+saturating counter, which you can read on the ring.
 
 .. list-table::
    :header-rows: 1
@@ -420,23 +427,27 @@ specification, section Partition registers).
      - 3
      - one, to the HopID
    * - 5
-     - no room: fewer free blocks than ``ceil(n/4)``
+     - no room: fewer free blocks than ``ceil(n/4)``, counting reserved
+       blocks as used
      - 4
      - one, to the HopID
 
 A bad HEC therefore loses one credit of some path for good. When the bad HEC
-counter rises, software must run the credit resynchronization of section
-Path moves and credit resynchronization on each path of that adapter that
-may be affected.
+counter rises, software must run the procedure of section Path moves and
+credit resynchronization on each path of that adapter that may be affected.
 
 Framing
 ~~~~~~~
 
-The rx front frames each packet by its header's length. It pads a packet
-whose ``last`` comes early with zero beats, holding ``rx_ready`` low while it
-pads, and discards the beats that follow the declared length up to
-``last``. Both cases count in the length/last mismatch counter. The rules as
-seen at the port are given in the interface specification, section Framing.
+The rx front frames each packet that passed checks 1 to 4 by its header's
+length. When ``last`` comes on beat ``k < n-1``, it adds ``n-1-k`` zero beats,
+one a cycle, with ``rx_ready`` low. The next packet's header may already
+have been taken into the port register and waits there, and ``rx_ready``
+rises in the cycle after the last pad. When ``last`` has not come by beat
+``n-1``, the further beats are taken at full rate and discarded up to
+``last``. Either case counts once in the length/last mismatch counter, also
+for a packet that is then dropped for no room (its pads are discarded). A
+packet dropped by checks 1 to 4 is neither padded nor counted as a mismatch.
 
 Queue manager
 -------------
@@ -446,56 +457,131 @@ adapter in two banks (``fakeram_256x128`` behind ``bank_ram``). The 512
 rows form 128 blocks of 4 beats. Beat ``b`` of a packet goes to bank
 ``b[0] ^ s`` at row ``{block, b[1]}``, where block is the packet's
 ``(b>>2)``-th block. The start bit ``s`` is chosen for each packet so that
-its header goes to the bank opposite the adapter's last write, and it is
-kept with the packet. Writes and reads then alternate between the banks
-across packet boundaries as well as inside them.
+its header goes to the bank opposite the adapter's last written beat, and it
+is kept with the packet. After reset the first header goes to bank 0.
+Consecutive beats then alternate between the banks across packet boundaries
+as well as inside them.
 
-The free list holds all 128 blocks after reset. A header reserves
-``ceil(n/4)`` blocks, which is the no-room check, and blocks are taken as the
-packet is written. Next-block links are registers (128 x 7 bits). Each
+The free list is a 128-bit vector, all free after reset, with one block
+fetched ahead so that one block a cycle can be taken for back-to-back
+one-beat packets. Next-block links are registers (128 x 7 bits). Each
 packet, indexed by its first block, keeps its beat count, start bit and the
-first block of the next packet in its slot. Each slot keeps its head and tail
-packets, its count of queued packets not yet granted and a busy flag while
-it is being read. A slot owner register holds the owner HopID and an owner
-valid bit, which serve the credit returns and the table write rule.
+first block of the next packet in its slot. Each slot keeps its head and
+tail packets, a 5-bit count of queued packets not yet granted and a flag
+while it is being read. A slot owner register holds the owner HopID and an
+owner valid bit, which serve the credit returns and the table write rule.
 
 A 17-beat packet takes 5 blocks, so an adapter's 128 blocks hold 25 such
 packets. This is the upper bound for the credits that an adapter may be
-given in total.
+given in total, and the slot counts and the credit FIFO rely on it.
 
-Writes pass through a write queue of 4 entries beyond the beats in flight
-from the rx port register. A read has priority at a bank. In a cycle
-without a read each bank takes one write, in order: the head of the queue,
-then the next entry if it is for the other bank. ``rx_ready`` falls only
-when the write queue is full or the rx front pads a packet.
+A read has priority at a bank. In each cycle the head of the write queue is
+written if its bank is free, and the next entry too if it is for the other
+bank and that bank is free.
 
-The read engine reads the granted slot's head packet one beat a cycle. A
-read that reaches its writer, so that the beat is not yet in the bank,
-waits, and that cycle leaves as a gap. The end notice goes with the first
-beat read after every remaining beat of the packet is in the banks. A block
-is freed after its last beat is read. When the last beat of the packet is
-read, one credit is returned to the slot owner's HopID.
+The read engine starts on the cycle its grant register is loaded, provided
+the previous packet's last read was issued earlier, so a new header can
+leave on ``S_xbi`` in the cycle after the previous ``S_xbi_last``. It issues
+the header read before it knows how far the packet has been written. A beat
+that is not yet in its bank is not sent (a gap), and the engine waits
+without holding a bank until the stored beat count, a register that trails
+the bank writes by one cycle, covers it. The end notice goes on the first
+beat read while that count equals the packet's beat count, so in cut-through
+it can come one beat later than the earliest possible beat. A block is
+freed when its last beat has been read, and one credit is pushed for the
+slot owner's HopID when the packet's last beat has been read.
 
-The head message leaves at a fixed delay after the grant input register.
-The enqueue message leaves from the same pipeline register that increments
-the slot count. Credit returns from drops and from completed reads share
-``rx_crd`` through a small FIFO, which must never overflow (asserted). A
-grant to an empty slot must not happen. It is asserted against and
-ignored.
+A grant that arrives while the engine is still busy is parked, one deep,
+and started as soon as the engine is free. Its head message still leaves
+at the fixed delay. A grant to an empty slot starts no read and is answered
+by a head message with beat count 0. A second early grant while one is
+parked, a second grant to one slot within 2 cycles and a grant to an empty
+slot are protocol errors of the top and are asserted against.
+
+Credit returns from drops (pushed in the no-room check cycle) and from
+completed reads share ``rx_crd`` through a 32-entry FIFO, which takes two
+pushes and gives one return a cycle. Its overflow, the write queue's
+overflow and slot count overflow are asserted against.
 
 Egress stage
 ------------
 
 One ``egress_stage`` per side registers ``S_egr_*`` on entry, holds up to 8
 beats in a skid buffer and drives ``tx_valid``, ``tx_data`` and ``tx_last``
-from the tx port register. ``S_egr_ready`` pulses for each beat that moves
-from the skid buffer toward the tx port register.
+from the tx port register. When the skid buffer is empty and the tx port
+register is free, a beat goes from the input register straight to the tx
+port register. ``S_egr_ready`` pulses once for each beat that moves from the
+input register or the skid buffer into the tx port register. With the top's
+8 space credits the input register and skid buffer never hold more than 8
+beats (asserted).
 
 The reverse map holds 64 registers, one per egress HopID, each with a valid
-bit, the ingress adapter (3 bits) and the slot (5 bits). A ``tx_crd_valid``
-with ``tx_crd_hopid`` ``h`` sends ``S_ecrd_valid`` with path
-``{adapter, slot}`` when ``map[h]`` is valid. Otherwise the credit is
-discarded and counted.
+bit, the ingress adapter (3 bits) and the slot (5 bits), all cleared by
+reset. A ``tx_crd_valid`` with ``tx_crd_hopid`` ``h`` is registered and sends
+``S_ecrd_valid`` with path ``{adapter, slot}`` when ``map[h]`` is valid.
+Otherwise the credit is discarded and counted.
+
+Register block
+--------------
+
+``pair_registers`` serves one ring access at a time. Direct registers
+answer 3 cycles after ``cfg_valid``, table writes after about 5 cycles and
+table reads after about 6, or later while headers hold the table port.
+
+The table write rule of section Path moves and credit resynchronization is
+evaluated from the slot records at the start of the access. Packets still in
+the 3-cycle lookup pipeline are not yet counted in their slot. The rule is
+sound only because ring accesses to one node are many cycles apart, and the
+path move procedure polls the slot status after it disables the entry.
+
+An accepted write with valid 1 writes the SRAM word, the valid bit and the
+slot owner, and the slot that the entry owned before, if another, loses its
+owner valid bit. A write with valid 0 writes the SRAM word and clears the
+valid bit and the owner valid bit of the entry's slot, which keeps its owner
+HopID. The block keeps 64 written bits per side, so an entry not written
+since the last core reset reads as 0 although the SRAM still holds its old
+word.
+
+East port timing
+----------------
+
+The partition's east ports keep these delays, with cycle ``c`` the period
+in which a port is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the partition port
+     - Following event
+     - Delay
+   * - header handshake on ``rx`` in cycle ``h``
+     - ``S_enq_valid``
+     - cycle ``h+4``, or later when the header waited behind pads
+   * - ``S_grant_valid`` in cycle ``g``
+     - ``S_head_valid`` for the granted slot
+     - cycle ``g+3``, once for every grant
+   * - ``S_grant_valid`` in cycle ``g``
+     - first ``S_xbi_valid`` beat (the header)
+     - cycle ``g+3`` at the earliest, when the header was in its bank by the
+       end of cycle ``g``
+   * - ``S_grant_valid`` in cycle ``g``, packet wholly in the banks
+     - ``S_xbi_end`` with ``S_xbi_remain = n-1``
+     - on the header in cycle ``g+3``, with the ``n`` beats in cycles ``g+3``
+       to ``g+2+n``
+   * - ``S_xbi_last`` in cycle ``x``
+     - ``rx_crd_valid`` for the slot owner's HopID
+     - cycle ``x+1`` when the credit FIFO is otherwise empty
+   * - ``S_egr_valid`` in cycle ``c``, skid buffer empty
+     - ``tx_valid`` of that beat
+     - cycle ``c+2``
+   * - ``tx_crd_valid`` in cycle ``c``, map entry valid
+     - ``S_ecrd_valid``
+     - cycle ``c+2``
+
+The end notice's ``S_xbi_remain`` is ``n-1-b`` on beat ``b``, so a one-beat
+packet has its end notice and ``S_xbi_last`` on the header with remain 0.
+The head message sees an enqueue of the same slot whose ``S_enq_valid`` is in
+cycle ``g+3`` or earlier, and reports it when it becomes the new head.
 
 Ring node
 ---------
@@ -735,15 +821,41 @@ partitions need no strap.
 
 Each node adds one ``ring_clk`` register stage (ring_in, register,
 ring_out), so a word needs 5 ``ring_clk`` cycles through the ring. The node
-decodes frames, writes the status field and hands accesses to the core
-clock through a request and acknowledge handshake. The request and
-acknowledge each cross through a two-flop synchronizer (``sync_cell``), and
-the address and data are held stable while the request is up.
+counts valid words modulo 4 to find each frame's header, which a ring reset
+sets back to word 0. It takes a frame whose header shows hop 0 and status 3,
+and it writes its status into that header. It passes every other header
+with its hop reduced by 1 (modulo 16), frames taken upstream included.
+
+An access crosses into the core clock through a four-phase request and
+acknowledge handshake. After word 3 of the frame that starts the access,
+the ring side raises the request and holds the address, data and write bit
+in ring registers. The core side sees the request through a two-flop
+synchronizer (``sync_cell``), copies the fields into its ``cfg_*``
+registers, holds ``cfg_valid`` until ``cfg_done``, registers the error flag
+and read data, and raises the acknowledge. The ring side sees the
+acknowledge through its own two-flop synchronizer and captures the result.
+The frame that collects the result lowers the request, and the core side
+lowers the acknowledge when it sees the request low. A new access may be
+taken while the acknowledge is still falling, and its request rises once the
+synchronized acknowledge is low. A retry sent at least about 8 ``ring_clk``
+cycles after word 3 of the first frame normally finds the access finished.
 
 On the core side the node offers ``cfg_valid``, ``cfg_write``,
-``cfg_addr[15:0]``, ``cfg_wdata[31:0]`` (held until done), ``cfg_done`` (a
-pulse), ``cfg_error`` and ``cfg_rdata[31:0]``. Each level decodes these in its
-own register block (``pair_registers``, ``top_registers``).
+``cfg_addr[15:0]``, ``cfg_wdata[31:0]`` (stable while ``cfg_valid`` is high),
+and takes ``cfg_done`` (a pulse, at most one per access), ``cfg_error`` and
+``cfg_rdata[31:0]``. Each level decodes these in its own register block
+(``pair_registers``, ``top_registers``).
+
+A core-side register (``core_up``, 0 during a core reset) is synchronized
+into ``ring_clk``. While it is low, taken frames return BUSY and start
+nothing. When a core reset ends with the request still high, the core side
+answers ERROR without executing the access. A ring reset clears the ring
+side, so a pending access is lost and the request falls. An access that the
+core side is executing completes, and its acknowledge returns to 0 unseen.
+
+The collecting frame's address and write bit are not compared with those of
+the frame that started the access. The master must therefore resend the
+same frame, as the retry rule requires.
 
 The frame format, status codes, two-pass access, retry rule and every
 register are given in the interface specification, sections Configuration
@@ -821,21 +933,26 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. The top
 synchronizes each once through two flops (``reset_sync``) and then sends it
 through two more register stages, one at the top and one inside the
-partition. The top's own logic gets the same count of stages, so every
-level leaves reset in the same cycle. Registers reset synchronously,
-because no ASAP7 scan flop has an asynchronous reset. Reset forces every
-clock gate open, coarse and fine.
+partition (``reset_pipe``). The top's own logic gets the same count of
+stages, so every level leaves reset in the same cycle. Registers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Reset
+forces every clock gate open, coarse and fine.
+
+Every control register has a reset. Data registers (port data, pipeline
+data, write queue data, block links, packet records, slot head and tail,
+skid data and the held ring fields) have none, except the output data
+registers ``S_xbi_data`` and ``tx_data``, which reset to 0 so that no output
+is unknown after reset.
 
 Core reset alone
 ----------------
 
-A core reset clears every queue, free list, counter, table valid bit,
-reverse map valid bit and slot owner, and sets every credit counter to 0.
-The SRAM contents are not cleared and are not needed, because every read
-is guarded by a valid bit or a written row. While the core side is in reset,
+A core reset clears every queue, free list, drop counter, table valid bit,
+reverse map entry and slot owner, and sets every credit counter to 0. The
+SRAM contents are not cleared and are not needed, because every read is
+guarded by a valid bit or a written row. While the core side is in reset,
 ring frames to its node return BUSY and start nothing, and an access that
-the reset cut off returns ERROR on its retry. The ring keeps passing frames
-to other nodes.
+the reset cut off returns ERROR on its retry. The ring keeps passing frames.
 
 Because the switch forgets every packet and credit, each adapter must do
 these on every core reset, before software enables its paths again:
@@ -852,10 +969,11 @@ Ring reset alone
 ----------------
 
 A ring reset clears the ring side of every node: the ring register stages,
-the frame decoder and the ring side of the handshake. An access that the core
-side had already taken completes there. One that it had not taken is lost.
-The ring master must resend every frame whose final status it has not seen.
-``ring_out_valid`` is low during a ring reset. The core side keeps running
+the word counter and the ring side of the handshake. An access that the
+core side had already taken completes there. One that it had not taken is
+lost. The ring master must resend every frame whose final status it has not
+seen. ``ring_out_valid`` is low during a ring reset, and words sent to the
+ring before the nodes leave reset are ignored. The core side keeps running
 and forwarding packets.
 
 Minimum reset lengths
@@ -865,33 +983,62 @@ A core reset must reach every register and hold it for at least one edge
 with the clock gates open. From the ``rst_n`` pin that takes up to 3 cycles
 through the synchronizer (2 flops and 1 cycle of metastability), 2
 distribution stages, 1 cycle for a clock gate's latch to open and 1 clock
-edge, so 7 ``clk`` cycles. The ring side of each node must also see the core
-reset, drop any pending request and have the drop seen by the core side
-before the core leaves reset. That takes 3 ``ring_clk`` cycles through its
-synchronizer, 1 to drop the request and 3 ``clk`` cycles back, about 44 ns.
-The specification therefore requires ``rst_n`` low for at least 64 ``clk``
-cycles and at least 50 ns, which covers both with margin.
+edge, so 7 ``clk`` cycles. The ring side of each node must also see the
+reset through the ``core_up`` synchronizer, so that frames to the node
+return BUSY and the access that the reset cut off is answered ERROR. That
+takes up to 3 ``ring_clk`` cycles after the core enters reset, about 35 ns
+from the pin. The specification requires ``rst_n`` low for at least 64
+``clk`` cycles and at least 50 ns, which covers both with margin.
 
 A ring reset needs 3 ``ring_clk`` cycles through its synchronizer, 2
 distribution stages and 1 clock edge, and the ring is not gated. The
-acknowledge of a handshake that was in flight must also return to idle,
-which takes 2 more ``ring_clk`` cycles. The specification therefore requires
-``ring_rst_n`` low for at least 8 ``ring_clk`` cycles.
+acknowledge synchronizer must also settle to the core side's value before
+the ring side leaves reset, which takes 2 more cycles. The specification
+therefore requires ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles.
 
-Either reset may be applied alone or both together. While either side of a
-port is in reset the port accepts nothing and sends nothing.
+The same stages delay the end of each reset. The ring nodes leave reset at
+most 5 ``ring_clk`` cycles after ``ring_rst_n`` rises, so the ring master
+must wait 6 ``ring_clk`` cycles before it sends the first word. Either reset
+may be applied alone or both together. While either side of a port is in
+reset the port accepts nothing and sends nothing.
 
 Clock gating
 ============
 
 Each datapath has a coarse clock gate (``clock_gate``, around
 ``ICGx*_ASAP7_75t_L``, with ``SE`` tied to ``scan_en``) at the root of its
-subtree: the rx front behind its port register, the queue reads, the egress
-stage, each crossbar slice and egress buffer, and the path state. The enable
-is activity in that unit or reset. Synthesis adds fine gates below them from
-register enables. The port registers, the handshake state and the ring stay
-on the ungated clock. The idle power target counts the whole clock tree, so
-the ungated trunk is kept short.
+subtree. Its enable is activity in that unit or reset. Synthesis adds fine
+gates below them from register enables (about 2,300 in a partition). The
+idle power target counts the whole clock tree, so the ungated trunk is kept
+short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coarse gate
+     - Registers behind it
+     - Enable
+   * - rx front (per side)
+     - table read stage and lookup register
+     - port register valid, padding, either stage valid, or reset
+   * - queue reads (per side)
+     - read engine, parked grant, read confirm stage
+     - grant register valid, parked grant, read active, confirm valid, or
+       reset
+   * - egress stage (per side)
+     - skid buffer data and pointers
+     - egress input register valid, skid buffer not empty, or reset
+   * - each crossbar slice and egress buffer
+     - slice output register, buffer write queue, pointers and output stage
+     - activity in the unit, or reset
+   * - path state
+     - per-path records
+     - activity in the unit, or reset
+
+In a partition the rx port register, the enqueue, head, ``S_xbi``, tx,
+egress input and credit registers, the free list, slot records, write
+queue, table valid bits, reverse map, register block and ring node stay on
+the ungated clock.
 
 Floorplan
 =========
@@ -938,12 +1085,12 @@ banks on M5 and M6, so M6 tracks are budgeted against the power straps.
    * - partition ring out
      - north
 
-First size estimate
--------------------
+Size
+----
 
-The estimate takes 52% utilization (cell and macro area over the core
-area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
-(1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2).
+The first estimate takes 52% utilization (cell and macro area over the
+core area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by
+84.0 um (1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2).
 
 .. list-table::
    :header-rows: 1
@@ -962,19 +1109,32 @@ area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
      - 48,300 um2
    * - shape
      - 176 by 100 um
-     - 116 by 440 um
+     - 112 by 440 um
 
 A partition is 100 um tall so that an 84 um bank fits with standard cell
 rows above and below it, and its width follows from the area. Four
-partitions and three 12 um channels take 436 um, so the core is 440 um tall.
-The spine's area alone needs 110 um of width. Its stripes hold two facing
-pairs of banks side by side (2 x (16.72 + 12 + 16.72) = 91 um) and the
-crossbar slices and boundary registers beside them, so it is set at 116 um.
-With an 8 um west channel the die is about 300 by 440 um (1.47 times as tall
-as wide). The top's cell count was put at 17,000 in early planning, but its
-registers, crossbar multiplexers and path state alone come to about 19,000,
-which is the figure used here. These figures will be replaced by the cell
-counts of the first synthesis, which also sets ``PATH_SLOTS``.
+partitions, three 8 um channels and 8 um margins north and south take
+440 um. The spine's area needs 110 um of width. Each stripe holds two
+facing pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with
+the crossbar slices and boundary registers beside them, so the spine is set
+at 112 um. With an 8 um west channel the die is 296 by 440 um, 1.49 times as
+tall as wide. The top's cell count was put at 17,000 in early planning, but
+its registers, crossbar multiplexers and path state alone come to about
+19,000, which is the figure used here.
+
+The first synthesis of the partition (``PATH_SLOTS`` = 16, slow corner, fine
+clock gating on, no scan) replaces the partition's column. It has 40,979
+standard cells (15,646 flip-flops and 2,305 clock gates) in 7,643 um2, or
+0.19 um2 per cell. Scan flops add about 1,140 um2. At 52% the partition then
+needs (7,643 + 1,140 + 5,793) / 0.52 = 28,000 um2, about 222 by 126 um at
+the partition's aspect of 1.76, which is 60% more than the estimate. Its
+size is set by the per-block state of the queue managers and by the skid
+buffers and reverse maps, not by ``PATH_SLOTS``: 8 slots give 37,603 cells
+and 24 slots 41,408. Without fine clock gating it would need about 59,000
+cells, above the specification's 48,000-cell limit, so synthesis must keep
+fine gating on. Its timing estimate (+3 ps of slack at 1,176 ps) rests on
+the typical-only SRAM model. The top's first synthesis sets ``PATH_SLOTS``
+and the die.
 
 Power and routing
 =================
