@@ -1,0 +1,62 @@
+{
+  "top": "ramie_xsw",
+  "files": [
+    "rtl/ramie_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_pipe.sv",
+    "rtl/clock_gate.sv",
+    "rtl/table_ram.sv",
+    "rtl/bank_ram.sv",
+    "rtl/ring_node.sv",
+    "rtl/rx_front.sv",
+    "rtl/queue_manager.sv",
+    "rtl/egress_stage.sv",
+    "rtl/pair_registers.sv",
+    "rtl/port_pair.sv",
+    "rtl/reset_sync.sv",
+    "rtl/pair_interface.sv",
+    "rtl/path_state.sv",
+    "rtl/head_select.sv",
+    "rtl/allocator.sv",
+    "rtl/crossbar_slice.sv",
+    "rtl/egress_buffer.sv",
+    "rtl/top_registers.sv",
+    "rtl/ramie_xsw.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ramie_tb",
+    "files": ["tb/ramie_tb_pkg.sv", "tb/ramie_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=resets",
+      "+test=bank_phase",
+      "+test=framing",
+      "+test=short_streams",
+      "+test=one_credit",
+      "+test=ring_burst",
+      "+test=path_moves",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ramie_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "port_pair"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/ramie_xsw.func.sdc"]},
+  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,85 @@
+# Port pair partition sign-off
+
+include = "signoff/port_pair.limits.toml"
+design = "designs/port_pair.json"
+
+[files]
+synth = "build/port_pair/synth.v"
+def = "build/port_pair/final.def"
+gds = "build/port_pair/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_pair.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# Partition budgets, derived in doc/budgets.rst
+[[timing.port]]
+name = ["lane_rx_*", "lane_tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["proto_rx_*", "proto_tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = ["*_enq_*", "*_head_*", "*_grant_*", "*_xbi_*", "*_egr_*", "*_ecrd_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["lane_rx_*", "lane_tx_*", "proto_rx_*", "proto_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.040]
+output_ns = [0.0, 5.040]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ring_node.request*", "*u_ring_node.acknowledge*", "*u_ring_node.core_up*"]
+reason = "the ring node's request goes into clk, and its acknowledge and core-up level into ring_clk, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_ring_node.access_write*", "*u_ring_node.access_addr*", "*u_ring_node.access_wdata*", "*u_ring_node.core_error*", "*u_ring_node.core_rdata*"]
+reason = "held while the request or the acknowledge crosses, and taken only once its synchronized copy is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,59 @@
+# Ramie-XSW top sign-off
+
+include = "signoff/ramie_xsw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ramie_xsw/synth.v"
+def = "build/ramie_xsw/final.def"
+gds = "build/ramie_xsw/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ramie_xsw.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ramie_xsw.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "port_pair"
+lef = "build/port_pair/port_pair.lef"
+gds = "build/port_pair/final.gds"
+lib = { slow = "build/port_pair/port_pair_slow.lib", typical = "build/port_pair/port_pair_typical.lib", fast = "build/port_pair/port_pair_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ring_node.request*", "*u_ring_node.acknowledge*", "*u_ring_node.core_up*"]
+reason = "the ring node's request goes into clk, and its acknowledge and core-up level into ring_clk, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_ring_node.access_write*", "*u_ring_node.access_addr*", "*u_ring_node.access_wdata*", "*u_ring_node.core_error*", "*u_ring_node.core_rdata*"]
+reason = "held while the request or the acknowledge crosses, and taken only once its synchronized copy is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each taken by a two-flop synchronizer in reset_sync before it is used"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets still while it shifts, and the synchronizer flops shift as chain members"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
