@@ -1,0 +1,28 @@
+# Port pair global placement
+
+source flow/pair/settings.tcl
+read_db $build_dir/floorplan.odb
+source flow/common/corners.tcl
+read_sdc $sdc_file
+set_max_fanout $max_fanout [current_design]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the cells
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the scan chains by location
+source flow/common/scan_stitch.tcl
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis, which repair leaves unbuffered unless told otherwise.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Report and save
+report_design_area
+write_db $build_dir/global.odb
+write_def $build_dir/global.def
+puts "global: wrote $build_dir/global.odb"
