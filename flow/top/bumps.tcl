@@ -1,0 +1,58 @@
+# Top feed points
+
+# Collect the M9 straps of each rail
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set sources {}
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  if {[llength $straps] == 0} {
+    error "bumps: $net_name has no M9 strap"
+  }
+
+  # Take the straps that keep the pads within one bump pitch
+  set every 1
+  if {[llength $straps] > 1} {
+    set every [expr {max(1, int(($bump_pitch + 1e-3) / ([lindex $straps 1] - [lindex $straps 0])))}]
+  }
+  set columns {}
+  for {set i 0} {$i < [llength $straps]} {incr i $every} {
+    lappend columns [lindex $straps $i]
+  }
+
+  # Stagger the rows of the two rails by half a pitch
+  set first_y [expr {$net_name eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
+
+  # Spread each pad's points along the strap under it
+  set points {}
+  foreach x $columns {
+    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      for {set i 0} {$i < $bump_points} {incr i} {
+        set offset [expr {($i - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      }
+    }
+  }
+  dict set sources $net_name $points
+  puts "bumps: $net_name [llength $columns] columns of pads, [llength $points] points"
+}
+
+# Write them as sign-off sources
+set out [open $build_dir/power_sources.toml w]
+puts $out "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $out "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+}
+close $out
+puts "bumps: wrote $build_dir/power_sources.toml"

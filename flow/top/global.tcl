@@ -1,0 +1,36 @@
+# Top global placement
+
+source flow/top/settings.tcl
+read_db $build_dir/floorplan.odb
+source flow/common/corners.tcl
+foreach corner {slow fast} {
+  if {[file exists $views_dir/port_pair_$corner.lib]} {
+    read_liberty -corner $corner $views_dir/port_pair_$corner.lib
+  }
+}
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer the ports in the west channel
+buffer_ports -inputs -outputs
+
+# Place the cells
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the top's scan chains by location
+source flow/common/scan_stitch.tcl
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis, which repair leaves unbuffered unless told otherwise.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design -case_ports
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Report the global placement
+report_design_area
+write_db $build_dir/global.odb
+write_def $build_dir/global.def
+puts "global: wrote $build_dir/global.odb"
