@@ -19,6 +19,10 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# Check the supply connections
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Report and save
 estimate_parasitics -placement
 set stage place
