@@ -171,17 +171,25 @@ proc drop_if_unread {inst} {
 }
 
 # Stitch each chain
+# A level whose chains start above scan_in[0] sets scan_port_base before sourcing this file.
+if {![info exists scan_port_base]} {
+  set scan_port_base 0
+}
 set lockups 0
 set records {}
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
-  set scan_in [$block findBTerm "scan_in\[$k\]"]
-  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  set port [expr {$scan_port_base + $k}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan_stitch: no port scan_in\[$port\] or scan_out\[$port\]"
+  }
 
   # Scan input to the first flop
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$k\]"]
+    set net [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $net
   }
   [[lindex $chain 0] findITerm SI] connect $net
@@ -221,7 +229,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
   }
   $scan_out connect [output_net $previous]
-  lappend records [list $k [llength $chain] $cells]
+  lappend records [list $k $port [llength $chain] $cells]
   puts "scan_stitch: chain $k: [llength $chain] flops, [lindex $cells 0 0] to [lindex $cells end 0]"
 }
 puts "scan_stitch: $lockups lockup latches"
@@ -236,10 +244,10 @@ puts $handle "\{"
 puts $handle "  \"scan_enable\": \"scan_en\","
 puts $handle "  \"chains\": \["
 foreach record $records {
-  lassign $record k length cells
+  lassign $record k port length cells
   puts $handle "    \{"
-  puts $handle "      \"scan_in\": [json_string "scan_in\[$k\]"],"
-  puts $handle "      \"scan_out\": [json_string "scan_out\[$k\]"],"
+  puts $handle "      \"scan_in\": [json_string "scan_in\[$port\]"],"
+  puts $handle "      \"scan_out\": [json_string "scan_out\[$port\]"],"
   puts $handle "      \"flops\": $length,"
   puts $handle "      \"cells\": \["
   set lines {}
