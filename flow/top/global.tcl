@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 # Place the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Stitch the top's scan chains by location
+# Stitch the top's scan chains by location on scan_in[39:32]
 source flow/common/scan_stitch.tcl
 
 # Repair slew, load and fanout
@@ -28,6 +28,9 @@ set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Join the new cells to the supply
+global_connect
 
 # Report the global placement
 report_design_area

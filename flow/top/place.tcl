@@ -23,6 +23,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose >> $report_dir/place_check_placement.rpt
 
+# Join the new cells to the supply
+global_connect
+
 # Report and save
 estimate_parasitics -placement
 set stage place
