@@ -8,8 +8,9 @@ set_max_fanout $max_fanout [current_design]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the cells
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Place the cells for wire length
+# Timing-driven placement gave 13% more wire and 1,300 more cells here for 8 ps less slack.
+global_placement -density $place_density -random_seed $place_seed
 
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl
