@@ -31,8 +31,8 @@ Report lines::
 
 The worst ends are still the adapter inputs into the rx front's reservation count
 (``proto_rx_valid`` to ``u_proto_rx.reserved[3]``, +168 ps) and the rx port register into the
-padding count (+170 ps). Both figures rest on ideal clocks and placement parasitics; one seed was
-run for each setting, so the difference in slack is within the spread of seeds, while the
-difference in wire and area is not.
+padding count (+170 ps). Both figures rest on ideal clocks and placement parasitics. One seed was
+run for each setting, and the gain in slack (0.7% of the period) is below the 1 to 2% that a new
+placement seed is said to move, so only the gain in wire and area is taken as settled.
 
 The picture is ``runs/pair-place-02.png``.
