@@ -7,7 +7,7 @@ partition outline and showed that the placed netlist meets the core clock before
 
 Synthesis gave 39,696 standard cells (21,738 logic, 15,644 flops, 2,305 clock gates) and six macros,
 with 0.4% SLVT and 7,575 um2 of cell area. The floorplan at 52% utilization of cell and macro area
-came out at 209.95 x 123.12 um of core (214.27 x 127.44 um die), against the planned 176 x 100 um,
+came out at 212.54 x 120.96 um of core (216.86 x 125.28 um die), against the planned 176 x 100 um,
 because the queue managers' per-block state (links and packet records for 128 blocks a side) and the
 egress skid buffers hold most of the flops.
 
