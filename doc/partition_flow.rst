@@ -1,0 +1,125 @@
+=====================
+Partition layout flow
+=====================
+
+The partition flow takes ``port_pair`` from the RTL to a detailed placement with its scan chains
+stitched. You run it with ``make pair``, which takes about a minute on eight threads and leaves every
+result in ``build/port_pair/``. The tool commands stand in ``tools/`` (see ``tools/README.rst``), the
+stage scripts in ``flow/pair/``, and the helpers that the top flow shares in ``flow/common/``.
+
+Stages
+======
+
+Each stage is a make target. A stage is redone only when the content of one of its inputs changes:
+make compares a hash of the inputs (``build/port_pair/*.sum``), not their dates, so touching a file or
+rebuilding a stage to the same bytes starts nothing downstream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Work
+   * - ``pair-synth``
+     - ``synth.v``, ``synth_counts.json``
+     - synthesis at the slow corner, cell counts from the netlist and the kit's LEF sizes
+   * - ``pair-floorplan``
+     - ``floorplan.odb``, ``floorplan.def``
+     - outline and macros (``flow/pair/floorplan.py``), tracks, row cut and taps, power grid, pins
+       (``flow/pair/pins.py``), scan flop swap
+   * - ``pair-global``
+     - ``global.odb``, ``global.def``, ``scan_chains.json``
+     - global placement, scan stitching by location, slew, load and fanout repair with a buffer tree
+       on ``scan_en``
+   * - ``pair-place``
+     - ``place.odb``, ``place.def``, ``reports/place_*``
+     - detailed placement, setup repair, placement and supply checks, timing reports
+   * - ``pair-picture``
+     - ``place.png``
+     - picture of the placed cells and macros
+
+With ``LEVEL=port_pair`` (the default) the short targets ``synth``, ``floorplan``, ``global``,
+``place`` and ``picture`` do the same. ``make`` alone builds the placed results of every level.
+
+Floorplan
+=========
+
+The core is sized so that the synthesized cell area and the macro area fill 52% of it, at a width
+1.76 times the height. Both sides are rounded up to whole macro steps (2.16 um in height, 0.432 um in
+width), so that macro pins land on M4 tracks. With the committed RTL (7,575 um2 of cells and
+5,793 um2 of macros) the core is 212.544 x 120.960 um, inside a 2.16 um margin, for a die of
+216.864 x 125.280 um.
+
+The four queue banks stand flush with the north core edge, so that no row under 14 um is left above
+them, and the 37 um below them carry the routes that cross the bank row on M2 to M4. Each
+adapter's pair faces its pins across an 11.88 um channel, the west bank mirrored (MY) and the east one
+in R0. The lane pair stands to the west of the protocol pair, back to back with it, and the four banks
+are centred in the core. Each HopID table stands in R0, 16.2 um from the west core edge, the lane table
+in the north half and the protocol table in the south half, so that every row piece beside a table is
+over 14 um long.
+
+Rows are cut 1.08 um around every macro. Taps stand every 25 um, with one at each end of every row
+piece, which also covers the channel rows. The power grid has M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch, and M5 straps at 2.16 um over each macro that join its M4 supply rails. The macro grid
+keeps a halo of 0.54 um, inside the row cut, because a wider one leaves the rails beside the tables
+without a via up. The M6 straps are the supply pins for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west, north half
+     - ``lane_rx_*``, ``lane_tx_*``
+     - M4, M6
+   * - west, south half
+     - ``proto_rx_*``, ``proto_tx_*``
+     - M4, M6
+   * - east, north half
+     - lane spine interface (``lane_enq_*`` to ``lane_ecrd_*``)
+     - M4, M6
+   * - east, middle
+     - ``clk``, ``rst_n``
+     - M4, M6
+   * - east, south half
+     - protocol spine interface
+     - M4, M6
+   * - south
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+     - M5
+   * - north, west of the banks
+     - ``ring_out_*``
+     - M5
+
+You set these figures in ``flow/pair/floorplan.toml`` (outline, banks, tables, pin sides) and in
+``flow/pair/settings.tcl`` (taps, halos, grid, routing layers M2 to M6, scan, placement). The
+geometry that a run used is written to ``build/port_pair/geometry.json``.
+
+Scan
+====
+
+After the floorplan every flop is made anew as its scan twin of the same drive and threshold
+(DFFHQN to SDFH), with ``SE`` on ``scan_en``, and every clock gate whose test enable synthesis tied low
+is moved to ``scan_en`` too. ASAP7's SDFH has only a QN output, so each link of a chain runs from QN to
+the next SI.
+
+After global placement the flops are ordered by clock, ``clk`` first, and along a serpentine of 5.4 um
+bands over the core, and the order is cut into eight chains that differ by at most one flop. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``. A DLLx1 lockup latch, clocked by the last ``clk`` flop, stands
+where a chain passes into the ``ring_clk`` tree. A chain never ends on the first stage of a
+synchronizer (a flop whose data comes straight from a flop of the other clock). The chains are written
+to ``build/port_pair/scan_chains.json`` in shift order, each cell with its instance name as the
+netlist spells it, its clock and its kind (flop or lockup).
+
+Reports
+=======
+
+The place stage writes ``reports/place_setup.rpt`` (slow corner), ``place_hold.rpt`` (fast corner),
+``place_electrical.rpt``, ``place_check_setup.rpt`` and ``place_metrics.json``, and prints one summary
+line. The SDC's derates (5% on cells and nets, 10% on the typical-only macros) and uncertainties
+(35 ps setup, 10 ps hold) apply. Clocks are ideal before the clock tree, so hold figures and the
+timing across the macros are estimates. ``check_placement`` and ``check_power_grid`` on both supply nets
+stop the stage if they fail.
+
+The clock tree, routing, extraction and the partition's own views are not part of the flow yet.
