@@ -72,7 +72,10 @@ $(PAIR_BUILD)/place.odb: $(PAIR_BUILD)/place.sum
 	test -f $@
 
 # Picture of the placed partition
-$(PAIR_BUILD)/place.png: $(PAIR_BUILD)/place.odb flow/common/picture.tcl
+$(PAIR_BUILD)/picture.sum: $(PAIR_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/place.def flow/common/picture.tcl
+
+$(PAIR_BUILD)/place.png: $(PAIR_BUILD)/picture.sum
 	PICTURE_DEF=$(PAIR_BUILD)/place.def PICTURE_PNG=$@ PICTURE_LEFS="$(PAIR_KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(PAIR_CELL_LEFS) $(PAIR_BANK_LEF) $(PAIR_TABLE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  $(PAIR_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(PAIR_BUILD)/picture.log
