@@ -1125,21 +1125,20 @@ its registers, crossbar multiplexers and path state alone come to about
 The first synthesis of the partition (``PATH_SLOTS`` = 16, slow corner, fine
 clock gating on, no scan) replaces the partition's column. It has about
 39,700 standard cells (15,644 flip-flops and 2,305 clock gates) in about
-7,600 um2, or 0.19 um2 per cell, which is 60% more than the estimate. Its
-size is set by the per-block state of the queue managers and by the skid
-buffers and reverse maps, not by ``PATH_SLOTS``: 8 slots give 37,603 cells
-and 24 slots 41,408. Without fine clock gating it would need about 59,000
-cells, above the specification's 48,000-cell limit, so synthesis must keep
-fine gating on. At 52% and the aspect of 1.76, the first placement (run
-record "pair-place-01: first placement of port_pair") set the partition's
-core at 212.5 by 121.0 um and its outline at 216.9 by 125.3 um. Its timing
-(+160 ps
-of setup slack before the clock tree) rests on the typical-only SRAM model
-and is an estimate.
+7,600 um2, or 0.19 um2 per cell. That is 65% more cells than the estimate
+and more than twice its cell area. Its size is set by the per-block state of
+the queue managers and by the skid buffers and reverse maps, not by
+``PATH_SLOTS``: 8 slots give 37,603 cells and 24 slots 41,408. Without fine
+clock gating it would need about 59,000 cells, above the specification's
+48,000-cell limit, so synthesis must keep fine gating on. At 52% and the
+aspect of 1.76, the first placement (run record "pair-place-01: first
+placement of port_pair") set the partition's core at 212.5 by 121.0 um and
+its outline at 216.9 by 125.3 um. Its timing (+160 ps of setup slack before
+the clock tree) rests on the typical-only SRAM model and is an estimate.
 
 With that outline the stack of four partitions, with its channels and
-margins, is about 540 um tall. The
-top's first synthesis sets ``PATH_SLOTS``, the spine width and the die.
+margins, is about 540 um tall. The top's first synthesis sets
+``PATH_SLOTS``, the spine width and the die.
 
 Power and routing
 =================
