@@ -1,0 +1,402 @@
+// Request-grant-accept allocator
+
+module allocator
+  import ramie_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic [PATHS-1:0]               path_ready,
+  input  logic [PATHS*ADAPTER_W-1:0]     path_egress,
+  input  logic [PATHS*PRIORITY_W-1:0]    path_priority,
+  input  logic [PATHS*WEIGHT_W-1:0]      path_weight,
+
+  output logic [PATHS-1:0]               grant_path,
+  output logic [PATHS-1:0]               refund_path,
+  output logic [PATHS-1:0]               accept_path,
+
+  input  logic [ADAPTERS-1:0]            end_valid,
+  input  logic [ADAPTERS*BEATS_W-1:0]    end_remain,
+  input  logic [ADAPTERS*ADAPTER_W-1:0]  end_egress,
+
+  input  logic [ADAPTERS-1:0]            sent_valid,
+  input  logic [ADAPTERS-1:0]            release_valid,
+  input  logic [ADAPTERS*BEATS_W-1:0]    release_beats,
+
+  output logic [ADAPTERS-1:0]            accept_valid,
+  output logic [ADAPTERS*SLOT_W-1:0]     accept_slot,
+  output logic [ADAPTERS*ADAPTER_W-1:0]  accept_egress,
+
+  output logic [ADAPTERS*10-1:0]         reserved_beats,
+  output logic                           busy
+);
+
+  // The first beat of a packet granted in cycle G sits in the crossbar input register in cycle
+  // G + GRANT_TO_BEAT. A connection may take a new grant while at most GRANT_TO_BEAT - 1 beats of
+  // its current packet are still to come, so the new first beat lands right behind the last one.
+  localparam int GRANT_TO_BEAT = 7;
+  localparam logic [BEATS_W-1:0] COUNTDOWN_LIMIT = BEATS_W'(GRANT_TO_BEAT - 1);
+  localparam logic [9:0] ROOM_LIMIT = 10'(EGRESS_BUFFER_BEATS - MAX_BEATS);
+  localparam int LEVELS = 1 << PRIORITY_W;
+
+  logic [ADAPTERS-1:0]   head_valid    [ADAPTERS];
+  logic [SLOT_W-1:0]     head_slot     [ADAPTERS][ADAPTERS];
+  logic [PRIORITY_W-1:0] head_priority [ADAPTERS][ADAPTERS];
+  logic [WEIGHT_W-1:0]   head_weight   [ADAPTERS][ADAPTERS];
+  logic [ADAPTERS*SLOT_W-1:0]     head_slot_flat     [ADAPTERS];
+  logic [ADAPTERS*PRIORITY_W-1:0] head_priority_flat [ADAPTERS];
+  logic [ADAPTERS*WEIGHT_W-1:0]   head_weight_flat   [ADAPTERS];
+
+  logic [ADAPTERS-1:0]   ingress_pending;
+  logic [ADAPTERS-1:0]   ingress_open;
+  logic [BEATS_W-1:0]    ingress_left [ADAPTERS];
+  logic [ADAPTERS-1:0]   egress_open;
+  logic [BEATS_W-1:0]    egress_left  [ADAPTERS];
+  logic [9:0]            reserved     [ADAPTERS];
+  logic [9:0]            reserve_added   [ADAPTERS];
+  logic [9:0]            reserve_removed [ADAPTERS];
+  logic [ADAPTER_W-1:0]  wrr_pointer  [ADAPTERS];
+  logic [WEIGHT_W-1:0]   wrr_count    [ADAPTERS];
+  logic [ADAPTER_W-1:0]  accept_pointer [ADAPTERS];
+
+  logic [ADAPTERS-1:0]   ingress_free;
+  logic [ADAPTERS-1:0]   egress_free;
+  logic [ADAPTERS-1:0]   grant_onehot [ADAPTERS];
+  logic [ADAPTERS-1:0]   grant_any;
+  logic [ADAPTER_W-1:0]  grant_ingress [ADAPTERS];
+  logic [SLOT_W-1:0]     grant_slot    [ADAPTERS];
+  logic [WEIGHT_W-1:0]   grant_weight  [ADAPTERS];
+
+  logic [ADAPTERS-1:0]   offer_valid;
+  logic [ADAPTER_W-1:0]  offer_ingress [ADAPTERS];
+  logic [SLOT_W-1:0]     offer_slot    [ADAPTERS];
+  logic [WEIGHT_W-1:0]   offer_weight  [ADAPTERS];
+
+  logic [ADAPTERS-1:0]   take_valid;
+  logic [ADAPTER_W-1:0]  take_egress [ADAPTERS];
+  logic [SLOT_W-1:0]     take_slot   [ADAPTERS];
+  logic [ADAPTERS-1:0]   offer_taken;
+
+  logic [ADAPTERS-1:0]   end_to_egress;
+  logic [BEATS_W-1:0]    end_remain_egress [ADAPTERS];
+
+  // Head selection, one cycle ahead
+  for (genvar i = 0; i < ADAPTERS; i++) begin : g_head
+    head_select u_head_select (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .slot_ready    (path_ready[i*PATH_SLOTS +: PATH_SLOTS]),
+      .slot_egress   (path_egress[i*PATH_SLOTS*ADAPTER_W +: PATH_SLOTS*ADAPTER_W]),
+      .slot_priority (path_priority[i*PATH_SLOTS*PRIORITY_W +: PATH_SLOTS*PRIORITY_W]),
+      .slot_weight   (path_weight[i*PATH_SLOTS*WEIGHT_W +: PATH_SLOTS*WEIGHT_W]),
+      .accept_valid  (take_valid[i]),
+      .accept_egress (take_egress[i]),
+      .accept_slot   (take_slot[i]),
+      .head_valid    (head_valid[i]),
+      .head_slot     (head_slot_flat[i]),
+      .head_priority (head_priority_flat[i]),
+      .head_weight   (head_weight_flat[i])
+    );
+
+    for (genvar e = 0; e < ADAPTERS; e++) begin : g_unpack
+      assign head_slot[i][e] = head_slot_flat[i][e*SLOT_W +: SLOT_W];
+      assign head_priority[i][e] = head_priority_flat[i][e*PRIORITY_W +: PRIORITY_W];
+      assign head_weight[i][e] = head_weight_flat[i][e*WEIGHT_W +: WEIGHT_W];
+    end
+  end
+
+  // Form the connection state seen by the grant stage
+  always_comb begin
+    for (int k = 0; k < ADAPTERS; k++) begin
+      ingress_free[k] = !ingress_pending[k] && !ingress_open[k] && ingress_left[k] <= COUNTDOWN_LIMIT;
+      egress_free[k] = !offer_valid[k] && !egress_open[k] && egress_left[k] <= COUNTDOWN_LIMIT
+                       && reserved[k] <= ROOM_LIMIT;
+    end
+  end
+
+  // Grant stage, one per egress; this closes the credit loop in one cycle
+  always_comb begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      logic [ADAPTERS-1:0]   eligible;
+      logic [LEVELS-1:0]     level_present;
+      logic [PRIORITY_W-1:0] top_level;
+      logic [ADAPTERS-1:0]   finalist;
+      logic                  found;
+
+      for (int i = 0; i < ADAPTERS; i++) begin
+        eligible[i] = egress_free[e] && ingress_free[i] && head_valid[i][e]
+                      && path_ready[i*PATH_SLOTS + int'(head_slot[i][e])];
+      end
+
+      level_present = '0;
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (eligible[i]) begin
+          level_present[head_priority[i][e]] = 1'b1;
+        end
+      end
+      top_level = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level_present[l]) begin
+          top_level = PRIORITY_W'(l);
+        end
+      end
+      for (int i = 0; i < ADAPTERS; i++) begin
+        finalist[i] = eligible[i] && head_priority[i][e] == top_level;
+      end
+
+      // Weighted round robin starts at the pointer itself
+      found = 1'b0;
+      grant_onehot[e] = '0;
+      grant_ingress[e] = '0;
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (!found && finalist[i] && ADAPTER_W'(i) >= wrr_pointer[e]) begin
+          found = 1'b1;
+          grant_onehot[e][i] = 1'b1;
+          grant_ingress[e] = ADAPTER_W'(i);
+        end
+      end
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (!found && finalist[i]) begin
+          found = 1'b1;
+          grant_onehot[e][i] = 1'b1;
+          grant_ingress[e] = ADAPTER_W'(i);
+        end
+      end
+      grant_any[e] = found;
+      grant_slot[e] = head_slot[grant_ingress[e]][e];
+      grant_weight[e] = head_weight[grant_ingress[e]][e];
+    end
+  end
+
+  // Take the credit of each granted path
+  always_comb begin
+    grant_path = '0;
+    for (int e = 0; e < ADAPTERS; e++) begin
+      for (int i = 0; i < ADAPTERS; i++) begin
+        for (int s = 0; s < PATH_SLOTS; s++) begin
+          if (grant_onehot[e][i] && head_slot[i][e] == SLOT_W'(s)) begin
+            grant_path[i*PATH_SLOTS+s] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Register the grants as offers to the ingresses
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      if (!rst_n) begin
+        offer_valid[e] <= 1'b0;
+      end else begin
+        offer_valid[e] <= grant_any[e];
+      end
+      offer_ingress[e] <= grant_ingress[e];
+      offer_slot[e] <= grant_slot[e];
+      offer_weight[e] <= grant_weight[e];
+    end
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        ingress_pending[i] <= 1'b0;
+      end else begin
+        ingress_pending[i] <= 1'b0;
+        for (int e = 0; e < ADAPTERS; e++) begin
+          if (grant_onehot[e][i]) begin
+            ingress_pending[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Accept stage, round robin over egresses at each ingress
+  always_comb begin
+    offer_taken = '0;
+    for (int i = 0; i < ADAPTERS; i++) begin
+      logic [ADAPTERS-1:0] offered;
+      logic                found;
+
+      for (int e = 0; e < ADAPTERS; e++) begin
+        offered[e] = offer_valid[e] && offer_ingress[e] == ADAPTER_W'(i);
+      end
+
+      found = 1'b0;
+      take_egress[i] = '0;
+      for (int e = 0; e < ADAPTERS; e++) begin
+        if (!found && offered[e] && ADAPTER_W'(e) >= accept_pointer[i]) begin
+          found = 1'b1;
+          take_egress[i] = ADAPTER_W'(e);
+        end
+      end
+      for (int e = 0; e < ADAPTERS; e++) begin
+        if (!found && offered[e]) begin
+          found = 1'b1;
+          take_egress[i] = ADAPTER_W'(e);
+        end
+      end
+      take_valid[i] = found;
+      take_slot[i] = offer_slot[take_egress[i]];
+      if (found) begin
+        offer_taken[take_egress[i]] = 1'b1;
+      end
+    end
+  end
+
+  // Accept or refund per path
+  always_comb begin
+    accept_path = '0;
+    refund_path = '0;
+    for (int e = 0; e < ADAPTERS; e++) begin
+      for (int i = 0; i < ADAPTERS; i++) begin
+        for (int s = 0; s < PATH_SLOTS; s++) begin
+          if (offer_valid[e] && offer_ingress[e] == ADAPTER_W'(i) && offer_slot[e] == SLOT_W'(s)) begin
+            if (offer_taken[e]) begin
+              accept_path[i*PATH_SLOTS+s] = 1'b1;
+            end else begin
+              refund_path[i*PATH_SLOTS+s] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Send accepted grants to the partitions and destination queues
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        accept_valid[i] <= 1'b0;
+      end else begin
+        accept_valid[i] <= take_valid[i];
+      end
+      accept_slot[i*SLOT_W +: SLOT_W] <= take_slot[i];
+      accept_egress[i*ADAPTER_W +: ADAPTER_W] <= take_egress[i];
+    end
+  end
+
+  // Advance the accept and weighted round-robin pointers
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        accept_pointer[i] <= '0;
+      end else if (take_valid[i]) begin
+        accept_pointer[i] <= take_egress[i] + 1'b1;
+      end
+    end
+    for (int e = 0; e < ADAPTERS; e++) begin
+      logic [WEIGHT_W-1:0] served;
+      logic [WEIGHT_W-1:0] quota;
+
+      served = (offer_ingress[e] == wrr_pointer[e]) ? wrr_count[e] + 1'b1 : WEIGHT_W'(1);
+      quota = (offer_weight[e] == '0) ? WEIGHT_W'(1) : offer_weight[e];
+      if (!rst_n) begin
+        wrr_pointer[e] <= '0;
+        wrr_count[e] <= '0;
+      end else if (offer_taken[e]) begin
+        if (served >= quota) begin
+          wrr_pointer[e] <= offer_ingress[e] + 1'b1;
+          wrr_count[e] <= '0;
+        end else begin
+          wrr_pointer[e] <= offer_ingress[e];
+          wrr_count[e] <= served;
+        end
+      end
+    end
+  end
+
+  // Find the egress of each end notice
+  always_comb begin
+    end_to_egress = '0;
+    for (int e = 0; e < ADAPTERS; e++) begin
+      end_remain_egress[e] = '0;
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (end_valid[i] && end_egress[i*ADAPTER_W +: ADAPTER_W] == ADAPTER_W'(e)) begin
+          end_to_egress[e] = 1'b1;
+          end_remain_egress[e] = end_remain[i*BEATS_W +: BEATS_W];
+        end
+      end
+    end
+  end
+
+  // Open on accept, count down from the end notice
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        ingress_open[i] <= 1'b0;
+        ingress_left[i] <= '0;
+      end else begin
+        if (take_valid[i]) begin
+          ingress_open[i] <= 1'b1;
+        end else if (end_valid[i]) begin
+          ingress_open[i] <= 1'b0;
+        end
+        if (end_valid[i]) begin
+          ingress_left[i] <= (end_remain[i*BEATS_W +: BEATS_W] == '0) ? '0 : end_remain[i*BEATS_W +: BEATS_W] - 1'b1;
+        end else if (ingress_left[i] != '0) begin
+          ingress_left[i] <= ingress_left[i] - 1'b1;
+        end
+      end
+    end
+    for (int e = 0; e < ADAPTERS; e++) begin
+      if (!rst_n) begin
+        egress_open[e] <= 1'b0;
+        egress_left[e] <= '0;
+      end else begin
+        if (offer_taken[e]) begin
+          egress_open[e] <= 1'b1;
+        end else if (end_to_egress[e]) begin
+          egress_open[e] <= 1'b0;
+        end
+        if (end_to_egress[e]) begin
+          egress_left[e] <= (end_remain_egress[e] == '0) ? '0 : end_remain_egress[e] - 1'b1;
+        end else if (egress_left[e] != '0) begin
+          egress_left[e] <= egress_left[e] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Reserve a whole packet of egress buffer at accept
+  always_comb begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      reserve_added[e] = offer_taken[e] ? 10'(MAX_BEATS) : '0;
+      reserve_removed[e] = 10'(sent_valid[e]) + (release_valid[e] ? 10'(release_beats[e*BEATS_W +: BEATS_W]) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      if (!rst_n) begin
+        reserved[e] <= '0;
+      end else begin
+        reserved[e] <= reserved[e] + reserve_added[e] - reserve_removed[e];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      reserved_beats[e*10 +: 10] = reserved[e];
+    end
+  end
+
+  // Keep the clock while anything is in flight
+  always_comb begin
+    busy = |path_ready || |offer_valid || |accept_valid || |ingress_pending || |ingress_open || |egress_open;
+    for (int k = 0; k < ADAPTERS; k++) begin
+      if (ingress_left[k] != '0 || egress_left[k] != '0) begin
+        busy = 1'b1;
+      end
+    end
+  end
+
+  // Check the connection rules
+  for (genvar e = 0; e < ADAPTERS; e++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_onehot[e]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      11'(reserved[e]) + 11'(reserve_added[e]) <= 11'(EGRESS_BUFFER_BEATS) + 11'(reserve_removed[e]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      11'(reserved[e]) + 11'(reserve_added[e]) >= 11'(reserve_removed[e]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(offer_taken[e] && end_to_egress[e]));
+  end
+
+endmodule

@@ -1,0 +1,252 @@
+// Path state and credit counters
+
+module path_state
+  import ramie_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic [ADAPTERS-1:0]            enq_valid,
+  input  logic [ADAPTERS*SLOT_W-1:0]     enq_slot,
+  input  logic [ADAPTERS*ADAPTER_W-1:0]  enq_egress,
+  input  logic [ADAPTERS*PRIORITY_W-1:0] enq_priority,
+  input  logic [ADAPTERS*WEIGHT_W-1:0]   enq_weight,
+  input  logic [ADAPTERS*BEATS_W-1:0]    enq_beats,
+
+  input  logic [ADAPTERS-1:0]            head_valid,
+  input  logic [ADAPTERS*SLOT_W-1:0]     head_slot,
+  input  logic [ADAPTERS*BEATS_W-1:0]    head_beats,
+
+  input  logic [ADAPTERS-1:0]            ecrd_valid,
+  input  logic [ADAPTERS*PATH_W-1:0]     ecrd_path,
+
+  input  logic [PATHS-1:0]               grant_path,
+  input  logic [PATHS-1:0]               refund_path,
+  input  logic [PATHS-1:0]               accept_path,
+
+  input  logic                           credit_load,
+  input  logic [PATH_W-1:0]              credit_load_path,
+  input  logic [CREDIT_W-1:0]            credit_load_value,
+
+  output logic [PATHS-1:0]               path_ready,
+  output logic [PATHS*ADAPTER_W-1:0]     path_egress,
+  output logic [PATHS*PRIORITY_W-1:0]    path_priority,
+  output logic [PATHS*WEIGHT_W-1:0]      path_weight,
+
+  input  logic [PATH_W-1:0]              read_path,
+  output logic [CREDIT_W-1:0]            read_credit,
+  output logic [BEATS_W-1:0]             read_count,
+  output logic [BEATS_W-1:0]             read_head_beats,
+  output logic                           read_head_known,
+  output logic [ADAPTER_W-1:0]           read_egress,
+
+  input  logic                           discard_clear,
+  output logic [15:0]                    discard_count
+);
+
+  localparam logic [CREDIT_W-1:0] CREDIT_MAX = '1;
+
+  logic [BEATS_W-1:0]    count      [PATHS];
+  logic [ADAPTER_W-1:0]  egress     [PATHS];
+  logic [PRIORITY_W-1:0] rank   [PATHS];
+  logic [WEIGHT_W-1:0]   weight     [PATHS];
+  logic [BEATS_W-1:0]    beats      [PATHS];
+  logic                  head_known [PATHS];
+  logic                  waiting    [PATHS];
+  logic [CREDIT_W-1:0]   credit     [PATHS];
+  logic                  ready      [PATHS];
+
+  logic [PATHS-1:0]      enq_hit;
+  logic [PATHS-1:0]      head_hit;
+  logic [PATHS-1:0]      return_hit;
+  logic [BEATS_W-1:0]    enq_beats_path  [PATHS];
+  logic [BEATS_W-1:0]    head_beats_path [PATHS];
+  logic [ADAPTERS-1:0]   return_matched;
+  logic [ADAPTERS-1:0]   discard;
+  logic [3:0]            discard_sum;
+
+  // Decode messages per path
+  always_comb begin
+    enq_hit = '0;
+    head_hit = '0;
+    return_hit = '0;
+    return_matched = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      enq_beats_path[p] = '0;
+      head_beats_path[p] = '0;
+    end
+    for (int i = 0; i < ADAPTERS; i++) begin
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        if (enq_valid[i] && enq_slot[i*SLOT_W +: SLOT_W] == SLOT_W'(s)) begin
+          enq_hit[i*PATH_SLOTS+s] = 1'b1;
+          enq_beats_path[i*PATH_SLOTS+s] = enq_beats[i*BEATS_W +: BEATS_W];
+        end
+        if (head_valid[i] && head_slot[i*SLOT_W +: SLOT_W] == SLOT_W'(s)) begin
+          head_hit[i*PATH_SLOTS+s] = 1'b1;
+          head_beats_path[i*PATH_SLOTS+s] = head_beats[i*BEATS_W +: BEATS_W];
+        end
+      end
+    end
+
+    // Keep only credit returns from the path's own egress
+    for (int a = 0; a < ADAPTERS; a++) begin
+      for (int i = 0; i < ADAPTERS; i++) begin
+        for (int s = 0; s < PATH_SLOTS; s++) begin
+          if (ecrd_valid[a]
+              && ecrd_path[a*PATH_W +: PATH_W] == {ADAPTER_W'(i), SLOT_W'(s)}
+              && egress[i*PATH_SLOTS+s] == ADAPTER_W'(a)) begin
+            return_hit[i*PATH_SLOTS+s] = 1'b1;
+            return_matched[a] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Update every path
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic                  head_known_next;
+      logic [CREDIT_W-1:0]   credit_next;
+      logic [CREDIT_W:0]     credit_raised;
+      logic [CREDIT_W:0]     credit_lowered;
+      logic                  ready_next;
+      logic                  load;
+
+      load = credit_load && credit_load_path == {ADAPTER_W'(p / PATH_SLOTS), SLOT_W'(p % PATH_SLOTS)};
+
+      // Count mirror
+      if (!rst_n) begin
+        count[p] <= '0;
+      end else if (enq_hit[p] && !accept_path[p]) begin
+        count[p] <= count[p] + 1'b1;
+      end else if (accept_path[p] && !enq_hit[p]) begin
+        count[p] <= count[p] - 1'b1;
+      end
+
+      // Latest enqueue attributes
+      if (!rst_n) begin
+        egress[p] <= '0;
+        rank[p] <= '0;
+        weight[p] <= '0;
+      end else if (enq_hit[p]) begin
+        egress[p] <= enq_egress[(p/PATH_SLOTS)*ADAPTER_W +: ADAPTER_W];
+        rank[p] <= enq_priority[(p/PATH_SLOTS)*PRIORITY_W +: PRIORITY_W];
+        weight[p] <= enq_weight[(p/PATH_SLOTS)*WEIGHT_W +: WEIGHT_W];
+      end
+
+      // Head bookkeeping
+      head_known_next = head_known[p];
+      if (accept_path[p]) begin
+        head_known_next = 1'b0;
+      end else if (head_hit[p] && head_beats_path[p] != '0) begin
+        head_known_next = 1'b1;
+      end else if (enq_hit[p] && count[p] == '0 && (!waiting[p] || head_hit[p])) begin
+        head_known_next = 1'b1;
+      end
+
+      if (!rst_n) begin
+        head_known[p] <= 1'b0;
+        waiting[p] <= 1'b0;
+        beats[p] <= '0;
+      end else begin
+        head_known[p] <= head_known_next;
+        if (accept_path[p]) begin
+          waiting[p] <= 1'b1;
+        end else if (head_hit[p]) begin
+          waiting[p] <= 1'b0;
+        end
+        if (!accept_path[p] && head_hit[p] && head_beats_path[p] != '0) begin
+          beats[p] <= head_beats_path[p];
+        end else if (!accept_path[p] && enq_hit[p] && count[p] == '0 && (!waiting[p] || head_hit[p])) begin
+          beats[p] <= enq_beats_path[p];
+        end
+      end
+
+      // Credit counter, a ring load wins
+      credit_raised = {1'b0, credit[p]} + (CREDIT_W+1)'(refund_path[p]) + (CREDIT_W+1)'(return_hit[p]);
+      credit_lowered = grant_path[p] ? credit_raised - 1'b1 : credit_raised;
+      if (load) begin
+        credit_next = credit_load_value;
+      end else if (credit_lowered[CREDIT_W]) begin
+        credit_next = CREDIT_MAX;
+      end else begin
+        credit_next = credit_lowered[CREDIT_W-1:0];
+      end
+
+      // Keep the grant late in the ready term
+      if (load) begin
+        ready_next = head_known_next && credit_load_value != '0;
+      end else if (grant_path[p]) begin
+        ready_next = head_known_next && credit_raised > (CREDIT_W+1)'(1);
+      end else begin
+        ready_next = head_known_next && credit_raised != '0;
+      end
+
+      if (!rst_n) begin
+        credit[p] <= '0;
+        ready[p] <= 1'b0;
+      end else begin
+        credit[p] <= credit_next;
+        ready[p] <= ready_next;
+      end
+    end
+  end
+
+  // Count discarded credit returns
+  always_comb begin
+    discard = ecrd_valid & ~return_matched;
+    discard_sum = '0;
+    for (int a = 0; a < ADAPTERS; a++) begin
+      discard_sum = discard_sum + 4'(discard[a]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard_clear) begin
+      discard_count <= '0;
+    end else if (discard_sum != '0) begin
+      if (discard_count > 16'hFFFF - 16'(discard_sum)) begin
+        discard_count <= 16'hFFFF;
+      end else begin
+        discard_count <= discard_count + 16'(discard_sum);
+      end
+    end
+  end
+
+  // Flatten for the allocator
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      path_ready[p] = ready[p];
+      path_egress[p*ADAPTER_W +: ADAPTER_W] = egress[p];
+      path_priority[p*PRIORITY_W +: PRIORITY_W] = rank[p];
+      path_weight[p*WEIGHT_W +: WEIGHT_W] = weight[p];
+    end
+  end
+
+  // Read port for the ring
+  always_comb begin
+    read_credit = '0;
+    read_count = '0;
+    read_head_beats = '0;
+    read_head_known = 1'b0;
+    read_egress = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (read_path == {ADAPTER_W'(p / PATH_SLOTS), SLOT_W'(p % PATH_SLOTS)}) begin
+        read_credit = credit[p];
+        read_count = count[p];
+        read_head_beats = beats[p];
+        read_head_known = head_known[p];
+        read_egress = egress[p];
+      end
+    end
+  end
+
+  // Check the credit rules
+  for (genvar p = 0; p < PATHS; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(grant_path[p] && credit[p] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n) !(grant_path[p] && refund_path[p]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(accept_path[p] && count[p] == '0));
+  end
+
+endmodule
