@@ -1088,57 +1088,74 @@ banks on M5 and M6, so M6 tracks are budgeted against the power straps.
 Size
 ----
 
-The first estimate takes 52% utilization (cell and macro area over the
-core area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by
-84.0 um (1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2).
+The plan's estimate took 52% utilization (cell and macro area over the core
+area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
+(1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2). The first
+syntheses (``PATH_SLOTS`` = 16, slow corner, fine clock gating on, no scan)
+replace its cell figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition
-     - Top spine
-   * - cells
-     - 24,000 (3,360 um2)
-     - 19,000 (2,660 um2)
-   * - macros
-     - 4 banks and 2 tables (5,794 um2)
-     - 16 banks (22,472 um2)
-   * - area at 52%
+     - Partition, estimate
+     - Partition, synthesis
+     - Top, estimate
+     - Top, synthesis
+   * - standard cells
+     - 24,000
+     - 39,696
+     - 19,000
+     - 84,161
+   * - flip-flops
+     -
+     - 15,644
+     -
+     - 12,414
+   * - cell area
+     - 3,360 um2
+     - 7,575 um2
+     - 2,660 um2
+     - 11,013 um2
+   * - macro area
+     - 5,794 um2 (4 banks, 2 tables)
+     - 5,794 um2
+     - 22,472 um2 (16 banks)
+     - 22,472 um2
+   * - scan flops, added
+     -
+     - about 1,140 um2
+     -
+     - about 910 um2
+   * - core area at 52%
      - 17,600 um2
+     - 25,710 um2 before scan
      - 48,300 um2
-   * - shape
-     - 176 by 100 um
-     - 112 by 440 um
+     - 66,100 um2 with scan
 
-A partition is 100 um tall so that an 84 um bank fits with standard cell
-rows above and below it, and its width follows from the area. Four
-partitions, three 8 um channels and 8 um margins north and south take
-440 um. The spine's area needs 110 um of width. Each stripe holds two
-facing pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with
-the crossbar slices and boundary registers beside them, so the spine is set
-at 112 um. With an 8 um west channel the die is 296 by 440 um, 1.49 times as
-tall as wide. The top's cell count was put at 17,000 in early planning, but
-its registers, crossbar multiplexers and path state alone come to about
-19,000, which is the figure used here.
+The partition keeps an aspect of 1.76 so that an 84 um bank fits upright
+with standard cell rows above and below it. Its first placement (run record
+"pair-place-01: first placement of port_pair") set the core at 212.5 by
+121.0 um and the outline at 216.9 by 125.3 um, where the estimate gave 176
+by 100 um. Its size is set by the per-block state of the queue managers and
+by the skid buffers and reverse maps, not by ``PATH_SLOTS``: 8 slots give
+37,603 cells and 24 slots 41,408. Without fine clock gating it would need
+about 59,000 cells, above the specification's limit of 48,000, so synthesis
+must keep fine gating on. Its timing (+160 ps of setup slack before the
+clock tree) rests on the typical-only SRAM model and is an estimate.
 
-The first synthesis of the partition (``PATH_SLOTS`` = 16, slow corner, fine
-clock gating on, no scan) replaces the partition's column. It has about
-39,700 standard cells (15,644 flip-flops and 2,305 clock gates) in about
-7,600 um2, or 0.19 um2 per cell. That is 65% more cells than the estimate
-and more than twice its cell area. Its size is set by the per-block state of
-the queue managers and by the skid buffers and reverse maps, not by
-``PATH_SLOTS``: 8 slots give 37,603 cells and 24 slots 41,408. Without fine
-clock gating it would need about 59,000 cells, above the specification's
-48,000-cell limit, so synthesis must keep fine gating on. At 52% and the
-aspect of 1.76, the first placement (run record "pair-place-01: first
-placement of port_pair") set the partition's core at 212.5 by 121.0 um and
-its outline at 216.9 by 125.3 um. Its timing (+160 ps of setup slack before
-the clock tree) rests on the typical-only SRAM model and is an estimate.
+The stack of four partitions with 4 um channels and 8 um margins north and
+south is 8 + 4 x 125.3 + 3 x 4 + 8 = 529 um tall. The spine needs
+66,100 / 529 = 125 um of width, more than its stripes need for two facing
+pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with the
+crossbar slices beside them. With an 8 um west channel the die comes to
+about 350 by 529 um, 1.51 times as tall as wide.
 
-With that outline the stack of four partitions, with its channels and
-margins, is about 540 um tall. The top's first synthesis sets
-``PATH_SLOTS``, the spine width and the die.
+The top's synthesis is 2.5 times the specification's limit of 34,000 cells.
+Most of it is the logic of the allocator's head selection (one choice per
+ingress and egress pair over all slots) and of the path state, which both
+grow with ``PATH_SLOTS``. ``PATH_SLOTS`` and the top's structure must be
+settled against that limit before the die is fixed.
 
 Power and routing
 =================
