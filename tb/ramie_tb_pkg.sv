@@ -1,0 +1,1824 @@
+// Ramie-XSW testbench package
+
+`timescale 1ns/1ps
+
+package ramie_tb_pkg;
+
+  import ramie_pkg::*;
+
+  // Bench limits
+  localparam int HOPS = 64;
+  localparam int RESET_GRACE = 8;
+  localparam int RESET_SETTLE = 8;
+  localparam int RING_GRACE = 6;
+  localparam int RING_SETTLE = 6;
+  localparam int RING_SILENCE_LIMIT = 24;
+  localparam int MAX_ERRORS = 10;
+
+  typedef int int_list[$];
+
+  // Path as software configures it
+  typedef struct {
+    int ingress;
+    int hop;
+    int egress;
+    int egress_hop;
+    int slot;
+    int priority_level;
+    int weight;
+    int rx_credits;
+    int tx_credits;
+  } path_t;
+
+  // Drop causes and counter indices
+  localparam int DELIVERED = -1;
+  localparam int BAD_HEC = 0;
+  localparam int UNSUPPORTED = 1;
+  localparam int UNCONFIGURED = 2;
+  localparam int OVER_LENGTH = 3;
+  localparam int NO_ROOM = 4;
+  localparam int MISMATCH = 5;
+  localparam int UNMAPPED_CREDIT = 6;
+  localparam int FREE_BLOCKS = 7;
+  localparam int COUNTERS = 8;
+
+  // Ring frame status
+  localparam int ST_OK = 0;
+  localparam int ST_BUSY = 1;
+  localparam int ST_ERROR = 2;
+  localparam int ST_NOT_TAKEN = 3;
+
+  // Ring nodes
+  localparam int TOP_HOP = 4;
+  localparam int RING_NODES = 5;
+  localparam bit [31:0] PAIR_IDENTITY = 32'h5258_0001;
+  localparam bit [31:0] TOP_IDENTITY = 32'h5258_0000;
+
+  // Partition hop and side base of an adapter
+  function automatic int pair_hop(int a);
+    return 3 - a / 2;
+  endfunction
+
+  function automatic bit [15:0] table_address(int a, int hop);
+    return 16'((a % 2) * 16'h1000 + hop);
+  endfunction
+
+  function automatic bit [15:0] reverse_address(int e, int hop);
+    return 16'(16'h2000 + (e % 2) * 16'h1000 + hop);
+  endfunction
+
+  function automatic bit [15:0] counter_address(int a, int k);
+    return 16'(16'h4000 + (a % 2) * 16'h1000 + k);
+  endfunction
+
+  function automatic bit [15:0] slot_address(int a, int slot);
+    return 16'(16'h4100 + (a % 2) * 16'h1000 + slot);
+  endfunction
+
+  function automatic bit [15:0] credit_address(int a, int slot);
+    return 16'(a * 32 + slot);
+  endfunction
+
+  function automatic bit [15:0] path_status_address(int a, int slot);
+    return 16'(16'h0100 + a * 32 + slot);
+  endfunction
+
+  // Header check sequence, CRC-8 x^8+x^2+x+1 over bits 31:8, bit 31 first
+  function automatic bit [7:0] hec(bit [23:0] bits);
+    bit [7:0] crc = 8'h00;
+    for (int i = 23; i >= 0; i--) begin
+      bit feedback = crc[7] ^ bits[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] header_beat(bit [10:0] hop, bit [8:0] length);
+    logic [BEAT_W-1:0] beat = '0;
+    beat[31:21] = hop;
+    beat[20:12] = length;
+    beat[7:0] = hec({hop, length, 4'h0});
+    return beat;
+  endfunction
+
+  function automatic int beats_of(int length);
+    return 1 + (length + 15) / 16;
+  endfunction
+
+  // Packet as sent and as expected
+  class tb_packet;
+    int ingress;
+    int hop;
+    int length;
+    int serial;
+    bit uses_credit = 1;
+    logic [BEAT_W-1:0] beats[$];
+    int gaps[$];
+    int cause = DELIVERED;
+    int egress = -1;
+    int egress_hop = -1;
+    logic [BEAT_W-1:0] expected[$];
+    longint rx_cycle;
+    longint tx_cycle;
+    int latency = -1;
+    bit delivered = 0;
+  endclass
+
+  // Ring access with its final result
+  class ring_access;
+    int node;
+    bit write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    int status = ST_NOT_TAKEN;
+    bit [31:0] rdata;
+    bit sent = 0;
+    bit done = 0;
+  endclass
+
+  class switch_bench;
+
+    // Design ports as the bench sees them
+    real period_ns = 1.176;
+    event tick;
+    logic rst_n = 1'b0;
+    logic ring_rst_n = 1'b0;
+    logic ring_in_valid = 1'b0;
+    logic [RING_W-1:0] ring_in_data = '0;
+    logic ring_out_valid;
+    logic [RING_W-1:0] ring_out_data;
+    logic rx_valid [ADAPTERS];
+    logic rx_ready [ADAPTERS];
+    logic rx_last [ADAPTERS];
+    logic [BEAT_W-1:0] rx_data [ADAPTERS];
+    logic rx_crd_valid [ADAPTERS];
+    logic [HOPID_W-1:0] rx_crd_hopid [ADAPTERS];
+    logic tx_valid [ADAPTERS];
+    logic tx_ready [ADAPTERS];
+    logic tx_last [ADAPTERS];
+    logic [BEAT_W-1:0] tx_data [ADAPTERS];
+    logic tx_crd_valid [ADAPTERS];
+    logic [HOPID_W-1:0] tx_crd_hopid [ADAPTERS];
+
+    // Run state
+    string name_of [ADAPTERS] = '{"up", "pcie", "dn1", "usb3", "dn2", "dp1", "dn3", "dp2"};
+    longint cycle = 0;
+    longint ring_cycle = 0;
+    int errors = 0;
+    bit judging = 1'b0;
+    string test_name = "workload";
+
+    function void fail(string message);
+      errors++;
+      $display("FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    endfunction
+
+    // Random numbers, with junk data on its own sequence
+    bit [31:0] rng_state = 32'h1234_5678;
+    bit [31:0] junk_state = 32'h9e37_79b9;
+
+    function bit [31:0] rand32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 17;
+      rng_state ^= rng_state << 5;
+      return rng_state;
+    endfunction
+
+    function int pick(int low, int high);
+      if (high <= low) return low;
+      return low + int'(rand32() % 32'(high - low + 1));
+    endfunction
+
+    function bit [31:0] junk32();
+      junk_state ^= junk_state << 13;
+      junk_state ^= junk_state >> 17;
+      junk_state ^= junk_state << 5;
+      return junk_state;
+    endfunction
+
+    function logic [BEAT_W-1:0] junk_beat();
+      return {junk32(), junk32(), junk32(), junk32()};
+    endfunction
+
+    // Routing model, as software has configured it
+    bit route_valid [ADAPTERS][HOPS];
+    int route_egress [ADAPTERS][HOPS];
+    int route_egress_hop [ADAPTERS][HOPS];
+
+
+    function int_list single(int value);
+      int_list list;
+      list.push_back(value);
+      return list;
+    endfunction
+
+    path_t planned [$];
+    path_t paths [$];
+
+    // Ingress adapters
+    tb_packet send_queue [ADAPTERS][$];
+    tb_packet sending [ADAPTERS];
+    int send_index [ADAPTERS];
+    int send_gap [ADAPTERS];
+    bit ready_seen [ADAPTERS];
+    bit rx_hold [ADAPTERS];
+    bit ready_watch [ADAPTERS];
+    int rx_credit [ADAPTERS][HOPS];
+    int rx_credit_init [ADAPTERS][HOPS];
+    int credit_owed [ADAPTERS][HOPS];
+    int owed_total = 0;
+    int serial = 0;
+
+    bit auto_on [ADAPTERS];
+    int auto_hops [ADAPTERS][$];
+    int auto_length_min [ADAPTERS];
+    int auto_length_max [ADAPTERS];
+    int auto_gap_percent [ADAPTERS];
+    int auto_gap_max [ADAPTERS];
+    int auto_idle_max [ADAPTERS];
+    int auto_mismatch [ADAPTERS];
+
+    bit room_model [ADAPTERS];
+    int blocks_free [ADAPTERS];
+    int expected_counter [ADAPTERS][COUNTERS];
+
+    // Egress link partners
+    tb_packet expect_queue [ADAPTERS][HOPS][$];
+    tb_packet receiving [ADAPTERS];
+    int receive_index [ADAPTERS];
+    bit tx_junk [ADAPTERS];
+    logic seen_valid [ADAPTERS];
+    logic seen_last [ADAPTERS];
+    logic [BEAT_W-1:0] seen_data [ADAPTERS];
+    int tx_ready_percent [ADAPTERS];
+    bit tx_stop [ADAPTERS];
+    bit valid_watch [ADAPTERS];
+    int partner_capacity [ADAPTERS][HOPS];
+    int partner_used [ADAPTERS][HOPS];
+    int return_hop [ADAPTERS][$];
+    longint return_due [ADAPTERS][$];
+    int return_min [ADAPTERS];
+    int return_max [ADAPTERS];
+    bit returns_on [ADAPTERS];
+    int outstanding = 0;
+
+    // Statistics
+    longint rx_beats_total = 0;
+    longint tx_beats_total = 0;
+    longint tx_beats [ADAPTERS];
+    int delivered_total = 0;
+    int dropped_total = 0;
+    int latency_pair [ADAPTERS][ADAPTERS];
+
+    // Core reset control
+    int core_reset_left = 100;
+    int core_reset_age = 0;
+    longint core_released = -1000;
+
+    function bit core_quiet();
+      return !rst_n;
+    endfunction
+
+    // Build a packet with its payload tagged by ingress, serial and beat
+    function tb_packet make_packet(int a, int hop, int length, int carried = -1,
+                                             int gap_percent = 0, int gap_max = 0);
+      tb_packet p = new();
+      int n = beats_of(length);
+      if (carried < 0) carried = n;
+      p.ingress = a;
+      p.hop = hop;
+      p.length = length;
+      p.serial = serial++;
+      p.uses_credit = hop < HOPS;
+      p.beats.push_back(header_beat(11'(hop), 9'(length)));
+      for (int i = 1; i < carried; i++)
+        p.beats.push_back({8'(a), 24'(p.serial), 8'(i), rand32(), rand32(), 24'(rand32())});
+      for (int i = 0; i < carried; i++)
+        p.gaps.push_back((i > 0 && pick(1, 100) <= gap_percent) ? pick(1, gap_max) : 0);
+      return p;
+    endfunction
+
+    function void queue_packet(tb_packet p);
+      send_queue[p.ingress].push_back(p);
+    endfunction
+
+    // Decide the fate of a packet when its header moves
+    function void classify(tb_packet p);
+      int a = p.ingress;
+      int n = beats_of(p.length);
+      int blocks = (n + 3) / 4;
+      logic [BEAT_W-1:0] header = p.beats[0];
+      p.rx_cycle = cycle;
+      if (header[7:0] != hec(header[31:8])) p.cause = BAD_HEC;
+      else if (p.hop >= HOPS) p.cause = UNSUPPORTED;
+      else if (!route_valid[a][p.hop]) p.cause = UNCONFIGURED;
+      else if (p.length > 256) p.cause = OVER_LENGTH;
+      else if (room_model[a] && blocks_free[a] < blocks) p.cause = NO_ROOM;
+      else p.cause = DELIVERED;
+
+      // Count drops and owed credits
+      if (p.cause != DELIVERED) begin
+        expected_counter[a][p.cause]++;
+        dropped_total++;
+      end
+      if (p.cause inside {DELIVERED, UNCONFIGURED, OVER_LENGTH, NO_ROOM}) begin
+        credit_owed[a][p.hop]++;
+        owed_total++;
+      end
+      if (p.cause inside {DELIVERED, NO_ROOM} && p.beats.size() != n) expected_counter[a][MISMATCH]++;
+      if (p.cause != DELIVERED) return;
+
+      // Expect the rewritten header and the declared length
+      if (room_model[a]) blocks_free[a] -= blocks;
+      p.egress = route_egress[a][p.hop];
+      p.egress_hop = route_egress_hop[a][p.hop];
+      p.expected.push_back(header_beat(11'(p.egress_hop), 9'(p.length)));
+      for (int i = 1; i < n; i++)
+        p.expected.push_back(i < p.beats.size() ? p.beats[i] : '0);
+      expect_queue[p.egress][p.egress_hop].push_back(p);
+      outstanding++;
+    endfunction
+
+    // Start the next packet of an adapter, generating one in automatic mode
+    function void auto_packet(int a);
+      int count = auto_hops[a].size();
+      int start = pick(0, count - 1);
+      for (int k = 0; k < count; k++) begin
+        int hop = auto_hops[a][(start + k) % count];
+        int length;
+        int n;
+        int carried;
+        tb_packet p;
+        if (rx_credit[a][hop] <= 0) continue;
+        length = pick(auto_length_min[a], auto_length_max[a]);
+        n = beats_of(length);
+        carried = n;
+        if (pick(1, 100) <= auto_mismatch[a])
+          carried = (n > 1 && pick(0, 1) == 1) ? pick(1, n - 1) : n + pick(1, 3);
+        p = make_packet(a, hop, length, carried, auto_gap_percent[a], auto_gap_max[a]);
+        p.gaps[0] = pick(0, auto_idle_max[a]);
+        send_queue[a].push_back(p);
+        return;
+      end
+    endfunction
+
+    function void start_packet(int a);
+      tb_packet p;
+      if (send_queue[a].size() == 0 && auto_on[a]) auto_packet(a);
+      if (send_queue[a].size() == 0) return;
+      p = send_queue[a][0];
+      if (p.uses_credit) begin
+        if (rx_credit[a][p.hop] <= 0) return;
+        rx_credit[a][p.hop]--;
+      end
+      void'(send_queue[a].pop_front());
+      sending[a] = p;
+      send_index[a] = 0;
+      send_gap[a] = p.gaps[0];
+    endfunction
+
+    function void rx_moved(int a);
+      tb_packet p = sending[a];
+      if (p == null) begin
+        fail($sformatf("%s: beat accepted with no packet offered", name_of[a]));
+        return;
+      end
+      if (send_index[a] == 0) classify(p);
+      rx_beats_total++;
+      send_index[a]++;
+      if (send_index[a] >= p.beats.size()) sending[a] = null;
+      else send_gap[a] = p.gaps[send_index[a]];
+    endfunction
+
+    function void rx_drive(int a);
+      logic [BEAT_W-1:0] junk = junk_beat();
+      if (core_quiet()) begin
+        rx_valid[a] = 1'b0;
+        rx_data[a] = junk;
+        rx_last[a] = junk[0];
+        return;
+      end
+      if (sending[a] == null && !rx_hold[a]) start_packet(a);
+      if (sending[a] != null && send_gap[a] == 0) begin
+        rx_valid[a] = 1'b1;
+        rx_data[a] = sending[a].beats[send_index[a]];
+        rx_last[a] = send_index[a] == sending[a].beats.size() - 1;
+      end else begin
+        if (sending[a] != null) send_gap[a]--;
+        rx_valid[a] = 1'b0;
+        rx_data[a] = junk;
+        rx_last[a] = junk[0];
+      end
+    endfunction
+
+    function void credit_returned(int a, logic [HOPID_W-1:0] hop);
+      if ($isunknown(hop)) begin
+        fail($sformatf("%s: rx_crd_hopid unknown with rx_crd_valid", name_of[a]));
+        return;
+      end
+      if (credit_owed[a][hop] == 0) begin
+        fail($sformatf("%s: credit returned for HopID %0d with none owed", name_of[a], hop));
+        return;
+      end
+      credit_owed[a][hop]--;
+      owed_total--;
+      rx_credit[a][hop]++;
+    endfunction
+
+    function void rx_step(int a);
+      if (rx_valid[a] && ready_seen[a] === 1'b1) rx_moved(a);
+      if (judging && !core_quiet() && rx_crd_valid[a] === 1'b1) credit_returned(a, rx_crd_hopid[a]);
+      if (ready_watch[a] && rx_ready[a] !== 1'b1)
+        fail($sformatf("%s: rx_ready fell", name_of[a]));
+      rx_drive(a);
+      ready_seen[a] = rx_ready[a];
+    endfunction
+
+    // Check one delivered beat against the expected packet
+    function void tx_moved(int e);
+      logic [BEAT_W-1:0] data = seen_data[e];
+      tb_packet p;
+      int index;
+      int hop;
+      tx_beats_total++;
+      tx_beats[e]++;
+      if (tx_junk[e]) begin
+        if (seen_last[e]) tx_junk[e] = 1'b0;
+        return;
+      end
+
+      // Match a header to its path
+      if (receiving[e] == null) begin
+        hop = int'(data[31:21]);
+        if (data[BEAT_W-1:32] !== '0 || data[11:8] !== 4'h0 || data[7:0] !== hec(data[31:8]))
+          fail($sformatf("%s: malformed header %h", name_of[e], data[31:0]));
+        if (hop >= HOPS || expect_queue[e][hop].size() == 0) begin
+          fail($sformatf("%s: unexpected packet, header %h", name_of[e], data[31:0]));
+          tx_junk[e] = !seen_last[e];
+          return;
+        end
+        p = expect_queue[e][hop].pop_front();
+        if (partner_used[e][hop] >= partner_capacity[e][hop])
+          fail($sformatf("%s: link partner buffer of HopID %0d overrun (%0d packets held)",
+                         name_of[e], hop, partner_used[e][hop]));
+        partner_used[e][hop]++;
+        p.latency = int'(cycle - p.rx_cycle);
+        p.tx_cycle = cycle;
+        receiving[e] = p;
+        receive_index[e] = 0;
+      end
+
+      // Compare the beat and its last flag
+      p = receiving[e];
+      index = receive_index[e];
+      if (data !== p.expected[index])
+        fail($sformatf("%s: packet %0d from %s beat %0d is %h, expected %h", name_of[e], p.serial,
+                       name_of[p.ingress], index, data, p.expected[index]));
+      if (seen_last[e] !== (index == p.expected.size() - 1))
+        fail($sformatf("%s: packet %0d beat %0d of %0d has tx_last %b", name_of[e], p.serial,
+                       index, p.expected.size(), seen_last[e]));
+      receive_index[e]++;
+      if (receive_index[e] < p.expected.size() && seen_last[e] !== 1'b1) return;
+
+      // Finish the packet and schedule its credit
+      receiving[e] = null;
+      p.delivered = 1'b1;
+      outstanding--;
+      delivered_total++;
+      if (p.latency > latency_pair[p.ingress][e]) latency_pair[p.ingress][e] = p.latency;
+      return_hop[e].push_back(p.egress_hop);
+      return_due[e].push_back(cycle + pick(return_min[e], return_max[e]));
+    endfunction
+
+    function void tx_step(int e);
+      bit stalled = seen_valid[e] === 1'b1 && tx_ready[e] !== 1'b1;
+      bit [31:0] junk = junk32();
+      if (seen_valid[e] === 1'b1 && tx_ready[e] === 1'b1 && !core_quiet()) tx_moved(e);
+
+      // Drive tx_ready
+      if (core_quiet() || tx_stop[e]) tx_ready[e] = 1'b0;
+      else if (tx_ready_percent[e] >= 100) tx_ready[e] = 1'b1;
+      else tx_ready[e] = pick(1, 100) <= tx_ready_percent[e];
+
+      // Return one credit per cycle, or a stray one for an unmapped HopID
+      tx_crd_valid[e] = 1'b0;
+      tx_crd_hopid[e] = junk[HOPID_W-1:0];
+      if (!core_quiet() && returns_on[e] && return_hop[e].size() > 0 && return_due[e][0] <= cycle) begin
+        int hop = return_hop[e].pop_front();
+        void'(return_due[e].pop_front());
+        tx_crd_valid[e] = 1'b1;
+        tx_crd_hopid[e] = HOPID_W'(hop);
+        if (hop < HOPS) partner_used[e][hop]--;
+      end
+
+      // Sample the outputs for the coming edge
+      if (judging && !core_quiet() && stalled &&
+          (tx_valid[e] !== 1'b1 || tx_data[e] !== seen_data[e] || tx_last[e] !== seen_last[e]))
+        fail($sformatf("%s: tx beat withdrawn or changed while tx_ready was low", name_of[e]));
+      if (valid_watch[e] && tx_valid[e] !== 1'b1)
+        fail($sformatf("%s: gap in the tx stream", name_of[e]));
+      seen_valid[e] = tx_valid[e];
+      seen_data[e] = tx_data[e];
+      seen_last[e] = tx_last[e];
+    endfunction
+
+    function void check_known();
+      for (int a = 0; a < ADAPTERS; a++)
+        if ($isunknown({rx_ready[a], rx_crd_valid[a], tx_valid[a]}))
+          fail($sformatf("%s: control output unknown (rx_ready %b rx_crd_valid %b tx_valid %b)",
+                         name_of[a], rx_ready[a], rx_crd_valid[a], tx_valid[a]));
+    endfunction
+
+    // Empty every adapter and partner, and forget the configuration
+    function void adapters_reset();
+      for (int a = 0; a < ADAPTERS; a++) begin
+        sending[a] = null;
+        send_queue[a].delete();
+        auto_on[a] = 1'b0;
+        rx_hold[a] = 1'b0;
+        ready_watch[a] = 1'b0;
+        valid_watch[a] = 1'b0;
+        receiving[a] = null;
+        tx_junk[a] = 1'b0;
+        return_hop[a].delete();
+        return_due[a].delete();
+        room_model[a] = 1'b0;
+        blocks_free[a] = BLOCKS;
+        for (int k = 0; k < COUNTERS; k++) expected_counter[a][k] = 0;
+        for (int h = 0; h < HOPS; h++) begin
+          expect_queue[a][h].delete();
+          credit_owed[a][h] = 0;
+          partner_used[a][h] = 0;
+          rx_credit[a][h] = rx_credit_init[a][h];
+          route_valid[a][h] = 1'b0;
+        end
+      end
+      owed_total = 0;
+      outstanding = 0;
+      paths.delete();
+    endfunction
+
+    // Apply core reset requests at the falling edge
+    function void core_reset_step();
+      if (core_reset_left > 0) begin
+        if (rst_n) begin
+          core_reset_age = 0;
+          adapters_reset();
+        end
+        rst_n = 1'b0;
+        core_reset_left--;
+        core_reset_age++;
+        if (judging && core_reset_age > RESET_GRACE)
+          for (int a = 0; a < ADAPTERS; a++)
+            if (rx_ready[a] !== 1'b0 || tx_valid[a] !== 1'b0 || rx_crd_valid[a] !== 1'b0)
+              fail($sformatf("%s: port active during core reset (rx_ready %b tx_valid %b rx_crd_valid %b)",
+                             name_of[a], rx_ready[a], tx_valid[a], rx_crd_valid[a]));
+      end else if (!rst_n) begin
+        rst_n = 1'b1;
+        core_released = cycle;
+      end
+    endfunction
+
+    // Clock edge work, at the falling edge of clk
+    function void clock_step();
+      cycle++;
+      core_reset_step();
+      if (judging) check_known();
+      for (int a = 0; a < ADAPTERS; a++) begin
+        rx_step(a);
+        tx_step(a);
+      end
+    endfunction
+
+    // Ring master
+    ring_access ring_list [RING_NODES][$];
+    int ring_frames_out [RING_NODES];
+    logic [RING_W-1:0] ring_words [$];
+    ring_access flight [$];
+    bit flight_retry [$];
+    logic [RING_W-1:0] frame_words [$];
+    int ring_window = 2;
+    int ring_reset_left = 12;
+    int ring_reset_age = 0;
+    int ring_settle = 0;
+    int ring_silence = 0;
+    int ring_pointer = 0;
+    longint ring_loss_until = 0;
+    bit ring_judging = 1'b0;
+
+    function void ring_flush();
+      ring_words.delete();
+      flight.delete();
+      flight_retry.delete();
+      frame_words.delete();
+      ring_silence = 0;
+      for (int n = 0; n < RING_NODES; n++) ring_frames_out[n] = 0;
+    endfunction
+
+    function void frame_done();
+      ring_access access;
+      bit retry;
+      int status = int'(frame_words[0][9:8]);
+      if (flight.size() == 0) begin
+        fail($sformatf("ring frame %h %h %h %h came back with none outstanding", frame_words[0],
+                       frame_words[1], frame_words[2], frame_words[3]));
+        return;
+      end
+      access = flight.pop_front();
+      retry = flight_retry.pop_front();
+      ring_frames_out[access.node]--;
+      if (frame_words[1] !== access.address)
+        fail($sformatf("ring frame to hop %0d address %h came back with address %h", access.node,
+                       access.address, frame_words[1]));
+      if (frame_words[0][15:12] !== 4'(access.node - (status == ST_NOT_TAKEN ? 5 : 4)) ||
+          frame_words[0][11] !== access.write || frame_words[0][10] !== retry || frame_words[0][7:0] !== 8'h00)
+        fail($sformatf("ring frame to hop %0d address %h came back with header %h", access.node,
+                       access.address, frame_words[0]));
+      if ((access.write || status == ST_BUSY) && {frame_words[2], frame_words[3]} !== access.wdata)
+        fail($sformatf("ring frame to hop %0d address %h came back with data %h%h, sent %h", access.node,
+                       access.address, frame_words[2], frame_words[3], access.wdata));
+      if (status == ST_NOT_TAKEN)
+        fail($sformatf("ring frame to hop %0d address %h was not taken", access.node, access.address));
+      else if (!retry && status != ST_BUSY)
+        fail($sformatf("ring frame to hop %0d address %h without the retry bit returned status %0d",
+                       access.node, access.address, status));
+      if (status == ST_BUSY || status == ST_NOT_TAKEN) return;
+
+      // Final status ends the access at the head of its node's list
+      access.status = status;
+      access.rdata = {frame_words[2], frame_words[3]};
+      access.done = 1'b1;
+      if (ring_list[access.node].size() > 0 && ring_list[access.node][0] == access)
+        void'(ring_list[access.node].pop_front());
+      else
+        fail($sformatf("ring access to hop %0d address %h finished out of order", access.node, access.address));
+    endfunction
+
+    function void ring_receive();
+      if (ring_out_valid === 1'b1) begin
+        frame_words.push_back(ring_out_data);
+        ring_silence = 0;
+        if (frame_words.size() == 4) begin
+          frame_done();
+          frame_words.delete();
+        end
+      end else if (ring_judging && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid unknown");
+      end
+
+      // Give up on frames lost to a ring reset
+      if (flight.size() > 0 && ring_words.size() == 0) begin
+        ring_silence++;
+        if (ring_silence > RING_SILENCE_LIMIT) begin
+          if (ring_cycle > ring_loss_until)
+            fail($sformatf("%0d ring frames never came back", flight.size()));
+          ring_flush();
+        end
+      end
+    endfunction
+
+    // Send the next frames of the busiest idle node: its resent frames first, the first with retry
+    function void ring_schedule();
+      int best = -1;
+      if (ring_settle > 0) begin
+        ring_settle--;
+        return;
+      end
+      if (ring_words.size() > 0) return;
+      for (int k = 0; k < RING_NODES; k++) begin
+        int node = (ring_pointer + k) % RING_NODES;
+        if (ring_frames_out[node] == 0 && ring_list[node].size() > 0 &&
+            (best < 0 || ring_list[node].size() > ring_list[best].size()))
+          best = node;
+      end
+      if (best < 0) return;
+      ring_pointer = (best + 1) % RING_NODES;
+      for (int i = 0; i < ring_window && i < ring_list[best].size(); i++) begin
+        ring_access access = ring_list[best][i];
+        bit retry = i == 0 && access.sent;
+        ring_words.push_back({4'(best), access.write, retry, 2'b11, 8'h00});
+        ring_words.push_back(access.address);
+        ring_words.push_back(access.wdata[31:16]);
+        ring_words.push_back(access.wdata[15:0]);
+        access.sent = 1'b1;
+        flight.push_back(access);
+        flight_retry.push_back(retry);
+        ring_frames_out[best]++;
+      end
+    endfunction
+
+    // Ring clock edge work, at the falling edge of ring_clk
+    function void ring_step();
+      bit [31:0] junk = junk32();
+      ring_cycle++;
+      if (ring_reset_left > 0) begin
+        if (ring_rst_n) ring_reset_age = 0;
+        ring_rst_n = 1'b0;
+        ring_reset_left--;
+        ring_reset_age++;
+        ring_in_valid = 1'b0;
+        ring_in_data = junk[RING_W-1:0];
+        ring_flush();
+        if (ring_judging && ring_reset_age > RING_GRACE && ring_out_valid !== 1'b0)
+          fail("ring_out_valid high during ring reset");
+      end else begin
+        if (!ring_rst_n) begin
+          ring_rst_n = 1'b1;
+          ring_settle = RING_SETTLE;
+          ring_loss_until = ring_cycle + 2 * RING_SILENCE_LIMIT;
+        end
+        ring_receive();
+        ring_schedule();
+        if (ring_words.size() > 0) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = ring_words.pop_front();
+        end else begin
+          ring_in_valid = 1'b0;
+          ring_in_data = junk[RING_W-1:0];
+        end
+      end
+    endfunction
+
+    // Test-side helpers
+    task step(int n);
+      repeat (n) @(tick);
+    endtask
+
+    function ring_access ring_write(int node, bit [15:0] address, bit [31:0] data);
+      ring_access access = new();
+      access.node = node;
+      access.write = 1'b1;
+      access.address = address;
+      access.wdata = data;
+      return access;
+    endfunction
+
+    function ring_access ring_read(int node, bit [15:0] address);
+      ring_access access = new();
+      access.node = node;
+      access.write = 1'b0;
+      access.address = address;
+      access.wdata = '0;
+      return access;
+    endfunction
+
+    // Issue accesses and wait for every final status
+    task ring_run(ring_access batch[$], int window = 2, int limit = 200000);
+      longint start = cycle;
+      bit finished = 1'b0;
+      ring_window = window;
+      foreach (batch[i]) ring_list[batch[i].node].push_back(batch[i]);
+      while (!finished) begin
+        step(8);
+        finished = 1'b1;
+        foreach (batch[i]) if (!batch[i].done) finished = 1'b0;
+        if (!finished && cycle - start > limit) begin
+          fail($sformatf("ring accesses unfinished after %0d cycles", limit));
+          for (int n = 0; n < RING_NODES; n++) ring_list[n].delete();
+          return;
+        end
+      end
+    endtask
+
+    function void expect_status(ring_access access, int status);
+      if (access.status != status)
+        fail($sformatf("ring %s hop %0d address %h: status %0d, expected %0d", access.write ? "write" : "read",
+                       access.node, access.address, access.status, status));
+    endfunction
+
+    function void expect_read(ring_access access, bit [31:0] value, bit [31:0] mask = '1);
+      expect_status(access, ST_OK);
+      if (access.status == ST_OK && (access.rdata & mask) !== (value & mask))
+        fail($sformatf("ring read hop %0d address %h: %h, expected %h (mask %h)", access.node,
+                       access.address, access.rdata, value, mask));
+    endfunction
+
+    function bit [31:0] table_word(bit valid, int e, int egress_hop, int slot, int priority_level, int weight);
+      return {valid, 6'b0, 3'(e), 6'(egress_hop), 5'(slot), 3'(priority_level), 8'(weight)};
+    endfunction
+
+    function bit [31:0] reverse_word(bit valid, int a, int slot);
+      return {valid, 20'b0, 3'(a), 3'b0, 5'(slot)};
+    endfunction
+
+    function void plan_path(int a, int hop, int e, int egress_hop, int slot, int priority_level = 0,
+                                      int weight = 1, int rx_credits = 4, int tx_credits = 4);
+      path_t path;
+      path.ingress = a;
+      path.hop = hop;
+      path.egress = e;
+      path.egress_hop = egress_hop;
+      path.slot = slot;
+      path.priority_level = priority_level;
+      path.weight = weight;
+      path.rx_credits = rx_credits;
+      path.tx_credits = tx_credits;
+      planned.push_back(path);
+    endfunction
+
+    function void adopt_path(path_t path);
+      route_valid[path.ingress][path.hop] = 1'b1;
+      route_egress[path.ingress][path.hop] = path.egress;
+      route_egress_hop[path.ingress][path.hop] = path.egress_hop;
+      rx_credit_init[path.ingress][path.hop] = path.rx_credits;
+      rx_credit[path.ingress][path.hop] = path.rx_credits;
+      partner_capacity[path.egress][path.egress_hop] = path.tx_credits;
+      partner_used[path.egress][path.egress_hop] = 0;
+      paths.push_back(path);
+    endfunction
+
+    // Write the planned paths: credit counter, reverse map, then table entry
+    task configure_paths();
+      ring_access batch[$];
+      $display("[%0d] configuring %0d paths over the ring", cycle, planned.size());
+      foreach (planned[i]) begin
+        path_t path = planned[i];
+        batch.push_back(ring_write(TOP_HOP, credit_address(path.ingress, path.slot), 32'(path.tx_credits)));
+        batch.push_back(ring_write(pair_hop(path.egress), reverse_address(path.egress, path.egress_hop),
+                                   reverse_word(1'b1, path.ingress, path.slot)));
+        batch.push_back(ring_write(pair_hop(path.ingress), table_address(path.ingress, path.hop),
+                                   table_word(1'b1, path.egress, path.egress_hop, path.slot, path.priority_level,
+                                              path.weight)));
+      end
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      foreach (planned[i]) adopt_path(planned[i]);
+      planned.delete();
+      $display("[%0d] paths configured", cycle);
+    endtask
+
+    // Every adapter to the other seven: ingress HopID 16+e, egress HopID 16+a
+    function void plan_full_mesh(int rx_credits, int tx_credits);
+      for (int a = 0; a < ADAPTERS; a++)
+        for (int d = 1; d < ADAPTERS; d++) begin
+          int e = (a + d) % ADAPTERS;
+          plan_path(a, 16 + e, e, 16 + a, d - 1, 0, 1, rx_credits, tx_credits);
+        end
+    endfunction
+
+    function void set_auto(int a, int hops[$], int length_min, int length_max, int gap_percent = 0,
+                                     int gap_max = 0, int idle_max = 0, int mismatch = 0);
+      auto_hops[a] = hops;
+      auto_length_min[a] = length_min;
+      auto_length_max[a] = length_max;
+      auto_gap_percent[a] = gap_percent;
+      auto_gap_max[a] = gap_max;
+      auto_idle_max[a] = idle_max;
+      auto_mismatch[a] = mismatch;
+      auto_on[a] = 1'b1;
+    endfunction
+
+    function void set_partner(int e, int ready_percent, int delay_min, int delay_max);
+      tx_ready_percent[e] = ready_percent;
+      return_min[e] = delay_min;
+      return_max[e] = delay_max;
+      returns_on[e] = 1'b1;
+    endfunction
+
+    function bit all_idle();
+      for (int a = 0; a < ADAPTERS; a++)
+        if (auto_on[a] || sending[a] != null || send_queue[a].size() > 0 || receiving[a] != null ||
+            return_hop[a].size() > 0)
+          return 1'b0;
+      return outstanding == 0 && owed_total == 0;
+    endfunction
+
+    // Wait until every packet, credit and partner return has come through
+    task drain(int limit = 20000);
+      longint start = cycle;
+      for (int a = 0; a < ADAPTERS; a++) auto_on[a] = 1'b0;
+      while (!all_idle()) begin
+        step(4);
+        if (cycle - start > limit) begin
+          fail($sformatf("drain timed out: %0d packets undelivered, %0d credits not returned",
+                         outstanding, owed_total));
+          for (int e = 0; e < ADAPTERS; e++)
+            for (int h = 0; h < HOPS; h++)
+              if (expect_queue[e][h].size() > 0)
+                $display("  %s HopID %0d: %0d packets missing, first serial %0d", name_of[e], h,
+                         expect_queue[e][h].size(), expect_queue[e][h][0].serial);
+          for (int a = 0; a < ADAPTERS; a++)
+            for (int h = 0; h < HOPS; h++)
+              if (credit_owed[a][h] > 0)
+                $display("  %s HopID %0d: %0d credits owed", name_of[a], h, credit_owed[a][h]);
+          return;
+        end
+      end
+    endtask
+
+    // Read the drop counters of the given adapters and compare
+    task check_counters(int adapters[$], bit free_all = 1'b1);
+      ring_access batch[$];
+      foreach (adapters[i])
+        for (int k = 0; k < COUNTERS; k++)
+          batch.push_back(ring_read(pair_hop(adapters[i]), counter_address(adapters[i], k)));
+      ring_run(batch);
+      foreach (adapters[i])
+        for (int k = 0; k < COUNTERS; k++) begin
+          ring_access access = batch[i * COUNTERS + k];
+          int a = adapters[i];
+          if (k == FREE_BLOCKS && !free_all) continue;
+          expect_read(access, k == FREE_BLOCKS ? BLOCKS : 32'(expected_counter[a][k]));
+        end
+      $display("[%0d] counters of %0d adapters match", cycle, adapters.size());
+    endtask
+
+    // Read every configured path's credit counter and compare with its load
+    task check_path_credits();
+      ring_access batch[$];
+      foreach (paths[i]) batch.push_back(ring_read(TOP_HOP, credit_address(paths[i].ingress, paths[i].slot)));
+      ring_run(batch);
+      foreach (paths[i]) expect_read(batch[i], 32'(paths[i].tx_credits), 32'h3f);
+      $display("[%0d] credit counters of %0d paths are back at their loads", cycle, paths.size());
+    endtask
+
+    // Wait for one packet to come out
+    task wait_delivered(tb_packet p, int limit = 2000);
+      longint start = cycle;
+      while (!p.delivered) begin
+        step(1);
+        if (cycle - start > limit) begin
+          fail($sformatf("packet %0d from %s never delivered", p.serial, name_of[p.ingress]));
+          return;
+        end
+      end
+    endtask
+
+    function void request_core_reset(int length);
+      core_reset_left = length;
+    endfunction
+
+    function int core_reset_minimum();
+      int by_time = int'($ceil(50.0 / period_ns));
+      return by_time > 64 ? by_time : 64;
+    endfunction
+
+    task wait_core_ready();
+      step(2);
+      while (core_quiet()) step(1);
+    endtask
+
+    // Load a path's credit counter and tell its link partner the same count
+    task load_path_credit(int a, int slot, int count);
+      ring_access batch[$];
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, slot), 32'(count)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      foreach (paths[i])
+        if (paths[i].ingress == a && paths[i].slot == slot) begin
+          paths[i].tx_credits = count;
+          partner_capacity[paths[i].egress][paths[i].egress_hop] = count;
+        end
+    endtask
+
+    task wait_sent(int a, int limit = 5000);
+      longint start = cycle;
+      while (send_queue[a].size() > 0 || sending[a] != null) begin
+        step(2);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: packets not taken after %0d cycles", name_of[a], limit));
+          return;
+        end
+      end
+    endtask
+
+    task test_workload();
+      int window = 2000;
+      int warmup = 400;
+      longint start_cycle;
+      longint start_beats;
+      longint start_egress [ADAPTERS];
+      realtime start_ns;
+      realtime end_ns;
+      real rate;
+      void'($value$plusargs("window=%d", window));
+      plan_full_mesh(3, 4);
+      configure_paths();
+
+      // Saturate every ingress with 256-byte packets to random other adapters
+      for (int a = 0; a < ADAPTERS; a++) begin
+        int hops[$];
+        for (int d = 1; d < ADAPTERS; d++) hops.push_back(16 + (a + d) % ADAPTERS);
+        set_partner(a, 100, 1, 4);
+        set_auto(a, hops, 256, 256);
+      end
+      $display("[%0d] workload: every adapter sends 256-byte packets to the other seven", cycle);
+      step(warmup);
+
+      // Measure the steady window
+      start_cycle = cycle;
+      start_beats = tx_beats_total;
+      for (int e = 0; e < ADAPTERS; e++) start_egress[e] = tx_beats[e];
+      start_ns = $realtime;
+      step(window);
+      end_ns = $realtime;
+      rate = real'(tx_beats_total - start_beats) / real'(cycle - start_cycle);
+      for (int e = 0; e < ADAPTERS; e++)
+        $display("[%0d] workload: %s delivered %0.3f beats per cycle", cycle, name_of[e],
+                 real'(tx_beats[e] - start_egress[e]) / real'(cycle - start_cycle));
+      $display("FIGURE beats_per_cycle %0.3f", rate);
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", end_ns);
+      if (rate < 7.2) fail($sformatf("workload throughput %0.3f beats per cycle is below 7.2", rate));
+
+      $display("[%0d] workload: draining", cycle);
+      drain();
+    endtask
+
+    task test_latency();
+      int worst = 0;
+      plan_full_mesh(2, 2);
+      configure_paths();
+
+      // Send one packet at a time over every pair
+      for (int a = 0; a < ADAPTERS; a++)
+        for (int d = 1; d < ADAPTERS; d++) begin
+          int e = (a + d) % ADAPTERS;
+          tb_packet p = make_packet(a, 16 + e, 64);
+          queue_packet(p);
+          wait_delivered(p);
+          $display("[%0d] latency %s -> %s: %0d cycles", cycle, name_of[a], name_of[e], p.latency);
+          if (p.latency > worst) worst = p.latency;
+          step(8);
+        end
+      $display("FIGURE first_beat_latency_cycles %0d", worst);
+      if (worst > 26) fail($sformatf("first-beat latency %0d cycles is over 26", worst));
+      drain();
+    endtask
+
+    task test_idle();
+      int window = 3000;
+      longint start_beats;
+      realtime start_ns;
+      realtime end_ns;
+      void'($value$plusargs("window=%d", window));
+      plan_path(0, 20, 7, 20, 0);
+      plan_path(7, 20, 0, 20, 0);
+      plan_path(2, 21, 5, 21, 1);
+      plan_path(5, 21, 2, 21, 1);
+      configure_paths();
+
+      // Pass a few packets, then leave the switch alone
+      foreach (paths[i])
+        for (int j = 0; j < 3; j++) queue_packet(make_packet(paths[i].ingress, paths[i].hop, pick(0, 256)));
+      drain();
+      step(100);
+      start_beats = rx_beats_total + tx_beats_total;
+      start_ns = $realtime;
+      $display("[%0d] idle: window of %0d cycles", cycle, window);
+      step(window);
+      end_ns = $realtime;
+      if (rx_beats_total + tx_beats_total != start_beats) fail("traffic during the idle window");
+      $display("FIGURE idle_start_ns %0.1f", start_ns);
+      $display("FIGURE idle_end_ns %0.1f", end_ns);
+    endtask
+
+    task test_bank_phase();
+      int phases = 34;
+      int period = 17 * 16;
+      int x = 2;
+      int y = 5;
+      int z = 6;
+      longint start;
+      longint rx_start;
+      longint tx_start;
+      real rx_rate;
+      real tx_rate;
+      void'($value$plusargs("phases=%d", phases));
+      plan_path(x, 20, y, 20, 0, 0, 1, 24, 4);
+      plan_path(z, 21, x, 21, 0, 0, 1, 24, 4);
+      configure_paths();
+      set_partner(x, 100, 1, 1);
+      set_partner(y, 100, 1, 1);
+
+      // Stream 256-byte packets into and out of one adapter
+      set_auto(x, single(20), 256, 256);
+      set_auto(z, single(21), 256, 256);
+      step(120);
+      ready_watch[x] = 1'b1;
+      valid_watch[x] = 1'b1;
+      rx_start = rx_beats_total;
+      tx_start = tx_beats[x];
+      start = cycle;
+
+      // Hold the path out of the adapter, then let its reads resume at each phase
+      for (int k = 0; k < phases; k++) begin
+        longint base = start + longint'(k) * period;
+        longint release_at = base + 119 + k;
+        while (cycle < base) step(1);
+        returns_on[y] = 1'b0;
+        while (cycle < release_at) step(1);
+        returns_on[y] = 1'b1;
+        step(45);
+        valid_watch[y] = 1'b1;
+        step(40);
+        valid_watch[y] = 1'b0;
+        if (k % 8 == 7) $display("[%0d] bank_phase: %0d phases done", cycle, k + 1);
+      end
+      ready_watch[x] = 1'b0;
+      valid_watch[x] = 1'b0;
+      rx_rate = real'(rx_beats_total - rx_start) / real'(cycle - start);
+      tx_rate = real'(tx_beats[x] - tx_start) / real'(cycle - start);
+      $display("[%0d] bank_phase: %s took %0.3f beats per cycle in (both senders), sent %0.3f out", cycle,
+               name_of[x], rx_rate, tx_rate);
+      if (tx_rate < 0.99) fail($sformatf("%s sent %0.3f beats per cycle, expected one", name_of[x], tx_rate));
+      drain();
+      check_counters({x, y});
+    endtask
+
+    task test_framing();
+      int f = 1;
+      int g = 4;
+      int h = 6;
+      tb_packet p;
+      ring_access batch[$];
+      plan_path(f, 30, g, 40, 3, 0, 1, 12, 4);
+      plan_path(f, 33, h, 42, 7, 0, 1, 30, 4);
+      plan_path(g, 31, f, 41, 5, 0, 1, 12, 4);
+      configure_paths();
+
+      // Gaps of 1 to 20 cycles inside packets
+      $display("[%0d] framing: gaps inside packets", cycle);
+      p = make_packet(f, 30, 256);
+      for (int i = 1; i < 17; i++) p.gaps[i] = i;
+      queue_packet(p);
+      p = make_packet(f, 30, 64);
+      for (int i = 1; i < 5; i++) p.gaps[i] = 16 + i;
+      queue_packet(p);
+      queue_packet(make_packet(g, 31, 256, -1, 60, 20));
+      queue_packet(make_packet(f, 30, 100, -1, 50, 20));
+      drain();
+
+      // Early last: padded to the declared length
+      $display("[%0d] framing: early and late last", cycle);
+      queue_packet(make_packet(f, 30, 256, 1));
+      queue_packet(make_packet(f, 30, 256, 5));
+      queue_packet(make_packet(f, 30, 256, 16));
+      queue_packet(make_packet(f, 30, 20, 2));
+      queue_packet(make_packet(g, 31, 48, 1));
+      queue_packet(make_packet(f, 30, 200, 7, 50, 8));
+
+      // Late last: cut to the declared length
+      queue_packet(make_packet(f, 30, 0, 3));
+      queue_packet(make_packet(f, 30, 256, 19));
+      queue_packet(make_packet(f, 30, 40, 6));
+      queue_packet(make_packet(g, 31, 16, 5, 50, 5));
+      drain();
+
+      // Header faults
+      $display("[%0d] framing: drops for length, HEC and HopID", cycle);
+      queue_packet(make_packet(f, 30, 300));
+      queue_packet(make_packet(f, 30, 511));
+      queue_packet(make_packet(f, 30, 257));
+      p = make_packet(f, 30, 64);
+      p.beats[0][7:0] ^= 8'h5a;
+      queue_packet(p);
+      p = make_packet(f, 100, 16);
+      p.beats[0][7:0] ^= 8'h01;
+      queue_packet(p);
+      queue_packet(make_packet(f, 70, 16));
+      queue_packet(make_packet(f, 2047, 0));
+      p = make_packet(f, 50, 32);
+      p.uses_credit = 1'b0;
+      queue_packet(p);
+      p = make_packet(g, 9, 0);
+      p.uses_credit = 1'b0;
+      queue_packet(p);
+      queue_packet(make_packet(f, 30, 32));
+      drain();
+
+      // Mixed gaps and framing faults in both directions
+      $display("[%0d] framing: mixed", cycle);
+      for (int i = 0; i < 12; i++) begin
+        int length = pick(0, 256);
+        int n = beats_of(length);
+        int carried = n;
+        if (pick(0, 2) == 0) carried = (n > 1 && pick(0, 1) == 1) ? pick(1, n - 1) : n + pick(1, 4);
+        queue_packet(make_packet(f, 30, length, carried, 30, 20));
+        queue_packet(make_packet(g, 31, length, carried, 30, 20));
+      end
+      drain();
+
+      // Credit returns for an unmapped HopID and from a wrong egress
+      $display("[%0d] framing: stray credit returns", cycle);
+      batch.push_back(ring_write(pair_hop(f), reverse_address(f, 43), reverse_word(1'b1, f, 3)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      return_hop[g].push_back(HOPS + 60);
+      return_due[g].push_back(cycle);
+      expected_counter[g][UNMAPPED_CREDIT]++;
+      return_hop[f].push_back(HOPS + 43);
+      return_due[f].push_back(cycle);
+      step(40);
+
+      // No room: a partner that keeps its credits holds the path, and more packets come than the memory holds
+      $display("[%0d] framing: no room", cycle);
+      returns_on[h] = 1'b0;
+      for (int i = 0; i < 4; i++) queue_packet(make_packet(f, 33, 256));
+      wait_sent(f);
+      for (longint start = cycle; outstanding > 0 || owed_total > 0;) begin
+        step(4);
+        if (cycle - start > 2000) begin
+          fail("packets ahead of the no-room case never left");
+          break;
+        end
+      end
+      room_model[f] = 1'b1;
+      blocks_free[f] = BLOCKS;
+      for (int i = 0; i < 26; i++) queue_packet(make_packet(f, 33, 256));
+      queue_packet(make_packet(f, 33, 256, 5));
+      queue_packet(make_packet(f, 33, 130));
+      queue_packet(make_packet(f, 33, 0));
+      queue_packet(make_packet(f, 30, 16));
+      queue_packet(make_packet(f, 33, 64, 8));
+      wait_sent(f);
+      step(60);
+      room_model[f] = 1'b0;
+      returns_on[h] = 1'b1;
+      drain(40000);
+
+      // Counters, their clearing, stray credits and path credits
+      check_counters({f, g});
+      batch.delete();
+      for (int k = 0; k < UNMAPPED_CREDIT + 1; k++) begin
+        batch.push_back(ring_write(pair_hop(f), counter_address(f, k), 32'h0));
+        expected_counter[f][k] = 0;
+      end
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      check_counters(single(f));
+      batch.delete();
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      ring_run(batch);
+      expect_read(batch[0], 32'd1);
+      check_path_credits();
+    endtask
+
+    // Send equal streams from the given adapters and print their rates
+    task measure_streams(int sources[$], int length, int count, output real total);
+      tb_packet sent [ADAPTERS][$];
+      int first = count / 4;
+      int last = count - count / 4;
+      total = 0.0;
+      foreach (sources[i])
+        for (int j = 0; j < count; j++) begin
+          tb_packet p = make_packet(sources[i], 24, length);
+          sent[sources[i]].push_back(p);
+          queue_packet(p);
+        end
+      drain();
+      foreach (sources[i]) begin
+        int a = sources[i];
+        longint span = sent[a][last].tx_cycle - sent[a][first].tx_cycle;
+        real rate = real'((last - first) * beats_of(length)) / real'(span);
+        $display("[%0d] short_streams: %0d-beat packets %s -> %s: %0.3f beats per cycle", cycle,
+                 beats_of(length), name_of[a], name_of[sent[a][0].egress], rate);
+        total += rate;
+      end
+    endtask
+
+    task test_short_streams();
+      int lengths[4] = '{0, 16, 64, 256};
+      int counts[4] = '{64, 48, 32, 16};
+      real floors[4];
+      int everyone[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int a = 0; a < ADAPTERS; a++) begin
+        plan_path(a, 24, (a + 3) % ADAPTERS, 24, 4, 0, 1, 25, 32);
+        set_partner(a, 100, 1, 2);
+      end
+      configure_paths();
+
+      // Expect about n/7 beats per cycle below 7 beats, allowing 10%
+      foreach (floors[i]) begin
+        real n = real'(beats_of(lengths[i]));
+        floors[i] = 0.9 * (n < 7.0 ? n / 7.0 : 1.0);
+      end
+
+      // One path alone, then all eight paths at once
+      $display("short_streams: floors are %0.3f, %0.3f, %0.3f and %0.3f beats per cycle per path",
+               floors[0], floors[1], floors[2], floors[3]);
+      for (int i = 0; i < 4; i++) begin
+        real one;
+        real all;
+        measure_streams(single(0), lengths[i], counts[i], one);
+        measure_streams(everyone, lengths[i], counts[i], all);
+        $display("[%0d] short_streams: %0d-beat packets: one path %0.3f, eight paths %0.3f beats per cycle in total",
+                 cycle, beats_of(lengths[i]), one, all);
+        if (one < floors[i])
+          fail($sformatf("%0d-beat stream on one path at %0.3f beats per cycle", beats_of(lengths[i]), one));
+        if (all < 8 * floors[i])
+          fail($sformatf("%0d-beat streams on eight paths at %0.3f beats per cycle", beats_of(lengths[i]), all));
+      end
+    endtask
+
+    task test_one_credit();
+      int target = 3;
+      int sources[$] = '{0, 2, 4, 5, 6, 7};
+      int delay_min[4] = '{0, 0, 20, 0};
+      int delay_max[4] = '{0, 12, 30, 3};
+      int ready[4] = '{100, 100, 100, 50};
+      foreach (sources[i]) plan_path(sources[i], 26, target, 30 + sources[i], 6, 0, 1, 8, 1);
+      configure_paths();
+
+      // Back-to-back one-beat packets from six ingresses to one egress
+      for (int round = 0; round < 4; round++) begin
+        bit busy = 1'b1;
+        set_partner(target, ready[round], delay_min[round], delay_max[round]);
+        $display("[%0d] one_credit: round %0d, credits return after %0d to %0d cycles", cycle, round,
+                 delay_min[round], delay_max[round]);
+        foreach (sources[i])
+          for (int j = 0; j < 10; j++) queue_packet(make_packet(sources[i], 26, 0));
+
+        // Read the credit counters while the packets flow
+        while (busy) begin
+          ring_access batch[$];
+          foreach (sources[i]) batch.push_back(ring_read(TOP_HOP, credit_address(sources[i], 6)));
+          ring_run(batch);
+          foreach (batch[i])
+            if (batch[i].status != ST_OK || batch[i].rdata > 1)
+              fail($sformatf("credit counter of %s slot 6 read %0d (status %0d) with one credit loaded",
+                             name_of[sources[i]], batch[i].rdata, batch[i].status));
+          busy = 1'b0;
+          foreach (sources[i]) if (send_queue[sources[i]].size() > 0 || sending[sources[i]] != null) busy = 1'b1;
+        end
+        drain();
+      end
+
+      // Every counter back at one, every path empty
+      check_path_credits();
+      begin
+        ring_access batch[$];
+        foreach (sources[i]) batch.push_back(ring_read(TOP_HOP, path_status_address(sources[i], 6)));
+        ring_run(batch);
+        foreach (batch[i]) expect_read(batch[i], {18'b0, 3'(target), 1'b0, 5'b0, 5'b0}, 32'h0000_3c1f);
+      end
+    endtask
+
+    task test_ring_burst();
+      ring_access writes[$];
+      ring_access reads[$];
+      ring_access batch[$];
+      bit [31:0] values[3];
+
+      // Back-to-back writes to one node, then every entry read back
+      $display("[%0d] ring_burst: 32 reverse map writes to u_pair3", cycle);
+      for (int h = 0; h < 32; h++) begin
+        writes.push_back(ring_write(0, reverse_address(6, h), reverse_word(h % 2, h % 8, h % PATH_SLOTS)));
+        reads.push_back(ring_read(0, reverse_address(6, h)));
+      end
+      ring_run(writes, 16);
+      foreach (writes[i]) expect_status(writes[i], ST_OK);
+      ring_run(reads, 16);
+      for (int h = 0; h < 32; h++) expect_read(reads[h], reverse_word(h % 2, h % 8, h % PATH_SLOTS));
+
+      $display("[%0d] ring_burst: 16 credit counter writes to the top", cycle);
+      writes.delete();
+      reads.delete();
+      for (int i = 0; i < 16; i++) begin
+        writes.push_back(ring_write(TOP_HOP, credit_address(i % 8, i / 8), 32'((i * 3 + 1) % 64)));
+        reads.push_back(ring_read(TOP_HOP, credit_address(i % 8, i / 8)));
+      end
+      ring_run(writes, 16);
+      foreach (writes[i]) expect_status(writes[i], ST_OK);
+      ring_run(reads, 16);
+      for (int i = 0; i < 16; i++) expect_read(reads[i], 32'((i * 3 + 1) % 64));
+
+      // Three writes to one register in one burst: the last stands
+      $display("[%0d] ring_burst: ordering of three writes", cycle);
+      for (int round = 0; round < 3; round++) begin
+        int node;
+        bit [15:0] address;
+        bit [31:0] mask;
+        batch.delete();
+        case (round)
+          0: begin
+            node = pair_hop(5);
+            address = reverse_address(5, 40);
+            mask = '1;
+            values = '{reverse_word(1'b1, 1, 3), reverse_word(1'b0, 2, 5), reverse_word(1'b1, 6, 7)};
+          end
+          1: begin
+            node = TOP_HOP;
+            address = credit_address(5, 3);
+            mask = '1;
+            values = '{32'd7, 32'd21, 32'd42};
+          end
+          default: begin
+            node = pair_hop(6);
+            address = table_address(6, 10);
+            mask = 32'h81ff_ffff;
+            values = '{table_word(1'b1, 1, 11, 2, 1, 9), table_word(1'b1, 2, 12, 2, 2, 8),
+                       table_word(1'b1, 3, 13, 2, 3, 7)};
+          end
+        endcase
+        for (int i = 0; i < 3; i++) batch.push_back(ring_write(node, address, values[i]));
+        ring_run(batch, 3);
+        foreach (batch[i]) expect_status(batch[i], ST_OK);
+        batch.delete();
+        batch.push_back(ring_read(node, address));
+        ring_run(batch);
+        expect_read(batch[0], values[2], mask);
+      end
+
+      // Identities and unmapped addresses
+      $display("[%0d] ring_burst: identities and unmapped addresses", cycle);
+      batch.delete();
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, 16'hf000));
+      batch.push_back(ring_read(1, 16'h6000));
+      batch.push_back(ring_read(2, 16'h0040));
+      batch.push_back(ring_write(3, 16'h7123, 32'h1));
+      batch.push_back(ring_read(TOP_HOP, 16'h0400));
+      batch.push_back(ring_read(TOP_HOP, 16'hf001));
+      batch.push_back(ring_write(0, 16'hf000, 32'h0));
+      batch.push_back(ring_write(1, counter_address(3, 2), 32'h5));
+      batch.push_back(ring_write(2, counter_address(4, FREE_BLOCKS), 32'h0));
+      batch.push_back(ring_write(3, slot_address(1, 0), 32'h0));
+      batch.push_back(ring_write(TOP_HOP, path_status_address(2, 1), 32'h0));
+      batch.push_back(ring_write(TOP_HOP, 16'h0203, 32'h0));
+      batch.push_back(ring_write(TOP_HOP, 16'h0300, 32'h1));
+      batch.push_back(ring_write(TOP_HOP, 16'hf000, 32'h5258_0000));
+      ring_run(batch, 4);
+      for (int node = 0; node < RING_NODES; node++)
+        expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
+      for (int i = RING_NODES; i < batch.size(); i++) expect_status(batch[i], ST_ERROR);
+    endtask
+
+    // Poll a slot's status until it holds no packets
+    task wait_slot_empty(int a, int slot, int owner, int limit = 20000);
+      longint start = cycle;
+      forever begin
+        ring_access batch[$];
+        batch.push_back(ring_read(pair_hop(a), slot_address(a, slot)));
+        ring_run(batch);
+        expect_status(batch[0], ST_OK);
+        if (batch[0].rdata[15:8] != 8'(owner))
+          fail($sformatf("%s slot %0d owner HopID %0d, expected %0d", name_of[a], slot,
+                         batch[0].rdata[15:8], owner));
+        if (batch[0].rdata[5:0] == 0) return;
+        if (cycle - start > limit) begin
+          fail($sformatf("%s slot %0d never emptied", name_of[a], slot));
+          return;
+        end
+      end
+    endtask
+
+    task test_path_moves();
+      int a = 3;
+      int hop = 12;
+      int slot = PATH_SLOTS - 1;
+      int e1 = 0;
+      int e2 = 5;
+      tb_packet p;
+      ring_access batch[$];
+      plan_path(a, hop, e1, 44, slot, 0, 1, 6, 4);
+      configure_paths();
+
+      // A bad header loses one ingress credit
+      $display("[%0d] path_moves: bad HEC, then credit resynchronization", cycle);
+      for (int i = 0; i < 5; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
+      p = make_packet(a, hop, 64);
+      p.beats[0][7:0] ^= 8'h81;
+      queue_packet(p);
+      for (int i = 0; i < 3; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
+      drain();
+      check_counters({a});
+
+      // Resynchronize: entry off, slot empty, partner returned, counter loaded, entry on
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b0, e1, 44, slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[a][hop] = 1'b0;
+      wait_slot_empty(a, slot, hop);
+      drain();
+      load_path_credit(a, slot, 4);
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e1, 44, slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[a][hop] = 1'b1;
+      rx_credit[a][hop] = rx_credit_init[a][hop];
+      for (int i = 0; i < 4; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
+      drain();
+
+      // Hold four packets in the slot behind a partner that keeps its credits
+      $display("[%0d] path_moves: refused moves of a slot that holds packets", cycle);
+      returns_on[e1] = 1'b0;
+      for (int i = 0; i < 8; i++) queue_packet(make_packet(a, hop, 256));
+      wait_sent(a);
+      step(200);
+      batch.delete();
+      batch.push_back(ring_read(pair_hop(a), slot_address(a, slot)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e2, 45, slot, 0, 1)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, 13), table_word(1'b1, e2, 45, slot, 0, 1)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, 14), table_word(1'b1, e2, 45, PATH_SLOTS, 0, 1)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b0, e1, 44, slot, 0, 1)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e2, 45, slot, 0, 1)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, 13), table_word(1'b1, e2, 45, slot, 0, 1)));
+      batch.push_back(ring_read(pair_hop(a), table_address(a, hop)));
+      batch.push_back(ring_read(pair_hop(a), table_address(a, 13)));
+      batch.push_back(ring_read(pair_hop(a), table_address(a, 14)));
+      ring_run(batch);
+      expect_read(batch[0], {15'b0, 1'b1, 8'(hop), 3'b0, 5'd4}, 32'h0001_ff3f);
+      expect_status(batch[1], ST_ERROR);
+      expect_status(batch[2], ST_ERROR);
+      expect_status(batch[3], ST_ERROR);
+      expect_status(batch[4], ST_OK);
+      expect_status(batch[5], ST_ERROR);
+      expect_status(batch[6], ST_ERROR);
+      expect_read(batch[7], table_word(1'b0, e1, 44, slot, 0, 1));
+      expect_read(batch[8], 32'h0);
+      expect_read(batch[9], 32'h0);
+      route_valid[a][hop] = 1'b0;
+
+      // The held packets still leave by the old egress and HopID
+      returns_on[e1] = 1'b1;
+      drain();
+      wait_slot_empty(a, slot, hop);
+
+      // Move the path once it is drained
+      $display("[%0d] path_moves: move to %s after the drain", cycle, name_of[e2]);
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(e1), reverse_address(e1, 44), reverse_word(1'b0, a, slot)));
+      batch.push_back(ring_write(pair_hop(e2), reverse_address(e2, 45), reverse_word(1'b1, a, slot)));
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, slot), 32'd3));
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e2, 45, slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      paths.delete();
+      plan_path(a, hop, e2, 45, slot, 0, 1, 6, 3);
+      adopt_path(planned.pop_front());
+      for (int i = 0; i < 6; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
+      drain();
+      check_counters({a, e1});
+      check_path_credits();
+    endtask
+
+    task test_random();
+      int run = 4000;
+      void'($value$plusargs("run=%d", run));
+
+      // Three paths per ingress with random slots, priorities, weights and credits
+      for (int a = 0; a < ADAPTERS; a++) begin
+        int egresses[$];
+        int slots[$];
+        for (int e = 0; e < ADAPTERS; e++) if (e != a) egresses.push_back(e);
+        for (int s = 0; s < PATH_SLOTS; s++) slots.push_back(s);
+        for (int i = egresses.size() - 1; i > 0; i--) begin
+          int j = pick(0, i);
+          int swap = egresses[i];
+          egresses[i] = egresses[j];
+          egresses[j] = swap;
+        end
+        for (int i = slots.size() - 1; i > 0; i--) begin
+          int j = pick(0, i);
+          int swap = slots[i];
+          slots[i] = slots[j];
+          slots[j] = swap;
+        end
+        for (int i = 0; i < 3; i++)
+          plan_path(a, 16 + egresses[i], egresses[i], 16 + a, slots[i], pick(0, 3), pick(0, 4), 8, pick(1, 6));
+      end
+      configure_paths();
+      for (int a = 0; a < ADAPTERS; a++) begin
+        int hops[$];
+        foreach (paths[i]) if (paths[i].ingress == a) hops.push_back(paths[i].hop);
+        set_auto(a, hops, 0, 256, 20, 8, 6, 8);
+      end
+
+      // Change link partner behaviour every few hundred cycles
+      for (int t = 0; t < run; t += 400) begin
+        for (int e = 0; e < ADAPTERS; e++) begin
+          set_partner(e, pick(50, 100), pick(0, 5), pick(5, 40));
+          tx_stop[e] = pick(0, 9) == 0;
+        end
+        step(400);
+        $display("[%0d] random: %0d packets delivered, %0d dropped", cycle, delivered_total, dropped_total);
+      end
+      for (int e = 0; e < ADAPTERS; e++) tx_stop[e] = 1'b0;
+      drain(40000);
+      check_path_credits();
+      foreach (paths[i])
+        if (rx_credit[paths[i].ingress][paths[i].hop] != paths[i].rx_credits)
+          fail($sformatf("%s HopID %0d holds %0d ingress credits after the drain, %0d given",
+                         name_of[paths[i].ingress], paths[i].hop, rx_credit[paths[i].ingress][paths[i].hop],
+                         paths[i].rx_credits));
+      check_counters({pick(0, 7), pick(0, 7)});
+
+      // Egress buffers hold and reserve nothing once drained
+      begin
+        ring_access batch[$];
+        for (int e = 0; e < ADAPTERS; e++) batch.push_back(ring_read(TOP_HOP, 16'(16'h0200 + e)));
+        ring_run(batch);
+        foreach (batch[e]) expect_read(batch[e], 32'h0);
+      end
+    endtask
+
+    // Paths and traffic used around resets
+    function void plan_reset_paths();
+      plan_path(0, 18, 3, 18, 1, 0, 1, 6, 4);
+      plan_path(3, 19, 0, 19, 2, 0, 1, 6, 4);
+      plan_path(5, 20, 6, 20, 3, 0, 1, 6, 4);
+      plan_path(6, 21, 1, 21, 4, 0, 1, 6, 4);
+    endfunction
+
+    function void queue_unconfigured(int a, int hop);
+      tb_packet p = make_packet(a, hop, 16);
+      p.uses_credit = 1'b0;
+      queue_packet(p);
+    endfunction
+
+    function void start_reset_traffic();
+      foreach (paths[i]) set_auto(paths[i].ingress, single(paths[i].hop), 0, 256, 20, 6, 4, 0);
+    endfunction
+
+    // Start a top register write, then a core reset that its first pass meets at a chosen offset
+    task reset_meets_access(int delay, bit with_ring, bit [15:0] address, bit [31:0] value);
+      ring_access access = ring_write(TOP_HOP, address, value);
+      ring_access batch[$];
+      tb_packet p;
+      ring_list[TOP_HOP].push_back(access);
+      step(delay);
+      request_core_reset(core_reset_minimum());
+      if (with_ring) ring_reset_left = 8;
+
+      // Offer a packet from the first cycle that the port may take it
+      step(2);
+      p = make_packet(2, 40, 16);
+      p.uses_credit = 1'b0;
+      queue_packet(p);
+      while (!access.done) step(4);
+      if (access.status != ST_OK && access.status != ST_ERROR)
+        fail($sformatf("write across a reset ended with status %0d", access.status));
+
+      // A write that may have finished before the reset can be cleared by it
+      batch.push_back(ring_read(TOP_HOP, address));
+      batch.push_back(ring_read(pair_hop(0), table_address(0, 18)));
+      batch.push_back(ring_read(pair_hop(3), reverse_address(3, 18)));
+      batch.push_back(ring_read(TOP_HOP, credit_address(0, 1)));
+      ring_run(batch);
+      for (int i = 1; i < 4; i++) expect_read(batch[i], 32'h0);
+      if (delay < 60 || access.status == ST_ERROR)
+        expect_read(batch[0], access.status == ST_OK ? value : 32'h0, 32'h3f);
+      else if (batch[0].rdata[5:0] != value[5:0] && batch[0].rdata[5:0] != 6'h0)
+        fail($sformatf("register written across a reset reads %h", batch[0].rdata));
+      $display("[%0d] resets: write started %0d cycles before the reset finished with status %0d", cycle, delay,
+               access.status);
+    endtask
+
+    task test_resets();
+      int delays[5] = '{2, 7, 12, 17, 80};
+      ring_access batch[$];
+      plan_reset_paths();
+      configure_paths();
+
+      // Core reset alone in mid-traffic, at varied offsets from a ring access
+      for (int k = 0; k < 5; k++) begin
+        $display("[%0d] resets: core reset %0d in traffic", cycle, k);
+        start_reset_traffic();
+        queue_unconfigured(2, 41);
+        step(150 + 7 * k);
+        reset_meets_access(delays[k], 1'b0, credit_address(7, 12), 32'(10 + k));
+        drain();
+        if (k == 0) check_counters({0, 2, 3});
+        else check_counters(single(2));
+        plan_reset_paths();
+        configure_paths();
+        start_reset_traffic();
+        step(200);
+        drain();
+      end
+
+      // Ring reset alone during ring accesses and traffic
+      $display("[%0d] resets: ring reset in traffic and ring accesses", cycle);
+      start_reset_traffic();
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, 16'hf000));
+      batch.push_back(ring_write(0, reverse_address(7, 60), reverse_word(1'b0, 2, 3)));
+      batch.push_back(ring_write(1, reverse_address(5, 61), reverse_word(1'b0, 4, 1)));
+      batch.push_back(ring_write(TOP_HOP, credit_address(7, 13), 32'd17));
+      batch.push_back(ring_read(0, reverse_address(7, 60)));
+      batch.push_back(ring_read(1, reverse_address(5, 61)));
+      batch.push_back(ring_read(TOP_HOP, credit_address(7, 13)));
+      foreach (batch[i]) ring_list[batch[i].node].push_back(batch[i]);
+      step(60);
+      ring_reset_left = 8;
+      for (bit finished = 1'b0; !finished;) begin
+        step(8);
+        finished = 1'b1;
+        foreach (batch[i]) if (!batch[i].done) finished = 1'b0;
+      end
+      for (int node = 0; node < RING_NODES; node++)
+        expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
+      for (int i = RING_NODES; i < RING_NODES + 3; i++) expect_status(batch[i], ST_OK);
+      expect_read(batch[RING_NODES + 3], reverse_word(1'b0, 2, 3));
+      expect_read(batch[RING_NODES + 4], reverse_word(1'b0, 4, 1));
+      expect_read(batch[RING_NODES + 5], 32'd17, 32'h3f);
+      step(100);
+      drain();
+
+      // Both resets together
+      $display("[%0d] resets: core and ring reset together", cycle);
+      start_reset_traffic();
+      step(120);
+      reset_meets_access(10, 1'b1, credit_address(7, 14), 32'd33);
+      drain();
+      plan_reset_paths();
+      configure_paths();
+      start_reset_traffic();
+      step(200);
+      drain();
+      check_counters({0, 2, 3, 5, 6});
+    endtask
+
+    // Watchdog
+    // Stop a run that fails too often or runs too long
+    task watchdog();
+      int limit = 400000;
+      void'($value$plusargs("max_cycles=%d", limit));
+      forever begin
+        step(256);
+        if (errors >= MAX_ERRORS) begin
+          $display("BENCH FAIL (%0d errors, stopped)", errors);
+          $fatal(1, "too many errors");
+        end
+        if (cycle > limit) begin
+          $display("BENCH FAIL (watchdog after %0d cycles)", cycle);
+          $fatal(1, "watchdog");
+        end
+      end
+  endtask
+
+    // Run the test named by +test
+    task run();
+      int seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("test=%s", test_name));
+      rng_state = 32'h1234_5678 ^ (32'(seed) * 32'h9e37_79b9);
+      if (rng_state == 0) rng_state = 1;
+      for (int a = 0; a < ADAPTERS; a++) begin
+        rx_valid[a] = 1'b0;
+        rx_last[a] = 1'b0;
+        rx_data[a] = '0;
+        tx_ready[a] = 1'b0;
+        tx_crd_valid[a] = 1'b0;
+        tx_crd_hopid[a] = '0;
+        ready_seen[a] = 1'b0;
+        seen_valid[a] = 1'b0;
+        seen_last[a] = 1'b0;
+        seen_data[a] = '0;
+        tx_beats[a] = 0;
+        tx_stop[a] = 1'b0;
+        set_partner(a, 100, 1, 4);
+        for (int e = 0; e < ADAPTERS; e++) latency_pair[a][e] = -1;
+        for (int h = 0; h < HOPS; h++) begin
+          rx_credit_init[a][h] = 0;
+          partner_capacity[a][h] = 0;
+        end
+        auto_hops[a] = {};
+      end
+      adapters_reset();
+      $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+      // Check the HEC against the specification's example headers
+      if (header_beat(11'd0, 9'd0) != 128'h0 || header_beat(11'd5, 9'd64) != 128'h00a4_004c ||
+          header_beat(11'd12, 9'd256) != 128'h0190_008a || header_beat(11'd63, 9'd1) != 128'h07e0_1025)
+        fail("HEC of the example headers");
+
+      // Leave the power-on reset
+      while (rst_n !== 1'b1 || ring_rst_n !== 1'b1) step(1);
+      step(RESET_SETTLE + 4);
+      judging = 1'b1;
+      ring_judging = 1'b1;
+      $display("[%0d] out of reset", cycle);
+
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "idle": test_idle();
+        "resets": test_resets();
+        "bank_phase": test_bank_phase();
+        "framing": test_framing();
+        "short_streams": test_short_streams();
+        "one_credit": test_one_credit();
+        "ring_burst": test_ring_burst();
+        "path_moves": test_path_moves();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      $display("[%0d] %0d packets delivered, %0d dropped, %0d rx beats, %0d tx beats", cycle, delivered_total,
+               dropped_total, rx_beats_total, tx_beats_total);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "test %s failed", test_name);
+    endtask
+
+
+  endclass
+
+endpackage
