@@ -4,10 +4,14 @@ Ramie-XSW design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Rows R1
-to R9 and the claim that was not upheld come from the record "Ramie-XSW plan:
-design review findings". Rows S1 to S4 come from a second review of the
-plan, and each of them held. Every fix is now in the
-Ramie-XSW specification or the Ramie-XSW interface specification.
+to R9 and the claim that was not upheld come from the record "Ramie-XSW
+plan: design review findings". Rows S1 to S4 come from a second review of
+the plan, and each of them held. The fixes of these rows are in the Ramie-
+XSW specification and the Ramie-XSW interface specification. Rows M1 and M2
+are faults that the Murphi models found, and their fixes are in the
+specification too. Rows starting with B are faults that the testbench found
+in the RTL against the specification. Each of them stands until the run
+named beside it passes.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -142,6 +146,60 @@ Testbench runs are named by their ``+test=`` argument.
        retry bit. The master resends in order with the retry bit on the
        first resent frame.
      - ``ring_burst``
+   * - M1
+     - The Murphi model of the messages found that a head message sampled
+       when the grant arrives can report an empty slot although a header
+       was committed before the message left. The top then counts a packet
+       that never becomes head, and the path stalls.
+     - serious
+     - The head message is sampled from the slot in the cycle it leaves, so
+       it covers every enqueue message sent before it or with it.
+     - Murphi messages model
+   * - M2
+     - The same model shows that after bad HEC drops the ingress adapter
+       holds no credits and the path deadlocks. Resynchronization steps that
+       reload only the egress side leave it so.
+     - serious
+     - The procedure also has the ingress adapter reload its credits for
+       each path that may be affected (as S1).
+     - Murphi messages model, ``path_moves``
+   * - B1
+     - In four-state simulation the RTL assertions fire before the reset has
+       reached them, because ``disable iff`` with an unknown reset does not
+       disable them.
+     - moderate
+     - Every assertion must treat an unknown reset as active.
+     - four-state reset run, every run in the four-state simulator
+   * - B2
+     - After an ingress pause inside a packet, the read engine sends beats
+       that are not yet written (unknown in four-state simulation, stale
+       rows otherwise).
+     - serious
+     - The read engine must send a gap until the stored beat count covers
+       the beat, as the specification requires.
+     - ``framing``, ``random``, ``resets``
+   * - B3
+     - Under sustained 256-byte traffic with no pauses, payload beats of
+       other packets and a raw ingress header are delivered inside a
+       packet, and after a core reset beats of one packet come out of order.
+     - serious
+     - The bank addressing and read sequencing must follow the
+       specification's block and start bit rules.
+     - ``workload``, ``resets``
+   * - B4
+     - With 256-byte packets back to back at varied read phases, a read waits
+       about 13 cycles for a beat that was taken about 100 cycles earlier.
+     - serious
+     - A beat that has been taken must be readable once it is in its bank.
+       Reads keep priority and writes wait in the write queue.
+     - ``bank_phase``
+   * - B5
+     - Ring reads of the path status of ingress adapters 4 to 7 return ERROR,
+       because the address decode uses a 7-bit path number.
+     - moderate
+     - The path status decode must use ``{ingress[2:0], slot[4:0]}`` as the
+       credit counters do.
+     - ``one_credit``
 
 The remaining runs check the specification's targets and rules across all
 units: ``workload`` (sustained throughput and activity for power),
