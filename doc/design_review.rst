@@ -6,9 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Rows R1
 to R9 and the claim that was not upheld come from the record "Ramie-XSW
 plan: design review findings". Rows S1 to S4 come from a second review of
-the plan, and each of them held. The fixes of these rows are in the Ramie-
-XSW specification and the Ramie-XSW interface specification. Rows M1 and M2
-are faults that the Murphi models found, and their fixes are in the
+the plan, and each of them held. The fixes of these rows are in the
+Ramie-XSW specification and the Ramie-XSW interface specification. Rows M1
+and M2 are faults that the Murphi models found, and their fixes are in the
 specification too. Rows starting with B are faults that the testbench found
 in the RTL against the specification. Each of them stands until the run
 named beside it passes.
