@@ -651,10 +651,17 @@ they stand.
 In the grant stage, each egress without a pending grant grants one ingress.
 It takes the highest priority, then weighted round robin over the ingress
 adapters. The pointer stays on an ingress for ``weight`` grants (a weight
-of 0 counts as 1) before it moves on. The grant decrements the path's
-credit counter in the same cycle. This loop from counter through
-eligibility, head selection and grant back to the counter closes in one
-cycle (about 950 ps estimated).
+of 0 counts as 1) before it moves on, and a grant that is later refused
+counts as one of them. The grant decrements the path's credit counter in
+the same cycle. This loop from counter through eligibility, head selection
+and grant back to the counter closes in one cycle (about 950 ps
+estimated).
+
+Each grant stage reads the counters as they stand at the start of its
+cycle, so a grant's decrement, a refund and a credit return are all seen
+from the next cycle. Eligibility still sees every earlier grant and refund
+of a path, because a path has one egress and an egress with a pending grant
+does not grant.
 
 In the accept stage, one cycle later, each ingress that received grants
 accepts one by round robin over the egresses. The others are refused and
