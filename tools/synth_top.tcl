@@ -42,6 +42,10 @@ set_keep_registers
 # Gate register banks with ICGx1
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
+# Keep the allocator and path state whole
+# Their logic cells then carry the unit's name, so counts and placement reports can find them.
+set_keep_hierarchy allocator path_state
+
 # Read the top with the partition as a black box
 read_rtl -top ramie_xsw -blackbox port_pair {*}$::env(TOP_RTL)
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
@@ -64,5 +68,5 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $::env(TOP_NETLIST_OUT)
+write_netlist -flat -paths $::env(TOP_NETLIST_OUT)
 puts "synth_top: wrote $::env(TOP_NETLIST_OUT)"
