@@ -22,10 +22,6 @@ def on_track(value, track):
     return round(offset + round((value - offset) / pitch) * pitch, 4)
 
 
-def glob_escape(text):
-    return text.replace("[", "\\[").replace("]", "\\]")
-
-
 def read_macro(lef_path, name):
     """Size and pin shapes of one macro in a LEF file."""
     size = None
@@ -212,18 +208,13 @@ def main():
     if missing:
         raise SystemExit(f"floorplan: {len(missing)} ports have no place, such as {missing[:4]}")
 
-    # Name the boxes for placement regions
-    boxes = {"band": [band]}
+    # Name the boxes for the utilization report
+    boxes = {"band": band}
     for k in range(len(part_names)):
-        boxes[f"column{k}"] = [(column_x, part_y[k], pair_a_x, part_y[k] + part_h)]
-    regions = []
-    for region in settings.get("regions", []):
-        if region["box"] == "band":
-            regions.append(("band", boxes["band"], region["patterns"]))
-            continue
-        for k in range(len(part_names)):
-            regions.append((f"{region['box']}{k}", boxes[f"{region['box']}{k}"],
-                            [p.replace("{k}", str(k)) for p in region["patterns"]]))
+        low, high = part_y[k], part_y[k] + part_h
+        if low < band[3] and high > band[1]:
+            low, high = (band[3], high) if high > band[3] else (low, band[1])
+        boxes[f"column{k}"] = (column_x, low, pair_a_x, high)
 
     # Write the geometry for the floorplan step
     tcl = [f"set die_area {{0 0 {die_w} {die_h}}}", "", "set macro_places {"]
@@ -231,15 +222,11 @@ def main():
         tcl.append(f"  {name} {part_x} {part_y[k]} R0")
     for name, x, y, orientation, _ in placed_banks:
         tcl.append(f"  {{{name}}} {x:.3f} {y:.3f} {orientation}")
-    tcl += ["}", "", "set pin_places {"] + [f"  {line}" for line in pin_lines] + ["}", "", "set placement_regions {"]
-    for name, region_boxes, patterns in regions:
-        box_text = " ".join("{" + " ".join(f"{v:.3f}" for v in b) + "}" for b in region_boxes)
-        tcl.append(f"  {name} {{{box_text}}} {{{' '.join(glob_escape(p) for p in patterns)}}}")
-    tcl += ["}", "", "set utilization_boxes {"]
+    tcl += ["}", "", "set pin_places {"] + [f"  {line}" for line in pin_lines] + ["}", "", "set utilization_boxes {"]
     tcl.append("  spine {" + " ".join(f"{v:.3f}" for v in (column_x, 0.0, die_w, die_h)) + "}")
-    for name, region_boxes in boxes.items():
-        tcl.append(f"  {name} {{" + " ".join(f"{v:.3f}" for v in region_boxes[0]) + "}")
-    tcl += ["}", ""]
+    for name, box in boxes.items():
+        tcl.append(f"  {name} {{" + " ".join(f"{v:.3f}" for v in box) + "}")
+    tcl += ["}", "", f"set report_units {{{' '.join(settings['report']['units'])}}}", ""]
     open(args.tcl, "w").write("\n".join(tcl))
 
     record = {

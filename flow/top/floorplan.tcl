@@ -46,34 +46,6 @@ foreach {name layer x y} $pin_places {
 }
 puts "floorplan: [expr {[llength $pin_places] / 4}] ports placed"
 
-# Make the placement regions
-set dbu [$block getDbUnitsPerMicron]
-foreach {name boxes patterns} $placement_regions {
-  set members {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
-  if {$members eq {}} {
-    puts "floorplan: region $name matches no instance of $patterns"
-    continue
-  }
-  set region [odb::dbRegion_create $block $name]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  }
-  foreach inst $members {
-    $region addInst $inst
-  }
-  puts "floorplan: region $name holds [llength $members] instances"
-}
-
 # Swap in scan flops
 source flow/common/scan_swap.tcl
 global_connect
