@@ -25,9 +25,9 @@ final beat of a packet. Both rules hold in both directions. In particular
 ``P_tx_valid`` can fall inside a packet, because the switch forwards a packet
 while its ingress is still writing it.
 
-``P_rx_ready`` can fall at any beat. It falls only when the switch's write
-queue for that adapter is full, or while it pads a short packet (see
-Framing below).
+``P_rx_ready`` can fall at any beat. It falls only when 8 beats of that
+adapter wait for its banks, which happens when reads hold the banks, or
+while the switch pads a short packet (see Framing below).
 
 Packets
 -------

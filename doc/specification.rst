@@ -1210,4 +1210,5 @@ the ring period.
 
 The budgets are checked by flat timing with extracted parasitics across both
 levels, in all four placements and both modes. They are revised once from
-that run and then frozen.
+that run and then frozen. The document "Partition port budgets" gives every
+partition budget with its derivation, including those of the shift mode.
