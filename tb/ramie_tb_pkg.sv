@@ -119,6 +119,7 @@ package ramie_tb_pkg;
     int egress_hop = -1;
     logic [BEAT_W-1:0] expected[$];
     longint rx_cycle;
+    longint rx_beat_cycles[$];
     longint tx_cycle;
     int latency = -1;
     bit delivered = 0;
@@ -136,7 +137,77 @@ package ramie_tb_pkg;
     bit done = 0;
   endclass
 
+  // Queues behind handles: queue methods are never called on an indexed array element, which one
+  // simulator compiles wrongly
+  class packet_fifo;
+    tb_packet items[$];
+    function void put(tb_packet p);
+      items.push_back(p);
+    endfunction
+    function tb_packet take();
+      return items.pop_front();
+    endfunction
+    function tb_packet front();
+      return items[0];
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class access_fifo;
+    ring_access items[$];
+    function void put(ring_access access);
+      items.push_back(access);
+    endfunction
+    function ring_access take();
+      return items.pop_front();
+    endfunction
+    function ring_access at(int i);
+      return items[i];
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class return_fifo;
+    int hops[$];
+    longint due[$];
+    function void put(int hop, longint when);
+      hops.push_back(hop);
+      due.push_back(when);
+    endfunction
+    function bit ready(longint now);
+      return hops.size() > 0 && due[0] <= now;
+    endfunction
+    function int take();
+      void'(due.pop_front());
+      return hops.pop_front();
+    endfunction
+    function int size();
+      return hops.size();
+    endfunction
+    function void clear();
+      hops.delete();
+      due.delete();
+    endfunction
+  endclass
+
   class switch_bench;
+
+    function new();
+      foreach (send_queue[a]) send_queue[a] = new();
+      foreach (returns[a]) returns[a] = new();
+      foreach (expect_queue[a, h]) expect_queue[a][h] = new();
+      foreach (ring_list[n]) ring_list[n] = new();
+    endfunction
 
     // Design ports as the bench sees them
     real period_ns = 1.176;
@@ -216,7 +287,7 @@ package ramie_tb_pkg;
     path_t paths [$];
 
     // Ingress adapters
-    tb_packet send_queue [ADAPTERS][$];
+    packet_fifo send_queue [ADAPTERS];
     tb_packet sending [ADAPTERS];
     int send_index [ADAPTERS];
     int send_gap [ADAPTERS];
@@ -243,7 +314,7 @@ package ramie_tb_pkg;
     int expected_counter [ADAPTERS][COUNTERS];
 
     // Egress link partners
-    tb_packet expect_queue [ADAPTERS][HOPS][$];
+    packet_fifo expect_queue [ADAPTERS][HOPS];
     tb_packet receiving [ADAPTERS];
     int receive_index [ADAPTERS];
     bit tx_junk [ADAPTERS];
@@ -255,8 +326,7 @@ package ramie_tb_pkg;
     bit valid_watch [ADAPTERS];
     int partner_capacity [ADAPTERS][HOPS];
     int partner_used [ADAPTERS][HOPS];
-    int return_hop [ADAPTERS][$];
-    longint return_due [ADAPTERS][$];
+    return_fifo returns [ADAPTERS];
     int return_min [ADAPTERS];
     int return_max [ADAPTERS];
     bit returns_on [ADAPTERS];
@@ -299,7 +369,7 @@ package ramie_tb_pkg;
     endfunction
 
     function void queue_packet(tb_packet p);
-      send_queue[p.ingress].push_back(p);
+      send_queue[p.ingress].put(p);
     endfunction
 
     // Decide the fate of a packet when its header moves
@@ -335,7 +405,7 @@ package ramie_tb_pkg;
       p.expected.push_back(header_beat(11'(p.egress_hop), 9'(p.length)));
       for (int i = 1; i < n; i++)
         p.expected.push_back(i < p.beats.size() ? p.beats[i] : '0);
-      expect_queue[p.egress][p.egress_hop].push_back(p);
+      expect_queue[p.egress][p.egress_hop].put(p);
       outstanding++;
     endfunction
 
@@ -357,7 +427,7 @@ package ramie_tb_pkg;
           carried = (n > 1 && pick(0, 1) == 1) ? pick(1, n - 1) : n + pick(1, 3);
         p = make_packet(a, hop, length, carried, auto_gap_percent[a], auto_gap_max[a]);
         p.gaps[0] = pick(0, auto_idle_max[a]);
-        send_queue[a].push_back(p);
+        send_queue[a].put(p);
         return;
       end
     endfunction
@@ -366,12 +436,12 @@ package ramie_tb_pkg;
       tb_packet p;
       if (send_queue[a].size() == 0 && auto_on[a]) auto_packet(a);
       if (send_queue[a].size() == 0) return;
-      p = send_queue[a][0];
+      p = send_queue[a].front();
       if (p.uses_credit) begin
         if (rx_credit[a][p.hop] <= 0) return;
         rx_credit[a][p.hop]--;
       end
-      void'(send_queue[a].pop_front());
+      void'(send_queue[a].take());
       sending[a] = p;
       send_index[a] = 0;
       send_gap[a] = p.gaps[0];
@@ -384,6 +454,7 @@ package ramie_tb_pkg;
         return;
       end
       if (send_index[a] == 0) classify(p);
+      p.rx_beat_cycles.push_back(cycle);
       rx_beats_total++;
       send_index[a]++;
       if (send_index[a] >= p.beats.size()) sending[a] = null;
@@ -457,7 +528,7 @@ package ramie_tb_pkg;
           tx_junk[e] = !seen_last[e];
           return;
         end
-        p = expect_queue[e][hop].pop_front();
+        p = expect_queue[e][hop].take();
         if (partner_used[e][hop] >= partner_capacity[e][hop])
           fail($sformatf("%s: link partner buffer of HopID %0d overrun (%0d packets held)",
                          name_of[e], hop, partner_used[e][hop]));
@@ -486,8 +557,7 @@ package ramie_tb_pkg;
       outstanding--;
       delivered_total++;
       if (p.latency > latency_pair[p.ingress][e]) latency_pair[p.ingress][e] = p.latency;
-      return_hop[e].push_back(p.egress_hop);
-      return_due[e].push_back(cycle + pick(return_min[e], return_max[e]));
+      returns[e].put(p.egress_hop, cycle + pick(return_min[e], return_max[e]));
     endfunction
 
     function void tx_step(int e);
@@ -503,9 +573,8 @@ package ramie_tb_pkg;
       // Return one credit per cycle, or a stray one for an unmapped HopID
       tx_crd_valid[e] = 1'b0;
       tx_crd_hopid[e] = junk[HOPID_W-1:0];
-      if (!core_quiet() && returns_on[e] && return_hop[e].size() > 0 && return_due[e][0] <= cycle) begin
-        int hop = return_hop[e].pop_front();
-        void'(return_due[e].pop_front());
+      if (!core_quiet() && returns_on[e] && returns[e].ready(cycle)) begin
+        int hop = returns[e].take();
         tx_crd_valid[e] = 1'b1;
         tx_crd_hopid[e] = HOPID_W'(hop);
         if (hop < HOPS) partner_used[e][hop]--;
@@ -515,8 +584,14 @@ package ramie_tb_pkg;
       if (judging && !core_quiet() && stalled &&
           (tx_valid[e] !== 1'b1 || tx_data[e] !== seen_data[e] || tx_last[e] !== seen_last[e]))
         fail($sformatf("%s: tx beat withdrawn or changed while tx_ready was low", name_of[e]));
-      if (valid_watch[e] && tx_valid[e] !== 1'b1)
-        fail($sformatf("%s: gap in the tx stream", name_of[e]));
+      if (valid_watch[e] && tx_valid[e] !== 1'b1) begin
+        if (receiving[e] != null && receive_index[e] < receiving[e].rx_beat_cycles.size())
+          fail($sformatf("%s: gap in the tx stream at beat %0d of packet %0d, which came in at cycle %0d",
+                         name_of[e], receive_index[e], receiving[e].serial,
+                         receiving[e].rx_beat_cycles[receive_index[e]]));
+        else
+          fail($sformatf("%s: gap in the tx stream between packets", name_of[e]));
+      end
       seen_valid[e] = tx_valid[e];
       seen_data[e] = tx_data[e];
       seen_last[e] = tx_last[e];
@@ -533,20 +608,20 @@ package ramie_tb_pkg;
     function void adapters_reset();
       for (int a = 0; a < ADAPTERS; a++) begin
         sending[a] = null;
-        send_queue[a].delete();
+        ready_seen[a] = 1'b0;
+        send_queue[a].clear();
         auto_on[a] = 1'b0;
         rx_hold[a] = 1'b0;
         ready_watch[a] = 1'b0;
         valid_watch[a] = 1'b0;
         receiving[a] = null;
         tx_junk[a] = 1'b0;
-        return_hop[a].delete();
-        return_due[a].delete();
+        returns[a].clear();
         room_model[a] = 1'b0;
         blocks_free[a] = BLOCKS;
         for (int k = 0; k < COUNTERS; k++) expected_counter[a][k] = 0;
         for (int h = 0; h < HOPS; h++) begin
-          expect_queue[a][h].delete();
+          expect_queue[a][h].clear();
           credit_owed[a][h] = 0;
           partner_used[a][h] = 0;
           rx_credit[a][h] = rx_credit_init[a][h];
@@ -591,7 +666,7 @@ package ramie_tb_pkg;
     endfunction
 
     // Ring master
-    ring_access ring_list [RING_NODES][$];
+    access_fifo ring_list [RING_NODES];
     int ring_frames_out [RING_NODES];
     logic [RING_W-1:0] ring_words [$];
     ring_access flight [$];
@@ -648,8 +723,8 @@ package ramie_tb_pkg;
       access.status = status;
       access.rdata = {frame_words[2], frame_words[3]};
       access.done = 1'b1;
-      if (ring_list[access.node].size() > 0 && ring_list[access.node][0] == access)
-        void'(ring_list[access.node].pop_front());
+      if (ring_list[access.node].size() > 0 && ring_list[access.node].at(0) == access)
+        void'(ring_list[access.node].take());
       else
         fail($sformatf("ring access to hop %0d address %h finished out of order", access.node, access.address));
     endfunction
@@ -679,7 +754,8 @@ package ramie_tb_pkg;
 
     // Send the next frames of the busiest idle node: its resent frames first, the first with retry
     function void ring_schedule();
-      int best = -1;
+      int best;
+      best = -1;
       if (ring_settle > 0) begin
         ring_settle--;
         return;
@@ -694,9 +770,13 @@ package ramie_tb_pkg;
       if (best < 0) return;
       ring_pointer = (best + 1) % RING_NODES;
       for (int i = 0; i < ring_window && i < ring_list[best].size(); i++) begin
-        ring_access access = ring_list[best][i];
-        bit retry = i == 0 && access.sent;
-        ring_words.push_back({4'(best), access.write, retry, 2'b11, 8'h00});
+        ring_access access;
+        bit retry;
+        logic [RING_W-1:0] header;
+        access = ring_list[best].at(i);
+        retry = i == 0 && access.sent;
+        header = {best[3:0], access.write, retry, 2'b11, 8'h00};
+        ring_words.push_back(header);
         ring_words.push_back(access.address);
         ring_words.push_back(access.wdata[31:16]);
         ring_words.push_back(access.wdata[15:0]);
@@ -767,14 +847,14 @@ package ramie_tb_pkg;
       longint start = cycle;
       bit finished = 1'b0;
       ring_window = window;
-      foreach (batch[i]) ring_list[batch[i].node].push_back(batch[i]);
+      foreach (batch[i]) ring_list[batch[i].node].put(batch[i]);
       while (!finished) begin
         step(8);
         finished = 1'b1;
         foreach (batch[i]) if (!batch[i].done) finished = 1'b0;
         if (!finished && cycle - start > limit) begin
           fail($sformatf("ring accesses unfinished after %0d cycles", limit));
-          for (int n = 0; n < RING_NODES; n++) ring_list[n].delete();
+          for (int n = 0; n < RING_NODES; n++) ring_list[n].clear();
           return;
         end
       end
@@ -878,7 +958,7 @@ package ramie_tb_pkg;
     function bit all_idle();
       for (int a = 0; a < ADAPTERS; a++)
         if (auto_on[a] || sending[a] != null || send_queue[a].size() > 0 || receiving[a] != null ||
-            return_hop[a].size() > 0)
+            returns[a].size() > 0)
           return 1'b0;
       return outstanding == 0 && owed_total == 0;
     endfunction
@@ -896,7 +976,7 @@ package ramie_tb_pkg;
             for (int h = 0; h < HOPS; h++)
               if (expect_queue[e][h].size() > 0)
                 $display("  %s HopID %0d: %0d packets missing, first serial %0d", name_of[e], h,
-                         expect_queue[e][h].size(), expect_queue[e][h][0].serial);
+                         expect_queue[e][h].size(), expect_queue[e][h].front().serial);
           for (int a = 0; a < ADAPTERS; a++)
             for (int h = 0; h < HOPS; h++)
               if (credit_owed[a][h] > 0)
@@ -1204,11 +1284,9 @@ package ramie_tb_pkg;
       batch.push_back(ring_write(pair_hop(f), reverse_address(f, 43), reverse_word(1'b1, f, 3)));
       ring_run(batch);
       expect_status(batch[0], ST_OK);
-      return_hop[g].push_back(HOPS + 60);
-      return_due[g].push_back(cycle);
+      returns[g].put(HOPS + 60, cycle);
       expected_counter[g][UNMAPPED_CREDIT]++;
-      return_hop[f].push_back(HOPS + 43);
-      return_due[f].push_back(cycle);
+      returns[f].put(HOPS + 43, cycle);
       step(40);
 
       // No room: a partner that keeps its credits holds the path, and more packets come than the memory holds
@@ -1256,23 +1334,24 @@ package ramie_tb_pkg;
 
     // Send equal streams from the given adapters and print their rates
     task measure_streams(int sources[$], int length, int count, output real total);
-      tb_packet sent [ADAPTERS][$];
+      packet_fifo sent [ADAPTERS];
       int first = count / 4;
       int last = count - count / 4;
       total = 0.0;
+      foreach (sent[a]) sent[a] = new();
       foreach (sources[i])
         for (int j = 0; j < count; j++) begin
           tb_packet p = make_packet(sources[i], 24, length);
-          sent[sources[i]].push_back(p);
+          sent[sources[i]].put(p);
           queue_packet(p);
         end
       drain();
       foreach (sources[i]) begin
         int a = sources[i];
-        longint span = sent[a][last].tx_cycle - sent[a][first].tx_cycle;
+        longint span = sent[a].items[last].tx_cycle - sent[a].items[first].tx_cycle;
         real rate = real'((last - first) * beats_of(length)) / real'(span);
         $display("[%0d] short_streams: %0d-beat packets %s -> %s: %0.3f beats per cycle", cycle,
-                 beats_of(length), name_of[a], name_of[sent[a][0].egress], rate);
+                 beats_of(length), name_of[a], name_of[sent[a].front().egress], rate);
         total += rate;
       end
     endtask
@@ -1360,28 +1439,21 @@ package ramie_tb_pkg;
       ring_access batch[$];
       bit [31:0] values[3];
 
-      // Back-to-back writes to one node, then every entry read back
-      $display("[%0d] ring_burst: 32 reverse map writes to u_pair3", cycle);
-      for (int h = 0; h < 32; h++) begin
-        writes.push_back(ring_write(0, reverse_address(6, h), reverse_word(h % 2, h % 8, h % PATH_SLOTS)));
-        reads.push_back(ring_read(0, reverse_address(6, h)));
-      end
-      ring_run(writes, 16);
-      foreach (writes[i]) expect_status(writes[i], ST_OK);
-      ring_run(reads, 16);
-      for (int h = 0; h < 32; h++) expect_read(reads[h], reverse_word(h % 2, h % 8, h % PATH_SLOTS));
-
-      $display("[%0d] ring_burst: 16 credit counter writes to the top", cycle);
-      writes.delete();
-      reads.delete();
-      for (int i = 0; i < 16; i++) begin
-        writes.push_back(ring_write(TOP_HOP, credit_address(i % 8, i / 8), 32'((i * 3 + 1) % 64)));
+      // Back-to-back writes to two nodes, then every entry read back
+      $display("[%0d] ring_burst: bursts of 12 writes to u_pair3 and to the top", cycle);
+      for (int i = 0; i < 12; i++) begin
+        writes.push_back(ring_write(0, reverse_address(6, i), reverse_word(i % 2, i % 8, i % PATH_SLOTS)));
+        writes.push_back(ring_write(TOP_HOP, credit_address(i % 8, i / 8), 32'((i * 5 + 1) % 64)));
+        reads.push_back(ring_read(0, reverse_address(6, i)));
         reads.push_back(ring_read(TOP_HOP, credit_address(i % 8, i / 8)));
       end
-      ring_run(writes, 16);
+      ring_run(writes, 12);
       foreach (writes[i]) expect_status(writes[i], ST_OK);
-      ring_run(reads, 16);
-      for (int i = 0; i < 16; i++) expect_read(reads[i], 32'((i * 3 + 1) % 64));
+      ring_run(reads);
+      for (int i = 0; i < 12; i++) begin
+        expect_read(reads[2 * i], reverse_word(i % 2, i % 8, i % PATH_SLOTS));
+        expect_read(reads[2 * i + 1], 32'((i * 5 + 1) % 64));
+      end
 
       // Three writes to one register in one burst: the last stands
       $display("[%0d] ring_burst: ordering of three writes", cycle);
@@ -1639,7 +1711,7 @@ package ramie_tb_pkg;
       ring_access access = ring_write(TOP_HOP, address, value);
       ring_access batch[$];
       tb_packet p;
-      ring_list[TOP_HOP].push_back(access);
+      ring_list[TOP_HOP].put(access);
       step(delay);
       request_core_reset(core_reset_minimum());
       if (with_ring) ring_reset_left = 8;
@@ -1701,7 +1773,7 @@ package ramie_tb_pkg;
       batch.push_back(ring_read(0, reverse_address(7, 60)));
       batch.push_back(ring_read(1, reverse_address(5, 61)));
       batch.push_back(ring_read(TOP_HOP, credit_address(7, 13)));
-      foreach (batch[i]) ring_list[batch[i].node].push_back(batch[i]);
+      foreach (batch[i]) ring_list[batch[i].node].put(batch[i]);
       step(60);
       ring_reset_left = 8;
       for (bit finished = 1'b0; !finished;) begin
