@@ -294,6 +294,7 @@ package ramie_tb_pkg;
     bit ready_seen [ADAPTERS];
     bit rx_hold [ADAPTERS];
     bit ready_watch [ADAPTERS];
+    bit flow_watch [ADAPTERS];
     int rx_credit [ADAPTERS][HOPS];
     int rx_credit_init [ADAPTERS][HOPS];
     int credit_owed [ADAPTERS][HOPS];
@@ -336,6 +337,7 @@ package ramie_tb_pkg;
     longint rx_beats_total = 0;
     longint tx_beats_total = 0;
     longint tx_beats [ADAPTERS];
+    longint rx_beats [ADAPTERS];
     int delivered_total = 0;
     int dropped_total = 0;
     int latency_pair [ADAPTERS][ADAPTERS];
@@ -456,6 +458,7 @@ package ramie_tb_pkg;
       if (send_index[a] == 0) classify(p);
       p.rx_beat_cycles.push_back(cycle);
       rx_beats_total++;
+      rx_beats[a]++;
       send_index[a]++;
       if (send_index[a] >= p.beats.size()) sending[a] = null;
       else send_gap[a] = p.gaps[send_index[a]];
@@ -501,6 +504,8 @@ package ramie_tb_pkg;
       if (judging && !core_quiet() && rx_crd_valid[a] === 1'b1) credit_returned(a, rx_crd_hopid[a]);
       if (ready_watch[a] && rx_ready[a] !== 1'b1)
         fail($sformatf("%s: rx_ready fell", name_of[a]));
+      if (flow_watch[a] && rx_valid[a] !== 1'b1)
+        fail($sformatf("%s: sender out of ingress credits", name_of[a]));
       rx_drive(a);
       ready_seen[a] = rx_ready[a];
     endfunction
@@ -613,6 +618,7 @@ package ramie_tb_pkg;
         auto_on[a] = 1'b0;
         rx_hold[a] = 1'b0;
         ready_watch[a] = 1'b0;
+        flow_watch[a] = 1'b0;
         valid_watch[a] = 1'b0;
         receiving[a] = null;
         tx_junk[a] = 1'b0;
@@ -843,7 +849,7 @@ package ramie_tb_pkg;
     endfunction
 
     // Issue accesses and wait for every final status
-    task ring_run(ring_access batch[$], int window = 2, int limit = 200000);
+    task ring_run(ring_access batch[$], int window = 2, int limit = 30000);
       longint start = cycle;
       bit finished = 1'b0;
       ring_window = window;
@@ -953,6 +959,18 @@ package ramie_tb_pkg;
       return_min[e] = delay_min;
       return_max[e] = delay_max;
       returns_on[e] = 1'b1;
+    endfunction
+
+    // Packets of one ingress still expected at an egress
+    function int outstanding_from(int a);
+      int count = 0;
+      for (int e = 0; e < ADAPTERS; e++)
+        for (int h = 0; h < HOPS; h++)
+          if (expect_queue[e][h].size() > 0 && expect_queue[e][h].front().ingress == a)
+            count += expect_queue[e][h].size();
+      for (int e = 0; e < ADAPTERS; e++)
+        if (receiving[e] != null && receiving[e].ingress == a) count++;
+      return count;
     endfunction
 
     function bit all_idle();
@@ -1155,14 +1173,11 @@ package ramie_tb_pkg;
 
     task test_bank_phase();
       int phases = 34;
-      int period = 17 * 16;
       int x = 2;
       int y = 5;
       int z = 6;
       longint start;
-      longint rx_start;
       longint tx_start;
-      real rx_rate;
       real tx_rate;
       void'($value$plusargs("phases=%d", phases));
       plan_path(x, 20, y, 20, 0, 0, 1, 24, 4);
@@ -1171,36 +1186,35 @@ package ramie_tb_pkg;
       set_partner(x, 100, 1, 1);
       set_partner(y, 100, 1, 1);
 
-      // Stream 256-byte packets into and out of one adapter
-      set_auto(x, single(20), 256, 256);
+      // Stream 256-byte packets out of the adapter throughout
       set_auto(z, single(21), 256, 256);
-      step(120);
-      ready_watch[x] = 1'b1;
+      step(80);
       valid_watch[x] = 1'b1;
-      rx_start = rx_beats_total;
       tx_start = tx_beats[x];
       start = cycle;
 
-      // Hold the path out of the adapter, then let its reads resume at each phase
+      // Fill the adapter behind a held path, then release its reads at each phase of the writes
       for (int k = 0; k < phases; k++) begin
-        longint base = start + longint'(k) * period;
-        longint release_at = base + 119 + k;
-        while (cycle < base) step(1);
+        longint base = cycle;
         returns_on[y] = 1'b0;
-        while (cycle < release_at) step(1);
+        set_auto(x, single(20), 256, 256);
+        while (cycle < base + 119 + k) step(1);
         returns_on[y] = 1'b1;
         step(45);
+        ready_watch[x] = 1'b1;
+        flow_watch[x] = 1'b1;
         valid_watch[y] = 1'b1;
-        step(40);
+        step(60);
+        ready_watch[x] = 1'b0;
+        flow_watch[x] = 1'b0;
         valid_watch[y] = 1'b0;
+        auto_on[x] = 1'b0;
+        while (sending[x] != null || outstanding_from(x) > 0) step(1);
         if (k % 8 == 7) $display("[%0d] bank_phase: %0d phases done", cycle, k + 1);
       end
-      ready_watch[x] = 1'b0;
       valid_watch[x] = 1'b0;
-      rx_rate = real'(rx_beats_total - rx_start) / real'(cycle - start);
       tx_rate = real'(tx_beats[x] - tx_start) / real'(cycle - start);
-      $display("[%0d] bank_phase: %s took %0.3f beats per cycle in (both senders), sent %0.3f out", cycle,
-               name_of[x], rx_rate, tx_rate);
+      $display("[%0d] bank_phase: %s sent %0.3f beats per cycle out", cycle, name_of[x], tx_rate);
       if (tx_rate < 0.99) fail($sformatf("%s sent %0.3f beats per cycle, expected one", name_of[x], tx_rate));
       drain();
       check_counters({x, y});
@@ -1736,7 +1750,7 @@ package ramie_tb_pkg;
         expect_read(batch[0], access.status == ST_OK ? value : 32'h0, 32'h3f);
       else if (batch[0].rdata[5:0] != value[5:0] && batch[0].rdata[5:0] != 6'h0)
         fail($sformatf("register written across a reset reads %h", batch[0].rdata));
-      $display("[%0d] resets: write started %0d cycles before the reset finished with status %0d", cycle, delay,
+      $display("[%0d] resets: reset %0d cycles after a write was issued, which finished with status %0d", cycle, delay,
                access.status);
     endtask
 
@@ -1807,7 +1821,9 @@ package ramie_tb_pkg;
     // Watchdog
     // Stop a run that fails too often or runs too long
     task watchdog();
-      int limit = 400000;
+      int limit = 60000;
+      void'($value$plusargs("test=%s", test_name));
+      if (test_name inside {"ring_burst", "random", "resets"}) limit = 100000;
       void'($value$plusargs("max_cycles=%d", limit));
       forever begin
         step(256);
@@ -1841,6 +1857,7 @@ package ramie_tb_pkg;
         seen_last[a] = 1'b0;
         seen_data[a] = '0;
         tx_beats[a] = 0;
+        rx_beats[a] = 0;
         tx_stop[a] = 1'b0;
         set_partner(a, 100, 1, 4);
         for (int e = 0; e < ADAPTERS; e++) latency_pair[a][e] = -1;
@@ -1885,9 +1902,10 @@ package ramie_tb_pkg;
       if (errors == 0) begin
         $display("BENCH PASS");
         $finish;
+      end else begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $fatal(1, "test %s failed", test_name);
       end
-      $display("BENCH FAIL (%0d errors)", errors);
-      $fatal(1, "test %s failed", test_name);
     endtask
 
 
