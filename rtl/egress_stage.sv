@@ -185,8 +185,26 @@ module egress_stage
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start rst_n is unknown or toggles while the reset stages ahead of the
+  // partition flush, so only a reset held low for 8 edges counts (the specification asks for 64).
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && rst_n === 1'b1;
+
   // Invariants
-  skid_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  skid_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(skid_push && !skid_pop && skid_count == (SKID_PTR_W + 1)'(EGRESS_SKID)));
+`endif
 
 endmodule

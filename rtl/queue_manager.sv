@@ -705,27 +705,45 @@ module queue_manager
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start rst_n is unknown or toggles while the reset stages ahead of the
+  // partition flush, so only a reset held low for 8 edges counts (the specification asks for 64).
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && rst_n === 1'b1;
+
   // Invariants
-  write_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  write_queue_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(commit_valid && queue_count == (QUEUE_PTR_W + 1)'(WRITE_QUEUE_DEPTH) && write_pop_count == 2'd0));
 
-  credit_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_fifo_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     (credit_count + (CREDIT_PTR_W + 1)'(credit_push_count) - (CREDIT_PTR_W + 1)'(credit_pop))
       <= (CREDIT_PTR_W + 1)'(CREDIT_FIFO_DEPTH));
 
-  grant_to_empty_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_to_empty_slot: assert property (@(posedge clk) disable iff (!checks_on)
     !(grant_hold && packets[grant_hold_slot] == '0));
 
-  block_without_spare: assert property (@(posedge clk) disable iff (!rst_n)
+  block_without_spare: assert property (@(posedge clk) disable iff (!checks_on)
     !(take_block && !spare_valid));
 
-  grant_during_dequeue: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_during_dequeue: assert property (@(posedge clk) disable iff (!checks_on)
     !(grant_hold && dequeue_valid && grant_hold_slot == dequeue_slot));
 
-  grant_while_parked: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_while_parked: assert property (@(posedge clk) disable iff (!checks_on)
     !(grant_nonempty && pending_valid));
 
-  slot_count_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_count_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(enqueue && packets[commit_slot] == '1));
+`endif
 
 endmodule
