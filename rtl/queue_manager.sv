@@ -411,6 +411,7 @@ module queue_manager
   logic [SLOT_W-1:0]  read_slot;
   logic [BEATS_W-1:0] read_index;
   logic [BLOCK_W-1:0] read_block;
+  logic [BLOCK_W-1:0] read_link;
   logic [BEATS_W-1:0] read_avail;
   logic               read_probe;
   logic               read_end_sent;
@@ -439,6 +440,8 @@ module queue_manager
   logic               start_read;
   logic               issue_read;
   logic               park_grant;
+  logic               enter_block;
+  logic [BLOCK_W-1:0] issue_block;
 
   assign source_valid = pending_valid || grant_nonempty;
   assign source_packet = pending_valid ? pending_packet : grant_block;
@@ -453,10 +456,16 @@ module queue_manager
   assign issue_read = !start_read && read_active && issue_index != read_beats && issue_index < read_avail;
   assign park_grant = grant_nonempty && (pending_valid || !engine_free);
 
+  // Move to the next block on its first beat
+  // The link is taken only then, because the writer links a block when it commits the beat after it,
+  // and a beat is issued only once it is in its bank.
+  assign enter_block = read_index[1:0] == 2'd0 && read_index != '0;
+  assign issue_block = enter_block ? read_link : read_block;
+
   // Issue the header of a new packet before its write progress is known
   assign read_valid = start_read || issue_read;
   assign read_bank = start_read ? source_start : (issue_index[0] ^ read_start);
-  assign read_row = start_read ? {source_packet, 1'b0} : {read_block, issue_index[1]};
+  assign read_row = start_read ? {source_packet, 1'b0} : {issue_block, issue_index[1]};
 
   // Count the beats of the packet that the banks already hold
   logic [BLOCK_W-1:0] avail_packet;
@@ -530,9 +539,13 @@ module queue_manager
       read_start <= source_start;
       read_slot <= source_slot;
       read_block <= source_packet;
-    end else if (issue_read && issue_index[1:0] == 2'd3) begin
-      read_block <= block_link[read_block];
+    end else if (issue_read && enter_block) begin
+      read_block <= read_link;
     end
+  end
+
+  always_ff @(posedge read_gated_clk) begin
+    read_link <= block_link[read_block];
   end
 
   // Hold a grant that arrives before the previous packet is issued
@@ -570,7 +583,7 @@ module queue_manager
     if (read_valid) begin
       confirm_index <= start_read ? '0 : issue_index;
       confirm_bank <= read_bank;
-      confirm_block <= start_read ? source_packet : read_block;
+      confirm_block <= start_read ? source_packet : issue_block;
       confirm_slot <= start_read ? source_slot : read_slot;
       if (start_read) begin
         confirm_last <= source_beats == BEATS_W'(1);
@@ -722,6 +735,24 @@ module queue_manager
 
   assign checks_on = reset_applied && rst_n === 1'b1;
 
+  // Mark the bank rows that hold a beat not yet read
+  bit row_full [2][1 << ROW_W];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      row_full <= '{default: '0};
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (bank_we[k] === 1'b1) begin
+          row_full[k][bank_addr[k]] <= 1'b1;
+        end
+      end
+      if (confirm_ok === 1'b1) begin
+        row_full[confirm_bank][{confirm_block, confirm_index[1]}] <= 1'b0;
+      end
+    end
+  end
+
   // Invariants
   write_queue_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(commit_valid && queue_count == (QUEUE_PTR_W + 1)'(WRITE_QUEUE_DEPTH) && write_pop_count == 2'd0));
@@ -744,6 +775,14 @@ module queue_manager
 
   slot_count_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(enqueue && packets[commit_slot] == '1));
+
+  read_of_unwritten_beat: assert property (@(posedge clk) disable iff (!checks_on)
+    confirm_ok |-> row_full[confirm_bank][{confirm_block, confirm_index[1]}]);
+
+  for (genvar k = 0; k < 2; k++) begin : g_row_check
+    write_over_unread_beat: assert property (@(posedge clk) disable iff (!checks_on)
+      bank_we[k] |-> !row_full[k][bank_addr[k]]);
+  end
 `endif
 
 endmodule
