@@ -11,7 +11,7 @@ module ramie_tb;
 
   switch_bench bench = new();
 
-  // Clocks
+  // Generate the clocks
   real period_ns = 1.176;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -183,8 +183,10 @@ module ramie_tb;
     end
   end
 
+  // Wake the test at each rising edge
   always @(posedge clk) ->bench.tick;
 
+  // Serve the ring master on its own clock
   always @(negedge ring_clk) begin
     bench.ring_out_valid = ring_out_valid;
     bench.ring_out_data = ring_out_data;
@@ -194,6 +196,7 @@ module ramie_tb;
     ring_in_data = bench.ring_in_data;
   end
 
+  // Run the test under a watchdog
   initial bench.watchdog();
 
   initial bench.run();

@@ -345,7 +345,6 @@ package ramie_tb_pkg;
     // Core reset control
     int core_reset_left = 100;
     int core_reset_age = 0;
-    longint core_released = -1000;
 
     function bit core_quiet();
       return !rst_n;
@@ -656,7 +655,6 @@ package ramie_tb_pkg;
                              name_of[a], rx_ready[a], tx_valid[a], rx_crd_valid[a]));
       end else if (!rst_n) begin
         rst_n = 1'b1;
-        core_released = cycle;
       end
     endfunction
 
@@ -1842,6 +1840,7 @@ package ramie_tb_pkg;
     task run();
       int seed = 1;
       void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("test=%s", test_name));
       rng_state = 32'h1234_5678 ^ (32'(seed) * 32'h9e37_79b9);
       if (rng_state == 0) rng_state = 1;
