@@ -1,3 +1,6 @@
 run,level,stage,commit,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cell_area_um2,cells,note
 pair-place-01,port_pair,detailed placement,3138314,160.4,0.0,-12.0,0.0986,,25709.3,9192.9,43899,first placement of the partition RTL; slow setup and fast hold with ideal clocks
 pair-place-02,port_pair,detailed placement,3099310 + plain global placement,168.3,0.0,-11.7,0.0983,,25709.3,9001.5,42609,global placement for wire length instead of timing-driven; kept
+top-place-01,ramie_xsw,detailed placement,a6d9ef9,-1076.9,-752254.2,-9.9,0.0997,,179448.8,19237.3,150835,first top placement; placement regions lost their flops at the scan swap and left the middle band empty
+top-place-02,ramie_xsw,timing repair (stopped),a6d9ef9 + regions after the swap,-1045.3,-1442432.6,,0.0971,,189032.4,,,band region holding the allocator and path state; stopped in setup repair; regions dropped
+top-place-03,ramie_xsw,detailed placement,5adb06f,-33.0,-63.8,-11.7,0.0983,,189032.4,16231.1,119554,no placement regions; only scan_in[7:6] to u_pair0 miss; slow setup and fast hold with ideal clocks
