@@ -58,6 +58,8 @@ module queue_manager
   logic [7:0]         unreserved;
   logic               release_valid;
   logic [BLOCK_W-1:0] release_block;
+  logic               release_first_valid;
+  logic [BLOCK_W-1:0] release_first_block;
   logic               take_block;
   logic               free_any;
   logic [BLOCK_W-1:0] free_first;
@@ -103,6 +105,9 @@ module queue_manager
       if (release_valid) begin
         free_map[release_block] <= 1'b1;
       end
+      if (release_first_valid) begin
+        free_map[release_first_block] <= 1'b1;
+      end
     end
   end
 
@@ -110,7 +115,7 @@ module queue_manager
     if (!rst_n) begin
       unreserved <= 8'(BLOCKS);
     end else begin
-      unreserved <= unreserved - (reserve_valid ? 8'(reserve_blocks) : 8'd0) + 8'(release_valid);
+      unreserved <= unreserved - (reserve_valid ? 8'(reserve_blocks) : 8'd0) + 8'(release_valid) + 8'(release_first_valid);
     end
   end
 
@@ -427,6 +432,8 @@ module queue_manager
   logic [BLOCK_W-1:0] confirm_block;
   logic               confirm_last;
   logic               confirm_free;
+  logic               confirm_free_first;
+  logic [BLOCK_W-1:0] confirm_packet;
   logic [SLOT_W-1:0]  confirm_slot;
 
   // Choose what the read engine does this cycle
@@ -585,12 +592,15 @@ module queue_manager
       confirm_bank <= read_bank;
       confirm_block <= start_read ? source_packet : issue_block;
       confirm_slot <= start_read ? source_slot : read_slot;
+      confirm_packet <= start_read ? source_packet : read_packet;
       if (start_read) begin
         confirm_last <= source_beats == BEATS_W'(1);
         confirm_free <= source_beats == BEATS_W'(1);
+        confirm_free_first <= 1'b0;
       end else begin
         confirm_last <= issue_index == read_beats - BEATS_W'(1);
-        confirm_free <= issue_index == read_beats - BEATS_W'(1) || issue_index[1:0] == 2'd3;
+        confirm_free <= issue_index == read_beats - BEATS_W'(1) || (issue_index[1:0] == 2'd3 && issue_index != BEATS_W'(3));
+        confirm_free_first <= issue_index == read_beats - BEATS_W'(1) && issue_index > BEATS_W'(3);
       end
     end
   end
@@ -600,6 +610,12 @@ module queue_manager
   assign end_now = confirm_ok && !read_end_sent && read_avail == read_beats;
   assign release_valid = confirm_ok && confirm_free;
   assign release_block = confirm_block;
+
+  // Free the first block with the last beat
+  // The packet's record, completion flag and write progress are kept under its first block, so that block
+  // must not name a newer packet while this one is still being written or read.
+  assign release_first_valid = confirm_ok && confirm_free_first;
+  assign release_first_block = confirm_packet;
 
   // Register the crossbar beat at the east edge
   always_ff @(posedge clk) begin
@@ -753,6 +769,19 @@ module queue_manager
     end
   end
 
+  // Follow the end notice to the last beat
+  bit [BEATS_W-1:0] end_left;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      end_left <= '0;
+    end else if (xbi_valid && xbi_end) begin
+      end_left <= xbi_remain;
+    end else if (end_left != '0) begin
+      end_left <= end_left - BEATS_W'(1);
+    end
+  end
+
   // Invariants
   write_queue_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(commit_valid && queue_count == (QUEUE_PTR_W + 1)'(WRITE_QUEUE_DEPTH) && write_pop_count == 2'd0));
@@ -778,6 +807,18 @@ module queue_manager
 
   read_of_unwritten_beat: assert property (@(posedge clk) disable iff (!checks_on)
     confirm_ok |-> row_full[confirm_bank][{confirm_block, confirm_index[1]}]);
+
+  stored_count_fell: assert property (@(posedge clk) disable iff (!checks_on)
+    read_active && !start_read |=> read_avail >= $past(read_avail));
+
+  end_notice_broken: assert property (@(posedge clk) disable iff (!checks_on)
+    end_left != '0 |-> xbi_valid && !xbi_end && xbi_last == (end_left == BEATS_W'(1)));
+
+  last_without_end_notice: assert property (@(posedge clk) disable iff (!checks_on)
+    xbi_valid && xbi_last |-> (xbi_end && xbi_remain == '0) || end_left == BEATS_W'(1));
+
+  release_of_free_block: assert property (@(posedge clk) disable iff (!checks_on)
+    !(release_valid && free_map[release_block]) && !(release_first_valid && free_map[release_first_block]));
 
   for (genvar k = 0; k < 2; k++) begin : g_row_check
     write_over_unread_beat: assert property (@(posedge clk) disable iff (!checks_on)
