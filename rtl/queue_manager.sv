@@ -752,11 +752,11 @@ module queue_manager
   assign checks_on = reset_applied && rst_n === 1'b1;
 
   // Mark the bank rows that hold a beat not yet read
-  bit row_full [2][1 << ROW_W];
+  bit [1:0][(1 << ROW_W)-1:0] row_full;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      row_full <= '{default: '0};
+      row_full <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (bank_we[k] === 1'b1) begin
