@@ -15,8 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Buffer the ports in the west channel
 buffer_ports -inputs -outputs
 
-# Place the cells
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Place the cells for wire length
+# Timing-driven placement added a quarter of the cell area in buffers and still ended 10 ps worse.
+global_placement -density $place_density -random_seed $place_seed
 
 # Stitch the top's scan chains by location on scan_in[39:32]
 source flow/common/scan_stitch.tcl
