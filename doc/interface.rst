@@ -291,9 +291,12 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
    * - 6
      - unmapped tx credit
    * - 7
-     - free blocks (a level, 0 to 128, not cleared by a write)
+     - free blocks, neither in use nor reserved (a level, 0 to 128)
 
-Counters 0 to 6 are 16 bits and saturate at 0xFFFF. The unmapped tx credit
+Counters 0 to 6 are 16 bits and saturate at 0xFFFF. Free blocks reads 128
+when the adapter's queues are empty, and can read one block lower than the
+packets queued would suggest while a packet of more than 4 beats is being
+read, because its first block is freed last. The unmapped tx credit
 counter counts in the cycle after ``P_tx_crd_valid`` is registered.
 
 A table entry reads as 0 until it is written after a core reset, although
@@ -399,8 +402,9 @@ specification, section Resets, are 64 ``clk`` cycles and 50 ns for
      - During and after a core reset
      - During and after a ring reset
    * - ``P_rx_ready``, ``P_rx_crd_valid``, ``P_tx_valid``
-     - low during reset. They resume by themselves when the core leaves
-       reset.
+     - low during reset. ``P_rx_ready`` rises by itself within 7 cycles
+       after ``rst_n`` rises, so a beat offered from the first cycle is
+       taken then.
      - not affected
    * - ``P_rx_valid``, ``P_tx_crd_valid``
      - ignored during reset

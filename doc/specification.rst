@@ -488,8 +488,12 @@ without holding a bank until the stored beat count, a register that trails
 the bank writes by one cycle, covers it. The end notice goes on the first
 beat read while that count equals the packet's beat count, so in cut-through
 it can come one beat later than the earliest possible beat. A block is
-freed when its last beat has been read, and one credit is pushed for the
-slot owner's HopID when the packet's last beat has been read.
+freed when its last beat has been read, except the packet's first block.
+The packet's record and write progress are kept under that block, so it is
+freed together with the last block, when the packet's last beat has been
+read. Otherwise a newer packet could take the block and overwrite the
+state of the packet still being read. One credit is pushed for the slot
+owner's HopID when the packet's last beat has been read.
 
 A grant that arrives while the engine is still busy is parked, one deep,
 and started as soon as the engine is free. Its head message still leaves
@@ -644,16 +648,15 @@ A path is eligible when its head is known, its credit counter is above 0,
 the egress buffer of its egress has room for 17 beats beyond what is
 granted, and its ingress and egress are free. For each ingress and egress
 pair the allocator chooses one head path, highest priority first and then
-round robin over the slots. This choice may be registered one cycle ahead,
-in which case the grant stage checks the chosen path's counters again as
-they stand.
+round robin over the slots. This choice is registered one cycle ahead, and
+the grant stage checks the chosen path's counters again as they stand.
 
 In the grant stage, each egress without a pending grant grants one ingress.
 It takes the highest priority, then weighted round robin over the ingress
-adapters. The pointer stays on an ingress for ``weight`` grants (a weight
-of 0 counts as 1) before it moves on, and a grant that is later refused
-counts as one of them. The grant decrements the path's credit counter in
-the same cycle. This loop from counter through eligibility, head selection
+adapters. The pointer stays on an ingress for ``weight`` accepted grants (a
+weight of 0 counts as 1) before it moves on, and it moves at accept, so a
+refused grant does not count. The grant decrements the path's credit
+counter in the same cycle. This loop from counter through eligibility, head selection
 and grant back to the counter closes in one cycle (about 950 ps
 estimated).
 
@@ -663,33 +666,66 @@ from the next cycle. Eligibility still sees every earlier grant and refund
 of a path, because a path has one egress and an egress with a pending grant
 does not grant.
 
-In the accept stage, one cycle later, each ingress that received grants
-accepts one by round robin over the egresses. The others are refused and
+Each grant is held in a grant register. In the accept stage, in the next
+cycle, each ingress that received grants accepts one by round robin over the
+egresses. The others are refused and
 their credits refunded. A refused egress grants again in the following cycle
 (iteration 2), and no egress has two grant stages in one cycle. An ingress
 with a grant pending acceptance is not granted again. A credit count can
 therefore be low for one cycle but never high.
 
-Accept sends the grant (slot) to the ingress partition, pushes egress ``e``
+The accept register sends the grant (slot) to the ingress partition,
+through the boundary register beside it. Accept also pushes egress ``e``
 onto ingress ``i``'s destination queue, reserves 17 beats of egress ``e``'s
 buffer and decrements the path's count mirror.
 
 Connection timing
 ~~~~~~~~~~~~~~~~~
 
-On accept of ingress ``i`` and egress ``e``, both are open until the end
-notice of that packet arrives at the top. From then on both count down the
-remaining beats. A new grant to ``i`` or ``e`` is allowed only when it is not
-open and its countdown is small enough that the new packet's first beat
-reaches the crossbar input register no earlier than the cycle after the
-current packet's last beat. No crossbar slice ever receives two beats in one
-cycle, and this is asserted.
+The first beat of a packet granted in cycle ``G`` is in the crossbar input
+register in cycle ``G+7`` at the earliest. On accept of ingress ``i`` and
+egress ``e``, both are open until the end notice of that packet is in the
+crossbar input register. From the next cycle on, each holds a countdown of
+the cycles until the packet's last beat is in that register, starting at
+``remain - 1``. A new grant to ``i`` or ``e`` is allowed only when it is not
+open and its countdown is at most 6, so that the new first beat lands in the
+cycle after the current last beat or later. No crossbar slice ever receives
+two beats in one cycle, and this is asserted.
 
-The first beat of a granted packet reaches the crossbar input register 6
-cycles after the grant stage, and the end notice of a packet that is wholly
-in the banks arrives with that beat. A stream of ``n``-beat packets through
-one ingress or one egress can therefore keep the link busy only when ``n``
-is at least 7. Shorter packets run at about ``n/7`` beats per cycle.
+A packet that is wholly in the banks when it is granted sends its end
+notice with its header, in cycle ``G+7``, so the next grant to the same
+ingress or egress can come in cycle ``G+8`` at the earliest, or ``G+n`` for
+an ``n``-beat packet when that is later. A path's next packet also waits
+for the head message, which reaches the grant stage 9 cycles after the
+grant. These short-packet rates follow, for packets that are in the banks
+when they are granted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Cycles between grants
+     - 1 beat
+     - 2 beats
+     - 5 beats
+     - 17 beats
+   * - one path
+     - ``max(9, n)``
+     - 0.111
+     - 0.222
+     - 0.556
+     - 1.0
+   * - one ingress to several egresses, or several ingresses to one egress,
+       over different paths
+     - ``max(8, n)``
+     - 0.125
+     - 0.25
+     - 0.625
+     - 1.0
+
+Rates are in beats per cycle. A stream on one path keeps its link busy with
+packets of 9 beats or more (113 bytes and up), and a stream over several
+paths with packets of 8 beats or more (97 bytes and up).
 
 Crossbar and egress buffer
 --------------------------
@@ -740,45 +776,51 @@ packet, from the farthest pair of partitions, crosses these registers.
      - boundary register beside the partition
      - top
    * - 6
-     - path state update
+     - path state register
      - top
    * - 7
-     - head selection and grant
+     - head selection register
      - top
    * - 8
-     - accept and grant register
+     - grant register (grant stage, credit taken)
      - top
    * - 9
-     - boundary register beside the partition
+     - accept register (accept stage)
      - top
    * - 10
+     - boundary register beside the partition (``S_grant_valid``)
+     - top
+   * - 11
      - grant input register
      - partition
-   * - 11
+   * - 12
      - bank read
      - partition
-   * - 12
+   * - 13
      - crossbar output register (``S_xbi_*``)
      - partition
-   * - 13
+   * - 14
      - crossbar input register
      - top
-   * - 14
+   * - 15
      - crossbar slice output register
      - top
-   * - 15
+   * - 16
      - egress buffer bypass register
      - top
-   * - 16
+   * - 17
      - egress input register
      - partition
-   * - 17
+   * - 18
      - tx port register
      - partition
 
 The count runs from the rx handshake of the header to ``tx_valid`` of the
-same beat. The specification's limit is 26 cycles, which leaves 9 cycles for
-wire stages that placed timing may call for.
+same beat, and the testbench measures 18 cycles on every pair of
+partitions. The head path of each ingress and egress pair is chosen and
+registered one cycle ahead of the grant stage, which is one register more
+than the plan's 17 cycles. The specification's limit is 26 cycles, which
+leaves 8 cycles for wire stages that placed timing may call for.
 
 Path moves and credit resynchronization
 =======================================
