@@ -52,8 +52,10 @@ Testbench runs are named by their ``+test=`` argument.
        0.71 beats per cycle.
      - serious
      - Enqueue and head messages carry beat counts, and an end notice says
-       when the rest of a packet is in the banks. The specification gives
-       the short-packet rates.
+       when the rest of a packet is in the banks. Streams of 9 beats or more
+       now run at one beat per cycle. Shorter ones still wait for the end
+       notice and run at ``n/9`` on one path and ``n/8`` across paths, as the
+       specification gives them.
      - ``short_streams`` (1-, 2-, 5- and 17-beat streams on one path and
        across paths, checked against the specification's rates)
    * - R4
@@ -168,7 +170,8 @@ Testbench runs are named by their ``+test=`` argument.
        reached them, because ``disable iff`` with an unknown reset does not
        disable them.
      - moderate
-     - Every assertion must treat an unknown reset as active.
+     - Every assertion must treat an unknown reset as active. The partition's
+       assertions now wait until the reset has been seen low and then high.
      - four-state reset run, every run in the four-state simulator
    * - B2
      - After an ingress pause inside a packet, the read engine sends beats
@@ -183,15 +186,14 @@ Testbench runs are named by their ``+test=`` argument.
        other packets and a raw ingress header are delivered inside a
        packet, and after a core reset beats of one packet come out of order.
      - serious
-     - The bank addressing and read sequencing must follow the
-       specification's block and start bit rules.
+     - A packet's first block holds its record and write progress, so it is
+       now freed only with the packet's last block.
      - ``workload``, ``resets``
    * - B4
      - With 256-byte packets back to back at varied read phases, a read waits
        about 13 cycles for a beat that was taken about 100 cycles earlier.
      - serious
-     - A beat that has been taken must be readable once it is in its bank.
-       Reads keep priority and writes wait in the write queue.
+     - Same cause as B3, and the same fix.
      - ``bank_phase``
    * - B5
      - Ring reads of the path status of ingress adapters 4 to 7 return ERROR,
@@ -200,6 +202,35 @@ Testbench runs are named by their ``+test=`` argument.
      - The path status decode must use ``{ingress[2:0], slot[4:0]}`` as the
        credit counters do.
      - ``one_credit``
+   * - B6
+     - Short streams ran at ``n/9`` beats per cycle and the first-beat latency
+       was 18 cycles, where the specification said about ``n/7`` and 17.
+     - moderate
+     - The top registers its head selection one cycle ahead of the grant
+       stage. The specification now gives that pipeline, its 18-cycle
+       latency and its rates.
+     - ``short_streams``, ``latency``
+   * - B7
+     - Under the sustained workload a crossbar slice received two beats in one
+       cycle, which corrupted the packets on that egress.
+     - serious
+     - A new grant must wait until the open connection's countdown puts its
+       first beat after the current last beat, as the specification's
+       connection timing states.
+     - ``workload``, ``random``, crossbar slice assertion
+   * - B8
+     - After a core reset in mid-traffic, two paths took packets but never
+       delivered them once software had set them up again.
+     - serious
+     - A core reset must clear every queue, free list and counter, so that
+       paths forward again once they are loaded.
+     - ``resets``
+   * - B9
+     - The queue manager's row flags were cleared with an assignment pattern
+       that Verilator, the sign-off simulator, does not build.
+     - moderate
+     - Clear the flags with a nested pattern or a loop.
+     - every run in Verilator
 
 The remaining runs check the specification's targets and rules across all
 units: ``workload`` (sustained throughput and activity for power),
