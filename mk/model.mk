@@ -1,0 +1,34 @@
+# Protocol and reference models
+
+MODEL_BUILD ?= build/model
+MODEL_NAMES = credit_messages allocator_pipeline
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model model-murphi model-reference $(MODEL_NAMES:%=model-%)
+
+model: model-murphi model-reference
+
+model-murphi: $(MODEL_NAMES:%=model-%)
+
+# Generate and compile each verifier
+$(MODEL_BUILD)/%.c: model/%.m
+	@mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# Run a verifier, which fails on any error, a timeout or a missing summary
+$(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
+	@echo "model: checking $*"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  tail -n 60 $(MODEL_BUILD)/$*.log; \
+	  echo "model: $* FAILED (exit $$status, log $(MODEL_BUILD)/$*.log)"; exit 1; \
+	fi
+	@echo "model: $* passed, $$(grep -E '[0-9]+ states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+model-reference:
+	@echo "model: running the reference model cases"
+	python3 model/test_ramie_model.py
