@@ -8,7 +8,7 @@ const
   QUEUE_PACKETS: 2;
   MAX_BEATS: 5;
   EGRESS_BEATS: 10;
-  LEAD: 3;
+  GRANT_TO_BEAT: 3;
   SEQS: 2;
 
 type
@@ -210,14 +210,14 @@ end;
 
 function ingress_free(i: ingress_t): boolean;
 begin
-  return !ingress_connection[i].open & ingress_connection[i].countdown <= LEAD - 1
+  return !ingress_connection[i].open & ingress_connection[i].countdown <= GRANT_TO_BEAT - 1
          & !exists e: egress_t do pending[e].valid & pending[e].ingress = i end;
 end;
 
 function egress_free(e: egress_t): boolean;
 begin
   return !pending[e].valid & !egress_connection[e].open
-         & egress_connection[e].countdown <= LEAD - 1;
+         & egress_connection[e].countdown <= GRANT_TO_BEAT - 1;
 end;
 
 function max_weight(p: path_t): 1..255;
