@@ -45,6 +45,16 @@ foreach net_name {VDD VSS} {
     }
   }
   dict set sources $net_name $points
+
+  # Write the pads as voltage sources for the drop estimate
+  set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+  set handle [open $build_dir/bumps_$net_name.vsrc w]
+  foreach x $columns {
+    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      puts $handle [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
+    }
+  }
+  close $handle
   puts "bumps: $net_name [llength $columns] columns of pads, [llength $points] points"
 }
 

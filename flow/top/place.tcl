@@ -32,6 +32,13 @@ set stage place
 source $build_dir/geometry.tcl
 source flow/top/utilization.tcl
 source flow/common/timing_report.tcl
+# Estimate the static drop from the feed points
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+foreach net_name {VDD VSS} {
+  analyze_power_grid -net $net_name -corner $setup_corner -vsrc $build_dir/bumps_$net_name.vsrc \
+    -voltage_file $report_dir/place_${net_name}_voltage.csv
+}
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
 puts "place: wrote $build_dir/place.odb"

@@ -50,6 +50,12 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set bump_points 5
 
+# Drop estimate
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so take the extraction rules' values.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_voltage 0.63
+
 # Scan
 set scan_chains 8
 set scan_port_base 32
