@@ -648,13 +648,16 @@ A path is eligible when its head is known, its credit counter is above 0,
 the egress buffer of its egress has room for 17 beats beyond what is
 granted, and its ingress and egress are free. For each ingress and egress
 pair the allocator chooses one head path, highest priority first and then
-round robin over the slots. This choice is registered one cycle ahead, and
+round robin over the slots, with a pointer that moves past the accepted
+slot. This choice is registered one cycle ahead, and
 the grant stage checks the chosen path's counters again as they stand.
 
 In the grant stage, each egress without a pending grant grants one ingress.
 It takes the highest priority, then weighted round robin over the ingress
-adapters. The pointer stays on an ingress for ``weight`` accepted grants (a
-weight of 0 counts as 1) before it moves on, and it moves at accept, so a
+adapters, searching from the pointer itself. The pointer stays on an
+ingress for ``weight`` accepted grants (a weight of 0 counts as 1, and the
+weight is that of the granted path) and then moves to the next ingress. An
+accept of another ingress moves the pointer to it with a count of 1. A
 refused grant does not count. The grant decrements the path's credit
 counter in the same cycle. This loop from counter through eligibility, head selection
 and grant back to the counter closes in one cycle (about 950 ps
@@ -668,7 +671,7 @@ does not grant.
 
 Each grant is held in a grant register. In the accept stage, in the next
 cycle, each ingress that received grants accepts one by round robin over the
-egresses. The others are refused and
+egresses, with a pointer that moves past the accepted egress. The others are refused and
 their credits refunded. A refused egress grants again in the following cycle
 (iteration 2), and no egress has two grant stages in one cycle. An ingress
 with a grant pending acceptance is not granted again. A credit count can
@@ -725,7 +728,14 @@ when they are granted:
 
 Rates are in beats per cycle. A stream on one path keeps its link busy with
 packets of 9 beats or more (113 bytes and up), and a stream over several
-paths with packets of 8 beats or more (97 bytes and up).
+paths with packets of 8 beats or more (97 bytes and up). A packet that is
+still being written when it is granted can add a cycle, because its end
+notice can come one beat late.
+
+The end notice goes from the crossbar input register, beside its partition,
+straight into the next-state logic of the countdown at mid-height, which is
+up to about 220 um of wire. If placed timing needs a register on that wire,
+the threshold becomes 5 and each interval above grows by one cycle.
 
 Crossbar and egress buffer
 --------------------------
@@ -734,14 +744,30 @@ Each ingress's destination is the head of its destination queue, which is
 popped on a beat with ``last``. Each crossbar slice selects the input
 registers whose destination is its egress and registers the result.
 
-Each egress buffer is a FIFO of 512 beats in two banks (``bank_ram``),
-with a running beat address striped over the banks, read priority, a small
-write queue, a bypass when empty and an output stage. It sends a beat to
-the partition only with a space credit. It holds 8 credits after reset and
-gains one on each ``S_egr_ready`` pulse. For the allocator it counts
-reserved beats: +17 on each accept, -1 for each beat sent to the partition,
-and the unused part of the 17 released when the packet's last beat
-arrives.
+Each egress buffer is a FIFO of 512 beats in two banks (``bank_ram``).
+Beat address ``a`` goes to bank ``a[0]`` at row ``a[8:1]``, and 10-bit write
+and read pointers give the beats stored. A read has priority at its bank.
+The write queue has 2 entries, which is enough because reads and writes both
+alternate between the banks (asserted). The head of the queue is written if
+its bank is free, and the next entry too if it is for the other bank and
+that bank is free. An incoming beat joins the queue and can be written in
+the cycle it arrives.
+
+A read is issued when a written beat and a space credit are there, and the
+bank output goes straight to the boundary register beside the partition,
+with no register of its own in the buffer. When nothing is stored and no
+read is in flight, an incoming beat with a space credit bypasses the banks
+to that register. The buffer holds 8 space credits after reset, uses one
+for each beat sent and regains one for each ``S_egr_ready`` pulse. The round
+trip from sending a beat to reusing its credit is 6 cycles, so 8 credits
+keep one beat a cycle flowing. The banks keep no ``last`` bit. The output
+rebuilds it from the header's length, and an assertion compares it with the
+crossbar's ``last`` on bypass.
+
+For the allocator each egress counts reserved beats: +17 on each accept, -1
+for each beat sent to the partition, and -(17-n) when the packet's last
+beat arrives at the buffer. The egress has room for a grant while at most
+495 beats (512 - 17) are reserved.
 
 Packet flow and latency
 =======================
@@ -806,7 +832,7 @@ packet, from the farthest pair of partitions, crosses these registers.
      - crossbar slice output register
      - top
    * - 16
-     - egress buffer bypass register
+     - boundary register beside the egress partition (egress buffer bypass)
      - top
    * - 17
      - egress input register
@@ -876,18 +902,20 @@ and it writes its status into that header. It passes every other header
 with its hop reduced by 1 (modulo 16), frames taken upstream included.
 
 An access crosses into the core clock through a four-phase request and
-acknowledge handshake. After word 3 of the frame that starts the access,
-the ring side raises the request and holds the address, data and write bit
-in ring registers. The core side sees the request through a two-flop
-synchronizer (``sync_cell``), copies the fields into its ``cfg_*``
-registers, holds ``cfg_valid`` until ``cfg_done``, registers the error flag
-and read data, and raises the acknowledge. The ring side sees the
-acknowledge through its own two-flop synchronizer and captures the result.
-The frame that collects the result lowers the request, and the core side
-lowers the acknowledge when it sees the request low. A new access may be
+acknowledge handshake. One ring cycle after word 3 of the frame that starts
+the access, the ring side raises the request and holds the address, data and
+write bit in ring registers. The core side sees the request through a
+two-flop synchronizer (``sync_cell``), copies the fields into its ``cfg_*``
+registers, holds ``cfg_valid`` until ``cfg_done``, holds the error flag and
+read data in registers, and raises the acknowledge. The ring side counts the
+access as finished while the request and its synchronized acknowledge are
+both high. The frame that collects the result takes its status and read data
+from the core's held registers, which have settled by then, and lowers the
+request. The core side lowers the acknowledge when it sees the request
+low. A new access may be
 taken while the acknowledge is still falling, and its request rises once the
-synchronized acknowledge is low. A retry sent at least about 8 ``ring_clk``
-cycles after word 3 of the first frame normally finds the access finished.
+synchronized acknowledge is low. Of retries sent about 7 ``ring_clk`` cycles
+after word 3 of the first frame, most find the access finished.
 
 On the core side the node offers ``cfg_valid``, ``cfg_write``,
 ``cfg_addr[15:0]``, ``cfg_wdata[31:0]`` (stable while ``cfg_valid`` is high),
@@ -1077,17 +1105,25 @@ short.
    * - egress stage (per side)
      - skid buffer data and pointers
      - egress input register valid, skid buffer not empty, or reset
-   * - each crossbar slice and egress buffer
-     - slice output register, buffer write queue, pointers and output stage
-     - activity in the unit, or reset
-   * - path state
-     - per-path records
-     - activity in the unit, or reset
+   * - each crossbar slice
+     - slice output register
+     - a beat headed for this egress or a valid output, or reset
+   * - each egress buffer
+     - write queue, pointers, space credits and read control
+     - an input beat, a space credit return, stored beats, a read in
+       flight or a reservation release, or reset
+   * - path state and allocator, together
+     - per-path records, head registers, grant, accept and connection
+       state
+     - any enqueue, head or credit message, a ring load or clear, a sent
+       beat, a release or an end notice, or pending work in the allocator,
+       or reset
 
 In a partition the rx port register, the enqueue, head, ``S_xbi``, tx,
 egress input and credit registers, the free list, slot records, write
 queue, table valid bits, reverse map, register block and ring node stay on
-the ungated clock.
+the ungated clock. At the top the boundary registers, destination queues,
+register block, ring node and reset distribution do.
 
 Floorplan
 =========
