@@ -309,8 +309,9 @@ credit resynchronization. A write with valid 0 always succeeds.
 Top registers
 -------------
 
-A path index is ``{ingress adapter[2:0], slot[4:0]}``, with the slot below
-``PATH_SLOTS``. ``e`` is an egress adapter.
+A path index is ``{ingress adapter[2:0], slot[4:0]}`` for both the credit
+counters and the path status, whatever ``PATH_SLOTS`` is. An address whose
+slot is not below ``PATH_SLOTS`` returns ERROR. ``e`` is an egress adapter.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ A path index is ``{ingress adapter[2:0], slot[4:0]}``, with the slot below
    * - 0x0000 + path
      - credit counter
      - [5:0]
-     - RW, a write loads the counter
+     - RW, a write loads bits 5:0
    * - 0x0100 + path
      - path status
      - [13:11] egress, [10] head known, [9:5] head beats, [4:0] count mirror
