@@ -19,22 +19,42 @@
     "rtl/head_select.sv",
     "rtl/allocator.sv",
     "rtl/crossbar_slice.sv",
+    "rtl/destination_queue.sv",
     "rtl/egress_buffer.sv",
     "rtl/top_registers.sv",
     "rtl/ramie_xsw.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ramie_tb",
-    "files": ["tb/ramie_tb_pkg.sv", "tb/ramie_tb.sv"],
+    "files": [
+      "tb/ramie_tb_pkg.sv",
+      "tb/ramie_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,9 +74,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ramie_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "port_pair"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "port_pair"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/ramie_xsw.func.sdc"]},
-  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/ramie_xsw.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

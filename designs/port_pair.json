@@ -16,12 +16,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ramie_tb",
@@ -33,6 +49,7 @@
       "rtl/head_select.sv",
       "rtl/allocator.sv",
       "rtl/crossbar_slice.sv",
+      "rtl/destination_queue.sv",
       "rtl/egress_buffer.sv",
       "rtl/top_registers.sv",
       "rtl/ramie_xsw.sv",
@@ -58,9 +75,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ramie_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/port_pair.func.sdc"]},
-  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pair/settings.tcl",
+    "sdc": [
+      "constraints/port_pair.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

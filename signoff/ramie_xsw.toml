@@ -3,6 +3,9 @@
 include = "signoff/ramie_xsw.limits.toml"
 design = "design.json"
 
+[vars]
+pair_views = "build/port_pair"
+
 [files]
 synth = "build/ramie_xsw/synth.v"
 def = "build/ramie_xsw/final.def"
@@ -26,9 +29,16 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "port_pair"
-lef = "build/port_pair/port_pair.lef"
+lef = "$pair_views/port_pair.lef"
 gds = "build/port_pair/final.gds"
-lib = { slow = "build/port_pair/port_pair_slow.lib", typical = "build/port_pair/port_pair_typical.lib", fast = "build/port_pair/port_pair_fast.lib" }
+lib = { slow = "$pair_views/port_pair_slow.lib", typical = "$pair_views/port_pair_typical.lib", fast = "$pair_views/port_pair_fast.lib" }
+
+# Scan pins are quiet in functional mode and timed at half the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 
 [[crossing]]
 scheme = "synchroniser"
