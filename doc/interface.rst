@@ -368,15 +368,18 @@ outcome is as follows.
    * - A ring write of 0 and an increment on one drop counter
      - The counter is cleared and the increment is lost.
    * - A write and a read on one bank
-     - The read goes first. The write waits in the write queue, and
-       ``P_rx_ready`` falls only when that queue is full.
+     - The read goes first and the write waits in the write queue. In a
+       partition ``P_rx_ready`` falls only when 8 beats of the adapter wait,
+       and the egress buffer's queue of 2 entries never fills.
    * - Two egresses granting one ingress
-     - The ingress accepts one grant by round robin over the egresses. The
-       other grants are refused, their credits refunded, and each refused
-       egress grants again in the next cycle.
+     - The ingress accepts one grant by round robin over the egresses, in the
+       cycle after the grants. The other grants are refused and their
+       credits refunded, and each refused egress can grant again in the
+       cycle after the accept. Meanwhile no egress grants that ingress.
    * - Two ingresses eligible at one egress
      - The egress grants the higher priority, and among equal priorities the
-       ingress at its weighted round robin pointer.
+       first eligible ingress at or after its weighted round robin
+       pointer.
    * - A reverse map write and a credit return on one HopID
      - The return uses the old mapping.
    * - An enqueue and a grant on one slot
