@@ -75,7 +75,7 @@ Testbench runs are named by their ``+test=`` argument.
        ``fakeram7_64x28`` model is an empty stub, so an unknown reaches
        ``tx_valid`` through the header's length.
      - serious
-     - The project models each macro: a write replaces the row, contents
+     - The project models each macro. A write replaces the row, contents
        start unknown, and read data is valid in the cycle after a read.
      - ``workload`` (every row reused), four-state reset run
    * - R6

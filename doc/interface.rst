@@ -37,7 +37,7 @@ header beat are zero, and the switch sends them as zero. A packet with
 length ``L`` has ``n = 1 + ceil(L/16)`` beats. The header layout and the HEC
 are defined in the Ramie-XSW specification, section Packets.
 
-The switch sends each packet with its header rewritten: the HopID field
+The switch sends each packet with its header rewritten. The HopID field
 holds the egress HopID from the table entry (upper 5 bits zero), the length
 is unchanged, the reserved bits are 0 and the HEC is recomputed. Payload
 beats are forwarded unchanged.
@@ -197,8 +197,8 @@ Every access takes at least two frames. A node that takes a frame while
 idle starts the access in the core clock domain and returns BUSY, and the
 node is then pending. While it is pending, every frame to it without the
 retry bit returns BUSY and starts nothing. The first frame with the retry
-bit collects the result: when the access has finished, the node returns OK
-(with read data) or ERROR and becomes idle again, and otherwise it returns
+bit collects the result. When the access has finished, the node returns OK
+(with read data) or ERROR and becomes idle again. Otherwise it returns
 BUSY. A frame with the retry bit to an idle node is a new access.
 
 The master must resend every frame that returned BUSY, in its original

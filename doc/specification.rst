@@ -427,8 +427,8 @@ saturating counter, which you can read on the ring.
      - 3
      - one, to the HopID
    * - 5
-     - no room: fewer free blocks than ``ceil(n/4)``, counting reserved
-       blocks as used
+     - no room (fewer free blocks than ``ceil(n/4)``, counting reserved
+       blocks as used)
      - 4
      - one, to the HopID
 
@@ -605,7 +605,7 @@ Top units
      - boundary registers for every east port of the partition, in both
        directions, placed beside it
    * - ``path_state``
-     - per path: packet count mirror, egress, priority, weight, head beat
+     - per-path packet count mirror, egress, priority, weight, head beat
        count and head-known flag, waiting flag and credit counter
    * - ``allocator``
      - head selection per ingress and egress, two request-grant-accept
