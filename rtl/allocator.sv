@@ -80,7 +80,7 @@ module allocator
   logic [ADAPTERS-1:0]   end_to_egress;
   logic [BEATS_W-1:0]    end_remain_egress [ADAPTERS];
 
-  // Head selection, one cycle ahead
+  // Select head paths a cycle ahead
   for (genvar i = 0; i < ADAPTERS; i++) begin : g_head
     head_select u_head_select (
       .clk           (clk),
@@ -114,7 +114,7 @@ module allocator
     end
   end
 
-  // Grant stage, one per egress; this closes the credit loop in one cycle
+  // Grant once per egress; this closes the credit loop in one cycle
   always_comb begin
     for (int e = 0; e < ADAPTERS; e++) begin
       logic [ADAPTERS-1:0]   eligible;
@@ -144,7 +144,7 @@ module allocator
         finalist[i] = eligible[i] && head_priority[i][e] == top_level;
       end
 
-      // Weighted round robin starts at the pointer itself
+      // Start the weighted round robin at the pointer itself
       found = 1'b0;
       grant_onehot[e] = '0;
       grant_ingress[e] = '0;
@@ -208,7 +208,7 @@ module allocator
     end
   end
 
-  // Accept stage, round robin over egresses at each ingress
+  // Accept one offer per ingress by round robin
   always_comb begin
     offer_taken = '0;
     for (int i = 0; i < ADAPTERS; i++) begin
@@ -241,7 +241,7 @@ module allocator
     end
   end
 
-  // Accept or refund per path
+  // Mark accepted and refunded paths
   always_comb begin
     accept_path = '0;
     refund_path = '0;

@@ -32,7 +32,7 @@ module crossbar_slice
     selected = |select;
   end
 
-  // AND-OR select
+  // Merge by AND-OR
   always_comb begin
     data_or = '0;
     last_or = 1'b0;
@@ -62,7 +62,7 @@ module crossbar_slice
     end
   end
 
-  // One beat per cycle into the slice
+  // Check one beat per cycle into the slice
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select));
 
 endmodule

@@ -101,7 +101,7 @@ module egress_buffer
     .clk_out     (gated_clk)
   );
 
-  // Banks, striped by the low address bit
+  // Stripe the banks by the low address bit
   for (genvar b = 0; b < 2; b++) begin : g_bank
     bank_ram u_bank_ram (
       .clk   (gated_clk),
@@ -134,7 +134,7 @@ module egress_buffer
     end
   end
 
-  // Space credits toward the partition
+  // Count space credits toward the partition
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       space <= SPACE_CREDITS;
@@ -159,7 +159,7 @@ module egress_buffer
     end
   end
 
-  // Output toward the boundary register
+  // Drive the boundary register
   always_comb begin
     out_valid = read_pending || bypass;
     out_data = read_pending ? bank_rdata[read_pending_bank] : in_data;

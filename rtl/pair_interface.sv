@@ -53,7 +53,7 @@ module pair_interface
   input  logic [1:0]                spine_egr_last
 );
 
-  // Valid bits
+  // Register the valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spine_enq_valid <= '0;
@@ -74,7 +74,7 @@ module pair_interface
     end
   end
 
-  // Message fields, loaded with their valid
+  // Load message fields with their valid
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (pair_enq_valid[s]) begin

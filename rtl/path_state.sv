@@ -115,7 +115,7 @@ module path_state
 
       load = credit_load && credit_load_path == {ADAPTER_W'(p / PATH_SLOTS), SLOT_W'(p % PATH_SLOTS)};
 
-      // Count mirror
+      // Track the count mirror
       if (!rst_n) begin
         count[p] <= '0;
       end else if (enq_hit[p] && !accept_path[p]) begin
@@ -124,7 +124,7 @@ module path_state
         count[p] <= count[p] - 1'b1;
       end
 
-      // Latest enqueue attributes
+      // Keep the latest enqueue attributes
       if (!rst_n) begin
         egress[p] <= '0;
         rank[p] <= '0;
@@ -135,7 +135,7 @@ module path_state
         weight[p] <= enq_weight[(p/PATH_SLOTS)*WEIGHT_W +: WEIGHT_W];
       end
 
-      // Head bookkeeping
+      // Follow the head packet
       head_known_next = head_known[p];
       if (accept_path[p]) begin
         head_known_next = 1'b0;
@@ -163,7 +163,7 @@ module path_state
         end
       end
 
-      // Credit counter, a ring load wins
+      // Update the credit counter, a ring load wins
       credit_raised = {1'b0, credit[p]} + (CREDIT_W+1)'(refund_path[p]) + (CREDIT_W+1)'(return_hit[p]);
       credit_lowered = grant_path[p] ? credit_raised - 1'b1 : credit_raised;
       if (load) begin
@@ -224,7 +224,7 @@ module path_state
     end
   end
 
-  // Read port for the ring
+  // Read a path for the ring
   always_comb begin
     read_credit = '0;
     read_count = '0;

@@ -226,7 +226,7 @@ module ramie_xsw
 
   assign scan_out = '0;
 
-  // Resets
+  // Synchronize and stage the resets
   reset_sync u_reset_sync (
     .clk             (clk),
     .ring_clk        (ring_clk),
@@ -240,11 +240,11 @@ module ramie_xsw
     .node_ring_rst_n (node_ring_rst_n)
   );
 
-  // Ring enters at u_pair3 and leaves through the top node
+  // Enter the ring at u_pair3, leave through the top node
   assign ring_valid[0] = ring_in_valid;
   assign ring_data[0] = ring_in_data;
 
-  // Partition 0
+  // Connect partition 0
   port_pair u_pair0 (
     .clk                (clk),
     .ring_clk           (ring_clk),
@@ -327,7 +327,7 @@ module ramie_xsw
     .proto_egr_last     (pair_egr_last[1])
   );
 
-  // Partition 1
+  // Connect partition 1
   port_pair u_pair1 (
     .clk                (clk),
     .ring_clk           (ring_clk),
@@ -410,7 +410,7 @@ module ramie_xsw
     .proto_egr_last     (pair_egr_last[3])
   );
 
-  // Partition 2
+  // Connect partition 2
   port_pair u_pair2 (
     .clk                (clk),
     .ring_clk           (ring_clk),
@@ -493,7 +493,7 @@ module ramie_xsw
     .proto_egr_last     (pair_egr_last[5])
   );
 
-  // Partition 3
+  // Connect partition 3
   port_pair u_pair3 (
     .clk                (clk),
     .ring_clk           (ring_clk),
@@ -576,7 +576,7 @@ module ramie_xsw
     .proto_egr_last     (pair_egr_last[7])
   );
 
-  // Boundary registers beside each partition
+  // Register the east ports beside each partition
   pair_interface u_pif0 (
     .clk                (clk),
     .rst_n              (stripe_rst_n[0]),
@@ -819,7 +819,7 @@ module ramie_xsw
     .discard_count     (discard_count)
   );
 
-  // End notices come from the crossbar input registers
+  // Take end notices from the crossbar input registers
   assign end_valid = spine_xbi_valid & spine_xbi_end;
 
   allocator u_allocator (
@@ -847,7 +847,7 @@ module ramie_xsw
 
   assign spine_grant_valid = accept_valid;
 
-  // Destination queues, one per ingress
+  // Queue destinations per ingress
   destination_queue u_destination_queue0 (
     .clk         (clk),
     .rst_n       (center_rst_n),
@@ -928,7 +928,7 @@ module ramie_xsw
     .empty       (destination_empty[7])
   );
 
-  // Crossbar slices, one per egress
+  // Select beats per egress
   crossbar_slice u_xbar0 (
     .clk            (clk),
     .rst_n          (stripe_rst_n[0]),
@@ -1041,7 +1041,7 @@ module ramie_xsw
     .out_last       (slice_last[7])
   );
 
-  // Egress buffers, one per egress
+  // Buffer beats per egress
   egress_buffer u_egress_buffer0 (
     .clk           (clk),
     .rst_n         (stripe_rst_n[0]),
@@ -1178,7 +1178,7 @@ module ramie_xsw
     .stored_beats  (stored_beats[7*10 +: 10])
   );
 
-  // Top register block on ring hop 4
+  // Attach the top register block at ring hop 4
   ring_node u_ring_node (
     .clk            (clk),
     .rst_n          (node_rst_n),
@@ -1222,7 +1222,7 @@ module ramie_xsw
     .reserved_beats    (reserved_beats)
   );
 
-  // Every valid beat on the crossbar has a destination
+  // Check every crossbar beat has a destination
   for (genvar i = 0; i < ADAPTERS; i++) begin : g_check
     assert property (@(posedge clk) disable iff (!center_rst_n) !(spine_xbi_valid[i] && destination_empty[i]));
   end

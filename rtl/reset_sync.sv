@@ -32,7 +32,7 @@ module reset_sync (
     .q   (ring_synced_n)
   );
 
-  // Stage one, a copy per partition and one for the top
+  // Stage once, a copy per partition and one for the top
   for (genvar k = 0; k < 4; k++) begin : g_pair
     reset_pipe u_core_pipe (
       .clk         (clk),
@@ -59,7 +59,7 @@ module reset_sync (
     .reset_out_n (ring_top_n)
   );
 
-  // Stage two matches the partition's own reset register
+  // Stage again to match the partition's own reset register
   for (genvar k = 0; k < 4; k++) begin : g_stripe
     reset_pipe u_stripe_pipe (
       .clk         (clk),

@@ -86,7 +86,7 @@ module top_registers
     end
   end
 
-  // Side effects of a write
+  // Apply the side effects of a write
   always_comb begin
     credit_load = start && cfg_write && is_credit;
     credit_load_path = read_path;
