@@ -34,8 +34,8 @@ set clock_layers M4-M7
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
