@@ -23,7 +23,7 @@ run then gave:
 =============================  ===================================
 Figure                         top-place-05
 =============================  ===================================
-setup WNS, slow, 35 ps unc.    -35.7 ps (20 ends in the report)
+setup WNS, slow, 35 ps unc.    -35.7 ps (47 ends)
 setup TNS, slow                -422.6 ps
 hold WNS, fast                 -18.8 ps (ideal clocks)
 global placement overflow      0.0995
@@ -45,7 +45,7 @@ The global placer counts the straps against the routing room, so the placement m
 ``scan_in[7]`` into ``u_pair0`` (-35.7 ps), the failing ends are now the allocator's head selection:
 ``u_path_state.ready`` and ``egress`` into ``u_allocator.g_head[*].u_head_select.head_weight`` (-25 ps at
 worst) and the head slot into ``offer_weight`` (-21 ps). Setup repair began at -490 ps with 3,418 ends and
-stopped at 47. These are the allocator's one-cycle loop, which the specification puts at about 950 ps, and
+stopped at 47. These are the allocator's one-cycle loop from the counters through head selection to the grant, and
 they are the paths to watch after the clock tree.
 
 The drop figures leave out the partitions' own current (their views have no power) and use default
