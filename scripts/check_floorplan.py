@@ -233,9 +233,11 @@ def next_links(net):
     return links
 
 
+# A chain may pass through a buffer tree, such as the reset's, on its way to the next scan input.
 def next_stage(net, scan_out, seen):
     frontier = [net]
-    for _ in range(8):
+    visited = {net.getId()}
+    for _ in range(24):
         buffered = []
         for current in frontier:
             if any(other.getName() == scan_out for other in current.getBTerms()):
@@ -243,10 +245,11 @@ def next_stage(net, scan_out, seen):
             for kind, inst, output in next_links(current):
                 if inst.getId() in seen or output is None or output.getNet() is None:
                     continue
-                if kind == "buffer":
-                    buffered.append(output.getNet())
-                else:
+                if kind != "buffer":
                     return kind, inst, output
+                if output.getNet().getId() not in visited:
+                    visited.add(output.getNet().getId())
+                    buffered.append(output.getNet())
         frontier = buffered
     return None, None, None
 
