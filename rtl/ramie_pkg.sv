@@ -3,7 +3,7 @@
 package ramie_pkg;
 
   // Path slots per ingress adapter (8 to 24)
-  localparam int PATH_SLOTS = 16;
+  localparam int PATH_SLOTS = 8;
   localparam int SLOT_W = $clog2(PATH_SLOTS);
 
   // Adapters and paths
