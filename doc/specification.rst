@@ -93,10 +93,11 @@ number ``p`` is ``{ingress adapter[2:0], slot[SLOT_W-1:0]}``. The package
      - Value
      - Meaning
    * - ``PATH_SLOTS``
-     - 16
-     - path slots per ingress adapter (8 to 24 allowed, set at first synthesis)
+     - 8
+     - path slots per ingress adapter (8 to 24 allowed, set at first
+       synthesis, see section Size)
    * - ``SLOT_W``, ``PATH_W``
-     - 4, 7
+     - 3, 6
      - ``$clog2(PATH_SLOTS)`` and ``3 + SLOT_W``
    * - ``BEAT_W``
      - 128
@@ -936,7 +937,8 @@ same frame, as the retry rule requires.
 
 The frame format, status codes, two-pass access, retry rule and every
 register are given in the interface specification, sections Configuration
-ring and Registers. The register map in summary:
+ring and Registers. The register map in summary, where an address that names
+a slot from ``PATH_SLOTS`` up returns ERROR:
 
 .. list-table::
    :header-rows: 1
@@ -1176,8 +1178,8 @@ Size
 The plan's estimate took 52% utilization (cell and macro area over the core
 area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
 (1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2). The first
-syntheses (``PATH_SLOTS`` = 16, slow corner, fine clock gating on, no scan)
-replace its cell figures.
+syntheses (16 slots, slow corner, fine clock gating on, no scan) replace its
+cell figures.
 
 .. list-table::
    :header-rows: 1
@@ -1223,24 +1225,28 @@ with standard cell rows above and below it. Its first placement (run record
 "pair-place-01: first placement of port_pair") set the core at 212.5 by
 121.0 um and the outline at 216.9 by 125.3 um, where the estimate gave 176
 by 100 um. Its size is set by the per-block state of the queue managers and
-by the skid buffers and reverse maps, not by ``PATH_SLOTS``: 8 slots give
+by the skid buffers and reverse maps, not by the slot count: 8 slots give
 37,603 cells and 24 slots 41,408. Without fine clock gating it would need
-about 59,000 cells, above the specification's limit of 48,000, so synthesis
-must keep fine gating on. Its timing (+160 ps of setup slack before the
-clock tree) rests on the typical-only SRAM model and is an estimate.
+about 59,000 cells, so synthesis must keep fine gating on. Its timing (+160
+ps of setup slack before the clock tree) rests on the typical-only SRAM
+model and is an estimate.
 
 The stack of four partitions with 4 um channels and 8 um margins north and
-south is 8 + 4 x 125.3 + 3 x 4 + 8 = 529 um tall. The spine needs
-66,100 / 529 = 125 um of width, more than its stripes need for two facing
-pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with the
-crossbar slices beside them. With an 8 um west channel the die comes to
-about 350 by 529 um, 1.51 times as tall as wide.
+south is 8 + 4 x 125.3 + 3 x 4 + 8 = 529 um tall. At 16 slots the spine
+needs 66,100 / 529 = 125 um of width, more than its stripes need for two
+facing pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with
+the crossbar slices beside them. The top's layout sets the spine at 130 um,
+so with the 8 um west channel the die is 355.8 by 531.4 um, 1.49 times as
+tall as wide.
 
-The top's synthesis is 2.5 times the specification's limit of 34,000 cells.
-Most of it is the logic of the allocator's head selection (one choice per
-ingress and egress pair over all slots) and of the path state, which both
-grow with ``PATH_SLOTS``. ``PATH_SLOTS`` and the top's structure must be
-settled against that limit before the die is fixed.
+The top's synthesis at 16 slots (85,550 cells) is 2.5 times the 34,000 cells
+of the specification's limits. Most of it is the allocator (36,184 cells,
+mainly its head selection of one path per ingress and egress pair over all
+slots) and the path state (24,025 cells), and both grow with the slot count.
+``PATH_SLOTS`` is therefore set to 8, the value that comes nearest the
+estimates at both levels. The table entry, reverse map and register
+addresses keep their 5-bit slot fields, and slots from 8 up are refused.
+The die and spine width are set again from the top's synthesis at 8 slots.
 
 Power and routing
 =================
