@@ -106,8 +106,9 @@ Testbench runs are named by their ``+test=`` argument.
        need about 50 ps of hold.
      - moderate
      - Cells are counted at the first synthesis, which sets ``PATH_SLOTS``
-       and the spine width. Room is left for hold buffers beside each pin
-       channel.
+       and the spine width. It gave 85,550 top cells at 16 slots, so
+       ``PATH_SLOTS`` is 8 and the spine 130 um. Room is left for hold
+       buffers beside each pin channel.
      - first synthesis record in runs/, hold at the fast corner after
        routing
    * - Not upheld
@@ -209,7 +210,8 @@ Testbench runs are named by their ``+test=`` argument.
      - The top registers its head selection one cycle ahead of the grant
        stage. The specification now gives that pipeline, its 18-cycle
        latency and its rates.
-     - ``short_streams``, ``latency``
+     - ``short_streams`` (checked against the specification's rate table),
+       ``latency``
    * - B7
      - Under the sustained workload a crossbar slice received two beats in one
        cycle, which corrupted the packets on that egress.
