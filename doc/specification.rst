@@ -1193,7 +1193,7 @@ cell figures.
      - 24,000
      - 39,696
      - 19,000
-     - 84,161
+     - 85,550
    * - flip-flops
      -
      - 15,644
@@ -1203,7 +1203,7 @@ cell figures.
      - 3,360 um2
      - 7,575 um2
      - 2,660 um2
-     - 11,013 um2
+     - 10,982 um2
    * - macro area
      - 5,794 um2 (4 banks, 2 tables)
      - 5,794 um2
