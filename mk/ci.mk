@@ -9,7 +9,7 @@ CI_LEFS = $(CI_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(CI_K
   ci-top-synth ci-top-early
 
 # Run every step, independent ones side by side, and fail at the end if any failed
-# The bench's build is long and single-threaded, so it runs beside the whole layout side.
+# Each step's whole log stays in build/ci, and a failed step's log is printed whole.
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
@@ -32,9 +32,14 @@ ci:
 	failed=""; \
 	for step in ci-bench ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
 	  ci-top-synth ci-top-early; do \
-	  echo "ci: ==== log of $$step"; \
-	  cat $(CI_LOGS)/$$step.log; \
-	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" != passed ]; then failed="$$failed $$step"; fi; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
+	    echo "ci: ==== end of the log of $$step"; \
+	    tail -n 20 $(CI_LOGS)/$$step.log; \
+	  else \
+	    echo "ci: ==== log of $$step"; \
+	    cat $(CI_LOGS)/$$step.log; \
+	    failed="$$failed $$step"; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
