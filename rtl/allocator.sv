@@ -389,14 +389,32 @@ module allocator
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start the staged reset is unknown or toggles before the pin reset
+  // reaches it, so only a reset seen low for 8 edges counts.
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && rst_n === 1'b1;
+
   // Check the connection rules
   for (genvar e = 0; e < ADAPTERS; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_onehot[e]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on) $onehot0(grant_onehot[e]));
+    assert property (@(posedge clk) disable iff (!checks_on)
       11'(reserved[e]) + 11'(reserve_added[e]) <= 11'(EGRESS_BUFFER_BEATS) + 11'(reserve_removed[e]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       11'(reserved[e]) + 11'(reserve_added[e]) >= 11'(reserve_removed[e]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(offer_taken[e] && end_to_egress[e]));
+    assert property (@(posedge clk) disable iff (!checks_on) !(offer_taken[e] && end_to_egress[e]));
   end
+`endif
 
 endmodule

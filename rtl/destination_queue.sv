@@ -44,7 +44,26 @@ module destination_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && !pop && fill == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start the staged reset is unknown or toggles before the pin reset
+  // reaches it, so only a reset seen low for 8 edges counts.
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && rst_n === 1'b1;
+
+  // Check the queue limits
+  assert property (@(posedge clk) disable iff (!checks_on) !(push_valid && !pop && fill == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!checks_on) !(pop && empty));
+`endif
 
 endmodule

@@ -184,10 +184,28 @@ module egress_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start the staged reset is unknown or toggles before the pin reset
+  // reaches it, so only a reset seen low for 8 edges counts.
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && rst_n === 1'b1;
+
   // Check the buffer limits
-  assert property (@(posedge clk) disable iff (!rst_n) queued + 10'(to_fifo) - 10'(write_head) - 10'(write_next) <= 10'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) stored_beats + 10'(to_fifo) <= 10'(EGRESS_BUFFER_BEATS));
-  assert property (@(posedge clk) disable iff (!rst_n) space + 4'(space_return) <= SPACE_CREDITS);
-  assert property (@(posedge clk) disable iff (!rst_n) !(bypass && out_last != in_last));
+  assert property (@(posedge clk) disable iff (!checks_on) queued + 10'(to_fifo) - 10'(write_head) - 10'(write_next) <= 10'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!checks_on) stored_beats + 10'(to_fifo) <= 10'(EGRESS_BUFFER_BEATS));
+  assert property (@(posedge clk) disable iff (!checks_on) space + 4'(space_return) <= SPACE_CREDITS);
+  assert property (@(posedge clk) disable iff (!checks_on) !(bypass && out_last != in_last));
+`endif
 
 endmodule

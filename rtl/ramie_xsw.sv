@@ -1222,9 +1222,27 @@ module ramie_xsw
     .reserved_beats    (reserved_beats)
   );
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has been applied
+  // In a four-state or random start the staged reset is unknown or toggles before the pin reset
+  // reaches it, so only a reset seen low for 8 edges counts.
+  int reset_low_edges = 0;
+  bit reset_applied = 1'b0;
+  bit checks_on;
+
+  always @(posedge clk) begin
+    reset_low_edges <= center_rst_n === 1'b0 ? reset_low_edges + 1 : 0;
+    if (reset_low_edges >= 8) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_applied && center_rst_n === 1'b1;
+
   // Check every crossbar beat has a destination
   for (genvar i = 0; i < ADAPTERS; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (!center_rst_n) !(spine_xbi_valid[i] && destination_empty[i]));
+    assert property (@(posedge clk) disable iff (!checks_on) !(spine_xbi_valid[i] && destination_empty[i]));
   end
+`endif
 
 endmodule
