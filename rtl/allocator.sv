@@ -42,10 +42,8 @@ module allocator
   logic [ADAPTERS-1:0]   head_valid    [ADAPTERS];
   logic [SLOT_W-1:0]     head_slot     [ADAPTERS][ADAPTERS];
   logic [PRIORITY_W-1:0] head_priority [ADAPTERS][ADAPTERS];
-  logic [WEIGHT_W-1:0]   head_weight   [ADAPTERS][ADAPTERS];
   logic [ADAPTERS*SLOT_W-1:0]     head_slot_flat     [ADAPTERS];
   logic [ADAPTERS*PRIORITY_W-1:0] head_priority_flat [ADAPTERS];
-  logic [ADAPTERS*WEIGHT_W-1:0]   head_weight_flat   [ADAPTERS];
 
   logic [ADAPTERS-1:0]   ingress_pending;
   logic [ADAPTERS-1:0]   ingress_open;
@@ -56,6 +54,7 @@ module allocator
   logic [9:0]            reserve_added   [ADAPTERS];
   logic [9:0]            reserve_removed [ADAPTERS];
   logic [ADAPTER_W-1:0]  wrr_pointer  [ADAPTERS];
+  logic [ADAPTERS-1:0]   wrr_mask     [ADAPTERS];
   logic [WEIGHT_W-1:0]   wrr_count    [ADAPTERS];
   logic [ADAPTER_W-1:0]  accept_pointer [ADAPTERS];
 
@@ -65,16 +64,16 @@ module allocator
   logic [ADAPTERS-1:0]   grant_any;
   logic [ADAPTER_W-1:0]  grant_ingress [ADAPTERS];
   logic [SLOT_W-1:0]     grant_slot    [ADAPTERS];
-  logic [WEIGHT_W-1:0]   grant_weight  [ADAPTERS];
 
   logic [ADAPTERS-1:0]   offer_valid;
   logic [ADAPTER_W-1:0]  offer_ingress [ADAPTERS];
   logic [SLOT_W-1:0]     offer_slot    [ADAPTERS];
-  logic [WEIGHT_W-1:0]   offer_weight  [ADAPTERS];
+  logic [PATHS-1:0]      offer_path;
 
   logic [ADAPTERS-1:0]   take_valid;
   logic [ADAPTER_W-1:0]  take_egress [ADAPTERS];
   logic [SLOT_W-1:0]     take_slot   [ADAPTERS];
+  logic [WEIGHT_W-1:0]   take_weight [ADAPTERS];
   logic [ADAPTERS-1:0]   offer_taken;
 
   logic [ADAPTERS-1:0]   end_to_egress;
@@ -88,20 +87,17 @@ module allocator
       .slot_ready    (path_ready[i*PATH_SLOTS +: PATH_SLOTS]),
       .slot_egress   (path_egress[i*PATH_SLOTS*ADAPTER_W +: PATH_SLOTS*ADAPTER_W]),
       .slot_priority (path_priority[i*PATH_SLOTS*PRIORITY_W +: PATH_SLOTS*PRIORITY_W]),
-      .slot_weight   (path_weight[i*PATH_SLOTS*WEIGHT_W +: PATH_SLOTS*WEIGHT_W]),
       .accept_valid  (take_valid[i]),
       .accept_egress (take_egress[i]),
       .accept_slot   (take_slot[i]),
       .head_valid    (head_valid[i]),
       .head_slot     (head_slot_flat[i]),
-      .head_priority (head_priority_flat[i]),
-      .head_weight   (head_weight_flat[i])
+      .head_priority (head_priority_flat[i])
     );
 
     for (genvar e = 0; e < ADAPTERS; e++) begin : g_unpack
       assign head_slot[i][e] = head_slot_flat[i][e*SLOT_W +: SLOT_W];
       assign head_priority[i][e] = head_priority_flat[i][e*PRIORITY_W +: PRIORITY_W];
-      assign head_weight[i][e] = head_weight_flat[i][e*WEIGHT_W +: WEIGHT_W];
     end
   end
 
@@ -121,7 +117,8 @@ module allocator
       logic [LEVELS-1:0]     level_present;
       logic [PRIORITY_W-1:0] top_level;
       logic [ADAPTERS-1:0]   finalist;
-      logic                  found;
+      logic [2*ADAPTERS-1:0] ordered;
+      logic [2*ADAPTERS-1:0] first;
 
       for (int i = 0; i < ADAPTERS; i++) begin
         eligible[i] = egress_free[e] && ingress_free[i] && head_valid[i][e]
@@ -145,26 +142,22 @@ module allocator
       end
 
       // Start the weighted round robin at the pointer itself
-      found = 1'b0;
-      grant_onehot[e] = '0;
+      // The finalists at or above the pointer sit below a second copy of all finalists, so the lowest
+      // set bit of the pair is the next one in round-robin order.
+      ordered = {finalist, finalist & wrr_mask[e]};
+      first = ordered & ~(ordered - 1'b1);
+      grant_onehot[e] = first[2*ADAPTERS-1:ADAPTERS] | first[ADAPTERS-1:0];
+      grant_any[e] = |finalist;
+
+      // Encode the granted ingress and its slot
       grant_ingress[e] = '0;
+      grant_slot[e] = '0;
       for (int i = 0; i < ADAPTERS; i++) begin
-        if (!found && finalist[i] && ADAPTER_W'(i) >= wrr_pointer[e]) begin
-          found = 1'b1;
-          grant_onehot[e][i] = 1'b1;
-          grant_ingress[e] = ADAPTER_W'(i);
+        if (grant_onehot[e][i]) begin
+          grant_ingress[e] = grant_ingress[e] | ADAPTER_W'(i);
+          grant_slot[e] = grant_slot[e] | head_slot[i][e];
         end
       end
-      for (int i = 0; i < ADAPTERS; i++) begin
-        if (!found && finalist[i]) begin
-          found = 1'b1;
-          grant_onehot[e][i] = 1'b1;
-          grant_ingress[e] = ADAPTER_W'(i);
-        end
-      end
-      grant_any[e] = found;
-      grant_slot[e] = head_slot[grant_ingress[e]][e];
-      grant_weight[e] = head_weight[grant_ingress[e]][e];
     end
   end
 
@@ -192,7 +185,11 @@ module allocator
       end
       offer_ingress[e] <= grant_ingress[e];
       offer_slot[e] <= grant_slot[e];
-      offer_weight[e] <= grant_weight[e];
+    end
+    if (!rst_n) begin
+      offer_path <= '0;
+    end else begin
+      offer_path <= grant_path;
     end
     for (int i = 0; i < ADAPTERS; i++) begin
       if (!rst_n) begin
@@ -212,52 +209,46 @@ module allocator
   always_comb begin
     offer_taken = '0;
     for (int i = 0; i < ADAPTERS; i++) begin
-      logic [ADAPTERS-1:0] offered;
-      logic                found;
+      logic [ADAPTERS-1:0]   offered;
+      logic [ADAPTERS-1:0]   mask;
+      logic [2*ADAPTERS-1:0] ordered;
+      logic [2*ADAPTERS-1:0] first;
+      logic [ADAPTERS-1:0]   taken;
 
       for (int e = 0; e < ADAPTERS; e++) begin
         offered[e] = offer_valid[e] && offer_ingress[e] == ADAPTER_W'(i);
+        mask[e] = ADAPTER_W'(e) >= accept_pointer[i];
       end
 
-      found = 1'b0;
+      ordered = {offered, offered & mask};
+      first = ordered & ~(ordered - 1'b1);
+      taken = first[2*ADAPTERS-1:ADAPTERS] | first[ADAPTERS-1:0];
+      take_valid[i] = |offered;
+      offer_taken = offer_taken | taken;
+
       take_egress[i] = '0;
+      take_slot[i] = '0;
       for (int e = 0; e < ADAPTERS; e++) begin
-        if (!found && offered[e] && ADAPTER_W'(e) >= accept_pointer[i]) begin
-          found = 1'b1;
-          take_egress[i] = ADAPTER_W'(e);
+        if (taken[e]) begin
+          take_egress[i] = take_egress[i] | ADAPTER_W'(e);
+          take_slot[i] = take_slot[i] | offer_slot[e];
         end
       end
-      for (int e = 0; e < ADAPTERS; e++) begin
-        if (!found && offered[e]) begin
-          found = 1'b1;
-          take_egress[i] = ADAPTER_W'(e);
-        end
-      end
-      take_valid[i] = found;
-      take_slot[i] = offer_slot[take_egress[i]];
-      if (found) begin
-        offer_taken[take_egress[i]] = 1'b1;
-      end
+
+      // Look up the weight of the accepted path
+      take_weight[i] = path_weight[(i*PATH_SLOTS + int'(take_slot[i]))*WEIGHT_W +: WEIGHT_W];
     end
   end
 
   // Mark accepted and refunded paths
+  // A path has one egress, so it has at most one offer and the registered grants mark them all.
   always_comb begin
-    accept_path = '0;
-    refund_path = '0;
-    for (int e = 0; e < ADAPTERS; e++) begin
-      for (int i = 0; i < ADAPTERS; i++) begin
-        for (int s = 0; s < PATH_SLOTS; s++) begin
-          if (offer_valid[e] && offer_ingress[e] == ADAPTER_W'(i) && offer_slot[e] == SLOT_W'(s)) begin
-            if (offer_taken[e]) begin
-              accept_path[i*PATH_SLOTS+s] = 1'b1;
-            end else begin
-              refund_path[i*PATH_SLOTS+s] = 1'b1;
-            end
-          end
-        end
+    for (int i = 0; i < ADAPTERS; i++) begin
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        accept_path[i*PATH_SLOTS+s] = take_valid[i] && take_slot[i] == SLOT_W'(s);
       end
     end
+    refund_path = offer_path & ~accept_path;
   end
 
   // Send accepted grants to the partitions and destination queues
@@ -283,21 +274,35 @@ module allocator
       end
     end
     for (int e = 0; e < ADAPTERS; e++) begin
-      logic [WEIGHT_W-1:0] served;
-      logic [WEIGHT_W-1:0] quota;
+      logic [WEIGHT_W-1:0]  weight;
+      logic [WEIGHT_W-1:0]  served;
+      logic [WEIGHT_W-1:0]  quota;
+      logic [ADAPTER_W-1:0] next_pointer;
 
+      weight = take_weight[offer_ingress[e]];
       served = (offer_ingress[e] == wrr_pointer[e]) ? wrr_count[e] + 1'b1 : WEIGHT_W'(1);
-      quota = (offer_weight[e] == '0) ? WEIGHT_W'(1) : offer_weight[e];
+      quota = (weight == '0) ? WEIGHT_W'(1) : weight;
+      next_pointer = (served >= quota) ? offer_ingress[e] + 1'b1 : offer_ingress[e];
       if (!rst_n) begin
         wrr_pointer[e] <= '0;
         wrr_count[e] <= '0;
       end else if (offer_taken[e]) begin
-        if (served >= quota) begin
-          wrr_pointer[e] <= offer_ingress[e] + 1'b1;
-          wrr_count[e] <= '0;
+        wrr_pointer[e] <= next_pointer;
+        wrr_count[e] <= (served >= quota) ? '0 : served;
+      end
+    end
+  end
+
+  // Decode the pointers into search masks
+  // The mask follows its pointer a cycle late, which the grant never sees because an accepted egress
+  // is open in the next cycle.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (!rst_n) begin
+          wrr_mask[e][i] <= 1'b1;
         end else begin
-          wrr_pointer[e] <= offer_ingress[e];
-          wrr_count[e] <= served;
+          wrr_mask[e][i] <= ADAPTER_W'(i) >= wrr_pointer[e];
         end
       end
     end
@@ -414,6 +419,10 @@ module allocator
     assert property (@(posedge clk) disable iff (!checks_on)
       11'(reserved[e]) + 11'(reserve_added[e]) >= 11'(reserve_removed[e]));
     assert property (@(posedge clk) disable iff (!checks_on) !(offer_taken[e] && end_to_egress[e]));
+    for (genvar i = 0; i < ADAPTERS; i++) begin : g_mask
+      assert property (@(posedge clk) disable iff (!checks_on)
+        egress_free[e] |-> wrr_mask[e][i] == (ADAPTER_W'(i) >= wrr_pointer[e]));
+    end
   end
 `endif
 

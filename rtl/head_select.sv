@@ -9,7 +9,6 @@ module head_select
   input  logic [PATH_SLOTS-1:0]             slot_ready,
   input  logic [PATH_SLOTS*ADAPTER_W-1:0]   slot_egress,
   input  logic [PATH_SLOTS*PRIORITY_W-1:0]  slot_priority,
-  input  logic [PATH_SLOTS*WEIGHT_W-1:0]    slot_weight,
 
   input  logic                              accept_valid,
   input  logic [ADAPTER_W-1:0]              accept_egress,
@@ -17,8 +16,7 @@ module head_select
 
   output logic [ADAPTERS-1:0]               head_valid,
   output logic [ADAPTERS*SLOT_W-1:0]        head_slot,
-  output logic [ADAPTERS*PRIORITY_W-1:0]    head_priority,
-  output logic [ADAPTERS*WEIGHT_W-1:0]      head_weight
+  output logic [ADAPTERS*PRIORITY_W-1:0]    head_priority
 );
 
   localparam int LEVELS = 1 << PRIORITY_W;
@@ -27,7 +25,6 @@ module head_select
   logic [ADAPTERS-1:0]   pick_valid;
   logic [SLOT_W-1:0]     pick_slot     [ADAPTERS];
   logic [PRIORITY_W-1:0] pick_priority [ADAPTERS];
-  logic [WEIGHT_W-1:0]   pick_weight   [ADAPTERS];
 
   // Pick per egress, priority first then round robin over slots
   always_comb begin
@@ -76,7 +73,6 @@ module head_select
       end
       pick_valid[e] = found;
       pick_priority[e] = top_level;
-      pick_weight[e] = slot_weight[pick_slot[e]*WEIGHT_W +: WEIGHT_W];
     end
   end
 
@@ -90,7 +86,6 @@ module head_select
       end
       head_slot[e*SLOT_W +: SLOT_W] <= pick_slot[e];
       head_priority[e*PRIORITY_W +: PRIORITY_W] <= pick_priority[e];
-      head_weight[e*WEIGHT_W +: WEIGHT_W] <= pick_weight[e];
     end
   end
 
