@@ -37,18 +37,28 @@ $(VERILATOR_TB): $(TB_DIR)/ramie_tb.f $(TB_RTL) $(TB_MODELS) $(TB_FILES)
 
 tb-build: $(VERILATOR_TB)
 
-# Run every test from the project root, each passing only on a final BENCH PASS
+# Judge a run as sign-off does: exit status 0, BENCH PASS as the bench's last line before Verilator's
+# closing lines (those that start with "- "), and no BENCH FAIL, %Error or failed assertion anywhere
+TB_VERDICT = tb_verdict() { \
+  [ "$$2" -eq 0 ] || return 1; \
+  [ "$$(awk '{ line[NR] = $$0 } END { n = NR; while (n > 0 && line[n] ~ /^- /) n--; print line[n] }' $$1)" = "BENCH PASS" ] \
+    || return 1; \
+  ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed|ProcAssertFail' $$1; \
+}
+
+# Run every test from the project root
 tb-runs: $(VERILATOR_TB)
 	@mkdir -p $(TB_DIR)/runs
-	@failed=0; total_start=$$(date +%s.%N); \
+	@$(TB_VERDICT); failed=0; total_start=$$(date +%s.%N); \
 	for test in $(TB_TESTS); do \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(VERILATOR_TB) +test=$$test $(TB_PERIOD) > $(TB_DIR)/runs/$$test.log 2>&1; \
+	  timeout 120 $(VERILATOR_TB) +test=$$test $(TB_PERIOD) > $(TB_DIR)/runs/$$test.log 2>&1; status=$$?; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
-	  if [ "$$(tail -n 1 $(TB_DIR)/runs/$$test.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(TB_DIR)/runs/$$test.log; then \
+	  if tb_verdict $(TB_DIR)/runs/$$test.log $$status; then \
 	    printf 'verilator: %-14s pass  %6.2f s\n' $$test $$seconds; \
 	  else \
-	    printf 'verilator: %-14s FAIL  %6.2f s  (%s)\n' $$test $$seconds $(TB_DIR)/runs/$$test.log; failed=1; \
+	    printf 'verilator: %-14s FAIL  %6.2f s  (%s, exit %d)\n' $$test $$seconds $(TB_DIR)/runs/$$test.log $$status; \
+	    failed=1; \
 	  fi; \
 	done; \
 	printf 'verilator: all runs %.2f s\n' $$(awk -v a=$$total_start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
@@ -57,11 +67,11 @@ tb-runs: $(VERILATOR_TB)
 # Run every test in Poppy, four-state
 tb-poppy: $(TB_DIR)/ramie_tb.f
 	@mkdir -p $(TB_DIR)/poppy
-	@failed=0; \
+	@$(TB_VERDICT); failed=0; \
 	for test in $(TB_TESTS); do \
 	  poppy sim -f $(TB_DIR)/ramie_tb.f --top ramie_tb --seed $(TB_SEED) --threads $(TB_THREADS) \
 	    +test=$$test $(TB_PERIOD) > $(TB_DIR)/poppy/$$test.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(TB_DIR)/poppy/$$test.log; then \
+	  if tb_verdict $(TB_DIR)/poppy/$$test.log $$status; then \
 	    echo "poppy: $$test pass"; \
 	  else \
 	    echo "poppy: $$test FAIL ($(TB_DIR)/poppy/$$test.log)"; failed=1; \
