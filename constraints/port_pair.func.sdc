@@ -71,8 +71,9 @@ set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
-# Scan pins are still in functional mode, but every port must be timed. Half a core period serves, as for a register on each side.
-set_input_delay {*}$core_arrival -max 588 [get_ports scan_in*]
+# Scan pins are still in functional mode but must be timed. They take the top's budget plus the route from the
+# south edge of the die.
+set_input_delay {*}$core_arrival -max 750 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 588 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 750 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]

@@ -52,8 +52,10 @@ set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
-# Scan pins
-set_input_delay {*}$core_arrival -max 5000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_arrival -max 5000 [get_ports scan_out*]
+# The scan pins take the top's budget plus the route from the south edge of the die.
+set_input_delay {*}$core_arrival -max 5450 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 5450 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_arrival -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]

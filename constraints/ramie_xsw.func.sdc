@@ -63,10 +63,11 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_valid ring_in_data*}
 set_output_delay {*}$ring_arrival -max 5000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# Scan pins are still in functional mode, but every port must be timed. Half a core period serves, as for a register on each side.
-set_input_delay {*}$core_arrival -max 588 [get_ports scan_in*]
+# Scan pins are still in functional mode but must be timed. The short budget leaves the rest of the period for
+# the route from the south edge to the farthest partition.
+set_input_delay {*}$core_arrival -max 300 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 588 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 
 # Asynchronous resets

@@ -55,9 +55,9 @@ Functional mode
      - registered in every node, half the ring period to each side
    * - ``scan_in*``, ``scan_out*``
      - ``clk``
-     - 588 ps
-     - 588 ps
-     - quiet in this mode, timed so that no port is left out
+     - 750 ps
+     - 750 ps
+     - top scan budget of 300 ps plus the route from the south edge (450 ps)
    * - ``scan_en``
      - none
      -
@@ -79,15 +79,22 @@ top's register sits beside the partition, these budgets are the same for
 the nearest and the farthest partition from the allocator.
 
 The scan pins carry nothing while ``scan_en`` is low, but an untimed port
-fails the constraint checks. Half the period, as for an east port, keeps
-them timed without steering placement.
+fails the constraint checks, so they are timed in this mode too. They enter
+and leave on the south edge of the die, and the chains of ``u_pair0`` run to
+the north partition. At the first top placement that route took 436 ps, and
+with half the period at the top pin, ``scan_in[7:6]`` missed setup in
+``u_pair0`` by 33 ps. The top therefore gives its scan pins 300 ps, and the
+partition's scan pins take that plus 450 ps of route (750 ps). The partition
+keeps 391 ps from the pin to its first or last chain flop, and the three
+parts add up to the usable 1141 ps.
 
 Shift mode
 ==========
 
 Both clocks run at 10 ns in phase. Every port takes half the shift period
-(5.0 ns), and the west ports add the same 40 ps channel as in functional
-mode (5.04 ns). ``scan_en`` is held at 1 by case analysis.
+(5.0 ns). As in functional mode, the west ports add the 40 ps channel
+(5.04 ns) and the scan pins add the 450 ps route (5.45 ns). ``scan_en`` is
+held at 1 by case analysis.
 
 Asynchronous inputs and crossings
 =================================

@@ -38,10 +38,16 @@ input_ns = [0.0, 0.630]
 output_ns = [0.0, 0.630]
 
 [[timing.port]]
-name = ["*_enq_*", "*_head_*", "*_grant_*", "*_xbi_*", "*_egr_*", "*_ecrd_*", "rst_n", "scan_in*", "scan_out*"]
+name = ["*_enq_*", "*_head_*", "*_grant_*", "*_xbi_*", "*_egr_*", "*_ecrd_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
@@ -54,6 +60,12 @@ name = ["lane_rx_*", "lane_tx_*", "proto_rx_*", "proto_tx_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.040]
 output_ns = [0.0, 5.040]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.450]
+output_ns = [0.0, 5.450]
 
 [[timing.port]]
 name = "*"

@@ -33,12 +33,12 @@ lef = "$pair_views/port_pair.lef"
 gds = "build/port_pair/final.gds"
 lib = { slow = "$pair_views/port_pair_slow.lib", typical = "$pair_views/port_pair_typical.lib", fast = "$pair_views/port_pair_fast.lib" }
 
-# Scan pins are quiet in functional mode and timed at half the core period
+# Scan pins in functional mode, derived in doc/budgets.rst
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 [[crossing]]
 scheme = "synchroniser"
