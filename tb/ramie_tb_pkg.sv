@@ -1504,8 +1504,8 @@ package ramie_tb_pkg;
         expect_read(batch[0], values[2], mask);
       end
 
-      // Identities and unmapped addresses
-      $display("[%0d] ring_burst: identities and unmapped addresses", cycle);
+      // Identities, unmapped addresses and slots out of range
+      $display("[%0d] ring_burst: identities, unmapped addresses and slots out of range", cycle);
       batch.delete();
       for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, 16'hf000));
       batch.push_back(ring_read(1, 16'h6000));
@@ -1521,6 +1521,11 @@ package ramie_tb_pkg;
       batch.push_back(ring_write(TOP_HOP, 16'h0203, 32'h0));
       batch.push_back(ring_write(TOP_HOP, 16'h0300, 32'h1));
       batch.push_back(ring_write(TOP_HOP, 16'hf000, 32'h5258_0000));
+      batch.push_back(ring_read(TOP_HOP, credit_address(2, PATH_SLOTS)));
+      batch.push_back(ring_write(TOP_HOP, credit_address(6, 29), 32'd5));
+      batch.push_back(ring_read(TOP_HOP, path_status_address(3, PATH_SLOTS)));
+      batch.push_back(ring_read(pair_hop(2), slot_address(2, PATH_SLOTS)));
+      batch.push_back(ring_read(pair_hop(5), slot_address(5, 29)));
       ring_run(batch, 4);
       for (int node = 0; node < RING_NODES; node++)
         expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
@@ -1590,6 +1595,8 @@ package ramie_tb_pkg;
       for (int i = 0; i < 8; i++) queue_packet(make_packet(a, hop, 256));
       wait_sent(a);
       step(200);
+
+      // Slots PATH_SLOTS and 29 are out of range, and their low bits name free slots
       batch.delete();
       batch.push_back(ring_read(pair_hop(a), slot_address(a, slot)));
       batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e2, 45, slot, 0, 1)));
@@ -1600,6 +1607,8 @@ package ramie_tb_pkg;
       batch.push_back(ring_write(pair_hop(a), table_address(a, 13), table_word(1'b1, e2, 45, slot, 0, 1)));
       batch.push_back(ring_read(pair_hop(a), table_address(a, hop)));
       batch.push_back(ring_read(pair_hop(a), table_address(a, 13)));
+      batch.push_back(ring_read(pair_hop(a), table_address(a, 14)));
+      batch.push_back(ring_write(pair_hop(a), table_address(a, 14), table_word(1'b1, e2, 45, 29, 0, 1)));
       batch.push_back(ring_read(pair_hop(a), table_address(a, 14)));
       ring_run(batch);
       expect_read(batch[0], {15'b0, 1'b1, 8'(hop), 3'b0, 5'd4}, 32'h0001_ff3f);
@@ -1612,6 +1621,8 @@ package ramie_tb_pkg;
       expect_read(batch[7], table_word(1'b0, e1, 44, slot, 0, 1));
       expect_read(batch[8], 32'h0);
       expect_read(batch[9], 32'h0);
+      expect_status(batch[10], ST_ERROR);
+      expect_read(batch[11], 32'h0);
       route_valid[a][hop] = 1'b0;
 
       // The held packets still leave by the old egress and HopID
@@ -1764,7 +1775,7 @@ package ramie_tb_pkg;
         start_reset_traffic();
         queue_unconfigured(2, 41);
         step(150 + 7 * k);
-        reset_meets_access(delays[k], 1'b0, credit_address(7, 12), 32'(10 + k));
+        reset_meets_access(delays[k], 1'b0, credit_address(7, 5), 32'(10 + k));
         drain();
         if (k == 0) check_counters({0, 2, 3});
         else check_counters(single(2));
@@ -1781,10 +1792,10 @@ package ramie_tb_pkg;
       for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, 16'hf000));
       batch.push_back(ring_write(0, reverse_address(7, 60), reverse_word(1'b0, 2, 3)));
       batch.push_back(ring_write(1, reverse_address(5, 61), reverse_word(1'b0, 4, 1)));
-      batch.push_back(ring_write(TOP_HOP, credit_address(7, 13), 32'd17));
+      batch.push_back(ring_write(TOP_HOP, credit_address(7, 6), 32'd17));
       batch.push_back(ring_read(0, reverse_address(7, 60)));
       batch.push_back(ring_read(1, reverse_address(5, 61)));
-      batch.push_back(ring_read(TOP_HOP, credit_address(7, 13)));
+      batch.push_back(ring_read(TOP_HOP, credit_address(7, 6)));
       foreach (batch[i]) ring_list[batch[i].node].put(batch[i]);
       step(60);
       ring_reset_left = 8;
@@ -1806,7 +1817,7 @@ package ramie_tb_pkg;
       $display("[%0d] resets: core and ring reset together", cycle);
       start_reset_traffic();
       step(120);
-      reset_meets_access(10, 1'b1, credit_address(7, 14), 32'd33);
+      reset_meets_access(10, 1'b1, credit_address(7, 7), 32'd33);
       drain();
       plan_reset_paths();
       configure_paths();
