@@ -61,16 +61,13 @@ module path_state
   logic [PATHS-1:0]      return_hit;
   logic [BEATS_W-1:0]    enq_beats_path  [PATHS];
   logic [BEATS_W-1:0]    head_beats_path [PATHS];
-  logic [ADAPTERS-1:0]   return_matched;
-  logic [ADAPTERS-1:0]   discard;
+  logic [PATHS-1:0]      return_onehot [ADAPTERS];
   logic [3:0]            discard_sum;
 
   // Decode messages per path
   always_comb begin
     enq_hit = '0;
     head_hit = '0;
-    return_hit = '0;
-    return_matched = '0;
     for (int p = 0; p < PATHS; p++) begin
       enq_beats_path[p] = '0;
       head_beats_path[p] = '0;
@@ -88,18 +85,17 @@ module path_state
       end
     end
 
-    // Keep only credit returns from the path's own egress
+    // Decode each credit return once
     for (int a = 0; a < ADAPTERS; a++) begin
-      for (int i = 0; i < ADAPTERS; i++) begin
-        for (int s = 0; s < PATH_SLOTS; s++) begin
-          if (ecrd_valid[a]
-              && ecrd_path[a*PATH_W +: PATH_W] == {ADAPTER_W'(i), SLOT_W'(s)}
-              && egress[i*PATH_SLOTS+s] == ADAPTER_W'(a)) begin
-            return_hit[i*PATH_SLOTS+s] = 1'b1;
-            return_matched[a] = 1'b1;
-          end
-        end
+      return_onehot[a] = '0;
+      if (ecrd_valid[a]) begin
+        return_onehot[a][ecrd_path[a*PATH_W +: PATH_W]] = 1'b1;
       end
+    end
+
+    // Keep only credit returns from the path's own egress
+    for (int p = 0; p < PATHS; p++) begin
+      return_hit[p] = return_onehot[egress[p]][p];
     end
   end
 
@@ -125,12 +121,13 @@ module path_state
       end
 
       // Keep the latest enqueue attributes
+      // Priority and weight are read only while the path is ready, so they need no reset.
       if (!rst_n) begin
         egress[p] <= '0;
-        rank[p] <= '0;
-        weight[p] <= '0;
       end else if (enq_hit[p]) begin
         egress[p] <= enq_egress[(p/PATH_SLOTS)*ADAPTER_W +: ADAPTER_W];
+      end
+      if (enq_hit[p]) begin
         rank[p] <= enq_priority[(p/PATH_SLOTS)*PRIORITY_W +: PRIORITY_W];
         weight[p] <= enq_weight[(p/PATH_SLOTS)*WEIGHT_W +: WEIGHT_W];
       end
@@ -194,11 +191,14 @@ module path_state
   end
 
   // Count discarded credit returns
+  // A path takes returns from one egress only, so each hit accounts for exactly one return.
   always_comb begin
-    discard = ecrd_valid & ~return_matched;
     discard_sum = '0;
     for (int a = 0; a < ADAPTERS; a++) begin
-      discard_sum = discard_sum + 4'(discard[a]);
+      discard_sum = discard_sum + 4'(ecrd_valid[a]);
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      discard_sum = discard_sum - 4'(return_hit[p]);
     end
   end
 
