@@ -28,11 +28,11 @@ top-place: $(TOP_BUILD)/place.odb
 top-picture: $(TOP_BUILD)/place.png
 
 # Partition views
-# The partition's own views win; else an abstract and timing views of its placed database; else its planned outline.
-$(TOP_VIEWS)/views.sum: FORCE
-	@$(STAMP) $@ flow/top/views.tcl flow/top/partition_outline.py flow/top/floorplan.toml $(TOP_PAIR_SDC) \
-	  $(wildcard $(TOP_PAIR_BUILD)/port_pair.lef $(TOP_PAIR_BUILD)/port_pair_slow.lib $(TOP_PAIR_BUILD)/port_pair_fast.lib \
-	  $(TOP_PAIR_BUILD)/place.odb)
+# The partition's own views win; else an abstract and timing views of its placed database, which make brings up
+# to date first.
+$(TOP_VIEWS)/views.sum: $(TOP_PAIR_BUILD)/place.odb FORCE
+	@$(STAMP) $@ flow/top/views.tcl $(TOP_PAIR_SDC) $(TOP_PAIR_BUILD)/place.odb \
+	  $(wildcard $(TOP_PAIR_BUILD)/port_pair.lef $(TOP_PAIR_BUILD)/port_pair_slow.lib $(TOP_PAIR_BUILD)/port_pair_fast.lib)
 
 $(TOP_VIEWS)/port_pair.lef: $(TOP_VIEWS)/views.sum
 	rm -f $(TOP_VIEWS)/port_pair*.lib
@@ -42,7 +42,7 @@ $(TOP_VIEWS)/port_pair.lef: $(TOP_VIEWS)/views.sum
 	  for corner in slow fast; do \
 	    if [ -f $(TOP_PAIR_BUILD)/port_pair_$$corner.lib ]; then cp $(TOP_PAIR_BUILD)/port_pair_$$corner.lib $(TOP_VIEWS)/; fi; \
 	  done; \
-	elif [ -f $(TOP_PAIR_BUILD)/place.odb ]; then \
+	else \
 	  echo "views: abstract and timing views of $(TOP_PAIR_BUILD)/place.odb"; \
 	  grep -v '^ *set_driving_cell' $(TOP_PAIR_SDC) > $(TOP_VIEWS)/port_pair_views.sdc; \
 	  for corner in slow fast; do \
@@ -50,11 +50,6 @@ $(TOP_VIEWS)/port_pair.lef: $(TOP_VIEWS)/views.sum
 	      TOP_PAIR_VIEW_SDC=$(TOP_VIEWS)/port_pair_views.sdc \
 	      $(TOP_PIN) $(TOP_PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log; \
 	  done; \
-	else \
-	  echo "views: planned outline"; \
-	  $(TOP_PORT_LIST) --top port_pair -o $(TOP_VIEWS)/port_pair_ports.json $(TOP_RTL); \
-	  python3 flow/top/partition_outline.py --ports $(TOP_VIEWS)/port_pair_ports.json \
-	    --settings flow/top/floorplan.toml --output $@.new; \
 	fi
 	mv $@.new $@
 

@@ -203,8 +203,9 @@ def main():
         x = on_track(start + i * pitch, pin_settings["vertical_tracks"][pin_settings["south_layer"]])
         placed_ports.add(name)
         pin_lines.append(f"{{{name}}} {pin_settings['south_layer']} {x} 0")
-    missing = [name for name, _, width in ports
-               for name in ([f"{name}[{b}]" for b in range(width)] if width > 1 else [name]) if name not in placed_ports]
+    missing = [bit_name for port, _, width in ports
+               for bit_name in ([f"{port}[{b}]" for b in range(width)] if width > 1 else [port])
+               if bit_name not in placed_ports]
     if missing:
         raise SystemExit(f"floorplan: {len(missing)} ports have no place, such as {missing[:4]}")
 
