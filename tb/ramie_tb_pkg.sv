@@ -341,6 +341,7 @@ package ramie_tb_pkg;
     int delivered_total = 0;
     int dropped_total = 0;
     int latency_pair [ADAPTERS][ADAPTERS];
+    packet_fifo header_log;
 
     // Core reset control
     int core_reset_left = 100;
@@ -539,6 +540,7 @@ package ramie_tb_pkg;
         partner_used[e][hop]++;
         p.latency = int'(cycle - p.rx_cycle);
         p.tx_cycle = cycle;
+        if (header_log != null) header_log.put(p);
         receiving[e] = p;
         receive_index[e] = 0;
       end
@@ -1344,62 +1346,154 @@ package ramie_tb_pkg;
       check_path_credits();
     endtask
 
-    // Send equal streams from the given adapters and print their rates
-    task measure_streams(int sources[$], int length, int count, output real total);
-      packet_fifo sent [ADAPTERS];
-      int first = count / 4;
-      int last = count - count / 4;
-      total = 0.0;
-      foreach (sent[a]) sent[a] = new();
-      foreach (sources[i])
-        for (int j = 0; j < count; j++) begin
-          tb_packet p = make_packet(sources[i], 24, length);
-          sent[sources[i]].put(p);
-          queue_packet(p);
-        end
-      drain();
-      foreach (sources[i]) begin
-        int a = sources[i];
-        longint span = sent[a].items[last].tx_cycle - sent[a].items[first].tx_cycle;
-        real rate = real'((last - first) * beats_of(length)) / real'(span);
-        $display("[%0d] short_streams: %0d-beat packets %s -> %s: %0.3f beats per cycle", cycle,
-                 beats_of(length), name_of[a], name_of[sent[a].front().egress], rate);
-        total += rate;
+    // Ingresses of the given paths have sent all that their credits allow
+    function bit streams_held(int stream_paths[$]);
+      foreach (stream_paths[i]) begin
+        path_t path = paths[stream_paths[i]];
+        if (sending[path.ingress] != null || rx_credit[path.ingress][path.hop] > 0) return 1'b0;
       end
+      return 1'b1;
+    endfunction
+
+    // Stream equal packets on the given paths and log those whose header leaves in a window
+    // Each path is held at zero credits until its queue is full, so every packet is in the banks when it
+    // is granted. The packets in flight when the paths are released are left out of the window.
+    task measure_streams(int stream_paths[$], int length, int window, packet_fifo log);
+      ring_access batch[$];
+      foreach (stream_paths[i]) begin
+        path_t path = paths[stream_paths[i]];
+        batch.push_back(ring_write(TOP_HOP, credit_address(path.ingress, path.slot), 32'd0));
+      end
+      ring_run(batch, batch.size());
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+
+      // Fill the queues
+      for (int a = 0; a < ADAPTERS; a++) begin
+        int hops[$];
+        foreach (stream_paths[i]) if (paths[stream_paths[i]].ingress == a) hops.push_back(paths[stream_paths[i]].hop);
+        if (hops.size() > 0) set_auto(a, hops, length, length);
+      end
+      while (!streams_held(stream_paths)) step(1);
+      step(24);
+
+      // Release the paths and measure once all of them run
+      batch.delete();
+      foreach (stream_paths[i]) begin
+        path_t path = paths[stream_paths[i]];
+        batch.push_back(ring_write(TOP_HOP, credit_address(path.ingress, path.slot), 32'(path.tx_credits)));
+      end
+      ring_run(batch, batch.size());
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      step(100);
+      header_log = log;
+      step(window);
+      header_log = null;
+      drain();
     endtask
+
+    // Compare the cycles between the headers of one stream with the specified interval
+    function void check_stream(string stream, int_list headers, int beats, int interval);
+      int shortest = 0;
+      int longest = 0;
+      real rate;
+      if (headers.size() < 2) begin
+        fail($sformatf("%0d-beat packets, %s: %0d headers in the window", beats, stream, headers.size()));
+        return;
+      end
+      headers.sort();
+      for (int i = 1; i < headers.size(); i++) begin
+        int between = headers[i] - headers[i - 1];
+        if (i == 1 || between < shortest) shortest = between;
+        if (i == 1 || between > longest) longest = between;
+      end
+      rate = real'((headers.size() - 1) * beats) / real'(headers[headers.size() - 1] - headers[0]);
+      $display("[%0d] short_streams: %0d-beat packets, %s: %0.3f beats per cycle, %0d to %0d cycles apart (specified %0.3f, %0d cycles)",
+               cycle, beats, stream, rate, shortest, longest, real'(beats) / real'(interval), interval);
+      if (shortest != interval || longest != interval)
+        fail($sformatf("%0d-beat packets, %s: %0d to %0d cycles between headers, specified %0d", beats, stream,
+                       shortest, longest, interval));
+    endfunction
+
+    // Header cycles of the logged packets from an ingress, or to an egress
+    function int_list header_cycles(packet_fifo log, int a, int e);
+      int_list headers;
+      foreach (log.items[i]) begin
+        tb_packet p = log.items[i];
+        if ((a < 0 || p.ingress == a) && (e < 0 || p.egress == e)) headers.push_back(int'(p.tx_cycle));
+      end
+      return headers;
+    endfunction
 
     task test_short_streams();
       int lengths[4] = '{0, 16, 64, 256};
-      int counts[4] = '{64, 48, 32, 16};
-      real floors[4];
-      int everyone[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
-      for (int a = 0; a < ADAPTERS; a++) begin
-        plan_path(a, 24, (a + 3) % ADAPTERS, 24, 4, 0, 1, 25, 32);
-        set_partner(a, 100, 1, 2);
-      end
+      int spread[3] = '{0, 5, 7};
+      int feeders[3] = '{2, 4, 6};
+      int fan_out = 1;
+      int fan_in = 7;
+      int alone[$] = '{0};
+      int disjoint[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int from_one[$] = '{8, 9, 10};
+      int into_one[$] = '{11, 12, 13};
+      string names;
+
+      // Eight disjoint paths, three from one ingress and three into one egress
+      for (int a = 0; a < ADAPTERS; a++) plan_path(a, 24, (a + 3) % ADAPTERS, 24, 4, 0, 1, 8, 32);
+      foreach (spread[i]) plan_path(fan_out, 25 + i, spread[i], 25 + i, 5 + i, 0, 1, 5, 16);
+      foreach (feeders[i]) plan_path(feeders[i], 28, fan_in, 32 + feeders[i], 5, 0, 1, 8, 16);
+      for (int a = 0; a < ADAPTERS; a++) set_partner(a, 100, 1, 2);
       configure_paths();
 
-      // Expect about n/7 beats per cycle below 7 beats, allowing 10%
-      foreach (floors[i]) begin
-        real n = real'(beats_of(lengths[i]));
-        floors[i] = 0.9 * (n < 7.0 ? n / 7.0 : 1.0);
+      // Second packet at each offset from the first one's header, on an idle switch
+      // Offsets 6 to 11 put its enqueue message in the cycles from the first packet's grant to 5 after it.
+      $display("[%0d] short_streams: two packets on %s -> %s, the second 1 to 14 cycles after the first", cycle,
+               name_of[0], name_of[3]);
+      for (int offset = 1; offset <= 14; offset++) begin
+        tb_packet first = make_packet(0, 24, 0);
+        tb_packet second = make_packet(0, 24, 0);
+        ring_access batch[$];
+        second.gaps[0] = offset - 1;
+        queue_packet(first);
+        queue_packet(second);
+        wait_delivered(first, 200);
+        wait_delivered(second, 200);
+        $display("[%0d] short_streams: second header %0d cycles after the first, out %0d cycles after it came in",
+                 cycle, second.rx_cycle - first.rx_cycle, second.latency);
+        drain();
+        batch.push_back(ring_read(TOP_HOP, path_status_address(0, 4)));
+        ring_run(batch);
+        expect_read(batch[0], {18'b0, 3'd3, 1'b0, 5'b0, 5'b0}, 32'h0000_3c1f);
       end
 
-      // One path alone, then all eight paths at once
-      $display("short_streams: floors are %0.3f, %0.3f, %0.3f and %0.3f beats per cycle per path",
-               floors[0], floors[1], floors[2], floors[3]);
+      // One path n/max(9, n), several paths of one ingress or one egress n/max(8, n)
       for (int i = 0; i < 4; i++) begin
-        real one;
-        real all;
-        measure_streams(single(0), lengths[i], counts[i], one);
-        measure_streams(everyone, lengths[i], counts[i], all);
-        $display("[%0d] short_streams: %0d-beat packets: one path %0.3f, eight paths %0.3f beats per cycle in total",
-                 cycle, beats_of(lengths[i]), one, all);
-        if (one < floors[i])
-          fail($sformatf("%0d-beat stream on one path at %0.3f beats per cycle", beats_of(lengths[i]), one));
-        if (all < 8 * floors[i])
-          fail($sformatf("%0d-beat streams on eight paths at %0.3f beats per cycle", beats_of(lengths[i]), all));
+        int n = beats_of(lengths[i]);
+        int one_path = n > 9 ? n : 9;
+        int several = n > 8 ? n : 8;
+        packet_fifo log;
+
+        log = new();
+        measure_streams(alone, lengths[i], 40 * one_path, log);
+        check_stream($sformatf("one path %s -> %s", name_of[0], name_of[3]), header_cycles(log, 0, -1), n, one_path);
+
+        log = new();
+        measure_streams(disjoint, lengths[i], 40 * one_path, log);
+        for (int a = 0; a < ADAPTERS; a++)
+          check_stream($sformatf("one of eight paths, %s -> %s", name_of[a], name_of[(a + 3) % ADAPTERS]),
+                       header_cycles(log, a, -1), n, one_path);
+
+        log = new();
+        measure_streams(from_one, lengths[i], 40 * one_path, log);
+        names = $sformatf("%s -> %s, %s and %s", name_of[fan_out], name_of[spread[0]], name_of[spread[1]],
+                          name_of[spread[2]]);
+        check_stream(names, header_cycles(log, fan_out, -1), n, several);
+
+        log = new();
+        measure_streams(into_one, lengths[i], 40 * one_path, log);
+        names = $sformatf("%s, %s and %s -> %s", name_of[feeders[0]], name_of[feeders[1]], name_of[feeders[2]],
+                          name_of[fan_in]);
+        check_stream(names, header_cycles(log, -1, fan_in), n, several);
       end
+      check_path_credits();
     endtask
 
     task test_one_credit();
