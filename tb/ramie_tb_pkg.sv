@@ -1645,15 +1645,39 @@ package ramie_tb_pkg;
       end
     endtask
 
+    // Resynchronize a path's credits: entry off, slot empty, partner returned, both ends reloaded, entry on
+    task resynchronize(int a, int hop, int e, int egress_hop, int slot, int count);
+      ring_access batch[$];
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b0, e, egress_hop, slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[a][hop] = 1'b0;
+      wait_slot_empty(a, slot, hop);
+      drain();
+      load_path_credit(a, slot, count);
+      rx_credit[a][hop] = rx_credit_init[a][hop];
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e, egress_hop, slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[a][hop] = 1'b1;
+      $display("[%0d] path_moves: %s HopID %0d resynchronized with %0d ingress and %0d egress credits", cycle,
+               name_of[a], hop, rx_credit[a][hop], count);
+    endtask
+
     task test_path_moves();
       int a = 3;
       int hop = 12;
       int slot = PATH_SLOTS - 1;
       int e1 = 0;
       int e2 = 5;
+      int lone_hop = 15;
+      int lone_slot = 2;
+      int e3 = 6;
       tb_packet p;
       ring_access batch[$];
       plan_path(a, hop, e1, 44, slot, 0, 1, 6, 4);
+      plan_path(a, lone_hop, e3, 46, lone_slot, 0, 1, 1, 2);
       configure_paths();
 
       // A bad header loses one ingress credit
@@ -1665,23 +1689,23 @@ package ramie_tb_pkg;
       for (int i = 0; i < 3; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
       drain();
       check_counters({a});
-
-      // Resynchronize: entry off, slot empty, partner returned, counter loaded, entry on
-      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b0, e1, 44, slot, 0, 1)));
-      ring_run(batch);
-      expect_status(batch[0], ST_OK);
-      route_valid[a][hop] = 1'b0;
-      wait_slot_empty(a, slot, hop);
-      drain();
-      load_path_credit(a, slot, 4);
-      batch.delete();
-      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e1, 44, slot, 0, 1)));
-      ring_run(batch);
-      expect_status(batch[0], ST_OK);
-      route_valid[a][hop] = 1'b1;
-      rx_credit[a][hop] = rx_credit_init[a][hop];
+      resynchronize(a, hop, e1, 44, slot, 4);
       for (int i = 0; i < 4; i++) queue_packet(make_packet(a, hop, pick(0, 256)));
       drain();
+
+      // With one ingress credit the bad header stops the path until both ends reload
+      $display("[%0d] path_moves: bad HEC on a path with one ingress credit", cycle);
+      for (int i = 0; i < 3; i++) queue_packet(make_packet(a, lone_hop, pick(0, 256)));
+      p = make_packet(a, lone_hop, 32);
+      p.beats[0][7:0] ^= 8'h3c;
+      queue_packet(p);
+      wait_sent(a);
+      step(200);
+      check_counters({a});
+      resynchronize(a, lone_hop, e3, 46, lone_slot, 2);
+      for (int i = 0; i < 4; i++) queue_packet(make_packet(a, lone_hop, pick(0, 256)));
+      drain();
+      check_path_credits();
 
       // Hold four packets in the slot behind a partner that keeps its credits
       $display("[%0d] path_moves: refused moves of a slot that holds packets", cycle);
