@@ -6,3 +6,4 @@ top-place-02,ramie_xsw,timing repair (stopped),a6d9ef9 + regions after the swap,
 top-place-03,ramie_xsw,detailed placement,5adb06f,-33.0,-63.8,-11.7,0.0983,,189032.4,16231.1,119554,no placement regions; only scan_in[7:6] to u_pair0 miss; slow setup and fast hold with ideal clocks
 top-place-04,ramie_xsw,detailed placement,55ad145,-22.8,-27.0,-13.1,0.0993,,189032.4,16481.8,111182,global placement for wire length instead of timing-driven; kept
 top-place-05,ramie_xsw,detailed placement,533bed2,-35.7,-422.6,-18.8,0.0995,,189032.4,14738.3,108015,M5 and M6 straps at 5.4 um for the 2% drop budget; allocator head selection now among the failing ends
+top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277.8,12031.7,76580,PATH_SLOTS = 8 with partition views from the rebuilt partition; every setup end met; allocator and path state at mid-height
