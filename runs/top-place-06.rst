@@ -38,15 +38,15 @@ Report lines::
 
 Every setup end meets the clock at placement, the scan inputs into ``u_pair0`` included, and the
 allocator and path state sit at the die's mid-height (265.7 um). The top's 9,678 flops are stitched into
-8 chains on ``scan_in/scan_out[39:32]`` with one lockup latch, and ``scan_en`` drives its 13,000 loads
-through a buffer tree of at most 25 loads a net.
+8 chains of 1,209 or 1,210 flops on ``scan_in/scan_out[39:32]`` with one lockup latch, and ``scan_en``
+drives its 10,684 loads through 718 buffers, at most 34 pins a net.
 
 Still open: 109 of the 110 slew misses are at the partitions' ``lane_xbi_data`` and ``lane_xbi_remain``
 outputs and the first cells behind them (up to 410 ps against 320 ps), which only a stronger driver inside
 the partition clears. ``check_setup`` still names ``rst_n`` and ``ring_rst_n`` without an input delay and
 the reset synchronizers' first stages as unconstrained. The worst drop (6.6% VDD, 7.2% VSS) lies in the
 row of ``u_center_gate``, which drives the path state's clock unbuffered before the tree. The synthesized
-top has 44,880 logic cells, within the size check's 51,000.
+top has 55,560 cells besides buffers and ties, 4,560 over the size check's 51,000.
 
 Not checked: clock tree, routing, extracted parasitics and the shift mode. The banks have a typical view
 only and the partition views come from a placement without a clock tree, so every figure is an estimate.
