@@ -36,8 +36,9 @@ Report lines::
   utilization: u_path_state  12911 cells, centre (238.0, 265.7) um
   utilization: u_ring_node     198 cells, centre (255.5, 214.4) um
 
-Every setup end meets the clock at placement, the scan inputs into ``u_pair0`` included, and the
-allocator and path state sit at the die's mid-height (265.7 um). The top's 9,678 flops are stitched into
+Every setup end meets the clock at placement. The scan inputs into ``u_pair0`` meet too, because the
+functional SDC now gives them 300 ps at the top instead of 588 ps (commit 520784a, in the tree for this run).
+The allocator and path state sit at the die's mid-height (265.7 um). The top's 9,678 flops are stitched into
 8 chains of 1,209 or 1,210 flops on ``scan_in/scan_out[39:32]`` with one lockup latch, and ``scan_en``
 drives its 10,684 loads through 718 buffers, at most 34 pins a net.
 
