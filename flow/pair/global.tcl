@@ -22,6 +22,9 @@ repair_design -case_ports
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# Join lockup latches and repair buffers to the supply
+global_connect
+
 # Report and save
 report_design_area
 write_db $build_dir/global.odb

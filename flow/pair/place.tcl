@@ -19,6 +19,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# Join repair buffers to the supply
+global_connect
+
 # Check the supply connections
 check_power_grid -net VDD
 check_power_grid -net VSS
