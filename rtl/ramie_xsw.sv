@@ -224,7 +224,7 @@ module ramie_xsw
   logic                           discard_clear;
   logic [15:0]                    discard_count;
 
-  assign scan_out = '0;
+  assign scan_out[39:32] = '0;
 
   // Synchronize and stage the resets
   reset_sync u_reset_sync (
@@ -256,7 +256,7 @@ module ramie_xsw
     .ring_out_data      (ring_data[4]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:0]),
-    .scan_out           (),
+    .scan_out           (scan_out[7:0]),
     .lane_rx_valid      (up_rx_valid),
     .lane_rx_ready      (up_rx_ready),
     .lane_rx_last       (up_rx_last),
@@ -339,7 +339,7 @@ module ramie_xsw
     .ring_out_data      (ring_data[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:8]),
-    .scan_out           (),
+    .scan_out           (scan_out[15:8]),
     .lane_rx_valid      (dn1_rx_valid),
     .lane_rx_ready      (dn1_rx_ready),
     .lane_rx_last       (dn1_rx_last),
@@ -422,7 +422,7 @@ module ramie_xsw
     .ring_out_data      (ring_data[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[23:16]),
-    .scan_out           (),
+    .scan_out           (scan_out[23:16]),
     .lane_rx_valid      (dn2_rx_valid),
     .lane_rx_ready      (dn2_rx_ready),
     .lane_rx_last       (dn2_rx_last),
@@ -505,7 +505,7 @@ module ramie_xsw
     .ring_out_data      (ring_data[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[31:24]),
-    .scan_out           (),
+    .scan_out           (scan_out[31:24]),
     .lane_rx_valid      (dn3_rx_valid),
     .lane_rx_ready      (dn3_rx_ready),
     .lane_rx_last       (dn3_rx_last),
