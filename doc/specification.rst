@@ -83,8 +83,11 @@ Adapter index ``a`` is served by partition ``a/2``, on side ``lane`` when
      - ``proto``
 
 A path is one ingress adapter and one of its ``PATH_SLOTS`` slots. Path
-number ``p`` is ``{ingress adapter[2:0], slot[SLOT_W-1:0]}``. The package
-``ramie_pkg`` holds every size. No instance overrides a parameter.
+number ``p`` is ``{ingress adapter[2:0], slot[SLOT_W-1:0]}``, so the switch
+has 64 paths (0 to 63). The HopID table entry, the reverse map and the
+register addresses keep a 5-bit slot field, and a slot from ``PATH_SLOTS``
+up is refused with ERROR on the ring. The package ``ramie_pkg`` holds every
+size. No instance overrides a parameter.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +282,9 @@ section Adapter links.
    * - ``scan_out``
      - out
      - 40
-     - chain outputs, tied to 0 in the RTL until the chains are stitched
+     - chain outputs, bits 8k+7:8k from ``u_pair`` k and 39:32 from the
+       top's own chains, which are tied to 0 in the RTL until the layout
+       stitches them
 
 Every output of the top is driven from a register.
 
@@ -343,7 +348,10 @@ The partition's other ports are ``clk``, ``ring_clk``, ``rst_n`` and
 ``ring_rst_n`` (active low, synchronous to ``clk`` and ``ring_clk``, driven by
 the top's reset distribution), ``ring_in_valid``, ``ring_in_data[15:0]``,
 ``ring_out_valid``, ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[7:0]`` and
-``scan_out[7:0]`` (tied to 0 until stitching).
+``scan_out[7:0]``. The partition RTL ties ``scan_out`` to 0, and its layout
+stitches chain k from ``scan_in[k]`` to ``scan_out[k]``. The top wires
+these ports of ``u_pair`` k to bits 8k+7:8k of its own ``scan_in`` and
+``scan_out``.
 
 Partition units
 ===============
@@ -488,7 +496,10 @@ that is not yet in its bank is not sent (a gap), and the engine waits
 without holding a bank until the stored beat count, a register that trails
 the bank writes by one cycle, covers it. The end notice goes on the first
 beat read while that count equals the packet's beat count, so in cut-through
-it can come one beat later than the earliest possible beat. A block is
+it can come one beat later than the earliest possible beat. The engine
+takes a block's link when it issues the first beat of the next block, not
+with the last beat of its own, so a read that has caught up with a paused
+writer never follows a link that is not yet written. A block is
 freed when its last beat has been read, except the packet's first block.
 The packet's record and write progress are kept under that block, so it is
 freed together with the last block, when the packet's last beat has been
@@ -523,8 +534,13 @@ beats (asserted).
 The reverse map holds 64 registers, one per egress HopID, each with a valid
 bit, the ingress adapter (3 bits) and the slot (5 bits), all cleared by
 reset. A ``tx_crd_valid`` with ``tx_crd_hopid`` ``h`` is registered and sends
-``S_ecrd_valid`` with path ``{adapter, slot}`` when ``map[h]`` is valid.
-Otherwise the credit is discarded and counted.
+``S_ecrd_valid`` with path ``{adapter, slot[SLOT_W-1:0]}`` when ``map[h]`` is
+valid. Otherwise the credit is discarded and counted. Because the path
+takes only the low ``SLOT_W`` bits of the slot, a map entry with a slot from
+``PATH_SLOTS`` up would send its credits to another path. The register
+block therefore refuses such a write, as the interface specification states
+in section Partition registers. The RTL at commit fd8c2f9 still accepts it,
+and the change is pending.
 
 Register block
 --------------
@@ -638,45 +654,85 @@ while waiting only counts. When a head message of 0 and an enqueue for ``p``
 arrive in the same cycle, the enqueue sets head-known.
 
 The credit counter takes -1 on a grant, +1 on a refund of a refused grant
-and +1 on a credit return from the path's own egress, and saturates at 63. A
-return that arrives from another egress is discarded and counted. Credit
-counters reset to 0, and software loads each path's initial count.
+and +1 on a credit return from the path's own egress, and saturates at 63.
+Each of the eight credit returns of a cycle is decoded once into a bit per
+path, and each path takes the bit from its own egress. A return that
+arrives from another egress is discarded and counted, as the valid returns
+less the hits. Credit counters reset to 0, and software loads each path's
+initial count. Priority and weight have no reset, because they are read only
+while the path is ready, after an enqueue message has loaded them.
 
 Allocator
 ---------
 
-A path is eligible when its head is known, its credit counter is above 0,
-the egress buffer of its egress has room for 17 beats beyond what is
-granted, and its ingress and egress are free. For each ingress and egress
-pair the allocator chooses one head path, highest priority first and then
-round robin over the slots, with a pointer that moves past the accepted
-slot. This choice is registered one cycle ahead, and
-the grant stage checks the chosen path's counters again as they stand.
+A path is ready when its head is known and its credit counter is above 0.
+The path state keeps this ready bit in a register, updated in the same edge
+as the counter. A ready path is eligible for a grant when the egress buffer
+of its egress has room for 17 beats beyond what is reserved and its ingress
+and egress are free. The allocator has three stages, each of which ends in
+a register.
 
-In the grant stage, each egress without a pending grant grants one ingress.
-It takes the highest priority, then weighted round robin over the ingress
-adapters, searching from the pointer itself. The pointer stays on an
-ingress for ``weight`` accepted grants (a weight of 0 counts as 1, and the
-weight is that of the granted path) and then moves to the next ingress. An
-accept of another ingress moves the pointer to it with a count of 1. A
-refused grant does not count. The grant decrements the path's credit
-counter in the same cycle. This loop from counter through eligibility, head selection
-and grant back to the counter closes in one cycle (about 950 ps
-estimated).
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work in the cycle
+     - Register at its end
+   * - head selection
+     - for each ingress and egress pair, one ready path of that pair,
+       highest priority first and then round robin over the slots
+     - head register of each pair (valid, slot, priority)
+   * - grant
+     - for each egress without a pending offer, one ingress among the
+       eligible head paths, and the granted path's credit taken
+     - offer register of each egress (valid, ingress, slot), one bit per
+       granted path, and a pending flag per ingress
+   * - accept
+     - for each ingress with offers, one egress by round robin, the
+       accepted path's weight read, refunds of the other offers
+     - accept register of each ingress (valid, slot, egress)
+
+Head selection runs a cycle ahead of the grant stage, so the grant stage
+checks the chosen path's ready bit again as it stands. The slot pointer of
+each pair moves past the accepted slot.
+
+Each egress without a pending offer grants one ingress. It takes the
+highest priority and then weighted round robin over the ingress adapters,
+starting at the pointer itself. The pointer stays on an ingress for
+``weight`` accepted grants (a weight of 0 counts as 1) and then moves to the
+next ingress. An accept of another ingress moves the pointer to it with a
+count of 1, and a refused grant does not count. The weight is read from the
+accepted path's state in the accept stage. It is the weight the path had
+when it was granted, because a path's attributes do not change while it
+holds packets.
+
+The grant and accept searches take the lowest set bit of the candidates at
+or above the pointer placed below a second copy of all candidates, so that
+the search wraps once. The grant stage reads a mask that is decoded from its pointer and
+registered. The mask follows its pointer one cycle late, which the grant
+never sees, because an egress that has just accepted is open in the next
+cycle.
+
+The grant takes the path's credit, and the counter and ready bit change at
+the end of the grant cycle. This loop from the ready bit through the grant
+stage back to the counter closes in one cycle, and head selection stays
+outside it. At placement with ideal clocks every setup end of the top meets
+the clock, by 105 ps at the worst (run top-place-06, an estimate).
 
 Each grant stage reads the counters as they stand at the start of its
 cycle, so a grant's decrement, a refund and a credit return are all seen
 from the next cycle. Eligibility still sees every earlier grant and refund
-of a path, because a path has one egress and an egress with a pending grant
+of a path, because a path has one egress and an egress with a pending offer
 does not grant.
 
-Each grant is held in a grant register. In the accept stage, in the next
-cycle, each ingress that received grants accepts one by round robin over the
-egresses, with a pointer that moves past the accepted egress. The others are refused and
-their credits refunded. A refused egress grants again in the following cycle
+In the accept stage each ingress that received offers accepts one, with a
+pointer that moves past the accepted egress. The registered grant bits mark
+every offered path, because a path has one egress and so at most one offer.
+The accepted path is the one of the accepted slot, and the other offered
+paths are refunded. A refused egress grants again in the following cycle
 (iteration 2), and no egress has two grant stages in one cycle. An ingress
-with a grant pending acceptance is not granted again. A credit count can
-therefore be low for one cycle but never high.
+with an offer pending is not granted again. A credit count can therefore be
+low for one cycle but never high.
 
 The accept register sends the grant (slot) to the ingress partition,
 through the boundary register beside it. Accept also pushes egress ``e``
@@ -727,11 +783,24 @@ when they are granted:
      - 0.625
      - 1.0
 
-Rates are in beats per cycle. A stream on one path keeps its link busy with
+Rates are in beats per cycle. The testbench run ``short_streams`` measures
+exactly these intervals for 1-, 2-, 5- and 17-beat packets on one path, on
+eight disjoint paths at once, from one ingress to three egresses and from
+three ingresses to one egress. A stream on one path keeps its link busy with
 packets of 9 beats or more (113 bytes and up), and a stream over several
 paths with packets of 8 beats or more (97 bytes and up). A packet that is
 still being written when it is granted can add a cycle, because its end
 notice can come one beat late.
+
+A 5-beat stream on one path runs at 0.556 beats per cycle. This is below the
+0.71 beats per cycle of the failing case of the design review's finding R3,
+which the beat counts in the enqueue and head messages and the end notices
+were meant to raise. The registered boundaries put 7 cycles between a grant
+and its first beat at the crossbar input, and a path's next grant waits 9
+cycles for the head message. That fix therefore does not reach R3's figure.
+Packets below 9 beats on one path, and below 8 beats across paths, still run
+slower than at the 7-cycle interval of R3's case. R3 stays open in the
+design review.
 
 The end notice goes from the crossbar input register, beside its partition,
 straight into the next-state logic of the countdown at mid-height, which is
@@ -843,11 +912,17 @@ packet, from the farthest pair of partitions, crosses these registers.
      - partition
 
 The count runs from the rx handshake of the header to ``tx_valid`` of the
-same beat, and the testbench measures 18 cycles on every pair of
-partitions. The head path of each ingress and egress pair is chosen and
-registered one cycle ahead of the grant stage, which is one register more
-than the plan's 17 cycles. The specification's limit is 26 cycles, which
-leaves 8 cycles for wire stages that placed timing may call for.
+same beat, and the testbench run ``latency`` measures 18 cycles on every
+pair of partitions. The head path of each ingress and egress pair is chosen
+and registered one cycle ahead of the grant stage, which is one register
+more than the plan's 17 cycles. The specification's limit is 26 cycles,
+which leaves 8 cycles for wire stages that placed timing may call for.
+
+Under sustained load the switch must carry at least 7.2 beats per cycle in
+all, the specification's limit. In the testbench run ``workload`` every
+adapter sends 256-byte packets to the other seven, and the switch delivers
+7.372 beats per cycle (0.907 to 0.937 per egress, seed 1, at commit
+fd8c2f9).
 
 Path moves and credit resynchronization
 =======================================
@@ -937,8 +1012,9 @@ same frame, as the retry rule requires.
 
 The frame format, status codes, two-pass access, retry rule and every
 register are given in the interface specification, sections Configuration
-ring and Registers. The register map in summary, where an address that names
-a slot from ``PATH_SLOTS`` up returns ERROR:
+ring and Registers. The register map in summary follows, with ``a`` an
+adapter and ``s`` a slot below ``PATH_SLOTS`` (0 to 7). An address that
+names a slot from ``PATH_SLOTS`` up returns ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -956,16 +1032,16 @@ a slot from ``PATH_SLOTS`` up returns ERROR:
      - 0x4000 to 0x4007, 0x5000 to 0x5007
      - lane and proto drop counters and free blocks
    * - partition
-     - 0x4100 to 0x411F, 0x5100 to 0x511F
+     - 0x4100 to 0x4107, 0x5100 to 0x5107
      - lane and proto slot status
    * - partition
      - 0xF000
      - node identity 0x5258_0001
    * - top
-     - 0x0000 to 0x00FF
+     - 0x0000 + 32a + s
      - path credit counters
    * - top
-     - 0x0100 to 0x01FF
+     - 0x0100 + 32a + s
      - path status
    * - top
      - 0x0200 to 0x0207
@@ -1087,9 +1163,9 @@ Clock gating
 Each datapath has a coarse clock gate (``clock_gate``, around
 ``ICGx*_ASAP7_75t_L``, with ``SE`` tied to ``scan_en``) at the root of its
 subtree. Its enable is activity in that unit or reset. Synthesis adds fine
-gates below them from register enables (about 2,300 in a partition). The
-idle power target counts the whole clock tree, so the ungated trunk is kept
-short.
+gates below them from register enables (about 2,200 in a partition and
+1,000 at the top). The idle power target counts the whole clock tree, so
+the ungated trunk is kept short.
 
 .. list-table::
    :header-rows: 1
@@ -1178,75 +1254,107 @@ Size
 The plan's estimate took 52% utilization (cell and macro area over the core
 area) and about 0.14 um2 per cell. A ``fakeram_256x128`` is 16.72 by 84.0 um
 (1,404 um2) and a ``fakeram7_64x28`` is 14.63 by 6.0 um (88 um2). The first
-syntheses (16 slots, slow corner, fine clock gating on, no scan) replace its
-cell figures.
+syntheses, at 16 slots and then at 8, replace its cell figures. They ran at
+the slow corner with fine clock gating and no scan, and the run record
+"synth-01: first syntheses and the choice of PATH_SLOTS" gives the commit
+of each.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Partition, estimate
-     - Partition, synthesis
+     - Partition, 16 slots
+     - Partition, 8 slots
      - Top, estimate
-     - Top, synthesis
+     - Top, 16 slots
+     - Top, 8 slots
    * - standard cells
      - 24,000
      - 39,696
-     - 19,000
+     - 37,677
+     - 17,000
      - 85,550
+     - 55,647
    * - flip-flops
      -
      - 15,644
+     - 15,127
      -
      - 12,414
+     - 9,678
    * - cell area
      - 3,360 um2
      - 7,575 um2
-     - 2,660 um2
+     - 7,228 um2
+     - 2,380 um2
      - 10,982 um2
+     - 7,394 um2
    * - macro area
-     - 5,794 um2 (4 banks, 2 tables)
-     - 5,794 um2
+     - 5,793 um2 (4 banks, 2 tables)
+     - 5,793 um2
+     - 5,793 um2
      - 22,472 um2 (16 banks)
+     - 22,472 um2
      - 22,472 um2
    * - scan flops, added
      -
      - about 1,140 um2
+     - about 1,100 um2
      -
      - about 910 um2
+     - about 710 um2
    * - core area at 52%
      - 17,600 um2
      - 25,710 um2 before scan
-     - 48,300 um2
+     - 25,080 um2 before scan
+     - 47,800 um2
      - 66,100 um2 with scan
+     - 58,800 um2 with scan
+   * - placed die
+     -
+     - 216.9 x 125.3 um
+     - 211.7 x 125.3 um
+     -
+     - 355.8 x 531.4 um
+     - 350.6 x 531.4 um
 
 The partition keeps an aspect of 1.76 so that an 84 um bank fits upright
-with standard cell rows above and below it. Its first placement (run record
-"pair-place-01: first placement of port_pair") set the core at 212.5 by
-121.0 um and the outline at 216.9 by 125.3 um, where the estimate gave 176
-by 100 um. Its size is set by the per-block state of the queue managers and
-by the skid buffers and reverse maps, not by the slot count: 8 slots give
-37,603 cells and 24 slots 41,408. Without fine clock gating it would need
-about 59,000 cells, so synthesis must keep fine gating on. Its timing (+160
-ps of setup slack before the clock tree) rests on the typical-only SRAM
-model and is an estimate.
+with standard cell rows above and below it. At 16 slots its placement (run
+record "pair-place-02: global placement without timing weights") has a core
+of 212.5 by 121.0 um inside a 2.16 um margin, where the estimate gave 176 by
+100 um, and +168 ps of setup slack before the clock tree. At 8 slots the
+core is 207.4 by 121.0 um, as placed for run top-place-06, with +121.5 ps of
+setup slack (commit fc16b19). The partition's size is set by the per-block
+state of the queue managers and by the egress skid buffers and reverse maps,
+not by the slot count. Without fine clock gating it would need about 59,000
+cells, so synthesis must keep fine gating on. Its timing rests on the
+typical-only SRAM model and is an estimate.
 
-The stack of four partitions with 4 um channels and 8 um margins north and
-south is 8 + 4 x 125.3 + 3 x 4 + 8 = 529 um tall. At 16 slots the spine
-needs 66,100 / 529 = 125 um of width, more than its stripes need for two
-facing pairs of banks side by side (2 x (16.72 + 10 + 16.72) = 87 um) with
-the crossbar slices beside them. The top's layout sets the spine at 130 um,
-so with the 8 um west channel the die is 355.8 by 531.4 um, 1.49 times as
-tall as wide.
+Partition origins lie on an 8.64 um step, so the 4 um channels become
+4.32 um and the 8 um margins north and south 8.64 um. The stack of four
+partitions is then 8.64 + 4 x 125.28 + 3 x 4.32 + 8.64 = 531.4 um tall. At 8
+slots the top needs 58,800 / 531.4 = 111 um of spine width, and at 16 slots
+it needed 124 um. The spine is set at 130 um, which also holds the two
+facing pairs of banks of each stripe side by side (2 x (16.72 + 10 +
+16.72) = 87 um) with the crossbar slices beside them. With the 8.64 um west
+channel the die at 8 slots is 350.6 by 531.4 um (run top-place-06), 1.52
+times as tall as wide, and the placement reports a spine utilization of
+25.9%.
 
-The top's synthesis at 16 slots (85,550 cells) is 2.5 times the 34,000 cells
-of the specification's limits. Most of it is the allocator (36,184 cells,
-mainly its head selection of one path per ingress and egress pair over all
-slots) and the path state (24,025 cells), and both grow with the slot count.
-``PATH_SLOTS`` is therefore set to 8, the value that comes nearest the
-estimates at both levels. The table entry, reverse map and register
-addresses keep their 5-bit slot fields, and slots from 8 up are refused.
-The die and spine width are set again from the top's synthesis at 8 slots.
+``PATH_SLOTS`` may lie between 8 and 24, and it takes the value whose
+syntheses come nearest the estimates. The top at 16 slots had 85,550 cells,
+five times its estimate. Most of them were the allocator (36,184 cells,
+mainly its head selection of one path for each ingress and egress pair) and
+the path state (24,025 cells), and both grow with the slot count. The
+partition changes little, with 37,603 cells at 8 slots and 41,408 at 24 in
+trial syntheses. ``PATH_SLOTS`` is therefore 8 at both levels.
+
+At 8 slots, and with the allocator and path state reworked for area, the
+top has 55,647 cells. The sign-off size check counts every cell but buffers
+and ties against 1.5 times the specification's 34,000, which is 51,000. The
+top's 55,560 such cells are 4,560 over it, and this miss stays open. The
+partition's 37,677 cells are well within its check of 72,000.
 
 Power and routing
 =================
