@@ -223,7 +223,8 @@ Partition registers
 -------------------
 
 Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
-(below ``PATH_SLOTS``) and ``k`` a counter number.
+below ``PATH_SLOTS`` (0 to 7) and ``k`` a counter number. Slot fields are
+5 bits wide whatever ``PATH_SLOTS`` is.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +245,11 @@ Each partition has the same map. ``h`` is a HopID (0 to 63), ``s`` a slot
    * - 0x2000 + h
      - lane reverse map for egress HopID ``h``
      - [31] valid, [10:8] ingress adapter, [4:0] slot
-     - RW
+     - RW, write rule below
    * - 0x3000 + h
      - proto reverse map
      - as lane
-     - RW
+     - as lane
    * - 0x4000 + k
      - lane counters, ``k`` = 0 to 7
      - [15:0]
@@ -306,12 +307,25 @@ A table write with valid 1 is refused with ERROR, and changes nothing, in
 the cases listed in the Ramie-XSW specification, section Path moves and
 credit resynchronization. A write with valid 0 always succeeds.
 
+A reverse map write with valid 1 and a slot not below ``PATH_SLOTS`` is
+refused with ERROR and changes nothing. A reverse map write with valid 0
+always succeeds. Note that the RTL at commit fd8c2f9 does not refuse the
+write yet. It answers OK, keeps the 5-bit slot and reads it back as written,
+and sends each credit that the link partner returns on that HopID to slot
+``s mod PATH_SLOTS`` of the mapped adapter (the low ``SLOT_W`` bits). That
+path's counter then gains a credit that its own link partner did not
+return, which can overrun that partner's buffer. When the path has another
+egress, the return is discarded and counted in the top's discarded returns
+register instead.
+
 Top registers
 -------------
 
 A path index is ``{ingress adapter[2:0], slot[4:0]}`` for both the credit
 counters and the path status, whatever ``PATH_SLOTS`` is. An address whose
-slot is not below ``PATH_SLOTS`` returns ERROR. ``e`` is an egress adapter.
+slot is not below ``PATH_SLOTS`` returns ERROR, so with 8 slots the credit
+counters of adapter ``a`` lie at 0x0000 + 32a to 0x0007 + 32a. ``e`` is an
+egress adapter.
 
 .. list-table::
    :header-rows: 1
