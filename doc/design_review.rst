@@ -10,8 +10,10 @@ the plan, and each of them held. The fixes of these rows are in the
 Ramie-XSW specification and the Ramie-XSW interface specification. Rows M1
 and M2 are faults that the Murphi models found, and their fixes are in the
 specification too. Rows starting with B are faults that the testbench found
-in the RTL against the specification. Each of them stands until the run
-named beside it passes.
+in the RTL against the specification, each with the commit that fixed it and
+the run that now passes. At commit fd8c2f9 all eleven runs pass in both the
+two-state and the four-state simulator, and so do the four-state reset check
+and the random-start run with seeds 1 and 3.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -51,11 +53,13 @@ Testbench runs are named by their ``+test=`` argument.
        grants to one ingress were 7 cycles apart and a 5-beat stream ran at
        0.71 beats per cycle.
      - serious
-     - Enqueue and head messages carry beat counts, and an end notice says
-       when the rest of a packet is in the banks. Streams of 9 beats or more
-       now run at one beat per cycle. Shorter ones still wait for the end
-       notice and run at ``n/9`` on one path and ``n/8`` across paths, as the
-       specification gives them.
+     - Open. Enqueue and head messages carry beat counts, and an end notice
+       says when the rest of a packet is in the banks. Streams of 9 beats or
+       more run at one beat per cycle. The registered boundaries put 7 cycles
+       between a grant and its first beat at the crossbar input, so shorter
+       streams run at ``n/9`` on one path and ``n/8`` across paths. A 5-beat
+       stream on one path runs at 0.556 beats per cycle, below this case's
+       0.71, and the fix does not reach it.
      - ``short_streams`` (1-, 2-, 5- and 17-beat streams on one path and
        across paths, checked against the specification's rates)
    * - R4
@@ -70,6 +74,7 @@ Testbench runs are named by their ``+test=`` argument.
      - Murphi models of the messages and of the allocator pipeline,
        ``one_credit`` (one credit per path, 1-beat packets from several
        ingresses to one egress, overrun checked), placed timing of the loop
+       (met with ideal clocks in run top-place-06)
    * - R5
      - The kit's ``fakeram_256x128`` model ORs each write into the row and its
        ``fakeram7_64x28`` model is an empty stub, so an unknown reaches
@@ -105,12 +110,12 @@ Testbench runs are named by their ``+test=`` argument.
        19,000), so the spine must be wider, and 2,208 SRAM inputs at the top
        need about 50 ps of hold.
      - moderate
-     - Cells are counted at the first synthesis, which sets ``PATH_SLOTS``
-       and the spine width. It gave 85,550 top cells at 16 slots, so
-       ``PATH_SLOTS`` is 8 and the spine 130 um. Room is left for hold
-       buffers beside each pin channel.
-     - first synthesis record in runs/, hold at the fast corner after
-       routing
+     - Partly open. The first syntheses set ``PATH_SLOTS`` to 8 and the
+       spine to 130 um. The top has 85,550 cells at 16 slots and 55,647 at
+       8, still 4,560 over the size check of 51,000 after three attempts.
+       Room is left for hold buffers beside each pin channel.
+     - run record synth-01, hold at the fast corner after routing (not yet
+       run)
    * - Not upheld
      - One pass held that the kit ships a model of ``fakeram7_64x28``.
      - none
@@ -167,72 +172,69 @@ Testbench runs are named by their ``+test=`` argument.
        each path that may be affected (as S1).
      - Murphi messages model, ``path_moves``
    * - B1
-     - In four-state simulation the RTL assertions fire before the reset has
+     - In four-state simulation the assertions fire before the reset has
        reached them, because ``disable iff`` with an unknown reset does not
        disable them.
      - moderate
-     - Every assertion must treat an unknown reset as active. The partition's
-       assertions now wait until the reset has been seen low and then high.
-     - four-state reset run, every run in the four-state simulator
+     - Each unit enables its assertions once its reset has been low for 8
+       edges and is high again (a7094e3 in the partition, 221c393 at the
+       top).
+     - four-state reset check, random-start run, every four-state run
    * - B2
-     - After an ingress pause inside a packet, the read engine sends beats
-       that are not yet written (unknown in four-state simulation, stale
-       rows otherwise).
+     - After an ingress pause inside a packet, the read sends beats that are
+       not yet written.
      - serious
-     - The read engine must send a gap until the stored beat count covers
-       the beat, as the specification requires.
+     - A block's link is taken at the first beat of the next block
+       (e25360d), and a packet's first block is freed with its last
+       (d2f76d6).
      - ``framing``, ``random``, ``resets``
    * - B3
-     - Under sustained 256-byte traffic with no pauses, payload beats of
-       other packets and a raw ingress header are delivered inside a
-       packet, and after a core reset beats of one packet come out of order.
+     - Under sustained 256-byte traffic, beats of other packets come out
+       inside a packet, and after a core reset beats come out of order.
      - serious
-     - A packet's first block holds its record and write progress, so it is
-       now freed only with the packet's last block.
+     - The first block holds the packet's record and write progress, so it
+       is freed with the last block (d2f76d6).
      - ``workload``, ``resets``
    * - B4
-     - With 256-byte packets back to back at varied read phases, a read waits
-       about 13 cycles for a beat that was taken about 100 cycles earlier.
+     - A read waits about 13 cycles for a beat taken long before.
      - serious
-     - Same cause as B3, and the same fix.
+     - Same cause and fix as B3 (d2f76d6).
      - ``bank_phase``
    * - B5
-     - Ring reads of the path status of ingress adapters 4 to 7 return ERROR,
-       because the address decode uses a 7-bit path number.
+     - Path status reads of ingress adapters 4 to 7 return ERROR, because the
+       decode uses a 7-bit path number.
      - moderate
-     - The path status decode must use ``{ingress[2:0], slot[4:0]}`` as the
-       credit counters do.
+     - The decode uses ``{ingress[2:0], slot[4:0]}`` as the credit counters
+       do, from the top's first commit (8d8b560).
      - ``one_credit``
    * - B6
-     - Short streams ran at ``n/9`` beats per cycle and the first-beat latency
-       was 18 cycles, where the specification said about ``n/7`` and 17.
+     - Short streams run at ``n/9`` and the first-beat latency is 18 cycles,
+       where the specification said about ``n/7`` and 17.
      - moderate
-     - The top registers its head selection one cycle ahead of the grant
-       stage. The specification now gives that pipeline, its 18-cycle
-       latency and its rates.
-     - ``short_streams`` (checked against the specification's rate table),
-       ``latency``
+     - No RTL change. The specification gives the registered head selection,
+       its latency and rates (f09214a), and the testbench checks them exactly
+       (d5b9822).
+     - ``short_streams``, ``latency``
    * - B7
-     - Under the sustained workload a crossbar slice received two beats in one
-       cycle, which corrupted the packets on that egress.
+     - Under the workload a crossbar slice received two beats in one cycle.
      - serious
-     - A new grant must wait until the open connection's countdown puts its
-       first beat after the current last beat, as the specification's
-       connection timing states.
+     - No change to the allocator. Not seen again since d2f76d6 and 306ccbb,
+       which points to B3's corrupted packet records. The cause was not
+       isolated.
      - ``workload``, ``random``, crossbar slice assertion
    * - B8
-     - After a core reset in mid-traffic, two paths took packets but never
-       delivered them once software had set them up again.
+     - After a core reset in traffic, two paths take packets and never
+       deliver them.
      - serious
-     - A core reset must clear every queue, free list and counter, so that
-       paths forward again once they are loaded.
+     - As B7, not seen again since d2f76d6 and 306ccbb. The cause was not
+       isolated.
      - ``resets``
    * - B9
-     - The queue manager's row flags were cleared with an assignment pattern
-       that Verilator, the sign-off simulator, does not build.
+     - The queue manager's row flags are cleared with a pattern that the
+       two-state simulator used by sign-off does not build.
      - moderate
-     - Clear the flags with a nested pattern or a loop.
-     - every run in Verilator
+     - The flags are one packed vector (306ccbb).
+     - every run in the two-state simulator
 
 The remaining runs check the specification's targets and rules across all
 units: ``workload`` (sustained throughput and activity for power),
