@@ -112,7 +112,8 @@ Testbench runs are named by their ``+test=`` argument.
      - moderate
      - Partly open. The first syntheses set ``PATH_SLOTS`` to 8 and the
        spine to 130 um. The top has 85,550 cells at 16 slots and 55,647 at
-       8, still 4,560 over the size check of 51,000 after three attempts.
+       8. Its 55,560 cells besides buffers and ties are still 4,560 over
+       the size check of 51,000 after three attempts.
        Room is left for hold buffers beside each pin channel.
      - run record synth-01, hold at the fast corner after routing (not yet
        run)

@@ -46,9 +46,9 @@ Floorplan
 
 The core is sized so that the synthesized cell area and the macro area fill 52% of it, at a width
 1.76 times the height. Both sides are rounded up to whole macro steps (2.16 um in height, 0.432 um in
-width), so that macro pins land on M4 tracks. With the committed RTL (7,575 um2 of cells and
-5,793 um2 of macros) the core is 212.544 x 120.960 um, inside a 2.16 um margin, for a die of
-216.864 x 125.280 um.
+width), so that macro pins land on M4 tracks. With the RTL of commit fd8c2f9 (``PATH_SLOTS`` 8,
+7,228 um2 of cells and 5,793 um2 of macros) the core is 207.360 x 120.960 um, inside a 2.16 um
+margin, for a die of 211.680 x 125.280 um. At 16 slots it was 212.544 x 120.960 um of core.
 
 The four queue banks stand flush with the north core edge, so that no row under 14 um is left above
 them, and the 37 um below them carry the routes that cross the bank row on M2 to M4. Each
@@ -106,7 +106,8 @@ the next SI.
 
 After global placement the flops are ordered by clock, ``clk`` first, and along a serpentine of 5.4 um
 bands over the core, and the order is cut into eight chains that differ by at most one flop. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. A DLLx1 lockup latch, clocked by the last ``clk`` flop, stands
+from ``scan_in[k]`` to ``scan_out[k]``, which the top wires to its own ``scan_in`` and ``scan_out``
+bits 8j+k for ``u_pair`` j. A DLLx1 lockup latch, clocked by the last ``clk`` flop, stands
 where a chain passes into the ``ring_clk`` tree. A chain never ends on the first stage of a
 synchronizer (a flop whose data comes straight from a flop of the other clock). The chains are written
 to ``build/port_pair/scan_chains.json`` in shift order, each cell with its instance name as the
