@@ -1348,7 +1348,8 @@ five times its estimate. Most of them were the allocator (36,184 cells,
 mainly its head selection of one path for each ingress and egress pair) and
 the path state (24,025 cells), and both grow with the slot count. The
 partition changes little, with 37,603 cells at 8 slots and 41,408 at 24 in
-trial syntheses. ``PATH_SLOTS`` is therefore 8 at both levels.
+trial syntheses. ``PATH_SLOTS`` is therefore 8, the value that comes
+nearest at both levels.
 
 At 8 slots, and with the allocator and path state reworked for area, the
 top has 55,647 cells. The sign-off size check counts every cell but buffers
