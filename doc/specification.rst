@@ -878,7 +878,7 @@ packet, from the farthest pair of partitions, crosses these registers.
      - head selection register
      - top
    * - 8
-     - grant register (grant stage, credit taken)
+     - offer register (grant stage, credit taken)
      - top
    * - 9
      - accept register (accept stage)
