@@ -180,6 +180,11 @@ module pair_registers
     end
   end
 
+  // Refuse a reverse-map entry for a slot that does not exist
+  logic map_refused;
+
+  assign map_refused = cfg_wdata[31] && cfg_wdata[4:0] >= 5'(PATH_SLOTS);
+
   always_comb begin
     direct_rdata = '0;
     direct_error = 1'b0;
@@ -187,6 +192,7 @@ module pair_registers
       direct_rdata[31] = rmap_rvalid[side];
       direct_rdata[10:8] = rmap_radapter[side*3 +: 3];
       direct_rdata[4:0] = rmap_rslot[side*5 +: 5];
+      direct_error = cfg_write && map_refused;
     end else if (counter_access) begin
       direct_rdata[15:0] = counter_value;
       direct_error = cfg_write && !counter_clear;
@@ -285,8 +291,8 @@ module pair_registers
   assign owner_clear_slot = old_slot;
 
   // Write the reverse map in one cycle
-  assign rmap_write[0] = state == DECODE && map_access && cfg_write && !side;
-  assign rmap_write[1] = state == DECODE && map_access && cfg_write && side;
+  assign rmap_write[0] = state == DECODE && map_access && cfg_write && !map_refused && !side;
+  assign rmap_write[1] = state == DECODE && map_access && cfg_write && !map_refused && side;
   assign rmap_addr = index;
   assign rmap_wvalid = cfg_wdata[31];
   assign rmap_wadapter = cfg_wdata[10:8];
