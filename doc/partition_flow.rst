@@ -2,9 +2,9 @@
 Partition layout flow
 =====================
 
-The partition flow takes ``port_pair`` from the RTL to a detailed placement with its scan chains
-stitched. You run it with ``make pair``, which takes about a minute on eight threads and leaves every
-result in ``build/port_pair/``. The tool commands stand in ``tools/`` (see ``tools/README.rst``), the
+The partition flow takes ``port_pair`` from the RTL to a routed, filled layout and its GDS, with the scan chains
+stitched after global placement. ``make pair`` places it, in about a minute on eight threads, and ``make pair-gds``
+takes it on to the GDS in about three minutes more. Every result lands in ``build/port_pair/``. The tool commands stand in ``tools/`` (see ``tools/README.rst``), the
 stage scripts in ``flow/pair/``, and the helpers that the top flow shares in ``flow/common/``.
 
 Stages
@@ -37,6 +37,25 @@ rebuilding a stage to the same bytes starts nothing downstream.
    * - ``pair-picture``
      - ``place.png``
      - picture of the placed cells and macros
+   * - ``pair-cts``
+     - ``cts.odb``, ``cts.def``, ``reports/cts_*``
+     - port buffers, clock trees of ``clk`` and ``ring_clk``, memories hung on the register tree, SDC read again
+       against the built tree, setup and hold repair, detailed placement
+   * - ``pair-groute``
+     - ``groute.odb``, ``groute.def``, ``reports/groute_*``
+     - global route on M2 to M6, timing on the routes, setup and hold repair with an incremental route
+   * - ``pair-route``
+     - ``route.odb``, ``route.def``, ``reports/route_*``
+     - detailed route, extraction, hold repair on the extracted wires and a second route of the changed nets
+   * - ``pair-final``
+     - ``final.odb``, ``final.def``
+     - filler cells, placement and supply checks
+   * - ``pair-gds``
+     - ``final.gds``
+     - the kit's cell layouts merged into the final layout
+   * - ``pair-groute-picture``, ``pair-route-picture``
+     - ``groute.png``, ``route.png``
+     - pictures of the cells after global and detailed routing
 
 With ``LEVEL=port_pair`` (the default) the short targets ``synth``, ``floorplan``, ``global``,
 ``place`` and ``picture`` do the same. ``make`` alone builds the placed results of every level.
@@ -123,4 +142,34 @@ line. The SDC's derates (5% on cells and nets, 10% on the typical-only macros) a
 timing across the macros are estimates. ``check_placement`` and ``check_power_grid`` on both supply nets
 stop the stage if they fail.
 
-The clock tree, routing, extraction and the partition's own views are not part of the flow yet.
+The stages after ``place`` write the same reports under their own names (``cts_*``, ``groute_*``,
+``route_*``), and also ``*_skew.rpt`` (``report_clock_skew``), ``*_latency.rpt`` (the mean, least and greatest
+clock arrival at the registers of each clock and corner, by the SDC's own helper) and ``*_memory_hold.rpt`` (hold
+into the banks and tables). ``cts_tree_*`` reports the tree before any repair, and ``groute_first`` and
+``route_first`` the timing before each stage's repair.
+
+Clock tree and routing
+======================
+
+The settings after placement stand in ``flow/pair/route_settings.tcl``, apart from ``settings.tcl`` so that a
+change to them leaves the stages up to ``place`` alone.
+
+Ports. The clock tree stage puts a BUFx6f on every output port and a BUFx2 on every switching input, and keeps
+the output buffers from being sized down (the SDC's 5 fF would let repair take them back to BUFx2). The top
+drives its channel and the wire to its registers from these buffers. The buffers come in this stage rather than
+in ``place``, so that the placed database that CI and the top's views read stays as it was.
+
+Clock tree. Clock wires are estimated on M5. The tree is built from BUFx4f to BUFx12f with a BUFx12f root and a
+skew bound of 30 ps. The memories' clock pins are taken off the clock before the tree is built, since the tree
+builder would give them a tree of their own ahead of the registers, and are then hung on the nearest ungated leaf
+of the register tree, each behind a BUFx4f of its own. After the tree the SDC is read again with
+``::clock_tree_built`` set, so that port budgets count from the mean clock arrival.
+
+Repair. Setup is repaired at the slow corner and hold at the fast one, with ``scan_en`` freed for the hold
+repair so that the shift paths get their buffers, a hold margin of 5 ps everywhere and 50 ps more at the
+memories' inputs (as uncertainty on their clock pins while hold is repaired), and the kit's HB delay cells
+allowed. Hold repair is followed by repair of slew: hold buffers on the tables' shared write data drive both
+tables, 60 um apart. The global route stage repairs setup and hold again on the routes, and the route stage
+hold once more on the extracted wires, routing the changed nets again.
+
+The partition's timing views are not part of the flow yet.

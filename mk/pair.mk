@@ -17,12 +17,20 @@ PAIR_TABLE_LEF = $(PAIR_KIT)/lef/fakeram7_64x28.lef
 LEVEL_RESULTS += pair-place pair-picture
 
 .PHONY: pair pair-synth pair-floorplan pair-global pair-place pair-picture pair-clean
+.PHONY: pair-cts pair-groute pair-route pair-final pair-gds pair-groute-picture pair-route-picture
 pair: pair-place pair-picture
 pair-synth: $(PAIR_BUILD)/synth.v
 pair-floorplan: $(PAIR_BUILD)/floorplan.odb
 pair-global: $(PAIR_BUILD)/global.odb
 pair-place: $(PAIR_BUILD)/place.odb
 pair-picture: $(PAIR_BUILD)/place.png
+pair-cts: $(PAIR_BUILD)/cts.odb
+pair-groute: $(PAIR_BUILD)/groute.odb
+pair-route: $(PAIR_BUILD)/route.odb
+pair-final: $(PAIR_BUILD)/final.odb
+pair-gds: $(PAIR_BUILD)/final.gds
+pair-groute-picture: $(PAIR_BUILD)/groute.png
+pair-route-picture: $(PAIR_BUILD)/route.png
 
 # Synthesis
 $(PAIR_BUILD)/synth.sum: FORCE
@@ -71,6 +79,50 @@ $(PAIR_BUILD)/place.odb: $(PAIR_BUILD)/place.sum
 	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/place.tcl 2>&1 | tee $(PAIR_BUILD)/place.log
 	test -f $@
 
+# Output buffers, clock tree, hold repair
+$(PAIR_BUILD)/cts.sum: $(PAIR_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/cts.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PAIR_HOOKS) tools/flow.mk tools/flow_route.mk
+
+$(PAIR_BUILD)/cts.odb: $(PAIR_BUILD)/cts.sum
+	$(PAIR_ENV) PAIR_HOOKS=$(PAIR_HOOKS) $(PAIR_PIN) $(PAIR_PNR) flow/pair/cts.tcl 2>&1 | tee $(PAIR_BUILD)/cts.log
+	test -f $@
+
+# Global route
+$(PAIR_BUILD)/groute.sum: $(PAIR_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/groute.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow.mk
+
+$(PAIR_BUILD)/groute.odb: $(PAIR_BUILD)/groute.sum
+	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/groute.tcl 2>&1 | tee $(PAIR_BUILD)/groute.log
+	test -f $@
+
+# Detailed route
+$(PAIR_BUILD)/route.sum: $(PAIR_BUILD)/groute.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/groute.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/route.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow.mk
+
+$(PAIR_BUILD)/route.odb: $(PAIR_BUILD)/route.sum
+	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/route.tcl 2>&1 | tee $(PAIR_BUILD)/route.log
+	test -f $@
+
+# Fill
+$(PAIR_BUILD)/final.sum: $(PAIR_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/route.odb $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/final.tcl tools/flow.mk
+
+$(PAIR_BUILD)/final.odb: $(PAIR_BUILD)/final.sum
+	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/final.tcl 2>&1 | tee $(PAIR_BUILD)/final.log
+	test -f $@
+
+# GDS
+$(PAIR_BUILD)/gds.sum: $(PAIR_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/final.odb tools/pair_gds.tcl tools/flow.mk tools/flow_route.mk
+
+$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/gds.sum
+	PAIR_BUILD=$(PAIR_BUILD) PAIR_GDS_TECH=$(PAIR_GDS_TECH) PAIR_GDS_CELLS="$(PAIR_GDS_CELLS)" $(PAIR_PIN) $(PAIR_GDS) \
+	  2>&1 | tee $(PAIR_BUILD)/gds.log
+	test -f $@
+
 # Picture of the placed partition
 $(PAIR_BUILD)/picture.sum: $(PAIR_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(PAIR_BUILD)/place.def flow/common/picture.tcl
@@ -81,5 +133,26 @@ $(PAIR_BUILD)/place.png: $(PAIR_BUILD)/picture.sum
 	  $(PAIR_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(PAIR_BUILD)/picture.log
 	test -f $@
 
+# Picture of the globally routed partition
+$(PAIR_BUILD)/groute_picture.sum: $(PAIR_BUILD)/groute.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/groute.def flow/common/picture.tcl
+
+$(PAIR_BUILD)/groute.png: $(PAIR_BUILD)/groute_picture.sum
+	PICTURE_DEF=$(PAIR_BUILD)/groute.def PICTURE_PNG=$@ PICTURE_LEFS="$(PAIR_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(PAIR_CELL_LEFS) $(PAIR_BANK_LEF) $(PAIR_TABLE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  $(PAIR_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(PAIR_BUILD)/groute_picture.log
+	test -f $@
+
+# Picture of the routed partition
+$(PAIR_BUILD)/route_picture.sum: $(PAIR_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/route.def flow/common/picture.tcl
+
+$(PAIR_BUILD)/route.png: $(PAIR_BUILD)/route_picture.sum
+	PICTURE_DEF=$(PAIR_BUILD)/route.def PICTURE_PNG=$@ PICTURE_LEFS="$(PAIR_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(PAIR_CELL_LEFS) $(PAIR_BANK_LEF) $(PAIR_TABLE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  $(PAIR_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(PAIR_BUILD)/route_picture.log
+	test -f $@
+
 pair-clean:
-	rm -rf $(PAIR_BUILD)/synth $(PAIR_BUILD)/reports $(PAIR_BUILD)/*.odb $(PAIR_BUILD)/*.def $(PAIR_BUILD)/*.sum
+	rm -rf $(PAIR_BUILD)/synth $(PAIR_BUILD)/reports $(PAIR_BUILD)/*.odb $(PAIR_BUILD)/*.def $(PAIR_BUILD)/*.sum \
+	  $(PAIR_BUILD)/*.spef $(PAIR_BUILD)/*.gds

@@ -1,0 +1,183 @@
+# Port pair clock tree
+
+source flow/pair/settings.tcl
+source flow/pair/route_settings.tcl
+source $::env(PAIR_HOOKS)
+read_db $build_dir/place.odb
+source flow/common/corners.tcl
+read_sdc $sdc_file
+set_max_fanout $max_fanout [current_design]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Buffer the ports
+# A strong buffer at each output drives the channel and the top's wire, which the 5 fF of the SDC leaves out.
+puts "cts: buffering ports"
+buffer_ports -outputs -buffer_cell $output_buffer
+buffer_ports -inputs -buffer_cell $input_buffer
+global_connect
+
+# Keep the output buffers at their size
+# Repair would size them down again, since the SDC's load is small.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq $output_buffer} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: kept $kept output buffers at $output_buffer"
+
+# Estimate clock wires on M5
+# The platform's estimate is 51 ohm/um, M5 has about a third of that.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Take the memories off the clock
+# The tree builder would give the banks and tables a tree of their own, ahead of the registers.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend memory_pins $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+puts "cts: took [expr {[llength $memory_pins] / 2}] memory clock pins off the tree"
+
+# Build the trees
+puts "cts: building the clock trees"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+
+# Find the leaf nets of a clock that no gate lies on
+proc ungated_leaves {block port} {
+  set leaves {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Hang each memory on the nearest leaf of its register tree
+# Most leaves near the banks feed clock gates, which take the clock ahead of the registers, so each memory gets a
+# buffer of its own at the pin to come closer to the registers' arrival.
+foreach {pin root} $memory_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [ungated_leaves $block [[lindex [$root getBTerms] 0] getName]] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  $pin connect $best
+  set name [[$pin getInst] getName]
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins -of_objects [get_cells $name] -filter "name == clk"] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name memory_clock -net_name memory_clock
+  puts [format "cts: %s clk on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Time ports from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+
+# Report the tree before repair
+set stage cts_tree
+source flow/common/clock_report.tcl
+
+# Repair setup
+puts "cts: repairing setup"
+repair_timing -setup -setup_margin $setup_margin
+
+# Free scan_en for hold repair of the shift paths
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold
+# The memory margin sits on the clock pins, over the SDC's 10 ps.
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set memory_clock_pins [get_pins -of_objects $memories -filter "name == clk"]
+unset_dont_use $hold_cells
+set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
+puts "cts: repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair the slew of hold buffers on long nets
+# Hold buffers on the tables' shared write data drive both tables, 60 um apart. Each round of repair moves a few
+# ends back over the line, so slew and hold take turns.
+foreach round {1 2 3} {
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
+}
+unset_clock_uncertainty -hold $memory_clock_pins
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+
+# Report hold into the memories
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]
+report_checks -path_delay min -corner $hold_corner -to $memory_inputs -digits 1 > $report_dir/cts_memory_hold.rpt
+
+# Legalize
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report and save
+estimate_parasitics -placement
+set stage cts
+source flow/common/clock_report.tcl
+source flow/common/timing_report.tcl
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+puts "cts: wrote $build_dir/cts.odb"

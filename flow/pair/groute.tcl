@@ -1,0 +1,55 @@
+# Port pair global route
+
+source flow/pair/settings.tcl
+source flow/pair/route_settings.tcl
+read_db $build_dir/cts.odb
+source flow/common/corners.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route on the gcell grid
+puts "groute: routing"
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+
+# Report the first routes
+estimate_parasitics -global_routing
+set stage groute_first
+source flow/common/timing_report.tcl
+
+# Repair setup on the global routes
+global_route -start_incremental
+puts "groute: repairing setup"
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold with scan_en free and the memory margin
+unset_case_analysis [get_ports scan_en]
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set memory_clock_pins [get_pins -of_objects $memories -filter "name == clk"]
+set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
+unset_dont_use $hold_cells
+puts "groute: repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+unset_clock_uncertainty -hold $memory_clock_pins
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize and route the changed nets
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
+
+# Report and save
+estimate_parasitics -global_routing
+set stage groute
+source flow/common/clock_report.tcl
+source flow/common/timing_report.tcl
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]
+report_checks -path_delay min -corner $hold_corner -to $memory_inputs -digits 1 > $report_dir/groute_memory_hold.rpt
+write_db $build_dir/groute.odb
+write_def $build_dir/groute.def
+puts "groute: wrote $build_dir/groute.odb"
