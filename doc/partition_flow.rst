@@ -142,11 +142,11 @@ line. The SDC's derates (5% on cells and nets, 10% on the typical-only macros) a
 timing across the macros are estimates. ``check_placement`` and ``check_power_grid`` on both supply nets
 stop the stage if they fail.
 
-The stages after ``place`` write the same reports under their own names (``cts_*``, ``groute_*``,
-``route_*``), and also ``*_skew.rpt`` (``report_clock_skew``), ``*_latency.rpt`` (the mean, least and greatest
-clock arrival at the registers of each clock and corner, by the SDC's own helper) and ``*_memory_hold.rpt`` (hold
-into the banks and tables). ``cts_tree_*`` reports the tree before any repair, and ``groute_first`` and
-``route_first`` the timing before each stage's repair.
+The stages after ``place`` write the same reports under their own names (``cts_*``, ``groute_*``, ``route_*``),
+print the shift mode's hold at both corners, and also write ``*_skew.rpt`` (``report_clock_skew``),
+``*_latency.rpt`` (the mean, least and greatest clock arrival at the registers of each clock and corner, by the
+SDC's own helper) and ``*_memory_hold.rpt`` (hold into the banks and tables). ``cts_tree_*`` reports the tree
+before any repair, and ``groute_first`` and ``route_first`` the timing before each stage's repair.
 
 Clock tree and routing
 ======================
@@ -165,10 +165,11 @@ builder would give them a tree of their own ahead of the registers, and are then
 of the register tree, each behind a BUFx4f of its own. After the tree the SDC is read again with
 ``::clock_tree_built`` set, so that port budgets count from the mean clock arrival.
 
-Repair. Setup is repaired at the slow corner and hold at the fast one, with ``scan_en`` freed for the hold
-repair so that the shift paths get their buffers, a hold margin of 5 ps everywhere and 50 ps more at the
-memories' inputs (as uncertainty on their clock pins while hold is repaired), and the kit's HB delay cells
-allowed. Hold repair is followed by repair of slew: hold buffers on the tables' shared write data drive both
+Repair. Setup is repaired at the slow corner and hold at both. The stages after ``place`` load the shift SDC
+as a second mode at both corners (``flow/pair/shift_mode.tcl``), since shift times ``clk`` and ``ring_clk``
+together and its hold ends (the ring node's crossings and the chains' passes between the trees) are false in the
+functional mode. Hold repair keeps a margin of 5 ps everywhere and 50 ps more at the memories' inputs (as
+uncertainty on their clock pins while hold is repaired), with the kit's HB delay cells allowed. Hold repair is followed by repair of slew: hold buffers on the tables' shared write data drive both
 tables, 60 um apart. The global route stage repairs setup and hold again on the routes, and the route stage
 hold once more on the extracted wires, routing the changed nets again.
 

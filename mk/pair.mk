@@ -6,10 +6,12 @@ PAIR_CPUS ?= 7-14
 PAIR_THREADS ?= 8
 PAIR_RTL ?= rtl/ramie_pkg.sv $(filter-out rtl/ramie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PAIR_SDC ?= constraints/port_pair.func.sdc
+PAIR_SHIFT_SDC ?= constraints/port_pair.shift.sdc
 PAIR_PIN = taskset -c $(PAIR_CPUS)
 PAIR_KIT = $(FLOW_HOME)/platforms/asap7
 PAIR_SETTINGS = flow/pair/settings.tcl flow/common/corners.tcl
 PAIR_ENV = PAIR_BUILD=$(PAIR_BUILD) PAIR_NETLIST=$(PAIR_BUILD)/synth.v PAIR_SDC=$(PAIR_SDC)
+PAIR_ROUTE_ENV = $(PAIR_ENV) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_HOOKS=$(PAIR_HOOKS)
 PAIR_CELL_LEFS = $(PAIR_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PAIR_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 PAIR_BANK_LEF = $(PAIR_KIT)/lef/fakeram_256x128.lef
 PAIR_TABLE_LEF = $(PAIR_KIT)/lef/fakeram7_64x28.lef
@@ -81,29 +83,32 @@ $(PAIR_BUILD)/place.odb: $(PAIR_BUILD)/place.sum
 
 # Output buffers, clock tree, hold repair
 $(PAIR_BUILD)/cts.sum: $(PAIR_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/cts.tcl \
+	@$(STAMP) $@ $(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl \
+	  flow/pair/shift_mode.tcl flow/pair/cts.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PAIR_HOOKS) tools/flow.mk tools/flow_route.mk
 
 $(PAIR_BUILD)/cts.odb: $(PAIR_BUILD)/cts.sum
-	$(PAIR_ENV) PAIR_HOOKS=$(PAIR_HOOKS) $(PAIR_PIN) $(PAIR_PNR) flow/pair/cts.tcl 2>&1 | tee $(PAIR_BUILD)/cts.log
+	$(PAIR_ROUTE_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/cts.tcl 2>&1 | tee $(PAIR_BUILD)/cts.log
 	test -f $@
 
 # Global route
 $(PAIR_BUILD)/groute.sum: $(PAIR_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/groute.tcl \
+	@$(STAMP) $@ $(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl \
+	  flow/pair/shift_mode.tcl flow/pair/groute.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow.mk
 
 $(PAIR_BUILD)/groute.odb: $(PAIR_BUILD)/groute.sum
-	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/groute.tcl 2>&1 | tee $(PAIR_BUILD)/groute.log
+	$(PAIR_ROUTE_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/groute.tcl 2>&1 | tee $(PAIR_BUILD)/groute.log
 	test -f $@
 
 # Detailed route
 $(PAIR_BUILD)/route.sum: $(PAIR_BUILD)/groute.odb FORCE
-	@$(STAMP) $@ $(PAIR_BUILD)/groute.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/route.tcl \
+	@$(STAMP) $@ $(PAIR_BUILD)/groute.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl \
+	  flow/pair/shift_mode.tcl flow/pair/route.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow.mk
 
 $(PAIR_BUILD)/route.odb: $(PAIR_BUILD)/route.sum
-	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/route.tcl 2>&1 | tee $(PAIR_BUILD)/route.log
+	$(PAIR_ROUTE_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/route.tcl 2>&1 | tee $(PAIR_BUILD)/route.log
 	test -f $@
 
 # Fill
@@ -111,7 +116,7 @@ $(PAIR_BUILD)/final.sum: $(PAIR_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(PAIR_BUILD)/route.odb $(PAIR_SETTINGS) flow/pair/route_settings.tcl flow/pair/final.tcl tools/flow.mk
 
 $(PAIR_BUILD)/final.odb: $(PAIR_BUILD)/final.sum
-	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/final.tcl 2>&1 | tee $(PAIR_BUILD)/final.log
+	$(PAIR_ROUTE_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/final.tcl 2>&1 | tee $(PAIR_BUILD)/final.log
 	test -f $@
 
 # GDS

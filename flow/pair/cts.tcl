@@ -5,6 +5,7 @@ source flow/pair/route_settings.tcl
 source $::env(PAIR_HOOKS)
 read_db $build_dir/place.odb
 source flow/common/corners.tcl
+set_mode func
 read_sdc $sdc_file
 set_max_fanout $max_fanout [current_design]
 source $platform/setRC.tcl
@@ -129,6 +130,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
+source flow/pair/shift_mode.tcl
 estimate_parasitics -placement
 
 # Report the tree before repair
@@ -138,9 +140,6 @@ source flow/common/clock_report.tcl
 # Repair setup
 puts "cts: repairing setup"
 repair_timing -setup -setup_margin $setup_margin
-
-# Free scan_en for hold repair of the shift paths
-unset_case_analysis [get_ports scan_en]
 
 # Repair hold
 # The memory margin sits on the clock pins, over the SDC's 10 ps.
@@ -160,7 +159,6 @@ foreach round {1 2 3} {
 }
 unset_clock_uncertainty -hold $memory_clock_pins
 set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
 
 # Report hold into the memories
 set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]
@@ -178,6 +176,7 @@ estimate_parasitics -placement
 set stage cts
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+report_shift_hold $stage
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
 puts "cts: wrote $build_dir/cts.odb"

@@ -4,10 +4,12 @@ source flow/pair/settings.tcl
 source flow/pair/route_settings.tcl
 read_db $build_dir/cts.odb
 source flow/common/corners.tcl
+set_mode func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
+source flow/pair/shift_mode.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -19,14 +21,14 @@ global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set stage groute_first
 source flow/common/timing_report.tcl
+report_shift_hold $stage
 
 # Repair setup on the global routes
 global_route -start_incremental
 puts "groute: repairing setup"
 repair_timing -setup -setup_margin $setup_margin
 
-# Repair hold with scan_en free and the memory margin
-unset_case_analysis [get_ports scan_en]
+# Repair hold in both modes, with the memory margin
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set memory_clock_pins [get_pins -of_objects $memories -filter "name == clk"]
 set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
@@ -35,7 +37,6 @@ puts "groute: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 unset_clock_uncertainty -hold $memory_clock_pins
-set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and route the changed nets
 detailed_placement
@@ -48,6 +49,7 @@ estimate_parasitics -global_routing
 set stage groute
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+report_shift_hold $stage
 set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]
 report_checks -path_delay min -corner $hold_corner -to $memory_inputs -digits 1 > $report_dir/groute_memory_hold.rpt
 write_db $build_dir/groute.odb

@@ -4,10 +4,12 @@ source flow/pair/settings.tcl
 source flow/pair/route_settings.tcl
 read_db $build_dir/groute.odb
 source flow/common/corners.tcl
+set_mode func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
+source flow/pair/shift_mode.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules $platform/rcx_patterns.rules
@@ -23,10 +25,10 @@ write_spef $build_dir/route_first.spef
 read_spef $build_dir/route_first.spef
 set stage route_first
 source flow/common/timing_report.tcl
+report_shift_hold $stage
 
-# Repair hold with scan_en free and the memory margin
+# Repair hold in both modes, with the memory margin
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set memory_clock_pins [get_pins -of_objects $memories -filter "name == clk"]
 set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
@@ -35,7 +37,6 @@ puts "route: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 unset_clock_uncertainty -hold $memory_clock_pins
-set_case_analysis 0 [get_ports scan_en]
 
 # Place and route the new cells
 detailed_placement
@@ -63,5 +64,6 @@ read_spef $build_dir/route.spef
 set stage route
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
+report_shift_hold $stage
 report_checks -path_delay min -corner $hold_corner -to [get_pins -of_objects $memories -filter "direction == input && name != clk"] \
   -digits 1 > $report_dir/route_memory_hold.rpt

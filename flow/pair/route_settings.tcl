@@ -2,6 +2,9 @@
 
 # Kept apart from settings.tcl so that the stages up to placement do not run again for these
 
+# Scan shift constraints
+set shift_sdc_file $::env(PAIR_SHIFT_SDC)
+
 # Output ports
 set output_buffer BUFx6f_ASAP7_75t_L
 set input_buffer BUFx2_ASAP7_75t_L
