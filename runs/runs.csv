@@ -7,3 +7,6 @@ top-place-03,ramie_xsw,detailed placement,5adb06f,-33.0,-63.8,-11.7,0.0983,,1890
 top-place-04,ramie_xsw,detailed placement,55ad145,-22.8,-27.0,-13.1,0.0993,,189032.4,16481.8,111182,global placement for wire length instead of timing-driven; kept
 top-place-05,ramie_xsw,detailed placement,533bed2,-35.7,-422.6,-18.8,0.0995,,189032.4,14738.3,108015,M5 and M6 straps at 5.4 um for the 2% drop budget; allocator head selection now among the failing ends
 top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277.8,12031.7,76580,PATH_SLOTS = 8 with partition views from the rebuilt partition; every setup end met; allocator and path state at mid-height
+pair-cts-01,port_pair,clock tree,8c1176b,14.5,0.0,4.7,,,25082.3,9766.9,50455,port buffers and clock trees with the memories on the register tree behind their own buffers; hold repaired in the functional and shift modes; register spread 37.4 ps slow and 19.4 ps fast
+pair-groute-01,port_pair,global route,8c1176b,30.6,0.0,7.2,0,,25082.3,9859.7,52015,no overflow after five rerouting rounds without layer adjustment; bank address paths at -19.3 ps on the first routes repaired
+pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack and electrical pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
