@@ -1945,12 +1945,246 @@ package ramie_tb_pkg;
       check_counters({0, 2, 3, 5, 6});
     endtask
 
+    // Every slot of every adapter, on ingress HopID 32+s and egress HopID 8a+s
+    function int slot_egress(int a, int s, int round);
+      return (a + 1 + (s + round) % 7) % ADAPTERS;
+    endfunction
+
+    function int slot_hop(int s);
+      return 32 + s;
+    endfunction
+
+    // Point every slot at its egress for the round by table writes alone
+    task route_slots(int round);
+      ring_access batch[$];
+      paths.delete();
+      for (int a = 0; a < ADAPTERS; a++)
+        for (int s = 0; s < PATH_SLOTS; s++)
+          plan_path(a, slot_hop(s), slot_egress(a, s, round), 8 * a + s, s, 0, 1, 2, 0);
+      foreach (planned[i])
+        batch.push_back(ring_write(pair_hop(planned[i].ingress), table_address(planned[i].ingress, planned[i].hop),
+                                   table_word(1'b1, planned[i].egress, planned[i].egress_hop, planned[i].slot, 0, 1)));
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      foreach (planned[i]) adopt_path(planned[i]);
+      planned.delete();
+    endtask
+
+    function int_list paths_on(int slots[$]);
+      int_list chosen;
+      foreach (paths[i]) if (paths[i].slot inside {slots}) chosen.push_back(i);
+      return chosen;
+    endfunction
+
+    // Load the credit counters of the given paths, and give each link partner room for as many packets
+    task load_credits(int chosen[$], int count);
+      ring_access batch[$];
+      foreach (chosen[i]) begin
+        paths[chosen[i]].tx_credits = count;
+        partner_capacity[paths[chosen[i]].egress][paths[chosen[i]].egress_hop] = count;
+        batch.push_back(ring_write(TOP_HOP, credit_address(paths[chosen[i]].ingress, paths[chosen[i]].slot), 32'(count)));
+      end
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+    endtask
+
+    // Link partners keep their credits while software reloads the counters
+    function void partners_keep_credits();
+      for (int e = 0; e < ADAPTERS; e++) begin
+        returns_on[e] = 1'b0;
+        returns[e].clear();
+        for (int h = 0; h < HOPS; h++) partner_used[e][h] = 0;
+      end
+    endfunction
+
+    task wait_outstanding(int left, int limit = 20000);
+      longint start = cycle;
+      while (outstanding > left || sending_any()) begin
+        step(4);
+        if (cycle - start > limit) begin
+          fail($sformatf("%0d packets undelivered after %0d cycles, expected %0d", outstanding, limit, left));
+          return;
+        end
+      end
+    endtask
+
+    function bit sending_any();
+      for (int a = 0; a < ADAPTERS; a++) if (sending[a] != null || send_queue[a].size() > 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task wait_all_sent();
+      for (int a = 0; a < ADAPTERS; a++) wait_sent(a);
+    endtask
+
+    // Slot status and refused table writes of slots that hold packets
+    // Each slot's owner tries a new egress, and with intruders an unused HopID tries to take the slot.
+    task check_slots_held(int chosen[$], bit busy, int queued, bit intruders);
+      ring_access reads[$];
+      ring_access writes[$];
+      foreach (chosen[i]) begin
+        path_t path = paths[chosen[i]];
+        reads.push_back(ring_read(pair_hop(path.ingress), slot_address(path.ingress, path.slot)));
+        writes.push_back(ring_write(pair_hop(path.ingress), table_address(path.ingress, path.hop),
+                                    table_word(1'b1, (path.egress + 1) % ADAPTERS, path.egress_hop, path.slot, 0, 1)));
+        if (intruders)
+          writes.push_back(ring_write(pair_hop(path.ingress), table_address(path.ingress, path.hop + 16),
+                                      table_word(1'b1, path.egress, path.egress_hop, path.slot, 0, 1)));
+      end
+      ring_run(reads);
+      ring_run(writes);
+      foreach (chosen[i])
+        expect_read(reads[i], {15'b0, 1'b1, 2'b0, 6'(paths[chosen[i]].hop), 2'b0, busy, 5'(queued)}, 32'h0001_3f3f);
+      foreach (writes[i]) expect_status(writes[i], ST_ERROR);
+    endtask
+
+    // Every adapter's queue memory is free again
+    task check_free_blocks();
+      ring_access batch[$];
+      for (int a = 0; a < ADAPTERS; a++) batch.push_back(ring_read(pair_hop(a), counter_address(a, FREE_BLOCKS)));
+      ring_run(batch);
+      foreach (batch[a]) expect_read(batch[a], BLOCKS);
+    endtask
+
+    task test_every_slot();
+      int all_slots[$];
+      int chosen[$];
+      ring_access batch[$];
+      tb_packet held[$];
+      for (int s = 0; s < PATH_SLOTS; s++) all_slots.push_back(s);
+
+      // Two 256-byte packets in every slot, then one credit per path: each path sends only the packet it has a
+      // credit for, and over the rounds each slot of each adapter reaches every other egress
+      for (int round = 0; round < ADAPTERS - 1; round++) begin
+        $display("[%0d] every_slot: round %0d, two packets held in each of %0d slots", cycle, round,
+                 ADAPTERS * PATH_SLOTS);
+        route_slots(round);
+        chosen = paths_on(all_slots);
+        partners_keep_credits();
+        foreach (chosen[i])
+          for (int j = 0; j < 2; j++) queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 256));
+        wait_all_sent();
+        step(40);
+        if (round == 0) check_slots_held(chosen, 1'b0, 2, 1'b1);
+        load_credits(chosen, 1);
+        wait_outstanding(chosen.size());
+        step(100);
+        partners_keep_credits();
+        load_credits(chosen, 1);
+        wait_outstanding(0);
+        partners_keep_credits();
+      end
+      drain();
+
+      // Seven ingresses stream into one egress at a time
+      $display("[%0d] every_slot: every egress in turn takes 256-byte streams from the other seven", cycle);
+      chosen = paths_on(all_slots);
+      load_credits(chosen, 12);
+      for (int e = 0; e < ADAPTERS; e++) begin
+        for (int a = 0; a < ADAPTERS; a++) begin
+          int hops[$];
+          foreach (paths[i]) if (paths[i].ingress == a && paths[i].egress == e) hops.push_back(paths[i].hop);
+          if (hops.size() > 0) set_auto(a, hops, 256, 256);
+        end
+        step(300);
+        for (int a = 0; a < ADAPTERS; a++) auto_on[a] = 1'b0;
+        wait_outstanding(0);
+      end
+      load_credits(chosen, 0);
+      partners_keep_credits();
+      drain();
+
+      // Second packet at each offset from the first, on every slot
+      $display("[%0d] every_slot: a one-beat and a two-beat packet on each slot, the second 1 to 14 cycles after the first",
+               cycle);
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        chosen = paths_on(single(s));
+        load_credits(chosen, 28);
+        for (int offset = 1; offset <= 14; offset++) begin
+          foreach (chosen[i]) begin
+            tb_packet second = make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 16);
+            second.gaps[0] = offset - 1;
+            queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 0));
+            queue_packet(second);
+          end
+          wait_outstanding(0);
+          step(20);
+        end
+        partners_keep_credits();
+      end
+      drain();
+      check_free_blocks();
+
+      // Twenty-five 256-byte packets, all that an adapter's memory holds, on one path while its egress has no credit
+      $display("[%0d] every_slot: twenty-five packets queued on each slot in turn", cycle);
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        chosen = paths_on(single(s));
+        foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].slot == s ? 25 : 0;
+        foreach (chosen[i])
+          for (int j = 0; j < 25; j++) queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 256));
+        wait_all_sent();
+        step(40);
+        batch.delete();
+        foreach (chosen[i]) begin
+          path_t path = paths[chosen[i]];
+          batch.push_back(ring_read(pair_hop(path.ingress), slot_address(path.ingress, s)));
+          batch.push_back(ring_read(TOP_HOP, path_status_address(path.ingress, s)));
+        end
+        ring_run(batch);
+        foreach (chosen[i]) begin
+          path_t path = paths[chosen[i]];
+          expect_read(batch[2 * i], {15'b0, 1'b1, 2'b0, 6'(path.hop), 2'b0, 1'b0, 5'd25}, 32'h0001_3f3f);
+          expect_read(batch[2 * i + 1], {18'b0, 3'(path.egress), 1'b1, 5'd17, 5'd25}, 32'h0000_3fff);
+        end
+        load_credits(chosen, 25);
+        wait_outstanding(0);
+        partners_keep_credits();
+        foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].rx_credits;
+      end
+      drain();
+
+      // A packet paused inside by its sender is being read, and its slot refuses a new entry
+      $display("[%0d] every_slot: slot status while each slot's packet waits for its sender", cycle);
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        chosen = paths_on(single(s));
+        load_credits(chosen, 1);
+        held.delete();
+        foreach (chosen[i]) begin
+          tb_packet p = make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 256);
+          p.gaps[4] = 2000;
+          held.push_back(p);
+          queue_packet(p);
+        end
+        step(60);
+        check_slots_held(chosen, 1'b1, 0, 1'b0);
+        foreach (held[i])
+          if (held[i].delivered) fail($sformatf("%s slot %0d: packet out before its slot status was read",
+                                               name_of[held[i].ingress], s));
+        wait_outstanding(0);
+        partners_keep_credits();
+      end
+      drain();
+
+      // Frames to every node while the core is in reset return BUSY and start nothing
+      $display("[%0d] every_slot: ring reads of every node during a core reset", cycle);
+      request_core_reset(8 * core_reset_minimum());
+      step(80);
+      batch.delete();
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, 16'hf000));
+      ring_run(batch);
+      for (int node = 0; node < RING_NODES; node++)
+        expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
+      wait_core_ready();
+      $display("[%0d] every_slot: core reset ended", cycle);
+    endtask
+
     // Watchdog
     // Stop a run that fails too often or runs too long
     task watchdog();
       int limit = 60000;
       void'($value$plusargs("test=%s", test_name));
       if (test_name inside {"ring_burst", "random", "resets"}) limit = 100000;
+      if (test_name == "every_slot") limit = 400000;
       void'($value$plusargs("max_cycles=%d", limit));
       forever begin
         step(256);
@@ -2022,6 +2256,7 @@ package ramie_tb_pkg;
         "ring_burst": test_ring_burst();
         "path_moves": test_path_moves();
         "random": test_random();
+        "every_slot": test_every_slot();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
