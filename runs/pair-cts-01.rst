@@ -1,7 +1,7 @@
 pair-cts-01: clock trees, port buffers and hold repair
 =====================================================
 
-The first clock tree stage of the partition (``make pair-cts``, about 70 s). It buffers the ports, builds the
+The first clock tree stage of the partition (``make pair-cts``, about 65 s). It buffers the ports, builds the
 trees of ``clk`` and ``ring_clk`` with clock wires estimated on M5, hangs the banks and tables on the register tree,
 reads the SDC again against the built tree and repairs setup and then hold, in the functional and the shift mode.
 

@@ -1,7 +1,7 @@
 pair-groute-01: global route
 ============================
 
-The first global route of the partition (``make pair-groute``, about 25 s), on M2 to M6 for signals and M4 to M6
+The first global route of the partition (``make pair-groute``, about 40 s), on M2 to M6 for signals and M4 to M6
 for clocks, from the clock tree of pair-cts-01. It routes, times on the routes in both modes, repairs setup and
 hold, places the new cells and routes the changed nets again in the same session.
 

@@ -1,7 +1,7 @@
 pair-route-01: detailed route, fill and GDS
 ===========================================
 
-The first detailed route of the partition (``make pair-route``, about 60 s on 8 threads), then fill and the GDS
+The first detailed route of the partition (``make pair-route``, about 50 s on 8 threads), then fill and the GDS
 merge (``make pair-gds``, 6 s). The route stage routes the global routes of pair-groute-01, extracts, repairs hold
 in both modes on the extracted wires, routes the changed nets again and extracts once more for the report.
 
@@ -12,7 +12,8 @@ lost 7 ps on the extracted wires and got it back.
 
 A sign-off run of an earlier layout of this flow, with ``scan_en`` freed in the functional mode but the shift SDC
 not read, passed placement, grid, electrical and routing, and failed only hold in the shift mode (pair-cts-01 tells
-why). On this layout sign-off's slack and electrical checks pass in both modes at SS, TT and FF.
+why). On this layout sign-off's slack, electrical and clocks checks pass, in both modes at SS, TT and FF. The
+clocks check (built tree, register clock slew, port registers near the mean arrival) took 25 minutes.
 
 Report lines::
 
@@ -25,6 +26,7 @@ Report lines::
   route: shift hold WNS 25.5 ps (slow), 8.7 ps (fast)
   PASS  electrical   13 of 13 items passed, 267 s
   PASS  slack        36 of 36 items passed, 268 s
+  PASS  clocks       16 of 16 items passed, 1489 s
 
 =================================  ==================  ==================  ==================
 Figure                             global route        detailed route      sign-off
@@ -48,7 +50,7 @@ The fill stage places 298,000 filler cells (FILLERxp5 and FILLER, both threshold
 supplies. ``final.gds`` holds the kit's cell layouts; the fakeram macros have no layout in the kit and stay empty
 cells. The picture is ``runs/pair-route-01.png`` (cells and macros, without the metal).
 
-Not checked: sign-off's clocks check had not ended when this was written; drc and lvs on the GDS, antenna, power,
-ir and the logic checks were not run; the partition's timing views and abstract are not written yet, so the top
+Not checked: drc and lvs on the GDS, antenna, power, ir and the logic checks were not run on this layout (placement,
+grid and routing passed on the earlier one); the partition's timing views and abstract are not written yet, so the top
 still times the placed partition. The worst setup end, ``scan_out[7]`` from the last ``ring_clk`` flop of chain 7,
 takes its shift hold buffers out of a 426 ps functional budget; every other end has +89 ps or more.

@@ -9,4 +9,4 @@ top-place-05,ramie_xsw,detailed placement,533bed2,-35.7,-422.6,-18.8,0.0995,,189
 top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277.8,12031.7,76580,PATH_SLOTS = 8 with partition views from the rebuilt partition; every setup end met; allocator and path state at mid-height
 pair-cts-01,port_pair,clock tree,8c1176b,14.5,0.0,4.7,,,25082.3,9766.9,50455,port buffers and clock trees with the memories on the register tree behind their own buffers; hold repaired in the functional and shift modes; register spread 37.4 ps slow and 19.4 ps fast
 pair-groute-01,port_pair,global route,8c1176b,30.6,0.0,7.2,0,,25082.3,9859.7,52015,no overflow after five rerouting rounds without layer adjustment; bank address paths at -19.3 ps on the first routes repaired
-pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack and electrical pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
+pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack, electrical and clocks pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
