@@ -15,11 +15,12 @@ PAIR_ROUTE_ENV = $(PAIR_ENV) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_HOOKS=$(PAIR_
 PAIR_CELL_LEFS = $(PAIR_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PAIR_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 PAIR_BANK_LEF = $(PAIR_KIT)/lef/fakeram_256x128.lef
 PAIR_TABLE_LEF = $(PAIR_KIT)/lef/fakeram7_64x28.lef
+PAIR_VIEWS = $(PAIR_BUILD)/port_pair.lef $(foreach corner,slow typical fast,$(PAIR_BUILD)/port_pair_$(corner).lib)
 
 LEVEL_RESULTS += pair-place pair-picture
 
 .PHONY: pair pair-synth pair-floorplan pair-global pair-place pair-picture pair-clean
-.PHONY: pair-cts pair-groute pair-route pair-final pair-gds pair-groute-picture pair-route-picture
+.PHONY: pair-cts pair-groute pair-route pair-final pair-gds pair-groute-picture pair-route-picture pair-views
 pair: pair-place pair-picture
 pair-synth: $(PAIR_BUILD)/synth.v
 pair-floorplan: $(PAIR_BUILD)/floorplan.odb
@@ -31,6 +32,7 @@ pair-groute: $(PAIR_BUILD)/groute.odb
 pair-route: $(PAIR_BUILD)/route.odb
 pair-final: $(PAIR_BUILD)/final.odb
 pair-gds: $(PAIR_BUILD)/final.gds
+pair-views: $(PAIR_VIEWS)
 pair-groute-picture: $(PAIR_BUILD)/groute.png
 pair-route-picture: $(PAIR_BUILD)/route.png
 
@@ -126,6 +128,24 @@ $(PAIR_BUILD)/gds.sum: $(PAIR_BUILD)/final.odb FORCE
 $(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/gds.sum
 	PAIR_BUILD=$(PAIR_BUILD) PAIR_GDS_TECH=$(PAIR_GDS_TECH) PAIR_GDS_CELLS="$(PAIR_GDS_CELLS)" $(PAIR_PIN) $(PAIR_GDS) \
 	  2>&1 | tee $(PAIR_BUILD)/gds.log
+	test -f $@
+
+# Views for the top
+# Abstract and timing views of the routed partition, each corner's in a session of its own. The view SDC drops
+# set_driving_cell, which the timing model would count into every arc.
+$(PAIR_BUILD)/views.sum: $(PAIR_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(PAIR_BUILD)/final.odb $(PAIR_BUILD)/route.spef $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/views.tcl \
+	  flow/common/clock_report.tcl tools/flow.mk
+
+$(PAIR_BUILD)/port_pair_views.sdc: $(PAIR_BUILD)/views.sum
+	grep -v '^ *set_driving_cell' $(PAIR_SDC) > $@
+
+$(PAIR_BUILD)/port_pair_%.lib: $(PAIR_BUILD)/port_pair_views.sdc
+	$(PAIR_ENV) PAIR_VIEW_CORNER=$* PAIR_VIEW_SDC=$< $(PAIR_PIN) $(PAIR_PNR) flow/pair/views.tcl 2>&1 \
+	  | tee $(PAIR_BUILD)/views_$*.log
+	test -f $@
+
+$(PAIR_BUILD)/port_pair.lef: $(PAIR_BUILD)/port_pair_typical.lib
 	test -f $@
 
 # Picture of the placed partition

@@ -6,8 +6,6 @@ TOP_CPUS ?= 3-6
 TOP_THREADS ?= 4
 TOP_RTL ?= rtl/ramie_pkg.sv $(filter-out rtl/ramie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC ?= constraints/ramie_xsw.func.sdc
-TOP_PAIR_BUILD ?= build/port_pair
-TOP_PAIR_SDC ?= constraints/port_pair.func.sdc
 TOP_PIN = taskset -c $(TOP_CPUS)
 TOP_KIT = $(FLOW_HOME)/platforms/asap7
 TOP_SETTINGS = flow/top/settings.tcl flow/top/floorplan.toml flow/common/corners.tcl
@@ -28,30 +26,13 @@ top-place: $(TOP_BUILD)/place.odb
 top-picture: $(TOP_BUILD)/place.png
 
 # Partition views
-# The partition's own views win; else an abstract and timing views of its placed database, which make brings up
-# to date first.
-$(TOP_VIEWS)/views.sum: $(TOP_PAIR_BUILD)/place.odb FORCE
-	@$(STAMP) $@ flow/top/views.tcl $(TOP_PAIR_SDC) $(TOP_PAIR_BUILD)/place.odb \
-	  $(wildcard $(TOP_PAIR_BUILD)/port_pair.lef $(TOP_PAIR_BUILD)/port_pair_slow.lib $(TOP_PAIR_BUILD)/port_pair_fast.lib)
+# Copies of the routed partition's abstract and timing views, which make brings up to date first.
+$(TOP_VIEWS)/views.sum: $(PAIR_VIEWS) FORCE
+	@$(STAMP) $@ $(PAIR_VIEWS)
 
 $(TOP_VIEWS)/port_pair.lef: $(TOP_VIEWS)/views.sum
-	rm -f $(TOP_VIEWS)/port_pair*.lib
-	if [ -f $(TOP_PAIR_BUILD)/port_pair.lef ]; then \
-	  echo "views: the partition's own views"; \
-	  cp $(TOP_PAIR_BUILD)/port_pair.lef $@.new; \
-	  for corner in slow fast; do \
-	    if [ -f $(TOP_PAIR_BUILD)/port_pair_$$corner.lib ]; then cp $(TOP_PAIR_BUILD)/port_pair_$$corner.lib $(TOP_VIEWS)/; fi; \
-	  done; \
-	else \
-	  echo "views: abstract and timing views of $(TOP_PAIR_BUILD)/place.odb"; \
-	  grep -v '^ *set_driving_cell' $(TOP_PAIR_SDC) > $(TOP_VIEWS)/port_pair_views.sdc; \
-	  for corner in slow fast; do \
-	    TOP_VIEW_CORNER=$$corner TOP_PAIR_DB=$(TOP_PAIR_BUILD)/place.odb TOP_VIEWS=$(TOP_VIEWS) \
-	      TOP_PAIR_VIEW_SDC=$(TOP_VIEWS)/port_pair_views.sdc \
-	      $(TOP_PIN) $(TOP_PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log; \
-	  done; \
-	fi
-	mv $@.new $@
+	cp $(PAIR_VIEWS) $(TOP_VIEWS)/
+	touch $@
 
 # Synthesis with the partition as a black box
 $(TOP_BUILD)/synth.sum: $(TOP_VIEWS)/port_pair.lef FORCE
