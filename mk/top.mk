@@ -6,6 +6,7 @@ TOP_CPUS ?= 3-6
 TOP_THREADS ?= 4
 TOP_RTL ?= rtl/ramie_pkg.sv $(filter-out rtl/ramie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC ?= constraints/ramie_xsw.func.sdc
+TOP_SHIFT_SDC ?= constraints/ramie_xsw.shift.sdc
 TOP_PIN = taskset -c $(TOP_CPUS)
 TOP_KIT = $(FLOW_HOME)/platforms/asap7
 TOP_SETTINGS = flow/top/settings.tcl flow/top/floorplan.toml flow/common/corners.tcl
@@ -13,10 +14,13 @@ TOP_VIEWS = $(TOP_BUILD)/views
 TOP_CELL_LEFS = $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_BANK_LEF = $(TOP_KIT)/lef/fakeram_256x128.lef
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS)
+TOP_ROUTE_ENV = $(TOP_ENV) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_HOOKS=$(TOP_HOOKS)
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) flow/top/route_settings.tcl flow/top/shift_mode.tcl flow/top/partition_clock.tcl
 
 LEVEL_RESULTS += top-place top-picture
 
 .PHONY: top top-synth top-views top-floorplan top-global top-place top-picture top-clean
+.PHONY: top-cts top-groute top-route top-final top-gds top-route-picture
 top: top-place top-picture
 top-synth: $(TOP_BUILD)/synth.v
 top-views: $(TOP_VIEWS)/port_pair.lef
@@ -24,6 +28,12 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-global: $(TOP_BUILD)/global.odb
 top-place: $(TOP_BUILD)/place.odb
 top-picture: $(TOP_BUILD)/place.png
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-route-picture: $(TOP_BUILD)/route.png
 
 # Partition views
 # Copies of the routed partition's abstract and timing views, which make brings up to date first.
@@ -86,6 +96,60 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/common/picture.tcl
 	  $(TOP_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
 	test -f $@
 
+# Clock tree with the banks on the register tree, setup and hold repair
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/cts.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(TOP_HOOKS) tools/flow_top.mk
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
+	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log
+	test -f $@
+
+# Global route
+$(TOP_BUILD)/groute.sum: $(TOP_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/groute.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow_top.mk
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sum
+	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/groute.tcl 2>&1 | tee $(TOP_BUILD)/groute.log
+	test -f $@
+
+# Detailed route, extraction and hold repair
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/groute.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/route.tcl \
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow_top.mk
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
+	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+	test -f $@
+
+# Fill and supply checks
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/route.odb $(TOP_ROUTE_SETTINGS) flow/top/final.tcl tools/flow_top.mk
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
+	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log
+	test -f $@
+
+# GDS with the partitions' layout
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.odb $(PAIR_BUILD)/final.gds FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/final.odb $(PAIR_BUILD)/final.gds tools/top_gds.tcl tools/flow_top.mk
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
+	TOP_BUILD=$(TOP_BUILD) TOP_GDS_TECH=$(TOP_GDS_TECH) TOP_GDS_CELLS="$(TOP_GDS_CELLS)" $(TOP_PIN) $(TOP_GDS) \
+	  2>&1 | tee $(TOP_BUILD)/gds.log
+	test -f $@
+
+# Picture of the routed top
+$(TOP_BUILD)/route_picture.sum: $(TOP_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/route.def flow/common/picture.tcl
+
+$(TOP_BUILD)/route.png: $(TOP_BUILD)/route_picture.sum
+	PICTURE_DEF=$(TOP_BUILD)/route.def PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(TOP_CELL_LEFS) $(TOP_BANK_LEF) $(TOP_VIEWS)/port_pair.lef" QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(TOP_BUILD)/route_picture.log
+	test -f $@
+
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/views $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def \
-	  $(TOP_BUILD)/*.sum
+	  $(TOP_BUILD)/*.sum $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.gds

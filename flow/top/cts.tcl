@@ -1,0 +1,155 @@
+# Top clock tree
+
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source $::env(TOP_HOOKS)
+read_db $build_dir/place.odb
+source flow/common/corners.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $views_dir/port_pair_$corner.lib
+}
+set_mode func
+read_sdc $sdc_file
+set_max_fanout $max_fanout [current_design]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/top/partition_clock.tcl
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's estimate is 51 ohm/um, M5 has about a third of that.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Take the banks off the clock
+# The tree builder would give them a tree of their own, ahead of the registers. The partitions stay on it: their
+# views give the tree builder their insertion delays.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend memory_pins $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+puts "cts: took [expr {[llength $memory_pins] / 2}] bank clock pins off the tree"
+
+# Build the trees
+puts "cts: building the clock trees"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+
+# Find the leaf nets below a clock net that no further gate lies on
+proc ungated_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Hang each bank on the nearest leaf of its register tree, behind a buffer of its own
+# The banks sit behind their buffer's clock gate, so the leaves are sought below that gate's net.
+foreach {pin root} $memory_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [ungated_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  $pin connect $best
+  set name [[$pin getInst] getName]
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins -of_objects [get_cells $name] -filter "name == clk"] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name memory_clock -net_name memory_clock
+  puts [format "cts: %s clk on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Time ports from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+source flow/top/shift_mode.tcl
+estimate_parasitics -placement
+
+# Report the tree before repair
+set stage cts_tree
+source flow/common/clock_report.tcl
+report_partition_clocks $stage
+source flow/common/timing_report.tcl
+report_shift_hold $stage
+
+# Repair setup
+puts "cts: repairing setup"
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold in both modes, with the bank margin on their clock pins
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+set memory_clock_pins [get_pins -of_objects $memories -filter "name == clk"]
+unset_dont_use $hold_cells
+set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
+puts "cts: repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $memory_clock_pins
+set_dont_use $hold_cells
+
+# Legalize
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report and save
+estimate_parasitics -placement
+set stage cts
+source flow/common/clock_report.tcl
+report_partition_clocks $stage
+source flow/common/timing_report.tcl
+report_shift_hold $stage
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+puts "cts: wrote $build_dir/cts.odb"

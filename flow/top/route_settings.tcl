@@ -1,0 +1,26 @@
+# Top settings after placement
+
+# Kept apart from settings.tcl so that the stages up to placement do not run again for these
+
+# Scan shift constraints
+set shift_sdc_file $::env(TOP_SHIFT_SDC)
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set memory_clock_buffer BUFx4f_ASAP7_75t_L
+
+# Hold repair
+# The banks' inputs need about 50 ps of hold besides, which the stages put on their clock pins.
+set hold_margin 5
+set memory_hold_margin 50
+# The kit's delay cells, which the placement's cell list bars with all *xp* cells
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
+# Extraction
+set extraction_rules $platform/rcx_patterns.rules
+
+# Fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
