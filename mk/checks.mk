@@ -1,0 +1,69 @@
+# Project checks on the routed layouts
+
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 3
+CHECKS_TIMEOUT ?= 3600
+CHECKS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_TYPICAL_LIBS = $(foreach threshold,LVT SLVT,$(foreach group,AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz \
+  OA_@_nldm_211120.lib.gz SIMPLE_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib,\
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_$(subst @,$(threshold)_TT,$(group))))
+CHECKS_MODELS = $(CHECKS_BUILD)/cells.v sim/fakeram_256x128.sv sim/fakeram7_64x28.sv
+CHECKS_PAIR_NETLIST = $(CHECKS_BUILD)/port_pair.v
+CHECKS_TOP_NETLIST = $(CHECKS_BUILD)/ramie_xsw.v
+CHECKS_PAIR_LEF = $(PAIR_BUILD)/port_pair.lef
+
+.PHONY: scan-shift scan-shift-pair scan-shift-top
+
+# Require a file of a stage that these checks only read
+# The checks never run the stages: a missing layout fails here.
+CHECKS_REQUIRE = require() { for file in "$$@"; do \
+  [ -f "$$file" ] || { echo "checks: FAIL: missing $$file"; exit 1; }; done; }
+
+# Netlists of the routed layouts
+# Each is written again when its DEF is newer.
+$(CHECKS_PAIR_NETLIST): scripts/final_netlist.tcl FORCE
+	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)
+	@if [ ! -f $@ ] || [ $(PAIR_BUILD)/final.def -nt $@ ] || [ scripts/final_netlist.tcl -nt $@ ]; then \
+	  echo "checks: writing $@ from $(PAIR_BUILD)/final.def"; \
+	  NETLIST_DEF=$(PAIR_BUILD)/final.def NETLIST_OUT=$@.new \
+	    openroad -no_init -no_splash -exit scripts/final_netlist.tcl > $(CHECKS_BUILD)/port_pair_netlist.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/port_pair_netlist.log; exit 1; }; \
+	  mv $@.new $@; \
+	fi
+
+$(CHECKS_TOP_NETLIST): scripts/final_netlist.tcl FORCE
+	@$(CHECKS_REQUIRE); require $(TOP_BUILD)/final.def $(CHECKS_PAIR_LEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@if [ ! -f $@ ] || [ $(TOP_BUILD)/final.def -nt $@ ] || [ scripts/final_netlist.tcl -nt $@ ]; then \
+	  echo "checks: writing $@ from $(TOP_BUILD)/final.def"; \
+	  NETLIST_DEF=$(TOP_BUILD)/final.def NETLIST_OUT=$@.new NETLIST_LEFS=$(CHECKS_PAIR_LEF) \
+	    openroad -no_init -no_splash -exit scripts/final_netlist.tcl > $(CHECKS_BUILD)/ramie_xsw_netlist.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/ramie_xsw_netlist.log; exit 1; }; \
+	  mv $@.new $@; \
+	fi
+
+# Cell models from the kit's typical Liberty
+$(CHECKS_BUILD)/cells.v: scripts/liberty_models.py
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/liberty_models.py $(addprefix --lib ,$(CHECKS_TYPICAL_LIBS)) --out $@.new
+	mv $@.new $@
+
+# Scan shift
+# Each chain must flush a random pattern after its length, with the polarity its cells give.
+scan-shift: scan-shift-pair scan-shift-top
+
+scan-shift-pair: $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cells.v
+	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/scan_chains.json
+	python3 scripts/scan_shift.py --top port_pair --netlist $(CHECKS_PAIR_NETLIST) $(addprefix --model ,$(CHECKS_MODELS)) \
+	  --chains $(PAIR_BUILD)/scan_chains.json --build $(CHECKS_BUILD)/scan_shift_pair --threads $(CHECKS_THREADS) \
+	  --timeout $(CHECKS_TIMEOUT) 2>&1 | tee $(CHECKS_BUILD)/scan_shift_pair.log
+
+# The top's own chains, and each partition's through the top's ports scan_in[8k+7:8k]
+scan-shift-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cells.v
+	@$(CHECKS_REQUIRE); require $(TOP_BUILD)/scan_chains.json $(PAIR_BUILD)/scan_chains.json
+	python3 scripts/scan_shift.py --top ramie_xsw --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_PAIR_NETLIST) \
+	  $(addprefix --model ,$(CHECKS_MODELS)) --chains $(TOP_BUILD)/scan_chains.json \
+	  $(foreach base,0 8 16 24,--chains $(PAIR_BUILD)/scan_chains.json:$(base)) \
+	  --build $(CHECKS_BUILD)/scan_shift_top --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
+	  2>&1 | tee $(CHECKS_BUILD)/scan_shift_top.log
