@@ -10,9 +10,12 @@ CHECKS_TYPICAL_LIBS = $(foreach threshold,LVT SLVT,$(foreach group,AO_@_nldm_211
 CHECKS_MODELS = $(CHECKS_BUILD)/cells.v sim/fakeram_256x128.sv sim/fakeram7_64x28.sv
 CHECKS_PAIR_NETLIST = $(CHECKS_BUILD)/port_pair.v
 CHECKS_TOP_NETLIST = $(CHECKS_BUILD)/ramie_xsw.v
+CHECKS_INSTANCES = u_pair0 u_pair1 u_pair2 u_pair3
 CHECKS_PAIR_LEF = $(PAIR_BUILD)/port_pair.lef
+CHECKS_PAIR_SPEF = $(PAIR_BUILD)/route.spef
+CHECKS_TOP_SPEF = $(TOP_BUILD)/route.spef
 
-.PHONY: scan-shift scan-shift-pair scan-shift-top
+.PHONY: scan-shift scan-shift-pair scan-shift-top flat-timing flat-timing-pair
 
 # Require a file of a stage that these checks only read
 # The checks never run the stages: a missing layout fails here.
@@ -67,3 +70,42 @@ scan-shift-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cel
 	  $(foreach base,0 8 16 24,--chains $(PAIR_BUILD)/scan_chains.json:$(base)) \
 	  --build $(CHECKS_BUILD)/scan_shift_top --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_shift_top.log
+
+# Flat timing
+# Setup at the slow corner and hold at the fast one, in each mode, one session each. A run passes only on its own
+# closing PASS line and with no parasitics line that the netlist does not match, so a crash or a time-out fails.
+FLAT_RUNS = func-setup-slow func-hold-fast shift-setup-slow shift-hold-fast
+FLAT_JUDGE = ! grep -m 5 '^Warning [0-9]*: .*\.spef line' $(1) \
+  || { echo "flat-timing: FAIL: parasitics that do not match the netlist ($(1))"; exit 1; }; \
+  grep -q '^flat-timing: .* PASS, ' $(1) || { echo "flat-timing: FAIL: no PASS line in $(1)"; exit 1; }
+
+define flat_run
+flat-timing-$(1): $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
+	@echo "flat-timing: $(1) on ramie_xsw with $$(CHECKS_INSTANCES)"
+	FLAT_TOP=ramie_xsw FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CHECK=$(word 2,$(subst -, ,$(1))) \
+	  FLAT_CORNER=$(word 3,$(subst -, ,$(1))) FLAT_SDC=constraints/ramie_xsw.$(word 1,$(subst -, ,$(1))).sdc \
+	  FLAT_NETLISTS="$(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_TOP_SPEF) \
+	  FLAT_INSTANCES="$$(CHECKS_INSTANCES)" FLAT_INSTANCE_SPEF=$$(CHECKS_PAIR_SPEF) \
+	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing timeout $(CHECKS_TIMEOUT) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep -v '^Warning 1212' \
+	  | tee $(CHECKS_BUILD)/flat_timing_$(1).log
+	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_$(1).log)
+
+flat-timing-pair-$(1): $(CHECKS_PAIR_NETLIST)
+	@echo "flat-timing: $(1) on port_pair alone"
+	FLAT_TOP=port_pair FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CHECK=$(word 2,$(subst -, ,$(1))) \
+	  FLAT_CORNER=$(word 3,$(subst -, ,$(1))) FLAT_SDC=constraints/port_pair.$(word 1,$(subst -, ,$(1))).sdc \
+	  FLAT_NETLISTS="$(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_PAIR_SPEF) \
+	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing_pair timeout $(CHECKS_TIMEOUT) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep -v '^Warning 1212' \
+	  | tee $(CHECKS_BUILD)/flat_timing_pair_$(1).log
+	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_pair_$(1).log)
+
+.PHONY: flat-timing-$(1) flat-timing-pair-$(1)
+endef
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
+
+flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+
+# The same script on the partition alone, with its own constraints
+flat-timing-pair: $(FLAT_RUNS:%=flat-timing-pair-%)
