@@ -10,3 +10,6 @@ top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277
 pair-cts-01,port_pair,clock tree,8c1176b,14.5,0.0,4.7,,,25082.3,9766.9,50455,port buffers and clock trees with the memories on the register tree behind their own buffers; hold repaired in the functional and shift modes; register spread 37.4 ps slow and 19.4 ps fast
 pair-groute-01,port_pair,global route,8c1176b,30.6,0.0,7.2,0,,25082.3,9859.7,52015,no overflow after five rerouting rounds without layer adjustment; bank address paths at -19.3 ps on the first routes repaired
 pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack, electrical and clocks pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
+top-cts-01,ramie_xsw,clock tree,75b8d7d,0.3,0.0,5.1,,,186277.8,12161.0,90542,partition views from the routed partition; partition clock pins lead the top's registers by 321-331 ps slow and 189-199 ps fast; banks on their gate's register tree; hold repaired in func and shift
+top-groute-01,ramie_xsw,global route,75b8d7d,32.2,0.0,5.0,0,,186277.8,12632.7,96894,no overflow after rerouting rounds; 6284 hold cells as the register tree reads 31 ps longer on the global routes
+top-route-01,ramie_xsw,detailed route,75b8d7d,57.0,0.0,5.2,0,4,186277.8,12679.0,97706,extracted; 4 M4 spacing markers between back-to-back banks that no route clears; shift hold +18.8/+5.2 ps
