@@ -13,3 +13,4 @@ pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,5
 top-cts-01,ramie_xsw,clock tree,75b8d7d,0.3,0.0,5.1,,,186277.8,12161.0,90542,partition views from the routed partition; partition clock pins lead the top's registers by 321-331 ps slow and 189-199 ps fast; banks on their gate's register tree; hold repaired in func and shift
 top-groute-01,ramie_xsw,global route,75b8d7d,32.2,0.0,5.0,0,,186277.8,12632.7,96894,no overflow after rerouting rounds; 6284 hold cells as the register tree reads 31 ps longer on the global routes
 top-route-01,ramie_xsw,detailed route,75b8d7d,57.0,0.0,5.2,0,4,186277.8,12679.0,97706,extracted; 4 M4 spacing markers between back-to-back banks that no route clears; shift hold +18.8/+5.2 ps
+top-route-02,ramie_xsw,detailed route,0c012e0,38.5,0.0,4.9,0,0,186277.8,12700.0,96677,extracted; banks 0.216 um apart; filled and merged to GDS with the partition's layout; partition clk pins lead the top's registers by 312-320 ps slow and 180-189 ps fast; shift hold +11.0/+4.9 ps
