@@ -87,7 +87,7 @@ flat-timing-$(1): $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	  FLAT_NETLISTS="$(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_TOP_SPEF) \
 	  FLAT_INSTANCES="$$(CHECKS_INSTANCES)" FLAT_INSTANCE_SPEF=$$(CHECKS_PAIR_SPEF) \
 	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing timeout $(CHECKS_TIMEOUT) \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep -v '^Warning 1212' \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep --line-buffered -v '^Warning 1212' \
 	  | tee $(CHECKS_BUILD)/flat_timing_$(1).log
 	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_$(1).log)
 
@@ -97,7 +97,7 @@ flat-timing-pair-$(1): $(CHECKS_PAIR_NETLIST)
 	  FLAT_CORNER=$(word 3,$(subst -, ,$(1))) FLAT_SDC=constraints/port_pair.$(word 1,$(subst -, ,$(1))).sdc \
 	  FLAT_NETLISTS="$(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_PAIR_SPEF) \
 	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing_pair timeout $(CHECKS_TIMEOUT) \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep -v '^Warning 1212' \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep --line-buffered -v '^Warning 1212' \
 	  | tee $(CHECKS_BUILD)/flat_timing_pair_$(1).log
 	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_pair_$(1).log)
 

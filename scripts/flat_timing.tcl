@@ -130,6 +130,9 @@ foreach line [split $annotation "\n"] {
   }
   set others 0
   foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach other [get_pins -quiet -of_objects $net] {
       if {[get_full_name $other] ne $driver} {
         incr others
