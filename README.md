@@ -85,6 +85,8 @@ Other targets:
 | `make xcheck` | four-state reset check |
 | `make model` | protocol models and reference model cases (needs the Debian package rumur) |
 | `make readme-picture` | the picture above (needs the Debian package imagemagick) |
+| `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in Verilator (scripts/scan_shift.py) |
+| `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone |
 
 ## Tools
 
