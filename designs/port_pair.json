@@ -70,7 +70,8 @@
       "+test=one_credit",
       "+test=ring_burst",
       "+test=path_moves",
-      "+test=random"
+      "+test=random",
+      "+test=every_slot"
     ]
   },
   "spec": "doc/specification.rst",
