@@ -81,6 +81,8 @@ Other targets:
 |---|---|
 | `make pair` | partition from RTL to detailed placement and its picture |
 | `make top` | top from RTL to detailed placement, rebuilding the partition views first |
+| `make pair-views` | the routed partition's abstract and timing views (slow, typical, fast) that the top and its sign-off read |
+| `make top-gds` | top through clock tree, global and detailed route, fill and GDS with the partitions' layout merged; `make top-route-picture` draws it |
 | `make tb-runs` | every testbench run, as sign-off runs them |
 | `make xcheck` | four-state reset check |
 | `make model` | protocol models and reference model cases (needs the Debian package rumur) |
