@@ -2053,6 +2053,24 @@ package ramie_tb_pkg;
       tb_packet held[$];
       for (int s = 0; s < PATH_SLOTS; s++) all_slots.push_back(s);
 
+      // First traffic after power-on
+      // The second packet's second beat waits in the write queue while the first packet's header is read from its
+      // bank, then goes in together with the beat behind it, before the queue has wrapped once.
+      $display("[%0d] every_slot: on each slot 0, an eight-beat packet five cycles behind a one-beat packet", cycle);
+      route_slots(0);
+      chosen = paths_on(single(0));
+      partners_keep_credits();
+      load_credits(chosen, 2);
+      foreach (chosen[i]) begin
+        tb_packet second = make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 112);
+        second.gaps[0] = 5;
+        queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 0));
+        queue_packet(second);
+      end
+      wait_outstanding(0);
+      partners_keep_credits();
+      load_credits(chosen, 0);
+
       // Two 256-byte packets in every slot, then one credit per path: each path sends only the packet it has a
       // credit for, and over the rounds each slot of each adapter reaches every other egress
       for (int round = 0; round < ADAPTERS - 1; round++) begin
