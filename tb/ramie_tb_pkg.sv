@@ -2048,6 +2048,7 @@ package ramie_tb_pkg;
 
     task test_every_slot();
       int all_slots[$];
+      int all_adapters[$];
       int chosen[$];
       ring_access batch[$];
       tb_packet held[$];
@@ -2133,14 +2134,21 @@ package ramie_tb_pkg;
       drain();
       check_free_blocks();
 
-      // Twenty-five 256-byte packets, all that an adapter's memory holds, on one path while its egress has no credit
-      $display("[%0d] every_slot: twenty-five packets queued on each slot in turn", cycle);
+      // Twenty-five 256-byte packets, all that an adapter's memory holds, on one path while its egress has no credit;
+      // on slot 0 a twenty-sixth finds no room
+      $display("[%0d] every_slot: twenty-five packets queued on each slot in turn, and a twenty-sixth on slot 0", cycle);
       for (int s = 0; s < PATH_SLOTS; s++) begin
+        int count = s == 0 ? 26 : 25;
         chosen = paths_on(single(s));
-        foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].slot == s ? 25 : 0;
+        foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].slot == s ? count : 0;
+        for (int a = 0; a < ADAPTERS; a++) begin
+          room_model[a] = 1'b1;
+          blocks_free[a] = BLOCKS;
+        end
         foreach (chosen[i])
-          for (int j = 0; j < 25; j++) queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 256));
+          for (int j = 0; j < count; j++) queue_packet(make_packet(paths[chosen[i]].ingress, paths[chosen[i]].hop, 256));
         wait_all_sent();
+        for (int a = 0; a < ADAPTERS; a++) room_model[a] = 1'b0;
         step(40);
         batch.delete();
         foreach (chosen[i]) begin
@@ -2160,6 +2168,20 @@ package ramie_tb_pkg;
         foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].rx_credits;
       end
       drain();
+
+      // Each drop counter of each side cleared by a write of zero
+      $display("[%0d] every_slot: drop counters of every adapter read, cleared and read again", cycle);
+      for (int a = 0; a < ADAPTERS; a++) all_adapters.push_back(a);
+      check_counters(all_adapters);
+      batch.delete();
+      for (int a = 0; a < ADAPTERS; a++)
+        for (int k = 0; k < FREE_BLOCKS; k++) begin
+          batch.push_back(ring_write(pair_hop(a), counter_address(a, k), 32'h0));
+          expected_counter[a][k] = 0;
+        end
+      ring_run(batch, 4);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      check_counters(all_adapters);
 
       // A packet paused inside by its sender is being read, and its slot refuses a new entry
       $display("[%0d] every_slot: slot status while each slot's packet waits for its sender", cycle);
