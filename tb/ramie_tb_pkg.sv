@@ -2046,6 +2046,28 @@ package ramie_tb_pkg;
       foreach (batch[a]) expect_read(batch[a], BLOCKS);
     endtask
 
+    function bit [31:0] map_word(int e, int hop);
+      return reverse_word(hop % 4 != 3, (e + hop) % ADAPTERS, (hop + 3) % PATH_SLOTS);
+    endfunction
+
+    // Read every reverse map entry of up and pcie, as written or as cleared by a core reset
+    task check_reverse_maps(bit written);
+      ring_access batch[$];
+      bit [31:0] expected[$];
+      for (int e = 0; e < 2; e++)
+        for (int h = 0; h < HOPS; h++) begin
+          batch.push_back(ring_read(pair_hop(e), reverse_address(e, h)));
+          expected.push_back(written ? map_word(e, h) : 32'h0);
+          if (h % 16 == 15) begin
+            batch.push_back(ring_read(pair_hop(e), slot_address(e, h / 16)));
+            expected.push_back(32'h0);
+          end
+        end
+      ring_run(batch);
+      foreach (batch[i]) expect_read(batch[i], expected[i], batch[i].address[13] ? 32'hffff_ffff : 32'h0000_003f);
+      $display("[%0d] every_slot: reverse map entries read back %s", cycle, written ? "as written" : "as cleared");
+    endtask
+
     task test_every_slot();
       int all_slots[$];
       int all_adapters[$];
@@ -2205,6 +2227,17 @@ package ramie_tb_pkg;
       end
       drain();
 
+      // Every reverse map entry of one partition written, then read back among slot status reads
+      $display("[%0d] every_slot: every reverse map entry of %s and %s written and read back", cycle, name_of[0],
+               name_of[1]);
+      batch.delete();
+      for (int e = 0; e < 2; e++)
+        for (int h = 0; h < HOPS; h++)
+          batch.push_back(ring_write(pair_hop(e), reverse_address(e, h), map_word(e, h)));
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      check_reverse_maps(1'b1);
+
       // Frames to every node while the core is in reset return BUSY and start nothing
       $display("[%0d] every_slot: ring reads of every node during a core reset", cycle);
       request_core_reset(8 * core_reset_minimum());
@@ -2216,6 +2249,7 @@ package ramie_tb_pkg;
         expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
       wait_core_ready();
       $display("[%0d] every_slot: core reset ended", cycle);
+      check_reverse_maps(1'b0);
     endtask
 
     // Watchdog
