@@ -55,5 +55,8 @@ paths are the west inputs into ``u_pair0`` and ``u_pair3`` (60.8 to 64.7 ps, end
 of the receive fronts, as at placement); the east groups keep 364 ps or more, and the tightest of those, the
 crossbar data, differs by up to 132 ps between placements.
 
-The shift sessions (``flat-timing-shift-setup-slow`` and ``flat-timing-shift-hold-fast``) ran after these and are
-recorded below when they end.
+Shift mode, ``flat-timing-shift-setup-slow`` and ``flat-timing-shift-hold-fast`` at the same commit, every loaded net
+annotated: setup passes with +4141.9 ps (537 s). Hold FAILS by -3.3 ps (TNS -3.3 ps, one end, 511 s): from
+``u_pair0/u_ring_node.core_up`` (``clk``) into its synchronizer ``u_pair0/u_ring_node.u_core_up_sync.meta``
+(``ring_clk``), which the shift SDC times as one clock. The partition alone meets this in shift with +10.9 ps
+(flat-timing-pair-01); at the top, the clock arrivals at ``u_pair0`` take 14 ps more of it. It is open.
