@@ -59,4 +59,4 @@ Shift mode, ``flat-timing-shift-setup-slow`` and ``flat-timing-shift-hold-fast``
 annotated: setup passes with +4141.9 ps (537 s). Hold FAILS by -3.3 ps (TNS -3.3 ps, one end, 511 s): from
 ``u_pair0/u_ring_node.core_up`` (``clk``) into its synchronizer ``u_pair0/u_ring_node.u_core_up_sync.meta``
 (``ring_clk``), which the shift SDC times as one clock. The partition alone meets this in shift with +10.9 ps
-(flat-timing-pair-01); at the top, the clock arrivals at ``u_pair0`` take 14 ps more of it. It is open.
+(flat-timing-pair-01); linked into the top it loses 14.2 ps, for a reason not yet traced. It is open.
