@@ -43,3 +43,27 @@ SLVT share                      7.3%        6.2%        7.4%        7.4%        
 ==============================  ==========  ==========  ==========  ==========  ==========
 
 The picture is ``runs/top-route-02.png`` (cells and macros, without the metal).
+
+Sign-off (``signoff run signoff/ramie_xsw.toml --only slack,electrical,clocks -j 6``, on ``final.def`` with the
+partitions timed by ``build/port_pair/port_pair_*.lib``): slack and electrical pass in both modes at SS, TT and FF,
+in 41 minutes for the six timing sessions, which ran one after another beside two other sign-off runs.
+
+Report lines::
+
+  PASS  electrical   13 of 13 items passed, 2489 s
+  PASS  slack        36 of 36 items passed, 2489 s
+        note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+        note: timed by the project's Liberty views as given, not flat: port_pair
+
+============  ==================  ==================
+Corner        func setup / hold   shift setup / hold
+============  ==================  ==================
+SS            +47.1 / +12.6 ps    +4,140.8 / +12.6 ps
+TT            +203.3 / +7.3 ps    +4,367.1 / +7.3 ps
+FF            +275.3 / +4.1 ps    +4,490.2 / +4.1 ps
+============  ==================  ==================
+
+Not checked: the clocks check of this run had not ended at the time of this record; drc, lvs, routing, power, ir
+and the logic checks were not run on the routed top. Sign-off times the partitions by their views, not flat, and
+the shift mode times their scan ports by the functional views, written with ``scan_en`` at 0. Hold at FF has 4.1 ps
+in hand, under the partition's 5 ps allowance for flat timing.
