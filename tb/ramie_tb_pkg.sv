@@ -1343,7 +1343,53 @@ package ramie_tb_pkg;
       batch.push_back(ring_read(TOP_HOP, 16'h0300));
       ring_run(batch);
       expect_read(batch[0], 32'd1);
+
+      // Wrong-egress returns from seven egresses at once, past the top of the count
+      $display("[%0d] framing: discarded returns until the count saturates", cycle);
+      batch.delete();
+      for (int e = 0; e < ADAPTERS; e++)
+        if (e != f && e != g) batch.push_back(ring_write(pair_hop(e), reverse_address(e, 43), reverse_word(1'b1, f, 3)));
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      for (int e = 0; e < ADAPTERS; e++)
+        if (e != g) for (int i = 0; i < 9400; i++) returns[e].put(HOPS + 43, cycle);
+      wait_returns(12000);
+      batch.delete();
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      batch.push_back(ring_write(TOP_HOP, 16'h0300, 32'h0));
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      ring_run(batch);
+      expect_read(batch[0], 32'hffff);
+      expect_status(batch[1], ST_OK);
+      expect_read(batch[2], 32'h0);
+
+      // Returns on a full credit counter
+      $display("[%0d] framing: credit returns on a path loaded with 63 credits", cycle);
+      load_path_credit(f, 3, 63);
+      for (int i = 0; i < 3; i++) returns[g].put(HOPS + 40, cycle);
+      wait_returns(100);
+      batch.delete();
+      batch.push_back(ring_read(TOP_HOP, credit_address(f, 3)));
+      ring_run(batch);
+      expect_read(batch[0], 32'd63, 32'h3f);
+      load_path_credit(f, 3, 4);
       check_path_credits();
+    endtask
+
+    // Wait until every link partner has sent its queued credit returns
+    task wait_returns(int limit);
+      longint start = cycle;
+      bit waiting = 1'b1;
+      while (waiting) begin
+        step(8);
+        waiting = 1'b0;
+        for (int e = 0; e < ADAPTERS; e++) if (returns[e].size() > 0) waiting = 1'b1;
+        if (waiting && cycle - start > limit) begin
+          fail($sformatf("credit returns still queued after %0d cycles", limit));
+          return;
+        end
+      end
+      step(8);
     endtask
 
     // Ingresses of the given paths have sent all that their credits allow
