@@ -72,3 +72,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes between the clk and ring_clk trees, so shift holds on both edges"
+
+[[coverage.exclude]]
+module = "pair_registers"
+text = ["default: begin"]
+reason = "the state register holds one of its six named codes from reset on, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "pair_registers"
+text = ["if (!cfg_valid) begin"]
+reason = "the ring node lowers cfg_valid on the edge that moves the block from RESPOND to RELEASE and raises it again only after its acknowledge has crossed to ring_clk and back, so RELEASE never sees cfg_valid high"
+
+[[coverage.exclude]]
+module = "queue_manager"
+text = ["pending_valid ? pending_", "if (park_grant) begin"]
+reason = "the allocator grants an ingress only after the end notice of its previous packet and with at most 6 cycles of that packet left, which brings the grant to the partition after the packet's last read is issued, so no grant finds the read engine busy and none is parked"
