@@ -44,9 +44,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# Check the design description, run the bench on the RTL and judge it by its mutants
+# Check the design description, run the bench on the RTL and judge it by its coverage and mutants
 ci-bench:
-	signoff run signoff/ramie_xsw.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ramie_xsw.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Place the partition
 ci-pair-place:
