@@ -113,10 +113,16 @@ set_max_fanout $max_fanout [current_design]
 source flow/top/shift_mode.tcl
 estimate_parasitics -placement
 
+# Feed each partition's ring_clk pin shortly after its clk pin
+foreach partition [get_cells -hierarchical -filter "ref_name == port_pair" *] {
+  align_partition_clock [get_full_name $partition] ring_clk clk $partition_ring_offset $partition_clock_buffer
+}
+
 # Report the tree before repair
 set stage cts_tree
 source flow/common/clock_report.tcl
 report_partition_clocks $stage
+report_partition_offsets $stage
 source flow/common/timing_report.tcl
 report_shift_hold $stage
 
@@ -148,6 +154,7 @@ estimate_parasitics -placement
 set stage cts
 source flow/common/clock_report.tcl
 report_partition_clocks $stage
+report_partition_offsets $stage
 source flow/common/timing_report.tcl
 report_shift_hold $stage
 write_db $build_dir/cts.odb

@@ -53,6 +53,7 @@ estimate_parasitics -global_routing
 set stage groute
 source flow/common/clock_report.tcl
 report_partition_clocks $stage
+report_partition_offsets $stage
 source flow/common/timing_report.tcl
 report_shift_hold $stage
 write_db $build_dir/groute.odb

@@ -67,5 +67,6 @@ read_spef $build_dir/route.spef
 set stage route
 source flow/common/clock_report.tcl
 report_partition_clocks $stage
+report_partition_offsets $stage
 source flow/common/timing_report.tcl
 report_shift_hold $stage

@@ -11,6 +11,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set memory_clock_buffer BUFx4f_ASAP7_75t_L
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
+# Fast-corner time of each partition's ring_clk pin after its clk pin, midway in the window its shift paths allow
+set partition_ring_offset 30
 
 # Hold repair
 # The banks' inputs need about 50 ps of hold besides, which the stages put on their clock pins.
