@@ -5,6 +5,7 @@ design = "design.json"
 
 [vars]
 pair_views = "build/port_pair"
+pair_report = "build/signoff/port_pair/report.json"
 
 [files]
 synth = "build/ramie_xsw/synth.v"
@@ -32,6 +33,7 @@ name = "port_pair"
 lef = "$pair_views/port_pair.lef"
 gds = "build/port_pair/final.gds"
 lib = { slow = "$pair_views/port_pair_slow.lib", typical = "$pair_views/port_pair_typical.lib", fast = "$pair_views/port_pair_fast.lib" }
+report = "$pair_report"
 
 # Scan pins in functional mode, derived in doc/budgets.rst
 [[timing.port]]
