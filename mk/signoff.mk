@@ -1,0 +1,66 @@
+# Whole sign-off of both levels
+
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_LOGS ?= build/signoff_logs
+SIGNOFF_JOBS ?= 8
+SIGNOFF_BUILD_STEPS = signoff-pair-layout signoff-top-layout
+SIGNOFF_RUN_STEPS = signoff-run-port-pair signoff-run-ramie-xsw
+SIGNOFF_CHECK_STEPS = scan-shift flat-timing flat-timing-pair idle-power netlist-figures level-report
+SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
+
+.PHONY: signoff signoff-pair-layout signoff-top-layout signoff-run-port-pair signoff-run-ramie-xsw
+
+# Every level to GDS, with its views and pictures
+signoff-pair-layout:
+	$(MAKE) --no-print-directory pair-gds pair-views pair-picture pair-groute-picture pair-route-picture
+
+signoff-top-layout:
+	$(MAKE) --no-print-directory top-gds top-route-picture
+
+# Sign-off runs
+# The top's run reads the partition's own run from its folder, so the partition goes first.
+signoff-run-port-pair:
+	signoff run signoff/port_pair.toml --out $(SIGNOFF_OUT)/port_pair -j $(SIGNOFF_JOBS)
+
+signoff-run-ramie-xsw:
+	signoff run signoff/ramie_xsw.toml --out $(SIGNOFF_OUT)/ramie_xsw -j $(SIGNOFF_JOBS) \
+	  -D pair_report=$(SIGNOFF_OUT)/port_pair/report.json
+
+# Build the layouts, then run sign-off beside the project's checks, and fail at the end if any step failed
+# Sign-off runs take one level at a time, because the top's alone needs most of the memory. The checks run one
+# after another beside them. Once a layout fails to build, every later step is marked failed without running.
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	run() { \
+	  start=$$(date +%s); \
+	  if [ -f $(SIGNOFF_LOGS)/stopped ]; then \
+	    echo "not run: a layout failed to build" > $(SIGNOFF_LOGS)/$$1.log; \
+	    echo FAILED > $(SIGNOFF_LOGS)/$$1.result; \
+	    echo "signoff: $$1 not run"; \
+	    return; \
+	  fi; \
+	  echo "signoff: $$1 starts"; \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo $$result > $(SIGNOFF_LOGS)/$$1.result; \
+	  echo "signoff: $$1 $$result in $$(( $$(date +%s) - start )) s"; \
+	}; \
+	for step in $(SIGNOFF_BUILD_STEPS); do \
+	  run $$step; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.result)" = passed ] || touch $(SIGNOFF_LOGS)/stopped; \
+	done; \
+	( for step in $(SIGNOFF_RUN_STEPS); do run $$step; done ) & \
+	( for step in $(SIGNOFF_CHECK_STEPS); do run $$step; done ) & \
+	wait; \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
+	    echo "signoff: ==== end of the log of $$step"; \
+	    tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
+	  else \
+	    echo "signoff: ==== end of the log of $$step (failed)"; \
+	    tail -n 60 $(SIGNOFF_LOGS)/$$step.log; \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
