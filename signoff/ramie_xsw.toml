@@ -2,6 +2,8 @@
 
 include = "signoff/ramie_xsw.limits.toml"
 design = "design.json"
+# The top's checks read about 100,000 cells with 20 macros, and its clocks check alone ran over an hour
+patience = 3
 
 [vars]
 pair_views = "build/port_pair"
