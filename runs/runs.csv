@@ -14,3 +14,6 @@ top-cts-01,ramie_xsw,clock tree,75b8d7d,0.3,0.0,5.1,,,186277.8,12161.0,90542,par
 top-groute-01,ramie_xsw,global route,75b8d7d,32.2,0.0,5.0,0,,186277.8,12632.7,96894,no overflow after rerouting rounds; 6284 hold cells as the register tree reads 31 ps longer on the global routes
 top-route-01,ramie_xsw,detailed route,75b8d7d,57.0,0.0,5.2,0,4,186277.8,12679.0,97706,extracted; 4 M4 spacing markers between back-to-back banks that no route clears; shift hold +18.8/+5.2 ps
 top-route-02,ramie_xsw,detailed route,0c012e0,38.5,0.0,4.9,0,0,186277.8,12700.0,96677,extracted; banks 0.216 um apart; filled and merged to GDS with the partition's layout; partition clk pins lead the top's registers by 312-320 ps slow and 180-189 ps fast; shift hold +11.0/+4.9 ps
+top-cts-02,ramie_xsw,clock tree,3b39f4c,-25.0,-313.5,5.0,,,186277.8,12518.4,92020,each partition's ring_clk pin fed by its own buffer from the tree net that lands it nearest 30 ps after its clk pin (fast); offsets +29 to +64 ps fast; scan_out[7] from u_pair0 short of its 300 ps budget
+top-groute-02,ramie_xsw,global route,3b39f4c,40.1,0.0,5.1,0,,186277.8,12876.2,97558,no overflow after four extra rounds; scan_out[7] repaired; ring_clk offsets +17 to +49 ps fast
+top-route-03,ramie_xsw,detailed route,3b39f4c,44.4,0.0,5.3,0,0,186277.8,12919.0,98308,extracted; filled and merged to GDS; ring_clk pins +13 to +40 ps fast and +14 to +59 ps slow after the clk pins; shift hold +19.1/+5.3 ps; SLVT 10.2%
