@@ -10,6 +10,11 @@ proc fail {text} {
   exit 1
 }
 
+# An unclocked pin reads as an infinite arrival
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e30}]
+}
+
 proc env_or {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -93,6 +98,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 say "$name: read $sdc"
 
+# Free scan_en for the clock figures
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which leaves the registers
+# behind every gate without an arrival in shift. The tree's delays do not depend on the enable.
+if {[get_ports -quiet scan_en] ne ""} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Check that every net with a load is annotated
 report_parasitic_annotation -report_unannotated > $report_dir/${name}_annotation.rpt
 set annotation [read [set handle [open $report_dir/${name}_annotation.rpt]]]
@@ -169,7 +181,7 @@ foreach clock_name {clk ring_clk} {
       }
       set early [get_property $pin arrival_min_$edge]
       set late [get_property $pin arrival_max_$edge]
-      if {![string is double -strict $early] || ![string is double -strict $late]} {
+      if {![finite $early] || ![finite $late]} {
         incr missing
         puts $handle "[get_full_name $pin] $edge none"
         continue
@@ -224,7 +236,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} {
+  if {![finite $slew]} {
     fail "$name: no slew at clock tree pin [get_full_name $pin]"
   }
   incr pins

@@ -297,8 +297,7 @@ def main():
                     judge(True, f"{label}: {clock} {scope}: {count} registers, insertion delay {mean:.1f} ps mean, "
                           f"{least:.1f} to {most:.1f} ps, skew {skew:.1f} ps")
                 missing = figures["missing"][clock]
-                if missing:
-                    say(f"{label}: {clock}: {missing} registers with no arrival of the clock's active edge")
+                judge(missing == 0, f"{label}: {clock}: {missing} registers without an arrival of the active edge")
             pins, worst, pin, limit, over = figures["slew"]
             if limit == "none":
                 say(f"{label}: clock slew: worst {worst:.1f} ps over {pins} clock tree pins (at {pin}); the SDC sets "
