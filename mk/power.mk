@@ -1,0 +1,57 @@
+# Testbench runs and power on the routed netlists
+
+POWER_BUILD ?= $(CHECKS_BUILD)/power
+POWER_CPUS ?= 4-9
+POWER_THREADS ?= 6
+POWER_TIMEOUT ?= 5400
+POWER_OPT ?= -O1
+POWER_BENCH = tb/ramie_tb_pkg.sv tb/ramie_tb.sv sim/activity_dump.sv
+POWER_NETLIST_BENCH = $(POWER_BUILD)/netlist/Vnetlist_bench
+POWER_RTL_BENCH = $(POWER_BUILD)/rtl/Vrtl_bench
+POWER_VERILATOR = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) verilator --binary --timing --assert \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j $(POWER_THREADS) --build-jobs $(POWER_THREADS)
+
+.PHONY: idle-power netlist-figures
+
+# Gate-level bench with every net and cell pin traced
+$(POWER_NETLIST_BENCH): $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_MODELS) rtl/ramie_pkg.sv $(POWER_BENCH) \
+  sim/netlist_bench.vlt
+	@mkdir -p $(@D)
+	@echo "power: building the gate-level bench in $(@D)"
+	@start=$$(date +%s); \
+	$(POWER_VERILATOR) --trace-saif --trace-underscore --x-initial unique --x-assign unique --prefix $(@F) -Mdir $(@D) \
+	  -MAKEFLAGS "OPT_FAST=$(POWER_OPT) OPT_SLOW=-O0 OPT_GLOBAL=-O0" sim/netlist_bench.vlt rtl/ramie_pkg.sv \
+	  $(CHECKS_MODELS) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_NETLIST) $(POWER_BENCH) > $(@D)/verilator.log 2>&1 \
+	  || { tail -30 $(@D)/verilator.log; echo "power: FAIL: gate-level bench did not build"; exit 1; }; \
+	echo "power: gate-level bench built in $$(( $$(date +%s) - start )) s"
+
+# The same bench on the RTL
+$(POWER_RTL_BENCH): $(TB_RTL) $(TB_MODELS) $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@echo "power: building the RTL bench in $(@D)"
+	@start=$$(date +%s); \
+	$(POWER_VERILATOR) --prefix $(@F) -Mdir $(@D) $(TB_RTL) $(TB_MODELS) $(POWER_BENCH) > $(@D)/verilator.log 2>&1 \
+	  || { tail -30 $(@D)/verilator.log; echo "power: FAIL: RTL bench did not build"; exit 1; }; \
+	echo "power: RTL bench built in $$(( $$(date +%s) - start )) s"
+
+# Idle power ratio
+# Standard-cell power of the idle run against the workload run, each from the activity of its own window, at the
+# typical corner with the routed parasitics of both levels.
+POWER_LIMIT ?= 0.15
+POWER_PERIOD = $(patsubst +period_ns=%,%,$(TB_PERIOD))
+
+idle-power: $(POWER_NETLIST_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
+	@$(CHECKS_REQUIRE); require $(CHECKS_TOP_SPEF) $(CHECKS_PAIR_SPEF)
+	@mkdir -p $(POWER_BUILD)
+	taskset -c $(POWER_CPUS) python3 scripts/idle_power.py --bench $(POWER_NETLIST_BENCH) --top ramie_xsw \
+	  --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_PAIR_NETLIST) --spef $(CHECKS_TOP_SPEF) \
+	  $(addprefix --instance ,$(CHECKS_INSTANCES)) --instance-spef $(CHECKS_PAIR_SPEF) \
+	  --sdc constraints/ramie_xsw.func.sdc --build $(POWER_BUILD)/idle --period $(POWER_PERIOD) \
+	  --limit $(POWER_LIMIT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/idle_power.log
+
+# Throughput and latency on the netlists, beside the same runs on the RTL
+netlist-figures: $(POWER_NETLIST_BENCH) $(POWER_RTL_BENCH)
+	@mkdir -p $(POWER_BUILD)
+	taskset -c $(POWER_CPUS) python3 scripts/netlist_figures.py --netlist-bench $(POWER_NETLIST_BENCH) \
+	  --rtl-bench $(POWER_RTL_BENCH) --build $(POWER_BUILD)/figures --period $(POWER_PERIOD) \
+	  --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/netlist_figures.log
