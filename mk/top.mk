@@ -15,7 +15,8 @@ TOP_CELL_LEFS = $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/as
 TOP_BANK_LEF = $(TOP_KIT)/lef/fakeram_256x128.lef
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS)
 TOP_ROUTE_ENV = $(TOP_ENV) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_HOOKS=$(TOP_HOOKS)
-TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) flow/top/route_settings.tcl flow/top/shift_mode.tcl flow/top/partition_clock.tcl
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) flow/top/route_settings.tcl flow/top/shift_mode.tcl flow/top/partition_clock.tcl \
+  flow/top/hold_margins.tcl
 
 LEVEL_RESULTS += top-place top-picture
 

@@ -111,6 +111,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 source flow/top/shift_mode.tcl
+source flow/top/hold_margins.tcl
 estimate_parasitics -placement
 
 # Feed each partition's ring_clk pin shortly after its clk pin

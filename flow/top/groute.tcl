@@ -13,6 +13,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 source flow/top/shift_mode.tcl
+source flow/top/hold_margins.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/top/partition_clock.tcl

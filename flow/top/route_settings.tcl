@@ -21,6 +21,8 @@ set hold_margin 5
 set memory_hold_margin 50
 # The kit's delay cells, which the placement's cell list bars with all *xp* cells
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+# Extra hold on the ring inputs, for flat timing's earlier reference
+set ring_input_hold_margin 60
 
 # Extraction
 set extraction_rules $platform/rcx_patterns.rules
