@@ -46,7 +46,7 @@ ci:
 
 # Check the design description, run the bench on the RTL and judge it by its coverage and mutants
 ci-bench:
-	signoff run signoff/ramie_xsw.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/ramie_xsw.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_LOGS)/signoff
 
 # Place the partition
 ci-pair-place:
