@@ -17,3 +17,6 @@ top-route-02,ramie_xsw,detailed route,0c012e0,38.5,0.0,4.9,0,0,186277.8,12700.0,
 top-cts-02,ramie_xsw,clock tree,3b39f4c,-25.0,-313.5,5.0,,,186277.8,12518.4,92020,each partition's ring_clk pin fed by its own buffer from the tree net that lands it nearest 30 ps after its clk pin (fast); offsets +29 to +64 ps fast; scan_out[7] from u_pair0 short of its 300 ps budget
 top-groute-02,ramie_xsw,global route,3b39f4c,40.1,0.0,5.1,0,,186277.8,12876.2,97558,no overflow after four extra rounds; scan_out[7] repaired; ring_clk offsets +17 to +49 ps fast
 top-route-03,ramie_xsw,detailed route,3b39f4c,44.4,0.0,5.3,0,0,186277.8,12919.0,98308,extracted; filled and merged to GDS; ring_clk pins +13 to +40 ps fast and +14 to +59 ps slow after the clk pins; shift hold +19.1/+5.3 ps; SLVT 10.2%
+top-cts-03,ramie_xsw,clock tree,c45235c,-24.9,-169.5,5.0,,,186277.8,12370.8,89917,ring inputs kept 60 ps more hold than the SDC asks; ring_clk feeds as in top-cts-02; scan_out[7] from u_pair0 short of its 300 ps budget
+top-groute-03,ramie_xsw,global route,c45235c,29.8,0.0,5.0,0,,186277.8,12494.8,92002,no overflow; scan_out[7] repaired
+top-route-04,ramie_xsw,detailed route,c45235c,52.4,0.0,5.1,0,0,186277.8,12680.3,95244,extracted; filled and merged to GDS; ring_clk pins +12 to +39 ps fast after the clk pins; shift hold +19.5/+5.1 ps; SLVT 10.5%; 6 threads
