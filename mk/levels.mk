@@ -8,6 +8,8 @@ LEVELS_KIT = $(FLOW_HOME)/platforms/asap7
 LEVELS_LEFS = $(foreach flavour,L R SL,$(LEVELS_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(LEVELS_KIT)/lef/fakeram_256x128.lef $(LEVELS_KIT)/lef/fakeram7_64x28.lef $(PAIR_BUILD)/port_pair.lef
 LEVELS_SLVT_LIMIT ?= 25
+LEVELS_INPUTS = $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_PAIR_SPEF) \
+  $(TOP_BUILD)/final.def $(PAIR_BUILD)/final.def
 
 .PHONY: level-report $(LEVELS_SESSIONS:%=level-clocks-%)
 
@@ -27,12 +29,14 @@ $(foreach session,$(LEVELS_SESSIONS),$(eval $(call levels_session,$(session))))
 
 # Utilization, SLVT share and clock figures of both levels
 # Two sessions run at once. The summary judges whatever logs they left, so a session that failed or never ran
-# shows as a FAIL line there.
+# shows as a FAIL line there. The inputs' dates are noted first, since a layout that is written again during
+# the run would leave figures of two layouts in one report.
 level-report: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	@mkdir -p $(LEVELS_BUILD)
 	@rm -f $(LEVELS_SESSIONS:%=$(LEVELS_BUILD)/clocks_%.log)
+	@stat -c '%.9Y %n' $(LEVELS_INPUTS) > $(LEVELS_BUILD)/inputs.txt
 	-@$(MAKE) --no-print-directory -j 2 $(LEVELS_SESSIONS:%=level-clocks-%)
 	@python3 scripts/level_report.py --pair-def $(PAIR_BUILD)/final.def --top-def $(TOP_BUILD)/final.def \
 	  --geometry $(TOP_BUILD)/geometry.json $(addprefix --lef ,$(LEVELS_LEFS)) --instances "$(CHECKS_INSTANCES)" \
 	  $(foreach session,$(LEVELS_SESSIONS),--session $(session)=$(LEVELS_BUILD)/clocks_$(session).log) \
-	  --slvt-limit $(LEVELS_SLVT_LIMIT) --report $(LEVELS_BUILD)/levels.rpt
+	  --slvt-limit $(LEVELS_SLVT_LIMIT) --inputs $(LEVELS_BUILD)/inputs.txt --report $(LEVELS_BUILD)/levels.rpt

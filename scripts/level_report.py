@@ -226,6 +226,7 @@ def main():
     parser.add_argument("--instances", required=True)
     parser.add_argument("--session", action="append", default=[])
     parser.add_argument("--slvt-limit", type=float, required=True)
+    parser.add_argument("--inputs", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
@@ -305,6 +306,16 @@ def main():
             else:
                 judge(over == 0, f"{label}: clock slew: worst {worst:.1f} ps over {pins} clock tree pins (at {pin}), "
                       f"{over} over the limit of {limit} ps")
+    # Refuse figures from a layout that changed during the run
+    require(args.inputs)
+    noted = [line.split(" ", 1) for line in open(args.inputs).read().splitlines() if line.strip()]
+    if not noted:
+        stop(f"{args.inputs} notes no inputs")
+    for stamp, path in noted:
+        ns = os.stat(path).st_mtime_ns if os.path.isfile(path) else None
+        now = f"{ns // 10**9}.{ns % 10**9:09d}" if ns is not None else "missing"
+        judge(now == stamp, f"{path} is the one the run started with" if now == stamp
+              else f"{path} changed during the run")
     finish(args.report)
 
 
