@@ -50,8 +50,9 @@ idle-power: $(POWER_NETLIST_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	  --limit $(POWER_LIMIT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/idle_power.log
 
 # Throughput and latency on the netlists, beside the same runs on the RTL
-netlist-figures: $(POWER_NETLIST_BENCH) $(POWER_RTL_BENCH)
+netlist-figures: $(POWER_NETLIST_BENCH) $(POWER_RTL_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	@mkdir -p $(POWER_BUILD)
 	taskset -c $(POWER_CPUS) python3 scripts/netlist_figures.py --netlist-bench $(POWER_NETLIST_BENCH) \
-	  --rtl-bench $(POWER_RTL_BENCH) --build $(POWER_BUILD)/figures --period $(POWER_PERIOD) \
+	  --rtl-bench $(POWER_RTL_BENCH) --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_PAIR_NETLIST) \
+	  --build $(POWER_BUILD)/figures --period $(POWER_PERIOD) \
 	  --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/netlist_figures.log

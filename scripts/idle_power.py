@@ -193,9 +193,15 @@ def main():
     arguments = parser.parse_args()
     start = time.time()
 
-    for path in [arguments.bench, *arguments.netlist, arguments.spef, arguments.instance_spef, arguments.sdc]:
+    # Note the inputs, which a layout written anew during the run would change
+    inputs = [arguments.bench, *arguments.netlist, arguments.spef, arguments.instance_spef, arguments.sdc]
+    for path in inputs:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
+    stamps = {path: os.stat(path).st_mtime_ns for path in inputs}
+    for netlist in arguments.netlist:
+        if stamps[netlist] > stamps[arguments.bench]:
+            fail(f"{netlist} is newer than the bench {arguments.bench}")
     os.makedirs(arguments.build, exist_ok=True)
 
     # Simulate both runs side by side
@@ -244,6 +250,10 @@ def main():
     if not match or int(match.group(1)) == 0:
         fail(f"no macro count in {log_path}")
     macro_count = int(match.group(1))
+
+    changed = [path for path in inputs if not os.path.isfile(path) or os.stat(path).st_mtime_ns != stamps[path]]
+    if changed:
+        fail(f"inputs changed during the run: {' '.join(changed)}")
 
     # Judge the ratio
     results = {}

@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist-bench", required=True)
     parser.add_argument("--rtl-bench", required=True)
+    parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--build", required=True)
     parser.add_argument("--period", type=float, default=1.176)
     parser.add_argument("--threads", type=int, default=4)
@@ -49,9 +50,15 @@ def main():
     arguments = parser.parse_args()
     start = time.time()
 
-    for path in (arguments.netlist_bench, arguments.rtl_bench):
+    # Note the inputs, which a layout written anew during the run would change
+    inputs = [arguments.netlist_bench, arguments.rtl_bench, *arguments.netlist]
+    for path in inputs:
         if not os.path.isfile(path):
-            fail(f"missing bench {path}")
+            fail(f"missing file {path}")
+    stamps = {path: os.stat(path).st_mtime_ns for path in inputs}
+    for netlist in arguments.netlist:
+        if stamps[netlist] > stamps[arguments.netlist_bench]:
+            fail(f"{netlist} is newer than the bench {arguments.netlist_bench}")
     os.makedirs(arguments.build, exist_ok=True)
 
     # Run every test on both benches side by side
@@ -65,6 +72,10 @@ def main():
             results[key] = job.result()
     except RunError as error:
         fail(str(error))
+
+    changed = [path for path in inputs if not os.path.isfile(path) or os.stat(path).st_mtime_ns != stamps[path]]
+    if changed:
+        fail(f"inputs changed during the run: {' '.join(changed)}")
 
     # Judge the netlist's figures against the goals and compare them with the RTL
     failed = []
