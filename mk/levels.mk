@@ -34,7 +34,7 @@ $(foreach session,$(LEVELS_SESSIONS),$(eval $(call levels_session,$(session))))
 level-report: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	@mkdir -p $(LEVELS_BUILD)
 	@rm -f $(LEVELS_SESSIONS:%=$(LEVELS_BUILD)/clocks_%.log)
-	@stat -c '%.9Y %n' $(LEVELS_INPUTS) > $(LEVELS_BUILD)/inputs.txt
+	@stat -c '%.9Y %n' $(LEVELS_INPUTS) > $(LEVELS_BUILD)/inputs.txt 2>/dev/null || true
 	-@$(MAKE) --no-print-directory -j 2 $(LEVELS_SESSIONS:%=level-clocks-%)
 	@python3 scripts/level_report.py --pair-def $(PAIR_BUILD)/final.def --top-def $(TOP_BUILD)/final.def \
 	  --geometry $(TOP_BUILD)/geometry.json $(addprefix --lef ,$(LEVELS_LEFS)) --instances "$(CHECKS_INSTANCES)" \
