@@ -94,6 +94,32 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 say "$name: read $sdc"
 
+# Free scan_en in shift mode
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, which would leave every gated
+# register of the shift mode untimed. Freed, it lets the gates pass the clocks, and both inputs of each scan flop are
+# checked. Paths from scan_en itself stay untimed, as under the case analysis.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  say "$name: scan_en freed, so that the clock gates pass the shift clocks"
+}
+
+# Refuse registers without a clock
+with_output_to_variable setup_text { check_setup -verbose -no_clock }
+set unclocked 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {There (?:is|are) (\d+) unclocked register} $line -> count]} {
+    set unclocked $count
+  }
+}
+if {$unclocked > 0} {
+  set handle [open $report_dir/${name}_unclocked.rpt w]
+  puts $handle $setup_text
+  close $handle
+  fail "$name: $unclocked register or latch clock pins without a clock ($report_dir/${name}_unclocked.rpt)"
+}
+say "$name: every register has a clock"
+
 # Check that every net is annotated
 report_parasitic_annotation -report_unannotated > $report_dir/${name}_annotation.rpt
 set annotation [read [set handle [open $report_dir/${name}_annotation.rpt]]]
@@ -175,6 +201,7 @@ foreach side {lane proto} {
 }
 lappend port_groups ring_in_* ring_out_* ring_rst_n rst_n scan_in* scan_out*
 set boundaries [expr {[llength $instances] ? $instances : [list ""]}]
+set unconstrained {}
 set handle [open $report_dir/${name}_groups.rpt w]
 foreach instance $boundaries {
   foreach group $port_groups {
@@ -193,6 +220,7 @@ foreach instance $boundaries {
     if {![llength $ends]} {
       say [format "%s: %-26s no constrained path" $name $label]
       puts $handle "$label: no constrained path"
+      lappend unconstrained $label
       continue
     }
     set path_end [lindex $ends 0]
@@ -211,6 +239,9 @@ close $handle
 set seconds [expr {[clock seconds] - $start}]
 if {$unannotated > 0} {
   fail "$name: $unannotated nets with loads lack parasitics ($report_dir/${name}_unannotated.rpt, $seconds s)"
+}
+if {[llength $unconstrained]} {
+  fail "$name: no constrained path through [llength $unconstrained] port groups, [lrange $unconstrained 0 3] and so on ($seconds s)"
 }
 if {$worst < 0} {
   fail [format "%s: worst %s slack %.1f ps (%s, %d s)" $name $check $worst $report_dir/${name}.rpt $seconds]
