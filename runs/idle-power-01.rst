@@ -22,13 +22,13 @@ clocks kept, a gated branch would count as running and the idle run would lose m
 The check FAILS: idle standard-cell power is 27.98% of workload, against the limit of 15%. Every clock gate is
 closed through the idle window, so the gating shows in the activity, and what remains is the ungated part.
 
-=========  =========  =========  ==============  ==============  =======
-Run        Window     Pins       Clock gates     Standard cells  Macros
-                      annotated  passing clock
-=========  =========  =========  ==============  ==============  =======
-workload   2,000 cyc  100%       4,986 of 10,030 114.675 mW      95.594 mW
-idle       3,000 cyc  100%       0 of 10,030     32.081 mW       60.054 mW
-=========  =========  =========  ==============  ==============  =======
+=========  ==========  =========  ================  ==============  =========
+Run        Window      Pins       Clock gates       Standard cells  Macros
+                       annotated  passing clock
+=========  ==========  =========  ================  ==============  =========
+workload   2,000 cyc   100%       4,986 of 10,030   114.675 mW      95.594 mW
+idle       3,000 cyc   100%       0 of 10,030       32.081 mW       60.054 mW
+=========  ==========  =========  ================  ==============  =========
 
 All 1,219,893 cell pins are annotated from the window's activity in both runs. The check requires 99%, because an
 unannotated pin would take a default rate and, in the idle run, count as busy. Of the idle 32.1 mW, 26.4 mW falls
