@@ -49,7 +49,7 @@ Run time: 2125 s after the bench was built (2358 s, shared with netlist-figures-
 minutes side by side. OpenSTA takes 32 minutes, of which each ``report_power`` with parasitics takes about 15.
 
 Limits: the activity has zero delay, so glitches are not counted, and power is that of a single typical corner,
-one seed and one idle window, at 0.6 ns rise and fall edges of the bench. An unreset register starts from a random
+one seed and one idle window. An unreset register starts from a random
 value rather than X. Macro power is the fakeram models' view, which has no idle state, and is given for
 information only.
 
