@@ -27,8 +27,8 @@ signoff-run-ramie-xsw:
 	  -D pair_report=$(SIGNOFF_OUT)/port_pair/report.json
 
 # Build the layouts, then run sign-off beside the project's checks, and fail at the end if any step failed
-# Sign-off runs take one level at a time, because the top's alone needs most of the memory. The checks run one
-# after another beside them. Once a layout fails to build, every later step is marked failed without running.
+# Every step runs alone, because the top's sign-off run needs most of the memory: beside the checks it was once
+# stopped by the kernel for want of it. Once a layout fails to build, every later step is marked failed unrun.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run() { \
@@ -48,9 +48,7 @@ signoff:
 	  run $$step; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.result)" = passed ] || touch $(SIGNOFF_LOGS)/stopped; \
 	done; \
-	( for step in $(SIGNOFF_RUN_STEPS); do run $$step; done ) & \
-	( for step in $(SIGNOFF_CHECK_STEPS); do run $$step; done ) & \
-	wait; \
+	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS); do run $$step; done; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
