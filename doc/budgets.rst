@@ -96,6 +96,58 @@ Both clocks run at 10 ns in phase. Every port takes half the shift period
 (5.04 ns) and the scan pins add the 450 ps route (5.45 ns). ``scan_en`` is
 held at 1 by case analysis.
 
+Flat timing against these budgets
+=================================
+
+The budgets above are the first set, before the one rebudget. Run
+flat-timing-03 timed the routed top of run top-route-04 with the routed
+partition linked as all four instances, each with its own extracted
+parasitics, against the top's constraints. Every port group keeps positive
+slack in every placement. The table gives the worst functional slack of any
+path through each group (setup at the slow corner / hold at the fast corner,
+in ps). Each figure is the whole path's slack, so it does not split between
+the levels.
+
+=================  ===============  ===============  ===============  ===============
+Ports              ``u_pair0``      ``u_pair1``      ``u_pair2``      ``u_pair3``    
+=================  ===============  ===============  ===============  ===============
+``lane_rx_*``      83.4 / 18.8      92.9 / 23.0      89.6 / 24.2      78.7 / 17.3    
+``lane_tx_*``      177.3 / 19.6     170.5 / 19.9     178.7 / 20.8     175.1 / 20.0   
+``lane_enq_*``     739.0 / 50.4     776.6 / 45.8     786.1 / 49.8     821.3 / 45.5   
+``lane_head_*``    721.3 / 81.5     775.8 / 45.7     781.8 / 48.9     739.7 / 65.9   
+``lane_grant_*``   683.9 / 91.6     773.3 / 73.7     792.7 / 66.8     762.8 / 73.9   
+``lane_xbi_*``     371.8 / 111.7    481.1 / 47.2     511.8 / 55.2     397.3 / 92.5   
+``lane_egr_*``     721.1 / 52.4     668.6 / 51.6     595.6 / 53.2     671.7 / 52.4   
+``lane_ecrd_*``    606.9 / 143.3    764.2 / 69.1     782.1 / 68.3     674.2 / 110.5  
+``proto_rx_*``     80.3 / 19.1      87.5 / 23.3      85.4 / 24.1      92.1 / 17.3    
+``proto_tx_*``     95.2 / 25.1      90.0 / 22.8      87.4 / 23.3      93.6 / 17.8    
+``proto_enq_*``    722.5 / 36.2     739.6 / 48.1     724.5 / 47.3     769.0 / 45.4   
+``proto_head_*``   734.0 / 36.4     764.0 / 49.5     760.5 / 48.2     797.5 / 59.0   
+``proto_grant_*``  730.3 / 92.0     763.3 / 79.6     769.3 / 70.6     691.5 / 74.6   
+``proto_xbi_*``    450.9 / 51.3     498.4 / 39.8     463.9 / 47.2     392.4 / 70.0   
+``proto_egr_*``    646.4 / 66.9     628.3 / 82.3     616.5 / 63.1     650.8 / 63.6   
+``proto_ecrd_*``   709.9 / 83.3     784.7 / 53.7     783.0 / 53.0     668.9 / 133.0  
+``ring_in_*``      9424.7 / 54.6    9425.2 / 51.6    9347.2 / 98.2    4402.4 / 49.8  
+``ring_out_*``     9199.5 / 145.8   9424.7 / 54.6    9425.2 / 51.6    9347.2 / 98.2  
+``ring_rst_n``     9612.1 / 118.8   9644.2 / 117.0   9602.8 / 124.2   9644.5 / 94.4  
+``rst_n``          844.2 / 52.6     816.4 / 71.5     829.3 / 64.4     845.1 / 50.9   
+``scan_in*``       255.1 / 171.5    244.2 / 144.4    263.6 / 113.9    382.8 / 22.5   
+``scan_out*``      211.3 / 243.7    257.9 / 235.3    387.6 / 108.9    438.1 / 82.0   
+=================  ===============  ===============  ===============  ===============
+
+The tightest setup groups are the west ports ``lane_rx_*``, ``proto_rx_*``
+and ``proto_tx_*`` (78.7 to 95.2 ps) and the crossbar data of the end
+partitions (371.8 to 450.9 ps). The tightest hold
+groups are the west ports (17.3 to 25.1 ps) and ``scan_in*`` of ``u_pair3``
+(22.5 ps). In shift mode every group keeps at least 17.9 ps of hold, and
+run flat-timing-03 gives that table too.
+
+In shift mode the partition times ``clk`` and ``ring_clk`` from pins that
+switch together. At the top each ``ring_clk`` pin is fed 12 to 39 ps after
+its ``clk`` pin at the fast corner (13 to 57 ps at the slow corner), inside
+the window of 45 ps before to 109 ps after that the partition's crossing
+paths allow.
+
 Asynchronous inputs and crossings
 =================================
 

@@ -20,3 +20,4 @@ top-route-03,ramie_xsw,detailed route,3b39f4c,44.4,0.0,5.3,0,0,186277.8,12919.0,
 top-cts-03,ramie_xsw,clock tree,c45235c,-24.9,-169.5,5.0,,,186277.8,12370.8,89917,ring inputs kept 60 ps more hold than the SDC asks; ring_clk feeds as in top-cts-02; scan_out[7] from u_pair0 short of its 300 ps budget
 top-groute-03,ramie_xsw,global route,c45235c,29.8,0.0,5.0,0,,186277.8,12494.8,92002,no overflow; scan_out[7] repaired
 top-route-04,ramie_xsw,detailed route,c45235c,52.4,0.0,5.1,0,0,186277.8,12680.3,95244,extracted; filled and merged to GDS; ring_clk pins +12 to +39 ps fast after the clk pins; shift hold +19.5/+5.1 ps; SLVT 10.5%; 6 threads
+flat-timing-03,ramie_xsw,flat timing,bba45e8,52.8,0.0,5.1,,,,,,top-route-04 with four copies of pair-route-01; func and shift at slow setup and fast hold all pass; shift hold +5.1 ps with the gated registers timed; partition alone +51.0/+8.7 ps
