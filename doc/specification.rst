@@ -1405,3 +1405,38 @@ The budgets are checked by flat timing with extracted parasitics across both
 levels, in all four placements and both modes. They are revised once from
 that run and then frozen. The document "Partition port budgets" gives every
 partition budget with its derivation, including those of the shift mode.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen, with ``PATH_SLOTS`` at 8. Its last change
+is commit b6390ef. From here on a change to rtl/ needs a reason from a
+sign-off or flow report, a design review finding or a failing test, and the
+commit that makes it names that reason.
+
+The outline follows from the synthesized areas at the starting utilization
+of 52% (cell and macro area over the core area). The top's figures include
+the scan flops, which are added after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell and macro area
+     - Area at 52%
+     - Outline
+   * - ``port_pair``
+     - 7,245 + 5,793 um2
+     - 25,073 um2
+     - core 207.4 x 121.0 um inside a 2.16 um margin, so each partition is
+       211.7 x 125.3 um (51.98%)
+   * - ``ramie_xsw`` spine
+     - 8,104 + 22,472 um2
+     - 58,800 um2
+     - 110.7 x 531.4 um, which with the partition stack and the 8.64 um west
+       channel gives a die of 331.0 x 531.4 um
+
+The die height is set by the stack of four partitions (see Size). The spine
+as built is 130.2 um wide, kept from the 16-slot design, and the die is
+350.6 x 531.4 um. The spine therefore starts at 44.2% and not at 52%. That
+miss is open, because a 111 um spine at 8 slots has not yet been placed.
