@@ -33,9 +33,27 @@ idle       3,000 cyc   100%       0 of 10,030       32.081 mW       60.054 mW
 All 1,219,893 cell pins are annotated from the window's activity in both runs. The check requires 99%, because an
 unannotated pin would take a default rate and, in the idle run, count as busy. Of the idle 32.1 mW, 26.4 mW falls
 in combinational cells (13.3 mW of it switching, 12.4 mW internal) and 5.6 mW in sequential cells, with 0.9 mW of
-leakage in all. That is the clock network from the roots down to the closed gates, and the ``ring_clk`` registers,
-which have no gate. Which of the two dominates was not broken down in this run. The spine and partitions' clock
-trees were rebuilt in top-route-03 and top-route-04 without a target for the ungated trunk.
+leakage in all.
+
+A session in sta with the same netlists, parasitics, SDC and idle window then summed the idle power by kind of
+cell, with the filters that ``scripts/power_breakdown.tcl`` holds (the script was written from that session
+afterwards and has not been run itself):
+
+===========================================  ======  ============
+Cells                                        Count   Idle
+===========================================  ======  ============
+clock tree buffers (clkbuf, clkload, feeds)  11,519  21.345 mW
+clock gates (ICG*)                           10,030  3.443 mW
+registers (DFF*, SDF*)                       70,186  5.635 mW
+hold buffers (HB*)                           54,133  0.522 mW
+everything else                                      about 1.1 mW
+===========================================  ======  ============
+
+Two thirds of the idle power is the clock trees above the closed gates: with about one fine gate for every seven
+registers, the trees reach every gate's clock pin and keep toggling at the full rate while every gate is closed.
+The registers' 5.4 mW of internal power shows that some registers still receive a clock in the idle window, which
+this session did not count. Meeting 15% needs the clock stopped nearer its roots in idle, by coarse gates above the
+fine ones, which is an RTL and clock-tree change beyond this run.
 
 Report lines::
 

@@ -21,3 +21,7 @@ top-cts-03,ramie_xsw,clock tree,c45235c,-24.9,-169.5,5.0,,,186277.8,12370.8,8991
 top-groute-03,ramie_xsw,global route,c45235c,29.8,0.0,5.0,0,,186277.8,12494.8,92002,no overflow; scan_out[7] repaired
 top-route-04,ramie_xsw,detailed route,c45235c,52.4,0.0,5.1,0,0,186277.8,12680.3,95244,extracted; filled and merged to GDS; ring_clk pins +12 to +39 ps fast after the clk pins; shift hold +19.5/+5.1 ps; SLVT 10.5%; 6 threads
 flat-timing-03,ramie_xsw,flat timing,bba45e8,52.8,0.0,5.1,,,,,,top-route-04 with four copies of pair-route-01; func and shift at slow setup and fast hold all pass; shift hold +5.1 ps with the gated registers timed; partition alone +51.0/+8.7 ps
+coverage-01,both,coverage,74dddc6,,,,,,,,,sign-off coverage: lines 100% at both levels; branches 99.8% top and 99.7% partition; three exclusions with reasons
+netlist-figures-01,both,gate-level bench,6443178,,,,,,,,,workload and latency on the routed netlists of top-route-04 and pair-route-01: 7.372 beats per cycle and 18 cycles as on the RTL
+idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% of workload (32.1 of 114.7 mW typical) on top-route-04 with every clock gate closed
+levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
