@@ -25,3 +25,4 @@ coverage-01,both,coverage,74dddc6,,,,,,,,,sign-off coverage: lines 100% at both 
 netlist-figures-01,both,gate-level bench,6443178,,,,,,,,,workload and latency on the routed netlists of top-route-04 and pair-route-01: 7.372 beats per cycle and 18 cycles as on the RTL
 idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% of workload (32.1 of 114.7 mW typical) on top-route-04 with every clock gate closed
 levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
+scan-shift-03,ramie_xsw,scan shift,bba45e8,,,,,,,,,all 40 chains of top-route-04 with four copies of pair-route-01 flush after their flop counts
