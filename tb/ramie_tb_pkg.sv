@@ -1483,18 +1483,25 @@ package ramie_tb_pkg;
       int lengths[4] = '{0, 16, 64, 256};
       int spread[3] = '{0, 5, 7};
       int feeders[3] = '{2, 4, 6};
+      int other_feeders[3] = '{0, 3, 5};
       int fan_out = 1;
       int fan_in = 7;
+      int other_fan_in = 1;
       int alone[$] = '{0};
       int disjoint[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
       int from_one[$] = '{8, 9, 10};
       int into_one[$] = '{11, 12, 13};
+      int into_other[$] = '{14, 15, 16};
+      int spread_hops[$] = '{25, 26, 27};
+      longint start;
+      longint start_beats;
       string names;
 
-      // Eight disjoint paths, three from one ingress and three into one egress
+      // Eight disjoint paths, three from one ingress and three into each of two egresses
       for (int a = 0; a < ADAPTERS; a++) plan_path(a, 24, (a + 3) % ADAPTERS, 24, 4, 0, 1, 8, 32);
       foreach (spread[i]) plan_path(fan_out, 25 + i, spread[i], 25 + i, 5 + i, 0, 1, 5, 16);
       foreach (feeders[i]) plan_path(feeders[i], 28, fan_in, 32 + feeders[i], 5, 0, 1, 8, 16);
+      foreach (other_feeders[i]) plan_path(other_feeders[i], 29, other_fan_in, 40 + other_feeders[i], 6, 0, 1, 8, 16);
       for (int a = 0; a < ADAPTERS; a++) set_partner(a, 100, 1, 2);
       configure_paths();
 
@@ -1547,7 +1554,31 @@ package ramie_tb_pkg;
         names = $sformatf("%s, %s and %s -> %s", name_of[feeders[0]], name_of[feeders[1]], name_of[feeders[2]],
                           name_of[fan_in]);
         check_stream(names, header_cycles(log, -1, fan_in), n, several);
+
+        log = new();
+        measure_streams(into_other, lengths[i], 40 * one_path, log);
+        names = $sformatf("%s, %s and %s -> %s", name_of[other_feeders[0]], name_of[other_feeders[1]],
+                          name_of[other_feeders[2]], name_of[other_fan_in]);
+        check_stream(names, header_cycles(log, -1, other_fan_in), n, several);
       end
+
+      // Eight-beat packets over three paths keep the ingress link busy while its own packets are read out
+      // Reads hold a bank in most cycles, so the write queue keeps up only by writing both banks in a cycle
+      // without a read.
+      $display("[%0d] short_streams: %s sends 8-beat packets to %s, %s and %s back to back", cycle, name_of[fan_out],
+               name_of[spread[0]], name_of[spread[1]], name_of[spread[2]]);
+      set_auto(fan_out, spread_hops, 112, 112);
+      step(100);
+      start = cycle;
+      start_beats = rx_beats[fan_out];
+      ready_watch[fan_out] = 1'b1;
+      flow_watch[fan_out] = 1'b1;
+      step(1000);
+      ready_watch[fan_out] = 1'b0;
+      flow_watch[fan_out] = 1'b0;
+      $display("[%0d] short_streams: %s took %0.3f beats per cycle", cycle, name_of[fan_out],
+               real'(rx_beats[fan_out] - start_beats) / real'(cycle - start));
+      drain();
       check_path_credits();
     endtask
 
