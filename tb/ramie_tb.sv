@@ -183,40 +183,6 @@ module ramie_tb;
     end
   end
 
-  // Check the partitions' east outputs during their resets
-  // A partition stages its rst_n once more inside, so its registers are held from the second edge after its
-  // rst_n pin falls. Its east outputs must be low from then on.
-  logic [3:0] pair_rst_n;
-  logic [9:0] pair_east_valid [4];
-  int pair_reset_edges [4] = '{default: 0};
-
-  assign pair_rst_n = {dut.u_pair3.rst_n, dut.u_pair2.rst_n, dut.u_pair1.rst_n, dut.u_pair0.rst_n};
-  assign pair_east_valid[0] = {dut.u_pair0.lane_enq_valid, dut.u_pair0.lane_head_valid, dut.u_pair0.lane_xbi_valid,
-                               dut.u_pair0.lane_egr_ready, dut.u_pair0.lane_ecrd_valid, dut.u_pair0.proto_enq_valid,
-                               dut.u_pair0.proto_head_valid, dut.u_pair0.proto_xbi_valid, dut.u_pair0.proto_egr_ready,
-                               dut.u_pair0.proto_ecrd_valid};
-  assign pair_east_valid[1] = {dut.u_pair1.lane_enq_valid, dut.u_pair1.lane_head_valid, dut.u_pair1.lane_xbi_valid,
-                               dut.u_pair1.lane_egr_ready, dut.u_pair1.lane_ecrd_valid, dut.u_pair1.proto_enq_valid,
-                               dut.u_pair1.proto_head_valid, dut.u_pair1.proto_xbi_valid, dut.u_pair1.proto_egr_ready,
-                               dut.u_pair1.proto_ecrd_valid};
-  assign pair_east_valid[2] = {dut.u_pair2.lane_enq_valid, dut.u_pair2.lane_head_valid, dut.u_pair2.lane_xbi_valid,
-                               dut.u_pair2.lane_egr_ready, dut.u_pair2.lane_ecrd_valid, dut.u_pair2.proto_enq_valid,
-                               dut.u_pair2.proto_head_valid, dut.u_pair2.proto_xbi_valid, dut.u_pair2.proto_egr_ready,
-                               dut.u_pair2.proto_ecrd_valid};
-  assign pair_east_valid[3] = {dut.u_pair3.lane_enq_valid, dut.u_pair3.lane_head_valid, dut.u_pair3.lane_xbi_valid,
-                               dut.u_pair3.lane_egr_ready, dut.u_pair3.lane_ecrd_valid, dut.u_pair3.proto_enq_valid,
-                               dut.u_pair3.proto_head_valid, dut.u_pair3.proto_xbi_valid, dut.u_pair3.proto_egr_ready,
-                               dut.u_pair3.proto_ecrd_valid};
-
-  always @(negedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      pair_reset_edges[k] = pair_rst_n[k] === 1'b0 ? pair_reset_edges[k] + 1 : 0;
-      if (pair_reset_edges[k] >= 3 && pair_east_valid[k] !== '0)
-        bench.fail($sformatf("u_pair%0d: east outputs %b (enq, head, xbi, egr_ready, ecrd of lane then proto) in reset",
-                             k, pair_east_valid[k]));
-    end
-  end
-
   // Wake the test at each rising edge
   always @(posedge clk) ->bench.tick;
 

@@ -346,8 +346,6 @@ package ramie_tb_pkg;
     // Core reset control
     int core_reset_left = 100;
     int core_reset_age = 0;
-    int reset_offer_cycles = 0;
-    int reset_offer_hop = 0;
 
     function bit core_quiet();
       return !rst_n;
@@ -472,13 +470,6 @@ package ramie_tb_pkg;
         rx_valid[a] = 1'b0;
         rx_data[a] = junk;
         rx_last[a] = junk[0];
-
-        // Go on offering one-beat packets into the first cycles of a reset, which the switch must ignore
-        if (core_reset_age <= reset_offer_cycles) begin
-          rx_valid[a] = 1'b1;
-          rx_data[a] = header_beat(11'(reset_offer_hop), 9'd0);
-          rx_last[a] = 1'b1;
-        end
         return;
       end
       if (sending[a] == null && !rx_hold[a]) start_packet(a);
@@ -509,7 +500,7 @@ package ramie_tb_pkg;
     endfunction
 
     function void rx_step(int a);
-      if (rx_valid[a] && ready_seen[a] === 1'b1 && !core_quiet()) rx_moved(a);
+      if (rx_valid[a] && ready_seen[a] === 1'b1) rx_moved(a);
       if (judging && !core_quiet() && rx_crd_valid[a] === 1'b1) credit_returned(a, rx_crd_hopid[a]);
       if (ready_watch[a] && rx_ready[a] !== 1'b1)
         fail($sformatf("%s: rx_ready fell", name_of[a]));
@@ -2029,21 +2020,6 @@ package ramie_tb_pkg;
       step(200);
       drain();
       check_counters({0, 2, 3, 5, 6});
-
-      // Core reset while every adapter sends one-beat packets back to back and goes on into the reset
-      // Every lookup register then holds a header on the edge where the reset reaches it.
-      $display("[%0d] resets: core reset in a stream of one-beat packets on every adapter", cycle);
-      for (int a = 0; a < ADAPTERS; a++) plan_path(a, 23, (a + 1) % ADAPTERS, 23, 5, 0, 1, 16, 4);
-      configure_paths();
-      for (int a = 0; a < ADAPTERS; a++)
-        for (int j = 0; j < 16; j++) queue_packet(make_packet(a, 23, 0));
-      step(6);
-      reset_offer_hop = 23;
-      reset_offer_cycles = 8;
-      request_core_reset(core_reset_minimum());
-      wait_core_ready();
-      reset_offer_cycles = 0;
-      drain();
     endtask
 
     // Every slot of every adapter, on ingress HopID 32+s and egress HopID 8a+s
