@@ -10,34 +10,43 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/top-route-02.png" width="240" alt="Routed top: four partitions down the west side, the spine with sixteen egress banks to the east">
+<img src="runs/top-route-04.png" width="240" alt="Routed top: four partitions down the west side, the spine with sixteen egress banks to the east">
 
-The picture is the routed top of run top-route-02, drawn by
-`make top-route-picture`. The partition `port_pair` is signed off (SIGNOFF
-PASS at commit 7bc991c). The top is routed to GDS but **not signed off**: only
-sign-off's slack and electrical checks have run on it, its synthesis fails the
-size check, and flat timing misses shift-mode hold by 3.3 ps.
+The picture is the routed top of run top-route-04, drawn by
+`make top-route-picture`. The RTL of both levels is frozen (its last change is
+commit b6390ef). The partition `port_pair` is signed off (SIGNOFF PASS, run
+signoff-pair-01, layout of commit 7bc991c). The top is routed to GDS with the
+partitions merged and is in its whole sign-off run (signoff-top-01, layout of
+commit c45235c), but it is **not signed off**: its synthesis is over the size check, and sign-off's power and IR
+drop checks stop on a locked power entry for a macro that lies only inside the
+partitions. When this README was written the run's routing, levels and goals
+checks were still running; the run record gives its state.
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). The SRAM macros have
-a typical timing view only, so every timing figure through them is an estimate.
+Each figure names the run that made it (records in runs/). The partition's
+figures come from the layout of commit 7bc991c and the top's from that of commit
+c45235c. The SRAM macros have a typical timing view only, so every timing
+figure through them is an estimate.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.372 | testbench run `workload` |
-| First-beat latency, uncontended | at most 26 cycles | 18 (every pair) | testbench run `latency` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.9 ps, top +47.1 ps | sign-off of port_pair; sign-off slack of top-route-02 |
-| Hold at SS and FF | met | partition +7.9 ps, top +4.1 ps | as above |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +38.8 ps, hold +4.9 ps; shift: hold -3.3 ps | runs flat-timing-01 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: slack and electrical pass, the rest not run | runs/signoff.csv, runs/top-route-02.rst |
-| Size | about 24,000 cells a partition, 17,000 at the top | 37,969 and 55,487 synthesized cells at PATH_SLOTS = 8 | runs/synth-01.rst |
-| Starting utilization | 52% | 52.0% at the partition floorplan; 63.3% after routing | floorplan check in `make ci`; partition sign-off |
-| SLVT share | at most 25% of cells | partition 0.7% at placement, top 7.1% after routing | runs pair-place-02, top-route-02 |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | runs scan-shift-01, scan-shift-02 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.74%; top not measured | partition sign-off |
-| Idle standard-cell power | at most 15% of full load | not measured | open |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, partition 27 and 20 | sign-off mutants checks |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.372 on the RTL and on the routed netlists | testbench run `workload`; netlist-figures-01 |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | testbench run `latency`; netlist-figures-01 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.9 ps, top +65.2 ps | signoff-pair-01, signoff-top-01 |
+| Hold at SS and FF | met | partition +7.9 ps, top +4.3 ps | signoff-pair-01, signoff-top-01 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +52.8 ps, hold +5.1 ps; shift: setup +4244.1 ps, hold +5.1 ps | flat-timing-03 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: 23 checks pass so far, size open, power and ir stop with an error (tool rows in signoff/pending) | runs/signoff.csv, signoff-pair-01, signoff-top-01 |
+| Size | about 24,000 cells a partition, 17,000 at the top | 37,969 and 55,367 synthesized cells at PATH_SLOTS = 8; the top fails the size check (51,000) | synth-01, signoff-top-01 |
+| Starting utilization | 52% everywhere | partition 51.98% at its floorplan; spine 44.2% (open) | specification, RTL freeze |
+| Utilization after routing | | partition 63.3%, spine 50.8% (cells and macros) | levels-01 |
+| SLVT share | at most 25% of cells | partition 3.5%, top 10.5%, whole die 5.6% | levels-01 |
+| Clock over both levels' registers | | clk insertion 441.3 / 270.0 ps and skew 52.3 / 26.8 ps (slow / fast) | levels-01 |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | scan-shift-01, scan-shift-03 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.47% (VDD) and 1.50% (VSS) in the flow's analysis at placement, as sign-off's stops | signoff-pair-01, signoff-top-01 |
+| Idle standard-cell power | at most 15% of the workload's | 27.98% (32.1 of 114.7 mW), fails | idle-power-01 |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.8% (top) and 99.7% (partition) | coverage-01 |
+| Mutants | 26 of 30 and 14 of 20 | top 29 and 17, partition 27 and 20 | CI's mutants check at a3c1023; signoff-pair-01 |
 
 ## What is closed and what is open
 
@@ -46,35 +55,53 @@ Closed:
 * Specification, interface specification and design review table (doc/).
 * Protocol models of the credit messages and of the allocator pipeline, and a
   packet-level reference model (model/, `make model`).
-* The full RTL of both levels (rtl/), with PATH_SLOTS = 8.
+* The full RTL of both levels (rtl/), with PATH_SLOTS = 8, frozen. A later
+  change needs a reason from a report, a review finding or a failing test
+  (specification, RTL freeze).
 * The self-checking testbench (tb/), whose twelve runs pass on the RTL in both
-  simulators, and a four-state reset check with no unknown control output.
+  simulators and on the routed netlists, and a four-state reset check with no
+  unknown control output.
 * Constraints for the `func` and `shift` modes at both levels (constraints/),
-  with the first partition budgets in doc/budgets.rst.
+  with the partition budgets and their flat slack at every port group before
+  the rebudget (doc/budgets.rst).
 * The partition from RTL to GDS, signed off.
-* The top from RTL to GDS with the partitions' layout merged, meeting
-  sign-off's slack and electrical checks in both modes at SS, TT and FF.
-* Scan shift simulation and flat timing scripts, run on the routed netlists.
+* The top from RTL to GDS with the partitions' layout merged, meeting every
+  timing, layout and logic check of its whole sign-off run that has ended
+  (signoff-top-01).
+* Flat timing across both levels in all four placements and both modes, scan
+  shift through all 40 chains, the level report, the testbench figures on the
+  routed netlists and the idle power ratio, each a make target of its own.
+* Coverage in CI, `make signoff`, and the hand-off views with the adapter pin
+  order (doc/pin_order.rst).
 
-Open (the pending items stand in signoff/pending):
+Open (each stands in signoff/pending with its figure):
 
-* The top's synthesis has 55,560 cells besides buffers and ties, above the size
-  check's 51,000. Both levels are above the specification's estimates
-  (runs/synth-01.rst).
+* The top's synthesis has 55,367 cells besides buffers and ties, above the size
+  check's 51,000. Both levels are above the specification's estimates, and the
+  locked planned sizes are twice those estimates (synth-01).
+* Sign-off's power and IR drop checks of the top stop on the locked power
+  entry for fakeram7_64x28, which lies only inside the partitions; the
+  flow's drop analysis stands in (signoff/pending, rows beginning 'tool:').
+* Idle standard-cell power is 27.98% of the workload's, against 15%. Two thirds
+  of it is the clock trees above the closed fine gates (idle-power-01).
+* The spine starts at 44.2% utilization, not 52%, because it keeps the 130 um
+  width of the 16-slot design.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
   that the design review's finding R3 called too slow (doc/design_review.rst).
-* Flat timing misses shift-mode hold by 3.3 ps at the ring node synchronizer
-  in u_pair0 (run flat-timing-01).
-* The top's whole sign-off run, the idle power ratio, the rebudget from flat
-  timing, RTL freeze and coverage in CI are not done yet.
+* The one rebudget of the partition from flat timing follows in closure.
+* Three of the top's mutants survive: two that the testbench cannot tell from
+  the design (a grant slot register's hold path, and the parked grant that the
+  allocator's timing never causes), and one that skips the reset of u_pair1's
+  protocol-side enqueue valid, which only a check inside the partition has
+  caught so far.
 
 ## Running it
 
-The test command is `make ci`. It runs sign-off's lock, design, bench and
-mutants checks, places the partition and checks the placed design against its
-constraints, floorplan and scan targets, proves the placed partition equal to
-its RTL, synthesizes the top and runs the early sign-off of both levels. CI
-calls it through `.ci/run`.
+The test command is `make ci`. It runs sign-off's lock, design, bench,
+coverage and mutants checks, places the partition and checks the placed design
+against its constraints, floorplan and scan targets, proves the placed
+partition equal to its RTL, synthesizes the top and runs the early sign-off of
+both levels. CI calls it through `.ci/run`.
 
 Other targets:
 
@@ -84,11 +111,17 @@ Other targets:
 | `make top` | top from RTL to detailed placement, rebuilding the partition views first |
 | `make pair-views` | the routed partition's abstract and timing views (slow, typical, fast) that the top and its sign-off read |
 | `make top-gds` | top through clock tree, global and detailed route, fill and GDS with the partitions' layout merged; `make top-route-picture` draws it |
+| `make signoff` | rebuilds both levels to GDS, runs sign-off on each and every check below, one step at a time, and lists what failed |
+| `make handoff` | each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC with a manifest, under build/handoff |
+| `make pin-order` | the adapter pin order of the routed top for its neighbours (doc/pin_order.rst) |
 | `make tb-runs` | every testbench run, as sign-off runs them |
 | `make xcheck` | four-state reset check |
 | `make model` | protocol models and reference model cases (needs the Debian package rumur) |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in Verilator (scripts/scan_shift.py) |
 | `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone |
+| `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
+| `make netlist-figures` | the workload and latency runs on the routed netlists beside the RTL |
+| `make idle-power` | idle against workload standard-cell power from testbench activity on the routed netlists |
 
 ## Tools
 
@@ -109,6 +142,6 @@ gives their versions and which of them runs each step.
 | flow/ | floorplan, grid, placement and scan scripts of both levels |
 | mk/, tools/ | make rules; tools/ holds all that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| scripts/ | the project's own checks of the placed design |
+| scripts/ | the project's own checks of the routed design |
 | doc/ | specification, interface, design review, budgets and flow guide |
 | runs/ | run table and records |
