@@ -3,7 +3,7 @@ signoff-top-01: the top's first whole sign-off run
 
 The whole sign-off run of ``ramie_xsw`` (``signoff run signoff/ramie_xsw.toml --record -j 6``, with
 ``-D pair_report=`` naming the partition's passing report of signoff-pair-01) on the routed top of run top-route-04,
-with the sources of commit e736b0e, from a clean clone of that commit. When this record was written (08:55 on 24
+with the sources of commit e736b0e, from a clean clone of that commit. When this record was written (08:50 on 24
 December, 3 h 25 min into the run) 23 checks had passed, size was open on its pending row, power and ir had stopped with an error, rebuilt, frozen and antenna had nothing to judge,
 and routing, levels, goals and record were still running. Its verdict cannot be SIGNOFF PASS, because of size and of
 the power entry below.
