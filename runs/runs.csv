@@ -26,4 +26,4 @@ netlist-figures-01,both,gate-level bench,6443178,,,,,,,,,workload and latency on
 idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% of workload (32.1 of 114.7 mW typical) on top-route-04 with every clock gate closed
 levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
 scan-shift-03,ramie_xsw,scan shift,bba45e8,,,,,,,,,all 40 chains of top-route-04 with four copies of pair-route-01 flush after their flop counts
-signoff-top-01,ramie_xsw,sign-off,e736b0e,65.2,,4.3,,,,,55367,top-route-04: 23 checks pass incl. slack, clocks, drc, lvs, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry; routing, levels and goals unreported at landing
+signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,top-route-04: SIGNOFF FAIL; 26 checks pass incl. slack, clocks, drc, lvs, routing, levels, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry

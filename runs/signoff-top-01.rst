@@ -3,10 +3,9 @@ signoff-top-01: the top's first whole sign-off run
 
 The whole sign-off run of ``ramie_xsw`` (``signoff run signoff/ramie_xsw.toml --record -j 6``, with
 ``-D pair_report=`` naming the partition's passing report of signoff-pair-01) on the routed top of run top-route-04,
-with the sources of commit e736b0e, from a clean clone of that commit. When this record was written (08:50 on 24
-December, 3 h 25 min into the run) 23 checks had passed, size was open on its pending row, power and ir had stopped with an error, rebuilt, frozen and antenna had nothing to judge,
-and routing, levels, goals and record were still running. Its verdict cannot be SIGNOFF PASS, because of size and of
-the power entry below.
+with the sources of commit e736b0e, from a clean clone of that commit. It ended in SIGNOFF FAIL after 3 h 24 min:
+26 checks passed, size is open on its pending row, power and ir stopped with an error, and frozen, antenna, rebuilt,
+faults and record had nothing to judge. It wrote the top's figures to runs/signoff.csv.
 
 Two earlier starts did not finish. The first, on top-route-03, was stopped by hand once flat timing showed that
 layout's ring input hold miss. The second was stopped by the kernel for want of memory at 24 minutes, while four
@@ -49,13 +48,18 @@ Report lines::
           error run: power.macro_mw: fakeram7_64x28 must be a macro of the layout, with a power above zero
   ERROR ir           0 of 1 items passed, 11245 s
           error run: power.macro_mw: fakeram7_64x28 must be a macro of the layout, with a power above zero
+  PASS  routing      5 of 5 items passed, 12032 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF FAIL ramie_xsw (not signed off): 26 passed; failed: power, ir; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
 ================================  ==============================
 Figure                            signoff-top-01
 ================================  ==============================
-setup slack, func, SS             +65.2 ps
-hold slack, func and shift, FF    +4.3 ps
+setup slack (sign-off's figure)  +58.3 ps
+hold slack (sign-off's figure)   +4.3 ps
 setup slack, shift, SS            +4347.6 ps
+timed endpoints, exceptions       52,112, 10 (186 ends excepted)
 synthesized cells                 55,367 (buffers and ties aside)
 ================================  ==============================
 

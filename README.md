@@ -16,11 +16,11 @@ The picture is the routed top of run top-route-04, drawn by
 `make top-route-picture`. The RTL of both levels is frozen (its last change is
 commit b6390ef). The partition `port_pair` is signed off (SIGNOFF PASS, run
 signoff-pair-01, layout of commit 7bc991c). The top is routed to GDS with the
-partitions merged and is in its whole sign-off run (signoff-top-01, layout of
-commit c45235c), but it is **not signed off**: its synthesis is over the size check, and sign-off's power and IR
-drop checks stop on a locked power entry for a macro that lies only inside the
-partitions. When this README was written the run's routing, levels and goals
-checks were still running; the run record gives its state.
+partitions merged has had its whole sign-off run (signoff-top-01, layout of
+commit c45235c), but it is **not signed off**: the run ended in SIGNOFF FAIL with 26 checks
+passed, its synthesis is over the size check, and sign-off's power and IR drop
+checks stop on a locked power entry for a macro that lies only inside the
+partitions.
 
 ## Targets and results
 
@@ -33,10 +33,10 @@ figure through them is an estimate.
 |---|---|---|---|
 | Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.372 on the RTL and on the routed netlists | testbench run `workload`; netlist-figures-01 |
 | First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | testbench run `latency`; netlist-figures-01 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.9 ps, top +65.2 ps | signoff-pair-01, signoff-top-01 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.9 ps, top +58.3 ps | signoff-pair-01, signoff-top-01 |
 | Hold at SS and FF | met | partition +7.9 ps, top +4.3 ps | signoff-pair-01, signoff-top-01 |
 | Flat timing across both levels, all four placements | met in every mode | func: setup +52.8 ps, hold +5.1 ps; shift: setup +4244.1 ps, hold +5.1 ps | flat-timing-03 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: 23 checks pass so far, size open, power and ir stop with an error (tool rows in signoff/pending) | runs/signoff.csv, signoff-pair-01, signoff-top-01 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: SIGNOFF FAIL, 26 checks pass, size open, power and ir stop with an error (tool rows in signoff/pending) | runs/signoff.csv, signoff-pair-01, signoff-top-01 |
 | Size | about 24,000 cells a partition, 17,000 at the top | 37,969 and 55,367 synthesized cells at PATH_SLOTS = 8; the top fails the size check (51,000) | synth-01, signoff-top-01 |
 | Starting utilization | 52% everywhere | partition 51.98% at its floorplan; spine 44.2% (open) | specification, RTL freeze |
 | Utilization after routing | | partition 63.3%, spine 50.8% (cells and macros) | levels-01 |
@@ -66,8 +66,7 @@ Closed:
   the rebudget (doc/budgets.rst).
 * The partition from RTL to GDS, signed off.
 * The top from RTL to GDS with the partitions' layout merged, meeting every
-  timing, layout and logic check of its whole sign-off run that has ended
-  (signoff-top-01).
+  timing, layout and logic check of its whole sign-off run (signoff-top-01).
 * Flat timing across both levels in all four placements and both modes, scan
   shift through all 40 chains, the level report, the testbench figures on the
   routed netlists and the idle power ratio, each a make target of its own.
