@@ -56,8 +56,8 @@ Report lines::
 ================================  ==============================
 Figure                            signoff-top-01
 ================================  ==============================
-setup slack (sign-off's figure)  +58.3 ps
-hold slack (sign-off's figure)   +4.3 ps
+setup slack (sign-off's figure)   +58.3 ps
+hold slack (sign-off's figure)    +4.3 ps
 setup slack, shift, SS            +4347.6 ps
 timed endpoints, exceptions       52,112, 10 (186 ends excepted)
 synthesized cells                 55,367 (buffers and ties aside)
