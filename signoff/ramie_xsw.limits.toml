@@ -1,7 +1,7 @@
 # Ramie-XSW top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 56000
 
 [limits]
 ir_drop_pct = 2.0
@@ -11,7 +11,6 @@ top_layer = "M7"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x28 = 0.6
 
 [[timing.clock]]
 name = "clk"
@@ -75,3 +74,7 @@ min = 7.2
 [[goal]]
 figure = "bench_first_beat_latency_cycles"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+max = 176000
