@@ -1,6 +1,7 @@
 # Ramie-XSW top sign-off
 
-include = "signoff/ramie_xsw.limits.toml"
+# The bump points of the top's M9 mesh feed the drop analysis, as the floorplan writes them
+include = ["signoff/ramie_xsw.limits.toml", "build/ramie_xsw/power_sources.toml"]
 design = "design.json"
 # The top's checks read about 100,000 cells with 20 macros, and its clocks check alone ran over an hour
 patience = 3
