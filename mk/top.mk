@@ -61,13 +61,14 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum $(TOP_VIEWS)/port_pair.lef flow/com
 
 # Floorplan, power grid, feed points and scan flops
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.v $(TOP_VIEWS)/port_pair.lef FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_VIEWS)/port_pair.lef $(TOP_SDC) $(TOP_SETTINGS) \
-	  flow/top/floorplan.py flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth_counts.json $(TOP_VIEWS)/port_pair.lef $(TOP_SDC) \
+	  $(TOP_SETTINGS) flow/top/floorplan.toml flow/top/floorplan.py flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.tcl \
 	  flow/common/short_row_taps.tcl flow/common/scan_swap.tcl tools/flow_top.mk
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 	python3 flow/top/floorplan.py --settings flow/top/floorplan.toml --netlist $(TOP_BUILD)/synth.v \
 	  --partition-lef $(TOP_VIEWS)/port_pair.lef --bank-lef $(TOP_BANK_LEF) \
+	  --cell-lef $(firstword $(TOP_CELL_LEFS)) --counts $(TOP_BUILD)/synth_counts.json \
 	  --tcl $(TOP_BUILD)/geometry.tcl --json $(TOP_BUILD)/geometry.json
 	$(TOP_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/floorplan.log
 	test -f $@
@@ -100,6 +101,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/common/picture.tcl
 # Clock tree with the banks on the register tree, setup and hold repair
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/cts.tcl \
+	  flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(TOP_HOOKS) tools/flow_top.mk
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum

@@ -89,9 +89,10 @@ def main():
     cell_area = counts["cell_area_um2"]
     macro_area = counts["macro_area_um2"]
     core_area = (cell_area + macro_area) / outline["utilization"]
-    height = math.sqrt(core_area / outline["aspect"])
-    height = max(height, bank_height + outline["min_south_strip"])
-    height = snap_up(height, outline["height_step"])
+    height = outline["core_height"]
+    if height < bank_height + outline["min_south_strip"] or abs(snap_up(height, outline["height_step"]) - height) > 1e-6:
+        sys.exit(f"floorplan: core height {height} must be a multiple of {outline['height_step']} um "
+                 f"and leave {outline['min_south_strip']} um under the banks")
     width = snap_up(core_area / height, outline["width_step"])
     margin = outline["core_margin"]
     core = (margin, margin, margin + width, margin + height)

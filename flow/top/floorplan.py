@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--bank-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--counts", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -87,6 +89,9 @@ def main():
     outline, spine, pin_settings = settings["outline"], settings["spine"], settings["pins"]
     (part_w, part_h), part_pins = read_macro(args.partition_lef, outline["partition_master"])
     (bank_w, bank_h), _ = read_macro(args.bank_lef, spine["bank_master"])
+    (scan_w, scan_h), _ = read_macro(args.cell_lef, outline["scan_flop"])
+    (plain_w, plain_h), _ = read_macro(args.cell_lef, outline["plain_flop"])
+    counts = json.load(open(args.counts))
     ports, instances = read_netlist(args.netlist)
     print(f"floorplan: partition {part_w} x {part_h} um, bank {bank_w} x {bank_h} um, "
           f"{len(ports)} ports, {len(instances)} instances")
@@ -110,12 +115,23 @@ def main():
     if min(gaps) < 0 or max(gaps) > outline["max_channel"] or part_x > outline["max_channel"]:
         raise SystemExit(f"floorplan: channels {gaps} and west {part_x} must lie within 0 to {outline['max_channel']} um")
 
+    # Size the spine from its cells, the scan swap and its banks at the starting utilization
+    top_needed = part_y[0] + part_h + outline["north_margin"]
+    die_h = snap_up(top_needed, outline["row_height"])
+    bank_count = sum(1 for master in instances.values() if master == spine["bank_master"])
+    scan_added = counts["flops"] * (scan_w * scan_h - plain_w * plain_h)
+    spine_area = counts["cell_area_um2"] + scan_added + bank_count * bank_w * bank_h
+    spine_width = spine_area / outline["spine_utilization"] / die_h
+    print(f"floorplan: spine cells {counts['cell_area_um2']:.0f} um2, scan swap {scan_added:.0f} um2, "
+          f"{bank_count} banks {bank_count * bank_w * bank_h:.0f} um2, {spine_width:.2f} um wide at "
+          f"{outline['spine_utilization']}")
+
     # Line up two facing bank pairs per stripe against the east edge
     column_x = part_x + part_w
     pair_w = 2 * bank_w + spine["pin_channel"]
     banks_w = 2 * pair_w + spine["pair_gap"]
     x_step = outline["macro_x_step"]
-    pair_a_x = snap_up(column_x + outline["spine_width"] - banks_w - spine["east_margin"], x_step)
+    pair_a_x = snap_up(column_x + spine_width - banks_w - spine["east_margin"], x_step)
     bank_x = [pair_a_x]
     for gap in (spine["pin_channel"], spine["pair_gap"], spine["pin_channel"]):
         bank_x.append(snap_up(bank_x[-1] + bank_w + gap, x_step))
@@ -124,15 +140,15 @@ def main():
 
     # Keep the outer stripes flush with the die and the inner ones away from the middle
     step = outline["macro_y_step"]
-    top_needed = part_y[0] + part_h + outline["north_margin"]
-    stripe_y = [snap_up(top_needed - bank_h, step),
+    stripe_y = [snap_down(die_h - bank_h, step),
                 snap_down(part_y[1] + part_h - bank_h, step),
                 snap_up(part_y[2], step),
                 0.0]
-    die_h = snap_up(max(stripe_y[0] + bank_h, top_needed), outline["row_height"])
     band = (column_x, stripe_y[2] + bank_h, die_w, stripe_y[1])
-    print(f"floorplan: die {die_w} x {die_h} um, channels {gaps} um, column {pair_a_x - column_x:.2f} um, "
-          f"middle band {band[3] - band[1]:.2f} um tall")
+    utilization = spine_area / ((die_w - column_x) * die_h)
+    print(f"floorplan: die {die_w} x {die_h} um ({die_w * die_h:.0f} um2, {die_h / die_w:.3f} times as tall as "
+          f"wide), spine {die_w - column_x:.2f} um at {utilization:.4f}, channels {gaps} um, "
+          f"column {pair_a_x - column_x:.2f} um, middle band {band[3] - band[1]:.2f} um tall")
 
     # Assign each egress its stripe and pair
     pattern = re.compile(spine["bank_pattern"])
@@ -238,6 +254,8 @@ def main():
                   for name, x, y, o, e in placed_banks},
         "channels": {"west": part_x, "between": gaps, "pin_channel": spine["pin_channel"]},
         "spine": [column_x, 0.0, die_w, die_h],
+        "spine_area_um2": round(spine_area, 2),
+        "spine_utilization": round(utilization, 4),
         "boxes": boxes,
     }
     json.dump(record, open(args.json, "w"), indent=1)
