@@ -70,6 +70,11 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
+# A second stitch after the clock tree keeps the port buffers and the nets between them and the chains
+if {![info exists scan_restitch]} {
+  set scan_restitch 0
+}
+
 # Collect the scan flops by clock
 set flops {}
 set clock_of [dict create]
@@ -100,23 +105,46 @@ foreach inst $flops {
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
 # Order each clock's flops along a serpentine over the core
-# The core clock goes first, so that every chain that changes tree passes from clk to ring_clk once.
+# The core clock goes first, so that every chain that changes tree passes from clk to ring_clk once. Once the
+# clock tree is built, the flops of one leaf net stay together, with the leaves in serpentine order of their
+# centres, because a hop between two flops of one leaf needs no hold buffer in shift.
 set core_box [$block getCoreArea]
 set band [expr {int($scan_band * 1000)}]
+proc serpentine_key {x y} {
+  global core_box band
+  set row [expr {(int($y) - [$core_box yMin]) / $band}]
+  return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
+}
 set order {}
 foreach clock [concat [lsearch -all -inline $clocks clk] [lsearch -all -inline -not $clocks clk]] {
-  set keyed {}
+  set groups [dict create]
   foreach inst $flops {
     if {[dict get $clock_of $inst] ne $clock} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set row [expr {($y - [$core_box yMin]) / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    set group [expr {$scan_restitch ? [[[$inst findITerm CLK] getNet] getId] : 0}]
+    dict lappend groups $group $inst
   }
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+  set keyed_groups {}
+  dict for {group members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend keyed [concat [serpentine_key $x $y] [list $inst]]
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sorted [lindex $item 2]
+    }
+    set count [llength $members]
+    lappend keyed_groups [concat [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $sorted]]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+    set order [concat $order [lindex $item 2]]
   }
 }
 
@@ -187,10 +215,14 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 
   # Scan input to the first flop
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$port\]"]
-    $scan_in connect $net
+  if {$scan_restitch} {
+    set net [dict get $chain_inputs $port]
+  } else {
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$port\]"]
+      $scan_in connect $net
+    }
   }
   [[lindex $chain 0] findITerm SI] connect $net
 
@@ -219,16 +251,37 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 
   # Last flop to the scan output
-  set old [$scan_out getNet]
-  $scan_out disconnect
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        drop_if_unread [$iterm getInst]
+  if {$scan_restitch} {
+    # The kept output buffers are marked do-not-touch, which also bars a new connection
+    set buffer_input [dict get $chain_outputs $port]
+    if {[catch {$buffer_input getInst} buffer]} {
+      set buffer ""
+    }
+    set kept [expr {$buffer ne "" && [$buffer isDoNotTouch]}]
+    if {$kept} {
+      $buffer setDoNotTouch 0
+    }
+    set old [$buffer_input getNet]
+    $buffer_input disconnect
+    if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    $buffer_input connect [output_net $previous]
+    if {$kept} {
+      $buffer setDoNotTouch 1
+    }
+  } else {
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          drop_if_unread [$iterm getInst]
+        }
       }
     }
+    $scan_out connect [output_net $previous]
   }
-  $scan_out connect [output_net $previous]
   lappend records [list $k $port [llength $chain] $cells]
   puts "scan_stitch: chain $k: [llength $chain] flops, [lindex $cells 0 0] to [lindex $cells end 0]"
 }

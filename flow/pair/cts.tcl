@@ -125,12 +125,25 @@ foreach {pin root} $memory_pins {
   puts [format "cts: %s clk on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Stitch the scan chains again by clock leaf
+source flow/common/scan_reorder.tcl
+
 # Time ports from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
 source flow/pair/shift_mode.tcl
+estimate_parasitics -placement
+
+# Bring the ring tree near the core's insertion, then time the ring ports from its new arrival
+source flow/common/ring_clock_delay.tcl
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 
 # Report the tree before repair

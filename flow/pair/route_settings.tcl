@@ -15,6 +15,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set memory_clock_buffer BUFx4f_ASAP7_75t_L
+# The ring tree's registers may lead the core's by this much at the fast corner
+set ring_clock_lead 10
+set ring_clock_buffer BUFx4f_ASAP7_75t_L
+set ring_clock_buffers_max 16
 
 # Hold repair
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the block keeps that much in hand. The

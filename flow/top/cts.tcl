@@ -105,6 +105,9 @@ foreach {pin root} $memory_pins {
   puts [format "cts: %s clk on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Stitch the scan chains again by clock leaf
+source flow/common/scan_reorder.tcl
+
 # Time ports from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
