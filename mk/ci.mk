@@ -6,7 +6,7 @@ CI_LEFS = $(CI_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(CI_K
   $(CI_KIT)/lef/fakeram_256x128.lef $(CI_KIT)/lef/fakeram7_64x28.lef
 
 .PHONY: ci ci-bench ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
-  ci-top-synth ci-top-early
+  ci-top-synth ci-top-early ci-top-floorplan
 
 # Run every step, independent ones side by side, and fail at the end if any failed
 # Each step's whole log stays in build/ci, and a failed step's log is printed whole.
@@ -27,11 +27,12 @@ ci:
 	run ci-pair-equivalence & \
 	run ci-pair-early & \
 	run ci-top-synth; \
-	run ci-top-early; \
+	run ci-top-early & \
+	run ci-top-floorplan; \
 	wait; \
 	failed=""; \
 	for step in ci-bench ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
-	  ci-top-synth ci-top-early; do \
+	  ci-top-synth ci-top-early ci-top-floorplan; do \
 	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
 	    echo "ci: ==== end of the log of $$step"; \
 	    tail -n 20 $(CI_LOGS)/$$step.log; \
@@ -75,3 +76,10 @@ ci-top-synth:
 
 ci-top-early:
 	signoff run signoff/ramie_xsw.toml --early $(TOP_BUILD)/synth.v
+
+# Place the top and hold it to the outline, floorplan and scan targets
+ci-top-floorplan:
+	$(MAKE) --no-print-directory top-place
+	openroad -python -exit scripts/check_floorplan.py --level ramie_xsw --def $(TOP_BUILD)/place.def \
+	  --floorplan-def $(TOP_BUILD)/floorplan.def $(addprefix --lef ,$(CI_LEFS) $(TOP_VIEWS)/port_pair.lef) \
+	  --settings flow/top/settings.tcl --counts $(TOP_BUILD)/synth_counts.json

@@ -27,8 +27,9 @@ LEVELS = {
 }
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
 CHANNEL_UM = 12.0
+ASPECT = (1.45, 1.55)
 
 failures = []
 
@@ -102,6 +103,45 @@ def check_utilization(block, counts_path):
            f"{utilization:.3f} at the floorplan ({used:.0f} of {core_um2:.0f} um2), target {UTILIZATION}")
     placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     print(f"check_floorplan: note placed utilization {placed / scale / scale / core_um2:.3f}")
+
+
+# Check the top's outline: spine utilization at the floorplan, aspect ratio and channels
+# The spine holds the top's cells, after the scan swap, and its banks. The partitions' column and the channels
+# around it are left out.
+def check_top_outline(block, floorplan_block):
+    scale = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = die.dx() / scale, die.dy() / scale
+    partitions = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "port_pair"),
+                        key=lambda box: -box.yMin())
+    if not partitions:
+        report(False, "outline", "no partitions")
+        return
+    column_east = max(box.xMax() for box in partitions)
+    spine_um2 = (die.xMax() - column_east) * die.dy() / scale / scale
+    used = 0.0
+    for inst in floorplan_block.getInsts():
+        master = inst.getMaster()
+        if master.getName() == "port_pair":
+            continue
+        if inst.isPlaced() and (inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 < column_east:
+            continue
+        used += master.getWidth() * master.getHeight() / scale / scale
+    utilization = used / spine_um2
+    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "spine utilization",
+           f"{utilization:.4f} at the floorplan ({used:.0f} of {spine_um2:.0f} um2), target {UTILIZATION}")
+    aspect = height / width
+    report(ASPECT[0] <= aspect <= ASPECT[1], "aspect ratio",
+           f"{height:.2f} / {width:.2f} = {aspect:.3f}, from {ASPECT[0]} to {ASPECT[1]}")
+    print(f"check_floorplan: note die area {width * height:.0f} um2")
+    channels = {"west": partitions[0].xMin() - die.xMin(),
+                "north": die.yMax() - partitions[0].yMax(),
+                "south": partitions[-1].yMin() - die.yMin()}
+    for k in range(len(partitions) - 1):
+        channels[f"between {k} and {k + 1}"] = partitions[k].yMin() - partitions[k + 1].yMax()
+    for name, gap in channels.items():
+        gap /= scale
+        report(0 < gap <= CHANNEL_UM, f"channel {name}", f"{gap:.2f} um, at most {CHANNEL_UM}")
 
 
 # Check macro orientation, keep-outs and facing bank pairs
@@ -237,7 +277,7 @@ def next_links(net):
 def next_stage(net, scan_out, seen):
     frontier = [net]
     visited = {net.getId()}
-    for _ in range(24):
+    for _ in range(64):
         buffered = []
         for current in frontier:
             if any(other.getName() == scan_out for other in current.getBTerms()):
@@ -300,6 +340,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--counts", required=True)
+    parser.add_argument("--floorplan-def", help="the top's floorplan, for the spine's starting utilization")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -314,7 +355,20 @@ def main():
     settings = read_settings(args.settings)
 
     print("check_floorplan: checking utilization and macros")
-    check_utilization(block, args.counts)
+    if args.level == "ramie_xsw":
+        if not args.floorplan_def:
+            report(False, "outline", "the top needs --floorplan-def")
+        else:
+            floorplan_database = odb.dbDatabase.create()
+            for lef in args.lef:
+                odb.read_lef(floorplan_database, lef)
+            floorplan_chip = odb.read_def(floorplan_database.getTech(), args.floorplan_def)
+            if floorplan_chip is None:
+                report(False, "outline", f"{args.floorplan_def} does not read")
+            else:
+                check_top_outline(block, floorplan_chip.getBlock())
+    else:
+        check_utilization(block, args.counts)
     check_macros(block, float(settings.get("macro_halo", "0")))
     check_partitions(block, LEVELS[args.level]["partitions"])
 
