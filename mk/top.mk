@@ -21,7 +21,7 @@ TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) flow/top/route_settings.tcl flow/top/shift_
 LEVEL_RESULTS += top-place top-picture
 
 .PHONY: top top-synth top-views top-floorplan top-global top-place top-picture top-clean
-.PHONY: top-cts top-groute top-route top-final top-gds top-route-picture
+.PHONY: top-cts top-groute top-route top-final top-gds top-route-picture top-merged-picture
 top: top-place top-picture
 top-synth: $(TOP_BUILD)/synth.v
 top-views: $(TOP_VIEWS)/port_pair.lef
@@ -35,6 +35,7 @@ top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-route-picture: $(TOP_BUILD)/route.png
+top-merged-picture: $(TOP_BUILD)/merged.png
 
 # Partition views
 # Copies of the routed partition's abstract and timing views, which make brings up to date first.
@@ -149,6 +150,21 @@ $(TOP_BUILD)/route.png: $(TOP_BUILD)/route_picture.sum
 	PICTURE_DEF=$(TOP_BUILD)/route.def PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(TOP_CELL_LEFS) $(TOP_BANK_LEF) $(TOP_VIEWS)/port_pair.lef" QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(TOP_BUILD)/route_picture.log
+	test -f $@
+
+# Picture of the merged layout
+# The picture reads the merged GDS as it stands and does not rebuild it, so run make top-gds first. The fakeram
+# macros have no layout, so their outlines come from the LEFs.
+TOP_PICTURE_GDS ?= $(TOP_BUILD)/final.gds
+TOP_PICTURE_LEFS ?= $(TOP_BANK_LEF) $(PAIR_TABLE_LEF)
+TOP_PICTURE_GROUPS ?= u_allocator u_path_state
+
+$(TOP_BUILD)/merged_picture.sum: FORCE
+	@$(STAMP) $@ $(TOP_PICTURE_GDS) $(TOP_PICTURE_LEFS) flow/common/merged_picture.py --text "$(TOP_PICTURE_GROUPS)"
+
+$(TOP_BUILD)/merged.png: $(TOP_BUILD)/merged_picture.sum
+	$(TOP_PIN) python3 flow/common/merged_picture.py --gds $(TOP_PICTURE_GDS) $(addprefix --lef ,$(TOP_PICTURE_LEFS)) \
+	  $(addprefix --group ,$(TOP_PICTURE_GROUPS)) --png $@ 2>&1 | tee $(TOP_BUILD)/merged_picture.log
 	test -f $@
 
 top-clean:
