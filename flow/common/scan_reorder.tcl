@@ -5,11 +5,11 @@ if {![info exists scan_port_base]} {
   set scan_port_base 0
 }
 
-# Follow a net forward through buffers to the scan inputs it feeds
+# Follow a net forward through buffers and inverter pairs to the scan inputs it feeds
 proc scan_loads {net} {
   set loads {}
   set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
@@ -19,7 +19,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend loads $iterm
-        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -65,7 +65,7 @@ proc drop_unloaded {net} {
     }
     set driver $iterm
   }
-  if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
     set inst [$driver getInst]
     set input [[$inst findITerm A] getNet]
     odb::dbNet_destroy $net

@@ -105,7 +105,8 @@ foreach inst $flops {
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
 # Order each clock's flops along a serpentine over the core
-# The core clock goes first, so that every chain that changes tree passes from clk to ring_clk once. Once the
+# The ring clock goes first, so that every chain that changes tree passes from ring_clk to clk once, and no scan
+# output comes from the ring tree, which is delayed to the core's insertion after the tree is built. Once the
 # clock tree is built, the flops of one leaf net stay together, with the leaves in serpentine order of their
 # centres, because a hop between two flops of one leaf needs no hold buffer in shift.
 set core_box [$block getCoreArea]
@@ -116,7 +117,7 @@ proc serpentine_key {x y} {
   return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
 }
 set order {}
-foreach clock [concat [lsearch -all -inline $clocks clk] [lsearch -all -inline -not $clocks clk]] {
+foreach clock [concat [lsearch -all -inline -not $clocks clk] [lsearch -all -inline $clocks clk]] {
   set groups [dict create]
   foreach inst $flops {
     if {[dict get $clock_of $inst] ne $clock} {
