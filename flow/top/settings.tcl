@@ -37,8 +37,11 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
+# Each partition draws about 52 mA through its M6 pins: twice the M7 straps over it, and an M8 and M9 mesh at
+# half the bump pitch, so that every pad has at least one crossing under it
+set partition_m7_strap {-width 0.544 -spacing 0.32 -pitch 5.4 -offset 4.0}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 12.5 -offset 6.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 12.5 -offset 6.0}
 set macro_grid_halo 0.54
 set bank_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6}
 # The kit's deck wants wider via spacing above M6 than pdngen's default arrays give
