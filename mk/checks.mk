@@ -3,6 +3,7 @@
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 3600
+SCAN_SHIFT_SIMULATOR ?= verilator
 CHECKS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TYPICAL_LIBS = $(foreach threshold,LVT SLVT,$(foreach group,AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz \
   OA_@_nldm_211120.lib.gz SIMPLE_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib,\
@@ -60,7 +61,7 @@ scan-shift-pair: $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cells.v
 	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/scan_chains.json
 	python3 scripts/scan_shift.py --top port_pair --netlist $(CHECKS_PAIR_NETLIST) $(addprefix --model ,$(CHECKS_MODELS)) \
 	  --chains $(PAIR_BUILD)/scan_chains.json --build $(CHECKS_BUILD)/scan_shift_pair --threads $(CHECKS_THREADS) \
-	  --timeout $(CHECKS_TIMEOUT) 2>&1 | tee $(CHECKS_BUILD)/scan_shift_pair.log
+	  --timeout $(CHECKS_TIMEOUT) --simulator "$(SCAN_SHIFT_SIMULATOR)" 2>&1 | tee $(CHECKS_BUILD)/scan_shift_pair.log
 
 # The top's own chains, and each partition's through the top's ports scan_in[8k+7:8k]
 scan-shift-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cells.v
@@ -69,7 +70,7 @@ scan-shift-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cel
 	  $(addprefix --model ,$(CHECKS_MODELS)) --chains $(TOP_BUILD)/scan_chains.json \
 	  $(foreach base,0 8 16 24,--chains $(PAIR_BUILD)/scan_chains.json:$(base)) \
 	  --build $(CHECKS_BUILD)/scan_shift_top --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT) \
-	  2>&1 | tee $(CHECKS_BUILD)/scan_shift_top.log
+	  --simulator "$(SCAN_SHIFT_SIMULATOR)" 2>&1 | tee $(CHECKS_BUILD)/scan_shift_top.log
 
 # Flat timing
 # Setup at the slow corner and hold at the fast one, in each mode, one session each. A run passes only on its own

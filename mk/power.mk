@@ -8,29 +8,39 @@ POWER_OPT ?= -O1
 POWER_BENCH = tb/ramie_tb_pkg.sv tb/ramie_tb.sv sim/activity_dump.sv
 POWER_NETLIST_BENCH = $(POWER_BUILD)/netlist/Vnetlist_bench
 POWER_RTL_BENCH = $(POWER_BUILD)/rtl/Vrtl_bench
-POWER_VERILATOR = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) verilator --binary --timing --assert \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j $(POWER_THREADS) --build-jobs $(POWER_THREADS)
+POWER_SIMULATOR ?= verilator
+POWER_OPTIONS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j $(POWER_THREADS) \
+  --build-jobs $(POWER_THREADS)
+POWER_NETLIST_BUILD = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) $(POWER_SIMULATOR) $(POWER_OPTIONS)
+POWER_RTL_BUILD = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) verilator $(POWER_OPTIONS)
 
 .PHONY: idle-power netlist-figures
 
+# Note the simulator, so that changing it builds the gate-level bench again
+$(POWER_BUILD)/netlist_simulator.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(POWER_SIMULATOR)' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 # Gate-level bench with every net and cell pin traced
 $(POWER_NETLIST_BENCH): $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_MODELS) rtl/ramie_pkg.sv $(POWER_BENCH) \
-  sim/netlist_bench.vlt
+  sim/netlist_bench.vlt $(POWER_BUILD)/netlist_simulator.txt
 	@mkdir -p $(@D)
-	@echo "power: building the gate-level bench in $(@D)"
+	@echo "power: building the gate-level bench in $(@D) with $(POWER_SIMULATOR)"
 	@start=$$(date +%s); \
-	$(POWER_VERILATOR) --trace-saif --trace-underscore --x-initial unique --x-assign unique --prefix $(@F) -Mdir $(@D) \
+	$(POWER_NETLIST_BUILD) --trace-saif --trace-underscore --x-initial unique --x-assign unique --prefix $(@F) -Mdir $(@D) \
 	  -MAKEFLAGS "OPT_FAST=$(POWER_OPT) OPT_SLOW=-O0 OPT_GLOBAL=-O0" sim/netlist_bench.vlt rtl/ramie_pkg.sv \
-	  $(CHECKS_MODELS) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_NETLIST) $(POWER_BENCH) > $(@D)/verilator.log 2>&1 \
-	  || { tail -30 $(@D)/verilator.log; echo "power: FAIL: gate-level bench did not build"; exit 1; }; \
+	  $(CHECKS_MODELS) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_NETLIST) $(POWER_BENCH) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; echo "power: FAIL: gate-level bench did not build"; exit 1; }; \
 	echo "power: gate-level bench built in $$(( $$(date +%s) - start )) s"
 
-# The same bench on the RTL
+# The same bench on the RTL, in Verilator as sign-off builds it
 $(POWER_RTL_BENCH): $(TB_RTL) $(TB_MODELS) $(POWER_BENCH)
 	@mkdir -p $(@D)
 	@echo "power: building the RTL bench in $(@D)"
 	@start=$$(date +%s); \
-	$(POWER_VERILATOR) --prefix $(@F) -Mdir $(@D) $(TB_RTL) $(TB_MODELS) $(POWER_BENCH) > $(@D)/verilator.log 2>&1 \
+	$(POWER_RTL_BUILD) --prefix $(@F) -Mdir $(@D) $(TB_RTL) $(TB_MODELS) $(POWER_BENCH) > $(@D)/verilator.log 2>&1 \
 	  || { tail -30 $(@D)/verilator.log; echo "power: FAIL: RTL bench did not build"; exit 1; }; \
 	echo "power: RTL bench built in $$(( $$(date +%s) - start )) s"
 

@@ -5,6 +5,7 @@ import json
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -159,6 +160,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default="verilator", help="command that takes Verilator's options")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -192,15 +194,15 @@ def main():
 
     # Build the bench
     # A few thousand cycles run in a second even unoptimized, while the compiler's optimizer takes minutes.
-    model_dir = os.path.join(arguments.build, "verilator")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    model_dir = os.path.join(arguments.build, "model")
+    command = [*shlex.split(arguments.simulator), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
                "-j", str(arguments.threads), "--build-jobs", str(arguments.threads), "-Mdir", model_dir,
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                bench, *arguments.model, *arguments.netlist]
-    print(f"scan-shift: building the bench in {model_dir}")
+    print(f"scan-shift: building the bench in {model_dir} with {arguments.simulator}")
     build_start = time.time()
-    with open(os.path.join(arguments.build, "verilator.log"), "w") as log:
+    with open(os.path.join(arguments.build, "build.log"), "w") as log:
         try:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:

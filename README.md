@@ -116,7 +116,7 @@ Other targets:
 | `make tb-runs` | every testbench run, as sign-off runs them |
 | `make xcheck` | four-state reset check |
 | `make model` | protocol models and reference model cases (needs the Debian package rumur) |
-| `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in Verilator (scripts/scan_shift.py) |
+| `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in the simulator (scripts/scan_shift.py) |
 | `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone |
 | `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
 | `make netlist-figures` | the workload and latency runs on the routed netlists beside the RTL |
