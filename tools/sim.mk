@@ -95,3 +95,9 @@ tb-random-start: $(TB_DIR)/ramie_tb.f
 	  > $(TB_DIR)/random_start.log 2>&1 && grep -qx "BENCH PASS" $(TB_DIR)/random_start.log \
 	  || { tail -20 $(TB_DIR)/random_start.log; echo "poppy: random start FAIL"; exit 1; }
 	@echo "poppy: random start pass"
+
+# Gate-level checks
+# Poppy's Verilator interface builds the benches of the routed netlists for the scan shift, the bench figures and
+# the idle power activity. Setting either variable to verilator on the command line goes back to the open tool.
+SCAN_SHIFT_SIMULATOR = poppy verilate
+POWER_SIMULATOR = poppy verilate
