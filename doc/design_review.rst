@@ -241,3 +241,88 @@ The remaining runs check the specification's targets and rules across all
 units: ``workload`` (sustained throughput and activity for power),
 ``latency`` (first-beat latency), ``idle`` (idle power activity),
 ``resets`` and ``random``.
+
+Review of the clock-section change
+==================================
+
+The root clock gates with sleep and wake, made for run idle-power-01, were
+reviewed from the specification before their RTL was written. The fixes are
+in the Ramie-XSW specification, section Clock gating, and in the Ramie-XSW
+interface specification, section Clock sections. The testbench cases named
+below are written from those documents, and a case not yet in the testbench
+is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R10
+     - The first 17-beat packet after an idle window reaches a sleeping
+       egress stripe. The ingress bus has no ready, so beats 2 and 3 arrive
+       during the 2-cycle wake and a one-deep capture loses two. The same
+       happens at the partition's egress stage, and at a sleeping rx front
+       whose ``rx_ready`` stays high.
+     - critical
+     - The accept wakes the egress stripe from cycle 11 and the egress side
+       from cycle 13, ahead of the first beat in cycles 14 and 16, through
+       the connection level and ``S_egr_wake``. ``rx_ready`` is driven from an
+       always-on register that is low while the side sleeps and rises one
+       cycle after ``rx_valid``. A beat into a sleeping section is asserted
+       against.
+     - first packet after every section has slept, on every ingress and
+       egress pair (to be written); a ring write and read to a sleeping
+       section (to be written)
+   * - R11
+     - Credit returns on ``tx_crd`` in cycles t, t+1 and t+2 meet a sleeping
+       side with a one-deep capture, so credits are lost for good. At the
+       top, an egress buffer's space reserved by a grant while its stripe
+       sleeps is lost, and the buffer later overruns.
+     - critical
+     - Every input that carries a message without back-pressure into a
+       section that can sleep passes through an always-on wake FIFO of 3
+       entries, one more than the wake, whose valid wakes the section. The
+       reserved beats of each egress buffer are counted in the allocator
+       section, with sent beats and releases coming through wake FIFOs, and
+       a stripe sleeps only with its 8 space credits at home.
+     - credit returns on consecutive cycles from the cycle a section goes to
+       sleep through each cycle of its wake, and the same for the spine's
+       messages (to be written); wake FIFO overflow assertions
+   * - R12
+     - The first beat meets four sleeping sections in turn, each adding a
+       2-cycle wake, so 18 cycles become 26 or 28 against the 26-cycle
+       limit.
+     - high
+     - Only the ingress side's wake lies on the first-beat path. Activity at
+       an ingress wakes the allocator section over ``S_rx_wake``, and the
+       accept wakes the egress stripe and side. The first beat after an
+       idle window leaves 19 cycles after ``rx_valid`` rises, 18 after the
+       handshake.
+     - ``latency`` after an idle window long enough for every section to
+       sleep (to be written)
+   * - R13
+     - An ingress pauses inside a cut-through packet, the egress stripe and
+       egress side drain and sleep, and the rest arrives with no
+       back-pressure and loses beats.
+     - high
+     - A section is not idle while a packet is open through it. The
+       connection level holds the stripe and, through ``S_egr_wake``, the
+       egress side from the accept to the last beat at the crossbar input,
+       and both also track an open packet at their own inputs.
+     - an ingress pause inside a packet longer than the idle count (to be
+       written); ``rst_n`` alone and ``ring_rst_n`` alone while a section
+       sleeps and while it wakes (to be written); scan shift with the root
+       gates in place
+   * - R14
+     - The die of 345 by 510 um (1.48) with a spine of about 116 um, both
+       levels at 52%.
+     - medium
+     - Open. The change adds about 1,300 always-on wake FIFO registers and
+       five controllers to the spine and about 100 registers to each
+       partition. The outline that the die-area goals call for is drawn in
+       the layout flow.
+     - floorplan check in CI, die-area goals of sign-off

@@ -26,8 +26,9 @@ final beat of a packet. Both rules hold in both directions. In particular
 while its ingress is still writing it.
 
 ``P_rx_ready`` can fall at any beat. It falls only when 8 beats of that
-adapter wait for its banks, which happens when reads hold the banks, or
-while the switch pads a short packet (see Framing below).
+adapter wait for its banks, which happens when reads hold the banks, while
+the switch pads a short packet (see Framing below), or while the adapter's
+side of the switch sleeps or wakes (see Clock sections).
 
 Packets
 -------
@@ -110,6 +111,10 @@ Counters saturate at 63.
 After reset every counter is 0, so no packet leaves until software loads
 the counter with the link partner's buffer count.
 
+``P_tx_crd_valid`` is taken in every cycle, also while the adapter's side of
+the switch sleeps or wakes, so credit returns may come in any cycles,
+consecutive ones included, and none is lost.
+
 Bad HEC and credit resynchronization
 ------------------------------------
 
@@ -118,6 +123,75 @@ counter of an adapter rises, software must resynchronize the credits of
 each path of that adapter by the procedure in the Ramie-XSW specification,
 section Path moves and credit resynchronization. The same procedure moves a
 path to another slot or egress.
+
+Clock sections
+==============
+
+The switch stops the clock of each clock section that has been idle for 64
+cycles (``IDLE_CYCLES``) and starts it again when work arrives for it. There
+are 13 sections: the lane side and the proto side of each partition (one
+adapter each, with its ingress and egress), the allocator section, and four
+egress stripes, stripe ``k`` serving egress adapters ``2k`` and ``2k+1``.
+Sleep changes no packet, credit or register value that you see at the
+ports. It shows at the ports in three ways only.
+
+* ``P_rx_ready`` is low while the adapter's side sleeps. When ``P_rx_valid``
+  is high in a cycle in which the side sleeps, ``P_rx_ready`` is low in that
+  cycle and high in the next, where the beat is taken. ``P_rx_ready`` is
+  therefore low for exactly one cycle after ``P_rx_valid`` rises at a
+  sleeping side.
+* The first packet after an idle window leaves one cycle later, counted
+  from ``P_rx_valid``. With every section asleep, an uncontended header
+  offered in cycle ``k`` is taken in cycle ``k+1`` and its ``P_tx_valid``
+  comes in cycle ``k+19``, 18 cycles after the handshake as at any other
+  time. The limit after an idle window is 20 cycles from ``P_rx_valid``.
+* The clock sections register (0xF100) at each node shows which of that
+  node's sections sleep.
+
+A section is idle while nothing is queued, in flight or open through it,
+including a packet that waits for its next beat. When no beat or credit
+pulse has moved at any adapter link, no ``P_tx_valid`` is waiting and no ring
+write or table access has been made for 80 cycles, every section sleeps. A
+section sleeps no earlier than 64 cycles after its own last activity.
+
+Every section on a packet's path runs before the packet's data reaches it,
+so no beat is lost and no other pause is seen at the ports. An ingress may
+pause anywhere inside a packet for any time. The sections that the packet
+passes stay awake until its last beat.
+
+A read on the ring does not wake a section and returns its held values. A
+HopID table read or write or a reverse map write wakes the side it names,
+and a credit counter write or a write of 0 to the discarded returns counter
+wakes the allocator section. The access waits a few core cycles for the
+wake, which the ring master does not see beyond the usual BUSY of the first
+frame.
+
+A core reset wakes every section. The sections run after the reset and each
+sleeps once it has been idle for 64 cycles. A ring reset does not change any
+section.
+
+Ports between partition and top
+-------------------------------
+
+Each side of a partition has two wake ports besides those in the Ramie-XSW
+specification, section Ports. Both are registered on each side of the
+boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Behaviour
+   * - ``S_rx_wake``
+     - out
+     - high in cycle ``c+1`` of the partition port when ``rx_valid`` was high
+       in cycle ``c``
+   * - ``S_egr_wake``
+     - in
+     - high while the allocator has a connection open to this egress, from
+       two cycles after its accept to two cycles after the packet's last beat
+       at the crossbar input
 
 Configuration ring
 ==================
@@ -271,6 +345,10 @@ below ``PATH_SLOTS`` (0 to 7) and ``k`` a counter number. Slot fields are
      - node identity
      - 0x5258_0001
      - RO
+   * - 0xF100
+     - clock sections
+     - [1] proto side asleep, [0] lane side asleep
+     - RO
 
 .. list-table:: Counters
    :header-rows: 1
@@ -354,9 +432,17 @@ egress adapter.
      - node identity
      - 0x5258_0000
      - RO
+   * - 0xF100
+     - clock sections
+     - [4:1] egress stripe 3 to 0 asleep, [0] allocator section asleep
+     - RO
 
 Software should load a credit counter only while its path is drained and
 its table entry is not valid.
+
+A clock sections bit is 1 while that section's clock is stopped. Reading
+either clock sections register wakes nothing. Egress stripe ``k`` serves
+egress adapters ``2k`` and ``2k+1``.
 
 Requests that meet
 ==================

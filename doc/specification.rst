@@ -129,6 +129,12 @@ size. No instance overrides a parameter.
    * - ``RING_W``
      - 16
      - ring word width
+   * - ``IDLE_CYCLES``
+     - 64
+     - idle cycles before a clock section sleeps (see Clock gating)
+   * - ``WAKE_FIFO_DEPTH``
+     - 3
+     - entries of each wake FIFO
 
 Packets
 =======
@@ -343,6 +349,15 @@ holds in the other direction.
      - out
      - Egress credit message. The link partner returned a credit for the
        egress HopID that the reverse map gives as path ``S_ecrd_path``.
+   * - ``S_rx_wake``
+     - out
+     - Ingress activity. A copy of ``rx_valid`` one cycle late, which wakes
+       the allocator section while the side takes its first beat.
+   * - ``S_egr_wake``
+     - in
+     - Egress connection. High while the allocator has a connection open to
+       this egress, from the accept to the last beat at the crossbar input.
+       It wakes the egress side and keeps it awake.
 
 The partition's other ports are ``clk``, ``ring_clk``, ``rst_n`` and
 ``ring_rst_n`` (active low, synchronous to ``clk`` and ``ring_clk``, driven by
@@ -598,11 +613,25 @@ in which a port is high.
    * - ``tx_crd_valid`` in cycle ``c``, map entry valid
      - ``S_ecrd_valid``
      - cycle ``c+2``
+   * - ``rx_valid`` high in cycle ``c``
+     - ``S_rx_wake`` high
+     - cycle ``c+1``
+   * - ``S_egr_wake`` rising in cycle ``c`` at a sleeping side
+     - first edge of the side's clock
+     - end of cycle ``c+2``
 
 The end notice's ``S_xbi_remain`` is ``n-1-b`` on beat ``b``, so a one-beat
 packet has its end notice and ``S_xbi_last`` on the header with remain 0.
 The head message sees an enqueue of the same slot whose ``S_enq_valid`` is in
 cycle ``g+3`` or earlier, and reports it when it becomes the new head.
+
+Side controls
+-------------
+
+Each side has a ``section_control`` with its root gate, the ``rx_ready``
+register, a ``side_ports`` block with the ``S_rx_wake`` output register and the
+``S_egr_wake`` entry register, and wake FIFOs for ``tx_crd`` and the grant.
+All of them are always-on (section Clock gating).
 
 Ring node
 ---------
@@ -637,6 +666,13 @@ Top units
      - top register block and ring node (hop 4)
    * - ``reset_sync``
      - reset synchronizers and distribution
+   * - ``section_control`` (five)
+     - sleep controllers of the allocator section and the four egress
+       stripes (section Clock gating), also used for each side of a
+       partition
+   * - ``wake_fifo``, ``wake_count``
+     - always-on wake FIFOs for messages with fields and for bare pulses,
+       also used in the partition
 
 Path state
 ----------
@@ -918,6 +954,14 @@ and registered one cycle ahead of the grant stage, which is one register
 more than the plan's 17 cycles. The specification's limit is 26 cycles,
 which leaves 8 cycles for wire stages that placed timing may call for.
 
+After an idle window long enough for every clock section to sleep, the
+ingress side's wake adds one cycle ahead of the handshake. ``rx_ready`` is
+low in the first cycle of ``rx_valid`` and high in the next, where the
+header is taken. Every other section on the path is woken ahead of the
+packet (section Clock gating, Wake), so the count from the handshake stays
+18 cycles and the first beat leaves 19 cycles after ``rx_valid`` rose. This
+is within the 20 cycles allowed after an idle window and the 26-cycle limit.
+
 Under sustained load the switch must carry at least 7.2 beats per cycle in
 all, the specification's limit. In the testbench run ``workload`` every
 adapter sends 256-byte packets to the other seven, and the switch delivers
@@ -1037,6 +1081,9 @@ names a slot from ``PATH_SLOTS`` up returns ERROR.
    * - partition
      - 0xF000
      - node identity 0x5258_0001
+   * - partition
+     - 0xF100
+     - clock sections asleep (lane, proto)
    * - top
      - 0x0000 + 32a + s
      - path credit counters
@@ -1052,6 +1099,9 @@ names a slot from ``PATH_SLOTS`` up returns ERROR.
    * - top
      - 0xF000
      - node identity 0x5258_0000
+   * - top
+     - 0xF100
+     - clock sections asleep (allocator, stripes 0 to 3)
 
 Clocks and modes
 ================
@@ -1091,7 +1141,11 @@ through two more register stages, one at the top and one inside the
 partition (``reset_pipe``). The top's own logic gets the same count of
 stages, so every level leaves reset in the same cycle. Registers reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Reset
-forces every clock gate open, coarse and fine.
+forces every clock gate open. A root gate opens one cycle after its section's
+reset arrives, because the reset first sets its controller's ``clock_on``
+register, and the coarse and fine gates open through their enables. A
+section that sleeps when the reset comes is therefore reset like a running
+one.
 
 Every control register has a reset. Data registers (port data, pipeline
 data, write queue data, block links, packet records, slot head and tail,
@@ -1137,8 +1191,9 @@ Minimum reset lengths
 A core reset must reach every register and hold it for at least one edge
 with the clock gates open. From the ``rst_n`` pin that takes up to 3 cycles
 through the synchronizer (2 flops and 1 cycle of metastability), 2
-distribution stages, 1 cycle for a clock gate's latch to open and 1 clock
-edge, so 7 ``clk`` cycles. The ring side of each node must also see the
+distribution stages, 1 cycle for a sleeping section's controller to set its
+``clock_on`` register, 1 cycle for the root gate's latch to open and 1 clock
+edge, so 8 ``clk`` cycles. The ring side of each node must also see the
 reset through the ``core_up`` synchronizer, so that frames to the node
 return BUSY and the access that the reset cut off is answered ERROR. That
 takes up to 3 ``ring_clk`` cycles after the core enters reset, about 35 ns
@@ -1160,12 +1215,42 @@ reset the port accepts nothing and sends nothing.
 Clock gating
 ============
 
-Each datapath has a coarse clock gate (``clock_gate``, around
-``ICGx*_ASAP7_75t_L``, with ``SE`` tied to ``scan_en``) at the root of its
-subtree. Its enable is activity in that unit or reset. Synthesis adds fine
-gates below them from register enables (about 2,200 in a partition and
-1,000 at the top). The idle power target counts the whole clock tree, so
-the ungated trunk is kept short.
+The core clock is stopped at the root of each clock section while the
+section has nothing to do. A clock section is a part of the design whose
+whole clock tree lies below one root gate, with only the trunk of ``clk``
+above it. Every coarse gate and every fine gate that synthesis adds from
+register enables (about 2,200 in a partition and 1,000 at the top) lies
+below the root gate of its section, and the clock tree builder starts each
+section's tree at the output of its root gate.
+
+.. list-table:: Clock sections
+   :header-rows: 1
+
+   * - Section
+     - Root gate
+     - Units below it
+   * - lane side of a partition
+     - ``u_lane_root`` in ``port_pair``
+     - ``u_lane_rx``, ``u_lane_queue``, ``u_lane_egress``
+   * - proto side of a partition
+     - ``u_proto_root`` in ``port_pair``
+     - ``u_proto_rx``, ``u_proto_queue``, ``u_proto_egress``
+   * - allocator section
+     - ``u_center_root`` in ``ramie_xsw``
+     - ``u_path_state``, ``u_allocator``
+   * - egress stripe ``k`` (0 to 3)
+     - ``u_stripe<k>_root`` in ``ramie_xsw``
+     - crossbar slices and egress buffers of adapters ``2k`` and ``2k+1``,
+       the two egress adapters of ``u_pair`` ``k``, with their banks
+
+Each root gate is a ``clock_gate`` (around ``ICGx1_ASAP7_75t_L``, with
+``SE`` tied to ``scan_en``), like every other gate in the design. Its enable
+is the ``clock_on`` register of the section's controller
+(``section_control``). No logic lies between that register and the gate, so
+the enable path is one register and its wire.
+
+The coarse gates below the root gates keep their enables, with messages
+taken from the wake FIFOs described below.
 
 .. list-table::
    :header-rows: 1
@@ -1197,11 +1282,209 @@ the ungated trunk is kept short.
        beat, a release or an end notice, or pending work in the allocator,
        or reset
 
-In a partition the rx port register, the enqueue, head, ``S_xbi``, tx,
-egress input and credit registers, the free list, slot records, write
-queue, table valid bits, reverse map, register block and ring node stay on
-the ungated clock. At the top the boundary registers, destination queues,
-register block, ring node and reset distribution do.
+Always-on logic
+---------------
+
+Some registers must keep their clock while a section sleeps, because they
+take inputs that can arrive at any time or they decide when a section runs.
+They are on the ungated ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Always-on registers
+     - Estimate
+   * - partition
+     - ring node (both clock sides), register block ``pair_registers``,
+       reset register, and for each side its controller with the
+       ``rx_ready`` register, its wake registers (``side_ports``) and the
+       wake FIFOs of ``tx_crd`` and of the grant
+     - about 600 of the partition's 15,000 registers
+   * - top
+     - boundary registers in every ``pair_interface``, including the wake
+       registers, destination queues, register block ``top_registers``, ring
+       node, reset distribution, the five controllers and the wake FIFOs of
+       the allocator section and the egress stripes
+     - about 4,300 of the top's 10,000 registers, of which about 2,500 are
+       boundary registers and 1,300 are wake FIFO registers
+
+Most of these registers load only on an event, so their fine gates are
+closed while the switch is idle, and only the trunk and the always-on
+subtrees stay clocked.
+
+Sleep
+-----
+
+A section is idle in a cycle when none of its queues, pipelines or output
+pulse registers holds anything, no packet is open through it and none of its
+wake sources is present. Its controller counts consecutive idle cycles and
+clears ``clock_on`` at the edge that ends the ``IDLE_CYCLES``-th of them
+(``IDLE_CYCLES`` = 64 in ``ramie_pkg``). That edge is the last one the section
+receives, and because the section is idle its registers keep their values
+through it. A cycle that is not idle restarts the count.
+
+.. list-table:: Idle condition
+   :header-rows: 1
+
+   * - Section
+     - The section is not idle while any of these holds
+   * - side of a partition
+     - the rx port register, padding, a lookup stage or the enqueue register
+       is valid, a packet is open at the rx front (between its header and its
+       ``last``), a write queue entry is held or queued, a table access is
+       running, a packet is queued or being read, a grant, head message,
+       read or ``S_xbi`` beat is in flight, the credit FIFO or ``rx_crd``
+       holds a credit, the egress input register, skid buffer, tx port
+       register, ``S_egr_ready``, a credit register or ``S_ecrd`` is valid,
+       or a packet is open at the egress stage (between its first and last
+       beat)
+   * - allocator section
+     - a path is ready, an offer, accept or pending ingress is valid, or an
+       ingress or egress is open or counting down to a last beat
+   * - egress stripe
+     - a slice output register is valid, an egress buffer holds a beat or
+       has a read or release in flight, fewer than 8 space credits are at
+       home, or a packet is open at a buffer's input or output
+
+A cycle in which a packet waits for its next beat is therefore not idle in
+any section that the packet passes, from its grant or first beat to its
+last.
+
+The idle count of 64 cycles is longer than every gap that normal traffic
+leaves inside a section: 8 cycles from a grant to the first beat at the
+egress side, 9 to 17 cycles between the packets of one path, and about 16
+cycles that a header can wait in the write queue while reads take the
+banks. A shorter count could stop a section inside a burst and would only add
+wakes. The clock that a section gets after its last activity is 64 cycles,
+about 2% of the 3,000-cycle idle window of the testbench run ``idle``.
+
+Wake
+----
+
+A controller that sees a wake source in cycle ``k`` sets ``clock_on`` at the
+edge that ends cycle ``k``. The root gate latches the enable while ``clk`` is
+low, so the section's first edge is the one that ends cycle ``k+1``. The wake
+thus takes 2 cycles, and the section misses exactly one edge.
+
+.. list-table:: Wake sources
+   :header-rows: 1
+
+   * - Section
+     - Wake sources
+   * - side of a partition
+     - ``rx_valid`` of the side's adapter (from the pin), the side's
+       ``S_egr_wake`` (registered on entry), a ``tx_crd_valid`` or grant
+       entering or held in its wake FIFO, a ring access to the side's HopID
+       table or a reverse map write of that side
+   * - allocator section
+     - ``S_rx_wake`` of any side (from the boundary register), a message
+       entering or held in any of its wake FIFOs, a credit counter write or
+       a clear of the discarded returns counter
+   * - egress stripe ``k``
+     - a connection to egress ``2k`` or ``2k+1`` (registered in
+       ``pair_interface`` ``k``), a space return entering or held in its
+       wake FIFOs
+
+Every section on a packet's path runs before the packet's data reaches it,
+and only the ingress side's wake lies on the first-beat path. With the
+header handshake in cycle 0 as in section Packet flow and latency, the first
+packet after an idle window wakes the sections as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Woken by
+     - First edge ends cycle
+     - First needed at the edge that ends cycle
+   * - ingress side
+     - ``rx_valid`` in cycle -1, with ``rx_ready`` low in that cycle
+     - 0
+     - 0 (port register)
+   * - allocator section
+     - ``S_rx_wake`` in cycle 0, boundary register in cycle 1
+     - 2
+     - 5 (path state register)
+   * - egress stripe
+     - connection open from cycle 9 (accept), stripe wake register in
+       cycle 10
+     - 11
+     - 14 (crossbar slice output register)
+   * - egress side
+     - ``S_egr_wake`` boundary register in cycle 11, entry register in
+       cycle 12
+     - 13
+     - 16 (egress input register)
+
+The connection to an egress is the allocator's open flag and countdown of
+that egress, so it lasts from the accept to the packet's last beat at the
+crossbar input. ``S_egr_wake`` carries it to the egress side, and it also
+keeps the egress stripe and side from sleeping while an ingress pauses
+inside a cut-through packet.
+
+Wake FIFOs
+----------
+
+Every input that carries a message or data without back-pressure into a
+section that can sleep passes through an always-on wake FIFO of
+``WAKE_FIFO_DEPTH`` (3) entries, one more than the wake takes in cycles.
+While the section is clocked and the FIFO is empty, a message passes
+straight through in the cycle it arrives, so a running section sees every
+message in the same cycle as without the FIFO. Otherwise the message is
+stored, its presence wakes the section, and the section takes one entry a
+cycle from its first edge. One message a cycle arrives at most, so a FIFO
+holds at most 2 entries, and an overflow is asserted against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Inputs through wake FIFOs
+   * - side of a partition
+     - ``tx_crd_valid`` with its HopID, ``S_grant_valid`` with its slot
+   * - allocator section
+     - per ingress the enqueue, head and egress credit messages and the end
+       notice (with its remain and the egress from the destination queue),
+       per egress buffer each sent beat (a count) and each reservation
+       release with its beat count
+   * - egress stripe
+     - ``S_egr_ready`` of each egress, the space returns (a count)
+
+Beats need no FIFO, because the grant wakes their sections ahead of them and
+a section stays awake while a packet is open through it. The rx beats and
+ring accesses have their own back-pressure. A beat that reaches a sleeping
+egress side or stripe is asserted against.
+
+Every counter of the grant loop is in the allocator section: the path
+credit counters, the count mirrors and the reserved beats of each egress
+buffer. The 8 space credits of each egress buffer toward its partition stay
+in the stripe, which sleeps only with all of them at home.
+
+Ring accesses
+-------------
+
+The register blocks and ring nodes are always-on. A read returns the held
+registers of a sleeping section and does not wake it. An access that must
+change a section or read its SRAM wakes that section and waits for its first
+edge: a HopID table read or write and a reverse map write wake their side,
+and a credit counter write or a clear of the discarded returns counter wakes
+the allocator section. The wait is a few core cycles, far below a ring
+frame. The clock sections register at 0xF100 of each node shows which
+sections sleep.
+
+Reset and scan
+--------------
+
+A core reset sets every controller's ``clock_on`` register at its first edge
+with the reset low, so every root gate is open from the next cycle, and the
+coarse gates are opened by their enables. After reset every section runs and
+sleeps once it has been idle for 64 cycles. Reset empties every wake FIFO. A
+ring reset leaves the controllers alone.
+
+``scan_en`` drives the ``SE`` pin of every root and coarse gate, so in shift
+every gate passes the clock whatever its enable. The controllers' registers
+are scan registers like the others.
 
 Floorplan
 =========
@@ -1409,10 +1692,14 @@ partition budget with its derivation, including those of the shift mode.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen, with ``PATH_SLOTS`` at 8. Its last change
-is commit b6390ef. From here on a change to rtl/ needs a reason from a
-sign-off or flow report, a design review finding or a failing test, and the
-commit that makes it names that reason.
+The RTL of both levels was frozen at commit b6390ef, with ``PATH_SLOTS`` at
+8. The freeze is lifted for one change, the root clock gates with sleep and
+wake of section Clock gating, whose reason is run idle-power-01 (idle
+standard-cell power at 27.98% of the workload's, against 15%). The freeze is
+declared again, with the commit of its last change, once that change has
+landed. Outside it a change to rtl/ needs a reason from a sign-off or flow
+report, a design review finding or a failing test, and the commit that makes
+it names that reason.
 
 The outline follows from the synthesized areas at the starting utilization
 of 52% (cell and macro area over the core area). The top's figures include
