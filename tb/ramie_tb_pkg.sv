@@ -15,6 +15,12 @@ package ramie_tb_pkg;
   localparam int RING_SILENCE_LIMIT = 24;
   localparam int MAX_ERRORS = 10;
 
+  // Clock sections as the interface gives them
+  localparam bit [15:0] SECTIONS_ADDRESS = 16'hf100;
+  localparam int SLEEP_CYCLES = 64;
+  localparam int ALL_ASLEEP_CYCLES = 80;
+  localparam int AFTER_IDLE_LATENCY_LIMIT = 20;
+
   typedef int int_list[$];
 
   // Path as software configures it
@@ -118,6 +124,7 @@ package ramie_tb_pkg;
     int egress = -1;
     int egress_hop = -1;
     logic [BEAT_W-1:0] expected[$];
+    longint offer_cycle = -1;
     longint rx_cycle;
     longint rx_beat_cycles[$];
     longint tx_cycle;
@@ -301,6 +308,13 @@ package ramie_tb_pkg;
     int owed_total = 0;
     int serial = 0;
 
+    int wake_watch [ADAPTERS];
+    bit sleep_watch [ADAPTERS];
+    longint ready_rise_cycle [ADAPTERS];
+    longint ready_fall_cycle [ADAPTERS];
+    longint last_tx_cycle [ADAPTERS];
+    longint last_port_event = 0;
+
     bit auto_on [ADAPTERS];
     int auto_hops [ADAPTERS][$];
     int auto_length_min [ADAPTERS];
@@ -344,11 +358,15 @@ package ramie_tb_pkg;
     packet_fifo header_log;
 
     // Core reset control
+    // With a lag the adapters go on driving their links for that many cycles after rst_n falls.
     int core_reset_left = 100;
     int core_reset_age = 0;
+    int quiet_lag = 0;
+    bit clear_pending = 1'b0;
+    longint reset_rise_cycle = 0;
 
     function bit core_quiet();
-      return !rst_n;
+      return !rst_n && core_reset_age > quiet_lag;
     endfunction
 
     // Build a packet with its payload tagged by ingress, serial and beat
@@ -474,6 +492,7 @@ package ramie_tb_pkg;
       end
       if (sending[a] == null && !rx_hold[a]) start_packet(a);
       if (sending[a] != null && send_gap[a] == 0) begin
+        if (sending[a].offer_cycle < 0) sending[a].offer_cycle = cycle + 1;
         rx_valid[a] = 1'b1;
         rx_data[a] = sending[a].beats[send_index[a]];
         rx_last[a] = send_index[a] == sending[a].beats.size() - 1;
@@ -507,7 +526,35 @@ package ramie_tb_pkg;
       if (flow_watch[a] && rx_valid[a] !== 1'b1)
         fail($sformatf("%s: sender out of ingress credits", name_of[a]));
       rx_drive(a);
+      sleep_step(a);
+      if (ready_seen[a] === 1'b0 && rx_ready[a] === 1'b1) ready_rise_cycle[a] = cycle;
+      if (ready_seen[a] === 1'b1 && rx_ready[a] === 1'b0) ready_fall_cycle[a] = cycle;
       ready_seen[a] = rx_ready[a];
+    endfunction
+
+    // Check rx_ready at a side that sleeps: low while it sleeps, low in the cycle rx_valid rises and high in the next
+    function void sleep_step(int a);
+      if (sleep_watch[a] && rx_ready[a] !== 1'b0) begin
+        fail($sformatf("%s: rx_ready %b at a side that should sleep", name_of[a], rx_ready[a]));
+        sleep_watch[a] = 1'b0;
+      end
+      case (wake_watch[a])
+        1: if (rx_valid[a] === 1'b1) begin
+          if (rx_ready[a] !== 1'b0)
+            fail($sformatf("%s: rx_ready %b in the cycle rx_valid rose at a sleeping side", name_of[a], rx_ready[a]));
+          wake_watch[a] = 2;
+        end else if (rx_ready[a] !== 1'b0) begin
+          fail($sformatf("%s: rx_ready %b before rx_valid rose at a side that should sleep", name_of[a], rx_ready[a]));
+          wake_watch[a] = 0;
+        end
+        2: begin
+          if (rx_ready[a] !== 1'b1)
+            fail($sformatf("%s: rx_ready %b in the cycle after rx_valid rose at a sleeping side", name_of[a],
+                           rx_ready[a]));
+          wake_watch[a] = 0;
+        end
+        default: ;
+      endcase
     endfunction
 
     // Check one delivered beat against the expected packet
@@ -518,6 +565,7 @@ package ramie_tb_pkg;
       int hop;
       tx_beats_total++;
       tx_beats[e]++;
+      last_tx_cycle[e] = cycle;
       if (tx_junk[e]) begin
         if (seen_last[e]) tx_junk[e] = 1'b0;
         return;
@@ -621,6 +669,8 @@ package ramie_tb_pkg;
         ready_watch[a] = 1'b0;
         flow_watch[a] = 1'b0;
         valid_watch[a] = 1'b0;
+        wake_watch[a] = 0;
+        sleep_watch[a] = 1'b0;
         receiving[a] = null;
         tx_junk[a] = 1'b0;
         returns[a].clear();
@@ -645,18 +695,23 @@ package ramie_tb_pkg;
       if (core_reset_left > 0) begin
         if (rst_n) begin
           core_reset_age = 0;
-          adapters_reset();
+          clear_pending = 1'b1;
         end
         rst_n = 1'b0;
         core_reset_left--;
         core_reset_age++;
-        if (judging && core_reset_age > RESET_GRACE)
+        if (clear_pending && core_reset_age > quiet_lag) begin
+          adapters_reset();
+          clear_pending = 1'b0;
+        end
+        if (judging && core_reset_age > RESET_GRACE + quiet_lag)
           for (int a = 0; a < ADAPTERS; a++)
             if (rx_ready[a] !== 1'b0 || tx_valid[a] !== 1'b0 || rx_crd_valid[a] !== 1'b0)
               fail($sformatf("%s: port active during core reset (rx_ready %b tx_valid %b rx_crd_valid %b)",
                              name_of[a], rx_ready[a], tx_valid[a], rx_crd_valid[a]));
       end else if (!rst_n) begin
         rst_n = 1'b1;
+        reset_rise_cycle = cycle;
       end
     endfunction
 
@@ -668,6 +723,8 @@ package ramie_tb_pkg;
       for (int a = 0; a < ADAPTERS; a++) begin
         rx_step(a);
         tx_step(a);
+        if (rx_valid[a] === 1'b1 || rx_crd_valid[a] === 1'b1 || tx_valid[a] === 1'b1 || tx_crd_valid[a] === 1'b1)
+          last_port_event = cycle;
       end
     endfunction
 
@@ -864,6 +921,8 @@ package ramie_tb_pkg;
           return;
         end
       end
+      foreach (batch[i])
+        if (batch[i].write || (batch[i].node != TOP_HOP && batch[i].address < 16'h2000)) last_port_event = cycle;
     endtask
 
     function void expect_status(ring_access access, int status);
@@ -1080,6 +1139,50 @@ package ramie_tb_pkg;
       end
     endtask
 
+    // Wait until every packet and credit has come through and no link has moved for the given cycles
+    task wait_quiet(int cycles, int limit = 20000);
+      longint start = cycle;
+      while (!all_idle() || cycle - last_port_event < cycles) begin
+        step(1);
+        if (cycle - start > limit) begin
+          fail($sformatf("switch not quiet after %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    // Read the clock sections register of every node and compare with the sections expected asleep
+    task check_sections(bit [ADAPTERS-1:0] sides_asleep, bit [4:0] top_asleep, string when);
+      ring_access batch[$];
+      bit [31:0] expected [RING_NODES];
+      for (int node = 0; node < RING_NODES; node++) expected[node] = '0;
+      expected[TOP_HOP] = 32'(top_asleep);
+      for (int a = 0; a < ADAPTERS; a++) if (sides_asleep[a]) expected[pair_hop(a)][a % 2] = 1'b1;
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, SECTIONS_ADDRESS));
+      ring_run(batch, 1);
+      for (int node = 0; node < RING_NODES; node++)
+        if (batch[node].status != ST_OK || batch[node].rdata !== expected[node])
+          fail($sformatf("clock sections of hop %0d %s: status %0d, read %h, expected %h", node, when,
+                         batch[node].status, batch[node].rdata, expected[node]));
+    endtask
+
+    function void expect_ready_low(string when);
+      for (int a = 0; a < ADAPTERS; a++)
+        if (rx_ready[a] !== 1'b0) fail($sformatf("%s: rx_ready %b %s, where its side should sleep", name_of[a],
+                                                 rx_ready[a], when));
+    endfunction
+
+    // Every section asleep, at the ports and in the clock sections registers
+    task check_all_asleep(string when);
+      expect_ready_low(when);
+      check_sections('1, 5'h1f, when);
+      expect_ready_low(when);
+    endtask
+
+    function void watch_sleep(bit [ADAPTERS-1:0] sides);
+      for (int a = 0; a < ADAPTERS; a++) sleep_watch[a] = sides[a];
+    endfunction
+
     task test_workload();
       int window = 2000;
       int warmup = 400;
@@ -1092,6 +1195,8 @@ package ramie_tb_pkg;
       void'($value$plusargs("window=%d", window));
       plan_full_mesh(3, 4);
       configure_paths();
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("before the workload");
 
       // Saturate every ingress with 256-byte packets to random other adapters
       for (int a = 0; a < ADAPTERS; a++) begin
@@ -1142,6 +1247,40 @@ package ramie_tb_pkg;
       $display("FIGURE first_beat_latency_cycles %0d", worst);
       if (worst > 26) fail($sformatf("first-beat latency %0d cycles is over 26", worst));
       drain();
+      latency_after_idle();
+    endtask
+
+    // First 256-byte packet after every section has slept, on every pair, counted from rx_valid
+    task latency_after_idle();
+      int worst = 0;
+      $display("[%0d] latency: every pair again, each packet after every section has slept", cycle);
+      for (int a = 0; a < ADAPTERS; a++)
+        for (int d = 1; d < ADAPTERS; d++) begin
+          int e = (a + d) % ADAPTERS;
+          int from_valid;
+          tb_packet p;
+          wait_quiet(ALL_ASLEEP_CYCLES + 20);
+          check_all_asleep($sformatf("before %s -> %s", name_of[a], name_of[e]));
+          watch_sleep('1);
+          wake_watch[a] = 1;
+          sleep_watch[a] = 1'b0;
+          p = make_packet(a, 16 + e, 256);
+          queue_packet(p);
+          while (p.offer_cycle < 0 || cycle < p.offer_cycle + 4) step(1);
+          watch_sleep('0);
+          wait_delivered(p);
+          if (wake_watch[a] != 0) fail($sformatf("%s: rx_valid never rose", name_of[a]));
+          wake_watch[a] = 0;
+          from_valid = int'(p.tx_cycle - p.offer_cycle);
+          $display("[%0d] latency after idle %s -> %s: %0d cycles from rx_valid, %0d from the handshake", cycle,
+                   name_of[a], name_of[e], from_valid, p.latency);
+          if (from_valid > AFTER_IDLE_LATENCY_LIMIT)
+            fail($sformatf("%s -> %s after idle: first beat %0d cycles after rx_valid, limit %0d", name_of[a],
+                           name_of[e], from_valid, AFTER_IDLE_LATENCY_LIMIT));
+          if (from_valid > worst) worst = from_valid;
+        end
+      $display("FIGURE first_beat_latency_after_idle_cycles %0d", worst);
+      drain();
     endtask
 
     task test_idle();
@@ -1164,11 +1303,15 @@ package ramie_tb_pkg;
       start_beats = rx_beats_total + tx_beats_total;
       start_ns = $realtime;
       $display("[%0d] idle: window of %0d cycles", cycle, window);
+      watch_sleep('1);
       step(window);
+      watch_sleep('0);
       end_ns = $realtime;
       if (rx_beats_total + tx_beats_total != start_beats) fail("traffic during the idle window");
       $display("FIGURE idle_start_ns %0.1f", start_ns);
       $display("FIGURE idle_end_ns %0.1f", end_ns);
+      check_all_asleep("after the idle window");
+      $display("[%0d] idle: every clock section slept through the window", cycle);
     endtask
 
     task test_bank_phase();
@@ -1292,6 +1435,7 @@ package ramie_tb_pkg;
         queue_packet(make_packet(g, 31, length, carried, 30, 20));
       end
       drain();
+      pauses_in_packets(f, 30, g);
 
       // Credit returns for an unmapped HopID and from a wrong egress
       $display("[%0d] framing: stray credit returns", cycle);
@@ -1374,6 +1518,51 @@ package ramie_tb_pkg;
       expect_read(batch[0], 32'd63, 32'h3f);
       load_path_credit(f, 3, 4);
       check_path_credits();
+    endtask
+
+    // Ingress pauses longer than the idle count inside cut-through packets
+    // The clock sections are read during the first pause: the sections on the packet's path must run and every other
+    // must sleep.
+    task pauses_in_packets(int a, int hop, int e);
+      tb_packet p;
+      bit [ADAPTERS-1:0] sides_asleep = '1;
+      bit [4:0] top_asleep = 5'h1f;
+      $display("[%0d] framing: pauses of 150 to 800 cycles inside packets", cycle);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      p = make_packet(a, hop, 256);
+      p.gaps[3] = 800;
+      queue_packet(p);
+      while (p.rx_beat_cycles.size() < 3) step(1);
+      step(100);
+      ready_watch[a] = 1'b1;
+      sides_asleep[a] = 1'b0;
+      sides_asleep[e] = 1'b0;
+      top_asleep[0] = 1'b0;
+      top_asleep[1 + e / 2] = 1'b0;
+      check_sections(sides_asleep, top_asleep, "while a packet pauses");
+      ready_watch[a] = 1'b0;
+      if (p.rx_beat_cycles.size() != 3) fail("the paused packet moved on during its pause");
+      wait_delivered(p, 2000);
+
+      // Pauses after the header, in the middle, before the last beat and several in one packet
+      p = make_packet(a, hop, 256);
+      p.gaps[1] = 200;
+      queue_packet(p);
+      p = make_packet(a, hop, 256);
+      p.gaps[16] = 200;
+      queue_packet(p);
+      p = make_packet(a, hop, 16);
+      p.gaps[1] = 300;
+      queue_packet(p);
+      p = make_packet(a, hop, 256);
+      p.gaps[2] = 150;
+      p.gaps[9] = 250;
+      p.gaps[13] = 180;
+      queue_packet(p);
+      p = make_packet(a, hop, 100, 3);
+      p.gaps[2] = 200;
+      queue_packet(p);
+      drain(6000);
     endtask
 
     // Wait until every link partner has sent its queued credit returns
@@ -1614,6 +1803,125 @@ package ramie_tb_pkg;
         ring_run(batch);
         foreach (batch[i]) expect_read(batch[i], {18'b0, 3'(target), 1'b0, 5'b0, 5'b0}, 32'h0000_3c1f);
       end
+
+      // Credit returns and spine messages around sleep and wake
+      foreach (sources[i]) if (sources[i] != 4) plan_path(sources[i], 27, 4, 50 + sources[i], 7, 0, 1, 8, 1);
+      configure_paths();
+      credit_returns_at_sleep(target, 26, {0, 2, 4, 5});
+      credit_returns_at_sleep(4, 27, {0, 2, 6, 7});
+      spine_messages_at_sleep();
+      check_path_credits();
+      check_counters({0, 2, 3, 4, 5, 6, 7});
+      check_spine_empty();
+    endtask
+
+    // Credit counters of the paths from the given ingresses on one HopID
+    task check_credits_of(int hop, int ingresses[$], string when);
+      ring_access batch[$];
+      int chosen[$];
+      foreach (paths[i]) if (paths[i].hop == hop && paths[i].ingress inside {ingresses}) chosen.push_back(i);
+      foreach (chosen[i]) batch.push_back(ring_read(TOP_HOP, credit_address(paths[chosen[i]].ingress, paths[chosen[i]].slot)));
+      ring_run(batch);
+      foreach (chosen[i])
+        if (batch[i].status != ST_OK || batch[i].rdata[5:0] != 6'(paths[chosen[i]].tx_credits))
+          fail($sformatf("credit counter of %s slot %0d %s: status %0d, read %0d, expected %0d",
+                         name_of[paths[chosen[i]].ingress], paths[chosen[i]].slot, when, batch[i].status,
+                         batch[i].rdata[5:0], paths[chosen[i]].tx_credits));
+    endtask
+
+    // Egress buffers hold and reserve nothing, and no return was discarded
+    task check_spine_empty();
+      ring_access batch[$];
+      for (int e = 0; e < ADAPTERS; e++) batch.push_back(ring_read(TOP_HOP, 16'(16'h0200 + e)));
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      ring_run(batch);
+      foreach (batch[i]) expect_read(batch[i], 32'h0);
+    endtask
+
+    // Four credit returns in consecutive cycles, the first at each cycle from three before an egress side's sleep
+    // entry to four after it, and once long after it
+    // The first round finds how many cycles after its last tx beat the side sleeps, as rx_ready shows; later rounds
+    // place the returns from that count, because a return before the entry moves the entry.
+    task credit_returns_at_sleep(int e, int hop, int feeders[$]);
+      int offsets[$] = '{100, -3, -2, -1, 0, 1, 2, 3, 4};
+      int settle = -1;
+      $display("[%0d] one_credit: credit returns at %s from three cycles before its side sleeps to four after",
+               cycle, name_of[e]);
+      set_partner(e, 100, 0, 0);
+      foreach (offsets[k]) begin
+        int offset = offsets[k];
+        longint entry;
+        longint start;
+        wait_quiet(ALL_ASLEEP_CYCLES + 20);
+        returns_on[e] = 1'b0;
+        foreach (feeders[i]) queue_packet(make_packet(feeders[i], hop, 0));
+        wait_outstanding(0);
+
+        // Find or predict the sleep entry
+        if (settle < 0) begin
+          start = cycle;
+          while (ready_fall_cycle[e] <= last_tx_cycle[e]) begin
+            step(1);
+            if (cycle - start > 400) break;
+          end
+          if (ready_fall_cycle[e] <= last_tx_cycle[e]) begin
+            fail($sformatf("%s: rx_ready never fell after the last tx beat, so its side never slept", name_of[e]));
+            settle = SLEEP_CYCLES;
+          end else begin
+            settle = int'(ready_fall_cycle[e] - last_tx_cycle[e]);
+          end
+          $display("[%0d] one_credit: the side of %s sleeps %0d cycles after its last tx beat", cycle, name_of[e],
+                   settle);
+        end
+        entry = last_tx_cycle[e] + settle;
+        if (cycle > entry - 3 + offset) fail($sformatf("%s: credit returns at offset %0d came too late", name_of[e], offset));
+
+        // Release the held returns so that the first one meets the chosen edge
+        while (cycle < entry - 2 + offset) step(1);
+        returns_on[e] = 1'b1;
+        step(1);
+        if (offset >= 1 && ready_fall_cycle[e] != entry)
+          fail($sformatf("%s: side slept at cycle %0d and not at %0d, so returns at offset %0d missed its entry",
+                         name_of[e], ready_fall_cycle[e], entry, offset));
+        while (returns[e].size() > 0) step(1);
+        step(8);
+        check_credits_of(hop, feeders, $sformatf("after returns at offset %0d", offset));
+      end
+
+      // Every credit returned is used once more
+      foreach (feeders[i]) queue_packet(make_packet(feeders[i], hop, 256));
+      drain();
+      check_credits_of(hop, feeders, "after the last packets");
+    endtask
+
+    // Headers from four ingresses in consecutive cycles, 40 to 84 cycles after the last move at any link, so that
+    // they meet the allocator section and the egress stripes asleep, going to sleep or waking
+    task spine_messages_at_sleep();
+      int from[4] = '{0, 2, 6, 7};
+      int hops[4] = '{26, 27, 27, 26};
+      int lengths[4] = '{256, 16, 256, 0};
+      $display("[%0d] one_credit: packets from four ingresses 40 to 84 cycles after the last link activity", cycle);
+      set_partner(3, 100, 1, 1);
+      set_partner(4, 100, 1, 1);
+      for (int gap = 40; gap <= 84; gap++) begin
+        longint start = cycle;
+        while (!all_idle()) begin
+          step(1);
+          if (cycle - start > 2000) begin
+            fail($sformatf("packets of the round before gap %0d never finished", gap));
+            break;
+          end
+        end
+        while (cycle < last_port_event + gap - 1) step(1);
+        for (int i = 0; i < 4; i++) begin
+          tb_packet p = make_packet(from[i], hops[i], lengths[i]);
+          p.gaps[0] = i;
+          queue_packet(p);
+        end
+        step(8);
+        if (gap % 15 == 9) $display("[%0d] one_credit: gap %0d done", cycle, gap);
+      end
+      drain();
     endtask
 
     task test_ring_burst();
@@ -1701,6 +2009,111 @@ package ramie_tb_pkg;
       for (int node = 0; node < RING_NODES; node++)
         expect_read(batch[node], node == TOP_HOP ? TOP_IDENTITY : PAIR_IDENTITY);
       for (int i = RING_NODES; i < batch.size(); i++) expect_status(batch[i], ST_ERROR);
+      ring_to_sleeping_sections();
+    endtask
+
+    // Run ring accesses with the given sides watched asleep, and check that the side to wake, if any, woke
+    task ring_run_asleep(ring_access batch[$], int wakes, string what);
+      longint start = cycle;
+      bit [ADAPTERS-1:0] sides = '1;
+      if (wakes >= 0) sides[wakes] = 1'b0;
+      expect_ready_low($sformatf("before %s", what));
+      watch_sleep(sides);
+      ring_run(batch);
+      watch_sleep('0);
+      if (wakes >= 0 && ready_rise_cycle[wakes] <= start)
+        fail($sformatf("%s: rx_ready of %s never rose, so its side did not wake", what, name_of[wakes]));
+      $display("[%0d] ring_burst: %s", cycle, what);
+    endtask
+
+    // Ring accesses to sleeping sections: reads return held values and wake nothing, a HopID table access or
+    // reverse map write wakes its side, and a credit counter write or a clear of the discarded returns wakes the
+    // allocator section alone
+    task ring_to_sleeping_sections();
+      int a = 2;
+      int e = 7;
+      int hop = 50;
+      int egress_hop = 51;
+      int slot = 3;
+      ring_access batch[$];
+      tb_packet held;
+      $display("[%0d] ring_burst: accesses to sleeping sections", cycle);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("before the accesses to sleeping sections");
+
+      // Reads of held registers
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, SECTIONS_ADDRESS));
+      batch.push_back(ring_read(pair_hop(a), counter_address(a, FREE_BLOCKS)));
+      batch.push_back(ring_read(pair_hop(a), slot_address(a, slot)));
+      batch.push_back(ring_read(pair_hop(e), reverse_address(e, egress_hop)));
+      batch.push_back(ring_read(TOP_HOP, credit_address(a, slot)));
+      batch.push_back(ring_read(TOP_HOP, 16'(16'h0200 + e)));
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      for (int node = 0; node < RING_NODES; node++) batch.push_back(ring_read(node, SECTIONS_ADDRESS));
+      ring_run_asleep(batch, -1, "reads of held registers wake no side");
+      for (int node = 0; node < RING_NODES; node++) begin
+        expect_read(batch[node], node == TOP_HOP ? 32'h1f : 32'h3);
+        expect_read(batch[RING_NODES + 6 + node], node == TOP_HOP ? 32'h1f : 32'h3);
+      end
+      expect_read(batch[RING_NODES], BLOCKS);
+      for (int i = RING_NODES + 1; i < RING_NODES + 6; i++) expect_read(batch[i], 32'h0);
+
+      // Reverse map write
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(e), reverse_address(e, egress_hop), reverse_word(1'b1, a, slot)));
+      ring_run_asleep(batch, e, $sformatf("a reverse map write wakes the side of %s", name_of[e]));
+      expect_status(batch[0], ST_OK);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("after a reverse map write");
+
+      // Credit counter write and discarded returns clear
+      batch.delete();
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, slot), 32'd3));
+      batch.push_back(ring_write(TOP_HOP, 16'h0300, 32'h0));
+      ring_run_asleep(batch, -1, "a credit counter write and a clear of the discarded returns wake no side");
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("after a credit counter write");
+
+      // HopID table write, then read
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(a), table_address(a, hop), table_word(1'b1, e, egress_hop, slot, 0, 1)));
+      ring_run_asleep(batch, a, $sformatf("a HopID table write wakes the side of %s", name_of[a]));
+      expect_status(batch[0], ST_OK);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("after a HopID table write");
+      batch.delete();
+      batch.push_back(ring_read(pair_hop(a), table_address(a, hop)));
+      ring_run_asleep(batch, a, $sformatf("a HopID table read wakes the side of %s", name_of[a]));
+      expect_read(batch[0], table_word(1'b1, e, egress_hop, slot, 0, 1));
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+
+      // Registers written while asleep read back without a wake
+      batch.delete();
+      batch.push_back(ring_read(pair_hop(e), reverse_address(e, egress_hop)));
+      batch.push_back(ring_read(TOP_HOP, credit_address(a, slot)));
+      batch.push_back(ring_read(TOP_HOP, 16'h0300));
+      ring_run_asleep(batch, -1, "reads of the written registers wake no side");
+      expect_read(batch[0], reverse_word(1'b1, a, slot));
+      expect_read(batch[1], 32'd3);
+      expect_read(batch[2], 32'h0);
+      check_all_asleep("after the reads of the written registers");
+
+      // The path takes exactly the three credits written while the allocator slept
+      plan_path(a, hop, e, egress_hop, slot, 0, 1, 4, 3);
+      adopt_path(planned.pop_front());
+      returns_on[e] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        held = make_packet(a, hop, 256);
+        queue_packet(held);
+      end
+      wait_outstanding(1);
+      step(300);
+      if (held.delivered || outstanding != 1) fail("a fourth packet left on three credits");
+      returns_on[e] = 1'b1;
+      drain();
+      check_path_credits();
+      check_counters({a, e});
     endtask
 
     // Poll a slot's status until it holds no packets
@@ -2020,6 +2433,94 @@ package ramie_tb_pkg;
       step(200);
       drain();
       check_counters({0, 2, 3, 5, 6});
+      resets_while_asleep();
+    endtask
+
+    // Configure one path after a core reset and pass packets on it
+    task traffic_after_reset(int count);
+      plan_path(0, 18, 3, 18, 1, 0, 1, 6, 4);
+      configure_paths();
+      for (int i = 0; i < count; i++) queue_packet(make_packet(0, 18, pick(0, 256)));
+      drain();
+    endtask
+
+    // Core reset alone and ring reset alone while every section sleeps and while a side wakes
+    task resets_while_asleep();
+      int offsets[$] = '{-6, -5, -4, -3, -2, -1, 0, 1, 2};
+      int ring_delays[$] = '{0, 30, 64, 70, 80};
+      tb_packet p;
+
+      // Core reset while every section sleeps: every side runs after it and sleeps again
+      $display("[%0d] resets: core reset while every section sleeps", cycle);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("before a core reset");
+      request_core_reset(core_reset_minimum());
+      wait_core_ready();
+      while (cycle < reset_rise_cycle + 8) step(1);
+      for (int a = 0; a < ADAPTERS; a++)
+        if (rx_ready[a] !== 1'b1) fail($sformatf("%s: rx_ready %b 8 cycles after a core reset", name_of[a], rx_ready[a]));
+      while (cycle < reset_rise_cycle + SLEEP_CYCLES) step(1);
+      for (int a = 0; a < ADAPTERS; a++)
+        if (ready_fall_cycle[a] > reset_rise_cycle)
+          fail($sformatf("%s: side slept %0d cycles after a core reset", name_of[a], ready_fall_cycle[a] - reset_rise_cycle));
+      while (cycle < reset_rise_cycle + 8 + ALL_ASLEEP_CYCLES) step(1);
+      check_all_asleep("after a core reset");
+      traffic_after_reset(6);
+
+      // Core reset that meets the wake of a side: rst_n falls from 6 cycles before rx_valid rises to 2 after it
+      // The adapters keep driving their links for 8 cycles after rst_n falls.
+      foreach (offsets[k]) begin
+        longint rise;
+        $display("[%0d] resets: rst_n falls %0d cycles after rx_valid rises at a sleeping side", cycle, offsets[k]);
+        wait_quiet(ALL_ASLEEP_CYCLES + 20);
+        expect_ready_low("before a core reset into a wake");
+        quiet_lag = 8;
+        p = make_packet(0, 18, 64);
+        rise = cycle + 10;
+        if (offsets[k] >= -1) wake_watch[0] = 1;
+        if (offsets[k] < 0) begin
+          while (cycle < rise - 1 + offsets[k]) step(1);
+          request_core_reset(core_reset_minimum());
+          while (cycle < rise - 1) step(1);
+          queue_packet(p);
+        end else begin
+          while (cycle < rise - 1) step(1);
+          queue_packet(p);
+          while (cycle < rise - 1 + offsets[k]) step(1);
+          request_core_reset(core_reset_minimum());
+        end
+        wait_core_ready();
+        quiet_lag = 0;
+        if (p.offer_cycle != rise) fail($sformatf("rx_valid rose at cycle %0d, not %0d", p.offer_cycle, rise));
+        traffic_after_reset(4);
+      end
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      check_all_asleep("after the core resets into a wake");
+
+      // Ring reset while every section sleeps
+      $display("[%0d] resets: ring reset while every section sleeps", cycle);
+      watch_sleep('1);
+      ring_reset_left = 8;
+      step(2 * 10 * 12);
+      watch_sleep('0);
+      check_all_asleep("after a ring reset");
+
+      // Ring reset while a side wakes: a packet from a sleeping side at chosen cycles after the ring reset starts
+      foreach (ring_delays[k]) begin
+        $display("[%0d] resets: packet from a sleeping side %0d cycles after a ring reset starts", cycle, ring_delays[k]);
+        wait_quiet(ALL_ASLEEP_CYCLES + 20);
+        expect_ready_low("before a ring reset");
+        ring_reset_left = 8;
+        while (ring_rst_n) step(1);
+        step(ring_delays[k]);
+        wake_watch[0] = 1;
+        p = make_packet(0, 18, 256);
+        queue_packet(p);
+        wait_delivered(p);
+        drain();
+      end
+      check_path_credits();
+      check_counters({0, 3});
     endtask
 
     // Every slot of every adapter, on ingress HopID 32+s and egress HopID 8a+s
@@ -2334,7 +2835,7 @@ package ramie_tb_pkg;
     task watchdog();
       int limit = 60000;
       void'($value$plusargs("test=%s", test_name));
-      if (test_name inside {"ring_burst", "random", "resets"}) limit = 100000;
+      if (test_name inside {"ring_burst", "random", "resets", "latency", "one_credit"}) limit = 100000;
       if (test_name == "every_slot") limit = 400000;
       void'($value$plusargs("max_cycles=%d", limit));
       forever begin
@@ -2366,6 +2867,9 @@ package ramie_tb_pkg;
         tx_crd_valid[a] = 1'b0;
         tx_crd_hopid[a] = '0;
         ready_seen[a] = 1'b0;
+        ready_rise_cycle[a] = -1;
+        ready_fall_cycle[a] = -1;
+        last_tx_cycle[a] = -1;
         seen_valid[a] = 1'b0;
         seen_last[a] = 1'b0;
         seen_data[a] = '0;
