@@ -5,6 +5,9 @@
     "rtl/sync_cell.sv",
     "rtl/reset_pipe.sv",
     "rtl/clock_gate.sv",
+    "rtl/section_control.sv",
+    "rtl/wake_fifo.sv",
+    "rtl/side_ports.sv",
     "rtl/table_ram.sv",
     "rtl/bank_ram.sv",
     "rtl/ring_node.sv",

@@ -28,6 +28,7 @@ module allocator
   output logic [ADAPTERS*ADAPTER_W-1:0]  accept_egress,
 
   output logic [ADAPTERS*10-1:0]         reserved_beats,
+  output logic [ADAPTERS-1:0]            egress_connect,
   output logic                           busy
 );
 
@@ -381,6 +382,13 @@ module allocator
   always_comb begin
     for (int e = 0; e < ADAPTERS; e++) begin
       reserved_beats[e*10 +: 10] = reserved[e];
+    end
+  end
+
+  // Tell each egress stripe and side that a packet is on its way, from the accept to its last beat
+  always_comb begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      egress_connect[e] = egress_open[e] || egress_left[e] != '0;
     end
   end
 

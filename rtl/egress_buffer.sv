@@ -20,7 +20,8 @@ module egress_buffer
   output logic               sent_valid,
   output logic               release_valid,
   output logic [BEATS_W-1:0] release_beats,
-  output logic [9:0]         stored_beats
+  output logic [9:0]         stored_beats,
+  output logic               idle
 );
 
   localparam int QUEUE_DEPTH = 2;
@@ -183,6 +184,10 @@ module egress_buffer
       end
     end
   end
+
+  // Report an empty buffer with every space credit home and no packet open
+  assign idle = stored_beats == '0 && !read_pending && !release_valid && space == SPACE_CREDITS && at_header
+    && packet_beats == '0;
 
 `ifndef SYNTHESIS
   // Hold the checks off until a reset has been applied

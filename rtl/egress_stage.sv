@@ -31,7 +31,8 @@ module egress_stage
   output logic [2:0]           rmap_radapter,
   output logic [4:0]           rmap_rslot,
 
-  output logic                 unmapped_event
+  output logic                 unmapped_event,
+  output logic                 idle
 );
 
   localparam int SKID_PTR_W = $clog2(EGRESS_SKID);
@@ -53,6 +54,17 @@ module egress_stage
     if (egr_valid) begin
       in_data <= egr_data;
       in_last <= egr_last;
+    end
+  end
+
+  // Track a packet open between its first and last beat
+  logic packet_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (in_valid) begin
+      packet_open <= !in_last;
     end
   end
 
@@ -184,6 +196,10 @@ module egress_stage
       end
     end
   end
+
+  // Report an empty stage with no packet open
+  assign idle = !in_valid && skid_empty && !tx_valid && !egr_ready && !credit_valid && !ecrd_valid
+    && !unmapped_event && !packet_open;
 
 `ifndef SYNTHESIS
   // Hold the checks off until a reset has been applied

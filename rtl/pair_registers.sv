@@ -44,7 +44,10 @@ module pair_registers
 
   input  logic [11:0]                    count_events,
   input  logic [1:0]                     unmapped_events,
-  input  logic [15:0]                    blocks_available
+  input  logic [15:0]                    blocks_available,
+
+  input  logic [1:0]                     side_on,
+  output logic [1:0]                     side_wake
 );
 
   localparam logic [CFG_DATA_W-1:0] IDENTITY = 32'h5258_0001;
@@ -70,6 +73,7 @@ module pair_registers
   logic               counter_access;
   logic               status_access;
   logic               identity_access;
+  logic               sections_access;
   logic [2:0]         counter_index;
   logic [SLOT_W-1:0]  status_slot;
 
@@ -82,6 +86,7 @@ module pair_registers
   assign status_access = (region == 4'h4 || region == 4'h5) && cfg_addr[11:8] == 4'h1
     && cfg_addr[7:0] < 8'(PATH_SLOTS);
   assign identity_access = cfg_addr == 16'hF000;
+  assign sections_access = cfg_addr == 16'hF100;
   assign counter_index = cfg_addr[2:0];
   assign status_slot = cfg_addr[SLOT_W-1:0];
 
@@ -205,10 +210,22 @@ module pair_registers
     end else if (identity_access) begin
       direct_rdata = IDENTITY;
       direct_error = cfg_write;
+    end else if (sections_access) begin
+      direct_rdata[1:0] = ~side_on;
+      direct_error = cfg_write;
     end else begin
       direct_error = 1'b1;
     end
   end
+
+  // Wake the side whose table or reverse map the access changes
+  // Reads of held registers wake nothing. A reverse map write waits in DECODE for the side's clock, because
+  // it is a single-cycle pulse into that side.
+  logic map_write_waits;
+
+  assign map_write_waits = map_access && cfg_write && !side_on[side];
+  assign side_wake[0] = cfg_valid && !side && (table_access || (map_access && cfg_write));
+  assign side_wake[1] = cfg_valid && side && (table_access || (map_access && cfg_write));
 
   // Sequence one access at a time
   always_ff @(posedge clk) begin
@@ -226,6 +243,8 @@ module pair_registers
         DECODE: begin
           if (table_access) begin
             state <= cfg_write ? CHECK : TABLE;
+          end else if (map_write_waits) begin
+            state <= DECODE;
           end else begin
             cfg_rdata <= cfg_write ? '0 : direct_rdata;
             cfg_error <= direct_error;
@@ -291,8 +310,8 @@ module pair_registers
   assign owner_clear_slot = old_slot;
 
   // Write the reverse map in one cycle
-  assign rmap_write[0] = state == DECODE && map_access && cfg_write && !map_refused && !side;
-  assign rmap_write[1] = state == DECODE && map_access && cfg_write && !map_refused && side;
+  assign rmap_write[0] = state == DECODE && map_access && cfg_write && !map_refused && !map_write_waits && !side;
+  assign rmap_write[1] = state == DECODE && map_access && cfg_write && !map_refused && !map_write_waits && side;
   assign rmap_addr = index;
   assign rmap_wvalid = cfg_wdata[31];
   assign rmap_wadapter = cfg_wdata[10:8];

@@ -52,6 +52,8 @@ module port_pair
   output logic                  lane_egr_ready,
   output logic                  lane_ecrd_valid,
   output logic [PATH_W-1:0]     lane_ecrd_path,
+  output logic                  lane_rx_wake,
+  input  logic                  lane_egr_wake,
   input  logic                  proto_rx_valid,
   output logic                  proto_rx_ready,
   input  logic                  proto_rx_last,
@@ -86,7 +88,9 @@ module port_pair
   input  logic                  proto_egr_last,
   output logic                  proto_egr_ready,
   output logic                  proto_ecrd_valid,
-  output logic [PATH_W-1:0]     proto_ecrd_path
+  output logic [PATH_W-1:0]     proto_ecrd_path,
+  output logic                  proto_rx_wake,
+  input  logic                  proto_egr_wake
 );
 
   assign scan_out = '0;
@@ -162,6 +166,8 @@ module port_pair
   logic [11:0]                       count_events;
   logic [1:0]                        unmapped_events;
   logic [15:0]                       blocks_available;
+  logic [1:0]                        side_on;
+  logic [1:0]                        side_wake;
 
   pair_registers u_registers (
     .clk               (clk),
@@ -200,7 +206,65 @@ module port_pair
     .slot_busy         (slot_busy),
     .count_events      (count_events),
     .unmapped_events   (unmapped_events),
-    .blocks_available  (blocks_available)
+    .blocks_available  (blocks_available),
+    .side_on           (side_on),
+    .side_wake         (side_wake)
+  );
+
+  // Lane adapter clock section
+  logic                  lane_clk;
+  logic                  lane_on;
+  logic                  lane_wake;
+  logic                  lane_rx_idle;
+  logic                  lane_queue_idle;
+  logic                  lane_egress_idle;
+  logic                  lane_ready_request;
+  logic                  lane_egr_wake_held;
+  logic                  lane_fifo_wake;
+  logic                  lane_section_crd_valid;
+  logic [HOPID_W-1:0]    lane_section_crd_hopid;
+  logic                  lane_section_grant_valid;
+  logic [SLOT_W-1:0]     lane_section_grant_slot;
+
+  side_ports u_lane_ports (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .consume         (lane_on),
+    .rx_valid        (lane_rx_valid),
+    .rx_wake         (lane_rx_wake),
+    .egr_wake_in     (lane_egr_wake),
+    .egr_wake        (lane_egr_wake_held),
+    .tx_crd_valid_in (lane_tx_crd_valid),
+    .tx_crd_hopid_in (lane_tx_crd_hopid),
+    .tx_crd_valid    (lane_section_crd_valid),
+    .tx_crd_hopid    (lane_section_crd_hopid),
+    .grant_valid_in  (lane_grant_valid),
+    .grant_slot_in   (lane_grant_slot),
+    .grant_valid     (lane_section_grant_valid),
+    .grant_slot      (lane_section_grant_slot),
+    .fifo_wake       (lane_fifo_wake)
+  );
+
+  assign lane_wake = lane_rx_valid || lane_egr_wake_held || lane_fifo_wake || side_wake[0];
+
+  section_control u_lane_control (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .wake            (lane_wake),
+    .quiet           (lane_rx_idle && lane_queue_idle && lane_egress_idle),
+    .ready_request   (lane_ready_request),
+    .unguarded_valid (lane_egr_valid),
+    .clock_on        (lane_on),
+    .ready           (lane_rx_ready)
+  );
+
+  assign side_on[0] = lane_on;
+
+  clock_gate u_lane_root (
+    .clk_in      (clk),
+    .enable      (lane_on),
+    .test_enable (scan_en),
+    .clk_out     (lane_clk)
   );
 
   // Lane adapter
@@ -218,11 +282,12 @@ module port_pair
   logic [HOPID_W-1:0]    lane_drop_credit_hopid;
 
   rx_front u_lane_rx (
-    .clk               (clk),
+    .clk               (lane_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .rx_valid          (lane_rx_valid),
     .rx_ready          (lane_rx_ready),
+    .ready_request     (lane_ready_request),
     .rx_last           (lane_rx_last),
     .rx_data           (lane_rx_data),
     .tbl_req           (tbl_req[0]),
@@ -251,11 +316,12 @@ module port_pair
     .enq_priority      (lane_enq_priority),
     .enq_weight        (lane_enq_weight),
     .enq_beats         (lane_enq_beats),
-    .count_events      (count_events[0*6 +: 6])
+    .count_events      (count_events[0*6 +: 6]),
+    .idle              (lane_rx_idle)
   );
 
   queue_manager u_lane_queue (
-    .clk               (clk),
+    .clk               (lane_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .commit_valid      (lane_commit_valid),
@@ -270,8 +336,8 @@ module port_pair
     .write_pop_count   (lane_write_pop_count),
     .drop_credit_valid (lane_drop_credit_valid),
     .drop_credit_hopid (lane_drop_credit_hopid),
-    .grant_valid       (lane_grant_valid),
-    .grant_slot        (lane_grant_slot),
+    .grant_valid       (lane_section_grant_valid),
+    .grant_slot        (lane_section_grant_slot),
     .head_valid        (lane_head_valid),
     .head_slot         (lane_head_slot),
     .head_beats        (lane_head_beats),
@@ -290,13 +356,14 @@ module port_pair
     .slot_owner_valid  (slot_owner_valid[0*PATH_SLOTS +: PATH_SLOTS]),
     .slot_owner_hopid  (slot_owner_hopid[0*PATH_SLOTS*HOPID_W +: PATH_SLOTS*HOPID_W]),
     .slot_count        (slot_count[0*PATH_SLOTS*BEATS_W +: PATH_SLOTS*BEATS_W]),
-    .slot_busy         (slot_busy[0*PATH_SLOTS +: PATH_SLOTS])
+    .slot_busy         (slot_busy[0*PATH_SLOTS +: PATH_SLOTS]),
+    .idle              (lane_queue_idle)
   );
 
   assign blocks_available[0*8 +: 8] = lane_blocks_available;
 
   egress_stage u_lane_egress (
-    .clk            (clk),
+    .clk            (lane_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .egr_valid      (lane_egr_valid),
@@ -307,8 +374,8 @@ module port_pair
     .tx_ready       (lane_tx_ready),
     .tx_last        (lane_tx_last),
     .tx_data        (lane_tx_data),
-    .tx_crd_valid   (lane_tx_crd_valid),
-    .tx_crd_hopid   (lane_tx_crd_hopid),
+    .tx_crd_valid   (lane_section_crd_valid),
+    .tx_crd_hopid   (lane_section_crd_hopid),
     .ecrd_valid     (lane_ecrd_valid),
     .ecrd_path      (lane_ecrd_path),
     .rmap_write     (rmap_write[0]),
@@ -319,7 +386,64 @@ module port_pair
     .rmap_rvalid    (rmap_rvalid[0]),
     .rmap_radapter  (rmap_radapter[0*3 +: 3]),
     .rmap_rslot     (rmap_rslot[0*5 +: 5]),
-    .unmapped_event (unmapped_events[0])
+    .unmapped_event (unmapped_events[0]),
+    .idle           (lane_egress_idle)
+  );
+
+  // Proto adapter clock section
+  logic                  proto_clk;
+  logic                  proto_on;
+  logic                  proto_wake;
+  logic                  proto_rx_idle;
+  logic                  proto_queue_idle;
+  logic                  proto_egress_idle;
+  logic                  proto_ready_request;
+  logic                  proto_egr_wake_held;
+  logic                  proto_fifo_wake;
+  logic                  proto_section_crd_valid;
+  logic [HOPID_W-1:0]    proto_section_crd_hopid;
+  logic                  proto_section_grant_valid;
+  logic [SLOT_W-1:0]     proto_section_grant_slot;
+
+  side_ports u_proto_ports (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .consume         (proto_on),
+    .rx_valid        (proto_rx_valid),
+    .rx_wake         (proto_rx_wake),
+    .egr_wake_in     (proto_egr_wake),
+    .egr_wake        (proto_egr_wake_held),
+    .tx_crd_valid_in (proto_tx_crd_valid),
+    .tx_crd_hopid_in (proto_tx_crd_hopid),
+    .tx_crd_valid    (proto_section_crd_valid),
+    .tx_crd_hopid    (proto_section_crd_hopid),
+    .grant_valid_in  (proto_grant_valid),
+    .grant_slot_in   (proto_grant_slot),
+    .grant_valid     (proto_section_grant_valid),
+    .grant_slot      (proto_section_grant_slot),
+    .fifo_wake       (proto_fifo_wake)
+  );
+
+  assign proto_wake = proto_rx_valid || proto_egr_wake_held || proto_fifo_wake || side_wake[1];
+
+  section_control u_proto_control (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .wake            (proto_wake),
+    .quiet           (proto_rx_idle && proto_queue_idle && proto_egress_idle),
+    .ready_request   (proto_ready_request),
+    .unguarded_valid (proto_egr_valid),
+    .clock_on        (proto_on),
+    .ready           (proto_rx_ready)
+  );
+
+  assign side_on[1] = proto_on;
+
+  clock_gate u_proto_root (
+    .clk_in      (clk),
+    .enable      (proto_on),
+    .test_enable (scan_en),
+    .clk_out     (proto_clk)
   );
 
   // Proto adapter
@@ -337,11 +461,12 @@ module port_pair
   logic [HOPID_W-1:0]    proto_drop_credit_hopid;
 
   rx_front u_proto_rx (
-    .clk               (clk),
+    .clk               (proto_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .rx_valid          (proto_rx_valid),
     .rx_ready          (proto_rx_ready),
+    .ready_request     (proto_ready_request),
     .rx_last           (proto_rx_last),
     .rx_data           (proto_rx_data),
     .tbl_req           (tbl_req[1]),
@@ -370,11 +495,12 @@ module port_pair
     .enq_priority      (proto_enq_priority),
     .enq_weight        (proto_enq_weight),
     .enq_beats         (proto_enq_beats),
-    .count_events      (count_events[1*6 +: 6])
+    .count_events      (count_events[1*6 +: 6]),
+    .idle              (proto_rx_idle)
   );
 
   queue_manager u_proto_queue (
-    .clk               (clk),
+    .clk               (proto_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .commit_valid      (proto_commit_valid),
@@ -389,8 +515,8 @@ module port_pair
     .write_pop_count   (proto_write_pop_count),
     .drop_credit_valid (proto_drop_credit_valid),
     .drop_credit_hopid (proto_drop_credit_hopid),
-    .grant_valid       (proto_grant_valid),
-    .grant_slot        (proto_grant_slot),
+    .grant_valid       (proto_section_grant_valid),
+    .grant_slot        (proto_section_grant_slot),
     .head_valid        (proto_head_valid),
     .head_slot         (proto_head_slot),
     .head_beats        (proto_head_beats),
@@ -409,13 +535,14 @@ module port_pair
     .slot_owner_valid  (slot_owner_valid[1*PATH_SLOTS +: PATH_SLOTS]),
     .slot_owner_hopid  (slot_owner_hopid[1*PATH_SLOTS*HOPID_W +: PATH_SLOTS*HOPID_W]),
     .slot_count        (slot_count[1*PATH_SLOTS*BEATS_W +: PATH_SLOTS*BEATS_W]),
-    .slot_busy         (slot_busy[1*PATH_SLOTS +: PATH_SLOTS])
+    .slot_busy         (slot_busy[1*PATH_SLOTS +: PATH_SLOTS]),
+    .idle              (proto_queue_idle)
   );
 
   assign blocks_available[1*8 +: 8] = proto_blocks_available;
 
   egress_stage u_proto_egress (
-    .clk            (clk),
+    .clk            (proto_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .egr_valid      (proto_egr_valid),
@@ -426,8 +553,8 @@ module port_pair
     .tx_ready       (proto_tx_ready),
     .tx_last        (proto_tx_last),
     .tx_data        (proto_tx_data),
-    .tx_crd_valid   (proto_tx_crd_valid),
-    .tx_crd_hopid   (proto_tx_crd_hopid),
+    .tx_crd_valid   (proto_section_crd_valid),
+    .tx_crd_hopid   (proto_section_crd_hopid),
     .ecrd_valid     (proto_ecrd_valid),
     .ecrd_path      (proto_ecrd_path),
     .rmap_write     (rmap_write[1]),
@@ -438,7 +565,8 @@ module port_pair
     .rmap_rvalid    (rmap_rvalid[1]),
     .rmap_radapter  (rmap_radapter[1*3 +: 3]),
     .rmap_rslot     (rmap_rslot[1*5 +: 5]),
-    .unmapped_event (unmapped_events[1])
+    .unmapped_event (unmapped_events[1]),
+    .idle           (proto_egress_idle)
   );
 
 endmodule

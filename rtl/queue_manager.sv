@@ -42,7 +42,8 @@ module queue_manager
   output logic [PATH_SLOTS-1:0]        slot_owner_valid,
   output logic [PATH_SLOTS*HOPID_W-1:0] slot_owner_hopid,
   output logic [PATH_SLOTS*BEATS_W-1:0] slot_count,
-  output logic [PATH_SLOTS-1:0]        slot_busy
+  output logic [PATH_SLOTS-1:0]        slot_busy,
+  output logic                         idle
 );
 
   localparam int WRITE_QUEUE_DEPTH = 8;
@@ -733,6 +734,17 @@ module queue_manager
       end
     end
   end
+
+  // Report empty queues and nothing in flight
+  logic [PATH_SLOTS-1:0] slot_holds;
+
+  for (genvar s = 0; s < PATH_SLOTS; s++) begin : g_holds
+    assign slot_holds[s] = packets[s] != '0 || busy[s];
+  end
+
+  assign idle = queue_count == '0 && slot_holds == '0 && !grant_hold && !dequeue_valid && !head_valid
+    && !read_active && !pending_valid && !confirm_valid && !xbi_valid && credit_count == '0 && !rx_crd_valid
+    && (spare_valid || !free_any);
 
 `ifndef SYNTHESIS
   // Hold the checks off until a reset has been applied

@@ -36,6 +36,12 @@ package ramie_pkg;
   localparam int EGRESS_SKID = 8;
   localparam int EGRESS_BUFFER_BEATS = 512;
 
+  // Clock sections
+  // A section sleeps after this many idle cycles, longer than any gap inside a burst.
+  localparam int IDLE_CYCLES = 64;
+  localparam int WAKE_FIFO_DEPTH = 3;
+  localparam int WAKE_PTR_W = $clog2(WAKE_FIFO_DEPTH);
+
   // Configuration ring
   localparam int RING_W = 16;
   localparam int CFG_ADDR_W = 16;

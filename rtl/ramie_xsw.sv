@@ -181,6 +181,24 @@ module ramie_xsw
   logic [4:0]                     ring_valid;
 
   logic                           center_clk;
+  logic                           center_root_clk;
+  logic                           center_on;
+  logic                           center_wake;
+  logic                           register_wake;
+  logic [3:0]                     stripe_clk;
+  logic [3:0]                     stripe_on;
+  logic [3:0]                     stripe_beat;
+  logic [3:0]                     interface_center_wake;
+  logic [3:0]                     interface_stripe_wake;
+  logic [ADAPTERS-1:0]            pair_rx_wake;
+  logic [ADAPTERS-1:0]            pair_egr_wake;
+  logic [ADAPTERS*BEATS_W-1:0]    end_remain;
+  logic [ADAPTERS*ADAPTER_W-1:0]  end_egress;
+  logic [ADAPTERS-1:0]            egress_connect;
+  logic [ADAPTERS-1:0]            buffer_sent;
+  logic [ADAPTERS-1:0]            buffer_release_valid;
+  logic [ADAPTERS*BEATS_W-1:0]    buffer_release_beats;
+  logic [ADAPTERS-1:0]            buffer_idle;
   logic                           center_enable;
   logic [PATHS-1:0]               path_ready;
   logic [PATHS*ADAPTER_W-1:0]     path_egress;
@@ -291,6 +309,8 @@ module ramie_xsw
     .lane_egr_valid     (pair_egr_valid[0]),
     .lane_egr_data      (pair_egr_data[0*BEAT_W +: BEAT_W]),
     .lane_egr_last      (pair_egr_last[0]),
+    .lane_rx_wake       (pair_rx_wake[0]),
+    .lane_egr_wake      (pair_egr_wake[0]),
     .proto_rx_valid     (pcie_rx_valid),
     .proto_rx_ready     (pcie_rx_ready),
     .proto_rx_last      (pcie_rx_last),
@@ -324,7 +344,9 @@ module ramie_xsw
     .proto_grant_slot   (pair_grant_slot[1*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[1]),
     .proto_egr_data     (pair_egr_data[1*BEAT_W +: BEAT_W]),
-    .proto_egr_last     (pair_egr_last[1])
+    .proto_egr_last     (pair_egr_last[1]),
+    .proto_rx_wake      (pair_rx_wake[1]),
+    .proto_egr_wake     (pair_egr_wake[1])
   );
 
   // Connect partition 1
@@ -374,6 +396,8 @@ module ramie_xsw
     .lane_egr_valid     (pair_egr_valid[2]),
     .lane_egr_data      (pair_egr_data[2*BEAT_W +: BEAT_W]),
     .lane_egr_last      (pair_egr_last[2]),
+    .lane_rx_wake       (pair_rx_wake[2]),
+    .lane_egr_wake      (pair_egr_wake[2]),
     .proto_rx_valid     (usb3_rx_valid),
     .proto_rx_ready     (usb3_rx_ready),
     .proto_rx_last      (usb3_rx_last),
@@ -407,7 +431,9 @@ module ramie_xsw
     .proto_grant_slot   (pair_grant_slot[3*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[3]),
     .proto_egr_data     (pair_egr_data[3*BEAT_W +: BEAT_W]),
-    .proto_egr_last     (pair_egr_last[3])
+    .proto_egr_last     (pair_egr_last[3]),
+    .proto_rx_wake      (pair_rx_wake[3]),
+    .proto_egr_wake     (pair_egr_wake[3])
   );
 
   // Connect partition 2
@@ -457,6 +483,8 @@ module ramie_xsw
     .lane_egr_valid     (pair_egr_valid[4]),
     .lane_egr_data      (pair_egr_data[4*BEAT_W +: BEAT_W]),
     .lane_egr_last      (pair_egr_last[4]),
+    .lane_rx_wake       (pair_rx_wake[4]),
+    .lane_egr_wake      (pair_egr_wake[4]),
     .proto_rx_valid     (dp1_rx_valid),
     .proto_rx_ready     (dp1_rx_ready),
     .proto_rx_last      (dp1_rx_last),
@@ -490,7 +518,9 @@ module ramie_xsw
     .proto_grant_slot   (pair_grant_slot[5*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[5]),
     .proto_egr_data     (pair_egr_data[5*BEAT_W +: BEAT_W]),
-    .proto_egr_last     (pair_egr_last[5])
+    .proto_egr_last     (pair_egr_last[5]),
+    .proto_rx_wake      (pair_rx_wake[5]),
+    .proto_egr_wake     (pair_egr_wake[5])
   );
 
   // Connect partition 3
@@ -540,6 +570,8 @@ module ramie_xsw
     .lane_egr_valid     (pair_egr_valid[6]),
     .lane_egr_data      (pair_egr_data[6*BEAT_W +: BEAT_W]),
     .lane_egr_last      (pair_egr_last[6]),
+    .lane_rx_wake       (pair_rx_wake[6]),
+    .lane_egr_wake      (pair_egr_wake[6]),
     .proto_rx_valid     (dp2_rx_valid),
     .proto_rx_ready     (dp2_rx_ready),
     .proto_rx_last      (dp2_rx_last),
@@ -573,13 +605,32 @@ module ramie_xsw
     .proto_grant_slot   (pair_grant_slot[7*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[7]),
     .proto_egr_data     (pair_egr_data[7*BEAT_W +: BEAT_W]),
-    .proto_egr_last     (pair_egr_last[7])
+    .proto_egr_last     (pair_egr_last[7]),
+    .proto_rx_wake      (pair_rx_wake[7]),
+    .proto_egr_wake     (pair_egr_wake[7])
   );
 
   // Register the east ports beside each partition
   pair_interface u_pif0 (
     .clk                (clk),
     .rst_n              (stripe_rst_n[0]),
+    .center_on          (center_on),
+    .stripe_on          (stripe_on[0]),
+    .pair_rx_wake       (pair_rx_wake[1:0]),
+    .pair_egr_wake      (pair_egr_wake[1:0]),
+    .spine_destination  (destination[0*ADAPTER_W +: 2*ADAPTER_W]),
+    .spine_end_valid    (end_valid[1:0]),
+    .spine_end_remain   (end_remain[0*BEATS_W +: 2*BEATS_W]),
+    .spine_end_egress   (end_egress[0*ADAPTER_W +: 2*ADAPTER_W]),
+    .egress_connect     (egress_connect[1:0]),
+    .egress_sent        (buffer_sent[1:0]),
+    .egress_release_valid (buffer_release_valid[1:0]),
+    .egress_release_beats (buffer_release_beats[0*BEATS_W +: 2*BEATS_W]),
+    .spine_sent_valid   (sent_valid[1:0]),
+    .spine_release_valid (release_valid[1:0]),
+    .spine_release_beats (release_beats[0*BEATS_W +: 2*BEATS_W]),
+    .center_wake        (interface_center_wake[0]),
+    .stripe_wake        (interface_stripe_wake[0]),
     .pair_enq_valid     (pair_enq_valid[1:0]),
     .pair_enq_slot      (pair_enq_slot[0*SLOT_W +: 2*SLOT_W]),
     .pair_enq_egress    (pair_enq_egress[0*ADAPTER_W +: 2*ADAPTER_W]),
@@ -629,6 +680,23 @@ module ramie_xsw
   pair_interface u_pif1 (
     .clk                (clk),
     .rst_n              (stripe_rst_n[1]),
+    .center_on          (center_on),
+    .stripe_on          (stripe_on[1]),
+    .pair_rx_wake       (pair_rx_wake[3:2]),
+    .pair_egr_wake      (pair_egr_wake[3:2]),
+    .spine_destination  (destination[2*ADAPTER_W +: 2*ADAPTER_W]),
+    .spine_end_valid    (end_valid[3:2]),
+    .spine_end_remain   (end_remain[2*BEATS_W +: 2*BEATS_W]),
+    .spine_end_egress   (end_egress[2*ADAPTER_W +: 2*ADAPTER_W]),
+    .egress_connect     (egress_connect[3:2]),
+    .egress_sent        (buffer_sent[3:2]),
+    .egress_release_valid (buffer_release_valid[3:2]),
+    .egress_release_beats (buffer_release_beats[2*BEATS_W +: 2*BEATS_W]),
+    .spine_sent_valid   (sent_valid[3:2]),
+    .spine_release_valid (release_valid[3:2]),
+    .spine_release_beats (release_beats[2*BEATS_W +: 2*BEATS_W]),
+    .center_wake        (interface_center_wake[1]),
+    .stripe_wake        (interface_stripe_wake[1]),
     .pair_enq_valid     (pair_enq_valid[3:2]),
     .pair_enq_slot      (pair_enq_slot[2*SLOT_W +: 2*SLOT_W]),
     .pair_enq_egress    (pair_enq_egress[2*ADAPTER_W +: 2*ADAPTER_W]),
@@ -678,6 +746,23 @@ module ramie_xsw
   pair_interface u_pif2 (
     .clk                (clk),
     .rst_n              (stripe_rst_n[2]),
+    .center_on          (center_on),
+    .stripe_on          (stripe_on[2]),
+    .pair_rx_wake       (pair_rx_wake[5:4]),
+    .pair_egr_wake      (pair_egr_wake[5:4]),
+    .spine_destination  (destination[4*ADAPTER_W +: 2*ADAPTER_W]),
+    .spine_end_valid    (end_valid[5:4]),
+    .spine_end_remain   (end_remain[4*BEATS_W +: 2*BEATS_W]),
+    .spine_end_egress   (end_egress[4*ADAPTER_W +: 2*ADAPTER_W]),
+    .egress_connect     (egress_connect[5:4]),
+    .egress_sent        (buffer_sent[5:4]),
+    .egress_release_valid (buffer_release_valid[5:4]),
+    .egress_release_beats (buffer_release_beats[4*BEATS_W +: 2*BEATS_W]),
+    .spine_sent_valid   (sent_valid[5:4]),
+    .spine_release_valid (release_valid[5:4]),
+    .spine_release_beats (release_beats[4*BEATS_W +: 2*BEATS_W]),
+    .center_wake        (interface_center_wake[2]),
+    .stripe_wake        (interface_stripe_wake[2]),
     .pair_enq_valid     (pair_enq_valid[5:4]),
     .pair_enq_slot      (pair_enq_slot[4*SLOT_W +: 2*SLOT_W]),
     .pair_enq_egress    (pair_enq_egress[4*ADAPTER_W +: 2*ADAPTER_W]),
@@ -727,6 +812,23 @@ module ramie_xsw
   pair_interface u_pif3 (
     .clk                (clk),
     .rst_n              (stripe_rst_n[3]),
+    .center_on          (center_on),
+    .stripe_on          (stripe_on[3]),
+    .pair_rx_wake       (pair_rx_wake[7:6]),
+    .pair_egr_wake      (pair_egr_wake[7:6]),
+    .spine_destination  (destination[6*ADAPTER_W +: 2*ADAPTER_W]),
+    .spine_end_valid    (end_valid[7:6]),
+    .spine_end_remain   (end_remain[6*BEATS_W +: 2*BEATS_W]),
+    .spine_end_egress   (end_egress[6*ADAPTER_W +: 2*ADAPTER_W]),
+    .egress_connect     (egress_connect[7:6]),
+    .egress_sent        (buffer_sent[7:6]),
+    .egress_release_valid (buffer_release_valid[7:6]),
+    .egress_release_beats (buffer_release_beats[6*BEATS_W +: 2*BEATS_W]),
+    .spine_sent_valid   (sent_valid[7:6]),
+    .spine_release_valid (release_valid[7:6]),
+    .spine_release_beats (release_beats[6*BEATS_W +: 2*BEATS_W]),
+    .center_wake        (interface_center_wake[3]),
+    .stripe_wake        (interface_stripe_wake[3]),
     .pair_enq_valid     (pair_enq_valid[7:6]),
     .pair_enq_slot      (pair_enq_slot[6*SLOT_W +: 2*SLOT_W]),
     .pair_enq_egress    (pair_enq_egress[6*ADAPTER_W +: 2*ADAPTER_W]),
@@ -773,13 +875,34 @@ module ramie_xsw
     .spine_egr_last     (spine_egr_last[7:6])
   );
 
+  // Allocator clock section
+  assign center_wake = |interface_center_wake || register_wake;
+
+  section_control u_center_control (
+    .clk             (clk),
+    .rst_n           (center_rst_n),
+    .wake            (center_wake),
+    .quiet           (!allocator_busy),
+    .ready_request   (1'b0),
+    .unguarded_valid (1'b0),
+    .clock_on        (center_on),
+    .ready           ()
+  );
+
+  clock_gate u_center_root (
+    .clk_in      (clk),
+    .enable      (center_on),
+    .test_enable (scan_en),
+    .clk_out     (center_root_clk)
+  );
+
   // Gate the path state and allocator together
   assign center_enable = !center_rst_n || allocator_busy || credit_load || discard_clear
                          || |spine_enq_valid || |spine_head_valid || |spine_ecrd_valid
                          || |sent_valid || |release_valid || |end_valid;
 
   clock_gate u_center_gate (
-    .clk_in      (clk),
+    .clk_in      (center_root_clk),
     .enable      (center_enable),
     .test_enable (scan_en),
     .clk_out     (center_clk)
@@ -819,9 +942,6 @@ module ramie_xsw
     .discard_count     (discard_count)
   );
 
-  // Take end notices from the crossbar input registers
-  assign end_valid = spine_xbi_valid & spine_xbi_end;
-
   allocator u_allocator (
     .clk            (center_clk),
     .rst_n          (center_rst_n),
@@ -833,8 +953,8 @@ module ramie_xsw
     .refund_path    (refund_path),
     .accept_path    (accept_path),
     .end_valid      (end_valid),
-    .end_remain     (spine_xbi_remain),
-    .end_egress     (destination),
+    .end_remain     (end_remain),
+    .end_egress     (end_egress),
     .sent_valid     (sent_valid),
     .release_valid  (release_valid),
     .release_beats  (release_beats),
@@ -842,6 +962,7 @@ module ramie_xsw
     .accept_slot    (spine_grant_slot),
     .accept_egress  (accept_egress),
     .reserved_beats (reserved_beats),
+    .egress_connect (egress_connect),
     .busy           (allocator_busy)
   );
 
@@ -928,9 +1049,45 @@ module ramie_xsw
     .empty       (destination_empty[7])
   );
 
+  // Egress stripe clock sections, each with the two egresses of one partition
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stripe_beat[k] = 1'b0;
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (spine_xbi_valid[i] && destination[i*ADAPTER_W + 1 +: 2] == 2'(k)) begin
+          stripe_beat[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_stripe
+    logic stripe_quiet;
+
+    assign stripe_quiet = !slice_valid[2*k] && !slice_valid[2*k+1] && buffer_idle[2*k] && buffer_idle[2*k+1];
+
+    section_control u_control (
+      .clk             (clk),
+      .rst_n           (stripe_rst_n[k]),
+      .wake            (interface_stripe_wake[k]),
+      .quiet           (stripe_quiet),
+      .ready_request   (1'b0),
+      .unguarded_valid (stripe_beat[k]),
+      .clock_on        (stripe_on[k]),
+      .ready           ()
+    );
+
+    clock_gate u_root (
+      .clk_in      (clk),
+      .enable      (stripe_on[k]),
+      .test_enable (scan_en),
+      .clk_out     (stripe_clk[k])
+    );
+  end
+
   // Select beats per egress
   crossbar_slice u_xbar0 (
-    .clk            (clk),
+    .clk            (stripe_clk[0]),
     .rst_n          (stripe_rst_n[0]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(0)),
@@ -944,7 +1101,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar1 (
-    .clk            (clk),
+    .clk            (stripe_clk[0]),
     .rst_n          (stripe_rst_n[0]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(1)),
@@ -958,7 +1115,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar2 (
-    .clk            (clk),
+    .clk            (stripe_clk[1]),
     .rst_n          (stripe_rst_n[1]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(2)),
@@ -972,7 +1129,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar3 (
-    .clk            (clk),
+    .clk            (stripe_clk[1]),
     .rst_n          (stripe_rst_n[1]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(3)),
@@ -986,7 +1143,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar4 (
-    .clk            (clk),
+    .clk            (stripe_clk[2]),
     .rst_n          (stripe_rst_n[2]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(4)),
@@ -1000,7 +1157,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar5 (
-    .clk            (clk),
+    .clk            (stripe_clk[2]),
     .rst_n          (stripe_rst_n[2]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(5)),
@@ -1014,7 +1171,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar6 (
-    .clk            (clk),
+    .clk            (stripe_clk[3]),
     .rst_n          (stripe_rst_n[3]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(6)),
@@ -1028,7 +1185,7 @@ module ramie_xsw
   );
 
   crossbar_slice u_xbar7 (
-    .clk            (clk),
+    .clk            (stripe_clk[3]),
     .rst_n          (stripe_rst_n[3]),
     .scan_en        (scan_en),
     .egress_index   (ADAPTER_W'(7)),
@@ -1043,7 +1200,7 @@ module ramie_xsw
 
   // Buffer beats per egress
   egress_buffer u_egress_buffer0 (
-    .clk           (clk),
+    .clk           (stripe_clk[0]),
     .rst_n         (stripe_rst_n[0]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[0]),
@@ -1053,14 +1210,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[0]),
     .out_data      (spine_egr_data[0*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[0]),
-    .sent_valid    (sent_valid[0]),
-    .release_valid (release_valid[0]),
-    .release_beats (release_beats[0*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[0*10 +: 10])
+    .sent_valid    (buffer_sent[0]),
+    .release_valid (buffer_release_valid[0]),
+    .release_beats (buffer_release_beats[0*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[0*10 +: 10]),
+    .idle          (buffer_idle[0])
   );
 
   egress_buffer u_egress_buffer1 (
-    .clk           (clk),
+    .clk           (stripe_clk[0]),
     .rst_n         (stripe_rst_n[0]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[1]),
@@ -1070,14 +1228,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[1]),
     .out_data      (spine_egr_data[1*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[1]),
-    .sent_valid    (sent_valid[1]),
-    .release_valid (release_valid[1]),
-    .release_beats (release_beats[1*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[1*10 +: 10])
+    .sent_valid    (buffer_sent[1]),
+    .release_valid (buffer_release_valid[1]),
+    .release_beats (buffer_release_beats[1*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[1*10 +: 10]),
+    .idle          (buffer_idle[1])
   );
 
   egress_buffer u_egress_buffer2 (
-    .clk           (clk),
+    .clk           (stripe_clk[1]),
     .rst_n         (stripe_rst_n[1]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[2]),
@@ -1087,14 +1246,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[2]),
     .out_data      (spine_egr_data[2*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[2]),
-    .sent_valid    (sent_valid[2]),
-    .release_valid (release_valid[2]),
-    .release_beats (release_beats[2*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[2*10 +: 10])
+    .sent_valid    (buffer_sent[2]),
+    .release_valid (buffer_release_valid[2]),
+    .release_beats (buffer_release_beats[2*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[2*10 +: 10]),
+    .idle          (buffer_idle[2])
   );
 
   egress_buffer u_egress_buffer3 (
-    .clk           (clk),
+    .clk           (stripe_clk[1]),
     .rst_n         (stripe_rst_n[1]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[3]),
@@ -1104,14 +1264,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[3]),
     .out_data      (spine_egr_data[3*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[3]),
-    .sent_valid    (sent_valid[3]),
-    .release_valid (release_valid[3]),
-    .release_beats (release_beats[3*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[3*10 +: 10])
+    .sent_valid    (buffer_sent[3]),
+    .release_valid (buffer_release_valid[3]),
+    .release_beats (buffer_release_beats[3*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[3*10 +: 10]),
+    .idle          (buffer_idle[3])
   );
 
   egress_buffer u_egress_buffer4 (
-    .clk           (clk),
+    .clk           (stripe_clk[2]),
     .rst_n         (stripe_rst_n[2]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[4]),
@@ -1121,14 +1282,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[4]),
     .out_data      (spine_egr_data[4*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[4]),
-    .sent_valid    (sent_valid[4]),
-    .release_valid (release_valid[4]),
-    .release_beats (release_beats[4*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[4*10 +: 10])
+    .sent_valid    (buffer_sent[4]),
+    .release_valid (buffer_release_valid[4]),
+    .release_beats (buffer_release_beats[4*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[4*10 +: 10]),
+    .idle          (buffer_idle[4])
   );
 
   egress_buffer u_egress_buffer5 (
-    .clk           (clk),
+    .clk           (stripe_clk[2]),
     .rst_n         (stripe_rst_n[2]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[5]),
@@ -1138,14 +1300,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[5]),
     .out_data      (spine_egr_data[5*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[5]),
-    .sent_valid    (sent_valid[5]),
-    .release_valid (release_valid[5]),
-    .release_beats (release_beats[5*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[5*10 +: 10])
+    .sent_valid    (buffer_sent[5]),
+    .release_valid (buffer_release_valid[5]),
+    .release_beats (buffer_release_beats[5*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[5*10 +: 10]),
+    .idle          (buffer_idle[5])
   );
 
   egress_buffer u_egress_buffer6 (
-    .clk           (clk),
+    .clk           (stripe_clk[3]),
     .rst_n         (stripe_rst_n[3]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[6]),
@@ -1155,14 +1318,15 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[6]),
     .out_data      (spine_egr_data[6*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[6]),
-    .sent_valid    (sent_valid[6]),
-    .release_valid (release_valid[6]),
-    .release_beats (release_beats[6*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[6*10 +: 10])
+    .sent_valid    (buffer_sent[6]),
+    .release_valid (buffer_release_valid[6]),
+    .release_beats (buffer_release_beats[6*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[6*10 +: 10]),
+    .idle          (buffer_idle[6])
   );
 
   egress_buffer u_egress_buffer7 (
-    .clk           (clk),
+    .clk           (stripe_clk[3]),
     .rst_n         (stripe_rst_n[3]),
     .scan_en       (scan_en),
     .in_valid      (slice_valid[7]),
@@ -1172,10 +1336,11 @@ module ramie_xsw
     .out_valid     (spine_egr_valid[7]),
     .out_data      (spine_egr_data[7*BEAT_W +: BEAT_W]),
     .out_last      (spine_egr_last[7]),
-    .sent_valid    (sent_valid[7]),
-    .release_valid (release_valid[7]),
-    .release_beats (release_beats[7*BEATS_W +: BEATS_W]),
-    .stored_beats  (stored_beats[7*10 +: 10])
+    .sent_valid    (buffer_sent[7]),
+    .release_valid (buffer_release_valid[7]),
+    .release_beats (buffer_release_beats[7*BEATS_W +: BEATS_W]),
+    .stored_beats  (stored_beats[7*10 +: 10]),
+    .idle          (buffer_idle[7])
   );
 
   // Attach the top register block at ring hop 4
@@ -1219,7 +1384,10 @@ module ramie_xsw
     .discard_clear     (discard_clear),
     .discard_count     (discard_count),
     .stored_beats      (stored_beats),
-    .reserved_beats    (reserved_beats)
+    .reserved_beats    (reserved_beats),
+    .center_on         (center_on),
+    .sections_asleep   ({~stripe_on, !center_on}),
+    .center_wake       (register_wake)
   );
 
 `ifndef SYNTHESIS

@@ -8,7 +8,8 @@ module rx_front
   input  logic                  scan_en,
 
   input  logic                  rx_valid,
-  output logic                  rx_ready,
+  input  logic                  rx_ready,
+  output logic                  ready_request,
   input  logic                  rx_last,
   input  logic [BEAT_W-1:0]     rx_data,
 
@@ -41,7 +42,8 @@ module rx_front
   output logic [WEIGHT_W-1:0]   enq_weight,
   output logic [BEATS_W-1:0]    enq_beats,
 
-  output logic [5:0]            count_events
+  output logic [5:0]            count_events,
+  output logic                  idle
 );
 
   localparam int WRITE_QUEUE_DEPTH = 8;
@@ -250,12 +252,13 @@ module rx_front
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-      rx_ready <= 1'b0;
     end else begin
       reserved <= reserved_next;
-      rx_ready <= !padding_next && (reserved_bound < RESERVE_W'(WRITE_QUEUE_DEPTH));
     end
   end
+
+  // The section's controller holds the rx_ready register, low while the side sleeps
+  assign ready_request = !padding_next && (reserved_bound < RESERVE_W'(WRITE_QUEUE_DEPTH));
 
   // Share the table port between lookups and ring accesses
   logic               lookup;
@@ -448,6 +451,10 @@ module rx_front
   assign commit_data = l_header ? new_header : l_data;
   assign commit_slot = l_entry[11 +: SLOT_W];
   assign commit_beats = l_beats;
+
+  // Report an empty front with no packet open
+  assign idle = !port_valid && !in_packet && !padding && !t_valid && !l_valid && reserved == '0
+    && !table_busy && !table_read_wait && !tbl_done && !enq_valid;
 
   // Register the enqueue message at the east edge
   always_ff @(posedge clk) begin

@@ -27,7 +27,11 @@ module top_registers
   input  logic [15:0]             discard_count,
 
   input  logic [ADAPTERS*10-1:0]  stored_beats,
-  input  logic [ADAPTERS*10-1:0]  reserved_beats
+  input  logic [ADAPTERS*10-1:0]  reserved_beats,
+
+  input  logic                    center_on,
+  input  logic [4:0]              sections_asleep,
+  output logic                    center_wake
 );
 
   localparam logic [CFG_DATA_W-1:0] IDENTITY = 32'h5258_0000;
@@ -39,13 +43,18 @@ module top_registers
   logic                  is_egress;
   logic                  is_discard;
   logic                  is_identity;
+  logic                  is_sections;
+  logic                  needs_center;
   logic                  refused;
   logic [4:0]            slot_field;
   logic [ADAPTER_W-1:0]  egress_field;
   logic [CFG_DATA_W-1:0] read_value;
 
   // Execute each access once, in the first cycle it is seen
-  assign start = cfg_valid && !answered && !cfg_done;
+  // A write into the allocator section is a single-cycle pulse, so it waits for that section's clock.
+  assign needs_center = cfg_write && (is_credit || is_discard);
+  assign start = cfg_valid && !answered && !cfg_done && (!needs_center || center_on);
+  assign center_wake = cfg_valid && !answered && needs_center;
 
   // Decode the address
   always_comb begin
@@ -56,6 +65,7 @@ module top_registers
     is_egress = cfg_addr[15:ADAPTER_W] == 13'(16'h0200 >> ADAPTER_W);
     is_discard = cfg_addr == 16'h0300;
     is_identity = cfg_addr == 16'hF000;
+    is_sections = cfg_addr == 16'hF100;
     read_path = {cfg_addr[7:5], slot_field[SLOT_W-1:0]};
   end
 
@@ -80,6 +90,9 @@ module top_registers
       refused = cfg_write && cfg_wdata != '0;
     end else if (is_identity) begin
       read_value = IDENTITY;
+      refused = cfg_write;
+    end else if (is_sections) begin
+      read_value[4:0] = sections_asleep;
       refused = cfg_write;
     end else begin
       refused = 1'b1;
