@@ -56,8 +56,8 @@ set_output_delay {*}$core_arrival -max 630 [get_ports {proto_rx_ready proto_rx_c
 set_output_delay {*}$core_arrival -min 0 [get_ports {proto_rx_ready proto_rx_crd_valid proto_rx_crd_hopid* proto_tx_valid proto_tx_last proto_tx_data*}]
 
 # Spine interface and core reset, east edge
-set spine_inputs [get_ports {*_grant_* *_egr_valid *_egr_data* *_egr_last rst_n}]
-set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_*}]
+set spine_inputs [get_ports {*_grant_* *_egr_valid *_egr_data* *_egr_last *_egr_wake rst_n}]
+set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_* *_rx_wake}]
 set_input_delay {*}$core_arrival -max 588 $spine_inputs
 set_input_delay {*}$core_arrival -min 0 $spine_inputs
 set_output_delay {*}$core_arrival -max 588 $spine_outputs

@@ -37,8 +37,8 @@ set_output_delay {*}$core_arrival -max 5040 [get_ports {*_rx_ready *_rx_crd_vali
 set_output_delay {*}$core_arrival -min 0 [get_ports {*_rx_ready *_rx_crd_valid *_rx_crd_hopid* *_tx_valid *_tx_last *_tx_data*}]
 
 # Spine interface and core reset, east edge
-set spine_inputs [get_ports {*_grant_* *_egr_valid *_egr_data* *_egr_last rst_n}]
-set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_*}]
+set spine_inputs [get_ports {*_grant_* *_egr_valid *_egr_data* *_egr_last *_egr_wake rst_n}]
+set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_* *_rx_wake}]
 set_input_delay {*}$core_arrival -max 5000 $spine_inputs
 set_input_delay {*}$core_arrival -min 0 $spine_inputs
 set_output_delay {*}$core_arrival -max 5000 $spine_outputs
