@@ -321,8 +321,8 @@ is marked so.
      - The die of 345 by 510 um (1.48) with a spine of about 116 um, both
        levels at 52%.
      - medium
-     - Open. The change adds about 1,300 always-on wake FIFO registers and
-       five controllers to the spine and about 100 registers to each
-       partition. The outline that the die-area goals call for is drawn in
-       the layout flow.
+     - Open. The change adds about 1,560 registers and 3,900 cells to the
+       spine, mostly wake FIFOs, and about 100 registers and 400 cells to
+       each partition (specification, Size). The outline that the die-area
+       goals call for is drawn in the layout flow.
      - floorplan check in CI, die-area goals of sign-off

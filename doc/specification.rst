@@ -670,9 +670,10 @@ Top units
      - sleep controllers of the allocator section and the four egress
        stripes (section Clock gating), also used for each side of a
        partition
-   * - ``wake_fifo``, ``wake_count``
-     - always-on wake FIFOs for messages with fields and for bare pulses,
-       also used in the partition
+   * - ``wake_fifo``
+     - control of one always-on wake FIFO, whose entries the unit that
+       holds it keeps (``pair_interface`` at the top, ``side_ports`` in the
+       partition)
 
 Path state
 ----------
@@ -1239,7 +1240,7 @@ section's tree at the output of its root gate.
      - ``u_center_root`` in ``ramie_xsw``
      - ``u_path_state``, ``u_allocator``
    * - egress stripe ``k`` (0 to 3)
-     - ``u_stripe<k>_root`` in ``ramie_xsw``
+     - ``g_stripe[k].u_root`` in ``ramie_xsw``
      - crossbar slices and egress buffers of adapters ``2k`` and ``2k+1``,
        the two egress adapters of ``u_pair`` ``k``, with their banks
 
@@ -1306,8 +1307,8 @@ They are on the ungated ``clk``.
        registers, destination queues, register block ``top_registers``, ring
        node, reset distribution, the five controllers and the wake FIFOs of
        the allocator section and the egress stripes
-     - about 4,300 of the top's 10,000 registers, of which about 2,500 are
-       boundary registers and 1,300 are wake FIFO registers
+     - about 4,300 of the top's 11,200 registers, of which about 2,500 are
+       boundary registers and 1,500 are wake FIFO registers
 
 Most of these registers load only on an event, so their fine gates are
 closed while the switch is idle, and only the trunk and the always-on
@@ -1639,6 +1640,39 @@ top has 55,647 cells. The sign-off size check counts every cell but buffers
 and ties against 1.5 times the specification's 34,000, which is 51,000. The
 top's 55,560 such cells are 4,560 over it, and this miss stays open. The
 partition's 37,677 cells are well within its check of 72,000.
+
+The clock sections of section Clock gating add registers at both levels,
+mostly the wake FIFOs and their multiplexers at the top. Synthesis at the
+slow corner without the partition's timing view gives these counts before
+and after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Clock gates before
+     - Clock gates after
+   * - ``port_pair``
+     - 37,975
+     - 38,383
+     - 15,127
+     - 15,229
+     - 6 placed and 2,237 added
+     - 8 placed and 2,252 added
+   * - ``ramie_xsw``
+     - 55,189
+     - 59,076
+     - 9,678
+     - 11,241
+     - 17 placed and 1,041 added
+     - 22 placed and 1,286 added
+
+The top's 59,076 cells are above both the size check's 51,000 and the
+planned size of 56,000, so that miss grows by about 3,900 cells.
 
 Power and routing
 =================
