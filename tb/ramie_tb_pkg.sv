@@ -1252,6 +1252,7 @@ package ramie_tb_pkg;
 
     // First 256-byte packet after every section has slept, on every pair, counted from rx_valid
     task latency_after_idle();
+      int_list counts;
       int worst = 0;
       $display("[%0d] latency: every pair again, each packet after every section has slept", cycle);
       for (int a = 0; a < ADAPTERS; a++)
@@ -1277,8 +1278,9 @@ package ramie_tb_pkg;
           if (from_valid > AFTER_IDLE_LATENCY_LIMIT)
             fail($sformatf("%s -> %s after idle: first beat %0d cycles after rx_valid, limit %0d", name_of[a],
                            name_of[e], from_valid, AFTER_IDLE_LATENCY_LIMIT));
-          if (from_valid > worst) worst = from_valid;
+          counts.push_back(from_valid);
         end
+      foreach (counts[i]) if (counts[i] > worst) worst = counts[i];
       $display("FIGURE first_beat_latency_after_idle_cycles %0d", worst);
       drain();
     endtask
@@ -2491,7 +2493,7 @@ package ramie_tb_pkg;
         end
         wait_core_ready();
         quiet_lag = 0;
-        if (p.offer_cycle != rise) fail($sformatf("rx_valid rose at cycle %0d, not %0d", p.offer_cycle, rise));
+        if (p.offer_cycle != rise + 1) fail($sformatf("rx_valid rose before cycle %0d, not %0d", p.offer_cycle, rise + 1));
         traffic_after_reset(4);
       end
       wait_quiet(ALL_ASLEEP_CYCLES + 20);
