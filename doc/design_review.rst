@@ -274,9 +274,10 @@ is marked so.
        always-on register that is low while the side sleeps and rises one
        cycle after ``rx_valid``. A beat into a sleeping section is asserted
        against.
-     - first packet after every section has slept, on every ingress and
-       egress pair (to be written); a ring write and read to a sleeping
-       section (to be written)
+     - ``latency``: a 17-beat packet on each of the 56 pairs after every
+       section has slept, with the clock sections registers read first and
+       ``rx_ready`` checked at the waking side; ``ring_burst``: ring reads,
+       writes and table accesses to sleeping sections
    * - R11
      - Credit returns on ``tx_crd`` in cycles t, t+1 and t+2 meet a sleeping
        side with a one-deep capture, so credits are lost for good. At the
@@ -289,9 +290,11 @@ is marked so.
        reserved beats of each egress buffer are counted in the allocator
        section, with sent beats and releases coming through wake FIFOs, and
        a stripe sleeps only with its 8 space credits at home.
-     - credit returns on consecutive cycles from the cycle a section goes to
-       sleep through each cycle of its wake, and the same for the spine's
-       messages (to be written); wake FIFO overflow assertions
+     - ``one_credit``: four credit returns in consecutive cycles, the first
+       from 3 cycles before an egress side's sleep entry to 4 after it, at a
+       lane and a proto side, and headers from four ingresses in consecutive
+       cycles 40 to 84 cycles after the last link activity; wake FIFO
+       overflow assertions
    * - R12
      - The first beat meets four sleeping sections in turn, each adding a
        2-cycle wake, so 18 cycles become 26 or 28 against the 26-cycle
@@ -302,8 +305,8 @@ is marked so.
        accept wakes the egress stripe and side. The first beat after an
        idle window leaves 19 cycles after ``rx_valid`` rises, 18 after the
        handshake.
-     - ``latency`` after an idle window long enough for every section to
-       sleep (to be written)
+     - ``latency``, which prints the count from ``rx_valid`` after an idle
+       window as ``first_beat_latency_after_idle_cycles`` and fails above 20
    * - R13
      - An ingress pauses inside a cut-through packet, the egress stripe and
        egress side drain and sleep, and the rest arrives with no
@@ -313,10 +316,10 @@ is marked so.
        connection level holds the stripe and, through ``S_egr_wake``, the
        egress side from the accept to the last beat at the crossbar input,
        and both also track an open packet at their own inputs.
-     - an ingress pause inside a packet longer than the idle count (to be
-       written); ``rst_n`` alone and ``ring_rst_n`` alone while a section
-       sleeps and while it wakes (to be written); scan shift with the root
-       gates in place
+     - ``framing``: ingress pauses of 150 to 800 cycles inside packets, with
+       the clock sections registers read during one; ``resets``: ``rst_n``
+       alone and ``ring_rst_n`` alone while every section sleeps and while a
+       side wakes; scan shift with the root gates in place
    * - R14
      - The die of 345 by 510 um (1.48) with a spine of about 116 um, both
        levels at 52%.
