@@ -58,10 +58,10 @@ puts "cts: building the clock trees"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# Find the leaf nets of a clock that no gate lies on
-proc ungated_leaves {block port} {
+# Find the leaf nets below a clock net that no further gate lies on
+proc ungated_leaves {block root} {
   set leaves {}
-  set nets [list [[$block findBTerm $port] getNet]]
+  set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -103,7 +103,7 @@ foreach {pin root} $memory_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf [ungated_leaves $block [[lindex [$root getBTerms] 0] getName]] {
+  foreach leaf [ungated_leaves $block $root] {
     set driver [net_driver $leaf]
     if {$driver eq ""} {
       continue
