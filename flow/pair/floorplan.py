@@ -94,9 +94,9 @@ def main():
         sys.exit(f"floorplan: core height {height} must be a multiple of {outline['height_step']} um "
                  f"and leave {outline['min_south_strip']} um under the banks")
     width = snap_up(core_area / height, outline["width_step"])
-    margin = outline["core_margin"]
-    core = (margin, margin, margin + width, margin + height)
-    die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+    margin_x, margin_y = outline["core_margin_x"], outline["core_margin_y"]
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
     print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
           f"core {width:.3f} x {height:.3f} um, utilization {(cell_area + macro_area) / (width * height):.3f}")
 
