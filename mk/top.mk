@@ -35,6 +35,11 @@ top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-route-picture: $(TOP_BUILD)/route.png
+
+# Commit the floorplan's bump points as sign-off's supply sources
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/floorplan.odb
+	cp $(TOP_BUILD)/power_sources.toml signoff/ramie_xsw.sources.toml
 top-merged-picture: $(TOP_BUILD)/merged.png
 
 # Partition views

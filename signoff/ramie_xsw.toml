@@ -1,7 +1,8 @@
 # Ramie-XSW top sign-off
 
-# The bump points of the top's M9 mesh feed the drop analysis, as the floorplan writes them
-include = ["signoff/ramie_xsw.limits.toml", "build/ramie_xsw/power_sources.toml"]
+# The bump points of the top's M9 mesh feed the drop analysis. The top's floorplan writes them (flow/top/bumps.tcl),
+# and make top-power-sources copies them here.
+include = ["signoff/ramie_xsw.limits.toml", "signoff/ramie_xsw.sources.toml"]
 design = "design.json"
 # The top's checks read about 100,000 cells with 20 macros, and its clocks check alone ran over an hour
 patience = 3
@@ -93,3 +94,8 @@ reason = "the ring node lowers cfg_valid on the edge that moves the block from R
 module = "queue_manager"
 text = ["pending_valid ? pending_", "if (park_grant) begin"]
 reason = "the allocator grants an ingress only after the end notice of its previous packet and with at most 6 cycles of that packet left, which brings the grant to the partition after the packet's last read is issued, so no grant finds the read engine busy and none is parked"
+
+# The committed supply sources are those of the built floorplan
+[[rebuilt]]
+committed = "signoff/ramie_xsw.sources.toml"
+built = "build/ramie_xsw/power_sources.toml"
