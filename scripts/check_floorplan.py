@@ -76,6 +76,7 @@ def pin_rules(level, block):
     middle = (die.yMin() + die.yMax()) / 2
     if level == "port_pair":
         return [
+            (r"^(lane|proto)_rx_wake$", "east", None, ""),
             (r"^lane_(rx|tx)_", "west", lambda y: y >= middle, "north half"),
             (r"^proto_(rx|tx)_", "west", lambda y: y < middle, "south half"),
             (r"^(lane|proto)_(enq|head|grant|xbi|egr|ecrd)_", "east", None, ""),

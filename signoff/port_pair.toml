@@ -25,6 +25,19 @@ name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
 # Partition budgets, derived in doc/budgets.rst
+# The wake lines to the spine are spine-side ports, registered on both sides like the rest of the east edge
+[[timing.port]]
+name = ["lane_rx_wake", "proto_rx_wake"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["lane_rx_wake", "proto_rx_wake"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["lane_rx_*", "lane_tx_*"]
 modes = ["func"]
