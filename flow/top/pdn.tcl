@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Partition grid
 # The partitions bring their supply on M6 straps, so M7 straps cross them and join the M8 mesh above.
-define_pdn_grid -name partitions -macro -cells port_pair
+define_pdn_grid -name partitions -macro -cells port_pair -halo "$partition_grid_halo $partition_grid_halo"
 add_pdn_stripe -grid partitions -layer M7 {*}$partition_m7_strap
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid partitions -layers {M7 M8}
