@@ -1898,10 +1898,11 @@ package ramie_tb_pkg;
 
     // Headers from four ingresses in consecutive cycles, 40 to 84 cycles after the last move at any link, so that
     // they meet the allocator section and the egress stripes asleep, going to sleep or waking
+    // One ingress sends three one-beat packets back to back, so that its enqueue messages fill a wake FIFO.
     task spine_messages_at_sleep();
       int from[4] = '{0, 2, 6, 7};
       int hops[4] = '{26, 27, 27, 26};
-      int lengths[4] = '{256, 16, 256, 0};
+      int lengths[4] = '{256, 0, 256, 0};
       $display("[%0d] one_credit: packets from four ingresses 40 to 84 cycles after the last link activity", cycle);
       set_partner(3, 100, 1, 1);
       set_partner(4, 100, 1, 1);
@@ -1920,6 +1921,7 @@ package ramie_tb_pkg;
           p.gaps[0] = i;
           queue_packet(p);
         end
+        for (int i = 0; i < 2; i++) queue_packet(make_packet(from[1], hops[1], 0));
         step(8);
         if (gap % 15 == 9) $display("[%0d] one_credit: gap %0d done", cycle, gap);
       end
