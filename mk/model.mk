@@ -3,7 +3,8 @@
 MODEL_BUILD ?= build/model
 MODEL_NAMES = credit_messages allocator_pipeline
 MODEL_THREADS ?= 2
-MODEL_TIMEOUT ?= 300
+# The allocator model with its sleep state took 626 s on one thread
+MODEL_TIMEOUT ?= 900
 
 .PHONY: model model-murphi model-reference $(MODEL_NAMES:%=model-%)
 

@@ -143,6 +143,12 @@ var
   partner_held: array [path_t] of 0..2;
   credit_return: array [egress_t] of credit_message_t;
 
+  -- the allocator section's clock and the wake FIFOs in front of it
+  allocator_asleep: boolean;
+  held_enqueue: array [ingress_t] of message_t;
+  held_head: array [ingress_t] of message_t;
+  held_credit: array [egress_t] of credit_message_t;
+
 -- Path configuration
 
 function path_ingress(p: path_t): ingress_t;
@@ -288,8 +294,27 @@ end;
 
 -- One clock cycle
 
-procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; drain0: 0..1; release0: 0..PATHS);
+-- The allocator section may stop only with nothing ready, offered or open, as its sleep controller does
+function allocator_idle(): boolean;
+begin
+  return forall q: path_t do !path_ready(q) end
+         & forall e: egress_t do
+           !pending[e].valid & !egress_connection[e].open & egress_connection[e].countdown = 0
+         end
+         & forall i: ingress_t do
+           !ingress_connection[i].open & ingress_connection[i].countdown = 0
+           & forall ce: egress_t do !choice[i][ce].valid end
+         end;
+end;
+
+procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; drain0: 0..1; release0: 0..PATHS;
+                nap: boolean);
 var
+  runs: boolean;
+  message_seen: boolean;
+  enqueue_seen: array [ingress_t] of message_t;
+  head_seen: array [ingress_t] of message_t;
+  credit_seen: array [egress_t] of credit_message_t;
   write_choice: array [ingress_t] of 0..1+2*PATHS;
   drain: array [egress_t] of 0..1;
   release: array [egress_t] of 0..PATHS;
@@ -310,6 +335,81 @@ var
 begin
   write_choice[0] := write0;
   write_choice[1] := write1;
+
+  -- pass messages through the wake FIFOs
+  -- A running section takes the held message first and holds the new one behind it, a stopped one holds
+  -- each new message, and any message wakes it for the next cycle.
+  runs := !allocator_asleep;
+  message_seen := false;
+  for i: ingress_t do
+    if held_enqueue[i].valid | enqueue_message[i].valid | held_head[i].valid | head_message[i].valid then
+      message_seen := true;
+    endif;
+    if !runs & held_enqueue[i].valid & enqueue_message[i].valid then
+      error "enqueue wake FIFO overflow";
+    endif;
+    if !runs & held_head[i].valid & head_message[i].valid then
+      error "head wake FIFO overflow";
+    endif;
+    if held_enqueue[i].valid then
+      enqueue_seen[i] := held_enqueue[i];
+      held_enqueue[i] := enqueue_message[i];
+    elsif runs then
+      enqueue_seen[i] := enqueue_message[i];
+    else
+      enqueue_seen[i].valid := false;
+      undefine enqueue_seen[i].slot;
+      undefine enqueue_seen[i].beats;
+      held_enqueue[i] := enqueue_message[i];
+    endif;
+    if held_head[i].valid then
+      head_seen[i] := held_head[i];
+      held_head[i] := head_message[i];
+    elsif runs then
+      head_seen[i] := head_message[i];
+    else
+      head_seen[i].valid := false;
+      undefine head_seen[i].slot;
+      undefine head_seen[i].beats;
+      held_head[i] := head_message[i];
+    endif;
+    if !held_enqueue[i].valid then
+      undefine held_enqueue[i].slot;
+      undefine held_enqueue[i].beats;
+    endif;
+    if !held_head[i].valid then
+      undefine held_head[i].slot;
+      undefine held_head[i].beats;
+    endif;
+  end;
+  for ce: egress_t do
+    if held_credit[ce].valid | credit_return[ce].valid then
+      message_seen := true;
+    endif;
+    if !runs & held_credit[ce].valid & credit_return[ce].valid then
+      error "credit wake FIFO overflow";
+    endif;
+    if held_credit[ce].valid then
+      credit_seen[ce] := held_credit[ce];
+      held_credit[ce] := credit_return[ce];
+    elsif runs then
+      credit_seen[ce] := credit_return[ce];
+    else
+      credit_seen[ce].valid := false;
+      undefine credit_seen[ce].path;
+      held_credit[ce] := credit_return[ce];
+    endif;
+    if !held_credit[ce].valid then
+      undefine held_credit[ce].path;
+    endif;
+  end;
+  if !runs then
+    for ce: egress_t do
+      if pending[ce].valid then
+        error "offer held by a stopped allocator";
+      endif;
+    end;
+  endif;
 
   -- let only egress 0 stall its tx and hold its partner's credits
   drain[0] := drain0;
@@ -336,6 +436,7 @@ begin
   for i: ingress_t do
     accepted[i].valid := false;
     for k: 0..EGRESSES-1 do
+      if runs then
       e := (accept_pointer[i] + k) % EGRESSES;
       if pending[e].valid & pending[e].ingress = i then
         if !accepted[i].valid then
@@ -346,13 +447,14 @@ begin
           credit_delta[pending[e].path] := credit_delta[pending[e].path] + 1;
         endif;
       endif;
+      endif;
     end;
   end;
 
   -- decide the grant stage
   for ge: egress_t do
     granted[ge].valid := false;
-    if egress_free(ge) then
+    if runs & egress_free(ge) then
       best.valid := false;
       for k: 0..INGRESSES-1 do
         alias i: (wrr_pointer[ge] + k) % INGRESSES do
@@ -381,6 +483,8 @@ begin
   -- choose head paths one cycle ahead
   for i: ingress_t do
     for ce: egress_t do
+      next_choice[i][ce] := choice[i][ce];
+      if runs then
       next_choice[i][ce].valid := false;
       for q: path_t do
         if path_ingress(q) = i & path_egress(q) = ce & head_known[q] & credit[q] > 0 then
@@ -392,6 +496,7 @@ begin
           endif;
         endif;
       end;
+      endif;
     end;
   end;
 
@@ -415,8 +520,8 @@ begin
 
   -- take credit returns
   for ce: egress_t do
-    if credit_return[ce].valid then
-      p := credit_return[ce].path;
+    if credit_seen[ce].valid then
+      p := credit_seen[ce].path;
       credit_delta[p] := credit_delta[p] + 1;
     endif;
   end;
@@ -424,8 +529,8 @@ begin
   -- update the path state
   for q: path_t do
     alias i: path_ingress(q) do
-      enqueued := enqueue_message[i].valid & enqueue_message[i].slot = path_slot(q);
-      headed := head_message[i].valid & head_message[i].slot = path_slot(q);
+      enqueued := enqueue_seen[i].valid & enqueue_seen[i].slot = path_slot(q);
+      headed := head_seen[i].valid & head_seen[i].slot = path_slot(q);
 
       if accepted[i].valid & accepted[i].path = q then
         if count_mirror[q] = 0 then
@@ -449,7 +554,7 @@ begin
         if enqueued then
           count_mirror[q] := count_mirror[q] + 1;
         endif;
-        if head_message[i].beats != 0 | enqueued then
+        if head_seen[i].beats != 0 | enqueued then
           head_known[q] := true;
         elsif count_mirror[q] > 0 then
           error "head message says empty while packets are counted";
@@ -583,6 +688,9 @@ begin
   for i: ingress_t do
     if crossbar_in[i].valid then
       e := destination[i][0];
+      if crossbar_in[i].end_notice & !runs then
+        error "end notice at a stopped allocator";
+      endif;
       if crossbar_in[i].end_notice then
         if !ingress_connection[i].open | !egress_connection[e].open then
           error "end notice for a closed connection";
@@ -821,6 +929,13 @@ begin
       endif;
     end;
   end;
+
+  -- wake on any message, or stop after an idle cycle when the environment says so
+  if message_seen then
+    allocator_asleep := false;
+  elsif runs & nap & allocator_idle() then
+    allocator_asleep := true;
+  endif;
 end;
 
 function drained(): boolean;
@@ -835,11 +950,12 @@ begin
          end
          & forall e: egress_t do
            egress_buffer[e].reserved = 0 & !egress_connection[e].open & !pending[e].valid
-           & !slice_out[e].valid & !credit_return[e].valid
-         end;
+           & !slice_out[e].valid & !credit_return[e].valid & !held_credit[e].valid
+         end
+         & forall i: ingress_t do !held_enqueue[i].valid & !held_head[i].valid end;
 end;
 
-ruleset option0: 0..4; option1: 0..1; drain0: 0..1; release_option: 0..2 do
+ruleset option0: 0..4; option1: 0..1; drain0: 0..1; release_option: 0..2; nap: boolean do
   rule "clock with free inputs"
     !draining
     & write_allowed(0, write_option(0, option0)) & write_allowed(1, write_option(1, option1))
@@ -848,7 +964,7 @@ ruleset option0: 0..4; option1: 0..1; drain0: 0..1; release_option: 0..2 do
   ==>
   begin
     clock(write_option(0, option0), write_option(1, option1), drain0,
-          release_choice(release_option));
+          release_choice(release_option), nap);
   end;
 end;
 
@@ -886,7 +1002,7 @@ begin
     endif;
   end;
 
-  clock(write_beat[0], write_beat[1], drain0, release0);
+  clock(write_beat[0], write_beat[1], drain0, release0, false);
   if drained() then
     draining := false;
   endif;
@@ -959,6 +1075,16 @@ begin
     undefine egress_buffer[e].out_path;
     undefine credit_return[e];
     credit_return[e].valid := false;
+    undefine held_credit[e];
+    held_credit[e].valid := false;
+  end;
+
+  allocator_asleep := false;
+  for i: ingress_t do
+    undefine held_enqueue[i];
+    held_enqueue[i].valid := false;
+    undefine held_head[i];
+    held_head[i].valid := false;
   end;
 end;
 
