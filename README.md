@@ -13,8 +13,10 @@ a daisy-chained ring clocked at 100 MHz.
 <img src="runs/top-route-04.png" width="240" alt="Routed top: four partitions down the west side, the spine with sixteen egress banks to the east">
 
 The picture is the routed top of run top-route-04, drawn by
-`make top-route-picture`. The RTL of both levels is frozen (its last change is
-commit b6390ef). The partition `port_pair` is signed off (SIGNOFF PASS, run
+`make top-route-picture`. The RTL of both levels was frozen at commit b6390ef.
+The freeze is lifted for one change, the root clock gates with sleep and wake
+that run idle-power-01 calls for (specification, Clock gating), which is in
+the RTL but not yet in any layout or sign-off run below. The partition `port_pair` is signed off (SIGNOFF PASS, run
 signoff-pair-01, layout of commit 7bc991c). The top is routed to GDS with the
 partitions merged has had its whole sign-off run (signoff-top-01, layout of
 commit c45235c), but it is **not signed off**: the run ended in SIGNOFF FAIL with 26 checks
@@ -55,9 +57,10 @@ Closed:
 * Specification, interface specification and design review table (doc/).
 * Protocol models of the credit messages and of the allocator pipeline, and a
   packet-level reference model (model/, `make model`).
-* The full RTL of both levels (rtl/), with PATH_SLOTS = 8, frozen. A later
-  change needs a reason from a report, a review finding or a failing test
-  (specification, RTL freeze).
+* The full RTL of both levels (rtl/), with PATH_SLOTS = 8, including the root
+  clock gates that stop each of the 13 clock sections after 64 idle cycles.
+  Outside that change a change needs a reason from a report, a review
+  finding or a failing test (specification, RTL freeze).
 * The self-checking testbench (tb/), whose twelve runs pass on the RTL in both
   simulators and on the routed netlists, and a four-state reset check with no
   unknown control output.
@@ -82,7 +85,12 @@ Open (each stands in signoff/pending with its figure):
   entry for fakeram7_64x28, which lies only inside the partitions; the
   flow's drop analysis stands in (signoff/pending, rows beginning 'tool:').
 * Idle standard-cell power is 27.98% of the workload's, against 15%. Two thirds
-  of it is the clock trees above the closed fine gates (idle-power-01).
+  of it is the clock trees above the closed fine gates (idle-power-01). The
+  RTL now stops each clock section at its root gate, but the ratio has not
+  been measured on a layout of it, and the testbench cases of the design
+  review's findings R10 to R13 are still to be written.
+* The root clock gates add about 3,900 cells to the top, which synthesizes to
+  59,076 cells, above the planned 56,000 (specification, Size).
 * The spine starts at 44.2% utilization, not 52%, because it keeps the 130 um
   width of the 16-slot design.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
