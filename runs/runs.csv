@@ -27,3 +27,6 @@ idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% 
 levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
 scan-shift-03,ramie_xsw,scan shift,bba45e8,,,,,,,,,all 40 chains of top-route-04 with four copies of pair-route-01 flush after their flop counts
 signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,top-route-04: SIGNOFF FAIL; 26 checks pass incl. slack, clocks, drc, lvs, routing, levels, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry
+signoff-top-02,ramie_xsw,sign-off (size power ir),8f23f7e,,,,,,186277.8,12680.3,55367,top-route-04 with the corrected limits: size and power (214.3 mW) pass; drop from the bump points 3.09% VDD and 3.45% VSS at the partitions (limit 2%); the first run fed from the edge pins read 28.3%
+pair-route-02,port_pair,detailed route,af4f844 + 51b04c5,2.4,0.0,9.2,0,,25096.3,9685.8,49615,trial of the old RTL at the new outline; chains stitched again by clock leaf and the ring tree delayed to the core's: 3659 hold buffers at the tree (was 6070)
+top-route-05,ramie_xsw,detailed route (failed),faa2e7e + trial grid,4.9,0.0,6.5,0,373,173949.3,12626.3,97946,trial of the old RTL at the new outline (die 338.9 x 513.3 um): 373 router violations at the partitions' east edges and V6 cut spacing; shift hold -44.1 ps at global route

@@ -13,16 +13,23 @@ a daisy-chained ring clocked at 100 MHz.
 <img src="runs/top-route-04.png" width="240" alt="Routed top: four partitions down the west side, the spine with sixteen egress banks to the east">
 
 The picture is the routed top of run top-route-04, drawn by
-`make top-route-picture`. The RTL of both levels was frozen at commit b6390ef.
-The freeze is lifted for one change, the root clock gates with sleep and wake
-that run idle-power-01 calls for (specification, Clock gating), which is in
-the RTL but not yet in any layout or sign-off run below. The partition `port_pair` is signed off (SIGNOFF PASS, run
-signoff-pair-01, layout of commit 7bc991c). The top is routed to GDS with the
-partitions merged has had its whole sign-off run (signoff-top-01, layout of
-commit c45235c), but it is **not signed off**: the run ended in SIGNOFF FAIL with 26 checks
-passed, its synthesis is over the size check, and sign-off's power and IR drop
-checks stop on a locked power entry for a macro that lies only inside the
-partitions.
+`make top-route-picture`; `make top-merged-picture` draws the same layout from
+the merged GDS with the partitions' cells and macros (runs/top-route-04-merged.png).
+
+The RTL of both levels was frozen at commit b6390ef. The freeze is lifted for
+one change, the root clock gates with sleep and wake that run idle-power-01
+calls for (specification, Clock gating). That change is in the RTL and passes
+every testbench run, including new cases for the design review's findings R10
+to R13, but it is not yet in any routed layout or sign-off run. The figures
+below come from the layouts before it: the partition `port_pair` is signed off
+(SIGNOFF PASS, run signoff-pair-01, layout of commit 7bc991c), and the top
+(layout of commit c45235c) is **not signed off**. Its whole run
+(signoff-top-01) passed 26 checks, and with the corrected locked limits its
+size and power checks pass too (signoff-top-02), but its static drop from the
+bump points is 3.09% and 3.45% against 2%, and its die is over the area goal.
+The flow now builds the outline at 52% that meets the goal, with chains
+stitched by clock leaf and a denser top grid; those layouts have not yet
+routed clean (pair-route-02, top-route-05).
 
 ## Targets and results
 
@@ -38,14 +45,15 @@ figure through them is an estimate.
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.9 ps, top +58.3 ps | signoff-pair-01, signoff-top-01 |
 | Hold at SS and FF | met | partition +7.9 ps, top +4.3 ps | signoff-pair-01, signoff-top-01 |
 | Flat timing across both levels, all four placements | met in every mode | func: setup +52.8 ps, hold +5.1 ps; shift: setup +4244.1 ps, hold +5.1 ps | flat-timing-03 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: SIGNOFF FAIL, 26 checks pass, size open, power and ir stop with an error (tool rows in signoff/pending) | runs/signoff.csv, signoff-pair-01, signoff-top-01 |
-| Size | about 24,000 cells a partition, 17,000 at the top | 37,969 and 55,367 synthesized cells at PATH_SLOTS = 8; the top fails the size check (51,000) | synth-01, signoff-top-01 |
-| Starting utilization | 52% everywhere | partition 51.98% at its floorplan; spine 44.2% (open) | specification, RTL freeze |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: PASS (27 checks); top: SIGNOFF FAIL, 26 checks pass; size and power pass with the corrected limits; ir fails; die area over its goal | runs/signoff.csv, signoff-pair-01, signoff-top-01, signoff-top-02 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 37,969 and 55,367 synthesized cells at PATH_SLOTS = 8 (size check passes at the top, 84,000); with the root clock gates 38,377 and 59,056 | synth-01, signoff-top-02; synthesis of commit 155fbeb |
+| Die area | goals 26,600 and 176,000 um2 | partition 26,519; top 186,278 (over); the new outline gives 173,949 in the trial top-route-05 | signoff-pair-01, signoff-top-01, top-route-05 |
+| Starting utilization | 52% everywhere | partition 51.98% at its floorplan; spine 44.2% in the signed layouts, 51.9% in the trial top-route-05 | specification, RTL freeze; top-route-05 |
 | Utilization after routing | | partition 63.3%, spine 50.8% (cells and macros) | levels-01 |
 | SLVT share | at most 25% of cells | partition 3.5%, top 10.5%, whole die 5.6% | levels-01 |
 | Clock over both levels' registers | | clk insertion 441.3 / 270.0 ps and skew 52.3 / 26.8 ps (slow / fast) | levels-01 |
 | Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | scan-shift-01, scan-shift-03 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.47% (VDD) and 1.50% (VSS) in the flow's analysis at placement, as sign-off's stops | signoff-pair-01, signoff-top-01 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.74%; top 3.09% (VDD) and 3.45% (VSS) from the bump points, fails | signoff-pair-01, signoff-top-02 |
 | Idle standard-cell power | at most 15% of the workload's | 27.98% (32.1 of 114.7 mW), fails | idle-power-01 |
 | Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.8% (top) and 99.7% (partition) | coverage-01 |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 17, partition 27 and 20 | CI's mutants check at a3c1023; signoff-pair-01 |
@@ -78,29 +86,27 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-* The top's synthesis has 55,367 cells besides buffers and ties, above the size
-  check's 51,000. Both levels are above the specification's estimates, and the
-  locked planned sizes are twice those estimates (synth-01).
-* Sign-off's power and IR drop checks of the top stop on the locked power
-  entry for fakeram7_64x28, which lies only inside the partitions; the
-  flow's drop analysis stands in (signoff/pending, rows beginning 'tool:').
-* Idle standard-cell power is 27.98% of the workload's, against 15%. Two thirds
-  of it is the clock trees above the closed fine gates (idle-power-01). The
-  RTL now stops each clock section at its root gate, but the ratio has not
-  been measured on a layout of it, and the testbench cases of the design
-  review's findings R10 to R13 are still to be written.
-* The root clock gates add about 3,900 cells to the top, which synthesizes to
-  59,076 cells, above the planned 56,000 (specification, Size).
-* The spine starts at 44.2% utilization, not 52%, because it keeps the 130 um
-  width of the 16-slot design.
+* No layout of the root clock gates exists yet, so the idle power ratio
+  (27.98% against 15% before them, idle-power-01), scan shift with the root
+  gates in place, flat timing, the one rebudget of the partition constraint
+  set and its freeze, and sign-off of both levels all wait for it.
+* The top's static drop from the bump points is 3.09% on VDD and 3.45% on VSS
+  at the partitions (signoff-top-02). The top grid's M8 and M9 mesh is now
+  twice as dense, unmeasured.
+* The top's die (186,278 um2) is over its goal of 176,000, and its spine starts
+  at 44.2%. The flow now builds the outline at 52% (173,949 um2 in the trial
+  top-route-05), whose first detailed route left 373 violations at the
+  partitions' east edges; the fix is in the flow, untried.
+* The root clock gates add about 3,900 cells to the top (59,056 synthesized),
+  above the planned 56,000 but within the size check's 84,000.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
   that the design review's finding R3 called too slow (doc/design_review.rst).
-* The one rebudget of the partition from flat timing follows in closure.
-* Three of the top's mutants survive: two that the testbench cannot tell from
-  the design (a grant slot register's hold path, and the parked grant that the
-  allocator's timing never causes), and one that skips the reset of u_pair1's
-  protocol-side enqueue valid, which only a check inside the partition has
-  caught so far.
+* Three of the top's mutants survived at a3c1023: two that the testbench
+  cannot tell from the design (a grant slot register's hold path, and the
+  parked grant that the allocator's timing never causes), and one that skips
+  the reset of u_pair1's protocol-side enqueue valid, which only a check
+  inside the partition has caught. The RTL change redraws the mutants.
+* Integration notes (doc/integration.rst) and release 1.0 are not done.
 
 ## Running it
 
