@@ -1603,7 +1603,7 @@ of each.
      - 355.8 x 531.4 um
      - 350.6 x 531.4 um
 
-The partition keeps an aspect of 1.76 so that an 84 um bank fits upright
+The partition kept an aspect of 1.76 until the root clock gates, so that an 84 um bank fits upright
 with standard cell rows above and below it. At 16 slots its placement (run
 record "pair-place-02: global placement without timing weights") has a core
 of 212.5 by 121.0 um inside a 2.16 um margin, where the estimate gave 176 by
@@ -1736,8 +1736,13 @@ report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
 The outline follows from the synthesized areas at the starting utilization
-of 52% (cell and macro area over the core area). The top's figures include
-the scan flops, which are added after synthesis.
+of 52% (cell and macro area over the core area), here those of the RTL with
+the root clock gates. The top's figures include the area that the scan swap
+adds to its flops. The partition's core is set to 118.8 um tall, so that four
+partitions with 4 um channels make a die about 1.5 times as tall as wide, and
+its width follows from its area. The spine's width follows from its area and
+the die height. The floorplan scripts (flow/pair/floorplan.py and
+flow/top/floorplan.py) compute both, and CI checks the result.
 
 .. list-table::
    :header-rows: 1
@@ -1747,17 +1752,19 @@ the scan flops, which are added after synthesis.
      - Area at 52%
      - Outline
    * - ``port_pair``
-     - 7,245 + 5,793 um2
-     - 25,073 um2
-     - core 207.4 x 121.0 um inside a 2.16 um margin, so each partition is
-       211.7 x 125.3 um (51.98%)
+     - 7,320 + 5,793 um2
+     - 25,217 um2
+     - core 212.5 x 118.8 um inside margins of 1.296 um east and west and
+       2.16 um north and south, so each partition is 215.1 x 123.1 um
+       (26,488 um2, goal 26,600)
    * - ``ramie_xsw`` spine
-     - 8,104 + 22,472 um2
-     - 58,800 um2
-     - 110.7 x 531.4 um, which with the partition stack and the 8.64 um west
-       channel gives a die of 331.0 x 531.4 um
+     - 8,172 + 820 + 22,472 um2
+     - 60,500 um2
+     - 118.0 x 513.3 um, which with the partition stack and the 8.64 um west
+       channel gives a die of 341.8 x 513.3 um (175,446 um2, goal 176,000,
+       1.50 times as tall as wide)
 
-The die height is set by the stack of four partitions (see Size). The spine
-as built is 130.2 um wide, kept from the 16-slot design, and the die is
-350.6 x 531.4 um. The spine therefore starts at 44.2% and not at 52%. That
-miss is open, because a 111 um spine at 8 slots has not yet been placed.
+Partitions step by 0.192 um, the common pitch of the M4 and M6 tracks, with
+4.2 um channels between them and 4 um margins north and south. The die-area
+goals leave little room: 1% more cell area at either level takes the die
+over its goal at 52%, so an RTL change must be weighed against them.
