@@ -30,3 +30,5 @@ signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,to
 signoff-top-02,ramie_xsw,sign-off (size power ir),8f23f7e,,,,,,186277.8,12680.3,55367,top-route-04 with the corrected limits: size and power (214.3 mW) pass; drop from the bump points 3.09% VDD and 3.45% VSS at the partitions (limit 2%); the first run fed from the edge pins read 28.3%
 pair-route-02,port_pair,detailed route,af4f844 + 51b04c5,2.4,0.0,9.2,0,,25096.3,9685.8,49615,trial of the old RTL at the new outline; chains stitched again by clock leaf and the ring tree delayed to the core's: 3659 hold buffers at the tree (was 6070)
 top-route-05,ramie_xsw,detailed route (failed),faa2e7e + trial grid,4.9,0.0,6.5,0,373,173949.3,12626.3,97946,trial of the old RTL at the new outline (die 338.9 x 513.3 um): 373 router violations at the partitions' east edges and V6 cut spacing; shift hold -44.1 ps at global route
+pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,51063,root clock gates at the new outline (215.1 x 123.1 um); shift hold -44.6 ps slow and -25.8 ps fast from the tree on; 3,284 hold buffers at the tree
+top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree

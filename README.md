@@ -28,8 +28,10 @@ below come from the layouts before it: the partition `port_pair` is signed off
 size and power checks pass too (signoff-top-02), but its static drop from the
 bump points is 3.09% and 3.45% against 2%, and its die is over the area goal.
 The flow now builds the outline at 52% that meets the goal, with chains
-stitched by clock leaf and a denser top grid; those layouts have not yet
-routed clean (pair-route-02, top-route-05).
+stitched by clock leaf and a denser top grid. The first layouts of the root
+clock gates on it (top-route-06, commit 773c296) route the top clean with
+setup +10.5 ps and hold +7.4 ps, and the partition with setup +11.4 ps and
+hold +8.6 ps, but the partition misses shift hold by 44.6 ps.
 
 ## Targets and results
 
@@ -55,8 +57,9 @@ figure through them is an estimate.
 | Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | scan-shift-01, scan-shift-03 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.74%; top 3.09% (VDD) and 3.45% (VSS) from the bump points, fails | signoff-pair-01, signoff-top-02 |
 | Idle standard-cell power | at most 15% of the workload's | 27.98% (32.1 of 114.7 mW), fails | idle-power-01 |
-| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.8% (top) and 99.7% (partition) | coverage-01 |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 17, partition 27 and 20 | CI's mutants check at a3c1023; signoff-pair-01 |
+| Coverage | 90% of lines and branches | lines 100% at both levels, branches 99.8% (top) and 99.7% (partition) before the root clock gates; with them the coverage check passes in CI at 79aaf9e | coverage-01; CI at 79aaf9e |
+| Mutants | 26 of 30 and 14 of 20 | top 27 and 16 with the root clock gates, partition 27 and 20 before them | CI's mutants check at 79aaf9e; signoff-pair-01 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | testbench run `latency`, CI at 79aaf9e |
 
 ## What is closed and what is open
 
@@ -81,31 +84,39 @@ Closed:
 * Flat timing across both levels in all four placements and both modes, scan
   shift through all 40 chains, the level report, the testbench figures on the
   routed netlists and the idle power ratio, each a make target of its own.
+* CI (`make ci`) passed on a clean clone of commit 79aaf9e with an empty HOME
+  in 566 s, with the top placed at the new outline and held to it (spine
+  52.45% at the floorplan, aspect 1.502, channels 4.0 to 8.6 um). Later
+  commits change only records and documents.
 * Coverage in CI, `make signoff`, and the hand-off views with the adapter pin
   order (doc/pin_order.rst).
 
 Open (each stands in signoff/pending with its figure):
 
-* No layout of the root clock gates exists yet, so the idle power ratio
-  (27.98% against 15% before them, idle-power-01), scan shift with the root
-  gates in place, flat timing, the one rebudget of the partition constraint
-  set and its freeze, and sign-off of both levels all wait for it.
+* The first layouts of the root clock gates (top-route-06) have not yet had
+  the idle power ratio (27.98% against 15% before them, idle-power-01), scan
+  shift, flat timing, the one rebudget of the partition constraint set and
+  its freeze, or sign-off. The partition misses shift hold by 44.6 ps (slow)
+  and 25.8 ps (fast) on paths that the root gates brought, not yet read.
 * The top's static drop from the bump points is 3.09% on VDD and 3.45% on VSS
   at the partitions (signoff-top-02). The top grid's M8 and M9 mesh is now
   twice as dense, unmeasured.
 * The top's die (186,278 um2) is over its goal of 176,000, and its spine starts
   at 44.2%. The flow now builds the outline at 52% (173,949 um2 in the trial
   top-route-05), whose first detailed route left 373 violations at the
-  partitions' east edges; the fix is in the flow, untried.
+  partitions' east edges; with the fix the top of top-route-06 (175,446 um2)
+  routed clean, but has not been signed off.
 * The root clock gates add about 3,900 cells to the top (59,056 synthesized),
   above the planned 56,000 but within the size check's 84,000.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
   that the design review's finding R3 called too slow (doc/design_review.rst).
-* Three of the top's mutants survived at a3c1023: two that the testbench
-  cannot tell from the design (a grant slot register's hold path, and the
-  parked grant that the allocator's timing never causes), and one that skips
-  the reset of u_pair1's protocol-side enqueue valid, which only a check
-  inside the partition has caught. The RTL change redraws the mutants.
+* Mutants at 79aaf9e: 27 of 30 and 16 of 20 caught (CI). Among the
+  survivors, a wake FIFO whose push is stuck at 0 (u_pif2's space returns)
+  and the reset of a partition's rx wake register; the testbench's run never
+  fills the allocator's enqueue, head, end and release wake FIFOs, because
+  the rx wake line opens the allocator before any such message arrives. The
+  earlier survivors (a grant slot register's hold path, the parked grant,
+  and the reset of u_pair1's protocol-side enqueue valid) are drawn again.
 * Integration notes (doc/integration.rst) and release 1.0 are not done.
 
 ## Running it
