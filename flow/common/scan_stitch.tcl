@@ -105,8 +105,8 @@ foreach inst $flops {
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
 # Order each clock's flops along a serpentine over the core
-# The ring clock goes first, so that every chain that changes tree passes from ring_clk to clk once, and no scan
-# output comes from the ring tree, which is delayed to the core's insertion after the tree is built. Once the
+# The ring clock's flops go right after the first core flop, so that no scan port meets the ring tree, which is
+# delayed to the core's insertion after the tree is built and would leave the ports' budgets no room. Once the
 # clock tree is built, the flops of one leaf net stay together, with the leaves in serpentine order of their
 # centres, because a hop between two flops of one leaf needs no hold buffer in shift.
 set core_box [$block getCoreArea]
@@ -117,7 +117,8 @@ proc serpentine_key {x y} {
   return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
 }
 set order {}
-foreach clock [concat [lsearch -all -inline -not $clocks clk] [lsearch -all -inline $clocks clk]] {
+set ordered [dict create]
+foreach clock $clocks {
   set groups [dict create]
   foreach inst $flops {
     if {[dict get $clock_of $inst] ne $clock} {
@@ -144,10 +145,17 @@ foreach clock [concat [lsearch -all -inline -not $clocks clk] [lsearch -all -inl
     set count [llength $members]
     lappend keyed_groups [concat [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $sorted]]
   }
+  set clock_order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
-    set order [concat $order [lindex $item 2]]
+    set clock_order [concat $clock_order [lindex $item 2]]
   }
+  dict set ordered $clock $clock_order
 }
+set order [lrange [dict get $ordered clk] 0 0]
+foreach clock [lsearch -all -inline -not $clocks clk] {
+  set order [concat $order [dict get $ordered $clock]]
+}
+set order [concat $order [lrange [dict get $ordered clk] 1 end]]
 
 # Cut the order into balanced chains
 set chains {}
@@ -234,10 +242,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     if {$previous ne ""} {
       set net [output_net $previous]
       if {[dict get $clock_of $previous] ne [dict get $clock_of $inst]} {
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$lockups"]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+        set net [odb::dbNet_create $block "scan_lockup_${k}_${lockups}_q"]
         [$latch findITerm Q] connect $net
         lassign [$previous getLocation] x y
         $latch setLocation $x $y
