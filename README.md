@@ -30,8 +30,9 @@ bump points is 3.09% and 3.45% against 2%, and its die is over the area goal.
 The flow now builds the outline at 52% that meets the goal, with chains
 stitched by clock leaf and a denser top grid. The first layouts of the root
 clock gates on it (top-route-06, commit 773c296) route the top clean with
-setup +10.5 ps and hold +7.4 ps, and the partition with setup +11.4 ps and
-hold +8.6 ps, but the partition misses shift hold by 44.6 ps.
+setup +10.5 ps and hold +7.4 ps. The partition, once its ring flops sit
+inside a chain rather than at its start, routes with setup +101.4 ps, hold
++9.7 ps and shift hold +27.3 ps (pair-route-04).
 
 ## Targets and results
 
@@ -96,8 +97,8 @@ Open (each stands in signoff/pending with its figure):
 * The first layouts of the root clock gates (top-route-06) have not yet had
   the idle power ratio (27.98% against 15% before them, idle-power-01), scan
   shift, flat timing, the one rebudget of the partition constraint set and
-  its freeze, or sign-off. The partition misses shift hold by 44.6 ps (slow)
-  and 25.8 ps (fast) on paths that the root gates brought, not yet read.
+  its freeze, or sign-off. The top has not yet been laid out on the partition
+  of pair-route-04.
 * The top's static drop from the bump points is 3.09% on VDD and 3.45% on VSS
   at the partitions (signoff-top-02). The top grid's M8 and M9 mesh is now
   twice as dense, unmeasured.
