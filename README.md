@@ -87,7 +87,7 @@ Closed:
   routed netlists and the idle power ratio, each a make target of its own.
 * CI (`make ci`) passed on a clean clone of commit be25df3 with an empty HOME
   in 517 s, with the top placed at the new outline and held to it (spine
-  52.45% at the floorplan, aspect 1.502, channels 4.0 to 8.6 um). Later
+  52.40% at the floorplan, aspect 1.502, channels 4.0 to 8.6 um). Later
   commits change only records and documents.
 * Coverage in CI, `make signoff`, and the hand-off views with the adapter pin
   order (doc/pin_order.rst).
