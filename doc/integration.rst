@@ -1,0 +1,768 @@
+============================
+Ramie-XSW integration notes
+============================
+
+Ramie-XSW (``ramie_xsw``) is delivered as one hard block for ASAP7. You place
+it as a macro and connect the eight adapter links on its west edge, the
+configuration ring, ring clock and scan ports on its south edge, and ``clk``
+and ``rst_n`` on its east edge. Its supply comes from bumps on its M9
+mesh. The block holds no pads and no clock source. What it does at its ports
+and registers is given in the Ramie-XSW interface specification, and the
+design behind it in the Ramie-XSW specification.
+
+Block and outline
+=================
+
+The outline is a rectangle about 1.5 times as tall as wide. Four instances of
+the hardened partition ``port_pair`` (``u_pair0`` to ``u_pair3``) are stacked
+in orientation R0 down the west side, with ``u_pair0`` at the north. An
+8.64 um channel along the west edge holds the top's port buffers, the
+partitions are about 4.2 um apart, and 4 um margins are left at the north and
+south. The spine runs along the east side. Each partition's stripe of the
+spine holds the four egress banks of its two adapters, in two facing pairs,
+and their crossbar slices. The allocator, the path state and the top's ring
+node sit at mid-height between ``u_pair1`` and ``u_pair2``.
+
+The partition is hardened once and placed four times from the same layout.
+The memories are the kit's SRAM macros: four ``fakeram_256x128`` queue banks
+and two ``fakeram7_64x28`` HopID tables in each partition, and sixteen
+``fakeram_256x128`` egress banks (16.72 by 84.0 um each) in the spine. These
+macros have a typical timing view only, so any timing figure through them,
+including the arcs of the delivered timing views, is an estimate.
+
+Current layout figures
+----------------------
+
+The figures that the final layouts will change are kept in this table. The
+layouts with the root clock gates (top-route-06 for the top, pair-route-04
+for the partition) have not been signed off, and the top has not yet been
+laid out with the partition of pair-route-04. The figures of the layouts
+that are handed off will come from their sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Figure
+     - Current value
+     - Run
+   * - Die
+     - 341.8 x 513.3 um (175,446 um2), 1.50 times as tall as wide, against
+       a goal of 176,000 um2
+     - top-route-06
+   * - Each partition
+     - 215.1 x 123.1 um (26,488 um2), against a goal of 26,600 um2
+     - top-route-06
+   * - Spine
+     - 118.0 um wide, 51.93% utilization at the floorplan
+     - top-route-06
+   * - Slack in the top's stage reports, func
+     - setup +10.5 ps, hold +7.4 ps
+     - top-route-06
+   * - Slack in the partition's stage reports, func
+     - setup +101.4 ps, hold +9.7 ps
+     - pair-route-04
+   * - Worst flat slack through the adapter ports, func
+     - setup +78.7 ps (``lane_rx_*`` of ``u_pair3``), hold +17.3 ps
+     - flat-timing-03, layout of top-route-04
+   * - ``clk`` insertion delay from the pin to the registers of both
+       levels
+     - mean 441.3 ps slow and 270.0 ps fast, 423.5 to 475.8 ps slow, skew
+       52.3 ps slow and 26.8 ps fast
+     - levels-01, layout of top-route-04
+   * - ``ring_clk`` insertion delay from the pin
+     - mean 321.0 ps slow and 203.0 ps fast
+     - levels-01, layout of top-route-04
+   * - Static drop at the top, from the bump points (limit 2%)
+     - 3.09% on VDD and 3.45% on VSS, fails
+     - signoff-top-02, layout of top-route-04
+   * - Static drop inside a partition (limit 1%)
+     - 0.74%
+     - signoff-pair-01
+   * - Workload power of the whole block
+     - 214.3 mW, about 300 mA at the partition's ratio of 52 mA to
+       36.7 mW
+     - signoff-top-02, layout of top-route-04
+   * - Workload power and current of each partition
+     - 36.7 mW (27.7 mW of it in macros), 52 mA through its M6 pins
+     - signoff-pair-01, signoff-top-02
+   * - Idle power, typical corner
+     - 32.1 mW in standard cells and 60.1 mW in macros, before the root
+       clock gates
+     - idle-power-01, layout of top-route-04
+   * - Sign-off
+     - partition SIGNOFF PASS (27 checks), top SIGNOFF FAIL (26 checks
+       pass, drop over its share), neither on the current layouts
+     - signoff-pair-01, signoff-top-01, signoff-top-02
+
+Pins
+====
+
+The document "Top-level pin order" lists every pin of the routed top with
+its layer and position. In summary, each adapter's link ports lie on the west
+edge beside the pins of the partition that serves it, adapters 0 to 7 from
+north to south. Within a partition's span the lane adapter takes the north
+half and the protocol adapter the south half. These pins are on M4 and M6,
+each on the layer of the partition pin it faces.
+
+The ring, ring clock, ring reset and scan ports lie on the south edge on M5
+at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
+
+* ``ring_in_valid`` and ``ring_in_data`` bits 0 to 15,
+* ``ring_clk``, ``ring_rst_n`` and ``scan_en``,
+* ``scan_in`` bits 0 to 39 and ``scan_out`` bits 0 to 39,
+* ``ring_out_valid`` and ``ring_out_data`` bits 0 to 15.
+
+``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
+2 um apart.
+
+That document was last written from the layout of top-route-04, whose die
+is larger than the current outline, so the positions in it will move.
+``make pin-order`` writes it again from the routed top, and the hand-off
+carries the copy that matches its layout.
+
+.. list-table:: Adapters, north to south
+   :header-rows: 1
+
+   * - Index
+     - Prefix ``P``
+     - Adapter
+     - Partition
+     - Side
+   * - 0
+     - ``up``
+     - USB4 upstream lane
+     - ``u_pair0``
+     - lane
+   * - 1
+     - ``pcie``
+     - PCIe
+     - ``u_pair0``
+     - proto
+   * - 2
+     - ``dn1``
+     - USB4 downstream lane 1
+     - ``u_pair1``
+     - lane
+   * - 3
+     - ``usb3``
+     - USB3
+     - ``u_pair1``
+     - proto
+   * - 4
+     - ``dn2``
+     - USB4 downstream lane 2
+     - ``u_pair2``
+     - lane
+   * - 5
+     - ``dp1``
+     - DisplayPort 1
+     - ``u_pair2``
+     - proto
+   * - 6
+     - ``dn3``
+     - USB4 downstream lane 3
+     - ``u_pair3``
+     - lane
+   * - 7
+     - ``dp2``
+     - DisplayPort 2
+     - ``u_pair3``
+     - proto
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 34 10 12 16 28
+
+   * - Port
+     - Direction
+     - Width
+     - Edge, layer
+     - Function
+   * - ``P_rx_valid``, ``P_rx_last``, ``P_rx_data``
+     - in
+     - 1, 1, 128
+     - west, M4 and M6
+     - ingress beat
+   * - ``P_rx_ready``
+     - out
+     - 1
+     - west, M4 and M6
+     - switch takes the ingress beat
+   * - ``P_rx_crd_valid``, ``P_rx_crd_hopid``
+     - out
+     - 1, 6
+     - west, M4 and M6
+     - ingress credit returned to the adapter
+   * - ``P_tx_valid``, ``P_tx_last``, ``P_tx_data``
+     - out
+     - 1, 1, 128
+     - west, M4 and M6
+     - egress beat
+   * - ``P_tx_ready``
+     - in
+     - 1
+     - west, M4 and M6
+     - adapter takes the egress beat
+   * - ``P_tx_crd_valid``, ``P_tx_crd_hopid``
+     - in
+     - 1, 6
+     - west, M4 and M6
+     - egress credit returned by the adapter
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - east, M4
+     - core clock, core reset (asynchronous, active low)
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - south, M5
+     - ring clock, ring reset (asynchronous, active low)
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - south, M5
+     - ring words from the ring master
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - south, M5
+     - ring words back to the ring master
+   * - ``scan_en``
+     - in
+     - 1
+     - south, M5
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - south, M5
+     - chains, bits 8k+7:8k for ``u_pair`` k and 39:32 for the top
+
+Every output is driven from a register. A beat moves in a cycle in which
+valid and ready are both high, and a sender must not make valid depend
+combinationally on ready. ``P_rx_ready`` can fall at any beat, and
+``P_tx_valid`` can fall inside a packet, because the switch forwards a packet
+while its ingress is still writing it. The handshakes and credit rules are
+given in the Ramie-XSW interface specification, section Adapter links.
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clock trees
+     - Supply
+   * - ``port_pair``
+     - M2 to M6
+     - M4 to M6
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, pins on M6
+   * - ``ramie_xsw``
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um,
+       M8 and M9 mesh at 12.5 um
+
+Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
+whole die. The block's abstract obstructs M1 to M9 over the whole outline
+(as in the hand-off written from the layout of top-route-04), so you route
+nothing across the block, and only V9 and Pad above it are yours.
+
+Supply
+======
+
+There is one supply (VDD, VSS). Each partition brings its supply on its M6
+straps. The top joins them through M7 straps at a 10.8 um pitch over each
+partition to an M8 and M9 mesh over the whole die, and it feeds its own
+cells from M1 and M2 rails through M5, M6 and M7 straps.
+
+.. list-table:: Supply mesh
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width
+     - Space between VDD and VSS
+     - Pitch of each rail
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 12.5 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 12.5 um
+
+The floorplan assumes a bump on M9 at a 50 um pitch on each rail. Each pad
+is 16 um long and sits on each fourth M9 strap of its rail, and the rows of
+the two rails are staggered by 25 um. Sign-off's drop analysis takes five
+points along each pad as ideal sources, so drop in the package and the bumps
+is not part of its figures. If your bump map differs, the drop must be
+analysed again from your positions.
+
+.. list-table:: Bump pads, centres from the die's lower left corner
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Pads
+   * - VDD
+     - 9.2 + 50i, i = 0 to 6
+     - 12.5 + 50j, j = 0 to 10
+     - 77
+   * - VSS
+     - 6.0 + 50i, i = 0 to 6
+     - 37.5 + 50j, j = 0 to 9
+     - 70
+
+Note that the north VDD row at 512.5 um lies 0.8 um inside the north edge of
+the current die, so its pads overhang the edge and two of the five analysis
+points of each lie outside the die.
+
+The static drop limit is 3% per rail. Because the drops of the two levels
+add, 1% is allowed inside a partition and 2% at the top, both counted from
+the bump points. The drop, power and current figures are in table Current
+layout figures. The top was over its share on the last layout measured, and
+the denser M8 and M9 mesh of the current layout has not been measured.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - east, M4
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - south, M5
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+
+Setup is timed at SS, 0.63 V, 100 C and hold at SS and FF, with 35 ps of
+setup and 10 ps of hold uncertainty and 5% OCV in both modes. In ``func``
+the two clocks meet only in the ring nodes' synchronizers and held
+registers, so you need not relate them. In ``shift`` the tester holds
+``scan_en`` high and drives both clocks in phase.
+
+Each clock pin drives a tree inside the block. The port budgets count from
+the mean clock arrival at the port registers, not from the pin, so you time
+your side of each link against the clock pin plus the block's insertion
+delay. The delivered timing views carry that delay in their clock arcs. The
+latest insertion figures (run levels-01) are in table Current layout
+figures. They were read on a layout without the root clock gates and will
+change.
+
+Resets
+======
+
+Both resets are asynchronous and active low. The top synchronizes each
+through two flops and then passes it through two more register stages, one
+at the top and one in each partition, so both levels leave reset in the
+same cycle. Registers reset synchronously, so each clock must run while its
+reset is low, and reset forces all clock gates open. The ring side of each
+node learns of a core reset through a synchronizer on ``ring_clk`` (about
+35 ns), so ``ring_clk`` must run during a core reset too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After it rises
+   * - ``rst_n``
+     - 64 ``clk`` cycles and at least 50 ns
+     - ``P_rx_ready`` rises by itself within 7 cycles
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - the ring nodes leave reset within 5 ``ring_clk`` cycles, and the
+       master sends its first word no earlier than 6 cycles after the rise
+
+Either reset may be applied alone or both together, and no order between
+them is required. A power-up sequence that meets these rules is:
+
+#. Run both clocks and hold ``rst_n`` and ``ring_rst_n`` low for their
+   minimum times.
+#. Release both.
+#. Wait 6 ``ring_clk`` cycles after ``ring_rst_n`` rises, then start
+   programming over the ring. Frames to a node whose core is still in reset
+   answer BUSY and start nothing.
+
+During a core reset ``P_rx_ready``, ``P_rx_crd_valid`` and ``P_tx_valid``
+are low, and ``P_rx_valid`` and ``P_tx_crd_valid`` are ignored. Packets and
+credit returns in flight are lost, and an access that the reset cut off
+returns ERROR on its retry. A ring reset alone leaves the core forwarding
+packets, and the master must then resend each frame whose final status it
+has not seen. The derivation of the minimum lengths is in the Ramie-XSW
+specification, section Resets.
+
+Adapters on a core reset
+------------------------
+
+A core reset clears all queues, drop counters, table valid bits and reverse
+map entries and sets all credit counters to 0. The SRAM contents are not
+cleared and not needed. Each adapter must do these on every core reset,
+before software enables its paths again:
+
+* discard any partial packet in either direction,
+* empty its buffers and drop any credit return still owed from before the
+  reset,
+* reload its ingress credits to its own initial setting, at most 25 packets
+  in total over all its HopIDs,
+* reload its egress buffer count, which software then loads into the top's
+  credit counter of each path.
+
+The rules come from the Ramie-XSW specification, section Core reset alone.
+
+Programming over the ring
+=========================
+
+The ring master reaches five nodes in series, entering at ``ring_in`` and
+leaving at ``ring_out``. A frame is four 16-bit words (header, register
+address, data bits 31:16, data bits 15:0), each sent with ``ring_in_valid``
+high, and the hop field of the header selects the node. Each node adds one
+``ring_clk`` cycle, so a frame comes back 5 cycles after it was sent. The
+frame format, status codes and retry rule are given in the Ramie-XSW
+interface specification, sections Configuration ring and Registers.
+
+.. list-table:: Ring nodes
+   :header-rows: 1
+
+   * - Hop
+     - Node
+     - Serves
+     - Identity at 0xF000
+   * - 0
+     - ``u_pair3``
+     - ``dn3`` (lane), ``dp2`` (proto)
+     - 0x5258_0001
+   * - 1
+     - ``u_pair2``
+     - ``dn2`` (lane), ``dp1`` (proto)
+     - 0x5258_0001
+   * - 2
+     - ``u_pair1``
+     - ``dn1`` (lane), ``usb3`` (proto)
+     - 0x5258_0001
+   * - 3
+     - ``u_pair0``
+     - ``up`` (lane), ``pcie`` (proto)
+     - 0x5258_0001
+   * - 4
+     - top
+     - credit counters of all paths
+     - 0x5258_0000
+
+Every access takes two frames. Send each frame with status 3. The first
+frame to an idle node starts the access and returns BUSY, and you send the
+same frame again with the retry bit set to collect OK (with read data) or
+ERROR. If you wait at least 8 ``ring_clk`` cycles after the last word of the
+first frame, the second frame normally finds the access finished. Resend
+any frame that returned BUSY in its original order, with the retry bit on
+the first resent frame.
+
+After a core reset all table and reverse map entries are invalid and all
+credit counters are 0, so no packet leaves until you set up its path. A
+path is one ingress adapter ``a`` and one of its 8 slots ``s``. For a path
+that takes HopID ``h`` at adapter ``a`` to egress adapter ``e`` with egress
+HopID ``g``:
+
+#. Have the ingress adapter set its initial credits for ``h`` (at most 25
+   over all its HopIDs).
+#. Write the top's credit counter of the path (0x0000 + 32a + s) with the
+   egress link partner's buffer count.
+#. Write the reverse map entry of ``g`` in the node of adapter ``e``, with
+   valid 1, ingress adapter ``a`` and slot ``s``.
+#. Write the HopID table entry of ``h`` in the node of adapter ``a``, with
+   valid 1, egress adapter ``e``, egress HopID ``g``, slot ``s``, priority
+   and weight.
+
+.. list-table:: Registers used in setup
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Register
+     - Address
+     - Fields
+   * - HopID table entry
+     - 0x0000 + h (lane), 0x1000 + h (proto)
+     - [31] valid, [24:22] egress adapter, [21:16] egress HopID, [15:11]
+       slot, [10:8] priority (7 highest), [7:0] weight
+   * - Reverse map entry
+     - 0x2000 + g (lane), 0x3000 + g (proto)
+     - [31] valid, [10:8] ingress adapter, [4:0] slot
+   * - Credit counter (top)
+     - 0x0000 + 32a + s
+     - [5:0], saturating at 63
+   * - Clock sections
+     - 0xF100 at each node
+     - partition: [1] proto side asleep, [0] lane side asleep. Top: [4:1]
+       egress stripes 3 to 0 asleep, [0] allocator section asleep
+   * - Node identity
+     - 0xF000 at each node
+     - as in table Ring nodes
+
+A table write with valid 1 is refused with ERROR when its slot is 8 or
+above, belongs to another valid entry or still holds packets, and a reverse
+map write with a slot of 8 or above is refused too. Load a credit counter
+only while its path is drained and its table entry is not valid. To move a
+path, or to set its credits again after an adapter's bad HEC counter rises,
+follow the Ramie-XSW specification, section Path moves and credit
+resynchronization.
+
+The clock sections register shows which of a node's sections have their
+clock stopped, a bit being 1 while that section sleeps. Reading it wakes
+nothing, so you can use it to see the switch go idle.
+
+Sleep and wake
+==============
+
+The block stops the clock of each of its 13 clock sections once the section
+has been idle for 64 cycles and starts it again when work arrives. The
+sections are the lane side and the proto side of each partition, the
+allocator section and four egress stripes, stripe ``k`` serving egress
+adapters ``2k`` and ``2k+1``. When no beat or credit pulse has moved at any
+adapter link, no ``P_tx_valid`` is waiting and no ring write or table access
+has been made for 80 cycles, every section sleeps. A wake takes 2 cycles,
+and the section misses one edge.
+
+Sleep changes no packet, credit or register value at the ports. It shows in
+three ways only:
+
+* ``P_rx_ready`` is low while the adapter's side sleeps or wakes. When
+  ``P_rx_valid`` rises at a sleeping side, ``P_rx_ready`` is low in that
+  cycle and high in the next, where the beat is taken.
+* The first packet after an idle window leaves one cycle later. A header
+  offered in cycle ``k`` is taken in cycle ``k+1``, and its ``P_tx_valid``
+  comes in cycle ``k+19``, 18 cycles after the handshake as at any other
+  time. The limit after an idle window is 20 cycles from ``P_rx_valid``, and
+  the testbench run ``latency`` measures 19 on all 56 adapter pairs.
+* The clock sections register at 0xF100 shows which sections sleep.
+
+Two wake lines on each side of a partition carry the wake ahead of the data
+inside the block, and you do not connect them. ``S_rx_wake`` is a copy of
+``rx_valid`` one cycle late and wakes the allocator section while the side
+takes its first beat. ``S_egr_wake`` is high while the allocator has a
+connection open to that egress, so it wakes the egress side before the
+first beat and keeps it awake to the last. Both are registered on each side
+of the partition boundary.
+
+``P_tx_crd_valid`` is taken in any cycle, also while a side sleeps or
+wakes, so credit returns may come in consecutive cycles and none is lost. A
+ring read returns held values and wakes nothing. A HopID table access or a
+reverse map write wakes the side it names, and a credit counter write wakes
+the allocator section. The master sees that wait only as the usual BUSY of
+the first frame.
+
+Port budgets
+============
+
+The budgets below are the specification's and stand in the top's
+constraints for each mode (``constraints/ramie_xsw.func.sdc`` and
+``constraints/ramie_xsw.shift.sdc``). Each is the input or output delay at
+the block's pin, counted from the mean clock arrival at its port registers,
+with a minimum delay of 0. The block is timed with a
+``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each output. With your
+registers clocked at the same time as the block's port registers, your logic
+on each link must fit within its budget. The insertion delay in section
+Clocks gives that time.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - lane adapter links (``up_*``, ``dn1_*``, ``dn2_*``, ``dn3_*``)
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - protocol adapter links (``pcie_*``, ``usb3_*``, ``dp1_*``,
+       ``dp2_*``)
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - ``ring_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 1176 ps from the pin to its synchronizer, no hold check
+     -
+   * - ``scan_en``
+     - none
+     - held at 0
+     -
+
+The scan pins carry nothing in this mode, but they are timed, and their
+short budget leaves the rest of the period for the route from the south
+edge to the farthest partition.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - adapter links, ``scan_in``, ``scan_out``, ``rst_n``
+     - ``clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``,
+       ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``scan_en``
+     - none
+     - held at 1
+     -
+
+The worst slack that flat timing found through the adapter ports against
+these budgets is in table Current layout figures.
+
+Hand-off views
+==============
+
+``make handoff`` copies each level's views into a folder of its own under
+``build/handoff``, with a ``MANIFEST`` that gives each file's size and
+sha256. It fails when a view is older than the layout it was written from.
+The last hand-off was written from the layouts of top-route-04 and
+pair-route-01 (run levels-01), without the root clock gates, so it is not
+the one to integrate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``ramie_xsw``
+     - ``port_pair``
+   * - Layout
+     - ``final.gds``, with the partitions' layout merged
+     - ``final.gds``
+   * - Abstract
+     - ``ramie_xsw.lef``
+     - ``port_pair.lef``
+   * - Timing views
+     - ``ramie_xsw_slow.lib``, ``ramie_xsw_typical.lib``,
+       ``ramie_xsw_fast.lib``
+     - ``port_pair_slow.lib``, ``port_pair_typical.lib``,
+       ``port_pair_fast.lib``
+   * - Netlist
+     - ``ramie_xsw.v``
+     - ``port_pair.v``
+   * - Parasitics
+     - ``route.spef``
+     - ``route.spef``
+   * - Constraints
+     - ``ramie_xsw.func.sdc``, ``ramie_xsw.shift.sdc``
+     - ``port_pair.func.sdc``, ``port_pair.shift.sdc``
+   * - Pin order
+     - ``pin_order.rst``
+     -
+
+The corners are slow (SS), typical (TT) and fast (FF), each with the kit's
+LVT and SLVT cells and the SRAMs' typical view. The top's timing views are
+written from its routed layout and extracted parasitics, with each
+partition's view of the same corner, one corner at a time. They hold the
+functional mode only, from the functional constraints without their
+``set_driving_cell`` lines. The shift mode comes as its constraint file.
+
+For placement and top-level timing you need the top's files. The partition's
+files serve a flat analysis of the whole block, in which one partition
+constraint set covers all four instances. That set carries the first
+budgets of the document "Partition port budgets". It is to be revised once
+from flat timing of the final layouts and then frozen, and until then the
+hand-off carries the first set.
+
+Known limits
+============
+
+Short packets
+-------------
+
+The registered partition boundaries put 7 cycles between a grant and its
+first beat at the crossbar input, and a path's next grant waits 9 cycles for
+the head message of the last one. Short packets therefore run below one beat
+per cycle, for packets that are wholly in the banks when granted.
+
+.. list-table:: Rates in beats per cycle
+   :header-rows: 1
+
+   * - Stream
+     - Cycles between grants
+     - 1 beat
+     - 2 beats
+     - 5 beats
+     - 17 beats
+   * - one path
+     - ``max(9, n)``
+     - 0.111
+     - 0.222
+     - 0.556
+     - 1.0
+   * - several paths into one egress or out of one ingress
+     - ``max(8, n)``
+     - 0.125
+     - 0.25
+     - 0.625
+     - 1.0
+
+A stream on one path keeps its link busy with packets of 9 beats or more
+(113 bytes and up), and a stream over several paths with 8 beats or more
+(97 bytes and up). A 5-beat stream on one path runs at 0.556 beats per
+cycle, below the 0.71 of the case that the Ramie-XSW design review, finding
+R3, called too slow. This limit is open.
+
+Open items
+----------
+
+Each of these is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State
+   * - Static drop at the top
+     - On the layout of top-route-04 the drop from the bump points was over
+       the top's 2% on both rails. The current layout has an M8 and M9 mesh
+       twice as dense, which has not been measured.
+   * - Die area
+     - The signed layout of top-route-04 was 186,278 um2, over the goal of
+       176,000 um2. The current outline is within the goal and routed clean
+       in top-route-06, but it has not been signed off.
+   * - Spine utilization
+     - The flow now sizes the spine at 52%, and no layout at that outline
+       has been signed off.
+   * - Idle power
+     - Idle standard-cell power was 27.98% of the workload's (32.1 of
+       114.7 mW at the typical corner, idle-power-01), against a limit of
+       15%. The root clock gates that answer it are in the RTL and pass the
+       testbench, but no layout with them has been measured.
+   * - Partition constraint set
+     - The one revision of the partition budgets from flat timing of the
+       new layouts, and their freeze, have not been done.
+   * - Short-packet rate
+     - As in section Short packets.
