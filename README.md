@@ -91,6 +91,8 @@ Closed:
   commits change only records and documents.
 * Coverage in CI, `make signoff`, and the hand-off views with the adapter pin
   order (doc/pin_order.rst).
+* Integration notes for the chip team that places the block
+  ([doc/integration.rst](doc/integration.rst)).
 
 Open (each stands in signoff/pending with its figure):
 
@@ -118,7 +120,7 @@ Open (each stands in signoff/pending with its figure):
   the rx wake line opens the allocator before any such message arrives. The
   earlier survivors (a grant slot register's hold path, the parked grant,
   and the reset of u_pair1's protocol-side enqueue valid) are drawn again.
-* Integration notes (doc/integration.rst) and release 1.0 are not done.
+* Release 1.0 is not done.
 
 ## Running it
 
@@ -168,5 +170,5 @@ gives their versions and which of them runs each step.
 | mk/, tools/ | make rules; tools/ holds all that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | scripts/ | the project's own checks of the routed design |
-| doc/ | specification, interface, design review, budgets and flow guide |
+| doc/ | specification, interface, design review, budgets, flow guide and integration notes |
 | runs/ | run table and records |
