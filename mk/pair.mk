@@ -38,9 +38,9 @@ pair-route-picture: $(PAIR_BUILD)/route.png
 
 # Synthesis
 $(PAIR_BUILD)/synth.sum: FORCE
-	@$(STAMP) $@ $(PAIR_SYNTH_SCRIPTS) $(PAIR_RTL) $(PAIR_SDC) --text "$(PAIR_TOP)"
+	@$(STAMP) $@ $(PAIR_SYNTH_SCRIPTS) $(PAIR_RTL) $(PAIR_SDC) flow/common/cell_counts.py --text "$(PAIR_TOP)"
 
-$(PAIR_BUILD)/synth.v: $(PAIR_BUILD)/synth.sum flow/common/cell_counts.py
+$(PAIR_BUILD)/synth.v: $(PAIR_BUILD)/synth.sum
 	mkdir -p $(PAIR_BUILD)/synth
 	SYNTH_DIR=$(PAIR_BUILD)/synth SYNTH_TOP=$(PAIR_TOP) SYNTH_RTL="$(PAIR_RTL)" SYNTH_SDC=$(PAIR_SDC) \
 	  SYNTH_THREADS=$(PAIR_THREADS) SYNTH_NETLIST=$@.new $(PAIR_PIN) $(PAIR_SYNTH) 2>&1 | tee $(PAIR_BUILD)/synth.log
@@ -86,7 +86,7 @@ $(PAIR_BUILD)/place.odb: $(PAIR_BUILD)/place.sum
 # Output buffers, clock tree, hold repair
 $(PAIR_BUILD)/cts.sum: $(PAIR_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl \
-	  flow/pair/shift_mode.tcl flow/pair/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl flow/common/ring_clock_delay.tcl \
+	  flow/pair/shift_mode.tcl flow/pair/cts.tcl flow/common/memory_clock.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl flow/common/ring_clock_delay.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PAIR_HOOKS) tools/flow.mk tools/flow_route.mk
 
 $(PAIR_BUILD)/cts.odb: $(PAIR_BUILD)/cts.sum

@@ -53,9 +53,9 @@ $(TOP_VIEWS)/port_pair.lef: $(TOP_VIEWS)/views.sum
 
 # Synthesis with the partition as a black box
 $(TOP_BUILD)/synth.sum: $(TOP_VIEWS)/port_pair.lef FORCE
-	@$(STAMP) $@ $(TOP_SYNTH_SCRIPTS) $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_VIEWS)/port_pair_slow.lib) --text "$(TOP_TOP)"
+	@$(STAMP) $@ $(TOP_SYNTH_SCRIPTS) $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_VIEWS)/port_pair_slow.lib) flow/common/cell_counts.py --text "$(TOP_TOP)"
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum $(TOP_VIEWS)/port_pair.lef flow/common/cell_counts.py
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum $(TOP_VIEWS)/port_pair.lef
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_SYNTH_DIR=$(TOP_BUILD)/synth TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) \
 	  TOP_PARTITION_LIB=$(TOP_VIEWS)/port_pair_slow.lib TOP_NETLIST_OUT=$@.new \
@@ -107,7 +107,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/common/picture.tcl
 # Clock tree with the banks on the register tree, setup and hold repair
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/cts.tcl \
-	  flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl \
+	  flow/common/memory_clock.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(TOP_HOOKS) tools/flow_top.mk
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum

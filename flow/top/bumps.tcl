@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set sources {}
 foreach net_name {VDD VSS} {
@@ -26,18 +27,46 @@ foreach net_name {VDD VSS} {
   if {[llength $straps] > 1} {
     set every [expr {max(1, int(($bump_pitch + 1e-3) / ([lindex $straps 1] - [lindex $straps 0])))}]
   }
+
+  # Keep every pad on the die, and centre the columns
+  set inside {}
+  foreach x $straps {
+    if {$x >= $bump_pad / 2.0 && $x <= $die_width - $bump_pad / 2.0} {
+      lappend inside $x
+    }
+  }
   set columns {}
-  for {set i 0} {$i < [llength $straps]} {incr i $every} {
-    lappend columns [lindex $straps $i]
+  set best {}
+  for {set start 0} {$start < min($every, [llength $inside])} {incr start} {
+    set candidate {}
+    for {set i $start} {$i < [llength $inside]} {incr i $every} {
+      lappend candidate [lindex $inside $i]
+    }
+    set offset [expr {abs([lindex $candidate 0] - ($die_width - [lindex $candidate end]))}]
+    set score [list [llength $candidate] [expr {-$offset}]]
+    if {$best eq "" || [lindex $score 0] > [lindex $best 0]
+        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])} {
+      set best $score
+      set columns $candidate
+    }
+  }
+  if {[llength $columns] == 0} {
+    error "bumps: no $net_name strap leaves room for a pad on the die"
   }
 
-  # Stagger the rows of the two rails by half a pitch
-  set first_y [expr {$net_name eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
+  # Stagger the rows of the two rails by half a pitch, and centre the rows on the die
+  set rows [expr {int(($die_height - $bump_pad) / ($bump_pitch / 2.0)) + 1}]
+  set first_y [expr {($die_height - ($rows - 1) * $bump_pitch / 2.0) / 2.0}]
+  if {$net_name eq "VSS"} {
+    set first_y [expr {$first_y + $bump_pitch / 2.0}]
+  }
 
   # Spread each pad's points along the strap under it
+  # A row goes in only where the whole pad lies on the die.
+  set last_y [expr {$die_height - $bump_pad / 2.0}]
   set points {}
   foreach x $columns {
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set y $first_y} {$y <= $last_y} {set y [expr {$y + $bump_pitch}]} {
       for {set i 0} {$i < $bump_points} {incr i} {
         set offset [expr {($i - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
@@ -50,7 +79,7 @@ foreach net_name {VDD VSS} {
   set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
   set handle [open $build_dir/bumps_$net_name.vsrc w]
   foreach x $columns {
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set y $first_y} {$y <= $last_y} {set y [expr {$y + $bump_pitch}]} {
       puts $handle [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
     }
   }

@@ -39,71 +39,10 @@ puts "cts: building the clock trees"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# Find the leaf nets below a clock net that no further gate lies on
-proc ungated_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Find the driver of a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Hang each bank on the nearest leaf of its register tree, behind a buffer of its own
-# The banks sit behind their buffer's clock gate, so the leaves are sought below that gate's net.
-foreach {pin root} $memory_pins {
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [ungated_leaves $root] {
-    set driver [net_driver $leaf]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    set best $root
-  }
-  $pin connect $best
-  set name [[$pin getInst] getName]
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins -of_objects [get_cells $name] -filter "name == clk"] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name memory_clock -net_name memory_clock
-  puts [format "cts: %s clk on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
-}
+# Hang each memory on its register tree
+source flow/common/memory_clock.tcl
+estimate_parasitics -placement
+hang_memories $memory_pins fast clk
 
 # Stitch the scan chains again by clock leaf
 source flow/common/scan_reorder.tcl

@@ -11,14 +11,19 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set memory_clock_buffer BUFx4f_ASAP7_75t_L
+# Each memory's own clock buffer takes about this much at the fast corner, and the memory is clocked this much
+# ahead of the registers below its root. Each um from the tapped net counts as this many ps against the choice.
+set memory_clock_delay 20
+set memory_clock_lead 20
+set memory_clock_distance_weight 0.2
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
 # Fast-corner time of each partition's ring_clk pin after its clk pin, midway in the window its shift paths allow
 set partition_ring_offset 30
 
 # Hold repair
-# The banks' inputs need about 50 ps of hold besides, which the stages put on their clock pins.
+# The banks have a typical view only, so their inputs keep 10 ps more, put on their clock pins.
 set hold_margin 5
-set memory_hold_margin 50
+set memory_hold_margin 10
 # The kit's delay cells, which the placement's cell list bars with all *xp* cells
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 # Extra hold on the ring inputs, for flat timing's earlier reference
