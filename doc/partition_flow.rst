@@ -161,15 +161,18 @@ in ``place``, so that the placed database that CI and the top's views read stays
 
 Clock tree. Clock wires are estimated on M5. The tree is built from BUFx4f to BUFx12f with a BUFx12f root and a
 skew bound of 30 ps. The memories' clock pins are taken off the clock before the tree is built, since the tree
-builder would give them a tree of their own ahead of the registers, and are then hung on the nearest ungated leaf
-of the register tree, each behind a BUFx4f of its own. After the tree the SDC is read again with
+builder would give them a tree of their own ahead of the registers. Each is then hung behind a BUFx4f of its own
+on the net below its root that clocks it about 20 ps ahead of the mean of the registers below that root, at the
+fast corner. Hung on the nearest leaf, a bank came up to 75 ps after the registers that drive its write data, and
+each of those inputs took four or five delay cells to meet the bank's 50 ps of hold. After the tree the SDC is read again with
 ``::clock_tree_built`` set, so that port budgets count from the mean clock arrival.
 
 Repair. Setup is repaired at the slow corner and hold at both. The stages after ``place`` load the shift SDC
 as a second mode at both corners (``flow/pair/shift_mode.tcl``), since shift times ``clk`` and ``ring_clk``
 together and its hold ends (the ring node's crossings and the chains' passes between the trees) are false in the
-functional mode. Hold repair keeps a margin of 5 ps everywhere and 50 ps more at the memories' inputs (as
-uncertainty on their clock pins while hold is repaired), with the kit's HB delay cells allowed. Hold repair is followed by repair of slew: hold buffers on the tables' shared write data drive both
+functional mode. Hold repair keeps a margin of 5 ps everywhere and 10 ps more at the memories' inputs (as
+uncertainty on their clock pins while hold is repaired), because the memories have a typical view only, with the
+kit's HB delay cells allowed. Hold repair is followed by repair of slew: hold buffers on the tables' shared write data drive both
 tables, 60 um apart. The global route stage repairs setup and hold again on the routes, and the route stage
 hold once more on the extracted wires, routing the changed nets again.
 

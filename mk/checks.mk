@@ -3,6 +3,8 @@
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 3600
+# Set to 1 for the slack through every boundary pin, which the rebudget reads
+FLAT_PIN_SLACKS ?= 0
 SCAN_SHIFT_SIMULATOR ?= verilator
 CHECKS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TYPICAL_LIBS = $(foreach threshold,LVT SLVT,$(foreach group,AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz \
@@ -87,7 +89,7 @@ flat-timing-$(1): $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	  FLAT_CORNER=$(word 3,$(subst -, ,$(1))) FLAT_SDC=constraints/ramie_xsw.$(word 1,$(subst -, ,$(1))).sdc \
 	  FLAT_NETLISTS="$(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_TOP_SPEF) \
 	  FLAT_INSTANCES="$$(CHECKS_INSTANCES)" FLAT_INSTANCE_SPEF=$$(CHECKS_PAIR_SPEF) \
-	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing timeout $(CHECKS_TIMEOUT) \
+	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing FLAT_PIN_SLACKS=$(FLAT_PIN_SLACKS) timeout $(CHECKS_TIMEOUT) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep --line-buffered -v '^Warning 1212' \
 	  | tee $(CHECKS_BUILD)/flat_timing_$(1).log
 	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_$(1).log)
@@ -97,7 +99,7 @@ flat-timing-pair-$(1): $(CHECKS_PAIR_NETLIST)
 	FLAT_TOP=port_pair FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CHECK=$(word 2,$(subst -, ,$(1))) \
 	  FLAT_CORNER=$(word 3,$(subst -, ,$(1))) FLAT_SDC=constraints/port_pair.$(word 1,$(subst -, ,$(1))).sdc \
 	  FLAT_NETLISTS="$(CHECKS_PAIR_NETLIST)" FLAT_SPEF=$$(CHECKS_PAIR_SPEF) \
-	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing_pair timeout $(CHECKS_TIMEOUT) \
+	  FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing_pair FLAT_PIN_SLACKS=$(FLAT_PIN_SLACKS) timeout $(CHECKS_TIMEOUT) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | grep --line-buffered -v '^Warning 1212' \
 	  | tee $(CHECKS_BUILD)/flat_timing_pair_$(1).log
 	@$(call FLAT_JUDGE,$(CHECKS_BUILD)/flat_timing_pair_$(1).log)

@@ -235,6 +235,39 @@ foreach instance $boundaries {
 }
 close $handle
 
+# Write the slack through each boundary pin
+# The slack through a pin is its required time less its arrival, so the difference between the same pin's slack
+# here and in the partition alone is what the top adds to the partition's budget at that pin.
+# It takes about a second a pin across both levels, so it runs only when FLAT_PIN_SLACKS is 1.
+if {[env_or FLAT_PIN_SLACKS 0]} {
+  set handle [open $report_dir/${name}_pins.csv w]
+  puts $handle "boundary,pin,direction,slack_ps"
+  set pin_count 0
+  foreach instance $boundaries {
+    foreach group $port_groups {
+      if {$instance eq ""} {
+        set pins [get_ports -quiet $group]
+      } else {
+        set pins [get_pins -quiet $instance/$group]
+      }
+      foreach pin $pins {
+        set direction [get_property $pin direction]
+        set ends [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+        if {[llength $ends]} {
+          set slack [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+        } else {
+          set slack none
+        }
+        set port [get_property $pin name]
+        puts $handle "[expr {$instance eq {} ? $top : $instance}],$port,$direction,$slack"
+        incr pin_count
+      }
+    }
+  }
+  close $handle
+  say "$name: slack through $pin_count boundary pins in $report_dir/${name}_pins.csv"
+}
+
 # Judge the run
 set seconds [expr {[clock seconds] - $start}]
 if {$unannotated > 0} {
