@@ -112,3 +112,16 @@ flat-timing: $(FLAT_RUNS:%=flat-timing-%)
 
 # The same script on the partition alone, with its own constraints
 flat-timing-pair: $(FLAT_RUNS:%=flat-timing-pair-%)
+
+# Partition budgets from flat timing
+# The slack through every boundary pin, across both levels and in the partition alone, gives the top's share at each
+# pin. Each run's table proposes one budget for each delay line of the partition's SDC.
+.PHONY: rebudget
+rebudget:
+	$(MAKE) --no-print-directory flat-timing flat-timing-pair FLAT_PIN_SLACKS=1
+	for run in $(FLAT_RUNS); do \
+	  set -- $$(echo $$run | tr - ' '); \
+	  python3 scripts/rebudget.py --sdc constraints/port_pair.$$1.sdc --check $$2 \
+	    --alone $(CHECKS_BUILD)/flat_timing_pair/$$1_$$3_$$2_pins.csv --flat $(CHECKS_BUILD)/flat_timing/$$1_$$3_$$2_pins.csv \
+	    --csv $(CHECKS_BUILD)/rebudget_$$run.csv || exit 1; \
+	done
