@@ -5,7 +5,7 @@ SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BUILD_STEPS = signoff-pair-layout signoff-top-layout
 SIGNOFF_RUN_STEPS = signoff-run-port-pair signoff-run-ramie-xsw
-SIGNOFF_CHECK_STEPS = scan-shift flat-timing flat-timing-pair idle-power netlist-figures level-report
+SIGNOFF_CHECK_STEPS = flat-timing-pair scan-shift-pair flat-timing scan-shift-top idle-power netlist-figures level-report
 SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff signoff-pair-layout signoff-top-layout signoff-run-port-pair signoff-run-ramie-xsw
@@ -27,28 +27,38 @@ signoff-run-ramie-xsw:
 	  -D pair_report=$(SIGNOFF_OUT)/port_pair/report.json
 
 # Build the layouts, then run sign-off beside the project's checks, and fail at the end if any step failed
-# Every step runs alone, because the top's sign-off run needs most of the memory: beside the checks it was once
-# stopped by the kernel for want of it. Once a layout fails to build, every later step is marked failed unrun.
+# The partition's layout comes first. Then the top's layout, the partition's sign-off run and the partition's own
+# checks run side by side, and then the top's sign-off run beside the checks across both levels, one after another.
+# The top's run needs about 15 GB: once it was stopped by the kernel for want of memory beside four flat timing
+# sessions and a gate-level bench build, so flat timing runs two sessions at a time. Once a layout fails to build,
+# every later step is marked failed unrun.
+SIGNOFF_FLAT_JOBS ?= 2
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run() { \
+	  step=$$1; shift; \
 	  start=$$(date +%s); \
 	  if [ -f $(SIGNOFF_LOGS)/stopped ]; then \
-	    echo "not run: a layout failed to build" > $(SIGNOFF_LOGS)/$$1.log; \
-	    echo FAILED > $(SIGNOFF_LOGS)/$$1.result; \
-	    echo "signoff: $$1 not run"; \
+	    echo "not run: a layout failed to build" > $(SIGNOFF_LOGS)/$$step.log; \
+	    echo FAILED > $(SIGNOFF_LOGS)/$$step.result; \
+	    echo "signoff: $$step not run"; \
 	    return; \
 	  fi; \
-	  echo "signoff: $$1 starts"; \
-	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
-	  echo $$result > $(SIGNOFF_LOGS)/$$1.result; \
-	  echo "signoff: $$1 $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "signoff: $$step starts"; \
+	  if $(MAKE) --no-print-directory "$$@" $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo $$result > $(SIGNOFF_LOGS)/$$step.result; \
+	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	}; \
-	for step in $(SIGNOFF_BUILD_STEPS); do \
-	  run $$step; \
-	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.result)" = passed ] || touch $(SIGNOFF_LOGS)/stopped; \
-	done; \
-	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS); do run $$step; done; \
+	built() { [ "$$(cat $(SIGNOFF_LOGS)/$$1.result)" = passed ] || touch $(SIGNOFF_LOGS)/stopped; }; \
+	run signoff-pair-layout; built signoff-pair-layout; \
+	{ run signoff-top-layout; built signoff-top-layout; } & \
+	run signoff-run-port-pair & \
+	{ run flat-timing-pair -j $(SIGNOFF_FLAT_JOBS); run scan-shift-pair; } & \
+	wait; \
+	run signoff-run-ramie-xsw & \
+	{ run flat-timing -j $(SIGNOFF_FLAT_JOBS); run scan-shift-top; run idle-power; run netlist-figures; run level-report; } & \
+	wait; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
