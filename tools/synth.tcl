@@ -34,7 +34,12 @@ set_register_policy keep
 set_keep_registers
 
 # Gate register banks with ICGx1
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# SYNTH_GATE_MIN_BITS sets the fewest registers that an inferred gate may drive, for trials only.
+if {[info exists ::env(SYNTH_GATE_MIN_BITS)]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_MIN_BITS)
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
 
 # Read the design
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
