@@ -237,8 +237,44 @@ close $handle
 
 # Write the slack through each boundary pin
 # The slack through a pin is its required time less its arrival, so the difference between the same pin's slack
-# here and in the partition alone is what the top adds to the partition's budget at that pin.
-# It takes about a second a pin across both levels, so it runs only when FLAT_PIN_SLACKS is 1.
+# here and in the partition alone is what the top adds to the partition's budget at that pin. A partition pin is
+# no timing node, so its slack is read at the loads of its net: inside the partition for an input, outside it for an
+# output. Only paths through the pin reach those loads.
+proc boundary_loads {pin instance} {
+  set name [get_property $pin name]
+  if {[get_property $pin direction] eq "input"} {
+    set nets [get_nets -quiet [string map {[ \\[ ] \\]} $instance/$name]]
+    set inside 1
+  } else {
+    set nets [get_nets -quiet -of_objects $pin]
+    set inside 0
+  }
+  set loads {}
+  foreach net $nets {
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} {
+        continue
+      }
+      if {[string match "$instance/*" [get_full_name $load]] == $inside} {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+proc pin_slack {pin instance delay} {
+  set objects [expr {$instance eq "" ? [list $pin] : [boundary_loads $pin $instance]}]
+  set worst ""
+  foreach object $objects {
+    set slack [get_property $object slack_$delay]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
 if {[env_or FLAT_PIN_SLACKS 0]} {
   set handle [open $report_dir/${name}_pins.csv w]
   puts $handle "boundary,pin,direction,slack_ps"
@@ -251,15 +287,8 @@ if {[env_or FLAT_PIN_SLACKS 0]} {
         set pins [get_pins -quiet $instance/$group]
       }
       foreach pin $pins {
-        set direction [get_property $pin direction]
-        set ends [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
-        if {[llength $ends]} {
-          set slack [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
-        } else {
-          set slack none
-        }
-        set port [get_property $pin name]
-        puts $handle "[expr {$instance eq {} ? $top : $instance}],$port,$direction,$slack"
+        set slack [pin_slack $pin $instance $delay]
+        puts $handle "[expr {$instance eq {} ? $top : $instance}],[get_property $pin name],[get_property $pin direction],$slack"
         incr pin_count
       }
     }
