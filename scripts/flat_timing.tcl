@@ -243,7 +243,7 @@ close $handle
 proc boundary_loads {pin instance} {
   set name [get_property $pin name]
   if {[get_property $pin direction] eq "input"} {
-    set nets [get_nets -quiet [string map {[ \\[ ] \\]} $instance/$name]]
+    set nets [get_nets -quiet $instance/$name]
     set inside 1
   } else {
     set nets [get_nets -quiet -of_objects $pin]
