@@ -103,13 +103,6 @@ scheme = "qualified"
 from = ["*u_ring_node.access_write*", "*u_ring_node.access_addr*", "*u_ring_node.access_wdata*", "*u_ring_node.core_error*", "*u_ring_node.core_rdata*"]
 reason = "held while the request or the acknowledge crosses, and taken only once its synchronized copy is high"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ring_node.*"]
-to = ["scan_out*"]
-reason = "a scan chain that ends on a ring node flop drives its scan output, which is read only in shift mode, where the tester drives both clocks in phase; in func the pin carries no function"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -62,13 +62,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each taken by a two-flop synchronizer in reset_sync before it is used"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_pair*.scan_out*", "u_reset_sync.g_pair[0].u_ring_pipe.reset_out_n"]
-to = ["scan_out*"]
-reason = "a scan chain that ends on a ring_clk flop (chain 7 of each partition, and the top chain through the ring reset pipe) drives its scan output, which is read only in shift mode, where the tester drives both clocks in phase; in func the pin carries no function"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
