@@ -17,8 +17,10 @@ set memory_clock_delay 20
 set memory_clock_lead 20
 set memory_clock_distance_weight 0.2
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
-# Fast-corner time of each partition's ring_clk pin after its clk pin, midway in the window its shift paths allow
-set partition_ring_offset 30
+# Fast-corner time of each partition's ring_clk pin after its clk pin, midway in the window its shift paths allow.
+# Alone, the partition's shift hold allows its ring_clk pin 67.7 ps before to 28.7 ps after its clk pin, and the
+# derates on the top's trees above the pins take about 19 ps off each end.
+set partition_ring_offset -20
 
 # Hold repair
 # The banks have a typical view only, so their inputs keep 10 ps more, put on their clock pins.
