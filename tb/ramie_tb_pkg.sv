@@ -355,6 +355,7 @@ package ramie_tb_pkg;
     int delivered_total = 0;
     int dropped_total = 0;
     int latency_pair [ADAPTERS][ADAPTERS];
+    int awake_latency [ADAPTERS][ADAPTERS];
     packet_fifo header_log;
 
     // Core reset control
@@ -1241,6 +1242,7 @@ package ramie_tb_pkg;
           queue_packet(p);
           wait_delivered(p);
           $display("[%0d] latency %s -> %s: %0d cycles", cycle, name_of[a], name_of[e], p.latency);
+          awake_latency[a][e] = p.latency;
           if (p.latency > worst) worst = p.latency;
           step(8);
         end
@@ -1278,6 +1280,12 @@ package ramie_tb_pkg;
           if (from_valid > AFTER_IDLE_LATENCY_LIMIT)
             fail($sformatf("%s -> %s after idle: first beat %0d cycles after rx_valid, limit %0d", name_of[a],
                            name_of[e], from_valid, AFTER_IDLE_LATENCY_LIMIT));
+
+          // Sleep adds the ingress wake ahead of the handshake and nothing behind it
+          if (p.latency != awake_latency[a][e] || from_valid != p.latency + 1)
+            fail($sformatf("%s -> %s after idle: first beat %0d cycles after the handshake and %0d after rx_valid, expected %0d and %0d",
+                           name_of[a], name_of[e], p.latency, from_valid, awake_latency[a][e],
+                           awake_latency[a][e] + 1));
           counts.push_back(from_valid);
         end
       foreach (counts[i]) if (counts[i] > worst) worst = counts[i];
