@@ -2269,6 +2269,30 @@ package ramie_tb_pkg;
       drain();
       check_counters({a, e1});
       check_path_credits();
+      paths_to_own_adapter();
+    endtask
+
+    // Every adapter sends to its own egress, beside a path into that egress from an adapter with nothing else to send
+    // Two ingresses stream 256-byte packets into one egress, so the packets wait in the banks, and each packet on
+    // the own path sends its end notice with 16 beats still to come while the other ingress waits for the egress.
+    task paths_to_own_adapter();
+      $display("[%0d] path_moves: every adapter sends to itself, and the adapter four away to it", cycle);
+      for (int a = 0; a < ADAPTERS; a++) begin
+        plan_path(a, 60, a, 60, 5, 0, 1, 4, 4);
+        plan_path(a, 61, (a + 4) % ADAPTERS, 61, 6, 0, 1, 4, 4);
+      end
+      configure_paths();
+
+      // Own paths of one half and the paths into it from the other half, then the other way round
+      for (int half = 0; half < 2; half++) begin
+        foreach (paths[i])
+          if (paths[i].hop inside {60, 61} && paths[i].egress / 4 == half)
+            set_auto(paths[i].ingress, single(paths[i].hop), 256, 256);
+        step(400);
+        drain();
+      end
+      check_path_credits();
+      check_spine_empty();
     endtask
 
     task test_random();
