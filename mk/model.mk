@@ -6,9 +6,9 @@ MODEL_THREADS ?= 2
 # The allocator model with its sleep state took 626 s on one thread
 MODEL_TIMEOUT ?= 900
 
-.PHONY: model model-murphi model-reference $(MODEL_NAMES:%=model-%)
+.PHONY: model model-murphi model-reference model-proofs $(MODEL_NAMES:%=model-%)
 
-model: model-murphi model-reference
+model: model-murphi model-reference model-proofs
 
 model-murphi: $(MODEL_NAMES:%=model-%)
 
@@ -33,3 +33,26 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
 model-reference:
 	@echo "model: running the reference model cases"
 	python3 model/test_ramie_model.py
+
+# Prove that a drawn mutant cannot reach an output
+# Each proof has a broken variant with a change that does reach one, and that variant must fail with a trace.
+MODEL_PROOFS = packet_beats
+
+.PHONY: $(MODEL_PROOFS:%=model-proof-%)
+
+model-proofs: $(MODEL_PROOFS:%=model-proof-%)
+
+$(MODEL_PROOFS:%=model-proof-%): model-proof-%: model/%.sby
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model: proving $*"
+	@rm -rf $(MODEL_BUILD)/$*_proof $(MODEL_BUILD)/$*_broken
+	@timeout $(MODEL_TIMEOUT) sby -f $< -d $(MODEL_BUILD)/$*_proof proof > $(MODEL_BUILD)/$*_proof.log 2>&1; \
+	if ! grep -q 'DONE (PASS' $(MODEL_BUILD)/$*_proof.log; then \
+	  tail -n 20 $(MODEL_BUILD)/$*_proof.log; echo "model: $* proof FAILED (log $(MODEL_BUILD)/$*_proof.log)"; exit 1; \
+	fi
+	@echo "model: $* proved by induction (log $(MODEL_BUILD)/$*_proof.log)"
+	@timeout $(MODEL_TIMEOUT) sby -f $< -d $(MODEL_BUILD)/$*_broken broken > $(MODEL_BUILD)/$*_broken.log 2>&1; \
+	if ! grep -q 'DONE (FAIL' $(MODEL_BUILD)/$*_broken.log; then \
+	  tail -n 20 $(MODEL_BUILD)/$*_broken.log; echo "model: $* broken variant did not fail (log $(MODEL_BUILD)/$*_broken.log)"; exit 1; \
+	fi
+	@echo "model: $* broken variant fails, $$(grep -o 'failed assertion.*' $(MODEL_BUILD)/$*_broken.log | head -1)"
