@@ -2469,7 +2469,37 @@ package ramie_tb_pkg;
       step(200);
       drain();
       check_counters({0, 2, 3, 5, 6});
+      resets_behind_headers();
       resets_while_asleep();
+    endtask
+
+    // Core resets while usb3 streams one-beat packets, at six offsets from the start of the stream
+    // The adapters keep offering beats for 8 cycles after rst_n falls, so a header sits in usb3's lookup register
+    // when the reset reaches it. Afterwards no path of usb3 may hold a packet, the spine must be empty and the path
+    // must pass packets with its full credits again.
+    task resets_behind_headers();
+      $display("[%0d] resets: core resets behind a stream of one-beat headers from %s", cycle, name_of[3]);
+      for (int offset = 1; offset <= 6; offset++) begin
+        ring_access batch[$];
+        plan_path(3, 20, 0, 20, 5, 0, 1, 24, 8);
+        configure_paths();
+        set_auto(3, single(20), 0, 0);
+        step(offset);
+        quiet_lag = 8;
+        request_core_reset(core_reset_minimum());
+        wait_core_ready();
+        quiet_lag = 0;
+        step(8);
+        for (int s = 0; s < PATH_SLOTS; s++) batch.push_back(ring_read(TOP_HOP, path_status_address(3, s)));
+        ring_run(batch);
+        foreach (batch[s]) expect_read(batch[s], 32'h0);
+        check_spine_empty();
+        plan_path(3, 20, 0, 20, 5, 0, 1, 24, 8);
+        configure_paths();
+        for (int i = 0; i < 3; i++) queue_packet(make_packet(3, 20, pick(0, 256)));
+        drain();
+        check_path_credits();
+      end
     endtask
 
     // Configure one path after a core reset and pass packets on it
