@@ -33,3 +33,4 @@ top-route-05,ramie_xsw,detailed route (failed),faa2e7e + trial grid,4.9,0.0,6.5,
 pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,51063,root clock gates at the new outline (215.1 x 123.1 um); shift hold -44.6 ps slow and -25.8 ps fast from the tree on; 3,284 hold buffers at the tree
 top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree
 pair-route-04,port_pair,detailed route,773c296 + chain order,101.4,0.0,9.7,0,0,25250.2,9846.3,50615,root clock gates with the ring flops after the first core flop of chain 0: shift hold +27.3/+9.7 ps (was -44.6/-25.8 ps with chains starting on ring flops)
+mutants-02,ramie_xsw,testbench mutants,37b4154,,,,,,,,,"sign-off mutants: 28 of 30 and 17 of 20 caught (27 and 16 at 79aaf9e); survivors 6, 11, 95, 99 and 104 cannot reach an output under the interface rules, 95 proved by induction"
