@@ -355,6 +355,7 @@ package ramie_tb_pkg;
     int delivered_total = 0;
     int dropped_total = 0;
     int latency_pair [ADAPTERS][ADAPTERS];
+    int awake_latency [ADAPTERS][ADAPTERS];
     packet_fifo header_log;
 
     // Core reset control
@@ -1241,6 +1242,7 @@ package ramie_tb_pkg;
           queue_packet(p);
           wait_delivered(p);
           $display("[%0d] latency %s -> %s: %0d cycles", cycle, name_of[a], name_of[e], p.latency);
+          awake_latency[a][e] = p.latency;
           if (p.latency > worst) worst = p.latency;
           step(8);
         end
@@ -1278,6 +1280,12 @@ package ramie_tb_pkg;
           if (from_valid > AFTER_IDLE_LATENCY_LIMIT)
             fail($sformatf("%s -> %s after idle: first beat %0d cycles after rx_valid, limit %0d", name_of[a],
                            name_of[e], from_valid, AFTER_IDLE_LATENCY_LIMIT));
+
+          // Sleep adds the ingress wake ahead of the handshake and nothing behind it
+          if (p.latency != awake_latency[a][e] || from_valid != p.latency + 1)
+            fail($sformatf("%s -> %s after idle: first beat %0d cycles after the handshake and %0d after rx_valid, expected %0d and %0d",
+                           name_of[a], name_of[e], p.latency, from_valid, awake_latency[a][e],
+                           awake_latency[a][e] + 1));
           counts.push_back(from_valid);
         end
       foreach (counts[i]) if (counts[i] > worst) worst = counts[i];
@@ -2261,6 +2269,30 @@ package ramie_tb_pkg;
       drain();
       check_counters({a, e1});
       check_path_credits();
+      paths_to_own_adapter();
+    endtask
+
+    // Every adapter sends to its own egress, beside a path into that egress from an adapter with nothing else to send
+    // Two ingresses stream 256-byte packets into one egress, so the packets wait in the banks, and each packet on
+    // the own path sends its end notice with 16 beats still to come while the other ingress waits for the egress.
+    task paths_to_own_adapter();
+      $display("[%0d] path_moves: every adapter sends to itself, and the adapter four away to it", cycle);
+      for (int a = 0; a < ADAPTERS; a++) begin
+        plan_path(a, 60, a, 60, 5, 0, 1, 4, 4);
+        plan_path(a, 61, (a + 4) % ADAPTERS, 61, 6, 0, 1, 4, 4);
+      end
+      configure_paths();
+
+      // Own paths of one half and the paths into it from the other half, then the other way round
+      for (int half = 0; half < 2; half++) begin
+        foreach (paths[i])
+          if (paths[i].hop inside {60, 61} && paths[i].egress / 4 == half)
+            set_auto(paths[i].ingress, single(paths[i].hop), 256, 256);
+        step(400);
+        drain();
+      end
+      check_path_credits();
+      check_spine_empty();
     endtask
 
     task test_random();
@@ -2437,7 +2469,37 @@ package ramie_tb_pkg;
       step(200);
       drain();
       check_counters({0, 2, 3, 5, 6});
+      resets_behind_headers();
       resets_while_asleep();
+    endtask
+
+    // Core resets while usb3 streams one-beat packets, at six offsets from the start of the stream
+    // The adapters keep offering beats for 8 cycles after rst_n falls, so a header sits in usb3's lookup register
+    // when the reset reaches it. Afterwards no path of usb3 may hold a packet, the spine must be empty and the path
+    // must pass packets with its full credits again.
+    task resets_behind_headers();
+      $display("[%0d] resets: core resets behind a stream of one-beat headers from %s", cycle, name_of[3]);
+      for (int offset = 1; offset <= 6; offset++) begin
+        ring_access batch[$];
+        plan_path(3, 20, 0, 20, 5, 0, 1, 24, 8);
+        configure_paths();
+        set_auto(3, single(20), 0, 0);
+        step(offset);
+        quiet_lag = 8;
+        request_core_reset(core_reset_minimum());
+        wait_core_ready();
+        quiet_lag = 0;
+        step(8);
+        for (int s = 0; s < PATH_SLOTS; s++) batch.push_back(ring_read(TOP_HOP, path_status_address(3, s)));
+        ring_run(batch);
+        foreach (batch[s]) expect_read(batch[s], 32'h0);
+        check_spine_empty();
+        plan_path(3, 20, 0, 20, 5, 0, 1, 24, 8);
+        configure_paths();
+        for (int i = 0; i < 3; i++) queue_packet(make_packet(3, 20, pick(0, 256)));
+        drain();
+        check_path_credits();
+      end
     endtask
 
     // Configure one path after a core reset and pass packets on it
