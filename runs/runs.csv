@@ -34,39 +34,4 @@ pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,5
 top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree
 pair-route-04,port_pair,detailed route,773c296 + chain order,101.4,0.0,9.7,0,0,25250.2,9846.3,50615,root clock gates with the ring flops after the first core flop of chain 0: shift hold +27.3/+9.7 ps (was -44.6/-25.8 ps with chains starting on ring flops)
 synth-02,port_pair,clock tree,4167b49 + SYNTH_GATE_MIN_BITS=8,75.1,0.0,5.3,,,25712.1,,50866,"trial: a floor of 8 registers per inferred gate gives 1,727 gates (2,258) and 2,064 tree buffers below the root gates (2,336) for 3.5% more cell area, which would take the die over its goal; not adopted"
-run,level,stage,commit,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cell_area_um2,cells,note
-pair-place-01,port_pair,detailed placement,3138314,160.4,0.0,-12.0,0.0986,,25709.3,9192.9,43899,first placement of the partition RTL; slow setup and fast hold with ideal clocks
-pair-place-02,port_pair,detailed placement,3099310 + plain global placement,168.3,0.0,-11.7,0.0983,,25709.3,9001.5,42609,global placement for wire length instead of timing-driven; kept
-top-place-01,ramie_xsw,detailed placement,a6d9ef9,-1076.9,-752254.2,-9.9,0.0997,,179448.8,19237.3,150835,first top placement; placement regions lost their flops at the scan swap and left the middle band empty
-top-place-02,ramie_xsw,timing repair (stopped),a6d9ef9 + regions after the swap,-1045.3,-1442432.6,,0.0971,,189032.4,,,band region holding the allocator and path state; stopped in setup repair; regions dropped
-top-place-03,ramie_xsw,detailed placement,5adb06f,-33.0,-63.8,-11.7,0.0983,,189032.4,16231.1,119554,no placement regions; only scan_in[7:6] to u_pair0 miss; slow setup and fast hold with ideal clocks
-top-place-04,ramie_xsw,detailed placement,55ad145,-22.8,-27.0,-13.1,0.0993,,189032.4,16481.8,111182,global placement for wire length instead of timing-driven; kept
-top-place-05,ramie_xsw,detailed placement,533bed2,-35.7,-422.6,-18.8,0.0995,,189032.4,14738.3,108015,M5 and M6 straps at 5.4 um for the 2% drop budget; allocator head selection now among the failing ends
-top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277.8,12031.7,76580,PATH_SLOTS = 8 with partition views from the rebuilt partition; every setup end met; allocator and path state at mid-height
-pair-cts-01,port_pair,clock tree,8c1176b,14.5,0.0,4.7,,,25082.3,9766.9,50455,port buffers and clock trees with the memories on the register tree behind their own buffers; hold repaired in the functional and shift modes; register spread 37.4 ps slow and 19.4 ps fast
-pair-groute-01,port_pair,global route,8c1176b,30.6,0.0,7.2,0,,25082.3,9859.7,52015,no overflow after five rerouting rounds without layer adjustment; bank address paths at -19.3 ps on the first routes repaired
-pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack, electrical and clocks pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
-top-cts-01,ramie_xsw,clock tree,75b8d7d,0.3,0.0,5.1,,,186277.8,12161.0,90542,partition views from the routed partition; partition clock pins lead the top's registers by 321-331 ps slow and 189-199 ps fast; banks on their gate's register tree; hold repaired in func and shift
-top-groute-01,ramie_xsw,global route,75b8d7d,32.2,0.0,5.0,0,,186277.8,12632.7,96894,no overflow after rerouting rounds; 6284 hold cells as the register tree reads 31 ps longer on the global routes
-top-route-01,ramie_xsw,detailed route,75b8d7d,57.0,0.0,5.2,0,4,186277.8,12679.0,97706,extracted; 4 M4 spacing markers between back-to-back banks that no route clears; shift hold +18.8/+5.2 ps
-top-route-02,ramie_xsw,detailed route,0c012e0,38.5,0.0,4.9,0,0,186277.8,12700.0,96677,extracted; banks 0.216 um apart; filled and merged to GDS with the partition's layout; partition clk pins lead the top's registers by 312-320 ps slow and 180-189 ps fast; shift hold +11.0/+4.9 ps
-top-cts-02,ramie_xsw,clock tree,3b39f4c,-25.0,-313.5,5.0,,,186277.8,12518.4,92020,each partition's ring_clk pin fed by its own buffer from the tree net that lands it nearest 30 ps after its clk pin (fast); offsets +29 to +64 ps fast; scan_out[7] from u_pair0 short of its 300 ps budget
-top-groute-02,ramie_xsw,global route,3b39f4c,40.1,0.0,5.1,0,,186277.8,12876.2,97558,no overflow after four extra rounds; scan_out[7] repaired; ring_clk offsets +17 to +49 ps fast
-top-route-03,ramie_xsw,detailed route,3b39f4c,44.4,0.0,5.3,0,0,186277.8,12919.0,98308,extracted; filled and merged to GDS; ring_clk pins +13 to +40 ps fast and +14 to +59 ps slow after the clk pins; shift hold +19.1/+5.3 ps; SLVT 10.2%
-top-cts-03,ramie_xsw,clock tree,c45235c,-24.9,-169.5,5.0,,,186277.8,12370.8,89917,ring inputs kept 60 ps more hold than the SDC asks; ring_clk feeds as in top-cts-02; scan_out[7] from u_pair0 short of its 300 ps budget
-top-groute-03,ramie_xsw,global route,c45235c,29.8,0.0,5.0,0,,186277.8,12494.8,92002,no overflow; scan_out[7] repaired
-top-route-04,ramie_xsw,detailed route,c45235c,52.4,0.0,5.1,0,0,186277.8,12680.3,95244,extracted; filled and merged to GDS; ring_clk pins +12 to +39 ps fast after the clk pins; shift hold +19.5/+5.1 ps; SLVT 10.5%; 6 threads
-flat-timing-03,ramie_xsw,flat timing,bba45e8,52.8,0.0,5.1,,,,,,top-route-04 with four copies of pair-route-01; func and shift at slow setup and fast hold all pass; shift hold +5.1 ps with the gated registers timed; partition alone +51.0/+8.7 ps
-coverage-01,both,coverage,74dddc6,,,,,,,,,sign-off coverage: lines 100% at both levels; branches 99.8% top and 99.7% partition; three exclusions with reasons
-netlist-figures-01,both,gate-level bench,6443178,,,,,,,,,workload and latency on the routed netlists of top-route-04 and pair-route-01: 7.372 beats per cycle and 18 cycles as on the RTL
-idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% of workload (32.1 of 114.7 mW typical) on top-route-04 with every clock gate closed
-levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
-scan-shift-03,ramie_xsw,scan shift,bba45e8,,,,,,,,,all 40 chains of top-route-04 with four copies of pair-route-01 flush after their flop counts
-signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,top-route-04: SIGNOFF FAIL; 26 checks pass incl. slack, clocks, drc, lvs, routing, levels, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry
-signoff-top-02,ramie_xsw,sign-off (size power ir),8f23f7e,,,,,,186277.8,12680.3,55367,top-route-04 with the corrected limits: size and power (214.3 mW) pass; drop from the bump points 3.09% VDD and 3.45% VSS at the partitions (limit 2%); the first run fed from the edge pins read 28.3%
-pair-route-02,port_pair,detailed route,af4f844 + 51b04c5,2.4,0.0,9.2,0,,25096.3,9685.8,49615,trial of the old RTL at the new outline; chains stitched again by clock leaf and the ring tree delayed to the core's: 3659 hold buffers at the tree (was 6070)
-top-route-05,ramie_xsw,detailed route (failed),faa2e7e + trial grid,4.9,0.0,6.5,0,373,173949.3,12626.3,97946,trial of the old RTL at the new outline (die 338.9 x 513.3 um): 373 router violations at the partitions' east edges and V6 cut spacing; shift hold -44.1 ps at global route
-pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,51063,root clock gates at the new outline (215.1 x 123.1 um); shift hold -44.6 ps slow and -25.8 ps fast from the tree on; 3,284 hold buffers at the tree
-top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree
-pair-route-04,port_pair,detailed route,773c296 + chain order,101.4,0.0,9.7,0,0,25250.2,9846.3,50615,root clock gates with the ring flops after the first core flop of chain 0: shift hold +27.3/+9.7 ps (was -44.6/-25.8 ps with chains starting on ring flops)
 mutants-02,ramie_xsw,testbench mutants,37b4154,,,,,,,,,"sign-off mutants: 28 of 30 and 17 of 20 caught (27 and 16 at 79aaf9e); survivors 6, 11, 95, 99 and 104 cannot reach an output under the interface rules, 95 proved by induction"
