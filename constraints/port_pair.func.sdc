@@ -44,15 +44,17 @@ set core_arrival [at_mean_arrival clk]
 set ring_arrival [at_mean_arrival ring_clk]
 
 # Lane adapter link, west edge
-set_input_delay {*}$core_arrival -max 510 [get_ports {lane_rx_valid lane_rx_last lane_rx_data* lane_tx_ready lane_tx_crd_valid lane_tx_crd_hopid*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {lane_rx_valid lane_rx_last lane_rx_data* lane_tx_ready lane_tx_crd_valid lane_tx_crd_hopid*}]
-set_output_delay {*}$core_arrival -max 510 [get_ports {lane_rx_ready lane_rx_crd_valid lane_rx_crd_hopid* lane_tx_valid lane_tx_last lane_tx_data*}]
+set_input_delay {*}$core_arrival -max 570 [get_ports {lane_rx_valid lane_rx_last lane_rx_data* lane_tx_ready lane_tx_crd_valid lane_tx_crd_hopid*}]
+set_input_delay {*}$core_arrival -min -15 [get_ports {lane_rx_valid lane_rx_last lane_rx_data* lane_tx_ready lane_tx_crd_valid lane_tx_crd_hopid*}]
+set_output_delay {*}$core_arrival -max 530 [get_ports {lane_rx_ready lane_rx_crd_valid lane_rx_crd_hopid* lane_tx_valid lane_tx_last lane_tx_data*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {lane_rx_ready lane_rx_crd_valid lane_rx_crd_hopid* lane_tx_valid lane_tx_last lane_tx_data*}]
+# The credit HopID takes 720 ps of the top, not 500 like the rest of the link (flat-timing-04).
+set_output_delay {*}$core_arrival -max 740 [get_ports lane_rx_crd_hopid*]
 
 # Protocol adapter link, west edge
-set_input_delay {*}$core_arrival -max 630 [get_ports {proto_rx_valid proto_rx_last proto_rx_data* proto_tx_ready proto_tx_crd_valid proto_tx_crd_hopid*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {proto_rx_valid proto_rx_last proto_rx_data* proto_tx_ready proto_tx_crd_valid proto_tx_crd_hopid*}]
-set_output_delay {*}$core_arrival -max 630 [get_ports {proto_rx_ready proto_rx_crd_valid proto_rx_crd_hopid* proto_tx_valid proto_tx_last proto_tx_data*}]
+set_input_delay {*}$core_arrival -max 690 [get_ports {proto_rx_valid proto_rx_last proto_rx_data* proto_tx_ready proto_tx_crd_valid proto_tx_crd_hopid*}]
+set_input_delay {*}$core_arrival -min -15 [get_ports {proto_rx_valid proto_rx_last proto_rx_data* proto_tx_ready proto_tx_crd_valid proto_tx_crd_hopid*}]
+set_output_delay {*}$core_arrival -max 875 [get_ports {proto_rx_ready proto_rx_crd_valid proto_rx_crd_hopid* proto_tx_valid proto_tx_last proto_tx_data*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {proto_rx_ready proto_rx_crd_valid proto_rx_crd_hopid* proto_tx_valid proto_tx_last proto_tx_data*}]
 
 # Spine interface and core reset, east edge
@@ -61,19 +63,21 @@ set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_* *_rx
 set_input_delay {*}$core_arrival -max 588 $spine_inputs
 set_input_delay {*}$core_arrival -min 0 $spine_inputs
 set_output_delay {*}$core_arrival -max 588 $spine_outputs
-set_output_delay {*}$core_arrival -min 0 $spine_outputs
+set_output_delay {*}$core_arrival -min -55 $spine_outputs
+# The crossbar valid lines take up to 840 ps of the top (flat-timing-04).
+set_output_delay {*}$core_arrival -max 860 [get_ports *_xbi_valid]
 
 # Configuration ring and its reset
 set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring_arrival -max 5000 $ring_inputs
+set_input_delay {*}$ring_arrival -max 5330 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
 # Scan pins are still in functional mode but must be timed. They take the top's budget plus the route from the
 # south edge of the die.
-set_input_delay {*}$core_arrival -max 750 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -max 800 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 750 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 770 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]

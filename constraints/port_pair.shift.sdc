@@ -31,10 +31,10 @@ set core_arrival [at_mean_arrival clk]
 set ring_arrival [at_mean_arrival ring_clk]
 
 # Adapter links, west edge
-set_input_delay {*}$core_arrival -max 5040 [get_ports {*_rx_valid *_rx_last *_rx_data* *_tx_ready *_tx_crd_valid *_tx_crd_hopid*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {*_rx_valid *_rx_last *_rx_data* *_tx_ready *_tx_crd_valid *_tx_crd_hopid*}]
-set_output_delay {*}$core_arrival -max 5040 [get_ports {*_rx_ready *_rx_crd_valid *_rx_crd_hopid* *_tx_valid *_tx_last *_tx_data*}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {*_rx_ready *_rx_crd_valid *_rx_crd_hopid* *_tx_valid *_tx_last *_tx_data*}]
+set_input_delay {*}$core_arrival -max 5110 [get_ports {*_rx_valid *_rx_last *_rx_data* *_tx_ready *_tx_crd_valid *_tx_crd_hopid*}]
+set_input_delay {*}$core_arrival -min -10 [get_ports {*_rx_valid *_rx_last *_rx_data* *_tx_ready *_tx_crd_valid *_tx_crd_hopid*}]
+set_output_delay {*}$core_arrival -max 5275 [get_ports {*_rx_ready *_rx_crd_valid *_rx_crd_hopid* *_tx_valid *_tx_last *_tx_data*}]
+set_output_delay {*}$core_arrival -min -5 [get_ports {*_rx_ready *_rx_crd_valid *_rx_crd_hopid* *_tx_valid *_tx_last *_tx_data*}]
 
 # Spine interface and core reset, east edge
 set spine_inputs [get_ports {*_grant_* *_egr_valid *_egr_data* *_egr_last *_egr_wake rst_n}]
@@ -42,20 +42,20 @@ set spine_outputs [get_ports {*_enq_* *_head_* *_xbi_* *_egr_ready *_ecrd_* *_rx
 set_input_delay {*}$core_arrival -max 5000 $spine_inputs
 set_input_delay {*}$core_arrival -min 0 $spine_inputs
 set_output_delay {*}$core_arrival -max 5000 $spine_outputs
-set_output_delay {*}$core_arrival -min 0 $spine_outputs
+set_output_delay {*}$core_arrival -min -50 $spine_outputs
 
 # Configuration ring and its reset
 set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring_arrival -max 5000 $ring_inputs
+set_input_delay {*}$ring_arrival -max 5310 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
 # The scan pins take the top's budget plus the route from the south edge of the die.
-set_input_delay {*}$core_arrival -max 5450 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -max 5510 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 5450 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 5460 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 set_input_delay {*}$core_arrival -max 5000 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]

@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--alone", required=True, help="pin slacks of the partition alone")
     parser.add_argument("--flat", required=True, help="pin slacks across both levels")
     parser.add_argument("--step", type=float, default=5.0, help="rounding of a new budget in ps")
+    parser.add_argument("--margin", type=float, default=20.0, help="margin beyond the top's share in ps")
     parser.add_argument("--csv", help="write the table here")
     args = parser.parse_args()
 
@@ -133,37 +134,39 @@ def main():
             share = value + flat_slack - alone_slack
         groups[(direction, label, value, period)].append((share, flat_slack, alone_slack, boundary, pin))
 
-    # Split each set's worst flat setup slack evenly between the levels
-    # Setup budgets move only where the flat slack is under a quarter of the period: elsewhere neither level is
-    # bound by them. A hold budget falls to the least share that the top gives, and never rises, so that the
-    # partition never counts on delay that the top may not keep.
+    # Propose a budget for each port of each delay line
+    # A setup budget rises to the top's largest share plus the margin, and a hold budget falls to the least share
+    # less the margin. Neither moves the other way, so that the partition never counts on time that the top may
+    # take. Ports whose proposals differ by more than the split threshold want lines of their own.
     rows = []
     for (direction, label, value, period), items in sorted(groups.items()):
-        if args.check == "setup":
-            share, flat_slack, alone_slack, boundary, pin = max(items)
-            worst_flat = min(item[1] for item in items)
-            if worst_flat < period / 4:
-                new = math.ceil((share + worst_flat / 2) / args.step) * args.step
+        ports = defaultdict(list)
+        for item in items:
+            ports[item[4].split("[")[0]].append(item)
+        for port, port_items in sorted(ports.items()):
+            if args.check == "setup":
+                share, flat_slack, alone_slack, boundary, pin = max(port_items)
+                new = max(value, math.ceil((share + args.margin) / args.step) * args.step)
             else:
-                new = value
-        else:
-            share, flat_slack, alone_slack, boundary, pin = min(items)
-            worst_flat = min(item[1] for item in items)
-            new = min(value, math.floor(share / args.step) * args.step)
-        rows.append({
-            "direction": direction, "ports": label, "budget_ps": f"{value:.0f}", "pins": len(items),
-            "top_share_ps": f"{share:.1f}", "at": f"{boundary}/{pin}", "worst_flat_slack_ps": f"{worst_flat:.1f}",
-            "alone_slack_ps": f"{min(item[2] for item in items):.1f}", "new_budget_ps": f"{new:.0f}",
-        })
+                share, flat_slack, alone_slack, boundary, pin = min(port_items)
+                new = min(value, math.floor((share - args.margin) / args.step) * args.step)
+            worst_alone = min(item[2] for item in port_items)
+            rows.append({
+                "direction": direction, "line": label, "port": port, "budget_ps": f"{value:.0f}",
+                "pins": len(port_items), "top_share_ps": f"{share:.1f}", "at": f"{boundary}/{pin}",
+                "worst_flat_slack_ps": f"{min(item[1] for item in port_items):.1f}",
+                "alone_slack_ps": f"{worst_alone:.1f}", "new_budget_ps": f"{new:.0f}",
+                "alone_slack_after_ps": f"{worst_alone - abs(new - value):.1f}",
+            })
     if not rows:
         fail("no boundary pin has a budget and a slack in both runs")
 
     # Report
     print(f"rebudget: {args.check} from {args.flat} against {args.alone}, {missing} pins without a path in one run")
     for row in rows:
-        print(f"rebudget: {row['direction']:6s} {row['ports'][:60]:60s} budget {row['budget_ps']:>5s}, "
+        print(f"rebudget: {row['direction']:6s} {row['port']:20s} budget {row['budget_ps']:>5s}, "
               f"top share {row['top_share_ps']:>7s} at {row['at']}, flat slack {row['worst_flat_slack_ps']:>7s}, "
-              f"alone {row['alone_slack_ps']:>7s}, new {row['new_budget_ps']:>5s}")
+              f"alone {row['alone_slack_ps']:>7s}, new {row['new_budget_ps']:>5s}, alone then {row['alone_slack_after_ps']:>7s}")
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.DictWriter(handle, fieldnames=list(rows[0]))

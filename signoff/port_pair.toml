@@ -24,61 +24,85 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
-# Partition budgets, derived in doc/budgets.rst
+# Partition budgets, derived in doc/budgets.rst and revised once from flat timing (flat-timing-04)
 # The wake lines to the spine are spine-side ports, registered on both sides like the rest of the east edge
 [[timing.port]]
 name = ["lane_rx_wake", "proto_rx_wake"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+output_ns = [-0.055, 0.588]
 
 [[timing.port]]
 name = ["lane_rx_wake", "proto_rx_wake"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [-0.050, 5.0]
+
+[[timing.port]]
+name = ["lane_rx_crd_hopid*"]
+modes = ["func"]
+input_ns = [-0.015, 0.570]
+output_ns = [0.0, 0.740]
 
 [[timing.port]]
 name = ["lane_rx_*", "lane_tx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
+input_ns = [-0.015, 0.570]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["proto_rx_*", "proto_tx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.630]
-output_ns = [0.0, 0.630]
+input_ns = [-0.015, 0.690]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = ["*_xbi_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [-0.055, 0.860]
 
 [[timing.port]]
 name = ["*_enq_*", "*_head_*", "*_grant_*", "*_xbi_*", "*_egr_*", "*_ecrd_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+output_ns = [-0.055, 0.588]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.750]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.770]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 5.330]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["lane_rx_*", "lane_tx_*", "proto_rx_*", "proto_tx_*"]
 modes = ["shift"]
-input_ns = [0.0, 5.040]
-output_ns = [0.0, 5.040]
+input_ns = [-0.010, 5.110]
+output_ns = [-0.005, 5.275]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 5.450]
-output_ns = [0.0, 5.450]
+input_ns = [0.0, 5.510]
+output_ns = [0.0, 5.460]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.310]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*_enq_*", "*_head_*", "*_grant_*", "*_xbi_*", "*_egr_*", "*_ecrd_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [-0.050, 5.0]
 
 [[timing.port]]
 name = "*"
