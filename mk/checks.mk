@@ -114,6 +114,8 @@ flat-timing: $(FLAT_RUNS:%=flat-timing-%)
 flat-timing-pair: $(FLAT_RUNS:%=flat-timing-pair-%)
 
 # Partition budgets from flat timing
+REBUDGET_SETUP_MARGIN ?= 20
+REBUDGET_HOLD_MARGIN ?= 5
 # The slack through every boundary pin, across both levels and in the partition alone, gives the top's share at each
 # pin. Each run's table proposes one budget for each delay line of the partition's SDC.
 .PHONY: rebudget
@@ -121,7 +123,8 @@ rebudget:
 	$(MAKE) --no-print-directory flat-timing flat-timing-pair FLAT_PIN_SLACKS=1
 	for run in $(FLAT_RUNS); do \
 	  set -- $$(echo $$run | tr - ' '); \
-	  python3 scripts/rebudget.py --sdc constraints/port_pair.$$1.sdc --check $$2 \
+	  margin=$$([ $$2 = hold ] && echo $(REBUDGET_HOLD_MARGIN) || echo $(REBUDGET_SETUP_MARGIN)); \
+	  python3 scripts/rebudget.py --sdc constraints/port_pair.$$1.sdc --check $$2 --margin $$margin \
 	    --alone $(CHECKS_BUILD)/flat_timing_pair/$$1_$$3_$$2_pins.csv --flat $(CHECKS_BUILD)/flat_timing/$$1_$$3_$$2_pins.csv \
 	    --csv $(CHECKS_BUILD)/rebudget_$$run.csv || exit 1; \
 	done
