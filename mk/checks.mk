@@ -117,10 +117,11 @@ flat-timing-pair: $(FLAT_RUNS:%=flat-timing-pair-%)
 REBUDGET_SETUP_MARGIN ?= 20
 REBUDGET_HOLD_MARGIN ?= 5
 # The slack through every boundary pin, across both levels and in the partition alone, gives the top's share at each
-# pin. Each run's table proposes one budget for each delay line of the partition's SDC.
+# pin. Each run's table proposes a budget for each port of each delay line of the partition's SDC.
 .PHONY: rebudget
 rebudget:
-	$(MAKE) --no-print-directory flat-timing flat-timing-pair FLAT_PIN_SLACKS=1
+	$(MAKE) --no-print-directory -k flat-timing flat-timing-pair FLAT_PIN_SLACKS=1 \
+	  || echo "rebudget: a flat timing session failed; the pin slacks that it wrote still count"
 	for run in $(FLAT_RUNS); do \
 	  set -- $$(echo $$run | tr - ' '); \
 	  margin=$$([ $$2 = hold ] && echo $(REBUDGET_HOLD_MARGIN) || echo $(REBUDGET_SETUP_MARGIN)); \
