@@ -10,11 +10,13 @@ a minimum of 0 everywhere. The top's budgets are the specification's and
 stand in ``constraints/ramie_xsw.func.sdc`` and
 ``constraints/ramie_xsw.shift.sdc``.
 
-These are the first budgets. They are checked by flat timing with extracted
-parasitics across both levels, in all four placements and both modes,
-revised once from that run, and then frozen. When you change one, change the
-SDC and the matching ``[[timing.port]]`` entry in ``signoff/port_pair.toml``
-together, because sign-off holds the SDC to that entry.
+The first budgets below were derived from the floorplan, then revised once
+from flat timing with extracted parasitics across both levels, in all four
+placements and both modes (see Revision from flat timing). The revised set is
+frozen at commit 1e5fbc5, and a later change needs a new review. When you
+change a budget, change the SDC and the matching ``[[timing.port]]`` entry in
+``signoff/port_pair.toml`` together, because sign-off holds the SDC to that
+entry.
 
 Functional mode
 ===============
@@ -96,11 +98,73 @@ Both clocks run at 10 ns in phase. Every port takes half the shift period
 (5.04 ns) and the scan pins add the 450 ps route (5.45 ns). ``scan_en`` is
 held at 1 by case analysis.
 
+Revision from flat timing
+=========================
+
+Run flat-timing-04 timed the routed top of top-route-07 with the routed
+partition of pair-route-05 linked as all four instances, each with its own
+extracted parasitics, in both modes, and the partition alone with its own
+constraints. Both runs wrote the slack through every partition pin
+(``make rebudget``). A pin's slack is its required time less its arrival, so
+the flat slack differs from the partition's own slack at the same pin only by
+what the top does there. The top's share at a pin is the budget that would
+give the partition alone the flat slack: the budget plus the partition's own
+slack less the flat slack for setup, and the budget plus the flat slack less
+the partition's own for hold.
+
+Each setup budget rose to the largest share over the four placements plus
+20 ps, where that was above it, and each hold budget fell to the least share
+less 5 ps, where that was below it. No budget was loosened, so the partition
+never counts on time that the top may take. Taking the extreme over all four
+instances covers both adapter kinds and both the nearest and the farthest
+partition from the allocator. The table gives the extreme share in ps, the
+instance that gave it, and the worst flat slack of the group.
+
+=========================  ======  ======  ======  =================  ==========  ==========
+Ports                      Mode    Check   Before  Top share          Flat slack  After
+=========================  ======  ======  ======  =================  ==========  ==========
+lane link inputs           func    setup   510     547.2 (u_pair3)    138.1       570
+protocol link inputs       func    setup   630     666.1 (u_pair3)    79.8        690
+lane link outputs          func    setup   510     505.2 (u_pair1)    260.4       530
+``lane_rx_crd_hopid*``     func    setup   510     718.6 (u_pair2)    281.1       740
+protocol link outputs      func    setup   630     852.1 (u_pair2)    159.4       875
+``*_xbi_valid``            func    setup   588     839.5 (u_pair3)    107.8       860
+other spine outputs        func    setup   588     394.1              488.9       588
+spine inputs, ``rst_n``    func    setup   588     375.2 (u_pair3)    566.9       588
+``scan_in*``               func    setup   750     776.8 (u_pair0)    161.3       800
+``scan_out*``              func    setup   750     746.4 (u_pair0)    226.4       770
+ring inputs                func    setup   5000    5308.6 (u_pair3)   4265.4      5330
+ring outputs               func    setup   5000    1239.8 (u_pair0)   8546.3      5000
+lane and protocol inputs   func    hold    0       -6.1 (u_pair0)     12.5        -15
+spine outputs              func    hold    0       -47.0 (u_pair1)    25.1        -55
+other ports                func    hold    0       5.1 or more        21.6        0
+link inputs                shift   setup   5040    5088.6 (u_pair3)   4417.3      5110
+link outputs               shift   setup   5040    5250.7 (u_pair2)   4569.1      5275
+``scan_in*``               shift   setup   5450    5488.1 (u_pair0)   4270.5      5510
+``scan_out*``              shift   setup   5450    5435.0 (u_pair0)   4365.2      5460
+ring inputs                shift   setup   5000    5286.2 (u_pair3)   4289.7      5310
+link inputs                shift   hold    0       -2.1 (u_pair0)     21.9        -10
+link outputs               shift   hold    0       1.0 (u_pair1)      66.1        -5
+spine outputs              shift   hold    0       -41.7 (u_pair1)    25.1        -50
+=========================  ======  ======  ======  =================  ==========  ==========
+
+Three findings drove most of it. The west channels take 55 to 77 ps, not the
+40 ps assumed above, so the link inputs rose by 60 ps. Some outputs are not
+registered right at the top's edge: the credit HopID and the protocol link's
+outputs pass logic in the top before its pins, and the crossbar valid lines
+reach the crossbar's control, so their shares run 200 to 330 ps over the
+first budget. And the spine's capture registers are clocked up to 47 ps after
+the partition's port registers, which sit below the partition's root clock
+gates, so the spine outputs need 55 ps of hold of their own. Projected on the
+partition of pair-route-05, every revised setup budget still leaves it at
+least 29 ps, and the hold budgets ask its hold repair for at most 8 ps more
+on a few pins.
+
 Flat timing against these budgets
 =================================
 
-The budgets above are the first set, before the one rebudget. Run
-flat-timing-03 timed the routed top of run top-route-04 with the routed
+The rest of this section is the check of the first set, on the layouts before
+the root clock gates. Run flat-timing-03 timed the routed top of run top-route-04 with the routed
 partition linked as all four instances, each with its own extracted
 parasitics, against the top's constraints. Every port group keeps positive
 slack in every placement. The table gives the worst functional slack of any

@@ -1719,9 +1719,14 @@ takes half the period (588 ps). The partition's ring ports take 5.0 ns, half
 the ring period.
 
 The budgets are checked by flat timing with extracted parasitics across both
-levels, in all four placements and both modes. They are revised once from
-that run and then frozen. The document "Partition port budgets" gives every
-partition budget with its derivation, including those of the shift mode.
+levels, in all four placements and both modes. They were revised once from
+that run (flat-timing-04), where the top's share of a port exceeded its
+budget: the west channels took up to 77 ps, some link and crossbar outputs
+pass logic in the top before its registers, and the spine captures up to
+47 ps after the partition's port registers. The revised set is frozen at
+commit 1e5fbc5, and a change to it needs a new review. The document
+"Partition port budgets" gives every partition budget with its derivation
+and the revision, including those of the shift mode.
 
 RTL freeze
 ==========
