@@ -35,3 +35,6 @@ top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,
 pair-route-04,port_pair,detailed route,773c296 + chain order,101.4,0.0,9.7,0,0,25250.2,9846.3,50615,root clock gates with the ring flops after the first core flop of chain 0: shift hold +27.3/+9.7 ps (was -44.6/-25.8 ps with chains starting on ring flops)
 synth-02,port_pair,clock tree,4167b49 + SYNTH_GATE_MIN_BITS=8,75.1,0.0,5.3,,,25712.1,,50866,"trial: a floor of 8 registers per inferred gate gives 1,727 gates (2,258) and 2,064 tree buffers below the root gates (2,336) for 3.5% more cell area, which would take the die over its goal; not adopted"
 mutants-02,ramie_xsw,testbench mutants,37b4154,,,,,,,,,"sign-off mutants: 28 of 30 and 17 of 20 caught (27 and 16 at 79aaf9e); survivors 6, 11, 95, 99 and 104 cannot reach an output under the interface rules, 95 proved by induction"
+pair-route-05,port_pair,detailed route,4167b49,88.5,0.0,9.7,0,0,25250.2,9709.2,49071,memories hung 20 ps ahead of their registers and 10 ps of extra hold at their inputs: 2169 hold buffers at the tree (3810 in pair-route-04); shift hold +22.8/+9.7 ps
+top-route-07,ramie_xsw,detailed route,4167b49,39.7,0.0,7.1,0,0,175501.4,12553.2,91705,on pair-route-05 with the memory clock taps and centred bumps: 4499 hold buffers at the tree (13890 on the flow before); drop 0.93/1.00% without the partitions' power
+flat-timing-04,ramie_xsw,flat timing,52170d8,43.6,0.0,-24.3,,,,,,top-route-07 with pair-route-05: func setup +43.6 ps and hold +7.1 ps; shift hold -24.3 ps inside u_pair0 (clk to ring_clk) from the ring pin aim; pin slacks for the one rebudget
