@@ -29,6 +29,8 @@ set ring_clock_buffers_max 16
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the block keeps that much in hand. The
 # memories have a typical view only, so their inputs keep 10 ps more, put on their clock pins.
 set hold_margin 5
+# Shift-mode hold uncertainty from clk to ring_clk registers, against 10 ps elsewhere
+set ring_hold_uncertainty 80
 set memory_hold_margin 10
 # The kit's delay cells, which the placement's cell list bars with all *xp* cells
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}

@@ -16,6 +16,12 @@ dict for {corner code} $corners {
 }
 read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
+
+# Keep hold in hand on the paths from clk into ring_clk registers
+# The top cannot feed the ring_clk pin of the partition farthest from its ring_clk port much before 35 to 55 ps
+# after its clk pin, and the derates on the top's two trees take about 19 ps more, while the shift SDC that sign-off
+# reads times both pins together.
+set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks ring_clk] $ring_hold_uncertainty
 set_mode func
 
 # Report shift hold at both corners

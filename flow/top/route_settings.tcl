@@ -18,9 +18,11 @@ set memory_clock_lead 20
 set memory_clock_distance_weight 0.2
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
 # Fast-corner time of each partition's ring_clk pin after its clk pin, midway in the window its shift paths allow.
-# Alone, the partition's shift hold allows its ring_clk pin 67.7 ps before to 28.7 ps after its clk pin, and the
-# derates on the top's trees above the pins take about 19 ps off each end.
-set partition_ring_offset -20
+# The partition keeps 70 ps more hold on its paths from clk into ring_clk registers, so its shift hold allows the
+# ring_clk pin about 65 ps before to 95 ps after its clk pin, less about 19 ps at each end for the derates on the
+# top's trees above the pins. The ring tree reached u_pair0, the farthest from the ring_clk port, no earlier than
+# 34 ps after its clk pin.
+set partition_ring_offset 15
 
 # Hold repair
 # The banks have a typical view only, so their inputs keep 10 ps more, put on their clock pins.
