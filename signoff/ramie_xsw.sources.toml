@@ -1,3 +1,3 @@
 [power]
-sources.VDD = [["M9", 9.200, 4.500], ["M9", 9.200, 8.500], ["M9", 9.200, 12.500], ["M9", 9.200, 16.500], ["M9", 9.200, 20.500], ["M9", 9.200, 54.500], ["M9", 9.200, 58.500], ["M9", 9.200, 62.500], ["M9", 9.200, 66.500], ["M9", 9.200, 70.500], ["M9", 9.200, 104.500], ["M9", 9.200, 108.500], ["M9", 9.200, 112.500], ["M9", 9.200, 116.500], ["M9", 9.200, 120.500], ["M9", 9.200, 154.500], ["M9", 9.200, 158.500], ["M9", 9.200, 162.500], ["M9", 9.200, 166.500], ["M9", 9.200, 170.500], ["M9", 9.200, 204.500], ["M9", 9.200, 208.500], ["M9", 9.200, 212.500], ["M9", 9.200, 216.500], ["M9", 9.200, 220.500], ["M9", 9.200, 254.500], ["M9", 9.200, 258.500], ["M9", 9.200, 262.500], ["M9", 9.200, 266.500], ["M9", 9.200, 270.500], ["M9", 9.200, 304.500], ["M9", 9.200, 308.500], ["M9", 9.200, 312.500], ["M9", 9.200, 316.500], ["M9", 9.200, 320.500], ["M9", 9.200, 354.500], ["M9", 9.200, 358.500], ["M9", 9.200, 362.500], ["M9", 9.200, 366.500], ["M9", 9.200, 370.500], ["M9", 9.200, 404.500], ["M9", 9.200, 408.500], ["M9", 9.200, 412.500], ["M9", 9.200, 416.500], ["M9", 9.200, 420.500], ["M9", 9.200, 454.500], ["M9", 9.200, 458.500], ["M9", 9.200, 462.500], ["M9", 9.200, 466.500], ["M9", 9.200, 470.500], ["M9", 9.200, 504.500], ["M9", 9.200, 508.500], ["M9", 9.200, 512.500], ["M9", 9.200, 516.500], ["M9", 9.200, 520.500], ["M9", 59.200, 4.500], ["M9", 59.200, 8.500], ["M9", 59.200, 12.500], ["M9", 59.200, 16.500], ["M9", 59.200, 20.500], ["M9", 59.200, 54.500], ["M9", 59.200, 58.500], ["M9", 59.200, 62.500], ["M9", 59.200, 66.500], ["M9", 59.200, 70.500], ["M9", 59.200, 104.500], ["M9", 59.200, 108.500], ["M9", 59.200, 112.500], ["M9", 59.200, 116.500], ["M9", 59.200, 120.500], ["M9", 59.200, 154.500], ["M9", 59.200, 158.500], ["M9", 59.200, 162.500], ["M9", 59.200, 166.500], ["M9", 59.200, 170.500], ["M9", 59.200, 204.500], ["M9", 59.200, 208.500], ["M9", 59.200, 212.500], ["M9", 59.200, 216.500], ["M9", 59.200, 220.500], ["M9", 59.200, 254.500], ["M9", 59.200, 258.500], ["M9", 59.200, 262.500], ["M9", 59.200, 266.500], ["M9", 59.200, 270.500], ["M9", 59.200, 304.500], ["M9", 59.200, 308.500], ["M9", 59.200, 312.500], ["M9", 59.200, 316.500], ["M9", 59.200, 320.500], ["M9", 59.200, 354.500], ["M9", 59.200, 358.500], ["M9", 59.200, 362.500], ["M9", 59.200, 366.500], ["M9", 59.200, 370.500], ["M9", 59.200, 404.500], ["M9", 59.200, 408.500], ["M9", 59.200, 412.500], ["M9", 59.200, 416.500], ["M9", 59.200, 420.500], ["M9", 59.200, 454.500], ["M9", 59.200, 458.500], ["M9", 59.200, 462.500], ["M9", 59.200, 466.500], ["M9", 59.200, 470.500], ["M9", 59.200, 504.500], ["M9", 59.200, 508.500], ["M9", 59.200, 512.500], ["M9", 59.200, 516.500], ["M9", 59.200, 520.500], ["M9", 109.200, 4.500], ["M9", 109.200, 8.500], ["M9", 109.200, 12.500], ["M9", 109.200, 16.500], ["M9", 109.200, 20.500], ["M9", 109.200, 54.500], ["M9", 109.200, 58.500], ["M9", 109.200, 62.500], ["M9", 109.200, 66.500], ["M9", 109.200, 70.500], ["M9", 109.200, 104.500], ["M9", 109.200, 108.500], ["M9", 109.200, 112.500], ["M9", 109.200, 116.500], ["M9", 109.200, 120.500], ["M9", 109.200, 154.500], ["M9", 109.200, 158.500], ["M9", 109.200, 162.500], ["M9", 109.200, 166.500], ["M9", 109.200, 170.500], ["M9", 109.200, 204.500], ["M9", 109.200, 208.500], ["M9", 109.200, 212.500], ["M9", 109.200, 216.500], ["M9", 109.200, 220.500], ["M9", 109.200, 254.500], ["M9", 109.200, 258.500], ["M9", 109.200, 262.500], ["M9", 109.200, 266.500], ["M9", 109.200, 270.500], ["M9", 109.200, 304.500], ["M9", 109.200, 308.500], ["M9", 109.200, 312.500], ["M9", 109.200, 316.500], ["M9", 109.200, 320.500], ["M9", 109.200, 354.500], ["M9", 109.200, 358.500], ["M9", 109.200, 362.500], ["M9", 109.200, 366.500], ["M9", 109.200, 370.500], ["M9", 109.200, 404.500], ["M9", 109.200, 408.500], ["M9", 109.200, 412.500], ["M9", 109.200, 416.500], ["M9", 109.200, 420.500], ["M9", 109.200, 454.500], ["M9", 109.200, 458.500], ["M9", 109.200, 462.500], ["M9", 109.200, 466.500], ["M9", 109.200, 470.500], ["M9", 109.200, 504.500], ["M9", 109.200, 508.500], ["M9", 109.200, 512.500], ["M9", 109.200, 516.500], ["M9", 109.200, 520.500], ["M9", 159.200, 4.500], ["M9", 159.200, 8.500], ["M9", 159.200, 12.500], ["M9", 159.200, 16.500], ["M9", 159.200, 20.500], ["M9", 159.200, 54.500], ["M9", 159.200, 58.500], ["M9", 159.200, 62.500], ["M9", 159.200, 66.500], ["M9", 159.200, 70.500], ["M9", 159.200, 104.500], ["M9", 159.200, 108.500], ["M9", 159.200, 112.500], ["M9", 159.200, 116.500], ["M9", 159.200, 120.500], ["M9", 159.200, 154.500], ["M9", 159.200, 158.500], ["M9", 159.200, 162.500], ["M9", 159.200, 166.500], ["M9", 159.200, 170.500], ["M9", 159.200, 204.500], ["M9", 159.200, 208.500], ["M9", 159.200, 212.500], ["M9", 159.200, 216.500], ["M9", 159.200, 220.500], ["M9", 159.200, 254.500], ["M9", 159.200, 258.500], ["M9", 159.200, 262.500], ["M9", 159.200, 266.500], ["M9", 159.200, 270.500], ["M9", 159.200, 304.500], ["M9", 159.200, 308.500], ["M9", 159.200, 312.500], ["M9", 159.200, 316.500], ["M9", 159.200, 320.500], ["M9", 159.200, 354.500], ["M9", 159.200, 358.500], ["M9", 159.200, 362.500], ["M9", 159.200, 366.500], ["M9", 159.200, 370.500], ["M9", 159.200, 404.500], ["M9", 159.200, 408.500], ["M9", 159.200, 412.500], ["M9", 159.200, 416.500], ["M9", 159.200, 420.500], ["M9", 159.200, 454.500], ["M9", 159.200, 458.500], ["M9", 159.200, 462.500], ["M9", 159.200, 466.500], ["M9", 159.200, 470.500], ["M9", 159.200, 504.500], ["M9", 159.200, 508.500], ["M9", 159.200, 512.500], ["M9", 159.200, 516.500], ["M9", 159.200, 520.500], ["M9", 209.200, 4.500], ["M9", 209.200, 8.500], ["M9", 209.200, 12.500], ["M9", 209.200, 16.500], ["M9", 209.200, 20.500], ["M9", 209.200, 54.500], ["M9", 209.200, 58.500], ["M9", 209.200, 62.500], ["M9", 209.200, 66.500], ["M9", 209.200, 70.500], ["M9", 209.200, 104.500], ["M9", 209.200, 108.500], ["M9", 209.200, 112.500], ["M9", 209.200, 116.500], ["M9", 209.200, 120.500], ["M9", 209.200, 154.500], ["M9", 209.200, 158.500], ["M9", 209.200, 162.500], ["M9", 209.200, 166.500], ["M9", 209.200, 170.500], ["M9", 209.200, 204.500], ["M9", 209.200, 208.500], ["M9", 209.200, 212.500], ["M9", 209.200, 216.500], ["M9", 209.200, 220.500], ["M9", 209.200, 254.500], ["M9", 209.200, 258.500], ["M9", 209.200, 262.500], ["M9", 209.200, 266.500], ["M9", 209.200, 270.500], ["M9", 209.200, 304.500], ["M9", 209.200, 308.500], ["M9", 209.200, 312.500], ["M9", 209.200, 316.500], ["M9", 209.200, 320.500], ["M9", 209.200, 354.500], ["M9", 209.200, 358.500], ["M9", 209.200, 362.500], ["M9", 209.200, 366.500], ["M9", 209.200, 370.500], ["M9", 209.200, 404.500], ["M9", 209.200, 408.500], ["M9", 209.200, 412.500], ["M9", 209.200, 416.500], ["M9", 209.200, 420.500], ["M9", 209.200, 454.500], ["M9", 209.200, 458.500], ["M9", 209.200, 462.500], ["M9", 209.200, 466.500], ["M9", 209.200, 470.500], ["M9", 209.200, 504.500], ["M9", 209.200, 508.500], ["M9", 209.200, 512.500], ["M9", 209.200, 516.500], ["M9", 209.200, 520.500], ["M9", 259.200, 4.500], ["M9", 259.200, 8.500], ["M9", 259.200, 12.500], ["M9", 259.200, 16.500], ["M9", 259.200, 20.500], ["M9", 259.200, 54.500], ["M9", 259.200, 58.500], ["M9", 259.200, 62.500], ["M9", 259.200, 66.500], ["M9", 259.200, 70.500], ["M9", 259.200, 104.500], ["M9", 259.200, 108.500], ["M9", 259.200, 112.500], ["M9", 259.200, 116.500], ["M9", 259.200, 120.500], ["M9", 259.200, 154.500], ["M9", 259.200, 158.500], ["M9", 259.200, 162.500], ["M9", 259.200, 166.500], ["M9", 259.200, 170.500], ["M9", 259.200, 204.500], ["M9", 259.200, 208.500], ["M9", 259.200, 212.500], ["M9", 259.200, 216.500], ["M9", 259.200, 220.500], ["M9", 259.200, 254.500], ["M9", 259.200, 258.500], ["M9", 259.200, 262.500], ["M9", 259.200, 266.500], ["M9", 259.200, 270.500], ["M9", 259.200, 304.500], ["M9", 259.200, 308.500], ["M9", 259.200, 312.500], ["M9", 259.200, 316.500], ["M9", 259.200, 320.500], ["M9", 259.200, 354.500], ["M9", 259.200, 358.500], ["M9", 259.200, 362.500], ["M9", 259.200, 366.500], ["M9", 259.200, 370.500], ["M9", 259.200, 404.500], ["M9", 259.200, 408.500], ["M9", 259.200, 412.500], ["M9", 259.200, 416.500], ["M9", 259.200, 420.500], ["M9", 259.200, 454.500], ["M9", 259.200, 458.500], ["M9", 259.200, 462.500], ["M9", 259.200, 466.500], ["M9", 259.200, 470.500], ["M9", 259.200, 504.500], ["M9", 259.200, 508.500], ["M9", 259.200, 512.500], ["M9", 259.200, 516.500], ["M9", 259.200, 520.500], ["M9", 309.200, 4.500], ["M9", 309.200, 8.500], ["M9", 309.200, 12.500], ["M9", 309.200, 16.500], ["M9", 309.200, 20.500], ["M9", 309.200, 54.500], ["M9", 309.200, 58.500], ["M9", 309.200, 62.500], ["M9", 309.200, 66.500], ["M9", 309.200, 70.500], ["M9", 309.200, 104.500], ["M9", 309.200, 108.500], ["M9", 309.200, 112.500], ["M9", 309.200, 116.500], ["M9", 309.200, 120.500], ["M9", 309.200, 154.500], ["M9", 309.200, 158.500], ["M9", 309.200, 162.500], ["M9", 309.200, 166.500], ["M9", 309.200, 170.500], ["M9", 309.200, 204.500], ["M9", 309.200, 208.500], ["M9", 309.200, 212.500], ["M9", 309.200, 216.500], ["M9", 309.200, 220.500], ["M9", 309.200, 254.500], ["M9", 309.200, 258.500], ["M9", 309.200, 262.500], ["M9", 309.200, 266.500], ["M9", 309.200, 270.500], ["M9", 309.200, 304.500], ["M9", 309.200, 308.500], ["M9", 309.200, 312.500], ["M9", 309.200, 316.500], ["M9", 309.200, 320.500], ["M9", 309.200, 354.500], ["M9", 309.200, 358.500], ["M9", 309.200, 362.500], ["M9", 309.200, 366.500], ["M9", 309.200, 370.500], ["M9", 309.200, 404.500], ["M9", 309.200, 408.500], ["M9", 309.200, 412.500], ["M9", 309.200, 416.500], ["M9", 309.200, 420.500], ["M9", 309.200, 454.500], ["M9", 309.200, 458.500], ["M9", 309.200, 462.500], ["M9", 309.200, 466.500], ["M9", 309.200, 470.500], ["M9", 309.200, 504.500], ["M9", 309.200, 508.500], ["M9", 309.200, 512.500], ["M9", 309.200, 516.500], ["M9", 309.200, 520.500]]
-sources.VSS = [["M9", 6.000, 29.500], ["M9", 6.000, 33.500], ["M9", 6.000, 37.500], ["M9", 6.000, 41.500], ["M9", 6.000, 45.500], ["M9", 6.000, 79.500], ["M9", 6.000, 83.500], ["M9", 6.000, 87.500], ["M9", 6.000, 91.500], ["M9", 6.000, 95.500], ["M9", 6.000, 129.500], ["M9", 6.000, 133.500], ["M9", 6.000, 137.500], ["M9", 6.000, 141.500], ["M9", 6.000, 145.500], ["M9", 6.000, 179.500], ["M9", 6.000, 183.500], ["M9", 6.000, 187.500], ["M9", 6.000, 191.500], ["M9", 6.000, 195.500], ["M9", 6.000, 229.500], ["M9", 6.000, 233.500], ["M9", 6.000, 237.500], ["M9", 6.000, 241.500], ["M9", 6.000, 245.500], ["M9", 6.000, 279.500], ["M9", 6.000, 283.500], ["M9", 6.000, 287.500], ["M9", 6.000, 291.500], ["M9", 6.000, 295.500], ["M9", 6.000, 329.500], ["M9", 6.000, 333.500], ["M9", 6.000, 337.500], ["M9", 6.000, 341.500], ["M9", 6.000, 345.500], ["M9", 6.000, 379.500], ["M9", 6.000, 383.500], ["M9", 6.000, 387.500], ["M9", 6.000, 391.500], ["M9", 6.000, 395.500], ["M9", 6.000, 429.500], ["M9", 6.000, 433.500], ["M9", 6.000, 437.500], ["M9", 6.000, 441.500], ["M9", 6.000, 445.500], ["M9", 6.000, 479.500], ["M9", 6.000, 483.500], ["M9", 6.000, 487.500], ["M9", 6.000, 491.500], ["M9", 6.000, 495.500], ["M9", 56.000, 29.500], ["M9", 56.000, 33.500], ["M9", 56.000, 37.500], ["M9", 56.000, 41.500], ["M9", 56.000, 45.500], ["M9", 56.000, 79.500], ["M9", 56.000, 83.500], ["M9", 56.000, 87.500], ["M9", 56.000, 91.500], ["M9", 56.000, 95.500], ["M9", 56.000, 129.500], ["M9", 56.000, 133.500], ["M9", 56.000, 137.500], ["M9", 56.000, 141.500], ["M9", 56.000, 145.500], ["M9", 56.000, 179.500], ["M9", 56.000, 183.500], ["M9", 56.000, 187.500], ["M9", 56.000, 191.500], ["M9", 56.000, 195.500], ["M9", 56.000, 229.500], ["M9", 56.000, 233.500], ["M9", 56.000, 237.500], ["M9", 56.000, 241.500], ["M9", 56.000, 245.500], ["M9", 56.000, 279.500], ["M9", 56.000, 283.500], ["M9", 56.000, 287.500], ["M9", 56.000, 291.500], ["M9", 56.000, 295.500], ["M9", 56.000, 329.500], ["M9", 56.000, 333.500], ["M9", 56.000, 337.500], ["M9", 56.000, 341.500], ["M9", 56.000, 345.500], ["M9", 56.000, 379.500], ["M9", 56.000, 383.500], ["M9", 56.000, 387.500], ["M9", 56.000, 391.500], ["M9", 56.000, 395.500], ["M9", 56.000, 429.500], ["M9", 56.000, 433.500], ["M9", 56.000, 437.500], ["M9", 56.000, 441.500], ["M9", 56.000, 445.500], ["M9", 56.000, 479.500], ["M9", 56.000, 483.500], ["M9", 56.000, 487.500], ["M9", 56.000, 491.500], ["M9", 56.000, 495.500], ["M9", 106.000, 29.500], ["M9", 106.000, 33.500], ["M9", 106.000, 37.500], ["M9", 106.000, 41.500], ["M9", 106.000, 45.500], ["M9", 106.000, 79.500], ["M9", 106.000, 83.500], ["M9", 106.000, 87.500], ["M9", 106.000, 91.500], ["M9", 106.000, 95.500], ["M9", 106.000, 129.500], ["M9", 106.000, 133.500], ["M9", 106.000, 137.500], ["M9", 106.000, 141.500], ["M9", 106.000, 145.500], ["M9", 106.000, 179.500], ["M9", 106.000, 183.500], ["M9", 106.000, 187.500], ["M9", 106.000, 191.500], ["M9", 106.000, 195.500], ["M9", 106.000, 229.500], ["M9", 106.000, 233.500], ["M9", 106.000, 237.500], ["M9", 106.000, 241.500], ["M9", 106.000, 245.500], ["M9", 106.000, 279.500], ["M9", 106.000, 283.500], ["M9", 106.000, 287.500], ["M9", 106.000, 291.500], ["M9", 106.000, 295.500], ["M9", 106.000, 329.500], ["M9", 106.000, 333.500], ["M9", 106.000, 337.500], ["M9", 106.000, 341.500], ["M9", 106.000, 345.500], ["M9", 106.000, 379.500], ["M9", 106.000, 383.500], ["M9", 106.000, 387.500], ["M9", 106.000, 391.500], ["M9", 106.000, 395.500], ["M9", 106.000, 429.500], ["M9", 106.000, 433.500], ["M9", 106.000, 437.500], ["M9", 106.000, 441.500], ["M9", 106.000, 445.500], ["M9", 106.000, 479.500], ["M9", 106.000, 483.500], ["M9", 106.000, 487.500], ["M9", 106.000, 491.500], ["M9", 106.000, 495.500], ["M9", 156.000, 29.500], ["M9", 156.000, 33.500], ["M9", 156.000, 37.500], ["M9", 156.000, 41.500], ["M9", 156.000, 45.500], ["M9", 156.000, 79.500], ["M9", 156.000, 83.500], ["M9", 156.000, 87.500], ["M9", 156.000, 91.500], ["M9", 156.000, 95.500], ["M9", 156.000, 129.500], ["M9", 156.000, 133.500], ["M9", 156.000, 137.500], ["M9", 156.000, 141.500], ["M9", 156.000, 145.500], ["M9", 156.000, 179.500], ["M9", 156.000, 183.500], ["M9", 156.000, 187.500], ["M9", 156.000, 191.500], ["M9", 156.000, 195.500], ["M9", 156.000, 229.500], ["M9", 156.000, 233.500], ["M9", 156.000, 237.500], ["M9", 156.000, 241.500], ["M9", 156.000, 245.500], ["M9", 156.000, 279.500], ["M9", 156.000, 283.500], ["M9", 156.000, 287.500], ["M9", 156.000, 291.500], ["M9", 156.000, 295.500], ["M9", 156.000, 329.500], ["M9", 156.000, 333.500], ["M9", 156.000, 337.500], ["M9", 156.000, 341.500], ["M9", 156.000, 345.500], ["M9", 156.000, 379.500], ["M9", 156.000, 383.500], ["M9", 156.000, 387.500], ["M9", 156.000, 391.500], ["M9", 156.000, 395.500], ["M9", 156.000, 429.500], ["M9", 156.000, 433.500], ["M9", 156.000, 437.500], ["M9", 156.000, 441.500], ["M9", 156.000, 445.500], ["M9", 156.000, 479.500], ["M9", 156.000, 483.500], ["M9", 156.000, 487.500], ["M9", 156.000, 491.500], ["M9", 156.000, 495.500], ["M9", 206.000, 29.500], ["M9", 206.000, 33.500], ["M9", 206.000, 37.500], ["M9", 206.000, 41.500], ["M9", 206.000, 45.500], ["M9", 206.000, 79.500], ["M9", 206.000, 83.500], ["M9", 206.000, 87.500], ["M9", 206.000, 91.500], ["M9", 206.000, 95.500], ["M9", 206.000, 129.500], ["M9", 206.000, 133.500], ["M9", 206.000, 137.500], ["M9", 206.000, 141.500], ["M9", 206.000, 145.500], ["M9", 206.000, 179.500], ["M9", 206.000, 183.500], ["M9", 206.000, 187.500], ["M9", 206.000, 191.500], ["M9", 206.000, 195.500], ["M9", 206.000, 229.500], ["M9", 206.000, 233.500], ["M9", 206.000, 237.500], ["M9", 206.000, 241.500], ["M9", 206.000, 245.500], ["M9", 206.000, 279.500], ["M9", 206.000, 283.500], ["M9", 206.000, 287.500], ["M9", 206.000, 291.500], ["M9", 206.000, 295.500], ["M9", 206.000, 329.500], ["M9", 206.000, 333.500], ["M9", 206.000, 337.500], ["M9", 206.000, 341.500], ["M9", 206.000, 345.500], ["M9", 206.000, 379.500], ["M9", 206.000, 383.500], ["M9", 206.000, 387.500], ["M9", 206.000, 391.500], ["M9", 206.000, 395.500], ["M9", 206.000, 429.500], ["M9", 206.000, 433.500], ["M9", 206.000, 437.500], ["M9", 206.000, 441.500], ["M9", 206.000, 445.500], ["M9", 206.000, 479.500], ["M9", 206.000, 483.500], ["M9", 206.000, 487.500], ["M9", 206.000, 491.500], ["M9", 206.000, 495.500], ["M9", 256.000, 29.500], ["M9", 256.000, 33.500], ["M9", 256.000, 37.500], ["M9", 256.000, 41.500], ["M9", 256.000, 45.500], ["M9", 256.000, 79.500], ["M9", 256.000, 83.500], ["M9", 256.000, 87.500], ["M9", 256.000, 91.500], ["M9", 256.000, 95.500], ["M9", 256.000, 129.500], ["M9", 256.000, 133.500], ["M9", 256.000, 137.500], ["M9", 256.000, 141.500], ["M9", 256.000, 145.500], ["M9", 256.000, 179.500], ["M9", 256.000, 183.500], ["M9", 256.000, 187.500], ["M9", 256.000, 191.500], ["M9", 256.000, 195.500], ["M9", 256.000, 229.500], ["M9", 256.000, 233.500], ["M9", 256.000, 237.500], ["M9", 256.000, 241.500], ["M9", 256.000, 245.500], ["M9", 256.000, 279.500], ["M9", 256.000, 283.500], ["M9", 256.000, 287.500], ["M9", 256.000, 291.500], ["M9", 256.000, 295.500], ["M9", 256.000, 329.500], ["M9", 256.000, 333.500], ["M9", 256.000, 337.500], ["M9", 256.000, 341.500], ["M9", 256.000, 345.500], ["M9", 256.000, 379.500], ["M9", 256.000, 383.500], ["M9", 256.000, 387.500], ["M9", 256.000, 391.500], ["M9", 256.000, 395.500], ["M9", 256.000, 429.500], ["M9", 256.000, 433.500], ["M9", 256.000, 437.500], ["M9", 256.000, 441.500], ["M9", 256.000, 445.500], ["M9", 256.000, 479.500], ["M9", 256.000, 483.500], ["M9", 256.000, 487.500], ["M9", 256.000, 491.500], ["M9", 256.000, 495.500], ["M9", 306.000, 29.500], ["M9", 306.000, 33.500], ["M9", 306.000, 37.500], ["M9", 306.000, 41.500], ["M9", 306.000, 45.500], ["M9", 306.000, 79.500], ["M9", 306.000, 83.500], ["M9", 306.000, 87.500], ["M9", 306.000, 91.500], ["M9", 306.000, 95.500], ["M9", 306.000, 129.500], ["M9", 306.000, 133.500], ["M9", 306.000, 137.500], ["M9", 306.000, 141.500], ["M9", 306.000, 145.500], ["M9", 306.000, 179.500], ["M9", 306.000, 183.500], ["M9", 306.000, 187.500], ["M9", 306.000, 191.500], ["M9", 306.000, 195.500], ["M9", 306.000, 229.500], ["M9", 306.000, 233.500], ["M9", 306.000, 237.500], ["M9", 306.000, 241.500], ["M9", 306.000, 245.500], ["M9", 306.000, 279.500], ["M9", 306.000, 283.500], ["M9", 306.000, 287.500], ["M9", 306.000, 291.500], ["M9", 306.000, 295.500], ["M9", 306.000, 329.500], ["M9", 306.000, 333.500], ["M9", 306.000, 337.500], ["M9", 306.000, 341.500], ["M9", 306.000, 345.500], ["M9", 306.000, 379.500], ["M9", 306.000, 383.500], ["M9", 306.000, 387.500], ["M9", 306.000, 391.500], ["M9", 306.000, 395.500], ["M9", 306.000, 429.500], ["M9", 306.000, 433.500], ["M9", 306.000, 437.500], ["M9", 306.000, 441.500], ["M9", 306.000, 445.500], ["M9", 306.000, 479.500], ["M9", 306.000, 483.500], ["M9", 306.000, 487.500], ["M9", 306.000, 491.500], ["M9", 306.000, 495.500]]
+sources.VDD = [["M9", 21.700, 11.135], ["M9", 21.700, 15.135], ["M9", 21.700, 19.135], ["M9", 21.700, 23.135], ["M9", 21.700, 27.135], ["M9", 21.700, 61.135], ["M9", 21.700, 65.135], ["M9", 21.700, 69.135], ["M9", 21.700, 73.135], ["M9", 21.700, 77.135], ["M9", 21.700, 111.135], ["M9", 21.700, 115.135], ["M9", 21.700, 119.135], ["M9", 21.700, 123.135], ["M9", 21.700, 127.135], ["M9", 21.700, 161.135], ["M9", 21.700, 165.135], ["M9", 21.700, 169.135], ["M9", 21.700, 173.135], ["M9", 21.700, 177.135], ["M9", 21.700, 211.135], ["M9", 21.700, 215.135], ["M9", 21.700, 219.135], ["M9", 21.700, 223.135], ["M9", 21.700, 227.135], ["M9", 21.700, 261.135], ["M9", 21.700, 265.135], ["M9", 21.700, 269.135], ["M9", 21.700, 273.135], ["M9", 21.700, 277.135], ["M9", 21.700, 311.135], ["M9", 21.700, 315.135], ["M9", 21.700, 319.135], ["M9", 21.700, 323.135], ["M9", 21.700, 327.135], ["M9", 21.700, 361.135], ["M9", 21.700, 365.135], ["M9", 21.700, 369.135], ["M9", 21.700, 373.135], ["M9", 21.700, 377.135], ["M9", 21.700, 411.135], ["M9", 21.700, 415.135], ["M9", 21.700, 419.135], ["M9", 21.700, 423.135], ["M9", 21.700, 427.135], ["M9", 21.700, 461.135], ["M9", 21.700, 465.135], ["M9", 21.700, 469.135], ["M9", 21.700, 473.135], ["M9", 21.700, 477.135], ["M9", 71.700, 11.135], ["M9", 71.700, 15.135], ["M9", 71.700, 19.135], ["M9", 71.700, 23.135], ["M9", 71.700, 27.135], ["M9", 71.700, 61.135], ["M9", 71.700, 65.135], ["M9", 71.700, 69.135], ["M9", 71.700, 73.135], ["M9", 71.700, 77.135], ["M9", 71.700, 111.135], ["M9", 71.700, 115.135], ["M9", 71.700, 119.135], ["M9", 71.700, 123.135], ["M9", 71.700, 127.135], ["M9", 71.700, 161.135], ["M9", 71.700, 165.135], ["M9", 71.700, 169.135], ["M9", 71.700, 173.135], ["M9", 71.700, 177.135], ["M9", 71.700, 211.135], ["M9", 71.700, 215.135], ["M9", 71.700, 219.135], ["M9", 71.700, 223.135], ["M9", 71.700, 227.135], ["M9", 71.700, 261.135], ["M9", 71.700, 265.135], ["M9", 71.700, 269.135], ["M9", 71.700, 273.135], ["M9", 71.700, 277.135], ["M9", 71.700, 311.135], ["M9", 71.700, 315.135], ["M9", 71.700, 319.135], ["M9", 71.700, 323.135], ["M9", 71.700, 327.135], ["M9", 71.700, 361.135], ["M9", 71.700, 365.135], ["M9", 71.700, 369.135], ["M9", 71.700, 373.135], ["M9", 71.700, 377.135], ["M9", 71.700, 411.135], ["M9", 71.700, 415.135], ["M9", 71.700, 419.135], ["M9", 71.700, 423.135], ["M9", 71.700, 427.135], ["M9", 71.700, 461.135], ["M9", 71.700, 465.135], ["M9", 71.700, 469.135], ["M9", 71.700, 473.135], ["M9", 71.700, 477.135], ["M9", 121.700, 11.135], ["M9", 121.700, 15.135], ["M9", 121.700, 19.135], ["M9", 121.700, 23.135], ["M9", 121.700, 27.135], ["M9", 121.700, 61.135], ["M9", 121.700, 65.135], ["M9", 121.700, 69.135], ["M9", 121.700, 73.135], ["M9", 121.700, 77.135], ["M9", 121.700, 111.135], ["M9", 121.700, 115.135], ["M9", 121.700, 119.135], ["M9", 121.700, 123.135], ["M9", 121.700, 127.135], ["M9", 121.700, 161.135], ["M9", 121.700, 165.135], ["M9", 121.700, 169.135], ["M9", 121.700, 173.135], ["M9", 121.700, 177.135], ["M9", 121.700, 211.135], ["M9", 121.700, 215.135], ["M9", 121.700, 219.135], ["M9", 121.700, 223.135], ["M9", 121.700, 227.135], ["M9", 121.700, 261.135], ["M9", 121.700, 265.135], ["M9", 121.700, 269.135], ["M9", 121.700, 273.135], ["M9", 121.700, 277.135], ["M9", 121.700, 311.135], ["M9", 121.700, 315.135], ["M9", 121.700, 319.135], ["M9", 121.700, 323.135], ["M9", 121.700, 327.135], ["M9", 121.700, 361.135], ["M9", 121.700, 365.135], ["M9", 121.700, 369.135], ["M9", 121.700, 373.135], ["M9", 121.700, 377.135], ["M9", 121.700, 411.135], ["M9", 121.700, 415.135], ["M9", 121.700, 419.135], ["M9", 121.700, 423.135], ["M9", 121.700, 427.135], ["M9", 121.700, 461.135], ["M9", 121.700, 465.135], ["M9", 121.700, 469.135], ["M9", 121.700, 473.135], ["M9", 121.700, 477.135], ["M9", 171.700, 11.135], ["M9", 171.700, 15.135], ["M9", 171.700, 19.135], ["M9", 171.700, 23.135], ["M9", 171.700, 27.135], ["M9", 171.700, 61.135], ["M9", 171.700, 65.135], ["M9", 171.700, 69.135], ["M9", 171.700, 73.135], ["M9", 171.700, 77.135], ["M9", 171.700, 111.135], ["M9", 171.700, 115.135], ["M9", 171.700, 119.135], ["M9", 171.700, 123.135], ["M9", 171.700, 127.135], ["M9", 171.700, 161.135], ["M9", 171.700, 165.135], ["M9", 171.700, 169.135], ["M9", 171.700, 173.135], ["M9", 171.700, 177.135], ["M9", 171.700, 211.135], ["M9", 171.700, 215.135], ["M9", 171.700, 219.135], ["M9", 171.700, 223.135], ["M9", 171.700, 227.135], ["M9", 171.700, 261.135], ["M9", 171.700, 265.135], ["M9", 171.700, 269.135], ["M9", 171.700, 273.135], ["M9", 171.700, 277.135], ["M9", 171.700, 311.135], ["M9", 171.700, 315.135], ["M9", 171.700, 319.135], ["M9", 171.700, 323.135], ["M9", 171.700, 327.135], ["M9", 171.700, 361.135], ["M9", 171.700, 365.135], ["M9", 171.700, 369.135], ["M9", 171.700, 373.135], ["M9", 171.700, 377.135], ["M9", 171.700, 411.135], ["M9", 171.700, 415.135], ["M9", 171.700, 419.135], ["M9", 171.700, 423.135], ["M9", 171.700, 427.135], ["M9", 171.700, 461.135], ["M9", 171.700, 465.135], ["M9", 171.700, 469.135], ["M9", 171.700, 473.135], ["M9", 171.700, 477.135], ["M9", 221.700, 11.135], ["M9", 221.700, 15.135], ["M9", 221.700, 19.135], ["M9", 221.700, 23.135], ["M9", 221.700, 27.135], ["M9", 221.700, 61.135], ["M9", 221.700, 65.135], ["M9", 221.700, 69.135], ["M9", 221.700, 73.135], ["M9", 221.700, 77.135], ["M9", 221.700, 111.135], ["M9", 221.700, 115.135], ["M9", 221.700, 119.135], ["M9", 221.700, 123.135], ["M9", 221.700, 127.135], ["M9", 221.700, 161.135], ["M9", 221.700, 165.135], ["M9", 221.700, 169.135], ["M9", 221.700, 173.135], ["M9", 221.700, 177.135], ["M9", 221.700, 211.135], ["M9", 221.700, 215.135], ["M9", 221.700, 219.135], ["M9", 221.700, 223.135], ["M9", 221.700, 227.135], ["M9", 221.700, 261.135], ["M9", 221.700, 265.135], ["M9", 221.700, 269.135], ["M9", 221.700, 273.135], ["M9", 221.700, 277.135], ["M9", 221.700, 311.135], ["M9", 221.700, 315.135], ["M9", 221.700, 319.135], ["M9", 221.700, 323.135], ["M9", 221.700, 327.135], ["M9", 221.700, 361.135], ["M9", 221.700, 365.135], ["M9", 221.700, 369.135], ["M9", 221.700, 373.135], ["M9", 221.700, 377.135], ["M9", 221.700, 411.135], ["M9", 221.700, 415.135], ["M9", 221.700, 419.135], ["M9", 221.700, 423.135], ["M9", 221.700, 427.135], ["M9", 221.700, 461.135], ["M9", 221.700, 465.135], ["M9", 221.700, 469.135], ["M9", 221.700, 473.135], ["M9", 221.700, 477.135], ["M9", 271.700, 11.135], ["M9", 271.700, 15.135], ["M9", 271.700, 19.135], ["M9", 271.700, 23.135], ["M9", 271.700, 27.135], ["M9", 271.700, 61.135], ["M9", 271.700, 65.135], ["M9", 271.700, 69.135], ["M9", 271.700, 73.135], ["M9", 271.700, 77.135], ["M9", 271.700, 111.135], ["M9", 271.700, 115.135], ["M9", 271.700, 119.135], ["M9", 271.700, 123.135], ["M9", 271.700, 127.135], ["M9", 271.700, 161.135], ["M9", 271.700, 165.135], ["M9", 271.700, 169.135], ["M9", 271.700, 173.135], ["M9", 271.700, 177.135], ["M9", 271.700, 211.135], ["M9", 271.700, 215.135], ["M9", 271.700, 219.135], ["M9", 271.700, 223.135], ["M9", 271.700, 227.135], ["M9", 271.700, 261.135], ["M9", 271.700, 265.135], ["M9", 271.700, 269.135], ["M9", 271.700, 273.135], ["M9", 271.700, 277.135], ["M9", 271.700, 311.135], ["M9", 271.700, 315.135], ["M9", 271.700, 319.135], ["M9", 271.700, 323.135], ["M9", 271.700, 327.135], ["M9", 271.700, 361.135], ["M9", 271.700, 365.135], ["M9", 271.700, 369.135], ["M9", 271.700, 373.135], ["M9", 271.700, 377.135], ["M9", 271.700, 411.135], ["M9", 271.700, 415.135], ["M9", 271.700, 419.135], ["M9", 271.700, 423.135], ["M9", 271.700, 427.135], ["M9", 271.700, 461.135], ["M9", 271.700, 465.135], ["M9", 271.700, 469.135], ["M9", 271.700, 473.135], ["M9", 271.700, 477.135], ["M9", 321.700, 11.135], ["M9", 321.700, 15.135], ["M9", 321.700, 19.135], ["M9", 321.700, 23.135], ["M9", 321.700, 27.135], ["M9", 321.700, 61.135], ["M9", 321.700, 65.135], ["M9", 321.700, 69.135], ["M9", 321.700, 73.135], ["M9", 321.700, 77.135], ["M9", 321.700, 111.135], ["M9", 321.700, 115.135], ["M9", 321.700, 119.135], ["M9", 321.700, 123.135], ["M9", 321.700, 127.135], ["M9", 321.700, 161.135], ["M9", 321.700, 165.135], ["M9", 321.700, 169.135], ["M9", 321.700, 173.135], ["M9", 321.700, 177.135], ["M9", 321.700, 211.135], ["M9", 321.700, 215.135], ["M9", 321.700, 219.135], ["M9", 321.700, 223.135], ["M9", 321.700, 227.135], ["M9", 321.700, 261.135], ["M9", 321.700, 265.135], ["M9", 321.700, 269.135], ["M9", 321.700, 273.135], ["M9", 321.700, 277.135], ["M9", 321.700, 311.135], ["M9", 321.700, 315.135], ["M9", 321.700, 319.135], ["M9", 321.700, 323.135], ["M9", 321.700, 327.135], ["M9", 321.700, 361.135], ["M9", 321.700, 365.135], ["M9", 321.700, 369.135], ["M9", 321.700, 373.135], ["M9", 321.700, 377.135], ["M9", 321.700, 411.135], ["M9", 321.700, 415.135], ["M9", 321.700, 419.135], ["M9", 321.700, 423.135], ["M9", 321.700, 427.135], ["M9", 321.700, 461.135], ["M9", 321.700, 465.135], ["M9", 321.700, 469.135], ["M9", 321.700, 473.135], ["M9", 321.700, 477.135]]
+sources.VSS = [["M9", 18.500, 36.135], ["M9", 18.500, 40.135], ["M9", 18.500, 44.135], ["M9", 18.500, 48.135], ["M9", 18.500, 52.135], ["M9", 18.500, 86.135], ["M9", 18.500, 90.135], ["M9", 18.500, 94.135], ["M9", 18.500, 98.135], ["M9", 18.500, 102.135], ["M9", 18.500, 136.135], ["M9", 18.500, 140.135], ["M9", 18.500, 144.135], ["M9", 18.500, 148.135], ["M9", 18.500, 152.135], ["M9", 18.500, 186.135], ["M9", 18.500, 190.135], ["M9", 18.500, 194.135], ["M9", 18.500, 198.135], ["M9", 18.500, 202.135], ["M9", 18.500, 236.135], ["M9", 18.500, 240.135], ["M9", 18.500, 244.135], ["M9", 18.500, 248.135], ["M9", 18.500, 252.135], ["M9", 18.500, 286.135], ["M9", 18.500, 290.135], ["M9", 18.500, 294.135], ["M9", 18.500, 298.135], ["M9", 18.500, 302.135], ["M9", 18.500, 336.135], ["M9", 18.500, 340.135], ["M9", 18.500, 344.135], ["M9", 18.500, 348.135], ["M9", 18.500, 352.135], ["M9", 18.500, 386.135], ["M9", 18.500, 390.135], ["M9", 18.500, 394.135], ["M9", 18.500, 398.135], ["M9", 18.500, 402.135], ["M9", 18.500, 436.135], ["M9", 18.500, 440.135], ["M9", 18.500, 444.135], ["M9", 18.500, 448.135], ["M9", 18.500, 452.135], ["M9", 18.500, 486.135], ["M9", 18.500, 490.135], ["M9", 18.500, 494.135], ["M9", 18.500, 498.135], ["M9", 18.500, 502.135], ["M9", 68.500, 36.135], ["M9", 68.500, 40.135], ["M9", 68.500, 44.135], ["M9", 68.500, 48.135], ["M9", 68.500, 52.135], ["M9", 68.500, 86.135], ["M9", 68.500, 90.135], ["M9", 68.500, 94.135], ["M9", 68.500, 98.135], ["M9", 68.500, 102.135], ["M9", 68.500, 136.135], ["M9", 68.500, 140.135], ["M9", 68.500, 144.135], ["M9", 68.500, 148.135], ["M9", 68.500, 152.135], ["M9", 68.500, 186.135], ["M9", 68.500, 190.135], ["M9", 68.500, 194.135], ["M9", 68.500, 198.135], ["M9", 68.500, 202.135], ["M9", 68.500, 236.135], ["M9", 68.500, 240.135], ["M9", 68.500, 244.135], ["M9", 68.500, 248.135], ["M9", 68.500, 252.135], ["M9", 68.500, 286.135], ["M9", 68.500, 290.135], ["M9", 68.500, 294.135], ["M9", 68.500, 298.135], ["M9", 68.500, 302.135], ["M9", 68.500, 336.135], ["M9", 68.500, 340.135], ["M9", 68.500, 344.135], ["M9", 68.500, 348.135], ["M9", 68.500, 352.135], ["M9", 68.500, 386.135], ["M9", 68.500, 390.135], ["M9", 68.500, 394.135], ["M9", 68.500, 398.135], ["M9", 68.500, 402.135], ["M9", 68.500, 436.135], ["M9", 68.500, 440.135], ["M9", 68.500, 444.135], ["M9", 68.500, 448.135], ["M9", 68.500, 452.135], ["M9", 68.500, 486.135], ["M9", 68.500, 490.135], ["M9", 68.500, 494.135], ["M9", 68.500, 498.135], ["M9", 68.500, 502.135], ["M9", 118.500, 36.135], ["M9", 118.500, 40.135], ["M9", 118.500, 44.135], ["M9", 118.500, 48.135], ["M9", 118.500, 52.135], ["M9", 118.500, 86.135], ["M9", 118.500, 90.135], ["M9", 118.500, 94.135], ["M9", 118.500, 98.135], ["M9", 118.500, 102.135], ["M9", 118.500, 136.135], ["M9", 118.500, 140.135], ["M9", 118.500, 144.135], ["M9", 118.500, 148.135], ["M9", 118.500, 152.135], ["M9", 118.500, 186.135], ["M9", 118.500, 190.135], ["M9", 118.500, 194.135], ["M9", 118.500, 198.135], ["M9", 118.500, 202.135], ["M9", 118.500, 236.135], ["M9", 118.500, 240.135], ["M9", 118.500, 244.135], ["M9", 118.500, 248.135], ["M9", 118.500, 252.135], ["M9", 118.500, 286.135], ["M9", 118.500, 290.135], ["M9", 118.500, 294.135], ["M9", 118.500, 298.135], ["M9", 118.500, 302.135], ["M9", 118.500, 336.135], ["M9", 118.500, 340.135], ["M9", 118.500, 344.135], ["M9", 118.500, 348.135], ["M9", 118.500, 352.135], ["M9", 118.500, 386.135], ["M9", 118.500, 390.135], ["M9", 118.500, 394.135], ["M9", 118.500, 398.135], ["M9", 118.500, 402.135], ["M9", 118.500, 436.135], ["M9", 118.500, 440.135], ["M9", 118.500, 444.135], ["M9", 118.500, 448.135], ["M9", 118.500, 452.135], ["M9", 118.500, 486.135], ["M9", 118.500, 490.135], ["M9", 118.500, 494.135], ["M9", 118.500, 498.135], ["M9", 118.500, 502.135], ["M9", 168.500, 36.135], ["M9", 168.500, 40.135], ["M9", 168.500, 44.135], ["M9", 168.500, 48.135], ["M9", 168.500, 52.135], ["M9", 168.500, 86.135], ["M9", 168.500, 90.135], ["M9", 168.500, 94.135], ["M9", 168.500, 98.135], ["M9", 168.500, 102.135], ["M9", 168.500, 136.135], ["M9", 168.500, 140.135], ["M9", 168.500, 144.135], ["M9", 168.500, 148.135], ["M9", 168.500, 152.135], ["M9", 168.500, 186.135], ["M9", 168.500, 190.135], ["M9", 168.500, 194.135], ["M9", 168.500, 198.135], ["M9", 168.500, 202.135], ["M9", 168.500, 236.135], ["M9", 168.500, 240.135], ["M9", 168.500, 244.135], ["M9", 168.500, 248.135], ["M9", 168.500, 252.135], ["M9", 168.500, 286.135], ["M9", 168.500, 290.135], ["M9", 168.500, 294.135], ["M9", 168.500, 298.135], ["M9", 168.500, 302.135], ["M9", 168.500, 336.135], ["M9", 168.500, 340.135], ["M9", 168.500, 344.135], ["M9", 168.500, 348.135], ["M9", 168.500, 352.135], ["M9", 168.500, 386.135], ["M9", 168.500, 390.135], ["M9", 168.500, 394.135], ["M9", 168.500, 398.135], ["M9", 168.500, 402.135], ["M9", 168.500, 436.135], ["M9", 168.500, 440.135], ["M9", 168.500, 444.135], ["M9", 168.500, 448.135], ["M9", 168.500, 452.135], ["M9", 168.500, 486.135], ["M9", 168.500, 490.135], ["M9", 168.500, 494.135], ["M9", 168.500, 498.135], ["M9", 168.500, 502.135], ["M9", 218.500, 36.135], ["M9", 218.500, 40.135], ["M9", 218.500, 44.135], ["M9", 218.500, 48.135], ["M9", 218.500, 52.135], ["M9", 218.500, 86.135], ["M9", 218.500, 90.135], ["M9", 218.500, 94.135], ["M9", 218.500, 98.135], ["M9", 218.500, 102.135], ["M9", 218.500, 136.135], ["M9", 218.500, 140.135], ["M9", 218.500, 144.135], ["M9", 218.500, 148.135], ["M9", 218.500, 152.135], ["M9", 218.500, 186.135], ["M9", 218.500, 190.135], ["M9", 218.500, 194.135], ["M9", 218.500, 198.135], ["M9", 218.500, 202.135], ["M9", 218.500, 236.135], ["M9", 218.500, 240.135], ["M9", 218.500, 244.135], ["M9", 218.500, 248.135], ["M9", 218.500, 252.135], ["M9", 218.500, 286.135], ["M9", 218.500, 290.135], ["M9", 218.500, 294.135], ["M9", 218.500, 298.135], ["M9", 218.500, 302.135], ["M9", 218.500, 336.135], ["M9", 218.500, 340.135], ["M9", 218.500, 344.135], ["M9", 218.500, 348.135], ["M9", 218.500, 352.135], ["M9", 218.500, 386.135], ["M9", 218.500, 390.135], ["M9", 218.500, 394.135], ["M9", 218.500, 398.135], ["M9", 218.500, 402.135], ["M9", 218.500, 436.135], ["M9", 218.500, 440.135], ["M9", 218.500, 444.135], ["M9", 218.500, 448.135], ["M9", 218.500, 452.135], ["M9", 218.500, 486.135], ["M9", 218.500, 490.135], ["M9", 218.500, 494.135], ["M9", 218.500, 498.135], ["M9", 218.500, 502.135], ["M9", 268.500, 36.135], ["M9", 268.500, 40.135], ["M9", 268.500, 44.135], ["M9", 268.500, 48.135], ["M9", 268.500, 52.135], ["M9", 268.500, 86.135], ["M9", 268.500, 90.135], ["M9", 268.500, 94.135], ["M9", 268.500, 98.135], ["M9", 268.500, 102.135], ["M9", 268.500, 136.135], ["M9", 268.500, 140.135], ["M9", 268.500, 144.135], ["M9", 268.500, 148.135], ["M9", 268.500, 152.135], ["M9", 268.500, 186.135], ["M9", 268.500, 190.135], ["M9", 268.500, 194.135], ["M9", 268.500, 198.135], ["M9", 268.500, 202.135], ["M9", 268.500, 236.135], ["M9", 268.500, 240.135], ["M9", 268.500, 244.135], ["M9", 268.500, 248.135], ["M9", 268.500, 252.135], ["M9", 268.500, 286.135], ["M9", 268.500, 290.135], ["M9", 268.500, 294.135], ["M9", 268.500, 298.135], ["M9", 268.500, 302.135], ["M9", 268.500, 336.135], ["M9", 268.500, 340.135], ["M9", 268.500, 344.135], ["M9", 268.500, 348.135], ["M9", 268.500, 352.135], ["M9", 268.500, 386.135], ["M9", 268.500, 390.135], ["M9", 268.500, 394.135], ["M9", 268.500, 398.135], ["M9", 268.500, 402.135], ["M9", 268.500, 436.135], ["M9", 268.500, 440.135], ["M9", 268.500, 444.135], ["M9", 268.500, 448.135], ["M9", 268.500, 452.135], ["M9", 268.500, 486.135], ["M9", 268.500, 490.135], ["M9", 268.500, 494.135], ["M9", 268.500, 498.135], ["M9", 268.500, 502.135], ["M9", 318.500, 36.135], ["M9", 318.500, 40.135], ["M9", 318.500, 44.135], ["M9", 318.500, 48.135], ["M9", 318.500, 52.135], ["M9", 318.500, 86.135], ["M9", 318.500, 90.135], ["M9", 318.500, 94.135], ["M9", 318.500, 98.135], ["M9", 318.500, 102.135], ["M9", 318.500, 136.135], ["M9", 318.500, 140.135], ["M9", 318.500, 144.135], ["M9", 318.500, 148.135], ["M9", 318.500, 152.135], ["M9", 318.500, 186.135], ["M9", 318.500, 190.135], ["M9", 318.500, 194.135], ["M9", 318.500, 198.135], ["M9", 318.500, 202.135], ["M9", 318.500, 236.135], ["M9", 318.500, 240.135], ["M9", 318.500, 244.135], ["M9", 318.500, 248.135], ["M9", 318.500, 252.135], ["M9", 318.500, 286.135], ["M9", 318.500, 290.135], ["M9", 318.500, 294.135], ["M9", 318.500, 298.135], ["M9", 318.500, 302.135], ["M9", 318.500, 336.135], ["M9", 318.500, 340.135], ["M9", 318.500, 344.135], ["M9", 318.500, 348.135], ["M9", 318.500, 352.135], ["M9", 318.500, 386.135], ["M9", 318.500, 390.135], ["M9", 318.500, 394.135], ["M9", 318.500, 398.135], ["M9", 318.500, 402.135], ["M9", 318.500, 436.135], ["M9", 318.500, 440.135], ["M9", 318.500, 444.135], ["M9", 318.500, 448.135], ["M9", 318.500, 452.135], ["M9", 318.500, 486.135], ["M9", 318.500, 490.135], ["M9", 318.500, 494.135], ["M9", 318.500, 498.135], ["M9", 318.500, 502.135]]
