@@ -18,12 +18,15 @@ signoff-top-layout:
 	$(MAKE) --no-print-directory top-gds top-route-picture
 
 # Sign-off runs
-# The top's run reads the partition's own run from its folder, so the partition goes first.
+# The top's run reads the partition's own run from its folder, so the partition goes first. Each run records its
+# figures in runs/signoff.csv, which is committed from the release run.
+SIGNOFF_RECORD ?= --record
+
 signoff-run-port-pair:
-	signoff run signoff/port_pair.toml --out $(SIGNOFF_OUT)/port_pair -j $(SIGNOFF_JOBS)
+	signoff run signoff/port_pair.toml --out $(SIGNOFF_OUT)/port_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-run-ramie-xsw:
-	signoff run signoff/ramie_xsw.toml --out $(SIGNOFF_OUT)/ramie_xsw -j $(SIGNOFF_JOBS) \
+	signoff run signoff/ramie_xsw.toml --out $(SIGNOFF_OUT)/ramie_xsw -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	  -D pair_report=$(SIGNOFF_OUT)/port_pair/report.json
 
 # Build the layouts, then run sign-off beside the project's checks, and fail at the end if any step failed
