@@ -38,3 +38,5 @@ mutants-02,ramie_xsw,testbench mutants,37b4154,,,,,,,,,"sign-off mutants: 28 of 
 pair-route-05,port_pair,detailed route,4167b49,88.5,0.0,9.7,0,0,25250.2,9709.2,49071,memories hung 20 ps ahead of their registers and 10 ps of extra hold at their inputs: 2169 hold buffers at the tree (3810 in pair-route-04); shift hold +22.8/+9.7 ps
 top-route-07,ramie_xsw,detailed route,4167b49,39.7,0.0,7.1,0,0,175501.4,12553.2,91705,on pair-route-05 with the memory clock taps and centred bumps: 4499 hold buffers at the tree (13890 on the flow before); drop 0.93/1.00% without the partitions' power
 flat-timing-04,ramie_xsw,flat timing,52170d8,43.6,0.0,-24.3,,,,,,top-route-07 with pair-route-05: func setup +43.6 ps and hold +7.1 ps; shift hold -24.3 ps inside u_pair0 (clk to ring_clk) from the ring pin aim; pin slacks for the one rebudget
+signoff-pair-02,port_pair,sign-off,8530aa7,91.4,,9.4,,0,25250.2,9709.2,49071,whole run on pair-route-05: 27 checks pass; crossings (an entry matching no chain end) and record (figures changed by the root gates) fail
+idle-power-02,ramie_xsw,idle power,9ac385b,,,,,,,,,idle standard-cell power 8.42% of workload (9.465 of 112.358 mW) on top-route-07 with pair-route-05; passes the 15% limit (27.98% in idle-power-01)
