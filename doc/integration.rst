@@ -300,13 +300,14 @@ cells from M1 and M2 rails through M5, M6 and M7 straps.
      - 12.5 um
 
 The floorplan assumes a bump on M9 at a 50 um pitch on each rail. Each pad
-is 16 um long and sits on each fourth M9 strap of its rail, and the rows of
-the two rails are staggered by 25 um. Sign-off's drop analysis takes five
-points along each pad as ideal sources, so drop in the package and the bumps
-is not part of its figures. If your bump map differs, the drop must be
-analysed again from your positions.
+is 16 um long and sits on each fourth M9 strap of its rail, the rows of the
+two rails are staggered by 25 um, and the rows and columns are centred on the
+die with every pad on it. Sign-off's drop analysis takes five points along
+each pad as ideal sources, so drop in the package and the bumps is not part
+of its figures. If your bump map differs, the drop must be analysed again
+from your positions.
 
-.. list-table:: Bump pads, centres from the die's lower left corner
+.. list-table:: Bump pads of top-route-08, centres from the die's lower left corner
    :header-rows: 1
 
    * - Rail
@@ -314,23 +315,18 @@ analysed again from your positions.
      - y (um)
      - Pads
    * - VDD
-     - 9.2 + 50i, i = 0 to 6
-     - 12.5 + 50j, j = 0 to 10
-     - 77
-   * - VSS
-     - 6.0 + 50i, i = 0 to 6
-     - 37.5 + 50j, j = 0 to 9
+     - 21.7 + 50i, i = 0 to 6
+     - 19.135 + 50j, j = 0 to 9
      - 70
-
-Note that the north VDD row at 512.5 um lies 0.8 um inside the north edge of
-the current die, so its pads overhang the edge and two of the five analysis
-points of each lie outside the die.
+   * - VSS
+     - 18.5 + 50i, i = 0 to 6
+     - 44.135 + 50j, j = 0 to 9
+     - 70
 
 The static drop limit is 3% per rail. Because the drops of the two levels
 add, 1% is allowed inside a partition and 2% at the top, both counted from
 the bump points. The drop, power and current figures are in table Current
-layout figures. The top was over its share on the last layout measured, and
-the denser M8 and M9 mesh of the current layout has not been measured.
+layout figures.
 
 Clocks
 ======

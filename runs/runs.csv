@@ -40,3 +40,5 @@ top-route-07,ramie_xsw,detailed route,4167b49,39.7,0.0,7.1,0,0,175501.4,12553.2,
 flat-timing-04,ramie_xsw,flat timing,52170d8,43.6,0.0,-24.3,,,,,,top-route-07 with pair-route-05: func setup +43.6 ps and hold +7.1 ps; shift hold -24.3 ps inside u_pair0 (clk to ring_clk) from the ring pin aim; pin slacks for the one rebudget
 signoff-pair-02,port_pair,sign-off,8530aa7,91.4,,9.4,,0,25250.2,9709.2,49071,whole run on pair-route-05: 27 checks pass; crossings (an entry matching no chain end) and record (figures changed by the root gates) fail
 idle-power-02,ramie_xsw,idle power,9ac385b,,,,,,,,,idle standard-cell power 8.42% of workload (9.465 of 112.358 mW) on top-route-07 with pair-route-05; passes the 15% limit (27.98% in idle-power-01)
+pair-route-06,port_pair,detailed route,308791a,19.6,0.0,5.9,0,0,25250.2,9750.2,49879,release run's partition on the frozen constraint set: shift hold +27.0/+9.4 ps; 2702 hold buffers at the tree
+top-route-08,ramie_xsw,detailed route,308791a,75.5,0.0,7.5,0,0,175501.4,12878.8,92509,release run's top (341.9 x 513.3 um, spine 51.9%): shift hold +21.6/+7.5 ps; 6450 hold buffers at the tree; merged to GDS
