@@ -42,6 +42,13 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 unset_clock_uncertainty -hold $memory_clock_pins
 
+# Repair slew on the extracted wires, the scan_en tree included
+# Both modes hold scan_en by case analysis, so its tree carries no slew unless repair is told of it. On the
+# release run's layout a delay cell that the hold repair had put on it drove a 53 um branch at 376 ps at the slow
+# corner, against the 320 ps limit.
+puts "route: repairing slew"
+repair_design -case_ports
+
 # Place and route the new cells
 detailed_placement
 check_placement
