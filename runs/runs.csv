@@ -42,3 +42,6 @@ signoff-pair-02,port_pair,sign-off,8530aa7,91.4,,9.4,,0,25250.2,9709.2,49071,who
 idle-power-02,ramie_xsw,idle power,9ac385b,,,,,,,,,idle standard-cell power 8.42% of workload (9.465 of 112.358 mW) on top-route-07 with pair-route-05; passes the 15% limit (27.98% in idle-power-01)
 pair-route-06,port_pair,detailed route,308791a,19.6,0.0,5.9,0,0,25250.2,9750.2,49879,release run's partition on the frozen constraint set: shift hold +27.0/+9.4 ps; 2702 hold buffers at the tree
 top-route-08,ramie_xsw,detailed route,308791a,75.5,0.0,7.5,0,0,175501.4,12878.8,92509,release run's top (341.9 x 513.3 um, spine 51.9%): shift hold +21.6/+7.5 ps; 6450 hold buffers at the tree; merged to GDS
+signoff-pair-03,port_pair,sign-off,308791a,59.1,,9.2,,0,25250.2,9750.2,49879,release run (release-01): SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv
+signoff-top-03,ramie_xsw,sign-off (stopped),308791a,,,,,,,,,release run (release-01): stopped for want of memory after 56 minutes; 21 checks passed and electrical failed on 7 pins of one scan_en net (376 ps against 320)
+release-01,both,make signoff,308791a,79.9,,7.5,,,,,,clean checkout: partition signed off; flat timing +79.9/+7.5 ps func and +4154.2/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; top's sign-off run stopped

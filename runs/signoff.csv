@@ -1,23 +1,24 @@
 name,figure,value
-port_pair,bench_beats_per_cycle,7.372
+port_pair,bench_beats_per_cycle,7.373
+port_pair,bench_first_beat_latency_after_idle_cycles,19
 port_pair,bench_first_beat_latency_cycles,18
 port_pair,bench_idle_end_ns,5115
 port_pair,bench_idle_start_ns,1587
-port_pair,bench_workload_end_ns,16696.3
-port_pair,bench_workload_start_ns,14344.3
-port_pair,cell_area_um2,9954.12
-port_pair,core_area_um2,25082.3
-port_pair,die_area_um2,26519.3
+port_pair,bench_workload_end_ns,17256
+port_pair,bench_workload_start_ns,14904
+port_pair,cell_area_um2,9750.17
+port_pair,core_area_um2,25250.2
+port_pair,die_area_um2,26487.5
 port_pair,excepted_endpoints,174
 port_pair,exceptions,6
-port_pair,hold_slack_ns,0.007914
+port_pair,hold_slack_ns,0.009201
 port_pair,max_delays_ns,1.176
 port_pair,period_ns,1.176
-port_pair,power_mw,36.7181
-port_pair,setup_slack_ns,0.044931
-port_pair,synth_cells,37969
-port_pair,timed_endpoints,67532
-port_pair,wire_length_um,425888
+port_pair,power_mw,22.1325
+port_pair,setup_slack_ns,0.059091
+port_pair,synth_cells,38508
+port_pair,timed_endpoints,67980
+port_pair,wire_length_um,432401
 ramie_xsw,bench_beats_per_cycle,7.372
 ramie_xsw,bench_first_beat_latency_cycles,18
 ramie_xsw,bench_idle_end_ns,5115
