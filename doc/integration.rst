@@ -33,67 +33,65 @@ including the arcs of the delivered timing views, is an estimate.
 Current layout figures
 ----------------------
 
-The figures that the final layouts will change are kept in this table. The
-layouts with the root clock gates (top-route-06 for the top, pair-route-04
-for the partition) have not been signed off, and the top has not yet been
-laid out with the partition of pair-route-04. The figures of the layouts
-that are handed off will come from their sign-off run.
+The figures that follow the layout are kept in this table. They come from
+the layouts of the run ``make signoff`` at commit 308791a (release-01): the
+partition of pair-route-06, signed off, and the top of top-route-08, whose
+sign-off run did not finish. The top is not signed off yet, so treat its
+figures as provisional.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 46 26
 
    * - Figure
-     - Current value
+     - Value
      - Run
    * - Die
-     - 341.8 x 513.3 um (175,446 um2), 1.50 times as tall as wide, against
+     - 341.9 x 513.3 um (175,501 um2), 1.50 times as tall as wide, against
        a goal of 176,000 um2
-     - top-route-06
+     - top-route-08
    * - Each partition
      - 215.1 x 123.1 um (26,488 um2), against a goal of 26,600 um2
-     - top-route-06
+     - signoff-pair-03
    * - Spine
-     - 118.0 um wide, 51.93% utilization at the floorplan
-     - top-route-06
-   * - Slack in the top's stage reports, func
-     - setup +10.5 ps, hold +7.4 ps
-     - top-route-06
-   * - Slack in the partition's stage reports, func
-     - setup +101.4 ps, hold +9.7 ps
-     - pair-route-04
-   * - Worst flat slack through the adapter ports, func
-     - setup +78.7 ps (``lane_rx_*`` of ``u_pair3``), hold +17.3 ps
-     - flat-timing-03, layout of top-route-04
+     - 51.9% utilization at the floorplan, 58.1% after routing
+     - top-route-08, release-01
+   * - Flat timing of both levels, func
+     - setup +79.9 ps, hold +7.5 ps in all four placements
+     - release-01
+   * - Flat timing of both levels, shift
+     - setup +4154.2 ps, hold +7.5 ps
+     - release-01
+   * - Partition sign-off slack
+     - setup +59.1 ps, hold +9.2 ps
+     - signoff-pair-03
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 441.3 ps slow and 270.0 ps fast, 423.5 to 475.8 ps slow, skew
-       52.3 ps slow and 26.8 ps fast
-     - levels-01, layout of top-route-04
+     - mean 485.2 ps slow and 293.6 ps fast, skew 49.3 ps slow and 30.8 ps
+       fast
+     - release-01 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 321.0 ps slow and 203.0 ps fast
-     - levels-01, layout of top-route-04
+     - mean 538.5 ps slow and 328.9 ps fast
+     - release-01 (level report)
    * - Static drop at the top, from the bump points (limit 2%)
-     - 3.09% on VDD and 3.45% on VSS, fails
-     - signoff-top-02, layout of top-route-04
+     - the drop check passed with each partition's power counted; its figures
+       were lost with the stopped run. Without the partitions' power the top
+       of top-route-07 read 0.93% on VDD and 1.00% on VSS
+     - signoff-top-03, top-route-07
    * - Static drop inside a partition (limit 1%)
-     - 0.74%
-     - signoff-pair-01
-   * - Workload power of the whole block
-     - 214.3 mW, about 300 mA at the partition's ratio of 52 mA to
-       36.7 mW
-     - signoff-top-02, layout of top-route-04
-   * - Workload power and current of each partition
-     - 36.7 mW (27.7 mW of it in macros), 52 mA through its M6 pins
-     - signoff-pair-01, signoff-top-02
+     - 0.28%
+     - signoff-pair-03
+   * - Workload power of each partition
+     - 22.13 mW, 17.5 mW of it in macros
+     - signoff-pair-03
    * - Idle power, typical corner
-     - 32.1 mW in standard cells and 60.1 mW in macros, before the root
-       clock gates
-     - idle-power-01, layout of top-route-04
+     - 9.7 mW in standard cells (8.55% of the workload's 113.7 mW) and
+       5.2 mW in macros
+     - release-01 (idle power)
    * - Sign-off
-     - partition SIGNOFF PASS (27 checks), top SIGNOFF FAIL (26 checks
-       pass, drop over its share), neither on the current layouts
-     - signoff-pair-01, signoff-top-01, signoff-top-02
+     - partition SIGNOFF PASS (28 checks); top not signed off (run stopped,
+       electrical failed on one scan_en net, since repaired in the flow)
+     - signoff-pair-03, signoff-top-03
 
 Pins
 ====
@@ -116,10 +114,9 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-That document was last written from the layout of top-route-04, whose die
-is larger than the current outline, so the positions in it will move.
-``make pin-order`` writes it again from the routed top, and the hand-off
-carries the copy that matches its layout.
+That document is written from the routed top of top-route-08. ``make
+pin-order`` writes it again whenever the top's layout changes, and the
+hand-off carries the copy that matches its layout.
 
 .. list-table:: Adapters, north to south
    :header-rows: 1
@@ -269,7 +266,7 @@ Routing layers
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of top-route-04), so you route
+(as in the hand-off written from the layout of top-route-08), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -357,9 +354,8 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run levels-01) are in table Current layout
-figures. They were read on a layout without the root clock gates and will
-change.
+latest insertion figures (run release-01) are in table Current layout
+figures.
 
 Resets
 ======
@@ -643,9 +639,9 @@ Hand-off views
 ``make handoff`` copies each level's views into a folder of its own under
 ``build/handoff``, with a ``MANIFEST`` that gives each file's size and
 sha256. It fails when a view is older than the layout it was written from.
-The last hand-off was written from the layouts of top-route-04 and
-pair-route-01 (run levels-01), without the root clock gates, so it is not
-the one to integrate.
+The last hand-off was written from the layouts of release-01
+(pair-route-06 and top-route-08). The partition's views come from a
+signed-off layout, the top's do not yet.
 
 .. list-table::
    :header-rows: 1
@@ -741,24 +737,13 @@ Each of these is open.
 
    * - Item
      - State
-   * - Static drop at the top
-     - On the layout of top-route-04 the drop from the bump points was over
-       the top's 2% on both rails. The current layout has an M8 and M9 mesh
-       twice as dense, which has not been measured.
-   * - Die area
-     - The signed layout of top-route-04 was 186,278 um2, over the goal of
-       176,000 um2. The current outline is within the goal and routed clean
-       in top-route-06, but it has not been signed off.
-   * - Spine utilization
-     - The flow now sizes the spine at 52%, and no layout at that outline
-       has been signed off.
-   * - Idle power
-     - Idle standard-cell power was 27.98% of the workload's (32.1 of
-       114.7 mW at the typical corner, idle-power-01), against a limit of
-       15%. The root clock gates that answer it are in the RTL and pass the
-       testbench, but no layout with them has been measured.
-   * - Partition constraint set
-     - The one revision of the partition budgets from flat timing of the
-       new layouts, and their freeze, have not been done.
+   * - Top sign-off
+     - The top's sign-off run of release-01 was stopped for want of memory.
+       Before that, electrical failed on one net of the scan_en tree (376 ps
+       of slew against 320 ps), which the flow now repairs; its drc,
+       clocks, constraint and routing checks did not run. Until a whole run
+       passes, the top's views and figures are provisional.
+   * - Release 1.0
+     - Not made, for the item above.
    * - Short-packet rate
      - As in section Short packets.
