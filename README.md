@@ -92,9 +92,10 @@ Open:
 
 * The top is not signed off. Its run in release-01 was stopped for want of
   memory, and electrical failed on one scan_en net that the flow now repairs
-  (commit f3b3a28). drc, exceptions, clocks, constrained, sdc, routing, levels,
-  goals and record did not run on the release layout. The top's figures in
-  runs/signoff.csv are still those of signoff-top-01.
+  (commit f3b3a28). On the repaired layout electrical and 17 other checks pass
+  (signoff-top-04, partial); its drc, exceptions, clocks, constrained, sdc,
+  routing, levels and goals had not finished when this was written. The top's
+  figures in runs/signoff.csv are still those of signoff-top-01.
 * `signoff run --release` has not been run at the top. Release 1.0 waits for a
   whole `make signoff` that passes at both levels.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
