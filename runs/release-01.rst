@@ -55,3 +55,7 @@ CI and a trial layout ran beside it, which the kernel's log shows::
   Out of memory: Killed process 4697 (python3) total-vm:18086908kB, anon-rss:13567368kB
 
 That load was started by hand beside ``make signoff``, not by it.
+
+Afterwards ``signoff run signoff/port_pair.toml --release -j 3`` on the same partition layout ended in SIGNOFF
+PASS with 29 checks, its record check among them against the figures that signoff-pair-03 had written
+(signoff-pair-04).

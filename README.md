@@ -96,8 +96,10 @@ Open:
   (signoff-top-04, partial); its drc, exceptions, clocks, constrained, sdc,
   routing, levels and goals had not finished when this was written. The top's
   figures in runs/signoff.csv are still those of signoff-top-01.
-* `signoff run --release` has not been run at the top. Release 1.0 waits for a
-  whole `make signoff` that passes at both levels.
+* `signoff run --release` has not been run at the top. At the partition it
+  passed on the release run's layout (SIGNOFF PASS, 29 checks,
+  signoff-pair-04). Release 1.0 waits for a whole `make signoff` that passes
+  at both levels.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
   that the design review's finding R3 called too slow (signoff/pending).
 * Mutant survivors at the top: a grant slot bit, a space return wake FIFO, the
