@@ -2,4 +2,12 @@
 
 # Bound the clock tree's skew
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-set clock_tree_options [list -max_skew $clock_max_skew]
+# The clock tree stages set clock_max_skew; the global stages source this file for the repair options alone.
+if {[info exists clock_max_skew]} {
+  set clock_tree_options [list -max_skew $clock_max_skew]
+}
+
+# Repair the nets of case-held ports too
+# Both modes hold scan_en by case analysis; laypnr's repair_design leaves such nets unbuffered unless -case_ports
+# names them. The global stages of both levels and the top's tree and route stages repair with these options.
+set repair_design_options [list -case_ports]
