@@ -10,8 +10,8 @@ PAIR_SHIFT_SDC ?= constraints/port_pair.shift.sdc
 PAIR_PIN = taskset -c $(PAIR_CPUS)
 PAIR_KIT = $(FLOW_HOME)/platforms/asap7
 PAIR_SETTINGS = flow/pair/settings.tcl flow/common/corners.tcl
-PAIR_ENV = PAIR_BUILD=$(PAIR_BUILD) PAIR_NETLIST=$(PAIR_BUILD)/synth.v PAIR_SDC=$(PAIR_SDC)
-PAIR_ROUTE_ENV = $(PAIR_ENV) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_HOOKS=$(PAIR_HOOKS)
+PAIR_ENV = PAIR_BUILD=$(PAIR_BUILD) PAIR_NETLIST=$(PAIR_BUILD)/synth.v PAIR_SDC=$(PAIR_SDC) PAIR_HOOKS=$(PAIR_HOOKS)
+PAIR_ROUTE_ENV = $(PAIR_ENV) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC)
 PAIR_CELL_LEFS = $(PAIR_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PAIR_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 PAIR_BANK_LEF = $(PAIR_KIT)/lef/fakeram_256x128.lef
 PAIR_TABLE_LEF = $(PAIR_KIT)/lef/fakeram7_64x28.lef
@@ -68,7 +68,7 @@ $(PAIR_BUILD)/floorplan.odb: $(PAIR_BUILD)/floorplan.sum
 # Global placement, scan chains and repair
 $(PAIR_BUILD)/global.sum: $(PAIR_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(PAIR_BUILD)/floorplan.odb $(PAIR_SDC) $(PAIR_SETTINGS) flow/pair/global.tcl \
-	  flow/common/scan_stitch.tcl tools/flow.mk
+	  flow/common/scan_stitch.tcl $(PAIR_HOOKS) tools/flow.mk tools/flow_route.mk
 
 $(PAIR_BUILD)/global.odb: $(PAIR_BUILD)/global.sum
 	$(PAIR_ENV) $(PAIR_PIN) $(PAIR_PNR) flow/pair/global.tcl 2>&1 | tee $(PAIR_BUILD)/global.log

@@ -13,8 +13,9 @@ TOP_SETTINGS = flow/top/settings.tcl flow/top/floorplan.toml flow/common/corners
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_CELL_LEFS = $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_BANK_LEF = $(TOP_KIT)/lef/fakeram_256x128.lef
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS)
-TOP_ROUTE_ENV = $(TOP_ENV) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_HOOKS=$(TOP_HOOKS)
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(TOP_VIEWS) \
+  TOP_HOOKS=$(TOP_HOOKS)
+TOP_ROUTE_ENV = $(TOP_ENV) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
 TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) flow/top/route_settings.tcl flow/top/shift_mode.tcl flow/top/partition_clock.tcl \
   flow/top/hold_margins.tcl
 
@@ -82,7 +83,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 # Global placement, scan chains and repair
 $(TOP_BUILD)/global.sum: $(TOP_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/global.tcl \
-	  flow/common/scan_stitch.tcl tools/flow_top.mk
+	  flow/common/scan_stitch.tcl $(TOP_HOOKS) tools/flow_top.mk
 
 $(TOP_BUILD)/global.odb: $(TOP_BUILD)/global.sum
 	$(TOP_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/global.tcl 2>&1 | tee $(TOP_BUILD)/global.log
@@ -126,7 +127,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sum
 # Detailed route, extraction and hold repair
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/groute.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/route.tcl \
-	  flow/common/clock_report.tcl flow/common/timing_report.tcl tools/flow_top.mk
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(TOP_HOOKS) tools/flow_top.mk
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log

@@ -1,6 +1,7 @@
 # Port pair global placement
 
 source flow/pair/settings.tcl
+source $::env(PAIR_HOOKS)
 read_db $build_dir/floorplan.odb
 source flow/common/corners.tcl
 read_sdc $sdc_file
@@ -18,7 +19,7 @@ source flow/common/scan_stitch.tcl
 # Repair slew, load and fanout
 # scan_en is held by case analysis, which repair leaves unbuffered unless told otherwise.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 

@@ -80,7 +80,7 @@ unset_dont_use $hold_cells
 set_clock_uncertainty -hold [expr {10 + $memory_hold_margin}] $memory_clock_pins
 puts "cts: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $memory_clock_pins
 set_dont_use $hold_cells

@@ -1,6 +1,7 @@
 # Top global placement
 
 source flow/top/settings.tcl
+source $::env(TOP_HOOKS)
 read_db $build_dir/floorplan.odb
 source flow/common/corners.tcl
 foreach corner {slow fast} {
@@ -26,7 +27,7 @@ source flow/common/scan_stitch.tcl
 # scan_en is held by case analysis, which repair leaves unbuffered unless told otherwise.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 

@@ -2,6 +2,7 @@
 
 source flow/top/settings.tcl
 source flow/top/route_settings.tcl
+source $::env(TOP_HOOKS)
 read_db $build_dir/groute.odb
 source flow/common/corners.tcl
 foreach corner {slow fast} {
@@ -47,7 +48,7 @@ unset_clock_uncertainty -hold $memory_clock_pins
 # release run's layout a delay cell that the hold repair had put on it drove a 53 um branch at 376 ps at the slow
 # corner, against the 320 ps limit.
 puts "route: repairing slew"
-repair_design -case_ports
+repair_design {*}$repair_design_options
 
 # Place and route the new cells
 detailed_placement
