@@ -7,6 +7,10 @@ if {[info exists clock_max_skew]} {
   set clock_tree_options [list -max_skew $clock_max_skew]
 }
 
+# Seed the global placer
+# laypnr's global_placement takes the seed as -random_seed; place_seed is in each level's settings.
+set global_placement_options [list -random_seed $place_seed]
+
 # Repair the nets of case-held ports too
 # Both modes hold scan_en by case analysis; laypnr's repair_design leaves such nets unbuffered unless -case_ports
 # names them. The global stages of both levels and the top's tree and route stages repair with these options.
