@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells for wire length
 # Timing-driven placement gave 13% more wire and 1,300 more cells here for 8 ps less slack.
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}$global_placement_options
 
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl

@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 
 # Place the cells for wire length
 # Timing-driven placement added a quarter of the cell area in buffers and still ended 10 ps worse.
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}$global_placement_options
 
 # Stitch the top's scan chains by location on scan_in[39:32]
 source flow/common/scan_stitch.tcl
