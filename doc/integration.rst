@@ -34,10 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit 308791a (release-01): the
-partition of pair-route-06, signed off, and the top of top-route-08, whose
-sign-off run did not finish. The top is not signed off yet, so treat its
-figures as provisional.
+the layouts of the run ``make signoff`` at commit a344b1d (release-02), in
+which both levels are signed off: the partition in signoff-pair-05 and the
+top in signoff-top-05.
 
 .. list-table::
    :header-rows: 1
@@ -49,49 +48,48 @@ figures as provisional.
    * - Die
      - 341.9 x 513.3 um (175,501 um2), 1.50 times as tall as wide, against
        a goal of 176,000 um2
-     - top-route-08
+     - signoff-top-05
    * - Each partition
      - 215.1 x 123.1 um (26,488 um2), against a goal of 26,600 um2
-     - signoff-pair-03
+     - signoff-pair-05
    * - Spine
      - 51.9% utilization at the floorplan, 58.1% after routing
-     - top-route-08, release-01
+     - top-route-08, release-02 (level report)
    * - Flat timing of both levels, func
      - setup +79.9 ps, hold +7.5 ps in all four placements
-     - release-01
+     - release-02
    * - Flat timing of both levels, shift
-     - setup +4154.2 ps, hold +7.5 ps
-     - release-01
-   * - Partition sign-off slack
-     - setup +59.1 ps, hold +9.2 ps
-     - signoff-pair-03
+     - setup +4154.4 ps, hold +7.5 ps
+     - release-02
+   * - Sign-off slack, func (shift)
+     - top setup +81.2 ps (+4140.9 ps), hold +7.2 ps (+7.2 ps); partition
+       setup +59.1 ps (+4099.6 ps), hold +9.2 ps (+9.2 ps)
+     - signoff-top-05, signoff-pair-05
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
      - mean 485.2 ps slow and 293.6 ps fast, skew 49.3 ps slow and 30.8 ps
        fast
-     - release-01 (level report)
+     - release-02 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 538.5 ps slow and 328.9 ps fast
-     - release-01 (level report)
+     - mean 538.6 ps slow and 328.9 ps fast
+     - release-02 (level report)
    * - Static drop at the top, from the bump points (limit 2%)
-     - the drop check passed with each partition's power counted; its figures
-       were lost with the stopped run. Without the partitions' power the top
-       of top-route-07 read 0.93% on VDD and 1.00% on VSS
-     - signoff-top-03, top-route-07
+     - 1.61% (11.3 mV), with each partition's power counted
+     - signoff-top-05
    * - Static drop inside a partition (limit 1%)
      - 0.28%
-     - signoff-pair-03
-   * - Workload power of each partition
-     - 22.13 mW, 17.5 mW of it in macros
-     - signoff-pair-03
+     - signoff-pair-05
+   * - Workload power
+     - 156.23 mW for the whole block, 144.99 mW of it in macros; each
+       partition 22.13 mW, 17.5 mW of it in macros
+     - signoff-top-05, signoff-pair-05
    * - Idle power, typical corner
      - 9.7 mW in standard cells (8.55% of the workload's 113.7 mW) and
        5.2 mW in macros
-     - release-01 (idle power)
+     - release-02 (idle power)
    * - Sign-off
-     - partition SIGNOFF PASS (28 checks); top not signed off (run stopped,
-       electrical failed on one scan_en net, since repaired in the flow)
-     - signoff-pair-03, signoff-top-03
+     - SIGNOFF PASS at both levels: partition 28 checks, top 30 checks
+     - signoff-pair-05, signoff-top-05
 
 Pins
 ====
@@ -114,7 +112,7 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-That document is written from the routed top of top-route-08. ``make
+That document is written from the routed top of release-02. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -266,7 +264,7 @@ Routing layers
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of top-route-08), so you route
+(as in the hand-off written from the layout of release-02), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -304,7 +302,7 @@ each pad as ideal sources, so drop in the package and the bumps is not part
 of its figures. If your bump map differs, the drop must be analysed again
 from your positions.
 
-.. list-table:: Bump pads of top-route-08, centres from the die's lower left corner
+.. list-table:: Bump pads of release-02's top, centres from the die's lower left corner
    :header-rows: 1
 
    * - Rail
@@ -354,7 +352,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-01) are in table Current layout
+latest insertion figures (run release-02) are in table Current layout
 figures.
 
 Resets

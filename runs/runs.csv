@@ -47,3 +47,6 @@ signoff-top-03,ramie_xsw,sign-off (stopped),308791a,,,,,,,,,release run (release
 release-01,both,make signoff,308791a,79.9,,7.5,,,,,,clean checkout: partition signed off; flat timing +79.9/+7.5 ps func and +4154.2/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; top's sign-off run stopped
 signoff-top-04,ramie_xsw,sign-off (partial),f3b3a28,75.5,,7.5,,,175501.4,12880.2,92565,top with the scan_en tree's slew repaired: electrical passes with 17 more checks; drc clocks exceptions and the rest still running at the time of this row
 signoff-pair-04,port_pair,sign-off --release,308791a,,,,,0,,,,the release run's partition under sign-off's release bars (signoff run --release -j 3): SIGNOFF PASS with 29 checks, record among them against the figures of signoff-pair-03
+signoff-pair-05,port_pair,sign-off,a344b1d,59.1,,9.2,,0,25250.2,9750.2,49879,release run (release-02): SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv (commit 2b981f9)
+signoff-top-05,ramie_xsw,sign-off,a344b1d,81.2,,7.2,,0,175501.4,12880.2,92565,release run (release-02): SIGNOFF PASS with 30 checks; 156.23 mW; IR drop 1.61%; figures recorded in runs/signoff.csv (commit 2b981f9)
+release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,clean checkout on a new machine: both levels SIGNOFF PASS; flat timing +79.9/+7.5 ps func and +4154.4/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; level report passed; 1 h 53 min
