@@ -55,6 +55,19 @@ $(HANDOFF_VIEWS)/ramie_xsw.lef: $(HANDOFF_VIEWS)/ramie_xsw_typical.lib
 
 handoff-views: $(HANDOFF_TOP_VIEWS)
 
+# Abstracts against their layouts
+# Sign-off's lef check serves only the kinds cells and analog on sky130 and IHP, not a block on ASAP7, so this
+# check stands in for it on both abstracts (signoff/pending, lef_abstracts). --selftest also breaks copies of each
+# abstract in memory and fails unless every broken copy fails.
+.PHONY: lef-check
+lef-check: $(HANDOFF_VIEWS)/ramie_xsw.lef
+	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/port_pair.lef $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.gds \
+	  $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	python3 scripts/lef_check.py --selftest --lef $(PAIR_BUILD)/port_pair.lef --def $(PAIR_BUILD)/final.def \
+	  --gds $(PAIR_BUILD)/final.gds
+	python3 scripts/lef_check.py --selftest --lef $(HANDOFF_VIEWS)/ramie_xsw.lef --def $(TOP_BUILD)/final.def \
+	  --gds $(TOP_BUILD)/final.gds
+
 # Copy each level's views with a manifest
 # Every view must be at least as new as the layout that it was written from.
 HANDOFF_COPY = copy() { \
@@ -80,7 +93,7 @@ HANDOFF_NEWER = newer() { \
   done; true; \
 }
 
-handoff: $(PIN_ORDER) $(HANDOFF_TOP_VIEWS) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_NETLIST)
+handoff: $(PIN_ORDER) $(HANDOFF_TOP_VIEWS) $(CHECKS_PAIR_NETLIST) $(CHECKS_TOP_NETLIST) lef-check
 	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/route.odb $(PAIR_BUILD)/final.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.odb
 	@$(HANDOFF_NEWER); \
 	newer $(PAIR_BUILD)/route.odb $(CHECKS_PAIR_SPEF) && newer $(PAIR_BUILD)/final.odb $(PAIR_BUILD)/final.gds $(PAIR_VIEWS) && \
