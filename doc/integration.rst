@@ -54,7 +54,7 @@ top in signoff-top-05.
      - signoff-pair-05
    * - Spine
      - 51.9% utilization at the floorplan, 58.1% after routing
-     - top-route-08, release-02 (level report)
+     - release-02 (floorplan and level report)
    * - Flat timing of both levels, func
      - setup +79.9 ps, hold +7.5 ps in all four placements
      - release-02
@@ -636,10 +636,13 @@ Hand-off views
 
 ``make handoff`` copies each level's views into a folder of its own under
 ``build/handoff``, with a ``MANIFEST`` that gives each file's size and
-sha256. It fails when a view is older than the layout it was written from.
-The last hand-off was written from the layouts of release-01
-(pair-route-06 and top-route-08). The partition's views come from a
-signed-off layout, the top's do not yet.
+sha256. It fails when a view is older than the layout it was written from,
+and it first checks both abstracts against their layouts (``make
+lef-check``): each abstract's size against the die, each pin's direction,
+use and shapes against the layout's pins, each pin shape on metal of its
+layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
+shape. The last hand-off was written from the signed-off layouts of
+release-02, and both abstracts passed that check.
 
 .. list-table::
    :header-rows: 1
@@ -680,10 +683,9 @@ functional mode only, from the functional constraints without their
 
 For placement and top-level timing you need the top's files. The partition's
 files serve a flat analysis of the whole block, in which one partition
-constraint set covers all four instances. That set carries the first
-budgets of the document "Partition port budgets". It is to be revised once
-from flat timing of the final layouts and then frozen, and until then the
-hand-off carries the first set.
+constraint set covers all four instances. That set was revised once from
+flat timing of the layouts and frozen at commit 1e5fbc5, as the document
+"Partition port budgets" gives it.
 
 Known limits
 ============
@@ -727,7 +729,8 @@ R3, called too slow. This limit is open.
 Open items
 ----------
 
-Each of these is open.
+Release 1.0 (commit a344b1d, run release-02) is signed off at both levels
+with these items open.
 
 .. list-table::
    :header-rows: 1
@@ -735,13 +738,11 @@ Each of these is open.
 
    * - Item
      - State
-   * - Top sign-off
-     - The top's sign-off run of release-01 was stopped for want of memory.
-       Before that, electrical failed on one net of the scan_en tree (376 ps
-       of slew against 320 ps), which the flow now repairs; its drc,
-       clocks, constraint and routing checks did not run. Until a whole run
-       passes, the top's views and figures are provisional.
-   * - Release 1.0
-     - Not made, for the item above.
+   * - Abstract check
+     - Sign-off's lef check serves only the kinds cells and analog on sky130
+       and IHP, so it has not judged either abstract. The project's check
+       (``make lef-check``) stands in and passes on both abstracts of
+       release-02: size, pins against the layout's pins and metal, and all
+       metal under a pin or obstruction shape.
    * - Short-packet rate
      - As in section Short packets.

@@ -1751,7 +1751,8 @@ The RTL of both levels was frozen at commit b6390ef, with ``PATH_SLOTS`` at
 wake of section Clock gating, whose reason is run idle-power-01 (idle
 standard-cell power at 27.98% of the workload's, against 15%). The freeze is
 declared again, with the commit of its last change, once that change has
-landed. Outside it a change to rtl/ needs a reason from a sign-off or flow
+landed: it landed in commit 4d48e35, and the RTL is frozen again at that
+commit. Outside it a change to rtl/ needs a reason from a sign-off or flow
 report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
@@ -1788,3 +1789,18 @@ Partitions step by 0.192 um, the common pitch of the M4 and M6 tracks, with
 4.2 um channels between them and 4 um margins north and south. The die-area
 goals leave little room: 1% more cell area at either level takes the die
 over its goal at 52%, so an RTL change must be weighed against them.
+
+Release
+=======
+
+Release 1.0 is commit a344b1d: the RTL frozen at commit 4d48e35, the
+partition constraint set frozen at commit 1e5fbc5, and the flow that built
+both levels. Run release-02, ``make signoff`` from a clean checkout of that
+commit with an empty build folder, gave SIGNOFF PASS at both levels and
+passed every project check, and both levels passed sign-off's release bars
+on the same layouts (runs signoff-pair-06 and signoff-top-06, at commit
+2b981f9, which adds only the recorded figures). The hand-off views were
+written from those layouts. Two items stay open: the short-packet rate of
+section Connection timing, and the abstract check, which sign-off
+cannot make for a block in this kit and which the project's own check
+(``make lef-check``) stands in for.

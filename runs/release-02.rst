@@ -95,11 +95,50 @@ The top's run, as it printed its checks (excerpt)::
   SIGNOFF PASS ramie_xsw: 30 passed; not applicable: frozen, antenna, faults, record
 
 The rtl check's note stands as printed: 16 of 39,384 compare points (the path state's discard counter) rest on
-20,000 random cycles, not on a proof. The mutants check lists four survivors at the top (6, 11, 99 and 104), the
-same as in mutants-02, whose arguments runs/mutants-02.rst gives.
+20,000 random cycles, not on a proof. The mutants check lists five survivors at the top (6, 11, 95, 99 and 104),
+the same as in mutants-02: 95 is proved equivalent by ``make model-proofs``, and runs/mutants-02.rst argues the
+other four.
 
 The level report (both levels' netlists and parasitics together): utilization 62.0% in each partition and
 58.1% in the spine; SLVT 2.8% of the partition's cells, 7.7% of the top's, 4.4% overall; ``clk`` over all
 71,600 registers 485.2 ps of insertion and 49.2 ps of skew at SS, 293.6 ps and 30.8 ps at FF.
 
 Memory: the top's sign-off run reached about 17 GB beside flat timing and the idle-power run; nothing else ran.
+
+Release bars (signoff-pair-06, signoff-top-06)
+----------------------------------------------
+
+In the same clone, after commit 2b981f9 had added the recorded figures, ``signoff run signoff/port_pair.toml
+--release -j 6`` and ``signoff run signoff/ramie_xsw.toml --release -j 8 -D pair_report=...`` (the partition
+report of release-02) ran side by side on the same layouts, from 00:05 on 25 December. The record check compares
+each run's main figures with runs/signoff.csv::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS port_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  (finished 00:39)
+
+  PASS  drc          3 of 3 items passed, 4162 s
+  PASS  routing      5 of 5 items passed, 4802 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS ramie_xsw: 31 passed; not applicable: frozen, antenna, faults
+  (finished 01:25)
+
+Hand-off
+--------
+
+``make handoff`` wrote the top's timing views (slow, typical, fast, one session each) from the routed top of
+release-02 and copied both levels' views with their manifests: 9 files for ``port_pair`` and 10 for
+``ramie_xsw``. Its abstract check (``make lef-check``, scripts/lef_check.py, added in commit 61de7c9) passed on
+both abstracts and saw each of its eight broken copies fail::
+
+  lef-check: pass  size 341.928 x 513.270 um equals the DEF's die
+  lef-check: pass  2329 pins equal the DEF's in name, direction, use and shape
+  lef-check: pass  every pin shape lies on metal of its layer in the GDS
+  lef-check: PASS: build/handoff/views/ramie_xsw.lef is true of build/ramie_xsw/final.def and
+             build/ramie_xsw/final.gds (every broken copy failed), 251 s
+  lef-check: PASS: build/port_pair/port_pair.lef is true of build/port_pair/final.def and
+             build/port_pair/final.gds (every broken copy failed), 21 s
+
+Sign-off's own lef check serves only the kinds cells and analog on sky130 and IHP; a pending row
+``port_pair:lef`` is refused as no check of a block configuration. The item is open as the tool row
+``lef_abstracts`` in signoff/pending, and the project's check stands in for it.

@@ -50,3 +50,5 @@ signoff-pair-04,port_pair,sign-off --release,308791a,,,,,0,,,,the release run's 
 signoff-pair-05,port_pair,sign-off,a344b1d,59.1,,9.2,,0,25250.2,9750.2,49879,release run (release-02): SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv (commit 2b981f9)
 signoff-top-05,ramie_xsw,sign-off,a344b1d,81.2,,7.2,,0,175501.4,12880.2,92565,release run (release-02): SIGNOFF PASS with 30 checks; 156.23 mW; IR drop 1.61%; figures recorded in runs/signoff.csv (commit 2b981f9)
 release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,clean checkout on a new machine: both levels SIGNOFF PASS; flat timing +79.9/+7.5 ps func and +4154.4/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; level report passed; 1 h 53 min
+signoff-pair-06,port_pair,sign-off --release,2b981f9,59.1,,9.2,,0,25250.2,9750.2,49879,release-02's partition under sign-off's release bars (-j 6): SIGNOFF PASS with 29 checks, record among them
+signoff-top-06,ramie_xsw,sign-off --release,2b981f9,81.2,,7.2,,0,175501.4,12880.2,92565,release-02's top under sign-off's release bars (-j 8): SIGNOFF PASS with 31 checks, record among them

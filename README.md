@@ -10,53 +10,64 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/top-route-08-merged.png" width="300" alt="Routed top from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-02-merged.png" width="300" alt="Routed top from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of the release run (top-route-08), drawn from
+The picture is the routed top of the release run (release-02), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
-**Status.** Release 1.0 is not made. `make signoff` from a clean checkout of
-commit 308791a (run release-01) signed off the partition `port_pair` (SIGNOFF
-PASS, 28 checks) and passed every project check, including flat timing across
-both levels, but the top's sign-off run was stopped for want of memory after
-it had failed one check (electrical, seven pins of one scan_en net at 376 ps
-against 320 ps). The flow now repairs that net (commit f3b3a28), and the top
-has not yet had a whole sign-off run on the repaired layout. The figures below
-come from release-01 unless a row names another run. The RTL was frozen at
-commit b6390ef and reopened only for the root clock gates (specification,
-RTL freeze).
+**Status.** Release 1.0 is commit a344b1d, built and signed off by run
+release-02: `make signoff` from a clean checkout of that commit, with an
+empty build folder, gave SIGNOFF PASS at both levels (`port_pair` 28 checks,
+`ramie_xsw` 30 checks) and passed every project check, flat timing across
+both levels among them. Commit 2b981f9 adds the figures that sign-off wrote
+to runs/signoff.csv and nothing else. Under sign-off's release bars
+(`signoff run --release`, which also compares each run's figures with
+runs/signoff.csv) both levels passed at 2b981f9 on the same layouts:
+`port_pair` with 29 checks (signoff-pair-06) and `ramie_xsw` with 31
+(signoff-top-06). Later commits change no design, constraint or flow file:
+they add records, documents, the hand-off's abstract check (`make
+lef-check`) and its row in the pending list. Two items stay open beside the
+release, each with its row in signoff/pending: the short-packet rate, and
+sign-off's lef check, which cannot judge a block in this kit (below). Every
+figure below comes from release-02 unless a row names another run. The RTL
+was frozen at commit b6390ef and reopened only for the root clock gates
+(specification, RTL freeze).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-01 (netlist-figures, sign-off bench) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-01 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-01 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +59.1 ps (sign-off); top +75.5 ps (stage report) | signoff-pair-03; top-route-08 |
-| Hold at SS and FF | met | partition +9.2 ps (sign-off); top +7.5 ps (stage report) | signoff-pair-03; top-route-08 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +79.9 ps, hold +7.5 ps; shift: setup +4154.2 ps, hold +7.5 ps | release-01 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS; ramie_xsw: run stopped, 21 checks passed, electrical failed | signoff-pair-03, signoff-top-03 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 38,508 and 59,266 synthesized cells at PATH_SLOTS = 8; the top's size check passes (at most 84,000) | release-01 |
-| Die area | goals 26,600 and 176,000 um2 | partition 26,488 (sign-off goal passes); top 175,501 (341.9 x 513.3 um, 1.50 times as tall as wide) | signoff-pair-03; top-route-08 |
-| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | top-route-08 |
-| Utilization after routing | | partition 62.0%, spine 58.1% (cells and macros) | release-01 (level report) |
-| SLVT share | at most 25% of cells | partition 2.8%, top 7.7%, whole die 4.4% | release-01 (level report) |
-| Clock over both levels' registers | | clk insertion 485.2 / 293.6 ps and skew 49.3 / 30.8 ps (slow / fast) | release-01 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-01 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.28%; top passes its 2% share with the partitions' power | signoff-pair-03, signoff-top-03 |
-| Idle standard-cell power | at most 15% of the workload's | 8.55% (9.7 of 113.7 mW) | release-01 (idle power) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.0%; the top's coverage check passes | signoff-pair-03, signoff-top-03 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 17 | signoff-pair-03; mutants-02 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-02 (netlist-figures, sign-off bench) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-02 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-02 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +59.1 ps, top +81.2 ps (sign-off) | signoff-pair-05, signoff-top-05 |
+| Hold at SS and FF | met | partition +9.2 ps, top +7.2 ps (sign-off) | signoff-pair-05, signoff-top-05 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +79.9 ps, hold +7.5 ps; shift: setup +4154.4 ps, hold +7.5 ps | release-02 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 checks; ramie_xsw: SIGNOFF PASS, 30 checks | signoff-pair-05, signoff-top-05 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 38,508 and 59,266 synthesized cells at PATH_SLOTS = 8; both size checks pass (the top's at most 84,000) | signoff-pair-05, signoff-top-05 |
+| Die area | goals 26,600 and 176,000 um2 | partition 26,488 (215.1 x 123.1 um); top 175,501 (341.9 x 513.3 um, 1.50 times as tall as wide); both goals pass | signoff-pair-05, signoff-top-05 |
+| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-02 (floorplan geometry) |
+| Utilization after routing | | partition 62.0%, spine 58.1% (cells and macros) | release-02 (level report) |
+| SLVT share | at most 25% of cells | partition 2.8%, top 7.7%, whole die 4.4% | release-02 (level report) |
+| Clock over both levels' registers | | clk insertion 485.2 / 293.6 ps and skew 49.2 / 30.8 ps (slow / fast) | release-02 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-02 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.28%; top 1.61% with the partitions' power | signoff-pair-05, signoff-top-05 |
+| Workload power | | 156.23 mW for the whole block (144.99 mW in macros); 22.13 mW a partition | signoff-top-05, signoff-pair-05 |
+| Idle standard-cell power | at most 15% of the workload's | 8.55% (9.7 of 113.7 mW) | release-02 (idle power) |
+| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.0%; top 99.1% and 98.2% | signoff-pair-05, signoff-top-05 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 17 (93.3% and 85%) | signoff-pair-05, signoff-top-05 |
 
-Flat timing and sign-off agree at the partition: flat timing of the partition
-alone reads setup +63.2 ps and hold +9.4 ps in func (release-01), sign-off
-+59.1 ps and +9.2 ps (signoff-pair-03). At the top, flat timing with all four
-partitions reads +79.9 ps and +7.5 ps, and the top's stage report +75.5 ps and
-+7.5 ps; the top's sign-off slack check passed in signoff-top-03, whose figures
-were lost with the run.
+Flat timing and sign-off agree at both levels (ps, setup at SS and hold at
+FF, release-02):
+
+| Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
+|---|---|---|---|---|
+| func, setup | +79.9 | +81.2 | +63.2 | +59.1 |
+| func, hold | +7.5 | +7.2 | +9.4 | +9.2 |
+| shift, setup | +4154.4 | +4140.9 | +4094.1 | +4099.6 |
+| shift, hold | +7.5 | +7.2 | +9.4 | +9.2 |
 
 ## What is closed and what is open
 
@@ -76,30 +87,23 @@ Closed:
 * Constraints for the `func` and `shift` modes at both levels. The partition
   constraint set was revised once from flat timing (flat-timing-04) and is
   frozen at commit 1e5fbc5 (doc/budgets.rst).
-* The partition from RTL to GDS, signed off in the release run.
-* The top from RTL to GDS at the outline of 52% (175,501 um2, within its goal),
-  with the partitions' layout merged, clean in detailed routing.
+* Both levels from RTL to GDS and signed off in one `make signoff` from a
+  clean checkout (release-02): the partition, and the top at the outline of
+  52% with the partitions' layout merged.
 * Flat timing across both levels in all four placements and both modes, scan
   shift through all 40 chains, the level report, the testbench figures on the
-  routed netlists and the idle power ratio, all passing in the release run.
+  routed netlists and the idle power ratio, all passing in release-02.
+* The hand-off views (`make handoff`), written from release-02's signed-off
+  layouts, the adapter pin order (doc/pin_order.rst) and the integration
+  notes for the chip team that places the block
+  ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
+  the project's abstract check (`make lef-check`), which passes on both
+  abstracts (see the open items for why it stands in for sign-off's).
 * CI (`make ci`) passed on a clean clone of commit 491bb29 with an empty HOME
   in 1,412 s, on a loaded machine.
-* The hand-off views (`make handoff`), the adapter pin order
-  (doc/pin_order.rst) and the integration notes for the chip team that places
-  the block ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
-* The top is not signed off. Its run in release-01 was stopped for want of
-  memory, and electrical failed on one scan_en net that the flow now repairs
-  (commit f3b3a28). On the repaired layout electrical and 17 other checks pass
-  (signoff-top-04, partial); its drc, exceptions, clocks, constrained, sdc,
-  routing, levels and goals had not finished when this was written. The top's
-  figures in runs/signoff.csv are still those of signoff-top-01.
-* `signoff run --release` has not been run at the top. At the partition it
-  passed on the release run's layout (SIGNOFF PASS, 29 checks,
-  signoff-pair-04). Release 1.0 waits for a whole `make signoff` that passes
-  at both levels.
 * Short packets run at n/max(9,n) beats per cycle on one path, below the rate
   that the design review's finding R3 called too slow (signoff/pending).
 * Mutant survivors at the top: a grant slot bit, a space return wake FIFO, the
@@ -107,6 +111,15 @@ Open:
   reset shorter than the interface allows, each argued in runs/mutants-02.rst
   but not proved. No run ever stores an entry in the allocator's enqueue, head,
   end, release or grant wake FIFOs.
+* The rtl check of the top rests 16 of its 39,384 compare points (the path
+  state's discard counter) on 20,000 random cycles, not on a proof, as its
+  note in signoff-top-05 says.
+* Sign-off's lef check cannot judge either abstract: it serves the kinds
+  cells and analog on sky130 and IHP, and refuses a `port_pair:lef` or
+  `ramie_xsw:lef` row as no check of a block. The item stays open as a
+  tool row (signoff/pending, lef_abstracts), and scripts/lef_check.py
+  stands in: it passes on both abstracts of release-02 and fails on each of
+  eight broken copies of each.
 
 ## Running it
 
