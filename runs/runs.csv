@@ -52,3 +52,4 @@ signoff-top-05,ramie_xsw,sign-off,a344b1d,81.2,,7.2,,0,175501.4,12880.2,92565,re
 release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,clean checkout on a new machine: both levels SIGNOFF PASS; flat timing +79.9/+7.5 ps func and +4154.4/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; level report passed; 1 h 53 min
 signoff-pair-06,port_pair,sign-off --release,2b981f9,59.1,,9.2,,0,25250.2,9750.2,49879,release-02's partition under sign-off's release bars (-j 6): SIGNOFF PASS with 29 checks, record among them
 signoff-top-06,ramie_xsw,sign-off --release,2b981f9,81.2,,7.2,,0,175501.4,12880.2,92565,release-02's top under sign-off's release bars (-j 8): SIGNOFF PASS with 31 checks, record among them
+ci-06,both,CI,61de7c9,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 548 s (bench 548 s; pair place 39 s; pair equivalence 46 s; pair constraints 121 s; pair early 208 s; top synth 241 s; top floorplan 79 s; top early 111 s)

@@ -99,8 +99,9 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`), which passes on both
   abstracts (see the open items for why it stands in for sign-off's).
-* CI (`make ci`) passed on a clean clone of commit 491bb29 with an empty HOME
-  in 1,412 s, on a loaded machine.
+* CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
+  61de7c9 with an empty HOME and a bare environment in 548 s, with nothing
+  else running.
 
 Open:
 
@@ -139,6 +140,7 @@ Other targets:
 | `make top-gds` | top through clock tree, global and detailed route, fill and GDS with the partitions' layout merged; `make top-route-picture` draws it |
 | `make signoff` | rebuilds both levels to GDS, runs sign-off on each with `--record` and every check below, side by side where memory allows, and lists what failed |
 | `make handoff` | each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC with a manifest, under build/handoff |
+| `make lef-check` | checks both LEF abstracts against their layouts and sees eight broken copies of each fail (scripts/lef_check.py); `make handoff` runs it first |
 | `make pin-order` | the adapter pin order of the routed top for its neighbours (doc/pin_order.rst) |
 | `make tb-runs` | every testbench run, as sign-off runs them |
 | `make xcheck` | four-state reset check |
