@@ -21,6 +21,10 @@ package ramie_tb_pkg;
   localparam int ALL_ASLEEP_CYCLES = 80;
   localparam int AFTER_IDLE_LATENCY_LIMIT = 20;
 
+  // Stream packets must come in this long before their headers leave, which covers the 11 cycles from grant to tx,
+  // the write pipeline and the longest wait in the write queue
+  localparam int WHOLE_LEAD = 32;
+
   typedef int int_list[$];
 
   // Path as software configures it
@@ -323,6 +327,7 @@ package ramie_tb_pkg;
     int auto_gap_max [ADAPTERS];
     int auto_idle_max [ADAPTERS];
     int auto_mismatch [ADAPTERS];
+    bit auto_even_beats [ADAPTERS];
 
     bit room_model [ADAPTERS];
     int blocks_free [ADAPTERS];
@@ -442,6 +447,10 @@ package ramie_tb_pkg;
         tb_packet p;
         if (rx_credit[a][hop] <= 0) continue;
         length = pick(auto_length_min[a], auto_length_max[a]);
+        if (auto_even_beats[a]) begin
+          n = pick(1, 17);
+          length = n == 1 ? 0 : pick(16 * n - 31, 16 * n - 16);
+        end
         n = beats_of(length);
         carried = n;
         if (pick(1, 100) <= auto_mismatch[a])
@@ -1011,7 +1020,14 @@ package ramie_tb_pkg;
       auto_gap_max[a] = gap_max;
       auto_idle_max[a] = idle_max;
       auto_mismatch[a] = mismatch;
+      auto_even_beats[a] = 1'b0;
       auto_on[a] = 1'b1;
+    endfunction
+
+    // Automatic packets whose beat counts 1 to 17 are equally likely
+    function void set_auto_beats(int a, int hops[$]);
+      set_auto(a, hops, 0, 256);
+      auto_even_beats[a] = 1'b1;
     endfunction
 
     function void set_partner(int e, int ready_percent, int delay_min, int delay_max);
@@ -1227,6 +1243,67 @@ package ramie_tb_pkg;
 
       $display("[%0d] workload: draining", cycle);
       drain();
+    endtask
+
+    task test_mixed_lengths();
+      int window = 2000;
+      int warmup = 400;
+      int counts [18];
+      int fewest = -1;
+      int most = 0;
+      longint start_cycle;
+      longint start_beats;
+      longint start_egress [ADAPTERS];
+      realtime start_ns;
+      realtime end_ns;
+      real rate;
+      packet_fifo log = new();
+      void'($value$plusargs("window=%d", window));
+      plan_full_mesh(3, 4);
+      configure_paths();
+
+      // Saturate every ingress with packets of 1 to 17 beats, each count equally likely, to random other adapters
+      for (int a = 0; a < ADAPTERS; a++) begin
+        int hops[$];
+        for (int d = 1; d < ADAPTERS; d++) hops.push_back(16 + (a + d) % ADAPTERS);
+        set_partner(a, 100, 1, 4);
+        set_auto_beats(a, hops);
+      end
+      $display("[%0d] mixed_lengths: every adapter sends packets of 1 to 17 beats to the other seven", cycle);
+      step(warmup);
+
+      // Measure the steady window
+      start_cycle = cycle;
+      start_beats = tx_beats_total;
+      for (int e = 0; e < ADAPTERS; e++) start_egress[e] = tx_beats[e];
+      start_ns = $realtime;
+      header_log = log;
+      step(window);
+      header_log = null;
+      end_ns = $realtime;
+      rate = real'(tx_beats_total - start_beats) / real'(cycle - start_cycle);
+      for (int e = 0; e < ADAPTERS; e++)
+        $display("[%0d] mixed_lengths: %s delivered %0.3f beats per cycle", cycle, name_of[e],
+                 real'(tx_beats[e] - start_egress[e]) / real'(cycle - start_cycle));
+
+      // Packets of each beat count whose header left in the window
+      for (int n = 0; n < 18; n++) counts[n] = 0;
+      foreach (log.items[i]) counts[beats_of(log.items[i].length)]++;
+      for (int n = 1; n < 18; n++) begin
+        if (fewest < 0 || counts[n] < fewest) fewest = counts[n];
+        if (counts[n] > most) most = counts[n];
+      end
+      $display("[%0d] mixed_lengths: %0d headers in the window, %0d to %0d of each beat count from 1 to 17", cycle,
+               log.size(), fewest, most);
+      $display("FIGURE mixed_beats_per_cycle %0.3f", rate);
+      $display("FIGURE mixed_start_ns %0.1f", start_ns);
+      $display("FIGURE mixed_end_ns %0.1f", end_ns);
+      if (rate < 7.2) fail($sformatf("mixed-length throughput %0.3f beats per cycle is below 7.2", rate));
+
+      $display("[%0d] mixed_lengths: draining", cycle);
+      drain();
+      check_path_credits();
+      check_spine_empty();
     endtask
 
     task test_latency();
@@ -1601,16 +1678,24 @@ package ramie_tb_pkg;
     endfunction
 
     // Stream equal packets on the given paths and log those whose header leaves in a window
-    // Each path is held at zero credits until its queue is full, so every packet is in the banks when it
-    // is granted. The packets in flight when the paths are released are left out of the window.
-    task measure_streams(int stream_paths[$], int length, int window, packet_fifo log);
+    // Each path is held at zero credits until its queue is full, and then runs on as many ingress credits as its
+    // adapter may hold, so that the queue stays deep and every packet is in the banks when it is granted. The
+    // packets in flight when the paths are released are left out of the window.
+    task measure_streams(int stream_paths[$], int length, int credits, int window, packet_fifo log);
       ring_access batch[$];
+      bit streaming [ADAPTERS];
+      for (int a = 0; a < ADAPTERS; a++) streaming[a] = 1'b0;
+      foreach (stream_paths[i]) streaming[paths[stream_paths[i]].ingress] = 1'b1;
       foreach (stream_paths[i]) begin
         path_t path = paths[stream_paths[i]];
         batch.push_back(ring_write(TOP_HOP, credit_address(path.ingress, path.slot), 32'd0));
       end
       ring_run(batch, batch.size());
       foreach (batch[i]) expect_status(batch[i], ST_OK);
+
+      // Move the adapters' ingress credits to the streamed paths
+      foreach (paths[i]) if (streaming[paths[i].ingress]) rx_credit[paths[i].ingress][paths[i].hop] = 0;
+      foreach (stream_paths[i]) rx_credit[paths[stream_paths[i]].ingress][paths[stream_paths[i]].hop] = credits;
 
       // Fill the queues
       for (int a = 0; a < ADAPTERS; a++) begin
@@ -1634,13 +1719,29 @@ package ramie_tb_pkg;
       step(window);
       header_log = null;
       drain();
+      foreach (paths[i]) begin
+        path_t path = paths[i];
+        if (streaming[path.ingress]) rx_credit[path.ingress][path.hop] = rx_credit_init[path.ingress][path.hop];
+      end
     endtask
 
     // Compare the cycles between the headers of one stream with the specified interval
-    function void check_stream(string stream, int_list headers, int beats, int interval);
+    // A packet whose last beat came in fewer than WHOLE_LEAD cycles before its header left may have been granted
+    // before it was wholly in the banks, and then the stream does not measure the specified case.
+    function void check_stream(string stream, packet_fifo log, int a, int e, int beats, int interval);
+      int_list headers;
       int shortest = 0;
       int longest = 0;
+      int lead = -1;
       real rate;
+      foreach (log.items[i]) begin
+        tb_packet p = log.items[i];
+        if ((a < 0 || p.ingress == a) && (e < 0 || p.egress == e)) begin
+          int came = int'(p.tx_cycle - p.rx_beat_cycles[p.rx_beat_cycles.size() - 1]);
+          headers.push_back(int'(p.tx_cycle));
+          if (lead < 0 || came < lead) lead = came;
+        end
+      end
       if (headers.size() < 2) begin
         fail($sformatf("%0d-beat packets, %s: %0d headers in the window", beats, stream, headers.size()));
         return;
@@ -1652,25 +1753,19 @@ package ramie_tb_pkg;
         if (i == 1 || between > longest) longest = between;
       end
       rate = real'((headers.size() - 1) * beats) / real'(headers[headers.size() - 1] - headers[0]);
-      $display("[%0d] short_streams: %0d-beat packets, %s: %0.3f beats per cycle, %0d to %0d cycles apart (specified %0.3f, %0d cycles)",
-               cycle, beats, stream, rate, shortest, longest, real'(beats) / real'(interval), interval);
+      $display("[%0d] short_streams: %0d-beat packets, %s: %0.3f beats per cycle, %0d to %0d cycles apart over %0d headers (specified %0.3f, %0d cycles), every packet in %0d cycles or more ahead of its header",
+               cycle, beats, stream, rate, shortest, longest, headers.size(), real'(beats) / real'(interval), interval,
+               lead);
+      if (lead < WHOLE_LEAD)
+        fail($sformatf("%0d-beat packets, %s: a packet's last beat came in only %0d cycles before its header left, so it may not have been whole when granted",
+                       beats, stream, lead));
       if (shortest != interval || longest != interval)
         fail($sformatf("%0d-beat packets, %s: %0d to %0d cycles between headers, specified %0d", beats, stream,
                        shortest, longest, interval));
     endfunction
 
-    // Header cycles of the logged packets from an ingress, or to an egress
-    function int_list header_cycles(packet_fifo log, int a, int e);
-      int_list headers;
-      foreach (log.items[i]) begin
-        tb_packet p = log.items[i];
-        if ((a < 0 || p.ingress == a) && (e < 0 || p.egress == e)) headers.push_back(int'(p.tx_cycle));
-      end
-      return headers;
-    endfunction
-
     task test_short_streams();
-      int lengths[4] = '{0, 16, 64, 256};
+      int lengths[6] = '{0, 16, 32, 64, 128, 256};
       int spread[3] = '{0, 5, 7};
       int feeders[3] = '{2, 4, 6};
       int other_feeders[3] = '{0, 3, 5};
@@ -1716,40 +1811,40 @@ package ramie_tb_pkg;
         expect_read(batch[0], {18'b0, 3'd3, 1'b0, 5'b0, 5'b0}, 32'h0000_3c1f);
       end
 
-      // One path n/max(9, n), several paths of one ingress or one egress n/max(8, n)
-      for (int i = 0; i < 4; i++) begin
+      // Every stream n/max(2, n): one path, eight paths at once, one ingress to three egresses, three ingresses to one
+      for (int i = 0; i < 6; i++) begin
         int n = beats_of(lengths[i]);
-        int one_path = n > 9 ? n : 9;
-        int several = n > 8 ? n : 8;
+        int interval = n > 2 ? n : 2;
+        int window = 60 * interval;
         packet_fifo log;
 
         log = new();
-        measure_streams(alone, lengths[i], 40 * one_path, log);
-        check_stream($sformatf("one path %s -> %s", name_of[0], name_of[3]), header_cycles(log, 0, -1), n, one_path);
+        measure_streams(alone, lengths[i], 24, window, log);
+        check_stream($sformatf("one path %s -> %s", name_of[0], name_of[3]), log, 0, -1, n, interval);
 
         log = new();
-        measure_streams(disjoint, lengths[i], 40 * one_path, log);
+        measure_streams(disjoint, lengths[i], 24, window, log);
         for (int a = 0; a < ADAPTERS; a++)
-          check_stream($sformatf("one of eight paths, %s -> %s", name_of[a], name_of[(a + 3) % ADAPTERS]),
-                       header_cycles(log, a, -1), n, one_path);
+          check_stream($sformatf("one of eight paths, %s -> %s", name_of[a], name_of[(a + 3) % ADAPTERS]), log, a, -1,
+                       n, interval);
 
         log = new();
-        measure_streams(from_one, lengths[i], 40 * one_path, log);
+        measure_streams(from_one, lengths[i], 8, window, log);
         names = $sformatf("%s -> %s, %s and %s", name_of[fan_out], name_of[spread[0]], name_of[spread[1]],
                           name_of[spread[2]]);
-        check_stream(names, header_cycles(log, fan_out, -1), n, several);
+        check_stream(names, log, fan_out, -1, n, interval);
 
         log = new();
-        measure_streams(into_one, lengths[i], 40 * one_path, log);
+        measure_streams(into_one, lengths[i], 24, window, log);
         names = $sformatf("%s, %s and %s -> %s", name_of[feeders[0]], name_of[feeders[1]], name_of[feeders[2]],
                           name_of[fan_in]);
-        check_stream(names, header_cycles(log, -1, fan_in), n, several);
+        check_stream(names, log, -1, fan_in, n, interval);
 
         log = new();
-        measure_streams(into_other, lengths[i], 40 * one_path, log);
+        measure_streams(into_other, lengths[i], 24, window, log);
         names = $sformatf("%s, %s and %s -> %s", name_of[other_feeders[0]], name_of[other_feeders[1]],
                           name_of[other_feeders[2]], name_of[other_fan_in]);
-        check_stream(names, header_cycles(log, -1, other_fan_in), n, several);
+        check_stream(names, log, -1, other_fan_in, n, interval);
       end
 
       // Eight-beat packets over three paths keep the ingress link busy while its own packets are read out
@@ -1805,6 +1900,8 @@ package ramie_tb_pkg;
         drain();
       end
 
+      one_credit_at_delays(target, 26, {0, 4, 7});
+
       // Every counter back at one, every path empty
       check_path_credits();
       begin
@@ -1823,6 +1920,47 @@ package ramie_tb_pkg;
       check_path_credits();
       check_counters({0, 2, 3, 4, 5, 6, 7});
       check_spine_empty();
+    endtask
+
+    // Back-to-back one-beat packets from three ingresses to one egress on one credit each, the link partner
+    // returning every credit after a fixed delay
+    // The partner model fails on a header for a HopID whose one credit it still holds.
+    task one_credit_at_delays(int e, int hop, int feeders[$]);
+      int delays[$] = '{0, 1, 2, 3, 4, 6, 9, 14};
+      $display("[%0d] one_credit: %s, %s and %s send one-beat packets to %s back to back, credits back after 0 to 14 cycles",
+               cycle, name_of[feeders[0]], name_of[feeders[1]], name_of[feeders[2]], name_of[e]);
+      foreach (delays[k]) begin
+        packet_fifo log = new();
+        int shortest = -1;
+        int longest = 0;
+        set_partner(e, 100, delays[k], delays[k]);
+        header_log = log;
+        foreach (feeders[i])
+          for (int j = 0; j < 16; j++) queue_packet(make_packet(feeders[i], hop, 0));
+        wait_outstanding(0);
+        header_log = null;
+        drain();
+
+        // Cycles between the headers of each path
+        foreach (feeders[i]) begin
+          longint previous = -1;
+          foreach (log.items[j])
+            if (log.items[j].ingress == feeders[i]) begin
+              if (previous >= 0) begin
+                int between = int'(log.items[j].tx_cycle - previous);
+                if (shortest < 0 || between < shortest) shortest = between;
+                if (between > longest) longest = between;
+              end
+              previous = log.items[j].tx_cycle;
+            end
+        end
+        if (log.size() != 16 * feeders.size())
+          fail($sformatf("%0d of %0d headers logged with credits back after %0d cycles", log.size(), 16 * feeders.size(),
+                         delays[k]));
+        $display("[%0d] one_credit: credits back after %0d cycles, each path sends a packet every %0d to %0d cycles",
+                 cycle, delays[k], shortest, longest);
+      end
+      check_credits_of(hop, feeders, "after the fixed-delay returns");
     endtask
 
     // Credit counters of the paths from the given ingresses on one HopID
@@ -2901,7 +3039,7 @@ package ramie_tb_pkg;
     task watchdog();
       int limit = 60000;
       void'($value$plusargs("test=%s", test_name));
-      if (test_name inside {"ring_burst", "random", "resets", "latency", "one_credit"}) limit = 100000;
+      if (test_name inside {"ring_burst", "random", "resets", "latency", "one_credit", "short_streams"}) limit = 100000;
       if (test_name == "every_slot") limit = 400000;
       void'($value$plusargs("max_cycles=%d", limit));
       forever begin
@@ -2967,6 +3105,7 @@ package ramie_tb_pkg;
 
       case (test_name)
         "workload": test_workload();
+        "mixed_lengths": test_mixed_lengths();
         "latency": test_latency();
         "idle": test_idle();
         "resets": test_resets();
