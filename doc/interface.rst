@@ -418,7 +418,7 @@ egress adapter.
      - RW, a write loads bits 5:0
    * - 0x0100 + path
      - path status
-     - [13:11] egress, [10] head known, [9:5] head beats, [4:0] count mirror
+     - [13:11] egress, [10] head known, [9:5] head beats (0 while the head is not known), [4:0] count mirror
      - RO
    * - 0x0200 + e
      - egress buffer status

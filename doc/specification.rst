@@ -319,12 +319,20 @@ holds in the other direction.
      - out
      - Enqueue message. A packet was accepted into the slot's queue. It is
        sent when the header is committed to the write queue.
+   * - ``S_enq_known``
+     - out
+     - With ``S_enq_valid``: the packet is listed, so the top takes its beat
+       count into the path's list (section Queue manager).
+   * - ``S_enq_end``
+     - out
+     - One-cycle pulse when the last beat of the side's newest packet is
+       committed to the write queue, in the same cycle as its enqueue message
+       for a 1-beat packet.
    * - ``S_head_valid``, ``S_head_slot[SLOT_W-1:0]``, ``S_head_beats[4:0]``
      - out
-     - Head message. It is sent once for each grant, a fixed number of cycles
-       after the grant arrives. ``S_head_beats`` is the beat count of the
-       packet that becomes the slot's head after the granted one, or 0 when
-       the slot then holds no further packet.
+     - Head message. It lists the slot's oldest packet that is not yet
+       listed, with its beat count, in the cycle after a grant to the slot
+       arrives, when such a packet exists. Otherwise no head message is sent.
    * - ``S_grant_valid``, ``S_grant_slot[SLOT_W-1:0]``
      - in
      - Grant. Send the head packet of this slot.
@@ -523,11 +531,34 @@ state of the packet still being read. One credit is pushed for the slot
 owner's HopID when the packet's last beat has been read.
 
 A grant that arrives while the engine is still busy is parked, one deep,
-and started as soon as the engine is free. Its head message still leaves
-at the fixed delay. A grant to an empty slot starts no read and is answered
-by a head message with beat count 0. A second early grant while one is
-parked, a second grant to one slot within 2 cycles and a grant to an empty
-slot are protocol errors of the top and are asserted against.
+and started as soon as the engine is free. A second early grant while one
+is parked, two grants to one slot in consecutive cycles and a grant to an
+empty slot are protocol errors of the top and are asserted against. Grants
+to one slot 2 cycles apart are allowed, because the slot's head moves in
+the cycle after the grant.
+
+The top holds the beat counts of up to ``LIST_DEPTH`` (4) packets of each
+path, so that it can grant a path again before any message about the
+granted packet has come back. A packet whose beat count the top holds is
+listed. Each slot counts its listed packets that are not yet granted
+(0 to 4) and its unlisted packets, and keeps the first block and beat count
+of its oldest unlisted packet. A packet is listed by its enqueue message
+(``S_enq_known``) when the slot has no unlisted packet and fewer than 4
+listed ones, counting a grant to the slot in the same cycle. Otherwise it
+is unlisted. A grant to a slot with an unlisted packet lists the oldest one
+by a head message in the next cycle, and the slot then follows that
+packet's link to the next unlisted one. The link exists, because a packet
+behind it was enqueued in an earlier cycle. When the only unlisted packet
+is listed in the cycle that a new packet enters the slot, the new packet
+becomes the oldest unlisted one. Packets are listed in queue order, so the
+top's list of a path is the front of the slot's queue.
+
+The top's list never holds more than 4 entries. The slot's listed count
+drops on each grant that arrives, and the top's list drops on each accept,
+which is earlier, while a listing reaches the top later than the slot
+counts it. ``S_enq_end`` is registered from the last beat's commit beside
+the enqueue message, so it reaches the top before the enqueue message of
+the side's next packet.
 
 Credit returns from drops (pushed in the no-room check cycle) and from
 completed reads share ``rx_crd`` through a 32-entry FIFO, which takes two
@@ -680,15 +711,23 @@ Path state
 
 Each path ``p`` keeps a 5-bit packet count mirror (+1 on an enqueue message,
 -1 on accept), its egress adapter, priority and weight from the latest
-enqueue message, the head packet's beat count with a head-known flag, a
-waiting-for-head-message flag and a 6-bit credit counter.
+enqueue message, a list of up to 4 beat counts and a 6-bit credit counter.
 
-On accept of ``p``, head-known is cleared and waiting is set. On the head
-message for ``p``, waiting is cleared, and if its beat count is not 0 then
-head-known is set with that count. An enqueue message when the count is 0
-and the path is not waiting sets head-known with its beat count. An enqueue
-while waiting only counts. When a head message of 0 and an enqueue for ``p``
-arrive in the same cycle, the enqueue sets head-known.
+The list holds the beat counts of the path's listed packets that are not yet
+accepted, oldest first. An enqueue message with ``S_enq_known`` and a head
+message each append one entry, and an accept removes the oldest. The
+partition never lists two packets of one slot in one cycle, and an overflow
+of the list is asserted against. The head is known while the list holds an
+entry, and its beat count is the oldest entry.
+
+The top also follows each ingress's newest packet while it is still being
+written. An enqueue message of a packet of 2 beats or more marks the
+ingress as writing, with the packet's slot, and ``S_enq_end`` clears the
+mark. A path's head packet is whole, meaning every beat of it is in the
+banks or committed to the write queue, unless its ingress is writing to the
+path's slot and the count mirror is 1. The writing packet is the ingress's
+newest, so when the mirror holds more than one packet the head is an older
+one, which is whole.
 
 The credit counter takes -1 on a grant, +1 on a refund of a refused grant
 and +1 on a credit return from the path's own egress, and saturates at 63.
@@ -745,10 +784,10 @@ holds packets.
 
 The grant and accept searches take the lowest set bit of the candidates at
 or above the pointer placed below a second copy of all candidates, so that
-the search wraps once. The grant stage reads a mask that is decoded from its pointer and
-registered. The mask follows its pointer one cycle late, which the grant
-never sees, because an egress that has just accepted is open in the next
-cycle.
+the search wraps once. The grant stage reads a mask that is decoded from
+the pointer's next value and registered with the pointer, because an egress
+that has just accepted a 1- or 2-beat whole packet can grant again in the
+next cycle.
 
 The grant takes the path's credit, and the counter and ready bit change at
 the end of the grant cycle. This loop from the ready bit through the grant
@@ -780,22 +819,33 @@ Connection timing
 ~~~~~~~~~~~~~~~~~
 
 The first beat of a packet granted in cycle ``G`` is in the crossbar input
-register in cycle ``G+7`` at the earliest. On accept of ingress ``i`` and
-egress ``e``, both are open until the end notice of that packet is in the
-crossbar input register. From the next cycle on, each holds a countdown of
-the cycles until the packet's last beat is in that register, starting at
-``remain - 1``. A new grant to ``i`` or ``e`` is allowed only when it is not
-open and its countdown is at most 6, so that the new first beat lands in the
-cycle after the current last beat or later. No crossbar slice ever receives
-two beats in one cycle, and this is asserted.
+register in cycle ``G+7`` at the earliest. Each ingress and each egress
+holds a countdown of the cycles until the last beat of its current packet
+is in that register, less 6. A new grant to ``i`` or ``e`` is allowed only
+when it is not open and its countdown is at most 6, so that the new first
+beat lands in the cycle after the current last beat or later. No crossbar
+slice ever receives two beats in one cycle, and this is asserted.
 
-A packet that is wholly in the banks when it is granted sends its end
-notice with its header, in cycle ``G+7``, so the next grant to the same
-ingress or egress can come in cycle ``G+8`` at the earliest, or ``G+n`` for
-an ``n``-beat packet when that is later. A path's next packet also waits
-for the head message, which reaches the grant stage 9 cycles after the
-grant. These short-packet rates follow, for packets that are in the banks
-when they are granted:
+A whole packet of ``n`` beats (section Path state) is read without a gap,
+so its last beat reaches the crossbar input in cycle ``G+6+n``. Its accept
+sets the countdowns of its ingress and egress to ``n+4``, which allows the
+next grant to either in cycle ``G+n``, or ``G+2`` for a 1-beat packet, since
+an ingress with an offer and an egress with a pending offer take no grant in
+cycle ``G+1``. A packet that is still being written when it is accepted
+opens its ingress and egress until its end notice is in the crossbar input
+register. From the next cycle on each counts down from ``remain - 1``.
+
+Each ingress counts the whole packets that it has accepted and whose end
+notices have not yet arrived. The read engine serves grants in order, so an
+end notice that arrives while this count is above 0 belongs to a whole
+packet. It lowers the count and is otherwise ignored. Only the end notice of
+a packet that was still being written sets the countdowns.
+
+A path's list lets the top grant it again 2 cycles after a grant. A head
+message that lists a new entry is in the list 7 cycles after the grant that
+caused it, while the next three grants of the path take the other entries,
+so 4 entries cover a grant every 2 cycles. These short-packet rates follow, in
+beats per cycle, for packets that are whole when they are granted:
 
 .. list-table::
    :header-rows: 1
@@ -804,45 +854,42 @@ when they are granted:
      - Cycles between grants
      - 1 beat
      - 2 beats
+     - 3 beats
      - 5 beats
+     - 9 beats
      - 17 beats
-   * - one path
-     - ``max(9, n)``
-     - 0.111
-     - 0.222
-     - 0.556
+   * - one path, one ingress to several egresses, several ingresses to
+       one egress, or eight disjoint paths at once
+     - ``max(2, n)``
+     - 0.5
      - 1.0
-   * - one ingress to several egresses, or several ingresses to one egress,
-       over different paths
-     - ``max(8, n)``
-     - 0.125
-     - 0.25
-     - 0.625
+     - 1.0
+     - 1.0
+     - 1.0
      - 1.0
 
-Rates are in beats per cycle. The testbench run ``short_streams`` measures
-exactly these intervals for 1-, 2-, 5- and 17-beat packets on one path, on
-eight disjoint paths at once, from one ingress to three egresses and from
-three ingresses to one egress. A stream on one path keeps its link busy with
-packets of 9 beats or more (113 bytes and up), and a stream over several
-paths with packets of 8 beats or more (97 bytes and up). A packet that is
-still being written when it is granted can add a cycle, because its end
-notice can come one beat late.
+The testbench run ``short_streams`` measures exactly these intervals for 1-,
+2-, 3-, 5-, 9- and 17-beat packets on one path, on eight disjoint paths at
+once, from one ingress to three egresses and from three ingresses to one
+egress. A packet that is still being written when it is granted keeps its
+ingress and egress open until its end notice, which comes with the first
+beat read after its last beat is in the banks, and the next grant to either
+follows 7 cycles after that beat reaches the crossbar input at the
+earliest.
 
-A 5-beat stream on one path runs at 0.556 beats per cycle. This is below the
-0.71 beats per cycle of the failing case of the design review's finding R3,
-which the beat counts in the enqueue and head messages and the end notices
-were meant to raise. The registered boundaries put 7 cycles between a grant
-and its first beat at the crossbar input, and a path's next grant waits 9
-cycles for the head message. That fix therefore does not reach R3's figure.
-Packets below 9 beats on one path, and below 8 beats across paths, still run
-slower than at the 7-cycle interval of R3's case. R3 stays open in the
-design review.
+With uniform traffic on all adapters and lengths drawn evenly from 1 to 17
+beats (mean 9 beats), each egress takes a grant whenever an eligible ingress
+is free, and a whole packet holds its ingress and egress for
+``max(2, n)`` cycles. Two request-grant-accept iterations leave some pairs
+unmatched, as with 17-beat packets, whose rate under uniform 256-byte
+traffic is 7.37 beats per cycle. The testbench run ``mixed_lengths`` sends
+such traffic and must deliver at least 7.2 beats per cycle, the same limit
+as for 256-byte packets.
 
 The end notice goes from the crossbar input register, beside its partition,
 straight into the next-state logic of the countdown at mid-height, which is
-up to about 220 um of wire. If placed timing needs a register on that wire,
-the threshold becomes 5 and each interval above grows by one cycle.
+up to about 220 um of wire. The whole flag and the beat count of an accepted
+path come from the path state in the accept stage.
 
 Crossbar and egress buffer
 --------------------------
@@ -1445,8 +1492,9 @@ holds at most 2 entries, and an overflow is asserted against.
    * - side of a partition
      - ``tx_crd_valid`` with its HopID, ``S_grant_valid`` with its slot
    * - allocator section
-     - per ingress the enqueue, head and egress credit messages and the end
-       notice (with its remain and the egress from the destination queue),
+     - per ingress the enqueue message (with ``S_enq_known``, and
+       ``S_enq_end`` in the same entry or one of its own), the head and
+       egress credit messages and the end notice (with its remain and the egress from the destination queue),
        per egress buffer each sent beat (a count) and each reservation
        release with its beat count
    * - egress stripe
@@ -1752,7 +1800,11 @@ wake of section Clock gating, whose reason is run idle-power-01 (idle
 standard-cell power at 27.98% of the workload's, against 15%). The freeze is
 declared again, with the commit of its last change, once that change has
 landed: it landed in commit 4d48e35, and the RTL is frozen again at that
-commit. Outside it a change to rtl/ needs a reason from a sign-off or flow
+commit. The freeze is lifted once more for release 1.1, for one change
+whose reason is the design review's finding R3: the short-packet rates of
+section Connection timing, with the path lists, the whole-packet countdowns
+and the listing by the partition. The RTL is frozen again at the commit that
+lands that change, which section Release names. Outside it a change to rtl/ needs a reason from a sign-off or flow
 report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 

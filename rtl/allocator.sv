@@ -10,6 +10,8 @@ module allocator
   input  logic [PATHS*ADAPTER_W-1:0]     path_egress,
   input  logic [PATHS*PRIORITY_W-1:0]    path_priority,
   input  logic [PATHS*WEIGHT_W-1:0]      path_weight,
+  input  logic [PATHS-1:0]               path_whole,
+  input  logic [PATHS*BEATS_W-1:0]       path_beats,
 
   output logic [PATHS-1:0]               grant_path,
   output logic [PATHS-1:0]               refund_path,
@@ -37,6 +39,10 @@ module allocator
   // its current packet are still to come, so the new first beat lands right behind the last one.
   localparam int GRANT_TO_BEAT = 7;
   localparam logic [BEATS_W-1:0] COUNTDOWN_LIMIT = BEATS_W'(GRANT_TO_BEAT - 1);
+
+  // A whole packet is read without a gap, so its accept sets the countdown that its end notice would set
+  localparam logic [BEATS_W-1:0] WHOLE_LEFT = BEATS_W'(GRANT_TO_BEAT - 3);
+  localparam int WHOLE_W = 3;
   localparam logic [9:0] ROOM_LIMIT = 10'(EGRESS_BUFFER_BEATS - MAX_BEATS);
   localparam int LEVELS = 1 << PRIORITY_W;
 
@@ -75,6 +81,10 @@ module allocator
   logic [ADAPTER_W-1:0]  take_egress [ADAPTERS];
   logic [SLOT_W-1:0]     take_slot   [ADAPTERS];
   logic [WEIGHT_W-1:0]   take_weight [ADAPTERS];
+  logic [ADAPTERS-1:0]   take_whole;
+  logic [BEATS_W-1:0]    take_beats  [ADAPTERS];
+  logic [WHOLE_W-1:0]    whole_ahead [ADAPTERS];
+  logic [ADAPTERS-1:0]   end_apply;
   logic [ADAPTERS-1:0]   offer_taken;
 
   logic [ADAPTERS-1:0]   end_to_egress;
@@ -236,8 +246,10 @@ module allocator
         end
       end
 
-      // Look up the weight of the accepted path
+      // Look up the weight, whole flag and beat count of the accepted path
       take_weight[i] = path_weight[(i*PATH_SLOTS + int'(take_slot[i]))*WEIGHT_W +: WEIGHT_W];
+      take_whole[i] = path_whole[i*PATH_SLOTS + int'(take_slot[i])];
+      take_beats[i] = path_beats[(i*PATH_SLOTS + int'(take_slot[i]))*BEATS_W +: BEATS_W];
     end
   end
 
@@ -287,25 +299,34 @@ module allocator
       if (!rst_n) begin
         wrr_pointer[e] <= '0;
         wrr_count[e] <= '0;
+        wrr_mask[e] <= '1;
       end else if (offer_taken[e]) begin
         wrr_pointer[e] <= next_pointer;
         wrr_count[e] <= (served >= quota) ? '0 : served;
+        for (int i = 0; i < ADAPTERS; i++) begin
+          wrr_mask[e][i] <= ADAPTER_W'(i) >= next_pointer;
+        end
       end
     end
   end
 
-  // Decode the pointers into search masks
-  // The mask follows its pointer a cycle late, which the grant never sees because an accepted egress
-  // is open in the next cycle.
+  // Pass over the end notices of whole packets
+  // The read engine serves an ingress's grants in order, so while whole packets are ahead the next end notice
+  // is one of theirs.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ADAPTERS; e++) begin
-      for (int i = 0; i < ADAPTERS; i++) begin
-        if (!rst_n) begin
-          wrr_mask[e][i] <= 1'b1;
-        end else begin
-          wrr_mask[e][i] <= ADAPTER_W'(i) >= wrr_pointer[e];
-        end
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        whole_ahead[i] <= '0;
+      end else begin
+        whole_ahead[i] <= whole_ahead[i] + WHOLE_W'(take_valid[i] && take_whole[i])
+                          - WHOLE_W'(end_valid[i] && whole_ahead[i] != '0);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ADAPTERS; i++) begin
+      end_apply[i] = end_valid[i] && whole_ahead[i] == '0;
     end
   end
 
@@ -315,7 +336,7 @@ module allocator
     for (int e = 0; e < ADAPTERS; e++) begin
       end_remain_egress[e] = '0;
       for (int i = 0; i < ADAPTERS; i++) begin
-        if (end_valid[i] && end_egress[i*ADAPTER_W +: ADAPTER_W] == ADAPTER_W'(e)) begin
+        if (end_apply[i] && end_egress[i*ADAPTER_W +: ADAPTER_W] == ADAPTER_W'(e)) begin
           end_to_egress[e] = 1'b1;
           end_remain_egress[e] = end_remain[i*BEATS_W +: BEATS_W];
         end
@@ -323,19 +344,21 @@ module allocator
     end
   end
 
-  // Open on accept, count down from the end notice
+  // Count down from the accept of a whole packet, or open until the end notice of one still written
   always_ff @(posedge clk) begin
     for (int i = 0; i < ADAPTERS; i++) begin
       if (!rst_n) begin
         ingress_open[i] <= 1'b0;
         ingress_left[i] <= '0;
       end else begin
-        if (take_valid[i]) begin
+        if (take_valid[i] && !take_whole[i]) begin
           ingress_open[i] <= 1'b1;
-        end else if (end_valid[i]) begin
+        end else if (end_apply[i]) begin
           ingress_open[i] <= 1'b0;
         end
-        if (end_valid[i]) begin
+        if (take_valid[i] && take_whole[i]) begin
+          ingress_left[i] <= take_beats[i] + WHOLE_LEFT;
+        end else if (end_apply[i]) begin
           ingress_left[i] <= (end_remain[i*BEATS_W +: BEATS_W] == '0) ? '0 : end_remain[i*BEATS_W +: BEATS_W] - 1'b1;
         end else if (ingress_left[i] != '0) begin
           ingress_left[i] <= ingress_left[i] - 1'b1;
@@ -347,12 +370,14 @@ module allocator
         egress_open[e] <= 1'b0;
         egress_left[e] <= '0;
       end else begin
-        if (offer_taken[e]) begin
+        if (offer_taken[e] && !take_whole[offer_ingress[e]]) begin
           egress_open[e] <= 1'b1;
         end else if (end_to_egress[e]) begin
           egress_open[e] <= 1'b0;
         end
-        if (end_to_egress[e]) begin
+        if (offer_taken[e] && take_whole[offer_ingress[e]]) begin
+          egress_left[e] <= take_beats[offer_ingress[e]] + WHOLE_LEFT;
+        end else if (end_to_egress[e]) begin
           egress_left[e] <= (end_remain_egress[e] == '0) ? '0 : end_remain_egress[e] - 1'b1;
         end else if (egress_left[e] != '0) begin
           egress_left[e] <= egress_left[e] - 1'b1;
@@ -396,7 +421,7 @@ module allocator
   always_comb begin
     busy = |path_ready || |offer_valid || |accept_valid || |ingress_pending || |ingress_open || |egress_open;
     for (int k = 0; k < ADAPTERS; k++) begin
-      if (ingress_left[k] != '0 || egress_left[k] != '0) begin
+      if (ingress_left[k] != '0 || egress_left[k] != '0 || whole_ahead[k] != '0) begin
         busy = 1'b1;
       end
     end
@@ -427,9 +452,12 @@ module allocator
     assert property (@(posedge clk) disable iff (!checks_on)
       11'(reserved[e]) + 11'(reserve_added[e]) >= 11'(reserve_removed[e]));
     assert property (@(posedge clk) disable iff (!checks_on) !(offer_taken[e] && end_to_egress[e]));
+    assert property (@(posedge clk) disable iff (!checks_on)
+      !(take_valid[e] && take_whole[e] && whole_ahead[e] == '1));
+    assert property (@(posedge clk) disable iff (!checks_on) !(take_valid[e] && (take_beats[e] == '0 || take_beats[e] > BEATS_W'(MAX_BEATS))));
     for (genvar i = 0; i < ADAPTERS; i++) begin : g_mask
       assert property (@(posedge clk) disable iff (!checks_on)
-        egress_free[e] |-> wrr_mask[e][i] == (ADAPTER_W'(i) >= wrr_pointer[e]));
+        wrr_mask[e][i] == (ADAPTER_W'(i) >= wrr_pointer[e]));
     end
   end
 `endif

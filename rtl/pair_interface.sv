@@ -14,6 +14,8 @@ module pair_interface
   input  logic [2*PRIORITY_W-1:0]   pair_enq_priority,
   input  logic [2*WEIGHT_W-1:0]     pair_enq_weight,
   input  logic [2*BEATS_W-1:0]      pair_enq_beats,
+  input  logic [1:0]                pair_enq_known,
+  input  logic [1:0]                pair_enq_end,
   input  logic [1:0]                pair_head_valid,
   input  logic [2*SLOT_W-1:0]       pair_head_slot,
   input  logic [2*BEATS_W-1:0]      pair_head_beats,
@@ -39,6 +41,8 @@ module pair_interface
   output logic [2*PRIORITY_W-1:0]   spine_enq_priority,
   output logic [2*WEIGHT_W-1:0]     spine_enq_weight,
   output logic [2*BEATS_W-1:0]      spine_enq_beats,
+  output logic [1:0]                spine_enq_known,
+  output logic [1:0]                spine_enq_end,
   output logic [1:0]                spine_head_valid,
   output logic [2*SLOT_W-1:0]       spine_head_slot,
   output logic [2*BEATS_W-1:0]      spine_head_beats,
@@ -79,6 +83,8 @@ module pair_interface
   logic [2*PRIORITY_W-1:0]   edge_enq_priority;
   logic [2*WEIGHT_W-1:0]     edge_enq_weight;
   logic [2*BEATS_W-1:0]      edge_enq_beats;
+  logic [1:0]                edge_enq_known;
+  logic [1:0]                edge_enq_end;
   logic [1:0]                edge_head_valid;
   logic [2*SLOT_W-1:0]       edge_head_slot;
   logic [2*BEATS_W-1:0]      edge_head_beats;
@@ -92,6 +98,8 @@ module pair_interface
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_enq_valid <= '0;
+      edge_enq_known <= '0;
+      edge_enq_end <= '0;
       edge_head_valid <= '0;
       spine_xbi_valid <= '0;
       edge_egr_ready <= '0;
@@ -103,6 +111,8 @@ module pair_interface
       pair_egr_wake <= '0;
     end else begin
       edge_enq_valid <= pair_enq_valid;
+      edge_enq_known <= pair_enq_known;
+      edge_enq_end <= pair_enq_end;
       edge_head_valid <= pair_head_valid;
       spine_xbi_valid <= pair_xbi_valid;
       edge_egr_ready <= pair_egr_ready;
@@ -158,16 +168,19 @@ module pair_interface
   logic [1:0] space_wake;
 
   for (genvar k = 0; k < 2; k++) begin : g_side
-    localparam int ENQ_W = SLOT_W + ADAPTER_W + PRIORITY_W + WEIGHT_W + BEATS_W;
+    localparam int ENQ_W = 3 + SLOT_W + ADAPTER_W + PRIORITY_W + WEIGHT_W + BEATS_W;
     localparam int HEAD_W = SLOT_W + BEATS_W;
     localparam int END_W = BEATS_W + ADAPTER_W;
 
+    logic                  enq_in_valid;
+    logic                  enq_out_valid;
     logic                  enq_pending;
     logic                  enq_push;
     logic [WAKE_PTR_W-1:0] enq_write;
     logic [WAKE_PTR_W-1:0] enq_read;
     logic [ENQ_W-1:0]      enq_in;
     logic [ENQ_W-1:0]      enq_out;
+    logic [2:0]            enq_message;
     logic [ENQ_W-1:0]      enq_entry [WAKE_FIFO_DEPTH];
     logic                  head_pending;
     logic                  head_push;
@@ -203,17 +216,19 @@ module pair_interface
     logic [WAKE_PTR_W-1:0] space_write;
     logic [WAKE_PTR_W-1:0] space_read;
 
-    // Enqueue messages
-    assign enq_in = {edge_enq_slot[k*SLOT_W +: SLOT_W], edge_enq_egress[k*ADAPTER_W +: ADAPTER_W],
+    // Enqueue messages, with the end of the newest packet in the same entry or one of its own
+    assign enq_in_valid = edge_enq_valid[k] || edge_enq_end[k];
+    assign enq_in = {edge_enq_valid[k], edge_enq_known[k], edge_enq_end[k],
+                     edge_enq_slot[k*SLOT_W +: SLOT_W], edge_enq_egress[k*ADAPTER_W +: ADAPTER_W],
                      edge_enq_priority[k*PRIORITY_W +: PRIORITY_W], edge_enq_weight[k*WEIGHT_W +: WEIGHT_W],
                      edge_enq_beats[k*BEATS_W +: BEATS_W]};
 
     wake_fifo u_enq_fifo (
       .clk         (clk),
       .rst_n       (rst_n),
-      .in_valid    (edge_enq_valid[k]),
+      .in_valid    (enq_in_valid),
       .consume     (center_on),
-      .out_valid   (spine_enq_valid[k]),
+      .out_valid   (enq_out_valid),
       .pending     (enq_pending),
       .wake        (enq_wake[k]),
       .push        (enq_push),
@@ -228,7 +243,10 @@ module pair_interface
     end
 
     assign enq_out = enq_pending ? enq_entry[enq_read] : enq_in;
-    assign {spine_enq_slot[k*SLOT_W +: SLOT_W], spine_enq_egress[k*ADAPTER_W +: ADAPTER_W],
+    assign spine_enq_valid[k] = enq_out_valid && enq_message[2];
+    assign spine_enq_known[k] = enq_out_valid && enq_message[1];
+    assign spine_enq_end[k] = enq_out_valid && enq_message[0];
+    assign {enq_message, spine_enq_slot[k*SLOT_W +: SLOT_W], spine_enq_egress[k*ADAPTER_W +: ADAPTER_W],
             spine_enq_priority[k*PRIORITY_W +: PRIORITY_W], spine_enq_weight[k*WEIGHT_W +: WEIGHT_W],
             spine_enq_beats[k*BEATS_W +: BEATS_W]} = enq_out;
 

@@ -12,6 +12,8 @@ module path_state
   input  logic [ADAPTERS*PRIORITY_W-1:0] enq_priority,
   input  logic [ADAPTERS*WEIGHT_W-1:0]   enq_weight,
   input  logic [ADAPTERS*BEATS_W-1:0]    enq_beats,
+  input  logic [ADAPTERS-1:0]            enq_known,
+  input  logic [ADAPTERS-1:0]            enq_end,
 
   input  logic [ADAPTERS-1:0]            head_valid,
   input  logic [ADAPTERS*SLOT_W-1:0]     head_slot,
@@ -32,6 +34,8 @@ module path_state
   output logic [PATHS*ADAPTER_W-1:0]     path_egress,
   output logic [PATHS*PRIORITY_W-1:0]    path_priority,
   output logic [PATHS*WEIGHT_W-1:0]      path_weight,
+  output logic [PATHS-1:0]               path_whole,
+  output logic [PATHS*BEATS_W-1:0]       path_beats,
 
   input  logic [PATH_W-1:0]              read_path,
   output logic [CREDIT_W-1:0]            read_credit,
@@ -50,14 +54,17 @@ module path_state
   logic [ADAPTER_W-1:0]  egress     [PATHS];
   logic [PRIORITY_W-1:0] rank   [PATHS];
   logic [WEIGHT_W-1:0]   weight     [PATHS];
-  logic [BEATS_W-1:0]    beats      [PATHS];
-  logic                  head_known [PATHS];
-  logic                  waiting    [PATHS];
+  logic [BEATS_W-1:0]    list       [PATHS][LIST_DEPTH];
+  logic [LIST_W-1:0]     fill       [PATHS];
+  logic                  writing    [ADAPTERS];
+  logic [SLOT_W-1:0]     writing_slot [ADAPTERS];
   logic [CREDIT_W-1:0]   credit     [PATHS];
   logic                  ready      [PATHS];
 
   logic [PATHS-1:0]      enq_hit;
   logic [PATHS-1:0]      head_hit;
+  logic [PATHS-1:0]      list_push;
+  logic [BEATS_W-1:0]    list_beats [PATHS];
   logic [PATHS-1:0]      return_hit;
   logic [BEATS_W-1:0]    enq_beats_path  [PATHS];
   logic [BEATS_W-1:0]    head_beats_path [PATHS];
@@ -85,6 +92,13 @@ module path_state
       end
     end
 
+    // Append a listed packet's beat count
+    // The partition lists at most one packet of a slot in a cycle.
+    for (int p = 0; p < PATHS; p++) begin
+      list_push[p] = head_hit[p] || (enq_hit[p] && enq_known[p / PATH_SLOTS]);
+      list_beats[p] = head_hit[p] ? head_beats_path[p] : enq_beats_path[p];
+    end
+
     // Decode each credit return once
     for (int a = 0; a < ADAPTERS; a++) begin
       return_onehot[a] = '0;
@@ -103,6 +117,7 @@ module path_state
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
       logic                  head_known_next;
+      logic [LIST_W-1:0]     fill_next;
       logic [CREDIT_W-1:0]   credit_next;
       logic [CREDIT_W:0]     credit_raised;
       logic [CREDIT_W:0]     credit_lowered;
@@ -132,31 +147,19 @@ module path_state
         weight[p] <= enq_weight[(p/PATH_SLOTS)*WEIGHT_W +: WEIGHT_W];
       end
 
-      // Follow the head packet
-      head_known_next = head_known[p];
-      if (accept_path[p]) begin
-        head_known_next = 1'b0;
-      end else if (head_hit[p] && head_beats_path[p] != '0) begin
-        head_known_next = 1'b1;
-      end else if (enq_hit[p] && count[p] == '0 && (!waiting[p] || head_hit[p])) begin
-        head_known_next = 1'b1;
-      end
-
+      // Keep the path's list, oldest first
+      fill_next = fill[p] - LIST_W'(accept_path[p]) + LIST_W'(list_push[p]);
+      head_known_next = fill_next != '0;
       if (!rst_n) begin
-        head_known[p] <= 1'b0;
-        waiting[p] <= 1'b0;
-        beats[p] <= '0;
+        fill[p] <= '0;
       end else begin
-        head_known[p] <= head_known_next;
-        if (accept_path[p]) begin
-          waiting[p] <= 1'b1;
-        end else if (head_hit[p]) begin
-          waiting[p] <= 1'b0;
-        end
-        if (!accept_path[p] && head_hit[p] && head_beats_path[p] != '0) begin
-          beats[p] <= head_beats_path[p];
-        end else if (!accept_path[p] && enq_hit[p] && count[p] == '0 && (!waiting[p] || head_hit[p])) begin
-          beats[p] <= enq_beats_path[p];
+        fill[p] <= fill_next;
+      end
+      for (int j = 0; j < LIST_DEPTH; j++) begin
+        if (list_push[p] && LIST_W'(j) == fill[p] - LIST_W'(accept_path[p])) begin
+          list[p][j] <= list_beats[p];
+        end else if (accept_path[p] && j < LIST_DEPTH - 1) begin
+          list[p][j] <= list[p][(j < LIST_DEPTH - 1) ? j + 1 : j];
         end
       end
 
@@ -187,6 +190,31 @@ module path_state
         credit[p] <= credit_next;
         ready[p] <= ready_next;
       end
+    end
+  end
+
+  // Follow each ingress's newest packet while it is written
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (!rst_n) begin
+        writing[i] <= 1'b0;
+        writing_slot[i] <= '0;
+      end else if (enq_valid[i] && !enq_end[i]) begin
+        writing[i] <= 1'b1;
+        writing_slot[i] <= enq_slot[i*SLOT_W +: SLOT_W];
+      end else if (enq_end[i]) begin
+        writing[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Mark heads that are wholly committed
+  // The writing packet is its ingress's newest, so it is the head only when it is the path's one packet.
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      path_whole[p] = !(writing[p / PATH_SLOTS] && writing_slot[p / PATH_SLOTS] == SLOT_W'(p % PATH_SLOTS)
+                        && count[p] == BEATS_W'(1));
+      path_beats[p*BEATS_W +: BEATS_W] = list[p][0];
     end
   end
 
@@ -235,8 +263,8 @@ module path_state
       if (read_path == {ADAPTER_W'(p / PATH_SLOTS), SLOT_W'(p % PATH_SLOTS)}) begin
         read_credit = credit[p];
         read_count = count[p];
-        read_head_beats = beats[p];
-        read_head_known = head_known[p];
+        read_head_beats = fill[p] != '0 ? list[p][0] : '0;
+        read_head_known = fill[p] != '0;
         read_egress = egress[p];
       end
     end
@@ -264,6 +292,11 @@ module path_state
     assert property (@(posedge clk) disable iff (!checks_on) !(grant_path[p] && credit[p] == '0));
     assert property (@(posedge clk) disable iff (!checks_on) !(grant_path[p] && refund_path[p]));
     assert property (@(posedge clk) disable iff (!checks_on) !(accept_path[p] && count[p] == '0));
+    assert property (@(posedge clk) disable iff (!checks_on) !(accept_path[p] && fill[p] == '0));
+    assert property (@(posedge clk) disable iff (!checks_on)
+      !(list_push[p] && !accept_path[p] && fill[p] == LIST_W'(LIST_DEPTH)));
+    assert property (@(posedge clk) disable iff (!checks_on) !(head_hit[p] && enq_hit[p] && enq_known[p / PATH_SLOTS]));
+    assert property (@(posedge clk) disable iff (!checks_on) BEATS_W'(fill[p]) <= count[p]);
   end
 `endif
 

@@ -22,6 +22,7 @@ module queue_manager
 
   input  logic                         grant_valid,
   input  logic [SLOT_W-1:0]            grant_slot,
+  output logic                         enq_known,
   output logic                         head_valid,
   output logic [SLOT_W-1:0]            head_slot,
   output logic [BEATS_W-1:0]           head_beats,
@@ -346,8 +347,6 @@ module queue_manager
   logic [SLOT_W-1:0]  dequeue_slot;
   logic [BLOCK_W-1:0] dequeue_block;
   logic [BEATS_W-1:0] dequeue_rest;
-  logic               dequeue_enqueue;
-  logic [BEATS_W-1:0] new_head_beats;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,32 +367,6 @@ module queue_manager
   end
 
   assign dequeue_rest = packets[dequeue_slot] - BEATS_W'(1);
-  assign dequeue_enqueue = commit_valid && commit_first && commit_slot == dequeue_slot;
-
-  always_comb begin
-    if (!dequeue_nonempty) begin
-      new_head_beats = '0;
-    end else if (dequeue_rest != '0) begin
-      new_head_beats = next_beats[dequeue_block];
-    end else if (dequeue_enqueue) begin
-      new_head_beats = commit_beats;
-    end else begin
-      new_head_beats = '0;
-    end
-  end
-
-  // Register the head message at the east edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_slot <= '0;
-      head_beats <= '0;
-    end else begin
-      head_valid <= dequeue_valid;
-      head_slot <= dequeue_slot;
-      head_beats <= dequeue_valid ? new_head_beats : '0;
-    end
-  end
 
   // Link a committed packet behind its slot's tail
   logic enqueue;
@@ -693,6 +666,58 @@ module queue_manager
     assign slot_busy[s] = busy[s];
   end
 
+  // List packets to the top in queue order
+  // A packet is listed by its enqueue message while the slot has no unlisted packet and room in the top's
+  // list, and otherwise by a head message when a grant to the slot frees an entry.
+  logic [LIST_W-1:0]     listed [PATH_SLOTS];
+  logic [BEATS_W-1:0]    unlisted [PATH_SLOTS];
+  logic [BLOCK_W-1:0]    list_block [PATH_SLOTS];
+  logic [BEATS_W-1:0]    list_beats [PATH_SLOTS];
+  logic [PATH_SLOTS-1:0] list_by_head;
+  logic [PATH_SLOTS-1:0] list_by_enqueue;
+
+  for (genvar s = 0; s < PATH_SLOTS; s++) begin : g_list
+    assign list_by_head[s] = start_hit[s] && unlisted[s] != '0;
+    assign list_by_enqueue[s] = enqueue_hit[s] && unlisted[s] == '0
+      && (LIST_W + 1)'(listed[s]) < (LIST_W + 1)'(LIST_DEPTH) + (LIST_W + 1)'(start_hit[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        listed[s] <= '0;
+        unlisted[s] <= '0;
+      end else begin
+        listed[s] <= listed[s] - LIST_W'(start_hit[s]) + LIST_W'(list_by_head[s]) + LIST_W'(list_by_enqueue[s]);
+        unlisted[s] <= unlisted[s] - BEATS_W'(list_by_head[s]) + BEATS_W'(enqueue_hit[s] && !list_by_enqueue[s]);
+      end
+    end
+
+    // Follow the oldest unlisted packet
+    always_ff @(posedge clk) begin
+      if (list_by_head[s] && unlisted[s] != BEATS_W'(1)) begin
+        list_block[s] <= next_block[list_block[s]];
+        list_beats[s] <= next_beats[list_block[s]];
+      end else if (enqueue_hit[s] && !list_by_enqueue[s] && (unlisted[s] == '0 || list_by_head[s])) begin
+        list_block[s] <= spare_block;
+        list_beats[s] <= commit_beats;
+      end
+    end
+  end
+
+  // Register the listing messages at the east edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_known <= 1'b0;
+      head_valid <= 1'b0;
+      head_slot <= '0;
+      head_beats <= '0;
+    end else begin
+      enq_known <= |list_by_enqueue;
+      head_valid <= |list_by_head;
+      head_slot <= grant_hold_slot;
+      head_beats <= list_beats[grant_hold_slot];
+    end
+  end
+
   // Credit FIFO toward rx_crd
   logic [HOPID_W-1:0]      credit_fifo [CREDIT_FIFO_DEPTH];
   logic [CREDIT_PTR_W-1:0] credit_head;
@@ -742,7 +767,7 @@ module queue_manager
     assign slot_holds[s] = packets[s] != '0 || busy[s];
   end
 
-  assign idle = queue_count == '0 && slot_holds == '0 && !grant_hold && !dequeue_valid && !head_valid
+  assign idle = queue_count == '0 && slot_holds == '0 && !grant_hold && !dequeue_valid && !head_valid && !enq_known
     && !read_active && !pending_valid && !confirm_valid && !xbi_valid && credit_count == '0 && !rx_crd_valid
     && (spare_valid || !free_any);
 
@@ -828,6 +853,33 @@ module queue_manager
 
   last_without_end_notice: assert property (@(posedge clk) disable iff (!checks_on)
     xbi_valid && xbi_last |-> (xbi_end && xbi_remain == '0) || end_left == BEATS_W'(1));
+
+  grant_of_unlisted_packet: assert property (@(posedge clk) disable iff (!checks_on)
+    !(grant_nonempty && listed[grant_hold_slot] == '0));
+
+  for (genvar s = 0; s < PATH_SLOTS; s++) begin : g_list_check
+    list_overflow: assert property (@(posedge clk) disable iff (!checks_on)
+      listed[s] <= LIST_W'(LIST_DEPTH));
+
+    list_count_broken: assert property (@(posedge clk) disable iff (!checks_on)
+      packets[s] == BEATS_W'(listed[s]) + unlisted[s] + BEATS_W'(dequeue_hit[s]));
+  end
+
+  // A whole packet is granted on the top's word that its last beat is committed, so each beat must reach its
+  // bank within 5 cycles of its commit.
+  int commit_cycle [WRITE_QUEUE_DEPTH];
+  int cycle_count = 0;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (commit_valid === 1'b1) begin
+      commit_cycle[queue_tail] <= cycle_count;
+    end
+  end
+
+  write_too_late: assert property (@(posedge clk) disable iff (!checks_on)
+    !(write_first && cycle_count - commit_cycle[queue_head] > 5)
+    && !(write_second && cycle_count - commit_cycle[queue_second] > 5));
 
   release_of_free_block: assert property (@(posedge clk) disable iff (!checks_on)
     !(release_valid && free_map[release_block]) && !(release_first_valid && free_map[release_first_block]));

@@ -22,6 +22,10 @@ package ramie_pkg;
   localparam int WEIGHT_W = 8;
   localparam int CREDIT_W = 6;
 
+  // Beat counts that the top holds per path
+  localparam int LIST_DEPTH = 4;
+  localparam int LIST_W = $clog2(LIST_DEPTH + 1);
+
   // Queue memory
   localparam int BLOCKS = 128;
   localparam int BLOCK_W = 7;

@@ -129,6 +129,8 @@ module ramie_xsw
   logic [ADAPTERS*PRIORITY_W-1:0] pair_enq_priority;
   logic [ADAPTERS*WEIGHT_W-1:0] pair_enq_weight;
   logic [ADAPTERS*BEATS_W-1:0] pair_enq_beats;
+  logic [ADAPTERS-1:0]            pair_enq_known;
+  logic [ADAPTERS-1:0]            pair_enq_end;
   logic [ADAPTERS-1:0]            pair_head_valid;
   logic [ADAPTERS*SLOT_W-1:0] pair_head_slot;
   logic [ADAPTERS*BEATS_W-1:0] pair_head_beats;
@@ -153,6 +155,8 @@ module ramie_xsw
   logic [ADAPTERS*PRIORITY_W-1:0] spine_enq_priority;
   logic [ADAPTERS*WEIGHT_W-1:0] spine_enq_weight;
   logic [ADAPTERS*BEATS_W-1:0] spine_enq_beats;
+  logic [ADAPTERS-1:0]            spine_enq_known;
+  logic [ADAPTERS-1:0]            spine_enq_end;
   logic [ADAPTERS-1:0]            spine_head_valid;
   logic [ADAPTERS*SLOT_W-1:0] spine_head_slot;
   logic [ADAPTERS*BEATS_W-1:0] spine_head_beats;
@@ -204,6 +208,8 @@ module ramie_xsw
   logic [PATHS*ADAPTER_W-1:0]     path_egress;
   logic [PATHS*PRIORITY_W-1:0]    path_priority;
   logic [PATHS*WEIGHT_W-1:0]      path_weight;
+  logic [PATHS-1:0]               path_whole;
+  logic [PATHS*BEATS_W-1:0]       path_beats;
   logic [PATHS-1:0]               grant_path;
   logic [PATHS-1:0]               refund_path;
   logic [PATHS-1:0]               accept_path;
@@ -293,6 +299,8 @@ module ramie_xsw
     .lane_enq_priority  (pair_enq_priority[0*PRIORITY_W +: PRIORITY_W]),
     .lane_enq_weight    (pair_enq_weight[0*WEIGHT_W +: WEIGHT_W]),
     .lane_enq_beats     (pair_enq_beats[0*BEATS_W +: BEATS_W]),
+    .lane_enq_known     (pair_enq_known[0]),
+    .lane_enq_end       (pair_enq_end[0]),
     .lane_head_valid    (pair_head_valid[0]),
     .lane_head_slot     (pair_head_slot[0*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[0*BEATS_W +: BEATS_W]),
@@ -329,6 +337,8 @@ module ramie_xsw
     .proto_enq_priority (pair_enq_priority[1*PRIORITY_W +: PRIORITY_W]),
     .proto_enq_weight   (pair_enq_weight[1*WEIGHT_W +: WEIGHT_W]),
     .proto_enq_beats    (pair_enq_beats[1*BEATS_W +: BEATS_W]),
+    .proto_enq_known    (pair_enq_known[1]),
+    .proto_enq_end      (pair_enq_end[1]),
     .proto_head_valid   (pair_head_valid[1]),
     .proto_head_slot    (pair_head_slot[1*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[1*BEATS_W +: BEATS_W]),
@@ -380,6 +390,8 @@ module ramie_xsw
     .lane_enq_priority  (pair_enq_priority[2*PRIORITY_W +: PRIORITY_W]),
     .lane_enq_weight    (pair_enq_weight[2*WEIGHT_W +: WEIGHT_W]),
     .lane_enq_beats     (pair_enq_beats[2*BEATS_W +: BEATS_W]),
+    .lane_enq_known     (pair_enq_known[2]),
+    .lane_enq_end       (pair_enq_end[2]),
     .lane_head_valid    (pair_head_valid[2]),
     .lane_head_slot     (pair_head_slot[2*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[2*BEATS_W +: BEATS_W]),
@@ -416,6 +428,8 @@ module ramie_xsw
     .proto_enq_priority (pair_enq_priority[3*PRIORITY_W +: PRIORITY_W]),
     .proto_enq_weight   (pair_enq_weight[3*WEIGHT_W +: WEIGHT_W]),
     .proto_enq_beats    (pair_enq_beats[3*BEATS_W +: BEATS_W]),
+    .proto_enq_known    (pair_enq_known[3]),
+    .proto_enq_end      (pair_enq_end[3]),
     .proto_head_valid   (pair_head_valid[3]),
     .proto_head_slot    (pair_head_slot[3*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[3*BEATS_W +: BEATS_W]),
@@ -467,6 +481,8 @@ module ramie_xsw
     .lane_enq_priority  (pair_enq_priority[4*PRIORITY_W +: PRIORITY_W]),
     .lane_enq_weight    (pair_enq_weight[4*WEIGHT_W +: WEIGHT_W]),
     .lane_enq_beats     (pair_enq_beats[4*BEATS_W +: BEATS_W]),
+    .lane_enq_known     (pair_enq_known[4]),
+    .lane_enq_end       (pair_enq_end[4]),
     .lane_head_valid    (pair_head_valid[4]),
     .lane_head_slot     (pair_head_slot[4*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[4*BEATS_W +: BEATS_W]),
@@ -503,6 +519,8 @@ module ramie_xsw
     .proto_enq_priority (pair_enq_priority[5*PRIORITY_W +: PRIORITY_W]),
     .proto_enq_weight   (pair_enq_weight[5*WEIGHT_W +: WEIGHT_W]),
     .proto_enq_beats    (pair_enq_beats[5*BEATS_W +: BEATS_W]),
+    .proto_enq_known    (pair_enq_known[5]),
+    .proto_enq_end      (pair_enq_end[5]),
     .proto_head_valid   (pair_head_valid[5]),
     .proto_head_slot    (pair_head_slot[5*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[5*BEATS_W +: BEATS_W]),
@@ -554,6 +572,8 @@ module ramie_xsw
     .lane_enq_priority  (pair_enq_priority[6*PRIORITY_W +: PRIORITY_W]),
     .lane_enq_weight    (pair_enq_weight[6*WEIGHT_W +: WEIGHT_W]),
     .lane_enq_beats     (pair_enq_beats[6*BEATS_W +: BEATS_W]),
+    .lane_enq_known     (pair_enq_known[6]),
+    .lane_enq_end       (pair_enq_end[6]),
     .lane_head_valid    (pair_head_valid[6]),
     .lane_head_slot     (pair_head_slot[6*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[6*BEATS_W +: BEATS_W]),
@@ -590,6 +610,8 @@ module ramie_xsw
     .proto_enq_priority (pair_enq_priority[7*PRIORITY_W +: PRIORITY_W]),
     .proto_enq_weight   (pair_enq_weight[7*WEIGHT_W +: WEIGHT_W]),
     .proto_enq_beats    (pair_enq_beats[7*BEATS_W +: BEATS_W]),
+    .proto_enq_known    (pair_enq_known[7]),
+    .proto_enq_end      (pair_enq_end[7]),
     .proto_head_valid   (pair_head_valid[7]),
     .proto_head_slot    (pair_head_slot[7*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[7*BEATS_W +: BEATS_W]),
@@ -637,6 +659,8 @@ module ramie_xsw
     .pair_enq_priority  (pair_enq_priority[0*PRIORITY_W +: 2*PRIORITY_W]),
     .pair_enq_weight    (pair_enq_weight[0*WEIGHT_W +: 2*WEIGHT_W]),
     .pair_enq_beats     (pair_enq_beats[0*BEATS_W +: 2*BEATS_W]),
+    .pair_enq_known     (pair_enq_known[1:0]),
+    .pair_enq_end       (pair_enq_end[1:0]),
     .pair_head_valid    (pair_head_valid[1:0]),
     .pair_head_slot     (pair_head_slot[0*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[0*BEATS_W +: 2*BEATS_W]),
@@ -659,6 +683,8 @@ module ramie_xsw
     .spine_enq_priority (spine_enq_priority[0*PRIORITY_W +: 2*PRIORITY_W]),
     .spine_enq_weight   (spine_enq_weight[0*WEIGHT_W +: 2*WEIGHT_W]),
     .spine_enq_beats    (spine_enq_beats[0*BEATS_W +: 2*BEATS_W]),
+    .spine_enq_known    (spine_enq_known[1:0]),
+    .spine_enq_end      (spine_enq_end[1:0]),
     .spine_head_valid   (spine_head_valid[1:0]),
     .spine_head_slot    (spine_head_slot[0*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[0*BEATS_W +: 2*BEATS_W]),
@@ -703,6 +729,8 @@ module ramie_xsw
     .pair_enq_priority  (pair_enq_priority[2*PRIORITY_W +: 2*PRIORITY_W]),
     .pair_enq_weight    (pair_enq_weight[2*WEIGHT_W +: 2*WEIGHT_W]),
     .pair_enq_beats     (pair_enq_beats[2*BEATS_W +: 2*BEATS_W]),
+    .pair_enq_known     (pair_enq_known[3:2]),
+    .pair_enq_end       (pair_enq_end[3:2]),
     .pair_head_valid    (pair_head_valid[3:2]),
     .pair_head_slot     (pair_head_slot[2*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[2*BEATS_W +: 2*BEATS_W]),
@@ -725,6 +753,8 @@ module ramie_xsw
     .spine_enq_priority (spine_enq_priority[2*PRIORITY_W +: 2*PRIORITY_W]),
     .spine_enq_weight   (spine_enq_weight[2*WEIGHT_W +: 2*WEIGHT_W]),
     .spine_enq_beats    (spine_enq_beats[2*BEATS_W +: 2*BEATS_W]),
+    .spine_enq_known    (spine_enq_known[3:2]),
+    .spine_enq_end      (spine_enq_end[3:2]),
     .spine_head_valid   (spine_head_valid[3:2]),
     .spine_head_slot    (spine_head_slot[2*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[2*BEATS_W +: 2*BEATS_W]),
@@ -769,6 +799,8 @@ module ramie_xsw
     .pair_enq_priority  (pair_enq_priority[4*PRIORITY_W +: 2*PRIORITY_W]),
     .pair_enq_weight    (pair_enq_weight[4*WEIGHT_W +: 2*WEIGHT_W]),
     .pair_enq_beats     (pair_enq_beats[4*BEATS_W +: 2*BEATS_W]),
+    .pair_enq_known     (pair_enq_known[5:4]),
+    .pair_enq_end       (pair_enq_end[5:4]),
     .pair_head_valid    (pair_head_valid[5:4]),
     .pair_head_slot     (pair_head_slot[4*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[4*BEATS_W +: 2*BEATS_W]),
@@ -791,6 +823,8 @@ module ramie_xsw
     .spine_enq_priority (spine_enq_priority[4*PRIORITY_W +: 2*PRIORITY_W]),
     .spine_enq_weight   (spine_enq_weight[4*WEIGHT_W +: 2*WEIGHT_W]),
     .spine_enq_beats    (spine_enq_beats[4*BEATS_W +: 2*BEATS_W]),
+    .spine_enq_known    (spine_enq_known[5:4]),
+    .spine_enq_end      (spine_enq_end[5:4]),
     .spine_head_valid   (spine_head_valid[5:4]),
     .spine_head_slot    (spine_head_slot[4*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[4*BEATS_W +: 2*BEATS_W]),
@@ -835,6 +869,8 @@ module ramie_xsw
     .pair_enq_priority  (pair_enq_priority[6*PRIORITY_W +: 2*PRIORITY_W]),
     .pair_enq_weight    (pair_enq_weight[6*WEIGHT_W +: 2*WEIGHT_W]),
     .pair_enq_beats     (pair_enq_beats[6*BEATS_W +: 2*BEATS_W]),
+    .pair_enq_known     (pair_enq_known[7:6]),
+    .pair_enq_end       (pair_enq_end[7:6]),
     .pair_head_valid    (pair_head_valid[7:6]),
     .pair_head_slot     (pair_head_slot[6*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[6*BEATS_W +: 2*BEATS_W]),
@@ -857,6 +893,8 @@ module ramie_xsw
     .spine_enq_priority (spine_enq_priority[6*PRIORITY_W +: 2*PRIORITY_W]),
     .spine_enq_weight   (spine_enq_weight[6*WEIGHT_W +: 2*WEIGHT_W]),
     .spine_enq_beats    (spine_enq_beats[6*BEATS_W +: 2*BEATS_W]),
+    .spine_enq_known    (spine_enq_known[7:6]),
+    .spine_enq_end      (spine_enq_end[7:6]),
     .spine_head_valid   (spine_head_valid[7:6]),
     .spine_head_slot    (spine_head_slot[6*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[6*BEATS_W +: 2*BEATS_W]),
@@ -917,6 +955,8 @@ module ramie_xsw
     .enq_priority      (spine_enq_priority),
     .enq_weight        (spine_enq_weight),
     .enq_beats         (spine_enq_beats),
+    .enq_known         (spine_enq_known),
+    .enq_end           (spine_enq_end),
     .head_valid        (spine_head_valid),
     .head_slot         (spine_head_slot),
     .head_beats        (spine_head_beats),
@@ -932,6 +972,8 @@ module ramie_xsw
     .path_egress       (path_egress),
     .path_priority     (path_priority),
     .path_weight       (path_weight),
+    .path_whole        (path_whole),
+    .path_beats        (path_beats),
     .read_path         (read_path),
     .read_credit       (read_credit),
     .read_count        (read_count),
@@ -949,6 +991,8 @@ module ramie_xsw
     .path_egress    (path_egress),
     .path_priority  (path_priority),
     .path_weight    (path_weight),
+    .path_whole     (path_whole),
+    .path_beats     (path_beats),
     .grant_path     (grant_path),
     .refund_path    (refund_path),
     .accept_path    (accept_path),
