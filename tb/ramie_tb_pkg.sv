@@ -1406,12 +1406,17 @@ package ramie_tb_pkg;
       int x = 2;
       int y = 5;
       int z = 6;
+      int w = 1;
+      int stream_path = -1;
+      int held_path = -1;
       longint start;
       longint tx_start;
       real tx_rate;
       void'($value$plusargs("phases=%d", phases));
       plan_path(x, 20, y, 20, 0, 0, 1, 24, 4);
       plan_path(z, 21, x, 21, 0, 0, 1, 24, 4);
+      plan_path(w, 22, 3, 22, 1, 0, 1, 12, 16);
+      plan_path(w, 23, 4, 23, 2, 0, 1, 12, 16);
       configure_paths();
       set_partner(x, 100, 1, 1);
       set_partner(y, 100, 1, 1);
@@ -1447,7 +1452,66 @@ package ramie_tb_pkg;
       $display("[%0d] bank_phase: %s sent %0.3f beats per cycle out", cycle, name_of[x], tx_rate);
       if (tx_rate < 0.99) fail($sformatf("%s sent %0.3f beats per cycle, expected one", name_of[x], tx_rate));
       drain();
-      check_counters({x, y});
+
+      // Refill one slot at the link rate while it streams, for every beat count
+      foreach (paths[i]) begin
+        if (paths[i].ingress == w && paths[i].hop == 22) stream_path = i;
+        if (paths[i].ingress == w && paths[i].hop == 23) held_path = i;
+      end
+      for (int n = 1; n <= 17; n++) refill_behind_reads(stream_path, held_path, n == 1 ? 0 : 16 * (n - 1));
+      check_counters({x, y, w});
+    endtask
+
+    // One slot streams at the link rate while its adapter refills it with packets of the given length, behind older
+    // packets that alternate in the banks with those of a second slot that holds them
+    // The reads skip the held slot's packets, so with an odd beat count two reads in a row can take one bank, the
+    // writes fall behind the reads, and the stream reaches packets that are committed to the write queue but not yet
+    // in the banks.
+    task refill_behind_reads(int stream_path, int held_path, int length);
+      path_t read = paths[stream_path];
+      path_t held = paths[held_path];
+      int a = read.ingress;
+      longint start;
+      longint start_beats;
+      ring_access batch[$];
+      $display("[%0d] bank_phase: %s refills slot %0d with %0d-beat packets while it streams, slot %0d held", cycle,
+               name_of[a], read.slot, beats_of(length), held.slot);
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, read.slot), 32'd0));
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, held.slot), 32'd0));
+      ring_run(batch, 2);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+
+      // Alternate the two slots' packets in the banks
+      foreach (paths[i]) if (paths[i].ingress == a) rx_credit[a][paths[i].hop] = 0;
+      rx_credit[a][read.hop] = 12;
+      rx_credit[a][held.hop] = 12;
+      for (int i = 0; i < 12; i++) begin
+        queue_packet(make_packet(a, read.hop, length));
+        queue_packet(make_packet(a, held.hop, length));
+      end
+      wait_sent(a);
+      step(24);
+
+      // Release the first slot and keep refilling it
+      set_auto(a, single(read.hop), length, length);
+      batch.delete();
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, read.slot), 32'(read.tx_credits)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      start = cycle;
+      start_beats = rx_beats[a];
+      step(300);
+      auto_on[a] = 1'b0;
+      $display("[%0d] bank_phase: %s took %0.3f beats per cycle while its slot %0d streamed", cycle, name_of[a],
+               real'(rx_beats[a] - start_beats) / real'(cycle - start), read.slot);
+
+      // Release the held slot and drain
+      batch.delete();
+      batch.push_back(ring_write(TOP_HOP, credit_address(a, held.slot), 32'(held.tx_credits)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      drain();
+      foreach (paths[i]) if (paths[i].ingress == a) rx_credit[a][paths[i].hop] = rx_credit_init[a][paths[i].hop];
     endtask
 
     task test_framing();
@@ -1681,9 +1745,13 @@ package ramie_tb_pkg;
     // Each path is held at zero credits until its queue is full, and then runs on as many ingress credits as its
     // adapter may hold, so that the queue stays deep and every packet is in the banks when it is granted. The
     // packets in flight when the paths are released are left out of the window.
-    task measure_streams(int stream_paths[$], int length, int credits, int window, packet_fifo log);
+    // With a blocker path the adapters send nothing more once the queues are full. A packet on the blocker path pauses
+    // after it is granted, which keeps its ingress and egress open while the credits are loaded, and every stream path
+    // starts when it ends. The window then holds every queued packet.
+    task measure_streams(int stream_paths[$], int length, int credits, int window, packet_fifo log, int blocker = -1);
       ring_access batch[$];
       bit streaming [ADAPTERS];
+      tb_packet hold;
       for (int a = 0; a < ADAPTERS; a++) streaming[a] = 1'b0;
       foreach (stream_paths[i]) streaming[paths[stream_paths[i]].ingress] = 1'b1;
       foreach (stream_paths[i]) begin
@@ -1706,6 +1774,19 @@ package ramie_tb_pkg;
       while (!streams_held(stream_paths)) step(1);
       step(24);
 
+      // Open the blocker's ingress and egress with a paused packet
+      if (blocker >= 0) begin
+        path_t path = paths[blocker];
+        longint start = cycle;
+        for (int a = 0; a < ADAPTERS; a++) auto_on[a] = 1'b0;
+        rx_credit[path.ingress][path.hop] = 1;
+        hold = make_packet(path.ingress, path.hop, 256);
+        hold.gaps[4] = 2000;
+        queue_packet(hold);
+        while (hold.latency < 0 && cycle - start < 200) step(1);
+        if (hold.latency < 0) fail($sformatf("%s: the holding packet was not granted", name_of[path.ingress]));
+      end
+
       // Release the paths and measure once all of them run
       batch.delete();
       foreach (stream_paths[i]) begin
@@ -1714,9 +1795,18 @@ package ramie_tb_pkg;
       end
       ring_run(batch, batch.size());
       foreach (batch[i]) expect_status(batch[i], ST_OK);
-      step(100);
-      header_log = log;
-      step(window);
+      if (blocker >= 0) begin
+        int a = paths[blocker].ingress;
+        if (sending[a] != hold || send_index[a] != 4)
+          fail($sformatf("%s: the holding packet moved on before the paths were released", name_of[a]));
+        else send_gap[a] = 0;
+        header_log = log;
+        wait_outstanding(0);
+      end else begin
+        step(100);
+        header_log = log;
+        step(window);
+      end
       header_log = null;
       drain();
       foreach (paths[i]) begin
@@ -1829,7 +1919,7 @@ package ramie_tb_pkg;
                        n, interval);
 
         log = new();
-        measure_streams(from_one, lengths[i], 8, window, log);
+        measure_streams(from_one, lengths[i], 8, window, log, disjoint[fan_out]);
         names = $sformatf("%s -> %s, %s and %s", name_of[fan_out], name_of[spread[0]], name_of[spread[1]],
                           name_of[spread[2]]);
         check_stream(names, log, fan_out, -1, n, interval);
