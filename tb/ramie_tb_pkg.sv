@@ -25,6 +25,10 @@ package ramie_tb_pkg;
   // the write pipeline and the longest wait in the write queue
   localparam int WHOLE_LEAD = 32;
 
+  // Wake FIFO kinds: two in each partition side, seven per side in the top
+  localparam int WAKE_KINDS = 9;
+  localparam int SENT_KIND = 6;
+
   typedef int int_list[$];
 
   // Path as software configures it
@@ -362,6 +366,12 @@ package ramie_tb_pkg;
     int latency_pair [ADAPTERS][ADAPTERS];
     int awake_latency [ADAPTERS][ADAPTERS];
     packet_fifo header_log;
+
+    // Wake FIFO and parked grant cover, counted by the testbench module
+    string wake_kind [WAKE_KINDS] = '{"tx_crd", "grant", "enqueue", "head", "egress credit", "end notice", "sent beat",
+                                      "release", "space return"};
+    int wake_held [WAKE_KINDS];
+    int parked_grants = 0;
 
     // Core reset control
     // With a lag the adapters go on driving their links for that many cycles after rst_n falls.
@@ -1288,7 +1298,10 @@ package ramie_tb_pkg;
 
       // Packets of each beat count whose header left in the window
       for (int n = 0; n < 18; n++) counts[n] = 0;
-      foreach (log.items[i]) counts[beats_of(log.items[i].length)]++;
+      foreach (log.items[i]) begin
+        tb_packet p = log.items[i];
+        counts[beats_of(p.length)]++;
+      end
       for (int n = 1; n < 18; n++) begin
         if (fewest < 0 || counts[n] < fewest) fewest = counts[n];
         if (counts[n] > most) most = counts[n];
@@ -2007,6 +2020,7 @@ package ramie_tb_pkg;
       credit_returns_at_sleep(target, 26, {0, 2, 4, 5});
       credit_returns_at_sleep(4, 27, {0, 2, 6, 7});
       spine_messages_at_sleep();
+      sent_beats_at_sleep(0, 26, target);
       check_path_credits();
       check_counters({0, 2, 3, 4, 5, 6, 7});
       check_spine_empty();
@@ -2034,15 +2048,17 @@ package ramie_tb_pkg;
         // Cycles between the headers of each path
         foreach (feeders[i]) begin
           longint previous = -1;
-          foreach (log.items[j])
-            if (log.items[j].ingress == feeders[i]) begin
+          foreach (log.items[j]) begin
+            tb_packet p = log.items[j];
+            if (p.ingress == feeders[i]) begin
               if (previous >= 0) begin
-                int between = int'(log.items[j].tx_cycle - previous);
+                int between = int'(p.tx_cycle - previous);
                 if (shortest < 0 || between < shortest) shortest = between;
                 if (between > longest) longest = between;
               end
-              previous = log.items[j].tx_cycle;
+              previous = p.tx_cycle;
             end
+          end
         end
         if (log.size() != 16 * feeders.size())
           fail($sformatf("%0d of %0d headers logged with credits back after %0d cycles", log.size(), 16 * feeders.size(),
@@ -2130,6 +2146,31 @@ package ramie_tb_pkg;
       foreach (feeders[i]) queue_packet(make_packet(feeders[i], hop, 256));
       drain();
       check_credits_of(hop, feeders, "after the last packets");
+    endtask
+
+    // Beats that an egress buffer sends while the allocator section sleeps, behind a link partner that stalls
+    // The connection closes with the last beat at the crossbar input, so the allocator sleeps while the buffer holds
+    // the packet, and the count of sent beats must wait in its wake FIFO. Every other section but the egress stripe and
+    // side must sleep too.
+    task sent_beats_at_sleep(int a, int hop, int e);
+      int stored = wake_held[SENT_KIND];
+      bit [ADAPTERS-1:0] sides_asleep = '1;
+      bit [4:0] top_asleep = 5'h1f;
+      tb_packet p = make_packet(a, hop, 256);
+      $display("[%0d] one_credit: %s stalls a 17-beat packet until the allocator section sleeps", cycle, name_of[e]);
+      wait_quiet(ALL_ASLEEP_CYCLES + 20);
+      tx_stop[e] = 1'b1;
+      queue_packet(p);
+      while (p.rx_beat_cycles.size() < 17) step(1);
+      step(ALL_ASLEEP_CYCLES + 20);
+      sides_asleep[e] = 1'b0;
+      top_asleep[1 + e / 2] = 1'b0;
+      check_sections(sides_asleep, top_asleep, "while a link partner stalls");
+      tx_stop[e] = 1'b0;
+      wait_delivered(p);
+      drain();
+      $display("[%0d] one_credit: sent-beat wake FIFOs held entries in %0d cycles", cycle, wake_held[SENT_KIND] - stored);
+      if (wake_held[SENT_KIND] == stored) fail("no sent beat waited in a wake FIFO while the allocator section slept");
     endtask
 
     // Headers from four ingresses in consecutive cycles, 40 to 84 cycles after the last move at any link, so that
@@ -3124,6 +3165,13 @@ package ramie_tb_pkg;
       check_reverse_maps(1'b0);
     endtask
 
+    // Cycles in which each kind of wake FIFO held an entry, over all its instances
+    function void report_cover();
+      string line = "";
+      for (int k = 0; k < WAKE_KINDS; k++) line = {line, $sformatf("%s %0d, ", wake_kind[k], wake_held[k])};
+      $display("[%0d] wake FIFO cycles with entries: %sparked grants %0d", cycle, line, parked_grants);
+    endfunction
+
     // Watchdog
     // Stop a run that fails too often or runs too long
     task watchdog();
@@ -3152,6 +3200,7 @@ package ramie_tb_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("test=%s", test_name));
       rng_state = 32'h1234_5678 ^ (32'(seed) * 32'h9e37_79b9);
+      for (int k = 0; k < WAKE_KINDS; k++) wake_held[k] = 0;
       if (rng_state == 0) rng_state = 1;
       for (int a = 0; a < ADAPTERS; a++) begin
         rx_valid[a] = 1'b0;
@@ -3212,6 +3261,7 @@ package ramie_tb_pkg;
 
       $display("[%0d] %0d packets delivered, %0d dropped, %0d rx beats, %0d tx beats", cycle, delivered_total,
                dropped_total, rx_beats_total, tx_beats_total);
+      report_cover();
       if (errors == 0) begin
         $display("BENCH PASS");
         $finish;
