@@ -313,6 +313,7 @@ module queue_manager
   logic [HOPID_W-1:0] owner_hopid [PATH_SLOTS];
   logic               owner_valid [PATH_SLOTS];
   logic [BLOCK_W-1:0] next_block [BLOCKS];
+  logic [BLOCK_W-1:0] list_block [PATH_SLOTS];
   logic [BEATS_W-1:0] next_beats [BLOCKS];
   logic               next_start [BLOCKS];
 
@@ -367,6 +368,20 @@ module queue_manager
   end
 
   assign dequeue_rest = packets[dequeue_slot] - BEATS_W'(1);
+
+  // Share one read of the packet links
+  // A dequeue follows the granted packet's link in the cycle after its grant, and listing follows the granted
+  // slot's oldest unlisted packet in the grant's own cycle. The top never grants one side in consecutive
+  // cycles, so the two never meet.
+  logic [BLOCK_W-1:0] link_index;
+  logic [BLOCK_W-1:0] link_block;
+  logic [BEATS_W-1:0] link_beats;
+  logic               link_start;
+
+  assign link_index = dequeue_valid ? dequeue_block : list_block[grant_hold_slot];
+  assign link_block = next_block[link_index];
+  assign link_beats = next_beats[link_index];
+  assign link_start = next_start[link_index];
 
   // Link a committed packet behind its slot's tail
   logic enqueue;
@@ -647,9 +662,9 @@ module queue_manager
     // Move the head on a dequeue, or set it when a packet enters an empty slot
     always_ff @(posedge clk) begin
       if (dequeue_hit[s] && dequeue_rest != '0) begin
-        head_block[s] <= next_block[dequeue_block];
-        head_size[s] <= next_beats[dequeue_block];
-        head_start[s] <= next_start[dequeue_block];
+        head_block[s] <= link_block;
+        head_size[s] <= link_beats;
+        head_start[s] <= link_start;
       end else if (enqueue_hit[s] && (packets[s] == '0 || dequeue_hit[s])) begin
         head_block[s] <= spare_block;
         head_size[s] <= commit_beats;
@@ -671,7 +686,6 @@ module queue_manager
   // list, and otherwise by a head message when a grant to the slot frees an entry.
   logic [LIST_W-1:0]     listed [PATH_SLOTS];
   logic [BEATS_W-1:0]    unlisted [PATH_SLOTS];
-  logic [BLOCK_W-1:0]    list_block [PATH_SLOTS];
   logic [BEATS_W-1:0]    list_beats [PATH_SLOTS];
   logic [PATH_SLOTS-1:0] list_by_head;
   logic [PATH_SLOTS-1:0] list_by_enqueue;
@@ -694,8 +708,8 @@ module queue_manager
     // Follow the oldest unlisted packet
     always_ff @(posedge clk) begin
       if (list_by_head[s] && unlisted[s] != BEATS_W'(1)) begin
-        list_block[s] <= next_block[list_block[s]];
-        list_beats[s] <= next_beats[list_block[s]];
+        list_block[s] <= link_block;
+        list_beats[s] <= link_beats;
       end else if (enqueue_hit[s] && !list_by_enqueue[s] && (unlisted[s] == '0 || list_by_head[s])) begin
         list_block[s] <= spare_block;
         list_beats[s] <= commit_beats;
@@ -834,7 +848,7 @@ module queue_manager
     !(take_block && !spare_valid));
 
   grant_during_dequeue: assert property (@(posedge clk) disable iff (!checks_on)
-    !(grant_hold && dequeue_valid && grant_hold_slot == dequeue_slot));
+    !(grant_hold && dequeue_valid));
 
   grant_while_parked: assert property (@(posedge clk) disable iff (!checks_on)
     !(grant_nonempty && pending_valid));
