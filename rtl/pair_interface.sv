@@ -16,6 +16,7 @@ module pair_interface
   input  logic [2*BEATS_W-1:0]      pair_enq_beats,
   input  logic [1:0]                pair_enq_known,
   input  logic [1:0]                pair_enq_end,
+  input  logic [2*SLOT_W-1:0]       pair_enq_end_slot,
   input  logic [1:0]                pair_head_valid,
   input  logic [2*SLOT_W-1:0]       pair_head_slot,
   input  logic [2*BEATS_W-1:0]      pair_head_beats,
@@ -43,6 +44,7 @@ module pair_interface
   output logic [2*BEATS_W-1:0]      spine_enq_beats,
   output logic [1:0]                spine_enq_known,
   output logic [1:0]                spine_enq_end,
+  output logic [2*SLOT_W-1:0]       spine_enq_end_slot,
   output logic [1:0]                spine_head_valid,
   output logic [2*SLOT_W-1:0]       spine_head_slot,
   output logic [2*BEATS_W-1:0]      spine_head_beats,
@@ -85,6 +87,7 @@ module pair_interface
   logic [2*BEATS_W-1:0]      edge_enq_beats;
   logic [1:0]                edge_enq_known;
   logic [1:0]                edge_enq_end;
+  logic [2*SLOT_W-1:0]       edge_enq_end_slot;
   logic [1:0]                edge_head_valid;
   logic [2*SLOT_W-1:0]       edge_head_slot;
   logic [2*BEATS_W-1:0]      edge_head_beats;
@@ -135,6 +138,9 @@ module pair_interface
         edge_enq_weight[s*WEIGHT_W +: WEIGHT_W] <= pair_enq_weight[s*WEIGHT_W +: WEIGHT_W];
         edge_enq_beats[s*BEATS_W +: BEATS_W] <= pair_enq_beats[s*BEATS_W +: BEATS_W];
       end
+      if (pair_enq_end[s]) begin
+        edge_enq_end_slot[s*SLOT_W +: SLOT_W] <= pair_enq_end_slot[s*SLOT_W +: SLOT_W];
+      end
       if (pair_head_valid[s]) begin
         edge_head_slot[s*SLOT_W +: SLOT_W] <= pair_head_slot[s*SLOT_W +: SLOT_W];
         edge_head_beats[s*BEATS_W +: BEATS_W] <= pair_head_beats[s*BEATS_W +: BEATS_W];
@@ -168,7 +174,7 @@ module pair_interface
   logic [1:0] space_wake;
 
   for (genvar k = 0; k < 2; k++) begin : g_side
-    localparam int ENQ_W = 3 + SLOT_W + ADAPTER_W + PRIORITY_W + WEIGHT_W + BEATS_W;
+    localparam int ENQ_W = 3 + 2*SLOT_W + ADAPTER_W + PRIORITY_W + WEIGHT_W + BEATS_W;
     localparam int HEAD_W = SLOT_W + BEATS_W;
     localparam int END_W = BEATS_W + ADAPTER_W;
 
@@ -216,9 +222,9 @@ module pair_interface
     logic [WAKE_PTR_W-1:0] space_write;
     logic [WAKE_PTR_W-1:0] space_read;
 
-    // Enqueue messages, with the end of the newest packet in the same entry or one of its own
+    // Enqueue messages, with an end of a packet's writes in the same entry or one of its own
     assign enq_in_valid = edge_enq_valid[k] || edge_enq_end[k];
-    assign enq_in = {edge_enq_valid[k], edge_enq_known[k], edge_enq_end[k],
+    assign enq_in = {edge_enq_valid[k], edge_enq_known[k], edge_enq_end[k], edge_enq_end_slot[k*SLOT_W +: SLOT_W],
                      edge_enq_slot[k*SLOT_W +: SLOT_W], edge_enq_egress[k*ADAPTER_W +: ADAPTER_W],
                      edge_enq_priority[k*PRIORITY_W +: PRIORITY_W], edge_enq_weight[k*WEIGHT_W +: WEIGHT_W],
                      edge_enq_beats[k*BEATS_W +: BEATS_W]};
@@ -246,7 +252,7 @@ module pair_interface
     assign spine_enq_valid[k] = enq_out_valid && enq_message[2];
     assign spine_enq_known[k] = enq_out_valid && enq_message[1];
     assign spine_enq_end[k] = enq_out_valid && enq_message[0];
-    assign {enq_message, spine_enq_slot[k*SLOT_W +: SLOT_W], spine_enq_egress[k*ADAPTER_W +: ADAPTER_W],
+    assign {enq_message, spine_enq_end_slot[k*SLOT_W +: SLOT_W], spine_enq_slot[k*SLOT_W +: SLOT_W], spine_enq_egress[k*ADAPTER_W +: ADAPTER_W],
             spine_enq_priority[k*PRIORITY_W +: PRIORITY_W], spine_enq_weight[k*WEIGHT_W +: WEIGHT_W],
             spine_enq_beats[k*BEATS_W +: BEATS_W]} = enq_out;
 

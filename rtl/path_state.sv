@@ -14,6 +14,7 @@ module path_state
   input  logic [ADAPTERS*BEATS_W-1:0]    enq_beats,
   input  logic [ADAPTERS-1:0]            enq_known,
   input  logic [ADAPTERS-1:0]            enq_end,
+  input  logic [ADAPTERS*SLOT_W-1:0]     enq_end_slot,
 
   input  logic [ADAPTERS-1:0]            head_valid,
   input  logic [ADAPTERS*SLOT_W-1:0]     head_slot,
@@ -49,6 +50,7 @@ module path_state
 );
 
   localparam logic [CREDIT_W-1:0] CREDIT_MAX = '1;
+  localparam int WRITING_W = 4;
 
   logic [BEATS_W-1:0]    count      [PATHS];
   logic [ADAPTER_W-1:0]  egress     [PATHS];
@@ -56,14 +58,14 @@ module path_state
   logic [WEIGHT_W-1:0]   weight     [PATHS];
   logic [BEATS_W-1:0]    list       [PATHS][LIST_DEPTH];
   logic [LIST_W-1:0]     fill       [PATHS];
-  logic                  writing    [ADAPTERS];
-  logic [SLOT_W-1:0]     writing_slot [ADAPTERS];
+  logic [WRITING_W-1:0]  writing    [PATHS];
   logic [CREDIT_W-1:0]   credit     [PATHS];
   logic                  ready      [PATHS];
 
   logic [PATHS-1:0]      enq_hit;
   logic [PATHS-1:0]      head_hit;
   logic [PATHS-1:0]      list_push;
+  logic [PATHS-1:0]      end_hit;
   logic [BEATS_W-1:0]    list_beats [PATHS];
   logic [PATHS-1:0]      return_hit;
   logic [BEATS_W-1:0]    enq_beats_path  [PATHS];
@@ -75,6 +77,7 @@ module path_state
   always_comb begin
     enq_hit = '0;
     head_hit = '0;
+    end_hit = '0;
     for (int p = 0; p < PATHS; p++) begin
       enq_beats_path[p] = '0;
       head_beats_path[p] = '0;
@@ -85,6 +88,7 @@ module path_state
           enq_hit[i*PATH_SLOTS+s] = 1'b1;
           enq_beats_path[i*PATH_SLOTS+s] = enq_beats[i*BEATS_W +: BEATS_W];
         end
+        end_hit[i*PATH_SLOTS+s] = enq_end[i] && enq_end_slot[i*SLOT_W +: SLOT_W] == SLOT_W'(s);
         if (head_valid[i] && head_slot[i*SLOT_W +: SLOT_W] == SLOT_W'(s)) begin
           head_hit[i*PATH_SLOTS+s] = 1'b1;
           head_beats_path[i*PATH_SLOTS+s] = head_beats[i*BEATS_W +: BEATS_W];
@@ -193,27 +197,22 @@ module path_state
     end
   end
 
-  // Follow each ingress's newest packet while it is written
+  // Count each path's packets whose last beat is not yet in its bank
+  // An ingress writes its packets in order, so these are the path's newest, and the head is whole while the
+  // count mirror holds more packets than this count.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ADAPTERS; i++) begin
+    for (int p = 0; p < PATHS; p++) begin
       if (!rst_n) begin
-        writing[i] <= 1'b0;
-        writing_slot[i] <= '0;
-      end else if (enq_valid[i] && !enq_end[i]) begin
-        writing[i] <= 1'b1;
-        writing_slot[i] <= enq_slot[i*SLOT_W +: SLOT_W];
-      end else if (enq_end[i]) begin
-        writing[i] <= 1'b0;
+        writing[p] <= '0;
+      end else begin
+        writing[p] <= writing[p] + WRITING_W'(enq_hit[p]) - WRITING_W'(end_hit[p]);
       end
     end
   end
 
-  // Mark heads that are wholly committed
-  // The writing packet is its ingress's newest, so it is the head only when it is the path's one packet.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      path_whole[p] = !(writing[p / PATH_SLOTS] && writing_slot[p / PATH_SLOTS] == SLOT_W'(p % PATH_SLOTS)
-                        && count[p] == BEATS_W'(1));
+      path_whole[p] = count[p] > BEATS_W'(writing[p]);
       path_beats[p*BEATS_W +: BEATS_W] = list[p][0];
     end
   end
@@ -297,6 +296,8 @@ module path_state
       !(list_push[p] && !accept_path[p] && fill[p] == LIST_W'(LIST_DEPTH)));
     assert property (@(posedge clk) disable iff (!checks_on) !(head_hit[p] && enq_hit[p] && enq_known[p / PATH_SLOTS]));
     assert property (@(posedge clk) disable iff (!checks_on) BEATS_W'(fill[p]) <= count[p]);
+    assert property (@(posedge clk) disable iff (!checks_on) !(end_hit[p] && !enq_hit[p] && writing[p] == '0));
+    assert property (@(posedge clk) disable iff (!checks_on) !(enq_hit[p] && !end_hit[p] && writing[p] == '1));
   end
 `endif
 

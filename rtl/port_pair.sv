@@ -38,6 +38,7 @@ module port_pair
   output logic [BEATS_W-1:0]    lane_enq_beats,
   output logic                  lane_enq_known,
   output logic                  lane_enq_end,
+  output logic [SLOT_W-1:0]     lane_enq_end_slot,
   output logic                  lane_head_valid,
   output logic [SLOT_W-1:0]     lane_head_slot,
   output logic [BEATS_W-1:0]    lane_head_beats,
@@ -77,6 +78,7 @@ module port_pair
   output logic [BEATS_W-1:0]    proto_enq_beats,
   output logic                  proto_enq_known,
   output logic                  proto_enq_end,
+  output logic [SLOT_W-1:0]     proto_enq_end_slot,
   output logic                  proto_head_valid,
   output logic [SLOT_W-1:0]     proto_head_slot,
   output logic [BEATS_W-1:0]    proto_head_beats,
@@ -320,7 +322,6 @@ module port_pair
     .enq_priority      (lane_enq_priority),
     .enq_weight        (lane_enq_weight),
     .enq_beats         (lane_enq_beats),
-    .enq_end           (lane_enq_end),
     .count_events      (count_events[0*6 +: 6]),
     .idle              (lane_rx_idle)
   );
@@ -344,6 +345,8 @@ module port_pair
     .grant_valid       (lane_section_grant_valid),
     .grant_slot        (lane_section_grant_slot),
     .enq_known         (lane_enq_known),
+    .enq_end           (lane_enq_end),
+    .enq_end_slot      (lane_enq_end_slot),
     .head_valid        (lane_head_valid),
     .head_slot         (lane_head_slot),
     .head_beats        (lane_head_beats),
@@ -501,7 +504,6 @@ module port_pair
     .enq_priority      (proto_enq_priority),
     .enq_weight        (proto_enq_weight),
     .enq_beats         (proto_enq_beats),
-    .enq_end           (proto_enq_end),
     .count_events      (count_events[1*6 +: 6]),
     .idle              (proto_rx_idle)
   );
@@ -525,6 +527,8 @@ module port_pair
     .grant_valid       (proto_section_grant_valid),
     .grant_slot        (proto_section_grant_slot),
     .enq_known         (proto_enq_known),
+    .enq_end           (proto_enq_end),
+    .enq_end_slot      (proto_enq_end_slot),
     .head_valid        (proto_head_valid),
     .head_slot         (proto_head_slot),
     .head_beats        (proto_head_beats),

@@ -23,6 +23,8 @@ module queue_manager
   input  logic                         grant_valid,
   input  logic [SLOT_W-1:0]            grant_slot,
   output logic                         enq_known,
+  output logic                         enq_end,
+  output logic [SLOT_W-1:0]            enq_end_slot,
   output logic                         head_valid,
   output logic [SLOT_W-1:0]            head_slot,
   output logic [BEATS_W-1:0]           head_beats,
@@ -178,6 +180,9 @@ module queue_manager
   logic [BLOCK_W-1:0]     queue_packet [WRITE_QUEUE_DEPTH];
   logic [BEATS_W-1:0]     queue_index [WRITE_QUEUE_DEPTH];
   logic                   queue_last [WRITE_QUEUE_DEPTH];
+  logic [SLOT_W-1:0]      queue_slot [WRITE_QUEUE_DEPTH];
+  logic [SLOT_W-1:0]      packet_slot;
+  logic [SLOT_W-1:0]      place_slot;
   logic [QUEUE_PTR_W-1:0] queue_head;
   logic [QUEUE_PTR_W-1:0] queue_tail;
   logic [QUEUE_PTR_W:0]   queue_count;
@@ -191,6 +196,16 @@ module queue_manager
       queue_packet[queue_tail] <= place_packet;
       queue_index[queue_tail] <= place_index;
       queue_last[queue_tail] <= commit_last;
+      queue_slot[queue_tail] <= place_slot;
+    end
+  end
+
+  // Keep the slot of the packet being committed
+  assign place_slot = commit_first ? commit_slot : packet_slot;
+
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_first) begin
+      packet_slot <= commit_slot;
     end
   end
 
@@ -299,6 +314,52 @@ module queue_manager
       end
       if (write_second && queue_last[queue_second]) begin
         packet_complete[queue_packet[queue_second]] <= 1'b1;
+      end
+    end
+  end
+
+  // Tell the top, in write order, when a packet's last beat is in its bank
+  // Two packets can end in one cycle, and one end notice a cycle leaves, so the ends wait in a short FIFO.
+  localparam int END_FIFO_DEPTH = 4;
+  localparam int END_PTR_W = $clog2(END_FIFO_DEPTH);
+
+  logic                 end_first;
+  logic                 end_second;
+  logic [SLOT_W-1:0]    end_fifo [END_FIFO_DEPTH];
+  logic [END_PTR_W-1:0] end_head;
+  logic [END_PTR_W-1:0] end_tail;
+  logic [END_PTR_W:0]   end_count;
+  logic                 end_pop;
+  logic [1:0]           end_push_count;
+
+  assign end_first = write_first && queue_last[queue_head];
+  assign end_second = write_second && queue_last[queue_second];
+  assign end_push_count = 2'(end_first) + 2'(end_second);
+  assign end_pop = end_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (end_first) begin
+      end_fifo[end_tail] <= queue_slot[queue_head];
+    end
+    if (end_second) begin
+      end_fifo[end_tail + END_PTR_W'(end_first)] <= queue_slot[queue_second];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_head <= '0;
+      end_tail <= '0;
+      end_count <= '0;
+      enq_end <= 1'b0;
+      enq_end_slot <= '0;
+    end else begin
+      end_tail <= end_tail + END_PTR_W'(end_push_count);
+      end_head <= end_head + END_PTR_W'(end_pop);
+      end_count <= end_count + (END_PTR_W + 1)'(end_push_count) - (END_PTR_W + 1)'(end_pop);
+      enq_end <= end_pop;
+      if (end_pop) begin
+        enq_end_slot <= end_fifo[end_head];
       end
     end
   end
@@ -782,6 +843,7 @@ module queue_manager
   end
 
   assign idle = queue_count == '0 && slot_holds == '0 && !grant_hold && !dequeue_valid && !head_valid && !enq_known
+    && end_count == '0 && !enq_end
     && !read_active && !pending_valid && !confirm_valid && !xbi_valid && credit_count == '0 && !rx_crd_valid
     && (spare_valid || !free_any);
 
@@ -879,21 +941,8 @@ module queue_manager
       packets[s] == BEATS_W'(listed[s]) + unlisted[s] + BEATS_W'(dequeue_hit[s]));
   end
 
-  // A whole packet is granted on the top's word that its last beat is committed, so each beat must reach its
-  // bank within 5 cycles of its commit.
-  int commit_cycle [WRITE_QUEUE_DEPTH];
-  int cycle_count = 0;
-
-  always @(posedge clk) begin
-    cycle_count <= cycle_count + 1;
-    if (commit_valid === 1'b1) begin
-      commit_cycle[queue_tail] <= cycle_count;
-    end
-  end
-
-  write_too_late: assert property (@(posedge clk) disable iff (!checks_on)
-    !(write_first && cycle_count - commit_cycle[queue_head] > 5)
-    && !(write_second && cycle_count - commit_cycle[queue_second] > 5));
+  end_fifo_overflow: assert property (@(posedge clk) disable iff (!checks_on)
+    end_count + (END_PTR_W + 1)'(end_push_count) - (END_PTR_W + 1)'(end_pop) <= (END_PTR_W + 1)'(END_FIFO_DEPTH));
 
   release_of_free_block: assert property (@(posedge clk) disable iff (!checks_on)
     !(release_valid && free_map[release_block]) && !(release_first_valid && free_map[release_first_block]));

@@ -131,6 +131,7 @@ module ramie_xsw
   logic [ADAPTERS*BEATS_W-1:0] pair_enq_beats;
   logic [ADAPTERS-1:0]            pair_enq_known;
   logic [ADAPTERS-1:0]            pair_enq_end;
+  logic [ADAPTERS*SLOT_W-1:0]     pair_enq_end_slot;
   logic [ADAPTERS-1:0]            pair_head_valid;
   logic [ADAPTERS*SLOT_W-1:0] pair_head_slot;
   logic [ADAPTERS*BEATS_W-1:0] pair_head_beats;
@@ -157,6 +158,7 @@ module ramie_xsw
   logic [ADAPTERS*BEATS_W-1:0] spine_enq_beats;
   logic [ADAPTERS-1:0]            spine_enq_known;
   logic [ADAPTERS-1:0]            spine_enq_end;
+  logic [ADAPTERS*SLOT_W-1:0]     spine_enq_end_slot;
   logic [ADAPTERS-1:0]            spine_head_valid;
   logic [ADAPTERS*SLOT_W-1:0] spine_head_slot;
   logic [ADAPTERS*BEATS_W-1:0] spine_head_beats;
@@ -301,6 +303,7 @@ module ramie_xsw
     .lane_enq_beats     (pair_enq_beats[0*BEATS_W +: BEATS_W]),
     .lane_enq_known     (pair_enq_known[0]),
     .lane_enq_end       (pair_enq_end[0]),
+    .lane_enq_end_slot  (pair_enq_end_slot[0*SLOT_W +: SLOT_W]),
     .lane_head_valid    (pair_head_valid[0]),
     .lane_head_slot     (pair_head_slot[0*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[0*BEATS_W +: BEATS_W]),
@@ -339,6 +342,7 @@ module ramie_xsw
     .proto_enq_beats    (pair_enq_beats[1*BEATS_W +: BEATS_W]),
     .proto_enq_known    (pair_enq_known[1]),
     .proto_enq_end      (pair_enq_end[1]),
+    .proto_enq_end_slot (pair_enq_end_slot[1*SLOT_W +: SLOT_W]),
     .proto_head_valid   (pair_head_valid[1]),
     .proto_head_slot    (pair_head_slot[1*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[1*BEATS_W +: BEATS_W]),
@@ -392,6 +396,7 @@ module ramie_xsw
     .lane_enq_beats     (pair_enq_beats[2*BEATS_W +: BEATS_W]),
     .lane_enq_known     (pair_enq_known[2]),
     .lane_enq_end       (pair_enq_end[2]),
+    .lane_enq_end_slot  (pair_enq_end_slot[2*SLOT_W +: SLOT_W]),
     .lane_head_valid    (pair_head_valid[2]),
     .lane_head_slot     (pair_head_slot[2*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[2*BEATS_W +: BEATS_W]),
@@ -430,6 +435,7 @@ module ramie_xsw
     .proto_enq_beats    (pair_enq_beats[3*BEATS_W +: BEATS_W]),
     .proto_enq_known    (pair_enq_known[3]),
     .proto_enq_end      (pair_enq_end[3]),
+    .proto_enq_end_slot (pair_enq_end_slot[3*SLOT_W +: SLOT_W]),
     .proto_head_valid   (pair_head_valid[3]),
     .proto_head_slot    (pair_head_slot[3*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[3*BEATS_W +: BEATS_W]),
@@ -483,6 +489,7 @@ module ramie_xsw
     .lane_enq_beats     (pair_enq_beats[4*BEATS_W +: BEATS_W]),
     .lane_enq_known     (pair_enq_known[4]),
     .lane_enq_end       (pair_enq_end[4]),
+    .lane_enq_end_slot  (pair_enq_end_slot[4*SLOT_W +: SLOT_W]),
     .lane_head_valid    (pair_head_valid[4]),
     .lane_head_slot     (pair_head_slot[4*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[4*BEATS_W +: BEATS_W]),
@@ -521,6 +528,7 @@ module ramie_xsw
     .proto_enq_beats    (pair_enq_beats[5*BEATS_W +: BEATS_W]),
     .proto_enq_known    (pair_enq_known[5]),
     .proto_enq_end      (pair_enq_end[5]),
+    .proto_enq_end_slot (pair_enq_end_slot[5*SLOT_W +: SLOT_W]),
     .proto_head_valid   (pair_head_valid[5]),
     .proto_head_slot    (pair_head_slot[5*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[5*BEATS_W +: BEATS_W]),
@@ -574,6 +582,7 @@ module ramie_xsw
     .lane_enq_beats     (pair_enq_beats[6*BEATS_W +: BEATS_W]),
     .lane_enq_known     (pair_enq_known[6]),
     .lane_enq_end       (pair_enq_end[6]),
+    .lane_enq_end_slot  (pair_enq_end_slot[6*SLOT_W +: SLOT_W]),
     .lane_head_valid    (pair_head_valid[6]),
     .lane_head_slot     (pair_head_slot[6*SLOT_W +: SLOT_W]),
     .lane_head_beats    (pair_head_beats[6*BEATS_W +: BEATS_W]),
@@ -612,6 +621,7 @@ module ramie_xsw
     .proto_enq_beats    (pair_enq_beats[7*BEATS_W +: BEATS_W]),
     .proto_enq_known    (pair_enq_known[7]),
     .proto_enq_end      (pair_enq_end[7]),
+    .proto_enq_end_slot (pair_enq_end_slot[7*SLOT_W +: SLOT_W]),
     .proto_head_valid   (pair_head_valid[7]),
     .proto_head_slot    (pair_head_slot[7*SLOT_W +: SLOT_W]),
     .proto_head_beats   (pair_head_beats[7*BEATS_W +: BEATS_W]),
@@ -661,6 +671,7 @@ module ramie_xsw
     .pair_enq_beats     (pair_enq_beats[0*BEATS_W +: 2*BEATS_W]),
     .pair_enq_known     (pair_enq_known[1:0]),
     .pair_enq_end       (pair_enq_end[1:0]),
+    .pair_enq_end_slot  (pair_enq_end_slot[0*SLOT_W +: 2*SLOT_W]),
     .pair_head_valid    (pair_head_valid[1:0]),
     .pair_head_slot     (pair_head_slot[0*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[0*BEATS_W +: 2*BEATS_W]),
@@ -685,6 +696,7 @@ module ramie_xsw
     .spine_enq_beats    (spine_enq_beats[0*BEATS_W +: 2*BEATS_W]),
     .spine_enq_known    (spine_enq_known[1:0]),
     .spine_enq_end      (spine_enq_end[1:0]),
+    .spine_enq_end_slot (spine_enq_end_slot[0*SLOT_W +: 2*SLOT_W]),
     .spine_head_valid   (spine_head_valid[1:0]),
     .spine_head_slot    (spine_head_slot[0*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[0*BEATS_W +: 2*BEATS_W]),
@@ -731,6 +743,7 @@ module ramie_xsw
     .pair_enq_beats     (pair_enq_beats[2*BEATS_W +: 2*BEATS_W]),
     .pair_enq_known     (pair_enq_known[3:2]),
     .pair_enq_end       (pair_enq_end[3:2]),
+    .pair_enq_end_slot  (pair_enq_end_slot[2*SLOT_W +: 2*SLOT_W]),
     .pair_head_valid    (pair_head_valid[3:2]),
     .pair_head_slot     (pair_head_slot[2*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[2*BEATS_W +: 2*BEATS_W]),
@@ -755,6 +768,7 @@ module ramie_xsw
     .spine_enq_beats    (spine_enq_beats[2*BEATS_W +: 2*BEATS_W]),
     .spine_enq_known    (spine_enq_known[3:2]),
     .spine_enq_end      (spine_enq_end[3:2]),
+    .spine_enq_end_slot (spine_enq_end_slot[2*SLOT_W +: 2*SLOT_W]),
     .spine_head_valid   (spine_head_valid[3:2]),
     .spine_head_slot    (spine_head_slot[2*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[2*BEATS_W +: 2*BEATS_W]),
@@ -801,6 +815,7 @@ module ramie_xsw
     .pair_enq_beats     (pair_enq_beats[4*BEATS_W +: 2*BEATS_W]),
     .pair_enq_known     (pair_enq_known[5:4]),
     .pair_enq_end       (pair_enq_end[5:4]),
+    .pair_enq_end_slot  (pair_enq_end_slot[4*SLOT_W +: 2*SLOT_W]),
     .pair_head_valid    (pair_head_valid[5:4]),
     .pair_head_slot     (pair_head_slot[4*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[4*BEATS_W +: 2*BEATS_W]),
@@ -825,6 +840,7 @@ module ramie_xsw
     .spine_enq_beats    (spine_enq_beats[4*BEATS_W +: 2*BEATS_W]),
     .spine_enq_known    (spine_enq_known[5:4]),
     .spine_enq_end      (spine_enq_end[5:4]),
+    .spine_enq_end_slot (spine_enq_end_slot[4*SLOT_W +: 2*SLOT_W]),
     .spine_head_valid   (spine_head_valid[5:4]),
     .spine_head_slot    (spine_head_slot[4*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[4*BEATS_W +: 2*BEATS_W]),
@@ -871,6 +887,7 @@ module ramie_xsw
     .pair_enq_beats     (pair_enq_beats[6*BEATS_W +: 2*BEATS_W]),
     .pair_enq_known     (pair_enq_known[7:6]),
     .pair_enq_end       (pair_enq_end[7:6]),
+    .pair_enq_end_slot  (pair_enq_end_slot[6*SLOT_W +: 2*SLOT_W]),
     .pair_head_valid    (pair_head_valid[7:6]),
     .pair_head_slot     (pair_head_slot[6*SLOT_W +: 2*SLOT_W]),
     .pair_head_beats    (pair_head_beats[6*BEATS_W +: 2*BEATS_W]),
@@ -895,6 +912,7 @@ module ramie_xsw
     .spine_enq_beats    (spine_enq_beats[6*BEATS_W +: 2*BEATS_W]),
     .spine_enq_known    (spine_enq_known[7:6]),
     .spine_enq_end      (spine_enq_end[7:6]),
+    .spine_enq_end_slot (spine_enq_end_slot[6*SLOT_W +: 2*SLOT_W]),
     .spine_head_valid   (spine_head_valid[7:6]),
     .spine_head_slot    (spine_head_slot[6*SLOT_W +: 2*SLOT_W]),
     .spine_head_beats   (spine_head_beats[6*BEATS_W +: 2*BEATS_W]),
@@ -936,7 +954,7 @@ module ramie_xsw
 
   // Gate the path state and allocator together
   assign center_enable = !center_rst_n || allocator_busy || credit_load || discard_clear
-                         || |spine_enq_valid || |spine_head_valid || |spine_ecrd_valid
+                         || |spine_enq_valid || |spine_enq_end || |spine_head_valid || |spine_ecrd_valid
                          || |sent_valid || |release_valid || |end_valid;
 
   clock_gate u_center_gate (
@@ -957,6 +975,7 @@ module ramie_xsw
     .enq_beats         (spine_enq_beats),
     .enq_known         (spine_enq_known),
     .enq_end           (spine_enq_end),
+    .enq_end_slot      (spine_enq_end_slot),
     .head_valid        (spine_head_valid),
     .head_slot         (spine_head_slot),
     .head_beats        (spine_head_beats),

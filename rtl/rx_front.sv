@@ -41,7 +41,6 @@ module rx_front
   output logic [PRIORITY_W-1:0] enq_priority,
   output logic [WEIGHT_W-1:0]   enq_weight,
   output logic [BEATS_W-1:0]    enq_beats,
-  output logic                  enq_end,
 
   output logic [5:0]            count_events,
   output logic                  idle
@@ -455,7 +454,7 @@ module rx_front
 
   // Report an empty front with no packet open
   assign idle = !port_valid && !in_packet && !padding && !t_valid && !l_valid && reserved == '0
-    && !table_busy && !table_read_wait && !tbl_done && !enq_valid && !enq_end;
+    && !table_busy && !table_read_wait && !tbl_done && !enq_valid;
 
   // Register the enqueue message at the east edge
   always_ff @(posedge clk) begin
@@ -466,10 +465,8 @@ module rx_front
       enq_priority <= '0;
       enq_weight <= '0;
       enq_beats <= '0;
-      enq_end <= 1'b0;
     end else begin
       enq_valid <= l_valid && l_header;
-      enq_end <= l_valid && l_last;
       if (l_valid && l_header) begin
         enq_slot <= l_entry[11 +: SLOT_W];
         enq_egress <= l_entry[24:22];
