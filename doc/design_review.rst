@@ -53,15 +53,21 @@ Testbench runs are named by their ``+test=`` argument.
        grants to one ingress were 7 cycles apart and a 5-beat stream ran at
        0.71 beats per cycle.
      - serious
-     - Open. Enqueue and head messages carry beat counts, and an end notice
-       says when the rest of a packet is in the banks. Streams of 9 beats or
-       more run at one beat per cycle. The registered boundaries put 7 cycles
-       between a grant and its first beat at the crossbar input, so shorter
-       streams run at ``n/9`` on one path and ``n/8`` across paths. A 5-beat
-       stream on one path runs at 0.556 beats per cycle, below this case's
-       0.71, and the fix does not reach it.
-     - ``short_streams`` (1-, 2-, 5- and 17-beat streams on one path and
-       across paths, checked against the specification's rates)
+     - Release 1.1 fixes this. The top keeps a list of up to 4 beat counts
+       per path, which the partition fills in queue order through its
+       enqueue messages (``S_enq_known``) and head messages. A packet that
+       is whole when accepted sets the countdowns of its ingress and egress
+       to ``n+4`` at accept, and its end notice is ignored. A path can then
+       be granted every ``max(2, n)`` cycles, so streams of 2 beats or more
+       run at one beat per cycle and 1-beat streams at 0.5, because an
+       ingress with an offer takes no grant in the next cycle. Release 1.0
+       ran a 5-beat stream on one path at 0.556. Rows R15 to R17 are
+       findings against this change.
+     - Release 1.1: ``short_streams`` (1-, 2-, 3-, 5-, 9- and 17-beat
+       packets on one path, on eight disjoint paths, from one ingress to
+       three egresses and from three ingresses to one egress, grant
+       intervals checked exactly) and ``mixed_lengths`` (uniform traffic of
+       1 to 17 beats on every adapter, at least 7.2 beats per cycle)
    * - R4
      - With the two iterations overlapped, both could grant a path holding
        one credit, so its count reaches -1 and the link partner overruns.
@@ -329,3 +335,156 @@ is marked so.
        each partition (specification, Size). The outline that the die-area
        goals call for is drawn in the layout flow.
      - floorplan check in CI, die-area goals of sign-off
+
+Review of the short-packet change
+=================================
+
+Release 1.1 lets short packets run at the link rate. The top keeps a list of
+up to 4 beat counts per path, the partition lists packets to it through its
+enqueue and head messages, a whole packet sets its countdowns at accept, and
+the end notice of a whole packet is ignored. The change was reviewed from
+the Ramie-XSW specification (sections Top units to Wake FIFOs, and the
+partition's east ports, queue manager and egress stage) and from the
+Ramie-XSW interface specification, sections Adapter links and Credits, by
+working cases cycle by cycle before its RTL was written. Nothing was
+simulated on the design or timed for this review, and the grant shares in
+R16 come from stepping the pointer rules of section Allocator over 300
+grants. Cycles are counted as in section Packet flow and latency. A
+packet's enqueue message is at the partition port in cycle ``e``, its grant
+stage is in cycle ``G`` (``e+3`` at the earliest) and its ``S_grant_valid``
+is at the partition port in ``g = G+3``.
+
+These cases were worked and held:
+
+* Credits and buffers under 1-beat grants every 2 cycles to one ingress or
+  one egress. A path with one credit loses its ready bit at the edge of the
+  grant, as in R4. An egress has 4 or 5 accepts in flight, at most 85
+  reserved beats against the limit of 495. The egress buffer's write queue
+  keeps its 2 entries because addresses still alternate across packets.
+  The egress stage needs 3 of its 8 space credits at 0.5 beats per cycle.
+  The credit FIFO of an ingress holds at most the adapter's 25 credits.
+* The destination queue of an ingress holds at most 4 entries, reached
+  with 2-beat packets every 2 cycles. One packet can straddle a cycle and
+  three more first beats fit in the 5 cycles between an accept and its first
+  beat.
+* A cut-through packet whose adapter pauses, followed by whole packets on
+  its ingress or egress. The open state holds both until the end notice, and
+  the per-ingress count of whole packets puts each later end notice with
+  its packet, because the read engine serves grants in order.
+* ``S_enq_end`` and the writing mark. Every beat of a packet, pads included,
+  passes the lookup register before the next header, so ``S_enq_end``
+  reaches the port at least one cycle before the next enqueue message. A
+  packet dropped by any of the five checks is decided at its header before
+  commit and sends neither message, and beats past the declared length come
+  after ``S_enq_end``.
+* Listing. The top's list of a path stays within the slot's listed count,
+  because the top removes an entry at accept, before the grant reaches the
+  slot, and adds one after the slot counts it. A slot has unlisted packets
+  only while 4 are listed, so an enqueue and a grant in one cycle list at
+  most one packet, and a grant that arrives while the only unlisted packet
+  is enqueued lists it by the enqueue message. With 25 packets on one slot,
+  4 are listed and 21 unlisted, and each grant lists one more. The entry of
+  a head message is in the path state in cycle ``G+8``, just in time for the
+  grant in that cycle.
+* Path moves, credit resynchronization and table writes. The table write
+  rule refuses a write with valid 1 while the slot holds packets, and the
+  drain of step 2 empties the slot's listed and unlisted counts, the top's
+  list and the count mirror before the credit counter is loaded.
+* Sleep and wake. ``S_rx_wake`` wakes the allocator section before any
+  enqueue message, and ``S_enq_end`` after pads comes about 20 cycles after
+  the last ``rx_valid``, well inside the 64 idle cycles. A head message
+  arrives while the countdown of its grant keeps the section awake, and a
+  grant cannot meet a sleeping side, because the side holds the packet.
+* A core reset in mid-stream clears the lists, marks, counts and countdowns
+  at both levels in the same cycle. List entries and the oldest unlisted
+  packet's record are data registers that are read only under a count.
+* The grant loop gains no logic. The list reaches the ready bit only
+  through its non-empty term, which follows messages and the accept, not the
+  grant, and joins the final AND. The whole flag and the countdown load are
+  in the accept stage and end in registers, and the countdown enters the
+  grant stage from its register as in release 1.0. The end notice is now
+  gated by the whole-packet count, a local register, on its way to the
+  countdowns. The placed figure of section Allocator (run top-place-06)
+  should be taken again on the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R15
+     - A packet counts as whole once its last beat is committed to the write
+       queue, but the read engine sends only beats that are in a bank.
+       Adapter 0 writes 2-beat packets to slot A and 1-beat packets to slot
+       B in turn, and B's path has no credits. A's headers then alternate
+       between the banks, and reading A's packets back to back takes the
+       banks in the order 0, 1, 1, 0, so the write queue writes one beat
+       every 2 cycles and stays full. Because ``rx_ready`` lets 8 beats
+       wait for the banks, a 1-beat packet of slot C committed behind 5
+       beats reaches its bank in ``e+10`` (section Sleep allows about 16
+       cycles of wait). Granted in ``G = e+3``, its header is needed in a
+       bank by the end of ``e+6``, so it leaves 4 cycles late, with both
+       countdowns already set to 5. A 1-beat packet of ingress 2 to the
+       same egress, granted in ``G+4``, reaches the crossbar slice in
+       ``G+11`` together with C's header. Ingress 0 keeps taking a grant
+       every 2 cycles, so a grant arrives while another is parked, and its
+       destination queue needs 5 entries.
+     - critical
+     - ``S_enq_end`` is sent when the stored beat count reaches the
+       packet's beat count, so every beat is in a bank, and it carries its
+       slot. It can then come after the next packet's enqueue message, so
+       the top counts for each path the packets not yet wholly in the banks
+       (1-beat packets included) and takes the head as whole while the count
+       mirror is above that count. The end notice of a whole packet is
+       asserted to come on its header with remain ``n-1``.
+       Taken in release 1.1: the queue manager sends each end from the bank
+       write, with its slot, through a 4-entry FIFO, and the path state
+       counts the packets not yet in the banks. The assertion on the whole
+       packet's end notice was not added; the crossbar slice's assertion
+       against two beats in one cycle stands in.
+     - ``short_streams``, a case with reads holding the banks as here;
+       crossbar slice, parked grant and destination queue assertions;
+       model invariant that a whole packet is read without a gap
+   * - R16
+     - The grant mask follows its pointer one cycle late, which release 1.0
+       hid because an egress that had just accepted was open in the next
+       cycle. An egress that accepts a whole 1- or 2-beat packet in ``G+1``
+       now grants again in ``G+2`` from the mask of the pointer before that
+       accept. With three ingresses sending 1-beat packets to one egress
+       and weights of 1, grants run 0, 0, 1, 0, 1 and ingress 2 gets no
+       grant, when the count of 1 after an accept of another ingress takes
+       effect at the next accept. When it takes effect at once, weights 1,
+       2 and 4 give ingress 0 one grant in about 150 instead of one in 7.
+     - serious
+     - The accept stage decodes the pointer's next value into the mask
+       register, so that the pointer and the mask change at the same edge.
+       The grant stage and its loop are unchanged. The specification should
+       also say when the count of 1 is checked against the weight.
+       Taken in release 1.1: the mask is registered with its pointer, and
+       its assertion now holds in every cycle. The weight rule's wording is
+       unchanged.
+     - ``short_streams``, three ingresses to one egress with weights 1, 2
+       and 4, grants per ingress checked against the weights
+   * - R17
+     - Section East port timing still gives ``S_head_valid`` in ``g+3``
+       once for every grant, and lets the head message report an enqueue
+       whose ``S_enq_valid`` is in ``g+3`` or earlier. Both are the release
+       1.0 rule. Under release 1.1 a slot with 2 listed packets and none
+       unlisted answers a grant with no head message. Built to the table,
+       it reports the second packet again, the top's list holds it twice,
+       and the top later grants the empty slot and takes a credit that
+       is not returned.
+     - moderate
+     - The row gives ``S_head_valid`` in ``g+3`` only when the slot held an
+       unlisted packet at the grant, and the sentence below it names the
+       cycle in which a packet that enters the slot counts as unlisted for
+       that grant, as section Queue manager sets out.
+       Taken in release 1.1: the table gives the head message in ``g+2``,
+       only when the slot held an unlisted packet, and adds rows for
+       ``S_enq_known`` and ``S_enq_end``.
+     - Murphi messages model with the listing rules, invariant that the
+       top's list is the front of the slot's queue; ``short_streams``

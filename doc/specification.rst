@@ -323,11 +323,11 @@ holds in the other direction.
      - out
      - With ``S_enq_valid``: the packet is listed, so the top takes its beat
        count into the path's list (section Queue manager).
-   * - ``S_enq_end``
+   * - ``S_enq_end``, ``S_enq_end_slot[SLOT_W-1:0]``
      - out
-     - One-cycle pulse when the last beat of the side's newest packet is
-       committed to the write queue, in the same cycle as its enqueue message
-       for a 1-beat packet.
+     - End of writes. The last beat of a packet of this slot is in its bank.
+       Ends are sent in write order, one a cycle, and each comes after its
+       packet's enqueue message.
    * - ``S_head_valid``, ``S_head_slot[SLOT_W-1:0]``, ``S_head_beats[4:0]``
      - out
      - Head message. It lists the slot's oldest packet that is not yet
@@ -532,10 +532,11 @@ owner's HopID when the packet's last beat has been read.
 
 A grant that arrives while the engine is still busy is parked, one deep,
 and started as soon as the engine is free. A second early grant while one
-is parked, two grants to one slot in consecutive cycles and a grant to an
+is parked, two grants to one side in consecutive cycles and a grant to an
 empty slot are protocol errors of the top and are asserted against. Grants
 to one slot 2 cycles apart are allowed, because the slot's head moves in
-the cycle after the grant.
+the cycle after the grant. The dequeue and the listing share one read of
+the packet links, which the rule on consecutive grants keeps apart.
 
 The top holds the beat counts of up to ``LIST_DEPTH`` (4) packets of each
 path, so that it can grant a path again before any message about the
@@ -556,9 +557,14 @@ top's list of a path is the front of the slot's queue.
 The top's list never holds more than 4 entries. The slot's listed count
 drops on each grant that arrives, and the top's list drops on each accept,
 which is earlier, while a listing reaches the top later than the slot
-counts it. ``S_enq_end`` is registered from the last beat's commit beside
-the enqueue message, so it reaches the top before the enqueue message of
-the side's next packet.
+counts it.
+
+When the last beat of a packet is written to its bank, its slot goes into a
+4-entry FIFO, which sends one ``S_enq_end`` a cycle. Two packets can end in
+one cycle, when the write queue writes two beats, and an overflow of the
+FIFO is asserted against. A beat can wait in the write queue behind reads
+for several cycles, so the end is taken from the bank write and not from
+the commit.
 
 Credit returns from drops (pushed in the no-room check cycle) and from
 completed reads share ``rx_crd`` through a 32-entry FIFO, which takes two
@@ -625,8 +631,16 @@ in which a port is high.
      - ``S_enq_valid``
      - cycle ``h+4``, or later when the header waited behind pads
    * - ``S_grant_valid`` in cycle ``g``
-     - ``S_head_valid`` for the granted slot
-     - cycle ``g+3``, once for every grant
+     - ``S_head_valid`` for the granted slot, when the slot held an unlisted
+       packet in cycle ``g+1``
+     - cycle ``g+2``
+   * - header handshake on ``rx`` in cycle ``h``, for a packet listed by its
+       enqueue message
+     - ``S_enq_known`` with ``S_enq_valid``
+     - cycle ``h+4``
+   * - last beat written to its bank in cycle ``w``
+     - ``S_enq_end`` with the packet's slot
+     - cycle ``w+2`` at the earliest
    * - ``S_grant_valid`` in cycle ``g``
      - first ``S_xbi_valid`` beat (the header)
      - cycle ``g+3`` at the earliest, when the header was in its bank by the
@@ -720,14 +734,11 @@ partition never lists two packets of one slot in one cycle, and an overflow
 of the list is asserted against. The head is known while the list holds an
 entry, and its beat count is the oldest entry.
 
-The top also follows each ingress's newest packet while it is still being
-written. An enqueue message of a packet of 2 beats or more marks the
-ingress as writing, with the packet's slot, and ``S_enq_end`` clears the
-mark. A path's head packet is whole, meaning every beat of it is in the
-banks or committed to the write queue, unless its ingress is writing to the
-path's slot and the count mirror is 1. The writing packet is the ingress's
-newest, so when the mirror holds more than one packet the head is an older
-one, which is whole.
+Each path also counts its packets whose last beat is not yet in its bank
+(4 bits): +1 on an enqueue message and -1 on ``S_enq_end`` for its slot. An
+ingress writes its packets in order, so these are the path's newest
+packets, accepted or not. The head packet is whole, meaning every beat of it
+is in the banks, while the count mirror is above this count.
 
 The credit counter takes -1 on a grant, +1 on a refund of a refused grant
 and +1 on a credit return from the path's own egress, and saturates at 63.
