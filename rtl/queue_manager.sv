@@ -23,6 +23,8 @@ module queue_manager
   input  logic                         grant_valid,
   input  logic [SLOT_W-1:0]            grant_slot,
   output logic                         enq_known,
+  output logic                         enq_end,
+  output logic [SLOT_W-1:0]            enq_end_slot,
   output logic                         head_valid,
   output logic [SLOT_W-1:0]            head_slot,
   output logic [BEATS_W-1:0]           head_beats,
@@ -178,6 +180,9 @@ module queue_manager
   logic [BLOCK_W-1:0]     queue_packet [WRITE_QUEUE_DEPTH];
   logic [BEATS_W-1:0]     queue_index [WRITE_QUEUE_DEPTH];
   logic                   queue_last [WRITE_QUEUE_DEPTH];
+  logic [SLOT_W-1:0]      queue_slot [WRITE_QUEUE_DEPTH];
+  logic [SLOT_W-1:0]      packet_slot;
+  logic [SLOT_W-1:0]      place_slot;
   logic [QUEUE_PTR_W-1:0] queue_head;
   logic [QUEUE_PTR_W-1:0] queue_tail;
   logic [QUEUE_PTR_W:0]   queue_count;
@@ -191,6 +196,16 @@ module queue_manager
       queue_packet[queue_tail] <= place_packet;
       queue_index[queue_tail] <= place_index;
       queue_last[queue_tail] <= commit_last;
+      queue_slot[queue_tail] <= place_slot;
+    end
+  end
+
+  // Keep the slot of the packet being committed
+  assign place_slot = commit_first ? commit_slot : packet_slot;
+
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_first) begin
+      packet_slot <= commit_slot;
     end
   end
 
@@ -303,6 +318,52 @@ module queue_manager
     end
   end
 
+  // Tell the top, in write order, when a packet's last beat is in its bank
+  // Two packets can end in one cycle, and one end notice a cycle leaves, so the ends wait in a short FIFO.
+  localparam int END_FIFO_DEPTH = 4;
+  localparam int END_PTR_W = $clog2(END_FIFO_DEPTH);
+
+  logic                 end_first;
+  logic                 end_second;
+  logic [SLOT_W-1:0]    end_fifo [END_FIFO_DEPTH];
+  logic [END_PTR_W-1:0] end_head;
+  logic [END_PTR_W-1:0] end_tail;
+  logic [END_PTR_W:0]   end_count;
+  logic                 end_pop;
+  logic [1:0]           end_push_count;
+
+  assign end_first = write_first && queue_last[queue_head];
+  assign end_second = write_second && queue_last[queue_second];
+  assign end_push_count = 2'(end_first) + 2'(end_second);
+  assign end_pop = end_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (end_first) begin
+      end_fifo[end_tail] <= queue_slot[queue_head];
+    end
+    if (end_second) begin
+      end_fifo[end_tail + END_PTR_W'(end_first)] <= queue_slot[queue_second];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_head <= '0;
+      end_tail <= '0;
+      end_count <= '0;
+      enq_end <= 1'b0;
+      enq_end_slot <= '0;
+    end else begin
+      end_tail <= end_tail + END_PTR_W'(end_push_count);
+      end_head <= end_head + END_PTR_W'(end_pop);
+      end_count <= end_count + (END_PTR_W + 1)'(end_push_count) - (END_PTR_W + 1)'(end_pop);
+      enq_end <= end_pop;
+      if (end_pop) begin
+        enq_end_slot <= end_fifo[end_head];
+      end
+    end
+  end
+
   // Slot and packet records
   logic [BLOCK_W-1:0] head_block [PATH_SLOTS];
   logic [BEATS_W-1:0] head_size [PATH_SLOTS];
@@ -313,6 +374,7 @@ module queue_manager
   logic [HOPID_W-1:0] owner_hopid [PATH_SLOTS];
   logic               owner_valid [PATH_SLOTS];
   logic [BLOCK_W-1:0] next_block [BLOCKS];
+  logic [BLOCK_W-1:0] list_block [PATH_SLOTS];
   logic [BEATS_W-1:0] next_beats [BLOCKS];
   logic               next_start [BLOCKS];
 
@@ -367,6 +429,20 @@ module queue_manager
   end
 
   assign dequeue_rest = packets[dequeue_slot] - BEATS_W'(1);
+
+  // Share one read of the packet links
+  // A dequeue follows the granted packet's link in the cycle after its grant, and listing follows the granted
+  // slot's oldest unlisted packet in the grant's own cycle. The top never grants one side in consecutive
+  // cycles, so the two never meet.
+  logic [BLOCK_W-1:0] link_index;
+  logic [BLOCK_W-1:0] link_block;
+  logic [BEATS_W-1:0] link_beats;
+  logic               link_start;
+
+  assign link_index = dequeue_valid ? dequeue_block : list_block[grant_hold_slot];
+  assign link_block = next_block[link_index];
+  assign link_beats = next_beats[link_index];
+  assign link_start = next_start[link_index];
 
   // Link a committed packet behind its slot's tail
   logic enqueue;
@@ -647,9 +723,9 @@ module queue_manager
     // Move the head on a dequeue, or set it when a packet enters an empty slot
     always_ff @(posedge clk) begin
       if (dequeue_hit[s] && dequeue_rest != '0) begin
-        head_block[s] <= next_block[dequeue_block];
-        head_size[s] <= next_beats[dequeue_block];
-        head_start[s] <= next_start[dequeue_block];
+        head_block[s] <= link_block;
+        head_size[s] <= link_beats;
+        head_start[s] <= link_start;
       end else if (enqueue_hit[s] && (packets[s] == '0 || dequeue_hit[s])) begin
         head_block[s] <= spare_block;
         head_size[s] <= commit_beats;
@@ -671,7 +747,6 @@ module queue_manager
   // list, and otherwise by a head message when a grant to the slot frees an entry.
   logic [LIST_W-1:0]     listed [PATH_SLOTS];
   logic [BEATS_W-1:0]    unlisted [PATH_SLOTS];
-  logic [BLOCK_W-1:0]    list_block [PATH_SLOTS];
   logic [BEATS_W-1:0]    list_beats [PATH_SLOTS];
   logic [PATH_SLOTS-1:0] list_by_head;
   logic [PATH_SLOTS-1:0] list_by_enqueue;
@@ -694,8 +769,8 @@ module queue_manager
     // Follow the oldest unlisted packet
     always_ff @(posedge clk) begin
       if (list_by_head[s] && unlisted[s] != BEATS_W'(1)) begin
-        list_block[s] <= next_block[list_block[s]];
-        list_beats[s] <= next_beats[list_block[s]];
+        list_block[s] <= link_block;
+        list_beats[s] <= link_beats;
       end else if (enqueue_hit[s] && !list_by_enqueue[s] && (unlisted[s] == '0 || list_by_head[s])) begin
         list_block[s] <= spare_block;
         list_beats[s] <= commit_beats;
@@ -768,6 +843,7 @@ module queue_manager
   end
 
   assign idle = queue_count == '0 && slot_holds == '0 && !grant_hold && !dequeue_valid && !head_valid && !enq_known
+    && end_count == '0 && !enq_end
     && !read_active && !pending_valid && !confirm_valid && !xbi_valid && credit_count == '0 && !rx_crd_valid
     && (spare_valid || !free_any);
 
@@ -834,7 +910,7 @@ module queue_manager
     !(take_block && !spare_valid));
 
   grant_during_dequeue: assert property (@(posedge clk) disable iff (!checks_on)
-    !(grant_hold && dequeue_valid && grant_hold_slot == dequeue_slot));
+    !(grant_hold && dequeue_valid));
 
   grant_while_parked: assert property (@(posedge clk) disable iff (!checks_on)
     !(grant_nonempty && pending_valid));
@@ -865,21 +941,8 @@ module queue_manager
       packets[s] == BEATS_W'(listed[s]) + unlisted[s] + BEATS_W'(dequeue_hit[s]));
   end
 
-  // A whole packet is granted on the top's word that its last beat is committed, so each beat must reach its
-  // bank within 5 cycles of its commit.
-  int commit_cycle [WRITE_QUEUE_DEPTH];
-  int cycle_count = 0;
-
-  always @(posedge clk) begin
-    cycle_count <= cycle_count + 1;
-    if (commit_valid === 1'b1) begin
-      commit_cycle[queue_tail] <= cycle_count;
-    end
-  end
-
-  write_too_late: assert property (@(posedge clk) disable iff (!checks_on)
-    !(write_first && cycle_count - commit_cycle[queue_head] > 5)
-    && !(write_second && cycle_count - commit_cycle[queue_second] > 5));
+  end_fifo_overflow: assert property (@(posedge clk) disable iff (!checks_on)
+    end_count + (END_PTR_W + 1)'(end_push_count) - (END_PTR_W + 1)'(end_pop) <= (END_PTR_W + 1)'(END_FIFO_DEPTH));
 
   release_of_free_block: assert property (@(posedge clk) disable iff (!checks_on)
     !(release_valid && free_map[release_block]) && !(release_first_valid && free_map[release_first_block]));
