@@ -184,7 +184,7 @@ module ramie_tb;
   end
 
   // Count cycles in which wake FIFOs hold entries and queue managers park a grant
-  // The names come from the design hierarchy, so these lines follow any rename there.
+  // The names are taken from the design hierarchy and must follow any rename there.
   always @(negedge clk) begin
     bench.wake_held[0] += (dut.u_pair0.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair0.u_proto_ports.u_credit_fifo.count != 0) +
         (dut.u_pair1.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair1.u_proto_ports.u_credit_fifo.count != 0) +
