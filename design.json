@@ -69,7 +69,6 @@
       "+test=bank_phase",
       "+test=framing",
       "+test=short_streams",
-      "+test=mixed_lengths",
       "+test=one_credit",
       "+test=ring_burst",
       "+test=path_moves",

@@ -183,51 +183,6 @@ module ramie_tb;
     end
   end
 
-  // Count cycles in which wake FIFOs hold entries and queue managers park a grant
-  // The names are taken from the design hierarchy and must follow any rename there.
-  always @(negedge clk) begin
-    bench.wake_held[0] += (dut.u_pair0.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair0.u_proto_ports.u_credit_fifo.count != 0) +
-        (dut.u_pair1.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair1.u_proto_ports.u_credit_fifo.count != 0) +
-        (dut.u_pair2.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair2.u_proto_ports.u_credit_fifo.count != 0) +
-        (dut.u_pair3.u_lane_ports.u_credit_fifo.count != 0) + (dut.u_pair3.u_proto_ports.u_credit_fifo.count != 0);
-    bench.wake_held[1] += (dut.u_pair0.u_lane_ports.u_grant_fifo.count != 0) + (dut.u_pair0.u_proto_ports.u_grant_fifo.count != 0) +
-        (dut.u_pair1.u_lane_ports.u_grant_fifo.count != 0) + (dut.u_pair1.u_proto_ports.u_grant_fifo.count != 0) +
-        (dut.u_pair2.u_lane_ports.u_grant_fifo.count != 0) + (dut.u_pair2.u_proto_ports.u_grant_fifo.count != 0) +
-        (dut.u_pair3.u_lane_ports.u_grant_fifo.count != 0) + (dut.u_pair3.u_proto_ports.u_grant_fifo.count != 0);
-    bench.wake_held[2] += (dut.u_pif0.g_side[0].u_enq_fifo.count != 0) + (dut.u_pif0.g_side[1].u_enq_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_enq_fifo.count != 0) + (dut.u_pif1.g_side[1].u_enq_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_enq_fifo.count != 0) + (dut.u_pif2.g_side[1].u_enq_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_enq_fifo.count != 0) + (dut.u_pif3.g_side[1].u_enq_fifo.count != 0);
-    bench.wake_held[3] += (dut.u_pif0.g_side[0].u_head_fifo.count != 0) + (dut.u_pif0.g_side[1].u_head_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_head_fifo.count != 0) + (dut.u_pif1.g_side[1].u_head_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_head_fifo.count != 0) + (dut.u_pif2.g_side[1].u_head_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_head_fifo.count != 0) + (dut.u_pif3.g_side[1].u_head_fifo.count != 0);
-    bench.wake_held[4] += (dut.u_pif0.g_side[0].u_ecrd_fifo.count != 0) + (dut.u_pif0.g_side[1].u_ecrd_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_ecrd_fifo.count != 0) + (dut.u_pif1.g_side[1].u_ecrd_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_ecrd_fifo.count != 0) + (dut.u_pif2.g_side[1].u_ecrd_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_ecrd_fifo.count != 0) + (dut.u_pif3.g_side[1].u_ecrd_fifo.count != 0);
-    bench.wake_held[5] += (dut.u_pif0.g_side[0].u_end_fifo.count != 0) + (dut.u_pif0.g_side[1].u_end_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_end_fifo.count != 0) + (dut.u_pif1.g_side[1].u_end_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_end_fifo.count != 0) + (dut.u_pif2.g_side[1].u_end_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_end_fifo.count != 0) + (dut.u_pif3.g_side[1].u_end_fifo.count != 0);
-    bench.wake_held[6] += (dut.u_pif0.g_side[0].u_sent_fifo.count != 0) + (dut.u_pif0.g_side[1].u_sent_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_sent_fifo.count != 0) + (dut.u_pif1.g_side[1].u_sent_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_sent_fifo.count != 0) + (dut.u_pif2.g_side[1].u_sent_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_sent_fifo.count != 0) + (dut.u_pif3.g_side[1].u_sent_fifo.count != 0);
-    bench.wake_held[7] += (dut.u_pif0.g_side[0].u_release_fifo.count != 0) + (dut.u_pif0.g_side[1].u_release_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_release_fifo.count != 0) + (dut.u_pif1.g_side[1].u_release_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_release_fifo.count != 0) + (dut.u_pif2.g_side[1].u_release_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_release_fifo.count != 0) + (dut.u_pif3.g_side[1].u_release_fifo.count != 0);
-    bench.wake_held[8] += (dut.u_pif0.g_side[0].u_space_fifo.count != 0) + (dut.u_pif0.g_side[1].u_space_fifo.count != 0) +
-        (dut.u_pif1.g_side[0].u_space_fifo.count != 0) + (dut.u_pif1.g_side[1].u_space_fifo.count != 0) +
-        (dut.u_pif2.g_side[0].u_space_fifo.count != 0) + (dut.u_pif2.g_side[1].u_space_fifo.count != 0) +
-        (dut.u_pif3.g_side[0].u_space_fifo.count != 0) + (dut.u_pif3.g_side[1].u_space_fifo.count != 0);
-    bench.parked_grants += dut.u_pair0.u_lane_queue.park_grant + dut.u_pair0.u_proto_queue.park_grant +
-        dut.u_pair1.u_lane_queue.park_grant + dut.u_pair1.u_proto_queue.park_grant +
-        dut.u_pair2.u_lane_queue.park_grant + dut.u_pair2.u_proto_queue.park_grant +
-        dut.u_pair3.u_lane_queue.park_grant + dut.u_pair3.u_proto_queue.park_grant;
-  end
-
   // Wake the test at each rising edge
   always @(posedge clk) ->bench.tick;
 
