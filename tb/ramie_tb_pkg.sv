@@ -1867,6 +1867,55 @@ package ramie_tb_pkg;
                        shortest, longest, interval));
     endfunction
 
+    // Compare the ingresses of one egress's headers, in order, with the weighted round robin
+    // Every ingress of these streams is eligible at each grant, so the pointer stays on an ingress for its weight
+    // and then moves on. The grants then repeat one round in which each ingress has a run as long as its weight.
+    function void check_shares(string stream, packet_fifo log, int e, int ingresses[3], int weights[3]);
+      int order[$];
+      int round[$];
+      int rounds;
+      int phase = -1;
+      string measured = "";
+      string listed = "";
+
+      // Build the expected round
+      foreach (ingresses[i])
+        for (int k = 0; k < (weights[i] > 0 ? weights[i] : 1); k++) round.push_back(ingresses[i]);
+      foreach (log.items[i]) if (log.items[i].egress == e) order.push_back(log.items[i].ingress);
+      rounds = order.size() / round.size();
+      if (rounds < 10) begin
+        fail($sformatf("%s: %0d headers in the window, fewer than 10 rounds of %0d", stream, order.size(),
+                       round.size()));
+        return;
+      end
+
+      // Count each ingress over whole rounds
+      foreach (ingresses[i]) begin
+        int count = 0;
+        int weight = weights[i] > 0 ? weights[i] : 1;
+        for (int k = 0; k < rounds * round.size(); k++) if (order[k] == ingresses[i]) count++;
+        measured = {measured, $sformatf(" %s %0d (%0.3f, weight %0d)", name_of[ingresses[i]], count,
+                                        real'(count) / real'(rounds * round.size()), weights[i])};
+        if (count != rounds * weight)
+          fail($sformatf("%s: %s has %0d of %0d headers, expected %0d/%0d", stream, name_of[ingresses[i]], count,
+                         rounds * round.size(), weight, round.size()));
+      end
+      $display("[%0d] short_streams: %s: shares over %0d rounds of %0d:%s", cycle, stream, rounds, round.size(),
+               measured);
+
+      // Match the whole order against the round at some phase
+      for (int p = 0; p < round.size() && phase < 0; p++) begin
+        bit match = 1'b1;
+        foreach (order[k]) if (order[k] != round[(k + p) % round.size()]) match = 1'b0;
+        if (match) phase = p;
+      end
+      if (phase < 0) begin
+        for (int k = 0; k < order.size() && k < 3 * round.size(); k++) listed = {listed, $sformatf(" %0d", order[k])};
+        fail($sformatf("%s: grant order does not repeat the weighted round, ingresses in order:%s", stream, listed));
+      end else
+        $display("[%0d] short_streams: %s: all %0d headers follow the weighted round", cycle, stream, order.size());
+    endfunction
+
     task test_short_streams();
       int lengths[6] = '{0, 16, 32, 64, 128, 256};
       int spread[3] = '{0, 5, 7};
@@ -1880,6 +1929,9 @@ package ramie_tb_pkg;
       int from_one[$] = '{8, 9, 10};
       int into_one[$] = '{11, 12, 13};
       int into_other[$] = '{14, 15, 16};
+      int weighted[$] = '{17, 18, 19};
+      int equal[3] = '{1, 1, 1};
+      int weights[3] = '{1, 2, 4};
       int spread_hops[$] = '{25, 26, 27};
       longint start;
       longint start_beats;
@@ -1890,6 +1942,7 @@ package ramie_tb_pkg;
       foreach (spread[i]) plan_path(fan_out, 25 + i, spread[i], 25 + i, 5 + i, 0, 1, 5, 16);
       foreach (feeders[i]) plan_path(feeders[i], 28, fan_in, 32 + feeders[i], 5, 0, 1, 8, 16);
       foreach (other_feeders[i]) plan_path(other_feeders[i], 29, other_fan_in, 40 + other_feeders[i], 6, 0, 1, 8, 16);
+      foreach (feeders[i]) plan_path(feeders[i], 30, fan_in, 48 + feeders[i], 6, 0, weights[i], 8, 16);
       for (int a = 0; a < ADAPTERS; a++) set_partner(a, 100, 1, 2);
       configure_paths();
 
@@ -1942,12 +1995,25 @@ package ramie_tb_pkg;
         names = $sformatf("%s, %s and %s -> %s", name_of[feeders[0]], name_of[feeders[1]], name_of[feeders[2]],
                           name_of[fan_in]);
         check_stream(names, log, -1, fan_in, n, interval);
+        check_shares($sformatf("%0d-beat packets, %s", n, names), log, fan_in, feeders, equal);
 
         log = new();
         measure_streams(into_other, lengths[i], 24, window, log);
         names = $sformatf("%s, %s and %s -> %s", name_of[other_feeders[0]], name_of[other_feeders[1]],
                           name_of[other_feeders[2]], name_of[other_fan_in]);
         check_stream(names, log, -1, other_fan_in, n, interval);
+        check_shares($sformatf("%0d-beat packets, %s", n, names), log, other_fan_in, other_feeders, equal);
+      end
+
+      // Weights 1, 2 and 4 from three ingresses into one egress, 21 rounds of 7 grants
+      for (int i = 0; i < 2; i++) begin
+        int n = beats_of(lengths[i]);
+        packet_fifo log = new();
+        measure_streams(weighted, lengths[i], 24, 300, log);
+        names = $sformatf("%s, %s and %s -> %s, weights %0d, %0d and %0d", name_of[feeders[0]], name_of[feeders[1]],
+                          name_of[feeders[2]], name_of[fan_in], weights[0], weights[1], weights[2]);
+        check_stream(names, log, -1, fan_in, n, 2);
+        check_shares($sformatf("%0d-beat packets, %s", n, names), log, fan_in, feeders, weights);
       end
 
       // Eight-beat packets over three paths keep the ingress link busy while its own packets are read out
