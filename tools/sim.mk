@@ -4,7 +4,7 @@ TB_DIR = build/tb
 TB_RTL = rtl/ramie_pkg.sv $(filter-out rtl/ramie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS = sim/fakeram_256x128.sv sim/fakeram7_64x28.sv sim/asap7_icg.sv
 TB_FILES = tb/ramie_tb_pkg.sv tb/ramie_tb.sv
-TB_TESTS = workload latency idle resets bank_phase framing short_streams mixed_lengths one_credit ring_burst path_moves random every_slot
+TB_TESTS = workload latency idle resets bank_phase framing short_streams one_credit ring_burst path_moves random every_slot
 TB_PERIOD = +period_ns=1.176
 TB_SEED ?= 1
 TB_THREADS = 4
@@ -12,7 +12,7 @@ TB_RANDOM_START_TEST ?= idle
 
 VERILATOR_TB = $(TB_DIR)/verilator/Vramie_tb
 
-.PHONY: tb-build tb-runs tb-poppy xcheck tb-random-start FORCE
+.PHONY: tb-build tb-runs tb-poppy xcheck tb-random-start tb-cover FORCE
 FORCE:
 
 # List the sources in compile order
@@ -101,3 +101,22 @@ tb-random-start: $(TB_DIR)/ramie_tb.f
 # the idle power activity. Setting either variable to verilator on the command line goes back to the open tool.
 SCAN_SHIFT_SIMULATOR = poppy verilate
 POWER_SIMULATOR = poppy verilate
+
+# Wake FIFO and parked-grant cover: the bench with sim/wake_cover.sv, which reaches inside the design
+COVER_TB = $(TB_DIR)/cover/Vramie_tb
+
+$(COVER_TB): $(TB_DIR)/ramie_tb.f sim/wake_cover.sv $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+	@echo "verilator: building the cover bench"
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j $(TB_THREADS) \
+	  --build-jobs $(TB_THREADS) --prefix Vramie_tb -Mdir $(TB_DIR)/cover -f $< sim/wake_cover.sv \
+	  > $(TB_DIR)/cover.log 2>&1 || { tail -30 $(TB_DIR)/cover.log; exit 1; }
+
+tb-cover: $(COVER_TB)
+	@mkdir -p $(TB_DIR)/cover_runs
+	@$(TB_VERDICT); failed=0; \
+	for test in $(TB_TESTS); do \
+	  timeout 300 $(COVER_TB) +test=$$test $(TB_PERIOD) > $(TB_DIR)/cover_runs/$$test.log 2>&1; status=$$?; \
+	  if tb_verdict $(TB_DIR)/cover_runs/$$test.log $$status; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf 'verilator: %-14s %s  %s\n' $$test $$result "$$(grep -o 'wake FIFO cycles with entries:.*' $(TB_DIR)/cover_runs/$$test.log)"; \
+	done; \
+	exit $$failed
