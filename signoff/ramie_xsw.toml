@@ -86,7 +86,7 @@ reason = "the ring node lowers cfg_valid on the edge that moves the block from R
 [[coverage.exclude]]
 module = "queue_manager"
 text = ["pending_valid ? pending_", "if (park_grant) begin"]
-reason = "the allocator grants an ingress only after the end notice of its previous packet and with at most 6 cycles of that packet left, which brings the grant to the partition after the packet's last read is issued, so no grant finds the read engine busy and none is parked"
+reason = "the allocator grants an ingress only when its countdown, set at the accept of a whole packet or by the end notice of one still written, leaves at most 6 cycles of the previous packet, which brings the grant to the partition after that packet's last read is issued, so no grant finds the read engine busy; no run parks a grant (make tb-cover), which is argued, not proved"
 
 # The committed supply sources are those of the built floorplan
 [[rebuilt]]
