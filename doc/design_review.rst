@@ -66,8 +66,10 @@ Testbench runs are named by their ``+test=`` argument.
      - Release 1.1: ``short_streams`` (1-, 2-, 3-, 5-, 9- and 17-beat
        packets on one path, on eight disjoint paths, from one ingress to
        three egresses and from three ingresses to one egress, grant
-       intervals checked exactly) and ``mixed_lengths`` (uniform traffic of
-       1 to 17 beats on every adapter, at least 7.2 beats per cycle)
+       intervals checked exactly, and the weighted shares of three
+       ingresses into one egress) and the mixed-length phase of
+       ``workload`` (uniform traffic of 1 to 17 beats on every adapter, at
+       least 7.33 beats per cycle)
    * - R4
      - With the two iterations overlapped, both could grant a path holding
        one credit, so its count reaches -1 and the link partner overruns.

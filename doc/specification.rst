@@ -888,14 +888,15 @@ beat read after its last beat is in the banks, and the next grant to either
 follows 7 cycles after that beat reaches the crossbar input at the
 earliest.
 
-With uniform traffic on all adapters and lengths drawn evenly from 1 to 17
-beats (mean 9 beats), each egress takes a grant whenever an eligible ingress
-is free, and a whole packet holds its ingress and egress for
-``max(2, n)`` cycles. Two request-grant-accept iterations leave some pairs
-unmatched, as with 17-beat packets, whose rate under uniform 256-byte
-traffic is 7.37 beats per cycle. The testbench run ``mixed_lengths`` sends
-such traffic and must deliver at least 7.2 beats per cycle, the same limit
-as for 256-byte packets.
+With uniform traffic on all adapters and beat counts drawn evenly from 1 to
+17 (mean 9), a whole packet holds its ingress and egress for ``max(2, n)``
+cycles, so the grant cadence lets each egress carry at most
+``9 / (9 + 1/17)`` = 0.994 beats per cycle, 7.95 for the switch. Under
+uniform 256-byte traffic, where the cadence allows 8, the two
+request-grant-accept iterations reach 7.373, which is 92.2%. The same share
+of 7.95 gives 7.33 beats per cycle, and the testbench holds the mixed
+lengths to that figure. The workload run sends them after its 256-byte
+window, on the same paths, and prints ``mixed_beats_per_cycle``.
 
 The end notice goes from the crossbar input register, beside its partition,
 straight into the next-state logic of the countdown at mid-height, which is

@@ -1313,7 +1313,7 @@ package ramie_tb_pkg;
       $display("FIGURE mixed_beats_per_cycle %0.3f", rate);
       $display("FIGURE mixed_start_ns %0.1f", start_ns);
       $display("FIGURE mixed_end_ns %0.1f", end_ns);
-      if (rate < 7.2) fail($sformatf("mixed-length throughput %0.3f beats per cycle is below 7.2", rate));
+      if (rate < 7.33) fail($sformatf("mixed-length throughput %0.3f beats per cycle is below 7.33", rate));
 
       $display("[%0d] mixed_lengths: draining", cycle);
       drain();
