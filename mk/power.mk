@@ -14,7 +14,7 @@ POWER_OPTIONS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-
 POWER_NETLIST_BUILD = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) $(POWER_SIMULATOR) $(POWER_OPTIONS)
 POWER_RTL_BUILD = taskset -c $(POWER_CPUS) timeout $(POWER_TIMEOUT) verilator $(POWER_OPTIONS)
 
-.PHONY: idle-power netlist-figures
+.PHONY: idle-power netlist-figures ir-drop
 
 # Note the simulator, so that changing it builds the gate-level bench again
 $(POWER_BUILD)/netlist_simulator.txt: FORCE
@@ -49,6 +49,8 @@ $(POWER_RTL_BENCH): $(TB_RTL) $(TB_MODELS) $(POWER_BENCH)
 # typical corner with the routed parasitics of both levels.
 POWER_LIMIT ?= 0.15
 POWER_PERIOD = $(patsubst +period_ns=%,%,$(TB_PERIOD))
+# RUN=FILE takes that run's window activity from FILE instead of recording it
+POWER_ACTIVITY ?=
 
 idle-power: $(POWER_NETLIST_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	@$(CHECKS_REQUIRE); require $(CHECKS_TOP_SPEF) $(CHECKS_PAIR_SPEF)
@@ -57,7 +59,8 @@ idle-power: $(POWER_NETLIST_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
 	  --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_PAIR_NETLIST) --spef $(CHECKS_TOP_SPEF) \
 	  $(addprefix --instance ,$(CHECKS_INSTANCES)) --instance-spef $(CHECKS_PAIR_SPEF) \
 	  --sdc constraints/ramie_xsw.func.sdc --build $(POWER_BUILD)/idle --period $(POWER_PERIOD) \
-	  --limit $(POWER_LIMIT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/idle_power.log
+	  --limit $(POWER_LIMIT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) \
+	  $(addprefix --activity ,$(POWER_ACTIVITY)) 2>&1 | tee $(POWER_BUILD)/idle_power.log
 
 # Throughput and latency on the netlists, beside the same runs on the RTL
 netlist-figures: $(POWER_NETLIST_BENCH) $(POWER_RTL_BENCH) $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST)
@@ -66,3 +69,21 @@ netlist-figures: $(POWER_NETLIST_BENCH) $(POWER_RTL_BENCH) $(CHECKS_TOP_NETLIST)
 	  --rtl-bench $(POWER_RTL_BENCH) --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_PAIR_NETLIST) \
 	  --build $(POWER_BUILD)/figures --period $(POWER_PERIOD) \
 	  --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) 2>&1 | tee $(POWER_BUILD)/netlist_figures.log
+
+# Static IR drop at the workload's power
+# Each cell draws its power over the workload window of idle-power, and each macro the specification's figure. The
+# partitions are fed over their M6 pins and the top at the flow's bump points, at the typical corner's supply.
+IR_BUILD ?= $(POWER_BUILD)/ir_drop
+IR_INSTANCES ?= $(POWER_BUILD)/idle/reports/workload_instances.tsv
+IR_VOLTAGE ?= 0.7
+IR_JOBS ?= 4
+IR_MACRO_MW ?= fakeram_256x128=3.0 fakeram7_64x28=0.6
+
+ir-drop:
+	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/final.def $(TOP_BUILD)/final.def $(CHECKS_PAIR_LEF)
+	@mkdir -p $(IR_BUILD)
+	taskset -c $(POWER_CPUS) python3 scripts/ir_drop.py --instances $(IR_INSTANCES) \
+	  --pair-def $(PAIR_BUILD)/final.def --top-def $(TOP_BUILD)/final.def --pair-lef $(CHECKS_PAIR_LEF) \
+	  --top-sources $(TOP_BUILD) $(addprefix --instance ,$(CHECKS_INSTANCES)) $(addprefix --macro-mw ,$(IR_MACRO_MW)) \
+	  --voltage $(IR_VOLTAGE) --pair-limit 1.0 --top-limit 2.0 --build $(IR_BUILD) --jobs $(IR_JOBS) \
+	  --timeout $(POWER_TIMEOUT) 2>&1 | tee $(IR_BUILD)/ir_drop.log

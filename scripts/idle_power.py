@@ -15,6 +15,10 @@ RUNS = ("workload", "idle")
 MACRO_CELLS = ("fakeram_256x128", "fakeram7_64x28")
 ACTIVITY_LINE = re.compile(r"(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)")
 DURATION_LINE = re.compile(r"\(DURATION (\d+)\)")
+TIMESCALE_LINE = re.compile(r"\(TIMESCALE (\d+) ?(s|ms|us|ns|ps|fs)\)")
+PICOSECONDS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+LEVEL_KINDS = ("registers", "clock buffers", "clock gates", "hold buffers", "other logic", "macros")
+CLOCK_BUFFER = re.compile(r"clkbuf|clkload|memory_clock|ring_clock_delay|_feed")
 
 
 def say(message):
@@ -96,6 +100,54 @@ def window_activity(before_path, until_path, out_path, scope):
     return until_duration - before_duration, entries
 
 
+# Check that an activity file holds exactly the window of its run, under the scope that power reads
+# The scope's clock port must toggle twice in every cycle of the window and nowhere else.
+def check_window(path, scope, start, end, period_ns):
+    cycles = round((end - start) / period_ns)
+    scale = duration = clock = None
+    groups = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            timescale = TIMESCALE_LINE.fullmatch(text)
+            found = DURATION_LINE.fullmatch(text)
+            if timescale:
+                scale = int(timescale.group(1)) * PICOSECONDS[timescale.group(2)]
+            elif found:
+                duration = int(found.group(1))
+            elif text.startswith("(INSTANCE "):
+                groups.append(text.split(maxsplit=1)[1])
+            elif text == "(NET":
+                groups.append("")
+            elif text == ")" and groups:
+                groups.pop()
+            else:
+                match = ACTIVITY_LINE.fullmatch(line.rstrip("\n"))
+                if not match:
+                    continue
+                instance = [name for name in groups if name]
+                if instance[:len(scope)] != scope:
+                    raise RunError(f"{path}:{number}: {match.group(2)} lies in {'/'.join(instance)}, outside the "
+                                   f"scope {'/'.join(scope)}")
+                if match.group(2) == "clk" and instance == scope:
+                    clock = match
+                    break
+    if clock is None:
+        raise RunError(f"{path}: no clk in the scope {'/'.join(scope)}")
+    if scale is None or duration is None:
+        raise RunError(f"{path}: no TIMESCALE or DURATION before line {number}")
+    span_ps = duration * scale
+    if abs(span_ps - (end - start) * 1000) > 1:
+        raise RunError(f"{path} spans {span_ps / 1000:.3f} ns, not the window's {end - start:.3f} ns "
+                       f"({start:.3f} to {end:.3f} ns)")
+    toggles = int(clock.group(5))
+    high_ps = int(clock.group(4)) * scale
+    if toggles != 2 * cycles or abs(high_ps - span_ps / 2) > cycles:
+        raise RunError(f"{path}: clk toggles {toggles} times and is high {high_ps / 1000:.3f} ns, not {2 * cycles} "
+                       f"times and {span_ps / 2000:.3f} ns as {cycles} cycles of {period_ns} ns give")
+    return cycles
+
+
 # Simulate one run, then record its activity up to the window's start and up to its end
 def measure_run(arguments, run):
     folder = os.path.join(arguments.build, run)
@@ -117,6 +169,15 @@ def measure_run(arguments, run):
         raise RunError(f"{run} window ends at {end:.3f} ns, before its start at {start:.3f} ns")
     say(f"{run}: passes on the netlist in {seconds:.0f} s, window {start:.3f} to {end:.3f} ns "
         f"({round((end - start) / arguments.period)} cycles)")
+
+    # Take a given activity file as it is, and judge it as a recorded one
+    if run in arguments.given:
+        window = arguments.given[run]
+        if not os.path.isfile(window):
+            raise RunError(f"{run}: no activity file {window}")
+        cycles = check_window(window, arguments.scope.split("/"), start, end, arguments.period)
+        say(f"{run}: given activity {window} holds the window's {cycles} cycles")
+        return window, end - start
 
     # Cut just before each rising edge, so that the window holds whole cycles
     cuts = {"before": start - arguments.offset, "until": end - arguments.offset}
@@ -141,7 +202,8 @@ def measure_run(arguments, run):
                                         window, arguments.scope.split("/"))
     if abs(duration - round((end - start) * 1000)) > 1:
         raise RunError(f"{run}: window activity spans {duration} ps, not {end - start:.3f} ns")
-    say(f"{run}: {entries} activities over {duration} ps in {window}")
+    cycles = check_window(window, arguments.scope.split("/"), start, end, arguments.period)
+    say(f"{run}: {entries} activities over {duration} ps ({cycles} cycles) in {window}")
     return window, end - start
 
 
@@ -173,6 +235,44 @@ def read_reports(report_dir, run, macro_count):
     return counts, total, macros
 
 
+# Sum each level's power by kind of cell
+# The clocks are removed for the reports, so the clock trees and gates are counted here by their cells and names.
+def breakdown(path, instances, total):
+    levels = {name: dict.fromkeys(LEVEL_KINDS, 0.0) for name in [*instances, "top"]}
+    counts = {name: dict.fromkeys(LEVEL_KINDS, 0) for name in levels}
+    summed = 0.0
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+            raise RunError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise RunError(f"{path}:{number}: unparsed line")
+            name, cell, watts = fields[0], fields[1], float(fields[5])
+            head, _, rest = name.partition("/")
+            level = head if rest and head in levels else "top"
+            leaf = rest if level != "top" else name
+            if cell.startswith("fakeram"):
+                kind = "macros"
+            elif cell.startswith("ICG"):
+                kind = "clock gates"
+            elif re.match(r"S?DFF|SDF|DLL", cell):
+                kind = "registers"
+            elif cell.startswith("HB"):
+                kind = "hold buffers"
+            elif CLOCK_BUFFER.search(leaf):
+                kind = "clock buffers"
+            else:
+                kind = "other logic"
+            levels[level][kind] += watts
+            counts[level][kind] += 1
+            summed += watts
+    if abs(summed - total) > 1e-3 * total:
+        raise RunError(f"{path} sums to {1e3 * summed:.3f} mW, not the report's {1e3 * total:.3f} mW")
+    return levels, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True)
@@ -190,7 +290,14 @@ def main():
     parser.add_argument("--annotated", type=float, default=0.99)
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE")
     arguments = parser.parse_args()
+    arguments.given = {}
+    for entry in arguments.activity:
+        run, _, path = entry.partition("=")
+        if run not in RUNS or not path:
+            fail(f"--activity {entry} names no run of {', '.join(RUNS)}")
+        arguments.given[run] = path
     start = time.time()
 
     # Note the inputs, which a layout written anew during the run would change
@@ -220,7 +327,7 @@ def main():
                        POWER_TOP=arguments.top, POWER_NETLISTS=" ".join(arguments.netlist),
                        POWER_SPEF=arguments.spef, POWER_INSTANCES=" ".join(arguments.instance),
                        POWER_INSTANCE_SPEF=arguments.instance_spef, POWER_SDC=arguments.sdc,
-                       POWER_SCOPE=arguments.scope, POWER_REPORTS=report_dir,
+                       POWER_SCOPE=arguments.scope, POWER_REPORTS=report_dir, POWER_ANNOTATED=str(arguments.annotated),
                        POWER_ACTIVITIES=" ".join(f"{run} {windows[run][0]}" for run in RUNS))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.tcl")
     log_path = os.path.join(arguments.build, "power.log")
@@ -274,6 +381,25 @@ def main():
             f"{1e3 * (total - macros):13.3f} mW {1e3 * macros:9.3f} mW")
         if share < arguments.annotated:
             failed.append(f"{run} has {100 * share:.2f}% of pins annotated, below {100 * arguments.annotated:.0f}%")
+
+    # Break each run down by level and kind of cell
+    for run in RUNS:
+        try:
+            levels, counts = breakdown(os.path.join(report_dir, f"{run}_instances.tsv"), arguments.instance,
+                                       results[run][1])
+        except (RunError, OSError, ValueError) as error:
+            fail(str(error))
+        with open(os.path.join(report_dir, f"{run}_breakdown.tsv"), "w") as out:
+            out.write("level\tkind\tcells\tpower_mw\n")
+            for level, kinds in levels.items():
+                for kind, watts in kinds.items():
+                    out.write(f"{level}\t{kind}\t{counts[level][kind]}\t{1e3 * watts:.4f}\n")
+        say(f"{run}: mW by level  " + " ".join(f"{kind:>13}" for kind in LEVEL_KINDS) + f" {'cells':>9}")
+        for level, kinds in levels.items():
+            cells = sum(watts for kind, watts in kinds.items() if kind != "macros")
+            say(f"{run}: {level:12} " + " ".join(f"{1e3 * watts:13.3f}" for watts in kinds.values())
+                + f" {1e3 * cells:9.3f}")
+
     workload = results["workload"][1] - results["workload"][2]
     idle = results["idle"][1] - results["idle"][2]
     if workload <= 0:

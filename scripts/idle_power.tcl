@@ -19,6 +19,7 @@ set sdc $::env(POWER_SDC)
 set scope $::env(POWER_SCOPE)
 set report_dir $::env(POWER_REPORTS)
 set activities $::env(POWER_ACTIVITIES)
+set annotated $::env(POWER_ANNOTATED)
 file mkdir $report_dir
 
 # Refuse a run with a missing input
@@ -77,6 +78,30 @@ say "[llength $macros] macros, [llength $gates] clock gates"
 foreach {run activity} $activities {
   read_saif -scope $scope $activity
   report_activity_annotation -report_unannotated > $report_dir/${run}_annotation.rpt
+
+  # Stop before the long reports when the activity missed the netlist, such as a file of another scope
+  set counts [dict create]
+  set handle [open $report_dir/${run}_annotation.rpt]
+  set text [read $handle]
+  close $handle
+  set summary [lindex [split [string map [list "Unannotated pins:" \x01] $text] \x01] 0]
+  foreach line [split $summary "\n"] {
+    if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> source count]} {
+      dict set counts $source $count
+    }
+  }
+  if {[dict size $counts] == 0} {
+    fail "$run: no annotation counts in $report_dir/${run}_annotation.rpt"
+  }
+  if {![dict exists $counts saif]} {
+    dict set counts saif 0
+  }
+  set pins [expr {[tcl::mathop::+ {*}[dict values $counts]]}]
+  if {$pins == 0 || [dict get $counts saif] < $annotated * $pins} {
+    fail "$run: $activity annotates [dict get $counts saif] of $pins pins under $scope"
+  }
+  say "$run: [dict get $counts saif] of $pins pins annotated"
+
   report_power -digits 6 > $report_dir/${run}_power.rpt
   report_power -digits 6 -format json > $report_dir/${run}_power.json
   report_power -digits 6 -instances $macros > $report_dir/${run}_macros.rpt
@@ -89,6 +114,16 @@ foreach {run activity} $activities {
     }
   }
   say "$run: $passing of [llength $gates] clock gates pass the clock"
+
+  # Write each cell's power, which the breakdown and the drop analysis read
+  set table [open $report_dir/${run}_instances.tsv w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach instance [sta::network_leaf_instances] {
+    set name [string map {\\ {}} [get_full_name $instance]]
+    set cell [get_property $instance ref_name]
+    puts $table [join [list $name $cell {*}[sta::instance_power $instance [sta::cmd_scene]]] \t]
+  }
+  close $table
   say "$run: reports written to $report_dir"
 }
 
