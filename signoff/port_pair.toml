@@ -152,3 +152,9 @@ reason = "the ring node lowers cfg_valid on the edge that moves the block from R
 module = "queue_manager"
 text = ["pending_valid ? pending_", "if (park_grant) begin"]
 reason = "the allocator grants an ingress only when its countdown, set at the accept of a whole packet or by the end notice of one still written, leaves at most 6 cycles of the previous packet, which brings the grant to the partition after that packet's last read is issued, so no grant finds the read engine busy; no run parks a grant (make tb-cover), which is argued, not proved"
+
+# Power over the workload run's window, whose ends the run prints
+# Without the window, power averages the whole run, reset and ring configuration included, when most sections sleep.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -92,3 +92,9 @@ reason = "the allocator grants an ingress only when its countdown, set at the ac
 [[rebuilt]]
 committed = "signoff/ramie_xsw.sources.toml"
 built = "build/ramie_xsw/power_sources.toml"
+
+# Power over the workload run's window, whose ends the run prints
+# Without the window, power averages the whole run, reset and ring configuration included, when most sections sleep.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
