@@ -545,7 +545,8 @@ listed. Each slot counts its listed packets that are not yet granted
 (0 to 4) and its unlisted packets, and keeps the first block and beat count
 of its oldest unlisted packet. A packet is listed by its enqueue message
 (``S_enq_known``) when the slot has no unlisted packet and fewer than 4
-listed ones, counting a grant to the slot in the same cycle. Otherwise it
+listed ones, counting a grant to the slot that is in the grant input
+register in the same cycle. Otherwise it
 is unlisted. A grant to a slot with an unlisted packet lists the oldest one
 by a head message in the next cycle, and the slot then follows that
 packet's link to the next unlisted one. The link exists, because a packet
@@ -696,8 +697,9 @@ Top units
      - boundary registers for every east port of the partition, in both
        directions, placed beside it
    * - ``path_state``
-     - per-path packet count mirror, egress, priority, weight, head beat
-       count and head-known flag, waiting flag and credit counter
+     - per-path packet count mirror, egress, priority, weight, list of up
+       to 4 beat counts, count of packets not yet in the banks and credit
+       counter
    * - ``allocator``
      - head selection per ingress and egress, two request-grant-accept
        iterations, connection timing
@@ -832,7 +834,7 @@ Connection timing
 The first beat of a packet granted in cycle ``G`` is in the crossbar input
 register in cycle ``G+7`` at the earliest. Each ingress and each egress
 holds a countdown of the cycles until the last beat of its current packet
-is in that register, less 6. A new grant to ``i`` or ``e`` is allowed only
+is in that register. A new grant to ``i`` or ``e`` is allowed only
 when it is not open and its countdown is at most 6, so that the new first
 beat lands in the cycle after the current last beat or later. No crossbar
 slice ever receives two beats in one cycle, and this is asserted.
@@ -1413,7 +1415,8 @@ last.
 
 The idle count of 64 cycles is longer than every gap that normal traffic
 leaves inside a section: 8 cycles from a grant to the first beat at the
-egress side, 9 to 17 cycles between the packets of one path, and about 16
+egress side, at most 17 cycles between the grants of one path while its
+packets are whole and it holds credits, and about 16
 cycles that a header can wait in the write queue while reads take the
 banks. A shorter count could stop a section inside a burst and would only add
 wakes. The clock that a section gets after its last activity is 64 cycles,
