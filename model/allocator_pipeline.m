@@ -5,13 +5,19 @@ const
   EGRESSES: 2;
   PATHS: 3;
   SLOTS: 2;
-  QUEUE_PACKETS: 2;
-  MAX_BEATS: 5;
-  EGRESS_BEATS: 10;
-  GRANT_TO_BEAT: 3;
+  QUEUE_PACKETS: 6;
+  LIST_DEPTH: 4;
+  MAX_BEATS: 3;
+  LONG_CREDITS: 3;
+  EGRESS_BEATS: 9;
+  EGRESS_PACKETS: 3;
+  DESTINATIONS: 3;
+  GRANT_TO_BEAT: 7;
+  WHOLE_LEAD: 4;
   SEQS: 2;
 
 type
+  config_t: enum { DEEP_LIST, SHARED_PORTS };
   ingress_t: 0..INGRESSES-1;
   egress_t: 0..EGRESSES-1;
   path_t: 0..PATHS-1;
@@ -19,16 +25,25 @@ type
   beats_t: 0..MAX_BEATS;
   index_t: 0..MAX_BEATS-1;
   seq_t: 0..SEQS-1;
-  countdown_t: 0..MAX_BEATS;
+  countdown_t: 0..MAX_BEATS+WHOLE_LEAD;
+  credit_t: -1..LONG_CREDITS;
 
   queued_packet_t: record
     beats: beats_t;
     seq: seq_t;
   end;
 
+  -- Packets of a slot not yet granted, oldest first, the listed ones in front
   slot_queue_t: record
     count: 0..QUEUE_PACKETS;
+    listed: 0..LIST_DEPTH;
     entry: array [0..QUEUE_PACKETS-1] of queued_packet_t;
+  end;
+
+  -- One spare entry so that an overflow shows as a failed invariant
+  path_list_t: record
+    count: 0..LIST_DEPTH+1;
+    entry: array [0..LIST_DEPTH] of beats_t;
   end;
 
   writer_t: record
@@ -46,12 +61,30 @@ type
     next: index_t;
     from_writer: boolean;
     end_sent: boolean;
+    whole: boolean;
   end;
 
   message_t: record
     valid: boolean;
     slot: slot_t;
     beats: beats_t;
+  end;
+
+  -- S_enq_* with S_enq_known, and S_enq_end in the same entry
+  enqueue_t: record
+    valid: boolean;
+    slot: slot_t;
+    beats: beats_t;
+    known: boolean;
+    finish: boolean;
+  end;
+
+  -- The beat count and whole flag ride along only for the checks
+  grant_t: record
+    valid: boolean;
+    slot: slot_t;
+    beats: beats_t;
+    whole: boolean;
   end;
 
   beat_t: record
@@ -61,12 +94,18 @@ type
     index: index_t;
     beats: beats_t;
     end_notice: boolean;
-    remain: countdown_t;
+    remain: 0..MAX_BEATS-1;
+    whole: boolean;
   end;
 
   connection_t: record
     open: boolean;
     countdown: countdown_t;
+  end;
+
+  writing_t: record
+    valid: boolean;
+    slot: slot_t;
   end;
 
   pending_t: record
@@ -93,8 +132,8 @@ type
   egress_buffer_t: record
     stored: 0..EGRESS_BEATS;
     reserved: 0..EGRESS_BEATS;
-    packets: 0..2;
-    entry: array [0..1] of descriptor_t;
+    packets: 0..EGRESS_PACKETS;
+    entry: array [0..EGRESS_PACKETS-1] of descriptor_t;
     out_left: beats_t;
     out_path: path_t;
   end;
@@ -105,6 +144,7 @@ type
   end;
 
 var
+  config: config_t;
   draining: boolean;
 
   -- ingress partitions
@@ -112,27 +152,36 @@ var
   slot_queue: array [path_t] of slot_queue_t;
   commit_seq: array [path_t] of seq_t;
   reader: array [ingress_t] of reader_t;
-  grant_in: array [ingress_t] of message_t;
-  enqueue_message: array [ingress_t] of message_t;
-  head_message: array [ingress_t] of message_t;
+  grant_in: array [ingress_t] of grant_t;
+  bank_out: array [ingress_t] of beat_t;
+  xbi: array [ingress_t] of beat_t;
+  enqueue_port: array [ingress_t] of enqueue_t;
+  head_port: array [ingress_t] of message_t;
+
+  -- boundary registers beside each partition
+  enqueue_boundary: array [ingress_t] of enqueue_t;
+  head_boundary: array [ingress_t] of message_t;
+  grant_port: array [ingress_t] of grant_t;
   crossbar_in: array [ingress_t] of beat_t;
 
   -- top path state
   count_mirror: array [path_t] of 0..QUEUE_PACKETS;
-  head_known: array [path_t] of boolean;
-  waiting: array [path_t] of boolean;
-  credit: array [path_t] of -1..2;
+  path_list: array [path_t] of path_list_t;
+  writing: array [ingress_t] of writing_t;
+  credit: array [path_t] of credit_t;
 
   -- allocator
   choice: array [ingress_t] of array [egress_t] of choice_t;
   pending: array [egress_t] of pending_t;
+  accepted_grant: array [ingress_t] of grant_t;
   wrr_pointer: array [egress_t] of ingress_t;
   wrr_used: array [egress_t] of 0..255;
   accept_pointer: array [ingress_t] of egress_t;
   ingress_connection: array [ingress_t] of connection_t;
   egress_connection: array [egress_t] of connection_t;
-  destination_count: array [ingress_t] of 0..2;
-  destination: array [ingress_t] of array [0..1] of egress_t;
+  whole_count: array [ingress_t] of 0..DESTINATIONS;
+  destination_count: array [ingress_t] of 0..DESTINATIONS;
+  destination: array [ingress_t] of array [0..DESTINATIONS-1] of egress_t;
 
   -- crossbar, egress buffers and link partners
   slice_out: array [egress_t] of beat_t;
@@ -140,12 +189,12 @@ var
   slice_next: array [egress_t] of 0..MAX_BEATS;
   egress_seq: array [path_t] of seq_t;
   egress_buffer: array [egress_t] of egress_buffer_t;
-  partner_held: array [path_t] of 0..2;
+  partner_held: array [path_t] of 0..LONG_CREDITS;
   credit_return: array [egress_t] of credit_message_t;
 
   -- the allocator section's clock and the wake FIFOs in front of it
   allocator_asleep: boolean;
-  held_enqueue: array [ingress_t] of message_t;
+  held_enqueue: array [ingress_t] of enqueue_t;
   held_head: array [ingress_t] of message_t;
   held_credit: array [egress_t] of credit_message_t;
 
@@ -185,15 +234,19 @@ begin
   return p = 0;
 end;
 
-function path_queue_packets(p: path_t): 1..QUEUE_PACKETS;
+-- Path 0 fills its list alone, or all three paths share ports with one packet each
+function path_queue_packets(p: path_t): 0..QUEUE_PACKETS;
 begin
+  if config = SHARED_PORTS then return 1; endif;
   if p = 0 then return QUEUE_PACKETS; endif;
-  return 1;
+  return 0;
 end;
 
-function path_credits(p: path_t): 0..2;
+function path_credits(p: path_t): 0..LONG_CREDITS;
 begin
-  return 1;
+  if p != 0 then return 1; endif;
+  if config = SHARED_PORTS then return 2; endif;
+  return LONG_CREDITS;
 end;
 
 function path_of(i: ingress_t; s: slot_t): path_t;
@@ -206,11 +259,80 @@ begin
   error "no path on this slot";
 end;
 
+-- Record helpers
+
+procedure clear_message(var m: message_t);
+begin
+  clear m;
+  m.valid := false;
+  undefine m.slot;
+  undefine m.beats;
+end;
+
+procedure clear_enqueue(var m: enqueue_t);
+begin
+  clear m;
+  m.valid := false;
+  m.finish := false;
+  undefine m.slot;
+  undefine m.beats;
+  undefine m.known;
+end;
+
+function has_entry(m: enqueue_t): boolean;
+begin
+  return m.valid | m.finish;
+end;
+
+procedure clear_grant(var g: grant_t);
+begin
+  clear g;
+  g.valid := false;
+  undefine g.slot;
+  undefine g.beats;
+  undefine g.whole;
+end;
+
+procedure clear_beat(var b: beat_t);
+begin
+  clear b;
+  b.valid := false;
+  undefine b.path;
+  undefine b.seq;
+  undefine b.index;
+  undefine b.beats;
+  undefine b.end_notice;
+  undefine b.remain;
+  undefine b.whole;
+end;
+
+procedure clear_reader(var r: reader_t);
+begin
+  clear r;
+  r.busy := false;
+  undefine r.path;
+  undefine r.beats;
+  undefine r.seq;
+  undefine r.next;
+  undefine r.from_writer;
+  undefine r.end_sent;
+  undefine r.whole;
+end;
+
+procedure clear_writer(var w: writer_t);
+begin
+  clear w;
+  w.active := false;
+  undefine w.path;
+  undefine w.beats;
+  undefine w.left;
+end;
+
 -- Eligibility terms
 
 function path_ready(p: path_t): boolean;
 begin
-  return head_known[p] & credit[p] > 0
+  return path_list[p].count > 0 & credit[p] > 0
          & EGRESS_BEATS - egress_buffer[path_egress(p)].reserved >= MAX_BEATS;
 end;
 
@@ -226,6 +348,13 @@ begin
          & egress_connection[e].countdown <= GRANT_TO_BEAT - 1;
 end;
 
+-- A head is whole unless its ingress is still writing the path's only counted packet
+function head_whole(p: path_t): boolean;
+begin
+  return !(writing[path_ingress(p)].valid & writing[path_ingress(p)].slot = path_slot(p)
+           & count_mirror[p] = 1);
+end;
+
 function max_weight(p: path_t): 1..255;
 begin
   if path_weight(p) = 0 then return 1; endif;
@@ -236,6 +365,54 @@ function countdown_after(c: countdown_t): countdown_t;
 begin
   if c > 0 then return c - 1; endif;
   return 0;
+end;
+
+-- Packets between the partition and the top
+
+function grants_in_flight(p: path_t): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  alias i: path_ingress(p) do
+    if accepted_grant[i].valid & accepted_grant[i].slot = path_slot(p) then n := n + 1; endif;
+    if grant_port[i].valid & grant_port[i].slot = path_slot(p) then n := n + 1; endif;
+    if grant_in[i].valid & grant_in[i].slot = path_slot(p) then n := n + 1; endif;
+  end;
+  return n;
+end;
+
+function enqueue_for(m: enqueue_t; p: path_t; listed_only: boolean): 0..1;
+begin
+  if m.valid & m.slot = path_slot(p) & (!listed_only | m.known) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function head_for(m: message_t; p: path_t): 0..1;
+begin
+  if m.valid & m.slot = path_slot(p) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function enqueues_in_flight(p: path_t): 0..3;
+begin
+  alias i: path_ingress(p) do
+    return enqueue_for(enqueue_port[i], p, false) + enqueue_for(enqueue_boundary[i], p, false)
+           + enqueue_for(held_enqueue[i], p, false);
+  end;
+end;
+
+function listings_in_flight(p: path_t): 0..6;
+begin
+  alias i: path_ingress(p) do
+    return enqueue_for(enqueue_port[i], p, true) + enqueue_for(enqueue_boundary[i], p, true)
+           + enqueue_for(held_enqueue[i], p, true)
+           + head_for(head_port[i], p) + head_for(head_boundary[i], p) + head_for(held_head[i], p);
+  end;
 end;
 
 -- Input choices per cycle
@@ -255,15 +432,6 @@ begin
     case 3: return 2 + 2 * 0 + 1;
   endswitch;
   return 2 + 2 * 1;
-end;
-
-function release_choice(k: 0..2): 0..PATHS;
-begin
-  switch k
-    case 0: return 0;
-    case 1: return 1 + 0;
-  endswitch;
-  return 1 + 2;
 end;
 
 function write_allowed(i: ingress_t; choice: 0..1+2*PATHS): boolean;
@@ -303,16 +471,16 @@ begin
          end
          & forall i: ingress_t do
            !ingress_connection[i].open & ingress_connection[i].countdown = 0
+           & !accepted_grant[i].valid
            & forall ce: egress_t do !choice[i][ce].valid end
          end;
 end;
 
-procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; drain0: 0..1; release0: 0..PATHS;
-                nap: boolean);
+procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; hold0: boolean; nap: boolean);
 var
   runs: boolean;
   message_seen: boolean;
-  enqueue_seen: array [ingress_t] of message_t;
+  enqueue_seen: array [ingress_t] of enqueue_t;
   head_seen: array [ingress_t] of message_t;
   credit_seen: array [egress_t] of credit_message_t;
   write_choice: array [ingress_t] of 0..1+2*PATHS;
@@ -320,14 +488,20 @@ var
   release: array [egress_t] of 0..PATHS;
   accepted: array [ingress_t] of choice_t;
   accepted_egress: array [ingress_t] of egress_t;
+  accepted_beats: array [ingress_t] of beats_t;
+  accepted_whole: array [ingress_t] of boolean;
   granted: array [egress_t] of pending_t;
   selected: array [egress_t] of source_t;
   next_choice: array [ingress_t] of array [egress_t] of choice_t;
   credit_delta: array [path_t] of -1..2;
+  unlisted_before: array [path_t] of 0..QUEUE_PACKETS;
+  listed_before: array [path_t] of 0..LIST_DEPTH;
+  grant_arrived: array [path_t] of boolean;
   best: choice_t;
   candidate: path_t;
   enqueued: boolean;
-  headed: boolean;
+  appended: 0..2;
+  listed: boolean;
   p: path_t;
   e: egress_t;
   b: beats_t;
@@ -342,44 +516,39 @@ begin
   runs := !allocator_asleep;
   message_seen := false;
   for i: ingress_t do
-    if held_enqueue[i].valid | enqueue_message[i].valid | held_head[i].valid | head_message[i].valid then
+    if has_entry(held_enqueue[i]) | has_entry(enqueue_boundary[i]) | held_head[i].valid
+       | head_boundary[i].valid then
       message_seen := true;
     endif;
-    if !runs & held_enqueue[i].valid & enqueue_message[i].valid then
+    if !runs & has_entry(held_enqueue[i]) & has_entry(enqueue_boundary[i]) then
       error "enqueue wake FIFO overflow";
     endif;
-    if !runs & held_head[i].valid & head_message[i].valid then
+    if !runs & held_head[i].valid & head_boundary[i].valid then
       error "head wake FIFO overflow";
     endif;
-    if held_enqueue[i].valid then
+    if has_entry(held_enqueue[i]) then
       enqueue_seen[i] := held_enqueue[i];
-      held_enqueue[i] := enqueue_message[i];
+      held_enqueue[i] := enqueue_boundary[i];
     elsif runs then
-      enqueue_seen[i] := enqueue_message[i];
+      enqueue_seen[i] := enqueue_boundary[i];
     else
-      enqueue_seen[i].valid := false;
-      undefine enqueue_seen[i].slot;
-      undefine enqueue_seen[i].beats;
-      held_enqueue[i] := enqueue_message[i];
+      clear_enqueue(enqueue_seen[i]);
+      held_enqueue[i] := enqueue_boundary[i];
     endif;
     if held_head[i].valid then
       head_seen[i] := held_head[i];
-      held_head[i] := head_message[i];
+      held_head[i] := head_boundary[i];
     elsif runs then
-      head_seen[i] := head_message[i];
+      head_seen[i] := head_boundary[i];
     else
-      head_seen[i].valid := false;
-      undefine head_seen[i].slot;
-      undefine head_seen[i].beats;
-      held_head[i] := head_message[i];
+      clear_message(head_seen[i]);
+      held_head[i] := head_boundary[i];
     endif;
-    if !held_enqueue[i].valid then
-      undefine held_enqueue[i].slot;
-      undefine held_enqueue[i].beats;
+    if !has_entry(held_enqueue[i]) then
+      clear_enqueue(held_enqueue[i]);
     endif;
     if !held_head[i].valid then
-      undefine held_head[i].slot;
-      undefine held_head[i].beats;
+      clear_message(held_head[i]);
     endif;
   end;
   for ce: egress_t do
@@ -411,44 +580,48 @@ begin
     end;
   endif;
 
-  -- let only egress 0 stall its tx and hold its partner's credits
-  drain[0] := drain0;
-  release[0] := release0;
+  -- drain every egress and free partner buffers at once, except that path 0's partner may hold a packet
   for ce: egress_t do
-    if ce != 0 then
-      drain[ce] := 0;
-      if egress_buffer[ce].stored > 0 then
-        drain[ce] := 1;
-      endif;
-      release[ce] := 0;
-      for q: path_t do
-        if release[ce] = 0 & release_allowed(ce, q + 1) then
-          release[ce] := q + 1;
-        endif;
-      end;
+    drain[ce] := 0;
+    if egress_buffer[ce].stored > 0 then
+      drain[ce] := 1;
     endif;
+    release[ce] := 0;
+    for q: path_t do
+      if release[ce] = 0 & release_allowed(ce, q + 1) & !(q = 0 & hold0) then
+        release[ce] := q + 1;
+      endif;
+    end;
   end;
   for q: path_t do
     credit_delta[q] := 0;
   end;
 
-  -- decide the accept stage
+  -- decide the accept stage with the head's beat count and whole flag
   for i: ingress_t do
     accepted[i].valid := false;
-    for k: 0..EGRESSES-1 do
-      if runs then
-      e := (accept_pointer[i] + k) % EGRESSES;
-      if pending[e].valid & pending[e].ingress = i then
-        if !accepted[i].valid then
-          accepted[i].valid := true;
-          accepted[i].path := pending[e].path;
-          accepted_egress[i] := e;
-        else
-          credit_delta[pending[e].path] := credit_delta[pending[e].path] + 1;
+    if runs then
+      for k: 0..EGRESSES-1 do
+        e := (accept_pointer[i] + k) % EGRESSES;
+        if pending[e].valid & pending[e].ingress = i then
+          if !accepted[i].valid then
+            accepted[i].valid := true;
+            accepted[i].path := pending[e].path;
+            accepted_egress[i] := e;
+          else
+            credit_delta[pending[e].path] := credit_delta[pending[e].path] + 1;
+          endif;
         endif;
+      end;
+    endif;
+    if accepted[i].valid then
+      p := accepted[i].path;
+      if path_list[p].count = 0 then
+        error "accept with an empty path list";
       endif;
-      endif;
-    end;
+      accepted_beats[i] := path_list[p].entry[0];
+      accepted_whole[i] := head_whole(p);
+    endif;
   end;
 
   -- decide the grant stage
@@ -485,17 +658,17 @@ begin
     for ce: egress_t do
       next_choice[i][ce] := choice[i][ce];
       if runs then
-      next_choice[i][ce].valid := false;
-      for q: path_t do
-        if path_ingress(q) = i & path_egress(q) = ce & head_known[q] & credit[q] > 0 then
-          if !next_choice[i][ce].valid then
-            next_choice[i][ce].valid := true;
-            next_choice[i][ce].path := q;
-          elsif path_priority(q) > path_priority(next_choice[i][ce].path) then
-            next_choice[i][ce].path := q;
+        next_choice[i][ce].valid := false;
+        for q: path_t do
+          if path_ingress(q) = i & path_egress(q) = ce & path_list[q].count > 0 & credit[q] > 0 then
+            if !next_choice[i][ce].valid then
+              next_choice[i][ce].valid := true;
+              next_choice[i][ce].path := q;
+            elsif path_priority(q) > path_priority(next_choice[i][ce].path) then
+              next_choice[i][ce].path := q;
+            endif;
           endif;
-        endif;
-      end;
+        end;
       endif;
     end;
   end;
@@ -529,49 +702,64 @@ begin
   -- update the path state
   for q: path_t do
     alias i: path_ingress(q) do
-      enqueued := enqueue_seen[i].valid & enqueue_seen[i].slot = path_slot(q);
-      headed := head_seen[i].valid & head_seen[i].slot = path_slot(q);
+      alias list: path_list[q] do
+        enqueued := enqueue_seen[i].valid & enqueue_seen[i].slot = path_slot(q);
 
-      if accepted[i].valid & accepted[i].path = q then
-        if count_mirror[q] = 0 then
-          error "accept with no packet counted";
-        endif;
-        if headed then
-          error "head message for a path being accepted";
+        if accepted[i].valid & accepted[i].path = q then
+          if count_mirror[q] = 0 then
+            error "accept with no packet counted";
+          endif;
+          count_mirror[q] := count_mirror[q] - 1;
+          for k: 0..LIST_DEPTH-1 do
+            if k + 1 < list.count then
+              list.entry[k] := list.entry[k + 1];
+            endif;
+          end;
+          list.count := list.count - 1;
+          undefine list.entry[list.count];
         endif;
         if enqueued then
           count_mirror[q] := count_mirror[q] + 1;
         endif;
-        count_mirror[q] := count_mirror[q] - 1;
-        head_known[q] := false;
-        waiting[q] := true;
 
-      elsif headed then
-        if !waiting[q] then
-          error "head message while not waiting";
+        -- append listed beat counts
+        appended := 0;
+        if enqueued & enqueue_seen[i].known then
+          list.entry[list.count] := enqueue_seen[i].beats;
+          list.count := list.count + 1;
+          appended := appended + 1;
         endif;
-        waiting[q] := false;
-        if enqueued then
-          count_mirror[q] := count_mirror[q] + 1;
+        if head_seen[i].valid & head_seen[i].slot = path_slot(q) then
+          if appended > 0 then
+            error "two listings of one path in one cycle";
+          endif;
+          list.entry[list.count] := head_seen[i].beats;
+          list.count := list.count + 1;
         endif;
-        if head_seen[i].beats != 0 | enqueued then
-          head_known[q] := true;
-        elsif count_mirror[q] > 0 then
-          error "head message says empty while packets are counted";
-        endif;
-
-      elsif enqueued then
-        if count_mirror[q] = 0 & !waiting[q] then
-          head_known[q] := true;
-        endif;
-        count_mirror[q] := count_mirror[q] + 1;
-      endif;
+      end;
     end;
 
     if credit[q] + credit_delta[q] > path_credits(q) then
       error "credit above the link partner buffer";
     endif;
     credit[q] := credit[q] + credit_delta[q];
+  end;
+
+  -- follow each ingress's packet still being written
+  for i: ingress_t do
+    if enqueue_seen[i].finish then
+      if enqueue_seen[i].valid & enqueue_seen[i].beats > 1 then
+        error "end of a packet beside a long enqueue";
+      endif;
+      writing[i].valid := false;
+      undefine writing[i].slot;
+    endif;
+    if enqueue_seen[i].valid then
+      if enqueue_seen[i].beats > 1 then
+        writing[i].valid := true;
+        writing[i].slot := enqueue_seen[i].slot;
+      endif;
+    endif;
   end;
 
   -- drain the egress buffers toward the link partners
@@ -590,9 +778,11 @@ begin
         partner_held[p] := partner_held[p] + 1;
         egress_buffer[de].out_left := egress_buffer[de].entry[0].beats - 1;
         egress_buffer[de].out_path := p;
-        if egress_buffer[de].packets = 2 then
-          egress_buffer[de].entry[0] := egress_buffer[de].entry[1];
-        endif;
+        for k: 0..EGRESS_PACKETS-2 do
+          if k + 1 < egress_buffer[de].packets then
+            egress_buffer[de].entry[k] := egress_buffer[de].entry[k + 1];
+          endif;
+        end;
         egress_buffer[de].packets := egress_buffer[de].packets - 1;
         undefine egress_buffer[de].entry[egress_buffer[de].packets];
       else
@@ -625,6 +815,9 @@ begin
       endif;
       egress_buffer[be].stored := egress_buffer[be].stored + 1;
       if slice_out[be].index = 0 then
+        if egress_buffer[be].packets = EGRESS_PACKETS then
+          error "egress buffer holds too many packets";
+        endif;
         egress_buffer[be].entry[egress_buffer[be].packets].path := slice_out[be].path;
         egress_buffer[be].entry[egress_buffer[be].packets].beats := slice_out[be].beats;
         egress_buffer[be].packets := egress_buffer[be].packets + 1;
@@ -640,14 +833,7 @@ begin
 
   -- register slice outputs and check order per path
   for oe: egress_t do
-    clear slice_out[oe];
-    slice_out[oe].valid := false;
-    undefine slice_out[oe].path;
-    undefine slice_out[oe].index;
-    undefine slice_out[oe].beats;
-    undefine slice_out[oe].seq;
-    undefine slice_out[oe].end_notice;
-    undefine slice_out[oe].remain;
+    clear_beat(slice_out[oe]);
 
     if selected[oe].valid then
       alias beat: crossbar_in[selected[oe].ingress] do
@@ -691,7 +877,17 @@ begin
       if crossbar_in[i].end_notice & !runs then
         error "end notice at a stopped allocator";
       endif;
-      if crossbar_in[i].end_notice then
+
+      -- ignore the end notices of whole packets, which are served first
+      if crossbar_in[i].end_notice & whole_count[i] > 0 then
+        if !crossbar_in[i].whole then
+          error "end notice of a packet still being written was ignored";
+        endif;
+        whole_count[i] := whole_count[i] - 1;
+      elsif crossbar_in[i].end_notice then
+        if crossbar_in[i].whole then
+          error "end notice of a whole packet set the countdowns";
+        endif;
         if !ingress_connection[i].open | !egress_connection[e].open then
           error "end notice for a closed connection";
         endif;
@@ -703,56 +899,82 @@ begin
 
       -- pop the destination on the last beat
       if crossbar_in[i].index = crossbar_in[i].beats - 1 then
-        if destination_count[i] = 2 then
-          destination[i][0] := destination[i][1];
-        endif;
+        for k: 0..DESTINATIONS-2 do
+          if k + 1 < destination_count[i] then
+            destination[i][k] := destination[i][k + 1];
+          endif;
+        end;
         destination_count[i] := destination_count[i] - 1;
         undefine destination[i][destination_count[i]];
       endif;
     endif;
   end;
 
-  -- run the read engines
+  -- note each slot before this cycle's grant and enqueue
+  for q: path_t do
+    unlisted_before[q] := slot_queue[q].count - slot_queue[q].listed;
+    listed_before[q] := slot_queue[q].listed;
+    grant_arrived[q] := false;
+  end;
+
+  -- run the read engines and move the read pipeline toward the crossbar
   for i: ingress_t do
-    clear crossbar_in[i];
-    crossbar_in[i].valid := false;
-    undefine crossbar_in[i].path;
-    undefine crossbar_in[i].seq;
-    undefine crossbar_in[i].index;
-    undefine crossbar_in[i].beats;
-    undefine crossbar_in[i].end_notice;
-    undefine crossbar_in[i].remain;
-    clear head_message[i];
-    head_message[i].valid := false;
-    undefine head_message[i].slot;
-    undefine head_message[i].beats;
+    crossbar_in[i] := xbi[i];
+    xbi[i] := bank_out[i];
+    clear_beat(bank_out[i]);
+    head_boundary[i] := head_port[i];
+    clear_message(head_port[i]);
 
     if grant_in[i].valid then
       if reader[i].busy then
         error "grant while the read engine is busy";
       endif;
       p := path_of(i, grant_in[i].slot);
-      if slot_queue[p].count = 0 then
-        error "grant for an empty slot";
-      endif;
-      reader[i].busy := true;
-      reader[i].path := p;
-      reader[i].beats := slot_queue[p].entry[0].beats;
-      reader[i].seq := slot_queue[p].entry[0].seq;
-      reader[i].next := 0;
-      reader[i].end_sent := false;
-      reader[i].from_writer := writer[i].active & slot_queue[p].count = 1;
-      if reader[i].from_writer then
-        reader[i].from_writer := writer[i].path = p;
-      endif;
+      grant_arrived[p] := true;
+      alias queue: slot_queue[p] do
+        if queue.count = 0 then
+          error "grant for an empty slot";
+        endif;
+        if queue.listed = 0 then
+          error "grant for a slot with no listed packet";
+        endif;
+        if grant_in[i].beats != queue.entry[0].beats then
+          error "granted beat count differs from the slot head";
+        endif;
 
-      head_message[i].valid := true;
-      head_message[i].slot := grant_in[i].slot;
-      if slot_queue[p].count > 1 then
-        head_message[i].beats := slot_queue[p].entry[1].beats;
-      else
-        head_message[i].beats := 0;
-      endif;
+        reader[i].busy := true;
+        reader[i].path := p;
+        reader[i].beats := queue.entry[0].beats;
+        reader[i].seq := queue.entry[0].seq;
+        reader[i].next := 0;
+        reader[i].end_sent := false;
+        reader[i].whole := grant_in[i].whole;
+        reader[i].from_writer := writer[i].active & queue.count = 1;
+        if reader[i].from_writer then
+          reader[i].from_writer := writer[i].path = p;
+        endif;
+        if reader[i].whole & reader[i].from_writer then
+          error "whole packet granted while still being written";
+        endif;
+
+        -- move the head on
+        for k: 0..QUEUE_PACKETS-2 do
+          if k + 1 < queue.count then
+            queue.entry[k] := queue.entry[k + 1];
+          endif;
+        end;
+        queue.count := queue.count - 1;
+        undefine queue.entry[queue.count];
+        queue.listed := queue.listed - 1;
+
+        -- list the oldest unlisted packet
+        if queue.count > queue.listed then
+          head_port[i].valid := true;
+          head_port[i].slot := grant_in[i].slot;
+          head_port[i].beats := queue.entry[queue.listed].beats;
+          queue.listed := queue.listed + 1;
+        endif;
+      end;
     endif;
 
     if reader[i].busy then
@@ -764,36 +986,23 @@ begin
 
       -- a beat not yet written leaves as a gap
       if reader[i].next < readable then
-        crossbar_in[i].valid := true;
-        crossbar_in[i].path := reader[i].path;
-        crossbar_in[i].index := reader[i].next;
-        crossbar_in[i].beats := reader[i].beats;
+        bank_out[i].valid := true;
+        bank_out[i].path := reader[i].path;
+        bank_out[i].index := reader[i].next;
+        bank_out[i].beats := reader[i].beats;
         if reader[i].next = 0 then
-          crossbar_in[i].seq := reader[i].seq;
+          bank_out[i].seq := reader[i].seq;
         endif;
-        crossbar_in[i].end_notice := false;
+        bank_out[i].end_notice := false;
         if readable = reader[i].beats & !reader[i].end_sent then
-          crossbar_in[i].end_notice := true;
-          crossbar_in[i].remain := reader[i].beats - 1 - reader[i].next;
+          bank_out[i].end_notice := true;
+          bank_out[i].remain := reader[i].beats - 1 - reader[i].next;
+          bank_out[i].whole := reader[i].whole;
           reader[i].end_sent := true;
         endif;
 
-        -- free the packet and its ingress credit after the last beat
         if reader[i].next = reader[i].beats - 1 then
-          p := reader[i].path;
-          if slot_queue[p].count = 2 then
-            slot_queue[p].entry[0] := slot_queue[p].entry[1];
-          endif;
-          slot_queue[p].count := slot_queue[p].count - 1;
-          undefine slot_queue[p].entry[slot_queue[p].count];
-          clear reader[i];
-          reader[i].busy := false;
-          undefine reader[i].path;
-          undefine reader[i].beats;
-          undefine reader[i].seq;
-          undefine reader[i].next;
-          undefine reader[i].from_writer;
-          undefine reader[i].end_sent;
+          clear_reader(reader[i]);
         else
           reader[i].next := reader[i].next + 1;
         endif;
@@ -801,12 +1010,10 @@ begin
     endif;
   end;
 
-  -- write the ingress queues
+  -- write the ingress queues and list what the rule allows
   for i: ingress_t do
-    clear enqueue_message[i];
-    enqueue_message[i].valid := false;
-    undefine enqueue_message[i].slot;
-    undefine enqueue_message[i].beats;
+    enqueue_boundary[i] := enqueue_port[i];
+    clear_enqueue(enqueue_port[i]);
 
     if write_choice[i] = 1 then
       writer[i].left := writer[i].left - 1;
@@ -814,11 +1021,8 @@ begin
         if reader[i].busy then
           reader[i].from_writer := false;
         endif;
-        clear writer[i];
-        writer[i].active := false;
-        undefine writer[i].path;
-        undefine writer[i].beats;
-        undefine writer[i].left;
+        clear_writer(writer[i]);
+        enqueue_port[i].finish := true;
       endif;
 
     elsif write_choice[i] >= 2 then
@@ -828,20 +1032,30 @@ begin
       else
         b := MAX_BEATS;
       endif;
-      slot_queue[p].entry[slot_queue[p].count].beats := b;
-      slot_queue[p].entry[slot_queue[p].count].seq := commit_seq[p];
-      slot_queue[p].count := slot_queue[p].count + 1;
-      commit_seq[p] := (commit_seq[p] + 1) % SEQS;
-      enqueue_message[i].valid := true;
-      enqueue_message[i].slot := path_slot(p);
-      enqueue_message[i].beats := b;
 
-      -- report a packet that becomes the new head in the grant cycle
-      if head_message[i].valid then
-        if head_message[i].slot = path_slot(p) & head_message[i].beats = 0 then
-          head_message[i].beats := b;
-        endif;
+      -- a same-cycle grant frees a place in the list
+      listed := unlisted_before[p] = 0;
+      if grant_arrived[p] then
+        listed := listed & listed_before[p] - 1 < LIST_DEPTH;
+      else
+        listed := listed & listed_before[p] < LIST_DEPTH;
       endif;
+
+      alias queue: slot_queue[p] do
+        queue.entry[queue.count].beats := b;
+        queue.entry[queue.count].seq := commit_seq[p];
+        queue.count := queue.count + 1;
+        if listed then
+          queue.listed := queue.listed + 1;
+        endif;
+      end;
+      commit_seq[p] := (commit_seq[p] + 1) % SEQS;
+
+      enqueue_port[i].valid := true;
+      enqueue_port[i].slot := path_slot(p);
+      enqueue_port[i].beats := b;
+      enqueue_port[i].known := listed;
+      enqueue_port[i].finish := b = 1;
 
       if b > 1 then
         writer[i].active := true;
@@ -852,25 +1066,43 @@ begin
     endif;
   end;
 
+  -- move the grants toward the partitions
+  for i: ingress_t do
+    if grant_in[i].valid & grant_port[i].valid then
+      if grant_in[i].slot = grant_port[i].slot then
+        error "grants to one slot in consecutive cycles";
+      endif;
+    endif;
+    grant_in[i] := grant_port[i];
+    grant_port[i] := accepted_grant[i];
+    clear_grant(accepted_grant[i]);
+  end;
+
   -- apply the accepts
   for i: ingress_t do
-    clear grant_in[i];
-    grant_in[i].valid := false;
-    undefine grant_in[i].slot;
-    undefine grant_in[i].beats;
-
     if accepted[i].valid then
       p := accepted[i].path;
       e := accepted_egress[i];
       if ingress_connection[i].open | egress_connection[e].open then
         error "accept on an open connection";
       endif;
-      ingress_connection[i].open := true;
-      ingress_connection[i].countdown := 0;
-      egress_connection[e].open := true;
-      egress_connection[e].countdown := 0;
 
-      if destination_count[i] = 2 then
+      -- a whole packet is timed from its beat count, any other one waits for its end notice
+      if accepted_whole[i] then
+        ingress_connection[i].countdown := accepted_beats[i] + WHOLE_LEAD;
+        egress_connection[e].countdown := accepted_beats[i] + WHOLE_LEAD;
+        if whole_count[i] = DESTINATIONS then
+          error "whole packet count overflow";
+        endif;
+        whole_count[i] := whole_count[i] + 1;
+      else
+        ingress_connection[i].open := true;
+        ingress_connection[i].countdown := 0;
+        egress_connection[e].open := true;
+        egress_connection[e].countdown := 0;
+      endif;
+
+      if destination_count[i] = DESTINATIONS then
         error "destination queue overflow";
       endif;
       destination[i][destination_count[i]] := e;
@@ -881,8 +1113,10 @@ begin
       endif;
       egress_buffer[e].reserved := egress_buffer[e].reserved + MAX_BEATS;
 
-      grant_in[i].valid := true;
-      grant_in[i].slot := path_slot(p);
+      accepted_grant[i].valid := true;
+      accepted_grant[i].slot := path_slot(p);
+      accepted_grant[i].beats := accepted_beats[i];
+      accepted_grant[i].whole := accepted_whole[i];
       accept_pointer[i] := (e + 1) % EGRESSES;
 
       -- count only accepted grants toward the weight
@@ -911,8 +1145,12 @@ begin
   -- restart the sequence numbers of a path with no header between commit and slice
   for q: path_t do
     if slot_queue[q].count = 0
-       & !exists i: ingress_t do crossbar_in[i].valid & crossbar_in[i].index = 0
-                                & crossbar_in[i].path = q end then
+       & !exists i: ingress_t do
+           (reader[i].busy & reader[i].path = q & reader[i].next = 0)
+           | (bank_out[i].valid & bank_out[i].index = 0 & bank_out[i].path = q)
+           | (xbi[i].valid & xbi[i].index = 0 & xbi[i].path = q)
+           | (crossbar_in[i].valid & crossbar_in[i].index = 0 & crossbar_in[i].path = q)
+         end then
       if commit_seq[q] != egress_seq[q] then
         error "sequence numbers of a drained path disagree";
       endif;
@@ -942,29 +1180,31 @@ function drained(): boolean;
 begin
   return forall p: path_t do
            slot_queue[p].count = 0 & credit[p] = path_credits(p) & partner_held[p] = 0
-           & !head_known[p] & !waiting[p]
+           & path_list[p].count = 0 & count_mirror[p] = 0
          end
          & forall i: ingress_t do
-           !writer[i].active & !reader[i].busy & !grant_in[i].valid
-           & !head_message[i].valid & !enqueue_message[i].valid & !crossbar_in[i].valid
+           !writer[i].active & !reader[i].busy & !grant_in[i].valid & !grant_port[i].valid
+           & !accepted_grant[i].valid & !head_port[i].valid & !head_boundary[i].valid
+           & !has_entry(enqueue_port[i]) & !has_entry(enqueue_boundary[i])
+           & !bank_out[i].valid & !xbi[i].valid & !crossbar_in[i].valid
+           & !writing[i].valid & whole_count[i] = 0 & !ingress_connection[i].open
+           & !has_entry(held_enqueue[i]) & !held_head[i].valid
          end
          & forall e: egress_t do
            egress_buffer[e].reserved = 0 & !egress_connection[e].open & !pending[e].valid
            & !slice_out[e].valid & !credit_return[e].valid & !held_credit[e].valid
-         end
-         & forall i: ingress_t do !held_enqueue[i].valid & !held_head[i].valid end;
+         end;
 end;
 
-ruleset option0: 0..4; option1: 0..1; drain0: 0..1; release_option: 0..2; nap: boolean do
+ruleset option0: 0..4; option1: 0..1; hold0: boolean; nap: boolean do
   rule "clock with free inputs"
     !draining
     & write_allowed(0, write_option(0, option0)) & write_allowed(1, write_option(1, option1))
-    & (drain0 = 0 | egress_buffer[0].stored > 0)
-    & release_allowed(0, release_choice(release_option))
+    & (!hold0 | partner_held[0] > 0)
+    & (!nap | !allocator_asleep & allocator_idle())
   ==>
   begin
-    clock(write_option(0, option0), write_option(1, option1), drain0,
-          release_choice(release_option), nap);
+    clock(write_option(0, option0), write_option(1, option1), hold0, nap);
   end;
 end;
 
@@ -982,8 +1222,6 @@ rule "clock while draining"
 ==>
 var
   write_beat: array [ingress_t] of 0..1;
-  drain0: 0..1;
-  release0: 0..PATHS;
 begin
   for i: ingress_t do
     write_beat[i] := 0;
@@ -991,51 +1229,38 @@ begin
       write_beat[i] := 1;
     endif;
   end;
-  drain0 := 0;
-  if egress_buffer[0].stored > 0 then
-    drain0 := 1;
-  endif;
-  release0 := 0;
-  for q: path_t do
-    if release0 = 0 & release_allowed(0, q + 1) then
-      release0 := q + 1;
-    endif;
-  end;
 
-  clock(write_beat[0], write_beat[1], drain0, release0, false);
+  clock(write_beat[0], write_beat[1], false, false);
   if drained() then
     draining := false;
   endif;
 end;
 
-startstate "reset"
+ruleset start_config: config_t do startstate "reset"
 begin
+  config := start_config;
   draining := false;
   for i: ingress_t do
-    clear writer[i];
-    writer[i].active := false;
-    undefine writer[i].path;
-    undefine writer[i].beats;
-    undefine writer[i].left;
-    clear reader[i];
-    reader[i].busy := false;
-    undefine reader[i].path;
-    undefine reader[i].beats;
-    undefine reader[i].seq;
-    undefine reader[i].next;
-    undefine reader[i].from_writer;
-    undefine reader[i].end_sent;
-    undefine grant_in[i];
-    grant_in[i].valid := false;
-    undefine enqueue_message[i];
-    enqueue_message[i].valid := false;
-    undefine head_message[i];
-    head_message[i].valid := false;
-    undefine crossbar_in[i];
-    crossbar_in[i].valid := false;
+    clear_writer(writer[i]);
+    clear_reader(reader[i]);
+    clear_grant(grant_in[i]);
+    clear_grant(grant_port[i]);
+    clear_grant(accepted_grant[i]);
+    clear_beat(bank_out[i]);
+    clear_beat(xbi[i]);
+    clear_beat(crossbar_in[i]);
+    clear_enqueue(enqueue_port[i]);
+    clear_enqueue(enqueue_boundary[i]);
+    clear_enqueue(held_enqueue[i]);
+    clear_message(head_port[i]);
+    clear_message(head_boundary[i]);
+    clear_message(held_head[i]);
+    writing[i].valid := false;
+    undefine writing[i].slot;
     accept_pointer[i] := 0;
     ingress_connection[i].open := false;
     ingress_connection[i].countdown := 0;
+    whole_count[i] := 0;
     destination_count[i] := 0;
     undefine destination[i];
     for ce: egress_t do
@@ -1046,11 +1271,12 @@ begin
 
   for p: path_t do
     slot_queue[p].count := 0;
+    slot_queue[p].listed := 0;
     undefine slot_queue[p].entry;
     commit_seq[p] := 0;
     count_mirror[p] := 0;
-    head_known[p] := false;
-    waiting[p] := false;
+    path_list[p].count := 0;
+    undefine path_list[p].entry;
     credit[p] := path_credits(p);
     egress_seq[p] := 0;
     partner_held[p] := 0;
@@ -1063,8 +1289,7 @@ begin
     wrr_used[e] := 0;
     egress_connection[e].open := false;
     egress_connection[e].countdown := 0;
-    undefine slice_out[e];
-    slice_out[e].valid := false;
+    clear_beat(slice_out[e]);
     undefine slice_path[e];
     slice_next[e] := 0;
     egress_buffer[e].stored := 0;
@@ -1080,16 +1305,72 @@ begin
   end;
 
   allocator_asleep := false;
-  for i: ingress_t do
-    undefine held_enqueue[i];
-    held_enqueue[i].valid := false;
-    undefine held_head[i];
-    held_head[i].valid := false;
-  end;
-end;
+end; end;
 
 invariant "credit never below zero"
   forall p: path_t do credit[p] >= 0 end;
 
 invariant "reservation covers the stored beats"
   forall e: egress_t do egress_buffer[e].stored <= egress_buffer[e].reserved end;
+
+invariant "path list within its depth"
+  forall p: path_t do path_list[p].count <= LIST_DEPTH end;
+
+invariant "path list is the front of its slot queue"
+  forall p: path_t do
+    path_list[p].count + grants_in_flight(p) + listings_in_flight(p) = slot_queue[p].listed
+    & forall k: 0..LIST_DEPTH do
+        k >= path_list[p].count
+        | (grants_in_flight(p) + k < slot_queue[p].count
+           & path_list[p].entry[k] = slot_queue[p].entry[grants_in_flight(p) + k].beats)
+      end
+  end;
+
+invariant "unlisted packets wait only behind a full list"
+  forall p: path_t do
+    slot_queue[p].listed <= slot_queue[p].count
+    & (slot_queue[p].count = slot_queue[p].listed | slot_queue[p].listed = LIST_DEPTH)
+  end;
+
+invariant "count mirror follows the slot"
+  forall p: path_t do
+    count_mirror[p] + enqueues_in_flight(p) + grants_in_flight(p) = slot_queue[p].count
+  end;
+
+-- Cases the run must reach
+
+cover "one slot granted twice within the grant pipeline"
+  accepted_grant[0].valid & grant_in[0].valid
+  & accepted_grant[0].slot = 0 & grant_in[0].slot = 0;
+
+cover "one ingress granted toward two egresses back to back"
+  accepted_grant[0].valid & grant_in[0].valid & accepted_grant[0].slot != grant_in[0].slot;
+
+cover "one egress granted from two ingresses back to back"
+  (accepted_grant[1].valid & grant_in[0].valid & grant_in[0].slot = 0)
+  | (accepted_grant[0].valid & accepted_grant[0].slot = 0 & grant_in[1].valid);
+
+cover "three whole packets of one ingress in flight"
+  whole_count[0] = 3;
+
+cover "packet granted while still being written"
+  reader[0].busy & reader[0].from_writer;
+
+cover "full path list"
+  path_list[0].count = LIST_DEPTH;
+
+cover "two unlisted packets in a slot"
+  slot_queue[0].count = slot_queue[0].listed + 2;
+
+cover "head message listing a packet"
+  head_port[0].valid;
+
+cover "ignored end notice"
+  crossbar_in[0].valid & crossbar_in[0].end_notice & whole_count[0] > 0;
+
+cover "end notice of a cut-through packet"
+  crossbar_in[0].valid & crossbar_in[0].end_notice & whole_count[0] = 0
+  & crossbar_in[0].index > 0;
+
+cover "message held while the allocator wakes"
+  has_entry(held_enqueue[0]) | held_head[0].valid | held_credit[0].valid;
