@@ -15,6 +15,9 @@ const
   GRANT_TO_BEAT: 7;
   WHOLE_LEAD: 4;
   SEQS: 2;
+  WRITE_QUEUE: 3;
+  WRITE_WAIT: 3;
+  END_FIFO: 4;
 
 type
   config_t: enum { DEEP_LIST, SHARED_PORTS };
@@ -28,9 +31,11 @@ type
   countdown_t: 0..MAX_BEATS+WHOLE_LEAD;
   credit_t: -1..LONG_CREDITS;
 
+  -- unbanked counts the beats not yet in a bank, uncommitted ones included
   queued_packet_t: record
     beats: beats_t;
     seq: seq_t;
+    unbanked: beats_t;
   end;
 
   -- Packets of a slot not yet granted, oldest first, the listed ones in front
@@ -59,7 +64,7 @@ type
     beats: beats_t;
     seq: seq_t;
     next: index_t;
-    from_writer: boolean;
+    unbanked: beats_t;
     end_sent: boolean;
     whole: boolean;
   end;
@@ -70,13 +75,26 @@ type
     beats: beats_t;
   end;
 
-  -- S_enq_* with S_enq_known, and S_enq_end in the same entry
+  -- S_enq_* with S_enq_known, and S_enq_end with its own slot in the same entry
   enqueue_t: record
     valid: boolean;
     slot: slot_t;
     beats: beats_t;
     known: boolean;
-    finish: boolean;
+    ended: boolean;
+    end_slot: slot_t;
+  end;
+
+  -- Committed beats waiting for their banks, by path
+  write_queue_t: record
+    count: 0..WRITE_QUEUE;
+    wait: 0..WRITE_WAIT-1;
+    entry: array [0..WRITE_QUEUE-1] of path_t;
+  end;
+
+  end_fifo_t: record
+    count: 0..END_FIFO;
+    entry: array [0..END_FIFO-1] of slot_t;
   end;
 
   -- The beat count and whole flag ride along only for the checks
@@ -101,11 +119,6 @@ type
   connection_t: record
     open: boolean;
     countdown: countdown_t;
-  end;
-
-  writing_t: record
-    valid: boolean;
-    slot: slot_t;
   end;
 
   pending_t: record
@@ -149,6 +162,8 @@ var
 
   -- ingress partitions
   writer: array [ingress_t] of writer_t;
+  write_queue: array [ingress_t] of write_queue_t;
+  end_fifo: array [ingress_t] of end_fifo_t;
   slot_queue: array [path_t] of slot_queue_t;
   commit_seq: array [path_t] of seq_t;
   reader: array [ingress_t] of reader_t;
@@ -167,7 +182,7 @@ var
   -- top path state
   count_mirror: array [path_t] of 0..QUEUE_PACKETS;
   path_list: array [path_t] of path_list_t;
-  writing: array [ingress_t] of writing_t;
+  unbanked_packets: array [path_t] of 0..QUEUE_PACKETS+2;
   credit: array [path_t] of credit_t;
 
   -- allocator
@@ -273,15 +288,16 @@ procedure clear_enqueue(var m: enqueue_t);
 begin
   clear m;
   m.valid := false;
-  m.finish := false;
+  m.ended := false;
   undefine m.slot;
   undefine m.beats;
   undefine m.known;
+  undefine m.end_slot;
 end;
 
 function has_entry(m: enqueue_t): boolean;
 begin
-  return m.valid | m.finish;
+  return m.valid | m.ended;
 end;
 
 procedure clear_grant(var g: grant_t);
@@ -314,7 +330,7 @@ begin
   undefine r.beats;
   undefine r.seq;
   undefine r.next;
-  undefine r.from_writer;
+  undefine r.unbanked;
   undefine r.end_sent;
   undefine r.whole;
 end;
@@ -348,11 +364,10 @@ begin
          & egress_connection[e].countdown <= GRANT_TO_BEAT - 1;
 end;
 
--- A head is whole unless its ingress is still writing the path's only counted packet
+-- The packets not yet in the banks are the path's newest, so an older head is whole
 function head_whole(p: path_t): boolean;
 begin
-  return !(writing[path_ingress(p)].valid & writing[path_ingress(p)].slot = path_slot(p)
-           & count_mirror[p] = 1);
+  return count_mirror[p] > unbanked_packets[p];
 end;
 
 function max_weight(p: path_t): 1..255;
@@ -415,6 +430,47 @@ begin
   end;
 end;
 
+function end_for(m: enqueue_t; p: path_t): 0..1;
+begin
+  if m.ended & m.end_slot = path_slot(p) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function ends_in_flight(p: path_t): 0..END_FIFO+3;
+var
+  n: 0..END_FIFO+3;
+begin
+  alias i: path_ingress(p) do
+    n := end_for(enqueue_port[i], p) + end_for(enqueue_boundary[i], p) + end_for(held_enqueue[i], p);
+    for k: 0..END_FIFO-1 do
+      if k < end_fifo[i].count then
+        if end_fifo[i].entry[k] = path_slot(p) then n := n + 1; endif;
+      endif;
+    end;
+  end;
+  return n;
+end;
+
+function unbanked_at_partition(p: path_t): 0..QUEUE_PACKETS+1;
+var
+  n: 0..QUEUE_PACKETS+1;
+begin
+  n := 0;
+  alias i: path_ingress(p) do
+    if reader[i].busy & reader[i].path = p then
+      if reader[i].unbanked > 0 then n := 1; endif;
+    endif;
+  end;
+  for k: 0..QUEUE_PACKETS-1 do
+    if k < slot_queue[p].count then
+      if slot_queue[p].entry[k].unbanked > 0 then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
 -- Input choices per cycle
 -- A write choice is 0 for idle, 1 for the next payload beat, 2 + 2p for a
 -- one-beat header on path p and 3 + 2p for a MAX_BEATS header on path p.
@@ -438,12 +494,21 @@ function write_allowed(i: ingress_t; choice: 0..1+2*PATHS): boolean;
 begin
   if choice = 0 then
     return true;
+  elsif write_queue[i].count = WRITE_QUEUE then
+    return false;
   elsif choice = 1 then
     return writer[i].active;
   endif;
   return !writer[i].active & path_ingress((choice - 2) / 2) = i
          & slot_queue[(choice - 2) / 2].count < path_queue_packets((choice - 2) / 2)
          & (choice % 2 = 0 | path_long_packets((choice - 2) / 2));
+end;
+
+-- The head beat of a write queue waits at most WRITE_WAIT cycles, as reads allow
+function bank_allowed(i: ingress_t; n: 0..2): boolean;
+begin
+  return n <= write_queue[i].count
+         & (n > 0 | write_queue[i].count = 0 | write_queue[i].wait < WRITE_WAIT - 1);
 end;
 
 function release_allowed(e: egress_t; choice: 0..PATHS): boolean;
@@ -458,6 +523,17 @@ begin
 
   -- the partner frees a packet only once it has all of it
   return egress_buffer[e].out_path != choice - 1 | partner_held[choice - 1] > 1;
+end;
+
+function fifo_full(i: ingress_t): boolean;
+begin
+  return end_fifo[i].count = END_FIFO;
+end;
+
+function write_path(i: ingress_t; choice: 1..1+2*PATHS): path_t;
+begin
+  if choice = 1 then return writer[i].path; endif;
+  return (choice - 2) / 2;
 end;
 
 -- One clock cycle
@@ -476,7 +552,8 @@ begin
          end;
 end;
 
-procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; hold0: boolean; nap: boolean);
+procedure clock(write0: 0..1+2*PATHS; write1: 0..1+2*PATHS; bank0: 0..2; bank1: 0..2;
+                hold0: boolean; nap: boolean);
 var
   runs: boolean;
   message_seen: boolean;
@@ -484,6 +561,7 @@ var
   head_seen: array [ingress_t] of message_t;
   credit_seen: array [egress_t] of credit_message_t;
   write_choice: array [ingress_t] of 0..1+2*PATHS;
+  bank_choice: array [ingress_t] of 0..2;
   drain: array [egress_t] of 0..1;
   release: array [egress_t] of 0..PATHS;
   accepted: array [ingress_t] of choice_t;
@@ -506,9 +584,12 @@ var
   e: egress_t;
   b: beats_t;
   readable: beats_t;
+  found: boolean;
 begin
   write_choice[0] := write0;
   write_choice[1] := write1;
+  bank_choice[0] := bank0;
+  bank_choice[1] := bank1;
 
   -- pass messages through the wake FIFOs
   -- A running section takes the held message first and holds the new one behind it, a stopped one holds
@@ -745,21 +826,22 @@ begin
     credit[q] := credit[q] + credit_delta[q];
   end;
 
-  -- follow each ingress's packet still being written
-  for i: ingress_t do
-    if enqueue_seen[i].finish then
-      if enqueue_seen[i].valid & enqueue_seen[i].beats > 1 then
-        error "end of a packet beside a long enqueue";
+  -- count the packets not yet in the banks
+  for q: path_t do
+    alias i: path_ingress(q) do
+      if enqueue_seen[i].valid & enqueue_seen[i].slot = path_slot(q) then
+        if unbanked_packets[q] = QUEUE_PACKETS + 2 then
+          error "unbanked packet count overflow";
+        endif;
+        unbanked_packets[q] := unbanked_packets[q] + 1;
       endif;
-      writing[i].valid := false;
-      undefine writing[i].slot;
-    endif;
-    if enqueue_seen[i].valid then
-      if enqueue_seen[i].beats > 1 then
-        writing[i].valid := true;
-        writing[i].slot := enqueue_seen[i].slot;
+      if enqueue_seen[i].ended & enqueue_seen[i].end_slot = path_slot(q) then
+        if unbanked_packets[q] = 0 then
+          error "end of writes for a path with no unbanked packet";
+        endif;
+        unbanked_packets[q] := unbanked_packets[q] - 1;
       endif;
-    endif;
+    end;
   end;
 
   -- drain the egress buffers toward the link partners
@@ -949,12 +1031,9 @@ begin
         reader[i].next := 0;
         reader[i].end_sent := false;
         reader[i].whole := grant_in[i].whole;
-        reader[i].from_writer := writer[i].active & queue.count = 1;
-        if reader[i].from_writer then
-          reader[i].from_writer := writer[i].path = p;
-        endif;
-        if reader[i].whole & reader[i].from_writer then
-          error "whole packet granted while still being written";
+        reader[i].unbanked := queue.entry[0].unbanked;
+        if reader[i].whole & reader[i].unbanked > 0 then
+          error "whole packet read before all its beats are in the banks";
         endif;
 
         -- move the head on
@@ -978,11 +1057,7 @@ begin
     endif;
 
     if reader[i].busy then
-      if reader[i].from_writer then
-        readable := writer[i].beats - writer[i].left;
-      else
-        readable := reader[i].beats;
-      endif;
+      readable := reader[i].beats - reader[i].unbanked;
 
       -- a beat not yet written leaves as a gap
       if reader[i].next < readable then
@@ -1015,14 +1090,86 @@ begin
     enqueue_boundary[i] := enqueue_port[i];
     clear_enqueue(enqueue_port[i]);
 
+    -- send one end of writes
+    alias fifo: end_fifo[i] do
+      if fifo.count > 0 then
+        enqueue_port[i].ended := true;
+        enqueue_port[i].end_slot := fifo.entry[0];
+        for k: 0..END_FIFO-2 do
+          if k + 1 < fifo.count then
+            fifo.entry[k] := fifo.entry[k + 1];
+          endif;
+        end;
+        fifo.count := fifo.count - 1;
+        undefine fifo.entry[fifo.count];
+      endif;
+    end;
+
+    -- write the oldest committed beats to their banks
+    -- The read engine issues its reads before this, so a beat is readable from the next cycle.
+    alias wq: write_queue[i] do
+      for n: 1..2 do
+        if n <= bank_choice[i] then
+          p := wq.entry[0];
+          for k: 0..WRITE_QUEUE-2 do
+            if k + 1 < wq.count then
+              wq.entry[k] := wq.entry[k + 1];
+            endif;
+          end;
+          wq.count := wq.count - 1;
+          undefine wq.entry[wq.count];
+
+          b := 1;
+          found := false;
+          if reader[i].busy & reader[i].path = p then
+            if reader[i].unbanked > 0 then
+              found := true;
+              reader[i].unbanked := reader[i].unbanked - 1;
+              b := reader[i].unbanked;
+            endif;
+          endif;
+          for k: 0..QUEUE_PACKETS-1 do
+            if !found & k < slot_queue[p].count then
+              if slot_queue[p].entry[k].unbanked > 0 then
+                found := true;
+                slot_queue[p].entry[k].unbanked := slot_queue[p].entry[k].unbanked - 1;
+                b := slot_queue[p].entry[k].unbanked;
+              endif;
+            endif;
+          end;
+          if !found then
+            error "bank write for no packet";
+          endif;
+
+          if b = 0 then
+            if fifo_full(i) then
+              error "end FIFO overflow";
+            endif;
+            end_fifo[i].entry[end_fifo[i].count] := path_slot(p);
+            end_fifo[i].count := end_fifo[i].count + 1;
+          endif;
+        endif;
+      end;
+      if bank_choice[i] > 0 | wq.count = 0 then
+        wq.wait := 0;
+      else
+        wq.wait := wq.wait + 1;
+      endif;
+    end;
+
+    -- commit a beat behind the waiting ones
+    if write_choice[i] >= 1 then
+      if write_queue[i].count = WRITE_QUEUE then
+        error "write queue overflow";
+      endif;
+      write_queue[i].entry[write_queue[i].count] := write_path(i, write_choice[i]);
+      write_queue[i].count := write_queue[i].count + 1;
+    endif;
+
     if write_choice[i] = 1 then
       writer[i].left := writer[i].left - 1;
       if writer[i].left = 0 then
-        if reader[i].busy then
-          reader[i].from_writer := false;
-        endif;
         clear_writer(writer[i]);
-        enqueue_port[i].finish := true;
       endif;
 
     elsif write_choice[i] >= 2 then
@@ -1044,6 +1191,7 @@ begin
       alias queue: slot_queue[p] do
         queue.entry[queue.count].beats := b;
         queue.entry[queue.count].seq := commit_seq[p];
+        queue.entry[queue.count].unbanked := b;
         queue.count := queue.count + 1;
         if listed then
           queue.listed := queue.listed + 1;
@@ -1055,7 +1203,6 @@ begin
       enqueue_port[i].slot := path_slot(p);
       enqueue_port[i].beats := b;
       enqueue_port[i].known := listed;
-      enqueue_port[i].finish := b = 1;
 
       if b > 1 then
         writer[i].active := true;
@@ -1180,14 +1327,14 @@ function drained(): boolean;
 begin
   return forall p: path_t do
            slot_queue[p].count = 0 & credit[p] = path_credits(p) & partner_held[p] = 0
-           & path_list[p].count = 0 & count_mirror[p] = 0
+           & path_list[p].count = 0 & count_mirror[p] = 0 & unbanked_packets[p] = 0
          end
          & forall i: ingress_t do
            !writer[i].active & !reader[i].busy & !grant_in[i].valid & !grant_port[i].valid
            & !accepted_grant[i].valid & !head_port[i].valid & !head_boundary[i].valid
            & !has_entry(enqueue_port[i]) & !has_entry(enqueue_boundary[i])
            & !bank_out[i].valid & !xbi[i].valid & !crossbar_in[i].valid
-           & !writing[i].valid & whole_count[i] = 0 & !ingress_connection[i].open
+           & write_queue[i].count = 0 & end_fifo[i].count = 0 & whole_count[i] = 0 & !ingress_connection[i].open
            & !has_entry(held_enqueue[i]) & !held_head[i].valid
          end
          & forall e: egress_t do
@@ -1196,15 +1343,17 @@ begin
          end;
 end;
 
-ruleset option0: 0..4; option1: 0..1; hold0: boolean; nap: boolean do
+-- Ingress 1 writes each beat in the next cycle, because its single 1-beat packet gains nothing from a delay
+ruleset option0: 0..4; option1: 0..1; bank0: 0..2; hold0: boolean; nap: boolean do
   rule "clock with free inputs"
     !draining
     & write_allowed(0, write_option(0, option0)) & write_allowed(1, write_option(1, option1))
+    & bank_allowed(0, bank0)
     & (!hold0 | partner_held[0] > 0)
     & (!nap | !allocator_asleep & allocator_idle())
   ==>
   begin
-    clock(write_option(0, option0), write_option(1, option1), hold0, nap);
+    clock(write_option(0, option0), write_option(1, option1), bank0, write_queue[1].count, hold0, nap);
   end;
 end;
 
@@ -1222,15 +1371,20 @@ rule "clock while draining"
 ==>
 var
   write_beat: array [ingress_t] of 0..1;
+  bank_write: array [ingress_t] of 0..1;
 begin
   for i: ingress_t do
     write_beat[i] := 0;
-    if writer[i].active then
+    if writer[i].active & write_queue[i].count < WRITE_QUEUE then
       write_beat[i] := 1;
+    endif;
+    bank_write[i] := 0;
+    if write_queue[i].count > 0 then
+      bank_write[i] := 1;
     endif;
   end;
 
-  clock(write_beat[0], write_beat[1], false, false);
+  clock(write_beat[0], write_beat[1], bank_write[0], bank_write[1], false, false);
   if drained() then
     draining := false;
   endif;
@@ -1255,8 +1409,11 @@ begin
     clear_message(head_port[i]);
     clear_message(head_boundary[i]);
     clear_message(held_head[i]);
-    writing[i].valid := false;
-    undefine writing[i].slot;
+    write_queue[i].count := 0;
+    write_queue[i].wait := 0;
+    undefine write_queue[i].entry;
+    end_fifo[i].count := 0;
+    undefine end_fifo[i].entry;
     accept_pointer[i] := 0;
     ingress_connection[i].open := false;
     ingress_connection[i].countdown := 0;
@@ -1275,6 +1432,7 @@ begin
     undefine slot_queue[p].entry;
     commit_seq[p] := 0;
     count_mirror[p] := 0;
+    unbanked_packets[p] := 0;
     path_list[p].count := 0;
     undefine path_list[p].entry;
     credit[p] := path_credits(p);
@@ -1337,6 +1495,11 @@ invariant "count mirror follows the slot"
     count_mirror[p] + enqueues_in_flight(p) + grants_in_flight(p) = slot_queue[p].count
   end;
 
+invariant "unbanked count follows the bank writes"
+  forall p: path_t do
+    unbanked_packets[p] + enqueues_in_flight(p) = unbanked_at_partition(p) + ends_in_flight(p)
+  end;
+
 -- Cases the run must reach
 
 cover "one slot granted twice within the grant pipeline"
@@ -1354,7 +1517,7 @@ cover "three whole packets of one ingress in flight"
   whole_count[0] = 3;
 
 cover "packet granted while still being written"
-  reader[0].busy & reader[0].from_writer;
+  reader[0].busy & reader[0].unbanked > 0;
 
 cover "full path list"
   path_list[0].count = LIST_DEPTH;
@@ -1374,3 +1537,12 @@ cover "end notice of a cut-through packet"
 
 cover "message held while the allocator wakes"
   has_entry(held_enqueue[0]) | held_head[0].valid | held_credit[0].valid;
+
+cover "two ends waiting in the end FIFO"
+  end_fifo[0].count = 2;
+
+cover "end behind a later enqueue message"
+  unbanked_packets[0] = 2;
+
+cover "beat waiting its longest for a bank"
+  write_queue[0].count > 0 & write_queue[0].wait = WRITE_WAIT - 1;

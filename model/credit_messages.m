@@ -8,6 +8,7 @@ const
   EGRESS_PACKETS: 1;
   SEQS: 4;
   UP_DEPTH: 3;
+  LIST_DEPTH: 1;
 
 type
   path_t: 0..PATHS-1;
@@ -22,13 +23,15 @@ type
     seq: seq_t;
   end;
 
+  -- An enqueue message lists its packet when known is set, a head message always does
   up_message_t: record
     kind: up_kind_t;
-    has_next: boolean;
+    known: boolean;
   end;
 
   slot_queue_t: record
     count: queue_count_t;
+    listed: 0..LIST_DEPTH;
     entry: array [0..QUEUE_PACKETS-1] of seq_t;
   end;
 
@@ -46,14 +49,12 @@ var
   -- ingress partition
   commit_seq: array [path_t] of seq_t;
   slot_queue: array [path_t] of slot_queue_t;
-  head_due: array [path_t] of boolean;
   up_channel: array [path_t] of up_channel_t;
   grant_channel: array [path_t] of boolean;
 
   -- top path state
   count_mirror: array [path_t] of queue_count_t;
-  head_known: array [path_t] of boolean;
-  waiting: array [path_t] of boolean;
+  path_list: array [path_t] of 0..LIST_DEPTH;
   egress_credits: array [path_t] of partner_credit_t;
   egress_reserved: 0..EGRESS_PACKETS;
 
@@ -66,13 +67,13 @@ var
 
 -- Channel helpers
 
-procedure push_up(p: path_t; kind: up_kind_t; has_next: boolean);
+procedure push_up(p: path_t; kind: up_kind_t; known: boolean);
 begin
   if up_channel[p].count = UP_DEPTH then
     error "partition to top channel overflow";
   endif;
   up_channel[p].entry[up_channel[p].count].kind := kind;
-  up_channel[p].entry[up_channel[p].count].has_next := has_next;
+  up_channel[p].entry[up_channel[p].count].known := known;
   up_channel[p].count := up_channel[p].count + 1;
 end;
 
@@ -97,7 +98,22 @@ end;
 
 function eligible(p: path_t): boolean;
 begin
-  return head_known[p] & egress_credits[p] > 0 & egress_reserved < EGRESS_PACKETS;
+  return path_list[p] > 0 & egress_credits[p] > 0 & egress_reserved < EGRESS_PACKETS;
+end;
+
+function listings_in_flight(p: path_t): 0..UP_DEPTH;
+var
+  total: 0..UP_DEPTH;
+begin
+  total := 0;
+  for k: 0..UP_DEPTH-1 do
+    if k < up_channel[p].count then
+      if up_channel[p].entry[k].kind = HEAD | up_channel[p].entry[k].known then
+        total := total + 1;
+      endif;
+    endif;
+  end;
+  return total;
 end;
 
 function granted_not_delivered(p: path_t): 0..EGRESS_PACKETS+1;
@@ -150,15 +166,22 @@ ruleset p: path_t do
   rule "rx front accepts a header"
     rx_link[p] > 0
   ==>
+  var
+    listed: boolean;
   begin
     rx_link[p] := rx_link[p] - 1;
     if slot_queue[p].count = QUEUE_PACKETS then
       return_rx_credit(p);
     else
+      -- list the packet when none waits unlisted and the list has room
+      listed := slot_queue[p].count = slot_queue[p].listed & slot_queue[p].listed < LIST_DEPTH;
       slot_queue[p].entry[slot_queue[p].count] := commit_seq[p];
       slot_queue[p].count := slot_queue[p].count + 1;
+      if listed then
+        slot_queue[p].listed := slot_queue[p].listed + 1;
+      endif;
       commit_seq[p] := (commit_seq[p] + 1) % SEQS;
-      push_up(p, ENQUEUE, false);
+      push_up(p, ENQUEUE, listed);
     endif;
   end;
 
@@ -179,8 +202,8 @@ ruleset p: path_t do
     if slot_queue[p].count = 0 then
       error "grant for an empty slot";
     endif;
-    if head_due[p] then
-      error "grant before the previous head message";
+    if slot_queue[p].listed = 0 then
+      error "grant for a slot with no listed packet";
     endif;
     if egress_count = EGRESS_PACKETS then
       error "egress buffer overrun";
@@ -197,19 +220,14 @@ ruleset p: path_t do
     end;
     slot_queue[p].count := slot_queue[p].count - 1;
     undefine slot_queue[p].entry[slot_queue[p].count];
-
+    slot_queue[p].listed := slot_queue[p].listed - 1;
     return_rx_credit(p);
-    head_due[p] := true;
-  end;
 
-  -- Sample the slot when the head message leaves, not when the grant
-  -- arrives, so that it agrees with the enqueue messages already sent.
-  rule "partition sends the head message"
-    head_due[p]
-  ==>
-  begin
-    head_due[p] := false;
-    push_up(p, HEAD, slot_queue[p].count > 0);
+    -- list the oldest unlisted packet, whose enqueue message went up earlier
+    if slot_queue[p].count > slot_queue[p].listed then
+      slot_queue[p].listed := slot_queue[p].listed + 1;
+      push_up(p, HEAD, true);
+    endif;
   end;
 
 end;
@@ -225,13 +243,13 @@ ruleset p: path_t do
     if count_mirror[p] = QUEUE_PACKETS then
       error "count mirror overflow";
     endif;
-    if count_mirror[p] = 0 & !waiting[p] then
-      if head_known[p] then
-        error "head known with no packet counted";
-      endif;
-      head_known[p] := true;
-    endif;
     count_mirror[p] := count_mirror[p] + 1;
+    if up_channel[p].entry[0].known then
+      if path_list[p] = LIST_DEPTH then
+        error "path list overflow";
+      endif;
+      path_list[p] := path_list[p] + 1;
+    endif;
     pop_up(p);
   end;
 
@@ -239,20 +257,13 @@ ruleset p: path_t do
     up_channel[p].count > 0 & up_channel[p].entry[0].kind = HEAD
   ==>
   begin
-    if !waiting[p] then
-      error "head message while not waiting";
+    if path_list[p] = LIST_DEPTH then
+      error "path list overflow";
     endif;
-    waiting[p] := false;
-    if up_channel[p].entry[0].has_next then
-      if count_mirror[p] = 0 then
-        error "head message names a packet the top has not counted";
-      endif;
-      head_known[p] := true;
-    else
-      if count_mirror[p] > 0 then
-        error "head message says empty while packets are counted";
-      endif;
+    if count_mirror[p] <= path_list[p] then
+      error "head message names a packet the top has not counted";
     endif;
+    path_list[p] := path_list[p] + 1;
     pop_up(p);
   end;
 
@@ -269,8 +280,7 @@ ruleset p: path_t do
     egress_credits[p] := egress_credits[p] - 1;
     egress_reserved := egress_reserved + 1;
     count_mirror[p] := count_mirror[p] - 1;
-    head_known[p] := false;
-    waiting[p] := true;
+    path_list[p] := path_list[p] - 1;
     grant_channel[p] := true;
   end;
 
@@ -337,14 +347,13 @@ begin
     commit_seq[p] := 0;
     rx_credit_returns[p] := 0;
     slot_queue[p].count := 0;
+    slot_queue[p].listed := 0;
     undefine slot_queue[p].entry;
-    head_due[p] := false;
     up_channel[p].count := 0;
     undefine up_channel[p].entry;
     grant_channel[p] := false;
     count_mirror[p] := 0;
-    head_known[p] := false;
-    waiting[p] := false;
+    path_list[p] := 0;
     egress_credits[p] := PARTNER_CREDITS;
     partner_held[p] := 0;
     partner_last_seq[p] := SEQS - 1;
@@ -370,9 +379,15 @@ invariant "adapter credits conserved"
       + rx_credit_returns[p] = ADAPTER_CREDITS
   end;
 
+invariant "path list follows the slot's listed packets"
+  forall p: path_t do
+    path_list[p] + listings_in_flight(p) + (grant_channel[p] ? 1 : 0) = slot_queue[p].listed
+    & slot_queue[p].listed <= slot_queue[p].count
+  end;
+
 liveness "every credit can come home"
   egress_count = 0 &
   forall p: path_t do
     adapter_credits[p] = ADAPTER_CREDITS & egress_credits[p] = PARTNER_CREDITS
-    & slot_queue[p].count = 0 & !waiting[p] & !head_known[p]
+    & slot_queue[p].count = 0 & path_list[p] = 0
   end;
