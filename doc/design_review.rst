@@ -444,7 +444,7 @@ These cases were worked and held:
        mirror is above that count. The end notice of a whole packet is
        asserted to come on its header with remain ``n-1``.
        Taken in release 1.1: the queue manager sends each end from the bank
-       write, with its slot, through a 4-entry FIFO, and the path state
+       write, with its slot, through a FIFO (16 entries), and the path state
        counts the packets not yet in the banks. The assertion on the whole
        packet's end notice was not added; the crossbar slice's assertion
        against two beats in one cycle stands in.

@@ -561,9 +561,11 @@ which is earlier, while a listing reaches the top later than the slot
 counts it.
 
 When the last beat of a packet is written to its bank, its slot goes into a
-4-entry FIFO, which sends one ``S_enq_end`` a cycle. Two packets can end in
-one cycle, when the write queue writes two beats, and an overflow of the
-FIFO is asserted against. A beat can wait in the write queue behind reads
+16-entry FIFO, which sends one ``S_enq_end`` a cycle. Two packets can end in
+one cycle, when the write queue writes two beats. While the FIFO holds an
+end, it and the write queue together never grow, because the queue takes at
+most one beat a cycle, so they hold at most 9 entries (the write queue has 8), and an overflow of
+the FIFO is asserted against. A beat can wait in the write queue behind reads
 for several cycles, so the end is taken from the bank write and not from
 the commit.
 

@@ -319,8 +319,10 @@ module queue_manager
   end
 
   // Tell the top, in write order, when a packet's last beat is in its bank
-  // Two packets can end in one cycle, and one end notice a cycle leaves, so the ends wait in a short FIFO.
-  localparam int END_FIFO_DEPTH = 4;
+  // Two packets can end in one cycle and one end leaves a cycle, so the ends wait in a FIFO. While it holds an
+  // end, the FIFO and the write queue together never grow, because the queue takes at most one beat a cycle,
+  // so they hold at most one more than the queue's depth.
+  localparam int END_FIFO_DEPTH = 2 * WRITE_QUEUE_DEPTH;
   localparam int END_PTR_W = $clog2(END_FIFO_DEPTH);
 
   logic                 end_first;
