@@ -2005,6 +2005,15 @@ package ramie_tb_pkg;
                           name_of[other_feeders[2]], name_of[other_fan_in]);
         check_stream(names, log, -1, other_fan_in, n, interval);
         check_shares($sformatf("%0d-beat packets, %s", n, names), log, other_fan_in, other_feeders, equal);
+
+        // Measure the same odd-length streams from their first grant
+        // A blocker into the egress holds the queued packets until the credits are in, so that the window also
+        // takes each slot's fifth packet, which enters the top's list by a head message and not by its enqueue.
+        if (n == 3 || n == 5) begin
+          log = new();
+          measure_streams(into_other, lengths[i], 24, window, log, disjoint[(other_fan_in + ADAPTERS - 3) % ADAPTERS]);
+          check_stream({names, ", every queued packet"}, log, -1, other_fan_in, n, interval);
+        end
       end
 
       // Weights 1, 2 and 4 from three ingresses into one egress, 21 rounds of 7 grants
