@@ -287,22 +287,24 @@ cells from M1 and M2 rails through M5, M6 and M7 straps.
      - horizontal
      - 1.6 um
      - 1.6 um
-     - 12.5 um
+     - 6.4 um
    * - M9
      - vertical
      - 1.6 um
      - 1.6 um
-     - 12.5 um
+     - 6.4 um
 
-The floorplan assumes a bump on M9 at a 50 um pitch on each rail. Each pad
-is 16 um long and sits on each fourth M9 strap of its rail, the rows of the
-two rails are staggered by 25 um, and the rows and columns are centred on the
-die with every pad on it. Sign-off's drop analysis takes five points along
+The floorplan assumes bumps on M9 no more than 50 um apart on each rail.
+Each pad is 16 um long and sits on each seventh M9 strap of its rail, so
+the columns are 44.8 um apart and the rows 50 um apart. The rows of the two
+rails are staggered by 25 um, and the rows and columns are centred on the
+die with every pad on it. Release 1.0 had the mesh at 12.5 um and the
+columns 50 um apart (70 pads a rail). Sign-off's drop analysis takes five points along
 each pad as ideal sources, so drop in the package and the bumps is not part
 of its figures. If your bump map differs, the drop must be analysed again
 from your positions.
 
-.. list-table:: Bump pads of release-02's top, centres from the die's lower left corner
+.. list-table:: Bump pads of release 1.1's top, centres from the die's lower left corner
    :header-rows: 1
 
    * - Rail
@@ -310,13 +312,13 @@ from your positions.
      - y (um)
      - Pads
    * - VDD
-     - 21.7 + 50i, i = 0 to 6
+     - 15.6 + 44.8i, i = 0 to 7
      - 19.135 + 50j, j = 0 to 9
-     - 70
+     - 80
    * - VSS
-     - 18.5 + 50i, i = 0 to 6
+     - 18.8 + 44.8i, i = 0 to 7
      - 44.135 + 50j, j = 0 to 9
-     - 70
+     - 80
 
 The static drop limit is 3% per rail. Because the drops of the two levels
 add, 1% is allowed inside a partition and 2% at the top, both counted from
