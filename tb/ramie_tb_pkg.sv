@@ -2608,6 +2608,7 @@ package ramie_tb_pkg;
       check_counters({a, e1});
       check_path_credits();
       paths_to_own_adapter();
+      proto_slot_streams();
     endtask
 
     // Every adapter sends to its own egress, beside a path into that egress from an adapter with nothing else to send
@@ -2631,6 +2632,33 @@ package ramie_tb_pkg;
       end
       check_path_credits();
       check_spine_empty();
+    endtask
+
+    // Short-packet streams from dp1 alone, on a slot below 4 and on one above it
+    // Six packets are queued behind a blocker, few enough that the top's count of packets still being written
+    // decides whether each head is whole. A slot whose end of writes reached the top under another slot's number
+    // then runs at the cut-through cadence.
+    task proto_slot_streams();
+      int a = 5;
+      int slots[2] = '{1, 4};
+      int egresses[2] = '{2, 0};
+      int lengths[3] = '{0, 16, 64};
+      int first = paths.size();
+      foreach (slots[k]) plan_path(a, 50 + k, egresses[k], 50 + k, slots[k], 0, 1, 8, 32);
+      plan_path(a, 52, 3, 52, 7, 0, 1, 1, 4);
+      foreach (egresses[k]) set_partner(egresses[k], 100, 1, 2);
+      configure_paths();
+      foreach (slots[k])
+        foreach (lengths[i]) begin
+          int n = beats_of(lengths[i]);
+          int interval = n > 2 ? n : 2;
+          packet_fifo log = new();
+          $display("[%0d] path_moves: six %0d-beat packets from %s on slot %0d", cycle, n, name_of[a], slots[k]);
+          measure_streams(single(first + k), lengths[i], 6, 0, log, first + 2);
+          check_stream($sformatf("%s slot %0d -> %s", name_of[a], slots[k], name_of[egresses[k]]), log, a,
+                       egresses[k], n, interval);
+        end
+      check_path_credits();
     endtask
 
     task test_random();
@@ -3050,6 +3078,48 @@ package ramie_tb_pkg;
       $display("[%0d] every_slot: reverse map entries read back %s", cycle, written ? "as written" : "as cleared");
     endtask
 
+    // Path status of every adapter's path on one slot while one to seven packets wait there without credit
+    // The first packet of each path has its own beat count, so the head beats read back name the oldest packet.
+    task path_status_while_queued(int s);
+      int chosen[$] = paths_on(single(s));
+      int first_beats[$];
+      ring_access batch[$];
+      $display("[%0d] every_slot: path status of slot %0d with one to seven packets queued", cycle, s);
+      partners_keep_credits();
+      load_credits(chosen, 0);
+      foreach (chosen[i]) rx_credit[paths[chosen[i]].ingress][paths[chosen[i]].hop] = 7;
+
+      // Queue one packet a path at a time and read the status
+      for (int queued = 1; queued <= 7; queued++) begin
+        foreach (chosen[i]) begin
+          path_t path = paths[chosen[i]];
+          int length = queued == 1 ? 16 * (2 * path.ingress + s % 2 + 1) : pick(0, 256);
+          if (queued == 1) first_beats.push_back(beats_of(length));
+          queue_packet(make_packet(path.ingress, path.hop, length));
+        end
+        wait_all_sent();
+        step(40);
+        batch.delete();
+        foreach (chosen[i]) batch.push_back(ring_read(TOP_HOP, path_status_address(paths[chosen[i]].ingress, s)));
+        ring_run(batch);
+        foreach (chosen[i])
+          expect_read(batch[i], {18'b0, 3'(paths[chosen[i]].egress), 1'b1, 5'(first_beats[i]), 5'(queued)},
+                      32'h0000_3fff);
+      end
+
+      // Release the packets, then the head is unknown and the count zero
+      load_credits(chosen, 7);
+      wait_outstanding(0);
+      partners_keep_credits();
+      step(20);
+      batch.delete();
+      foreach (chosen[i]) batch.push_back(ring_read(TOP_HOP, path_status_address(paths[chosen[i]].ingress, s)));
+      ring_run(batch);
+      foreach (chosen[i]) expect_read(batch[i], {18'b0, 3'(paths[chosen[i]].egress), 11'b0}, 32'h0000_3fff);
+      load_credits(chosen, 0);
+      foreach (chosen[i]) rx_credit[paths[chosen[i]].ingress][paths[chosen[i]].hop] = paths[chosen[i]].rx_credits;
+    endtask
+
     task test_every_slot();
       int all_slots[$];
       int all_adapters[$];
@@ -3171,6 +3241,11 @@ package ramie_tb_pkg;
         partners_keep_credits();
         foreach (paths[i]) rx_credit[paths[i].ingress][paths[i].hop] = paths[i].rx_credits;
       end
+      drain();
+
+      // Read the count mirror, head known and head beats with packets held
+      path_status_while_queued(2);
+      path_status_while_queued(5);
       drain();
 
       // Each drop counter of each side cleared by a write of zero
