@@ -695,12 +695,14 @@ Known limits
 Short packets
 -------------
 
-The registered partition boundaries put 7 cycles between a grant and its
-first beat at the crossbar input, and a path's next grant waits 9 cycles for
-the head message of the last one. Short packets therefore run below one beat
-per cycle, for packets that are wholly in the banks when granted.
+Release 1.1 grants a path, an ingress or an egress again as soon as its
+previous packet's last beat will have passed, for packets that are wholly in
+the banks when they are granted. A stream of ``n``-beat packets therefore
+takes one grant every ``max(2, n)`` cycles, whether it runs on one path, out
+of one ingress to several egresses or from several ingresses into one
+egress.
 
-.. list-table:: Rates in beats per cycle
+.. list-table:: Rates in beats per cycle, release 1.0 and release 1.1
    :header-rows: 1
 
    * - Stream
@@ -709,24 +711,30 @@ per cycle, for packets that are wholly in the banks when granted.
      - 2 beats
      - 5 beats
      - 17 beats
-   * - one path
+   * - one path, release 1.0
      - ``max(9, n)``
      - 0.111
      - 0.222
      - 0.556
      - 1.0
-   * - several paths into one egress or out of one ingress
+   * - several paths, release 1.0
      - ``max(8, n)``
      - 0.125
      - 0.25
      - 0.625
      - 1.0
+   * - every stream, release 1.1
+     - ``max(2, n)``
+     - 0.5
+     - 1.0
+     - 1.0
+     - 1.0
 
-A stream on one path keeps its link busy with packets of 9 beats or more
-(113 bytes and up), and a stream over several paths with 8 beats or more
-(97 bytes and up). A 5-beat stream on one path runs at 0.556 beats per
-cycle, below the 0.71 of the case that the Ramie-XSW design review, finding
-R3, called too slow. This limit is open.
+A 1-beat stream runs at half the link rate, because an ingress that has an
+offer takes no grant in the next cycle. A packet that is still being
+written when it is granted (cut-through) keeps its ingress and egress until
+its end notice, as in release 1.0. With lengths of 1 to 17 beats on every
+adapter the block carries about 7.5 beats per cycle.
 
 Open items
 ----------
