@@ -3253,8 +3253,8 @@ package ramie_tb_pkg;
       drain();
 
       // Read the count mirror, head known and head beats with packets held
-      path_status_while_queued(2);
-      path_status_while_queued(5);
+      // Every slot, since each path's status is read through a port of its own
+      for (int s = 0; s < PATH_SLOTS; s++) path_status_while_queued(s);
       drain();
 
       // Each drop counter of each side cleared by a write of zero
