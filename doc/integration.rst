@@ -34,9 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit a344b1d (release-02), in
-which both levels are signed off: the partition in signoff-pair-05 and the
-top in signoff-top-05.
+the layouts of the run ``make signoff`` at commit ce13338 (release-03, release
+1.1): the partition in signoff-pair-07 and the top in signoff-top-07. Release
+1.1 is not signed off. The rows marked open are its misses.
 
 .. list-table::
    :header-rows: 1
@@ -46,50 +46,55 @@ top in signoff-top-05.
      - Value
      - Run
    * - Die
-     - 341.9 x 513.3 um (175,501 um2), 1.50 times as tall as wide, against
-       a goal of 176,000 um2
-     - signoff-top-05
+     - 350.8 x 513.3 um (180,047 um2), 1.46 times as tall as wide, against
+       a goal of 176,000 um2 (open)
+     - signoff-top-07
    * - Each partition
-     - 215.1 x 123.1 um (26,488 um2), against a goal of 26,600 um2
-     - signoff-pair-05
+     - 219.9 x 123.1 um (27,073 um2), against a goal of 26,600 um2 (open)
+     - signoff-pair-07
    * - Spine
-     - 51.9% utilization at the floorplan, 58.1% after routing
-     - release-02 (floorplan and level report)
+     - 51.9% utilization at the floorplan, 57.9% after routing
+     - release-03 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +79.9 ps, hold +7.5 ps in all four placements
-     - release-02
+     - setup +46.9 ps, hold +7.2 ps in all four placements
+     - release-03
    * - Flat timing of both levels, shift
-     - setup +4154.4 ps, hold +7.5 ps
-     - release-02
+     - setup +4152.5 ps, hold -1.8 ps on two ring node flops of ``u_pair3``
+       (open)
+     - release-03
    * - Sign-off slack, func (shift)
-     - top setup +81.2 ps (+4140.9 ps), hold +7.2 ps (+7.2 ps); partition
-       setup +59.1 ps (+4099.6 ps), hold +9.2 ps (+9.2 ps)
-     - signoff-top-05, signoff-pair-05
+     - top setup +40.5 ps (+4139.2 ps), hold +7.1 ps (+7.1 ps); partition
+       setup +30.3 ps (+4045.4 ps), hold +9.2 ps (+9.2 ps)
+     - signoff-top-07, signoff-pair-07
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 485.2 ps slow and 293.6 ps fast, skew 49.3 ps slow and 30.8 ps
+     - mean 501.7 ps slow and 306.2 ps fast, skew 70.5 ps slow and 49.9 ps
        fast
-     - release-02 (level report)
+     - release-03 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 538.6 ps slow and 328.9 ps fast
-     - release-02 (level report)
-   * - Static drop at the top, from the bump points (limit 2%)
-     - 1.61% (11.3 mV), with each partition's power counted
-     - signoff-top-05
+     - mean 570.5 ps slow and 338.1 ps fast
+     - release-03 (level report)
+   * - Static drop at the top at the workload window's power, from the bump
+       points (limit 2%)
+     - 2.63% on VDD and 2.38% on VSS, at the partitions' M6 pins (open)
+     - signoff-top-07
    * - Static drop inside a partition (limit 1%)
-     - 0.28%
-     - signoff-pair-05
-   * - Workload power
-     - 156.23 mW for the whole block, 144.99 mW of it in macros; each
-       partition 22.13 mW, 17.5 mW of it in macros
-     - signoff-top-05, signoff-pair-05
+     - 0.86%
+     - signoff-pair-07
+   * - Workload power, over the 2,000-cycle window of the run ``workload``
+     - 213.4 mW for the block: 117.85 mW in standard cells (each partition
+       20.0 to 20.2 mW, the top 37.3 mW) and 95.59 mW in macros (each
+       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.3 mW for the
+       same window, with 27.9 mW of macro power a partition.
+     - release-03 (idle power), signoff-top-07
    * - Idle power, typical corner
-     - 9.7 mW in standard cells (8.55% of the workload's 113.7 mW) and
-       5.2 mW in macros
-     - release-02 (idle power)
+     - 9.82 mW in standard cells (8.33% of the workload's 117.85 mW) and
+       5.16 mW in macros
+     - release-03 (idle power)
    * - Sign-off
-     - SIGNOFF PASS at both levels: partition 28 checks, top 30 checks
-     - signoff-pair-05, signoff-top-05
+     - partition SIGNOFF OPEN (27 passed, die-area goal open); top SIGNOFF
+       FAIL (27 passed, drop failed, die-area goal open)
+     - signoff-pair-07, signoff-top-07
 
 Pins
 ====
@@ -112,7 +117,13 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-That document is written from the routed top of release-02. ``make
+Release 1.1 changes none of the block's pins. Inside it, each side of
+each partition gains three east ports (``S_enq_known``, ``S_enq_end`` and
+``S_enq_end_slot[2:0]``), which the top registers beside the partition, so
+the partition's abstract differs from release 1.0's. The bump pads moved
+(section Supply).
+
+That document is written from the routed top of release-03. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -260,11 +271,11 @@ Routing layers
      - M2 to M7
      - M4 to M7
      - M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um,
-       M8 and M9 mesh at 12.5 um
+       M8 and M9 mesh at 6.4 um
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of release-02), so you route
+(as in the hand-off written from the layout of release-03), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -354,7 +365,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-02) are in table Current layout
+latest insertion figures (run release-03) are in table Current layout
 figures.
 
 Resets
@@ -643,8 +654,8 @@ and it first checks both abstracts against their layouts (``make
 lef-check``): each abstract's size against the die, each pin's direction,
 use and shapes against the layout's pins, each pin shape on metal of its
 layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
-shape. The last hand-off was written from the signed-off layouts of
-release-02, and both abstracts passed that check.
+shape. The last hand-off was written from the layouts of release-03
+(release 1.1, not signed off), and both abstracts passed that check.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +750,8 @@ adapter the block carries about 7.5 beats per cycle.
 Open items
 ----------
 
-Release 1.0 (commit a344b1d, run release-02) is signed off at both levels
-with these items open.
+Release 1.0 (commit a344b1d, run release-02) is signed off at both levels.
+Release 1.1 (commit ce13338, run release-03) is not, with these items open.
 
 .. list-table::
    :header-rows: 1
@@ -748,11 +759,22 @@ with these items open.
 
    * - Item
      - State
+   * - Drop at the top
+     - 2.63% on VDD and 2.38% on VSS at the workload window's power, against
+       the top's 2% share, at the partitions' M6 pins. Release 1.0's
+       sign-off took its drop at a power averaged over the whole workload
+       run, and read 1.61%. Budget the grid from release-03's figure.
+   * - Die area
+     - Both levels are over their goals, the partition by 1.8% and the top
+       by 2.3%, because of release 1.1's logic. The outline above is the one
+       derived again at the 52% starting utilization.
+   * - Flat timing, shift mode
+     - Hold misses by 1.8 ps on two ring node flops of ``u_pair3``, where
+       the top's ``ring_clk`` arrives 64 ps ahead of ``clk``. The flops take
+       their scan input during shift, so these D pins capture nothing then.
    * - Abstract check
      - Sign-off's lef check serves only the kinds cells and analog on sky130
        and IHP, so it has not judged either abstract. The project's check
        (``make lef-check``) stands in and passes on both abstracts of
-       release-02: size, pins against the layout's pins and metal, and all
+       release-03: size, pins against the layout's pins and metal, and all
        metal under a pin or obstruction shape.
-   * - Short-packet rate
-     - As in section Short packets.

@@ -1793,19 +1793,22 @@ commit 1e5fbc5, and a change to it needs a new review. The document
 "Partition port budgets" gives every partition budget with its derivation
 and the revision, including those of the shift mode.
 
-Flat timing and sign-off were compared on the layouts of release-02, the
-run ``make signoff`` at commit a344b1d (ps, setup at the slow corner and
-hold at the fast one). They agree within 1.3 ps of setup and 0.3 ps of hold
-at the top, and within 4.1 ps and 0.2 ps at the partition.
+Flat timing and sign-off were compared on the layouts of release-03, the
+run ``make signoff`` at commit ce13338 (ps, setup at the slow corner and
+hold at the fast one). They agree within 6.4 ps of setup and 0.3 ps of hold
+at the top and within 6.6 ps and 0.3 ps at the partition in func mode. In
+shift mode flat timing misses hold by 1.8 ps on two ring node flops of
+``u_pair3``, where the top's ``ring_clk`` arrives 64 ps ahead of ``clk``,
+and this stands open.
 
 =============  ===========  =================  ===========  ==========================
 Mode, check    Flat, both   Top: sign-off      Partition:   Partition:
-               levels       (signoff-top-05)   flat alone   sign-off (signoff-pair-05)
+               levels       (signoff-top-07)   flat alone   sign-off (signoff-pair-07)
 =============  ===========  =================  ===========  ==========================
-func, setup    +79.9        +81.2              +63.2        +59.1
-func, hold     +7.5         +7.2               +9.4         +9.2
-shift, setup   +4154.4      +4140.9            +4094.1      +4099.6
-shift, hold    +7.5         +7.2               +9.4         +9.2
+func, setup    +46.9        +40.5              +30.9        +30.3
+func, hold     +7.2         +7.1               +9.5         +9.2
+shift, setup   +4152.5      +4139.2            +4039.0      +4045.4
+shift, hold    -1.8         +7.1               +9.5         +9.2
 =============  ===========  =================  ===========  ==========================
 
 RTL freeze
@@ -1821,7 +1824,7 @@ commit. The freeze is lifted once more for release 1.1, for one change
 whose reason is the design review's finding R3: the short-packet rates of
 section Connection timing, with the path lists, the whole-packet countdowns
 and the listing by the partition. The RTL is frozen again at the commit that
-lands that change, which section Release names. Outside it a change to rtl/ needs a reason from a sign-off or flow
+lands that change, which section Release names: ce13338. Outside it a change to rtl/ needs a reason from a sign-off or flow
 report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
@@ -1869,7 +1872,20 @@ commit with an empty build folder, gave SIGNOFF PASS at both levels and
 passed every project check, and both levels passed sign-off's release bars
 on the same layouts (runs signoff-pair-06 and signoff-top-06, at commit
 2b981f9, which adds only the recorded figures). The hand-off views were
-written from those layouts. Two items stay open: the short-packet rate of
-section Connection timing, and the abstract check, which sign-off
+written from those layouts. Two items stayed open: the short-packet rate of
+section Connection timing, which release 1.1 closes, and the abstract check, which sign-off
 cannot make for a block in this kit and which the project's own check
 (``make lef-check``) stands in for.
+
+Release 1.1 is commit ce13338: the RTL frozen again at that commit, with
+release 1.1's grant schedule for short packets (design review R3), the
+partition constraint set still as frozen at commit 1e5fbc5, and the top's
+supply mesh at 6.4 um on M8 and M9. Run release-03, ``make signoff`` from a
+clean checkout of that commit, built both levels and ran every check.
+Sign-off reads SIGNOFF OPEN for ``port_pair``, whose die-area goal is
+missed by 1.8%, and SIGNOFF FAIL for ``ramie_xsw``, whose static drop at
+the workload window's power is 2.63% against 2% and whose die-area goal is
+missed by 2.3%. Of the project's checks, flat timing misses shift-mode hold
+by 1.8 ps, and every other passes. Release 1.1 is therefore not signed off,
+and each miss stands in signoff/pending. The hand-off views, the pin order
+and the integration notes come from release-03's layouts.

@@ -53,3 +53,12 @@ release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,clean checkout on a new mach
 signoff-pair-06,port_pair,sign-off --release,2b981f9,59.1,,9.2,,0,25250.2,9750.2,49879,release-02's partition under sign-off's release bars (-j 6): SIGNOFF PASS with 29 checks, record among them
 signoff-top-06,ramie_xsw,sign-off --release,2b981f9,81.2,,7.2,,0,175501.4,12880.2,92565,release-02's top under sign-off's release bars (-j 8): SIGNOFF PASS with 31 checks, record among them
 ci-06,both,CI,61de7c9,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 548 s (bench 548 s; pair place 39 s; pair equivalence 46 s; pair constraints 121 s; pair early 208 s; top synth 241 s; top floorplan 79 s; top early 111 s)
+power-01,both,power,c275b25,,,,,,,,,workload power over the 2000-cycle window 113.67 mW cells and 95.59 mW macros on release-02's layouts (sign-off's 29.7 mW of cells averaged the whole 17641.8 ns run for want of a power window); idle 8.55%; drop partition 0.67% and top 2.25% VDD against 2%
+pair-timing-01,port_pair,timing analysis,c275b25,19.6,,,,,,,,route stage reads outputs 11 to 47 ps below sign-off: the router times the port budgets' reference register at its early clock arrival with pessimism credit; sign-off's timer at its late arrival
+pair-route-07,port_pair,detailed route,f83ed73,38.7,0.0,6.5,0,0,25712.1,10108.8,51712,trial of the release 1.1 RTL (short-packets-01)
+top-route-09,ramie_xsw,detailed route,cece74c,43.9,0.0,7.4,0,0,179603.4,14140.3,100389,trial of release 1.1 with the M8 and M9 mesh at 6.4 um; place +101.8 ps with the grant loop at +103.6 ps (short-packets-01)
+pair-route-08,port_pair,detailed route,ce13338,29.9,0.0,6.5,0,0,25814.8,10153.7,51744,release-03's partition (release 1.1)
+top-route-10,ramie_xsw,detailed route,ce13338,36.0,0.0,7.2,0,0,180046.9,13866.5,98780,release-03's top (350.8 x 513.3 um)
+signoff-pair-07,port_pair,sign-off,ce13338,30.3,,9.2,,0,25814.8,10153.7,51744,release-03: SIGNOFF OPEN with 27 passed; die-area goal open (27073 um2 against 26600); power at the workload window 47.80 mW; drop 0.86%; mutants 26/30 and 19/20
+signoff-top-07,ramie_xsw,sign-off,ce13338,40.5,,7.1,,0,180046.9,13866.5,98780,release-03 (run again after the kernel stopped the first for memory): SIGNOFF FAIL with 27 passed; drop 2.63% at the partitions' M6 pins against 2%; die-area goal open; 313.3 mW at the workload window; mutants 27/30 and 18/20
+release-03,both,make signoff,ce13338,46.9,,-1.8,,,,,,release 1.1 from a clean checkout: signoff FAIL (top sign-off stopped for memory and run again alone; flat timing shift hold -1.8 ps on u_pair3's ring node); idle power 8.33%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed

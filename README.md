@@ -10,117 +10,188 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/release-02-merged.png" width="300" alt="Routed top from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-03-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of the release run (release-02), drawn from
+The picture is the routed top of release 1.1 (run release-03), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
-**Status.** Release 1.0 is commit a344b1d, built and signed off by run
-release-02: `make signoff` from a clean checkout of that commit, with an
-empty build folder, gave SIGNOFF PASS at both levels (`port_pair` 28 checks,
-`ramie_xsw` 30 checks) and passed every project check, flat timing across
-both levels among them. Commit 2b981f9 adds the figures that sign-off wrote
-to runs/signoff.csv and nothing else. Under sign-off's release bars
-(`signoff run --release`, which also compares each run's figures with
-runs/signoff.csv) both levels passed at 2b981f9 on the same layouts:
-`port_pair` with 29 checks (signoff-pair-06) and `ramie_xsw` with 31
-(signoff-top-06). Later commits change no design, constraint or flow file:
-they add records, documents, the hand-off's abstract check (`make
-lef-check`) and its row in the pending list. Two items stay open beside the
-release, each with its row in signoff/pending: the short-packet rate, and
-sign-off's lef check, which cannot judge a block in this kit (below). Every
-figure below comes from release-02 unless a row names another run. The RTL
-was frozen at commit b6390ef and reopened only for the root clock gates
-(specification, RTL freeze).
+**Status.** Two releases stand.
+
+* Release 1.1 is commit ce13338, built by run release-03: `make signoff`
+  from a clean checkout of that commit, with an empty build folder. It lets
+  short packets run at the link rate (design review R3): a stream of `n`-beat
+  packets takes one grant every `max(2, n)` cycles, where release 1.0 took
+  `max(9, n)` on one path. Sign-off reads SIGNOFF OPEN for `port_pair`
+  (27 checks passed, its die-area goal open) and SIGNOFF FAIL for
+  `ramie_xsw` (27 passed): its static drop at the workload window's power
+  is 2.63% against the top's 2%, and its die-area goal is open. The new
+  logic takes both levels over their die-area goals (1.8% and 2.3%). Each
+  miss stands in signoff/pending with its figure and cause. Of the
+  project's checks, flat timing across both levels misses shift-mode hold
+  by 1.8 ps on two flops of `u_pair3`'s ring node, which also stands in
+  signoff/pending; the others pass. Release 1.1 is therefore not signed off.
+  Commit 7443283 adds the figures that sign-off wrote to
+  runs/signoff.csv. Sign-off's release bars (`signoff run --release`) were
+  not run, because they refuse any open item.
+* Release 1.0 is commit a344b1d, built and signed off by run release-02:
+  `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at
+  both levels and passed every project check, and both levels passed
+  sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
+  `make signoff` in a checkout of a344b1d rebuilds it.
+
+Every figure below comes from release-03 unless a row names another run.
+The RTL was frozen at commit b6390ef, reopened for the root clock gates
+(frozen again at 4d48e35) and for release 1.1's grant schedule, and is
+frozen again at ce13338 (specification, RTL freeze).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-02 (netlist-figures, sign-off bench) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-02 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-02 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +59.1 ps, top +81.2 ps (sign-off) | signoff-pair-05, signoff-top-05 |
-| Hold at SS and FF | met | partition +9.2 ps, top +7.2 ps (sign-off) | signoff-pair-05, signoff-top-05 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +79.9 ps, hold +7.5 ps; shift: setup +4154.4 ps, hold +7.5 ps | release-02 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 checks; ramie_xsw: SIGNOFF PASS, 30 checks | signoff-pair-05, signoff-top-05 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 38,508 and 59,266 synthesized cells at PATH_SLOTS = 8; both size checks pass (the top's at most 84,000) | signoff-pair-05, signoff-top-05 |
-| Die area | goals 26,600 and 176,000 um2 | partition 26,488 (215.1 x 123.1 um); top 175,501 (341.9 x 513.3 um, 1.50 times as tall as wide); both goals pass | signoff-pair-05, signoff-top-05 |
-| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-02 (floorplan geometry) |
-| Utilization after routing | | partition 62.0%, spine 58.1% (cells and macros) | release-02 (level report) |
-| SLVT share | at most 25% of cells | partition 2.8%, top 7.7%, whole die 4.4% | release-02 (level report) |
-| Clock over both levels' registers | | clk insertion 485.2 / 293.6 ps and skew 49.2 / 30.8 ps (slow / fast) | release-02 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-02 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.28%; top 1.61% with the partitions' power | signoff-pair-05, signoff-top-05 |
-| Workload power | | 156.23 mW for the whole block (144.99 mW in macros); 22.13 mW a partition | signoff-top-05, signoff-pair-05 |
-| Idle standard-cell power | at most 15% of the workload's | 8.55% (9.7 of 113.7 mW) | release-02 (idle power) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.0%; top 99.1% and 98.2% | signoff-pair-05, signoff-top-05 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 17 (93.3% and 85%) | signoff-pair-05, signoff-top-05 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-03 (netlist-figures, sign-off bench) |
+| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and on the routed partition netlists in sign-off on the RTL | release-03 (sign-off bench) |
+| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-03 (short_streams) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-03 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-03 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +30.3 ps, top +40.5 ps (sign-off) | signoff-pair-07, signoff-top-07 |
+| Hold at SS and FF | met | partition +9.2 ps, top +7.1 ps (sign-off) | signoff-pair-07, signoff-top-07 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +46.9 ps, hold +7.2 ps; shift: setup +4152.5 ps, hold **-1.8 ps** (open) | release-03 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF OPEN, 27 passed, goals open; ramie_xsw: SIGNOFF FAIL, 27 passed, ir failed, goals open | signoff-pair-07, signoff-top-07 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,088 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-07, signoff-top-07 |
+| Die area | goals 26,600 and 176,000 um2 | partition 27,073 (219.9 x 123.1 um); top 180,047 (350.8 x 513.3 um); **both goals missed** (open) | signoff-pair-07, signoff-top-07 |
+| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-03 (floorplan geometry) |
+| Utilization after routing | | partition 62.2%, spine 57.9% (cells and macros) | release-03 (level report) |
+| SLVT share | at most 25% of cells | partition 2.6%, top 6.4%, whole die 3.8% | release-03 (level report) |
+| Clock over both levels' registers | | clk insertion 501.7 / 306.2 ps and skew 70.5 / 49.9 ps (slow / fast) | release-03 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-03 |
+| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.86%; top **2.63% VDD, 2.38% VSS** at the partitions' M6 pins (open) | signoff-pair-07, signoff-top-07 |
+| Workload power, 2,000-cycle window of the run workload | | 117.85 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 20.0 to 20.2 + 14.5 mW, the top 37.3 + 37.4 mW | release-03 (idle power) |
+| Idle standard-cell power | at most 15% of the workload's | 8.33% (9.82 of 117.85 mW) | release-03 (idle power) |
+| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-07, signoff-top-07 |
+| Mutants | 26 of 30 and 14 of 20 | partition 26 and 19 (86.7% and 95%); top 27 and 18, one more proved equivalent (90% and 90%) | signoff-pair-07, signoff-top-07 |
 
-Flat timing and sign-off agree at both levels (ps, setup at SS and hold at
-FF, release-02):
+Sign-off's power check now counts the workload run's window
+(`[power] from_ns` and `to_ns` in each level's configuration). Release 1.0's
+sign-off figures (156.23 mW for the block, 22.13 mW a partition) averaged
+the whole run, reset and ring configuration included, during most of which
+the sections sleep; its drop figures (1.61% at the top) were taken at that
+power. Run power-01 found the cause. At the window's power the top's drop
+reads 2.63% at the partitions' M6 pins in release-03, over its 2% share:
+release 1.1 runs the M8 and M9 mesh at twice the density, which lowered the
+drop in the spine but not below M8, where the partitions are fed.
+Sign-off's own power figure for the block over the same window is 313.3 mW
+(47.8 mW a partition), because it counts 27.9 mW of macro power a partition
+where the macros' Liberty gives 14.5; that difference was not traced.
+
+Short packets, release 1.0 (a344b1d) against release 1.1 (ce13338), beats
+per cycle for streams of whole packets:
+
+| Stream | Cycles between grants | 1 beat | 2 beats | 5 beats | 17 beats |
+|---|---|---|---|---|---|
+| one path, 1.0 | `max(9, n)` | 0.111 | 0.222 | 0.556 | 1.0 |
+| several paths, 1.0 | `max(8, n)` | 0.125 | 0.25 | 0.625 | 1.0 |
+| every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
+
+Flat timing and sign-off at both levels (ps, setup at SS and hold at FF,
+release-03):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup | +79.9 | +81.2 | +63.2 | +59.1 |
-| func, hold | +7.5 | +7.2 | +9.4 | +9.2 |
-| shift, setup | +4154.4 | +4140.9 | +4094.1 | +4099.6 |
-| shift, hold | +7.5 | +7.2 | +9.4 | +9.2 |
+| func, setup | +46.9 | +40.5 | +30.9 | +30.3 |
+| func, hold | +7.2 | +7.1 | +9.5 | +9.2 |
+| shift, setup | +4152.5 | +4139.2 | +4039.0 | +4045.4 |
+| shift, hold | **-1.8** | +7.1 | +9.5 | +9.2 |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface specification and design review table (doc/).
+* Specification, interface specification and design review table (doc/),
+  with release 1.1's grant schedule and rows R15 to R17 from a fresh review
+  of the changed plan, each with its fix.
 * Protocol models of the credit messages and of the allocator pipeline, a
   packet-level reference model and an induction proof for one mutant
-  (model/, `make model`, `make model-proofs`).
-* The full RTL of both levels (rtl/), with PATH_SLOTS = 8, including the root
-  clock gates that stop each of the 13 clock sections after 64 idle cycles.
-  Idle standard-cell power is 8.55% of the workload's (27.98% before them).
-* The self-checking testbench (tb/), whose twelve runs pass on the RTL in both
-  simulators and on the routed netlists, and a four-state reset check.
-  Mutants: two more survivors are caught at the ports, one is proved
-  equivalent, and the arguments for the rest stand in runs/mutants-02.rst.
+  (model/, `make model`, `make model-proofs`), with the exception below.
+* The full RTL of both levels (rtl/), with PATH_SLOTS = 8: the root clock
+  gates that stop each of the 13 clock sections after 64 idle cycles, and
+  release 1.1's path lists of four beat counts, the partition's listing by
+  its enqueue and head messages, the end of writes from each bank write
+  (`S_enq_end`, `S_enq_end_slot`) and the whole-packet countdowns.
+* The self-checking testbench (tb/), whose twelve runs pass on the RTL in
+  both simulators and on the routed netlists, and a four-state reset check.
+  `short_streams` measures exactly `max(2, n)` cycles between grants for 1-
+  to 17-beat packets on one path, on eight paths, out of one ingress and
+  into one egress, with the weighted shares of three ingresses; `workload`
+  closes with uniform traffic of 1 to 17 beats (7.53 beats per cycle);
+  `one_credit` sends back-to-back 1-beat packets from several ingresses into
+  one egress on one credit a path with the link partner failing on any
+  overrun.
 * Constraints for the `func` and `shift` modes at both levels. The partition
-  constraint set was revised once from flat timing (flat-timing-04) and is
-  frozen at commit 1e5fbc5 (doc/budgets.rst).
-* Both levels from RTL to GDS and signed off in one `make signoff` from a
-  clean checkout (release-02): the partition, and the top at the outline of
-  52% with the partitions' layout merged.
-* Flat timing across both levels in all four placements and both modes, scan
-  shift through all 40 chains, the level report, the testbench figures on the
-  routed netlists and the idle power ratio, all passing in release-02.
-* The hand-off views (`make handoff`), written from release-02's signed-off
-  layouts, the adapter pin order (doc/pin_order.rst) and the integration
-  notes for the chip team that places the block
+  constraint set is still the one frozen at commit 1e5fbc5 (doc/budgets.rst):
+  release 1.1's new boundary signals fall in its existing east groups.
+* The block's workload power and the drop at it (run power-01): sign-off's
+  configuration now gives its power check the workload window, and `make
+  idle-power` and `make ir-drop` measure the same window from the project's
+  own activity.
+* The partition's stage timing against sign-off (run pair-timing-01): the
+  route stage reads outputs 11 to 47 ps lower than sign-off, because the
+  router times the port budgets' reference register with its early clock
+  arrival and pessimism credit, where sign-off's timer takes the late one.
+* Both levels from RTL to GDS in one `make signoff` from a clean checkout
+  (release-03), and every project check but shift-mode flat timing passing
+  in it: flat timing in func mode, scan shift through all 40 chains, the
+  level report, the testbench figures on the routed netlists and the idle
+  power ratio.
+* The hand-off views (`make handoff`) written from release-03's layouts, the
+  adapter pin order (doc/pin_order.rst) and the integration notes for the
+  chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
-  the project's abstract check (`make lef-check`), which passes on both
-  abstracts (see the open items for why it stands in for sign-off's).
-* CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  61de7c9 with an empty HOME and a bare environment in 548 s, with nothing
-  else running.
+  the project's abstract check (`make lef-check`).
+* CI (`.ci/run`, which calls `make ci`): see the run table (ci rows); the latest run is named there with its commit.
 
-Open:
+Open (each with its row in signoff/pending where it has one):
 
-* Short packets run at n/max(9,n) beats per cycle on one path, below the rate
-  that the design review's finding R3 called too slow (signoff/pending).
-* Mutant survivors at the top: a grant slot bit, a space return wake FIFO, the
-  parked grant and a reset of u_pair1's enqueue valid that shows only after a
-  reset shorter than the interface allows, each argued in runs/mutants-02.rst
-  but not proved. No run ever stores an entry in the allocator's enqueue, head,
-  end, release or grant wake FIFOs.
-* The rtl check of the top rests 16 of its 39,384 compare points (the path
-  state's discard counter) on 20,000 random cycles, not on a proof, as its
-  note in signoff-top-05 says.
+* Die area. Release 1.1's logic takes the partition to 27,073 um2 (goal
+  26,600) and the top to 180,047 um2 (goal 176,000) at the 52% starting
+  utilization. Sign-off's goals check is therefore open at both levels, and
+  its release bars cannot be run.
+* The top's static drop at the workload window's power is 2.63% (VDD) and
+  2.38% (VSS) against its 2% share, at the partitions' M6 pins
+  (`ramie_xsw:ir`). Release 1.1's denser M8 and M9 mesh lowered the drop in
+  the spine only. More M6 to M7 cuts and wider M7 straps over the
+  partitions are the next step. The partitions' own drop is 0.86%.
+* Flat timing in shift mode misses hold by 1.8 ps at the fast corner on two
+  D pins of `u_pair3`'s ring node (ring_clk to clk), where release 1.0 read
+  +7.5 ps. The top's ring_clk reaches that ring node 64 ps ahead of clk.
+  The flops take their scan input while scan_en is held at 1, so these pins
+  capture nothing in shift, but the check counts them. Balancing the two
+  clocks at each partition, or a shift-mode exception with its reason, is
+  the next step.
+* The allocator model with release 1.1's end of writes (model/allocator_pipeline.m
+  at 4bc72b9) does not finish within its 900 s budget (20 million states
+  at 1,088 s, still growing), so `make model` fails there. A reduction to a
+  2-entry write queue and waits of 1 to 2 cycles did not finish either. The
+  model of the draft without bank-write delays (0441e5c) passed in 6.8
+  million states.
+* Mutant survivors: the partition's check leaves 3, 22, 25 and 26 (and 105 in control logic), the top's 5, 8 and 11 (and 100 and 105), each with its outcome in runs/mutants-03.rst. Cases written for 25 and 8 fail on hand-made copies of those mutants but not on sign-off's, most likely because sign-off's mutant sits on one slot's or one path's port; commit 3254cab reads every slot's path status, which no sign-off run has judged yet.
+* Logic that no run reaches: the queue manager's parked grant and the
+  grant, enqueue, head, end notice, release and space return wake FIFOs
+  store no entry in any run (`make tb-cover`); the tx credit, egress credit
+  and sent-beat wake FIFOs do. Each is argued unreachable under the
+  interface's rules, not proved, so none was taken out.
+* The rtl check of the top rests 16 of its compare points (the path state's
+  discard counter) on 20,000 random cycles, not on a proof, as its note
+  says.
 * Sign-off's lef check cannot judge either abstract: it serves the kinds
   cells and analog on sky130 and IHP, and refuses a `port_pair:lef` or
-  `ramie_xsw:lef` row as no check of a block. The item stays open as a
-  tool row (signoff/pending, lef_abstracts), and scripts/lef_check.py
-  stands in: it passes on both abstracts of release-02 and fails on each of
-  eight broken copies of each.
+  `ramie_xsw:lef` row (tried again with signoff 1.6d). The item stays open
+  as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it passes on both abstracts of release-03 and fails on each of eight broken copies of each.
+* The partition's sign-off times its outputs against the port budgets'
+  reference register at its late clock arrival (pair-timing-01). Flat
+  timing across both levels checks the real paths and passes in func mode,
+  but the partition's own output figures may be optimistic by up to 47 ps.
 
 ## Running it
 
@@ -149,7 +220,9 @@ Other targets:
 | `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone; `make rebudget` proposes partition budgets from both (scripts/rebudget.py) |
 | `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
 | `make netlist-figures` | the workload and latency runs on the routed netlists beside the RTL |
-| `make idle-power` | idle against workload standard-cell power from testbench activity on the routed netlists |
+| `make idle-power` | idle against workload standard-cell power from testbench activity of each run's window on the routed netlists, by level and kind |
+| `make ir-drop` | static drop of each level at the workload window's power from the project's own activity (scripts/ir_drop.py) |
+| `make tb-cover` | the testbench with the wake FIFO and parked-grant cover compiled in |
 
 ## Tools
 
