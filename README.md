@@ -32,6 +32,9 @@ path state (cyan) between `u_pair1` and `u_pair2`.
   project's checks, flat timing across both levels misses shift-mode hold
   by 1.8 ps on two flops of `u_pair3`'s ring node, which also stands in
   signoff/pending; the others pass. Release 1.1 is therefore not signed off.
+  The top's sign-off run was stopped by the kernel for want of memory beside
+  a separate check and ran again alone in the same clone on the same
+  layouts (runs/release-03.rst).
   Commit 7443283 adds the figures that sign-off wrote to
   runs/signoff.csv. Sign-off's release bars (`signoff run --release`) were
   not run, because they refuse any open item.
@@ -41,7 +44,7 @@ path state (cyan) between `u_pair1` and `u_pair2`.
   sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
   `make signoff` in a checkout of a344b1d rebuilds it.
 
-Every figure below comes from release-03 unless a row names another run.
+Every figure below comes from release-03 (commit ce13338) unless a row names another run.
 The RTL was frozen at commit b6390ef, reopened for the root clock gates
 (frozen again at 4d48e35) and for release 1.1's grant schedule, and is
 frozen again at ce13338 (specification, RTL freeze).
