@@ -28,6 +28,12 @@ set stage groute_first
 source flow/common/timing_report.tcl
 report_shift_hold $stage
 
+# Keep each partition's ring_clk pin from coming early against its clk pin
+foreach partition [get_cells -hierarchical -filter "ref_name == port_pair" *] {
+  delay_partition_clock [get_full_name $partition] ring_clk clk $partition_ring_floor $partition_delay_buffer \
+    $partition_delay_limit
+}
+
 # Repair setup on the global routes
 global_route -start_incremental
 puts "groute: repairing setup"

@@ -148,3 +148,42 @@ proc report_partition_offsets {stage} {
   }
   close $handle
 }
+
+# Delay a partition's clock pin on the global routes until it comes no earlier than a floor against another pin
+# The feed chosen at the tree stage moved by up to 57 ps against its reference once routed (release-03), while the
+# global routes came within 5 ps of the extracted wires. Each buffer goes in front of the pin's feed buffer, and the
+# changed nets are routed again before the next reading.
+proc delay_partition_clock {partition clock reference floor buffer_cell limit} {
+  set block [ord::get_db_block]
+  set pin [get_pins $partition/$clock]
+  set added 0
+  while {1} {
+    estimate_parasitics -global_routing
+    set offset [expr {[clock_pin_arrival fast $pin] - [clock_pin_arrival fast [get_pins $partition/$reference]]}]
+    puts [format "groute: %s/%s %+.1f ps against %s at the fast corner, %d delay buffers" $partition $clock \
+      $offset $reference $added]
+    if {$offset >= $floor} {
+      break
+    }
+    if {$added == $limit} {
+      error [format "%s/%s stays %.1f ps below its floor of %+.1f ps after %d buffers" $partition $clock \
+        [expr {$floor - $offset}] $floor $added]
+    }
+
+    # Put one more buffer in front of the feed
+    foreach iterm [[[[$block findInst $partition] findITerm $clock] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [$iterm getInst]
+      }
+    }
+    lassign [$feed getLocation] x y
+    incr added
+    global_route -start_incremental
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$feed getName]/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name ${partition}_${clock}_delay$added -net_name ${partition}_${clock}_delay$added
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+  }
+}

@@ -23,6 +23,12 @@ set partition_clock_buffer BUFx12f_ASAP7_75t_L
 # top's trees above the pins. The ring tree reached u_pair0, the farthest from the ring_clk port, no earlier than
 # 34 ps after its clk pin.
 set partition_ring_offset 15
+# On the global routes each ring_clk pin must come no earlier than this after its clk pin. The route moved the
+# offset by 5 ps at most from there (release-03), and flat timing's shift hold from ring_clk into clk registers of
+# u_pair3 failed by 1.8 ps with the pin 38 ps early.
+set partition_ring_floor 0
+set partition_delay_buffer BUFx4f_ASAP7_75t_L
+set partition_delay_limit 8
 
 # Hold repair
 # The banks have a typical view only, so their inputs keep 10 ps more, put on their clock pins.
