@@ -1796,7 +1796,8 @@ package ramie_tb_pkg;
         for (int a = 0; a < ADAPTERS; a++) auto_on[a] = 1'b0;
         rx_credit[path.ingress][path.hop] = 1;
         hold = make_packet(path.ingress, path.hop, 256);
-        hold.gaps[4] = 2000;
+        // The pause covers sixteen credit writes to the top at about 370 cycles each, and the release ends it.
+        hold.gaps[4] = 8000;
         queue_packet(hold);
         while (hold.latency < 0 && cycle - start < 200) step(1);
         if (hold.latency < 0) fail($sformatf("%s: the holding packet was not granted", name_of[path.ingress]));
@@ -1858,8 +1859,8 @@ package ramie_tb_pkg;
         if (i == 1 || between > longest) longest = between;
       end
       rate = real'((headers.size() - 1) * beats) / real'(headers[headers.size() - 1] - headers[0]);
-      $display("[%0d] short_streams: %0d-beat packets, %s: %0.3f beats per cycle, %0d to %0d cycles apart over %0d headers (specified %0.3f, %0d cycles), every packet in %0d cycles or more ahead of its header",
-               cycle, beats, stream, rate, shortest, longest, headers.size(), real'(beats) / real'(interval), interval,
+      $display("[%0d] %s: %0d-beat packets, %s: %0.3f beats per cycle, %0d to %0d cycles apart over %0d headers (specified %0.3f, %0d cycles), every packet in %0d cycles or more ahead of its header",
+               cycle, test_name, beats, stream, rate, shortest, longest, headers.size(), real'(beats) / real'(interval), interval,
                lead);
       if (lead < WHOLE_LEAD)
         fail($sformatf("%0d-beat packets, %s: a packet's last beat came in only %0d cycles before its header left, so it may not have been whole when granted",
@@ -3135,6 +3136,8 @@ package ramie_tb_pkg;
       int chosen[$];
       ring_access batch[$];
       tb_packet held[$];
+      packet_fifo log = new();
+      string names;
       for (int s = 0; s < PATH_SLOTS; s++) all_slots.push_back(s);
 
       // First traffic after power-on
@@ -3292,6 +3295,26 @@ package ramie_tb_pkg;
         partners_keep_credits();
       end
       drain();
+
+      // Five-beat streams into pcie from every slot of up and of usb3, six packets queued on each slot
+      // Each slot's fifth packet is listed by a head message, and with the paths released together behind a blocker
+      // the grants into pcie alternate between the two ingresses, so each such packet is followed at once by a
+      // packet from the other side.
+      names = $sformatf("every slot of %s and %s -> %s", name_of[0], name_of[3], name_of[1]);
+      $display("[%0d] every_slot: 5-beat packets from %s, six queued on each slot", cycle, names);
+      paths.delete();
+      for (int s = 0; s < PATH_SLOTS; s++) begin
+        plan_path(0, slot_hop(s), 1, s, s, 0, 1, 6, 8);
+        plan_path(3, slot_hop(s), 1, 24 + s, s, 0, 1, 6, 8);
+      end
+      plan_path(2, slot_hop(0), 1, 16, 0);
+      configure_paths();
+      set_partner(1, 100, 1, 4);
+      chosen.delete();
+      for (int i = 0; i < 2 * PATH_SLOTS; i++) chosen.push_back(i);
+      measure_streams(chosen, 64, 6, 0, log, 2 * PATH_SLOTS);
+      check_stream(names, log, -1, 1, 5, 5);
+      partners_keep_credits();
 
       // Every reverse map entry of one partition written, then read back among slot status reads
       $display("[%0d] every_slot: every reverse map entry of %s and %s written and read back", cycle, name_of[0],
