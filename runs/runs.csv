@@ -63,3 +63,4 @@ signoff-pair-07,port_pair,sign-off,ce13338,30.3,,9.2,,0,25814.8,10153.7,51744,re
 signoff-top-07,ramie_xsw,sign-off,ce13338,40.5,,7.1,,0,180046.9,13866.5,98780,release-03 (run again after the kernel stopped the first for memory): SIGNOFF FAIL with 27 passed; drop 2.63% at the partitions' M6 pins against 2%; die-area goal open; 313.3 mW at the workload window; mutants 27/30 and 18/20
 release-03,both,make signoff,ce13338,46.9,,-1.8,,,,,,release 1.1 from a clean checkout: signoff FAIL (top sign-off stopped for memory and run again alone; flat timing shift hold -1.8 ps on u_pair3's ring node); idle power 8.33%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed
 ci-07,both,CI,8eb8ed7,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 732 s (bench 731 s, pair place 20 s, pair equivalence 26 s, pair constraints 62 s, pair early 120 s, top synth 138 s, top floorplan 46 s, top early 66 s)
+top-route-11,ramie_xsw,detailed route,d1dfa28,51.2,0.0,8.1,0,0,180046.9,14004.5,99542,trial of the partition feed bundle and the ring_clk floor on release-03's partition views: sign-off drop 1.64% VDD and 1.57% VSS (was 2.63% and 2.38%); flat shift hold +8.1 ps (was -1.8)

@@ -37,10 +37,14 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0}
-# Each partition draws about 50 mA through its M6 pins. With the M8 and M9 mesh at 12.5 um the drop at those pins
+# Each partition draws about 70 mA through its M6 pins. With the M8 and M9 mesh at 12.5 um the drop at those pins
 # reached 2.25% at the workload's power (power-01), so the mesh runs at 6.4 um, the least pitch of these straps, and
 # every pad has crossings under it. M7 straps at 5.4 um over the partitions broke the V6 cut spacing.
-set partition_m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0}
+# Sign-off's drop solver feeds each partition pin shape at its middle, where release-03's nearest strap stood 2.9 um
+# away on the 0.288 um M6 shape and the drop reached 2.63%. So three VSS and VDD pairs stand side by side across
+# the partitions' middle, and the 10.8 um pattern runs through the middle pair.
+set partition_m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8}
+set partition_m7_bundle_pitch 1.728
 # The core grid's M5 and M6 straps stop short of each partition, so that wires reach its east pins
 set partition_grid_halo 1.08
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 6.0}
