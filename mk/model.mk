@@ -34,9 +34,11 @@ model-reference:
 	@echo "model: running the reference model cases"
 	python3 model/test_ramie_model.py
 
-# Prove that a drawn mutant cannot reach an output
+# Prove that a drawn mutant cannot reach an output, or that logic which no run reaches stays unreached
 # Each proof has a broken variant with a change that does reach one, and that variant must fail with a trace.
-MODEL_PROOFS = packet_beats
+# The space return proof assumes two guarantees of the top that the interface does not state at the ports
+# (model/space_return_check.sv), so it does not prove the wake FIFO unreachable on its own.
+MODEL_PROOFS = packet_beats space_return
 
 .PHONY: $(MODEL_PROOFS:%=model-proof-%)
 
