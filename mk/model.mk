@@ -2,13 +2,12 @@
 
 MODEL_BUILD ?= build/model
 MODEL_NAMES = credit_messages allocator_pipeline
-MODEL_THREADS ?= 2
-# The allocator model with its sleep state took 626 s on one thread
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 900
 
-.PHONY: model model-murphi model-reference model-proofs $(MODEL_NAMES:%=model-%)
+.PHONY: model model-murphi model-faults model-reference model-proofs $(MODEL_NAMES:%=model-%)
 
-model: model-murphi model-reference model-proofs
+model: model-murphi model-faults model-reference model-proofs
 
 model-murphi: $(MODEL_NAMES:%=model-%)
 
@@ -29,6 +28,27 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
 	  echo "model: $* FAILED (exit $$status, log $(MODEL_BUILD)/$*.log)"; exit 1; \
 	fi
 	@echo "model: $* passed, $$(grep -E '[0-9]+ states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+# Check that the allocator model catches each fault in model/faults
+# A fault is a patch of the model, and its verifier must stop on an error with a trace.
+MODEL_FAULTS = whole_head accepted_refund
+
+.PHONY: $(MODEL_FAULTS:%=model-fault-%)
+
+model-faults: $(MODEL_FAULTS:%=model-fault-%)
+
+$(MODEL_FAULTS:%=model-fault-%): model-fault-%: model/faults/%.patch model/allocator_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model: checking the allocator model with fault $*"
+	@patch -s -r - -o - model/allocator_pipeline.m < $< > $(MODEL_BUILD)/fault_$*.m
+	@rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/fault_$*.c $(MODEL_BUILD)/fault_$*.m
+	@cc -O2 -mcx16 -o $(MODEL_BUILD)/fault_$*.verifier $(MODEL_BUILD)/fault_$*.c -lpthread
+	@timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/fault_$*.verifier > $(MODEL_BUILD)/fault_$*.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'error trace for the error' $(MODEL_BUILD)/fault_$*.log; then \
+	  tail -n 20 $(MODEL_BUILD)/fault_$*.log; \
+	  echo "model: fault $* was not caught (exit $$status, log $(MODEL_BUILD)/fault_$*.log)"; exit 1; \
+	fi
+	@echo "model: fault $* caught, $$(grep -A2 'error trace for the error' $(MODEL_BUILD)/fault_$*.log | sed -n 3p | sed 's/^[[:space:]]*//'), $$(grep -c '^Rule' $(MODEL_BUILD)/fault_$*.log) steps"
 
 model-reference:
 	@echo "model: running the reference model cases"

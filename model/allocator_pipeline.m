@@ -1,5 +1,10 @@
 -- Allocator pipeline, cycle by cycle
 
+-- Packets of 1 and MAX_BEATS beats stand for the design's 1 to 17, and EGRESS_BEATS holds three
+-- reservations. The write queue holds 2 beats and its head waits 1 or 2 cycles for a bank, where the
+-- RTL has 8 entries and a header can wait about 16 cycles. These still let an end fall behind a later
+-- enqueue message, two ends enter the end FIFO in one cycle and a granted packet wait for its bank
+-- writes. The end FIFO is one deeper than the write queue, the bound the specification derives.
 const
   INGRESSES: 2;
   EGRESSES: 2;
@@ -15,9 +20,9 @@ const
   GRANT_TO_BEAT: 7;
   WHOLE_LEAD: 4;
   SEQS: 2;
-  WRITE_QUEUE: 3;
-  WRITE_WAIT: 3;
-  END_FIFO: 4;
+  WRITE_QUEUE: 2;
+  WRITE_WAIT: 2;
+  END_FIFO: WRITE_QUEUE + 1;
 
 type
   config_t: enum { DEEP_LIST, SHARED_PORTS };
@@ -370,6 +375,24 @@ begin
   return count_mirror[p] > unbanked_packets[p];
 end;
 
+-- Two ingresses that may both send packets to the egress
+function egress_contended(e: egress_t): boolean;
+begin
+  return exists p: path_t do exists q: path_t do
+           path_egress(p) = e & path_egress(q) = e & path_ingress(p) != path_ingress(q)
+           & path_queue_packets(p) > 0 & path_queue_packets(q) > 0
+         end end;
+end;
+
+-- Two egresses that may both take packets from the ingress
+function ingress_contended(i: ingress_t): boolean;
+begin
+  return exists p: path_t do exists q: path_t do
+           path_ingress(p) = i & path_ingress(q) = i & path_egress(p) != path_egress(q)
+           & path_queue_packets(p) > 0 & path_queue_packets(q) > 0
+         end end;
+end;
+
 function max_weight(p: path_t): 1..255;
 begin
   if path_weight(p) = 0 then return 1; endif;
@@ -585,6 +608,7 @@ var
   b: beats_t;
   readable: beats_t;
   found: boolean;
+  shift: seq_t;
 begin
   write_choice[0] := write0;
   write_choice[1] := write1;
@@ -1080,6 +1104,7 @@ begin
           clear_reader(reader[i]);
         else
           reader[i].next := reader[i].next + 1;
+          undefine reader[i].seq;
         endif;
       endif;
     endif;
@@ -1277,6 +1302,16 @@ begin
         wrr_pointer[e] := (i + 1) % INGRESSES;
         wrr_used[e] := 0;
       endif;
+
+      -- reset pointers that choose among one candidate
+      -- With packets on one side only the pointer never changes a choice, so it is held at reset.
+      if !egress_contended(e) then
+        wrr_pointer[e] := 0;
+        wrr_used[e] := 0;
+      endif;
+      if !ingress_contended(i) then
+        accept_pointer[i] := 0;
+      endif;
     endif;
   end;
 
@@ -1303,6 +1338,35 @@ begin
       endif;
       commit_seq[q] := 0;
       egress_seq[q] := 0;
+    endif;
+  end;
+
+  -- renumber each path so that its next packet at the egress has sequence number 0
+  -- Only equal numbers and successors are compared, so a state and its renumbered copy behave alike.
+  for q: path_t do
+    shift := egress_seq[q];
+    if shift != 0 then
+      egress_seq[q] := 0;
+      commit_seq[q] := (commit_seq[q] + SEQS - shift) % SEQS;
+      for k: 0..QUEUE_PACKETS-1 do
+        if k < slot_queue[q].count then
+          slot_queue[q].entry[k].seq := (slot_queue[q].entry[k].seq + SEQS - shift) % SEQS;
+        endif;
+      end;
+      for i: ingress_t do
+        if reader[i].busy & reader[i].path = q & reader[i].next = 0 then
+          reader[i].seq := (reader[i].seq + SEQS - shift) % SEQS;
+        endif;
+        if bank_out[i].valid & bank_out[i].path = q & bank_out[i].index = 0 then
+          bank_out[i].seq := (bank_out[i].seq + SEQS - shift) % SEQS;
+        endif;
+        if xbi[i].valid & xbi[i].path = q & xbi[i].index = 0 then
+          xbi[i].seq := (xbi[i].seq + SEQS - shift) % SEQS;
+        endif;
+        if crossbar_in[i].valid & crossbar_in[i].path = q & crossbar_in[i].index = 0 then
+          crossbar_in[i].seq := (crossbar_in[i].seq + SEQS - shift) % SEQS;
+        endif;
+      end;
     endif;
   end;
 

@@ -64,3 +64,4 @@ signoff-top-07,ramie_xsw,sign-off,ce13338,40.5,,7.1,,0,180046.9,13866.5,98780,re
 release-03,both,make signoff,ce13338,46.9,,-1.8,,,,,,release 1.1 from a clean checkout: signoff FAIL (top sign-off stopped for memory and run again alone; flat timing shift hold -1.8 ps on u_pair3's ring node); idle power 8.33%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed
 ci-07,both,CI,8eb8ed7,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 732 s (bench 731 s, pair place 20 s, pair equivalence 26 s, pair constraints 62 s, pair early 120 s, top synth 138 s, top floorplan 46 s, top early 66 s)
 top-route-11,ramie_xsw,detailed route,d1dfa28,51.2,0.0,8.1,0,0,180046.9,14004.5,99542,trial of the partition feed bundle and the ring_clk floor on release-03's partition views: sign-off drop 1.64% VDD and 1.57% VSS (was 2.63% and 2.38%); flat shift hold +8.1 ps (was -1.8)
+model-01,model,make model,df41a18 + reduced allocator model,,,,,,,,,"allocator pipeline model on 4 threads: no error in 7,974,992 states, 27,061,347 rules fired, 422 s; write queue of 2 with waits of 1 to 2 cycles, per-path renumbering and single-candidate pointers held at reset; faults whole_head and accepted_refund caught"

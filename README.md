@@ -116,7 +116,10 @@ Closed:
   of the changed plan, each with its fix.
 * Protocol models of the credit messages and of the allocator pipeline, a
   packet-level reference model and an induction proof for one mutant
-  (model/, `make model`, `make model-proofs`), with the exception below.
+  (model/, `make model`, `make model-proofs`). The allocator model with
+  release 1.1's end of writes explores 7,974,992 states without an error in
+  422 s on 4 threads, and catches each of its fault patches (run model-01).
+  The document Allocator pipeline model gives its sizes and limits.
 * The full RTL of both levels (rtl/), with PATH_SLOTS = 8: the root clock
   gates that stop each of the 13 clock sections after 64 idle cycles, and
   release 1.1's path lists of four beat counts, the partition's listing by
@@ -173,12 +176,6 @@ Open (each with its row in signoff/pending where it has one):
   capture nothing in shift, but the check counts them. Balancing the two
   clocks at each partition, or a shift-mode exception with its reason, is
   the next step.
-* The allocator model with release 1.1's end of writes (model/allocator_pipeline.m
-  at 4bc72b9) does not finish within its 900 s budget (20 million states
-  at 1,088 s, still growing), so `make model` fails there. A reduction to a
-  2-entry write queue and waits of 1 to 2 cycles did not finish either. The
-  model of the draft without bank-write delays (0441e5c) passed in 6.8
-  million states.
 * Mutant survivors: the partition's check leaves 3, 22, 25 and 26 (and 105 in control logic), the top's 5, 8 and 11 (and 100 and 105), each with its outcome in runs/mutants-03.rst. Cases written for 25 and 8 fail on hand-made copies of those mutants but not on sign-off's, most likely because sign-off's mutant sits on one slot's or one path's port; commit 3254cab reads every slot's path status, which no sign-off run has judged yet.
 * Logic that no run reaches: the queue manager's parked grant and the
   grant, enqueue, head, end notice, release and space return wake FIFOs
@@ -219,7 +216,7 @@ Other targets:
 | `make pin-order` | the adapter pin order of the routed top for its neighbours (doc/pin_order.rst) |
 | `make tb-runs` | every testbench run, as sign-off runs them |
 | `make xcheck` | four-state reset check |
-| `make model` | protocol models and reference model cases (needs the Debian package rumur) |
+| `make model` | protocol models, their fault checks and reference model cases (needs the Debian package rumur) |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in the simulator (scripts/scan_shift.py) |
 | `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone; `make rebudget` proposes partition budgets from both (scripts/rebudget.py) |
 | `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
@@ -248,5 +245,5 @@ gives their versions and which of them runs each step.
 | mk/, tools/ | make rules; tools/ holds all that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | scripts/ | the project's own checks of the routed design |
-| doc/ | specification, interface, design review, budgets, flow guide and integration notes |
+| doc/ | specification, interface, design review, budgets, flow guide, allocator model guide and integration notes |
 | runs/ | run table and records |
