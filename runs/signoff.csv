@@ -32,16 +32,16 @@ ramie_xsw,bench_mixed_end_ns,20464.2
 ramie_xsw,bench_mixed_start_ns,18112.2
 ramie_xsw,bench_workload_end_ns,17256
 ramie_xsw,bench_workload_start_ns,14904
-ramie_xsw,cell_area_um2,13866.5
+ramie_xsw,cell_area_um2,14004.5
 ramie_xsw,core_area_um2,180047
 ramie_xsw,die_area_um2,180047
 ramie_xsw,excepted_endpoints,178
 ramie_xsw,exceptions,10
-ramie_xsw,hold_slack_ns,0.00705
+ramie_xsw,hold_slack_ns,0.00757
 ramie_xsw,max_delays_ns,1.176
 ramie_xsw,period_ns,1.176
-ramie_xsw,power_mw,313.307
-ramie_xsw,setup_slack_ns,0.040497
+ramie_xsw,power_mw,313.253
+ramie_xsw,setup_slack_ns,0.05847
 ramie_xsw,synth_cells,67088
 ramie_xsw,timed_endpoints,65234
-ramie_xsw,wire_length_um,1.12153e+06
+ramie_xsw,wire_length_um,1.12044e+06
