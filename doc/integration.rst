@@ -34,9 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit ce13338 (release-03, release
-1.1): the partition in signoff-pair-07 and the top in signoff-top-07. Release
-1.1 is not signed off. The rows marked open are its misses.
+the layouts of the run ``make signoff`` at commit 0686cfd (release-04, release
+1.1): the partition in signoff-pair-08 and the top in signoff-top-08. Release
+1.1 is not signed off, because both die-area goals are missed.
 
 .. list-table::
    :header-rows: 1
@@ -48,53 +48,53 @@ the layouts of the run ``make signoff`` at commit ce13338 (release-03, release
    * - Die
      - 350.8 x 513.3 um (180,047 um2), 1.46 times as tall as wide, against
        a goal of 176,000 um2 (open)
-     - signoff-top-07
+     - signoff-top-08
    * - Each partition
      - 219.9 x 123.1 um (27,073 um2), against a goal of 26,600 um2 (open)
-     - signoff-pair-07
+     - signoff-pair-08
    * - Spine
-     - 51.9% utilization at the floorplan, 57.9% after routing
-     - release-03 (floorplan and level report)
+     - 51.9% utilization at the floorplan, 58.1% after routing
+     - release-04 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +46.9 ps, hold +7.2 ps in all four placements
-     - release-03
+     - setup +46.9 ps, hold +8.1 ps in all four placements
+     - release-04
    * - Flat timing of both levels, shift
-     - setup +4152.5 ps, hold -1.8 ps on two ring node flops of ``u_pair3``
-       (open)
-     - release-03
+     - setup +4167.6 ps, hold +8.1 ps
+     - release-04
    * - Sign-off slack, func (shift)
-     - top setup +40.5 ps (+4139.2 ps), hold +7.1 ps (+7.1 ps); partition
+     - top setup +58.5 ps (+4159.0 ps), hold +7.6 ps (+7.6 ps); partition
        setup +30.3 ps (+4045.4 ps), hold +9.2 ps (+9.2 ps)
-     - signoff-top-07, signoff-pair-07
+     - signoff-top-08, signoff-pair-08
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 501.7 ps slow and 306.2 ps fast, skew 70.5 ps slow and 49.9 ps
+     - mean 508.2 ps slow and 306.1 ps fast, skew 74.8 ps slow and 39.7 ps
        fast
-     - release-03 (level report)
+     - release-04 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 570.5 ps slow and 338.1 ps fast
-     - release-03 (level report)
+     - mean 571.8 ps slow and 351.5 ps fast
+     - release-04 (level report)
    * - Static drop at the top at the workload window's power, from the bump
        points (limit 2%)
-     - 2.63% on VDD and 2.38% on VSS, at the partitions' M6 pins (open)
-     - signoff-top-07
+     - 1.64% on VDD and 1.57% on VSS, worst at the partitions' feed
+     - signoff-top-08
    * - Static drop inside a partition (limit 1%)
      - 0.86%
-     - signoff-pair-07
+     - signoff-pair-08
    * - Workload power, over the 2,000-cycle window of the run ``workload``
-     - 213.4 mW for the block: 117.85 mW in standard cells (each partition
-       20.0 to 20.2 mW, the top 37.3 mW) and 95.59 mW in macros (each
-       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.3 mW for the
-       same window, with 27.9 mW of macro power a partition.
-     - release-03 (idle power), signoff-top-07
+     - 213.4 mW for the block: 117.77 mW in standard cells (each partition
+       20.0 to 20.2 mW, the top 37.2 mW) and 95.59 mW in macros (each
+       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.25 mW for the
+       same window, because it adds the specification's macro power (3.0 mW
+       a bank, 0.6 mW a table) to each macro's Liberty power.
+     - release-04 (idle power), signoff-top-08
    * - Idle power, typical corner
-     - 9.82 mW in standard cells (8.33% of the workload's 117.85 mW) and
+     - 9.72 mW in standard cells (8.25% of the workload's 117.77 mW) and
        5.16 mW in macros
-     - release-03 (idle power)
+     - release-04 (idle power)
    * - Sign-off
-     - partition SIGNOFF OPEN (27 passed, die-area goal open); top SIGNOFF
-       FAIL (27 passed, drop failed, die-area goal open)
-     - signoff-pair-07, signoff-top-07
+     - SIGNOFF OPEN at both levels (partition 27 passed, top 28 passed), on
+       the die-area goals only
+     - signoff-pair-08, signoff-top-08
 
 Pins
 ====
@@ -123,7 +123,7 @@ each partition gains three east ports (``S_enq_known``, ``S_enq_end`` and
 the partition's abstract differs from release 1.0's. The bump pads moved
 (section Supply).
 
-That document is written from the routed top of release-03. ``make
+That document is written from the routed top of release-04. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -275,7 +275,7 @@ Routing layers
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of release-03), so you route
+(as in the hand-off written from the layout of release-04), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -285,6 +285,14 @@ There is one supply (VDD, VSS). Each partition brings its supply on its M6
 straps. The top joins them through M7 straps at a 10.8 um pitch over each
 partition to an M8 and M9 mesh over the whole die, and it feeds its own
 cells from M1 and M2 rails through M5, M6 and M7 straps.
+
+Over each partition, three VSS and VDD strap pairs stand side by side
+across the partition's middle (straps 0.43, 1.30 and 2.16 um from its centre
+line on each rail), and the 10.8 um pattern runs through the middle pair.
+Sign-off's drop solver feeds each of the partition's M6 pin shapes at the
+middle of the pin's outline. With release-03's straps, whose nearest stood
+2.9 um from that point, the drop reached 2.63%. If you lay out the top
+again, keep a via on each pin shape close to that line.
 
 .. list-table:: Supply mesh
    :header-rows: 1
@@ -365,7 +373,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-03) are in table Current layout
+latest insertion figures (run release-04) are in table Current layout
 figures.
 
 Resets
@@ -654,7 +662,7 @@ and it first checks both abstracts against their layouts (``make
 lef-check``): each abstract's size against the die, each pin's direction,
 use and shapes against the layout's pins, each pin shape on metal of its
 layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
-shape. The last hand-off was written from the layouts of release-03
+shape. The last hand-off was written from the layouts of release-04
 (release 1.1, not signed off), and both abstracts passed that check.
 
 .. list-table::
@@ -751,7 +759,7 @@ Open items
 ----------
 
 Release 1.0 (commit a344b1d, run release-02) is signed off at both levels.
-Release 1.1 (commit ce13338, run release-03) is not, with these items open.
+Release 1.1 (commit 0686cfd, run release-04) is not, with these items open.
 
 .. list-table::
    :header-rows: 1
@@ -759,22 +767,13 @@ Release 1.1 (commit ce13338, run release-03) is not, with these items open.
 
    * - Item
      - State
-   * - Drop at the top
-     - 2.63% on VDD and 2.38% on VSS at the workload window's power, against
-       the top's 2% share, at the partitions' M6 pins. Release 1.0's
-       sign-off took its drop at a power averaged over the whole workload
-       run, and read 1.61%. Budget the grid from release-03's figure.
    * - Die area
      - Both levels are over their goals, the partition by 1.8% and the top
        by 2.3%, because of release 1.1's logic. The outline above is the one
        derived again at the 52% starting utilization.
-   * - Flat timing, shift mode
-     - Hold misses by 1.8 ps on two ring node flops of ``u_pair3``, where
-       the top's ``ring_clk`` arrives 64 ps ahead of ``clk``. The flops take
-       their scan input during shift, so these D pins capture nothing then.
    * - Abstract check
      - Sign-off's lef check serves only the kinds cells and analog on sky130
        and IHP, so it has not judged either abstract. The project's check
        (``make lef-check``) stands in and passes on both abstracts of
-       release-03: size, pins against the layout's pins and metal, and all
+       release-04: size, pins against the layout's pins and metal, and all
        metal under a pin or obstruction shape.

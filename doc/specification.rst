@@ -1793,22 +1793,23 @@ commit 1e5fbc5, and a change to it needs a new review. The document
 "Partition port budgets" gives every partition budget with its derivation
 and the revision, including those of the shift mode.
 
-Flat timing and sign-off were compared on the layouts of release-03, the
-run ``make signoff`` at commit ce13338 (ps, setup at the slow corner and
-hold at the fast one). They agree within 6.4 ps of setup and 0.3 ps of hold
-at the top and within 6.6 ps and 0.3 ps at the partition in func mode. In
-shift mode flat timing misses hold by 1.8 ps on two ring node flops of
-``u_pair3``, where the top's ``ring_clk`` arrives 64 ps ahead of ``clk``,
-and this stands open.
+Flat timing and sign-off were compared on the layouts of release-04, the
+run ``make signoff`` at commit 0686cfd (ps, setup at the slow corner and
+hold at the fast one). They agree within 11.6 ps of setup and 0.5 ps of
+hold at the top and within 6.4 ps and 0.3 ps at the partition. In shift
+mode the tester drives ``clk`` and ``ring_clk`` in phase, so each
+partition's ``ring_clk`` pin must not come before its ``clk`` pin by more
+than the ring node's hold allows. The top's global route stage delays any
+``ring_clk`` pin that comes earlier than its ``clk`` pin.
 
 =============  ===========  =================  ===========  ==========================
 Mode, check    Flat, both   Top: sign-off      Partition:   Partition:
-               levels       (signoff-top-07)   flat alone   sign-off (signoff-pair-07)
+               levels       (signoff-top-08)   flat alone   sign-off (signoff-pair-08)
 =============  ===========  =================  ===========  ==========================
-func, setup    +46.9        +40.5              +30.9        +30.3
-func, hold     +7.2         +7.1               +9.5         +9.2
-shift, setup   +4152.5      +4139.2            +4039.0      +4045.4
-shift, hold    -1.8         +7.1               +9.5         +9.2
+func, setup    +46.9        +58.5              +30.9        +30.3
+func, hold     +8.1         +7.6               +9.5         +9.2
+shift, setup   +4167.6      +4159.0            +4039.0      +4045.4
+shift, hold    +8.1         +7.6               +9.5         +9.2
 =============  ===========  =================  ===========  ==========================
 
 RTL freeze
@@ -1877,15 +1878,17 @@ section Connection timing, which release 1.1 closes, and the abstract check, whi
 cannot make for a block in this kit and which the project's own check
 (``make lef-check``) stands in for.
 
-Release 1.1 is commit ce13338: the RTL frozen again at that commit, with
-release 1.1's grant schedule for short packets (design review R3), the
-partition constraint set still as frozen at commit 1e5fbc5, and the top's
-supply mesh at 6.4 um on M8 and M9. Run release-03, ``make signoff`` from a
-clean checkout of that commit, built both levels and ran every check.
-Sign-off reads SIGNOFF OPEN for ``port_pair``, whose die-area goal is
-missed by 1.8%, and SIGNOFF FAIL for ``ramie_xsw``, whose static drop at
-the workload window's power is 2.63% against 2% and whose die-area goal is
-missed by 2.3%. Of the project's checks, flat timing misses shift-mode hold
-by 1.8 ps, and every other passes. Release 1.1 is therefore not signed off,
-and each miss stands in signoff/pending. The hand-off views, the pin order
-and the integration notes come from release-03's layouts.
+Release 1.1 is commit 0686cfd: the RTL frozen again at commit ce13338,
+with release 1.1's grant schedule for short packets (design review R3), the
+partition constraint set still as frozen at commit 1e5fbc5, the top's supply
+mesh at 6.4 um on M8 and M9 with three strap pairs across each partition's
+middle, and the top's ``ring_clk`` pins delayed at the global route where
+they come before ``clk``. Run release-04, ``make signoff`` from a clean
+checkout of that commit, built both levels and passed every step. Sign-off
+reads SIGNOFF OPEN at both levels with one item open: the die-area goals,
+missed by 1.8% (``port_pair``) and 2.3% (``ramie_xsw``), which stand in
+signoff/pending. Release 1.1 is therefore not signed off, and sign-off's
+release bars were not run. The hand-off views, the pin order and the
+integration notes come from release-04's layouts. Release-03, at commit
+ce13338 with the earlier top grid, failed the top's drop (2.63%) and flat
+timing's shift hold (-1.8 ps).

@@ -9,7 +9,7 @@ top-place-05,ramie_xsw,detailed placement,533bed2,-35.7,-422.6,-18.8,0.0995,,189
 top-place-06,ramie_xsw,detailed placement,9009de1,105.4,0.0,-10.3,0.0988,,186277.8,12031.7,76580,PATH_SLOTS = 8 with partition views from the rebuilt partition; every setup end met; allocator and path state at mid-height
 pair-cts-01,port_pair,clock tree,8c1176b,14.5,0.0,4.7,,,25082.3,9766.9,50455,port buffers and clock trees with the memories on the register tree behind their own buffers; hold repaired in the functional and shift modes; register spread 37.4 ps slow and 19.4 ps fast
 pair-groute-01,port_pair,global route,8c1176b,30.6,0.0,7.2,0,,25082.3,9859.7,52015,no overflow after five rerouting rounds without layer adjustment; bank address paths at -19.3 ps on the first routes repaired
-pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,extracted; sign-off slack, electrical and clocks pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop
+pair-route-01,port_pair,detailed route,8c1176b,51.0,0.0,8.7,0,0,25082.3,9954.1,53639,"extracted; sign-off slack, electrical and clocks pass in both modes at SS TT FF (setup +44.9 ps; hold +7.9 ps); worst end scan_out[7] from a ring_clk flop"
 top-cts-01,ramie_xsw,clock tree,75b8d7d,0.3,0.0,5.1,,,186277.8,12161.0,90542,partition views from the routed partition; partition clock pins lead the top's registers by 321-331 ps slow and 189-199 ps fast; banks on their gate's register tree; hold repaired in func and shift
 top-groute-01,ramie_xsw,global route,75b8d7d,32.2,0.0,5.0,0,,186277.8,12632.7,96894,no overflow after rerouting rounds; 6284 hold cells as the register tree reads 31 ps longer on the global routes
 top-route-01,ramie_xsw,detailed route,75b8d7d,57.0,0.0,5.2,0,4,186277.8,12679.0,97706,extracted; 4 M4 spacing markers between back-to-back banks that no route clears; shift hold +18.8/+5.2 ps
@@ -24,14 +24,14 @@ flat-timing-03,ramie_xsw,flat timing,bba45e8,52.8,0.0,5.1,,,,,,top-route-04 with
 coverage-01,both,coverage,74dddc6,,,,,,,,,sign-off coverage: lines 100% at both levels; branches 99.8% top and 99.7% partition; three exclusions with reasons
 netlist-figures-01,both,gate-level bench,6443178,,,,,,,,,workload and latency on the routed netlists of top-route-04 and pair-route-01: 7.372 beats per cycle and 18 cycles as on the RTL
 idle-power-01,both,power,6443178,,,,,,,,,FAILS: idle standard-cell power 27.98% of workload (32.1 of 114.7 mW typical) on top-route-04 with every clock gate closed
-levels-01,both,level report,92233bd,,,,,,,,,top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels
+levels-01,both,level report,92233bd,,,,,,,,,"top-route-04 with pair-route-01: partition 63.3% and spine 50.8% utilization; SLVT 3.5% partition, 10.5% top; clk skew 52.3 ps slow over both levels"
 scan-shift-03,ramie_xsw,scan shift,bba45e8,,,,,,,,,all 40 chains of top-route-04 with four copies of pair-route-01 flush after their flop counts
-signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,top-route-04: SIGNOFF FAIL; 26 checks pass incl. slack, clocks, drc, lvs, routing, levels, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry
+signoff-top-01,ramie_xsw,sign-off,e736b0e,58.3,,4.3,,0,186277.8,12680.3,55367,"top-route-04: SIGNOFF FAIL; 26 checks pass incl. slack, clocks, drc, lvs, routing, levels, crossings, mutants; size open; power and ir stop on the locked fakeram7_64x28 entry"
 signoff-top-02,ramie_xsw,sign-off (size power ir),8f23f7e,,,,,,186277.8,12680.3,55367,top-route-04 with the corrected limits: size and power (214.3 mW) pass; drop from the bump points 3.09% VDD and 3.45% VSS at the partitions (limit 2%); the first run fed from the edge pins read 28.3%
 pair-route-02,port_pair,detailed route,af4f844 + 51b04c5,2.4,0.0,9.2,0,,25096.3,9685.8,49615,trial of the old RTL at the new outline; chains stitched again by clock leaf and the ring tree delayed to the core's: 3659 hold buffers at the tree (was 6070)
 top-route-05,ramie_xsw,detailed route (failed),faa2e7e + trial grid,4.9,0.0,6.5,0,373,173949.3,12626.3,97946,trial of the old RTL at the new outline (die 338.9 x 513.3 um): 373 router violations at the partitions' east edges and V6 cut spacing; shift hold -44.1 ps at global route
-pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,51063,root clock gates at the new outline (215.1 x 123.1 um); shift hold -44.6 ps slow and -25.8 ps fast from the tree on; 3,284 hold buffers at the tree
-top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree
+pair-route-03,port_pair,detailed route,773c296,11.4,0.0,8.6,0,0,25250.2,9860.2,51063,"root clock gates at the new outline (215.1 x 123.1 um); shift hold -44.6 ps slow and -25.8 ps fast from the tree on; 3,284 hold buffers at the tree"
+top-route-06,ramie_xsw,detailed route,773c296,10.5,0.0,7.4,0,0,175446.0,13745.8,104818,"root clock gates at the new outline (341.8 x 513.3 um, spine 118.0 um): routed clean and merged to GDS; shift hold +25.2/+7.4 ps; about 13,300 hold buffers at the tree"
 pair-route-04,port_pair,detailed route,773c296 + chain order,101.4,0.0,9.7,0,0,25250.2,9846.3,50615,root clock gates with the ring flops after the first core flop of chain 0: shift hold +27.3/+9.7 ps (was -44.6/-25.8 ps with chains starting on ring flops)
 synth-02,port_pair,clock tree,4167b49 + SYNTH_GATE_MIN_BITS=8,75.1,0.0,5.3,,,25712.1,,50866,"trial: a floor of 8 registers per inferred gate gives 1,727 gates (2,258) and 2,064 tree buffers below the root gates (2,336) for 3.5% more cell area, which would take the die over its goal; not adopted"
 mutants-02,ramie_xsw,testbench mutants,37b4154,,,,,,,,,"sign-off mutants: 28 of 30 and 17 of 20 caught (27 and 16 at 79aaf9e); survivors 6, 11, 95, 99 and 104 cannot reach an output under the interface rules, 95 proved by induction"
@@ -41,17 +41,17 @@ flat-timing-04,ramie_xsw,flat timing,52170d8,43.6,0.0,-24.3,,,,,,top-route-07 wi
 signoff-pair-02,port_pair,sign-off,8530aa7,91.4,,9.4,,0,25250.2,9709.2,49071,whole run on pair-route-05: 27 checks pass; crossings (an entry matching no chain end) and record (figures changed by the root gates) fail
 idle-power-02,ramie_xsw,idle power,9ac385b,,,,,,,,,idle standard-cell power 8.42% of workload (9.465 of 112.358 mW) on top-route-07 with pair-route-05; passes the 15% limit (27.98% in idle-power-01)
 pair-route-06,port_pair,detailed route,308791a,19.6,0.0,5.9,0,0,25250.2,9750.2,49879,release run's partition on the frozen constraint set: shift hold +27.0/+9.4 ps; 2702 hold buffers at the tree
-top-route-08,ramie_xsw,detailed route,308791a,75.5,0.0,7.5,0,0,175501.4,12878.8,92509,release run's top (341.9 x 513.3 um, spine 51.9%): shift hold +21.6/+7.5 ps; 6450 hold buffers at the tree; merged to GDS
+top-route-08,ramie_xsw,detailed route,308791a,75.5,0.0,7.5,0,0,175501.4,12878.8,92509,"release run's top (341.9 x 513.3 um, spine 51.9%): shift hold +21.6/+7.5 ps; 6450 hold buffers at the tree; merged to GDS"
 signoff-pair-03,port_pair,sign-off,308791a,59.1,,9.2,,0,25250.2,9750.2,49879,release run (release-01): SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv
 signoff-top-03,ramie_xsw,sign-off (stopped),308791a,,,,,,,,,release run (release-01): stopped for want of memory after 56 minutes; 21 checks passed and electrical failed on 7 pins of one scan_en net (376 ps against 320)
-release-01,both,make signoff,308791a,79.9,,7.5,,,,,,clean checkout: partition signed off; flat timing +79.9/+7.5 ps func and +4154.2/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; top's sign-off run stopped
+release-01,both,make signoff,308791a,79.9,,7.5,,,,,,"clean checkout: partition signed off; flat timing +79.9/+7.5 ps func and +4154.2/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; top's sign-off run stopped"
 signoff-top-04,ramie_xsw,sign-off (partial),f3b3a28,75.5,,7.5,,,175501.4,12880.2,92565,top with the scan_en tree's slew repaired: electrical passes with 17 more checks; drc clocks exceptions and the rest still running at the time of this row
-signoff-pair-04,port_pair,sign-off --release,308791a,,,,,0,,,,the release run's partition under sign-off's release bars (signoff run --release -j 3): SIGNOFF PASS with 29 checks, record among them against the figures of signoff-pair-03
+signoff-pair-04,port_pair,sign-off --release,308791a,,,,,0,,,,"the release run's partition under sign-off's release bars (signoff run --release -j 3): SIGNOFF PASS with 29 checks, record among them against the figures of signoff-pair-03"
 signoff-pair-05,port_pair,sign-off,a344b1d,59.1,,9.2,,0,25250.2,9750.2,49879,release run (release-02): SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv (commit 2b981f9)
 signoff-top-05,ramie_xsw,sign-off,a344b1d,81.2,,7.2,,0,175501.4,12880.2,92565,release run (release-02): SIGNOFF PASS with 30 checks; 156.23 mW; IR drop 1.61%; figures recorded in runs/signoff.csv (commit 2b981f9)
-release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,clean checkout on a new machine: both levels SIGNOFF PASS; flat timing +79.9/+7.5 ps func and +4154.4/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; level report passed; 1 h 53 min
-signoff-pair-06,port_pair,sign-off --release,2b981f9,59.1,,9.2,,0,25250.2,9750.2,49879,release-02's partition under sign-off's release bars (-j 6): SIGNOFF PASS with 29 checks, record among them
-signoff-top-06,ramie_xsw,sign-off --release,2b981f9,81.2,,7.2,,0,175501.4,12880.2,92565,release-02's top under sign-off's release bars (-j 8): SIGNOFF PASS with 31 checks, record among them
+release-02,both,make signoff,a344b1d,79.9,,7.5,,,,,,"clean checkout on a new machine: both levels SIGNOFF PASS; flat timing +79.9/+7.5 ps func and +4154.4/+7.5 ps shift; 40 chains flush; idle power 8.55%; 7.373 beats per cycle, latency 18; level report passed; 1 h 53 min"
+signoff-pair-06,port_pair,sign-off --release,2b981f9,59.1,,9.2,,0,25250.2,9750.2,49879,"release-02's partition under sign-off's release bars (-j 6): SIGNOFF PASS with 29 checks, record among them"
+signoff-top-06,ramie_xsw,sign-off --release,2b981f9,81.2,,7.2,,0,175501.4,12880.2,92565,"release-02's top under sign-off's release bars (-j 8): SIGNOFF PASS with 31 checks, record among them"
 ci-06,both,CI,61de7c9,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 548 s (bench 548 s; pair place 39 s; pair equivalence 46 s; pair constraints 121 s; pair early 208 s; top synth 241 s; top floorplan 79 s; top early 111 s)
 power-01,both,power,c275b25,,,,,,,,,workload power over the 2000-cycle window 113.67 mW cells and 95.59 mW macros on release-02's layouts (sign-off's 29.7 mW of cells averaged the whole 17641.8 ns run for want of a power window); idle 8.55%; drop partition 0.67% and top 2.25% VDD against 2%
 pair-timing-01,port_pair,timing analysis,c275b25,19.6,,,,,,,,route stage reads outputs 11 to 47 ps below sign-off: the router times the port budgets' reference register at its early clock arrival with pessimism credit; sign-off's timer at its late arrival
@@ -62,6 +62,9 @@ top-route-10,ramie_xsw,detailed route,ce13338,36.0,0.0,7.2,0,0,180046.9,13866.5,
 signoff-pair-07,port_pair,sign-off,ce13338,30.3,,9.2,,0,25814.8,10153.7,51744,release-03: SIGNOFF OPEN with 27 passed; die-area goal open (27073 um2 against 26600); power at the workload window 47.80 mW; drop 0.86%; mutants 26/30 and 19/20
 signoff-top-07,ramie_xsw,sign-off,ce13338,40.5,,7.1,,0,180046.9,13866.5,98780,release-03 (run again after the kernel stopped the first for memory): SIGNOFF FAIL with 27 passed; drop 2.63% at the partitions' M6 pins against 2%; die-area goal open; 313.3 mW at the workload window; mutants 27/30 and 18/20
 release-03,both,make signoff,ce13338,46.9,,-1.8,,,,,,release 1.1 from a clean checkout: signoff FAIL (top sign-off stopped for memory and run again alone; flat timing shift hold -1.8 ps on u_pair3's ring node); idle power 8.33%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed
-ci-07,both,CI,8eb8ed7,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 732 s (bench 731 s, pair place 20 s, pair equivalence 26 s, pair constraints 62 s, pair early 120 s, top synth 138 s, top floorplan 46 s, top early 66 s)
+ci-07,both,CI,8eb8ed7,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 732 s (bench 731 s, pair place 20 s, pair equivalence 26 s, pair constraints 62 s, pair early 120 s, top synth 138 s, top floorplan 46 s, top early 66 s)"
 top-route-11,ramie_xsw,detailed route,d1dfa28,51.2,0.0,8.1,0,0,180046.9,14004.5,99542,trial of the partition feed bundle and the ring_clk floor on release-03's partition views: sign-off drop 1.64% VDD and 1.57% VSS (was 2.63% and 2.38%); flat shift hold +8.1 ps (was -1.8)
 model-01,model,make model,df41a18 + reduced allocator model,,,,,,,,,"allocator pipeline model on 4 threads: no error in 7,974,992 states, 27,061,347 rules fired, 422 s; write queue of 2 with waits of 1 to 2 cycles, per-path renumbering and single-candidate pointers held at reset; faults whole_head and accepted_refund caught"
+signoff-pair-08,port_pair,sign-off,0686cfd,30.3,,9.2,,0,25814.8,10153.7,51744,release-04: SIGNOFF OPEN with 27 passed; die-area goal open (27073 um2 against 26600); power 47.80 mW at the workload window; drop 0.86%; mutants 27/30 and 19/20
+signoff-top-08,ramie_xsw,sign-off,0686cfd,58.5,,7.6,,0,180046.9,14004.5,99542,release-04: SIGNOFF OPEN with 28 passed; die-area goal open and levels open on the partition's report; drop 1.64% VDD and 1.57% VSS; 313.25 mW at the workload window; mutants 28/30 and 18/20
+release-04,both,make signoff,0686cfd,46.9,,8.1,,,,,,release 1.1 from a clean checkout: signoff PASS (every step); both levels SIGNOFF OPEN on their die-area goals only; flat timing +46.9/+8.1 ps func and +4167.6/+8.1 ps shift; idle power 8.25%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 2 h 24 min

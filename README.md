@@ -10,41 +10,36 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/release-03-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-04-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of release 1.1 (run release-03), drawn from
+The picture is the routed top of release 1.1 (run release-04), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
 **Status.** Two releases stand.
 
-* Release 1.1 is commit ce13338, built by run release-03: `make signoff`
-  from a clean checkout of that commit, with an empty build folder. It lets
-  short packets run at the link rate (design review R3): a stream of `n`-beat
-  packets takes one grant every `max(2, n)` cycles, where release 1.0 took
-  `max(9, n)` on one path. Sign-off reads SIGNOFF OPEN for `port_pair`
-  (27 checks passed, its die-area goal open) and SIGNOFF FAIL for
-  `ramie_xsw` (27 passed): its static drop at the workload window's power
-  is 2.63% against the top's 2%, and its die-area goal is open. The new
-  logic takes both levels over their die-area goals (1.8% and 2.3%). Each
-  miss stands in signoff/pending with its figure and cause. Of the
-  project's checks, flat timing across both levels misses shift-mode hold
-  by 1.8 ps on two flops of `u_pair3`'s ring node, which also stands in
-  signoff/pending; the others pass. Release 1.1 is therefore not signed off.
-  The top's sign-off run was stopped by the kernel for want of memory beside
-  a separate check and ran again alone in the same clone on the same
-  layouts (runs/release-03.rst).
-  Commit 7443283 adds the figures that sign-off wrote to
-  runs/signoff.csv. Sign-off's release bars (`signoff run --release`) were
-  not run, because they refuse any open item.
+* Release 1.1 is commit 0686cfd, built by run release-04: `make signoff`
+  from a clean checkout of that commit, with an empty build folder, which
+  ended in `signoff: PASS`. It lets short packets run at the link rate
+  (design review R3): a stream of `n`-beat packets takes one grant every
+  `max(2, n)` cycles, where release 1.0 took `max(9, n)` on one path. Its
+  RTL is that of commit ce13338. Sign-off reads SIGNOFF OPEN at both levels
+  (`port_pair` 27 checks passed, `ramie_xsw` 28), with one item open: the
+  new logic takes both levels over their die-area goals (1.8% and 2.3%),
+  and the top's levels check is open because it reads the partition's open
+  report. Every other sign-off check and every project check passes. The
+  die-area goals stand in signoff/pending with their figures and cause.
+  Sign-off's release bars (`signoff run --release`) refuse any open item,
+  so they were not run, and release 1.1 is not signed off. Commit 6a7a875
+  adds the figures that sign-off wrote to runs/signoff.csv.
 * Release 1.0 is commit a344b1d, built and signed off by run release-02:
   `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at
   both levels and passed every project check, and both levels passed
   sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
   `make signoff` in a checkout of a344b1d rebuilds it.
 
-Every figure below comes from release-03 (commit ce13338) unless a row names another run.
+Every figure below comes from release-04 (commit 0686cfd) unless a row names another run.
 The RTL was frozen at commit b6390ef, reopened for the root clock gates
 (frozen again at 4d48e35) and for release 1.1's grant schedule, and is
 frozen again at ce13338 (specification, RTL freeze).
@@ -53,40 +48,41 @@ frozen again at ce13338 (specification, RTL freeze).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-03 (netlist-figures, sign-off bench) |
-| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and on the routed partition netlists in sign-off on the RTL | release-03 (sign-off bench) |
-| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-03 (short_streams) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-03 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-03 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +30.3 ps, top +40.5 ps (sign-off) | signoff-pair-07, signoff-top-07 |
-| Hold at SS and FF | met | partition +9.2 ps, top +7.1 ps (sign-off) | signoff-pair-07, signoff-top-07 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +46.9 ps, hold +7.2 ps; shift: setup +4152.5 ps, hold **-1.8 ps** (open) | release-03 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF OPEN, 27 passed, goals open; ramie_xsw: SIGNOFF FAIL, 27 passed, ir failed, goals open | signoff-pair-07, signoff-top-07 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,088 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-07, signoff-top-07 |
-| Die area | goals 26,600 and 176,000 um2 | partition 27,073 (219.9 x 123.1 um); top 180,047 (350.8 x 513.3 um); **both goals missed** (open) | signoff-pair-07, signoff-top-07 |
-| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-03 (floorplan geometry) |
-| Utilization after routing | | partition 62.2%, spine 57.9% (cells and macros) | release-03 (level report) |
-| SLVT share | at most 25% of cells | partition 2.6%, top 6.4%, whole die 3.8% | release-03 (level report) |
-| Clock over both levels' registers | | clk insertion 501.7 / 306.2 ps and skew 70.5 / 49.9 ps (slow / fast) | release-03 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-03 |
-| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.86%; top **2.63% VDD, 2.38% VSS** at the partitions' M6 pins (open) | signoff-pair-07, signoff-top-07 |
-| Workload power, 2,000-cycle window of the run workload | | 117.85 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 20.0 to 20.2 + 14.5 mW, the top 37.3 + 37.4 mW | release-03 (idle power) |
-| Idle standard-cell power | at most 15% of the workload's | 8.33% (9.82 of 117.85 mW) | release-03 (idle power) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-07, signoff-top-07 |
-| Mutants | 26 of 30 and 14 of 20 | partition 26 and 19 (86.7% and 95%); top 27 and 18, one more proved equivalent (90% and 90%) | signoff-pair-07, signoff-top-07 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-04 (netlist-figures, sign-off bench) |
+| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-04 (sign-off bench) |
+| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-04 (short_streams) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-04 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-04 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +30.3 ps, top +58.5 ps (sign-off) | signoff-pair-08, signoff-top-08 |
+| Hold at SS and FF | met | partition +9.2 ps, top +7.6 ps (sign-off) | signoff-pair-08, signoff-top-08 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +46.9 ps, hold +8.1 ps; shift: setup +4167.6 ps, hold +8.1 ps | release-04 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF OPEN, 27 passed, goals open; ramie_xsw: SIGNOFF OPEN, 28 passed, goals and levels open | signoff-pair-08, signoff-top-08 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,088 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-08, signoff-top-08 |
+| Die area | goals 26,600 and 176,000 um2 | partition 27,073 (219.9 x 123.1 um); top 180,047 (350.8 x 513.3 um); **both goals missed** (open) | signoff-pair-08, signoff-top-08 |
+| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-04 (floorplan geometry) |
+| Utilization after routing | | partition 62.2%, spine 58.1% (cells and macros) | release-04 (level report) |
+| SLVT share | at most 25% of cells | partition 2.6%, top 3.4%, whole die 2.8% | release-04 (level report) |
+| Clock over both levels' registers | | clk insertion 508.2 / 306.1 ps and skew 74.8 / 39.7 ps (slow / fast) | release-04 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-04 |
+| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.86%; top 1.64% VDD, 1.57% VSS, worst where the partitions are fed | signoff-pair-08, signoff-top-08 |
+| Workload power, 2,000-cycle window of the run workload | | 117.77 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 20.0 to 20.2 + 14.5 mW, the top 37.2 + 37.4 mW | release-04 (idle power) |
+| Idle standard-cell power | at most 15% of the workload's | 8.25% (9.72 of 117.77 mW) | release-04 (idle power) |
+| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-08, signoff-top-08 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18, one more proved equivalent (93.3% and 90%) | signoff-pair-08, signoff-top-08 |
 
-Sign-off's power check now counts the workload run's window
-(`[power] from_ns` and `to_ns` in each level's configuration). Release 1.0's
-sign-off figures (156.23 mW for the block, 22.13 mW a partition) averaged
-the whole run, reset and ring configuration included, during most of which
-the sections sleep; its drop figures (1.61% at the top) were taken at that
-power. Run power-01 found the cause. At the window's power the top's drop
-reads 2.63% at the partitions' M6 pins in release-03, over its 2% share:
-release 1.1 runs the M8 and M9 mesh at twice the density, which lowered the
-drop in the spine but not below M8, where the partitions are fed.
-Sign-off's own power figure for the block over the same window is 313.3 mW
-(47.8 mW a partition), because it counts 27.9 mW of macro power a partition
-where the macros' Liberty gives 14.5; that difference was not traced.
+Sign-off's power check counts the workload run's window (`[power]
+from_ns` and `to_ns` in each level's configuration). Release 1.0's sign-off
+figures (156.23 mW for the block, 22.13 mW a partition) averaged the whole
+run, reset and ring configuration included, during most of which the
+sections sleep, and its drop figures (1.61% at the top) were taken at that
+power (run power-01). At the window's power release-03's top dropped 2.63%,
+because sign-off's solver feeds each partition pin shape at the middle of
+its outline, where the nearest M7 strap stood 2.9 um away on the thin M6
+shape. Release 1.1's top now puts three strap pairs across each partition's
+middle, and the drop reads 1.64% (run top-route-11). Sign-off's own power
+figure for the block over the same window is 313.25 mW (47.8 mW a
+partition), because it adds the configuration's `macro_mw` (3.0 mW a bank,
+0.6 mW a table) to each macro's Liberty power (runs/release-04.rst).
 
 Short packets, release 1.0 (a344b1d) against release 1.1 (ce13338), beats
 per cycle for streams of whole packets:
@@ -98,14 +94,14 @@ per cycle for streams of whole packets:
 | every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
 
 Flat timing and sign-off at both levels (ps, setup at SS and hold at FF,
-release-03):
+release-04):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup | +46.9 | +40.5 | +30.9 | +30.3 |
-| func, hold | +7.2 | +7.1 | +9.5 | +9.2 |
-| shift, setup | +4152.5 | +4139.2 | +4039.0 | +4045.4 |
-| shift, hold | **-1.8** | +7.1 | +9.5 | +9.2 |
+| func, setup | +46.9 | +58.5 | +30.9 | +30.3 |
+| func, hold | +8.1 | +7.6 | +9.5 | +9.2 |
+| shift, setup | +4167.6 | +4159.0 | +4039.0 | +4045.4 |
+| shift, hold | +8.1 | +7.6 | +9.5 | +9.2 |
 
 ## What is closed and what is open
 
@@ -115,8 +111,9 @@ Closed:
   with release 1.1's grant schedule and rows R15 to R17 from a fresh review
   of the changed plan, each with its fix.
 * Protocol models of the credit messages and of the allocator pipeline, a
-  packet-level reference model and an induction proof for one mutant
-  (model/, `make model`, `make model-proofs`). The allocator model with
+  packet-level reference model, an induction proof for one mutant and one
+  for the space return wake FIFO under stated assumptions (model/, `make
+  model`, `make model-proofs`; run reach-01). The allocator model with
   release 1.1's end of writes explores 7,974,992 states without an error in
   422 s on 4 threads, and catches each of its fault patches (run model-01).
   The document Allocator pipeline model gives its sizes and limits.
@@ -127,6 +124,9 @@ Closed:
   (`S_enq_end`, `S_enq_end_slot`) and the whole-packet countdowns.
 * The self-checking testbench (tb/), whose twelve runs pass on the RTL in
   both simulators and on the routed netlists, and a four-state reset check.
+  `every_slot` lists a fifth packet by a head message on every slot of a
+  lane and of a protocol queue, which catches the partition's former
+  survivor 25.
   `short_streams` measures exactly `max(2, n)` cycles between grants for 1-
   to 17-beat packets on one path, on eight paths, out of one ingress and
   into one egress, with the weighted shares of three ingresses; `workload`
@@ -146,11 +146,18 @@ Closed:
   router times the port budgets' reference register with its early clock
   arrival and pessimism credit, where sign-off's timer takes the late one.
 * Both levels from RTL to GDS in one `make signoff` from a clean checkout
-  (release-03), and every project check but shift-mode flat timing passing
-  in it: flat timing in func mode, scan shift through all 40 chains, the
-  level report, the testbench figures on the routed netlists and the idle
-  power ratio.
-* The hand-off views (`make handoff`) written from release-03's layouts, the
+  (release-04), which passed every step: both sign-off runs (SIGNOFF OPEN
+  on the die-area goals only), flat timing in both modes across both levels
+  and in the partition alone, scan shift through all 40 chains, the idle
+  power ratio, the testbench figures on the routed netlists and the level
+  report.
+* The top's static drop at the workload window's power: 1.64% (VDD) and
+  1.57% (VSS) against its 2% share, with three strap pairs across each
+  partition's middle (run top-route-11; release-03 read 2.63%).
+* Flat timing's shift-mode hold: each partition's ring_clk pin now comes
+  after its clk pin, with a delay buffer put in at the global route where
+  needed, and flat timing reads +8.1 ps (release-03: -1.8 ps).
+* The hand-off views (`make handoff`) written from release-04's layouts, the
   adapter pin order (doc/pin_order.rst) and the integration notes for the
   chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
@@ -162,37 +169,41 @@ Open (each with its row in signoff/pending where it has one):
 
 * Die area. Release 1.1's logic takes the partition to 27,073 um2 (goal
   26,600) and the top to 180,047 um2 (goal 176,000) at the 52% starting
-  utilization. Sign-off's goals check is therefore open at both levels, and
-  its release bars cannot be run.
-* The top's static drop at the workload window's power is 2.63% (VDD) and
-  2.38% (VSS) against its 2% share, at the partitions' M6 pins
-  (`ramie_xsw:ir`). Release 1.1's denser M8 and M9 mesh lowered the drop in
-  the spine only. More M6 to M7 cuts and wider M7 straps over the
-  partitions are the next step. The partitions' own drop is 0.86%.
-* Flat timing in shift mode misses hold by 1.8 ps at the fast corner on two
-  D pins of `u_pair3`'s ring node (ring_clk to clk), where release 1.0 read
-  +7.5 ps. The top's ring_clk reaches that ring node 64 ps ahead of clk.
-  The flops take their scan input while scan_en is held at 1, so these pins
-  capture nothing in shift, but the check counts them. Balancing the two
-  clocks at each partition, or a shift-mode exception with its reason, is
-  the next step.
-* Mutant survivors: the partition's check leaves 3, 22, 25 and 26 (and 105 in control logic), the top's 5, 8 and 11 (and 100 and 105), each with its outcome in runs/mutants-03.rst. Cases written for 25 and 8 fail on hand-made copies of those mutants but not on sign-off's, most likely because sign-off's mutant sits on one slot's or one path's port; commit 3254cab reads every slot's path status, which no sign-off run has judged yet.
-* Logic that no run reaches: the queue manager's parked grant and the
-  grant, enqueue, head, end notice, release and space return wake FIFOs
-  store no entry in any run (`make tb-cover`); the tx credit, egress credit
-  and sent-beat wake FIFOs do. Each is argued unreachable under the
-  interface's rules, not proved, so none was taken out.
+  utilization. Sign-off's goals check is therefore open at both levels, the
+  top's levels check follows the partition's open report, and the release
+  bars cannot be run.
+* Mutant survivors: the partition's check leaves 3, 22 and 26 (and 105 in
+  control logic), the top's 5 and 11 (and 100 and 105), each with its
+  outcome in runs/mutants-04.rst. Only 11 has a proof, and that proof
+  assumes the allocator's buffer reservation, which the interface does not
+  state.
+* Logic that no run reaches (run reach-01): the queue manager's parked grant
+  and the grant, enqueue, head, end notice, release and space return wake
+  FIFOs store no entry in any run. None is proved unreachable under the
+  interface's own rules, because the interface states no input rules at the
+  boundary and a model of the whole top is beyond the provers here. The
+  space return FIFO is proved under two assumptions, one of which the
+  interface does not state. The parked grant has no margin: the read engine
+  frees in exactly the cycle the next grant arrives, and a grant parks
+  once the allocator's countdown is one cycle longer. So nothing was taken
+  out. The sent-beat, tx credit and egress credit FIFOs are reached by
+  cases whose traffic checks.
+* The allocator model runs on reduced sizes (a 2-entry write queue, waits
+  of 1 to 2 cycles, 3-beat packets); the document Allocator pipeline model
+  states them and what they leave unchecked.
 * The rtl check of the top rests 16 of its compare points (the path state's
   discard counter) on 20,000 random cycles, not on a proof, as its note
   says.
 * Sign-off's lef check cannot judge either abstract: it serves the kinds
-  cells and analog on sky130 and IHP, and refuses a `port_pair:lef` or
-  `ramie_xsw:lef` row (tried again with signoff 1.6d). The item stays open
-  as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it passes on both abstracts of release-03 and fails on each of eight broken copies of each.
+  cells and analog on sky130 and IHP, and sign-off 1.6d takes no lef check
+  for a block at all (`--only lef` is refused; tried again). The item stays
+  open as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it
+  passes on both abstracts of release-04 and fails on each of eight broken
+  copies of each.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
-  timing across both levels checks the real paths and passes in func mode,
-  but the partition's own output figures may be optimistic by up to 47 ps.
+  timing across both levels checks the real paths and passes, but the
+  partition's own output figures may be optimistic by up to 47 ps.
 
 ## Running it
 
