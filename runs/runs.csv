@@ -68,3 +68,4 @@ model-01,model,make model,df41a18 + reduced allocator model,,,,,,,,,"allocator p
 signoff-pair-08,port_pair,sign-off,0686cfd,30.3,,9.2,,0,25814.8,10153.7,51744,release-04: SIGNOFF OPEN with 27 passed; die-area goal open (27073 um2 against 26600); power 47.80 mW at the workload window; drop 0.86%; mutants 27/30 and 19/20
 signoff-top-08,ramie_xsw,sign-off,0686cfd,58.5,,7.6,,0,180046.9,14004.5,99542,release-04: SIGNOFF OPEN with 28 passed; die-area goal open and levels open on the partition's report; drop 1.64% VDD and 1.57% VSS; 313.25 mW at the workload window; mutants 28/30 and 18/20
 release-04,both,make signoff,0686cfd,46.9,,8.1,,,,,,release 1.1 from a clean checkout: signoff PASS (every step); both levels SIGNOFF OPEN on their die-area goals only; flat timing +46.9/+8.1 ps func and +4167.6/+8.1 ps shift; idle power 8.25%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 2 h 24 min
+ci-08,both,CI,bd0239d,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 794 s (bench 794 s; pair place 27 s; pair equivalence 28 s; pair constraints 73 s; pair early 159 s; top synth 174 s; top floorplan 60 s; top early 84 s)

@@ -163,7 +163,8 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`).
 * CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  8eb8ed7 with an empty HOME and a bare environment in 732 s (run ci-07).
+  bd0239d with an empty HOME and a bare environment in 794 s (run ci-08).
+  Later commits change only the README and the run table.
 
 Open (each with its row in signoff/pending where it has one):
 
