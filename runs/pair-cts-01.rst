@@ -1,5 +1,5 @@
 pair-cts-01: clock trees, port buffers and hold repair
-=====================================================
+======================================================
 
 The first clock tree stage of the partition (``make pair-cts``, about 65 s). It buffers the ports, builds the
 trees of ``clk`` and ``ring_clk`` with clock wires estimated on M5, hangs the banks and tables on the register tree,

@@ -33,7 +33,7 @@ spine / band utilization       31.6% / 53.2%
 VDD pins beyond 2% drop        71 (99th percentile 1.81%)
 VSS pins beyond 2% drop        983 (99th percentile 1.90%)
 slew misses                    52
-run time, synthesis to picture 2 min 3 s (synthesis and views reused)
+run time to the picture        2 min 3 s (synthesis and views reused)
 =============================  ===================================
 
 Report lines::

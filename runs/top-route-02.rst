@@ -27,7 +27,7 @@ Report lines::
   route: shift hold WNS 11.0 ps (slow), 4.9 ps (fast)
 
 ==============================  ==========  ==========  ==========  ==========  ==========
-Figure                          placement   tree        glob. route det. route  extracted
+Figure                          placement   tree        global      detailed    extracted
 ==============================  ==========  ==========  ==========  ==========  ==========
 parasitics                      placement   placement   global      extracted   after repair
 setup WNS, slow                 -16.9 ps    +1.3 ps     +44.6 ps    +49.5 ps    +38.5 ps

@@ -1,5 +1,5 @@
 top-route-03: ring_clk fed to each partition shortly after its clk
-=================================================================
+==================================================================
 
 Flat timing of top-route-02 (run flat-timing-01) failed shift-mode hold by 3.3 ps at the fast corner, from
 ``u_pair0/u_ring_node.core_up`` (``clk``) into ``u_pair0/u_ring_node.u_core_up_sync.meta`` (``ring_clk``). The

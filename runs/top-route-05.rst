@@ -12,7 +12,7 @@ Stage          Result
 placement      setup +110.0 ps, 73,256 cells; flow drop 1.20% VDD and 1.04% VSS, partitions left out
 clock tree     setup +1.7 ps, hold +5.3 ps, 91,012 cells; shift hold +19.0 / +5.3 ps
 global route   setup +4.9 ps, hold +6.5 ps; shift hold -3.6 ps slow and -44.1 ps fast
-detailed route 373 violations left after 4 rounds; extraction stopped on 136 shorts (RCX-0577)
+detail route   373 violations left after 4 rounds; extraction stopped on 136 shorts (RCX-0577)
 =============  ========================================================================
 
 The violations were 160 V6 cut spacings of the supply (the M6 to M7 vias of the denser M7 straps next to the core
