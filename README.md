@@ -164,7 +164,7 @@ Closed:
   the project's abstract check (`make lef-check`).
 * CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
   bd0239d with an empty HOME and a bare environment in 794 s (run ci-08).
-  Later commits change only the README and the run table.
+  Later commits change only the README and the run records.
 
 Open (each with its row in signoff/pending where it has one):
 
