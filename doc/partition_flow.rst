@@ -63,14 +63,15 @@ With ``LEVEL=port_pair`` (the default) the short targets ``synth``, ``floorplan`
 Floorplan
 =========
 
-The core is sized so that the synthesized cell area and the macro area fill 52% of it, at a width
-1.76 times the height. Both sides are rounded up to whole macro steps (2.16 um in height, 0.432 um in
-width), so that macro pins land on M4 tracks. With the RTL of commit fd8c2f9 (``PATH_SLOTS`` 8,
-7,228 um2 of cells and 5,793 um2 of macros) the core is 207.360 x 120.960 um, inside a 2.16 um
-margin, for a die of 211.680 x 125.280 um. At 16 slots it was 212.544 x 120.960 um of core.
+The core is sized so that the synthesized cell area and the macro area fill 52% of it, at a height of
+120.96 um. Its width is rounded up to whole 0.432 um steps. The margins are 0.432 um east and west and
+1.08 um north and south, the least that keep the core's corner on the sites, the rows and the M2 and M5
+tracks. With release 1.1's RTL (7,626 um2 of cells and 5,793 um2 of macros) the core is 213.408 x
+120.960 um, for a die of 214.272 x 123.120 um.
 
-The four queue banks stand flush with the north core edge, so that no row under 14 um is left above
-them, and the 37 um below them carry the routes that cross the bank row on M2 to M4. Each
+The four queue banks stand at the north core edge, on a 2.16 um step from the die's origin so that
+their M4 pins land on tracks. That leaves 1.32 um above them, inside the row cut, so no row is left
+there, and the 36 um below them carry the routes that cross the bank row on M2 to M4. Each
 adapter's pair faces its pins across an 11.88 um channel, the west bank mirrored (MY) and the east one
 in R0. The lane pair stands to the west of the protocol pair, back to back with it, and the four banks
 are centred in the core. Each HopID table stands in R0, 16.2 um from the west core edge, the lane table

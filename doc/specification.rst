@@ -1830,9 +1830,9 @@ report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
 The outline follows from the synthesized areas at the starting utilization
-of 52% (cell and macro area over the core area), here those of the RTL with
-the root clock gates. The top's figures include the area that the scan swap
-adds to its flops. The partition's core is set to 118.8 um tall, so that four
+of 52% (cell and macro area over the core area), here those of release 1.1's
+RTL. The top's figures include the area that the scan swap adds to its
+flops. The partition's core is set to 120.96 um tall, so that four
 partitions with 4 um channels make a die about 1.5 times as tall as wide, and
 its width follows from its area. The spine's width follows from its area and
 the die height. The floorplan scripts (flow/pair/floorplan.py and
@@ -1846,17 +1846,33 @@ flow/top/floorplan.py) compute both, and CI checks the result.
      - Area at 52%
      - Outline
    * - ``port_pair``
-     - 7,320 + 5,793 um2
-     - 25,217 um2
-     - core 212.5 x 118.8 um inside margins of 1.296 um east and west and
-       2.16 um north and south, so each partition is 215.1 x 123.1 um
-       (26,488 um2, goal 26,600)
+     - 7,626 + 5,793 um2
+     - 25,806 um2
+     - core 213.4 x 121.0 um inside margins of 0.432 um east and west and
+       1.08 um north and south, so each partition is 214.3 x 123.1 um
+       (26,381 um2, goal 26,600)
    * - ``ramie_xsw`` spine
-     - 8,172 + 820 + 22,472 um2
-     - 60,500 um2
-     - 118.0 x 513.3 um, which with the partition stack and the 8.64 um west
-       channel gives a die of 341.8 x 513.3 um (175,446 um2, goal 176,000,
-       1.50 times as tall as wide)
+     - 9,168 + 928 + 22,472 um2
+     - 62,630 um2
+     - 122.3 x 513.3 um, which with the partition stack and the 3.456 um west
+       channel gives a die of 340.0 x 513.3 um (174,504 um2, goal 176,000,
+       1.51 times as tall as wide)
+
+The partition's margins are the least that keep the core's corner on the
+grids of its rows and tracks: 0.432 um is the common step of the sites and
+the M5 tracks, and 1.08 um that of the rows and the M2 tracks. Because 1.08
+um is half an M4 pitch off, the banks stand on 2.16 um steps from the die's
+origin, 1.32 um below the core's north edge, so that their M4 pins still
+meet the tracks. Release 1.1's first layouts kept the margins of release
+1.0 (1.296 and 2.16 um) and a west channel of 8.64 um, which took the
+partition to 27,073 um2 and the die to 180,047 um2 (run release-04), both
+over their goals.
+
+The west channel holds the top's port buffers and one pair of the core
+grid's M5 straps. It is two partition steps wide (3.456 um). In release-04
+its 8.64 um held 260 um2 of cells (about 2,200 port buffers and 700 hold
+buffers), 6% of its area, so the narrower channel is about 20% full beside
+the partition's halo.
 
 Partitions step by 0.192 um, the common pitch of the M4 and M6 tracks, with
 4.2 um channels between them and 4 um margins north and south. The die-area

@@ -100,12 +100,12 @@ def main():
     print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
           f"core {width:.3f} x {height:.3f} um, utilization {(cell_area + macro_area) / (width * height):.3f}")
 
-    # Place the bank pairs in the middle, flush with the north core edge
+    # Place the bank pairs in the middle, as near the north core edge as the macro step allows
     # Each pair faces its pins across the channel: the west bank mirrored (MY), the east one in R0.
     channel = banks["channel"]
     cluster_width = 4 * bank_width + 2 * channel + banks["pair_gap"]
     cluster_x = snap_down(core[0] + (width - cluster_width) / 2, site_width * 8)
-    bank_y = core[3] - bank_height
+    bank_y = snap_down(core[3] - bank_height, outline["height_step"])
     placements = []
     x = cluster_x
     for side in sides:
