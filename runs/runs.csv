@@ -69,3 +69,5 @@ signoff-pair-08,port_pair,sign-off,0686cfd,30.3,,9.2,,0,25814.8,10153.7,51744,re
 signoff-top-08,ramie_xsw,sign-off,0686cfd,58.5,,7.6,,0,180046.9,14004.5,99542,release-04: SIGNOFF OPEN with 28 passed; die-area goal open and levels open on the partition's report; drop 1.64% VDD and 1.57% VSS; 313.25 mW at the workload window; mutants 28/30 and 18/20
 release-04,both,make signoff,0686cfd,46.9,,8.1,,,,,,release 1.1 from a clean checkout: signoff PASS (every step); both levels SIGNOFF OPEN on their die-area goals only; flat timing +46.9/+8.1 ps func and +4167.6/+8.1 ps shift; idle power 8.25%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 2 h 24 min
 ci-08,both,CI,bd0239d,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 794 s (bench 794 s; pair place 27 s; pair equivalence 28 s; pair constraints 73 s; pair early 159 s; top synth 174 s; top floorplan 60 s; top early 84 s)
+pair-route-09,port_pair,detailed route,52b0e7a,36.0,0.0,6.6,0,0,25813.8,10115.5,51622,trial of the least margins (0.432 and 1.08 um) on a 120.96 um core: die 214.3 x 123.1 um (26381 um2 against 26600) (die-area-01)
+top-route-12,ramie_xsw,detailed route,52b0e7a,45.3,0.0,7.3,0,0,174503.6,14058.1,101194,trial on pair-route-09 with a 3.456 um west channel: die 340.0 x 513.3 um (174504 um2 against 176000); first global route -74.7 ps repaired to +16.2 ps (die-area-01)
