@@ -1868,11 +1868,12 @@ meet the tracks. Release 1.1's first layouts kept the margins of release
 partition to 27,073 um2 and the die to 180,047 um2 (run release-04), both
 over their goals.
 
-The west channel holds the top's port buffers and one pair of the core
-grid's M5 straps. It is two partition steps wide (3.456 um). In release-04
-its 8.64 um held 260 um2 of cells (about 2,200 port buffers and 700 hold
-buffers), 6% of its area, so the narrower channel is about 20% full beside
-the partition's halo.
+The west channel holds the top's port buffers and hold buffers and one
+pair of the core grid's M5 straps. It is two partition steps wide (3.456
+um). In release-04 its 8.64 um held 260 um2 of cells (about 2,200 port
+buffers and 700 hold buffers), 6% of its area. At 3.456 um it holds 388 um2
+(2,219 port buffers and 2,272 hold buffers, run die-area-01), about a third
+of the rows beside the partitions' halo.
 
 Partitions step by 0.192 um, the common pitch of the M4 and M6 tracks, with
 4.2 um channels between them and 4 um margins north and south. The die-area
