@@ -141,9 +141,18 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	$(TOP_ROUTE_ENV) $(TOP_PIN) $(TOP_PNR) flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log
 	test -f $@
 
+# Partition layout with its own via names
+TOP_CELL_GDS = $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_PARTITION_GDS = $(TOP_BUILD)/port_pair_cells.gds
+
+$(TOP_PARTITION_GDS): $(PAIR_BUILD)/final.gds flow/top/partition_cells.py
+	python3 flow/top/partition_cells.py --gds $(PAIR_BUILD)/final.gds --top port_pair \
+	  $(addprefix --library ,$(TOP_CELL_GDS)) --prefix port_pair_ --out $@.new
+	mv $@.new $@
+
 # GDS with the partitions' layout
-$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.odb $(PAIR_BUILD)/final.gds FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/final.odb $(PAIR_BUILD)/final.gds tools/top_gds.tcl tools/flow_top.mk
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.odb $(TOP_PARTITION_GDS) FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/final.odb $(TOP_PARTITION_GDS) tools/top_gds.tcl tools/flow_top.mk
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
 	TOP_BUILD=$(TOP_BUILD) TOP_GDS_TECH=$(TOP_GDS_TECH) TOP_GDS_CELLS="$(TOP_GDS_CELLS)" $(TOP_PIN) $(TOP_GDS) \
