@@ -13,5 +13,4 @@ TOP_PNR = laypnr -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_HOOKS = tools/pair_hooks.tcl
 TOP_GDS = $(TOP_PNR) tools/top_gds.tcl
 TOP_GDS_TECH = $(TOP_KIT)/KLayout/asap7.lyt
-TOP_GDS_CELLS = $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
-  $(PAIR_BUILD)/final.gds
+TOP_GDS_CELLS = $(TOP_CELL_GDS) $(TOP_PARTITION_GDS)
