@@ -58,7 +58,7 @@ model-reference:
 # Each proof has a broken variant with a change that does reach one, and that variant must fail with a trace.
 # The space return proof assumes two guarantees of the top that the interface does not state at the ports
 # (model/space_return_check.sv), so it does not prove the wake FIFO unreachable on its own.
-MODEL_PROOFS = packet_beats space_return release_end
+MODEL_PROOFS = packet_beats space_return release_end side_grant
 
 .PHONY: $(MODEL_PROOFS:%=model-proof-%)
 
