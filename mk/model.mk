@@ -58,7 +58,9 @@ model-reference:
 # Each proof has a broken variant with a change that does reach one, and that variant must fail with a trace.
 # The space return proof assumes two guarantees of the top that the interface does not state at the ports
 # (model/space_return_check.sv), so it does not prove the wake FIFO unreachable on its own.
-MODEL_PROOFS = packet_beats space_return release_end side_grant
+# The parked grant proof assumes the allocator's grant timing as the specification states it (section
+# Connection timing), which is not proved on the allocator (model/parked_grant_check.sv).
+MODEL_PROOFS = packet_beats space_return release_end side_grant parked_grant
 
 .PHONY: $(MODEL_PROOFS:%=model-proof-%)
 
