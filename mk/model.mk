@@ -60,7 +60,7 @@ model-reference:
 # (model/space_return_check.sv), so it does not prove the wake FIFO unreachable on its own.
 # The parked grant proof assumes the allocator's grant timing as the specification states it (section
 # Connection timing), which is not proved on the allocator (model/parked_grant_check.sv).
-MODEL_PROOFS = packet_beats space_return release_end side_grant parked_grant
+MODEL_PROOFS = packet_beats space_return release_end side_grant parked_grant head_message
 
 .PHONY: $(MODEL_PROOFS:%=model-proof-%)
 
