@@ -341,13 +341,10 @@ module parked_grant_check
   // A packet in the dequeue stage is counted twice, in its slot and in the read engine.
   logic [9:0] queued_sum;
   logic [9:0] held_sum;
-  logic       front_headers;
   logic       engine_holds;
   logic       engine_finishes;
-  logic [BEATS_W-1:0] issue_index;
 
-  assign issue_index = u_queue.issue_index;
-  assign engine_holds = u_queue.read_active && issue_index != u_queue.read_beats;
+  assign engine_holds = u_queue.read_active && u_queue.issue_index != u_queue.read_beats;
   assign engine_finishes = u_queue.confirm_ok && u_queue.confirm_last;
 
   always_comb begin
