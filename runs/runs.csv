@@ -71,3 +71,4 @@ release-04,both,make signoff,0686cfd,46.9,,8.1,,,,,,release 1.1 from a clean che
 ci-08,both,CI,bd0239d,,,,,,,,,.ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 794 s (bench 794 s; pair place 27 s; pair equivalence 28 s; pair constraints 73 s; pair early 159 s; top synth 174 s; top floorplan 60 s; top early 84 s)
 pair-route-09,port_pair,detailed route,52b0e7a,36.0,0.0,6.6,0,0,25813.8,10115.5,51622,trial of the least margins (0.432 and 1.08 um) on a 120.96 um core: die 214.3 x 123.1 um (26381 um2 against 26600) (die-area-01)
 top-route-12,ramie_xsw,detailed route,52b0e7a,45.3,0.0,7.3,0,0,174503.6,14058.1,101194,trial on pair-route-09 with a 3.456 um west channel: die 340.0 x 513.3 um (174504 um2 against 176000); first global route -74.7 ps repaired to +16.2 ps (die-area-01)
+reach-02,both,make model-proofs,de708dd,,,,,,,,,"k-induction proofs that no grant reaches a sleeping partition side and no release, end notice or head message a sleeping allocator section; the parked grant proved under the allocator's grant timing (not proved on the allocator); the enqueue FIFO undecided after a 20-minute bounded search and a 20-minute PDR run; all six proofs and broken variants in 7 min 18 s on three cores"
