@@ -72,3 +72,8 @@ ci-08,both,CI,bd0239d,,,,,,,,,.ci/run on a clean clone with an empty HOME and a 
 pair-route-09,port_pair,detailed route,52b0e7a,36.0,0.0,6.6,0,0,25813.8,10115.5,51622,trial of the least margins (0.432 and 1.08 um) on a 120.96 um core: die 214.3 x 123.1 um (26381 um2 against 26600) (die-area-01)
 top-route-12,ramie_xsw,detailed route,52b0e7a,45.3,0.0,7.3,0,0,174503.6,14058.1,101194,trial on pair-route-09 with a 3.456 um west channel: die 340.0 x 513.3 um (174504 um2 against 176000); first global route -74.7 ps repaired to +16.2 ps (die-area-01)
 reach-02,both,make model-proofs,de708dd,,,,,,,,,"k-induction proofs that no grant reaches a sleeping partition side and no release, end notice or head message a sleeping allocator section; the parked grant proved under the allocator's grant timing (not proved on the allocator); the enqueue FIFO undecided after a 20-minute bounded search and a 20-minute PDR run; all six proofs and broken variants in 7 min 18 s on three cores"
+ci-09,both,CI,d597c30,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 763 s (bench 763 s; pair place 28 s; pair equivalence 33 s; pair constraints 83 s; pair early 150 s; top synth 172 s; top floorplan 66 s; top early 71 s)"
+release-05,both,make signoff,de66d26,46.2,,7.3,,,,,,"release 1.1 with the new outline from a clean checkout, --record: signoff FAIL on the top's drc alone (M6.AUX.3 at three points, vias reshaped by the layout merge); port_pair SIGNOFF PASS with 28 passed; every project check passed; figures written to runs/signoff.csv"
+signoff-pair-09,port_pair,sign-off,1ad1b2c,44.8,,9.2,,0,25813.8,10115.5,51622,release-06 with the release bars: SIGNOFF PASS with 29 passed; die 26381 um2 against 26600; power 47.69 mW; drop 0.74%; record 25 of 25
+signoff-top-09,ramie_xsw,sign-off,1ad1b2c,57.5,,7.0,,0,174503.6,14058.1,101194,release-06 with the release bars: SIGNOFF PASS with 31 passed; die 174504 um2 against 176000; drop 1.30% VDD and 1.49% VSS; 313.49 mW; DRC clean after the merge fix; record 25 of 25
+release-06,both,make signoff,1ad1b2c,46.2,,7.3,,,,,,"release 1.1 from a clean checkout with SIGNOFF_RECORD=--release: signoff PASS (every step); both levels SIGNOFF PASS with the release bars; flat timing +46.2/+7.3 ps func and +4175.0/+7.3 ps shift; idle power 8.54%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 1 h 43 min"
