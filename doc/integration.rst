@@ -15,8 +15,8 @@ Block and outline
 
 The outline is a rectangle about 1.5 times as tall as wide. Four instances of
 the hardened partition ``port_pair`` (``u_pair0`` to ``u_pair3``) are stacked
-in orientation R0 down the west side, with ``u_pair0`` at the north. An
-8.64 um channel along the west edge holds the top's port buffers, the
+in orientation R0 down the west side, with ``u_pair0`` at the north. A
+3.456 um channel along the west edge holds the top's port buffers, the
 partitions are about 4.2 um apart, and 4 um margins are left at the north and
 south. The spine runs along the east side. Each partition's stripe of the
 spine holds the four egress banks of its two adapters, in two facing pairs,
@@ -34,9 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit 0686cfd (release-04, release
-1.1): the partition in signoff-pair-08 and the top in signoff-top-08. Release
-1.1 is not signed off, because both die-area goals are missed.
+the layouts of the run ``make signoff`` at commit 1ad1b2c (release-06,
+release 1.1): the partition in signoff-pair-09 and the top in
+signoff-top-09, both signed off with sign-off's release bars.
 
 .. list-table::
    :header-rows: 1
@@ -46,55 +46,55 @@ the layouts of the run ``make signoff`` at commit 0686cfd (release-04, release
      - Value
      - Run
    * - Die
-     - 350.8 x 513.3 um (180,047 um2), 1.46 times as tall as wide, against
-       a goal of 176,000 um2 (open)
-     - signoff-top-08
+     - 340.0 x 513.3 um (174,504 um2), 1.51 times as tall as wide, against
+       a goal of 176,000 um2
+     - signoff-top-09
    * - Each partition
-     - 219.9 x 123.1 um (27,073 um2), against a goal of 26,600 um2 (open)
-     - signoff-pair-08
+     - 214.3 x 123.1 um (26,381 um2), against a goal of 26,600 um2
+     - signoff-pair-09
    * - Spine
-     - 51.9% utilization at the floorplan, 58.1% after routing
-     - release-04 (floorplan and level report)
+     - 51.9% utilization at the floorplan, 57.9% after routing
+     - release-06 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +46.9 ps, hold +8.1 ps in all four placements
-     - release-04
+     - setup +46.2 ps, hold +7.3 ps in all four placements
+     - release-06
    * - Flat timing of both levels, shift
-     - setup +4167.6 ps, hold +8.1 ps
-     - release-04
+     - setup +4175.0 ps, hold +7.3 ps
+     - release-06
    * - Sign-off slack, func (shift)
-     - top setup +58.5 ps (+4159.0 ps), hold +7.6 ps (+7.6 ps); partition
-       setup +30.3 ps (+4045.4 ps), hold +9.2 ps (+9.2 ps)
-     - signoff-top-08, signoff-pair-08
+     - top setup +57.5 ps (+4155.9 ps), hold +7.0 ps (+7.0 ps); partition
+       setup +44.8 ps (+4029.0 ps), hold +9.2 ps (+9.2 ps)
+     - signoff-top-09, signoff-pair-09
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 508.2 ps slow and 306.1 ps fast, skew 74.8 ps slow and 39.7 ps
+     - mean 468.0 ps slow and 287.4 ps fast, skew 68.8 ps slow and 39.4 ps
        fast
-     - release-04 (level report)
+     - release-06 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 571.8 ps slow and 351.5 ps fast
-     - release-04 (level report)
+     - mean 565.8 ps slow and 337.5 ps fast
+     - release-06 (level report)
    * - Static drop at the top at the workload window's power, from the bump
        points (limit 2%)
-     - 1.64% on VDD and 1.57% on VSS, worst at the partitions' feed
-     - signoff-top-08
+     - 1.30% on VDD and 1.49% on VSS, worst at the partitions' feed
+     - signoff-top-09
    * - Static drop inside a partition (limit 1%)
-     - 0.86%
-     - signoff-pair-08
+     - 0.74%
+     - signoff-pair-09
    * - Workload power, over the 2,000-cycle window of the run ``workload``
-     - 213.4 mW for the block: 117.77 mW in standard cells (each partition
-       20.0 to 20.2 mW, the top 37.2 mW) and 95.59 mW in macros (each
-       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.25 mW for the
+     - 213.4 mW for the block: 117.84 mW in standard cells (each partition
+       19.9 to 20.1 mW, the top 37.8 mW) and 95.59 mW in macros (each
+       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.49 mW for the
        same window, because it adds the specification's macro power (3.0 mW
        a bank, 0.6 mW a table) to each macro's Liberty power.
-     - release-04 (idle power), signoff-top-08
+     - release-06 (idle power), signoff-top-09
    * - Idle power, typical corner
-     - 9.72 mW in standard cells (8.25% of the workload's 117.77 mW) and
+     - 10.07 mW in standard cells (8.54% of the workload's 117.84 mW) and
        5.16 mW in macros
-     - release-04 (idle power)
+     - release-06 (idle power)
    * - Sign-off
-     - SIGNOFF OPEN at both levels (partition 27 passed, top 28 passed), on
-       the die-area goals only
-     - signoff-pair-08, signoff-top-08
+     - SIGNOFF PASS at both levels with the release bars (partition 29
+       passed, top 31 passed)
+     - signoff-pair-09, signoff-top-09
 
 Pins
 ====
@@ -117,13 +117,18 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-Release 1.1 changes none of the block's pins. Inside it, each side of
-each partition gains three east ports (``S_enq_known``, ``S_enq_end`` and
-``S_enq_end_slot[2:0]``), which the top registers beside the partition, so
-the partition's abstract differs from release 1.0's. The bump pads moved
-(section Supply).
+Release 1.1 keeps every port, edge and adapter order of release 1.0, but
+its smaller outline moves the pins. The east edge, with ``clk`` and
+``rst_n`` at the same heights, now lies at x = 339.984 um. The south pins
+moved 10.3 to 10.6 um west. Of the 2,208 west pins, 2,125 moved along the
+edge within their adapter's span, by up to 18.5 um, and 976 of them changed
+between M4 and M6, because each follows the partition pin that it faces.
+Inside the block, each side of each partition gains three east ports
+(``S_enq_known``, ``S_enq_end`` and ``S_enq_end_slot[2:0]``), which the top
+registers beside the partition, so the partition's abstract differs from
+release 1.0's. The VSS bump pads moved (section Supply).
 
-That document is written from the routed top of release-04. ``make
+That document is written from the routed top of release-06. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -275,7 +280,7 @@ Routing layers
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of release-04), so you route
+(as in the hand-off written from the layout of release-06), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -335,7 +340,7 @@ from your positions.
      - 19.135 + 50j, j = 0 to 9
      - 80
    * - VSS
-     - 18.8 + 44.8i, i = 0 to 7
+     - 12.4 + 44.8i, i = 0 to 7
      - 44.135 + 50j, j = 0 to 9
      - 80
 
@@ -373,7 +378,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-04) are in table Current layout
+latest insertion figures (run release-06) are in table Current layout
 figures.
 
 Resets
@@ -662,8 +667,8 @@ and it first checks both abstracts against their layouts (``make
 lef-check``): each abstract's size against the die, each pin's direction,
 use and shapes against the layout's pins, each pin shape on metal of its
 layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
-shape. The last hand-off was written from the layouts of release-04
-(release 1.1, not signed off), and both abstracts passed that check.
+shape. The last hand-off was written from the layouts of release-06
+(release 1.1), and both abstracts passed that check.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +763,9 @@ adapter the block carries about 7.5 beats per cycle.
 Open items
 ----------
 
-Release 1.0 (commit a344b1d, run release-02) is signed off at both levels.
-Release 1.1 (commit 0686cfd, run release-04) is not, with these items open.
+Release 1.0 (commit a344b1d, run release-02) and release 1.1 (commit
+1ad1b2c, run release-06) are signed off at both levels. One item stays
+open.
 
 .. list-table::
    :header-rows: 1
@@ -767,13 +773,9 @@ Release 1.1 (commit 0686cfd, run release-04) is not, with these items open.
 
    * - Item
      - State
-   * - Die area
-     - Both levels are over their goals, the partition by 1.8% and the top
-       by 2.3%, because of release 1.1's logic. The outline above is the one
-       derived again at the 52% starting utilization.
    * - Abstract check
      - Sign-off's lef check serves only the kinds cells and analog on sky130
        and IHP, so it has not judged either abstract. The project's check
        (``make lef-check``) stands in and passes on both abstracts of
-       release-04: size, pins against the layout's pins and metal, and all
+       release-06: size, pins against the layout's pins and metal, and all
        metal under a pin or obstruction shape.

@@ -1895,17 +1895,18 @@ section Connection timing, which release 1.1 closes, and the abstract check, whi
 cannot make for a block in this kit and which the project's own check
 (``make lef-check``) stands in for.
 
-Release 1.1 is commit 0686cfd: the RTL frozen again at commit ce13338,
+Release 1.1 is commit 1ad1b2c: the RTL frozen again at commit ce13338,
 with release 1.1's grant schedule for short packets (design review R3), the
-partition constraint set still as frozen at commit 1e5fbc5, the top's supply
-mesh at 6.4 um on M8 and M9 with three strap pairs across each partition's
-middle, and the top's ``ring_clk`` pins delayed at the global route where
-they come before ``clk``. Run release-04, ``make signoff`` from a clean
-checkout of that commit, built both levels and passed every step. Sign-off
-reads SIGNOFF OPEN at both levels with one item open: the die-area goals,
-missed by 1.8% (``port_pair``) and 2.3% (``ramie_xsw``), which stand in
-signoff/pending. Release 1.1 is therefore not signed off, and sign-off's
-release bars were not run. The hand-off views, the pin order and the
-integration notes come from release-04's layouts. Release-03, at commit
-ce13338 with the earlier top grid, failed the top's drop (2.63%) and flat
-timing's shift hold (-1.8 ps).
+partition constraint set still as frozen at commit 1e5fbc5, the outline of
+section Floorplan with the least partition margins and a 3.456 um west
+channel, the top's supply mesh at 6.4 um on M8 and M9 with three strap pairs
+across each partition's middle, and the top's ``ring_clk`` pins delayed at
+the global route where they come before ``clk``. Run release-06, ``make
+signoff`` from a clean checkout of that commit with sign-off's release
+bars, gave SIGNOFF PASS at both levels and passed every project check. Its
+release runs compared their figures with those that run release-05 had
+recorded on the same layouts. The hand-off views, the pin order and the
+integration notes come from release-06's layouts. Release-04, at commit
+0686cfd with release 1.0's margins, missed both die-area goals, and
+release-05's top failed sign-off's DRC on vias that the layout merge had
+reshaped (runs/release-06.rst).

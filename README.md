@@ -10,36 +10,39 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/release-04-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-06-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of release 1.1 (run release-04), drawn from
+The picture is the routed top of release 1.1 (run release-06), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
-**Status.** Two releases stand.
+**Status.** Two releases stand, both signed off.
 
-* Release 1.1 is commit 0686cfd, built by run release-04: `make signoff`
-  from a clean checkout of that commit, with an empty build folder, which
-  ended in `signoff: PASS`. It lets short packets run at the link rate
-  (design review R3): a stream of `n`-beat packets takes one grant every
-  `max(2, n)` cycles, where release 1.0 took `max(9, n)` on one path. Its
-  RTL is that of commit ce13338. Sign-off reads SIGNOFF OPEN at both levels
-  (`port_pair` 27 checks passed, `ramie_xsw` 28), with one item open: the
-  new logic takes both levels over their die-area goals (1.8% and 2.3%),
-  and the top's levels check is open because it reads the partition's open
-  report. Every other sign-off check and every project check passes. The
-  die-area goals stand in signoff/pending with their figures and cause.
-  Sign-off's release bars (`signoff run --release`) refuse any open item,
-  so they were not run, and release 1.1 is not signed off. Commit 6a7a875
-  adds the figures that sign-off wrote to runs/signoff.csv.
+* Release 1.1 is commit 1ad1b2c, built and signed off by run release-06:
+  `make signoff SIGNOFF_RECORD=--release` from a clean checkout of that
+  commit, with an empty build folder, ran sign-off's release bars at both
+  levels on the layouts it built and ended in `signoff: PASS`. Both levels
+  read SIGNOFF PASS (`port_pair` 29 checks passed, `ramie_xsw` 31), and
+  every project check passed. The release runs compared their figures with
+  runs/signoff.csv, which run release-05 had written with `--record` on the
+  same layouts (commit 1ad1b2c adds them). Release 1.1 lets short packets
+  run at the link rate (design review R3): a stream of `n`-beat packets
+  takes one grant every `max(2, n)` cycles, where release 1.0 took
+  `max(9, n)` on one path. Its RTL is that of commit ce13338. The outline
+  keeps both die-area goals with the partition's margins cut to the least
+  that its grids allow and a narrower west channel (run die-area-01).
+  `make signoff` in a checkout of 1ad1b2c rebuilds it, and `make signoff
+  SIGNOFF_RECORD=--release` runs the release bars as well.
 * Release 1.0 is commit a344b1d, built and signed off by run release-02:
   `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at
   both levels and passed every project check, and both levels passed
   sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
   `make signoff` in a checkout of a344b1d rebuilds it.
 
-Every figure below comes from release-04 (commit 0686cfd) unless a row names another run.
+Every figure below comes from release-06 (commit 1ad1b2c) unless a row names another run.
+Later commits add run records, proofs of unreached logic (model/) and
+documents, and change no file that `make signoff` reads.
 The RTL was frozen at commit b6390ef, reopened for the root clock gates
 (frozen again at 4d48e35) and for release 1.1's grant schedule, and is
 frozen again at ce13338 (specification, RTL freeze).
@@ -48,27 +51,27 @@ frozen again at ce13338 (specification, RTL freeze).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-04 (netlist-figures, sign-off bench) |
-| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-04 (sign-off bench) |
-| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-04 (short_streams) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-04 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-04 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +30.3 ps, top +58.5 ps (sign-off) | signoff-pair-08, signoff-top-08 |
-| Hold at SS and FF | met | partition +9.2 ps, top +7.6 ps (sign-off) | signoff-pair-08, signoff-top-08 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +46.9 ps, hold +8.1 ps; shift: setup +4167.6 ps, hold +8.1 ps | release-04 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF OPEN, 27 passed, goals open; ramie_xsw: SIGNOFF OPEN, 28 passed, goals and levels open | signoff-pair-08, signoff-top-08 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,088 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-08, signoff-top-08 |
-| Die area | goals 26,600 and 176,000 um2 | partition 27,073 (219.9 x 123.1 um); top 180,047 (350.8 x 513.3 um); **both goals missed** (open) | signoff-pair-08, signoff-top-08 |
-| Starting utilization | 52% everywhere | partition 52% at its floorplan; spine 51.9% | release-04 (floorplan geometry) |
-| Utilization after routing | | partition 62.2%, spine 58.1% (cells and macros) | release-04 (level report) |
-| SLVT share | at most 25% of cells | partition 2.6%, top 3.4%, whole die 2.8% | release-04 (level report) |
-| Clock over both levels' registers | | clk insertion 508.2 / 306.1 ps and skew 74.8 / 39.7 ps (slow / fast) | release-04 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-04 |
-| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.86%; top 1.64% VDD, 1.57% VSS, worst where the partitions are fed | signoff-pair-08, signoff-top-08 |
-| Workload power, 2,000-cycle window of the run workload | | 117.77 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 20.0 to 20.2 + 14.5 mW, the top 37.2 + 37.4 mW | release-04 (idle power) |
-| Idle standard-cell power | at most 15% of the workload's | 8.25% (9.72 of 117.77 mW) | release-04 (idle power) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-08, signoff-top-08 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18, one more proved equivalent (93.3% and 90%) | signoff-pair-08, signoff-top-08 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-06 (netlist-figures, sign-off bench) |
+| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-06 (sign-off bench) |
+| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-06 (short_streams) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-06 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-06 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.8 ps, top +57.5 ps (sign-off) | signoff-pair-09, signoff-top-09 |
+| Hold at SS and FF | met | partition +9.2 ps, top +7.0 ps (sign-off) | signoff-pair-09, signoff-top-09 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +46.2 ps, hold +7.3 ps; shift: setup +4175.0 ps, hold +7.3 ps | release-06 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 29 passed; ramie_xsw: SIGNOFF PASS, 31 passed; both with the release bars | signoff-pair-09, signoff-top-09 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,186 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-09, signoff-top-09 |
+| Die area | goals 26,600 and 176,000 um2 | partition 26,381 (214.3 x 123.1 um); top 174,504 (340.0 x 513.3 um) | signoff-pair-09, signoff-top-09 |
+| Starting utilization | 52% everywhere | partition 52.0% at its floorplan; spine 51.9% | release-06 (floorplan geometry) |
+| Utilization after routing | | partition 62.1%, spine 57.9% (cells and macros) | release-06 (level report) |
+| SLVT share | at most 25% of cells | partition 3.1%, top 7.2%, whole die 4.4% | release-06 (level report) |
+| Clock over both levels' registers | | clk insertion 468.0 / 287.4 ps and skew 68.8 / 39.4 ps (slow / fast) | release-06 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-06 |
+| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.30% VDD, 1.49% VSS, worst where the partitions are fed | signoff-pair-09, signoff-top-09 |
+| Workload power, 2,000-cycle window of the run workload | | 117.84 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 19.9 to 20.1 + 14.5 mW, the top 37.8 + 37.4 mW | release-06 (idle power) |
+| Idle standard-cell power | at most 15% of the workload's | 8.54% (10.07 of 117.84 mW) | release-06 (idle power) |
+| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-09, signoff-top-09 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18, one more proved equivalent (93.3% and 90%) | signoff-pair-09, signoff-top-09 |
 
 Sign-off's power check counts the workload run's window (`[power]
 from_ns` and `to_ns` in each level's configuration). Release 1.0's sign-off
@@ -79,10 +82,11 @@ power (run power-01). At the window's power release-03's top dropped 2.63%,
 because sign-off's solver feeds each partition pin shape at the middle of
 its outline, where the nearest M7 strap stood 2.9 um away on the thin M6
 shape. Release 1.1's top now puts three strap pairs across each partition's
-middle, and the drop reads 1.64% (run top-route-11). Sign-off's own power
-figure for the block over the same window is 313.25 mW (47.8 mW a
-partition), because it adds the configuration's `macro_mw` (3.0 mW a bank,
-0.6 mW a table) to each macro's Liberty power (runs/release-04.rst).
+middle, and the drop read 1.64% (run top-route-11) and now 1.49% on the
+narrower die. Sign-off's own power figure for the block over the same
+window is 313.49 mW (47.7 mW a partition), because it adds the
+configuration's `macro_mw` (3.0 mW a bank, 0.6 mW a table) to each macro's
+Liberty power (runs/release-04.rst).
 
 Short packets, release 1.0 (a344b1d) against release 1.1 (ce13338), beats
 per cycle for streams of whole packets:
@@ -94,14 +98,14 @@ per cycle for streams of whole packets:
 | every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
 
 Flat timing and sign-off at both levels (ps, setup at SS and hold at FF,
-release-04):
+release-06):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup | +46.9 | +58.5 | +30.9 | +30.3 |
-| func, hold | +8.1 | +7.6 | +9.5 | +9.2 |
-| shift, setup | +4167.6 | +4159.0 | +4039.0 | +4045.4 |
-| shift, hold | +8.1 | +7.6 | +9.5 | +9.2 |
+| func, setup | +46.2 | +57.5 | +42.7 | +44.8 |
+| func, hold | +7.3 | +7.0 | +9.7 | +9.2 |
+| shift, setup | +4175.0 | +4155.9 | +4023.1 | +4029.0 |
+| shift, hold | +7.3 | +7.0 | +9.7 | +9.2 |
 
 ## What is closed and what is open
 
@@ -111,9 +115,9 @@ Closed:
   with release 1.1's grant schedule and rows R15 to R17 from a fresh review
   of the changed plan, each with its fix.
 * Protocol models of the credit messages and of the allocator pipeline, a
-  packet-level reference model, an induction proof for one mutant and one
-  for the space return wake FIFO under stated assumptions (model/, `make
-  model`, `make model-proofs`; run reach-01). The allocator model with
+  packet-level reference model, and induction proofs for one mutant and for
+  the wake FIFOs that no run reaches (model/, `make model`, `make
+  model-proofs`; runs reach-01 and reach-02). The allocator model with
   release 1.1's end of writes explores 7,974,992 states without an error in
   422 s on 4 threads, and catches each of its fault patches (run model-01).
   The document Allocator pipeline model gives its sizes and limits.
@@ -146,49 +150,54 @@ Closed:
   router times the port budgets' reference register with its early clock
   arrival and pessimism credit, where sign-off's timer takes the late one.
 * Both levels from RTL to GDS in one `make signoff` from a clean checkout
-  (release-04), which passed every step: both sign-off runs (SIGNOFF OPEN
-  on the die-area goals only), flat timing in both modes across both levels
+  (release-06), which passed every step: both sign-off runs with the
+  release bars (SIGNOFF PASS), flat timing in both modes across both levels
   and in the partition alone, scan shift through all 40 chains, the idle
   power ratio, the testbench figures on the routed netlists and the level
   report.
-* The top's static drop at the workload window's power: 1.64% (VDD) and
-  1.57% (VSS) against its 2% share, with three strap pairs across each
+* Both die-area goals: the partition's margins are the least that keep its
+  core on the site, row and track grids (0.432 and 1.08 um), its core is
+  120.96 um tall, and the west channel is 3.456 um, which gives 26,381 and
+  174,504 um2 at the 52% starting utilization (run die-area-01; release-04
+  read 27,073 and 180,047).
+* The merge of the partition's layout into the top's: the partition's own
+  cells are renamed first, because a partition via with the name but not
+  the enclosure of a top via reshaped every copy of the top's and broke
+  sign-off's M6.AUX.3 rule in release-05 (runs/release-06.rst).
+* The top's static drop at the workload window's power: 1.30% (VDD) and
+  1.49% (VSS) against its 2% share, with three strap pairs across each
   partition's middle (run top-route-11; release-03 read 2.63%).
 * Flat timing's shift-mode hold: each partition's ring_clk pin now comes
   after its clk pin, with a delay buffer put in at the global route where
   needed, and flat timing reads +8.1 ps (release-03: -1.8 ps).
-* The hand-off views (`make handoff`) written from release-04's layouts, the
+* The hand-off views (`make handoff`) written from release-06's layouts, the
   adapter pin order (doc/pin_order.rst) and the integration notes for the
   chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`).
 * CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  bd0239d with an empty HOME and a bare environment in 794 s (run ci-08).
-  Later commits change only the README and the run records.
+  d597c30 (the new outline) with an empty HOME and a bare environment in
+  763 s (run ci-09).
 
 Open (each with its row in signoff/pending where it has one):
 
-* Die area. Release 1.1's logic takes the partition to 27,073 um2 (goal
-  26,600) and the top to 180,047 um2 (goal 176,000) at the 52% starting
-  utilization. Sign-off's goals check is therefore open at both levels, the
-  top's levels check follows the partition's open report, and the release
-  bars cannot be run.
 * Mutant survivors: the partition's check leaves 3, 22 and 26 (and 105 in
-  control logic), the top's 5 and 11 (and 100 and 105), each with its
-  outcome in runs/mutants-04.rst. Only 11 has a proof, and that proof
-  assumes the allocator's buffer reservation, which the interface does not
-  state.
-* Logic that no run reaches (run reach-01): the queue manager's parked grant
-  and the grant, enqueue, head, end notice, release and space return wake
-  FIFOs store no entry in any run. None is proved unreachable under the
-  interface's own rules, because the interface states no input rules at the
-  boundary and a model of the whole top is beyond the provers here. The
-  space return FIFO is proved under two assumptions, one of which the
-  interface does not state. The parked grant has no margin: the read engine
-  frees in exactly the cycle the next grant arrives, and a grant parks
-  once the allocator's countdown is one cycle longer. So nothing was taken
-  out. The sent-beat, tx credit and egress credit FIFOs are reached by
-  cases whose traffic checks.
+  control logic), the top's 5 and 11 (and 100 and 105), the same in
+  release-06 as in release-04, each with its outcome in
+  runs/mutants-04.rst. Only 11 has a proof, and that proof assumes the
+  allocator's buffer reservation, which the interface does not state.
+* Logic that no run reaches (runs reach-01 and reach-02): k-induction
+  proofs now show that the grant, release, end notice and head wake FIFOs
+  never store an entry. They assume stated rules of the other side, and
+  the release, end and head proofs also take the specification's idle
+  condition of the allocator section in place of the allocator, which is
+  not proved on its RTL. The parked grant is proved unreachable only under
+  the allocator's grant timing, restated at the port and not proved on the
+  allocator, with no cycle of margin. The enqueue FIFO is undecided, and
+  the space return FIFO is proved under an assumption that the interface
+  does not state. None of this logic was taken out, because release 1.1 is
+  signed off on the RTL frozen at ce13338. The sent-beat, tx credit and
+  egress credit FIFOs are reached by cases whose traffic checks.
 * The allocator model runs on reduced sizes (a 2-entry write queue, waits
   of 1 to 2 cycles, 3-beat packets); the document Allocator pipeline model
   states them and what they leave unchecked.
@@ -199,7 +208,7 @@ Open (each with its row in signoff/pending where it has one):
   cells and analog on sky130 and IHP, and sign-off 1.6d takes no lef check
   for a block at all (`--only lef` is refused; tried again). The item stays
   open as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it
-  passes on both abstracts of release-04 and fails on each of eight broken
+  passes on both abstracts of release-06 and fails on each of eight broken
   copies of each.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
@@ -222,7 +231,7 @@ Other targets:
 | `make top` | top from RTL to detailed placement, rebuilding the partition views first |
 | `make pair-views` | the routed partition's abstract and timing views (slow, typical, fast) that the top and its sign-off read |
 | `make top-gds` | top through clock tree, global and detailed route, fill and GDS with the partitions' layout merged; `make top-route-picture` draws it |
-| `make signoff` | rebuilds both levels to GDS, runs sign-off on each with `--record` and every check below, side by side where memory allows, and lists what failed |
+| `make signoff` | rebuilds both levels to GDS, runs sign-off on each with `--record` and every check below, side by side where memory allows, and lists what failed; `make signoff SIGNOFF_RECORD=--release` runs sign-off's release bars in place of the record, against the figures in runs/signoff.csv |
 | `make handoff` | each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC with a manifest, under build/handoff |
 | `make lef-check` | checks both LEF abstracts against their layouts and sees eight broken copies of each fail (scripts/lef_check.py); `make handoff` runs it first |
 | `make pin-order` | the adapter pin order of the routed top for its neighbours (doc/pin_order.rst) |
