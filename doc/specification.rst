@@ -1793,10 +1793,10 @@ commit 1e5fbc5, and a change to it needs a new review. The document
 "Partition port budgets" gives every partition budget with its derivation
 and the revision, including those of the shift mode.
 
-Flat timing and sign-off were compared on the layouts of release-04, the
-run ``make signoff`` at commit 0686cfd (ps, setup at the slow corner and
-hold at the fast one). They agree within 11.6 ps of setup and 0.5 ps of
-hold at the top and within 6.4 ps and 0.3 ps at the partition. In shift
+Flat timing and sign-off were compared on the layouts of release-06, the
+run ``make signoff`` at commit 1ad1b2c (ps, setup at the slow corner and
+hold at the fast one). In ``func`` they agree within 11.3 ps of setup and
+0.3 ps of hold at the top and within 2.1 ps and 0.5 ps at the partition. In shift
 mode the tester drives ``clk`` and ``ring_clk`` in phase, so each
 partition's ``ring_clk`` pin must not come before its ``clk`` pin by more
 than the ring node's hold allows. The top's global route stage delays any
@@ -1804,12 +1804,12 @@ than the ring node's hold allows. The top's global route stage delays any
 
 =============  ===========  =================  ===========  ==========================
 Mode, check    Flat, both   Top: sign-off      Partition:   Partition:
-               levels       (signoff-top-08)   flat alone   sign-off (signoff-pair-08)
+               levels       (signoff-top-09)   flat alone   sign-off (signoff-pair-09)
 =============  ===========  =================  ===========  ==========================
-func, setup    +46.9        +58.5              +30.9        +30.3
-func, hold     +8.1         +7.6               +9.5         +9.2
-shift, setup   +4167.6      +4159.0            +4039.0      +4045.4
-shift, hold    +8.1         +7.6               +9.5         +9.2
+func, setup    +46.2        +57.5              +42.7        +44.8
+func, hold     +7.3         +7.0               +9.7         +9.2
+shift, setup   +4175.0      +4155.9            +4023.1      +4029.0
+shift, hold    +7.3         +7.0               +9.7         +9.2
 =============  ===========  =================  ===========  ==========================
 
 RTL freeze
