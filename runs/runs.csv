@@ -77,3 +77,4 @@ release-05,both,make signoff,de66d26,46.2,,7.3,,,,,,"release 1.1 with the new ou
 signoff-pair-09,port_pair,sign-off,1ad1b2c,44.8,,9.2,,0,25813.8,10115.5,51622,release-06 with the release bars: SIGNOFF PASS with 29 passed; die 26381 um2 against 26600; power 47.69 mW; drop 0.74%; record 25 of 25
 signoff-top-09,ramie_xsw,sign-off,1ad1b2c,57.5,,7.0,,0,174503.6,14058.1,101194,release-06 with the release bars: SIGNOFF PASS with 31 passed; die 174504 um2 against 176000; drop 1.30% VDD and 1.49% VSS; 313.49 mW; DRC clean after the merge fix; record 25 of 25
 release-06,both,make signoff,1ad1b2c,46.2,,7.3,,,,,,"release 1.1 from a clean checkout with SIGNOFF_RECORD=--release: signoff PASS (every step); both levels SIGNOFF PASS with the release bars; flat timing +46.2/+7.3 ps func and +4175.0/+7.3 ps shift; idle power 8.54%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 1 h 43 min"
+ci-10,both,CI,f008422,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 775 s (bench 775 s; pair place 28 s; pair equivalence 30 s; pair constraints 80 s; pair early 156 s; top synth 171 s; top floorplan 56 s; top early 80 s)"

@@ -176,8 +176,8 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`).
 * CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  d597c30 (the new outline) with an empty HOME and a bare environment in
-  763 s (run ci-09).
+  f008422 with an empty HOME and a bare environment in 775 s (run ci-10).
+  Later commits change only documents and run records.
 
 Open (each with its row in signoff/pending where it has one):
 
