@@ -87,3 +87,27 @@ ir-drop:
 	  --top-sources $(TOP_BUILD) $(addprefix --instance ,$(CHECKS_INSTANCES)) $(addprefix --macro-mw ,$(IR_MACRO_MW)) \
 	  --voltage $(IR_VOLTAGE) --pair-limit 1.0 --top-limit 2.0 --build $(IR_BUILD) --jobs $(IR_JOBS) \
 	  --timeout $(POWER_TIMEOUT) 2>&1 | tee $(IR_BUILD)/ir_drop.log
+
+# Clock network power by level and by stage of the tree, from the workload window of idle-power
+# Run make idle-power first: this reads its cell power table.
+CLOCK_STAGES_BUILD ?= $(POWER_BUILD)/clock_stages
+CLOCK_STAGES_INSTANCES ?= $(POWER_BUILD)/idle/reports/workload_instances.tsv
+CLOCK_STAGES_LIBERTY = $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib
+
+.PHONY: clock-stages
+clock-stages:
+	@$(CHECKS_REQUIRE); require $(PAIR_BUILD)/final.odb $(TOP_BUILD)/final.odb $(CHECKS_PAIR_SPEF) $(CHECKS_TOP_SPEF) \
+	  $(CLOCK_STAGES_INSTANCES)
+	@mkdir -p $(CLOCK_STAGES_BUILD)
+	CENSUS_DB=$(PAIR_BUILD)/final.odb CENSUS_OUT=$(CLOCK_STAGES_BUILD)/port_pair.tsv $(PAIR_PIN) $(PAIR_PNR) \
+	  scripts/clock_census.tcl > $(CLOCK_STAGES_BUILD)/port_pair_census.log 2>&1 \
+	  || { tail -5 $(CLOCK_STAGES_BUILD)/port_pair_census.log; exit 1; }
+	CENSUS_DB=$(TOP_BUILD)/final.odb CENSUS_OUT=$(CLOCK_STAGES_BUILD)/ramie_xsw.tsv $(PAIR_PIN) $(PAIR_PNR) \
+	  scripts/clock_census.tcl > $(CLOCK_STAGES_BUILD)/ramie_xsw_census.log 2>&1 \
+	  || { tail -5 $(CLOCK_STAGES_BUILD)/ramie_xsw_census.log; exit 1; }
+	python3 scripts/clock_stages.py --instances $(CLOCK_STAGES_INSTANCES) \
+	  --level u_pair0 $(CLOCK_STAGES_BUILD)/port_pair.tsv $(CHECKS_PAIR_SPEF) u_pair0 \
+	  --level ramie_xsw $(CLOCK_STAGES_BUILD)/ramie_xsw.tsv $(CHECKS_TOP_SPEF) - \
+	  $(addprefix --liberty ,$(CLOCK_STAGES_LIBERTY)) --json $(CLOCK_STAGES_BUILD)/clock_stages.json \
+	  | tee $(CLOCK_STAGES_BUILD)/clock_stages.log

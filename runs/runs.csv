@@ -78,3 +78,4 @@ signoff-pair-09,port_pair,sign-off,1ad1b2c,44.8,,9.2,,0,25813.8,10115.5,51622,re
 signoff-top-09,ramie_xsw,sign-off,1ad1b2c,57.5,,7.0,,0,174503.6,14058.1,101194,release-06 with the release bars: SIGNOFF PASS with 31 passed; die 174504 um2 against 176000; drop 1.30% VDD and 1.49% VSS; 313.49 mW; DRC clean after the merge fix; record 25 of 25
 release-06,both,make signoff,1ad1b2c,46.2,,7.3,,,,,,"release 1.1 from a clean checkout with SIGNOFF_RECORD=--release: signoff PASS (every step); both levels SIGNOFF PASS with the release bars; flat timing +46.2/+7.3 ps func and +4175.0/+7.3 ps shift; idle power 8.54%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 1 h 43 min"
 ci-10,both,CI,f008422,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 775 s (bench 775 s; pair place 28 s; pair equivalence 30 s; pair constraints 80 s; pair early 156 s; top synth 171 s; top floorplan 56 s; top early 80 s)"
+clock-power-01,both,analysis,1ad1b2c,,,,,,,,,"release-06's clock network by level and stage (make clock-stages): partition 9.19 mW of 19.89, top 10.68 of 37.84; a BUFx12f behind each of 1,904 fine gates a partition; 2,326 gates for 934 enables; tree trials on release-06's placement priced with its workload activity"
