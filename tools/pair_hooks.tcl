@@ -7,6 +7,15 @@ if {[info exists clock_max_skew]} {
   set clock_tree_options [list -max_skew $clock_max_skew]
 }
 
+# Clock gates without a tree behind them
+# laypnr's tree builder puts a tree behind every clock gate unless set_cts_config -leaf_gates names it as a leaf;
+# the clock tree stages name the gates that drive a few registers (flow/common/leaf_gates.tcl).
+proc clock_tree_leaf_gates {names} {
+  if {[llength $names] > 0} {
+    set_cts_config -leaf_gates $names
+  }
+}
+
 # Seed the global placer
 # laypnr's global_placement takes the seed as -random_seed; place_seed is in each level's settings.
 set global_placement_options [list -random_seed $place_seed]

@@ -34,12 +34,18 @@ set_register_policy keep
 set_keep_registers
 
 # Gate register banks with ICGx1
-# SYNTH_GATE_MIN_BITS sets the fewest registers that an inferred gate may drive, for trials only.
-if {[info exists ::env(SYNTH_GATE_MIN_BITS)]} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_MIN_BITS)
-} else {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Up to 48 registers on one enable share a gate. Without -max_bits gatesyn splits each enable's registers into gates
+# of at most 7, which ICGx1 drives alone, but every gate's clock pin then toggles each cycle (runs/clock-power-01).
+# SYNTH_GATE_MIN_BITS and SYNTH_GATE_MAX_BITS set other bounds, for trials only.
+set gate_max_bits 48
+if {[info exists ::env(SYNTH_GATE_MAX_BITS)]} {
+  set gate_max_bits $::env(SYNTH_GATE_MAX_BITS)
 }
+set gating_options [list -max_bits $gate_max_bits]
+if {[info exists ::env(SYNTH_GATE_MIN_BITS)]} {
+  lappend gating_options -min_bits $::env(SYNTH_GATE_MIN_BITS)
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_L {*}$gating_options
 
 # Read the design
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)

@@ -40,7 +40,8 @@ set_register_policy keep
 set_keep_registers
 
 # Gate register banks with ICGx1
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Up to 48 registers on one enable share a gate, as in the partition (tools/synth.tcl).
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 48
 
 # Keep the allocator and path state whole
 # Their logic cells then carry the unit's name, so counts and placement reports can find them.
