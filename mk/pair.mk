@@ -86,7 +86,7 @@ $(PAIR_BUILD)/place.odb: $(PAIR_BUILD)/place.sum
 # Output buffers, clock tree, hold repair
 $(PAIR_BUILD)/cts.sum: $(PAIR_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_SETTINGS) flow/pair/route_settings.tcl \
-	  flow/pair/shift_mode.tcl flow/pair/cts.tcl flow/common/memory_clock.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl flow/common/ring_clock_delay.tcl \
+	  flow/pair/shift_mode.tcl flow/pair/cts.tcl flow/common/leaf_gates.tcl flow/common/memory_clock.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl flow/common/ring_clock_delay.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(PAIR_HOOKS) tools/flow.mk tools/flow_route.mk
 
 $(PAIR_BUILD)/cts.odb: $(PAIR_BUILD)/cts.sum

@@ -107,7 +107,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/common/picture.tcl
 
 # Clock tree with the banks on the register tree, setup and hold repair
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/cts.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SETTINGS) flow/top/cts.tcl flow/common/leaf_gates.tcl \
 	  flow/common/memory_clock.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl \
 	  flow/common/clock_report.tcl flow/common/timing_report.tcl $(TOP_HOOKS) tools/flow_top.mk
 

@@ -55,7 +55,12 @@ puts "cts: took [expr {[llength $memory_pins] / 2}] memory clock pins off the tr
 
 # Build the trees
 puts "cts: building the clock trees"
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+source flow/common/leaf_gates.tcl
+set leaf_gates [small_clock_gates $leaf_gate_registers $leaf_gate_span]
+puts "cts: [llength $leaf_gates] clock gates drive their registers without a tree"
+clock_tree_leaf_gates $leaf_gates
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_sink_buffer \
+  {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # Hang each memory on its register tree

@@ -11,8 +11,16 @@ set input_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 set clock_wire_layer M5
+# BUFx4f at the register clusters, so also behind each gate that has a tree. With a BUFx4f root cell on every tree
+# and no BUFx12f the insertion delay grew from 348 to 437 ps, and with the top's tree balanced to it the top's
+# feed-through outputs missed setup; the BUFx12f root brings it to 321 ps (runs/clock-power-02).
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_buffer BUFx4f_ASAP7_75t_L
+# A clock gate with at most this many registers behind it drives them itself, with no tree behind it,
+set leaf_gate_registers 8
+# and whose registers lie within this span, across and up together, in um
+set leaf_gate_span 20
 set clock_max_skew 30
 set memory_clock_buffer BUFx4f_ASAP7_75t_L
 # Each memory's own clock buffer takes about this much at the fast corner, and the memory is clocked this much

@@ -7,8 +7,14 @@ set shift_sdc_file $::env(TOP_SHIFT_SDC)
 
 # Clock tree
 set clock_wire_layer M5
+# BUFx4f at the register clusters, as in the partition (runs/clock-power-02)
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_buffer BUFx4f_ASAP7_75t_L
+# A clock gate with at most this many registers behind it drives them itself, with no tree behind it,
+set leaf_gate_registers 8
+# and whose registers lie within this span, across and up together, in um
+set leaf_gate_span 20
 set clock_max_skew 30
 set memory_clock_buffer BUFx4f_ASAP7_75t_L
 # Each memory's own clock buffer takes about this much at the fast corner, and the memory is clocked this much
