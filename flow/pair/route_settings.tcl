@@ -11,10 +11,11 @@ set input_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 set clock_wire_layer M5
-# BUFx4f at the register clusters, so also behind each gate that has a tree. With a BUFx4f root cell on every tree
-# and no BUFx12f the insertion delay grew from 348 to 437 ps, and with the top's tree balanced to it the top's
-# feed-through outputs missed setup; the BUFx12f root brings it to 321 ps (runs/clock-power-02).
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# A BUFx4f root cell on each tree, so also behind each gate that has a tree, and BUFx4f at the register clusters.
+# BUFx12f stays in the list for the trunk: without it the insertion delay grew from 348 to 437 ps, and the top's
+# tree with it. A BUFx12f root cell brought it to 321 ps but cost 0.7 mW a partition, and that attempt's top did not
+# route clean (runs/clock-power-02).
+set clock_root_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_buffer BUFx4f_ASAP7_75t_L
 # A clock gate with at most this many registers behind it drives them itself, with no tree behind it,

@@ -58,24 +58,10 @@ global_route -end_incremental
 puts "route: routing the repaired nets"
 detailed_route -output_drc $drc_report -verbose 1
 
-# Count what the router left, and route again while it leaves any
-# A call ends after three rounds without a clean route. After the hold padding of one
-# attempt of clock-power-02 (387 delay cells among the crossbar's output registers) it left 105 violations there.
-set route_calls 4
-proc count_violations {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  return $count
-}
-set violations [count_violations $drc_report]
-set calls 1
-while {$violations > 0 && $calls < $route_calls} {
-  puts "route: $violations violations left, routing again"
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations [count_violations $drc_report]
-  incr calls
-}
+# Count what the router left
+set handle [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
 puts "route: $violations violations left"
 
 # Save before extraction, which drops the router's patches
