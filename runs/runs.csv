@@ -79,3 +79,10 @@ signoff-top-09,ramie_xsw,sign-off,1ad1b2c,57.5,,7.0,,0,174503.6,14058.1,101194,r
 release-06,both,make signoff,1ad1b2c,46.2,,7.3,,,,,,"release 1.1 from a clean checkout with SIGNOFF_RECORD=--release: signoff PASS (every step); both levels SIGNOFF PASS with the release bars; flat timing +46.2/+7.3 ps func and +4175.0/+7.3 ps shift; idle power 8.54%; 7.373 and 7.530 beats per cycle; latency 18; 40 chains flush; level report passed; 1 h 43 min"
 ci-10,both,CI,f008422,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 775 s (bench 775 s; pair place 28 s; pair equivalence 30 s; pair constraints 80 s; pair early 156 s; top synth 171 s; top floorplan 56 s; top early 80 s)"
 clock-power-01,both,analysis,1ad1b2c,,,,,,,,,"release-06's clock network by level and stage (make clock-stages): partition 9.19 mW of 19.89, top 10.68 of 37.84; a BUFx12f behind each of 1,904 fine gates a partition; 2,326 gates for 934 enables; tree trials on release-06's placement priced with its workload activity"
+clock-power-02-a1,both,route,2e67644 with changes,10.6,0.0,2.7,,0,171565.6,13758.8,102856,"attempt 1 (up to 48 registers a gate, leaf gates of up to 8 registers, BUFx4f roots and clusters, no BUFx12f): partition route +34.0/+9.4 ps; workload 98.92 mW of cells, idle 9.20%; top leaf gates with registers up to 200 um apart, 541.6 ps register clock slew at the tree"
+clock-power-02-a2,both,route,2e67644 with changes,-372.0,-1984.4,6.6,,0,171565.6,13985.7,104456,"attempt 2 (leaf gates within 20 um): partition insertion 436.9 ps, top 712.6 ps; top misses setup on outputs that the partitions drive through it; workload 100.40 mW, idle 8.90%"
+clock-power-02-a3,both,route,7315f81 (same content),-8.0,-42.5,7.3,,0,171565.6,13699.6,102523,"attempt 3 (BUFx12f back in the lists, BUFx12f root at the top), release 1.2's flow: partition route +6.2/+9.4 ps; workload 101.295 mW of cells, idle 9.18%; sign-off --only slack,electrical: top +38.5/+7.0 ps, partition +27.7/+9.0 ps; flat timing func +29.0/+7.3 ps, shift +3841.8/+4.3 ps"
+clock-power-02-a4,both,route,0714f0e (same content),,,,,105,171510.2,13886.6,,"attempt 4 (BUFx12f root in the partition): insertion 321.4 and 512.1 ps; partition route +36.2/+5.2 ps; top first route +43.8/+5.8 ps, then 387 padded delay cells and 105 router violations under the M7 straps in the crossbar"
+clock-power-02-a5,both,make signoff,0714f0e,,,,,38,171510.2,,,"attempt 5 = commit 0714f0e from a clean checkout: more router calls left 38 violations and the top's layout step failed; the partition's sign-off passed (setup +59.5 ps, hold +8.9 ps, 44.98 mW)"
+clock-power-02-a6,ramie_xsw,route,0714f0e with changes,,,,,39,171510.2,,,"attempt 6: no hold padding where every end met the margin; the slew repair's nets alone left 45, then 39 violations"
+clock-power-02-a7,ramie_xsw,route,0714f0e with changes,,,,,3722,171510.2,,,"attempt 7: every signal wire taken off and the top routed again: 3,722 violations after one call; stopped"
