@@ -34,9 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit 1ad1b2c (release-06,
-release 1.1): the partition in signoff-pair-09 and the top in
-signoff-top-09, both signed off with sign-off's release bars.
+the layouts of the run ``make signoff`` at commit 6d9c5d6 (release-07,
+release 1.2): the partition in signoff-pair-10 and the top in
+signoff-top-10.
 
 .. list-table::
    :header-rows: 1
@@ -46,55 +46,54 @@ signoff-top-09, both signed off with sign-off's release bars.
      - Value
      - Run
    * - Die
-     - 340.0 x 513.3 um (174,504 um2), 1.51 times as tall as wide, against
+     - 334.3 x 513.3 um (171,566 um2), 1.54 times as tall as wide, against
        a goal of 176,000 um2
-     - signoff-top-09
+     - signoff-top-10
    * - Each partition
-     - 214.3 x 123.1 um (26,381 um2), against a goal of 26,600 um2
-     - signoff-pair-09
+     - 209.5 x 123.1 um (25,796 um2), against a goal of 26,600 um2
+     - signoff-pair-10
    * - Spine
-     - 51.9% utilization at the floorplan, 57.9% after routing
-     - release-06 (floorplan and level report)
+     - 51.9% utilization at the floorplan, 57.7% after routing
+     - release-07 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +46.2 ps, hold +7.3 ps in all four placements
-     - release-06
+     - setup +29.0 ps, hold +7.3 ps in all four placements
+     - release-07
    * - Flat timing of both levels, shift
-     - setup +4175.0 ps, hold +7.3 ps
-     - release-06
+     - setup +3841.8 ps, hold +4.3 ps
+     - release-07
    * - Sign-off slack, func (shift)
-     - top setup +57.5 ps (+4155.9 ps), hold +7.0 ps (+7.0 ps); partition
-       setup +44.8 ps (+4029.0 ps), hold +9.2 ps (+9.2 ps)
-     - signoff-top-09, signoff-pair-09
+     - top setup +38.5 ps (+3860.2 ps), hold +7.0 ps (+7.0 ps); partition
+       setup +27.7 ps (+4068.9 ps), hold +9.0 ps (+9.0 ps)
+     - signoff-top-10, signoff-pair-10
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 468.0 ps slow and 287.4 ps fast, skew 68.8 ps slow and 39.4 ps
+     - mean 563.9 ps slow and 331.2 ps fast, skew 81.8 ps slow and 62.2 ps
        fast
-     - release-06 (level report)
+     - release-07 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 565.8 ps slow and 337.5 ps fast
-     - release-06 (level report)
+     - mean 580.6 ps slow and 348.3 ps fast
+     - release-07 (level report)
    * - Static drop at the top at the workload window's power, from the bump
        points (limit 2%)
-     - 1.30% on VDD and 1.49% on VSS, worst at the partitions' feed
-     - signoff-top-09
+     - 1.35% on VDD and 1.29% on VSS, worst at the partitions' feed
+     - signoff-top-10
    * - Static drop inside a partition (limit 1%)
      - 0.74%
-     - signoff-pair-09
+     - signoff-pair-10
    * - Workload power, over the 2,000-cycle window of the run ``workload``
-     - 213.4 mW for the block: 117.84 mW in standard cells (each partition
-       19.9 to 20.1 mW, the top 37.8 mW) and 95.59 mW in macros (each
-       partition 14.5 mW, the top 37.4 mW). Sign-off reads 313.49 mW for the
+     - 196.9 mW for the block: 101.30 mW in standard cells (each partition
+       16.48 to 16.64 mW, the top 34.97 mW) and 95.59 mW in macros (each
+       partition 14.5 mW, the top 37.4 mW). Sign-off reads 297.05 mW for the
        same window, because it adds the specification's macro power (3.0 mW
        a bank, 0.6 mW a table) to each macro's Liberty power.
-     - release-06 (idle power), signoff-top-09
+     - release-07 (idle power), signoff-top-10
    * - Idle power, typical corner
-     - 10.07 mW in standard cells (8.54% of the workload's 117.84 mW) and
+     - 9.30 mW in standard cells (9.18% of the workload's 101.30 mW) and
        5.16 mW in macros
-     - release-06 (idle power)
+     - release-07 (idle power)
    * - Sign-off
-     - SIGNOFF PASS at both levels with the release bars (partition 29
-       passed, top 31 passed)
-     - signoff-pair-09, signoff-top-09
+     - SIGNOFF PASS at both levels with --record (partition 28 passed, top 30 passed); the release bars have not been run on release 1.2
+     - signoff-pair-10, signoff-top-10
 
 Pins
 ====
@@ -117,9 +116,19 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-Release 1.1 keeps every port, edge and adapter order of release 1.0, but
-its smaller outline moves the pins. The east edge, with ``clk`` and
-``rst_n`` at the same heights, now lies at x = 339.984 um. The south pins
+Release 1.2 keeps every port, edge and adapter order again, but its
+partitions are 4.752 um narrower (209.52 um), so its die is 334.260 um wide
+and the pins move once more against release 1.1 (doc/pin_order.rst from
+both releases' layouts): ``clk`` and ``rst_n`` keep their heights on the
+east edge, now at x = 334.260 um; the 117 south pins moved 14.8 to 15.0 um
+east; 2,161 of the 2,208 west pins moved along the edge within their
+adapter's span, by -28.8 to +47.5 um, and 952 of them changed between M4
+and M6, each following the partition pin that it faces. The partition's
+ports are unchanged.
+
+Release 1.1 kept every port, edge and adapter order of release 1.0, but
+its smaller outline moved the pins. The east edge, with ``clk`` and
+``rst_n`` at the same heights, then lay at x = 339.984 um. The south pins
 moved 10.3 to 10.6 um west. Of the 2,208 west pins, 2,125 moved along the
 edge within their adapter's span, by up to 18.5 um, and 976 of them changed
 between M4 and M6, because each follows the partition pin that it faces.
@@ -128,7 +137,7 @@ Inside the block, each side of each partition gains three east ports
 registers beside the partition, so the partition's abstract differs from
 release 1.0's. The VSS bump pads moved (section Supply).
 
-That document is written from the routed top of release-06. ``make
+That document is written from the routed top of release-07. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -280,7 +289,7 @@ Routing layers
 
 Signals stop at M7. M8 and M9 carry only the supply mesh, which covers the
 whole die. The block's abstract obstructs M1 to M9 over the whole outline
-(as in the hand-off written from the layout of release-06), so you route
+(as in the hand-off written from the layout of release 1.2), so you route
 nothing across the block, and only V9 and Pad above it are yours.
 
 Supply
@@ -328,7 +337,7 @@ each pad as ideal sources, so drop in the package and the bumps is not part
 of its figures. If your bump map differs, the drop must be analysed again
 from your positions.
 
-.. list-table:: Bump pads of release 1.1's top, centres from the die's lower left corner
+.. list-table:: Bump pads of release 1.2's top, centres from the die's lower left corner
    :header-rows: 1
 
    * - Rail
@@ -336,13 +345,16 @@ from your positions.
      - y (um)
      - Pads
    * - VDD
-     - 15.6 + 44.8i, i = 0 to 7
+     - 9.2 + 44.8i, i = 0 to 7
      - 19.135 + 50j, j = 0 to 9
      - 80
    * - VSS
      - 12.4 + 44.8i, i = 0 to 7
      - 44.135 + 50j, j = 0 to 9
      - 80
+
+Release 1.2's narrower die moved the VDD columns 6.4 um west (release 1.1: 15.6 + 44.8i); the VSS
+columns stayed.
 
 The static drop limit is 3% per rail. Because the drops of the two levels
 add, 1% is allowed inside a partition and 2% at the top, both counted from
@@ -378,7 +390,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-06) are in table Current layout
+latest insertion figures (run release-07) are in table Current layout
 figures.
 
 Resets
@@ -667,8 +679,10 @@ and it first checks both abstracts against their layouts (``make
 lef-check``): each abstract's size against the die, each pin's direction,
 use and shapes against the layout's pins, each pin shape on metal of its
 layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
-shape. The last hand-off was written from the layouts of release-06
-(release 1.1), and both abstracts passed that check.
+shape. The last hand-off was written from release 1.2's layouts: ``make
+handoff`` ran on the layouts of clock-power-02's attempt 3, whose
+``final.def`` and ``final.gds`` at both levels are byte for byte those of
+run release-07, and both abstracts passed that check.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +778,9 @@ Open items
 ----------
 
 Release 1.0 (commit a344b1d, run release-02) and release 1.1 (commit
-1ad1b2c, run release-06) are signed off at both levels. One item stays
-open.
+1ad1b2c, run release-06) are signed off at both levels. Release 1.2
+(commit 6d9c5d6, run release-07) is signed off at both levels by ``make signoff``, and sign-off's release bars
+have not been run on it. One item stays open.
 
 .. list-table::
    :header-rows: 1
@@ -777,5 +792,5 @@ open.
      - Sign-off's lef check serves only the kinds cells and analog on sky130
        and IHP, so it has not judged either abstract. The project's check
        (``make lef-check``) stands in and passes on both abstracts of
-       release-06: size, pins against the layout's pins and metal, and all
+       release 1.2: size, pins against the layout's pins and metal, and all
        metal under a pin or obstruction shape.

@@ -66,8 +66,8 @@ Floorplan
 The core is sized so that the synthesized cell area and the macro area fill 52% of it, at a height of
 120.96 um. Its width is rounded up to whole 0.432 um steps. The margins are 0.432 um east and west and
 1.08 um north and south, the least that keep the core's corner on the sites, the rows and the M2 and M5
-tracks. With release 1.1's RTL (7,626 um2 of cells and 5,793 um2 of macros) the core is 213.408 x
-120.960 um, for a die of 214.272 x 123.120 um.
+tracks. With release 1.2's netlist (7,313 um2 of cells and 5,793 um2 of macros) the core is 208.656 x
+120.960 um, for a die of 209.520 x 123.120 um (release 1.1: 214.272 um wide).
 
 The four queue banks stand at the north core edge, on a 2.16 um step from the die's origin so that
 their M4 pins land on tracks. That leaves 1.32 um above them, inside the row cut, so no row is left

@@ -1830,8 +1830,8 @@ report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
 The outline follows from the synthesized areas at the starting utilization
-of 52% (cell and macro area over the core area), here those of release 1.1's
-RTL. The top's figures include the area that the scan swap adds to its
+of 52% (cell and macro area over the core area), here those of release 1.2's
+netlists, whose clock gates serve up to 48 registers each (runs clock-power-01 and clock-power-02). The top's figures include the area that the scan swap adds to its
 flops. The partition's core is set to 120.96 um tall, so that four
 partitions with 4 um channels make a die about 1.5 times as tall as wide, and
 its width follows from its area. The spine's width follows from its area and
@@ -1846,17 +1846,17 @@ flow/top/floorplan.py) compute both, and CI checks the result.
      - Area at 52%
      - Outline
    * - ``port_pair``
-     - 7,626 + 5,793 um2
-     - 25,806 um2
-     - core 213.4 x 121.0 um inside margins of 0.432 um east and west and
-       1.08 um north and south, so each partition is 214.3 x 123.1 um
-       (26,381 um2, goal 26,600)
+     - 7,313 + 5,793 um2
+     - 25,204 um2
+     - core 208.7 x 121.0 um inside margins of 0.432 um east and west and
+       1.08 um north and south, so each partition is 209.5 x 123.1 um
+       (25,796 um2, goal 26,600)
    * - ``ramie_xsw`` spine
-     - 9,168 + 928 + 22,472 um2
-     - 62,630 um2
-     - 122.3 x 513.3 um, which with the partition stack and the 3.456 um west
-       channel gives a die of 340.0 x 513.3 um (174,504 um2, goal 176,000,
-       1.51 times as tall as wide)
+     - 8,900 + 928 + 22,472 um2
+     - 62,116 um2
+     - 121.3 x 513.3 um, which with the partition stack and the 3.456 um west
+       channel gives a die of 334.3 x 513.3 um (171,566 um2, goal 176,000,
+       1.54 times as tall as wide)
 
 The partition's margins are the least that keep the core's corner on the
 grids of its rows and tracks: 0.432 um is the common step of the sites and
@@ -1910,3 +1910,14 @@ integration notes come from release-06's layouts. Release-04, at commit
 0686cfd with release 1.0's margins, missed both die-area goals, and
 release-05's top failed sign-off's DRC on vias that the layout merge had
 reshaped (runs/release-06.rst).
+
+Release 1.2 is commit 6d9c5d6: release 1.1's RTL and constraint sets, with
+the clock trees and clock gates rebuilt for power (runs clock-power-01 and
+clock-power-02). Synthesis puts up to 48 registers of one enable behind one
+gate, a gate of up to eight registers within 20 um drives them with no tree
+behind it, and the other trees end in BUFx4f clusters. Its workload window
+draws 101.30 mW of standard cells, against release 1.1's 117.84 mW and a
+target of at most 106.0 mW, and its smaller synthesized area narrows the
+outline (section Floorplan). Run release-07, ``make signoff`` from a clean
+checkout of that commit with an empty build folder, gave SIGNOFF PASS at both levels and passed every project check, and recorded its figures in runs/signoff.csv. Sign-off's
+release bars have not been run on release 1.2.

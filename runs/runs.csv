@@ -86,3 +86,8 @@ clock-power-02-a4,both,route,0714f0e (same content),,,,,105,171510.2,13886.6,,"a
 clock-power-02-a5,both,make signoff,0714f0e,,,,,38,171510.2,,,"attempt 5 = commit 0714f0e from a clean checkout: more router calls left 38 violations and the top's layout step failed; the partition's sign-off passed (setup +59.5 ps, hold +8.9 ps, 44.98 mW)"
 clock-power-02-a6,ramie_xsw,route,0714f0e with changes,,,,,39,171510.2,,,"attempt 6: no hold padding where every end met the margin; the slew repair's nets alone left 45, then 39 violations"
 clock-power-02-a7,ramie_xsw,route,0714f0e with changes,,,,,3722,171510.2,,,"attempt 7: every signal wire taken off and the top routed again: 3,722 violations after one call; stopped"
+ci-11,both,CI,0714f0e,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS in 733 s"
+ci-12,both,CI,6d9c5d6,,,,,,,,,".ci/run on a clean clone of release 1.2 with an empty HOME and a bare environment: ci: PASS in 857 s"
+signoff-pair-10,port_pair,sign-off,6d9c5d6,27.7,,9.0,,0,25239.0,9579.8,51274,release-07 with --record: SIGNOFF PASS with 28 passed; die 25796 um2 against 26600; power 44.31 mW (47.69); drop 0.74%
+signoff-top-10,ramie_xsw,sign-off,6d9c5d6,38.5,,7.0,,0,171565.6,13699.6,102523,release-07 with --record: SIGNOFF PASS with 30 passed; die 171566 um2 against 176000; drop 1.35% VDD and 1.29% VSS; 297.05 mW (313.49); DRC clean
+release-07,both,make signoff,6d9c5d6,29.0,,7.3,,,,,,"release 1.2 from a clean checkout with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing +29.0/+7.3 ps func and +3841.8/+4.3 ps shift; workload 101.295 mW of cells (117.837), idle 9.18%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; 5,615 s; release bars not run"

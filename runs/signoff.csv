@@ -9,19 +9,19 @@ port_pair,bench_mixed_end_ns,20464.2
 port_pair,bench_mixed_start_ns,18112.2
 port_pair,bench_workload_end_ns,17256
 port_pair,bench_workload_start_ns,14904
-port_pair,cell_area_um2,10115.5
-port_pair,core_area_um2,25813.8
-port_pair,die_area_um2,26381.2
+port_pair,cell_area_um2,9579.83
+port_pair,core_area_um2,25239
+port_pair,die_area_um2,25796.1
 port_pair,excepted_endpoints,174
 port_pair,exceptions,6
-port_pair,hold_slack_ns,0.009234
+port_pair,hold_slack_ns,0.008996
 port_pair,max_delays_ns,1.176
 port_pair,period_ns,1.176
-port_pair,power_mw,47.694
-port_pair,setup_slack_ns,0.044801
-port_pair,synth_cells,40187
-port_pair,timed_endpoints,70156
-port_pair,wire_length_um,446117
+port_pair,power_mw,44.3055
+port_pair,setup_slack_ns,0.027676
+port_pair,synth_cells,39046
+port_pair,timed_endpoints,67590
+port_pair,wire_length_um,453958
 ramie_xsw,bench_beats_per_cycle,7.373
 ramie_xsw,bench_first_beat_latency_after_idle_cycles,19
 ramie_xsw,bench_first_beat_latency_cycles,18
@@ -32,16 +32,16 @@ ramie_xsw,bench_mixed_end_ns,20464.2
 ramie_xsw,bench_mixed_start_ns,18112.2
 ramie_xsw,bench_workload_end_ns,17256
 ramie_xsw,bench_workload_start_ns,14904
-ramie_xsw,cell_area_um2,14058.1
-ramie_xsw,core_area_um2,174504
-ramie_xsw,die_area_um2,174504
+ramie_xsw,cell_area_um2,13699.6
+ramie_xsw,core_area_um2,171566
+ramie_xsw,die_area_um2,171566
 ramie_xsw,excepted_endpoints,178
 ramie_xsw,exceptions,10
-ramie_xsw,hold_slack_ns,0.007034
+ramie_xsw,hold_slack_ns,0.007006
 ramie_xsw,max_delays_ns,1.176
 ramie_xsw,period_ns,1.176
-ramie_xsw,power_mw,313.493
-ramie_xsw,setup_slack_ns,0.057474
-ramie_xsw,synth_cells,67186
-ramie_xsw,timed_endpoints,65234
-ramie_xsw,wire_length_um,1.10999e+06
+ramie_xsw,power_mw,297.053
+ramie_xsw,setup_slack_ns,0.038509
+ramie_xsw,synth_cells,65196
+ramie_xsw,timed_endpoints,63784
+ramie_xsw,wire_length_um,1.09926e+06

@@ -10,29 +10,42 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/release-06-merged.png" width="300" alt="Routed top of release 1.1 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-07-merged.png" width="300" alt="Routed top of release 1.2 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of release 1.1 (run release-06), drawn from
+The picture is the routed top of release 1.2 (run release-07), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
-**Status.** Two releases stand, both signed off.
+**Status.** Three releases stand, all signed off at both levels; release 1.2 without the release bars.
 
+* Release 1.2 is commit 6d9c5d6: release 1.1's RTL (ce13338) with clock
+  trees and clock gates rebuilt for power (runs clock-power-01 and
+  clock-power-02). Synthesis puts up to 48 registers of one enable behind
+  one gate, a gate of up to eight registers within 20 um drives them with
+  no tree behind it, and the other trees end in BUFx4f clusters. The
+  workload window's standard cells draw 101.30 mW against release 1.1's
+  117.84 mW (-14.0%, target at most 106.0 mW), and each level draws less
+  (a partition 16.48 to 16.64 mW against 19.89 to 20.06, the top 34.97
+  against 37.84). Run release-07 was `make signoff` from a clean checkout
+  of 6d9c5d6 with an empty build folder: it ended in `signoff: PASS`,
+  with SIGNOFF PASS at both levels (`port_pair` 28 checks passed,
+  `ramie_xsw` 30) and every project check passed, and it recorded its
+  figures in runs/signoff.csv, which the commit after 6d9c5d6 adds.
+  The release bars (`make signoff SIGNOFF_RECORD=--release`, against those
+  figures) have not been run for release 1.2; that run takes about 1 h 45
+  min from a clean checkout and is the next step.
 * Release 1.1 is commit 1ad1b2c, built and signed off by run release-06:
   `make signoff SIGNOFF_RECORD=--release` from a clean checkout of that
   commit, with an empty build folder, ran sign-off's release bars at both
   levels on the layouts it built and ended in `signoff: PASS`. Both levels
   read SIGNOFF PASS (`port_pair` 29 checks passed, `ramie_xsw` 31), and
   every project check passed. The release runs compared their figures with
-  runs/signoff.csv, which run release-05 had written with `--record` on the
-  same layouts (commit 1ad1b2c adds them). Release 1.1 lets short packets
-  run at the link rate (design review R3): a stream of `n`-beat packets
-  takes one grant every `max(2, n)` cycles, where release 1.0 took
-  `max(9, n)` on one path. Its RTL is that of commit ce13338. The outline
-  keeps both die-area goals with the partition's margins cut to the least
-  that its grids allow and a narrower west channel (run die-area-01).
-  `make signoff` in a checkout of 1ad1b2c rebuilds it, and `make signoff
+  runs/signoff.csv as run release-05 had written it with `--record` on the
+  same layouts. Release 1.1 lets short packets run at the link rate (design
+  review R3): a stream of `n`-beat packets takes one grant every `max(2, n)`
+  cycles, where release 1.0 took `max(9, n)` on one path. `make signoff` in
+  a checkout of 1ad1b2c rebuilds it, and `make signoff
   SIGNOFF_RECORD=--release` runs the release bars as well.
 * Release 1.0 is commit a344b1d, built and signed off by run release-02:
   `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at
@@ -40,38 +53,49 @@ path state (cyan) between `u_pair1` and `u_pair2`.
   sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
   `make signoff` in a checkout of a344b1d rebuilds it.
 
-Every figure below comes from release-06 (commit 1ad1b2c) unless a row names another run.
-Later commits add run records, proofs of unreached logic (model/) and
-documents, and change no file that `make signoff` reads.
+Every figure below comes from release-07 (release 1.2, commit 6d9c5d6) unless a row names another run.
+Later commits add run records and documents, and change no file that
+`make signoff` reads.
 The RTL was frozen at commit b6390ef, reopened for the root clock gates
 (frozen again at 4d48e35) and for release 1.1's grant schedule, and is
-frozen again at ce13338 (specification, RTL freeze).
+frozen again at ce13338 (specification, RTL freeze); release 1.2 changes
+no RTL.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-06 (netlist-figures, sign-off bench) |
-| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-06 (sign-off bench) |
-| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-06 (short_streams) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-06 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-06 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +44.8 ps, top +57.5 ps (sign-off) | signoff-pair-09, signoff-top-09 |
-| Hold at SS and FF | met | partition +9.2 ps, top +7.0 ps (sign-off) | signoff-pair-09, signoff-top-09 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +46.2 ps, hold +7.3 ps; shift: setup +4175.0 ps, hold +7.3 ps | release-06 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 29 passed; ramie_xsw: SIGNOFF PASS, 31 passed; both with the release bars | signoff-pair-09, signoff-top-09 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 40,187 and 67,186 synthesized cells at PATH_SLOTS = 8; both size checks pass | signoff-pair-09, signoff-top-09 |
-| Die area | goals 26,600 and 176,000 um2 | partition 26,381 (214.3 x 123.1 um); top 174,504 (340.0 x 513.3 um) | signoff-pair-09, signoff-top-09 |
-| Starting utilization | 52% everywhere | partition 52.0% at its floorplan; spine 51.9% | release-06 (floorplan geometry) |
-| Utilization after routing | | partition 62.1%, spine 57.9% (cells and macros) | release-06 (level report) |
-| SLVT share | at most 25% of cells | partition 3.1%, top 7.2%, whole die 4.4% | release-06 (level report) |
-| Clock over both levels' registers | | clk insertion 468.0 / 287.4 ps and skew 68.8 / 39.4 ps (slow / fast) | release-06 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-06 |
-| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.30% VDD, 1.49% VSS, worst where the partitions are fed | signoff-pair-09, signoff-top-09 |
-| Workload power, 2,000-cycle window of the run workload | | 117.84 mW of standard cells and 95.59 mW of macros (Liberty), 213.4 mW for the block: a partition 19.9 to 20.1 + 14.5 mW, the top 37.8 + 37.4 mW | release-06 (idle power) |
-| Idle standard-cell power | at most 15% of the workload's | 8.54% (10.07 of 117.84 mW) | release-06 (idle power) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-09, signoff-top-09 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18, one more proved equivalent (93.3% and 90%) | signoff-pair-09, signoff-top-09 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-07 (netlist-figures, sign-off bench) |
+| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-07 (sign-off bench) |
+| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-06 (short_streams; the RTL is unchanged) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-07 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-07 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +27.7 ps, top +38.5 ps (sign-off) | signoff-pair-10, signoff-top-10 |
+| Hold at SS and FF | met | partition +9.0 ps, top +7.0 ps (sign-off) | signoff-pair-10, signoff-top-10 |
+| Flat timing across both levels, all four placements | met in every mode | func: setup +29.0 ps, hold +7.3 ps; shift: setup +3841.8 ps, hold +4.3 ps | release-07 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 passed; ramie_xsw: SIGNOFF PASS, 30 passed; with --record (release bars not run on release 1.2) | signoff-pair-10, signoff-top-10 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 39,046 and 65,196 synthesized cells at PATH_SLOTS = 8 (release 1.1: 40,187 and 67,186, the difference being clock gates); both size checks pass | signoff-pair-10, signoff-top-10 |
+| Die area | goals 26,600 and 176,000 um2 | partition 25,796 (209.5 x 123.1 um); top 171,566 (334.3 x 513.3 um) | signoff-pair-10, signoff-top-10 |
+| Starting utilization | 52% everywhere | partition 51.9% at its floorplan; spine 51.9% | release-07 (floorplan geometry) |
+| Utilization after routing | | partition 61.4%, spine 57.7% (cells and macros; release 1.1: 62.1% and 57.9%) | release-07 (level report) |
+| SLVT share | at most 25% of cells | partition 2.1%, top 5.9%, whole die 3.4% | release-07 (level report) |
+| Clock over both levels' registers | | clk insertion 563.9 / 331.2 ps and skew 81.8 / 62.2 ps (slow / fast; release 1.1: 468.0 / 287.4 and 68.8 / 39.4) | release-07 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists (1,591 to 1,967 flops a top chain) | release-07 |
+| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.35% VDD, 1.29% VSS, worst where the partitions are fed | signoff-pair-10, signoff-top-10 |
+| Workload power, 2,000-cycle window of the run workload | at most 106.0 mW of standard cells (release 1.2's target, 10% below release 1.1) | 101.30 mW of standard cells (release 1.1: 117.84, -14.0%) and 95.59 mW of macros (Liberty), 196.9 mW for the block: a partition 16.48 to 16.64 + 14.5 mW (19.89 to 20.06), the top 34.97 + 37.4 mW (37.84) | release-07 (idle power) |
+| Idle standard-cell power | at most 15% of the workload's | 9.18% (9.30 of 101.30 mW; release 1.1: 10.07 mW, 8.54%); idle cells a partition 0.90 mW (0.99), the top 5.69 mW (6.11) | release-07 (idle power) |
+| Clock network of the workload window | | partition 5.55 mW (release 1.1: 9.19), top 8.29 mW (10.68); 1,043 and 783 clock gates (2,326 and 1,508); tree buffers a partition BUFx4f 2,394, BUFx6f 141, BUFx8 34, BUFx12f 130 (153, 198, 22, 2,230), top 1,293, 152, 128, 311 (304, 448, 120, 1,043); hold buffers 5,491 a partition and 13,718 at the top (4,196 and 10,122) | clock-power-02 (attempt 3, the same layouts as release-07) |
+| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-10, signoff-top-10 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18 (93.3% and 90%), the same survivors as release 1.1 | signoff-pair-10, signoff-top-10 |
+
+Release 1.2's power comes from the clock network (runs clock-power-01 and
+clock-power-02): release 1.1's tree put a BUFx12f behind each of 2,326
+clock gates in a partition, and synthesis had split each enable's
+registers into gates of seven, each of whose clock pins took every edge.
+Seven attempts were made; the third is release 1.2, and the four after it,
+which shortened the partition's tree with a BUFx12f root, left router
+violations at the top that more router calls, no hold padding and a full
+reroute did not clear.
 
 Sign-off's power check counts the workload run's window (`[power]
 from_ns` and `to_ns` in each level's configuration). Release 1.0's sign-off
@@ -82,9 +106,10 @@ power (run power-01). At the window's power release-03's top dropped 2.63%,
 because sign-off's solver feeds each partition pin shape at the middle of
 its outline, where the nearest M7 strap stood 2.9 um away on the thin M6
 shape. Release 1.1's top now puts three strap pairs across each partition's
-middle, and the drop read 1.64% (run top-route-11) and now 1.49% on the
-narrower die. Sign-off's own power figure for the block over the same
-window is 313.49 mW (47.7 mW a partition), because it adds the
+middle, and the drop read 1.64% (run top-route-11), 1.49% in release 1.1
+and 1.35% in release 1.2. Sign-off's own power figure for the block over
+the same window is 297.05 mW (44.3 mW a partition; release 1.1: 313.49 and
+47.7 mW), because it adds the
 configuration's `macro_mw` (3.0 mW a bank, 0.6 mW a table) to each macro's
 Liberty power (runs/release-04.rst).
 
@@ -98,14 +123,19 @@ per cycle for streams of whole packets:
 | every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
 
 Flat timing and sign-off at both levels (ps, setup at SS and hold at FF,
-release-06):
+release-07):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup | +46.2 | +57.5 | +42.7 | +44.8 |
-| func, hold | +7.3 | +7.0 | +9.7 | +9.2 |
-| shift, setup | +4175.0 | +4155.9 | +4023.1 | +4029.0 |
-| shift, hold | +7.3 | +7.0 | +9.7 | +9.2 |
+| func, setup | +29.0 | +38.5 ps | +29.7 | +27.7 |
+| func, hold | +7.3 | +7.0 ps | +9.4 | +9.0 |
+| shift, setup | +3841.8 | +3860.2 | +4062.8 | +4068.9 |
+| shift, hold | +4.3 | +7.0 | +9.4 | +9.0 |
+
+The top's route stage reads its setup 8.0 ps short on outputs that the
+partitions drive through the top, where sign-off and flat timing read it
+met (runs/clock-power-02); the route stage times the port budgets'
+reference register with its early clock arrival (run pair-timing-01).
 
 ## What is closed and what is open
 
@@ -157,9 +187,15 @@ Closed:
   report.
 * Both die-area goals: the partition's margins are the least that keep its
   core on the site, row and track grids (0.432 and 1.08 um), its core is
-  120.96 um tall, and the west channel is 3.456 um, which gives 26,381 and
-  174,504 um2 at the 52% starting utilization (run die-area-01; release-04
-  read 27,073 and 180,047).
+  120.96 um tall, and the west channel is 3.456 um, which gives 25,796 and
+  171,566 um2 at the 52% starting utilization in release 1.2 (26,381 and
+  174,504 in release 1.1; run die-area-01).
+* Release 1.2's workload power target: 101.30 mW of standard cells in the
+  workload window against at most 106.0 mW, with every level below its
+  release 1.1 figure, the idle share at 9.18% and the clock network, gates
+  and hold buffers counted by stage before and after (runs clock-power-01
+  and clock-power-02, `make clock-stages`). Sign-off's supply sources file
+  now names its generator in its first line.
 * The merge of the partition's layout into the top's: the partition's own
   cells are renamed first, because a partition via with the name but not
   the enclosure of a top via reshaped every copy of the top's and broke
@@ -170,16 +206,31 @@ Closed:
 * Flat timing's shift-mode hold: each partition's ring_clk pin now comes
   after its clk pin, with a delay buffer put in at the global route where
   needed, and flat timing reads +8.1 ps (release-03: -1.8 ps).
-* The hand-off views (`make handoff`) written from release-06's layouts, the
-  adapter pin order (doc/pin_order.rst) and the integration notes for the
-  chip team that places the block
+* The hand-off views (`make handoff`) written from release 1.2's layouts,
+  the adapter pin order (doc/pin_order.rst) and the integration notes for
+  the chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
-  the project's abstract check (`make lef-check`).
+  the project's abstract check (`make lef-check`). The hand-off ran on
+  the layouts of clock-power-02's attempt 3, whose final DEF and GDS at both
+  levels are byte for byte those of release-07; both abstracts passed.
 * CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  f008422 with an empty HOME and a bare environment in 775 s (run ci-10).
-  Later commits change only documents and run records.
+  0714f0e with an empty HOME and a bare environment in 733 s (run ci-11).
+  It passed again on a clean clone of 6d9c5d6, release 1.2, in 857 s
+  (run ci-12). Later commits change only documents and run records.
 
 Open (each with its row in signoff/pending where it has one):
+
+* Release 1.2's release bars: `make signoff SIGNOFF_RECORD=--release` has
+  not been run on it. Release-07 recorded its figures in runs/signoff.csv
+  for that run.
+* Hold repair put more delay cells into release 1.2 than into release 1.1
+  (5,491 a partition and 13,718 at the top, against 4,196 and 10,122). They
+  draw 0.5 and 0.7 mW, but why the new trees need them is not analysed.
+* A partition tree with a BUFx12f root cell comes 0.7 mW dearer a partition
+  but 78 ps shorter and gives the top back release 1.1's timing margins;
+  its top placement left router violations under the M7 straps in the
+  crossbar that more router calls, no hold padding and a full reroute did
+  not clear (runs/clock-power-02). The cause in the placement is not found.
 
 * Mutant survivors: the partition's check leaves 3, 22 and 26 (and 105 in
   control logic), the top's 5 and 11 (and 100 and 105), the same in
@@ -195,8 +246,8 @@ Open (each with its row in signoff/pending where it has one):
   the allocator's grant timing, restated at the port and not proved on the
   allocator, with no cycle of margin. The enqueue FIFO is undecided, and
   the space return FIFO is proved under an assumption that the interface
-  does not state. None of this logic was taken out, because release 1.1 is
-  signed off on the RTL frozen at ce13338. The sent-beat, tx credit and
+  does not state. None of this logic was taken out, because releases 1.1
+  and 1.2 are signed off on the RTL frozen at ce13338. The sent-beat, tx credit and
   egress credit FIFOs are reached by cases whose traffic checks.
 * The allocator model runs on reduced sizes (a 2-entry write queue, waits
   of 1 to 2 cycles, 3-beat packets); the document Allocator pipeline model
@@ -243,6 +294,7 @@ Other targets:
 | `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
 | `make netlist-figures` | the workload and latency runs on the routed netlists beside the RTL |
 | `make idle-power` | idle against workload standard-cell power from testbench activity of each run's window on the routed netlists, by level and kind |
+| `make clock-stages` | after `make idle-power`: each level's clock network by stage of the tree (root, root gates, mid-tree, fine gates, leaves), with cells by size, fan-out, wire and pin capacitance and workload power (scripts/clock_stages.py) |
 | `make ir-drop` | static drop of each level at the workload window's power from the project's own activity (scripts/ir_drop.py) |
 | `make tb-cover` | the testbench with the wake FIFO and parked-grant cover compiled in |
 
