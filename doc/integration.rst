@@ -428,12 +428,13 @@ them is required. A power-up sequence that meets these rules is:
    programming over the ring. Frames to a node whose core is still in reset
    answer BUSY and start nothing.
 
-During a core reset ``P_rx_ready``, ``P_rx_crd_valid`` and ``P_tx_valid``
-are low, and ``P_rx_valid`` and ``P_tx_crd_valid`` are ignored. Packets and
-credit returns in flight are lost, and an access that the reset cut off
-returns ERROR on its retry. A ring reset alone leaves the core forwarding
-packets, and the master must then resend each frame whose final status it
-has not seen. The derivation of the minimum lengths is in the Ramie-XSW
+``P_rx_ready``, ``P_rx_crd_valid`` and ``P_tx_valid`` are low, and
+``P_rx_valid`` and ``P_tx_crd_valid`` are ignored, from the 9th ``clk``
+cycle of a core reset. Beats and credits that move before then are lost
+with the packets and credit returns in flight, and an access that the reset
+cut off returns ERROR on its retry. A ring reset alone leaves the core
+forwarding packets, and the master must then resend each frame whose final
+status it has not seen. The derivation of the minimum lengths is in the Ramie-XSW
 specification, section Resets.
 
 Adapters on a core reset

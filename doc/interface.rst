@@ -387,14 +387,7 @@ credit resynchronization. A write with valid 0 always succeeds.
 
 A reverse map write with valid 1 and a slot not below ``PATH_SLOTS`` is
 refused with ERROR and changes nothing. A reverse map write with valid 0
-always succeeds. Note that the RTL at commit fd8c2f9 does not refuse the
-write yet. It answers OK, keeps the 5-bit slot and reads it back as written,
-and sends each credit that the link partner returns on that HopID to slot
-``s mod PATH_SLOTS`` of the mapped adapter (the low ``SLOT_W`` bits). That
-path's counter then gains a credit that its own link partner did not
-return, which can overrun that partner's buffer. When the path has another
-egress, the return is discarded and counted in the top's discarded returns
-register instead.
+always succeeds.
 
 Top registers
 -------------
@@ -506,28 +499,31 @@ specification, section Resets, are 64 ``clk`` cycles and 50 ns for
      - During and after a core reset
      - During and after a ring reset
    * - ``P_rx_ready``, ``P_rx_crd_valid``, ``P_tx_valid``
-     - low during reset. ``P_rx_ready`` rises by itself within 7 cycles
-       after ``rst_n`` rises, so a beat offered from the first cycle is
-       taken then.
+     - low from the 9th ``clk`` cycle of the reset. ``P_rx_ready`` rises by
+       itself within 7 cycles after ``rst_n`` rises, so a beat offered from
+       the first cycle is taken then.
      - not affected
    * - ``P_rx_valid``, ``P_tx_crd_valid``
-     - ignored during reset
+     - ignored from the 9th ``clk`` cycle of the reset
      - not affected
    * - ``ring_out_valid``
      - frames keep passing. A frame to a node whose core is in reset returns
        BUSY and starts nothing.
-     - low
+     - low from the 7th ``ring_clk`` cycle of the reset
    * - ``ring_in_valid``
      - taken as usual
-     - ignored during reset and for up to 5 ``ring_clk`` cycles after
-       ``ring_rst_n`` rises
+     - ignored from the 7th ``ring_clk`` cycle of the reset and for up to 5
+       ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame whose words
+       came earlier may still run, and the master resends it like any frame
+       without a final status.
 
 After a core reset every queue, drop counter, table valid bit and reverse
 map valid bit is clear and every credit counter is 0. Packets and credit
-returns in flight are lost. An access that the reset cut off returns ERROR
-on its retry. What each adapter must do on every core reset, and the initial
-credits in both directions, are given in the Ramie-XSW specification,
-section Core reset alone.
+returns in flight are lost, and so are beats and credits that move at the
+ports in the first 8 cycles of the reset. An access that the reset cut off
+returns ERROR on its retry. What each adapter must do on every core reset,
+and the initial credits in both directions, are given in the Ramie-XSW
+specification, section Core reset alone.
 
 After a ring reset the core keeps forwarding packets. An access that the
 core had already taken completes there, and one that it had not taken is

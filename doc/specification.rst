@@ -594,8 +594,7 @@ valid. Otherwise the credit is discarded and counted. Because the path
 takes only the low ``SLOT_W`` bits of the slot, a map entry with a slot from
 ``PATH_SLOTS`` up would send its credits to another path. The register
 block therefore refuses such a write, as the interface specification states
-in section Partition registers. The RTL at commit fd8c2f9 still accepts it,
-and the change is pending.
+in section Partition registers.
 
 Register block
 --------------
@@ -1245,9 +1244,11 @@ A ring reset clears the ring side of every node: the ring register stages,
 the word counter and the ring side of the handshake. An access that the
 core side had already taken completes there. One that it had not taken is
 lost. The ring master must resend every frame whose final status it has not
-seen. ``ring_out_valid`` is low during a ring reset, and words sent to the
-ring before the nodes leave reset are ignored. The core side keeps running
-and forwarding packets.
+seen. ``ring_out_valid`` is low from the 7th ``ring_clk`` cycle of a ring
+reset. Words on ``ring_in`` are ignored from then on and for up to 5 cycles
+after ``ring_rst_n`` rises. A frame whose words came earlier may still run,
+and the master resends it like any frame without a final status. The core
+side keeps running and forwarding packets.
 
 Minimum reset lengths
 ---------------------
