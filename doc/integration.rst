@@ -564,8 +564,8 @@ sections are the lane side and the proto side of each partition, the
 allocator section and four egress stripes, stripe ``k`` serving egress
 adapters ``2k`` and ``2k+1``. When no beat or credit pulse has moved at any
 adapter link, no ``P_tx_valid`` is waiting and no ring write or table access
-has been made for 80 cycles, every section sleeps. A wake takes 2 cycles,
-and the section misses one edge.
+has been made for 80 cycles, and the switch holds no packet, every section
+sleeps. A wake takes 2 cycles, and the section misses one edge.
 
 Sleep changes no packet, credit or register value at the ports. It shows in
 three ways only:

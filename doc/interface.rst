@@ -104,9 +104,10 @@ The link partner returns a credit with a one-cycle pulse on
 ``P_tx_crd_valid`` and the egress HopID on ``P_tx_crd_hopid``. The reverse
 map of that egress gives the path, whose counter gains one. A credit return
 for a HopID whose reverse map entry is not valid is discarded and counted
-(counter 6). A return whose mapped path does not have this adapter as its
-egress is discarded and counted in the top's discarded returns register.
-Counters saturate at 63.
+(counter 6). Each return is checked against the egress in the path status
+of its mapped path (section Top registers). A return whose mapped path has
+another egress is discarded and counted in the top's discarded returns
+register. Counters saturate at 63.
 
 After reset every counter is 0, so no packet leaves until software loads
 the counter with the link partner's buffer count.
@@ -151,8 +152,9 @@ ports. It shows at the ports in three ways only.
 A section is idle while nothing is queued, in flight or open through it,
 including a packet that waits for its next beat. When no beat or credit
 pulse has moved at any adapter link, no ``P_tx_valid`` is waiting and no ring
-write or table access has been made for 80 cycles, every section sleeps. A
-section sleeps no earlier than 64 cycles after its own last activity.
+write or table access has been made for 80 cycles, and the switch holds no
+packet, every section sleeps. A section sleeps no earlier than 64 cycles
+after its own last activity.
 
 Every section on a packet's path runs before the packet's data reaches it,
 so no beat is lost and no other pause is seen at the ports. An ingress may
@@ -201,7 +203,8 @@ receives them back on ``ring_out_valid`` and ``ring_out_data``, on
 ``ring_clk``. A frame is 4 words, each sent with ``ring_in_valid`` high.
 The nodes count valid words modulo 4 from the end of a ring reset, so the
 master may leave idle cycles between words and between frames, but it must
-not lose or add a word.
+not lose or add a word. ``ring_clk`` may stop while no frame is on the ring
+and no access is outstanding, but not during a core reset.
 
 .. list-table:: Frame words
    :header-rows: 1
@@ -260,7 +263,7 @@ it writes one of these codes.
        not started. Send it again.
    * - 2
      - ERROR. Unmapped address, refused write, or an access cut off by a core
-       reset.
+       reset. A read answered ERROR carries 0 in w2 and w3.
    * - 3
      - Not taken by any node.
 
@@ -288,10 +291,10 @@ frames.
 Registers
 =========
 
-Addresses are in w1 and data is 32 bits. Bits not listed read as 0 and are
-ignored on a write. An access to an address not listed returns ERROR, and
-so does a write to a read-only register other than a write of 0 to a
-counter that the table marks as cleared by it.
+Addresses are in w1 and data is 32 bits. Bits not listed read as 0, and a
+write to a read-write register ignores them. An access to an address not
+listed returns ERROR, and so does a write to a read-only register other than
+a write of 0x0000_0000 to a counter that the table marks as cleared by it.
 
 Partition registers
 -------------------
@@ -309,8 +312,9 @@ below ``PATH_SLOTS`` (0 to 7) and ``k`` a counter number. Slot fields are
      - Access
    * - 0x0000 + h
      - lane HopID table entry
-     - [31] valid, [24:22] egress adapter, [21:16] egress HopID, [15:11]
-       slot, [10:8] priority (7 highest), [7:0] weight
+     - [31] valid, [24:22] egress adapter (any adapter, the ingress adapter
+       included), [21:16] egress HopID, [15:11] slot, [10:8] priority (7
+       highest), [7:0] weight
      - RW, write rule below
    * - 0x1000 + h
      - proto HopID table entry
@@ -327,7 +331,8 @@ below ``PATH_SLOTS`` (0 to 7) and ``k`` a counter number. Slot fields are
    * - 0x4000 + k
      - lane counters, ``k`` = 0 to 7
      - [15:0]
-     - RO, a write of 0 clears ``k`` 0 to 6, any other write is ERROR
+     - RO, a write of 0x0000_0000 clears ``k`` 0 to 6, and any other write
+       (to ``k`` = 7, or with any bit set, unlisted bits included) is ERROR
    * - 0x4100 + s
      - lane slot status
      - [16] owner valid, [13:8] owner HopID, [5] being read, [4:0] packets
@@ -411,7 +416,9 @@ egress adapter.
      - RW, a write loads bits 5:0
    * - 0x0100 + path
      - path status
-     - [13:11] egress, [10] head known, [9:5] head beats (0 while the head is not known), [4:0] count mirror
+     - [13:11] egress (that of the path's latest enqueued packet, adapter 0
+       before the first one after a core reset), [10] head known, [9:5] head
+       beats (0 while the head is not known), [4:0] count mirror
      - RO
    * - 0x0200 + e
      - egress buffer status
@@ -420,7 +427,8 @@ egress adapter.
    * - 0x0300
      - credit returns discarded (wrong egress)
      - [15:0], saturating
-     - RO, a write of 0 clears
+     - RO, a write of 0x0000_0000 clears, any other value (unlisted bits
+       set included) is ERROR
    * - 0xF000
      - node identity
      - 0x5258_0000
@@ -528,6 +536,9 @@ specification, section Core reset alone.
 After a ring reset the core keeps forwarding packets. An access that the
 core had already taken completes there, and one that it had not taken is
 lost. The master must resend every frame whose final status it has not
-seen. It must wait 6 ``ring_clk`` cycles after ``ring_rst_n`` rises before it
-sends the first word, because a word that a node ignores would shift the
-word count of every later frame.
+seen. A resent frame that the core had already run runs again and answers
+for that run, so a table write with valid 1 can answer ERROR although its
+first run wrote the entry. Read such an entry back. The master must wait 6
+``ring_clk`` cycles after ``ring_rst_n`` rises before it sends the first
+word, because a word that a node ignores would shift the word count of every
+later frame.

@@ -612,10 +612,10 @@ path move procedure polls the slot status after it disables the entry.
 An accepted write with valid 1 writes the SRAM word, the valid bit and the
 slot owner, and the slot that the entry owned before, if another, loses its
 owner valid bit. A write with valid 0 writes the SRAM word and clears the
-valid bit and the owner valid bit of the entry's slot, which keeps its owner
-HopID. The block keeps 64 written bits per side, so an entry not written
-since the last core reset reads as 0 although the SRAM still holds its old
-word.
+valid bit and the owner valid bit of the slot that the entry owned, whatever
+the slot field of the written word. That slot keeps its owner HopID. The
+block keeps 64 written bits per side, so an entry not written since the last
+core reset reads as 0 although the SRAM still holds its old word.
 
 East port timing
 ----------------
@@ -784,7 +784,10 @@ a register.
 
 Head selection runs a cycle ahead of the grant stage, so the grant stage
 checks the chosen path's ready bit again as it stands. The slot pointer of
-each pair moves past the accepted slot.
+each pair moves past the accepted slot. The head for a grant in the cycle
+after an accept, which is 2 cycles after the accepted grant, is chosen
+before that accept moves the pointer, so with 1- and 2-beat packets each
+slot of a pair is granted twice in a row.
 
 Each egress without a pending offer grants one ingress. It takes the
 highest priority and then weighted round robin over the ingress adapters,
@@ -1025,11 +1028,17 @@ packet (section Clock gating, Wake), so the count from the handshake stays
 18 cycles and the first beat leaves 19 cycles after ``rx_valid`` rose. This
 is within the 20 cycles allowed after an idle window and the 26-cycle limit.
 
-Under sustained load the switch must carry at least 7.2 beats per cycle in
-all, the specification's limit. In the testbench run ``workload`` every
-adapter sends 256-byte packets to the other seven, and the switch delivers
-7.372 beats per cycle (0.907 to 0.937 per egress, seed 1, at commit
-fd8c2f9).
+Under uniform 256-byte traffic the switch must carry at least 7.2 beats
+per cycle in all, the specification's limit. In that traffic every adapter
+has one path to each of the other seven adapters and sends 256-byte
+(17-beat) packets back to back. Each adapter sends on any of its seven
+paths that holds an ingress credit, so no path waits behind another. The
+testbench run ``workload`` gives each path 3 ingress credits (21 per
+adapter) and loads each path's credit counter with a link partner buffer
+count of 4 packets. Its link partners take every beat at once and return
+each credit 1 to 4 cycles after the packet's last beat. Over its
+2,000-cycle window the switch delivers 7.373 beats per cycle (0.908 to
+0.937 per egress, seed 1).
 
 Path moves and credit resynchronization
 =======================================
