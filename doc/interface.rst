@@ -275,10 +275,17 @@ bit collects the result. When the access has finished, the node returns OK
 (with read data) or ERROR and becomes idle again. Otherwise it returns
 BUSY. A frame with the retry bit to an idle node is a new access.
 
+A frame that a node refuses because its core is in reset returns BUSY and
+starts nothing, as section Resets at the ports states, but the node then
+refuses in the same way as a pending node. Until a frame with the retry bit
+arrives while the core is up, every frame to it returns BUSY and starts
+nothing, and that frame with the retry bit starts its own access.
+
 The master must resend every frame that returned BUSY, in its original
-order, with the retry bit on the first resent frame. Because a pending node
-refuses every later frame until it sees the retry bit, frames to one node
-execute in the order they were sent, and the last value written stands.
+order, with the retry bit on the first resent frame. Because a pending node,
+and a node that refused a frame for a core reset, refuse every later frame
+until they see the retry bit, frames to one node execute in the order they
+were sent, and the last value written stands.
 The node does not compare the collecting frame's address or write bit with
 those of the frame that started the access, so the master must resend the
 same frame. When the master waits at least 8 ``ring_clk`` cycles after w3 of
@@ -530,8 +537,8 @@ credits in both directions, are given in the Ramie-XSW specification,
 section Core reset alone.
 
 After a ring reset the core keeps forwarding packets. An access that the
-core had already taken completes there, and one that it had not taken is
-lost. The master must resend every frame whose final status it has not
+core had already taken completes there and its answer is dropped, and one
+that it had not taken is lost. The next access runs and answers for itself. The master must resend every frame whose final status it has not
 seen. It must wait 6 ``ring_clk`` cycles after ``ring_rst_n`` rises before it
 sends the first word, because a word that a node ignores would shift the
 word count of every later frame.

@@ -1109,10 +1109,25 @@ and takes ``cfg_done`` (a pulse, at most one per access), ``cfg_error`` and
 
 A core-side register (``core_up``, 0 during a core reset) is synchronized
 into ``ring_clk``. While it is low, taken frames return BUSY and start
-nothing. When a core reset ends with the request still high, the core side
-answers ERROR without executing the access. A ring reset clears the ring
-side, so a pending access is lost and the request falls. An access that the
-core side is executing completes, and its acknowledge returns to 0 unseen.
+nothing. A node that is idle when it refuses a frame this way sets its
+``refused`` flag, and while the flag is set every frame without the retry
+bit returns BUSY and starts nothing. The first frame with the retry bit
+that the node takes while the core is up starts its access and clears the
+flag, so a later frame never runs ahead of a refused one. When a core reset
+ends with the request still high, the core side answers ERROR without
+executing the access.
+
+The core side's error flag and read data have no reset. For up to 2
+``ring_clk`` edges after a core reset has cleared the acknowledge, the ring
+side still sees the synchronized acknowledge high, and a retry that it
+collects then takes the finished access's own answer.
+
+A ring reset clears the ring side, so a pending access is lost and the
+request falls. It holds the request low for at least 8 ``ring_clk``
+cycles. An access that the core side is executing completes in the core,
+but once the core side has seen its request low it drops the answer and
+raises no acknowledge. The core side then takes the next request as a new
+access.
 
 The collecting frame's address and write bit are not compared with those of
 the frame that started the access. The master must therefore resend the
@@ -1213,7 +1228,7 @@ one.
 
 Every control register has a reset. Data registers (port data, pipeline
 data, write queue data, block links, packet records, slot head and tail,
-skid data and the held ring fields) have none, except the output data
+skid data, the held ring fields and the ring node's held result) have none, except the output data
 registers ``S_xbi_data`` and ``tx_data``, which reset to 0 so that no output
 is unknown after reset.
 

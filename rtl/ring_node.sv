@@ -32,6 +32,7 @@ module ring_node
   logic                  frame_start;
   logic                  frame_collect;
   logic                  access_pending;
+  logic                  refused;
   logic                  access_launch;
   logic                  access_write;
   logic [CFG_ADDR_W-1:0] access_addr;
@@ -46,6 +47,7 @@ module ring_node
   logic                  core_error;
   logic [CFG_DATA_W-1:0] core_rdata;
   logic                  core_up;
+  logic                  abandoned;
   logic                  request_sync;
 
   // Synchronize the handshake in both directions
@@ -93,7 +95,7 @@ module ring_node
     if (!core_up_sync) begin
       reply_status = STATUS_BUSY;
     end else if (!access_pending) begin
-      start_access = take;
+      start_access = take && (!refused || in_retry);
     end else if (in_retry && finished) begin
       collect = take;
       reply_status = core_error ? STATUS_ERROR : STATUS_OK;
@@ -137,6 +139,7 @@ module ring_node
       frame_start <= 1'b0;
       frame_collect <= 1'b0;
       access_pending <= 1'b0;
+      refused <= 1'b0;
       access_launch <= 1'b0;
       access_write <= 1'b0;
       request <= 1'b0;
@@ -156,6 +159,14 @@ module ring_node
         access_write <= ring_in_data[11];
       end else if (collect) begin
         access_pending <= 1'b0;
+      end
+
+      // Keep refusing after a refusal for core reset until the resent first frame starts its access
+      // Without this, a later frame would run ahead of the refused one once the core is up.
+      if (take && !core_up_sync && !access_pending) begin
+        refused <= 1'b1;
+      end else if (start_access) begin
+        refused <= 1'b0;
       end
 
       if (frame_start && ring_in_valid && word_position == 2'd3) begin
@@ -208,12 +219,13 @@ module ring_node
   end
 
   // Answer a request that was already raised when the core reset ended with an error
+  // The result registers have no reset: the ring side may still take them in the first ring_clk edges of a core
+  // reset, before its synchronized acknowledge falls, and must then read the finished access's own answer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_FRESH;
       acknowledge <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= '0;
+      abandoned <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_write <= 1'b0;
       cfg_addr <= '0;
@@ -231,6 +243,7 @@ module ring_node
           end
         end
         CORE_IDLE: begin
+          abandoned <= 1'b0;
           if (request_sync) begin
             cfg_valid <= 1'b1;
             cfg_write <= access_write;
@@ -239,13 +252,22 @@ module ring_node
             core_state <= CORE_ACTIVE;
           end
         end
+        // Drop the answer of an access whose request fell before it finished
+        // Only a ring reset lowers the request of a running access, and it holds it low for many clk cycles.
         CORE_ACTIVE: begin
+          if (!request_sync) begin
+            abandoned <= 1'b1;
+          end
           if (cfg_done) begin
             cfg_valid <= 1'b0;
-            acknowledge <= 1'b1;
-            core_error <= cfg_error;
-            core_rdata <= cfg_rdata;
-            core_state <= CORE_ACKED;
+            if (abandoned || !request_sync) begin
+              core_state <= CORE_IDLE;
+            end else begin
+              acknowledge <= 1'b1;
+              core_error <= cfg_error;
+              core_rdata <= cfg_rdata;
+              core_state <= CORE_ACKED;
+            end
           end
         end
         CORE_ACKED: begin

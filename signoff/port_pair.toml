@@ -125,7 +125,7 @@ reason = "the ring node's request goes into clk, and its acknowledge and core-up
 [[crossing]]
 scheme = "qualified"
 from = ["*u_ring_node.access_write*", "*u_ring_node.access_addr*", "*u_ring_node.access_wdata*", "*u_ring_node.core_error*", "*u_ring_node.core_rdata*"]
-reason = "held while the request or the acknowledge crosses, and taken only once its synchronized copy is high"
+reason = "held while the request or the acknowledge crosses, also through a core reset because they have no reset, and taken only once its synchronized copy is high"
 
 [[inserted]]
 hold = { scan_en = 0 }
