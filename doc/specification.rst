@@ -1117,10 +1117,25 @@ and takes ``cfg_done`` (a pulse, at most one per access), ``cfg_error`` and
 
 A core-side register (``core_up``, 0 during a core reset) is synchronized
 into ``ring_clk``. While it is low, taken frames return BUSY and start
-nothing. When a core reset ends with the request still high, the core side
-answers ERROR without executing the access. A ring reset clears the ring
-side, so a pending access is lost and the request falls. An access that the
-core side is executing completes, and its acknowledge returns to 0 unseen.
+nothing. A node that is idle when it refuses a frame this way sets its
+``refused`` flag, and while the flag is set every frame without the retry
+bit returns BUSY and starts nothing. The first frame with the retry bit
+that the node takes while the core is up starts its access and clears the
+flag, so a later frame never runs ahead of a refused one. When a core reset
+ends with the request still high, the core side answers ERROR without
+executing the access.
+
+The core side's error flag and read data have no reset. For up to 2
+``ring_clk`` edges after a core reset has cleared the acknowledge, the ring
+side still sees the synchronized acknowledge high, and a retry that it
+collects then takes the finished access's own answer.
+
+A ring reset clears the ring side, so a pending access is lost and the
+request falls. It holds the request low for at least 8 ``ring_clk``
+cycles. An access that the core side is executing completes in the core,
+but once the core side has seen its request low it drops the answer and
+raises no acknowledge. The core side then takes the next request as a new
+access.
 
 The collecting frame's address and write bit are not compared with those of
 the frame that started the access. The master must therefore resend the
@@ -1221,7 +1236,7 @@ one.
 
 Every control register has a reset. Data registers (port data, pipeline
 data, write queue data, block links, packet records, slot head and tail,
-skid data and the held ring fields) have none, except the output data
+skid data, the held ring fields and the ring node's held result) have none, except the output data
 registers ``S_xbi_data`` and ``tx_data``, which reset to 0 so that no output
 is unknown after reset.
 
@@ -1251,8 +1266,8 @@ Ring reset alone
 
 A ring reset clears the ring side of every node: the ring register stages,
 the word counter and the ring side of the handshake. An access that the
-core side had already taken completes there. One that it had not taken is
-lost. The ring master must resend every frame whose final status it has not
+core side had already taken completes there and its answer is dropped. One
+that it had not taken is lost. The ring master must resend every frame whose final status it has not
 seen. ``ring_out_valid`` is low from the 7th ``ring_clk`` cycle of a ring
 reset. Words on ``ring_in`` are ignored from then on and for up to 5 cycles
 after ``ring_rst_n`` rises. A frame whose words came earlier may still run,
@@ -1283,8 +1298,10 @@ therefore requires ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles.
 The same stages delay the end of each reset. The ring nodes leave reset at
 most 5 ``ring_clk`` cycles after ``ring_rst_n`` rises, so the ring master
 must wait 6 ``ring_clk`` cycles before it sends the first word. Either reset
-may be applied alone or both together. While either side of a port is in
-reset the port accepts nothing and sends nothing.
+may be applied alone or both together. Once a reset has reached a port's
+logic, at the cycles that the interface specification gives in section
+Resets at the ports, the port accepts nothing and sends nothing until that
+reset ends.
 
 Clock gating
 ============
