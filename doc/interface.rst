@@ -161,10 +161,10 @@ passes stay awake until its last beat.
 
 A read on the ring does not wake a section and returns its held values. A
 HopID table read or write or a reverse map write wakes the side it names,
-and a credit counter write or a write of 0 to the discarded returns counter
-wakes the allocator section. The access waits a few core cycles for the
-wake, which the ring master does not see beyond the usual BUSY of the first
-frame.
+and a credit counter write, an egress drain count write or a write of 0 to
+the discarded returns counter wakes the allocator section. The access waits
+a few core cycles for the wake, which the ring master does not see beyond
+the usual BUSY of the first frame.
 
 A core reset wakes every section. The sections run after the reset and each
 sleeps once it has been idle for 64 cycles. A ring reset does not change any
@@ -173,8 +173,8 @@ section.
 Ports between partition and top
 -------------------------------
 
-Each side of a partition has two wake ports besides those in the Ramie-XSW
-specification, section Ports. Both are registered on each side of the
+Each side of a partition has these ports besides those in the Ramie-XSW
+specification, section Ports. Each is registered on each side of the
 boundary.
 
 .. list-table::
@@ -192,6 +192,11 @@ boundary.
      - high while the allocator has a connection open to this egress, from
        two cycles after its accept to two cycles after the packet's last beat
        at the crossbar input
+   * - ``S_ecrd_sent``
+     - out
+     - high for one cycle, in cycle ``c+1`` of the partition port, when the
+       last beat of a packet left the tx port register in cycle ``c``
+       (``tx_valid``, ``tx_ready`` and ``tx_last`` high)
 
 Configuration ring
 ==================
@@ -428,6 +433,11 @@ egress adapter.
      - credit returns discarded (wrong egress)
      - [15:0], saturating
      - RO, a write of 0 clears
+   * - 0x0400 + e
+     - egress drain count
+     - [9:0]
+     - RW, a write loads the packets in flight at egress ``e`` (write data
+       ignored)
    * - 0xF000
      - node identity
      - 0x5258_0000
@@ -437,8 +447,19 @@ egress adapter.
      - [4:1] egress stripe 3 to 0 asleep, [0] allocator section asleep
      - RO
 
-Software should load a credit counter only while its path is drained and
-its table entry is not valid.
+Software should load a credit counter only while its table entry is not
+valid. If the path has carried packets since the last core reset, the load
+must also wait until the egress drain count of the path's egress, written
+once the path's slot holds no packets, has read 0.
+
+A packet is in flight at egress ``e`` from its grant until its last beat
+leaves the egress port (``P_tx_valid``, ``P_tx_ready`` and ``P_tx_last``
+high). A write to the egress drain count loads it with the packets then in
+flight at egress ``e``, and each packet that leaves egress ``e`` after that
+lowers it by one until it reads 0. Packets leave an egress in the order of
+their grants, so the count reads 0 once every packet granted to egress
+``e`` before the write has left the switch, a few cycles after the last of
+them. It is 0 after a core reset.
 
 A clock sections bit is 1 while that section's clock is stopped. Reading
 either clock sections register wakes nothing. Egress stripe ``k`` serves

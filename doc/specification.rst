@@ -586,6 +586,11 @@ input register or the skid buffer into the tx port register. With the top's
 8 space credits the input register and skid buffer never hold more than 8
 beats (asserted).
 
+``S_ecrd_sent`` is a register that is high for one cycle after the last beat
+of a packet leaves the tx port register (``tx_valid``, ``tx_ready`` and
+``tx_last`` high). The top counts it as a departure at this egress (section
+Egress drain counts).
+
 The reverse map holds 64 registers, one per egress HopID, each with a valid
 bit, the ingress adapter (3 bits) and the slot (5 bits), all cleared by
 reset. A ``tx_crd_valid`` with ``tx_crd_hopid`` ``h`` is registered and sends
@@ -661,6 +666,9 @@ in which a port is high.
    * - ``tx_crd_valid`` in cycle ``c``, map entry valid
      - ``S_ecrd_valid``
      - cycle ``c+2``
+   * - last beat of a packet leaves the tx port register in cycle ``c``
+     - ``S_ecrd_sent``
+     - cycle ``c+1``
    * - ``rx_valid`` high in cycle ``c``
      - ``S_rx_wake`` high
      - cycle ``c+1``
@@ -704,7 +712,8 @@ Top units
        counter
    * - ``allocator``
      - head selection per ingress and egress, two request-grant-accept
-       iterations, connection timing
+       iterations, connection timing, reserved beats and the packets in
+       flight and drain count of each egress
    * - ``crossbar_slice`` (one per egress)
      - AND-OR select of the eight crossbar input registers whose destination
        is this egress, and an output register
@@ -939,6 +948,40 @@ for each beat sent to the partition, and -(17-n) when the packet's last
 beat arrives at the buffer. The egress has room for a grant while at most
 495 beats (512 - 17) are reserved.
 
+Egress drain counts
+~~~~~~~~~~~~~~~~~~~
+
+Beside its reserved beats, each egress ``e`` counts its packets in flight
+in a 10-bit register of the allocator: +1 on each accept for egress ``e``,
+the accept that reserves the packet's 17 beats, and -1 on each
+``S_ecrd_sent`` of egress ``e``'s side, which comes through the boundary
+register and a wake FIFO (section Wake FIFOs). A packet is therefore
+counted from its accept until its last beat has left the tx port register
+and that departure has reached the allocator section. At most 512 beats are
+reserved or stored at the egress buffer, the 8 space credits and the tx
+port register hold at most 9 more toward the port, and at most 4
+departures can be on their way to the counter, so the count stays below 530.
+A departure with a count of 0 and an accept at 1,023 are asserted against.
+
+A ring write to 0x0400 + ``e`` (data ignored) loads the drain count of
+egress ``e`` with its packets in flight as they stand at the start of the
+cycle, less a departure in that cycle. Each later departure at ``e`` lowers
+the drain count by one, down to 0, and later accepts do not change it.
+
+The load counts exactly the packets accepted for the egress before the
+write, and the drain count reaches 0 exactly when the last of them has
+left. Grants to one egress reach its port in accept order, because an
+egress takes a new grant only when its current packet's last beat reaches
+the crossbar input ahead of the new first beat (section Connection timing),
+and the slice, the egress buffer, the skid buffer and the tx port register
+pass beats in order. The boundary register and the wake FIFO keep the
+departures in order too. The packets counted at the load are therefore the
+oldest in flight at ``e``, and the next departures that reach the counter
+are theirs, whatever the egress takes after the write. When the last
+counted packet leaves the tx port register in cycle ``c``, the drain count
+reads 0 from cycle ``c+3``, or from cycle ``c+4`` when the allocator section
+was asleep.
+
 Packet flow and latency
 =======================
 
@@ -1048,12 +1091,21 @@ egress:
 2. Poll the slot status until it shows no packets queued or being read.
    Every ingress credit that was not lost is then back at the ingress
    adapter.
-3. Wait until the egress link partner has returned its outstanding credits.
-4. Load the top's credit counter of the path with the egress link
+3. Write the egress drain count of the path's egress (path status [13:11])
+   and poll it until it reads 0, so that every packet of the path has left
+   the switch.
+4. Wait until the egress link partner has returned its outstanding credits.
+5. Load the top's credit counter of the path with the egress link
    partner's initial count. The egress link partner reloads its own count
    and the ingress adapter reloads its ingress credits for the HopID.
-5. Write the egress reverse map entry and then the table entry, with
+6. Write the egress reverse map entry and then the table entry, with
    valid 1.
+
+After step 2 the path's packets have left the ingress banks, but they can
+still wait in the crossbar, the egress buffer, the skid buffer or the tx
+port register while the link partner holds ``P_tx_ready`` low. Step 3 waits
+for them, because a credit that one of them earns after the load would
+raise the counter above the partner's free buffers.
 
 A table write with valid 1 to entry ``h`` is refused with ERROR, and nothing
 changes, when any of these holds:
@@ -1160,6 +1212,9 @@ names a slot from ``PATH_SLOTS`` up returns ERROR.
    * - top
      - 0x0300
      - discarded credit returns
+   * - top
+     - 0x0400 to 0x0407
+     - egress drain counts
    * - top
      - 0xF000
      - node identity 0x5258_0000
@@ -1342,9 +1397,9 @@ taken from the wake FIFOs described below.
    * - path state and allocator, together
      - per-path records, head registers, grant, accept and connection
        state
-     - any enqueue, head or credit message, a ring load or clear, a sent
-       beat, a release or an end notice, or pending work in the allocator,
-       or reset
+     - any enqueue, head, credit or departure message, a ring load or
+       clear, a sent beat, a release or an end notice, or pending work in
+       the allocator, or reset
 
 Always-on logic
 ---------------
@@ -1400,7 +1455,8 @@ through it. A cycle that is not idle restarts the count.
        running, a packet is queued or being read, a grant, head message,
        read or ``S_xbi`` beat is in flight, the credit FIFO or ``rx_crd``
        holds a credit, the egress input register, skid buffer, tx port
-       register, ``S_egr_ready``, a credit register or ``S_ecrd`` is valid,
+       register, ``S_egr_ready``, ``S_ecrd_sent``, a credit register or
+       ``S_ecrd`` is valid,
        or a packet is open at the egress stage (between its first and last
        beat)
    * - allocator section
@@ -1444,8 +1500,8 @@ thus takes 2 cycles, and the section misses exactly one edge.
        table or a reverse map write of that side
    * - allocator section
      - ``S_rx_wake`` of any side (from the boundary register), a message
-       entering or held in any of its wake FIFOs, a credit counter write or
-       a clear of the discarded returns counter
+       entering or held in any of its wake FIFOs, a credit counter write, an
+       egress drain count write or a clear of the discarded returns counter
    * - egress stripe ``k``
      - a connection to egress ``2k`` or ``2k+1`` (registered in
        ``pair_interface`` ``k``), a space return entering or held in its
@@ -1513,7 +1569,8 @@ holds at most 2 entries, and an overflow is asserted against.
        ``S_enq_end`` in the same entry or one of its own), the head and
        egress credit messages and the end notice (with its remain and the egress from the destination queue),
        per egress buffer each sent beat (a count) and each reservation
-       release with its beat count
+       release with its beat count, per egress side each departure
+       (``S_ecrd_sent``, a count)
    * - egress stripe
      - ``S_egr_ready`` of each egress, the space returns (a count)
 
@@ -1527,6 +1584,12 @@ credit counters, the count mirrors and the reserved beats of each egress
 buffer. The 8 space credits of each egress buffer toward its partition stay
 in the stripe, which sleeps only with all of them at home.
 
+The packets in flight and the drain count of each egress are in the
+allocator section too, because their accepts are made there. Their
+departures come through wake FIFOs, so the section can sleep while packets
+are in flight, and each departure wakes it. With no packet in flight no
+departure comes, and nothing stays awake for these counts.
+
 Ring accesses
 -------------
 
@@ -1534,10 +1597,10 @@ The register blocks and ring nodes are always-on. A read returns the held
 registers of a sleeping section and does not wake it. An access that must
 change a section or read its SRAM wakes that section and waits for its first
 edge: a HopID table read or write and a reverse map write wake their side,
-and a credit counter write or a clear of the discarded returns counter wakes
-the allocator section. The wait is a few core cycles, far below a ring
-frame. The clock sections register at 0xF100 of each node shows which
-sections sleep.
+and a credit counter write, an egress drain count write or a clear of the
+discarded returns counter wakes the allocator section. The wait is a few
+core cycles, far below a ring frame. The clock sections register at 0xF100
+of each node shows which sections sleep.
 
 Reset and scan
 --------------
@@ -1738,6 +1801,13 @@ and after the change.
 
 The top's 59,076 cells are above both the size check's 51,000 and the
 planned size of 56,000, so that miss grows by about 3,900 cells.
+
+The egress drain counts add 224 registers to the top: 160 in the allocator
+(a 10-bit count of packets in flight and a 10-bit drain count per egress)
+and 64 in the ``pair_interface`` blocks (the ``S_ecrd_sent`` boundary
+register and a wake FIFO of 7 registers per egress side), with an
+incrementer and decrementer per count. They add one register per side to
+the partition. The synthesis figures above do not include them.
 
 Power and routing
 =================

@@ -24,12 +24,17 @@ module allocator
   input  logic [ADAPTERS-1:0]            sent_valid,
   input  logic [ADAPTERS-1:0]            release_valid,
   input  logic [ADAPTERS*BEATS_W-1:0]    release_beats,
+  input  logic [ADAPTERS-1:0]            departed_valid,
+
+  input  logic                           drain_load,
+  input  logic [ADAPTER_W-1:0]           drain_egress,
 
   output logic [ADAPTERS-1:0]            accept_valid,
   output logic [ADAPTERS*SLOT_W-1:0]     accept_slot,
   output logic [ADAPTERS*ADAPTER_W-1:0]  accept_egress,
 
   output logic [ADAPTERS*10-1:0]         reserved_beats,
+  output logic [ADAPTERS*10-1:0]         drain_count,
   output logic [ADAPTERS-1:0]            egress_connect,
   output logic                           busy
 );
@@ -60,6 +65,8 @@ module allocator
   logic [9:0]            reserved     [ADAPTERS];
   logic [9:0]            reserve_added   [ADAPTERS];
   logic [9:0]            reserve_removed [ADAPTERS];
+  logic [9:0]            in_flight    [ADAPTERS];
+  logic [9:0]            drain        [ADAPTERS];
   logic [ADAPTER_W-1:0]  wrr_pointer  [ADAPTERS];
   logic [ADAPTERS-1:0]   wrr_mask     [ADAPTERS];
   logic [WEIGHT_W-1:0]   wrr_count    [ADAPTERS];
@@ -410,6 +417,38 @@ module allocator
     end
   end
 
+  // Count the packets accepted for each egress whose last beat has not left its port
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      if (!rst_n) begin
+        in_flight[e] <= '0;
+      end else begin
+        in_flight[e] <= in_flight[e] + 10'(offer_taken[e]) - 10'(departed_valid[e]);
+      end
+    end
+  end
+
+  // Load a drain count from the packets in flight and count it down on departures
+  // Packets leave an egress in the order of their accepts, so the departures after the load are first those
+  // of the packets that it counted.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      if (!rst_n) begin
+        drain[e] <= '0;
+      end else if (drain_load && drain_egress == ADAPTER_W'(e)) begin
+        drain[e] <= in_flight[e] - 10'(departed_valid[e]);
+      end else if (departed_valid[e] && drain[e] != '0) begin
+        drain[e] <= drain[e] - 10'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ADAPTERS; e++) begin
+      drain_count[e*10 +: 10] = drain[e];
+    end
+  end
+
   // Tell each egress stripe and side that a packet is on its way, from the accept to its last beat
   always_comb begin
     for (int e = 0; e < ADAPTERS; e++) begin
@@ -452,6 +491,9 @@ module allocator
     assert property (@(posedge clk) disable iff (!checks_on)
       11'(reserved[e]) + 11'(reserve_added[e]) >= 11'(reserve_removed[e]));
     assert property (@(posedge clk) disable iff (!checks_on) !(offer_taken[e] && end_to_egress[e]));
+    assert property (@(posedge clk) disable iff (!checks_on) !(departed_valid[e] && in_flight[e] == '0));
+    assert property (@(posedge clk) disable iff (!checks_on)
+      !(offer_taken[e] && !departed_valid[e] && in_flight[e] == '1));
     assert property (@(posedge clk) disable iff (!checks_on)
       !(take_valid[e] && take_whole[e] && whole_ahead[e] == '1));
     assert property (@(posedge clk) disable iff (!checks_on) !(take_valid[e] && (take_beats[e] == '0 || take_beats[e] > BEATS_W'(MAX_BEATS))));

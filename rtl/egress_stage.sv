@@ -21,6 +21,7 @@ module egress_stage
 
   output logic                 ecrd_valid,
   output logic [PATH_W-1:0]    ecrd_path,
+  output logic                 ecrd_sent,
 
   input  logic                 rmap_write,
   input  logic [HOPID_W-1:0]   rmap_addr,
@@ -143,6 +144,15 @@ module egress_stage
     end
   end
 
+  // Mark each packet whose last beat leaves the tx port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecrd_sent <= 1'b0;
+    end else begin
+      ecrd_sent <= tx_valid && tx_ready && tx_last;
+    end
+  end
+
   // Reverse map from egress HopID to path
   logic [HOPIDS-1:0] map_valid;
   logic [2:0]        map_adapter [HOPIDS];
@@ -198,7 +208,7 @@ module egress_stage
   end
 
   // Report an empty stage with no packet open
-  assign idle = !in_valid && skid_empty && !tx_valid && !egr_ready && !credit_valid && !ecrd_valid
+  assign idle = !in_valid && skid_empty && !tx_valid && !egr_ready && !ecrd_sent && !credit_valid && !ecrd_valid
     && !unmapped_event && !packet_open;
 
 `ifndef SYNTHESIS

@@ -28,6 +28,7 @@ module pair_interface
   input  logic [1:0]                pair_egr_ready,
   input  logic [1:0]                pair_ecrd_valid,
   input  logic [2*PATH_W-1:0]       pair_ecrd_path,
+  input  logic [1:0]                pair_ecrd_sent,
   input  logic [1:0]                pair_rx_wake,
   output logic [1:0]                pair_grant_valid,
   output logic [2*SLOT_W-1:0]       pair_grant_slot,
@@ -56,6 +57,7 @@ module pair_interface
   output logic [1:0]                spine_egr_ready,
   output logic [1:0]                spine_ecrd_valid,
   output logic [2*PATH_W-1:0]       spine_ecrd_path,
+  output logic [1:0]                spine_ecrd_sent,
   input  logic [2*ADAPTER_W-1:0]    spine_destination,
   output logic [1:0]                spine_end_valid,
   output logic [2*BEATS_W-1:0]      spine_end_remain,
@@ -94,6 +96,7 @@ module pair_interface
   logic [1:0]                edge_egr_ready;
   logic [1:0]                edge_ecrd_valid;
   logic [2*PATH_W-1:0]       edge_ecrd_path;
+  logic [1:0]                edge_ecrd_sent;
   logic [1:0]                rx_wake;
   logic [1:0]                connect_held;
 
@@ -107,6 +110,7 @@ module pair_interface
       spine_xbi_valid <= '0;
       edge_egr_ready <= '0;
       edge_ecrd_valid <= '0;
+      edge_ecrd_sent <= '0;
       pair_grant_valid <= '0;
       pair_egr_valid <= '0;
       rx_wake <= '0;
@@ -120,6 +124,7 @@ module pair_interface
       spine_xbi_valid <= pair_xbi_valid;
       edge_egr_ready <= pair_egr_ready;
       edge_ecrd_valid <= pair_ecrd_valid;
+      edge_ecrd_sent <= pair_ecrd_sent;
       pair_grant_valid <= spine_grant_valid;
       pair_egr_valid <= spine_egr_valid;
       rx_wake <= pair_rx_wake;
@@ -168,6 +173,7 @@ module pair_interface
   logic [1:0] enq_wake;
   logic [1:0] head_wake;
   logic [1:0] ecrd_wake;
+  logic [1:0] departure_wake;
   logic [1:0] end_wake;
   logic [1:0] sent_wake;
   logic [1:0] release_wake;
@@ -200,6 +206,10 @@ module pair_interface
     logic [WAKE_PTR_W-1:0] ecrd_write;
     logic [WAKE_PTR_W-1:0] ecrd_read;
     logic [PATH_W-1:0]     ecrd_entry [WAKE_FIFO_DEPTH];
+    logic                  departure_pending;
+    logic                  departure_push;
+    logic [WAKE_PTR_W-1:0] departure_write;
+    logic [WAKE_PTR_W-1:0] departure_read;
     logic                  end_in_valid;
     logic                  end_pending;
     logic                  end_push;
@@ -303,6 +313,20 @@ module pair_interface
 
     assign spine_ecrd_path[k*PATH_W +: PATH_W] = ecrd_pending ? ecrd_entry[ecrd_read] : edge_ecrd_path[k*PATH_W +: PATH_W];
 
+    // Packets gone from the tx port (a count)
+    wake_fifo u_departure_fifo (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .in_valid    (edge_ecrd_sent[k]),
+      .consume     (center_on),
+      .out_valid   (spine_ecrd_sent[k]),
+      .pending     (departure_pending),
+      .wake        (departure_wake[k]),
+      .push        (departure_push),
+      .write_index (departure_write),
+      .read_index  (departure_read)
+    );
+
     // End notices, kept with their egress because the destination queue pops on the last beat
     assign end_in_valid = spine_xbi_valid[k] && spine_xbi_end[k];
     assign end_in = {spine_xbi_remain[k*BEATS_W +: BEATS_W], spine_destination[k*ADAPTER_W +: ADAPTER_W]};
@@ -380,7 +404,8 @@ module pair_interface
     );
   end
 
-  assign center_wake = |rx_wake || |enq_wake || |head_wake || |ecrd_wake || |end_wake || |sent_wake || |release_wake;
+  assign center_wake = |rx_wake || |enq_wake || |head_wake || |ecrd_wake || |departure_wake || |end_wake || |sent_wake
+                       || |release_wake;
   assign stripe_wake = |connect_held || |space_wake;
 
 endmodule

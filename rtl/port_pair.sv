@@ -55,6 +55,7 @@ module port_pair
   output logic                  lane_egr_ready,
   output logic                  lane_ecrd_valid,
   output logic [PATH_W-1:0]     lane_ecrd_path,
+  output logic                  lane_ecrd_sent,
   output logic                  lane_rx_wake,
   input  logic                  lane_egr_wake,
   input  logic                  proto_rx_valid,
@@ -95,6 +96,7 @@ module port_pair
   output logic                  proto_egr_ready,
   output logic                  proto_ecrd_valid,
   output logic [PATH_W-1:0]     proto_ecrd_path,
+  output logic                  proto_ecrd_sent,
   output logic                  proto_rx_wake,
   input  logic                  proto_egr_wake
 );
@@ -387,6 +389,7 @@ module port_pair
     .tx_crd_hopid   (lane_section_crd_hopid),
     .ecrd_valid     (lane_ecrd_valid),
     .ecrd_path      (lane_ecrd_path),
+    .ecrd_sent      (lane_ecrd_sent),
     .rmap_write     (rmap_write[0]),
     .rmap_addr      (rmap_addr),
     .rmap_wvalid    (rmap_wvalid),
@@ -569,6 +572,7 @@ module port_pair
     .tx_crd_hopid   (proto_section_crd_hopid),
     .ecrd_valid     (proto_ecrd_valid),
     .ecrd_path      (proto_ecrd_path),
+    .ecrd_sent      (proto_ecrd_sent),
     .rmap_write     (rmap_write[1]),
     .rmap_addr      (rmap_addr),
     .rmap_wvalid    (rmap_wvalid),

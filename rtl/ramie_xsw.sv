@@ -143,6 +143,7 @@ module ramie_xsw
   logic [ADAPTERS-1:0]            pair_egr_ready;
   logic [ADAPTERS-1:0]            pair_ecrd_valid;
   logic [ADAPTERS*PATH_W-1:0] pair_ecrd_path;
+  logic [ADAPTERS-1:0]            pair_ecrd_sent;
   logic [ADAPTERS-1:0]            pair_grant_valid;
   logic [ADAPTERS*SLOT_W-1:0] pair_grant_slot;
   logic [ADAPTERS-1:0]            pair_egr_valid;
@@ -170,6 +171,7 @@ module ramie_xsw
   logic [ADAPTERS-1:0]            spine_egr_ready;
   logic [ADAPTERS-1:0]            spine_ecrd_valid;
   logic [ADAPTERS*PATH_W-1:0] spine_ecrd_path;
+  logic [ADAPTERS-1:0]            spine_ecrd_sent;
   logic [ADAPTERS-1:0]            spine_grant_valid;
   logic [ADAPTERS*SLOT_W-1:0] spine_grant_slot;
   logic [ADAPTERS-1:0]            spine_egr_valid;
@@ -221,6 +223,9 @@ module ramie_xsw
   logic [ADAPTERS*ADAPTER_W-1:0]  destination;
   logic [ADAPTERS-1:0]            destination_empty;
   logic [ADAPTERS*10-1:0]         reserved_beats;
+  logic [ADAPTERS*10-1:0]         drain_count;
+  logic                           drain_load;
+  logic [ADAPTER_W-1:0]           drain_egress;
   logic                           allocator_busy;
 
   logic [ADAPTERS-1:0]            slice_valid;
@@ -315,6 +320,7 @@ module ramie_xsw
     .lane_egr_ready     (pair_egr_ready[0]),
     .lane_ecrd_valid    (pair_ecrd_valid[0]),
     .lane_ecrd_path     (pair_ecrd_path[0*PATH_W +: PATH_W]),
+    .lane_ecrd_sent     (pair_ecrd_sent[0]),
     .lane_grant_valid   (pair_grant_valid[0]),
     .lane_grant_slot    (pair_grant_slot[0*SLOT_W +: SLOT_W]),
     .lane_egr_valid     (pair_egr_valid[0]),
@@ -354,6 +360,7 @@ module ramie_xsw
     .proto_egr_ready    (pair_egr_ready[1]),
     .proto_ecrd_valid   (pair_ecrd_valid[1]),
     .proto_ecrd_path    (pair_ecrd_path[1*PATH_W +: PATH_W]),
+    .proto_ecrd_sent    (pair_ecrd_sent[1]),
     .proto_grant_valid  (pair_grant_valid[1]),
     .proto_grant_slot   (pair_grant_slot[1*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[1]),
@@ -408,6 +415,7 @@ module ramie_xsw
     .lane_egr_ready     (pair_egr_ready[2]),
     .lane_ecrd_valid    (pair_ecrd_valid[2]),
     .lane_ecrd_path     (pair_ecrd_path[2*PATH_W +: PATH_W]),
+    .lane_ecrd_sent     (pair_ecrd_sent[2]),
     .lane_grant_valid   (pair_grant_valid[2]),
     .lane_grant_slot    (pair_grant_slot[2*SLOT_W +: SLOT_W]),
     .lane_egr_valid     (pair_egr_valid[2]),
@@ -447,6 +455,7 @@ module ramie_xsw
     .proto_egr_ready    (pair_egr_ready[3]),
     .proto_ecrd_valid   (pair_ecrd_valid[3]),
     .proto_ecrd_path    (pair_ecrd_path[3*PATH_W +: PATH_W]),
+    .proto_ecrd_sent    (pair_ecrd_sent[3]),
     .proto_grant_valid  (pair_grant_valid[3]),
     .proto_grant_slot   (pair_grant_slot[3*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[3]),
@@ -501,6 +510,7 @@ module ramie_xsw
     .lane_egr_ready     (pair_egr_ready[4]),
     .lane_ecrd_valid    (pair_ecrd_valid[4]),
     .lane_ecrd_path     (pair_ecrd_path[4*PATH_W +: PATH_W]),
+    .lane_ecrd_sent     (pair_ecrd_sent[4]),
     .lane_grant_valid   (pair_grant_valid[4]),
     .lane_grant_slot    (pair_grant_slot[4*SLOT_W +: SLOT_W]),
     .lane_egr_valid     (pair_egr_valid[4]),
@@ -540,6 +550,7 @@ module ramie_xsw
     .proto_egr_ready    (pair_egr_ready[5]),
     .proto_ecrd_valid   (pair_ecrd_valid[5]),
     .proto_ecrd_path    (pair_ecrd_path[5*PATH_W +: PATH_W]),
+    .proto_ecrd_sent    (pair_ecrd_sent[5]),
     .proto_grant_valid  (pair_grant_valid[5]),
     .proto_grant_slot   (pair_grant_slot[5*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[5]),
@@ -594,6 +605,7 @@ module ramie_xsw
     .lane_egr_ready     (pair_egr_ready[6]),
     .lane_ecrd_valid    (pair_ecrd_valid[6]),
     .lane_ecrd_path     (pair_ecrd_path[6*PATH_W +: PATH_W]),
+    .lane_ecrd_sent     (pair_ecrd_sent[6]),
     .lane_grant_valid   (pair_grant_valid[6]),
     .lane_grant_slot    (pair_grant_slot[6*SLOT_W +: SLOT_W]),
     .lane_egr_valid     (pair_egr_valid[6]),
@@ -633,6 +645,7 @@ module ramie_xsw
     .proto_egr_ready    (pair_egr_ready[7]),
     .proto_ecrd_valid   (pair_ecrd_valid[7]),
     .proto_ecrd_path    (pair_ecrd_path[7*PATH_W +: PATH_W]),
+    .proto_ecrd_sent    (pair_ecrd_sent[7]),
     .proto_grant_valid  (pair_grant_valid[7]),
     .proto_grant_slot   (pair_grant_slot[7*SLOT_W +: SLOT_W]),
     .proto_egr_valid    (pair_egr_valid[7]),
@@ -683,6 +696,7 @@ module ramie_xsw
     .pair_egr_ready     (pair_egr_ready[1:0]),
     .pair_ecrd_valid    (pair_ecrd_valid[1:0]),
     .pair_ecrd_path     (pair_ecrd_path[0*PATH_W +: 2*PATH_W]),
+    .pair_ecrd_sent     (pair_ecrd_sent[1:0]),
     .pair_grant_valid   (pair_grant_valid[1:0]),
     .pair_grant_slot    (pair_grant_slot[0*SLOT_W +: 2*SLOT_W]),
     .pair_egr_valid     (pair_egr_valid[1:0]),
@@ -708,6 +722,7 @@ module ramie_xsw
     .spine_egr_ready    (spine_egr_ready[1:0]),
     .spine_ecrd_valid   (spine_ecrd_valid[1:0]),
     .spine_ecrd_path    (spine_ecrd_path[0*PATH_W +: 2*PATH_W]),
+    .spine_ecrd_sent    (spine_ecrd_sent[1:0]),
     .spine_grant_valid  (spine_grant_valid[1:0]),
     .spine_grant_slot   (spine_grant_slot[0*SLOT_W +: 2*SLOT_W]),
     .spine_egr_valid    (spine_egr_valid[1:0]),
@@ -755,6 +770,7 @@ module ramie_xsw
     .pair_egr_ready     (pair_egr_ready[3:2]),
     .pair_ecrd_valid    (pair_ecrd_valid[3:2]),
     .pair_ecrd_path     (pair_ecrd_path[2*PATH_W +: 2*PATH_W]),
+    .pair_ecrd_sent     (pair_ecrd_sent[3:2]),
     .pair_grant_valid   (pair_grant_valid[3:2]),
     .pair_grant_slot    (pair_grant_slot[2*SLOT_W +: 2*SLOT_W]),
     .pair_egr_valid     (pair_egr_valid[3:2]),
@@ -780,6 +796,7 @@ module ramie_xsw
     .spine_egr_ready    (spine_egr_ready[3:2]),
     .spine_ecrd_valid   (spine_ecrd_valid[3:2]),
     .spine_ecrd_path    (spine_ecrd_path[2*PATH_W +: 2*PATH_W]),
+    .spine_ecrd_sent    (spine_ecrd_sent[3:2]),
     .spine_grant_valid  (spine_grant_valid[3:2]),
     .spine_grant_slot   (spine_grant_slot[2*SLOT_W +: 2*SLOT_W]),
     .spine_egr_valid    (spine_egr_valid[3:2]),
@@ -827,6 +844,7 @@ module ramie_xsw
     .pair_egr_ready     (pair_egr_ready[5:4]),
     .pair_ecrd_valid    (pair_ecrd_valid[5:4]),
     .pair_ecrd_path     (pair_ecrd_path[4*PATH_W +: 2*PATH_W]),
+    .pair_ecrd_sent     (pair_ecrd_sent[5:4]),
     .pair_grant_valid   (pair_grant_valid[5:4]),
     .pair_grant_slot    (pair_grant_slot[4*SLOT_W +: 2*SLOT_W]),
     .pair_egr_valid     (pair_egr_valid[5:4]),
@@ -852,6 +870,7 @@ module ramie_xsw
     .spine_egr_ready    (spine_egr_ready[5:4]),
     .spine_ecrd_valid   (spine_ecrd_valid[5:4]),
     .spine_ecrd_path    (spine_ecrd_path[4*PATH_W +: 2*PATH_W]),
+    .spine_ecrd_sent    (spine_ecrd_sent[5:4]),
     .spine_grant_valid  (spine_grant_valid[5:4]),
     .spine_grant_slot   (spine_grant_slot[4*SLOT_W +: 2*SLOT_W]),
     .spine_egr_valid    (spine_egr_valid[5:4]),
@@ -899,6 +918,7 @@ module ramie_xsw
     .pair_egr_ready     (pair_egr_ready[7:6]),
     .pair_ecrd_valid    (pair_ecrd_valid[7:6]),
     .pair_ecrd_path     (pair_ecrd_path[6*PATH_W +: 2*PATH_W]),
+    .pair_ecrd_sent     (pair_ecrd_sent[7:6]),
     .pair_grant_valid   (pair_grant_valid[7:6]),
     .pair_grant_slot    (pair_grant_slot[6*SLOT_W +: 2*SLOT_W]),
     .pair_egr_valid     (pair_egr_valid[7:6]),
@@ -924,6 +944,7 @@ module ramie_xsw
     .spine_egr_ready    (spine_egr_ready[7:6]),
     .spine_ecrd_valid   (spine_ecrd_valid[7:6]),
     .spine_ecrd_path    (spine_ecrd_path[6*PATH_W +: 2*PATH_W]),
+    .spine_ecrd_sent    (spine_ecrd_sent[7:6]),
     .spine_grant_valid  (spine_grant_valid[7:6]),
     .spine_grant_slot   (spine_grant_slot[6*SLOT_W +: 2*SLOT_W]),
     .spine_egr_valid    (spine_egr_valid[7:6]),
@@ -954,8 +975,8 @@ module ramie_xsw
 
   // Gate the path state and allocator together
   assign center_enable = !center_rst_n || allocator_busy || credit_load || discard_clear
-                         || |spine_enq_valid || |spine_enq_end || |spine_head_valid || |spine_ecrd_valid
-                         || |sent_valid || |release_valid || |end_valid;
+                         || drain_load || |spine_enq_valid || |spine_enq_end || |spine_head_valid
+                         || |spine_ecrd_valid || |spine_ecrd_sent || |sent_valid || |release_valid || |end_valid;
 
   clock_gate u_center_gate (
     .clk_in      (center_root_clk),
@@ -1021,10 +1042,14 @@ module ramie_xsw
     .sent_valid     (sent_valid),
     .release_valid  (release_valid),
     .release_beats  (release_beats),
+    .departed_valid (spine_ecrd_sent),
+    .drain_load     (drain_load),
+    .drain_egress   (drain_egress),
     .accept_valid   (accept_valid),
     .accept_slot    (spine_grant_slot),
     .accept_egress  (accept_egress),
     .reserved_beats (reserved_beats),
+    .drain_count    (drain_count),
     .egress_connect (egress_connect),
     .busy           (allocator_busy)
   );
@@ -1448,6 +1473,9 @@ module ramie_xsw
     .discard_count     (discard_count),
     .stored_beats      (stored_beats),
     .reserved_beats    (reserved_beats),
+    .drain_load        (drain_load),
+    .drain_egress      (drain_egress),
+    .drain_count       (drain_count),
     .center_on         (center_on),
     .sections_asleep   ({~stripe_on, !center_on}),
     .center_wake       (register_wake)

@@ -28,6 +28,9 @@ module top_registers
 
   input  logic [ADAPTERS*10-1:0]  stored_beats,
   input  logic [ADAPTERS*10-1:0]  reserved_beats,
+  output logic                    drain_load,
+  output logic [ADAPTER_W-1:0]    drain_egress,
+  input  logic [ADAPTERS*10-1:0]  drain_count,
 
   input  logic                    center_on,
   input  logic [4:0]              sections_asleep,
@@ -42,6 +45,7 @@ module top_registers
   logic                  is_status;
   logic                  is_egress;
   logic                  is_discard;
+  logic                  is_drain;
   logic                  is_identity;
   logic                  is_sections;
   logic                  needs_center;
@@ -52,7 +56,7 @@ module top_registers
 
   // Execute each access once, in the first cycle it is seen
   // A write into the allocator section is a single-cycle pulse, so it waits for that section's clock.
-  assign needs_center = cfg_write && (is_credit || is_discard);
+  assign needs_center = cfg_write && (is_credit || is_discard || is_drain);
   assign start = cfg_valid && !answered && !cfg_done && (!needs_center || center_on);
   assign center_wake = cfg_valid && !answered && needs_center;
 
@@ -64,6 +68,7 @@ module top_registers
     is_status = cfg_addr[15:8] == 8'h01 && int'(slot_field) < PATH_SLOTS;
     is_egress = cfg_addr[15:ADAPTER_W] == 13'(16'h0200 >> ADAPTER_W);
     is_discard = cfg_addr == 16'h0300;
+    is_drain = cfg_addr[15:ADAPTER_W] == 13'(16'h0400 >> ADAPTER_W);
     is_identity = cfg_addr == 16'hF000;
     is_sections = cfg_addr == 16'hF100;
     read_path = {cfg_addr[7:5], slot_field[SLOT_W-1:0]};
@@ -85,6 +90,8 @@ module top_registers
       read_value[9:0] = stored_beats[egress_field*10 +: 10];
       read_value[25:16] = reserved_beats[egress_field*10 +: 10];
       refused = cfg_write;
+    end else if (is_drain) begin
+      read_value[9:0] = drain_count[egress_field*10 +: 10];
     end else if (is_discard) begin
       read_value[15:0] = discard_count;
       refused = cfg_write && cfg_wdata != '0;
@@ -105,6 +112,8 @@ module top_registers
     credit_load_path = read_path;
     credit_load_value = cfg_wdata[CREDIT_W-1:0];
     discard_clear = start && cfg_write && is_discard && cfg_wdata == '0;
+    drain_load = start && cfg_write && is_drain;
+    drain_egress = egress_field;
   end
 
   // Answer in the next cycle and wait for the request to drop
