@@ -546,7 +546,7 @@ A table write with valid 1 is refused with ERROR when its slot is 8 or
 above, belongs to another valid entry or still holds packets, and a reverse
 map write with a slot of 8 or above is refused too. Load a credit counter
 only while its table entry is not valid and, for a path that has carried
-packets, after the egress drain count of its egress (top, 0x0400 + e) has
+packets, after the egress drain count of its egress (top, 0x0500 + e) has
 read 0. To move a path, or to set its credits again after an adapter's bad
 HEC counter rises, follow the Ramie-XSW specification, section Path moves
 and credit resynchronization.

@@ -433,7 +433,7 @@ egress adapter.
      - credit returns discarded (wrong egress)
      - [15:0], saturating
      - RO, a write of 0 clears
-   * - 0x0400 + e
+   * - 0x0500 + e
      - egress drain count
      - [9:0]
      - RW, a write loads the packets in flight at egress ``e`` (write data

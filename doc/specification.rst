@@ -963,7 +963,7 @@ port register hold at most 9 more toward the port, and at most 4
 departures can be on their way to the counter, so the count stays below 530.
 A departure with a count of 0 and an accept at 1,023 are asserted against.
 
-A ring write to 0x0400 + ``e`` (data ignored) loads the drain count of
+A ring write to 0x0500 + ``e`` (data ignored) loads the drain count of
 egress ``e`` with its packets in flight as they stand at the start of the
 cycle, less a departure in that cycle. Each later departure at ``e`` lowers
 the drain count by one, down to 0, and later accepts do not change it.
@@ -1213,7 +1213,7 @@ names a slot from ``PATH_SLOTS`` up returns ERROR.
      - 0x0300
      - discarded credit returns
    * - top
-     - 0x0400 to 0x0407
+     - 0x0500 to 0x0507
      - egress drain counts
    * - top
      - 0xF000

@@ -358,7 +358,7 @@ class RamieModel:
         if address == 0x300 and data == 0:
             self.discarded_returns = 0
             return OK
-        if 0x400 <= address < 0x400 + ADAPTERS:
+        if 0x500 <= address < 0x500 + ADAPTERS:
             return OK
         return ERROR
 
@@ -373,7 +373,7 @@ class RamieModel:
             head_beats = len(queue[0].beats) if queue else 0
             egress = self.path_egress.get(path, 0)
             return OK, egress << 11 | bool(queue) << 10 | head_beats << 5 | min(len(queue), 31)
-        if 0x200 <= address < 0x200 + ADAPTERS or 0x400 <= address < 0x400 + ADAPTERS:
+        if 0x200 <= address < 0x200 + ADAPTERS or 0x500 <= address < 0x500 + ADAPTERS:
             return OK, 0
         if address == 0x300:
             return OK, self.discarded_returns

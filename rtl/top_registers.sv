@@ -68,7 +68,7 @@ module top_registers
     is_status = cfg_addr[15:8] == 8'h01 && int'(slot_field) < PATH_SLOTS;
     is_egress = cfg_addr[15:ADAPTER_W] == 13'(16'h0200 >> ADAPTER_W);
     is_discard = cfg_addr == 16'h0300;
-    is_drain = cfg_addr[15:ADAPTER_W] == 13'(16'h0400 >> ADAPTER_W);
+    is_drain = cfg_addr[15:ADAPTER_W] == 13'(16'h0500 >> ADAPTER_W);
     is_identity = cfg_addr == 16'hF000;
     is_sections = cfg_addr == 16'hF100;
     read_path = {cfg_addr[7:5], slot_field[SLOT_W-1:0]};
