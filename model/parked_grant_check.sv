@@ -123,6 +123,7 @@ module parked_grant_check
     .tbl_done          (),
     .tbl_rdata         (),
     .tbl_rvalid        (),
+    .tbl_in_flight     (),
     .write_pop_count   (write_pop_count),
     .blocks_available  (blocks_available),
     .reserve_valid     (reserve_valid),

@@ -22,6 +22,7 @@ module pair_registers
   input  logic [1:0]                     tbl_done,
   input  logic [2*TABLE_W-1:0]           tbl_rdata,
   input  logic [1:0]                     tbl_rvalid,
+  input  logic [1:0]                     tbl_in_flight,
 
   output logic [1:0]                     rmap_write,
   output logic [HOPID_W-1:0]             rmap_addr,
@@ -102,45 +103,61 @@ module pair_registers
   assign side_busy = slot_busy[side*PATH_SLOTS +: PATH_SLOTS];
 
   // Apply the slot reuse rule to a table write
-  logic [4:0]            new_slot;
-  logic [PATH_SLOTS-1:0] slot_holds;
-  logic [PATH_SLOTS-1:0] owned_here;
-  logic                  other_owner;
-  logic                  new_slot_holds;
-  logic                  refuse_next;
-  logic [SLOT_W-1:0]     old_slot_next;
-  logic                  refuse;
-  logic                  old_valid;
-  logic [SLOT_W-1:0]     old_slot;
+  // Only table writes change the slot owners, so the range and owner cases are settled in DECODE. The slot counts
+  // and the headers in flight change while the write waits for the table port, so they are checked in TABLE,
+  // against masks of both sides that keep the side select out of the table port's path.
+  logic [4:0]              new_slot;
+  logic                    guarded_write;
+  logic [PATH_SLOTS-1:0]   owned_here;
+  logic [PATH_SLOTS-1:0]   watched_here;
+  logic                    other_owner;
+  logic                    refuse_next;
+  logic [SLOT_W-1:0]       old_slot_next;
+  logic                    refuse;
+  logic [2*PATH_SLOTS-1:0] watched_slots;
+  logic [1:0]              watched_sides;
+  logic                    old_valid;
+  logic [SLOT_W-1:0]       old_slot;
+  logic [2*PATH_SLOTS-1:0] slot_holds;
+  logic                    write_refused;
 
   assign new_slot = cfg_wdata[15:11];
+  assign guarded_write = cfg_write && cfg_wdata[31];
 
   always_comb begin
     other_owner = 1'b0;
-    new_slot_holds = 1'b0;
     old_slot_next = '0;
     for (int s = 0; s < PATH_SLOTS; s++) begin
-      slot_holds[s] = side_count[s*BEATS_W +: BEATS_W] != '0 || side_busy[s];
       owned_here[s] = side_owner_valid[s] && side_owner_hopid[s*HOPID_W +: HOPID_W] == index;
+      watched_here[s] = guarded_write && (new_slot == 5'(s) || owned_here[s]);
       if (new_slot == 5'(s)) begin
         other_owner = side_owner_valid[s] && !owned_here[s];
-        new_slot_holds = slot_holds[s];
       end
       if (owned_here[s]) begin
         old_slot_next = SLOT_W'(s);
       end
     end
-    refuse_next = cfg_wdata[31]
-      && (new_slot >= 5'(PATH_SLOTS) || other_owner || new_slot_holds || |(owned_here & slot_holds));
+    refuse_next = cfg_wdata[31] && (new_slot >= 5'(PATH_SLOTS) || other_owner);
   end
 
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       refuse <= refuse_next;
+      watched_slots <= side ? {watched_here, PATH_SLOTS'(0)} : {PATH_SLOTS'(0), watched_here};
+      watched_sides <= {side, !side} & {2{guarded_write}};
       old_valid <= |owned_here;
       old_slot <= old_slot_next;
     end
   end
+
+  // Refuse in the cycle that the table port would take the write
+  always_comb begin
+    for (int i = 0; i < 2*PATH_SLOTS; i++) begin
+      slot_holds[i] = slot_count[i*BEATS_W +: BEATS_W] != '0 || slot_busy[i];
+    end
+  end
+
+  assign write_refused = |(watched_slots & slot_holds) || |(watched_sides & tbl_in_flight);
 
   // Drop cause counters
   logic [15:0] counters [2][COUNTERS];
@@ -269,6 +286,10 @@ module pair_registers
               cfg_rdata[24:0] <= tbl_rdata[side*TABLE_W +: 25];
             end
             state <= RESPOND;
+          end else if (write_refused) begin
+            cfg_rdata <= '0;
+            cfg_error <= 1'b1;
+            state <= RESPOND;
           end
         end
         RESPOND: begin
@@ -289,8 +310,8 @@ module pair_registers
   assign cfg_done = state == RESPOND;
 
   // Drive the table port of the addressed side
-  assign tbl_req[0] = state == TABLE && !side;
-  assign tbl_req[1] = state == TABLE && side;
+  assign tbl_req[0] = state == TABLE && !write_refused && !side;
+  assign tbl_req[1] = state == TABLE && !write_refused && side;
   assign tbl_write = cfg_write;
   assign tbl_addr = index;
   assign tbl_wdata = {3'b0, cfg_wdata[24:0]};

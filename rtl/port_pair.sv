@@ -152,6 +152,7 @@ module port_pair
   logic [1:0]                        tbl_done;
   logic [2*TABLE_W-1:0]              tbl_rdata;
   logic [1:0]                        tbl_rvalid;
+  logic [1:0]                        tbl_in_flight;
   logic [1:0]                        rmap_write;
   logic [HOPID_W-1:0]                rmap_addr;
   logic                              rmap_wvalid;
@@ -193,6 +194,7 @@ module port_pair
     .tbl_done          (tbl_done),
     .tbl_rdata         (tbl_rdata),
     .tbl_rvalid        (tbl_rvalid),
+    .tbl_in_flight     (tbl_in_flight),
     .rmap_write        (rmap_write),
     .rmap_addr         (rmap_addr),
     .rmap_wvalid       (rmap_wvalid),
@@ -304,6 +306,7 @@ module port_pair
     .tbl_done          (tbl_done[0]),
     .tbl_rdata         (tbl_rdata[0*TABLE_W +: TABLE_W]),
     .tbl_rvalid        (tbl_rvalid[0]),
+    .tbl_in_flight     (tbl_in_flight[0]),
     .write_pop_count   (lane_write_pop_count),
     .blocks_available  (lane_blocks_available),
     .reserve_valid     (lane_reserve_valid),
@@ -486,6 +489,7 @@ module port_pair
     .tbl_done          (tbl_done[1]),
     .tbl_rdata         (tbl_rdata[1*TABLE_W +: TABLE_W]),
     .tbl_rvalid        (tbl_rvalid[1]),
+    .tbl_in_flight     (tbl_in_flight[1]),
     .write_pop_count   (proto_write_pop_count),
     .blocks_available  (proto_blocks_available),
     .reserve_valid     (proto_reserve_valid),

@@ -21,6 +21,7 @@ module rx_front
   output logic                  tbl_done,
   output logic [TABLE_W-1:0]    tbl_rdata,
   output logic                  tbl_rvalid,
+  output logic                  tbl_in_flight,
 
   input  logic [1:0]            write_pop_count,
   input  logic [7:0]            blocks_available,
@@ -414,6 +415,18 @@ module rx_front
       packet_keep <= 1'b0;
     end else if (t_valid && t_header) begin
       packet_keep <= t_keep;
+    end
+  end
+
+  // Flag a header of the addressed entry on its way to its slot
+  // The flag is loaded from the inputs of the table read stage and the lookup register, and tbl_addr is held through
+  // a ring access, so from the access's second cycle it is exact, also while the gate is closed and both are empty.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      tbl_in_flight <= 1'b0;
+    end else begin
+      tbl_in_flight <= (lookup && header_cause == CAUSE_NONE && header_hopid[5:0] == tbl_addr)
+        || (reserve_valid && t_data[26:21] == tbl_addr);
     end
   end
 
