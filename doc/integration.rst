@@ -543,12 +543,13 @@ HopID ``g``:
      - as in table Ring nodes
 
 A table write with valid 1 is refused with ERROR when its slot is 8 or
-above, belongs to another valid entry or still holds packets, and a reverse
-map write with a slot of 8 or above is refused too. Load a credit counter
-only while its path is drained and its table entry is not valid. To move a
-path, or to set its credits again after an adapter's bad HEC counter rises,
-follow the Ramie-XSW specification, section Path moves and credit
-resynchronization.
+above, belongs to another valid entry or still holds packets, or while the
+entry is valid and packets of it are queued or on their way to the queues,
+and a reverse map write with a slot of 8 or above is refused too. Load a
+credit counter only while its path is drained and its table entry is not
+valid. To move a path, or to set its credits again after an adapter's bad
+HEC counter rises, follow the Ramie-XSW specification, section Path moves
+and credit resynchronization.
 
 The clock sections register shows which of a node's sections have their
 clock stopped, a bit being 1 while that section sleeps. Reading it wakes

@@ -456,8 +456,10 @@ outcome is as follows.
    * - Requests
      - Outcome
    * - A ring write and a header lookup on one table entry
-     - The lookup has priority at the SRAM and sees the old entry. The write
-       takes effect after it.
+     - The lookup has priority at the SRAM and sees the old entry. A write
+       with valid 0 takes effect after it. A write with valid 1 is refused
+       with ERROR, and changes nothing, until the packet has been dropped or
+       its last beat has been read from the banks.
    * - A grant, a refund, a credit return and a ring write on one credit
        counter
      - The ring write loads the counter and the others in that cycle are

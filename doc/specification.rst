@@ -605,10 +605,31 @@ answer 3 cycles after ``cfg_valid``, table writes after about 5 cycles and
 table reads after about 6, or later while headers hold the table port.
 
 The table write rule of section Path moves and credit resynchronization is
-evaluated from the slot records at the start of the access. Packets still in
-the 3-cycle lookup pipeline are not yet counted in their slot. The rule is
-sound only because ring accesses to one node are many cycles apart, and the
-path move procedure polls the slot status after it disables the entry.
+evaluated in the cycle in which the table port takes the write, so nothing
+can change between the check and the write. A write waits for a cycle
+without a lookup, and the rule is evaluated in every cycle of that wait as
+well. The write is refused with ERROR in the first cycle in which a refusal
+case holds. Otherwise it is written in the first cycle without a lookup. The
+slot range and the slot owners are taken when the access starts, because
+only table writes change the owners.
+
+Besides the slot records, the rule counts each header of entry ``h`` on its
+way to a slot. Such a header is in the table read stage, having passed checks
+1 to 4, or in the lookup register. The slot count takes the header in the
+cycle after the lookup register, so each packet of the entry is counted from
+the cycle after its lookup until its last beat has been read, and no write
+takes effect in the lookup cycle itself. A header that waits in the port
+register is looked up after the write and gets the new entry. The rx front
+loads a flag for the addressed entry from the inputs of the two stages, so
+the flag is a register and is exact in every cycle in which the rule is
+evaluated.
+
+Headers of other entries, and of the other side, are not counted. A header
+of another entry that goes to the written slot belongs to the slot's valid
+owner, which refuses the write anyway, or was looked up before the table
+write that moved or disabled its entry. The table port takes a write at the
+earliest 7 cycles after the previous one, and such a header is in the slot
+records no later than 2 cycles after that write, so the slot case counts it.
 
 An accepted write with valid 1 writes the SRAM word, the valid bit and the
 slot owner, and the slot that the entry owned before, if another, loses its
@@ -1061,12 +1082,16 @@ changes, when any of these holds:
 * the slot is not below ``PATH_SLOTS``,
 * the slot belongs to another valid entry,
 * the slot still holds packets, queued or being read,
-* entry ``h`` is valid now and its current slot still holds packets.
+* entry ``h`` is valid now and its current slot still holds packets,
+* a header of entry ``h`` has passed checks 1 to 4 and has not yet reached
+  its slot.
 
-Otherwise the entry, its valid bit and the slot owner are written. A write
-with valid 0 always succeeds, and the slot keeps its owner HopID so that
-packets still queued return their credits to it. These rules prevent old
-packets of a reused slot from going to the new egress.
+The cases are checked in the cycle in which the write takes effect (section
+Register block). Otherwise the entry, its valid bit and the slot owner are
+written. A write with valid 0 always succeeds, and the slot keeps its owner
+HopID so that packets still queued return their credits to it. These rules
+prevent old packets of a reused slot from going to the new egress, and each
+packet leaves with the entry that its lookup saw.
 
 Configuration ring
 ==================
