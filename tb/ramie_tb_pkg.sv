@@ -150,6 +150,8 @@ package ramie_tb_pkg;
     bit [31:0] rdata;
     bit sent = 0;
     bit done = 0;
+    int frames = 0;
+    longint done_cycle = -1;
   endclass
 
   // Queues behind handles: queue methods are never called on an indexed array element, which one
@@ -786,6 +788,7 @@ package ramie_tb_pkg;
       access = flight.pop_front();
       retry = flight_retry.pop_front();
       ring_frames_out[access.node]--;
+      access.frames++;
       if (frame_words[1] !== access.address)
         fail($sformatf("ring frame to hop %0d address %h came back with address %h", access.node,
                        access.address, frame_words[1]));
@@ -807,6 +810,7 @@ package ramie_tb_pkg;
       access.status = status;
       access.rdata = {frame_words[2], frame_words[3]};
       access.done = 1'b1;
+      access.done_cycle = cycle;
       if (ring_list[access.node].size() > 0 && ring_list[access.node].at(0) == access)
         void'(ring_list[access.node].take());
       else
@@ -3342,6 +3346,622 @@ package ramie_tb_pkg;
     endtask
 
     // Cycles in which each kind of wake FIFO held an entry, over all its instances
+    // Wait for accesses already listed
+    task wait_accesses(ring_access batch[$], int limit = 20000);
+      longint start = cycle;
+      bit finished = 1'b0;
+      while (!finished) begin
+        step(1);
+        finished = 1'b1;
+        foreach (batch[i]) if (!batch[i].done) finished = 1'b0;
+        if (!finished && cycle - start > limit) begin
+          fail($sformatf("ring accesses unfinished after %0d cycles", limit));
+          for (int n = 0; n < RING_NODES; n++) ring_list[n].clear();
+          return;
+        end
+      end
+    endtask
+
+    // Find clock edge times in ns
+    function real ring_fall_ns(longint n);
+      return 3.1 + 10.0 * real'(n);
+    endfunction
+
+    function real hop_arrival_ns(longint drive_step, int hop);
+      return ring_fall_ns(drive_step) + 5.0 + 10.0 * real'(hop);
+    endfunction
+
+    // Drop rst_n at a given time
+    longint reset_fall_cycle = 0;
+
+    task core_reset_at(real when_ns, int length);
+      longint fall = longint'($ceil(when_ns / period_ns));
+      if (fall <= cycle) fail($sformatf("core reset wanted at %0.1f ns, which has passed", when_ns));
+      while (cycle < fall - 1) step(1);
+      request_core_reset(length);
+      reset_fall_cycle = cycle + 1;
+      step(1);
+    endtask
+
+    // Check that a write answered OK after the reset took effect
+    function void expect_write_kept(ring_access write, ring_access read, longint settled);
+      if (write.status == ST_ERROR) return;
+      expect_status(write, ST_OK);
+      if (write.status == ST_OK && write.done_cycle > settled)
+        expect_read(read, write.wdata);
+    endfunction
+
+    // Power up with rst_n rising the given cycles after ring_rst_n and two writes sent to hop 0 at once
+    // The output is 1 when the first write needed a third frame, so its first frame met the core in reset.
+    task powerup_writes(int delay, output bit refused);
+      ring_access first = ring_write(0, reverse_address(6, 40), 32'h8000_0402);
+      ring_access second = ring_write(0, reverse_address(7, 40), 32'h8000_0305);
+      ring_access reads[$];
+      longint ring_rise;
+      request_core_reset(1000000);
+      ring_reset_left = 10;
+      ring_window = 2;
+      ring_list[0].put(first);
+      ring_list[0].put(second);
+      while (ring_rst_n) step(1);
+      while (!ring_rst_n) step(1);
+      ring_rise = ring_cycle;
+      core_reset_left = delay;
+      wait_accesses({first, second});
+
+      // Read both entries back
+      reads.push_back(ring_read(0, first.address));
+      reads.push_back(ring_read(0, second.address));
+      ring_run(reads);
+      expect_write_kept(first, reads[0], 0);
+      expect_write_kept(second, reads[1], 0);
+      refused = first.frames > 2;
+      $display("[%0d] ring_resets: rst_n %0.1f ns after ring_rst_n, writes %0d and %0d frames, status %0d and %0d, read %h and %h",
+               cycle, real'(reset_rise_cycle) * period_ns - ring_fall_ns(ring_rise), first.frames, second.frames,
+               first.status, second.status, reads[0].rdata, reads[1].rdata);
+    endtask
+
+    // Reset the core behind a collected read, in a pass of a read, a write, a read and a write
+    // The offset counts from the arrival of the read's collecting frame at its node.
+    task reset_behind_read(int offset_ns, output bit hit);
+      int hop = 3;
+      ring_access accesses[$];
+      ring_access reads[$];
+      real arrival;
+      bit found = 1'b0;
+      longint settled;
+      accesses.push_back(ring_read(hop, 16'hf000));
+      accesses.push_back(ring_write(hop, reverse_address(0, 41), reverse_word(1'b1, 5, 1)));
+      accesses.push_back(ring_read(hop, 16'hf000));
+      accesses.push_back(ring_write(hop, reverse_address(0, 42), reverse_word(1'b1, 6, 2)));
+      ring_window = 4;
+      foreach (accesses[i]) ring_list[hop].put(accesses[i]);
+
+      // Find the read's collecting frame
+      while (!found) begin
+        step(1);
+        foreach (flight[i]) if (flight[i] == accesses[0] && flight_retry[i]) found = 1'b1;
+      end
+      arrival = hop_arrival_ns(ring_cycle, hop);
+      core_reset_at(arrival + real'(offset_ns), core_reset_minimum());
+      wait_accesses(accesses);
+      settled = reset_rise_cycle + 40;
+
+      // Check answers and read-back
+      reads.push_back(ring_read(hop, accesses[1].address));
+      reads.push_back(ring_read(hop, accesses[3].address));
+      ring_run(reads);
+      for (int i = 0; i < 4; i += 2)
+        if (accesses[i].status != ST_ERROR) expect_read(accesses[i], PAIR_IDENTITY);
+      expect_write_kept(accesses[1], reads[0], settled);
+      expect_write_kept(accesses[3], reads[1], settled);
+      hit = accesses[0].status == ST_OK && (accesses[1].status == ST_ERROR || accesses[1].frames > 3);
+      $display("[%0d] ring_resets: core reset %0d ns from the collecting read, frames %0d %0d %0d %0d, status %0d %0d %0d %0d",
+               cycle, offset_ns, accesses[0].frames, accesses[1].frames, accesses[2].frames, accesses[3].frames,
+               accesses[0].status, accesses[1].status, accesses[2].status, accesses[3].status);
+      wait_core_ready();
+    endtask
+
+    // Stream one-beat packets from dn3 on an unsupported HopID
+    bit stream_on = 1'b0;
+
+    task step_streaming(int n);
+      repeat (n) begin
+        while (stream_on && send_queue[6].size() < 4) begin
+          tb_packet p = make_packet(6, HOPS, 0);
+          queue_packet(p);
+        end
+        step(1);
+      end
+    endtask
+
+    // Cut off a starved table read by a ring reset, then access the node again
+    task ring_reset_cuts_read(bit write_next);
+      ring_access starved = ring_read(0, table_address(6, 5));
+      ring_access next;
+      ring_access reads[$];
+      longint start;
+      if (write_next) next = ring_write(0, reverse_address(6, 43), reverse_word(1'b1, 2, 4));
+      else next = ring_read(0, 16'hf000);
+      $display("[%0d] ring_resets: table read starved by dn3's lookups, a ring reset, then %s", cycle,
+               write_next ? "a reverse map write" : "an identity read");
+      stream_on = 1'b1;
+      step_streaming(20);
+
+      // Start the table read under lookups
+      ring_window = 1;
+      ring_list[0].put(starved);
+      start = cycle;
+      while (starved.frames < 2 && cycle - start < 4000) step_streaming(1);
+      if (starved.frames < 2 || starved.done)
+        fail($sformatf("table read under lookups: %0d frames, status %0d, expected two BUSY answers",
+                       starved.frames, starved.status));
+
+      // Give it up across a ring reset
+      ring_reset_left = 8;
+      while (ring_rst_n) step_streaming(1);
+      ring_list[0].clear();
+      ring_list[0].put(next);
+      while (next.frames < 1 && cycle - start < 8000) step_streaming(1);
+      stream_on = 1'b0;
+      send_queue[6].clear();
+      wait_accesses({next});
+
+      // Check the new access's own answer
+      if (write_next) begin
+        reads.push_back(ring_read(0, next.address));
+        ring_run(reads);
+        expect_write_kept(next, reads[0], 0);
+      end else begin
+        expect_read(next, PAIR_IDENTITY);
+      end
+      $display("[%0d] ring_resets: starved read gave up after %0d frames, next access status %0d with %h", cycle,
+               starved.frames, next.status, next.rdata);
+    endtask
+
+    // Collect a finished access the given cycles after rst_n falls
+    task retry_at_reset(bit write, int delay, output int outcome);
+      int hop = 1;
+      int settle = 5;
+      ring_access access = write ? ring_write(hop, 16'hf000, 32'h0) : ring_read(hop, 16'hf000);
+      real arrival;
+      ring_window = 1;
+      ring_list[hop].put(access);
+      while (!access.sent) step(1);
+      ring_settle = 1000000;
+      while (access.frames < 1) step(1);
+      step(40);
+
+      // Time the retry and the reset
+      ring_settle = settle;
+      arrival = hop_arrival_ns(ring_cycle + settle + 1, hop);
+      core_reset_at(arrival - real'(delay) * period_ns, core_reset_minimum());
+      wait_accesses({access});
+      if (write) expect_status(access, ST_ERROR);
+      else if (access.status != ST_ERROR) expect_read(access, PAIR_IDENTITY);
+      outcome = access.frames > 2 ? 2 : access.status == ST_OK ? 0 : 1;
+      $display("[%0d] ring_resets: %s retry %0.1f clk cycles after rst_n fell: %0d frames, status %0d, data %h", cycle,
+               write ? "read-only write" : "identity read", (arrival - real'(reset_fall_cycle) * period_ns) / period_ns,
+               access.frames, access.status, access.rdata);
+      wait_core_ready();
+      step(20);
+    endtask
+
+    // Each sweep stops at its first failure, so that every case runs within the bench's error limit.
+    task test_ring_resets();
+      int refused = 0;
+      int taken = 0;
+      int hits = 0;
+      int sweep_errors;
+      bit flag;
+      int outcome;
+      int outcomes[3];
+
+      // Sweep the end of the core reset over the two writes
+      $display("[%0d] ring_resets: power-up with two writes to hop 0 at the first ring slot", cycle);
+      sweep_errors = errors;
+      for (int delay = 0; delay <= 72 && errors == sweep_errors; delay += 4) begin
+        powerup_writes(delay, flag);
+        if (flag) refused++;
+        else taken++;
+      end
+      $display("[%0d] ring_resets: first write refused at %0d delays and taken at %0d", cycle, refused, taken);
+      if (errors == sweep_errors && (refused == 0 || taken == 0)) fail("the power-up sweep never crossed the end of the core reset");
+
+      // Sweep a core reset behind a collected read
+      $display("[%0d] ring_resets: core reset behind a collected read, in a pass of four accesses", cycle);
+      sweep_errors = errors;
+      for (int offset = -30; offset <= 20 && errors == sweep_errors; offset += 4) begin
+        reset_behind_read(offset, flag);
+        if (flag) hits++;
+      end
+      $display("[%0d] ring_resets: the reset met the write behind the read at %0d offsets", cycle, hits);
+      if (errors == sweep_errors && hits == 0) fail("the core reset never met the write behind the collected read");
+
+      // Reset the ring under a starved table read
+      ring_reset_cuts_read(1'b0);
+      ring_reset_cuts_read(1'b1);
+      check_counters(single(6));
+
+      // Sweep retries over the start of a core reset
+      for (int w = 0; w < 2; w++) begin
+        for (int k = 0; k < 3; k++) outcomes[k] = 0;
+        sweep_errors = errors;
+        $display("[%0d] ring_resets: retries of a finished %s from 0 to 30 cycles after rst_n falls", cycle,
+                 w ? "read-only write" : "identity read");
+        for (int delay = 0; delay <= 30 && errors == sweep_errors; delay++) begin
+          retry_at_reset(w[0], delay, outcome);
+          outcomes[outcome]++;
+        end
+        $display("[%0d] ring_resets: %0d OK and %0d ERROR at the first retry, %0d BUSY then final", cycle,
+                 outcomes[0], outcomes[1], outcomes[2]);
+        if (errors == sweep_errors && (outcomes[w] == 0 || outcomes[2] == 0))
+          fail("the retry sweep never crossed the start of the core reset");
+      end
+    endtask
+
+    // Reset the core and the link partners
+    // Wait until every node sees its core up, because a frame refused for reset would stand for a lost write here.
+    task fresh_core();
+      request_core_reset(core_reset_minimum());
+      for (int a = 0; a < ADAPTERS; a++) begin
+        set_partner(a, 100, 1, 4);
+        tx_stop[a] = 1'b0;
+      end
+      wait_core_ready();
+      step(100);
+    endtask
+
+    // Table rewrite racing header lookups
+    // Each round moves dn3 HopID 5 between dn1 (egress HopID 26) and dp2 (egress HopID 25) on slot 2.
+    localparam int RACE_INGRESS = 6;
+    localparam int RACE_HOP = 5;
+    localparam int RACE_SLOT = 2;
+    int race_egress [2] = '{2, 7};
+    int race_egress_hop [2] = '{26, 25};
+    tb_packet racing [$];
+    bit race_moved [$];
+    int race_from = 0;
+    bit race_watch = 1'b0;
+
+    // Move a racing packet to the new version when it leaves with it
+    // A mixed egress and HopID is left to the bench, which fails it as unexpected.
+    task watch_versions();
+      while (race_watch) begin
+        @(tick);
+        foreach (race_egress[v]) begin
+          int e = race_egress[v];
+          logic [BEAT_W-1:0] data = seen_data[e];
+          bit moved = 1'b0;
+          if (v != race_from && seen_valid[e] === 1'b1 && tx_ready[e] === 1'b1 && receiving[e] == null && !tx_junk[e] &&
+              int'(data[31:21]) == race_egress_hop[v])
+            foreach (racing[i])
+              if (!moved && !race_moved[i] && !racing[i].delivered && racing[i].length == int'(data[20:12]) &&
+                  racing[i].egress == race_egress[race_from]) begin
+                move_packet(racing[i], e, race_egress_hop[v]);
+                race_moved[i] = 1'b1;
+                moved = 1'b1;
+              end
+        end
+      end
+    endtask
+
+    function void move_packet(tb_packet p, int e, int egress_hop);
+      packet_fifo old_queue = expect_queue[p.egress][p.egress_hop];
+      packet_fifo new_queue = expect_queue[e][egress_hop];
+      tb_packet kept[$];
+      foreach (old_queue.items[k]) if (old_queue.items[k] != p) kept.push_back(old_queue.items[k]);
+      old_queue.items = kept;
+      p.egress = e;
+      p.egress_hop = egress_hop;
+      p.expected[0] = header_beat(11'(egress_hop), 9'(p.length));
+      new_queue.items.push_front(p);
+    endfunction
+
+    // Rewrite the entry with the first header offset from the ring request
+    task race_round(int offset, output int outcome);
+      int target = 1 - race_from;
+      int settle = 4;
+      ring_access write = ring_write(0, table_address(RACE_INGRESS, RACE_HOP),
+                                     table_word(1'b1, race_egress[target], race_egress_hop[target], RACE_SLOT, 0, 1));
+      real request_ns;
+      longint offer;
+      longint start;
+      tb_packet late;
+      racing.delete();
+      race_moved.delete();
+      for (int i = 0; i < 2; i++) begin
+        tb_packet p = make_packet(RACE_INGRESS, RACE_HOP, 1 + i);
+        if (i > 0) p.gaps[0] = 1;
+        racing.push_back(p);
+        race_moved.push_back(1'b0);
+      end
+
+      // Time the write and the packets
+      ring_window = 1;
+      ring_settle = settle;
+      ring_list[0].put(write);
+      request_ns = ring_fall_ns(ring_cycle + settle + 5) + 5.0;
+      offer = longint'(request_ns / period_ns) + offset - 2;
+      while (cycle < offer) step(1);
+      foreach (racing[i]) queue_packet(racing[i]);
+      wait_accesses({write});
+      foreach (racing[i]) wait_delivered(racing[i]);
+
+      // Check the versions against the answer
+      if (write.status == ST_OK) begin
+        route_egress[RACE_INGRESS][RACE_HOP] = race_egress[target];
+        route_egress_hop[RACE_INGRESS][RACE_HOP] = race_egress_hop[target];
+        if (race_moved[0] && !race_moved[1])
+          fail($sformatf("race at %0d: the first packet left with the new entry and the second with the old", offset));
+      end else begin
+        expect_status(write, ST_ERROR);
+        foreach (race_moved[i])
+          if (race_moved[i]) fail($sformatf("race at %0d: packet %0d left with a refused entry", offset, i));
+      end
+      outcome = write.status != ST_OK ? 3 : race_moved[0] ? 2 : race_moved[1] ? 1 : 0;
+      $display("[%0d] table_race: first header %0d cycles after the request, write status %0d, packets left at %s and %s",
+               cycle, int'(real'(racing[0].rx_cycle) - request_ns / period_ns), write.status,
+               name_of[racing[0].egress], name_of[racing[1].egress]);
+      if (write.status == ST_OK) race_from = target;
+
+      // Send one packet after the answer
+      late = make_packet(RACE_INGRESS, RACE_HOP, 3);
+      queue_packet(late);
+      wait_delivered(late);
+      start = cycle;
+      while ((credit_owed[RACE_INGRESS][RACE_HOP] > 0 || outstanding_from(RACE_INGRESS) > 0) && cycle - start < 2000)
+        step(1);
+      if (credit_owed[RACE_INGRESS][RACE_HOP] > 0 || outstanding_from(RACE_INGRESS) > 0)
+        fail($sformatf("race at %0d: dn3 HopID 5 not drained", offset));
+      step(40);
+    endtask
+
+    task test_table_race();
+      int counts[4] = '{0, 0, 0, 0};
+      int outcome;
+      int sweep_errors;
+      ring_access batch[$];
+      string names[4] = '{"both old", "split", "both new", "refused"};
+      fresh_core();
+
+      // Set up both reverse maps and a stream into dp2
+      plan_path(RACE_INGRESS, RACE_HOP, race_egress[0], race_egress_hop[0], RACE_SLOT, 0, 1, 8, 60);
+      plan_path(0, 30, race_egress[1], 30, 0, 0, 1, 8, 8);
+      configure_paths();
+      batch.push_back(ring_write(pair_hop(race_egress[1]), reverse_address(race_egress[1], race_egress_hop[1]),
+                                 reverse_word(1'b1, RACE_INGRESS, RACE_SLOT)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      partner_capacity[race_egress[1]][race_egress_hop[1]] = 60;
+      race_from = 0;
+      set_auto(0, single(30), 256, 256);
+      step(200);
+
+      // Sweep the headers over the write
+      $display("[%0d] table_race: dn3 HopID 5 rewritten between dn1 and dp2 while two headers pass", cycle);
+      race_watch = 1'b1;
+      fork
+        watch_versions();
+      join_none
+      sweep_errors = errors;
+      for (int offset = -6; offset <= 16 && errors == sweep_errors; offset++) begin
+        race_round(offset, outcome);
+        counts[outcome]++;
+      end
+      race_watch = 1'b0;
+      $display("[%0d] table_race: %0d %s, %0d %s, %0d %s, %0d %s", cycle, counts[0], names[0], counts[1], names[1],
+               counts[2], names[2], counts[3], names[3]);
+      if (errors == sweep_errors && (counts[0] + counts[3] == 0 || counts[2] == 0))
+        fail("the sweep never crossed the table write");
+
+      // Read the entry back
+      drain();
+      batch.delete();
+      batch.push_back(ring_read(0, table_address(RACE_INGRESS, RACE_HOP)));
+      ring_run(batch);
+      expect_read(batch[0], table_word(1'b1, race_egress[race_from], race_egress_hop[race_from], RACE_SLOT, 0, 1));
+    endtask
+
+    // Credit resynchronization
+    function bit [15:0] drain_address(int e);
+      return 16'(16'h0400 + e);
+    endfunction
+
+    // Count partner returns still due
+    function int returns_due(int e, int hop);
+      int count = 0;
+      foreach (returns[e].hops[i]) if (returns[e].hops[i] == hop) count++;
+      return count;
+    endfunction
+
+    // Load the egress drain count and poll it down to 0
+    task drain_egress(int e, int expected_first, output int first);
+      ring_access batch[$];
+      longint start = cycle;
+      int last;
+      first = -1;
+      batch.push_back(ring_write(TOP_HOP, drain_address(e), 32'h0));
+      batch.push_back(ring_read(TOP_HOP, drain_address(e)));
+      ring_run(batch, 2);
+      if (batch[0].status != ST_OK || batch[1].status != ST_OK) begin
+        fail($sformatf("egress drain count of %s: write status %0d, read status %0d, expected OK", name_of[e],
+                       batch[0].status, batch[1].status));
+        return;
+      end
+      first = int'(batch[1].rdata[9:0]);
+      last = first;
+      if (expected_first >= 0 && first != expected_first)
+        fail($sformatf("egress drain count of %s reads %0d, expected %0d", name_of[e], first, expected_first));
+      while (last != 0) begin
+        batch.delete();
+        batch.push_back(ring_read(TOP_HOP, drain_address(e)));
+        ring_run(batch);
+        expect_status(batch[0], ST_OK);
+        if (batch[0].rdata[31:10] != 0 || int'(batch[0].rdata[9:0]) > last)
+          fail($sformatf("egress drain count of %s went from %0d to %h", name_of[e], last, batch[0].rdata));
+        last = int'(batch[0].rdata[9:0]);
+        if (batch[0].status != ST_OK || cycle - start > 20000) begin
+          fail($sformatf("egress drain count of %s never reached 0", name_of[e]));
+          return;
+        end
+      end
+    endtask
+
+    // Resynchronize a path by the specification's procedure
+    task resynchronize_drained(int index, int expected_first);
+      path_t path = paths[index];
+      ring_access batch[$];
+      int first;
+      int egress;
+      longint start;
+      batch.push_back(ring_write(pair_hop(path.ingress), table_address(path.ingress, path.hop),
+                                 table_word(1'b0, path.egress, path.egress_hop, path.slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[path.ingress][path.hop] = 1'b0;
+      wait_slot_empty(path.ingress, path.slot, path.hop);
+
+      // Drain the path's egress
+      batch.delete();
+      batch.push_back(ring_read(TOP_HOP, path_status_address(path.ingress, path.slot)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      egress = int'(batch[0].rdata[13:11]);
+      if (egress != path.egress)
+        fail($sformatf("path status of %s slot %0d names egress %0d, expected %0d", name_of[path.ingress], path.slot,
+                       egress, path.egress));
+      drain_egress(egress, expected_first, first);
+      $display("[%0d] credit_resync: %s drain count read %0d after its write", cycle, name_of[egress], first);
+
+      // Reload both ends and enable the path
+      start = cycle;
+      while ((partner_used[path.egress][path.egress_hop] > 0 || returns_due(path.egress, path.egress_hop) > 0) &&
+             cycle - start < 20000)
+        step(1);
+      load_path_credit(path.ingress, path.slot, partner_capacity[path.egress][path.egress_hop]);
+      rx_credit[path.ingress][path.hop] = rx_credit_init[path.ingress][path.hop];
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(path.egress), reverse_address(path.egress, path.egress_hop),
+                                 reverse_word(1'b1, path.ingress, path.slot)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      batch.delete();
+      batch.push_back(ring_write(pair_hop(path.ingress), table_address(path.ingress, path.hop),
+                                 table_word(1'b1, path.egress, path.egress_hop, path.slot, 0, 1)));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      route_valid[path.ingress][path.hop] = 1'b1;
+    endtask
+
+    // Compare the counter with the partner's free buffers once the path is quiet
+    task check_counter_free(int index, string when);
+      path_t path = paths[index];
+      ring_access batch[$];
+      longint start = cycle;
+      int free_buffers;
+      while ((outstanding_from(path.ingress) > 0 || returns_due(path.egress, path.egress_hop) > 0) &&
+             cycle - start < 20000)
+        step(1);
+      step(20);
+      batch.push_back(ring_read(TOP_HOP, credit_address(path.ingress, path.slot)));
+      ring_run(batch);
+      free_buffers = partner_capacity[path.egress][path.egress_hop] - partner_used[path.egress][path.egress_hop];
+      $display("[%0d] credit_resync: counter %0d against %0d free buffers of the partner %s", cycle,
+               batch[0].rdata[5:0], free_buffers, when);
+      expect_read(batch[0], 32'(free_buffers), 32'h3f);
+    endtask
+
+    // Pause the partner in random windows of 150 cycles
+    bit partner_pauses = 1'b0;
+
+    task pause_partner(int e);
+      while (partner_pauses) begin
+        tx_stop[e] = pick(1, 100) <= 40;
+        step(150);
+      end
+    endtask
+
+    // Check that no more packets leave than the partner has room for
+    task check_no_overrun(int index);
+      path_t path = paths[index];
+      int sent = path.tx_credits + 2;
+      returns_on[path.egress] = 1'b0;
+      for (int i = 0; i < sent; i++) queue_packet(make_packet(path.ingress, path.hop, pick(0, 256)));
+      wait_sent(path.ingress);
+      step(400);
+      if (outstanding_from(path.ingress) != 2)
+        fail($sformatf("%0d of %0d packets left on %0d credits", sent - outstanding_from(path.ingress), sent,
+                       path.tx_credits));
+      returns_on[path.egress] = 1'b1;
+      drain();
+    endtask
+
+    task test_credit_resync();
+      int a = 1;
+      int e = 4;
+      int a2 = 5;
+      int e2 = 3;
+      int feeders[2] = '{0, 2};
+      int bad = 0;
+      ring_access batch[$];
+      fresh_core();
+
+      // Read every drain count after reset
+      for (int k = 0; k < ADAPTERS; k++) batch.push_back(ring_read(TOP_HOP, drain_address(k)));
+      ring_run(batch);
+      foreach (batch[k]) if (batch[k].status != ST_OK || batch[k].rdata != 0) bad++;
+      if (bad > 0)
+        fail($sformatf("%0d egress drain counts after a core reset are not 0 (%s: status %0d, %h)", bad, name_of[0],
+                       batch[0].status, batch[0].rdata));
+
+      // Hold four packets behind a stalled partner
+      $display("[%0d] credit_resync: %s HopID 9 slot 3 to %s HopID 19, four packets behind a stalled partner", cycle,
+               name_of[a], name_of[e]);
+      plan_path(a, 9, e, 19, 3, 0, 1, 8, 4);
+      configure_paths();
+      tx_stop[e] = 1'b1;
+      for (int i = 0; i < 4; i++) queue_packet(make_packet(a, 9, 64));
+      wait_sent(a);
+      step(200);
+
+      // Stall long enough for a counter load without the drain step
+      fork
+        begin
+          step(2000);
+          tx_stop[e] = 1'b0;
+        end
+      join_none
+      resynchronize_drained(0, 4);
+      check_counter_free(0, "after the stalled drain");
+      check_no_overrun(0);
+
+      // Repeat under random readiness with a crowded egress
+      $display("[%0d] credit_resync: %s HopID 10 slot 4 to %s HopID 21, partner ready 90%%, %s and %s crowd it", cycle,
+               name_of[a2], name_of[e2], name_of[feeders[0]], name_of[feeders[1]]);
+      plan_path(a2, 10, e2, 21, 4, 0, 1, 8, 11);
+      foreach (feeders[i]) plan_path(feeders[i], 40 + i, e2, 40 + i, 5, 0, 1, 8, 16);
+      configure_paths();
+      set_partner(e2, 90, 1, 8);
+      partner_pauses = 1'b1;
+      fork
+        pause_partner(e2);
+      join_none
+      for (int round = 0; round < 3; round++) begin
+        foreach (feeders[i]) set_auto(feeders[i], single(40 + i), 256, 256);
+        set_auto(a2, single(10), 0, 256);
+        step(600);
+        auto_on[a2] = 1'b0;
+        wait_sent(a2);
+        resynchronize_drained(1, -1);
+        check_counter_free(1, $sformatf("after random round %0d", round));
+      end
+      partner_pauses = 1'b0;
+      tx_stop[e2] = 1'b0;
+      drain();
+      check_path_credits();
+    endtask
+
     function void report_cover();
       string line = "";
       if (!cover_on) return;
@@ -3356,6 +3976,7 @@ package ramie_tb_pkg;
       void'($value$plusargs("test=%s", test_name));
       if (test_name inside {"ring_burst", "random", "resets", "latency", "one_credit", "short_streams"}) limit = 100000;
       if (test_name == "every_slot") limit = 400000;
+      if ($test$plusargs("then=")) limit += 100000;
       void'($value$plusargs("max_cycles=%d", limit));
       forever begin
         step(256);
@@ -3373,6 +3994,7 @@ package ramie_tb_pkg;
     // Run the test named by +test
     task run();
       int seed = 1;
+      string next_test;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("test=%s", test_name));
@@ -3432,8 +4054,22 @@ package ramie_tb_pkg;
         "path_moves": test_path_moves();
         "random": test_random();
         "every_slot": test_every_slot();
+        "ring_resets": test_ring_resets();
+        "table_race": test_table_race();
+        "credit_resync": test_credit_resync();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+
+      // Run a second test, which keeps sign-off's bench within its twelve runs
+      if ($value$plusargs("then=%s", next_test)) begin
+        $display("[%0d] test %s follows", cycle, next_test);
+        case (next_test)
+          "ring_resets": test_ring_resets();
+          "table_race": test_table_race();
+          "credit_resync": test_credit_resync();
+          default: fail($sformatf("unknown test %s", next_test));
+        endcase
+      end
 
       $display("[%0d] %0d packets delivered, %0d dropped, %0d rx beats, %0d tx beats", cycle, delivered_total,
                dropped_total, rx_beats_total, tx_beats_total);
