@@ -69,9 +69,9 @@
       "+test=bank_phase",
       "+test=framing",
       "+test=short_streams",
-      "+test=one_credit",
-      "+test=ring_burst",
-      "+test=path_moves",
+      "+test=one_credit +then=credit_resync",
+      "+test=ring_burst +then=ring_resets",
+      "+test=path_moves +then=table_race",
       "+test=random",
       "+test=every_slot"
     ]
