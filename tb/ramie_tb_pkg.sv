@@ -3745,7 +3745,7 @@ package ramie_tb_pkg;
         watch_versions();
       join_none
       sweep_errors = errors;
-      for (int offset = -6; offset <= 16 && errors == sweep_errors; offset++) begin
+      for (int offset = -6; offset <= 24 && errors == sweep_errors; offset++) begin
         race_round(offset, outcome);
         counts[outcome]++;
       end
@@ -3765,7 +3765,7 @@ package ramie_tb_pkg;
 
     // Credit resynchronization
     function bit [15:0] drain_address(int e);
-      return 16'(16'h0400 + e);
+      return 16'(16'h0500 + e);
     endfunction
 
     // Count partner returns still due
@@ -3809,7 +3809,9 @@ package ramie_tb_pkg;
     endtask
 
     // Resynchronize a path by the specification's procedure
-    task resynchronize_drained(int index, int expected_first);
+    // The output counts the path's packets still in the switch after the slot emptied, whose credits a load at that
+    // point would add to the counter.
+    task resynchronize_drained(int index, int expected_first, output int in_switch);
       path_t path = paths[index];
       ring_access batch[$];
       int first;
@@ -3831,8 +3833,10 @@ package ramie_tb_pkg;
       if (egress != path.egress)
         fail($sformatf("path status of %s slot %0d names egress %0d, expected %0d", name_of[path.ingress], path.slot,
                        egress, path.egress));
+      in_switch = outstanding_from(path.ingress);
       drain_egress(egress, expected_first, first);
-      $display("[%0d] credit_resync: %s drain count read %0d after its write", cycle, name_of[egress], first);
+      $display("[%0d] credit_resync: %s drain count read %0d after its write, %0d packets of the path in the switch",
+               cycle, name_of[egress], first, in_switch);
 
       // Reload both ends and enable the path
       start = cycle;
@@ -3904,6 +3908,8 @@ package ramie_tb_pkg;
       int e2 = 3;
       int feeders[2] = '{0, 2};
       int bad = 0;
+      int in_switch;
+      int caught = 0;
       ring_access batch[$];
       fresh_core();
 
@@ -3932,7 +3938,8 @@ package ramie_tb_pkg;
           tx_stop[e] = 1'b0;
         end
       join_none
-      resynchronize_drained(0, 4);
+      resynchronize_drained(0, 4, in_switch);
+      if (in_switch != 4) fail($sformatf("%0d packets held behind the stalled partner, expected 4", in_switch));
       check_counter_free(0, "after the stalled drain");
       check_no_overrun(0);
 
@@ -3953,9 +3960,11 @@ package ramie_tb_pkg;
         step(600);
         auto_on[a2] = 1'b0;
         wait_sent(a2);
-        resynchronize_drained(1, -1);
+        resynchronize_drained(1, -1, in_switch);
+        if (in_switch > 0) caught++;
         check_counter_free(1, $sformatf("after random round %0d", round));
       end
+      $display("[%0d] credit_resync: packets of the path were still in the switch in %0d of 3 rounds", cycle, caught);
       partner_pauses = 1'b0;
       tx_stop[e2] = 1'b0;
       drain();
