@@ -3416,9 +3416,9 @@ package ramie_tb_pkg;
       expect_write_kept(first, reads[0], 0);
       expect_write_kept(second, reads[1], 0);
       refused = first.frames > 2;
-      $display("[%0d] ring_resets: rst_n %0.1f ns after ring_rst_n, writes %0d and %0d frames, status %0d and %0d, read %h and %h",
+      $display("[%0d] ring_resets: rst_n %0.1f ns after ring_rst_n, writes %0d and %0d frames, status %0d and %0d, %s",
                cycle, real'(reset_rise_cycle) * period_ns - ring_fall_ns(ring_rise), first.frames, second.frames,
-               first.status, second.status, reads[0].rdata, reads[1].rdata);
+               first.status, second.status, $sformatf("read %h and %h", reads[0].rdata, reads[1].rdata));
     endtask
 
     // Reset the core behind a collected read, in a pass of a read, a write, a read and a write
@@ -3456,9 +3456,10 @@ package ramie_tb_pkg;
       expect_write_kept(accesses[1], reads[0], settled);
       expect_write_kept(accesses[3], reads[1], settled);
       hit = accesses[0].status == ST_OK && (accesses[1].status == ST_ERROR || accesses[1].frames > 3);
-      $display("[%0d] ring_resets: core reset %0d ns from the collecting read, frames %0d %0d %0d %0d, status %0d %0d %0d %0d",
-               cycle, offset_ns, accesses[0].frames, accesses[1].frames, accesses[2].frames, accesses[3].frames,
-               accesses[0].status, accesses[1].status, accesses[2].status, accesses[3].status);
+      $display("[%0d] ring_resets: core reset %0d ns from the collecting read, frames %0d %0d %0d %0d, %s", cycle,
+               offset_ns, accesses[0].frames, accesses[1].frames, accesses[2].frames, accesses[3].frames,
+               $sformatf("status %0d %0d %0d %0d", accesses[0].status, accesses[1].status, accesses[2].status,
+                         accesses[3].status));
       wait_core_ready();
     endtask
 
@@ -3481,10 +3482,14 @@ package ramie_tb_pkg;
       ring_access next;
       ring_access reads[$];
       longint start;
-      if (write_next) next = ring_write(0, reverse_address(6, 43), reverse_word(1'b1, 2, 4));
-      else next = ring_read(0, 16'hf000);
-      $display("[%0d] ring_resets: table read starved by dn3's lookups, a ring reset, then %s", cycle,
-               write_next ? "a reverse map write" : "an identity read");
+      string what = "an identity read";
+      if (write_next) begin
+        next = ring_write(0, reverse_address(6, 43), reverse_word(1'b1, 2, 4));
+        what = "a reverse map write";
+      end else begin
+        next = ring_read(0, 16'hf000);
+      end
+      $display("[%0d] ring_resets: table read starved by dn3's lookups, a ring reset, then %s", cycle, what);
       stream_on = 1'b1;
       step_streaming(20);
 
@@ -3519,6 +3524,11 @@ package ramie_tb_pkg;
                starved.frames, next.status, next.rdata);
     endtask
 
+    function string access_kind(bit write);
+      if (write) return "read-only write";
+      return "identity read";
+    endfunction
+
     // Collect a finished access the given cycles after rst_n falls
     task retry_at_reset(bit write, int delay, output int outcome);
       int hop = 1;
@@ -3541,7 +3551,7 @@ package ramie_tb_pkg;
       else if (access.status != ST_ERROR) expect_read(access, PAIR_IDENTITY);
       outcome = access.frames > 2 ? 2 : access.status == ST_OK ? 0 : 1;
       $display("[%0d] ring_resets: %s retry %0.1f clk cycles after rst_n fell: %0d frames, status %0d, data %h", cycle,
-               write ? "read-only write" : "identity read", (arrival - real'(reset_fall_cycle) * period_ns) / period_ns,
+               access_kind(write), (arrival - real'(reset_fall_cycle) * period_ns) / period_ns,
                access.frames, access.status, access.rdata);
       wait_core_ready();
       step(20);
@@ -3566,7 +3576,8 @@ package ramie_tb_pkg;
         else taken++;
       end
       $display("[%0d] ring_resets: first write refused at %0d delays and taken at %0d", cycle, refused, taken);
-      if (errors == sweep_errors && (refused == 0 || taken == 0)) fail("the power-up sweep never crossed the end of the core reset");
+      if (errors == sweep_errors && (refused == 0 || taken == 0))
+        fail("the power-up sweep never crossed the end of the core reset");
 
       // Sweep a core reset behind a collected read
       $display("[%0d] ring_resets: core reset behind a collected read, in a pass of four accesses", cycle);
@@ -3588,7 +3599,7 @@ package ramie_tb_pkg;
         for (int k = 0; k < 3; k++) outcomes[k] = 0;
         sweep_errors = errors;
         $display("[%0d] ring_resets: retries of a finished %s from 0 to 30 cycles after rst_n falls", cycle,
-                 w ? "read-only write" : "identity read");
+                 access_kind(w[0]));
         for (int delay = 0; delay <= 30 && errors == sweep_errors; delay++) begin
           retry_at_reset(w[0], delay, outcome);
           outcomes[outcome]++;
@@ -3700,7 +3711,7 @@ package ramie_tb_pkg;
           if (race_moved[i]) fail($sformatf("race at %0d: packet %0d left with a refused entry", offset, i));
       end
       outcome = write.status != ST_OK ? 3 : race_moved[0] ? 2 : race_moved[1] ? 1 : 0;
-      $display("[%0d] table_race: first header %0d cycles after the request, write status %0d, packets left at %s and %s",
+      $display("[%0d] table_race: first header %0d cycles after the request, write status %0d, packets at %s and %s",
                cycle, int'(real'(racing[0].rx_cycle) - request_ns / period_ns), write.status,
                name_of[racing[0].egress], name_of[racing[1].egress]);
       if (write.status == ST_OK) race_from = target;
