@@ -80,9 +80,12 @@ tb-poppy: $(TB_DIR)/ramie_tb.f
 	exit $$failed
 
 # Four-state start: no control output may be unknown once reset has acted
+# A hung simulator fails the check at the time-out, because sign-off and CI wait for it.
+XCHECK_TIMEOUT ?= 300
+
 xcheck: $(TB_DIR)/xcheck.f
 	@echo "poppy: four-state reset check"
-	@poppy sim -f $(TB_DIR)/xcheck.f --top xcheck_tb --seed $(TB_SEED) --threads $(TB_THREADS) \
+	@timeout $(XCHECK_TIMEOUT) poppy sim -f $(TB_DIR)/xcheck.f --top xcheck_tb --seed $(TB_SEED) --threads $(TB_THREADS) \
 	  > $(TB_DIR)/xcheck.log 2>&1 && grep -qx "XCHECK PASS" $(TB_DIR)/xcheck.log \
 	  || { tail -20 $(TB_DIR)/xcheck.log; echo "poppy: xcheck FAIL"; exit 1; }
 	@echo "poppy: xcheck pass"
