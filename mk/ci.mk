@@ -5,7 +5,7 @@ CI_KIT = $(FLOW_HOME)/platforms/asap7
 CI_LEFS = $(CI_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(CI_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(CI_KIT)/lef/fakeram_256x128.lef $(CI_KIT)/lef/fakeram7_64x28.lef
 
-.PHONY: ci ci-bench ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
+.PHONY: ci ci-bench ci-xcheck ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
   ci-top-synth ci-top-early ci-top-floorplan
 
 # Run every step, independent ones side by side, and fail at the end if any failed
@@ -21,6 +21,7 @@ ci:
 	  echo "ci: $$1 $$result in $$(( $$(date +%s) - start )) s"; \
 	}; \
 	run ci-bench & \
+	run ci-xcheck & \
 	run ci-pair-place; \
 	run ci-pair-constraints & \
 	run ci-pair-floorplan & \
@@ -31,7 +32,7 @@ ci:
 	run ci-top-floorplan; \
 	wait; \
 	failed=""; \
-	for step in ci-bench ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
+	for step in ci-bench ci-xcheck ci-pair-place ci-pair-constraints ci-pair-floorplan ci-pair-equivalence ci-pair-early \
 	  ci-top-synth ci-top-early ci-top-floorplan; do \
 	  if [ "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" = passed ]; then \
 	    echo "ci: ==== end of the log of $$step"; \
@@ -48,6 +49,10 @@ ci:
 # Check the design description, run the bench on the RTL and judge it by its coverage and mutants
 ci-bench:
 	signoff run signoff/ramie_xsw.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_LOGS)/signoff
+
+# Run the four-state reset check
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck
 
 # Place the partition
 ci-pair-place:

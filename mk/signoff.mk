@@ -5,7 +5,8 @@ SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BUILD_STEPS = signoff-pair-layout signoff-top-layout
 SIGNOFF_RUN_STEPS = signoff-run-port-pair signoff-run-ramie-xsw
-SIGNOFF_CHECK_STEPS = flat-timing-pair scan-shift-pair flat-timing scan-shift-top idle-power netlist-figures level-report
+SIGNOFF_CHECK_STEPS = xcheck flat-timing-pair scan-shift-pair flat-timing scan-shift-top idle-power netlist-figures \
+  level-report
 SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff signoff-pair-layout signoff-top-layout signoff-run-port-pair signoff-run-ramie-xsw
@@ -30,8 +31,9 @@ signoff-run-ramie-xsw:
 	  -D pair_report=$(SIGNOFF_OUT)/port_pair/report.json
 
 # Build the layouts, then run sign-off beside the project's checks, and fail at the end if any step failed
-# The partition's layout comes first. Then the top's layout, the partition's sign-off run and the partition's own
-# checks run side by side, and then the top's sign-off run beside the checks across both levels, one after another.
+# The partition's layout comes first, with the four-state reset check beside it, which needs no layout. Then the
+# top's layout, the partition's sign-off run and the partition's own checks run side by side, and then the top's
+# sign-off run beside the checks across both levels, one after another.
 # The top's run needs about 15 GB: once it was stopped by the kernel for want of memory beside four flat timing
 # sessions and a gate-level bench build, so flat timing runs two sessions at a time. Once a layout fails to build,
 # every later step is marked failed unrun.
@@ -54,6 +56,7 @@ signoff:
 	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	}; \
 	built() { [ "$$(cat $(SIGNOFF_LOGS)/$$1.result)" = passed ] || touch $(SIGNOFF_LOGS)/stopped; }; \
+	run xcheck & \
 	run signoff-pair-layout; built signoff-pair-layout; \
 	{ run signoff-top-layout; built signoff-top-layout; } & \
 	run signoff-run-port-pair & \

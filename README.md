@@ -269,10 +269,10 @@ Open (each with its row in signoff/pending where it has one):
 ## Running it
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
-coverage and mutants checks, places the partition and checks the placed design
-against its constraints, floorplan and scan targets, proves the placed
-partition equal to its RTL, synthesizes the top and runs the early sign-off of
-both levels. CI calls it through `.ci/run`.
+coverage and mutants checks and the four-state reset check, places the
+partition and checks the placed design against its constraints, floorplan and
+scan targets, proves the placed partition equal to its RTL, synthesizes the top
+and runs the early sign-off of both levels. CI calls it through `.ci/run`.
 
 Other targets:
 
@@ -282,7 +282,7 @@ Other targets:
 | `make top` | top from RTL to detailed placement, rebuilding the partition views first |
 | `make pair-views` | the routed partition's abstract and timing views (slow, typical, fast) that the top and its sign-off read |
 | `make top-gds` | top through clock tree, global and detailed route, fill and GDS with the partitions' layout merged; `make top-route-picture` draws it |
-| `make signoff` | rebuilds both levels to GDS, runs sign-off on each with `--record` and every check below, side by side where memory allows, and lists what failed; `make signoff SIGNOFF_RECORD=--release` runs sign-off's release bars in place of the record, against the figures in runs/signoff.csv |
+| `make signoff` | rebuilds both levels to GDS, runs sign-off on each with `--record` and the project's checks (`xcheck`, `flat-timing-pair`, `scan-shift-pair`, `flat-timing`, `scan-shift-top`, `idle-power`, `netlist-figures`, `level-report`), side by side where memory allows, and lists what failed; `make signoff SIGNOFF_RECORD=--release` runs sign-off's release bars in place of the record, against the figures in runs/signoff.csv |
 | `make handoff` | each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC with a manifest, under build/handoff |
 | `make lef-check` | checks both LEF abstracts against their layouts and sees eight broken copies of each fail (scripts/lef_check.py); `make handoff` runs it first |
 | `make pin-order` | the adapter pin order of the routed top for its neighbours (doc/pin_order.rst) |
