@@ -56,10 +56,11 @@ signoff-top-10.
      - 51.9% utilization at the floorplan, 57.7% after routing
      - release-07 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +29.0 ps, hold +7.3 ps in all four placements
+     - setup +29.0 ps at SS, hold +7.3 ps at FF in all four placements
+       (hold at SS not timed)
      - release-07
    * - Flat timing of both levels, shift
-     - setup +3841.8 ps, hold +4.3 ps
+     - setup +3841.8 ps at SS, hold +4.3 ps at FF (hold at SS not timed)
      - release-07
    * - Sign-off slack, func (shift)
      - top setup +38.5 ps (+3860.2 ps), hold +7.0 ps (+7.0 ps); partition

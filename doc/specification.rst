@@ -1784,14 +1784,15 @@ takes half the period (588 ps). The partition's ring ports take 5.0 ns, half
 the ring period.
 
 The budgets are checked by flat timing with extracted parasitics across both
-levels, in all four placements and both modes. They were revised once from
-that run (flat-timing-04), where the top's share of a port exceeded its
-budget: the west channels took up to 77 ps, some link and crossbar outputs
-pass logic in the top before its registers, and the spine captures up to
-47 ps after the partition's port registers. The revised set is frozen at
-commit 1e5fbc5, and a change to it needs a new review. The document
-"Partition port budgets" gives every partition budget with its derivation
-and the revision, including those of the shift mode.
+levels, in all four placements and both modes, setup at the slow corner and
+hold at the slow and the fast corner. They were revised once from run
+flat-timing-04 (hold at the fast corner only), where the top's share of a
+port exceeded its budget: the west channels took up to 77 ps, some link and
+crossbar outputs pass logic in the top before its registers, and the spine
+captures up to 47 ps after the partition's port registers. The revised set
+is frozen at commit 1e5fbc5, and a change to it needs a new review. The
+document "Partition port budgets" gives every partition budget with its
+derivation and the revision, including those of the shift mode.
 
 Flat timing and sign-off were compared on the layouts of release-06, the
 run ``make signoff`` at commit 1ad1b2c (ps, setup at the slow corner and

@@ -75,9 +75,9 @@ scan-shift-top: $(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_NETLIST) $(CHECKS_BUILD)/cel
 	  --simulator "$(SCAN_SHIFT_SIMULATOR)" 2>&1 | tee $(CHECKS_BUILD)/scan_shift_top.log
 
 # Flat timing
-# Setup at the slow corner and hold at the fast one, in each mode, one session each. A run passes only on its own
+# Setup at the slow corner and hold at both corners, in each mode, one session each. A run passes only on its own
 # closing PASS line and with no parasitics line that the netlist does not match, so a crash or a time-out fails.
-FLAT_RUNS = func-setup-slow func-hold-fast shift-setup-slow shift-hold-fast
+FLAT_RUNS = func-setup-slow func-hold-slow func-hold-fast shift-setup-slow shift-hold-slow shift-hold-fast
 FLAT_JUDGE = ! grep -m 5 '^Warning [0-9]*: .*\.spef line' $(1) \
   || { echo "flat-timing: FAIL: parasitics that do not match the netlist ($(1))"; exit 1; }; \
   grep -q '^flat-timing: .* PASS, ' $(1) || { echo "flat-timing: FAIL: no PASS line in $(1)"; exit 1; }

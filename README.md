@@ -72,7 +72,7 @@ no RTL.
 | First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-07 (sign-off bench) |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +27.7 ps, top +38.5 ps (sign-off) | signoff-pair-10, signoff-top-10 |
 | Hold at SS and FF | met | partition +9.0 ps, top +7.0 ps (sign-off) | signoff-pair-10, signoff-top-10 |
-| Flat timing across both levels, all four placements | met in every mode | func: setup +29.0 ps, hold +7.3 ps; shift: setup +3841.8 ps, hold +4.3 ps | release-07 |
+| Flat timing across both levels, all four placements | setup at SS, hold at SS and FF, met in every mode | func: setup +29.0 ps, hold at FF +7.3 ps; shift: setup +3841.8 ps, hold at FF +4.3 ps; hold at SS not timed | release-07 |
 | Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 passed; ramie_xsw: SIGNOFF PASS, 30 passed; with --record (release bars not run on release 1.2) | signoff-pair-10, signoff-top-10 |
 | Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 39,046 and 65,196 synthesized cells at PATH_SLOTS = 8 (release 1.1: 40,187 and 67,186, the difference being clock gates); both size checks pass | signoff-pair-10, signoff-top-10 |
 | Die area | goals 26,600 and 176,000 um2 | partition 25,796 (209.5 x 123.1 um); top 171,566 (334.3 x 513.3 um) | signoff-pair-10, signoff-top-10 |
@@ -122,15 +122,20 @@ per cycle for streams of whole packets:
 | several paths, 1.0 | `max(8, n)` | 0.125 | 0.25 | 0.625 | 1.0 |
 | every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
 
-Flat timing and sign-off at both levels (ps, setup at SS and hold at FF,
-release-07):
+Flat timing and sign-off at both levels (ps, setup at SS, hold at SS and
+FF, release-07):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup | +29.0 | +38.5 ps | +29.7 | +27.7 |
-| func, hold | +7.3 | +7.0 ps | +9.4 | +9.0 |
-| shift, setup | +3841.8 | +3860.2 | +4062.8 | +4068.9 |
-| shift, hold | +4.3 | +7.0 | +9.4 | +9.0 |
+| func, setup, SS | +29.0 | +38.5 ps | +29.7 | +27.7 |
+| func, hold, SS | not timed | | not timed | |
+| func, hold, FF | +7.3 | +7.0 ps | +9.4 | +9.0 |
+| shift, setup, SS | +3841.8 | +3860.2 | +4062.8 | +4068.9 |
+| shift, hold, SS | not timed | | not timed | |
+| shift, hold, FF | +4.3 | +7.0 | +9.4 | +9.0 |
+
+Release-07 timed flat hold at the fast corner only, and sign-off's report
+gives its hold slack at FF.
 
 The top's route stage reads its setup 8.0 ps short on outputs that the
 partitions drive through the top, where sign-off and flat timing read it
@@ -261,6 +266,9 @@ Open (each with its row in signoff/pending where it has one):
   open as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it
   passes on both abstracts of release-06 and fails on each of eight broken
   copies of each.
+* Flat hold at the slow corner: `make flat-timing` and `make
+  flat-timing-pair` time hold at SS as well as FF in both modes, and no
+  release run has timed it yet.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
   timing across both levels checks the real paths and passes, but the
@@ -290,7 +298,7 @@ Other targets:
 | `make xcheck` | four-state reset check |
 | `make model` | protocol models, their fault checks and reference model cases (needs the Debian package rumur) |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed partition and top in the simulator (scripts/scan_shift.py) |
-| `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone; `make rebudget` proposes partition budgets from both (scripts/rebudget.py) |
+| `make flat-timing` | flat timing of the routed top with its four partitions, func and shift, setup slow and hold slow and fast (scripts/flat_timing.tcl); `make flat-timing-pair` on the partition alone; `make rebudget` proposes partition budgets from both (scripts/rebudget.py) |
 | `make level-report` | utilization, SLVT share, clock insertion and skew over both levels |
 | `make netlist-figures` | the workload and latency runs on the routed netlists beside the RTL |
 | `make idle-power` | idle against workload standard-cell power from testbench activity of each run's window on the routed netlists, by level and kind |
