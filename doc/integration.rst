@@ -550,7 +550,9 @@ entry is valid and packets of it are queued or on their way to the queues,
 and a reverse map write with a slot of 8 or above is refused too. Load a
 credit counter only while its table entry is not valid and, for a path that
 has carried packets, after the egress drain count of its egress (top,
-0x0500 + e) has read 0. To move a path, or to set its credits again after
+0x0500 + e) has read 0. A slot that a path has left may carry another path
+only once the old link partner has returned its outstanding credits and the
+old reverse map entry has been written with valid 0. To move a path, or to set its credits again after
 an adapter's bad HEC counter rises, follow the Ramie-XSW specification, section Path moves
 and credit resynchronization.
 
@@ -594,7 +596,8 @@ of the partition boundary.
 ``P_tx_crd_valid`` is taken in any cycle, also while a side sleeps or
 wakes, so credit returns may come in consecutive cycles and none is lost. A
 ring read returns held values and wakes nothing. A HopID table access or a
-reverse map write wakes the side it names, and a credit counter write wakes
+reverse map write wakes the side it names, and a credit counter write, an
+egress drain count write or a clear of the discarded returns counter wakes
 the allocator section. The master sees that wait only as the usual BUSY of
 the first frame.
 

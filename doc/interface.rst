@@ -283,11 +283,14 @@ bit collects the result. When the access has finished, the node returns OK
 (with read data) or ERROR and becomes idle again. Otherwise it returns
 BUSY. A frame with the retry bit to an idle node is a new access.
 
-A frame that a node refuses because its core is in reset returns BUSY and
-starts nothing, as section Resets at the ports states, but the node then
-refuses in the same way as a pending node. Until a frame with the retry bit
-arrives while the core is up, every frame to it returns BUSY and starts
-nothing, and that frame with the retry bit starts its own access.
+A frame that an idle node refuses because its core is in reset returns
+BUSY and starts nothing, as section Resets at the ports states, but the node
+then refuses in the same way as a pending node. Until a frame with the retry
+bit arrives while the core is up, every frame to it returns BUSY and starts
+nothing, and that frame with the retry bit starts its own access. A node
+that is pending when its core enters reset stays pending, and its access
+answers ERROR on its retry, unless it had finished before the reset and the
+retry comes in the first window of section Resets at the ports.
 
 The master must resend every frame that returned BUSY, in its original
 order, with the retry bit on the first resent frame. Because a pending node,
@@ -460,7 +463,7 @@ valid. If the path has carried packets since the last core reset, the load
 must also wait until the egress drain count of the path's egress, written
 once the path's slot holds no packets, has read 0.
 
-A packet is in flight at egress ``e`` from its grant until its last beat
+A packet is in flight at egress ``e`` from its accept until its last beat
 leaves the egress port (``P_tx_valid``, ``P_tx_ready`` and ``P_tx_last``
 high). A write to the egress drain count loads it with the packets then in
 flight at egress ``e``, and each packet that leaves egress ``e`` after that
@@ -487,8 +490,12 @@ outcome is as follows.
    * - A ring write and a header lookup on one table entry
      - The lookup has priority at the SRAM and sees the old entry. A write
        with valid 0 takes effect after it. A write with valid 1 is refused
-       with ERROR, and changes nothing, until the packet has been dropped or
-       its last beat has been read from the banks.
+       with ERROR, and changes nothing, while the header is on its way to
+       its slot, and after that in the cases of the Ramie-XSW
+       specification, section Path moves and credit resynchronization.
+       Ring accesses are not aligned with headers, so for a header that
+       arrives near the write either outcome can occur, and each packet
+       leaves with the entry that its lookup saw.
    * - A grant, a refund, a credit return and a ring write on one credit
        counter
      - The ring write loads the counter and the others in that cycle are
@@ -496,6 +503,9 @@ outcome is as follows.
        + return, saturating at 63.
    * - A ring read of a counter that changes in that cycle
      - The read returns the value before that cycle's update.
+   * - A drain count write, an accept and a departure at one egress
+     - The write loads the packets in flight before that cycle, less a
+       departure in that cycle. The accept in that cycle is not counted.
    * - A ring write of 0 and an increment on one drop counter
      - The counter is cleared and the increment is lost.
    * - A write and a read on one bank
@@ -554,6 +564,16 @@ specification, section Resets, are 64 ``clk`` cycles and 50 ns for
        ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame whose words
        came earlier may still run, and the master resends it like any frame
        without a final status.
+
+A node's ring side sees its core's reset through a two-flop synchronizer
+on ``ring_clk``. It acts on the reset up to 3 ``ring_clk`` cycles after the
+reset has reached the core, which is about 35 ns after ``rst_n`` falls
+(Ramie-XSW specification, section Minimum reset lengths), and it sees the
+core up again up to 3 ``ring_clk`` cycles after the core leaves reset. In
+the first window a frame can still start an access, which answers ERROR on
+its retry, and the retry of an access that finished before the reset
+collects that access's own answer. In the second window frames are refused
+as during the reset.
 
 After a core reset every queue, drop counter, table valid bit and reverse
 map valid bit is clear and every credit counter is 0. Packets and credit

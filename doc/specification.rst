@@ -357,6 +357,11 @@ holds in the other direction.
      - out
      - Egress credit message. The link partner returned a credit for the
        egress HopID that the reverse map gives as path ``S_ecrd_path``.
+   * - ``S_ecrd_sent``
+     - out
+     - Departure. One-cycle pulse after the last beat of a packet has left
+       the tx port register. The top counts it against the packets in
+       flight at this egress (section Egress drain counts).
    * - ``S_rx_wake``
      - out
      - Ingress activity. A copy of ``rx_valid`` one cycle late, which wakes
@@ -500,7 +505,14 @@ one-beat packets. Next-block links are registers (128 x 7 bits). Each
 packet, indexed by its first block, keeps its beat count, start bit and the
 first block of the next packet in its slot. Each slot keeps its head and
 tail packets, a 5-bit count of queued packets not yet granted and a flag
-while it is being read. A slot owner register holds the owner HopID and an
+while it is being read. The flag is set in the cycle after the grant reaches
+the read engine, one cycle before the count falls, and cleared in the cycle
+after the read of the packet's last beat is confirmed, unless a grant of the
+slot reaches the engine in that cycle. The next grant reaches the engine no
+earlier than the cycle after the last read of the packet before it is
+issued, because no grant is parked (run reach-02 proves this under the
+allocator's grant timing), so a slot with a granted packet never shows a
+count of 0 with the flag clear. A slot owner register holds the owner HopID and an
 owner valid bit, which serve the credit returns and the table write rule.
 
 A 17-beat packet takes 5 blocks, so an adapter's 128 blocks hold 25 such
@@ -631,9 +643,11 @@ evaluated.
 Headers of other entries, and of the other side, are not counted. A header
 of another entry that goes to the written slot belongs to the slot's valid
 owner, which refuses the write anyway, or was looked up before the table
-write that moved or disabled its entry. The table port takes a write at the
-earliest 7 cycles after the previous one, and such a header is in the slot
-records no later than 2 cycles after that write, so the slot case counts it.
+write that moved or disabled its entry. Between two table writes the block
+passes through RESPOND, RELEASE, IDLE, DECODE and CHECK, so the table port
+takes a write at the earliest 6 cycles after the previous one, and such a
+header is in the slot records no later than 2 cycles after that write, so
+the slot case counts it.
 
 An accepted write with valid 1 writes the SRAM word, the valid bit and the
 slot owner, and the slot that the entry owned before, if another, loses its
@@ -1129,6 +1143,15 @@ egress:
    and the ingress adapter reloads its ingress credits for the HopID.
 6. Write the egress reverse map entry and then the table entry, with
    valid 1.
+7. If the path moved to another egress or egress HopID, write the old egress
+   reverse map entry with valid 0.
+
+A path that is taken down, not moved, follows steps 1 to 4, and its egress
+reverse map entry is then written with valid 0. Only then may its slot
+carry another path. A credit that the old link partner still owed would
+otherwise reach the slot through the old reverse map entry, and the egress
+check of section Path state does not stop it when both paths have the same
+egress.
 
 After step 2 the path's packets have left the ingress banks, but they can
 still wait in the crossbar, the egress buffer, the skid buffer or the tx
@@ -1202,7 +1225,7 @@ flag, so a later frame never runs ahead of a refused one. When a core reset
 ends with the request still high, the core side answers ERROR without
 executing the access.
 
-The core side's error flag and read data have no reset. For up to 2
+The core side's error flag and read data have no reset. For up to 3
 ``ring_clk`` edges after a core reset has cleared the acknowledge, the ring
 side still sees the synchronized acknowledge high, and a retry that it
 collects then takes the finished access's own answer.
