@@ -490,3 +490,122 @@ These cases were worked and held:
        ``S_enq_known`` and ``S_enq_end``.
      - Murphi messages model with the listing rules, invariant that the
        top's list is the front of the slot's queue; ``short_streams``
+
+Review of the release 1.3 mends
+===============================
+
+Release 1.3 mends five defects that simulation at the ports of ``ramie_xsw``
+found in release 1.2 (run mends-01): the order of frames after a refusal for
+a core reset, the answer of an access cut off by a ring reset, the ring
+node's held result in the first edges of a core reset, the table write rule
+against header lookups, and the credit resynchronization, which gained the
+egress drain count and the partition output ``S_ecrd_sent``. The changed
+plan was reviewed from the requirements and the Ramie-XSW specification,
+interface specification and integration notes alone, by working cases cycle
+by cycle. The reviewer read no RTL and simulated nothing.
+
+These cases were worked and held:
+
+* A ring reset alone while the core runs an access. The request stays low
+  for at least 8 ``ring_clk`` cycles, with the 6-cycle wait after the reset
+  and a 4-word frame, so the core side always sees it low, drops the old
+  answer and runs the next access for itself.
+* The in-flight count of an egress. At most 512 packets hold reserved or
+  stored beats at the egress buffer, 9 more fit in the space-credit window
+  and the tx port register, and 4 departures can be on their way, 525 in
+  all, so 10 bits are needed and enough.
+* The drain count reads 0 from cycle ``c+3`` after the last counted
+  packet's handshake in cycle ``c``, or ``c+4`` when the allocator section
+  slept, and departures at an egress follow the order of its accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R18
+     - Path (0, 1) carries HopID 5 to ``dn1`` with egress HopID 9, and the
+       partner still owes 4 credits. Software disables HopID 5, sees slot 1
+       empty and the drain count of ``dn1`` at 0, and sets up HopID 7 on
+       slot 1 to ``dn1`` with egress HopID 10 and a counter of 4. The owed
+       credits then arrive on HopID 9, whose reverse map entry still names
+       slot 1, and raise the new path's counter to 8 against 4 buffers.
+     - serious
+     - Specification, Path moves and credit resynchronization: a path that
+       is taken down follows steps 1 to 4 and then writes its reverse map
+       entry with valid 0, and only then may its slot carry another path.
+       A move to another egress or egress HopID ends with the old reverse
+       map entry written with valid 0 (step 7). The RTL is unchanged.
+     - ``credit_resync``, a path taken down and its slot reused with a
+       stray return on the old HopID
+   * - R19
+     - A grant that waits in the read engine's parked register while the
+       previous packet's last read is issued would leave a slot with no
+       ungranted packet and no read in progress, so the write rule and the
+       slot status poll could see it empty.
+     - minor
+     - The flag of a slot being read is set in the cycle after its grant
+       reaches the read engine, before the count falls, and no grant is
+       parked under the allocator's grant timing. The specification,
+       section Queue manager, now says so.
+     - run reach-02 (proof that no grant is parked, under the grant timing
+       restated at the port); ``table_race``
+   * - R20
+     - A node with a started access is refused for a core reset and then
+       takes the retry. The interface specification said that such a retry
+       starts its own access, where the specification and section Resets at
+       the ports give ERROR.
+     - moderate
+     - Only an idle node sets the refusal state. A pending node stays
+       pending through the reset, and its retry collects ERROR, or the
+       finished access's own answer in the first window after the reset
+       reaches the node (interface specification, Two-pass access).
+     - ``ring_resets``, a pending node through a core reset
+   * - R21
+     - The interface specification gave no ``ring_clk`` figures for the
+       windows in which the ring side still sees the core up after a core
+       reset reached it, or still sees it in reset after it ended, and the
+       specification gave 2 edges for a synchronizer that it counts as 3
+       elsewhere.
+     - moderate
+     - Interface specification, Resets at the ports: up to 3 ``ring_clk``
+       cycles each way, and what a frame does in each window. The
+       specification gives up to 3 edges for the acknowledge.
+     - ``ring_resets``, retries swept over the first 30 cycles of a core
+       reset, and a frame in the cycles after it ends
+   * - R22
+     - Requests that meet said a table write with valid 1 is refused until
+       the packet of a racing header has been dropped or read, where the
+       specification's cases accept it once the header is in its slot and
+       the entry is not valid.
+     - moderate
+     - The row now refuses the write while the header is on its way to its
+       slot and then in the cases of the specification, and says that
+       either outcome can occur for a header that arrives near the write.
+     - ``table_race``, which accepts either outcome and checks each packet
+       against the entry that its lookup saw
+   * - R23
+     - The write rule leaves out headers of other entries because table
+       writes come at least 7 cycles apart. After a ring reset the core side
+       can start the next access as soon as it drops the old answer, and
+       that figure came from the frame spacing, not the register block.
+     - minor
+     - The register block passes through five states between two table
+       writes, so they are at least 6 cycles apart, and a header of another
+       entry reaches the slot records within 2 cycles of a write. The
+       specification, section Register block, derives it from the states.
+     - none; argued from the register block's states
+   * - R24
+     - Documentation: the interface specification counted a packet in
+       flight from its grant where the specification counts it from its
+       accept, ``S_ecrd_sent`` was missing from the partition's port table,
+       Requests that meet had no row for a drain count write, and the
+       integration notes left that write out of those that wake the
+       allocator section.
+     - minor
+     - Each place now says it.
+     - none
