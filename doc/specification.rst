@@ -1971,7 +1971,11 @@ commit. The freeze is lifted once more for release 1.1, for one change
 whose reason is the design review's finding R3: the short-packet rates of
 section Connection timing, with the path lists, the whole-packet countdowns
 and the listing by the partition. The RTL is frozen again at the commit that
-lands that change, which section Release names: ce13338. Outside it a change to rtl/ needs a reason from a sign-off or flow
+lands that change, which section Release names: ce13338. It is lifted for
+release 1.3 for the five mends of run mends-01, whose reasons are the
+failing runs ``ring_resets``, ``table_race`` and ``credit_resync``, and
+frozen again at commit ddb541d, which lands the last of them. Outside a
+lifted freeze a change to rtl/ needs a reason from a sign-off or flow
 report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 

@@ -81,7 +81,7 @@ reason = "the state register holds one of its six named codes from reset on, so 
 [[coverage.exclude]]
 module = "pair_registers"
 text = ["if (!cfg_valid) begin"]
-reason = "the ring node lowers cfg_valid on the edge that moves the block from RESPOND to RELEASE and raises it again only after its acknowledge has crossed to ring_clk and back, so RELEASE never sees cfg_valid high"
+reason = "the ring node lowers cfg_valid on the edge that moves the block from RESPOND to RELEASE and raises it again at the earliest on the next edge, which takes the block from RELEASE to IDLE (after a ring reset dropped the access) and otherwise only after its acknowledge has crossed to ring_clk and back, so RELEASE never sees cfg_valid high"
 
 [[coverage.exclude]]
 module = "queue_manager"
