@@ -3557,6 +3557,128 @@ package ramie_tb_pkg;
       step(20);
     endtask
 
+    // Cut off a starved table read by a core reset, then retry it during the reset and after it
+    // The adapters go on driving for 12 cycles into the reset, so that lookups hold the read off until the reset has
+    // reached the core and the read cannot have finished before it.
+    task pending_at_reset();
+      int hop = 0;
+      int settle = 8;
+      real wanted = 55.0;
+      ring_access access = ring_read(hop, table_address(6, 5));
+      real arrival;
+      real fall_ns;
+      real rise_ns;
+      longint fall;
+      longint start;
+      $display("[%0d] ring_resets: table read pending under dn3's lookups when the core enters reset", cycle);
+      stream_on = 1'b1;
+      step_streaming(20);
+
+      // Start the read and hold its retry
+      ring_window = 1;
+      ring_list[hop].put(access);
+      start = cycle;
+      while (!access.sent && cycle - start < 2000) step_streaming(1);
+      ring_settle = 1000000;
+      while (access.frames < 1 && cycle - start < 2000) step_streaming(1);
+      if (access.frames != 1 || access.done)
+        fail($sformatf("table read under lookups: %0d frames, status %0d, expected BUSY on its first frame",
+                       access.frames, access.status));
+      step_streaming(40);
+
+      // Drop rst_n so that the retry reaches the node inside the reset, after the first window
+      ring_settle = settle;
+      arrival = hop_arrival_ns(ring_cycle + settle + 1, hop);
+      fall = longint'($ceil((arrival - wanted) / period_ns));
+      while (cycle < fall - 1) step_streaming(1);
+      quiet_lag = 12;
+      request_core_reset(core_reset_minimum());
+      reset_fall_cycle = cycle + 1;
+      step_streaming(quiet_lag - 1);
+      stream_on = 1'b0;
+      send_queue[6].clear();
+
+      // Hold the next retry until the node sees its core up
+      start = cycle;
+      while (flight.size() == 0 && cycle - start < 2000) step(1);
+      ring_settle = 1000000;
+      while (access.frames < 2 && cycle - start < 2000) step(1);
+      wait_core_ready();
+      quiet_lag = 0;
+      fall_ns = real'(reset_fall_cycle) * period_ns;
+      rise_ns = real'(reset_rise_cycle) * period_ns;
+      if (access.done)
+        fail($sformatf("retry of a read pending at a core reset, %0.1f ns after rst_n fell, answered %0d, expected BUSY",
+                       arrival - fall_ns, access.status));
+      if (arrival - fall_ns < 45.0 || arrival > rise_ns)
+        fail($sformatf("retry timing missed: %0.1f ns after rst_n fell, which rose after %0.1f ns",
+                       arrival - fall_ns, rise_ns - fall_ns));
+      step(100);
+
+      // Collect the read well after the reset
+      ring_settle = 0;
+      wait_accesses({access});
+      expect_status(access, ST_ERROR);
+      if (access.rdata !== 32'h0)
+        fail($sformatf("read cut off by a core reset answered ERROR with data %h, expected 0", access.rdata));
+      if (access.frames != 3)
+        fail($sformatf("read cut off by a core reset took %0d frames, expected 3", access.frames));
+      $display("[%0d] ring_resets: retry %0.1f ns after rst_n fell, %0.1f ns before it rose: %0d frames, status %0d",
+               cycle, arrival - fall_ns, rise_ns - arrival, access.frames, access.status);
+      step(20);
+    endtask
+
+    // Send a read of dn3's unmapped credit counter, a clear of it and a second read, the first frame the given ns
+    // after rst_n rises
+    // A stray return 62 ns after the first frame, between the read's and the clear's first frames and before any
+    // retry, shows where each access ran. A refused read must count it, and a read started at once must not.
+    localparam real STRAY_NS = 62.0;
+
+    task frames_after_reset(int offset_ns, output int outcome);
+      int hop = 0;
+      int settle = 16;
+      int stray_hop = 50;
+      ring_access first = ring_read(hop, counter_address(6, UNMAPPED_CREDIT));
+      ring_access clear = ring_write(hop, counter_address(6, UNMAPPED_CREDIT), 32'h0);
+      ring_access last = ring_read(hop, counter_address(6, UNMAPPED_CREDIT));
+      int length = core_reset_minimum();
+      real arrival;
+      real seen;
+      // Bound the second window: the core cannot be up before the reset synchronizer's two clk edges, and the
+      // node's two-flop synchronizer adds at least one ring_clk cycle. The core is up within 7 clk cycles, and the
+      // node sees it within 3 ring_clk cycles more, plus one for the edge that takes the header.
+      real must_refuse = 2.0 * period_ns + 10.0;
+      real must_take = 7.0 * period_ns + 40.0;
+      bit refused;
+      ring_window = 2;
+      ring_settle = settle;
+      ring_list[hop].put(first);
+      ring_list[hop].put(clear);
+      ring_list[hop].put(last);
+      arrival = hop_arrival_ns(ring_cycle + settle + 1, hop);
+      core_reset_at(arrival - real'(offset_ns) - real'(length) * period_ns, length);
+
+      // Return a credit for an unmapped HopID
+      while (real'(cycle) * period_ns < arrival + STRAY_NS) step(1);
+      stray_return(6, stray_hop);
+      wait_accesses({first, clear, last});
+
+      // Check the answers against the time of the first frame
+      seen = arrival - real'(reset_rise_cycle) * period_ns;
+      refused = first.frames > 2;
+      expect_read(first, refused ? 32'h1 : 32'h0);
+      expect_status(clear, ST_OK);
+      expect_read(last, 32'h0);
+      if (seen <= must_refuse && !refused)
+        fail($sformatf("frame %0.1f ns after rst_n rose started an access", seen));
+      if (seen >= must_take && refused)
+        fail($sformatf("frame %0.1f ns after rst_n rose was refused", seen));
+      outcome = refused ? (seen > 0.0 ? 1 : 0) : 2;
+      $display("[%0d] ring_resets: frames %0.1f ns after rst_n rose: read %0d frames with %0d, clear %0d, read %0d",
+               cycle, seen, first.frames, first.rdata, clear.frames, last.frames);
+      step(20);
+    endtask
+
     // Each sweep stops at its first failure, so that every case runs within the bench's error limit.
     task test_ring_resets();
       int refused = 0;
@@ -3609,6 +3731,22 @@ package ramie_tb_pkg;
         if (errors == sweep_errors && (outcomes[w] == 0 || outcomes[2] == 0))
           fail("the retry sweep never crossed the start of the core reset");
       end
+
+      // Reset the core under a pending access
+      pending_at_reset();
+
+      // Sweep the first frames over the end of a core reset
+      for (int k = 0; k < 3; k++) outcomes[k] = 0;
+      sweep_errors = errors;
+      $display("[%0d] ring_resets: a read, a clear and a read from 10 ns before to 56 ns after rst_n rises", cycle);
+      for (int offset = -10; offset <= 56 && errors == sweep_errors; offset += 6) begin
+        frames_after_reset(offset, outcome);
+        outcomes[outcome]++;
+      end
+      $display("[%0d] ring_resets: refused %0d times in the reset and %0d times after rst_n rose, taken %0d times",
+               cycle, outcomes[0], outcomes[1], outcomes[2]);
+      if (errors == sweep_errors && (outcomes[1] == 0 || outcomes[2] == 0))
+        fail("the frame sweep never crossed the second window");
     endtask
 
     // Reset the core and the link partners
@@ -3786,6 +3924,12 @@ package ramie_tb_pkg;
       return count;
     endfunction
 
+    // Have a partner return one credit that it does not owe
+    function void stray_return(int e, int hop);
+      partner_used[e][hop]++;
+      returns[e].put(hop, cycle);
+    endfunction
+
     // Load the egress drain count and poll it down to 0
     task drain_egress(int e, int expected_first, output int first);
       ring_access batch[$];
@@ -3912,6 +4056,118 @@ package ramie_tb_pkg;
       drain();
     endtask
 
+    // Read one register and report its value, or fail
+    task read_value(int node, bit [15:0] address, output bit [31:0] value);
+      ring_access batch[$];
+      batch.push_back(ring_read(node, address));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+      value = batch[0].rdata;
+    endtask
+
+    // Write one register and expect OK
+    task write_value(int node, bit [15:0] address, bit [31:0] value);
+      ring_access batch[$];
+      batch.push_back(ring_write(node, address, value));
+      ring_run(batch);
+      expect_status(batch[0], ST_OK);
+    endtask
+
+    // Take a path down while its partner owes credits, then carry a new path on its slot to the same egress
+    // The old reverse map entry is written with valid 0 but keeps its adapter and slot fields, so a stray return
+    // on the old egress HopID would reach the new path if the entry were still used.
+    task slot_reuse();
+      int a = 1;
+      int e = 4;
+      int slot = 6;
+      int old_hop = 11;
+      int old_egress_hop = 23;
+      int new_hop = 12;
+      int new_egress_hop = 24;
+      int new_index;
+      int first;
+      int egress;
+      longint start;
+      bit [31:0] value;
+      bit [31:0] unmapped_before;
+      bit [31:0] discarded_before;
+      path_t next;
+
+      // Let the partner hold the credits of four packets
+      $display("[%0d] credit_resync: %s HopID %0d slot %0d to %s HopID %0d, taken down with four credits owed", cycle,
+               name_of[a], old_hop, slot, name_of[e], old_egress_hop);
+      plan_path(a, old_hop, e, old_egress_hop, slot, 0, 1, 8, 5);
+      configure_paths();
+      returns_on[e] = 1'b0;
+      for (int i = 0; i < 4; i++) queue_packet(make_packet(a, old_hop, pick(0, 256)));
+      wait_sent(a);
+      start = cycle;
+      while (outstanding_from(a) > 0 && cycle - start < 5000) step(1);
+      step(100);
+      if (returns_due(e, old_egress_hop) != 4)
+        fail($sformatf("partner owes %0d credits at the take-down, expected 4", returns_due(e, old_egress_hop)));
+
+      // Take the path down, steps 1 to 4
+      write_value(pair_hop(a), table_address(a, old_hop), table_word(1'b0, e, old_egress_hop, slot, 0, 1));
+      route_valid[a][old_hop] = 1'b0;
+      wait_slot_empty(a, slot, old_hop);
+      read_value(TOP_HOP, path_status_address(a, slot), value);
+      egress = int'(value[13:11]);
+      if (egress != e) fail($sformatf("path status of %s slot %0d names egress %0d, expected %0d", name_of[a], slot,
+                                      egress, e));
+      drain_egress(e, -1, first);
+      returns_on[e] = 1'b1;
+      start = cycle;
+      while ((partner_used[e][old_egress_hop] > 0 || returns_due(e, old_egress_hop) > 0) && cycle - start < 5000)
+        step(1);
+      step(20);
+      read_value(TOP_HOP, credit_address(a, slot), value);
+      if (value[5:0] != 5) fail($sformatf("counter of the path taken down reads %0d after the returns, expected 5",
+                                           value[5:0]));
+
+      // Invalidate the old reverse map entry and drop the path
+      write_value(pair_hop(e), reverse_address(e, old_egress_hop), reverse_word(1'b0, a, slot));
+      foreach (paths[i])
+        if (paths[i].ingress == a && paths[i].hop == old_hop) begin
+          paths.delete(i);
+          break;
+        end
+
+      // Set up the new path on the slot, steps 5 and 6
+      $display("[%0d] credit_resync: %s HopID %0d on slot %0d to %s HopID %0d, then a stray return on HopID %0d", cycle,
+               name_of[a], new_hop, slot, name_of[e], new_egress_hop, old_egress_hop);
+      plan_path(a, new_hop, e, new_egress_hop, slot, 0, 1, 8, 3);
+      next = planned.pop_back();
+      write_value(TOP_HOP, credit_address(a, slot), 32'(next.tx_credits));
+      write_value(pair_hop(e), reverse_address(e, new_egress_hop), reverse_word(1'b1, a, slot));
+      write_value(pair_hop(a), table_address(a, new_hop), table_word(1'b1, e, new_egress_hop, slot, 0, 1));
+      adopt_path(next);
+      new_index = paths.size() - 1;
+      read_value(TOP_HOP, credit_address(a, slot), value);
+      if (value[5:0] != next.tx_credits)
+        fail($sformatf("counter of the new path reads %0d after its load, expected %0d", value[5:0], next.tx_credits));
+
+      // Return a credit on the old egress HopID
+      read_value(pair_hop(e), counter_address(e, UNMAPPED_CREDIT), unmapped_before);
+      read_value(TOP_HOP, 16'h0300, discarded_before);
+      stray_return(e, old_egress_hop);
+      step(40);
+      read_value(pair_hop(e), counter_address(e, UNMAPPED_CREDIT), value);
+      if (value != unmapped_before + 1)
+        fail($sformatf("unmapped credit counter of %s went from %0d to %0d on a stray return, expected one more",
+                       name_of[e], unmapped_before, value));
+      $display("[%0d] credit_resync: unmapped credit counter of %s went from %0d to %0d", cycle, name_of[e],
+               unmapped_before, value);
+      read_value(TOP_HOP, 16'h0300, value);
+      if (value != discarded_before)
+        fail($sformatf("discarded returns went from %0d to %0d on a stray return", discarded_before, value));
+      check_counter_free(new_index, "after the stray return");
+
+      // Stream the new path against its partner's buffers
+      check_no_overrun(new_index);
+      check_counter_free(new_index, "after the new path streamed");
+    endtask
+
     task test_credit_resync();
       int a = 1;
       int e = 4;
@@ -3979,6 +4235,10 @@ package ramie_tb_pkg;
       partner_pauses = 1'b0;
       tx_stop[e2] = 1'b0;
       drain();
+      check_path_credits();
+
+      // Reuse a slot after a path was taken down
+      slot_reuse();
       check_path_credits();
     endtask
 
