@@ -91,3 +91,5 @@ ci-12,both,CI,6d9c5d6,,,,,,,,,".ci/run on a clean clone of release 1.2 with an e
 signoff-pair-10,port_pair,sign-off,6d9c5d6,27.7,,9.0,,0,25239.0,9579.8,51274,release-07 with --record: SIGNOFF PASS with 28 passed; die 25796 um2 against 26600; power 44.31 mW (47.69); drop 0.74%
 signoff-top-10,ramie_xsw,sign-off,6d9c5d6,38.5,,7.0,,0,171565.6,13699.6,102523,release-07 with --record: SIGNOFF PASS with 30 passed; die 171566 um2 against 176000; drop 1.35% VDD and 1.29% VSS; 297.05 mW (313.49); DRC clean
 release-07,both,make signoff,6d9c5d6,29.0,,7.3,,,,,,"release 1.2 from a clean checkout with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing +29.0/+7.3 ps func and +3841.8/+4.3 ps shift; workload 101.295 mW of cells (117.837), idle 9.18%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; 5,615 s; release bars not run"
+mends-01,both,testbench,58d43d9,,,,,,,,,"ring_resets, table_race and credit_resync fail on release 1.2 and pass on the mended RTL (ddb541d); each mend alone passes only its own run; the review cases R18 and R20 added at 25e54ca"
+ci-13,both,CI,58d43d9,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS; sign-off's bench, coverage and mutants 1,295 s beside both levels' layouts; mutants 28 of 30, control 16 of 20"
