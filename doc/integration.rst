@@ -34,9 +34,9 @@ Current layout figures
 ----------------------
 
 The figures that follow the layout are kept in this table. They come from
-the layouts of the run ``make signoff`` at commit 6d9c5d6 (release-07,
-release 1.2): the partition in signoff-pair-10 and the top in
-signoff-top-10.
+the layouts of release 1.3, built and checked by run release-08 (``make
+signoff`` on release 1.3's RTL, constraints and flow): the partition in
+signoff-pair-11 and the top in signoff-top-11.
 
 .. list-table::
    :header-rows: 1
@@ -46,55 +46,56 @@ signoff-top-10.
      - Value
      - Run
    * - Die
-     - 334.3 x 513.3 um (171,566 um2), 1.54 times as tall as wide, against
+     - 335.0 x 513.3 um (171,954 um2), 1.53 times as tall as wide, against
        a goal of 176,000 um2
-     - signoff-top-10
+     - signoff-top-11
    * - Each partition
      - 209.5 x 123.1 um (25,796 um2), against a goal of 26,600 um2
-     - signoff-pair-10
+     - signoff-pair-11
    * - Spine
-     - 51.9% utilization at the floorplan, 57.7% after routing
-     - release-07 (floorplan and level report)
+     - 51.9% utilization at the floorplan, 57.8% after routing
+     - release-08 (floorplan and level report)
    * - Flat timing of both levels, func
-     - setup +29.0 ps at SS, hold +7.3 ps at FF in all four placements
-       (hold at SS not timed)
-     - release-07
+     - setup +34.6 ps at SS, hold +23.7 ps at SS and +7.2 ps at FF in all
+       four placements
+     - release-08
    * - Flat timing of both levels, shift
-     - setup +3841.8 ps at SS, hold +4.3 ps at FF (hold at SS not timed)
-     - release-07
+     - setup +4039.6 ps at SS, hold +23.7 ps at SS and +7.2 ps at FF
+     - release-08
    * - Sign-off slack, func (shift)
-     - top setup +38.5 ps (+3860.2 ps), hold +7.0 ps (+7.0 ps); partition
-       setup +27.7 ps (+4068.9 ps), hold +9.0 ps (+9.0 ps)
-     - signoff-top-10, signoff-pair-10
+     - top setup +54.5 ps (+4058.1 ps), hold +6.9 ps (+6.9 ps) at FF;
+       partition setup +24.4 ps (+3940.6 ps), hold +9.1 ps (+9.1 ps) at FF
+       and +26.6 ps at SS
+     - signoff-top-11, signoff-pair-11
    * - ``clk`` insertion delay from the pin to the registers of both
        levels
-     - mean 563.9 ps slow and 331.2 ps fast, skew 81.8 ps slow and 62.2 ps
+     - mean 587.0 ps slow and 349.1 ps fast, skew 69.2 ps slow and 48.1 ps
        fast
-     - release-07 (level report)
+     - release-08 (level report)
    * - ``ring_clk`` insertion delay from the pin
-     - mean 580.6 ps slow and 348.3 ps fast
-     - release-07 (level report)
+     - mean 618.5 ps slow and 371.9 ps fast
+     - release-08 (level report)
    * - Static drop at the top at the workload window's power, from the bump
        points (limit 2%)
-     - 1.35% on VDD and 1.29% on VSS, worst at the partitions' feed
-     - signoff-top-10
+     - 1.34% on VDD and 1.29% on VSS, worst at the partitions' feed
+     - signoff-top-11
    * - Static drop inside a partition (limit 1%)
      - 0.74%
-     - signoff-pair-10
+     - signoff-pair-11
    * - Workload power, over the 2,000-cycle window of the run ``workload``
-     - 196.9 mW for the block: 101.30 mW in standard cells (each partition
-       16.48 to 16.64 mW, the top 34.97 mW) and 95.59 mW in macros (each
-       partition 14.5 mW, the top 37.4 mW). Sign-off reads 297.05 mW for the
+     - 196.0 mW for the block: 100.44 mW in standard cells (each partition
+       16.23 to 16.39 mW, the top 35.14 mW) and 95.59 mW in macros (each
+       partition 14.5 mW, the top 37.4 mW). Sign-off reads 296.37 mW for the
        same window, because it adds the specification's macro power (3.0 mW
        a bank, 0.6 mW a table) to each macro's Liberty power.
-     - release-07 (idle power), signoff-top-10
+     - release-08 (idle power), signoff-top-11
    * - Idle power, typical corner
-     - 9.30 mW in standard cells (9.18% of the workload's 101.30 mW) and
+     - 8.78 mW in standard cells (8.74% of the workload's 100.44 mW) and
        5.16 mW in macros
-     - release-07 (idle power)
+     - release-08 (idle power)
    * - Sign-off
-     - SIGNOFF PASS at both levels with --record (partition 28 passed, top 30 passed); the release bars have not been run on release 1.2
-     - signoff-pair-10, signoff-top-10
+     - SIGNOFF PASS at both levels with --record (partition 28 passed, top 30 passed); the release bars have not been run on release 1.3
+     - signoff-pair-11, signoff-top-11
 
 Pins
 ====
@@ -117,15 +118,26 @@ at a 0.48 um pitch, below ``u_pair3``. From west to east they are:
 ``clk`` and ``rst_n`` lie at mid-height on the east edge, on M4 and about
 2 um apart.
 
-Release 1.2 keeps every port, edge and adapter order again, but its
-partitions are 4.752 um narrower (209.52 um), so its die is 334.260 um wide
-and the pins move once more against release 1.1 (doc/pin_order.rst from
-both releases' layouts): ``clk`` and ``rst_n`` keep their heights on the
-east edge, now at x = 334.260 um; the 117 south pins moved 14.8 to 15.0 um
+Release 1.3 keeps every port, edge and adapter order, but its spine is
+0.756 um wider, so its die is 335.016 um wide and the pins move against
+release 1.2 (doc/pin_order.rst from both releases' layouts): ``clk`` and
+``rst_n`` keep their heights on the east edge, now at x = 335.016 um; the
+117 south pins moved 4.8 to 5.0 um west; 2,154 of the 2,208 west pins moved
+along the edge within their adapter's span, by -20.7 to +17.8 um, and 1,048
+of them changed between M4 and M6, each following the partition pin that it
+faces. Inside the block, each side of each partition gains one east port
+(``S_ecrd_sent``), which the top registers beside the partition, so the
+partition's abstract differs from release 1.2's.
+
+Release 1.2 kept every port, edge and adapter order again, but its
+partitions were 4.752 um narrower (209.52 um), so its die was 334.260 um wide
+and the pins moved once more against release 1.1 (doc/pin_order.rst from
+both releases' layouts): ``clk`` and ``rst_n`` kept their heights on the
+east edge, then at x = 334.260 um; the 117 south pins moved 14.8 to 15.0 um
 east; 2,161 of the 2,208 west pins moved along the edge within their
 adapter's span, by -28.8 to +47.5 um, and 952 of them changed between M4
 and M6, each following the partition pin that it faces. The partition's
-ports are unchanged.
+ports were unchanged.
 
 Release 1.1 kept every port, edge and adapter order of release 1.0, but
 its smaller outline moved the pins. The east edge, with ``clk`` and
@@ -138,7 +150,7 @@ Inside the block, each side of each partition gains three east ports
 registers beside the partition, so the partition's abstract differs from
 release 1.0's. The VSS bump pads moved (section Supply).
 
-That document is written from the routed top of release-07. ``make
+That document is written from the routed top of release-09. ``make
 pin-order`` writes it again whenever the top's layout changes, and the
 hand-off carries the copy that matches its layout.
 
@@ -338,7 +350,7 @@ each pad as ideal sources, so drop in the package and the bumps is not part
 of its figures. If your bump map differs, the drop must be analysed again
 from your positions.
 
-.. list-table:: Bump pads of release 1.2's top, centres from the die's lower left corner
+.. list-table:: Bump pads of release 1.3's top (the same as release 1.2's), centres from the die's lower left corner
    :header-rows: 1
 
    * - Rail
@@ -391,7 +403,7 @@ Each clock pin drives a tree inside the block. The port budgets count from
 the mean clock arrival at the port registers, not from the pin, so you time
 your side of each link against the clock pin plus the block's insertion
 delay. The delivered timing views carry that delay in their clock arcs. The
-latest insertion figures (run release-07) are in table Current layout
+latest insertion figures (run release-08) are in table Current layout
 figures.
 
 Resets
@@ -686,10 +698,8 @@ and it first checks both abstracts against their layouts (``make
 lef-check``): each abstract's size against the die, each pin's direction,
 use and shapes against the layout's pins, each pin shape on metal of its
 layer in the GDS, and all metal from M1 to M9 under a pin or obstruction
-shape. The last hand-off was written from release 1.2's layouts: ``make
-handoff`` ran on the layouts of clock-power-02's attempt 3, whose
-``final.def`` and ``final.gds`` at both levels are byte for byte those of
-run release-07, and both abstracts passed that check.
+shape. The last hand-off was written from release 1.3's layouts, those of
+run release-08, and both abstracts passed that check.
 
 .. list-table::
    :header-rows: 1
@@ -784,10 +794,11 @@ adapter the block carries about 7.5 beats per cycle.
 Open items
 ----------
 
-Release 1.0 (commit a344b1d, run release-02) and release 1.1 (commit
-1ad1b2c, run release-06) are signed off at both levels. Release 1.2
-(commit 6d9c5d6, run release-07) is signed off at both levels by ``make signoff``, and sign-off's release bars
-have not been run on it. One item stays open.
+Release 1.0 (commit a344b1d, run release-02), release 1.1 (commit
+1ad1b2c, run release-06) and release 1.2 (commit 6d9c5d6, run release-07)
+are signed off at both levels. Release 1.3 (commit fc78e04, run
+release-08) gives SIGNOFF PASS at both levels with ``--record``, and
+sign-off's release bars have not been run on it. One item stays open.
 
 .. list-table::
    :header-rows: 1
@@ -799,5 +810,5 @@ have not been run on it. One item stays open.
      - Sign-off's lef check serves only the kinds cells and analog on sky130
        and IHP, so it has not judged either abstract. The project's check
        (``make lef-check``) stands in and passes on both abstracts of
-       release 1.2: size, pins against the layout's pins and metal, and all
+       release 1.3: size, pins against the layout's pins and metal, and all
        metal under a pin or obstruction shape.

@@ -1980,8 +1980,9 @@ report, a design review finding or a failing test, and the commit that makes
 it names that reason.
 
 The outline follows from the synthesized areas at the starting utilization
-of 52% (cell and macro area over the core area), here those of release 1.2's
-netlists, whose clock gates serve up to 48 registers each (runs clock-power-01 and clock-power-02). The top's figures include the area that the scan swap adds to its
+of 52% (cell and macro area over the core area), here those of release 1.3's
+netlists, whose clock gates serve up to 48 registers each (runs clock-power-01
+and clock-power-02). The top's figures include the area that the scan swap adds to its
 flops. The partition's core is set to 120.96 um tall, so that four
 partitions with 4 um channels make a die about 1.5 times as tall as wide, and
 its width follows from its area. The spine's width follows from its area and
@@ -1996,17 +1997,17 @@ flow/top/floorplan.py) compute both, and CI checks the result.
      - Area at 52%
      - Outline
    * - ``port_pair``
-     - 7,313 + 5,793 um2
-     - 25,204 um2
+     - 7,309 + 5,793 um2
+     - 25,197 um2
      - core 208.7 x 121.0 um inside margins of 0.432 um east and west and
        1.08 um north and south, so each partition is 209.5 x 123.1 um
        (25,796 um2, goal 26,600)
    * - ``ramie_xsw`` spine
-     - 8,900 + 928 + 22,472 um2
-     - 62,116 um2
-     - 121.3 x 513.3 um, which with the partition stack and the 3.456 um west
-       channel gives a die of 334.3 x 513.3 um (171,566 um2, goal 176,000,
-       1.54 times as tall as wide)
+     - 9,087 + 942 + 22,472 um2
+     - 62,502 um2
+     - 122.0 x 513.3 um, which with the partition stack and the 3.456 um west
+       channel gives a die of 335.0 x 513.3 um (171,954 um2, goal 176,000,
+       1.53 times as tall as wide)
 
 The partition's margins are the least that keep the core's corner on the
 grids of its rows and tracks: 0.432 um is the common step of the sites and
@@ -2069,5 +2070,17 @@ behind it, and the other trees end in BUFx4f clusters. Its workload window
 draws 101.30 mW of standard cells, against release 1.1's 117.84 mW and a
 target of at most 106.0 mW, and its smaller synthesized area narrows the
 outline (section Floorplan). Run release-07, ``make signoff`` from a clean
-checkout of that commit with an empty build folder, gave SIGNOFF PASS at both levels and passed every project check, and recorded its figures in runs/signoff.csv. Sign-off's
-release bars have not been run on release 1.2.
+checkout of that commit with an empty build folder, gave SIGNOFF PASS at both levels and passed every project check, and
+recorded its figures in runs/signoff.csv. Sign-off's release bars were not
+run on release 1.2.
+
+Release 1.3 is commit fc78e04: the RTL frozen again at commit ddb541d with the
+five mends of run mends-01, release 1.2's flow and constraint sets, flat
+timing with hold at SS as well as FF, and the four-state reset check in
+``make signoff``. Its spine is 0.756 um wider than release 1.2's (section
+Floorplan). Run release-08, ``make signoff`` with ``--record`` in a working
+tree with its RTL, constraints and flow, gave SIGNOFF PASS at both levels,
+passed every project check and recorded the figures that sign-off's release
+bars compare with. Neither a run from a clean checkout nor sign-off's
+release bars have been run on release 1.3. The hand-off views, the pin order and the integration notes
+come from its layouts.

@@ -1,5 +1,5 @@
 mends-01: five defects of release 1.2 and the runs that show them mended
-=======================================================================
+========================================================================
 
 Release 1.2 (RTL of ce13338) lost or misrouted data in five cases that the interface specification allows at
 the ports of ``ramie_xsw``. Three sit in the ring node, which both levels share, one in the partition's table

@@ -93,3 +93,7 @@ signoff-top-10,ramie_xsw,sign-off,6d9c5d6,38.5,,7.0,,0,171565.6,13699.6,102523,r
 release-07,both,make signoff,6d9c5d6,29.0,,7.3,,,,,,"release 1.2 from a clean checkout with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing +29.0/+7.3 ps func and +3841.8/+4.3 ps shift; workload 101.295 mW of cells (117.837), idle 9.18%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; 5,615 s; release bars not run"
 mends-01,both,testbench,58d43d9,,,,,,,,,"ring_resets, table_race and credit_resync fail on release 1.2 and pass on the mended RTL (ddb541d); each mend alone passes only its own run; the review cases R18 and R20 added at 25e54ca"
 ci-13,both,CI,58d43d9,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment: ci: PASS; sign-off's bench, coverage and mutants 1,295 s beside both levels' layouts; mutants 28 of 30, control 16 of 20"
+signoff-pair-11,port_pair,sign-off,47e677c,24.4,,9.1,,0,25239.0,9522.1,50397,release-08 with --record: SIGNOFF PASS with 28 passed; hold +26.6 ps at SS; die 25796 um2 against 26600; power 44.09 mW (44.31); drop 0.74%; 2724 s
+signoff-top-11,ramie_xsw,sign-off,47e677c,54.5,,6.9,,0,171953.7,13851.7,103110,release-08 with --record: SIGNOFF PASS with 30 passed; hold +23.1 ps at SS; die 171954 um2 against 176000; drop 1.34% VDD and 1.29% VSS; 296.37 mW (297.05); DRC clean; 10664 s
+release-08,both,make signoff,47e677c,34.6,,7.2,,,,,,"release 1.3's RTL, constraints and flow in a working tree (not a clean checkout) with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; release bars not run"
+ci-14,both,CI,fc78e04,,,,,,,,,".ci/run on a clean clone of release 1.3 with an empty HOME and a bare environment: ci: PASS; sign-off's bench, coverage and mutants 1,235 s"

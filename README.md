@@ -10,83 +10,83 @@ and one egress buffer per adapter. Four identical hardened partitions
 egress buffers in a spine east of them. Configuration reaches every level over
 a daisy-chained ring clocked at 100 MHz.
 
-<img src="runs/release-07-merged.png" width="300" alt="Routed top of release 1.2 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
+<img src="runs/release-08-merged.png" width="300" alt="Routed top of release 1.3 from the merged GDS: four partitions with their cells and macros down the west side, the spine with sixteen egress banks, the allocator and path state at mid-height">
 
-The picture is the routed top of release 1.2 (run release-07), drawn from
+The picture is the routed top of release 1.3 (run release-08), drawn from
 the merged GDS by `make top-merged-picture`: the partitions' cells and macros
 on the west, the spine's banks on the east, and the allocator (magenta) and
 path state (cyan) between `u_pair1` and `u_pair2`.
 
-**Status.** Three releases stand, all signed off at both levels; release 1.2 without the release bars.
+**Status.** Four releases stand, all signed off at both levels.
 
-* Release 1.2 is commit 6d9c5d6: release 1.1's RTL (ce13338) with clock
-  trees and clock gates rebuilt for power (runs clock-power-01 and
-  clock-power-02). Synthesis puts up to 48 registers of one enable behind
-  one gate, a gate of up to eight registers within 20 um drives them with
-  no tree behind it, and the other trees end in BUFx4f clusters. The
-  workload window's standard cells draw 101.30 mW against release 1.1's
-  117.84 mW (-14.0%, target at most 106.0 mW), and each level draws less
-  (a partition 16.48 to 16.64 mW against 19.89 to 20.06, the top 34.97
-  against 37.84). Run release-07 was `make signoff` from a clean checkout
-  of 6d9c5d6 with an empty build folder: it ended in `signoff: PASS`,
-  with SIGNOFF PASS at both levels (`port_pair` 28 checks passed,
-  `ramie_xsw` 30) and every project check passed, and it recorded its
-  figures in runs/signoff.csv, which the commit after 6d9c5d6 adds.
-  The release bars (`make signoff SIGNOFF_RECORD=--release`, against those
-  figures) have not been run for release 1.2; that run takes about 1 h 45
-  min from a clean checkout and is the next step.
-* Release 1.1 is commit 1ad1b2c, built and signed off by run release-06:
-  `make signoff SIGNOFF_RECORD=--release` from a clean checkout of that
-  commit, with an empty build folder, ran sign-off's release bars at both
-  levels on the layouts it built and ended in `signoff: PASS`. Both levels
-  read SIGNOFF PASS (`port_pair` 29 checks passed, `ramie_xsw` 31), and
-  every project check passed. The release runs compared their figures with
-  runs/signoff.csv as run release-05 had written it with `--record` on the
-  same layouts. Release 1.1 lets short packets run at the link rate (design
-  review R3): a stream of `n`-beat packets takes one grant every `max(2, n)`
-  cycles, where release 1.0 took `max(9, n)` on one path. `make signoff` in
-  a checkout of 1ad1b2c rebuilds it, and `make signoff
-  SIGNOFF_RECORD=--release` runs the release bars as well.
-* Release 1.0 is commit a344b1d, built and signed off by run release-02:
-  `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at
-  both levels and passed every project check, and both levels passed
-  sign-off's release bars at 2b981f9 (signoff-pair-06, signoff-top-06).
-  `make signoff` in a checkout of a344b1d rebuilds it.
+* Release 1.3 is commit fc78e04: release 1.2's flow with its RTL mended for
+  five defects that lost or misrouted data (run mends-01), each with a
+  testbench run that fails on release 1.2 and passes now. A node refused for
+  a core reset keeps refusing until the resent first frame starts its
+  access, a ring reset drops the answer of the access that it cut off, the
+  ring node keeps its held result through a core reset, the table write
+  rule is checked in the cycle of the write and counts headers on their way
+  to their slot, and a new egress drain count (top register 0x0500 + e,
+  fed by the partition output `S_ecrd_sent`) lets the credit
+  resynchronization wait for packets still in the switch. Flat timing now
+  times hold at SS as well as FF, and `make signoff` and CI run the
+  four-state reset check. Run release-08, `make signoff` with `--record`
+  in a working tree at commit 47e677c (the RTL, constraints and flow of
+  fc78e04), whose layouts `make` had built there from RTL to GDS an hour
+  before, ended in `signoff: PASS`: SIGNOFF PASS at both levels and every
+  project check passed. It was not a run from a clean checkout. Neither
+  `make signoff` from a clean checkout of fc78e04 nor sign-off's release
+  bars (`SIGNOFF_RECORD=--release`, against the figures that release-08
+  recorded) has been run on release 1.3: release-08's top sign-off run
+  alone took 3.0 h (10,664 s), most of it in its DRC windows and its clock
+  and exception audits, and the whole run did not fit in the time left.
+* Release 1.2 is commit 6d9c5d6: release 1.1's RTL with clock trees and
+  clock gates rebuilt for power (runs clock-power-01 and clock-power-02),
+  101.30 mW of standard cells in the workload window against release 1.1's
+  117.84 mW. Run release-07, `make signoff` from a clean checkout with
+  `--record`, gave SIGNOFF PASS at both levels and passed every project
+  check. Sign-off's release bars were never run on it.
+* Release 1.1 is commit 1ad1b2c, built and signed off with the release bars
+  by run release-06 from a clean checkout. It lets short packets run at the
+  link rate (design review R3): a stream of `n`-beat packets takes one
+  grant every `max(2, n)` cycles, where release 1.0 took `max(9, n)` on one
+  path.
+* Release 1.0 is commit a344b1d, built and signed off by run release-02.
 
-Every figure below comes from release-07 (release 1.2, commit 6d9c5d6) unless a row names another run.
-Later commits add run records and documents, and change no file that
-`make signoff` reads.
-The RTL was frozen at commit b6390ef, reopened for the root clock gates
-(frozen again at 4d48e35) and for release 1.1's grant schedule, and is
-frozen again at ce13338 (specification, RTL freeze); release 1.2 changes
-no RTL.
+`make signoff` in a checkout of a release commit rebuilds that release.
+Every figure below comes from release-08 (the RTL, constraints and flow of
+release 1.3) unless a row names another run. Later commits add run
+records, documents and the figures that release-08 recorded in
+runs/signoff.csv, and change no other file that `make signoff` reads. The RTL was frozen at commit
+b6390ef and reopened three times, for the root clock gates (frozen again at
+4d48e35), for release 1.1's grant schedule (ce13338) and for release 1.3's
+mends, and is frozen again at ddb541d (specification, RTL freeze).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-07 (netlist-figures, sign-off bench) |
-| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-07 (sign-off bench) |
-| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-06 (short_streams; the RTL is unchanged) |
-| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-07 |
-| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-07 (sign-off bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +27.7 ps, top +38.5 ps (sign-off) | signoff-pair-10, signoff-top-10 |
-| Hold at SS and FF | met | partition +9.0 ps, top +7.0 ps (sign-off) | signoff-pair-10, signoff-top-10 |
-| Flat timing across both levels, all four placements | setup at SS, hold at SS and FF, met in every mode | func: setup +29.0 ps, hold at FF +7.3 ps; shift: setup +3841.8 ps, hold at FF +4.3 ps; hold at SS not timed | release-07 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 passed; ramie_xsw: SIGNOFF PASS, 30 passed; with --record (release bars not run on release 1.2) | signoff-pair-10, signoff-top-10 |
-| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 39,046 and 65,196 synthesized cells at PATH_SLOTS = 8 (release 1.1: 40,187 and 67,186, the difference being clock gates); both size checks pass | signoff-pair-10, signoff-top-10 |
-| Die area | goals 26,600 and 176,000 um2 | partition 25,796 (209.5 x 123.1 um); top 171,566 (334.3 x 513.3 um) | signoff-pair-10, signoff-top-10 |
-| Starting utilization | 52% everywhere | partition 51.9% at its floorplan; spine 51.9% | release-07 (floorplan geometry) |
-| Utilization after routing | | partition 61.4%, spine 57.7% (cells and macros; release 1.1: 62.1% and 57.9%) | release-07 (level report) |
-| SLVT share | at most 25% of cells | partition 2.1%, top 5.9%, whole die 3.4% | release-07 (level report) |
-| Clock over both levels' registers | | clk insertion 563.9 / 331.2 ps and skew 81.8 / 62.2 ps (slow / fast; release 1.1: 468.0 / 287.4 and 68.8 / 39.4) | release-07 (level report) |
-| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists (1,591 to 1,967 flops a top chain) | release-07 |
-| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.35% VDD, 1.29% VSS, worst where the partitions are fed | signoff-pair-10, signoff-top-10 |
-| Workload power, 2,000-cycle window of the run workload | at most 106.0 mW of standard cells (release 1.2's target, 10% below release 1.1) | 101.30 mW of standard cells (release 1.1: 117.84, -14.0%) and 95.59 mW of macros (Liberty), 196.9 mW for the block: a partition 16.48 to 16.64 + 14.5 mW (19.89 to 20.06), the top 34.97 + 37.4 mW (37.84) | release-07 (idle power) |
-| Idle standard-cell power | at most 15% of the workload's | 9.18% (9.30 of 101.30 mW; release 1.1: 10.07 mW, 8.54%); idle cells a partition 0.90 mW (0.99), the top 5.69 mW (6.11) | release-07 (idle power) |
-| Clock network of the workload window | | partition 5.55 mW (release 1.1: 9.19), top 8.29 mW (10.68); 1,043 and 783 clock gates (2,326 and 1,508); tree buffers a partition BUFx4f 2,394, BUFx6f 141, BUFx8 34, BUFx12f 130 (153, 198, 22, 2,230), top 1,293, 152, 128, 311 (304, 448, 120, 1,043); hold buffers 5,491 a partition and 13,718 at the top (4,196 and 10,122) | clock-power-02 (attempt 3, the same layouts as release-07) |
-| Coverage | 90% of lines and branches | partition lines 99.5%, branches 99.1%; top 99.1% and 98.2% | signoff-pair-10, signoff-top-10 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 18 (93.3% and 90%), the same survivors as release 1.1 | signoff-pair-10, signoff-top-10 |
+| Throughput, uniform 256-byte traffic | at least 7.2 beats per cycle | 7.373 on the RTL and on the routed netlists | release-08 (netlist-figures, sign-off bench) |
+| Throughput, 1 to 17 beats, uniform | at least 7.33 beats per cycle (specification, Connection timing) | 7.530 on the RTL and in sign-off's gate-level runs | release-08 (sign-off bench) |
+| Short packets, one path or several | one grant every `max(2, n)` cycles | exactly `max(2, n)` for 1, 2, 3, 5, 9 and 17 beats | release-08 (sign-off bench, `short_streams`) |
+| First-beat latency, uncontended | at most 26 cycles | 18 for every pair, RTL and routed netlists | release-08 |
+| First-beat latency after every section has slept | at most 20 cycles from rx_valid | 19 on all 56 pairs | release-08 (sign-off bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +24.4 ps, top +54.5 ps (sign-off) | signoff-pair-11, signoff-top-11 |
+| Hold at SS and FF | met | partition +26.6 ps at SS and +9.1 ps at FF, top +23.1 and +6.9 ps (sign-off) | signoff-pair-11, signoff-top-11 |
+| Flat timing across both levels, all four placements | setup at SS, hold at SS and FF, met in every mode | func: setup +34.6 ps, hold +23.7 ps at SS and +7.2 ps at FF; shift: setup +4039.6 ps, hold +23.7 and +7.2 ps | release-08 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 passed; ramie_xsw: SIGNOFF PASS, 30 passed; with --record in a working tree (release bars and a clean-checkout run not made) | signoff-pair-11, signoff-top-11 |
+| Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 38,883 and 66,915 synthesized cells at PATH_SLOTS = 8 (release 1.2: 39,046 and 65,196); both size checks pass | signoff-pair-11, signoff-top-11 |
+| Die area | goals 26,600 and 176,000 um2 | partition 25,796 (209.5 x 123.1 um); top 171,954 (335.0 x 513.3 um) | signoff-pair-11, signoff-top-11 |
+| Starting utilization | 52% everywhere | partition 51.9% at its floorplan; spine 51.9% | release-08 (floorplan geometry) |
+| Utilization after routing | | partition 61.2%, spine 57.8% (cells and macros; release 1.2: 61.4% and 57.7%) | release-08 (level report) |
+| SLVT share | at most 25% of cells | partition 2.1%, top 8.8%, whole die 4.4% | release-08 (level report) |
+| Clock over both levels' registers | | clk insertion 587.0 / 349.1 ps and skew 69.2 / 48.1 ps (slow / fast; release 1.2: 563.9 / 331.2 and 81.8 / 62.2) | release-08 (level report) |
+| Scan | 8 chains a partition, 8 at the top | all 40 chains flush on the routed netlists | release-08 |
+| Static IR drop at the workload window's power | 3% per rail (1% partition, 2% top) | partition 0.74%; top 1.34% on VDD and 1.29% on VSS | signoff-pair-11, signoff-top-11 |
+| Workload power, 2,000-cycle window of the run workload | release 1.2's target: at most 106.0 mW of standard cells | 100.44 mW of standard cells (release 1.2: 101.30) and 95.59 mW of macros (Liberty), 196.0 mW for the block: a partition 16.23 to 16.39 + 14.5 mW, the top 35.14 + 37.4 mW | release-08 (idle power) |
+| Idle standard-cell power | at most 15% of the workload's | 8.74% (8.78 of 100.44 mW; release 1.2: 9.18%); idle cells a partition 0.88 to 0.89 mW, the top 5.25 mW | release-08 (idle power) |
+| Coverage | 90% of lines and branches | partition lines 99.1%, branches 98.7%; top lines 99.2%, branches 98.3% | signoff-pair-11, signoff-top-11 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 19 (90% and 95%); top 28 and 16 (93.3% and 80%) | signoff-pair-11, signoff-top-11 |
 
 Release 1.2's power comes from the clock network (runs clock-power-01 and
 clock-power-02): release 1.1's tree put a BUFx12f behind each of 2,326
@@ -107,9 +107,9 @@ because sign-off's solver feeds each partition pin shape at the middle of
 its outline, where the nearest M7 strap stood 2.9 um away on the thin M6
 shape. Release 1.1's top now puts three strap pairs across each partition's
 middle, and the drop read 1.64% (run top-route-11), 1.49% in release 1.1
-and 1.35% in release 1.2. Sign-off's own power figure for the block over
-the same window is 297.05 mW (44.3 mW a partition; release 1.1: 313.49 and
-47.7 mW), because it adds the
+1.35% in release 1.2 and 1.34% in release 1.3. Sign-off's own power
+figure for the block over the same window is 296.37 mW (44.1 mW a partition;
+release 1.2: 297.05 and 44.3 mW), because it adds the
 configuration's `macro_mw` (3.0 mW a bank, 0.6 mW a table) to each macro's
 Liberty power (runs/release-04.rst).
 
@@ -122,25 +122,20 @@ per cycle for streams of whole packets:
 | several paths, 1.0 | `max(8, n)` | 0.125 | 0.25 | 0.625 | 1.0 |
 | every stream, 1.1 | `max(2, n)` | 0.5 | 1.0 | 1.0 | 1.0 |
 
-Flat timing and sign-off at both levels (ps, setup at SS, hold at SS and
-FF, release-07):
+Flat timing and sign-off at both levels (ps, release-08):
 
 | Mode, check | Flat, both levels | Top sign-off | Partition flat | Partition sign-off |
 |---|---|---|---|---|
-| func, setup, SS | +29.0 | +38.5 ps | +29.7 | +27.7 |
-| func, hold, SS | not timed | | not timed | |
-| func, hold, FF | +7.3 | +7.0 ps | +9.4 | +9.0 |
-| shift, setup, SS | +3841.8 | +3860.2 | +4062.8 | +4068.9 |
-| shift, hold, SS | not timed | | not timed | |
-| shift, hold, FF | +4.3 | +7.0 | +9.4 | +9.0 |
+| func, setup, SS | +34.6 | +54.5 | +25.5 | +24.4 |
+| func, hold, SS | +23.7 | +23.1 | +26.9 | +26.6 |
+| func, hold, FF | +7.2 | +6.9 | +9.2 | +9.1 |
+| shift, setup, SS | +4039.6 | +4058.1 | +3934.6 | +3940.6 |
+| shift, hold, SS | +23.7 | +23.1 | +26.9 | +26.6 |
+| shift, hold, FF | +7.2 | +6.9 | +9.2 | +9.1 |
 
-Release-07 timed flat hold at the fast corner only, and sign-off's report
-gives its hold slack at FF.
-
-The top's route stage reads its setup 8.0 ps short on outputs that the
-partitions drive through the top, where sign-off and flat timing read it
-met (runs/clock-power-02); the route stage times the port budgets'
-reference register with its early clock arrival (run pair-timing-01).
+The routers' own stage reports read setup +27.8 ps in the partition and
++34.6 ps at the top, and hold +7.1 and +7.2 ps at FF (release-08's layout
+steps).
 
 ## What is closed and what is open
 
@@ -148,7 +143,8 @@ Closed:
 
 * Specification, interface specification and design review table (doc/),
   with release 1.1's grant schedule and rows R15 to R17 from a fresh review
-  of the changed plan, each with its fix.
+  of that change, and rows R18 to R24 from a review of release 1.3's mends,
+  each with its fix and the run that covers it.
 * Protocol models of the credit messages and of the allocator pipeline, a
   packet-level reference model, and induction proofs for one mutant and for
   the wake FIFOs that no run reaches (model/, `make model`, `make
@@ -160,9 +156,14 @@ Closed:
   gates that stop each of the 13 clock sections after 64 idle cycles, and
   release 1.1's path lists of four beat counts, the partition's listing by
   its enqueue and head messages, the end of writes from each bank write
-  (`S_enq_end`, `S_enq_end_slot`) and the whole-packet countdowns.
+  (`S_enq_end`, `S_enq_end_slot`) and the whole-packet countdowns, and
+  release 1.3's five mends (run mends-01).
 * The self-checking testbench (tb/), whose twelve runs pass on the RTL in
-  both simulators and on the routed netlists, and a four-state reset check.
+  both simulators and on the routed netlists, and a four-state reset check,
+  which `make signoff` and CI now run. Sign-off takes twelve runs at most,
+  so three of them continue into `ring_resets`, `table_race` and
+  `credit_resync`, which fail on release 1.2 and pass on release 1.3, and
+  which also cover design review rows R18 and R20.
   `every_slot` lists a fifth packet by a head message on every slot of a
   lane and of a protocol queue, which catches the partition's former
   survivor 25.
@@ -175,7 +176,8 @@ Closed:
   overrun.
 * Constraints for the `func` and `shift` modes at both levels. The partition
   constraint set is still the one frozen at commit 1e5fbc5 (doc/budgets.rst):
-  release 1.1's new boundary signals fall in its existing east groups.
+  the boundary signals of releases 1.1 and 1.3 fall in its existing east
+  groups (`S_ecrd_sent` in `*_ecrd_*`).
 * The block's workload power and the drop at it (run power-01): sign-off's
   configuration now gives its power check the workload window, and `make
   idle-power` and `make ir-drop` measure the same window from the project's
@@ -184,17 +186,19 @@ Closed:
   route stage reads outputs 11 to 47 ps lower than sign-off, because the
   router times the port budgets' reference register with its early clock
   arrival and pessimism credit, where sign-off's timer takes the late one.
-* Both levels from RTL to GDS in one `make signoff` from a clean checkout
-  (release-06), which passed every step: both sign-off runs with the
+* Both levels from RTL to GDS in one `make signoff` (release-08 on
+  release 1.3's RTL, constraints and flow; from a clean checkout:
+  release-06 and release-07), which passed every step: both sign-off runs with the
   release bars (SIGNOFF PASS), flat timing in both modes across both levels
-  and in the partition alone, scan shift through all 40 chains, the idle
+  and in the partition alone, with hold at SS and FF since release 1.3,
+  the four-state reset check, scan shift through all 40 chains, the idle
   power ratio, the testbench figures on the routed netlists and the level
   report.
 * Both die-area goals: the partition's margins are the least that keep its
   core on the site, row and track grids (0.432 and 1.08 um), its core is
   120.96 um tall, and the west channel is 3.456 um, which gives 25,796 and
-  171,566 um2 at the 52% starting utilization in release 1.2 (26,381 and
-  174,504 in release 1.1; run die-area-01).
+  171,954 um2 at the 52% starting utilization in release 1.3 (171,566 um2
+  at the top in release 1.2, 174,504 in release 1.1; run die-area-01).
 * Release 1.2's workload power target: 101.30 mW of standard cells in the
   workload window against at most 106.0 mW, with every level below its
   release 1.1 figure, the idle share at 9.18% and the clock network, gates
@@ -211,23 +215,25 @@ Closed:
 * Flat timing's shift-mode hold: each partition's ring_clk pin now comes
   after its clk pin, with a delay buffer put in at the global route where
   needed, and flat timing reads +8.1 ps (release-03: -1.8 ps).
-* The hand-off views (`make handoff`) written from release 1.2's layouts,
+* The hand-off views (`make handoff`) written from release 1.3's layouts,
   the adapter pin order (doc/pin_order.rst) and the integration notes for
   the chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`). The hand-off ran on
-  the layouts of clock-power-02's attempt 3, whose final DEF and GDS at both
-  levels are byte for byte those of release-07; both abstracts passed.
-* CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-  0714f0e with an empty HOME and a bare environment in 733 s (run ci-11).
-  It passed again on a clean clone of 6d9c5d6, release 1.2, in 857 s
-  (run ci-12). Later commits change only documents and run records.
+  the layouts of release-08; both abstracts passed, and each of eight
+  broken copies of each failed.
+* CI (`.ci/run`, which calls `make ci`, now with the four-state reset
+  check) passed on clean clones with an empty HOME and a bare environment:
+  of 58d43d9, the mended RTL and its new runs (run ci-13), and of fc78e04, release 1.3, whose longest step, sign-off's bench, coverage and mutant checks, took 1,235 s (run ci-14). Later commits change only documents, run records and the figures recorded in runs/signoff.csv.
 
 Open (each with its row in signoff/pending where it has one):
 
-* Release 1.2's release bars: `make signoff SIGNOFF_RECORD=--release` has
-  not been run on it. Release-07 recorded its figures in runs/signoff.csv
-  for that run.
+* Release 1.3 from a clean checkout, with sign-off's release bars: `make
+  signoff SIGNOFF_RECORD=--release` in a clean checkout of fc78e04 with
+  the next commit's runs/signoff.csv has not been run. Release-08 recorded
+  its figures for it; at release-08's pace the whole run takes about four
+  hours (its top sign-off run took 3.0 h, 10,664 s).
+
 * Hold repair put more delay cells into release 1.2 than into release 1.1
   (5,491 a partition and 13,718 at the top, against 4,196 and 10,122). They
   draw 0.5 and 0.7 mW, but why the new trees need them is not analysed.
@@ -238,9 +244,10 @@ Open (each with its row in signoff/pending where it has one):
   not clear (runs/clock-power-02). The cause in the placement is not found.
 
 * Mutant survivors: the partition's check leaves 3, 22 and 26 (and 105 in
-  control logic), the top's 5 and 11 (and 100 and 105), the same in
-  release-06 as in release-04, each with its outcome in
-  runs/mutants-04.rst. Only 11 has a proof, and that proof assumes the
+  control logic), the same as in releases 1.1 and 1.2, and the top's 5 and
+  11 (and control mutants 96, 100, 107 and 112 of release 1.3's numbering),
+  the outcomes of release 1.2's survivors being in runs/mutants-04.rst;
+  release 1.3's new top survivors have no test or outcome yet. Only 11 has a proof, and that proof assumes the
   allocator's buffer reservation, which the interface does not state.
 * Logic that no run reaches (runs reach-01 and reach-02): k-induction
   proofs now show that the grant, release, end notice and head wake FIFOs
@@ -252,7 +259,7 @@ Open (each with its row in signoff/pending where it has one):
   allocator, with no cycle of margin. The enqueue FIFO is undecided, and
   the space return FIFO is proved under an assumption that the interface
   does not state. None of this logic was taken out, because releases 1.1
-  and 1.2 are signed off on the RTL frozen at ce13338. The sent-beat, tx credit and
+  to 1.3 are signed off on RTL that keeps it. The sent-beat, tx credit and
   egress credit FIFOs are reached by cases whose traffic checks.
 * The allocator model runs on reduced sizes (a 2-entry write queue, waits
   of 1 to 2 cycles, 3-beat packets); the document Allocator pipeline model
@@ -266,9 +273,17 @@ Open (each with its row in signoff/pending where it has one):
   open as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it
   passes on both abstracts of release-06 and fails on each of eight broken
   copies of each.
-* Flat hold at the slow corner: `make flat-timing` and `make
-  flat-timing-pair` time hold at SS as well as FF in both modes, and no
-  release run has timed it yet.
+* The bench's runs take 47 s together in sign-off's bench check (run
+  ci-13), above the 40 s that sign-off asks for, which slows its gate-level
+  and mutant checks; release 1.3's cases add about 4.5 s.
+* The egress drain count is exact only because packets leave an egress in
+  the order of their accepts (specification, Connection timing), which is
+  argued, not proved; assertions catch an underflow or overflow of the
+  in-flight count. The write rule's argument for not counting headers of
+  other entries (design review R23) has no run.
+* The credit message model (`model/credit_messages.m`) does not model the
+  path move procedure, and the cover build (`make tb-cover`) does not count
+  the departure wake FIFO.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
   timing across both levels checks the real paths and passes, but the
