@@ -77,6 +77,15 @@ Both runs passed the lock check; the record item was not compared, since this ru
 (``--record``). The top's DRC ran on 354 of the die's 1,768 windows. Mutant survivors: partition 3, 22, 26 and
 105, as in release 1.2; top 5 and 11, and control mutants 96, 100, 107 and 112.
 
+``make handoff`` then wrote the hand-off views from these layouts, and both abstracts passed the project's
+abstract check, each of its eight broken copies failing.
+
+A clean clone of commit 9624e9c (release 1.3's RTL, constraints and flow) with an empty build folder then ran ``make
+signoff-pair-layout signoff-top-layout`` from 14:31 to 14:57. Its ``final.def`` and ``final.gds`` of both levels have
+the same sha256 as release-08's (``port_pair`` DEF caba3a6ca0c5ec5a, GDS c13ad00c75fc3ea7; ``ramie_xsw`` DEF
+127862ac9a5b973e, GDS daee541fde2dd432), so the layouts that sign-off passed here are those that a clean checkout
+builds. Sign-off and the project's checks were not run in that clone.
+
 Pictures: runs/release-08-merged.png (the top from the merged GDS, ``make top-merged-picture``),
 runs/release-08-top-route.png and runs/release-08-pair-route.png (the routed levels from their DEF), scaled to 900
 pixels.

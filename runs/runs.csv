@@ -97,3 +97,4 @@ signoff-pair-11,port_pair,sign-off,47e677c,24.4,,9.1,,0,25239.0,9522.1,50397,rel
 signoff-top-11,ramie_xsw,sign-off,47e677c,54.5,,6.9,,0,171953.7,13851.7,103110,release-08 with --record: SIGNOFF PASS with 30 passed; hold +23.1 ps at SS; die 171954 um2 against 176000; drop 1.34% VDD and 1.29% VSS; 296.37 mW (297.05); DRC clean; 10664 s
 release-08,both,make signoff,47e677c,34.6,,7.2,,,,,,"release 1.3's RTL, constraints and flow in a working tree (not a clean checkout) with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; release bars not run"
 ci-14,both,CI,fc78e04,,,,,,,,,".ci/run on a clean clone of release 1.3 with an empty HOME and a bare environment: ci: PASS; sign-off's bench, coverage and mutants 1,235 s"
+layout-clean-01,both,GDS,9624e9c,,,,,,,,,"clean clone with an empty build folder, make signoff-pair-layout signoff-top-layout: final.def and final.gds of both levels byte for byte those of release-08; no sign-off run"

@@ -34,7 +34,9 @@ path state (cyan) between `u_pair1` and `u_pair2`.
   in a working tree at commit 47e677c (the RTL, constraints and flow of
   fc78e04), whose layouts `make` had built there from RTL to GDS an hour
   before, ended in `signoff: PASS`: SIGNOFF PASS at both levels and every
-  project check passed. It was not a run from a clean checkout. Neither
+  project check passed. It was not a run from a clean checkout, but a
+  clean clone of 9624e9c then built byte for byte the same layouts of both
+  levels (runs/release-08.rst). Neither
   `make signoff` from a clean checkout of fc78e04 nor sign-off's release
   bars (`SIGNOFF_RECORD=--release`, against the figures that release-08
   recorded) has been run on release 1.3: release-08's top sign-off run
