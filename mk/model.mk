@@ -1,7 +1,7 @@
 # Protocol and reference models
 
 MODEL_BUILD ?= build/model
-MODEL_NAMES = credit_messages allocator_pipeline
+MODEL_NAMES = credit_messages allocator_pipeline path_moves
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 900
 
