@@ -29,18 +29,21 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
 	fi
 	@echo "model: $* passed, $$(grep -E '[0-9]+ states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
 
-# Check that the allocator model catches each fault in model/faults
-# A fault is a patch of the model, and its verifier must stop on an error with a trace.
-MODEL_FAULTS = whole_head accepted_refund
+# Check that each model catches each fault in model/faults
+# A fault is a patch of a model, and its verifier must stop on an error with a trace.
+ALLOCATOR_FAULTS = whole_head accepted_refund
+PATH_MOVE_FAULTS = drain_skipped slot_poll_skipped early_load old_map_kept take_down_map_kept
+MODEL_FAULTS = $(ALLOCATOR_FAULTS) $(PATH_MOVE_FAULTS)
 
 .PHONY: $(MODEL_FAULTS:%=model-fault-%)
 
 model-faults: $(MODEL_FAULTS:%=model-fault-%)
 
-$(MODEL_FAULTS:%=model-fault-%): model-fault-%: model/faults/%.patch model/allocator_pipeline.m
+# Arguments: model file name, model name in messages
+define check_fault
 	@mkdir -p $(MODEL_BUILD)
-	@echo "model: checking the allocator model with fault $*"
-	@patch -s -r - -o - model/allocator_pipeline.m < $< > $(MODEL_BUILD)/fault_$*.m
+	@echo "model: checking the $(2) model with fault $*"
+	@patch -s -r - -o - model/$(1).m < $< > $(MODEL_BUILD)/fault_$*.m
 	@rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/fault_$*.c $(MODEL_BUILD)/fault_$*.m
 	@cc -O2 -mcx16 -o $(MODEL_BUILD)/fault_$*.verifier $(MODEL_BUILD)/fault_$*.c -lpthread
 	@timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/fault_$*.verifier > $(MODEL_BUILD)/fault_$*.log 2>&1; status=$$?; \
@@ -49,6 +52,13 @@ $(MODEL_FAULTS:%=model-fault-%): model-fault-%: model/faults/%.patch model/alloc
 	  echo "model: fault $* was not caught (exit $$status, log $(MODEL_BUILD)/fault_$*.log)"; exit 1; \
 	fi
 	@echo "model: fault $* caught, $$(grep -A2 'error trace for the error' $(MODEL_BUILD)/fault_$*.log | sed -n 3p | sed 's/^[[:space:]]*//'), $$(grep -c '^Rule' $(MODEL_BUILD)/fault_$*.log) steps"
+endef
+
+$(ALLOCATOR_FAULTS:%=model-fault-%): model-fault-%: model/faults/%.patch model/allocator_pipeline.m
+	$(call check_fault,allocator_pipeline,allocator)
+
+$(PATH_MOVE_FAULTS:%=model-fault-%): model-fault-%: model/faults/%.patch model/path_moves.m
+	$(call check_fault,path_moves,path move)
 
 model-reference:
 	@echo "model: running the reference model cases"
