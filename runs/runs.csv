@@ -98,3 +98,4 @@ signoff-top-11,ramie_xsw,sign-off,47e677c,54.5,,6.9,,0,171953.7,13851.7,103110,r
 release-08,both,make signoff,47e677c,34.6,,7.2,,,,,,"release 1.3's RTL, constraints and flow in a working tree (not a clean checkout) with --record: signoff PASS (every step); both levels SIGNOFF PASS; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; release bars not run"
 ci-14,both,CI,fc78e04,,,,,,,,,".ci/run on a clean clone of release 1.3 with an empty HOME and a bare environment: ci: PASS; sign-off's bench, coverage and mutants 1,235 s"
 layout-clean-01,both,GDS,9624e9c,,,,,,,,,"clean clone with an empty build folder, make signoff-pair-layout signoff-top-layout: final.def and final.gds of both levels byte for byte those of release-08; no sign-off run"
+model-02,model,make model-murphi and make model-faults,48c6056,,,,,,,,,"path move model on 4 threads: no error in 914,904 states, 5,718,972 rules fired, 31 to 42 s; faults drain_skipped, slot_poll_skipped, early_load, old_map_kept and take_down_map_kept caught; a take-down without steps 3 and 4 passes (3,156,498 states); credit message model 138,000 states in 2 s"
