@@ -284,7 +284,18 @@ Open (each with its row in signoff/pending where it has one):
   in-flight count. The write rule's argument for not counting headers of
   other entries (design review R23) has no run.
 * The credit message model (`model/credit_messages.m`) does not model the
-  path move procedure, and the cover build (`make tb-cover`) does not count
+  path move procedure. A second model, `model/path_moves.m` (`make
+  model-path_moves`, document Credit models, run model-02), runs a
+  resynchronization in place, a move to another egress HopID on the same or
+  another egress, a take-down and a second path on the freed slot against
+  the traffic of two other paths, and each of its five fault patches of an
+  omitted or reordered step stops it with a trace. It takes each lookup,
+  read and credit return as one step, takes step 4 as every return having
+  reached the switch, and lets the old partner send a stray return only
+  after software has finished with its HopID. It leaves out moves to
+  another slot, an egress HopID taken over by another path, core resets,
+  counter saturation and the discard counters, and it passes a take-down
+  without steps 3 and 4. The cover build (`make tb-cover`) does not count
   the departure wake FIFO.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
