@@ -4242,6 +4242,41 @@ package ramie_tb_pkg;
       check_path_credits();
     endtask
 
+    // Fill every adapter's queue memory to its last block, then refill blocks as the first packets leave
+    // Each ingress gets 26 credits, one more than software may give, because 25 packets of 17 beats leave 3 of the
+    // 128 blocks free, which a 10-beat packet then takes.
+    task test_full_memory();
+      int chosen[$];
+      ring_access batch[$];
+      fresh_core();
+      for (int a = 0; a < ADAPTERS; a++) plan_path(a, 40, (a + 1) % ADAPTERS, 40 + a, 3, 0, 1, 26, 0);
+      configure_paths();
+      foreach (paths[i]) chosen.push_back(i);
+
+      // Hold every packet in its ingress memory
+      $display("[%0d] full_memory: 25 packets of 17 beats and one of 10 into each adapter, no egress credit", cycle);
+      for (int a = 0; a < ADAPTERS; a++) begin
+        for (int i = 0; i < 25; i++) queue_packet(make_packet(a, 40, 256));
+        queue_packet(make_packet(a, 40, 144));
+      end
+      wait_all_sent();
+      step(40);
+      for (int a = 0; a < ADAPTERS; a++) batch.push_back(ring_read(pair_hop(a), counter_address(a, FREE_BLOCKS)));
+      ring_run(batch);
+      foreach (batch[a]) expect_read(batch[a], 32'd0);
+      $display("[%0d] full_memory: every adapter reads 0 free blocks", cycle);
+
+      // Refill the freed blocks while the 10-beat packet still waits
+      for (int a = 0; a < ADAPTERS; a++) queue_packet(make_packet(a, 40, 256));
+      load_credits(chosen, 4);
+      wait_all_sent();
+      $display("[%0d] full_memory: a packet of 17 beats refilled each adapter, %0d packets still queued", cycle,
+               outstanding);
+      drain();
+      check_free_blocks();
+      check_path_credits();
+    endtask
+
     function void report_cover();
       string line = "";
       if (!cover_on) return;
@@ -4337,6 +4372,7 @@ package ramie_tb_pkg;
         "ring_resets": test_ring_resets();
         "table_race": test_table_race();
         "credit_resync": test_credit_resync();
+        "full_memory": test_full_memory();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -4347,6 +4383,7 @@ package ramie_tb_pkg;
           "ring_resets": test_ring_resets();
           "table_race": test_table_race();
           "credit_resync": test_credit_resync();
+          "full_memory": test_full_memory();
           default: fail($sformatf("unknown test %s", next_test));
         endcase
       end
