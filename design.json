@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=idle",
+      "+test=idle +then=full_memory",
       "+test=resets",
       "+test=bank_phase",
       "+test=framing",
