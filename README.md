@@ -165,7 +165,9 @@ Closed:
   which `make signoff` and CI now run. Sign-off takes twelve runs at most,
   so three of them continue into `ring_resets`, `table_race` and
   `credit_resync`, which fail on release 1.2 and pass on release 1.3, and
-  which also cover design review rows R18 and R20.
+  which also cover design review rows R18 and R20, and `idle` continues into
+  `full_memory`, which fills every adapter's queue memory to its last block
+  and fails on a hand-made copy of the top's mutant 112 (runs/mutants-05.rst).
   `every_slot` lists a fifth packet by a head message on every slot of a
   lane and of a protocol queue, which catches the partition's former
   survivor 25.
@@ -245,12 +247,19 @@ Open (each with its row in signoff/pending where it has one):
   crossbar that more router calls, no hold padding and a full reroute did
   not clear (runs/clock-power-02). The cause in the placement is not found.
 
-* Mutant survivors: the partition's check leaves 3, 22 and 26 (and 105 in
-  control logic), the same as in releases 1.1 and 1.2, and the top's 5 and
-  11 (and control mutants 96, 100, 107 and 112 of release 1.3's numbering),
-  the outcomes of release 1.2's survivors being in runs/mutants-04.rst;
-  release 1.3's new top survivors have no test or outcome yet. Only 11 has a proof, and that proof assumes the
-  allocator's buffer reservation, which the interface does not state.
+* Mutant survivors: release-08's check left the partition's 3, 22 and 26
+  (and 105 in control logic) and the top's 5 and 11 (and control mutants 96,
+  100, 107 and 112). `full_memory` fails on a hand-made copy of 112, but
+  sign-off's mutant check has not been run since, so its own mutant 112 is
+  not yet seen caught. The other nine have no test (runs/mutants-05.rst).
+  The top's 5 and 107 and the partition's 3 are argued equivalent, 100
+  differs only after a core reset shorter than the interface allows, and the
+  partition's 22 and 105 are argued unreachable from the top's ports (22
+  could be reached by a partition-level bench, which the project does not
+  have). 11 and 96 rest on proofs whose assumptions about the allocator are
+  not proved on it. The partition's 26 shows at the ports only as a side
+  sleeping one cycle later after a ring table read, which the documents do
+  not fix to the cycle.
 * Logic that no run reaches (runs reach-01 and reach-02): k-induction
   proofs now show that the grant, release, end notice and head wake FIFOs
   never store an entry. They assume stated rules of the other side, and
@@ -277,7 +286,9 @@ Open (each with its row in signoff/pending where it has one):
   copies of each.
 * The bench's runs take 47 s together in sign-off's bench check (run
   ci-13), above the 40 s that sign-off asks for, which slows its gate-level
-  and mutant checks; release 1.3's cases add about 4.5 s.
+  and mutant checks; release 1.3's cases add about 4.5 s, and `full_memory`
+  after `idle` about 0.2 s more in Verilator (not yet measured in sign-off's
+  bench check).
 * The egress drain count is exact only because packets leave an egress in
   the order of their accepts (specification, Connection timing), which is
   argued, not proved; assertions catch an underflow or overflow of the
