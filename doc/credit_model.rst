@@ -263,8 +263,7 @@ not kept, show where it rests on its wording (run model-02).
   which the model does not keep.
 * With A moved to egress 1 and B on egress 0, the egress check does not stop
   a stray return on Y until B's first packet is enqueued, because the path
-  status names the egress of the slot's latest enqueued packet. The
-  specification names only the case of one egress.
+  status names the egress of the slot's latest enqueued packet.
 * A stray return that may come once step 4 of the move has ended, rather
   than after step 7, raises A's counter loaded for Y, because the move
   keeps slot 0 and X's entry names it until step 7.
@@ -272,6 +271,8 @@ not kept, show where it rests on its wording (run model-02).
   the link reaches the counter after the load and puts it one above the
   partner's free buffers.
 
-The interface specification, section Top registers, lets software load a
-counter once the drain count has read 0 and does not name step 4. The fault
-``early_load`` shows that the load must also wait for the partner's returns.
+The fault ``early_load`` and the last change show that the load must wait
+until the partner's returns have reached the switch, as step 4 and the
+interface specification, section Top registers, now state. The third change
+shows a window that the procedure leaves open: a return that the old partner
+sends after step 4, which it does not owe, reaches the moved path until step 7.

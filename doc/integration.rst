@@ -562,8 +562,9 @@ entry is valid and packets of it are queued or on their way to the queues,
 and a reverse map write with a slot of 8 or above is refused too. Load a
 credit counter only while its table entry is not valid and, for a path that
 has carried packets, after the egress drain count of its egress (top,
-0x0500 + e) has read 0. A slot that a path has left may carry another path
-only once the old link partner has returned its outstanding credits and the
+0x0500 + e) has read 0 and every credit that the link partner owed for it
+has reached the switch. A slot that a path has left may carry another path
+only once every credit that the old link partner owed has reached the switch and the
 old reverse map entry has been written with valid 0. To move a path, or to set its credits again after
 an adapter's bad HEC counter rises, follow the Ramie-XSW specification, section Path moves
 and credit resynchronization.

@@ -461,7 +461,9 @@ egress adapter.
 Software should load a credit counter only while its table entry is not
 valid. If the path has carried packets since the last core reset, the load
 must also wait until the egress drain count of the path's egress, written
-once the path's slot holds no packets, has read 0.
+once the path's slot holds no packets, has read 0, and until every credit
+that the egress link partner owed for the path has reached the switch
+(Ramie-XSW specification, section Path moves and credit resynchronization).
 
 A packet is in flight at egress ``e`` from its accept until its last beat
 leaves the egress port (``P_tx_valid``, ``P_tx_ready`` and ``P_tx_last``

@@ -1137,7 +1137,9 @@ egress:
 3. Write the egress drain count of the path's egress (path status [13:11])
    and poll it until it reads 0, so that every packet of the path has left
    the switch.
-4. Wait until the egress link partner has returned its outstanding credits.
+4. Wait until every credit that the egress link partner owed for the path
+   has reached the switch. A return still on the link when the counter
+   is loaded would raise it above the partner's free buffers.
 5. Load the top's credit counter of the path with the egress link
    partner's initial count. The egress link partner reloads its own count
    and the ingress adapter reloads its ingress credits for the HopID.
@@ -1149,9 +1151,10 @@ egress:
 A path that is taken down, not moved, follows steps 1 to 4, and its egress
 reverse map entry is then written with valid 0. Only then may its slot
 carry another path. A credit that the old link partner still owed would
-otherwise reach the slot through the old reverse map entry, and the egress
+otherwise reach the slot through the old reverse map entry. The egress
 check of section Path state does not stop it when both paths have the same
-egress.
+egress, nor before the new path's first enqueue message, because the path
+keeps the egress of its latest enqueue message.
 
 After step 2 the path's packets have left the ingress banks, but they can
 still wait in the crossbar, the egress buffer, the skid buffer or the tx

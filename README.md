@@ -306,7 +306,10 @@ Open (each with its row in signoff/pending where it has one):
   after software has finished with its HopID. It leaves out moves to
   another slot, an egress HopID taken over by another path, core resets,
   counter saturation and the discard counters, and it passes a take-down
-  without steps 3 and 4. The cover build (`make tb-cover`) does not count
+  without steps 3 and 4. It shows a window that the procedure leaves open:
+  a return that the old partner sends after step 4, which it does not owe,
+  reaches a moved path that keeps its slot until step 7 invalidates the old
+  reverse map entry. The cover build (`make tb-cover`) does not count
   the departure wake FIFO.
 * The partition's sign-off times its outputs against the port budgets'
   reference register at its late clock arrival (pair-timing-01). Flat
