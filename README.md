@@ -147,13 +147,15 @@ Closed:
   with release 1.1's grant schedule and rows R15 to R17 from a fresh review
   of that change, and rows R18 to R24 from a review of release 1.3's mends,
   each with its fix and the run that covers it.
-* Protocol models of the credit messages and of the allocator pipeline, a
-  packet-level reference model, and induction proofs for one mutant and for
+* Protocol models of the credit messages, of the path move procedure and of
+  the allocator pipeline, a packet-level reference model, and induction proofs for one mutant and for
   the wake FIFOs that no run reaches (model/, `make model`, `make
   model-proofs`; runs reach-01 and reach-02). The allocator model with
   release 1.1's end of writes explores 7,974,992 states without an error in
   422 s on 4 threads, and catches each of its fault patches (run model-01).
-  The document Allocator pipeline model gives its sizes and limits.
+  The document Allocator pipeline model gives its sizes and limits. The
+  path move model explores 914,904 states without an error and catches each
+  of its five fault patches (run model-02, document Credit models).
 * The full RTL of both levels (rtl/), with PATH_SLOTS = 8: the root clock
   gates that stop each of the 13 clock sections after 64 idle cycles, and
   release 1.1's path lists of four beat counts, the partition's listing by
@@ -368,5 +370,5 @@ gives their versions and which of them runs each step.
 | mk/, tools/ | make rules; tools/ holds all that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | scripts/ | the project's own checks of the routed design |
-| doc/ | specification, interface, design review, budgets, flow guide, allocator model guide and integration notes |
+| doc/ | specification, interface, design review, budgets, flow guide, allocator and credit model guides and integration notes |
 | runs/ | run table and records |
