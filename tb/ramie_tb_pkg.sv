@@ -138,6 +138,7 @@ package ramie_tb_pkg;
     longint tx_cycle;
     int latency = -1;
     bit delivered = 0;
+    bit fate_open = 0;
   endclass
 
   // Ring access with its final result
@@ -424,6 +425,13 @@ package ramie_tb_pkg;
       else if (p.length > 256) p.cause = OVER_LENGTH;
       else if (room_model[a] && blocks_free[a] < blocks) p.cause = NO_ROOM;
       else p.cause = DELIVERED;
+
+      // Owe the credit of a packet whose fate the test settles later, because every fate it can have returns one
+      if (p.fate_open) begin
+        credit_owed[a][p.hop]++;
+        owed_total++;
+        return;
+      end
 
       // Count drops and owed credits
       if (p.cause != DELIVERED) begin
@@ -3912,6 +3920,346 @@ package ramie_tb_pkg;
       expect_read(batch[0], table_word(1'b1, race_egress[race_from], race_egress_hop[race_from], RACE_SLOT, 0, 1));
     endtask
 
+    // Table writes at the register block's shortest spacing, raced by headers of another entry
+    // Each round disables dn3 HopID 40 on slot 5 (first write) and then writes HopID 41 onto slot 5 (second write).
+    // The slot's credit counter stays 0, so every packet that enters the slot waits there until the round ends.
+    localparam int SPACING_INGRESS = 6;
+    localparam int SPACING_SLOT = 5;
+    localparam int SPACING_OLD_HOP = 40;
+    localparam int SPACING_NEW_HOP = 41;
+    localparam int SPACING_OLD_EGRESS = 2;
+    localparam int SPACING_NEW_EGRESS = 7;
+    localparam int SPACING_OLD_EGRESS_HOP = 50;
+    localparam int SPACING_NEW_EGRESS_HOP = 51;
+    localparam int SPACING_PROBE_CREDITS = 6;
+    localparam int SPACING_RELEASE = 8;
+    localparam int SPACING_ARGUED = 6;
+    localparam int OVER_LENGTH_PROBE = 300;
+    tb_packet old_probes [$];
+    tb_packet new_probes [$];
+    bit probe_train = 1'b0;
+    int probe_first_gap = 0;
+    bit spacing_watch = 1'b0;
+
+    function bit [31:0] old_entry(bit valid);
+      return table_word(valid, SPACING_OLD_EGRESS, SPACING_OLD_EGRESS_HOP, SPACING_SLOT, 0, 1);
+    endfunction
+
+    function bit [31:0] new_entry(bit valid);
+      return table_word(valid, SPACING_NEW_EGRESS, SPACING_NEW_EGRESS_HOP, SPACING_SLOT, 0, 1);
+    endfunction
+
+    // Step with dn3's unsupported headers while the stream is on, and after it with 2-beat packets of HopID 41
+    // The packets of HopID 41 give a lookup every second cycle, and their lengths of 1 to 16 tell them apart when
+    // they leave.
+    task step_probing(int n);
+      repeat (n) begin
+        if (probe_train && send_queue[SPACING_INGRESS].size() < 2) begin
+          tb_packet p = make_packet(SPACING_INGRESS, SPACING_NEW_HOP, 1 + new_probes.size() % 16);
+          p.fate_open = 1'b1;
+          if (new_probes.size() == 0) p.gaps[0] = probe_first_gap;
+          new_probes.push_back(p);
+          queue_packet(p);
+        end
+        step_streaming(1);
+      end
+    endtask
+
+    // Settle a packet of open fate
+    function void settle_drop(tb_packet p, int cause);
+      p.fate_open = 1'b0;
+      p.cause = cause;
+      expected_counter[p.ingress][cause]++;
+      dropped_total++;
+    endfunction
+
+    function void settle_delivered(tb_packet p, int e, int egress_hop);
+      p.fate_open = 1'b0;
+      p.cause = DELIVERED;
+      p.egress = e;
+      p.egress_hop = egress_hop;
+      p.expected.push_back(header_beat(11'(egress_hop), 9'(p.length)));
+      for (int i = 1; i < beats_of(p.length); i++) p.expected.push_back(p.beats[i]);
+      expect_queue[e][egress_hop].items.push_front(p);
+      outstanding++;
+    endfunction
+
+    // Expect a leaving header of an open packet at its route, matched by length
+    // A probe whose length repeats is taken from the latest ones, because the packets that enter the slot are the
+    // last ones looked up and there are fewer of them than lengths.
+    function void watch_route(int e, int egress_hop, tb_packet probes[$]);
+      logic [BEAT_W-1:0] data = seen_data[e];
+      if (seen_valid[e] !== 1'b1 || tx_ready[e] !== 1'b1 || receiving[e] != null || tx_junk[e] ||
+          int'(data[31:21]) != egress_hop || expect_queue[e][egress_hop].size() > 0)
+        return;
+      for (int i = probes.size() - 1; i >= 0; i--)
+        if (probes[i].fate_open && probes[i].length == int'(data[20:12])) begin
+          settle_delivered(probes[i], e, egress_hop);
+          return;
+        end
+    endfunction
+
+    task watch_released();
+      while (spacing_watch) begin
+        @(tick);
+        watch_route(SPACING_OLD_EGRESS, SPACING_OLD_EGRESS_HOP, old_probes);
+        watch_route(SPACING_NEW_EGRESS, SPACING_NEW_EGRESS_HOP, new_probes);
+      end
+    endtask
+
+    // Find the lookups on either side of the one change that the probes saw, or return 0 if they saw two
+    function bit find_change(tb_packet probes[$], bit valid_first, output longint last_before,
+                             output longint first_after);
+      bit changed = 1'b0;
+      last_before = -1;
+      first_after = -1;
+      foreach (probes[i]) begin
+        bit saw_valid = probes[i].cause inside {DELIVERED, OVER_LENGTH};
+        if (saw_valid == valid_first) begin
+          if (changed) return 1'b0;
+          last_before = probes[i].rx_cycle;
+        end else if (!changed) begin
+          first_after = probes[i].rx_cycle;
+          changed = 1'b1;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Run one round of the two writes
+    // The first write waits for the table port under dn3's lookups, and the stream ends with a header of HopID 40,
+    // then a gap, then an over-length probe of HopID 40 and the probes of HopID 41.
+    // With a ring reset the first write's answer is dropped and the second write is already waiting in the ring
+    // node. Without one, the master collects the first write and starts the second in the frame right behind.
+    // A racing header is an accepted packet of HopID 40, so it enters slot 5, where the second write must meet it.
+    // Otherwise it is an over-length probe, which shows the entry without entering the slot.
+    // The spacing is returned in cycles, or -1 when the probes did not fix it.
+    task spacing_round(bit ring_reset, bit racing, int first_gap, int ring_delay, output int spacing,
+                       output bit raced);
+      int a = SPACING_INGRESS;
+      string how = "back to back";
+      string kind = "over-length";
+      ring_access first = ring_write(0, table_address(a, SPACING_OLD_HOP), old_entry(1'b0));
+      ring_access second = ring_write(0, table_address(a, SPACING_NEW_HOP), new_entry(1'b1));
+      ring_access batch[$];
+      tb_packet p;
+      longint start;
+      longint old_before;
+      longint old_after;
+      longint new_before;
+      longint new_after;
+      bit [31:0] slot_word;
+      bit [31:0] value;
+      int over;
+      int entered = 0;
+      int new_entered = 0;
+      bit accepted;
+      string first_when;
+      string second_when;
+      spacing = -1;
+      if (ring_reset) how = "after a ring reset";
+      if (racing) kind = "accepted";
+      old_probes.delete();
+      new_probes.delete();
+      probe_first_gap = first_gap;
+
+      // Starve the first write under unsupported headers
+      stream_on = 1'b1;
+      step_probing(20);
+      start = cycle;
+      if (ring_reset) begin
+        ring_window = 1;
+        ring_list[0].put(first);
+        while (first.frames < 1 && cycle - start < 4000) step_probing(1);
+        ring_reset_left = 8;
+        while (ring_rst_n) step_probing(1);
+        ring_list[0].clear();
+        ring_list[0].put(second);
+        while (second.frames < 1 && cycle - start < 8000) step_probing(1);
+      end else begin
+        ring_window = 2;
+        ring_list[0].put(first);
+        ring_list[0].put(second);
+        while (!second.sent && cycle - start < 4000) step_probing(1);
+        ring_settle = 1000000;
+        while (second.frames < 1 && cycle - start < 4000) step_probing(1);
+      end
+      if (first.frames < 1 || first.done || second.frames < 1 || second.done)
+        fail($sformatf("round %s: writes not started under lookups (frames %0d and %0d)", how, first.frames,
+                       second.frames));
+
+      // End the stream with the headers of HopID 40
+      p = make_packet(a, SPACING_OLD_HOP, racing ? 0 : OVER_LENGTH_PROBE, 1);
+      p.fate_open = 1'b1;
+      old_probes.push_back(p);
+      p = make_packet(a, SPACING_OLD_HOP, OVER_LENGTH_PROBE, 1);
+      p.fate_open = 1'b1;
+      p.gaps[0] = 1;
+      old_probes.push_back(p);
+      stream_on = 1'b0;
+      foreach (old_probes[i]) queue_packet(old_probes[i]);
+      probe_train = 1'b1;
+      while (old_probes[0].rx_beat_cycles.size() == 0 && cycle - start < 8000) step_probing(1);
+
+      // Let the next pass collect the first write as soon as its acknowledge can be seen on the ring
+      // The acknowledge rises at the edge that ends the third cycle after the write, and the ring side sees it two
+      // ring_clk edges after the first edge that samples it.
+      if (!ring_reset) begin
+        real acknowledge_ns = (real'(old_probes[0].rx_cycle) + 3.5) * period_ns;
+        longint sampled = longint'($ceil((acknowledge_ns - 8.1) / 10.0));
+        longint drive = sampled + 2 + ring_delay;
+        ring_settle = drive > ring_cycle ? int'(drive - ring_cycle - 1) : 0;
+      end
+      wait_probing(second);
+      probe_train = 1'b0;
+      send_queue[a].clear();
+      wait_sent(a);
+      step(40);
+      new_probes = new_probes.find(q) with (q.rx_beat_cycles.size() > 0);
+
+      // Read the slot and both entries before anything leaves
+      batch.push_back(ring_read(0, slot_address(a, SPACING_SLOT)));
+      batch.push_back(ring_read(0, table_address(a, SPACING_OLD_HOP)));
+      batch.push_back(ring_read(0, table_address(a, SPACING_NEW_HOP)));
+      ring_run(batch);
+      foreach (batch[i]) expect_status(batch[i], ST_OK);
+      slot_word = batch[0].rdata;
+      accepted = second.status == ST_OK;
+      if (!ring_reset) expect_status(first, ST_OK);
+      if (second.status != ST_OK) expect_status(second, ST_ERROR);
+      expect_read(batch[1], old_entry(1'b0));
+      if (accepted) expect_read(batch[2], new_entry(1'b1));
+      else if (batch[2].rdata[31]) fail("refused write left HopID 41 valid");
+
+      // Release the slot and settle every probe
+      if (accepted) write_value(0, table_address(a, SPACING_NEW_HOP), new_entry(1'b0));
+      spacing_watch = 1'b1;
+      fork
+        watch_released();
+      join_none
+      write_value(TOP_HOP, credit_address(a, SPACING_SLOT), 32'(SPACING_RELEASE));
+      drain();
+      spacing_watch = 1'b0;
+      read_value(0, counter_address(a, OVER_LENGTH), value);
+      over = int'(value) - expected_counter[a][OVER_LENGTH];
+      foreach (old_probes[i]) begin
+        if (old_probes[i].cause == DELIVERED && !old_probes[i].fate_open) entered++;
+        if (!old_probes[i].fate_open) continue;
+        if (old_probes[i].length > 256 && over > 0) begin
+          settle_drop(old_probes[i], OVER_LENGTH);
+          over--;
+        end else begin
+          settle_drop(old_probes[i], UNCONFIGURED);
+        end
+      end
+      foreach (new_probes[i])
+        if (new_probes[i].fate_open) settle_drop(new_probes[i], UNCONFIGURED);
+        else new_entered++;
+      check_counters(single(a));
+
+      // Check the second write against what was in the slot
+      // A packet of HopID 40 that shares the slot with HopID 41 can leave by the wrong egress, so the slot count taken
+      // before the release counts it too.
+      raced = entered > 0 || int'(slot_word[4:0]) > new_entered;
+      if (accepted && raced)
+        fail($sformatf("round %s: HopID 41 written onto slot %0d while a packet of HopID 40 was in it (%0d packets %s)",
+                       how, SPACING_SLOT, slot_word[4:0], $sformatf("in the slot, %0d of them of HopID 41", new_entered)));
+      if (!accepted && !raced)
+        fail($sformatf("round %s: HopID 41 refused with slot %0d empty", how, SPACING_SLOT));
+      if (slot_word[4:0] != 5'(entered + new_entered) || slot_word[5] !== 1'b0 || slot_word[16] !== accepted ||
+          slot_word[13:8] != 6'(accepted ? SPACING_NEW_HOP : SPACING_OLD_HOP))
+        fail($sformatf("round %s: slot %0d status %h after the writes, with %0d packets of HopID 40 and %0d of 41 in it",
+                       how, SPACING_SLOT, slot_word, entered, new_entered));
+
+      // Find both effect cycles from the probes
+      if (!find_change(old_probes, 1'b1, old_before, old_after))
+        fail($sformatf("round %s: the probes of HopID 40 saw its entry change twice", how));
+      if (!find_change(new_probes, 1'b0, new_before, new_after))
+        fail($sformatf("round %s: the probes of HopID 41 saw its entry change twice", how));
+      if (!accepted && new_after >= 0) fail($sformatf("round %s: a probe of HopID 41 entered after a refusal", how));
+      if (old_before >= 0 && old_after == old_before + 2 && new_before >= 0 && new_after == new_before + 2) begin
+        spacing = int'(new_before - old_before);
+        if (spacing < SPACING_ARGUED)
+          fail($sformatf("round %s: table writes in cycles %0d and %0d, %0d cycles apart", how, old_before + 1,
+                         new_before + 1, spacing));
+      end else if (accepted && old_before >= 0 && old_after >= 0 && new_before >= 0 && new_after >= 0) begin
+        if (new_after - old_before - 2 < SPACING_ARGUED)
+          fail($sformatf("round %s: table writes at most %0d cycles apart", how, new_after - old_before - 2));
+      end
+      first_when = old_before >= 0 && old_after == old_before + 2 ? $sformatf("in cycle %0d", old_before + 1) : "in no fixed cycle";
+      second_when = !accepted ? "ERROR" : new_after == new_before + 2 && new_before >= 0 ?
+                    $sformatf("OK in cycle %0d, %0d cycles later", new_before + 1, spacing) : "OK in no fixed cycle";
+      $display("[%0d] table_spacing: %s, %s header of HopID 40 in cycle %0d, first write %s, second write %s, %s",
+               cycle, how, kind, old_probes[0].rx_cycle, first_when, second_when,
+               $sformatf("slot %0d held %0d and %0d packets of HopIDs 40 and 41 (%0d probes)", SPACING_SLOT, entered,
+                         new_entered, new_probes.size()));
+
+      // Put HopID 40 back on the empty slot
+      batch.delete();
+      batch.push_back(ring_read(0, slot_address(a, SPACING_SLOT)));
+      ring_run(batch);
+      expect_read(batch[0], {15'b0, 1'b0, 2'b0, 6'(accepted ? SPACING_NEW_HOP : SPACING_OLD_HOP), 8'b0});
+      write_value(TOP_HOP, credit_address(a, SPACING_SLOT), 32'h0);
+      write_value(0, table_address(a, SPACING_OLD_HOP), old_entry(1'b1));
+      step(20);
+    endtask
+
+    // Step with the probes until an access has its final status
+    task wait_probing(ring_access access, int limit = 20000);
+      longint start = cycle;
+      while (!access.done) begin
+        step_probing(1);
+        if (cycle - start > limit) begin
+          fail($sformatf("ring access to %h unfinished after %0d cycles", access.address, limit));
+          for (int n = 0; n < RING_NODES; n++) ring_list[n].clear();
+          return;
+        end
+      end
+    endtask
+
+    task test_table_spacing();
+      int spacing;
+      bit raced;
+      int shortest [2] = '{-1, -1};
+      int races = 0;
+      int race_rounds = 0;
+      string how [2] = '{"back to back", "after a ring reset"};
+      fresh_core();
+
+      // HopID 40 on slot 5 with no egress credit, and both reverse maps
+      plan_path(SPACING_INGRESS, SPACING_OLD_HOP, SPACING_OLD_EGRESS, SPACING_OLD_EGRESS_HOP, SPACING_SLOT, 0, 1, 4, 0);
+      configure_paths();
+      write_value(pair_hop(SPACING_NEW_EGRESS), reverse_address(SPACING_NEW_EGRESS, SPACING_NEW_EGRESS_HOP),
+                  reverse_word(1'b1, SPACING_INGRESS, SPACING_SLOT));
+      partner_capacity[SPACING_OLD_EGRESS][SPACING_OLD_EGRESS_HOP] = SPACING_RELEASE;
+      partner_capacity[SPACING_NEW_EGRESS][SPACING_NEW_EGRESS_HOP] = SPACING_RELEASE;
+      rx_credit_init[SPACING_INGRESS][SPACING_NEW_HOP] = SPACING_PROBE_CREDITS;
+      rx_credit[SPACING_INGRESS][SPACING_NEW_HOP] = SPACING_PROBE_CREDITS;
+
+      // Sweep both ring cases with over-length and accepted headers
+      $display("[%0d] table_spacing: %s HopID 40 disabled and HopID 41 written onto slot %0d while headers of 40 race",
+               cycle, name_of[SPACING_INGRESS], SPACING_SLOT);
+      for (int r = 0; r < 2; r++)
+        for (int racing = 0; racing < 2; racing++)
+          for (int k = 0; k < 2; k++) begin
+            spacing_round(r[0], racing[0], r == 1 ? k : 0, r == 0 ? k : 0, spacing, raced);
+            if (racing) begin
+              race_rounds++;
+              if (raced) races++;
+            end
+            if (spacing >= 0 && (shortest[r] < 0 || spacing < shortest[r])) shortest[r] = spacing;
+          end
+      for (int r = 0; r < 2; r++) begin
+        $display("[%0d] table_spacing: shortest spacing %s %0d cycles, argued at least %0d", cycle, how[r],
+                 shortest[r], SPACING_ARGUED);
+        if (shortest[r] < 0) fail($sformatf("no round %s fixed both write cycles", how[r]));
+      end
+      $display("[%0d] table_spacing: a header of HopID 40 entered the slot in %0d of %0d racing rounds", cycle, races,
+               race_rounds);
+      if (races == 0) fail("no racing header entered the slot");
+      check_path_credits();
+    endtask
+
     // Credit resynchronization
     function bit [15:0] drain_address(int e);
       return 16'(16'h0500 + e);
@@ -4373,6 +4721,7 @@ package ramie_tb_pkg;
         "table_race": test_table_race();
         "credit_resync": test_credit_resync();
         "full_memory": test_full_memory();
+        "table_spacing": test_table_spacing();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -4384,6 +4733,7 @@ package ramie_tb_pkg;
           "table_race": test_table_race();
           "credit_resync": test_credit_resync();
           "full_memory": test_full_memory();
+          "table_spacing": test_table_spacing();
           default: fail($sformatf("unknown test %s", next_test));
         endcase
       end
