@@ -5,7 +5,7 @@ TB_RTL = rtl/ramie_pkg.sv $(filter-out rtl/ramie_pkg.sv,$(sort $(wildcard rtl/*.
 TB_MODELS = sim/fakeram_256x128.sv sim/fakeram7_64x28.sv sim/asap7_icg.sv
 TB_FILES = tb/ramie_tb_pkg.sv tb/ramie_tb.sv
 TB_TESTS = workload latency idle resets bank_phase framing short_streams one_credit ring_burst path_moves random every_slot \
-  ring_resets table_race credit_resync full_memory
+  ring_resets table_race credit_resync full_memory table_spacing
 TB_PERIOD = +period_ns=1.176
 TB_SEED ?= 1
 TB_THREADS = 4
