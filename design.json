@@ -72,7 +72,7 @@
       "+test=one_credit +then=credit_resync",
       "+test=ring_burst +then=ring_resets",
       "+test=path_moves +then=table_race",
-      "+test=random",
+      "+test=random +then=table_spacing",
       "+test=every_slot"
     ]
   },
