@@ -100,3 +100,4 @@ ci-14,both,CI,fc78e04,,,,,,,,,".ci/run on a clean clone of release 1.3 with an e
 layout-clean-01,both,GDS,9624e9c,,,,,,,,,"clean clone with an empty build folder, make signoff-pair-layout signoff-top-layout: final.def and final.gds of both levels byte for byte those of release-08; no sign-off run"
 model-02,model,make model-murphi and make model-faults,48c6056,,,,,,,,,"path move model on 4 threads: no error in 914,904 states, 5,718,972 rules fired, 31 to 42 s; faults drain_skipped, slot_poll_skipped, early_load, old_map_kept and take_down_map_kept caught; a take-down without steps 3 and 4 passes (3,156,498 states); credit message model 138,000 states in 2 s"
 mutants-05,both,testbench mutants,85008da,,,,,,,,,"release-08's ten mutant survivors made by hand in copies of the RTL: all fifteen runs pass on each, port activity unchanged except one cycle of up's rx_ready with partition survivor 26; full_memory fails on top survivor 112 and passes on the RTL; the other nine have no test, with the reasons in the record"
+table-spacing-01,ramie_xsw,testbench,03406fb,,,,,,,,,"table_spacing on the RTL: table writes 7 cycles apart after a ring reset and 99 back to back, the racing header entered the slot in 4 of 4 racing rounds, each refused; fails on copies whose register block takes writes 5 cycles apart or whose write rule sees the slot records 6 cycles late, passes with lags of 2 and 5; random +then=table_spacing 1.51 to 1.96 s; sign-off not run"
