@@ -598,7 +598,10 @@ These cases were worked and held:
        writes, so they are at least 6 cycles apart, and a header of another
        entry reaches the slot records within 2 cycles of a write. The
        specification, section Register block, derives it from the states.
-     - none; argued from the register block's states
+     - ``table_spacing`` (run table-spacing-01), a write onto the slot of an
+       entry disabled 7 cycles earlier after a ring reset and 99 cycles
+       earlier back to back, with a header of the disabled entry racing into
+       the slot
    * - R24
      - Documentation: the interface specification counted a packet in
        flight from its grant where the specification counts it from its
