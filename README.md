@@ -169,7 +169,10 @@ Closed:
   `credit_resync`, which fail on release 1.2 and pass on release 1.3, and
   which also cover design review rows R18 and R20, and `idle` continues into
   `full_memory`, which fills every adapter's queue memory to its last block
-  and fails on a hand-made copy of the top's mutant 112 (runs/mutants-05.rst).
+  and fails on a hand-made copy of the top's mutant 112 (runs/mutants-05.rst),
+  and `random` continues into `table_spacing`, which races table writes at
+  the register block's shortest spacing against headers of another entry
+  and covers design review row R23 (runs/table-spacing-01.rst).
   `every_slot` lists a fifth packet by a head message on every slot of a
   lane and of a protocol queue, which catches the partition's former
   survivor 25.
@@ -289,13 +292,16 @@ Open (each with its row in signoff/pending where it has one):
 * The bench's runs take 47 s together in sign-off's bench check (run
   ci-13), above the 40 s that sign-off asks for, which slows its gate-level
   and mutant checks; release 1.3's cases add about 4.5 s, and `full_memory`
-  after `idle` about 0.2 s more in Verilator (not yet measured in sign-off's
-  bench check).
+  after `idle` and `table_spacing` after `random` about 0.2 s and 0.7 s more
+  in Verilator (not yet measured in sign-off's bench check).
 * The egress drain count is exact only because packets leave an egress in
   the order of their accepts (specification, Connection timing), which is
   argued, not proved; assertions catch an underflow or overflow of the
-  in-flight count. The write rule's argument for not counting headers of
-  other entries (design review R23) has no run.
+  in-flight count. `table_spacing` checks the write rule's argument for
+  not counting headers of other entries (design review R23) at one node and
+  one table, with table writes 7 cycles apart at the closest; it catches a
+  register block that takes writes 5 cycles apart and slot records 6
+  cycles late, but not 5 or fewer cycles late (run table-spacing-01).
 * The credit message model (`model/credit_messages.m`) does not model the
   path move procedure. A second model, `model/path_moves.m` (`make
   model-path_moves`, document Credit models, run model-02), runs a
