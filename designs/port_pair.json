@@ -65,15 +65,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=idle",
+      "+test=idle +then=full_memory",
       "+test=resets",
       "+test=bank_phase",
       "+test=framing",
       "+test=short_streams",
-      "+test=one_credit",
-      "+test=ring_burst",
-      "+test=path_moves",
-      "+test=random",
+      "+test=one_credit +then=credit_resync",
+      "+test=ring_burst +then=ring_resets",
+      "+test=path_moves +then=table_race",
+      "+test=random +then=table_spacing",
       "+test=every_slot"
     ]
   },

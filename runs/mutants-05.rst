@@ -134,5 +134,7 @@ Arguments for the others
   flag at that edge, so the slot still holds its packet and the queue is not idle anyway. Only a grant to an
   empty slot, a protocol error of the top, would differ.
 
-The partition's sign-off bench runs the twelve runs of ``designs/port_pair.json``, which continue into no second
-test, so ``full_memory``, like ``ring_resets``, ``table_race`` and ``credit_resync``, does not run there.
+At this record's commit the partition's sign-off bench ran the twelve runs of ``designs/port_pair.json``, which
+continued into no second test, so ``full_memory``, like ``ring_resets``, ``table_race`` and ``credit_resync``, did
+not run there. The runs of ``designs/port_pair.json`` now continue into the same cases as those of
+``design.json``.
