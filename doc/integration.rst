@@ -36,7 +36,9 @@ Current layout figures
 The figures that follow the layout are kept in this table. They come from
 the layouts of release 1.3, built and checked by run release-08 (``make
 signoff`` on release 1.3's RTL, constraints and flow): the partition in
-signoff-pair-11 and the top in signoff-top-11.
+signoff-pair-11 and the top in signoff-top-11. Run release-09 built the same
+layouts byte for byte from a clean checkout and signed them off with the
+release bars (signoff-pair-12 and signoff-top-12).
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +96,9 @@ signoff-pair-11 and the top in signoff-top-11.
        5.16 mW in macros
      - release-08 (idle power)
    * - Sign-off
-     - SIGNOFF PASS at both levels with --record (partition 28 passed, top 30 passed); the release bars have not been run on release 1.3
-     - signoff-pair-11, signoff-top-11
+     - SIGNOFF PASS at both levels with the release bars, from a clean
+       checkout (partition 29 passed, top 31 passed)
+     - signoff-pair-12, signoff-top-12 (release-09)
 
 Pins
 ====
@@ -797,9 +800,9 @@ Open items
 
 Release 1.0 (commit a344b1d, run release-02), release 1.1 (commit
 1ad1b2c, run release-06) and release 1.2 (commit 6d9c5d6, run release-07)
-are signed off at both levels. Release 1.3 (commit fc78e04, run
-release-08) gives SIGNOFF PASS at both levels with ``--record``, and
-sign-off's release bars have not been run on it. One item stays open.
+are signed off at both levels. Release 1.3 (commit fc78e04) is signed off
+at both levels with sign-off's release bars by run release-09, from a clean
+checkout. One item stays open.
 
 .. list-table::
    :header-rows: 1

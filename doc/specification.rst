@@ -2084,6 +2084,8 @@ timing with hold at SS as well as FF, and the four-state reset check in
 Floorplan). Run release-08, ``make signoff`` with ``--record`` in a working
 tree with its RTL, constraints and flow, gave SIGNOFF PASS at both levels,
 passed every project check and recorded the figures that sign-off's release
-bars compare with. Neither a run from a clean checkout nor sign-off's
-release bars have been run on release 1.3. The hand-off views, the pin order and the integration notes
-come from its layouts.
+bars compare with. Run release-09, ``make signoff`` with the release bars
+from a clean checkout of commit a717b84 (release 1.3 and those figures)
+with an empty build folder, gave SIGNOFF PASS at both levels, passed every
+project check and built the same layouts byte for byte. The hand-off views,
+the pin order and the integration notes come from these layouts.

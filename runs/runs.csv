@@ -101,3 +101,6 @@ layout-clean-01,both,GDS,9624e9c,,,,,,,,,"clean clone with an empty build folder
 model-02,model,make model-murphi and make model-faults,48c6056,,,,,,,,,"path move model on 4 threads: no error in 914,904 states, 5,718,972 rules fired, 31 to 42 s; faults drain_skipped, slot_poll_skipped, early_load, old_map_kept and take_down_map_kept caught; a take-down without steps 3 and 4 passes (3,156,498 states); credit message model 138,000 states in 2 s"
 mutants-05,both,testbench mutants,85008da,,,,,,,,,"release-08's ten mutant survivors made by hand in copies of the RTL: all fifteen runs pass on each, port activity unchanged except one cycle of up's rx_ready with partition survivor 26; full_memory fails on top survivor 112 and passes on the RTL; the other nine have no test, with the reasons in the record"
 table-spacing-01,ramie_xsw,testbench,03406fb,,,,,,,,,"table_spacing on the RTL: table writes 7 cycles apart after a ring reset and 99 back to back, the racing header entered the slot in 4 of 4 racing rounds, each refused; fails on copies whose register block takes writes 5 cycles apart or whose write rule sees the slot records 6 cycles late, passes with lags of 2 and 5; random +then=table_spacing 1.51 to 1.96 s; sign-off not run"
+signoff-pair-12,port_pair,sign-off,a717b84,24.4,,9.1,,0,25239.0,9522.1,50397,release-09 with the release bars: SIGNOFF PASS with 29 passed; record 25 of 25; goals passed; hold +26.6 ps at SS; die 25796 um2 against 26600; power 44.09 mW; drop 0.74%; 2491 s
+signoff-top-12,ramie_xsw,sign-off,a717b84,54.5,,6.9,,0,171953.7,13851.7,103110,release-09 with the release bars: SIGNOFF PASS with 31 passed; record 25 of 25; goals passed; hold +23.1 ps at SS; die 171954 um2 against 176000; drop 1.34% VDD and 1.29% VSS; 296.37 mW; DRC clean on 354 windows; 9529 s
+release-09,both,make signoff,a717b84,34.6,,7.2,,,,,,"release 1.3 from a clean checkout with an empty build folder and the release bars: signoff PASS (every step) in 12,285 s; both levels SIGNOFF PASS (29 and 31 passed); layouts byte for byte release-08's; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; a first attempt's top sign-off run was killed by the kernel for want of memory beside a CI run"

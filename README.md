@@ -30,18 +30,13 @@ path state (cyan) between `u_pair1` and `u_pair2`.
   fed by the partition output `S_ecrd_sent`) lets the credit
   resynchronization wait for packets still in the switch. Flat timing now
   times hold at SS as well as FF, and `make signoff` and CI run the
-  four-state reset check. Run release-08, `make signoff` with `--record`
-  in a working tree at commit 47e677c (the RTL, constraints and flow of
-  fc78e04), whose layouts `make` had built there from RTL to GDS an hour
-  before, ended in `signoff: PASS`: SIGNOFF PASS at both levels and every
-  project check passed. It was not a run from a clean checkout, but a
-  clean clone of 9624e9c then built byte for byte the same layouts of both
-  levels (runs/release-08.rst). Neither
-  `make signoff` from a clean checkout of fc78e04 nor sign-off's release
-  bars (`SIGNOFF_RECORD=--release`, against the figures that release-08
-  recorded) has been run on release 1.3: release-08's top sign-off run
-  alone took 3.0 h (10,664 s), most of it in its DRC windows and its clock
-  and exception audits, and the whole run did not fit in the time left.
+  four-state reset check. Run release-09, `make signoff
+  SIGNOFF_RECORD=--release` from a clean checkout of a717b84 (release 1.3
+  with the figures that run release-08 recorded in runs/signoff.csv) with
+  an empty build folder, ended in `signoff: PASS`: SIGNOFF PASS at both
+  levels with sign-off's release bars (29 and 31 checks passed) and every
+  project check passed. Its layouts are byte for byte those of release-08,
+  and every figure that both runs give is the same (runs/release-09.rst).
 * Release 1.2 is commit 6d9c5d6: release 1.1's RTL with clock trees and
   clock gates rebuilt for power (runs clock-power-01 and clock-power-02),
   101.30 mW of standard cells in the workload window against release 1.1's
@@ -57,9 +52,14 @@ path state (cyan) between `u_pair1` and `u_pair2`.
 
 `make signoff` in a checkout of a release commit rebuilds that release.
 Every figure below comes from release-08 (the RTL, constraints and flow of
-release 1.3) unless a row names another run. Later commits add run
-records, documents and the figures that release-08 recorded in
-runs/signoff.csv, and change no other file that `make signoff` reads. The RTL was frozen at commit
+release 1.3), whose figures release-09 gave again from a clean checkout,
+unless a row names another run. Commits after a717b84 change no RTL,
+constraint or flow file. They add the bench cases `full_memory` and
+`table_spacing` to both levels' sign-off bench, let the partition's bench
+continue into the same cases as the top's, and add the path move model,
+run records and documents. Sign-off's bench, coverage and mutant figures
+therefore differ from runs/signoff.csv there, and the next run of the
+release bars needs a new record. The RTL was frozen at commit
 b6390ef and reopened three times, for the root clock gates (frozen again at
 4d48e35), for release 1.1's grant schedule (ce13338) and for release 1.3's
 mends, and is frozen again at ddb541d (specification, RTL freeze).
@@ -76,7 +76,7 @@ mends, and is frozen again at ddb541d (specification, RTL freeze).
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns met | partition +24.4 ps, top +54.5 ps (sign-off) | signoff-pair-11, signoff-top-11 |
 | Hold at SS and FF | met | partition +26.6 ps at SS and +9.1 ps at FF, top +23.1 and +6.9 ps (sign-off) | signoff-pair-11, signoff-top-11 |
 | Flat timing across both levels, all four placements | setup at SS, hold at SS and FF, met in every mode | func: setup +34.6 ps, hold +23.7 ps at SS and +7.2 ps at FF; shift: setup +4039.6 ps, hold +23.7 and +7.2 ps | release-08 |
-| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 28 passed; ramie_xsw: SIGNOFF PASS, 30 passed; with --record in a working tree (release bars and a clean-checkout run not made) | signoff-pair-11, signoff-top-11 |
+| Sign-off | SIGNOFF PASS at both levels | port_pair: SIGNOFF PASS, 29 passed; ramie_xsw: SIGNOFF PASS, 31 passed; with the release bars, from a clean checkout | signoff-pair-12, signoff-top-12 (release-09) |
 | Size | estimates of about 24,000 cells a partition and 17,000 at the top; planned 38,000 and 56,000 | 38,883 and 66,915 synthesized cells at PATH_SLOTS = 8 (release 1.2: 39,046 and 65,196); both size checks pass | signoff-pair-11, signoff-top-11 |
 | Die area | goals 26,600 and 176,000 um2 | partition 25,796 (209.5 x 123.1 um); top 171,954 (335.0 x 513.3 um) | signoff-pair-11, signoff-top-11 |
 | Starting utilization | 52% everywhere | partition 51.9% at its floorplan; spine 51.9% | release-08 (floorplan geometry) |
@@ -163,7 +163,8 @@ Closed:
   (`S_enq_end`, `S_enq_end_slot`) and the whole-packet countdowns, and
   release 1.3's five mends (run mends-01).
 * The self-checking testbench (tb/), whose twelve runs pass on the RTL in
-  both simulators and on the routed netlists, and a four-state reset check,
+  both simulators and, as release 1.3 has them, on the routed netlists
+  (release-09), and a four-state reset check,
   which `make signoff` and CI now run. Sign-off takes twelve runs at most,
   so three of them continue into `ring_resets`, `table_race` and
   `credit_resync`, which fail on release 1.2 and pass on release 1.3, and
@@ -172,7 +173,8 @@ Closed:
   and fails on a hand-made copy of the top's mutant 112 (runs/mutants-05.rst),
   and `random` continues into `table_spacing`, which races table writes at
   the register block's shortest spacing against headers of another entry
-  and covers design review row R23 (runs/table-spacing-01.rst).
+  and covers design review row R23 (runs/table-spacing-01.rst). These two
+  came after release 1.3 and have not run on the routed netlists.
   `every_slot` lists a fifth packet by a head message on every slot of a
   lane and of a protocol queue, which catches the partition's former
   survivor 25.
@@ -195,10 +197,10 @@ Closed:
   route stage reads outputs 11 to 47 ps lower than sign-off, because the
   router times the port budgets' reference register with its early clock
   arrival and pessimism credit, where sign-off's timer takes the late one.
-* Both levels from RTL to GDS in one `make signoff` (release-08 on
-  release 1.3's RTL, constraints and flow; from a clean checkout:
-  release-06 and release-07), which passed every step: both sign-off runs with the
-  release bars (SIGNOFF PASS), flat timing in both modes across both levels
+* Both levels from RTL to GDS in one `make signoff` from a clean checkout
+  with an empty build folder (release-09 for release 1.3, release-06 and
+  release-07 before), which passed every step: both sign-off runs
+  (SIGNOFF PASS, with the release bars in release-09 and release-06), flat timing in both modes across both levels
   and in the partition alone, with hold at SS and FF since release 1.3,
   the four-state reset check, scan shift through all 40 chains, the idle
   power ratio, the testbench figures on the routed netlists and the level
@@ -236,12 +238,6 @@ Closed:
   of 58d43d9, the mended RTL and its new runs (run ci-13), and of fc78e04, release 1.3, whose longest step, sign-off's bench, coverage and mutant checks, took 1,235 s (run ci-14). Later commits change only documents, run records and the figures recorded in runs/signoff.csv.
 
 Open (each with its row in signoff/pending where it has one):
-
-* Release 1.3 from a clean checkout, with sign-off's release bars: `make
-  signoff SIGNOFF_RECORD=--release` in a clean checkout of fc78e04 with
-  the next commit's runs/signoff.csv has not been run. Release-08 recorded
-  its figures for it; at release-08's pace the whole run takes about four
-  hours (its top sign-off run took 3.0 h, 10,664 s).
 
 * Hold repair put more delay cells into release 1.2 than into release 1.1
   (5,491 a partition and 13,718 at the top, against 4,196 and 10,122). They
