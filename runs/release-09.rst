@@ -48,7 +48,8 @@ clone of run layout-clean-01::
 
 The pin order written from this run's ``final.def`` by the pin order script equals doc/pin_order.rst but for its
 line that names the time and commit of the run. The hand-off views, the pin order and the integration notes
-therefore describe this layout.
+therefore describe this layout. ``make handoff``, run afterwards in the same checkout, wrote the hand-off views
+from it, and both abstracts passed the project's abstract check, each of its eight broken copies failing.
 
 Sign-off's figures
 ------------------

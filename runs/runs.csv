@@ -104,3 +104,5 @@ table-spacing-01,ramie_xsw,testbench,03406fb,,,,,,,,,"table_spacing on the RTL: 
 signoff-pair-12,port_pair,sign-off,a717b84,24.4,,9.1,,0,25239.0,9522.1,50397,release-09 with the release bars: SIGNOFF PASS with 29 passed; record 25 of 25; goals passed; hold +26.6 ps at SS; die 25796 um2 against 26600; power 44.09 mW; drop 0.74%; 2491 s
 signoff-top-12,ramie_xsw,sign-off,a717b84,54.5,,6.9,,0,171953.7,13851.7,103110,release-09 with the release bars: SIGNOFF PASS with 31 passed; record 25 of 25; goals passed; hold +23.1 ps at SS; die 171954 um2 against 176000; drop 1.34% VDD and 1.29% VSS; 296.37 mW; DRC clean on 354 windows; 9529 s
 release-09,both,make signoff,a717b84,34.6,,7.2,,,,,,"release 1.3 from a clean checkout with an empty build folder and the release bars: signoff PASS (every step) in 12,285 s; both levels SIGNOFF PASS (29 and 31 passed); layouts byte for byte release-08's; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; a first attempt's top sign-off run was killed by the kernel for want of memory beside a CI run"
+ci-15,both,CI,b7b4b8a,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment, after release-09: ci: PASS in 998 s; bench runs 51 s in sign-off's bench check; top mutants 28 of 30, control 17 of 20 (survivor 112 now caught by full_memory)"
+handoff-09,both,hand-off,a717b84,,,,,,,,,"make handoff in release-09's clean checkout on its layouts: both abstracts pass make lef-check and each of eight broken copies of each fails; the pin order equals doc/pin_order.rst but for its provenance line"

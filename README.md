@@ -231,11 +231,12 @@ Closed:
   the chip team that places the block
   ([doc/integration.rst](doc/integration.rst)). `make handoff` first runs
   the project's abstract check (`make lef-check`). The hand-off ran on
-  the layouts of release-08; both abstracts passed, and each of eight
+  the layouts of release-08 and again on those of release-09, in its
+  clean checkout; both abstracts passed each time, and each of eight
   broken copies of each failed.
 * CI (`.ci/run`, which calls `make ci`, now with the four-state reset
   check) passed on clean clones with an empty HOME and a bare environment:
-  of 58d43d9, the mended RTL and its new runs (run ci-13), and of fc78e04, release 1.3, whose longest step, sign-off's bench, coverage and mutant checks, took 1,235 s (run ci-14). Later commits change only documents, run records and the figures recorded in runs/signoff.csv.
+  of 58d43d9, the mended RTL and its new runs (run ci-13), and of fc78e04, release 1.3, whose longest step, sign-off's bench, coverage and mutant checks, took 1,235 s (run ci-14), and of b7b4b8a, with the new bench cases and the path move model, in 998 s (run ci-15). Later commits change only documents and run records.
 
 Open (each with its row in signoff/pending where it has one):
 
@@ -250,9 +251,10 @@ Open (each with its row in signoff/pending where it has one):
 
 * Mutant survivors: release-08's check left the partition's 3, 22 and 26
   (and 105 in control logic) and the top's 5 and 11 (and control mutants 96,
-  100, 107 and 112). `full_memory` fails on a hand-made copy of 112, but
-  sign-off's mutant check has not been run since, so its own mutant 112 is
-  not yet seen caught. The other nine have no test (runs/mutants-05.rst).
+  100, 107 and 112). `full_memory` fails on a hand-made copy of 112, and
+  sign-off's top mutant check in CI at b7b4b8a (run ci-15) caught 112 (28 of
+  30, control 17 of 20). The partition's mutant check has not been run with
+  the new cases. The other nine have no test (runs/mutants-05.rst).
   The top's 5 and 107 and the partition's 3 are argued equivalent, 100
   differs only after a core reset shorter than the interface allows, and the
   partition's 22 and 105 are argued unreachable from the top's ports (22
@@ -285,11 +287,11 @@ Open (each with its row in signoff/pending where it has one):
   open as a tool row (lef_abstracts), and scripts/lef_check.py stands in: it
   passes on both abstracts of release-06 and fails on each of eight broken
   copies of each.
-* The bench's runs take 47 s together in sign-off's bench check (run
-  ci-13), above the 40 s that sign-off asks for, which slows its gate-level
-  and mutant checks; release 1.3's cases add about 4.5 s, and `full_memory`
-  after `idle` and `table_spacing` after `random` about 0.2 s and 0.7 s more
-  in Verilator (not yet measured in sign-off's bench check).
+* The bench's runs take 51 s together in sign-off's bench check (run
+  ci-15; 47 s in ci-13), above the 40 s that sign-off asks for, which slows
+  its gate-level and mutant checks. Release 1.3's cases add about 4.5 s, and
+  `full_memory` after `idle` and `table_spacing` after `random` about 0.2 s
+  and 0.7 s in Verilator.
 * The egress drain count is exact only because packets leave an egress in
   the order of their accepts (specification, Connection timing), which is
   argued, not proved; assertions catch an underflow or overflow of the
