@@ -6,7 +6,7 @@ tree held release 1.3's RTL (frozen at ddb541d), constraints and flow; the commi
 only testbench cases, documents and sign-off reasons to it. The layouts had been built by ``make
 signoff-pair-layout signoff-top-layout`` in the same tree at 10:08 to 10:44, so the run found them current. It ran
 sign-off on each level with ``--record``, which writes the main figures to runs/signoff.csv, and every project
-check on the routed netlists, CI and helper jobs running beside it for its first hour. It ended in ``signoff:
+check on the routed netlists, CI and other jobs running beside it for its first hour. It ended in ``signoff:
 PASS``.
 
 Steps
