@@ -106,3 +106,4 @@ signoff-top-12,ramie_xsw,sign-off,a717b84,54.5,,6.9,,0,171953.7,13851.7,103110,r
 release-09,both,make signoff,a717b84,34.6,,7.2,,,,,,"release 1.3 from a clean checkout with an empty build folder and the release bars: signoff PASS (every step) in 12,285 s; both levels SIGNOFF PASS (29 and 31 passed); layouts byte for byte release-08's; flat timing func +34.6 / +23.7 (SS) / +7.2 (FF) ps, shift +4039.6 / +23.7 / +7.2 ps; workload 100.440 mW of cells, idle 8.74%; 7.373 beats per cycle; latency 18; 40 chains flush; level report passed; a first attempt's top sign-off run was killed by the kernel for want of memory beside a CI run"
 ci-15,both,CI,b7b4b8a,,,,,,,,,".ci/run on a clean clone with an empty HOME and a bare environment, after release-09: ci: PASS in 998 s; bench runs 51 s in sign-off's bench check; top mutants 28 of 30, control 17 of 20 (survivor 112 now caught by full_memory)"
 handoff-09,both,hand-off,a717b84,,,,,,,,,"make handoff in release-09's clean checkout on its layouts: both abstracts pass make lef-check and each of eight broken copies of each fails; the pin order equals doc/pin_order.rst but for its provenance line"
+pair-bench-01,port_pair,sign-off bench,b7b4b8a,,,,,,,,,"signoff run signoff/port_pair.toml --only lock,design,bench,coverage,mutants on a clean clone: all five passed in 511 s; bench runs 45 s; lines 99.5%, branches 99.1%; mutants 27 of 30, control 19 of 20, survivors 3, 22, 26 and 105 as before"

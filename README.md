@@ -253,8 +253,10 @@ Open (each with its row in signoff/pending where it has one):
   (and 105 in control logic) and the top's 5 and 11 (and control mutants 96,
   100, 107 and 112). `full_memory` fails on a hand-made copy of 112, and
   sign-off's top mutant check in CI at b7b4b8a (run ci-15) caught 112 (28 of
-  30, control 17 of 20). The partition's mutant check has not been run with
-  the new cases. The other nine have no test (runs/mutants-05.rst).
+  30, control 17 of 20). The partition's own bench, coverage and mutant
+  checks with the new cases (run pair-bench-01, b7b4b8a) leave its same four
+  survivors, with lines 99.5% and branches 99.1% (release-09: 99.1% and
+  98.7%). The other nine have no test (runs/mutants-05.rst).
   The top's 5 and 107 and the partition's 3 are argued equivalent, 100
   differs only after a core reset shorter than the interface allows, and the
   partition's 22 and 105 are argued unreachable from the top's ports (22
